@@ -2,6 +2,8 @@
 
 #include "decimator.h"
 
+#include <cstdlib>
+
 #include "generated/filters.h"
 
 namespace otfb {
@@ -17,9 +19,19 @@ int64_t wrap(int64_t value, int width) {
 
 int64_t saturate18(int64_t value) { return value > 131071 ? 131071 : (value < -131072 ? -131072 : value); }
 
-constexpr int kSumWidth = 38;
+constexpr int kTruncate = filters::DECIMATOR_SHIFT - filters::DECIMATOR_GUARD;
 
 }  // namespace
+
+int64_t decimator::truncated_sum(const int64_t* line) {
+  int64_t sum = filters::DECIMATOR_ROUNDING;
+  for (int i = 0; i < filters::DECIMATOR_TAPS; i++) {
+    const int64_t coeff = filters::DECIMATOR_COEFF[i < filters::DECIMATOR_UNIQUE ? i : filters::DECIMATOR_TAPS - 1 - i];
+    const int64_t floor = (std::llabs(coeff) * line[2 * i]) >> kTruncate;
+    sum += coeff < 0 ? -floor : floor;
+  }
+  return sum;
+}
 
 void decimator::clear_control(state_t& s) {
   s.line.fill(0);
@@ -36,7 +48,7 @@ void decimator::clock(const decimatorInputs& in, decimatorOutputs& out) {
   if (in.rst) clear_control(s_);
   state_t next = s_;
 
-  // interleaved line
+  // The line stands for the transposed chain, which sees the same words in the same order.
   if (in.in_valid) {
     next.line[0] = wrap(in.in_sample, 18);
     for (int n = 1; n <= kSpan; n++) next.line[n] = s_.line[n - 1];
@@ -52,17 +64,12 @@ void decimator::clock(const decimatorInputs& in, decimatorOutputs& out) {
     next.flag_keep[n] = s_.flag_keep[n - 1];
   }
 
-  // fold, products and tree
-  for (int k = 0; k < kUnique - 1; k++) next.folded[k] = s_.line[2 * k] + s_.line[kSpan - 2 * k];
-  next.folded[kUnique - 1] = s_.line[filters::DECIMATOR_TAPS - 1];
-  for (int k = 0; k < kUnique; k++) next.product[k] = s_.folded[k] * filters::DECIMATOR_COEFF[k];
-  for (int n = 0; n < 4; n++)
-    next.level2[n] = s_.product[4 * n] + s_.product[4 * n + 1] + s_.product[4 * n + 2] + s_.product[4 * n + 3];
-  next.total = wrap(s_.level2[0] + s_.level2[1] + s_.level2[2] + s_.level2[3], kSumWidth);
+  // sum of the newest word, carried to the stage of the chain's total
+  next.sum[1] = truncated_sum(next.line.data());
+  for (int n = 2; n <= 5; n++) next.sum[n] = s_.sum[n - 1];
 
-  // round and saturate
-  const int64_t scaled = wrap(s_.total + (int64_t{1} << (filters::DECIMATOR_SHIFT - 1)), kSumWidth) >> filters::DECIMATOR_SHIFT;
-  next.result = saturate18(scaled);
+  // drop the guard bits and saturate
+  next.result = saturate18(s_.sum[5] >> filters::DECIMATOR_GUARD);
 
   // pair I with Q
   const bool last = s_.flag_valid[kStages] && s_.flag_keep[kStages];

@@ -30,9 +30,12 @@ class decimator {
   void reset();
   void clock(const decimatorInputs& in, decimatorOutputs& out);
 
+  // Truncated sum of the 31 taps over words 0, 2, ..., 60 of a line, before the guard bits
+  // are dropped. The unit test uses it as well.
+  static int64_t truncated_sum(const int64_t* line);
+
  private:
   static constexpr int kSpan = 60;
-  static constexpr int kUnique = 16;
   static constexpr int kStages = 6;
 
   struct state_t {
@@ -40,10 +43,7 @@ class decimator {
     std::array<bool, kStages + 1> flag_valid{};  // [1..kStages]
     std::array<bool, kStages + 1> flag_quadrature{};
     std::array<bool, kStages + 1> flag_keep{};
-    std::array<int64_t, kUnique> folded{};
-    std::array<int64_t, kUnique> product{};
-    std::array<int64_t, 4> level2{};
-    int64_t total = 0;
+    std::array<int64_t, kStages + 1> sum{};  // [1..5], the sum of the word at each stage
     int64_t result = 0;
     int64_t held_i = 0;
     bool out_valid = false;

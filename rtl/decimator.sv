@@ -12,50 +12,32 @@ module decimator
   output iq_t     out
 );
 
-  localparam int TAPS           = filters_pkg::DECIMATOR_TAPS;
-  localparam int UNIQUE         = filters_pkg::DECIMATOR_UNIQUE;
-  localparam int SHIFT          = filters_pkg::DECIMATOR_SHIFT;
-  localparam int SPAN           = 2 * (TAPS - 1);
-  localparam int FOLD_WIDTH     = DATA_WIDTH + 1;
-  localparam int SUM_WIDTH      = 38;
-  localparam int LEVELS         = 4;
-  localparam int PRODUCT_STAGES = 1;
-  localparam int LATENCY        = 3 + PRODUCT_STAGES + LEVELS / 2;
+  localparam int TAPS      = filters_pkg::DECIMATOR_TAPS;
+  localparam int UNIQUE    = filters_pkg::DECIMATOR_UNIQUE;
+  localparam int GUARD     = filters_pkg::DECIMATOR_GUARD;
+  localparam int TRUNCATE  = filters_pkg::DECIMATOR_SHIFT - GUARD;
+  localparam int NODES     = filters_pkg::DECIMATOR_NODES;
+  localparam int CUT       = filters_pkg::DECIMATOR_GRAPH_CUT;
+  localparam int ROUNDING  = filters_pkg::DECIMATOR_ROUNDING;
+  localparam int SUM_WIDTH = filters_pkg::DECIMATOR_CHAIN_WIDTH[0];
+  localparam int LATENCY   = 6;
 
-  if (TAPS != 31 || UNIQUE != 16) begin : g_shape_error
-    $error("decimator: the adder tree is built for 31 taps");
+  // widest node sum before normalization
+  function automatic int widest_node();
+    int widest = 0;
+    for (int n = 0; n < NODES; n++)
+      if (filters_pkg::DECIMATOR_NODE_WIDTH[n] + filters_pkg::DECIMATOR_NODE_NORMALIZE[n] > widest)
+        widest = filters_pkg::DECIMATOR_NODE_WIDTH[n] + filters_pkg::DECIMATOR_NODE_NORMALIZE[n];
+    return widest;
+  endfunction
+
+  localparam int NODE_WIDTH = widest_node();
+
+  if (TAPS != 2 * UNIQUE - 1) begin : g_shape_error
+    $error("decimator: the chain expects a symmetric filter of odd length");
   end
 
-  // Exact adder widths, so that no carry chain runs over sign copies. The indices are
-  // elaboration constants, so their upper bits go unused.
-  // verilator lint_off UNUSEDSIGNAL
-  function automatic int node_width(int level, int index);
-    int magnitude;
-    int low;
-    int high;
-    if (level == 0) begin
-      magnitude = int'(filters_pkg::DECIMATOR_COEFF[index]);
-      if (magnitude < 0) magnitude = -magnitude;
-      return FOLD_WIDTH + $clog2(magnitude + 1);
-    end
-    low  = node_width(level - 1, 2 * index);
-    high = node_width(level - 1, 2 * index + 1);
-    return (low > high ? low : high) + 1 < SUM_WIDTH ? (low > high ? low : high) + 1 : SUM_WIDTH;
-  endfunction
-  // verilator lint_on UNUSEDSIGNAL
-
-  // I and Q interleaved, so even positions hold the newest component. The line is cleared
-  // at reset, so the first outputs after it do not depend on older samples.
-  sample_t line [0:SPAN];
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) line <= '{default: '0};
-    else if (in_valid) begin
-      line[0] <= in_sample;
-      for (int n = 1; n <= SPAN; n++) line[n] <= line[n-1];
-    end
-
-  // flags of the newest item through the pipeline
+  // flags of the newest word through the pipeline
   logic [LATENCY:1] flag_valid;
   logic [LATENCY:1] flag_quadrature;
   logic [LATENCY:1] flag_keep;
@@ -71,73 +53,168 @@ module decimator
       flag_keep       <= {flag_keep[LATENCY-1:1], in_keep};
     end
 
-  // fold the symmetric taps
-  logic signed [FOLD_WIDTH-1:0] folded [0:UNIQUE-1];
+  // Delay the word by one clock before the graph. The extra stage keeps the output
+  // latency of the direct-form version, which the direct path and the timing engine use.
+  sample_t delayed;
+  sample_t sample;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < UNIQUE - 1; k++)
-      folded[k] <= FOLD_WIDTH'(line[2*k]) + FOLD_WIDTH'(line[SPAN-2*k]);
-    folded[UNIQUE-1] <= FOLD_WIDTH'(line[TAPS-1]);
+    delayed <= in_sample;
+    sample  <= delayed;
   end
 
-  // Constant products, then two adder levels per stage. Level l starts at node
-  // 2*UNIQUE - 2**(5-l).
-  logic signed [SUM_WIDTH-1:0] node [0:2*UNIQUE-2];
+  // Shared adder graph, node n = n-th fundamental times the sample. Levels up to CUT are
+  // formed from the sample register and registered, the rest from those registers.
+  // Split for Verilator, which would otherwise see one combinational loop. Waived because
+  // the products keep only the bits above the truncation.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [NODE_WIDTH-1:0] early [0:NODES-1] /* verilator split_var */;
+  logic signed [NODE_WIDTH-1:0] late  [0:NODES-1] /* verilator split_var */;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar k = 0; k < UNIQUE; k++) begin : g_tap
-    localparam int WIDTH = node_width(0, k);
-    logic signed [WIDTH-1:0] product;
+  assign early[0] = NODE_WIDTH'(sample);
 
-    constant_multiplier #(
-      .IN_WIDTH(FOLD_WIDTH),
-      .OUT_WIDTH(WIDTH),
-      .COEFF(filters_pkg::DECIMATOR_COEFF[k]),
-      .STAGES(PRODUCT_STAGES)
-    ) coefficient (
-      .clk,
-      .x(folded[k]),
-      .y(product)
-    );
+  for (genvar n = 0; n < NODES; n++) begin : g_node
+    localparam int WIDTH     = filters_pkg::DECIMATOR_NODE_WIDTH[n];
+    localparam int LEVEL     = filters_pkg::DECIMATOR_NODE_LEVEL[n];
+    localparam int SHIFT     = filters_pkg::DECIMATOR_NODE_SHIFT[n];
+    localparam int NORMALIZE = filters_pkg::DECIMATOR_NODE_NORMALIZE[n];
+    localparam bit SUBTRACT  = filters_pkg::DECIMATOR_NODE_SUBTRACT[n] != 0;
+    localparam int LEFT      = filters_pkg::DECIMATOR_NODE_LEFT[n];
+    localparam int RIGHT     = filters_pkg::DECIMATOR_NODE_RIGHT[n];
 
-    assign node[k] = SUM_WIDTH'(product);
-  end
+    logic signed [WIDTH-1:0] value;
 
-  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
-    localparam int BELOW = 2 * UNIQUE - 2 ** (LEVELS + 2 - level);
-    localparam int HERE  = 2 * UNIQUE - 2 ** (LEVELS + 1 - level);
+    if (n > 0) begin : g_add
+      // Waived because each operand is read only up to the width of its node.
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [NODE_WIDTH-1:0] first;
+      logic signed [NODE_WIDTH-1:0] second;
+      /* verilator lint_on UNUSEDSIGNAL */
 
-    for (genvar index = 0; index < UNIQUE >> level; index++) begin : g_node
-      localparam int WIDTH = node_width(level, index);
+      assign first  = LEVEL <= CUT ? early[LEFT] : late[LEFT];
+      assign second = LEVEL <= CUT ? early[RIGHT] : late[RIGHT];
 
-      logic signed [WIDTH-1:0] left;
-      logic signed [WIDTH-1:0] right;
-      logic signed [WIDTH-1:0] sum;
+      // The low SHIFT bits of the first operand pass straight through. Without the split
+      // Yosys would also merge chained nodes into a carry-save tree in LUTs.
+      if (SHIFT > 0) begin : g_shifted
+        logic signed [WIDTH-SHIFT-1:0] upper;
+        if (SUBTRACT) begin : g_subtract
+          assign upper = first[WIDTH-1:SHIFT] - second[WIDTH-SHIFT-1:0];
+        end else begin : g_add
+          assign upper = first[WIDTH-1:SHIFT] + second[WIDTH-SHIFT-1:0];
+        end
+        assign value = {upper, first[SHIFT-1:0]};
 
-      assign left  = WIDTH'(node[BELOW+2*index]);
-      assign right = WIDTH'(node[BELOW+2*index+1]);
-
-      // Odd levels form the LSB apart and add the rest with its carry in. Yosys would
-      // otherwise merge two chained adders into a carry-save tree in LUTs.
-      if (level % 2 == 1) begin : g_open
-        assign sum = {left[WIDTH-1:1] + right[WIDTH-1:1] + (WIDTH-1)'(left[0] & right[0]), left[0] ^ right[0]};
-      end else begin : g_registered
-        always_ff @(posedge clk) sum <= left + right;
+      // Form the LSB apart and drop the NORMALIZE zero bits of the sum.
+      end else begin : g_normalized
+        localparam int FULL = WIDTH + NORMALIZE;
+        logic carry;
+        // Waived because the low bit of the upper part is always zero.
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic signed [FULL-2:0] upper;
+        /* verilator lint_on UNUSEDSIGNAL */
+        if (SUBTRACT) begin : g_subtract
+          assign carry = ~first[0] & second[0];
+          assign upper = first[FULL-1:1] - second[FULL-1:1] - (FULL-1)'(carry);
+        end else begin : g_add
+          assign carry = first[0] & second[0];
+          assign upper = first[FULL-1:1] + second[FULL-1:1] + (FULL-1)'(carry);
+        end
+        assign value = upper[FULL-2:NORMALIZE-1];
       end
 
-      assign node[HERE+index] = SUM_WIDTH'(sum);
+      if (LEVEL <= CUT) begin : g_early
+        assign early[n] = NODE_WIDTH'(value);
+      end else begin : g_late
+        assign late[n] = NODE_WIDTH'(value);
+      end
+    end else begin : g_sample
+      assign value = early[0][WIDTH-1:0];
+    end
+
+    // register the shallow nodes
+    if (LEVEL <= CUT) begin : g_cut
+      logic signed [WIDTH-1:0] held;
+      always_ff @(posedge clk) held <= value;
+      assign late[n] = NODE_WIDTH'(held);
+    end else begin : g_uncut
+      assign early[n] = '0;
     end
   end
 
-  // Round and saturate into a register of its own. The stage keeps the output on the
-  // clock parity of the 40 MS/s launch clocks, which the direct path relies on.
-  logic signed [SUM_WIDTH-SHIFT-1:0] scaled;
+  // Truncated products, floor(|h|·x / 2^TRUNCATE), registered. The chain adds or subtracts
+  // them by the sign of the coefficient.
+  logic signed [NODE_WIDTH-1:0] term [0:UNIQUE-1];
+
+  for (genvar k = 0; k < UNIQUE; k++) begin : g_term
+    localparam int NODE  = filters_pkg::DECIMATOR_TERM_NODE[k];
+    localparam int WIDTH = filters_pkg::DECIMATOR_TERM_WIDTH[k];
+    localparam int DROP  = TRUNCATE - filters_pkg::DECIMATOR_TERM_SHIFT[k];
+    localparam int SOURCE_WIDTH = filters_pkg::DECIMATOR_NODE_WIDTH[NODE];
+
+    logic signed [WIDTH-1:0] held;
+
+    always_ff @(posedge clk) held <= late[NODE][SOURCE_WIDTH-1:DROP];
+
+    assign term[k] = NODE_WIDTH'(held);
+  end
+
+  // Transposed chain. Stage i holds the partial sum of taps i to TAPS-1 for both components,
+  // the newest in written and the other in waiting, and moves on every valid word. Reset
+  // loads the rounding constant, which equals zeros in place of older samples.
+  logic signed [SUM_WIDTH-1:0] waiting [1:TAPS] /* verilator split_var */;
+
+  assign waiting[TAPS] = SUM_WIDTH'(ROUNDING);
+
+  for (genvar i = 1; i < TAPS; i++) begin : g_chain
+    localparam int WIDTH    = filters_pkg::DECIMATOR_CHAIN_WIDTH[i];
+    localparam int K        = i < UNIQUE ? i : TAPS - 1 - i;
+    localparam bit NEGATIVE = filters_pkg::DECIMATOR_COEFF[K] < 0;
+
+    logic signed [WIDTH-1:0] written;
+    logic signed [WIDTH-1:0] other;
+    logic signed [WIDTH-1:0] next;
+
+    if (NEGATIVE) begin : g_subtract
+      assign next = WIDTH'(waiting[i+1]) - WIDTH'(term[K]);
+    end else begin : g_add
+      assign next = WIDTH'(waiting[i+1]) + WIDTH'(term[K]);
+    end
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        written <= WIDTH'(ROUNDING);
+        other   <= WIDTH'(ROUNDING);
+      end else if (flag_valid[4]) begin
+        written <= next;
+        other   <= written;
+      end
+
+    assign waiting[i] = SUM_WIDTH'(other);
+  end
+
+  // Tap 0 closes the sum of the word in the term register.
+  localparam bit NEGATIVE_FIRST = filters_pkg::DECIMATOR_COEFF[0] < 0;
+
+  // Waived because the guard bits are dropped.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [SUM_WIDTH-1:0] total;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk)
+    if (NEGATIVE_FIRST) total <= waiting[1] - SUM_WIDTH'(term[0]);
+    else total <= waiting[1] + SUM_WIDTH'(term[0]);
+
+  // Drop the guard bits and saturate. The rounding constant entered at the chain's end.
+  logic signed [SUM_WIDTH-GUARD-1:0] scaled;
   logic                              in_range;
   sample_t                           saturated;
   sample_t                           result;
 
-  assign scaled   = (SUM_WIDTH-SHIFT)'((node[2*UNIQUE-2] + SUM_WIDTH'(2 ** (SHIFT - 1))) >>> SHIFT);
-  assign in_range = &scaled[SUM_WIDTH-SHIFT-1:DATA_WIDTH-1] | ~|scaled[SUM_WIDTH-SHIFT-1:DATA_WIDTH-1];
-  assign saturated = in_range ? scaled[DATA_WIDTH-1:0] : {scaled[SUM_WIDTH-SHIFT-1], {(DATA_WIDTH-1){~scaled[SUM_WIDTH-SHIFT-1]}}};
+  assign scaled    = total[SUM_WIDTH-1:GUARD];
+  assign in_range  = &scaled[SUM_WIDTH-GUARD-1:DATA_WIDTH-1] | ~|scaled[SUM_WIDTH-GUARD-1:DATA_WIDTH-1];
+  assign saturated = in_range ? scaled[DATA_WIDTH-1:0] : {scaled[SUM_WIDTH-GUARD-1], {(DATA_WIDTH-1){~scaled[SUM_WIDTH-GUARD-1]}}};
 
   always_ff @(posedge clk) result <= saturated;
 

@@ -44,6 +44,10 @@ DECIMATOR_SHIFT = 19
 DECIMATOR_STOP_LIMIT = -98.0
 DECIMATOR_DEVIATION_LIMIT = -89.0
 DECIMATOR_RADIUS = 8
+DECIMATOR_GUARD = 2
+DECIMATOR_SAMPLE_WIDTH = 18
+DECIMATOR_NODE_LIMIT = 1 << 17
+DECIMATOR_GRAPH_CUT = 2
 
 # Farrow resamplers
 FARROW_BRANCHES = 4
@@ -253,6 +257,163 @@ def decimator_figures(unique):
         "stop_8_6": db(magnitude[frequency >= 8.6].max()),
         "alias": db(magnitude[frequency >= DECIMATED_RATE - BAND_EDGE].max()),
     }
+
+
+# decimator products
+
+def odd_part(value):
+    value = abs(int(value))
+    while value and value % 2 == 0:
+        value //= 2
+    return value
+
+
+def trailing_zeros(value):
+    value = abs(int(value))
+    count = 0
+    while value and value % 2 == 0:
+        value //= 2
+        count += 1
+    return count
+
+
+def graph_steps(left, right):
+    """Odd positive values (left + sign * (right << shift)) >> normalize, with the shifted operand second."""
+    steps = []
+    for first, second in ((left, right), (right, left)):
+        for shift in range(1, DECIMATOR_SAMPLE_WIDTH + 1):
+            for subtract in (0, 1):
+                value = first - (second << shift) if subtract else first + (second << shift)
+                if 0 < value < DECIMATOR_NODE_LIMIT and value % 2:
+                    steps.append((value, first, second, shift, subtract, 0))
+    for subtract in (0, 1):
+        first, second = left, right
+        value = first - second if subtract else first + second
+        if value < 0:
+            first, second, value = right, left, -value
+        normalize = 0
+        while value and value % 2 == 0:
+            value //= 2
+            normalize += 1
+        if 0 < value < DECIMATOR_NODE_LIMIT and normalize:
+            steps.append((value, first, second, 0, subtract, normalize))
+    return steps
+
+
+def graph_cost(step):
+    """Adder bits, because the low bits of an unshifted first operand pass straight through."""
+    value, _, _, shift, _, normalize = step
+    return DECIMATOR_SAMPLE_WIDTH + (value - 1).bit_length() + normalize - shift
+
+
+def decimator_graph(unique):
+    """Shared adder graph for the products of one sample by every unique coefficient.
+
+    Node 0 is the sample itself. A target that one adder can reach from the nodes built so far
+    is added at once, shallowest and cheapest first. Otherwise the graph takes the one-adder
+    value that brings the most remaining targets within one adder. The search is deterministic.
+    """
+    targets = {odd_part(h) for h in unique if odd_part(h) > 1}
+    level = {1: 0}
+    how = {}
+
+    def reachable(values):
+        found = {}
+        ordered = sorted(values)
+        for a, left in enumerate(ordered):
+            for right in ordered[a:]:
+                for step in graph_steps(left, right):
+                    key = (max(level[step[1]], level[step[2]]) + 1, graph_cost(step), step)
+                    if step[0] not in found or key < found[step[0]]:
+                        found[step[0]] = key
+        return found
+
+    while targets:
+        found = reachable(level)
+        hits = sorted((found[t], t) for t in targets if t in found)
+        if hits:
+            key, value = hits[0]
+            level[value], how[value] = key[0], key[2]
+            targets.discard(value)
+            continue
+        best = None
+        for value, key in sorted(found.items()):
+            if value in level:
+                continue
+            near = set()
+            for other in level:
+                near.update(step[0] for step in graph_steps(value, other))
+            gain = len(targets & near)
+            rank = (-gain, key[0], key[1], value)
+            if gain and (best is None or rank < best[0]):
+                best = (rank, value, key)
+        if best is None:
+            raise SystemExit("gen_filters: the decimator graph search found no step")
+        level[best[1]], how[best[1]] = best[2][0], best[2][2]
+
+    order = [1] + sorted(how, key=lambda value: (level[value], value))
+    index = {value: n for n, value in enumerate(order)}
+    nodes = [{"value": 1, "left": 0, "right": 0, "shift": 0, "subtract": 0, "normalize": 0, "level": 0}]
+    for value in order[1:]:
+        _, first, second, shift, subtract, normalize = how[value]
+        nodes.append({"value": value, "left": index[first], "right": index[second], "shift": shift,
+                      "subtract": subtract, "normalize": normalize, "level": level[value]})
+    for node in nodes[1:]:
+        first, second = nodes[node["left"]]["value"], nodes[node["right"]]["value"]
+        total = first - (second << node["shift"]) if node["subtract"] else first + (second << node["shift"])
+        if node["level"] <= max(nodes[node["left"]]["level"], nodes[node["right"]]["level"]) or \
+                total != node["value"] << node["normalize"]:
+            raise SystemExit("gen_filters: the decimator graph does not evaluate")
+    for node in nodes:
+        node["width"] = DECIMATOR_SAMPLE_WIDTH + (node["value"] - 1).bit_length()
+    return nodes
+
+
+def decimator_terms(unique, nodes):
+    """Truncated products and chain widths of the transposed form."""
+    truncate = DECIMATOR_SHIFT - DECIMATOR_GUARD
+    low, high = -(1 << (DECIMATOR_SAMPLE_WIDTH - 1)), (1 << (DECIMATOR_SAMPLE_WIDTH - 1)) - 1
+    values = [node["value"] for node in nodes]
+    terms = []
+    for h in unique:
+        zeros = trailing_zeros(h)
+        if zeros > truncate:
+            raise SystemExit("gen_filters: a decimator coefficient has more trailing zeros than the truncation")
+        node = values.index(odd_part(h))
+        sign = 1 if h > 0 else -1
+        ends = [sign * ((abs(int(h)) * x) >> truncate) for x in (low, high)]
+        width = nodes[node]["width"] - (truncate - zeros)
+        terms.append({"node": node, "shift": zeros, "sign": sign, "low": min(ends), "high": max(ends),
+                      "width": width})
+
+    # Each floor drops (1 - 2^(z - T)) / 2 on average for a uniform sample, subtracted terms add it.
+    taps = [unique[min(i, DECIMATOR_TAPS - 1 - i)] for i in range(DECIMATOR_TAPS)]
+    drop = [(1 - 2.0 ** (trailing_zeros(h) - truncate)) / 2 for h in taps]
+    spread = [(1 - 4.0 ** (trailing_zeros(h) - truncate)) / 12 for h in taps]
+    error = sum(-d if h > 0 else d for h, d in zip(taps, drop))
+    scale = 1 << DECIMATOR_GUARD
+    rounding = int(np.floor(scale / 2 - error))
+    bias = (error + rounding - scale / 2 + 0.5) / scale
+    noise = sum(spread) / scale ** 2 + (scale ** 2 - 1) / (12 * scale ** 2)
+
+    widths = []
+    for i in range(DECIMATOR_TAPS):
+        lowest = rounding + sum(terms[min(k, DECIMATOR_TAPS - 1 - k)]["low"] for k in range(i, DECIMATOR_TAPS))
+        highest = rounding + sum(terms[min(k, DECIMATOR_TAPS - 1 - k)]["high"] for k in range(i, DECIMATOR_TAPS))
+        widths.append(max((-lowest - 1).bit_length(), highest.bit_length()) + 1)
+    return {"terms": terms, "rounding": rounding, "bias": bias, "noise": noise, "widths": widths}
+
+
+def decimator_truncated(unique, rounding, samples):
+    """Bit-exact outputs of the truncated form for every sample of a record."""
+    truncate = DECIMATOR_SHIFT - DECIMATOR_GUARD
+    taps = [int(unique[min(i, DECIMATOR_TAPS - 1 - i)]) for i in range(DECIMATOR_TAPS)]
+    padded = np.concatenate([np.zeros(DECIMATOR_TAPS - 1, dtype=np.int64), np.asarray(samples, dtype=np.int64)])
+    total = np.full(len(samples), rounding, dtype=np.int64)
+    for i, h in enumerate(taps):
+        window = padded[DECIMATOR_TAPS - 1 - i:len(padded) - i]
+        total += (1 if h > 0 else -1) * ((abs(h) * window) >> truncate)
+    return np.clip(total >> DECIMATOR_GUARD, -(1 << 17), (1 << 17) - 1)
 
 
 # Farrow
@@ -553,6 +714,10 @@ def scalars(design):
         ("DECIMATOR_TAPS", DECIMATOR_TAPS),
         ("DECIMATOR_UNIQUE", len(design["decimator"])),
         ("DECIMATOR_SHIFT", DECIMATOR_SHIFT),
+        ("DECIMATOR_GUARD", DECIMATOR_GUARD),
+        ("DECIMATOR_ROUNDING", design["decimator_chain"]["rounding"]),
+        ("DECIMATOR_NODES", len(design["decimator_graph"])),
+        ("DECIMATOR_GRAPH_CUT", DECIMATOR_GRAPH_CUT),
         ("FARROW_BRANCHES", FARROW_BRANCHES),
         ("FARROW_TAPS", FARROW_TAPS),
         ("GRID_FARROW_SHIFT", FARROW_SHIFT),
@@ -570,6 +735,25 @@ def arrays(design):
         ("GRID_FARROW_COEFF", design["grid"], 2),
         ("RETURN_FARROW_COEFF", design["return"], 2),
         ("INTERPOLATOR_COEFF", design["interpolator"], 1),
+    ]
+
+
+def int_arrays(design):
+    nodes = design["decimator_graph"]
+    terms = design["decimator_chain"]["terms"]
+    return [
+        ("DECIMATOR_NODE_VALUE", [node["value"] for node in nodes]),
+        ("DECIMATOR_NODE_LEFT", [node["left"] for node in nodes]),
+        ("DECIMATOR_NODE_RIGHT", [node["right"] for node in nodes]),
+        ("DECIMATOR_NODE_SHIFT", [node["shift"] for node in nodes]),
+        ("DECIMATOR_NODE_SUBTRACT", [node["subtract"] for node in nodes]),
+        ("DECIMATOR_NODE_NORMALIZE", [node["normalize"] for node in nodes]),
+        ("DECIMATOR_NODE_LEVEL", [node["level"] for node in nodes]),
+        ("DECIMATOR_NODE_WIDTH", [node["width"] for node in nodes]),
+        ("DECIMATOR_TERM_NODE", [term["node"] for term in terms]),
+        ("DECIMATOR_TERM_SHIFT", [term["shift"] for term in terms]),
+        ("DECIMATOR_TERM_WIDTH", [term["width"] for term in terms]),
+        ("DECIMATOR_CHAIN_WIDTH", design["decimator_chain"]["widths"]),
     ]
 
 
@@ -594,6 +778,10 @@ def render_package(design):
             body = sv_matrix(values, 2)
             shape = f"[0:{values.shape[0] - 1}][0:{values.shape[1] - 1}]"
         lines.append(f"  localparam logic signed [{COEFF_WIDTH - 1}:0] {name} {shape} = {body};")
+    for name, values in int_arrays(design):
+        lines.append("")
+        body = cpp_array(values, 2, per_line=16).replace("{", "'{", 1)
+        lines.append(f"  localparam int {name} [0:{len(values) - 1}] = {body};")
     lines += ["", "endpackage", "// verilator lint_on UNUSEDPARAM", ""]
     return "\n".join(lines)
 
@@ -621,6 +809,9 @@ def render_header(design):
             body = cpp_matrix(values, 0)
             shape = f"[{values.shape[0]}][{values.shape[1]}]"
         lines.append(f"inline constexpr std::int32_t {name}{shape} = {body};")
+    for name, values in int_arrays(design):
+        lines.append("")
+        lines.append(f"inline constexpr std::int32_t {name}[{len(values)}] = {cpp_array(values, 0, per_line=16)};")
     lines += ["", "}  // namespace otfb::filters", ""]
     return "\n".join(lines)
 
@@ -654,6 +845,24 @@ def report(design):
     print(f"  stopband from 8.0 MHz {figures['stop_8_0']:.1f} dB, from 8.6 MHz {figures['stop_8_6']:.1f} dB, "
           f"from 19 MHz {figures['alias']:.1f} dB, {verdict(figures['stop_8_6'] <= -97 and figures['deviation'] <= -85)}"
           f" -97 dB")
+    graph = design["decimator_graph"]
+    chain = design["decimator_chain"]
+    adder_bits = sum(n["width"] + n["normalize"] - n["shift"] for n in graph[1:])
+    print(f"  product graph: {len(graph) - 1} adders, {max(n['level'] for n in graph)} levels, {adder_bits} adder bits, "
+          f"against {sum(max(csd_digits(h) - 1, 0) for h in design['decimator'])} for separate CSD multipliers")
+    print(f"  transposed chain: {len(chain['widths']) - 1} adders, {sum(chain['widths'][:-1])} adder bits, "
+          f"{2 * sum(chain['widths'][1:])} register bits, sum width {chain['widths'][0]}")
+    rng = np.random.default_rng(11)
+    samples = rng.integers(-(1 << 17), 1 << 17, 200000)
+    exact = np.convolve(samples, decimator_taps(design["decimator"]))[:len(samples)] / (1 << DECIMATOR_SHIFT)
+    error = decimator_truncated(design["decimator"], chain["rounding"], samples) - exact
+    inside = np.abs(exact) < (1 << 17) - 1
+    measured_bias = error[inside].mean()
+    measured_rms = np.sqrt((error[inside] ** 2).mean())
+    ok = abs(measured_bias) <= 0.02 and measured_rms <= 0.5
+    print(f"  truncation {DECIMATOR_SHIFT - DECIMATOR_GUARD} bits, guard {DECIMATOR_GUARD}, rounding constant "
+          f"{chain['rounding']}: expected bias {chain['bias']:+.4f} LSB, rms {np.sqrt(chain['noise']):.3f} LSB; "
+          f"random samples bias {measured_bias:+.4f} LSB, rms {measured_rms:.3f} LSB, {verdict(ok)} 0.02 and 0.5 LSB")
 
     for name in ("grid", "return"):
         input_rate = DECIMATED_RATE if name == "grid" else GRID_RATE_MIN
@@ -688,9 +897,13 @@ def report(design):
 
 
 def build():
+    unique = decimator()
+    graph = decimator_graph(unique)
     return {
         "cosine": cosine_table(),
-        "decimator": decimator(),
+        "decimator": unique,
+        "decimator_graph": graph,
+        "decimator_chain": decimator_terms(unique, graph),
         "grid": farrow_design(BAND_EDGE / DECIMATED_RATE, GRID_FARROW_DIGITS),
         "return": farrow_refine(farrow_design(BAND_EDGE / GRID_RATE_MIN, RETURN_FARROW_DIGITS),
                                 BAND_EDGE / GRID_RATE_MIN, RETURN_FARROW_LIMIT, RETURN_FARROW_RADIUS),

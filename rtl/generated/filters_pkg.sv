@@ -14,6 +14,10 @@ package filters_pkg;
   localparam int DECIMATOR_TAPS = 31;
   localparam int DECIMATOR_UNIQUE = 16;
   localparam int DECIMATOR_SHIFT = 19;
+  localparam int DECIMATOR_GUARD = 2;
+  localparam int DECIMATOR_ROUNDING = 7;
+  localparam int DECIMATOR_NODES = 25;
+  localparam int DECIMATOR_GRAPH_CUT = 2;
   localparam int FARROW_BRANCHES = 4;
   localparam int FARROW_TAPS = 6;
   localparam int GRID_FARROW_SHIFT = 16;
@@ -174,6 +178,63 @@ package filters_pkg;
 
   localparam logic signed [17:0] INTERPOLATOR_COEFF [0:1] = '{
     -18'sd8320, 18'sd73856
+  };
+
+  localparam int DECIMATOR_NODE_VALUE [0:24] = '{
+    1, 5, 21, 45, 161, 261, 1281, 53, 111, 177, 1239, 2093, 2721, 3369, 20769, 86037,
+    217, 777, 1457, 1577, 1987, 5619, 44703, 9531, 13785
+  };
+
+  localparam int DECIMATOR_NODE_LEFT [0:24] = '{
+    0, 0, 1, 1, 0, 1, 0, 2, 2, 4, 6, 3, 4, 6, 4, 2,
+    9, 13, 9, 4, 11, 9, 13, 14, 16
+  };
+
+  localparam int DECIMATOR_NODE_RIGHT [0:24] = '{
+    0, 0, 0, 1, 1, 0, 1, 0, 3, 0, 2, 0, 1, 5, 4, 2,
+    1, 5, 1, 9, 7, 12, 15, 21, 7
+  };
+
+  localparam int DECIMATOR_NODE_SHIFT [0:24] = '{
+    0, 2, 4, 3, 5, 8, 8, 5, 1, 4, 1, 11, 9, 3, 7, 12,
+    3, 0, 8, 3, 1, 1, 0, 1, 8
+  };
+
+  localparam int DECIMATOR_NODE_SUBTRACT [0:24] = '{
+    0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0,
+    0, 1, 0, 0, 1, 0, 0, 1, 0
+  };
+
+  localparam int DECIMATOR_NODE_NORMALIZE [0:24] = '{
+    0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+    0, 2, 0, 0, 0, 0, 1, 0, 0
+  };
+
+  localparam int DECIMATOR_NODE_LEVEL [0:24] = '{
+    0, 1, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3, 3,
+    4, 4, 4, 4, 4, 4, 4, 5, 5
+  };
+
+  localparam int DECIMATOR_NODE_WIDTH [0:24] = '{
+    18, 21, 23, 24, 26, 27, 29, 24, 25, 26, 29, 30, 30, 30, 33, 35,
+    26, 28, 29, 29, 29, 31, 34, 32, 32
+  };
+
+  localparam int DECIMATOR_TERM_NODE [0:15] = '{
+    2, 8, 4, 10, 17, 3, 5, 13, 21, 18, 16, 20, 22, 23, 19, 24
+  };
+
+  localparam int DECIMATOR_TERM_SHIFT [0:15] = '{
+    1, 1, 2, 0, 1, 4, 3, 1, 1, 3, 4, 3, 0, 3, 6, 3
+  };
+
+  localparam int DECIMATOR_TERM_WIDTH [0:15] = '{
+    7, 9, 11, 12, 12, 11, 13, 14, 15, 15, 13, 15, 17, 18, 18, 18
+  };
+
+  localparam int DECIMATOR_CHAIN_WIDTH [0:30] = '{
+    21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 20, 20,
+    20, 19, 18, 17, 17, 17, 16, 15, 14, 14, 13, 13, 11, 10, 7
   };
 
 endpackage

@@ -53,16 +53,32 @@ struct Bench {
   }
 };
 
-// direct-form reference, sat18((sum h[i] x[n-i] + 2^18) >>> 19) over the last 31 samples
-int64_t reference(const std::deque<int64_t>& history) {
-  int64_t sum = 0;
+// Direct-form references over the last 31 samples: the truncated sum of the specification,
+// sat18((sum sgn(h[i]) floor(|h[i]| x[n-i] / 2^17) + 7) >>> 2), and the exact value
+// sum h[i] x[n-i] / 2^19 in floating point.
+int64_t reference(const std::deque<int64_t>& history, int rounding) {
+  int64_t sum = rounding;
   for (int i = 0; i < 31; i++) {
-    const int unique = i < 16 ? i : 30 - i;
-    sum += otfb::filters::DECIMATOR_COEFF[unique] * history[history.size() - 1 - i];
+    const int64_t coeff = otfb::filters::DECIMATOR_COEFF[i < 16 ? i : 30 - i];
+    const int64_t magnitude = (coeff < 0 ? -coeff : coeff) * history[history.size() - 1 - i];
+    sum += coeff < 0 ? -(magnitude >> 17) : magnitude >> 17;
   }
-  const int64_t scaled = (sum + (int64_t{1} << 18)) >> 19;
+  const int64_t scaled = sum >> 2;
   return scaled > 131071 ? 131071 : (scaled < -131072 ? -131072 : scaled);
 }
+
+double exact(const std::deque<int64_t>& history) {
+  double sum = 0;
+  for (int i = 0; i < 31; i++)
+    sum += static_cast<double>(otfb::filters::DECIMATOR_COEFF[i < 16 ? i : 30 - i]) * static_cast<double>(history[history.size() - 1 - i]);
+  return sum / 524288.0;
+}
+
+struct Expected {
+  int64_t i, q;
+  double exact_i, exact_q;
+  bool uniform;
+};
 
 }  // namespace
 
@@ -77,19 +93,28 @@ int main(int argc, char** argv) {
   const int group_delay = 15 + (bad == "delay" ? 1 : 0);
   // BAD=latency expects the output one clock late
   const int documented_latency = otfb::decimator::kLatency + (bad == "latency" ? 1 : 0);
+  // BAD=rounding takes 8 for the rounding constant and BAD=noise sets the rms limit to 0.45 LSB
+  const int rounding = 7 + (bad == "rounding" ? 1 : 0);
+  const double noise_limit = bad == "noise" ? 0.45 : 0.5;
 
   for (int n = 0; n < 4; n++) bench->step(true, false, false, false, 0, out);
 
   // random words, with gaps between samples, full-scale runs and resets
   std::printf("random streams against the model\n");
-  int mode = 0, reset_left = 0;
+  int mode = 0, reset_left = 0, mode_age = 0;
+  bool i_taken = false;  // an I word has entered since the last reset
   bool quadrature = false, keep = false;
   int32_t q_word = 0;
   std::deque<int64_t> history_i(31, 0), history_q(31, 0);
-  std::deque<std::pair<int64_t, int64_t>> references;
-  uint64_t compared = 0, wrong = 0, saturated = 0;
+  std::deque<Expected> references;
+  uint64_t compared = 0, wrong = 0, saturated = 0, counted = 0;
+  double error_sum = 0, error_power = 0;
   for (int n = 0; n < 400000; n++) {
-    if (n % 10000 == 0) mode = static_cast<int>(random.range(0, 2));
+    if (n % 10000 == 0) {
+      mode = static_cast<int>(random.range(0, 2));
+      mode_age = 0;
+    }
+    mode_age++;
     if (n % 70000 == 35000) reset_left = 2;
     const bool rst = reset_left > 0;
     if (rst) {
@@ -99,6 +124,7 @@ int main(int argc, char** argv) {
       history_i.assign(31, 0);
       history_q.assign(31, 0);
       references.clear();
+      i_taken = false;
     }
     bool valid = true;
     int32_t sample = 0;
@@ -122,7 +148,11 @@ int main(int argc, char** argv) {
     if (valid && !rst) {
       (this_quadrature ? history_q : history_i).push_back(sample);
       (this_quadrature ? history_q : history_i).pop_front();
-      if (this_quadrature && keep) references.emplace_back(reference(history_i), reference(history_q));
+      // A Q word whose I came during reset is paired with the cleared I register.
+      if (!this_quadrature) i_taken = true;
+      if (this_quadrature && keep)
+        references.push_back({i_taken ? reference(history_i, rounding) : 0, reference(history_q, rounding), exact(history_i),
+                              exact(history_q), i_taken && mode != 2 && mode_age > 200});
     }
     if (valid) quadrature = !quadrature;
     bench->step(rst, valid, this_quadrature, keep, sample, out);
@@ -132,13 +162,44 @@ int main(int argc, char** argv) {
       continue;
     }
     compared++;
-    if (out.i != references.front().first || out.q != references.front().second) wrong++;
-    if (std::abs(references.front().first) == 131071 || references.front().first == -131072) saturated++;
+    const Expected& expected = references.front();
+    if (out.i != expected.i || out.q != expected.q) {
+      if (wrong < 5)
+        std::printf("differs at clock %llu: rtl %d %d, direct form %lld %lld\n", static_cast<unsigned long long>(bench->clock_count),
+                    out.i, out.q, static_cast<long long>(expected.i), static_cast<long long>(expected.q));
+      wrong++;
+    }
+    if (std::abs(expected.i) == 131071 || expected.i == -131072) saturated++;
+    // error against the exact sum, uniform words away from the limits
+    for (const auto& [value, ideal] : {std::pair<int, double>{out.i, expected.exact_i}, {out.q, expected.exact_q}}) {
+      if (!expected.uniform || std::fabs(ideal) > 131000.0) continue;
+      error_sum += value - ideal;
+      error_power += (value - ideal) * (value - ideal);
+      counted++;
+    }
     references.pop_front();
   }
+  const double bias = error_sum / static_cast<double>(counted);
+  const double rms = std::sqrt(error_power / static_cast<double>(counted));
   checks.check(bench->mismatches == 0, "model", bench::format("%.0f mismatching clocks in 400000", bench->mismatches));
   checks.check(compared > 50000 && wrong == 0 && saturated > 100, "direct form",
-               bench::format("%.0f outputs against the direct-form sum, %.0f differ, %.0f at the limits", compared, wrong, saturated));
+               bench::format("%.0f outputs against the truncated direct-form sum, %.0f differ, %.0f at the limits", compared, wrong, saturated));
+  std::printf("error against the exact sum over %llu words: mean %+.4f LSB, rms %.4f LSB\n",
+              static_cast<unsigned long long>(counted), bias, rms);
+  checks.check(counted > 100000 && std::fabs(bias) <= 0.02, "bias", bench::format("mean error %+.4f LSB, limit 0.02 LSB", bias));
+  checks.check(counted > 100000 && rms <= noise_limit, "noise", bench::format("rms error %.4f LSB, limit %.2f LSB", rms, noise_limit));
+
+  // Every word value once, in a scrambled order, so that each node of the product graph
+  // meets every residue of its low bits.
+  std::printf("every 18-bit word against the model\n");
+  for (int n = 0; n < 4; n++) bench->step(true, false, false, false, 0, out);
+  const uint64_t before_sweep = bench->mismatches;
+  for (uint32_t n = 0; n < (1u << 18); n++) {
+    const int32_t word = static_cast<int32_t>((n * 40503u) & 0x3FFFFu) - 131072;
+    bench->step(false, true, n & 1, (n & 2) == 0, word, out);
+  }
+  checks.check(bench->mismatches == before_sweep, "every word",
+               bench::format("%.0f mismatching clocks over 262144 words", bench->mismatches - before_sweep));
 
   // tones through the RTL
   std::printf("frequency response from complex tones of amplitude 120000\n");
