@@ -17,7 +17,7 @@ package filters_pkg;
   localparam int DECIMATOR_GUARD = 2;
   localparam int DECIMATOR_ROUNDING = 7;
   localparam int DECIMATOR_NODES = 25;
-  localparam int DECIMATOR_GRAPH_CUT = 2;
+  localparam int DECIMATOR_GRAPH_CUT = 1;
   localparam int FARROW_BRANCHES = 4;
   localparam int FARROW_TAPS = 6;
   localparam int GRID_FARROW_SHIFT = 16;
