@@ -104,24 +104,63 @@ in_sample          in     18      from ``out_sample``
 out                out    37      ``iq_t``, 20 MS/s, I and Q together
 =================  =====  ======  ===============================================
 
-The decimator computes the 31-tap filter of the filters section exactly,
-y = sat18((Σ h[i]·x[2j−i] + 2¹⁸) >>> 19), for every sample marked by
-``in_keep``, so x[2j] is a kept sample. The words enter one interleaved line
-of 61 registers, so the even positions always hold the component of the
-newest word. One folded network of 16 constant multipliers serves I in one
-clock and Q in the next. The folded pairs are registered, each product is
-formed in the next clock and registered at its root, and the 16 products are
-summed in two stages of two adder levels each. The first level of each stage
-forms its LSB apart and adds the bits above it with the carry in, because
-Yosys would otherwise merge the two chained adders into a carry-save tree in
-LUTs. The rounded and saturated result is registered once more, which keeps
-the output on the clock parity that the direct path expects.
+The decimator computes the truncated 31-tap filter of the filters section,
+y = sat18((R + Σ s[i]·⌊\|h[i]\|·x[2j−i] / 2¹⁷⌋) >>> 2), for every sample
+marked by ``in_keep``, so x[2j] is a kept sample. It is built in transposed
+form, so every product takes the same input word and the 16 products come
+from the one shared adder graph of the filters section.
+
+Each word passes two input registers, of which the first only keeps the
+latency. Graph level 1 is formed from the second and registered, levels 2 to
+5 follow, and the 16 truncated products are registered. A chain of 30 stages
+then sums them. Stage i holds the partial sum of taps i to 30 in two
+registers, one for the component of the word just taken and one for the
+other, and on every valid word it adds its product to the waiting sum of
+stage i + 1 and swaps the two. A stage therefore meets the same component
+every second word, and the interleaved stream needs no multiplexer. Stage 30
+adds R, tap 0 closes the sum in a register of its own, and the guard bits are
+dropped and the result saturated into another register, which keeps the
+output on the clock parity that the direct path expects.
+
+Tap i meets the word 2i valid words back, whatever the gaps between valid
+words, and ``in_quadrature`` is used only to pair the outputs. Each output
+therefore holds only its own component as long as I and Q words alternate,
+which the demodulator guarantees.
+
+The graph forms each node from two others with one adder. Where the second
+operand is shifted, the bits below the shift pass straight from the first
+operand and the adder spans only the bits above them. Where a node is
+normalized instead, its LSB is formed apart and the rest added with the carry
+in. Both forms also keep Yosys from merging chained nodes into a carry-save
+tree in LUTs.
 
 ``out.valid`` is high for one clock, 7 clocks after the Q word of a kept
 sample, and then carries that sample's I and Q. With the demodulator's
 cadence this is one clock in four, in clocks with ``timing.phase = 1``. Reset
-clears the line and the held I word, so the first outputs after a reset see
-zeros in place of older samples.
+loads every chain register with R, which equals zeros in place of older
+samples, and clears the held I word. A Q word whose I word arrived during
+reset is paired with that cleared word.
+
+=====================  ==========  ======  =====  ======  ======
+Decimator              Fmax (MHz)  CCU2C   LUT4   LUTs    FFs
+=====================  ==========  ======  =====  ======  ======
+folded direct form     141.4       947     218    2,442   2,123
+transposed form        130.8       581     74     1,458   1,469
+=====================  ==========  ======  =====  ======  ======
+
+Both rows come from ``yosys -p "read_slang rtl/otfb_pkg.sv
+rtl/generated/filters_pkg.sv rtl/constant_multiplier.sv rtl/decimator.sv
+--top decimator; synth_ecp5 -top decimator -json d.json"`` and ``timeout 1500
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 107
+--placer static --json d.json``. CCU2C and LUT4 are the Yosys cell counts,
+LUTs the placed TRELLIS_COMB cells and FFs the placed TRELLIS_FF cells. The
+folded direct form was the previous design, with a 61-word line, 15 folding
+adders, 16 constant multipliers of 74 CSD digits in all and a 38-bit adder
+tree. Counted as LUT4 plus two per CCU2C, the transposed form needs 1,236
+LUT equivalents against 2,112, which is 41 % fewer, and 31 % fewer flip-flops.
+Of its flip-flops, 1,068 sit in the chain. None of them uses a MULT18X18D.
+Registering the graph after level 2 instead gives 165.2 MHz with 1,570 FFs,
+and registering only the sample gives 110.9 MHz with 1,450 FFs.
 
 Direct path
 -----------
@@ -233,18 +272,14 @@ Unit             Fmax (MHz)  LUTs    FFs     EBR     MULT18
 ===============  ==========  ======  ======  ======  ========
 oscillator       174.4       251     240     1       1
 demodulator      183.0       300     318     1       2
-decimator        141.4       2,442   2,123   0       0
+decimator        130.8       1,458   1,469   0       0
 direct_path      164.1       510     397     0       1
 remodulator      181.1       552     469     1       2
 ===============  ==========  ======  ======  ======  ========
 
-A channel's share is 3,804 LUTs, 2 EBR and 5 MULT18X18D. The decimator
-alone is about 1,040 LUTs above the plan's estimate of 1,400 for the
-demodulator and decimator together. Its first version registered every
-adder level and each product twice (217.3 MHz, 2,407 LUTs, 3,257 FFs). Its
-61-word line now holds about half of its flip-flops. Its 16 constant multipliers hold 74 canonical signed
-digits and are used in only two clocks of four, because each coefficient
-meets only one I and one Q word per output.
+A channel's share is 2,820 LUTs, 2 EBR and 5 MULT18X18D. The demodulator and
+the decimator together take 1,758 LUTs, about 360 above the plan's estimate of
+1,400. The decimator's own figures are in its section.
 
 Verification
 ------------
@@ -262,9 +297,11 @@ oscillator     rms error against the exact 32-bit phase         −101.4 dBc, li
 oscillator     worst spur at 4.5, 7, 10, 12.345, 15.5 MHz       −107.1 dBc, limit −100 dBc
 demodulator    I/Q against x·e^(−jP(c−6))·131,071/8192          0.54 LSB rms, 2.69 worst
 demodulator    baseband amplitude of a full-scale tone          65,527
-decimator      every output against the direct-form sum         exact, 413 saturated
-decimator      passband against a delay of 15 samples           −92.4 dB, limit −85 dB
-decimator      stopband from 8.0 to 20 MHz                      −99.7 dB, limit −85 dB
+decimator      every output against the truncated direct form   exact, 413 saturated
+decimator      mean and rms error against the exact sum         −0.0018 and 0.491 LSB, limits 0.02 and 0.5
+decimator      every 18-bit word against the model              exact
+decimator      passband against a delay of 15 samples           −91.7 dB, limit −85 dB
+decimator      stopband from 8.0 to 20 MHz                      −98.9 dB, limit −85 dB
 direct_path    every output against the gain and filter rules   exact
 direct_path    passband against a delay of 13 clocks            −94.4 dB, limit −85 dB
 direct_path    image at 20 MHz ± 1 MHz                          −94.4 dBc, limit −85 dBc

@@ -65,26 +65,65 @@ Decimator
 
 The decimator is a 31-tap symmetric FIR, h[30−i] = h[i]. ``DECIMATOR_COEFF``
 holds h[0] to h[15] with the centre tap h[15] last. The coefficients sum to
-exactly 2¹⁹, so the DC gain is one. Each output is
+exactly 2¹⁹, so the DC gain is one. Every product is truncated 17 bits down
+before the sum, and each output is
 
-y[j] = sat18((Σ h[i]·x[2j−i] + 2¹⁸) >>> 19), with i from 0 to 30,
+y[j] = sat18((R + Σ s[i]·⌊\|h[i]\|·x[2j−i] / 2¹⁷⌋) >>> 2), with i from 0 to 30,
 
-where x is the 40 MS/s input of 18 bits and sat18 clamps to −131,072 and
-131,071. The sum of \|h[i]\| is 1.268·2¹⁹, so a 38-bit accumulator holds the
-exact sum and the output can exceed 18 bits only for inputs near full scale
-that follow the signs of h. The group delay is 15 input samples (375 ns).
+where x is the 40 MS/s input of 18 bits, s[i] is the sign of h[i], ⌊ ⌋ rounds
+towards minus infinity, R = ``DECIMATOR_ROUNDING`` = 7 and sat18 clamps to
+−131,072 and 131,071. The 17 bits are ``DECIMATOR_SHIFT`` less the two guard
+bits of ``DECIMATOR_GUARD``. The group delay is 15 input samples (375 ns).
 
-The design is equiripple with a passband of 0 to 1.0 MHz (weight 1) and a
-stopband from 8.0 MHz to 20 MHz (weight 4). After rounding, a local search
-moves one or two outer coefficients at a time by at most 8, with the centre
-tap keeping the sum at 2¹⁹, as long as the total CSD count falls, the
-stopband from 8.0 MHz stays below −98 dB and the passband deviation below
-−89 dB. The specification asks for the
-stopband from 8.6 MHz, which is the lowest grid rate less the band, so that
-nothing folds into the band on the grid. The stopband starts at 8.0 MHz
-instead because the demodulation image of a tone at 3.5 MHz on a 4.5 MHz
-carrier falls at −8.0 MHz, and the grid would fold it to 1.6 MHz, which the
-return resampler passes to the DAC.
+For a sample that is uniform over its 18 bits, the floor of \|h\|·x/2¹⁷ drops
+(1 − 2^(z−17))/2 on average, where z is the number of trailing zero bits of
+h. Over the 21 positive taps, whose drops lower the sum, and the 10 negative
+taps, whose drops raise it, the mean error is E = −5.4994 units of 2¹⁷. The
+final shift adds half a unit on average, so R = ⌊2 − E⌋ = 7 leaves a mean
+error of +0.0001 LSB against the exact value Σ h[i]·x[2j−i]/2¹⁹. The rms error
+is 0.489 LSB, against 0.289 LSB for exact rounding. Relative to the baseband
+amplitude of a full-scale tone (65,528), this noise lies 99.5 dB down.
+
+The sum of \|h[i]\| is 1.268·2¹⁹, so the truncated sum needs 21 bits and the
+output can exceed 18 bits only for inputs near full scale that follow the
+signs of h. ``DECIMATOR_CHAIN_WIDTH[i]`` is the width that holds the partial
+sum of taps i to 30 with R for every input, from 7 bits at tap 30 to 21 at
+tap 0.
+
+The products of one sample by the 16 coefficients come from one shared adder
+graph. Node 0 is the sample. Node n, for n from 1 to ``DECIMATOR_NODES`` − 1,
+forms
+
+node[n] = (node[LEFT] ± (node[RIGHT] << SHIFT)) >> NORMALIZE,
+
+with the fields ``DECIMATOR_NODE_LEFT``, ``_RIGHT``, ``_SHIFT``, ``_SUBTRACT``
+(1 for the minus sign) and ``_NORMALIZE``. Either SHIFT or NORMALIZE is zero.
+The result is the odd fundamental ``DECIMATOR_NODE_VALUE[n]`` times the sample,
+exactly, in ``DECIMATOR_NODE_WIDTH[n]`` bits, and ``DECIMATOR_NODE_LEVEL[n]``
+is its depth in adders. Coefficient k is node ``DECIMATOR_TERM_NODE[k]``
+shifted left by ``DECIMATOR_TERM_SHIFT[k]``, so its truncated product is that
+node shifted right by 17 − ``DECIMATOR_TERM_SHIFT[k]``, in
+``DECIMATOR_TERM_WIDTH[k]`` bits. The graph is exact, so the formula above
+alone defines the arithmetic. ``DECIMATOR_GRAPH_CUT`` = 1 is the last level
+that the decimator forms before its graph register.
+
+The script builds the graph greedily and deterministically. It adds any
+fundamental that one adder can reach from the nodes built so far, shallowest
+and cheapest first, and otherwise the one-adder value that brings the most
+remaining fundamentals within one adder. The result has 24 adders in 5
+levels, where 16 separate CSD multipliers would need 58.
+
+The coefficients are an equiripple design with a passband of 0 to 1.0 MHz
+(weight 1) and a stopband from 8.0 MHz to 20 MHz (weight 4). After rounding,
+a local search moves one or two outer coefficients at a time by at most 8,
+with the centre tap keeping the sum at 2¹⁹, as long as the total CSD count
+falls, the stopband from 8.0 MHz stays below −98 dB and the passband
+deviation below −89 dB. The specification asks for the stopband from 8.6 MHz,
+which is the lowest grid rate less the band, so that nothing folds into the
+band on the grid. The stopband starts at 8.0 MHz instead because the
+demodulation image of a tone at 3.5 MHz on a 4.5 MHz carrier falls at
+−8.0 MHz, and the grid would fold it to 1.6 MHz, which the return resampler
+passes to the DAC.
 
 ============================  ============
 Decimator figure              Value
@@ -95,7 +134,15 @@ stopband from 8.0 MHz         −98.0 dB
 stopband from 8.6 MHz         −98.0 dB
 stopband from 19.0 MHz        −101.1 dB
 CSD digits, 16 coefficients   74
+product graph                 24 adders
+mean error, 200,000 samples   −0.0009 LSB
+rms error, 200,000 samples    0.488 LSB
 ============================  ============
+
+The response figures are those of the coefficients. The error figures come
+from the formula above on 200,000 uniform random samples, against the exact
+sum, leaving out outputs at the limits. The script fails if the mean error
+exceeds 0.02 LSB or the rms error 0.5 LSB.
 
 =====  ========  ===  =====  ========  ===
 i      h[i]      CSD  i      h[i]      CSD
@@ -293,6 +340,11 @@ a window and without a DC term. The SNR is the power of the fit over the
 power of the output minus the fit. The script prints the SNR per case, and
 also without the two 14-bit quantizations, and exits non-zero if any case
 falls below the specification's 72 dB.
+
+The script keeps the decimator in exact arithmetic. The truncation of the
+decimator section adds noise 99.5 dB below the tone, which changes the
+figures by less than 0.1 dB. The top-level testbench measures the chain with
+every word as the hardware forms it.
 
 =============  ============  ========  ======================
 Carrier (MHz)  Offset (MHz)  SNR (dB)  Without 14-bit (dB)
