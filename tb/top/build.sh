@@ -3,7 +3,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
+# OTFB_TB_COVERAGE=1 builds a separate bench with line coverage
+coverage=${OTFB_TB_COVERAGE:-0}
 out=build/top/bench
+[[ $coverage == 1 ]] && out=build/coverage/bench
 mkdir -p "$out"
 
 # check the tools
@@ -39,6 +42,13 @@ for file in rtl/*_pkg.sv rtl/*.sv; do
 done
 sources+=(sim/ecp5/*.v tb/top/tb_top.sv)
 cxx_extra=()
+coverage_flags=()
+if [[ $coverage == 1 ]]; then
+  sources+=(tb/top/coverage_dump.sv)
+  cxx_extra+=(tb/top/coverage_dump.cpp)
+  coverage_flags=(--coverage-line)
+  echo "top: line coverage build in $out"
+fi
 for file in "${extra[@]}"; do
   case $file in
     *.cpp) cxx_extra+=("$file") ;;
@@ -51,7 +61,7 @@ done
 echo "top: building the bench with Verilator"
 cxx_sources=(tb/top/tb_main.cpp tb/top/bench.cpp tb/top/scenario.cpp tb/top/sources.cpp tb/top/revolution.cpp
              tb/top/probe.cpp tb/top/link_word.cpp tb/top/measure.cpp tb/top/figures.cpp model/*.cpp "${cxx_extra[@]}")
-verilator --cc --exe --build --timing -j "$(nproc)" -O3 \
+verilator --cc --exe --build --timing -j "$(nproc)" -O3 "${coverage_flags[@]}" \
   -Wall -Wno-fatal --timescale 1ps/1ps --top-module tb_top -Itb/top \
   --x-assign fast --x-initial fast \
   -CFLAGS "-std=c++17 -O2 -I$PWD/tb/top ${include_extra:-} -I$PWD/model" \
