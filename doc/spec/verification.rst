@@ -349,6 +349,128 @@ stayed within +0.150 to +0.333 ns, the carrier phase within −0.119° to
 that h = 77 run still took the carrier at t and failed at −47 dBc, which led
 to the second fit described above. The sweeps were not run to their end.
 
+Line coverage
+-------------
+
+The release needs the top-level testbench to reach 90% of the RTL's lines.
+You measure it with ``tb/top/run_coverage``, which builds a second bench
+into ``build/coverage/bench`` with Verilator's ``--coverage-line`` (line and
+branch points, no toggle points), runs the CI scenarios of
+``tests/cases/top/`` on it and merges the data of every scenario with
+``verilator_coverage``. Give it scenario files as arguments to measure
+another set. The normal build in ``build/top/bench`` is not changed. Each
+scenario writes its data from a final block bound into ``tb_top``, so a
+scenario that crashes leaves no data file, and the run fails.
+
+``scripts/coverage_report.py`` reads the merged data and prints the figure
+per file and in total. A line counts when it belongs to at least one line or
+branch point of a file in ``rtl/``, and it is reached when any of those
+points, in any instance, counted at least once. The script fails below the
+limit, and it also fails on data it cannot parse, on data without any point
+in ``rtl/`` and on a build folder in which it finds no point. Run on an empty
+file, a file of text and a file cut off in mid-line, it failed each time.
+
+======================================  =====================================================
+Output                                  Contents
+======================================  =====================================================
+``build/coverage/report.txt``           the table per file and the total
+``build/coverage/uncovered.txt``        every line that counts and was never reached, and
+                                        every line left out as uncounted, with its source
+``build/coverage/annotated/``           the sources annotated by ``verilator_coverage``
+``build/coverage/merged.info``          the same data in lcov format
+======================================  =====================================================
+
+Three kinds of line are left out of the figure.
+
+* The simulation models in ``sim/ecp5/`` and the bench in ``tb/``, because
+  they are not part of the design.
+* Lines between ```ifndef SYNTHESIS`` and its ```endif``, which hold the
+  units' own simulation checkers (41 lines).
+* Lines whose points the generated model never increments (76 lines). The
+  script finds them in the C++ of the coverage build. They are the constant
+  functions that size the shift-and-add networks and the Farrow bank, which
+  run only at elaboration, and the taken branch of an ``if (...) return``
+  inside a function. Verilator 5.046 places that branch's increment after the
+  jump out of the function, so it can never count. The saturating returns of
+  ``comb``, ``direct_path`` and ``remodulator`` are of this kind, and the
+  figure says nothing about whether saturation was exercised.
+
+Points in packages (the functions of ``bridge_pkg``, ``farrow_pkg`` and
+``otfb_pkg``) are declared in the generated model but never written to the
+data, so they are neither counted nor left out.
+
+Result
+~~~~~~
+
+At commit fd49943 the 15 CI scenarios reach 1677 of 2130 lines, which is
+78.7% against the specification's 90%. The limit is not met. The run takes
+about 30 s after a 60 s build on 15 cores.
+
+====================================  =======  =====  =======
+Files                                 Reached  Lines  Percent
+====================================  =======  =====  =======
+``bridge_*.sv``, ``host_bridge.sv``   348      760    45.8
+Rest of ``rtl/``                      1329     1370   97.0
+Total                                 1677     2130   78.7
+====================================  =======  =====  =======
+
+The bridge is the cause. Every register access of the bench is forced onto
+the register file's host port, and the RGMII receive pins stay idle, so the
+bridge's reached lines are its resets and idle states. The limit needs 1917
+lines, 240 more than are reached, and only 41 lines outside the bridge are
+left unreached. The bench therefore has to send frames through the
+bridge, or the coverage of the bridge's own unit testbench, which does, has
+to be merged, before the figure can reach 90%.
+
+These lines are not reached, apart from the bridge's frame paths.
+
+====================================  ==================================================
+Lines                                 Reason
+====================================  ==================================================
+``register_file`` (22 lines)          Status reads, bad addresses, the host trip and
+                                      writes to read-only registers. The scenario
+                                      language has no general register access.
+``postmortem_channel`` 45, 52, 67     Readback of the store, which goes through the
+                                      bridge's capture port.
+``postmortem`` 82                     A new freeze in the few eth_tx clocks in which a
+                                      release waits for its acknowledge to be withdrawn.
+``postmortem`` 107                    A write while the lock is lost. The store is
+                                      frozen whenever the tag is not locked, and only a
+                                      change of ``tag_offset`` unlocks without a dsp
+                                      reset, which no scenario does.
+``postmortem`` 85, ``adc_fifo`` 215   The default branch of a state case. Unreachable,
+                                      because the unused encoding is never entered.
+``decimator`` 32 to 43,               Elaboration functions that Verilator keeps as
+``constant_multiplier`` 43, 45, 46    run-time code but never calls with these values.
+                                      They build no logic.
+``timing_engine`` 315                 The lock integral at its negative limit, which
+                                      takes a frequency error beyond 50 ppm held for
+                                      several milliseconds.
+``host_bridge`` 213                   The PHY reset release, 2,097,152 eth_tx clocks
+                                      (16.8 ms) after start-up.
+====================================  ==================================================
+
+Three short scenarios were added to the CI set for lines that it did not
+reach. Their fault times are tuned to windows of a few hundred nanoseconds,
+so run ``tb/top/run_coverage`` again after a change of the ADC crossing's or
+the guard's timing, and retune them if ``adc_fifo`` or ``guard`` lose lines.
+
+====================  ==============================================================
+Scenario              What it adds
+====================  ==============================================================
+adc_starts            The bit clock stops while the crossing is armed for its first
+                      start (the start is abandoned), and again just before the fill
+                      check of a restart (the check fails and is retried, and
+                      ``ADC_STATUS`` reports one retry).
+reference_switch      The reference is lost again 126.6 µs after its first return,
+                      while the guard waits after selecting the PLL. The guard
+                      leaves, keeps the dsp domain in reset, and the image runs
+                      normally after the second return.
+tag_late              A tag 1.9 grid samples late is good. One 2.6 samples late is a
+                      tag fault, a clear is refused until the next good tag and
+                      accepted after it.
+====================  ==============================================================
+
 Not covered
 -----------
 
