@@ -445,9 +445,11 @@ Lines                                 Reason
                                       They build no logic.
 ``timing_engine`` 315                 The lock integral at its negative limit, which
                                       takes a frequency error beyond 50 ppm held for
-                                      several milliseconds.
+                                      several milliseconds. Reached by
+                                      ``full/reference_offset_long``.
 ``host_bridge`` 213                   The PHY reset release, 2,097,152 eth_tx clocks
-                                      (16.8 ms) after start-up.
+                                      (16.8 ms) after start-up. Reached by
+                                      ``full/reference_offset_long``.
 ====================================  ==================================================
 
 Three short scenarios were added to the CI set for lines that it did not
@@ -470,6 +472,13 @@ tag_late              A tag 1.9 grid samples late is good. One 2.6 samples late 
                       tag fault, a clear is refused until the next good tag and
                       accepted after it.
 ====================  ==============================================================
+
+``full/reference_offset_long`` runs the reference 55 ppm fast for 19 ms, which
+is beyond the lock's trim range of 49.6 ppm. The integral and the trim reach
+their limits, the one-turn figures still pass at 10 ms, and at 17.5 ms the tag
+leaves its window and RF-off is raised, as the trim range predicts. It is not
+part of the CI set, takes about 4 minutes with coverage, and reaches the two
+lines marked above.
 
 Not covered
 -----------
