@@ -28,6 +28,7 @@ rtl/farrow_pipeline.sv
 rtl/grid_resampler.sv
 rtl/comb_history.sv
 rtl/comb.sv
+rtl/return_sets.sv
 rtl/return_resampler.sv
 rtl/channel.sv
 rtl/postmortem_channel.sv

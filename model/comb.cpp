@@ -62,22 +62,9 @@ void comb::clock(const combInputs& in, combOutputs& out) {
     }
     next.a_data = s_.clearing ? 0 : farrow::saturate(total);
 
-    // port B
-    next.request[3] = s_.request[2];
-    next.request[2] = s_.request[1];
-    next.request[1] = in.read_enable;
-    next.blank[3] = s_.blank[2];
-    next.blank[2] = s_.blank[1];
-    next.blank[1] = s_.clearing;
-    next.b_enable = in.read_enable || s_.request[1];
-    if (in.read_enable) next.request_index = in.read_index & 0x1FF;
-    next.b_address = in.read_enable ? ((in.read_index & 0x1FF) << 1) : ((s_.request_index << 1) | 1);
-    if (s_.request[2]) next.held_i = s_.b_q;
-    next.read_valid = s_.request[3];
-    if (s_.request[3]) {
-      next.read_i = s_.blank[3] ? 0 : s_.held_i;
-      next.read_q = s_.blank[3] ? 0 : s_.b_q;
-    }
+    // y[n] as written
+    next.out_valid = s_.slot[5];
+    if (s_.slot[5]) next.out_i = s_.a_data;
 
     // copy for the post-mortem store
     next.copy_valid = in.in.valid;
@@ -86,13 +73,13 @@ void comb::clock(const combInputs& in, combOutputs& out) {
 
     // turn buffer, reads see the contents before this edge
     if (s_.a_enable && !s_.a_write) next.a_q = memory_[s_.a_address];
-    if (s_.b_enable) next.b_q = memory_[s_.b_address];
     if (s_.a_enable && s_.a_write) memory_[s_.a_address] = s_.a_data;
 
     s_ = next;
   }
 
-  out.read_data = {s_.read_valid, static_cast<int32_t>(s_.read_i), static_cast<int32_t>(s_.read_q)};
+  out.out = {s_.out_valid, static_cast<int32_t>(s_.out_i), static_cast<int32_t>(s_.a_data)};
+  out.out_index = s_.index;
   out.comb_input = {s_.copy_valid, static_cast<int32_t>(s_.copy_i), static_cast<int32_t>(s_.copy_q)};
 }
 

@@ -17,12 +17,11 @@ struct combInputs {
   channel_config_t settings;
   iq_t in;
   uint16_t in_index = 0;
-  bool read_enable = false;
-  uint16_t read_index = 0;
 };
 
 struct combOutputs {
-  iq_t read_data;
+  iq_t out;
+  uint16_t out_index = 0;
   iq_t comb_input;
 };
 
@@ -46,14 +45,8 @@ class comb {
     bool a_enable = false, a_write = false;
     uint16_t a_address = 0;
     int64_t a_data = 0, a_q = 0;
-    std::array<bool, 4> request{};  // [1..3]
-    std::array<bool, 4> blank{};
-    bool b_enable = false;
-    uint16_t request_index = 0;
-    uint16_t b_address = 0;
-    int64_t b_q = 0, held_i = 0;
-    bool read_valid = false;
-    int64_t read_i = 0, read_q = 0;
+    bool out_valid = false;
+    int64_t out_i = 0;
     bool copy_valid = false;
     int64_t copy_i = 0, copy_q = 0;
   };

@@ -81,8 +81,6 @@ struct Channel {
     turn_in.settings = settings;
     turn_in.in = grid_out.out;
     turn_in.in_index = grid_out.out_index;
-    turn_in.read_enable = back_out.read_enable;
-    turn_in.read_index = back_out.read_index;
 
     direct_pathInputs direct_in;
     direct_in.rst = rst;
@@ -92,7 +90,8 @@ struct Channel {
     return_resamplerInputs back_in;
     back_in.rst = rst;
     back_in.timing = timing;
-    back_in.read_data = turn_out.read_data;
+    back_in.in = turn_out.out;
+    back_in.in_index = turn_out.out_index;
 
     remodulatorInputs remod_in;
     remod_in.rst = rst;
@@ -250,11 +249,11 @@ OtfbChannelTaps OtfbModel::taps(int channel) const {
   t.grid_i = c.grid_out.out.i;
   t.grid_q = c.grid_out.out.q;
   t.grid_index = c.grid_out.out_index;
-  t.read_enable = c.back_out.read_enable;
-  t.read_index = c.back_out.read_index;
-  t.read_valid = c.turn_out.read_data.valid;
-  t.read_i = c.turn_out.read_data.i;
-  t.read_q = c.turn_out.read_data.q;
+  t.read_enable = c.back.read_enable();
+  t.read_index = c.back.read_index();
+  t.read_valid = c.turn_out.out.valid;
+  t.read_i = c.turn_out.out.i;
+  t.read_q = c.turn_out.out.q;
   t.direct_valid = c.direct_out.out.valid;
   t.direct_i = c.direct_out.out.i;
   t.direct_q = c.direct_out.out.q;

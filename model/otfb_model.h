@@ -72,9 +72,9 @@ struct OtfbChannelTaps {
   bool grid_valid = false;
   int32_t grid_i = 0, grid_q = 0;
   uint32_t grid_index = 0;
-  bool read_enable = false;
+  bool read_enable = false;  // set read request of the return resampler
   uint32_t read_index = 0;
-  bool read_valid = false;
+  bool read_valid = false;   // comb output
   int32_t read_i = 0, read_q = 0;
   bool direct_valid = false;
   int32_t direct_i = 0, direct_q = 0;

@@ -5,7 +5,8 @@
 namespace otfb {
 
 void return_resampler::reset() {
-  bank_.reset();
+  sets_.reset();
+  sets_out_ = {};
   horner_.reset();
   s_ = state_t{};
 }
@@ -14,43 +15,32 @@ void return_resampler::clock(const return_resamplerInputs& in, return_resamplerO
   if (in.rst) {
     reset();
   } else {
-    const farrow::subfilter_set_t set = bank_.set();
     const uint32_t delayed = s_.mu_line[(s_.slot - (kCaptureDelay + 1)) & 15];
     const int64_t mu = int64_t{delayed & 0x3FFFF} - (int64_t{1} << 17);
 
     state_t next = s_;
     next.strobe = in.timing.out_strobe;
-    next.base = in.timing.out_base & 0x1FF;
+    next.target = (in.timing.out_base + 3) & 0x1FF;
     next.slot = (s_.slot + 1) & 15;
     next.mu_line[s_.slot] = in.timing.out_mu & 0x3FFFF;
 
-    // fetch so that the newest tap follows out_base + 3
-    const uint16_t target = (s_.base + 3) & 0x1FF;
-    const uint16_t distance = (target - s_.newest) & 0x1FF;
-    next.read_enable = false;
-    if (s_.strobe) {
-      if (!s_.primed || distance > farrow::kTaps) {
-        next.primed = true;
-        next.newest = (target - (farrow::kTaps - 1)) & 0x1FF;
-        next.read_enable = true;
-        next.read_index = next.newest;
-      } else if (distance != 0) {
-        next.newest = (s_.newest + 1) & 0x1FF;
-        next.read_enable = true;
-        next.read_index = next.newest;
-      }
-    }
-
     next.strobe_delay[1] = s_.strobe;
     for (int n = 2; n <= kCaptureDelay; n++) next.strobe_delay[n] = s_.strobe_delay[n - 1];
+    next.target_delay[1] = s_.target;
+    for (int n = 2; n < kReadDelay; n++) next.target_delay[n] = s_.target_delay[n - 1];
 
-    horner_.clock(s_.strobe_delay[kCaptureDelay], set, mu);
-    bank_.clock(in.read_data.valid, in.read_data.i, in.read_data.q);
+    // the pipeline loads the set shown during this clock
+    horner_.clock(s_.strobe_delay[kCaptureDelay], sets_out_.set, mu);
+
+    return_setsInputs sets_in;
+    sets_in.in = in.in;
+    sets_in.in_index = in.in_index;
+    sets_in.read_enable = read_enable();
+    sets_in.read_index = read_index();
+    sets_.clock(sets_in, sets_out_);
     s_ = next;
   }
 
-  out.read_enable = s_.read_enable;
-  out.read_index = s_.read_index;
   out.out = horner_.out();
 }
 

@@ -5,9 +5,9 @@
 #include <array>
 #include <cstdint>
 
-#include "farrow_bank.h"
 #include "farrow_pipeline.h"
 #include "farrow_pkg.h"
+#include "return_sets.h"
 #include "timing_engine.h"
 
 namespace otfb {
@@ -15,42 +15,43 @@ namespace otfb {
 struct return_resamplerInputs {
   bool rst = false;
   timing_t timing;
-  iq_t read_data;
+  iq_t in;
+  uint16_t in_index = 0;
 };
 
 struct return_resamplerOutputs {
-  bool read_enable = false;
-  uint16_t read_index = 0;
   iq_t out;
 };
 
 class return_resampler {
  public:
-  static constexpr int kReadLatency = 4;     // comb read request to read_data
+  static constexpr int kReadDelay = 9;       // out_strobe to the set read
   static constexpr int kHornerLatency = 9;   // pipeline load to out
-  static constexpr int kLatency = 2 + kReadLatency + farrow_bank::kLatency + kHornerLatency;
+  static constexpr int kLatency = kReadDelay + return_sets::kReadLatency + kHornerLatency;
 
   return_resampler() { reset(); }
 
   void reset();
   void clock(const return_resamplerInputs& in, return_resamplerOutputs& out);
 
+  // set read request during the current clock, for locating a mismatch
+  bool read_enable() const { return s_.strobe_delay[kReadDelay - 1]; }
+  uint16_t read_index() const { return s_.target_delay[kReadDelay - 1]; }
+
  private:
-  static constexpr int kCaptureDelay = 1 + kReadLatency + farrow_bank::kLatency;
+  static constexpr int kCaptureDelay = kReadDelay + return_sets::kReadLatency - 1;
 
   struct state_t {
     bool strobe = false;
-    uint16_t base = 0;
-    bool primed = false;
-    uint16_t newest = 0;
-    bool read_enable = false;
-    uint16_t read_index = 0;
-    std::array<bool, kCaptureDelay + 1> strobe_delay{};  // [1..kCaptureDelay]
+    uint16_t target = 0;
+    std::array<bool, kCaptureDelay + 1> strobe_delay{};       // [1..kCaptureDelay]
+    std::array<uint16_t, kReadDelay> target_delay{};          // [1..kReadDelay-1]
     unsigned slot = 0;
     std::array<uint32_t, 16> mu_line{};
   };
 
-  farrow_bank bank_{true};
+  return_sets sets_;
+  return_setsOutputs sets_out_;
   farrow_pipeline horner_;
   state_t s_;
 };

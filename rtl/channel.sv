@@ -34,9 +34,8 @@ module channel
   // comb path on the grid
   iq_t            grid;
   history_index_t grid_index;
-  logic           history_read;
-  history_index_t history_index;
-  iq_t            history_data;
+  iq_t            comb_out;
+  history_index_t comb_out_index;
   iq_t            comb_path;
 
   grid_resampler grid_unit (
@@ -44,12 +43,10 @@ module channel
 
   comb comb_unit (
     .clk, .rst, .timing, .settings, .in(grid), .in_index(grid_index),
-    .read_enable(history_read), .read_index(history_index), .read_data(history_data),
-    .comb_input);
+    .out(comb_out), .out_index(comb_out_index), .comb_input);
 
   return_resampler return_unit (
-    .clk, .rst, .timing, .read_enable(history_read), .read_index(history_index),
-    .read_data(history_data), .out(comb_path));
+    .clk, .rst, .timing, .in(comb_out), .in_index(comb_out_index), .out(comb_path));
 
   // The grid index holds until the next grid slot, at least six clocks on,
   // so it still labels the comb input copy one clock after the grid sample.

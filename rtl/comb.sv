@@ -12,9 +12,8 @@ module comb
   // verilator lint_on UNUSEDSIGNAL
   input  iq_t             in,
   input  history_index_t  in_index,
-  input  logic            read_enable,
-  input  history_index_t  read_index,
-  output iq_t             read_data,
+  output iq_t             out,
+  output history_index_t  out_index,
   output iq_t             comb_input
 );
 
@@ -24,9 +23,6 @@ module comb
   logic [9:0]  a_address;
   logic [17:0] a_data;
   logic [17:0] a_q;
-  logic        b_enable;
-  logic [9:0]  b_address;
-  logic [17:0] b_q;
 
   comb_history history (.*);
 
@@ -132,45 +128,19 @@ module comb
   always_ff @(posedge clk)
     a_data <= clearing ? '0 : saturate(total);
 
-  // port B: I on the clock after the request, Q on the next
-  logic [3:1]     request;
-  logic [3:1]     blank;
-  history_index_t request_index;
-  sample_t        held_i;
+  // y[n] as written, I and Q together on the clock after the Q write
+  logic    out_valid;
+  sample_t out_i;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      request  <= '0;
-      blank    <= '0;
-      b_enable <= 1'b0;
-    end else begin
-      request  <= {request[2:1], read_enable};
-      blank    <= {blank[2:1], clearing};
-      b_enable <= read_enable || request[1];
-    end
+    if (rst) out_valid <= 1'b0;
+    else out_valid <= slot[5];
 
-  always_ff @(posedge clk) begin
-    if (read_enable) request_index <= read_index;
-    b_address <= read_enable ? {read_index, 1'b0} : {request_index, 1'b1};
-    if (request[2]) held_i <= b_q;
-  end
-
-  logic    read_valid;
-  sample_t read_i;
-  sample_t read_q;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) read_valid <= 1'b0;
-    else read_valid <= request[3];
-
-  // reads issued while clearing return zero
   always_ff @(posedge clk)
-    if (request[3]) begin
-      read_i <= blank[3] ? '0 : held_i;
-      read_q <= blank[3] ? '0 : b_q;
-    end
+    if (slot[5]) out_i <= a_data;
 
-  assign read_data = {read_valid, read_i, read_q};
+  assign out       = {out_valid, out_i, a_data};
+  assign out_index = index;
 
   // copy for the post-mortem store
   logic    copy_valid;
@@ -190,14 +160,8 @@ module comb
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk or posedge rst)
-    if (!rst) begin
-      // a read issued while clearing returns zero, so its collision with the sweep is harmless
-      if (a_enable && a_write && b_enable && a_address == b_address && !(request[1] && blank[1]) &&
-          !(request[2] && blank[2]))
-        $error("turn buffer ports collide at address %0d", a_address);
-      if (read_enable && request[1])
-        $error("history reads on consecutive clocks");
-    end
+    if (!rst && in.valid && !clearing && slot != '0)
+      $error("comb inputs less than 6 clocks apart");
 `endif
 
 endmodule

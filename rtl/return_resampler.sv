@@ -10,77 +10,33 @@ module return_resampler
   // verilator lint_off UNUSEDSIGNAL
   input  timing_t        timing,
   // verilator lint_on UNUSEDSIGNAL
-  output logic           read_enable,
-  output history_index_t read_index,
-  input  iq_t            read_data,
+  input  iq_t            in,
+  input  history_index_t in_index,
   output iq_t            out
 );
 
-  localparam int READ_LATENCY   = 4;
-  localparam int SET_LATENCY    = 5;
+  localparam int READ_DELAY     = 9;
+  localparam int SET_LATENCY    = 2;
   localparam int HORNER_LATENCY = 9;
-  localparam int LATENCY        = 2 + READ_LATENCY + SET_LATENCY + HORNER_LATENCY;
+  localparam int LATENCY        = READ_DELAY + SET_LATENCY + HORNER_LATENCY;
 
-  // register the output instant
+  // register the output instant, with the index of its newest tap
   logic           strobe;
-  history_index_t base;
+  history_index_t target;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) strobe <= 1'b0;
     else strobe <= timing.out_strobe;
 
-  always_ff @(posedge clk) base <= timing.out_base;
+  always_ff @(posedge clk) target <= timing.out_base + 9'd3;
 
-  // Fetch so that the newest tap follows out_base + 3, one history sample per output instant.
-  // A read point that moved by more than the tap span, or the first instant after reset, refills.
-  history_index_t target;
-  history_index_t distance;
-  history_index_t newest;
-  logic           primed;
+  // Read the set late, so that the grid sample behind it has had time to reach the set memory.
+  localparam int CAPTURE_DELAY = READ_DELAY + SET_LATENCY - 1;
 
-  assign target   = base + 9'd3;
-  assign distance = target - newest;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      primed      <= 1'b0;
-      newest      <= '0;
-      read_enable <= 1'b0;
-      read_index  <= '0;
-    end else begin
-      read_enable <= 1'b0;
-      if (strobe) begin
-        if (!primed || distance > 9'(TAPS)) begin
-          primed      <= 1'b1;
-          newest      <= target - 9'(TAPS - 1);
-          read_enable <= 1'b1;
-          read_index  <= target - 9'(TAPS - 1);
-        end else if (distance != '0) begin
-          newest      <= newest + 9'd1;
-          read_enable <= 1'b1;
-          read_index  <= newest + 9'd1;
-        end
-      end
-    end
-
-  // subfilter bank per history sample
-  subfilter_set_t set;
-  logic [1:0]     age;
-
-  farrow_bank #(.RETURN(1'b1), .LATENCY(SET_LATENCY)) bank (
-    .clk,
-    .rst,
-    .shift(read_data.valid),
-    .sample_i(read_data.i),
-    .sample_q(read_data.q),
-    .set,
-    .age
-  );
-
-  // delay the instant until its newest set is loaded
-  localparam int CAPTURE_DELAY = 1 + READ_LATENCY + SET_LATENCY;
-
-  logic strobe_delay [1:CAPTURE_DELAY];
+  logic           strobe_delay [1:CAPTURE_DELAY];
+  history_index_t target_delay [1:READ_DELAY-1];
+  logic           read_enable;
+  history_index_t read_index;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -89,6 +45,27 @@ module return_resampler
       strobe_delay[1] <= strobe;
       for (int n = 2; n <= CAPTURE_DELAY; n++) strobe_delay[n] <= strobe_delay[n-1];
     end
+
+  always_ff @(posedge clk) begin
+    target_delay[1] <= target;
+    for (int n = 2; n < READ_DELAY; n++) target_delay[n] <= target_delay[n-1];
+  end
+
+  assign read_enable = strobe_delay[READ_DELAY-1];
+  assign read_index  = target_delay[READ_DELAY-1];
+
+  // subfilter set of every grid sample
+  subfilter_set_t set;
+
+  return_sets sets (
+    .clk,
+    .rst,
+    .in,
+    .in_index,
+    .read_enable,
+    .read_index,
+    .set
+  );
 
   // delay the fraction in LUT RAM, one clock more because it is not registered first
   logic [3:0]  slot;
@@ -114,21 +91,13 @@ module return_resampler
   );
 
 `ifndef SYNTHESIS
-  // Check that an instant which fetched finds its own set, loaded on this clock, and that
-  // every output comes LATENCY clocks after its instant.
-  logic           fetched [1:CAPTURE_DELAY-1];
+  // Check that every output comes LATENCY clocks after its instant.
   logic [LATENCY:1] instant;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      instant <= '0;
-      for (int n = 1; n < CAPTURE_DELAY; n++) fetched[n] <= 1'b0;
-    end else begin
-      instant    <= {instant[LATENCY-1:1], timing.out_strobe};
-      fetched[1] <= read_enable;
-      for (int n = 2; n < CAPTURE_DELAY; n++) fetched[n] <= fetched[n-1];
-      if (strobe_delay[CAPTURE_DELAY] && fetched[CAPTURE_DELAY-1] && age != 2'd0)
-        $error("return resampler set not aligned with its output instant");
+    if (rst) instant <= '0;
+    else begin
+      instant <= {instant[LATENCY-1:1], timing.out_strobe};
       if (out.valid != instant[LATENCY]) $error("return resampler output off its latency");
     end
 `endif

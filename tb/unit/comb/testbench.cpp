@@ -20,13 +20,10 @@
 namespace {
 
 constexpr int kHistory = 512;
-constexpr int kReadLatency = 4;
 constexpr int kClearClocks = 1025;
-// first clock after a slot on which its index may be requested on the read port
-constexpr int kReadBack = 5;
+constexpr int kOutputDelay = 6;  // in valid to out valid
 
-// BAD_INPUT=early_read requests one clock too early, BAD_INPUT=back_to_back adds a request
-// on the clock after each read-back; the comb's own checks must stop the run.
+// BAD_INPUT=crowded sends two grid samples 5 clocks apart; the comb's own check must stop the run.
 std::string bad_input() {
   const char* value = std::getenv("BAD_INPUT");
   return value ? value : "";
@@ -46,12 +43,10 @@ double rule(double feedback, double previous, double gain, double x) {
   return std::min(131071.0, std::max(-131072.0, total));
 }
 
-struct Read {
-  int64_t due;     // clock on which read_data must be valid
+struct Expected {
+  int64_t due;  // clock on which out must be valid
   uint16_t index;
-  bool expect_zero;
-  bool compare;    // against the floating-point comb
-  double i, q;
+  double i, q;  // the floating-point comb
 };
 
 class Bench {
@@ -65,26 +60,32 @@ class Bench {
   }
   ~Bench() { top_->final(); }
 
-  // reset, then the sweep: every read returns zero
+  // reset, then the sweep: grid samples are dropped, and the first turn after it sees zero history
   void clearing() {
     std::printf("phase clearing after reset\n");
     begin_phase();
     reset(3);
-    int reads = 0;
-    for (int64_t n = 0; n < kClearClocks + 600; n++) {
+    settings_.comb_feedback = 100000;
+    settings_.comb_gain = 70000;
+    timing_.period = [](int64_t) { return 6.7; };
+    int dropped = 0;
+    for (int64_t n = 0; n < kClearClocks + 64 * 8; n++) {
       Drive drive;
-      if (n % 3 == 0) {
-        drive.read_enable = true;
-        drive.read_index = static_cast<uint16_t>(random_() % kHistory);
-        drive.expect_zero = true;
-        reads++;
+      const otfb::timing_t t = timing_.step();
+      if (t.grid_fire) {
+        drive.in.valid = true;
+        drive.in_index = t.grid_index;
+        drive.in.i = static_cast<int32_t>(random_() % 262144) - 131072;
+        drive.in.q = static_cast<int32_t>(random_() % 262144) - 131072;
+        if (cycle_ < clear_until_) dropped++;
       }
       tick(drive);
     }
     flush();
-    check(bad_reads_ == 0 && reads > 0, "reads during and after the sweep return zero (" +
-                                            std::to_string(reads) + " reads, " + std::to_string(bad_reads_) +
-                                            " wrong)");
+    check(dropped > 100 && dropped_outputs_ == 0 && bad_outputs_ == 0 && compared_ > 60,
+          "samples in the sweep are dropped, the first turn after it sees zero history (" +
+              std::to_string(dropped) + " dropped, " + std::to_string(compared_) + " compared, " +
+              std::to_string(bad_outputs_ + dropped_outputs_) + " wrong)");
     finish_phase("clearing");
   }
 
@@ -92,6 +93,8 @@ class Bench {
   void impulse() {
     std::printf("phase impulse with a = 0.5, b = 1\n");
     begin_phase();
+    reset(3);
+    for (int n = 0; n < kClearClocks; n++) tick(Drive{});
     settings_.comb_feedback = 1 << 16;
     settings_.comb_gain = 1 << 16;
     timing_.period = [](int64_t) { return 7.3; };
@@ -114,7 +117,7 @@ class Bench {
         }
         slots++;
       }
-      tick(drive, true);
+      tick(drive);
     }
     flush();
 
@@ -134,7 +137,7 @@ class Bench {
     for (const auto& [index, value] : echoes_) {
       if ((index - impulse_slot + kHistory) % 64 != 0 && (value.first != 0 || value.second != 0)) ok = false;
     }
-    check(ok && bad_reads_ == 0, "impulse echoes every 64 samples, halving:" + listing);
+    check(ok && bad_outputs_ == 0, "impulse echoes every 64 samples, halving:" + listing);
     finish_phase("impulse");
   }
 
@@ -145,7 +148,6 @@ class Bench {
     timing_.period = [](int64_t clock) { return 6.25 + 2.08 * (0.5 + 0.5 * std::sin(clock * 1e-4)); };
     int slots = 0;
     int64_t last_in = -100;
-    uint16_t last_index = 0;
     const int64_t length = 120000;
     bool change_settings = false;
     for (int64_t n = 0; n < length; n++) {
@@ -172,20 +174,19 @@ class Bench {
         drive.in.i = extreme ? ((random_() & 1) ? 131071 : -131072) : static_cast<int32_t>(random_() % 262144) - 131072;
         drive.in.q = static_cast<int32_t>(random_() % 262144) - 131072;
         last_in = cycle_;
-        last_index = t.grid_index;
         slots++;
-      } else if ((cycle_ - last_in == 2 && !previous_read_) ||
-                 (bad_input() == "back_to_back" && cycle_ - last_in == kReadBack + 1)) {
-        // a read away from the slot being written
-        drive.read_enable = true;
-        drive.read_index = static_cast<uint16_t>((last_index + 1 + random_() % (kHistory - 1)) % kHistory);
+      } else if (bad_input() == "crowded" && n > length / 2 && cycle_ - last_in == 5) {
+        drive.in.valid = true;
+        drive.in_index = static_cast<uint16_t>((t.grid_index + 1) % kHistory);
       }
-      tick(drive, true);
+      tick(drive);
     }
     flush();
-    check(slots > 1000 && compared_ > 1000 && bad_reads_ == 0,
-          name + ": every slot read back equals the floating-point comb (" + std::to_string(compared_) +
-              " slots, " + std::to_string(bad_reads_) + " wrong, " + std::to_string(saturated_) + " saturated)");
+    check(slots > 1000 && compared_ > 1000 && bad_outputs_ == 0 && dropped_outputs_ == 0,
+          name + ": every slot comes out " + std::to_string(kOutputDelay) +
+              " clocks later with its index and equals the floating-point comb (" + std::to_string(compared_) +
+              " slots, " + std::to_string(bad_outputs_ + dropped_outputs_) + " wrong, " +
+              std::to_string(saturated_) + " saturated)");
     finish_phase(name);
   }
 
@@ -193,14 +194,12 @@ class Bench {
   struct Drive {
     otfb::iq_t in;
     uint16_t in_index = 0;
-    bool read_enable = false;
-    uint16_t read_index = 0;
-    bool expect_zero = false;
   };
 
   void begin_phase() {
     mismatches_ = 0;
-    bad_reads_ = 0;
+    bad_outputs_ = 0;
+    dropped_outputs_ = 0;
     compared_ = 0;
     saturated_ = 0;
     copy_errors_ = 0;
@@ -217,8 +216,7 @@ class Bench {
       Drive drive;
       apply(drive, true);
     }
-    reads_.clear();
-    read_back_.clear();
+    expected_.clear();
     reference_i_.assign(kHistory, 0.0);
     reference_q_.assign(kHistory, 0.0);
     clear_until_ = cycle_ + kClearClocks;
@@ -228,8 +226,8 @@ class Bench {
     for (int n = 0; n < 16; n++) tick(Drive{});
   }
 
-  // one clock; a slot written here is read back as early as the read port allows
-  void tick(Drive drive, bool read_back = false) {
+  // one clock; every accepted slot is expected at the output with the floating-point comb's value
+  void tick(Drive drive) {
     if (drive.in.valid) {
       const bool accepted = cycle_ >= clear_until_;
       if (accepted) {
@@ -242,19 +240,8 @@ class Bench {
         if (std::fabs(yi) >= 131071 || std::fabs(yq) >= 131071) saturated_++;
         reference_i_[n] = yi;
         reference_q_[n] = yq;
-        const int delay = bad_input() == "early_read" ? kReadBack - 1 : kReadBack;
-        if (read_back) read_back_.push_back({cycle_ + delay, n});
+        expected_.push_back({cycle_ + kOutputDelay, n, yi, yq});
       }
-    }
-    if (!read_back_.empty() && read_back_.front().first == cycle_) {
-      if (previous_read_) throw std::runtime_error("read schedule collides");
-      drive.read_enable = true;
-      drive.read_index = read_back_.front().second;
-      read_back_.pop_front();
-      reads_.push_back({cycle_ + kReadLatency, drive.read_index, false, true, reference_i_[drive.read_index],
-                        reference_q_[drive.read_index]});
-    } else if (drive.read_enable) {
-      reads_.push_back({cycle_ + kReadLatency, drive.read_index, drive.expect_zero, false, 0, 0});
     }
     apply(drive, false);
   }
@@ -265,22 +252,18 @@ class Bench {
     in.settings = settings_;
     in.in = drive.in;
     in.in_index = drive.in_index;
-    in.read_enable = drive.read_enable;
-    in.read_index = drive.read_index;
-    previous_read_ = drive.read_enable;
 
     top_->rst = in.rst;
     otfb_tb::pack_settings(top_->settings.data(), in.settings);
     top_->in = otfb_tb::pack_iq(in.in);
     top_->in_index = in.in_index;
-    top_->read_enable = in.read_enable;
-    top_->read_index = in.read_index;
     top_->eval();
     top_->clk = 1;
     top_->eval();
     otfb::combOutputs expected;
     model_.clock(in, expected);
-    const otfb::iq_t data = otfb_tb::unpack_iq(top_->read_data);
+    const otfb::iq_t data = otfb_tb::unpack_iq(top_->out);
+    const uint16_t data_index = top_->out_index;
     const otfb::iq_t copy = otfb_tb::unpack_iq(top_->comb_input);
     top_->clk = 0;
     top_->eval();
@@ -292,34 +275,37 @@ class Bench {
 
     // outputs after this edge are valid during the next clock
     const int64_t during = cycle_ + 1;
-    if (data.valid != expected.read_data.valid ||
-        (data.valid && (data.i != expected.read_data.i || data.q != expected.read_data.q)) ||
+    if (data.valid != expected.out.valid ||
+        (data.valid && (data.i != expected.out.i || data.q != expected.out.q || data_index != expected.out_index)) ||
         copy.valid != expected.comb_input.valid ||
         (copy.valid && (copy.i != expected.comb_input.i || copy.q != expected.comb_input.q))) {
       if (mismatches_ < 5)
-        std::printf("  clock %lld: RTL read %d %d %d, model %d %d %d\n", static_cast<long long>(cycle_), data.valid,
-                    data.i, data.q, expected.read_data.valid, expected.read_data.i, expected.read_data.q);
+        std::printf("  clock %lld: RTL out %d %d %d, model %d %d %d\n", static_cast<long long>(cycle_), data.valid,
+                    data.i, data.q, expected.out.valid, expected.out.i, expected.out.q);
       mismatches_++;
     }
     if (copy.valid != drive.in.valid || (copy.valid && (copy.i != drive.in.i || copy.q != drive.in.q)))
       copy_errors_++;
 
-    if (!reset && data.valid) {
-      if (reads_.empty() || reads_.front().due != during) {
-        bad_reads_++;
-      } else {
-        const Read read = reads_.front();
-        reads_.pop_front();
-        if (read.expect_zero && (data.i != 0 || data.q != 0)) bad_reads_++;
-        if (read.compare) {
+    if (!reset) {
+      while (!expected_.empty() && expected_.front().due < during) {
+        expected_.pop_front();
+        dropped_outputs_++;
+      }
+      if (data.valid) {
+        if (expected_.empty() || expected_.front().due != during) {
+          bad_outputs_++;
+        } else {
+          const Expected slot = expected_.front();
+          expected_.pop_front();
           compared_++;
-          if (data.i != read.i || data.q != read.q) {
-            if (bad_reads_ < 5)
-              std::printf("  index %u: read %d %d, floating-point comb %.0f %.0f\n", read.index, data.i, data.q,
-                          read.i, read.q);
-            bad_reads_++;
+          if (data.i != slot.i || data.q != slot.q || data_index != slot.index) {
+            if (bad_outputs_ < 5)
+              std::printf("  index %u: out %d %d #%u, floating-point comb %.0f %.0f\n", slot.index, data.i, data.q,
+                          data_index, slot.i, slot.q);
+            bad_outputs_++;
           }
-          echoes_[read.index] = {data.i, data.q};
+          echoes_[slot.index] = {data.i, data.q};
         }
       }
     }
@@ -332,13 +318,11 @@ class Bench {
   std::mt19937_64 random_;
   otfb::channel_config_t settings_;
   std::vector<double> reference_i_, reference_q_;
-  std::deque<Read> reads_;
-  std::deque<std::pair<int64_t, uint16_t>> read_back_;
+  std::deque<Expected> expected_;
   std::map<uint16_t, std::pair<double, double>> echoes_;
-  bool previous_read_ = false;
   int64_t cycle_ = 0;
   int64_t clear_until_ = 0;
-  int mismatches_ = 0, bad_reads_ = 0, compared_ = 0, saturated_ = 0, copy_errors_ = 0;
+  int mismatches_ = 0, bad_outputs_ = 0, dropped_outputs_ = 0, compared_ = 0, saturated_ = 0, copy_errors_ = 0;
 };
 
 }  // namespace

@@ -7,12 +7,13 @@
 #include <cstdlib>
 #include <deque>
 #include <functional>
+#include <map>
 #include <memory>
 #include <random>
 #include <string>
-#include <vector>
 
 #include "Vreturn_resampler.h"
+#include "Vreturn_resampler___024root.h"
 #include "bundle.h"
 #include "grid_timing.h"
 #include "return_resampler.h"
@@ -20,11 +21,21 @@
 
 namespace {
 
-constexpr int kHistory = 512;
 constexpr double kAmplitude = 0.9 * 131072.0;
 constexpr double kLimit = -80.0;  // the specification's limit per resampler, dBc
-constexpr int kPrime = 40;        // clocks after a start or reset before the figure counts
 constexpr int kSettle = 400;      // clocks after a segment starts before its checks count
+constexpr int kClearClocks = 512;
+// grid_fire to comb output: 9 clocks in the grid resampler and 6 in the comb
+constexpr int kCombDelay = 15;
+// a set is complete in the set memory for a read 11 clocks after its input
+constexpr int kSetReady = 11;
+
+// BAD_INPUT=late delivers every grid sample 9 clocks late, BAD_INPUT=crowded two inputs
+// 5 clocks apart; the checks must catch both.
+std::string bad_input() {
+  const char* value = std::getenv("BAD_INPUT");
+  return value ? value : "";
+}
 
 int passed = 0;
 int failed = 0;
@@ -49,20 +60,20 @@ struct Instant {
   bool scored;
 };
 
-struct Response {
+struct Arrival {
   int64_t clock;
-  otfb::iq_t data;
+  int64_t absolute;
+  otfb::iq_t value;
 };
 
 class Bench {
  public:
   Bench() : top_(std::make_unique<Vreturn_resampler>()), random_(99) {
-    history_.assign(kHistory, {});
     top_->clk = 0;
     top_->rst = 1;
     top_->eval();
     for (int n = 0; n < 4; n++) tick(true);
-    primed_from_ = cycle_ + kPrime;
+    accepted_from_ = cycle_ + kClearClocks;
   }
   ~Bench() { top_->final(); }
 
@@ -72,8 +83,10 @@ class Bench {
     bad_outputs_ = 0;
     outputs_ = 0;
     instants_ = 0;
-    skips_ = 0;
-    fetches_ = 0;
+    out_of_order_ = 0;
+    steps_ = 0;
+    late_sets_ = 0;
+    least_slack_ = INT64_MAX;
     floor_steps_up_ = 0;
     floor_steps_down_ = 0;
     error_power_ = 0;
@@ -81,8 +94,9 @@ class Bench {
     tone_ = segment.cycles_per_sample;
     const int64_t start = cycle_;
     first_index_ = timing_.last_fire.index + 1;
-    // D and T_g jump between segments, which the unit rides out by catching up or refilling
-    primed_from_ = std::max(primed_from_, cycle_ + kSettle);
+    // D and T_g jump between segments, so the checks wait for the new window
+    settled_from_ = cycle_ + kSettle;
+    last_read_ = -1;
     for (Instant& instant : instants_queue_) instant.scored = false;
     timing_.period = [&](int64_t clock) { return segment.period(clock - start); };
     timing_.delay = [&](int64_t clock) { return segment.delay(clock - start); };
@@ -97,10 +111,13 @@ class Bench {
     check(bad_outputs_ == 0 && outputs_ > 0 && outputs_ + 12 >= instants_,
           segment.name + ": one output per instant at " + std::to_string(otfb::return_resampler::kLatency) +
               " clocks (" + std::to_string(outputs_) + " of " + std::to_string(instants_) + ")");
-    check(skips_ == 0 && fetches_ > 0,
-          segment.name + ": history fetched in order, none lost or repeated (" + std::to_string(fetches_) +
-              " fetches, " + std::to_string(floor_steps_up_) + " read-point steps up, " +
+    check(out_of_order_ == 0 && steps_ > 0,
+          segment.name + ": sets read in history order, none lost or repeated (" + std::to_string(steps_) +
+              " steps, " + std::to_string(floor_steps_up_) + " read-point steps up, " +
               std::to_string(floor_steps_down_) + " down)");
+    check(late_sets_ == 0 && least_slack_ != INT64_MAX,
+          segment.name + ": every set written before it is read (least margin " +
+              (least_slack_ == INT64_MAX ? std::string("none") : std::to_string(least_slack_)) + " clocks)");
     if (!std::isnan(tone_)) {
       const double error = 10.0 * std::log10(error_power_ / signal_power_);
       char text[200];
@@ -111,13 +128,28 @@ class Bench {
   }
 
  private:
-  struct Entry {
-    int64_t absolute = -1;
-    otfb::iq_t value;
-  };
-
   std::complex<double> tone(double position) const {
     return kAmplitude * std::polar(1.0, 2.0 * M_PI * tone_ * position);
+  }
+
+  otfb::iq_t sample(int64_t absolute) {
+    if (std::isnan(tone_)) {
+      return {true, static_cast<int32_t>(random_() % 262144) - 131072,
+              static_cast<int32_t>(random_() % 262144) - 131072};
+    }
+    const std::complex<double> x = tone(static_cast<double>(absolute));
+    return {true, static_cast<int32_t>(std::lround(x.real())), static_cast<int32_t>(std::lround(x.imag()))};
+  }
+
+  // an instant counts once its six taps entered after the sweep and belong to this segment
+  bool window_ready(double position) const {
+    const int64_t newest = static_cast<int64_t>(std::floor(position)) + 3;
+    if (newest - 5 < static_cast<int64_t>(first_index_)) return false;
+    for (int64_t n = newest - 5; n <= newest; n++) {
+      const auto found = arrived_.find(n);
+      if (found == arrived_.end() || found->second < accepted_from_) return false;
+    }
+    return true;
   }
 
   void tick(bool reset) {
@@ -126,51 +158,80 @@ class Bench {
     timing_.enabled = !reset;
     in.timing = timing_.step();
 
-    // the comb writes each grid sample at its index
+    // the grid sample reaches the return resampler through the grid resampler and the comb
     if (timing_.fired) {
-      Entry& entry = history_[timing_.last_fire.index % kHistory];
-      entry.absolute = static_cast<int64_t>(timing_.last_fire.index);
-      if (std::isnan(tone_)) {
-        entry.value = {true, static_cast<int32_t>(random_() % 262144) - 131072,
-                       static_cast<int32_t>(random_() % 262144) - 131072};
-      } else {
-        const std::complex<double> x = tone(static_cast<double>(entry.absolute));
-        entry.value = {true, static_cast<int32_t>(std::lround(x.real())), static_cast<int32_t>(std::lround(x.imag()))};
-      }
+      const int64_t absolute = static_cast<int64_t>(timing_.last_fire.index);
+      int delay = kCombDelay + (bad_input() == "late" ? 9 : 0);
+      if (bad_input() == "crowded" && absolute % 1000 == 999) delay -= 1;
+      arrivals_.push_back({cycle_ + delay, absolute, sample(absolute)});
     }
+    if (!arrivals_.empty() && arrivals_.front().clock == cycle_ && !reset) {
+      const Arrival arrival = arrivals_.front();
+      arrivals_.pop_front();
+      in.in = arrival.value;
+      in.in_index = static_cast<uint16_t>(arrival.absolute & 0x1FF);
+      arrived_[arrival.absolute] = cycle_;
+      if (arrived_.size() > 2048) arrived_.erase(arrived_.begin());
+    }
+
     if (timing_.strobe) {
       const int64_t floor_now = static_cast<int64_t>(std::floor(timing_.delay(cycle_)));
       if (last_floor_ != INT64_MIN && floor_now > last_floor_) floor_steps_up_++;
       if (last_floor_ != INT64_MIN && floor_now < last_floor_) floor_steps_down_++;
       last_floor_ = floor_now;
       instants_++;
-      // score an instant once all its taps hold this segment's samples
-      const bool scored = cycle_ >= primed_from_ && timing_.position - 3 >= static_cast<double>(first_index_);
+      const bool settled = cycle_ >= settled_from_ && cycle_ >= accepted_from_;
+      const bool scored = settled && window_ready(timing_.position);
       instants_queue_.push_back({cycle_, timing_.position, scored});
+
+      // The set is read on clock s + 9 and must have entered 11 clocks before.
+      const int64_t newest = static_cast<int64_t>(std::floor(timing_.position)) + 3;
+      const auto found = arrived_.find(newest);
+      if (settled) {
+        const int64_t slack = found == arrived_.end() ? INT64_MIN
+                                                      : cycle_ + otfb::return_resampler::kReadDelay -
+                                                            kSetReady - found->second;
+        if (slack < 0) {
+          if (late_sets_ < 5) std::printf("  instant %lld reads sample %lld before its set is written\n",
+                                          static_cast<long long>(cycle_), static_cast<long long>(newest));
+          late_sets_++;
+        } else {
+          least_slack_ = std::min(least_slack_, slack);
+        }
+        // the newest tap moves forward by at most one sample per instant
+        if (last_read_ >= 0 && newest != last_read_) {
+          steps_++;
+          if (newest != last_read_ + 1) {
+            if (out_of_order_ < 5)
+              std::printf("  instant %lld reads sample %lld after %lld\n", static_cast<long long>(cycle_),
+                          static_cast<long long>(newest), static_cast<long long>(last_read_));
+            out_of_order_++;
+          }
+        }
+        last_read_ = newest;
+      }
     }
     if (reset) {
       instants_queue_.clear();
-      responses_.clear();
-      last_fetch_ = -1;
-      primed_from_ = cycle_ + 4 + kPrime;
-    }
-
-    // history read data for this clock
-    if (!responses_.empty() && responses_.front().clock == cycle_) {
-      in.read_data = responses_.front().data;
-      responses_.pop_front();
+      arrivals_.clear();
+      last_read_ = -1;
+      accepted_from_ = cycle_ + 1 + kClearClocks;
+      settled_from_ = std::max(settled_from_, accepted_from_);
     }
 
     top_->rst = in.rst;
     otfb_tb::pack_timing(top_->timing.data(), in.timing);
-    top_->read_data = otfb_tb::pack_iq(in.read_data);
+    top_->in = otfb_tb::pack_iq(in.in);
+    top_->in_index = in.in_index;
     top_->eval();
+    const bool read_enable = top_->rootp->return_resampler__DOT__read_enable;
+    const uint16_t read_index = top_->rootp->return_resampler__DOT__read_index;
     top_->clk = 1;
     top_->eval();
+    const bool expected_read = model_.read_enable();
+    const uint16_t expected_index = model_.read_index();
     otfb::return_resamplerOutputs expected;
     model_.clock(in, expected);
-    const bool read_enable = top_->read_enable;
-    const uint16_t read_index = top_->read_index;
     const otfb::iq_t out = otfb_tb::unpack_iq(top_->out);
     top_->clk = 0;
     top_->eval();
@@ -180,29 +241,17 @@ class Bench {
       std::exit(1);
     }
 
-    if (read_enable != expected.read_enable || (read_enable && read_index != expected.read_index) ||
+    if (read_enable != expected_read || (read_enable && read_index != expected_index) ||
         out.valid != expected.out.valid || (out.valid && (out.i != expected.out.i || out.q != expected.out.q))) {
       if (mismatches_ < 5)
         std::printf("  clock %lld: RTL %d #%u %d %d %d, model %d #%u %d %d %d\n", static_cast<long long>(cycle_),
-                    read_enable, read_index, out.valid, out.i, out.q, expected.read_enable, expected.read_index,
+                    read_enable, read_index, out.valid, out.i, out.q, expected_read, expected_index,
                     expected.out.valid, expected.out.i, expected.out.q);
       mismatches_++;
     }
 
     // outputs after this edge are valid during the next clock
     const int64_t during = cycle_ + 1;
-    if (read_enable && !reset) {
-      const Entry& entry = history_[read_index];
-      responses_.push_back({during + otfb::return_resampler::kReadLatency, {true, entry.value.i, entry.value.q}});
-      if (last_fetch_ >= 0 && entry.absolute != last_fetch_ + 1 && during >= primed_from_) {
-        if (skips_ < 5)
-          std::printf("  fetched sample %lld after %lld\n", static_cast<long long>(entry.absolute),
-                      static_cast<long long>(last_fetch_));
-        skips_++;
-      }
-      last_fetch_ = entry.absolute;
-      fetches_++;
-    }
     if (out.valid && !reset) {
       outputs_++;
       if (instants_queue_.empty() || during - instants_queue_.front().clock != otfb::return_resampler::kLatency) {
@@ -224,16 +273,19 @@ class Bench {
   otfb::return_resampler model_;
   otfb_tb::GridTiming timing_;
   std::mt19937_64 random_;
-  std::vector<Entry> history_;
   std::deque<Instant> instants_queue_;
-  std::deque<Response> responses_;
+  std::deque<Arrival> arrivals_;
+  std::map<int64_t, int64_t> arrived_;  // absolute sample to the clock it entered
   double tone_ = 0;
   int64_t cycle_ = 0;
-  int64_t primed_from_ = 0;
-  int64_t last_fetch_ = -1;
+  int64_t settled_from_ = 0;
+  int64_t accepted_from_ = 0;
+  int64_t last_read_ = -1;
   int64_t last_floor_ = INT64_MIN;
+  int64_t least_slack_ = INT64_MAX;
   uint64_t first_index_ = 0;
-  int mismatches_ = 0, bad_outputs_ = 0, outputs_ = 0, instants_ = 0, skips_ = 0, fetches_ = 0;
+  int mismatches_ = 0, bad_outputs_ = 0, outputs_ = 0, instants_ = 0, out_of_order_ = 0, steps_ = 0;
+  int late_sets_ = 0;
   int floor_steps_up_ = 0, floor_steps_down_ = 0;
   double error_power_ = 0, signal_power_ = 0;
 };
@@ -261,11 +313,14 @@ int main(int argc, char** argv) {
   auto sweep = [slowest, fastest](int64_t clock) {
     return fastest + (slowest - fastest) * (0.5 + 0.5 * std::sin(clock * 2e-4));
   };
+  // D near its bound, so that the newest tap is the latest sample the timing allows
+  auto bound = [](int64_t clock) { return 60.5 + 0.49 * std::sin(clock * 1e-3); };
 
   Bench bench;
   const Segment segments[] = {
       {"random history, fastest grid", nan, fixed(fastest), fixed(20.4), 20000},
       {"random history, sweep and D ramp", nan, sweep, ramp, 40000},
+      {"random history, fastest grid, D at its bound", nan, fixed(fastest), bound, 20000},
       {"+0.25 MHz, slowest grid", 0.25 * megahertz, fixed(slowest), fixed(24.3), 20000},
       {"-0.50 MHz, slowest grid", -0.50 * megahertz, fixed(slowest), fixed(24.7), 20000},
       {"+0.75 MHz, slowest grid", 0.75 * megahertz, fixed(slowest), fixed(24.9), 20000},
