@@ -198,20 +198,11 @@ class Bench {
         } else {
           least_slack_ = std::min(least_slack_, slack);
         }
-        // the newest tap moves forward by at most one sample per instant
-        if (last_read_ >= 0 && newest != last_read_) {
-          steps_++;
-          if (newest != last_read_ + 1) {
-            if (out_of_order_ < 5)
-              std::printf("  instant %lld reads sample %lld after %lld\n", static_cast<long long>(cycle_),
-                          static_cast<long long>(newest), static_cast<long long>(last_read_));
-            out_of_order_++;
-          }
-        }
-        last_read_ = newest;
       }
+      reads_queue_.push_back({cycle_ + otfb::return_resampler::kReadDelay, newest, otfb::iq_t{settled, 0, 0}});
     }
     if (reset) {
+      reads_queue_.clear();
       instants_queue_.clear();
       arrivals_.clear();
       last_read_ = -1;
@@ -226,6 +217,27 @@ class Bench {
     top_->eval();
     const bool read_enable = top_->rootp->return_resampler__DOT__read_enable;
     const uint16_t read_index = top_->rootp->return_resampler__DOT__read_index;
+
+    // Every instant reads the set of its newest tap, and the sets read advance one sample at a time.
+    if (read_enable && !reset) {
+      if (reads_queue_.empty() || reads_queue_.front().clock != cycle_) {
+        out_of_order_++;
+      } else {
+        const Arrival expected_read = reads_queue_.front();
+        reads_queue_.pop_front();
+        const bool counted = expected_read.value.valid;
+        const int64_t newest = expected_read.absolute;
+        if (counted && (read_index != (newest & 0x1FF) || (last_read_ >= 0 && newest != last_read_ &&
+                                                           newest != last_read_ + 1))) {
+          if (out_of_order_ < 5)
+            std::printf("  clock %lld reads set %u, sample %lld after %lld\n", static_cast<long long>(cycle_),
+                        read_index, static_cast<long long>(newest), static_cast<long long>(last_read_));
+          out_of_order_++;
+        }
+        if (counted && last_read_ >= 0 && newest != last_read_) steps_++;
+        last_read_ = counted ? newest : -1;
+      }
+    }
     top_->clk = 1;
     top_->eval();
     const bool expected_read = model_.read_enable();
@@ -275,6 +287,7 @@ class Bench {
   std::mt19937_64 random_;
   std::deque<Instant> instants_queue_;
   std::deque<Arrival> arrivals_;
+  std::deque<Arrival> reads_queue_;  // expected set reads, valid if the instant is counted
   std::map<int64_t, int64_t> arrived_;  // absolute sample to the clock it entered
   double tone_ = 0;
   int64_t cycle_ = 0;

@@ -8,7 +8,7 @@ EDITS = {
     "rounding": ("(longint'(1) << (scale(k) - DROP - 1 + TERM_SHIFT))", "(longint'(1) << (scale(k) - DROP + TERM_SHIFT))"),
     "pair": ("older = newest - 3'd4;", "older = newest - 3'd3;"),
     "write": ("assign write_address = clearing ? sweep : {write_index, step[10]};",
-              "assign write_address = clearing ? sweep : {index, step[10]};"),
+              "assign write_address = clearing ? sweep : {write_index, step[7]};"),
     "blank": ("if (clearing) read_address = '0;", "if (clearing) read_address = read_address;"),
     "sweep": ("clearing <= sweep != 9'd511;", "clearing <= sweep != 9'd15;"),
     "target": ("always_ff @(posedge clk) target <= timing.out_base + 9'd3;",
