@@ -13,14 +13,16 @@ the Processing of Harmonic Signals", sections IV.B and IV.C).
 
 Both resamplers are cubic Farrow structures with the coefficients, the
 centred fraction d = μ − 1/2 and the tap convention of the filters section
-(x[m] newest, μ = 0 on x[m−3]). They share one subfilter bank design
-(``farrow_bank``) and differ in how they feed it and how they schedule the
-Horner steps.
+(x[m] newest, μ = 0 on x[m−3]). They form their subfilter sets by the same
+formula, the grid resampler in a bank of constant multipliers
+(``farrow_bank``) for every input sample and the return resampler on four
+multipliers once per grid sample (``return_sets``), and they differ in how
+they schedule the Horner steps.
 
 Subfilter bank
 --------------
 
-The bank keeps a line of six complex taps that shifts on its ``shift`` input.
+``farrow_bank`` keeps a line of six complex taps that shifts on its ``shift`` input.
 For every shift it forms one subfilter set, the four branch values of I and Q
 for the window whose newest tap is the sample just shifted in. I is computed
 on the clock after the shift and Q on the next one, through one folded bank
@@ -146,10 +148,9 @@ for I and Q alike, with a = ``comb_feedback`` (Q1.17) and b = ``comb_gain``
 named ``settings`` because ``config`` is a reserved word in SystemVerilog.
 
 The turn buffer is one DP16KD used as 1024 × 18, with I at address 2n and Q
-at address 2n + 1. Port A belongs to the recursion and port B to the return
-resampler, so neither port needs arbitration. One multiplier forms b·x and the
-other a·y, each for I and then Q. If x[n] is valid on clock t0, port A works
-on these clocks:
+at address 2n + 1. Only the recursion uses it, through port A. One multiplier
+forms b·x and the other a·y, each for I and then Q. If x[n] is valid on clock
+t0, port A works on these clocks:
 
 =====  ===============================
 Clock  Port A
@@ -161,20 +162,18 @@ t0+6   write y[n], Q
 =====  ===============================
 
 All four fall within six clocks, so slots 6 or more clocks apart never meet
-on the port. A read request on clock t (``read_enable`` with
-``read_index``) reads I on port B at t+1 and Q at t+2, and ``read_data``
-is valid on t+4. You must not raise ``read_enable`` on two consecutive clocks,
-and you must not request index n before t0+5, because port B would then read
-a location that port A writes on the same edge. The RTL flags both in
-simulation. ``comb_input`` is ``in`` one clock later, for the post-mortem
-store.
+on the port. Slots closer than 6 clocks are flagged in simulation. The comb
+hands y[n] to the return resampler on ``out``, with I and Q together and
+``out_index`` = n, on clock t0+6, one clock after the Q write. ``comb_input``
+is ``in`` one clock later, for the post-mortem store.
 
 After reset the comb clears the buffer with a sweep that writes zero to one
 address per clock on port A, on the 1024 clocks that follow the release.
-While it sweeps, grid samples are dropped (neither written nor used by the
-recursion) and read requests return zero. Afterwards every location that has
-not been written since the reset reads as zero. The sweep takes 12.8 µs,
-during which the drives are held at mid-scale anyway.
+While it sweeps, grid samples are dropped (neither written, nor used by the
+recursion, nor sent on ``out``). Afterwards every location that has not been
+written since the reset reads as zero, so the first turn after the sweep sees
+a zero history. The sweep takes 12.8 µs, during which the drives are held at
+mid-scale anyway.
 
 ======================  =====  =======  ==============================================
 Port                    Dir    Width    Function
@@ -184,9 +183,7 @@ Port                    Dir    Width    Function
 ``settings``            in     86       ``channel_config_t``, of which
                                         ``comb_feedback`` and ``comb_gain`` are used
 ``in``, ``in_index``    in     37, 9    grid sample and its history index
-``read_enable``         in     1        history read request
-``read_index``          in     9        history index to read
-``read_data``           out    37       ``iq_t``, valid 4 clocks after the request
+``out``, ``out_index``  out    37, 9    y[n] and n, 6 clocks after ``in``
 ``comb_input``          out    37       ``iq_t``, ``in`` delayed by one clock
 ======================  =====  =======  ==============================================
 
@@ -199,54 +196,121 @@ q = out_base + out_mu / 2¹⁸. Its window runs from out_base − 2 to
 out_base + 3, so the interpolated point falls exactly on q and the unit adds
 no group delay in grid samples (G = 0).
 
-The unit keeps the index of its newest fetched sample. At every output
-instant it sets the target to out_base + 3 and compares:
+The unit forms the subfilter set of every grid sample once, when the comb
+hands it over, and keeps it in a set memory indexed by the history index.
+At each output instant it reads the set whose newest tap is out_base + 3 and
+starts its Horner pipeline with it. Because every instant reads the set of
+its own window by index, a step of the read point (⌊D⌋ changes), a jump of
+``out_base`` after a change of ``external_delay`` or a slot in which the
+read point does not move never skips or repeats a history sample.
 
-- if the target equals the newest sample, it fetches nothing,
-- if the target is 1 to 6 samples ahead (modulo 512), it fetches the sample
-  after the newest one,
-- otherwise, and at the first instant after reset, it refills by fetching
-  target − 5 and goes on one sample per instant.
+**Sets.** ``return_sets`` keeps the last eight comb outputs in a window of
+two LUT RAM copies (16 × 18, I at even and Q at odd addresses), one feeding
+the newer and one the older tap of each pair. For the sample y[n] entering
+on clock t, the unit takes one tap pair per clock on t+1 to t+6, the pairs
+n = 0, 1, 2 of I and then of Q, and forms the folded sum and difference
+(19 bits). MULT18X18D ports are 18 bits wide, so the fold f is split into
+h = f >>> 1 and its low bit b, which is the same for the sum and the
+difference. Each branch k has one multiplier, which forms C[k][n]·h, and the
+product is corrected and cut at the bank's DROP of 12 bits in one add:
 
-Each fetched sample enters the bank, which forms its set, so the set that an
-instant needs is always the newest one when its Horner pipeline starts. The
-fetch is issued one clock after the registered strobe, the comb answers 4
-clocks later and the bank takes 5 more, so the set is captured 11 clocks after
-``out_strobe``. The fraction waits for it in a 16-entry LUT RAM ring that is
-written on every clock and read 10 clocks behind the write.
+  (C·f) >>> 12 = (C·h + b·(C >>> 1)) >>> 11
 
-Because the fetches follow ``out_base`` itself, a grid slot in which the read
-point steps (⌊D⌋ changes) simply sees two fetches or none, at two different
-output instants, and no history sample is ever skipped or repeated in the
-taps. A scheme that shifts exactly one sample per grid slot would instead
-leave the taps one sample off for about five slots at every read-point step
-(up to 14 per sweep from 150 to 200 kHz), losing or doubling a sample. q
-moves by at most 0.33 of a sample between instants and never backwards, so
-one fetch per instant always keeps up.
+This is exact for any integer C, because C·f = 2·(C·h + b·(C >>> 1)) +
+b·(C mod 2) and the last term cannot carry past bit 11. The first pair of
+each half also adds the rounding constant of its branch (2³ for c0, 2⁵ for
+c1 to c3, at the scale of S_k) as 2¹¹ times that constant. A 24-bit sum per
+branch adds the three terms of I and then of Q, and c0 = S_0 >>> 4 and
+c_k = S_k >>> 6 are its bit fields. The sets are therefore bit-identical to
+those of ``farrow_bank`` with the return coefficients for the same six
+samples, which the unit test checks on every set. Multiplier operands and
+products, the corrected terms and the sums are registered in fabric.
 
-If out_base jumps forward by two to six samples (for example after a change of
-``external_delay`` while running), the unit catches up at one sample per
-instant. A longer jump or any step back, which the tag relabel can cause,
-refills the window. The outputs of those few instants use the newest set
-available.
+For a set formed from the six latest comb outputs x (newest first), in the
+order they arrived, each clock carries:
 
-The Horner steps run in a pipeline on three multipliers (``farrow_pipeline``),
-one per step, with I on one clock and Q on the next. A new instant can
-therefore start every second clock, and never on two consecutive clocks. The
-pipeline reads the Q branches from the set on the clock after the load, so
-the set must not change on that clock. The return resampler guarantees this
-because sets load at most once per output instant and always on the same clock
-parity. Each copy of the fraction loads once per instant and serves I and then
-Q. c1 and c0 wait 4 and 6 clocks in two 16-entry LUT RAM rings. The RTL flags
-a load on two consecutive clocks, and a set that changes on the clock after a
+=====  ===================================================================
+Clock  Step
+=====  ===================================================================
+t      write I of y[n] into the window
+t+1    write Q, fold pair 0 of I, load the coefficients
+t+2    products of pair 0, fold pair 1
+t+3    correct and cut pair 0
+t+4    first term of I into the sums
+t+7    write the I word of set n, first term of Q into the sums
+t+10   write the Q word of set n
+=====  ===================================================================
+
+Inputs must be at least 6 clocks apart, which the grid guarantees, and the
+RTL flags closer ones in simulation.
+
+The set memory holds 256 sets, indexed by the history index modulo 256, in
+two DP16KD used as 512 × 36. A word holds c0 to c3 of I or of Q in 19, 18,
+17 and 17 bits (71 bits), which the bounds of the subfilter bank section
+allow: with the committed coefficients the bounds, including two LSBs for
+the dropped bits and the rounding, are 184,450 for c0, 81,298 for c1, 53,762
+for c2 and 62,850 for c3, and the unit stops the build if a coefficient
+change breaks one of these widths or the 24-bit sums. I is at address 2n and Q
+at 2n + 1 (n modulo 256). A read request on clock r (``read_enable`` with
+``read_index``) reads Q on r and I on r+1. Q is held in a register from r+2
+to r+3 and I comes straight from the EBR on r+2, which is the load clock of
+the Horner pipeline, so the set meets the pipeline's rule that Q holds on
+the clock after the load. Reads must not come on two consecutive clocks. The
+live part of the memory is about 70 sets (D ≤ 61 plus the samples in
+flight), so 256 entries never alias.
+
+**Timing of a set.** The set of sample n is written completely on the edge
+that ends clock t+10, so it can be read from t+11. With the grid resampler
+and the comb wired straight, t = c_f + 15 for a sample fired in the bundle
+on clock c_f (9 clocks in the grid resampler and 6 in the comb), and the set
+can be read from c_f + 26. The unit reads the set of an instant at clock s on
+s+9. The timing engine takes n_ref from the slots fired before s −
+``RETURN_LEAD``, so c_f ≤ s − 25, and the newest tap is at most n_ref while
+⌊D + x⌋ ≤ 61 (timing engine section). Every set is therefore written at
+least 8 clocks before it is read, with ``RETURN_LEAD`` = 24 and
+``FIXED_DELAY`` unchanged. The unit test measures exactly this margin with D
+at its bound. A register stage placed between the grid resampler and the
+comb would use one clock of it. The RTL checks in simulation that no set is
+read on or before the clock of its write and that no read addresses a set
+whose sample arrives within the next 64 clocks. Because a relabel of the
+grid moves the history index under the sets in flight, an early read is
+reported 64 clocks after it happens, and not at all if the input index
+jumped within 192 clocks before it or 64 after it.
+
+**Reset and clearing.** After reset the unit sweeps the window and the set
+memory with zero, one address per clock for 512 clocks, and drops comb
+outputs while it sweeps. Reads issued during the sweep are sent to address
+0, which the sweep clears on its first clock, so they return a zero set
+(you must not read on the first clock after the reset). Afterwards a set
+that has not been written since the reset reads as zero. In the channel the
+comb's own sweep of 1024 clocks covers this one, so no comb output is lost
+to it.
+
+**Index jumps.** A set is always formed from the six comb outputs that
+arrived last, whatever their indices. While the grid index runs on by one
+per sample, which is always the case except at a relabel, this is the
+window out_base − 2 to out_base + 3 of the turn buffer. When a relabel makes
+the index jump, the five sets after the jump mix samples from both sides of
+it, and a read of an index not yet written under the new labels returns the
+set last written at that index modulo 256 (or zero since the reset). A
+relabel only happens when the tag lock is taken, while the drives are
+tripped. A change of ``external_delay`` only moves ``out_base``, and every
+set read after it is exact.
+
+**Horner pipeline.** The Horner steps run in a pipeline on three
+multipliers (``farrow_pipeline``), one per step, with I on one clock and Q
+on the next. A new instant can therefore start every second clock, and
+never on two consecutive clocks. The pipeline reads the Q branches from the
+set on the clock after the load, so the set must not change on that clock.
+Each copy of the fraction loads once per instant and serves I and then Q. c1
+and c0 wait 4 and 6 clocks in two 16-entry LUT RAM rings. The RTL flags a
+load on two consecutive clocks, and a set that changes on the clock after a
 load, in simulation. The output appears 9 clocks after the load.
 
-The newest tap of an instant at clock s is requested on clock s+2 at the comb,
-so with the grid resampler wired straight to the comb the index n must have
-fired at or before s − 12. The timing engine takes n_ref, the latest slot
-fired at or before s − ``RETURN_LEAD``, and q < n_ref − 63 + D. With
-``RETURN_LEAD`` ≥ 12 clocks (plus any register stage placed between the
-grid resampler and the comb) the newest tap is at most n_ref when ⌊D⌋ ≤ 60.
+The instant registers on s+1 with its target out_base + 3, the target waits
+in flip-flops until the read on s+9, the set is loaded on s+11 and the
+output is valid on s+20. The fraction waits in a 16-entry LUT RAM ring that
+is written on every clock and read 11 clocks behind the write.
 
 ======================  =====  =======  ==============================================
 Port                    Dir    Width    Function
@@ -254,13 +318,24 @@ Port                    Dir    Width    Function
 ``clk``, ``rst``        in     1        dsp clock, its reset
 ``timing``              in     122      ``timing_t``, of which ``out_strobe``,
                                         ``out_base`` and ``out_mu`` are used
-``read_enable``         out    1        history request, never on two consecutive
-                                        clocks
-``read_index``          out    9        history index
-``read_data``           in     37       ``iq_t`` from the comb, 4 clocks after the
-                                        request
+``in``, ``in_index``    in     37, 9    comb output y[n] and n, at least 6 clocks
+                                        apart
 ``out``                 out    37       ``iq_t``, 40 MS/s, 20 clocks after
                                         ``out_strobe``
+======================  =====  =======  ==============================================
+
+``return_sets`` has the same ``clk``, ``rst``, ``in`` and ``in_index`` and
+these ports:
+
+======================  =====  =======  ==============================================
+Port                    Dir    Width    Function
+======================  =====  =======  ==============================================
+``read_enable``         in     1        set read request, never on two consecutive
+                                        clocks nor on the first clock after reset
+``read_index``          in     9        history index of the set's newest tap, of
+                                        which the low 8 bits are used
+``set``                 out    148      ``subfilter_set_t``, I on the second clock
+                                        after the request, Q on the second and third
 ======================  =====  =======  ==============================================
 
 Figures for the loop delay
@@ -268,16 +343,17 @@ Figures for the loop delay
 
 The units hold these figures as local parameters (``INPUT_LEAD`` and
 ``LATENCY``), and their models as ``grid_resampler::kInputLead``,
-``grid_resampler::kLatency`` and ``return_resampler::kLatency``.
+``grid_resampler::kLatency``, ``return_resampler::kReadDelay`` and
+``return_resampler::kLatency``.
 
 ==================================================  ============
 Figure                                              Value
 ==================================================  ============
 Grid sample time minus input time                   16 clocks
 ``grid_fire`` to ``out`` valid                      9 clocks
-Comb ``in`` valid to the earliest read request      5 clocks
-Comb read request to ``read_data`` valid            4 clocks
-``out_strobe`` to the history request               2 clocks
+Comb ``in`` valid to comb ``out`` valid             6 clocks
+Comb ``out`` valid to the first read of its set     11 clocks
+``out_strobe`` to the set read                      9 clocks
 ``out_strobe`` to return ``out`` valid              20 clocks
 Return group delay G                                0 samples
 ==================================================  ============
@@ -294,28 +370,31 @@ Resources and timing
 
 Each unit was synthesized alone with ``yosys -p "read_slang -D SYNTHESIS
 <files> --top <unit>; synth_ecp5 -top <unit> -json <unit>.json"`` and placed
-and routed with ``timeout 1200 nextpnr-ecp5 --85k --package CABGA381 --speed 8
---out-of-context --freq 107 --placer static``, which met 107 MHz for both
-resamplers. LUTs are nextpnr's TRELLIS_COMB count, which includes the carry
-cells and the LUTs of distributed RAM. RAMW is the count of TRELLIS_RAMW
-cells, one per 16 × 4 distributed RAM.
+and routed with ``timeout 1500 nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--out-of-context --freq 107 --json <unit>.json --placer static``, which met
+107 MHz for every unit. LUTs are nextpnr's TRELLIS_COMB count, which
+includes the carry cells and the LUTs of distributed RAM. RAMW is the count
+of TRELLIS_RAMW cells, one per 16 × 4 distributed RAM.
 
 ====================  ==========  ======  ======  =====  ===  =======
 Unit                  Fmax (MHz)  LUTs    FFs     RAMW   EBR  MULT18
 ====================  ==========  ======  ======  =====  ===  =======
 ``grid_resampler``    115.2       1,656   1,082   0      0    2
-``comb``              174.0       194     342     0      1    2
-``return_resampler``  126.3       1,867   1,072   15     0    3
+``comb``              172.0       182     280     0      1    2
+``return_resampler``  159.8       878     869     25     2    7
 ====================  ==========  ======  ======  =====  ===  =======
 
-Most of the pipelining that the first version carried was not needed at
-107 MHz. Against that version (grid 180.6 MHz, 1,604 LUTs, 1,674 FFs; return
-149.0 MHz, 1,767 LUTs, 2,187 FFs) the bank lost its two product stages, the
-return pipeline its second set buffer and its shifting copies of the
-fraction, c1 and c0, and the return instant its 12-stage fraction delay. The
-return resampler's 100 extra LUTs are mostly its 15 distributed RAMs. The
-critical path of the grid resampler now runs from the folded taps through a
-constant product and the pair sum.
+The return resampler includes ``return_sets`` (four multipliers, two EBR,
+10 RAMW for the window) and ``farrow_pipeline`` (three multipliers). Against
+the version that fetched history samples into a bank of twelve constant
+multipliers, the return resampler lost 989 LUTs and 203 FFs and gained four
+multipliers, two EBR and ten RAMW, and the comb lost its second read port
+(12 LUTs, 62 FFs). The whole ``channel`` synthesized and placed alone the
+same way went from 7,320 to 6,295 LUTs (2,418 to 2,008 CCU2C, 1,488 to
+1,391 LUT4), from 5,791 to 5,526 FFs, from 12 to 16 MULT18X18D and from 3
+to 5 DP16KD, at 114.7 and 115.7 MHz. The critical path of the return
+resampler now runs from the set memory's output through the pipeline's I/Q
+select into its c1 ring.
 
 The shift-and-add multiplier (``constant_multiplier``) passes the low bits of
 the lower term of every node straight through and adds only the bits above
@@ -331,12 +410,15 @@ part of these three units.
 Verification
 ------------
 
-``tb/unit/grid_resampler/run``, ``tb/unit/comb/run`` and
-``tb/unit/return_resampler/run`` build each unit with Verilator, drive it and
-its C++ model with the same inputs on every clock and compare every output.
-A small stand-in for the grid accumulator drives the timing bundle with T_g
-from 6.25 to 8.33 clocks, fixed and swept. The registers and the turn buffer
-start from random values. The model-independent figures are these:
+``tb/unit/grid_resampler/run``, ``tb/unit/comb/run``,
+``tb/unit/return_sets/run`` and ``tb/unit/return_resampler/run`` build each
+unit with Verilator, drive it and its C++ model with the same inputs on
+every clock and compare every output. A small stand-in for the grid
+accumulator drives the timing bundle with T_g from 6.25 to 8.33 clocks,
+fixed and swept, and the return resampler's test delivers every grid sample
+15 clocks after its fire, as the grid resampler and the comb do. The
+registers and memories start from random values. The model-independent
+figures are these:
 
 - the interpolation error of a complex tone at 0.9 of full scale, against the
   tone evaluated in double precision at the exact grid time or history
@@ -347,14 +429,23 @@ start from random values. The model-independent figures are these:
   phases, and with the input starting 301 clocks after a reset, the slots
   held in the pause are scored with the others against the tone at τ' and
   meet the same limit, and before the first input the output is zero,
-- the return resampler gives one output per instant, 20 clocks after it, and
-  fetches consecutive history samples while D ramps across integers in both
-  directions at 0.002 samples per clock and steps by ±0.05 across an integer,
-- every comb slot, read back 5 clocks after it, equals the recursion
-  evaluated in floating point with the rounding and saturation above, with
-  random samples and settings (saturating in about half of the slots),
+- the return resampler gives one output per instant, 20 clocks after it,
+  reads the set of ⌊q⌋ + 3 at every instant, and the sets it reads advance
+  one history sample at a time while D ramps across integers in both
+  directions at 0.002 samples per clock and steps by ±0.05 across an
+  integer,
+- every set that the return resampler reads was complete in the set memory,
+  with a margin of exactly 8 clocks when D sits at its bound of 60.99,
+- every set read from ``return_sets`` equals the formula of the subfilter
+  bank section evaluated on the six samples that entered last, and every set
+  equals the one ``farrow_bank`` forms from the same samples, with random and
+  full-scale samples and with index jumps, and a set read during the sweep
+  or not written since the reset is zero,
+- every comb slot comes out 6 clocks after it with its index and equals the
+  recursion evaluated in floating point with the rounding and saturation
+  above, with random samples and settings (saturating in about half of the
+  slots), and the first turn after the sweep sees a zero history,
 - an impulse with a = 0.5 and b = 1 echoes every 64 samples, halving,
-- every read during and after the sweep returns zero,
 - each figure holds again after a reset in mid-traffic.
 
 ========================================  ==========
@@ -366,23 +457,26 @@ Grid, +1.0 MHz, T_g = 6.25 clocks         −98.7 dBc
 Grid, ±1.0 MHz, T_g swept, with a reset   −99.5 dBc
 Grid, +1.0 MHz, T_g = 8.33, input paused  −98.8 dBc
 Grid, −0.75 MHz, T_g = 6.25, late input   −99.8 dBc
-Return, ±1.0 MHz, 9.6 MS/s grid           −85.6 dBc
+Return, ±1.0 MHz, 9.6 MS/s grid           −85.7 dBc
 Return, 0.75 MHz, 9.6 MS/s grid           −92.6 dBc
 Return, ±1.0 MHz, D ramped or stepped     −85.6 dBc
 ========================================  ==========
 
 Setting ``PLANT`` to the name of a fault builds a copy of the RTL with that
 fault (a coefficient, the fraction's centring, the set age, the output index
-or latency, the recursion distance, the rounding of b·x, the sweep length, a
-skipped fetch, an early refill, a late capture, a c0 delay one clock short),
-and ``BAD_INPUT`` breaks a rule of the inputs (slots 5.6 clocks apart, two grid resampler
-inputs 2 clocks apart, a history request one clock too early, two requests on consecutive
-clocks). Every check, including the RTL's
-own simulation checks, was seen to fail on one of them. ``MONITORS=off``
-builds without the RTL's checks, so that the testbench's checks can be seen
-to fail on their own. ``SEED`` changes the random start values.
+or latency, the recursion distance, the rounding of b·x, the sweep length,
+the comb output register, the fold's low-bit correction, the rounding
+constant of the sets, a tap pair, the set write address, the blanking of
+reads during the sweep, the set memory sweep, the target index, a late
+capture, an early output, a c0 delay one clock short), and ``BAD_INPUT``
+breaks a rule of the inputs (slots 5.6 clocks apart, two grid resampler
+inputs 2 clocks apart, two comb or set inputs 5 clocks apart, a set read
+before its write, grid samples delivered 9 clocks late). Every check,
+including the RTL's own simulation checks, was seen to fail on one of them.
+``MONITORS=off`` builds without the RTL's checks, so that the testbench's
+checks can be seen to fail on their own. ``SEED`` changes the random start
+values.
 
 Not run here: the four-state Icarus run, because Icarus 13 does not read the
-coefficient package (see the filters section), and any run of the three
-units together with the real timing engine, which the top-level testbench
-covers.
+coefficient package (see the filters section), and any run of the units
+together with the real timing engine, which the top-level testbench covers.

@@ -337,9 +337,10 @@ until its clock. The ring is never read before it is written, because the
 strobe travels beside it in flip-flops.
 
 **Bound on D.** The return resampler's taps cover ``out_base`` − 2 to
-``out_base`` + 3. The newest must be no later than n_ref, which the comb has
-written by the time it is needed if ``RETURN_LEAD`` covers the clocks from a
-``grid_fire`` in the bundle to that sample's earliest history read. So
+``out_base`` + 3. The newest must be no later than n_ref, whose subfilter set
+is in the return resampler's set memory by the time it is read if
+``RETURN_LEAD`` covers the clocks from a ``grid_fire`` in the bundle to the
+first clock on which that set can be read (resamplers section). So
 ⌊D + x⌋ ≤ 61. Because x can reach T_eff/T_g ≤ 1 + 5·10⁻⁵, this needs
 
   D ≤ 60.9999 grid samples.
