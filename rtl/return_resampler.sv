@@ -20,15 +20,19 @@ module return_resampler
   localparam int HORNER_LATENCY = 9;
   localparam int LATENCY        = READ_DELAY + SET_LATENCY + HORNER_LATENCY;
 
-  // register the output instant, with the index of its newest tap
+  // register the output instant
   logic           strobe;
+  history_index_t base;
   history_index_t target;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) strobe <= 1'b0;
     else strobe <= timing.out_strobe;
 
-  always_ff @(posedge clk) target <= timing.out_base + 9'd3;
+  always_ff @(posedge clk) base <= timing.out_base;
+
+  // index of the newest tap
+  assign target   = base + 9'd3;
 
   // Read the set late, so that the grid sample behind it has had time to reach the set memory.
   localparam int CAPTURE_DELAY = READ_DELAY + SET_LATENCY - 1;
