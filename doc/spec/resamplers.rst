@@ -381,7 +381,7 @@ Unit                  Fmax (MHz)  LUTs    FFs     RAMW   EBR  MULT18
 ====================  ==========  ======  ======  =====  ===  =======
 ``grid_resampler``    115.2       1,656   1,082   0      0    2
 ``comb``              172.0       182     280     0      1    2
-``return_resampler``  159.8       878     869     25     2    7
+``return_resampler``  160.1       878     869     25     2    7
 ====================  ==========  ======  ======  =====  ===  =======
 
 The return resampler includes ``return_sets`` (four multipliers, two EBR,
