@@ -189,11 +189,15 @@ def run(args):
         print("planted faults: table is empty or missing")
         return 1
     killed = survived = errors = 0
+    killed_outside_rtl = 0
     for row in rows:
         if args.only and row["id"] not in args.only:
             continue
         if row["status"] == "equivalent":
             print("fault %s: listed as equivalent (%s), not run" % (row["id"], row["note"]))
+            continue
+        if row["status"] == "retired":
+            print("fault %s: retired (%s), not run" % (row["id"], row["note"]))
             continue
         with tempfile.TemporaryDirectory(prefix="fault%s-" % row["id"], dir=args.work) as tree:
             copy_tree(tree)
@@ -222,11 +226,18 @@ def run(args):
             elif code != 0:
                 print("fault %s: killed in %.0f s (%s)" % (row["id"], elapsed, " | ".join(tail)))
                 killed += 1
+                if not row["file"].startswith("rtl/"):
+                    killed_outside_rtl += 1
             else:
                 print("fault %s: SURVIVED in %.0f s" % (row["id"], elapsed))
                 survived += 1
-    print("planted faults: %d passed, %d failed" % (killed, survived + errors))
-    return 0 if survived == 0 and errors == 0 and killed > 0 else 1
+    # A full run must catch at least three faults, one of them in the constraints or the flow.
+    short = 0
+    if not args.only and (killed < 3 or killed_outside_rtl < 1):
+        print("planted faults: %d caught, %d outside rtl/, at least 3 and 1 are needed" % (killed, killed_outside_rtl))
+        short = 1
+    print("planted faults: %d passed, %d failed" % (killed, survived + errors + short))
+    return 0 if survived == 0 and errors == 0 and short == 0 and killed > 0 else 1
 
 
 def main():

@@ -27,7 +27,7 @@
 `define TB_TAP_GRID_INDEX   `TB_UNIT(grid_unit).out_index
 `define TB_TAP_READ_ENABLE  `TB_UNIT(return_unit).read_enable
 `define TB_TAP_READ_INDEX   `TB_UNIT(return_unit).read_index
-`define TB_TAP_READ         `TB_UNIT(comb_unit).read_data
+`define TB_TAP_READ         `TB_UNIT(comb_unit).out
 `define TB_TAP_DIRECT       `TB_UNIT(direct_unit).out
 `define TB_TAP_BACK         `TB_UNIT(return_unit).out
 `define TB_TAP_DAC_VALID    `TB_UNIT(remodulator_unit).dac_valid
