@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work began, by reviewers who had no part
 in it and were given only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets. A second review of the plan later
-added the cases S1 to S3, and the development found the cases D1 to D6. Each
+added the cases S1 to S3, and the development found the cases D1 to D8. Each
 row names the test or run that covers the case. A test that has not yet run
 to completion on the full design is marked open in the last column, and the
 README's known issues give its state.
@@ -196,3 +196,18 @@ Findings
        the budgets.
      - Budget derivation in the specification. Top-level scenario
        ``one_turn_200`` at T_ext = 3 µs.
+   * - D8
+     - At 80% LUT use (67,255 TRELLIS_COMB of 83,640) the full image placed,
+       but router2 stalled at 14,000 to 22,000 overused wires on two seeds.
+       The decimator (2,112 LUTs per channel) and the return resampler's
+       subfilter bank (about 1,290) were the largest users.
+     - serious
+     - The decimator became a transposed form with one shared product graph
+       and truncated products (1,236 LUTs). The return resampler's subfilter
+       bank moved onto four MULT18X18D per channel, which form the set of
+       every grid sample once into a set memory of two DP16KD (about
+       1,000 LUTs less per channel). 129 multipliers are used instead of the
+       plan's 98.
+     - Unit tests ``decimator``, ``return_sets`` and ``return_resampler``,
+       the top-level testbench, and the second place-and-route record in
+       ``runs/``.

@@ -108,7 +108,10 @@ The decimator computes the truncated 31-tap filter of the filters section,
 y = sat18((R + Σ s[i]·⌊\|h[i]\|·x[2j−i] / 2¹⁷⌋) >>> 2), for every sample
 marked by ``in_keep``, so x[2j] is a kept sample. It is built in transposed
 form, so every product takes the same input word and the 16 products come
-from the one shared adder graph of the filters section.
+from the one shared adder graph of the filters section. The symmetry is
+folded in the chain instead of the input. Each product feeds both of its
+taps (i and 30 − i), so the 31 taps still need only 16 products, as in the
+folded direct form.
 
 Each word passes two input registers, of which the first only keeps the
 latency. Graph level 1 is formed from the second and registered, levels 2 to
