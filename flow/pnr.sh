@@ -27,11 +27,13 @@ case $mode in
     out=build/pnr/seed$seed
     mkdir -p "$out"
     echo "pnr: seed $seed, placing and routing $netlist"
-    nextpnr-ecp5 "${device[@]}" --placer static --router router2 --seed "$seed" --quiet \
+    # A run that has not finished in three hours is stopped and counts as failed.
+    timeout "${PNR_TIMEOUT:-10800}" nextpnr-ecp5 "${device[@]}" --placer static --router router2 --seed "$seed" --quiet \
       --report "$out/report.json" --detailed-timing-report --placed-svg "$out/placed.svg" \
       --sdf "$out/routed.sdf" --write "$out/routed.json" \
       --textcfg "$out/otfb_top.config" --log "$out/nextpnr.log"
     status=$?
+    [[ $status -eq 124 ]] && echo "pnr: seed $seed timed out"
     echo "pnr: seed $seed nextpnr exit status $status"
     grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -n 12 || true
     if [[ $status -eq 0 ]]; then
