@@ -373,6 +373,9 @@ void Bench::dsp_observe(int64_t now, const Observation& observation, bool midsca
       grid_turn_count_ = 0;
     }
     if (grid_turn_count_ >= 0) grid_turn_count_++;
+  } else {
+    // A re-armed lock relabels the index, so the count starts again at the next turn.
+    grid_turn_count_ = -1;
   }
 }
 
