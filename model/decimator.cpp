@@ -23,14 +23,19 @@ constexpr int kTruncate = filters::DECIMATOR_SHIFT - filters::DECIMATOR_GUARD;
 
 }  // namespace
 
-int64_t decimator::truncated_sum(const int64_t* line) {
+int64_t decimator::rounded_sum(const int64_t* line) {
   int64_t sum = filters::DECIMATOR_ROUNDING;
   for (int i = 0; i < filters::DECIMATOR_TAPS; i++) {
     const int64_t coeff = filters::DECIMATOR_COEFF[i < filters::DECIMATOR_UNIQUE ? i : filters::DECIMATOR_TAPS - 1 - i];
-    const int64_t floor = (std::llabs(coeff) * line[2 * i]) >> kTruncate;
-    sum += coeff < 0 ? -floor : floor;
+    const int64_t rounded = (std::llabs(coeff) * line[2 * i] + (int64_t{1} << (kTruncate - 1))) >> kTruncate;
+    sum += coeff < 0 ? -rounded : rounded;
   }
   return sum;
+}
+
+int64_t decimator::scale(int64_t sum) {
+  const int64_t tie = (int64_t{2} << filters::DECIMATOR_GUARD) - 1;
+  return saturate18((sum >> filters::DECIMATOR_GUARD) + ((sum & tie) == tie ? 1 : 0));
 }
 
 void decimator::clear_control(state_t& s) {
@@ -65,11 +70,11 @@ void decimator::clock(const decimatorInputs& in, decimatorOutputs& out) {
   }
 
   // sum of the newest word, carried to the stage of the chain's total
-  next.sum[1] = truncated_sum(next.line.data());
+  next.sum[1] = rounded_sum(next.line.data());
   for (int n = 2; n <= 5; n++) next.sum[n] = s_.sum[n - 1];
 
-  // drop the guard bits and saturate
-  next.result = saturate18(s_.sum[5] >> filters::DECIMATOR_GUARD);
+  // round off the guard bits and saturate
+  next.result = scale(s_.sum[5]);
 
   // pair I with Q
   const bool last = s_.flag_valid[kStages] && s_.flag_keep[kStages];

@@ -30,9 +30,12 @@ class decimator {
   void reset();
   void clock(const decimatorInputs& in, decimatorOutputs& out);
 
-  // Truncated sum of the 31 taps over words 0, 2, ..., 60 of a line, before the guard bits
-  // are dropped. The unit test uses it as well.
-  static int64_t truncated_sum(const int64_t* line);
+  // Sum of the 31 rounded products over words 0, 2, ..., 60 of a line, with R, before the
+  // guard bits are rounded off.
+  static int64_t rounded_sum(const int64_t* line);
+
+  // guard bits rounded half to even, then saturated to 18 bits
+  static int64_t scale(int64_t sum);
 
  private:
   static constexpr int kSpan = 60;

@@ -143,9 +143,10 @@ module decimator
     end
   end
 
-  // Truncated products, floor(|h|·x / 2^TRUNCATE), registered. The chain adds or subtracts
-  // them by the sign of the coefficient.
+  // Truncated products, floor(|h|·x / 2^TRUNCATE), registered with the bit below the cut.
+  // That bit enters the chain as a carry, which rounds each product half up.
   logic signed [NODE_WIDTH-1:0] term [0:UNIQUE-1];
+  logic                         half [0:UNIQUE-1];
 
   for (genvar k = 0; k < UNIQUE; k++) begin : g_term
     localparam int NODE  = filters_pkg::DECIMATOR_TERM_NODE[k];
@@ -153,11 +154,12 @@ module decimator
     localparam int DROP  = TRUNCATE - filters_pkg::DECIMATOR_TERM_SHIFT[k];
     localparam int SOURCE_WIDTH = filters_pkg::DECIMATOR_NODE_WIDTH[NODE];
 
-    logic signed [WIDTH-1:0] held;
+    logic signed [WIDTH:0] held;
 
-    always_ff @(posedge clk) held <= late[NODE][SOURCE_WIDTH-1:DROP];
+    always_ff @(posedge clk) held <= late[NODE][SOURCE_WIDTH-1:DROP-1];
 
-    assign term[k] = NODE_WIDTH'(held);
+    assign term[k] = NODE_WIDTH'($signed(held[WIDTH:1]));
+    assign half[k] = held[0];
   end
 
   // Transposed chain. Stage i holds the partial sum of taps i to TAPS-1 for both components,
@@ -176,10 +178,17 @@ module decimator
     logic signed [WIDTH-1:0] other;
     logic signed [WIDTH-1:0] next;
 
+    // Subtract the rounding bit through one extra LSB. Yosys maps a - b - c to a carry
+    // chain plus LUTs, but {a, 0} - {b, c} to one carry chain.
     if (NEGATIVE) begin : g_subtract
-      assign next = WIDTH'(waiting[i+1]) - WIDTH'(term[K]);
+      // Waived because the LSB only borrows the rounding bit.
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [WIDTH:0] difference;
+      /* verilator lint_on UNUSEDSIGNAL */
+      assign difference = {WIDTH'(waiting[i+1]), 1'b0} - {WIDTH'(term[K]), half[K]};
+      assign next = difference[WIDTH:1];
     end else begin : g_add
-      assign next = WIDTH'(waiting[i+1]) + WIDTH'(term[K]);
+      assign next = WIDTH'(waiting[i+1]) + WIDTH'(term[K]) + WIDTH'(half[K]);
     end
 
     always_ff @(posedge clk or posedge rst)
@@ -197,24 +206,31 @@ module decimator
   // Tap 0 closes the sum of the word in the term register.
   localparam bit NEGATIVE_FIRST = filters_pkg::DECIMATOR_COEFF[0] < 0;
 
-  // Waived because the guard bits are dropped.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [SUM_WIDTH-1:0] total;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk)
-    if (NEGATIVE_FIRST) total <= waiting[1] - SUM_WIDTH'(term[0]);
-    else total <= waiting[1] + SUM_WIDTH'(term[0]);
+  if (NEGATIVE_FIRST) begin : g_first_subtract
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [SUM_WIDTH:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign difference = {waiting[1], 1'b0} - {SUM_WIDTH'(term[0]), half[0]};
+    always_ff @(posedge clk) total <= difference[SUM_WIDTH:1];
+  end else begin : g_first_add
+    always_ff @(posedge clk) total <= waiting[1] + SUM_WIDTH'(term[0]) + SUM_WIDTH'(half[0]);
+  end
 
-  // Drop the guard bits and saturate. The rounding constant entered at the chain's end.
-  logic signed [SUM_WIDTH-GUARD-1:0] scaled;
+  // Drop the guard bits, rounding half to even, and saturate. The chain started from
+  // R = 2^(GUARD-1) - 1, so a tie leaves all GUARD + 1 low bits set exactly when the kept
+  // part is odd. One extra bit keeps the increment from wrapping.
+  logic                              tie_up;
+  logic signed [SUM_WIDTH-GUARD:0]   scaled;
   logic                              in_range;
   sample_t                           saturated;
   sample_t                           result;
 
-  assign scaled    = total[SUM_WIDTH-1:GUARD];
-  assign in_range  = &scaled[SUM_WIDTH-GUARD-1:DATA_WIDTH-1] | ~|scaled[SUM_WIDTH-GUARD-1:DATA_WIDTH-1];
-  assign saturated = in_range ? scaled[DATA_WIDTH-1:0] : {scaled[SUM_WIDTH-GUARD-1], {(DATA_WIDTH-1){~scaled[SUM_WIDTH-GUARD-1]}}};
+  assign tie_up    = &total[GUARD:0];
+  assign scaled    = {total[SUM_WIDTH-1], total[SUM_WIDTH-1:GUARD]} + (SUM_WIDTH-GUARD+1)'(tie_up);
+  assign in_range  = &scaled[SUM_WIDTH-GUARD:DATA_WIDTH-1] | ~|scaled[SUM_WIDTH-GUARD:DATA_WIDTH-1];
+  assign saturated = in_range ? scaled[DATA_WIDTH-1:0] : {scaled[SUM_WIDTH-GUARD], {(DATA_WIDTH-1){~scaled[SUM_WIDTH-GUARD]}}};
 
   always_ff @(posedge clk) result <= saturated;
 

@@ -48,6 +48,9 @@ DECIMATOR_GUARD = 2
 DECIMATOR_SAMPLE_WIDTH = 18
 DECIMATOR_NODE_LIMIT = 1 << 17
 DECIMATOR_GRAPH_CUT = 1
+DECIMATOR_MEAN_LIMIT = 0.02
+DECIMATOR_RMS_LIMIT = 0.51
+DECIMATOR_SMALL_LEVELS = (0.5, 1.0, 2.0)
 
 # Farrow resamplers
 FARROW_BRANCHES = 4
@@ -369,32 +372,37 @@ def decimator_graph(unique):
     return nodes
 
 
+def decimator_product(h, x, truncate):
+    """sgn(h)·floor((|h|·x + 2^(T-1)) / 2^T), the product rounded half up in magnitude."""
+    return (1 if h > 0 else -1) * ((abs(int(h)) * x + (1 << (truncate - 1))) >> truncate)
+
+
 def decimator_terms(unique, nodes):
-    """Truncated products and chain widths of the transposed form."""
+    """Rounded products and chain widths of the transposed form."""
     truncate = DECIMATOR_SHIFT - DECIMATOR_GUARD
     low, high = -(1 << (DECIMATOR_SAMPLE_WIDTH - 1)), (1 << (DECIMATOR_SAMPLE_WIDTH - 1)) - 1
     values = [node["value"] for node in nodes]
     terms = []
     for h in unique:
         zeros = trailing_zeros(h)
-        if zeros > truncate:
-            raise SystemExit("gen_filters: a decimator coefficient has more trailing zeros than the truncation")
+        if zeros >= truncate:
+            raise SystemExit("gen_filters: a decimator coefficient leaves no bit below the truncation")
         node = values.index(odd_part(h))
         sign = 1 if h > 0 else -1
-        ends = [sign * ((abs(int(h)) * x) >> truncate) for x in (low, high)]
+        ends = [decimator_product(h, x, truncate) for x in (low, high)]
         width = nodes[node]["width"] - (truncate - zeros)
         terms.append({"node": node, "shift": zeros, "sign": sign, "low": min(ends), "high": max(ends),
                       "width": width})
 
-    # Each floor drops (1 - 2^(z - T)) / 2 on average for a uniform sample, subtracted terms add it.
+    # Rounding half up in magnitude adds 2^(z - T - 1) on average for a uniform sample, with
+    # the sign of the tap. Rounding the guard bits half to even adds nothing on average.
     taps = [unique[min(i, DECIMATOR_TAPS - 1 - i)] for i in range(DECIMATOR_TAPS)]
-    drop = [(1 - 2.0 ** (trailing_zeros(h) - truncate)) / 2 for h in taps]
-    spread = [(1 - 4.0 ** (trailing_zeros(h) - truncate)) / 12 for h in taps]
-    error = sum(-d if h > 0 else d for h, d in zip(taps, drop))
     scale = 1 << DECIMATOR_GUARD
-    rounding = int(np.floor(scale / 2 - error))
-    bias = (error + rounding - scale / 2 + 0.5) / scale
-    noise = sum(spread) / scale ** 2 + (scale ** 2 - 1) / (12 * scale ** 2)
+    error = sum((1 if h > 0 else -1) * 2.0 ** (trailing_zeros(h) - truncate - 1) for h in taps)
+    spread = [(1 - 4.0 ** (trailing_zeros(h) - truncate)) / 12 for h in taps]
+    rounding = scale // 2 - 1
+    bias = error / scale
+    noise = sum(spread) / scale ** 2 + (scale ** 2 + 2) / (12 * scale ** 2)
 
     widths = []
     for i in range(DECIMATOR_TAPS):
@@ -404,16 +412,16 @@ def decimator_terms(unique, nodes):
     return {"terms": terms, "rounding": rounding, "bias": bias, "noise": noise, "widths": widths}
 
 
-def decimator_truncated(unique, rounding, samples):
-    """Bit-exact outputs of the truncated form for every sample of a record."""
+def decimator_rounded(unique, rounding, samples):
+    """Bit-exact outputs of the rounded form for every sample of a record."""
     truncate = DECIMATOR_SHIFT - DECIMATOR_GUARD
     taps = [int(unique[min(i, DECIMATOR_TAPS - 1 - i)]) for i in range(DECIMATOR_TAPS)]
     padded = np.concatenate([np.zeros(DECIMATOR_TAPS - 1, dtype=np.int64), np.asarray(samples, dtype=np.int64)])
     total = np.full(len(samples), rounding, dtype=np.int64)
     for i, h in enumerate(taps):
-        window = padded[DECIMATOR_TAPS - 1 - i:len(padded) - i]
-        total += (1 if h > 0 else -1) * ((abs(h) * window) >> truncate)
-    return np.clip(total >> DECIMATOR_GUARD, -(1 << 17), (1 << 17) - 1)
+        total += decimator_product(h, padded[DECIMATOR_TAPS - 1 - i:len(padded) - i], truncate)
+    tie = (total & ((2 << DECIMATOR_GUARD) - 1)) == (2 << DECIMATOR_GUARD) - 1
+    return np.clip((total >> DECIMATOR_GUARD) + tie, -(1 << 17), (1 << 17) - 1)
 
 
 # Farrow
@@ -855,14 +863,26 @@ def report(design):
     rng = np.random.default_rng(11)
     samples = rng.integers(-(1 << 17), 1 << 17, 200000)
     exact = np.convolve(samples, decimator_taps(design["decimator"]))[:len(samples)] / (1 << DECIMATOR_SHIFT)
-    error = decimator_truncated(design["decimator"], chain["rounding"], samples) - exact
+    error = decimator_rounded(design["decimator"], chain["rounding"], samples) - exact
     inside = np.abs(exact) < (1 << 17) - 1
     measured_bias = error[inside].mean()
     measured_rms = np.sqrt((error[inside] ** 2).mean())
-    ok = abs(measured_bias) <= 0.02 and measured_rms <= 0.5
-    print(f"  truncation {DECIMATOR_SHIFT - DECIMATOR_GUARD} bits, guard {DECIMATOR_GUARD}, rounding constant "
-          f"{chain['rounding']}: expected bias {chain['bias']:+.4f} LSB, rms {np.sqrt(chain['noise']):.3f} LSB; "
-          f"random samples bias {measured_bias:+.4f} LSB, rms {measured_rms:.3f} LSB, {verdict(ok)} 0.02 and 0.5 LSB")
+    ok = abs(measured_bias) <= DECIMATOR_MEAN_LIMIT and measured_rms <= DECIMATOR_RMS_LIMIT
+    print(f"  products rounded {DECIMATOR_SHIFT - DECIMATOR_GUARD} bits down, guard {DECIMATOR_GUARD} rounded "
+          f"half to even, R = {chain['rounding']}: expected mean {chain['bias']:+.4f} LSB, "
+          f"rms {np.sqrt(chain['noise']):.3f} LSB")
+    print(f"  uniform samples: mean {measured_bias:+.4f} LSB, rms {measured_rms:.3f} LSB, "
+          f"{verdict(ok)} {DECIMATOR_MEAN_LIMIT} and {DECIMATOR_RMS_LIMIT} LSB")
+    idle = decimator_rounded(design["decimator"], chain["rounding"], np.zeros(100, dtype=np.int64))
+    print(f"  zero input: largest output {int(np.abs(idle).max())}, {verdict(not idle.any())} 0")
+    for level in DECIMATOR_SMALL_LEVELS:
+        samples = np.round(rng.normal(0, level, 200000)).astype(np.int64)
+        exact = np.convolve(samples, decimator_taps(design["decimator"]))[:len(samples)] / (1 << DECIMATOR_SHIFT)
+        error = decimator_rounded(design["decimator"], chain["rounding"], samples) - exact
+        mean = error[DECIMATOR_TAPS:].mean()
+        print(f"  Gaussian samples, sigma {level:g} LSB: mean {mean:+.4f} LSB, "
+              f"rms {np.sqrt((error[DECIMATOR_TAPS:] ** 2).mean()):.3f} LSB, "
+              f"{verdict(abs(mean) <= DECIMATOR_MEAN_LIMIT)} {DECIMATOR_MEAN_LIMIT} LSB")
 
     for name in ("grid", "return"):
         input_rate = DECIMATED_RATE if name == "grid" else GRID_RATE_MIN

@@ -15,7 +15,7 @@ package filters_pkg;
   localparam int DECIMATOR_UNIQUE = 16;
   localparam int DECIMATOR_SHIFT = 19;
   localparam int DECIMATOR_GUARD = 2;
-  localparam int DECIMATOR_ROUNDING = 7;
+  localparam int DECIMATOR_ROUNDING = 1;
   localparam int DECIMATOR_NODES = 25;
   localparam int DECIMATOR_GRAPH_CUT = 1;
   localparam int FARROW_BRANCHES = 4;

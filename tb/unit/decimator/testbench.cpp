@@ -53,17 +53,20 @@ struct Bench {
   }
 };
 
-// Direct-form references over the last 31 samples: the truncated sum of the specification,
-// sat18((sum sgn(h[i]) floor(|h[i]| x[n-i] / 2^17) + 7) >>> 2), and the exact value
-// sum h[i] x[n-i] / 2^19 in floating point.
-int64_t reference(const std::deque<int64_t>& history, int rounding) {
-  int64_t sum = rounding;
+// Direct-form references over the last 31 samples: the rounded sum of the specification,
+// S = sum sgn(h[i]) floor((|h[i]| x[n-i] + 2^16) / 2^17), divided by 4 with ties to even and
+// saturated, and the exact value sum h[i] x[n-i] / 2^19 in floating point.
+int64_t reference(const std::deque<int64_t>& history, bool ties_up) {
+  int64_t sum = 0;
   for (int i = 0; i < 31; i++) {
     const int64_t coeff = otfb::filters::DECIMATOR_COEFF[i < 16 ? i : 30 - i];
     const int64_t magnitude = (coeff < 0 ? -coeff : coeff) * history[history.size() - 1 - i];
-    sum += coeff < 0 ? -(magnitude >> 17) : magnitude >> 17;
+    sum += coeff < 0 ? -((magnitude + 65536) >> 17) : (magnitude + 65536) >> 17;
   }
-  const int64_t scaled = sum >> 2;
+  const int64_t quotient = sum >> 2;
+  const int64_t remainder = sum - 4 * quotient;
+  const bool up = remainder > 2 || (remainder == 2 && (ties_up || (quotient & 1) != 0));
+  const int64_t scaled = quotient + (up ? 1 : 0);
   return scaled > 131071 ? 131071 : (scaled < -131072 ? -131072 : scaled);
 }
 
@@ -93,9 +96,13 @@ int main(int argc, char** argv) {
   const int group_delay = 15 + (bad == "delay" ? 1 : 0);
   // BAD=latency expects the output one clock late
   const int documented_latency = otfb::decimator::kLatency + (bad == "latency" ? 1 : 0);
-  // BAD=rounding takes 8 for the rounding constant and BAD=noise sets the rms limit to 0.45 LSB
-  const int rounding = 7 + (bad == "rounding" ? 1 : 0);
-  const double noise_limit = bad == "noise" ? 0.45 : 0.5;
+  // BAD=rounding rounds the reference's ties up, BAD=noise sets the rms limit to 0.50 LSB,
+  // BAD=idle sets the small-input mean limit to 0.0005 LSB and BAD=stopband moves the
+  // stopband limit to -99 dB
+  const bool ties_up = bad == "rounding";
+  const double noise_limit = bad == "noise" ? 0.50 : 0.51;
+  const double mean_limit = bad == "idle" ? 0.0005 : 0.02;
+  const double stop_limit = bad == "stopband" ? -99.0 : -97.0;
 
   for (int n = 0; n < 4; n++) bench->step(true, false, false, false, 0, out);
 
@@ -151,7 +158,7 @@ int main(int argc, char** argv) {
       // A Q word whose I came during reset is paired with the cleared I register.
       if (!this_quadrature) i_taken = true;
       if (this_quadrature && keep)
-        references.push_back({i_taken ? reference(history_i, rounding) : 0, reference(history_q, rounding), exact(history_i),
+        references.push_back({i_taken ? reference(history_i, ties_up) : 0, reference(history_q, ties_up), exact(history_i),
                               exact(history_q), i_taken && mode != 2 && mode_age > 200});
     }
     if (valid) quadrature = !quadrature;
@@ -183,11 +190,69 @@ int main(int argc, char** argv) {
   const double rms = std::sqrt(error_power / static_cast<double>(counted));
   checks.check(bench->mismatches == 0, "model", bench::format("%.0f mismatching clocks in 400000", bench->mismatches));
   checks.check(compared > 50000 && wrong == 0 && saturated > 100, "direct form",
-               bench::format("%.0f outputs against the truncated direct-form sum, %.0f differ, %.0f at the limits", compared, wrong, saturated));
+               bench::format("%.0f outputs against the rounded direct-form sum, %.0f differ, %.0f at the limits", compared, wrong, saturated));
   std::printf("error against the exact sum over %llu words: mean %+.4f LSB, rms %.4f LSB\n",
               static_cast<unsigned long long>(counted), bias, rms);
   checks.check(counted > 100000 && std::fabs(bias) <= 0.02, "bias", bench::format("mean error %+.4f LSB, limit 0.02 LSB", bias));
   checks.check(counted > 100000 && rms <= noise_limit, "noise", bench::format("rms error %.4f LSB, limit %.2f LSB", rms, noise_limit));
+
+  // Zero words after reset and after a full-scale burst. Once the line holds only zeros,
+  // every output must be exactly zero.
+  std::printf("zero input\n");
+  for (int n = 0; n < 4; n++) bench->step(true, false, false, false, 0, out);
+  uint64_t idle_outputs = 0, idle_nonzero = 0;
+  for (int burst = 0; burst < 2; burst++) {
+    for (int n = 0; n < 4 * 64; n++) {
+      const int32_t word = burst ? static_cast<int32_t>(random.range(-131072, 131071)) : 0;
+      bench->step(false, true, n & 1, (n & 2) == 0, word, out);
+    }
+    for (int n = 0; n < 4 * 2000; n++) {
+      bench->step(false, true, n & 1, (n & 2) == 0, 0, out);
+      if (!out.valid || n < 4 * 40) continue;
+      idle_outputs++;
+      if (out.i != 0 || out.q != 0) {
+        if (idle_nonzero++ < 3) std::printf("  nonzero output %d %d for zero input\n", out.i, out.q);
+      }
+    }
+  }
+  checks.check(idle_outputs > 3000 && idle_nonzero == 0, "zero input",
+               bench::format("%.0f of %.0f outputs nonzero", idle_nonzero, idle_outputs));
+
+  // Small Gaussian words, rounded to integers, against the exact sum
+  std::printf("small inputs against the exact sum\n");
+  double worst_small = 0;
+  for (double sigma : {0.5, 1.0, 2.0}) {
+    for (int n = 0; n < 4; n++) bench->step(true, false, false, false, 0, out);
+    std::deque<int64_t> small_i(31, 0), small_q(31, 0);
+    std::deque<std::pair<double, double>> ideal;
+    double small_sum = 0, small_power = 0;
+    uint64_t small_count = 0;
+    for (int n = 0; n < 4 * 40000; n++) {
+      const double radius = std::sqrt(-2.0 * std::log(1.0 - random.uniform()));
+      const double angle = 2.0 * bench::kPi * random.uniform();
+      const int32_t word = static_cast<int32_t>(std::lround(sigma * radius * std::cos(angle)));
+      const bool second = n & 1, keep_this = (n & 2) == 0;
+      auto& history = second ? small_q : small_i;
+      history.push_back(word);
+      history.pop_front();
+      if (second && keep_this) ideal.emplace_back(exact(small_i), exact(small_q));
+      bench->step(false, true, second, keep_this, word, out);
+      if (!out.valid) continue;
+      const auto [ideal_i, ideal_q] = ideal.front();
+      ideal.pop_front();
+      if (n < 4 * 100) continue;
+      small_sum += (out.i - ideal_i) + (out.q - ideal_q);
+      small_power += (out.i - ideal_i) * (out.i - ideal_i) + (out.q - ideal_q) * (out.q - ideal_q);
+      small_count += 2;
+    }
+    const double mean = small_sum / static_cast<double>(small_count);
+    std::printf("  sigma %.1f LSB: %llu words, mean error %+.4f LSB, rms %.4f LSB\n", sigma,
+                static_cast<unsigned long long>(small_count), mean, std::sqrt(small_power / static_cast<double>(small_count)));
+    if (small_count < 50000) worst_small = 1e9;
+    worst_small = std::max(worst_small, std::fabs(mean));
+  }
+  checks.check(worst_small <= mean_limit, "small inputs",
+               bench::format("largest mean error %.4f LSB at sigma 0.5, 1 and 2 LSB, limit %.4f LSB", worst_small, mean_limit));
 
   // Every word value once, in a scrambled order, so that each node of the product graph
   // meets every residue of its low bits.
@@ -210,7 +275,9 @@ int main(int argc, char** argv) {
   for (double f = -1.0e6; f <= 1.0e6 + 1; f += 0.25e6) tones.push_back(f);
   // Stopband tones are moved off simple ratios of the sample rate, so that the rounding
   // errors do not repeat with the tone.
-  for (double f : {8.0e6, 8.6e6, 9.0e6, 10.0e6, 12.0e6, 14.0e6, 16.0e6, 18.0e6, 19.0e6, 20.0e6})
+  std::vector<double> stop_tones = {8.0e6, 8.3e6};
+  for (double f = 8.6e6; f <= 20.0e6 + 1; f += 0.4e6) stop_tones.push_back(f);
+  for (double f : stop_tones)
     for (double sign : {1.0, -1.0}) tones.push_back(sign * (f + (f < 20.0e6 ? 1234.5 : -1234.5)));
   for (double f : tones) {
     for (int n = 0; n < 4; n++) bench->step(true, false, false, false, 0, out);
@@ -253,7 +320,8 @@ int main(int argc, char** argv) {
   checks.check(worst_latency == best_latency && worst_latency == documented_latency, "latency",
                bench::format("%.0f to %.0f clocks, documented %.0f", best_latency, worst_latency, documented_latency));
   checks.check(worst_pass <= -85.0, "passband", bench::format("worst deviation %.1f dB over +-1.0 MHz, limit -85 dB", worst_pass));
-  checks.check(worst_stop <= -85.0, "stopband", bench::format("worst gain %.1f dB from 8.0 to 20 MHz, limit -85 dB", worst_stop));
+  checks.check(worst_stop <= stop_limit, "stopband",
+               bench::format("worst gain %.1f dB from 8.0 to 20 MHz, limit %.0f dB", worst_stop, stop_limit));
   checks.check(bench->mismatches == 0, "model", "tone records match the model");
 
   bench->rtl.final();
