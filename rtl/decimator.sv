@@ -209,6 +209,7 @@ module decimator
   logic signed [SUM_WIDTH-1:0] total;
 
   if (NEGATIVE_FIRST) begin : g_first_subtract
+    // Waived because the LSB only borrows the rounding bit.
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [SUM_WIDTH:0] difference;
     /* verilator lint_on UNUSEDSIGNAL */

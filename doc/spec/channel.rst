@@ -104,26 +104,34 @@ in_sample          in     18      from ``out_sample``
 out                out    37      ``iq_t``, 20 MS/s, I and Q together
 =================  =====  ======  ===============================================
 
-The decimator computes the truncated 31-tap filter of the filters section,
-y = sat18((R + Σ s[i]·⌊\|h[i]\|·x[2j−i] / 2¹⁷⌋) >>> 2), for every sample
-marked by ``in_keep``, so x[2j] is a kept sample. It is built in transposed
-form, so every product takes the same input word and the 16 products come
-from the one shared adder graph of the filters section. The symmetry is
+The decimator computes the rounded 31-tap filter of the filters section,
+S = R + Σ s[i]·⌊(\|h[i]\|·x[2j−i] + 2¹⁶) / 2¹⁷⌋ and y = sat18((S >>> 2) + t),
+for every sample marked by ``in_keep``, so x[2j] is a kept sample. It is
+built in transposed form, so every product takes the same input word and the
+16 products come from the one shared adder graph of the filters section. The symmetry is
 folded in the chain instead of the input. Each product feeds both of its
 taps (i and 30 − i), so the 31 taps still need only 16 products, as in the
 folded direct form.
 
 Each word passes two input registers, of which the first only keeps the
 latency. Graph level 1 is formed from the second and registered, levels 2 to
-5 follow, and the 16 truncated products are registered. A chain of 30 stages
-then sums them. Stage i holds the partial sum of taps i to 30 in two
-registers, one for the component of the word just taken and one for the
-other, and on every valid word it adds its product to the waiting sum of
+5 follow, and the 16 products are registered, each as the bits above its cut
+and the one bit just below, which rounds it. A chain of 30 stages then sums
+them. Stage i holds the partial sum of taps i to 30 in two registers, one for
+the component of the word just taken and one for the other, and on every valid word it adds its product to the waiting sum of
 stage i + 1 and swaps the two. A stage therefore meets the same component
 every second word, and the interleaved stream needs no multiplexer. Stage 30
 adds R, tap 0 closes the sum in a register of its own, and the guard bits are
-dropped and the result saturated into another register, which keeps the
-output on the clock parity that the direct path expects.
+rounded off to even and the result saturated into another register, which
+keeps the output on the clock parity that the direct path expects.
+
+The rounding bit c of a product p enters its chain adder as the carry in, so
+the rounding needs no adder of its own. A stage with a positive coefficient
+forms w + p + c from the waiting sum w. A stage with a negative coefficient
+forms {w, 0} − {p, c} one bit wider and drops the LSB, which gives w − p − c.
+Yosys maps w − p − c as written to a carry chain plus a LUT per bit, while
+the extra LSB costs half a CCU2C. The increment for a tie (t) is a short carry chain
+between the sum register and the output register.
 
 Tap i meets the word 2i valid words back, whatever the gaps between valid
 words, and ``in_quadrature`` is used only to pair the outputs. Each output
@@ -144,26 +152,30 @@ loads every chain register with R, which equals zeros in place of older
 samples, and clears the held I word. A Q word whose I word arrived during
 reset is paired with that cleared word.
 
-=====================  ==========  ======  =====  ======  ======
-Decimator              Fmax (MHz)  CCU2C   LUT4   LUTs    FFs
-=====================  ==========  ======  =====  ======  ======
-folded direct form     141.4       947     218    2,442   2,123
-transposed form        130.8       581     74     1,458   1,469
-=====================  ==========  ======  =====  ======  ======
+=========================  ==========  ======  =====  ======  ======
+Decimator                  Fmax (MHz)  CCU2C   LUT4   LUTs    FFs
+=========================  ==========  ======  =====  ======  ======
+folded direct form         141.4       947     218    2,442   2,123
+transposed, floored        130.8       581     74     1,458   1,469
+transposed, rounded        124.5       593     74     1,486   1,487
+=========================  ==========  ======  =====  ======  ======
 
-Both rows come from ``yosys -p "read_slang rtl/otfb_pkg.sv
+Every row comes from ``yosys -p "read_slang rtl/otfb_pkg.sv
 rtl/generated/filters_pkg.sv rtl/constant_multiplier.sv rtl/decimator.sv
 --top decimator; synth_ecp5 -top decimator -json d.json"`` and ``timeout 1500
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 107
 --placer static --json d.json``. CCU2C and LUT4 are the Yosys cell counts,
 LUTs the placed TRELLIS_COMB cells and FFs the placed TRELLIS_FF cells. The
-folded direct form was the previous design, with a 61-word line, 15 folding
-adders, 16 constant multipliers of 74 CSD digits in all and a 38-bit adder
-tree. Counted as LUT4 plus two per CCU2C, the transposed form needs 1,236
-LUT equivalents against 2,112, which is 41 % fewer, and 31 % fewer flip-flops.
-Of its flip-flops, 1,068 sit in the chain. None of them uses a MULT18X18D.
-Registering the graph after level 2 instead gives 165.2 MHz with 1,570 FFs,
-and registering only the sample gives 110.9 MHz with 1,450 FFs.
+last row is the current design. The folded direct form was the first design,
+with a 61-word line, 15 folding adders, 16 constant multipliers of 74 CSD
+digits in all and a 38-bit adder tree. The floored row truncated every
+product and added R = 7, which left an output of 1 LSB for a zero input.
+Counted as LUT4 plus two per CCU2C, the current form needs 1,260 LUT
+equivalents against 2,112, which is 40 % fewer, and 30 % fewer flip-flops.
+Of its flip-flops, 1,068 sit in the chain and 16 hold the rounding bits. None
+of them uses a MULT18X18D. With floored products, registering the graph after
+level 2 instead gave 165.2 MHz with 1,570 FFs, and registering only the sample
+gave 110.9 MHz with 1,450 FFs.
 
 Direct path
 -----------
@@ -275,13 +287,13 @@ Unit             Fmax (MHz)  LUTs    FFs     EBR     MULT18
 ===============  ==========  ======  ======  ======  ========
 oscillator       174.4       251     240     1       1
 demodulator      183.0       300     318     1       2
-decimator        130.8       1,458   1,469   0       0
+decimator        124.5       1,486   1,487   0       0
 direct_path      164.1       510     397     0       1
 remodulator      181.1       552     469     1       2
 ===============  ==========  ======  ======  ======  ========
 
-A channel's share is 2,820 LUTs, 2 EBR and 5 MULT18X18D. The demodulator and
-the decimator together take 1,758 LUTs, about 360 above the plan's estimate of
+A channel's share is 2,848 LUTs, 2 EBR and 5 MULT18X18D. The demodulator and
+the decimator together take 1,786 LUTs, about 390 above the plan's estimate of
 1,400. The decimator's own figures are in its section.
 
 Verification
@@ -300,11 +312,13 @@ oscillator     rms error against the exact 32-bit phase         −101.4 dBc, li
 oscillator     worst spur at 4.5, 7, 10, 12.345, 15.5 MHz       −107.1 dBc, limit −100 dBc
 demodulator    I/Q against x·e^(−jP(c−6))·131,071/8192          0.54 LSB rms, 2.69 worst
 demodulator    baseband amplitude of a full-scale tone          65,527
-decimator      every output against the truncated direct form   exact, 413 saturated
-decimator      mean and rms error against the exact sum         −0.0018 and 0.491 LSB, limits 0.02 and 0.5
+decimator      every output against the rounded direct form     exact, 412 saturated
+decimator      mean and rms error against the exact sum         +0.0004 and 0.505 LSB, limits 0.02 and 0.51
+decimator      zero input, after reset and after full scale     0 of 3,920 outputs nonzero, limit 0
+decimator      mean error, Gaussian input of σ 0.5, 1, 2 LSB    0.0022 LSB worst, limit 0.02 LSB
 decimator      every 18-bit word against the model              exact
-decimator      passband against a delay of 15 samples           −91.7 dB, limit −85 dB
-decimator      stopband from 8.0 to 20 MHz                      −98.9 dB, limit −85 dB
+decimator      passband against a delay of 15 samples           −91.3 dB, limit −85 dB
+decimator      stopband tones at 8.0, 8.3 and 8.6 to 20 MHz     −97.8 dB, limit −97 dB
 direct_path    every output against the gain and filter rules   exact
 direct_path    passband against a delay of 13 clocks            −94.4 dB, limit −85 dB
 direct_path    image at 20 MHz ± 1 MHz                          −94.4 dBc, limit −85 dBc

@@ -65,26 +65,42 @@ Decimator
 
 The decimator is a 31-tap symmetric FIR, h[30−i] = h[i]. ``DECIMATOR_COEFF``
 holds h[0] to h[15] with the centre tap h[15] last. The coefficients sum to
-exactly 2¹⁹, so the DC gain is one. Every product is truncated 17 bits down
-before the sum, and each output is
+exactly 2¹⁹, so the DC gain is one. Every product is rounded 17 bits down
+before the sum, and the sum is rounded 2 bits down to the output. Each output is
 
-y[j] = sat18((R + Σ s[i]·⌊\|h[i]\|·x[2j−i] / 2¹⁷⌋) >>> 2), with i from 0 to 30,
+S[j] = R + Σ s[i]·⌊(\|h[i]\|·x[2j−i] + 2¹⁶) / 2¹⁷⌋, with i from 0 to 30,
+
+y[j] = sat18((S[j] >>> 2) + t[j]), where t[j] = 1 if the three low bits of S[j]
+are all ones and 0 otherwise,
 
 where x is the 40 MS/s input of 18 bits, s[i] is the sign of h[i], ⌊ ⌋ rounds
-towards minus infinity, R = ``DECIMATOR_ROUNDING`` = 7 and sat18 clamps to
+towards minus infinity, R = ``DECIMATOR_ROUNDING`` = 1 and sat18 clamps to
 −131,072 and 131,071. The 17 bits are ``DECIMATOR_SHIFT`` less the two guard
 bits of ``DECIMATOR_GUARD``. The group delay is 15 input samples (375 ns).
 
-For a sample that is uniform over its 18 bits, the floor of \|h\|·x/2¹⁷ drops
-(1 − 2^(z−17))/2 on average, where z is the number of trailing zero bits of
-h. Over the 21 positive taps, whose drops lower the sum, and the 10 negative
-taps, whose drops raise it, the mean error is E = −5.4994 units of 2¹⁷. The
-final shift adds half a unit on average, so R = ⌊2 − E⌋ = 7 leaves a mean
-error of +0.0001 LSB against the exact value Σ h[i]·x[2j−i]/2¹⁹. The rms error
-is 0.489 LSB, against 0.289 LSB for exact rounding. Relative to the baseband
-amplitude of a full-scale tone (65,528), this noise lies 99.5 dB down.
+Each product is the magnitude \|h[i]\|·x rounded half up and then given the
+sign of h[i]. A product with D bits dropped from its node can only tie when x
+is an odd multiple of 2^(D−1), and D is at least 11, so for \|x\| < 1,024
+every product is rounded symmetrically about zero. With R = 1, the last step
+equals the sum of the products divided by 4 and rounded half to even. S >>> 2
+already rounds up when that sum leaves a remainder of 3 modulo 4, and at a tie
+(remainder 2) the three low bits of S are all ones exactly when the quotient
+is odd, which is where t adds one. In general R = 2^(G−1) − 1 for G guard
+bits. Both steps are odd functions for small inputs, so a zero input gives
+exactly zero and a small input that is symmetric about zero gives no mean
+error.
 
-The sum of \|h[i]\| is 1.268·2¹⁹, so the truncated sum needs 21 bits and the
+For a sample that is uniform over its 18 bits, rounding a product with z
+trailing zero bits in h adds 2^(z−18) units of 2¹⁷ on average, with the sign of
+h. Over the 31 taps this is below 0.001 units, and the rounding to even adds
+nothing on average, so the expected mean error is +0.0001 LSB against the exact
+value Σ h[i]·x[2j−i]/2¹⁹. Each rounded product adds a variance of about 1/12
+units², 31/192 LSB² at the output, and the last rounding adds 3/32 LSB², for
+an rms error of 0.505 LSB against 0.289 LSB for exact rounding of the exact
+sum. Relative to the baseband amplitude of a full-scale tone (65,528), this
+noise lies 99.3 dB down.
+
+The sum of \|h[i]\| is 1.268·2¹⁹, so the rounded sum needs 21 bits and the
 output can exceed 18 bits only for inputs near full scale that follow the
 signs of h. ``DECIMATOR_CHAIN_WIDTH[i]`` is the width that holds the partial
 sum of taps i to 30 with R for every input, from 7 bits at tap 30 to 21 at
@@ -101,10 +117,10 @@ with the fields ``DECIMATOR_NODE_LEFT``, ``_RIGHT``, ``_SHIFT``, ``_SUBTRACT``
 The result is the odd fundamental ``DECIMATOR_NODE_VALUE[n]`` times the sample,
 exactly, in ``DECIMATOR_NODE_WIDTH[n]`` bits, and ``DECIMATOR_NODE_LEVEL[n]``
 is its depth in adders. Coefficient k is node ``DECIMATOR_TERM_NODE[k]``
-shifted left by ``DECIMATOR_TERM_SHIFT[k]``, so its truncated product is that
-node shifted right by 17 − ``DECIMATOR_TERM_SHIFT[k]``, in
-``DECIMATOR_TERM_WIDTH[k]`` bits. The graph is exact, so the formula above
-alone defines the arithmetic. ``DECIMATOR_GRAPH_CUT`` = 1 is the last level
+shifted left by ``DECIMATOR_TERM_SHIFT[k]``, so the floor of its product is
+that node shifted right by 17 − ``DECIMATOR_TERM_SHIFT[k]``, in
+``DECIMATOR_TERM_WIDTH[k]`` bits, and the rounding bit is the bit just below.
+The graph is exact, so the formula above alone defines the arithmetic. ``DECIMATOR_GRAPH_CUT`` = 1 is the last level
 that the decimator forms before its graph register.
 
 The script builds the graph greedily and deterministically. It adds any
@@ -135,14 +151,20 @@ stopband from 8.6 MHz         −98.0 dB
 stopband from 19.0 MHz        −101.1 dB
 CSD digits, 16 coefficients   74
 product graph                 24 adders
-mean error, 200,000 samples   −0.0009 LSB
-rms error, 200,000 samples    0.488 LSB
+mean error, 200,000 samples   −0.0007 LSB
+rms error, 200,000 samples    0.506 LSB
+largest output, zero input    0
+mean error, σ = 0.5 LSB       +0.0002 LSB
+mean error, σ = 1 LSB         +0.0005 LSB
+mean error, σ = 2 LSB         −0.0013 LSB
 ============================  ============
 
 The response figures are those of the coefficients. The error figures come
-from the formula above on 200,000 uniform random samples, against the exact
-sum, leaving out outputs at the limits. The script fails if the mean error
-exceeds 0.02 LSB or the rms error 0.5 LSB.
+from the formula above against the exact sum, on 200,000 uniform random
+samples leaving out outputs at the limits, and on 200,000 Gaussian samples
+rounded to integers for each σ. The script fails if any mean error exceeds
+0.02 LSB, if the rms error for uniform samples exceeds 0.51 LSB, or if a zero
+input gives a nonzero output.
 
 =====  ========  ===  =====  ========  ===
 i      h[i]      CSD  i      h[i]      CSD
@@ -341,8 +363,8 @@ power of the output minus the fit. The script prints the SNR per case, and
 also without the two 14-bit quantizations, and exits non-zero if any case
 falls below the specification's 72 dB.
 
-The script keeps the decimator in exact arithmetic. The truncation of the
-decimator section adds noise 99.5 dB below the tone, which changes the
+The script keeps the decimator in exact arithmetic. The rounding of the
+decimator section adds noise 99.3 dB below the tone, which changes the
 figures by less than 0.1 dB. The top-level testbench measures the chain with
 every word as the hardware forms it.
 
