@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work began, by reviewers who had no part
 in it and were given only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets. A second review of the plan later
-added the cases S1 to S3, and the development found the cases D1 to D8. Each
+added the cases S1 to S3, and the development found the cases D1 to D8. A review of the two changes
+of D8, by a reviewer who had no part in them, found D9 and D10. Each
 row names the test or run that covers the case. A test that has not yet run
 to completion on the full design is marked open in the last column, and the
 README's known issues give its state.
@@ -199,15 +200,34 @@ Findings
    * - D8
      - At 80% LUT use (67,255 TRELLIS_COMB of 83,640) the full image placed,
        but router2 stalled at 14,000 to 22,000 overused wires on two seeds.
-       The decimator (2,112 LUTs per channel) and the return resampler's
-       subfilter bank (about 1,290) were the largest users.
+       The decimator (2,442 TRELLIS_COMB out of context) and the return
+       resampler's subfilter bank (about 1,290 LUTs per channel in the full
+       netlist) were the largest users.
      - serious
      - The decimator became a transposed form with one shared product graph
-       and truncated products (1,236 LUTs). The return resampler's subfilter
-       bank moved onto four MULT18X18D per channel, which form the set of
-       every grid sample once into a set memory of two DP16KD (about
-       1,000 LUTs less per channel). 129 multipliers are used instead of the
-       plan's 98.
+       and rounded products (1,486 TRELLIS_COMB out of context). The return
+       resampler's subfilter bank moved onto four MULT18X18D per channel,
+       which form the set of every grid sample once into a set memory of two
+       DP16KD (878 instead of 1,867 TRELLIS_COMB for the return resampler
+       out of context). 129 multipliers are used instead of the plan's 98.
      - Unit tests ``decimator``, ``return_sets`` and ``return_resampler``,
-       the top-level testbench, and the second place-and-route record in
+       the top-level testbench. Open: the second place-and-route record in
        ``runs/``.
+   * - D9
+     - The first transposed decimator floored each product and added a
+       constant of 7 before the final shift. A zero input then gave 1 LSB on
+       I and Q, and small inputs up to +0.94 LSB of mean error, which the
+       comb raises to about 9 LSB (1.6 DAC LSB of carrier with no probe
+       signal at a = 15/16, b = 1).
+     - minor
+     - Each product is rounded through the carry-in of its chain stage, and
+       the final shift rounds half to even, so a zero input gives zero.
+     - Unit test ``decimator`` (zero input, mean error at σ = 0.5, 1 and
+       2 LSB).
+   * - D10
+     - The decimator unit test measured the RTL's stopband against −85 dB,
+       so a loss of 12 dB against the specification's 97 dB would have
+       passed.
+     - minor
+     - The test measures tones from 8.0 MHz against −97 dB.
+     - Unit test ``decimator`` (planted tap error fails at −89.9 dB).
