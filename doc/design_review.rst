@@ -4,11 +4,11 @@ Design review
 The plan was reviewed before design work began, by reviewers who had no part
 in it and were given only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets. A second review of the plan later
-added the cases S1 to S3, and the development found the cases D1 to D8. A separate review of the two
-changes of D8 found D9 and D10. Each
-row names the test or run that covers the case. A test that has not yet run
-to completion on the full design is marked open in the last column, and the
-README's known issues give its state.
+added the cases S1 to S3, and the development found the cases D1 to D8. A
+separate review of the two changes of D8 found D9 and D10. Each row names the
+test or run that covers the case. A test that has not yet run to completion on
+the full design is marked open in the last column, and the README's known
+issues give its state.
 
 Findings
 --------
