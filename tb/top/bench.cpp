@@ -7,6 +7,7 @@
 #include <cstdarg>
 #include <cstdio>
 #include <cstdlib>
+#include <memory>
 #include <stdexcept>
 
 namespace otfb_tb {
@@ -56,7 +57,7 @@ Bench::Bench(const Scenario& s)
       adc(&timeline, &probes, s.adc_board_phase / ps),
       link(&revolution, s.link_ppm, 1e-6),
       tag(&revolution, s.tag_phase, 50e-9),
-      rgmii(8000.0, s.rgmii_ppm) {
+      host(this, s.rgmii_ppm) {
   for (const Ramp& r : s.ramps) revolution.add_ramp(r.start, r.target, r.rate);
 
   // probe per channel
@@ -112,7 +113,7 @@ Bench::Bench(const Scenario& s)
   build_script();
 
   std::printf("scenario %s: %s\n", s.name.c_str(), s.title.c_str());
-  std::printf("note: register access drives the register file's host port directly and bypasses the Ethernet bridge\n");
+  std::printf("note: every register access is a request frame on the RGMII pins\n");
   if (!plant().empty()) std::printf("note: planted fault '%s' is active\n", plant().c_str());
   std::fflush(stdout);
 }
@@ -140,7 +141,7 @@ int64_t Bench::source_first(int source) {
     case 1: return adc.first();
     case 2: return link.first();
     case 3: return tag.first();
-    case 4: return rgmii.first();
+    case 4: return host.first();
   }
   throw std::runtime_error("unknown source");
 }
@@ -152,7 +153,7 @@ int64_t Bench::source_next(int source, int64_t now, uint32_t& pins) {
     case 1: return adc.next(now, pins);
     case 2: return link.next(now, pins);
     case 3: return tag.next(now, pins);
-    case 4: return rgmii.next(now, pins);
+    case 4: return host.next(now, pins);
   }
   throw std::runtime_error("unknown source");
 }
@@ -198,6 +199,25 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
   model_history_.emplace_back(cycle, outputs);
   while (model_history_.size() > 64) model_history_.pop_front();
   compare_pending(cycle);
+
+  // comb inputs and the trip, for the post-mortem readback
+  if (model_->taps(0).grid_valid) {
+    for (int c = 0; c < 8; c++) {
+      otfb::OtfbChannelTaps taps = model_->taps(c);
+      grid_words[c].push_back({cycle, taps.grid_i, taps.grid_q, taps.grid_index});
+      if (grid_words[c].size() > 8192) grid_words[c].pop_front();
+    }
+  }
+  if (step.inputs.trip != trip_level) {
+    trip_level = step.inputs.trip;
+    trip_change = now_s;
+    if (trip_level) trip_rise_cycle = cycle;
+  }
+  if (step.rst) {
+    dsp_reset_seen = now_s;
+    settings.clear();
+    accepted_times_.clear();
+  }
 
   // common timing bundle against the model in the same cycle
   if (observed_.cycle == cycle && !in_reset && reset_guard_ == 0) {
@@ -268,7 +288,10 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
 
   // link crossing: accepted words in order
   while (!link.sent.empty()) {
-    link_expected_.push_back(link.sent.front());
+    const SentWord& w = link.sent.front();
+    verdicts_.push_back({w.time + w.bits * 10e-9, w.verdict, w.gaps != last_gaps_});
+    last_gaps_ = w.gaps;
+    link_expected_.push_back(w);
     link.sent.pop_front();
   }
   if (step.rst || link.restarted) {
@@ -277,10 +300,13 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
   }
   if (!step.rst && step.inputs.word_valid && step.word_read) {
     link_words_++;
+    delivered_.push_back({now_s, step.inputs.word_frequency});
+    accepted_times_.push_back(now_s);
+    while (delivered_.size() > 64) delivered_.pop_front();
     uint64_t seen = (static_cast<uint64_t>(step.word_sequence) << 32) | step.inputs.word_frequency;
     auto key = [](const SentWord& w) { return (w.word >> 16) & 0xFFFFFFFFFFFFull; };
     if (planted("link_drop", now_s))
-      link_expected_.push_front({now_s, link_word(0x1234, frequency_code(175e3)), 64, LinkRules::accepted});
+      link_expected_.push_front({now_s, link_word(0x1234, frequency_code(175e3)), 64, LinkRules::accepted, 0});
 
     // drop words that the rules discard, then the next one must match
     bool matched = false;
@@ -330,7 +356,10 @@ void Bench::dsp_observe(int64_t now, const Observation& observation, bool midsca
   bool tag_fault = observation.tag_fault, running = observation.running, locked = observation.locked;
   bool grid_fire = observation.grid_fire;
   uint32_t grid_index = observation.grid_index;
-  if (tag_fault != tag_fault_) note(format("tag fault %s", tag_fault ? "raised" : "cleared"));
+  if (tag_fault != tag_fault_) {
+    note(format("tag fault %s", tag_fault ? "raised" : "cleared"));
+    tag_fault_change = now_s;
+  }
   tag_fault_ = tag_fault;
   observed_ = observation;
   observed_.cycle = cycle_;
@@ -497,6 +526,7 @@ void Bench::pin_change(int64_t now, int pin, bool value) {
   now_s = now * ps;
   if (pin == 0) {
     rf_off = value;
+    rf_off_change = now_s;
     (value ? rf_off_rise : rf_off_fall) = now_s;
     if (now > 0) note(format("rf_off %s", value ? "raised" : "released"));
   }
@@ -565,28 +595,26 @@ void Bench::analyse_block(int channel) {
 
 namespace {
 
-// Write until the target domain takes the access instead of refusing it
-Step write_until_taken(uint32_t address, uint32_t value, int left, std::string domain) {
-  return [=](Bench& b, ScriptCommand& c) {
-    c.code = command_write;
-    c.argument = address;
-    c.data = value;
-    b.script.push_front([=](Bench& bb, ScriptCommand&) {
-      if (bb.last_status == host_in_reset && left > 0) {
-        bb.script.push_front(write_until_taken(address, value, left - 1, domain));
-      } else {
-        bb.note(format("first access taken after the %s reset: status %d, %d refused before it", domain.c_str(), bb.last_status,
-                       400 - left));
-      }
-      return false;
-    });
-    return true;
-  };
+const char* domain_name(int code) {
+  static const char* names[] = {"adc", "dsp", "link", "eth_tx", "eth_rx", "guard"};
+  return code >= 0 && code < 6 ? names[code] : "unknown";
 }
 
-const char* domain_name(int code) {
-  static const char* names[] = {"adc", "dsp", "link", "eth_tx", "eth_rx"};
-  return code >= 0 && code < 5 ? names[code] : "unknown";
+int domain_code(const std::string& name) {
+  for (int d = 0; d < 6; d++)
+    if (name == domain_name(d)) return d;
+  throw std::runtime_error("unknown domain " + name);
+}
+
+int status_code(const std::string& name) {
+  for (int s = 0; s < 5; s++)
+    if (name == status_name(s)) return s;
+  throw std::runtime_error("unknown status " + name);
+}
+
+uint32_t number_argument(const TimedAction& a, size_t i) {
+  if (i >= a.arguments.size()) throw std::runtime_error("action " + a.kind + " needs more arguments");
+  return static_cast<uint32_t>(std::stoul(a.arguments[i], nullptr, 0));
 }
 
 Step wait_until(double time) {
@@ -607,15 +635,6 @@ Step wait_for(double length) {
   };
 }
 
-Step access(bool write, uint32_t address, uint32_t data) {
-  return [=](Bench&, ScriptCommand& c) {
-    c.code = write ? command_write : command_read;
-    c.argument = address;
-    c.data = data;
-    return true;
-  };
-}
-
 Step action(std::function<void(Bench&)> body) {
   return [body](Bench& b, ScriptCommand&) {
     body(b);
@@ -623,42 +642,138 @@ Step action(std::function<void(Bench&)> body) {
   };
 }
 
-// Write, retrying while the target domain is in reset
-Step write_step(uint32_t address, uint32_t data, double deadline) {
+// Poll a condition every 200 ns, then go on
+Step await(std::function<bool(Bench&)> done, double deadline, std::string what) {
   return [=](Bench& b, ScriptCommand& c) {
-    c.code = command_write;
-    c.argument = address;
-    c.data = data;
-    b.script.push_front([=](Bench& bb, ScriptCommand&) {
-      if (bb.last_status == host_in_reset && bb.now_s < deadline) {
-        bb.script.push_front(write_step(address, data, deadline));
-        bb.script.push_front(wait_for(2e-6));
-      } else if (bb.last_status != host_ok) {
-        bb.fail_now(format("register write %04x", address), format("status %d", bb.last_status));
-      }
+    if (done(b)) return false;
+    if (b.now_s > deadline) {
+      b.fail_now(what, "time-out");
       return false;
-    });
+    }
+    b.script.push_front(await(done, deadline, what));
+    c.code = command_wait;
+    c.argument = 200;
     return true;
   };
 }
 
-// Read until a value satisfies a condition
-Step poll_until(uint32_t address, std::function<bool(uint32_t)> done, double deadline, std::string what) {
+using Handler = std::function<void(Bench&, const Transaction&)>;
+
+Step await_host(Handler done) {
+  return [done](Bench& b, ScriptCommand& c) {
+    if (b.host.busy()) {
+      b.script.push_front(await_host(done));
+      c.code = command_wait;
+      c.argument = 200;
+      return true;
+    }
+    const Transaction& t = b.host.transaction();
+    b.check_reads(t);
+    done(b, t);
+    return false;
+  };
+}
+
+// One request through the host, its reply handed to a check
+Step request(std::vector<Operation> operations, Handler done) {
   return [=](Bench& b, ScriptCommand& c) {
-    c.code = command_read;
-    c.argument = address;
-    b.script.push_front([=](Bench& bb, ScriptCommand&) {
-      if (bb.last_status == host_ok && done(bb.last_data)) return false;
-      if (bb.now_s > deadline) {
-        bb.fail_now(what, format("status %d, value %08x at the time-out", bb.last_status, bb.last_data));
-        return false;
-      }
-      bb.script.push_front(poll_until(address, done, deadline, what));
-      bb.script.push_front(wait_for(2e-6));
-      return false;
-    });
+    b.host.submit(operations);
+    b.script.push_front(await_host(done));
+    c.code = command_wait;
+    c.argument = 200;
     return true;
   };
+}
+
+Entry entry(const Transaction& t, size_t k) { return t.ok && k < t.reply.entries.size() ? t.reply.entries[k] : Entry{-1, 0}; }
+
+// A single access, its status and data kept for the step after it
+Step access(bool write, uint32_t address, uint32_t data) {
+  return request({{write, static_cast<uint16_t>(address), data}}, [](Bench& b, const Transaction& t) {
+    b.last_status = entry(t, 0).status;
+    b.last_data = entry(t, 0).data;
+    if (plant() == "host_data") b.last_data ^= 1u;
+  });
+}
+
+// Write a list, again while the target domain is in reset
+Step write_all(std::vector<Operation> operations, double deadline, std::string what) {
+  return request(operations, [=](Bench& b, const Transaction& t) {
+    bool refused = false;
+    std::string problems;
+    for (size_t k = 0; k < operations.size(); k++) {
+      int status = entry(t, k).status;
+      if (status == host_in_reset || status == host_not_executed) refused = true;
+      else if (status != host_ok) problems += format(" %04x %s", operations[k].address, status_name(status));
+    }
+    if (t.ok && refused && problems.empty() && b.now_s < deadline) {
+      b.script.push_front(write_all(operations, deadline, what));
+      b.script.push_front(wait_for(2e-6));
+      return;
+    }
+    bool ok = t.ok && !refused && problems.empty();
+    b.check(ok, what, ok ? format("%zu writes in one request, each ok", operations.size())
+                         : refused ? "domain still in reset at the deadline" : "status" + problems);
+  });
+}
+
+// Read until a value satisfies a condition
+Step poll_until(uint32_t address, std::function<bool(uint32_t)> done, double deadline, std::string what) {
+  return request({{false, static_cast<uint16_t>(address), 0}}, [=](Bench& b, const Transaction& t) {
+    Entry e = entry(t, 0);
+    if (e.status == host_ok && done(e.data)) return;
+    if (b.now_s > deadline) {
+      b.fail_now(what, format("status %d, value %08x at the time-out", e.status, e.data));
+      return;
+    }
+    b.script.push_front(poll_until(address, done, deadline, what));
+    b.script.push_front(wait_for(2e-6));
+  });
+}
+
+// One access with the status and, for a read, the value that the scenario expects
+Step checked_access(bool write, uint32_t address, uint32_t data, int status, bool has_value, uint32_t value) {
+  return request({{write, static_cast<uint16_t>(address), data}}, [=](Bench& b, const Transaction& t) {
+    Entry e = entry(t, 0);
+    uint32_t got = plant() == "host_data" ? e.data ^ 1u : e.data;
+    bool ok = e.status == status && (write || status != host_ok ? got == 0 : !has_value || got == value);
+    b.check(ok, format("%s %04x answers %s", write ? "write" : "read", address, status_name(status)),
+            format("status %s, data %08x%s", status_name(e.status), got, has_value ? format(", expected %08x", value).c_str() : ""));
+  });
+}
+
+Step send_and_expect(Bytes frame, Bytes reply, std::string what) {
+  return [=](Bench& b, ScriptCommand& c) {
+    b.host.send_frame(frame, -1, what);
+    // a frame is scanned twice before its reply leaves, which takes as long again
+    double deadline = b.now_s + 10e-6 + 3.0 * (frame.size() + 20) * 8e-9;
+    b.host.expect_frame(reply, what, deadline);
+    deadline += 5e-6;
+    b.script.push_front(await([](Bench& bb) { return bb.host.expected_left() == 0; }, deadline, what));
+    c.code = command_wait;
+    c.argument = 200;
+    return true;
+  };
+}
+
+// Send one datagram unchanged and check the reply that echoes it
+Step probe(std::function<Bytes(Bench&)> build, double timeout, std::function<void(Bench&, const Reply&)> check) {
+  return [=](Bench& b, ScriptCommand& c) {
+    b.host.probe(build(b), timeout);
+    b.script.push_front(await([](Bench& bb) { return !bb.host.probing(); }, b.now_s + timeout + 30e-6, "probe answered"));
+    b.script.push_front(action([check](Bench& bb) {
+      if (bb.host.probe_answered()) check(bb, bb.host.probe_reply());
+    }));
+    std::swap(b.script[0], b.script[1]);
+    c.code = command_wait;
+    c.argument = 200;
+    return true;
+  };
+}
+
+std::string describe(const Reply& r) {
+  return format("%s, session %04x/%08x, flags %02x, bridge %04x at %08x, %zu entries", reply_kind_name(r.kind), r.session, r.sequence,
+                r.flags, r.bridge_session, r.last, r.entries.size());
 }
 
 }  // namespace
@@ -668,48 +783,59 @@ void Bench::build_script() {
   double deadline = 400e-6;
   s.push_back(wait_until(2e-6));
 
-  // identify the register file
+  // wait for both Ethernet domains, then find the bridge and identify the register file
+  s.push_back(await([](Bench& b) { return b.released_once[domain_eth_rx] && b.released_once[domain_eth_tx]; }, 60e-6,
+                    "Ethernet domains leave reset"));
+  s.push_back(send_and_expect(arp_request_frame(), arp_reply_frame(), "ARP request answered"));
   s.push_back(access(false, reg::ident, 0));
-  s.push_back(action([](Bench& b) { b.check(b.last_status == host_ok && b.last_data == 0x4F544642, "register file identity", format("status %d, value %08x", b.last_status, b.last_data)); }));
+  s.push_back(action([](Bench& b) {
+    b.check(b.last_status == host_ok && b.last_data == ident_value, "register file identity",
+            format("status %d, value %08x", b.last_status, b.last_data));
+  }));
 
-  // configure the timing engine and the channels
+  // configure the timing engine and the channels in one request
   auto configure = [this](std::deque<Step>& q, double deadline) {
     uint32_t external = static_cast<uint32_t>(std::lround(scenario.external_delay / clock_period * 256.0));
-    q.push_back(write_step(reg::harmonic, static_cast<uint32_t>(scenario.harmonic), deadline));
-    q.push_back(write_step(reg::external_delay, external, deadline));
-    q.push_back(write_step(reg::tag_offset, static_cast<uint32_t>(scenario.tag_offset), deadline));
+    std::vector<Operation> writes = {{true, reg::harmonic, static_cast<uint32_t>(scenario.harmonic)},
+                                     {true, reg::external_delay, external},
+                                     {true, reg::tag_offset, static_cast<uint32_t>(scenario.tag_offset)}};
     for (int c = 0; c < 8; c++) {
       const ChannelSetup& ch = scenario.channels[c];
-      bool direct = ch.path == "direct";
-      bool comb = ch.path == "comb";
-      q.push_back(write_step(reg::channel_base + 16 * c + 0, direct ? 0x10000u : 0u, deadline));
-      q.push_back(write_step(reg::channel_base + 16 * c + 1, 0u, deadline));
-      q.push_back(write_step(reg::channel_base + 16 * c + 2, comb ? 0x10000u : 0u, deadline));
-      q.push_back(write_step(reg::channel_base + 16 * c + 3, 0u, deadline));
+      uint16_t base = static_cast<uint16_t>(reg::channel_base + 16 * c);
+      writes.push_back({true, base, ch.path == "direct" ? 0x10000u : 0u});
+      writes.push_back({true, static_cast<uint16_t>(base + 1), 0u});
+      writes.push_back({true, static_cast<uint16_t>(base + 2), ch.path == "comb" ? 0x10000u : 0u});
+      writes.push_back({true, static_cast<uint16_t>(base + 3), 0u});
     }
-    q.push_back(action([](Bench& b) { b.note("settings written"); }));
+    q.push_back(write_all(writes, deadline, "settings written"));
   };
-  configure(s, deadline);
 
   // arm: wait for every fault to go, then clear the trip it left
   auto arm = [](std::deque<Step>& q, double timeout) {
     q.push_back(poll_until(reg::fault_present, [](uint32_t v) { return v == 0; }, timeout, "faults clear before arming"));
     q.push_back(access(false, reg::trip_count, 0));
-    q.push_back([](Bench& b, ScriptCommand& c) {
-      c.code = command_write;
-      c.argument = reg::trip_clear;
-      c.data = b.last_data & 0xFFFF;
-      return true;
+    q.push_back([](Bench& b, ScriptCommand&) {
+      b.script.push_front(access(true, reg::trip_clear, b.last_data & 0xFFFF));
+      return false;
     });
     q.push_back(action([](Bench& b) { b.check(b.last_status == host_ok, "trip clear accepted", format("status %d", b.last_status)); }));
   };
-  if (scenario.initial_arm) arm(s, deadline);
 
-  // timed actions that need the host or a forced reset
+  // timed actions that need the host or a forced reset, with the first
+  // configuration and arming at the scenario's setup time
+  bool set_up = false;
+  auto setup = [&]() {
+    if (set_up) return;
+    set_up = true;
+    s.push_back(wait_until(scenario.setup));
+    configure(s, deadline);
+    if (scenario.initial_arm) arm(s, deadline);
+  };
   for (const TimedAction& a : scenario.actions) {
     if (a.kind == "link" || a.kind == "reference_loss" || a.kind == "tag_loss" || a.kind == "tag_shift" ||
         a.kind == "adc_clock_loss")
       continue;
+    if (a.time >= scenario.setup) setup();
     s.push_back(wait_until(a.time));
     if (a.kind == "rearm") {
       arm(s, a.time + argument(a, 0, 400.0) * 1e-6);
@@ -717,17 +843,22 @@ void Bench::build_script() {
       configure(s, a.time + 400e-6);
     } else if (a.kind == "clear_expect") {
       bool expect_ok = !a.arguments.empty() && a.arguments[0] == "ok";
+      // The clear names the count just read, and the same request reads the
+      // faults and the count after it, so a refusal can only come from a
+      // present fault.
       s.push_back(access(false, reg::trip_count, 0));
-      s.push_back([](Bench& b, ScriptCommand& c) {
-        c.code = command_write;
-        c.argument = reg::trip_clear;
-        c.data = b.last_data & 0xFFFF;
-        return true;
+      s.push_back([expect_ok](Bench& b, ScriptCommand&) {
+        uint32_t count = b.last_data & 0xFFFF;
+        std::vector<Operation> clear = {{true, reg::trip_clear, count}, {false, reg::fault_present, 0}, {false, reg::trip_count, 0}};
+        b.script.push_front(request(clear, [expect_ok, count](Bench& bb, const Transaction& t) {
+          int status = entry(t, 0).status;
+          uint32_t faults = entry(t, 1).data, after = entry(t, 2).data;
+          bool ok = expect_ok ? status == host_ok : status == host_refused && faults != 0 && after == count;
+          bb.check(ok, expect_ok ? "trip clear accepted" : "trip clear refused while faulty",
+                   format("status %s, count %u, faults present %02x after it", status_name(status), count, faults));
+        }));
+        return false;
       });
-      s.push_back(action([expect_ok](Bench& b) {
-        bool ok = expect_ok ? b.last_status == host_ok : b.last_status == host_refused;
-        b.check(ok, expect_ok ? "trip clear accepted" : "trip clear refused while faulty", format("status %d", b.last_status));
-      }));
     } else if (a.kind == "expect_rf_off") {
       bool level = argument(a, 0, 1.0) != 0.0;
       s.push_back(action([level](Bench& b) {
@@ -775,44 +906,7 @@ void Bench::build_script() {
       s.push_back(action([bit](Bench& b) { if (bit == 4u) b.link_reset(); }));
       s.push_back(action([domain](Bench& b) { b.note("host reset of the " + domain + " domain released"); }));
     } else if (a.kind == "force_reset") {
-      std::string domain = a.arguments.empty() ? "dsp" : a.arguments[0];
-      int code = domain == "adc" ? domain_adc : domain == "dsp" ? domain_dsp : domain == "link" ? domain_link
-               : domain == "eth_tx" ? domain_eth_tx : domain == "eth_rx" ? domain_eth_rx : -1;
-      if (code < 0) throw std::runtime_error("force_reset: unknown domain " + domain);
-      double length = argument(a, 1, 1.0) * 1e-6;
-      s.push_back([code, length](Bench& b, ScriptCommand& c) {
-        if (code == domain_link) b.link_reset();
-        b.note(format("reset of the %s domain forced for %.3f us", domain_name(code), length * 1e6));
-        c.code = command_pulse;
-        c.argument = code;
-        c.data = static_cast<uint32_t>(std::lround(length * 1e9));
-        return true;
-      });
-
-      // Access the domain from inside its reset on, so that one access meets
-      // the first clocks after the reset ends.
-      uint32_t address = domain == "eth_tx" ? reg::ident : reg::channel_base + 16 * 7 + 3;
-      s.push_back(write_until_taken(address, 0x5A00, 400, domain));
-      for (int k = 0; k < 4; k++) {
-        uint32_t value = 0x5A00 + k;
-        if (k > 0) {
-          s.push_back(access(true, address, value));
-          s.push_back(action([k, address, domain](Bench& b) {
-            if (address == reg::ident ? b.last_status != host_bad_address : b.last_status != host_ok)
-              b.fail_now(format("access %d after the %s reset", k, domain.c_str()), format("status %d", b.last_status));
-          }));
-        }
-        s.push_back(access(false, address, 0));
-        s.push_back(action([k, value, address, domain](Bench& b) {
-          if (address == reg::ident) {
-            b.check(b.last_status == host_ok && b.last_data == 0x4F544642, format("read %d after the %s reset", k, domain.c_str()),
-                    format("status %d, value %08x", b.last_status, b.last_data));
-          } else {
-            b.check(b.last_status == host_ok && b.last_data == value, format("read-back %d after the %s reset", k, domain.c_str()),
-                    format("status %d, value %08x, written %08x", b.last_status, b.last_data, value));
-          }
-        }));
-      }
+      force_reset(domain_code(a.arguments.empty() ? "dsp" : a.arguments[0]), argument(a, 1, 1.0) * 1e-6);
     } else if (a.kind == "adc_status") {
       // alignment slips [19:16], retries [27:20], fill at start [11:8], phase mismatch [2]
       s.push_back(access(false, reg::adc_status, 0));
@@ -821,6 +915,31 @@ void Bench::build_script() {
         b.note(format("ADC status %08x: %u alignment slips, %u start retries, fill %u at start, phase mismatch %u, running %u",
                       v, (v >> 16) & 0xF, (v >> 20) & 0xFF, (v >> 8) & 0xF, (v >> 2) & 1, v & 1));
       }));
+    } else if (a.kind == "read" || a.kind == "write") {
+      bool write = a.kind == "write";
+      uint32_t address = number_argument(a, 0);
+      uint32_t data = write ? number_argument(a, 1) : 0;
+      size_t next = write ? 2 : 1;
+      int status = next < a.arguments.size() ? status_code(a.arguments[next]) : host_ok;
+      bool has_value = !write && next + 1 < a.arguments.size();
+      uint32_t value = has_value ? number_argument(a, next + 1) : 0;
+      s.push_back(checked_access(write, address, data, status, has_value, value));
+    } else if (a.kind == "postmortem") {
+      postmortem(static_cast<int>(number_argument(a, 0)), static_cast<int>(argument(a, 1, 128.0)));
+    } else if (a.kind == "arp") {
+      s.push_back(send_and_expect(arp_request_frame(), arp_reply_frame(), "ARP request answered"));
+    } else if (a.kind == "ping") {
+      Bytes data(static_cast<size_t>(argument(a, 0, 56.0)));
+      for (size_t i = 0; i < data.size(); i++) data[i] = static_cast<uint8_t>(i * 7 + 3);
+      uint16_t sequence = static_cast<uint16_t>(a.time * 1e6);
+      s.push_back(send_and_expect(echo_request_frame(0x4F54, sequence, data), echo_reply_frame(0x4F54, sequence, data),
+                                  format("echo request of %zu data bytes answered", data.size())));
+    } else if (a.kind == "replay") {
+      replay();
+    } else if (a.kind == "malformed") {
+      malformed();
+    } else if (a.kind == "junk") {
+      junk();
     } else if (a.kind == "note") {
       std::string text;
       for (const auto& w : a.arguments) text += w + " ";
@@ -829,7 +948,481 @@ void Bench::build_script() {
       throw std::runtime_error("unknown action " + a.kind);
     }
   }
+  setup();
   s.push_back(wait_until(scenario.duration));
+}
+
+// A reset of one domain alone in the middle of a request, so that one access
+// meets the first clocks after the reset ends
+void Bench::force_reset(int code, double length) {
+  auto& s = script;
+  auto pulse = [code, length](Bench& b, ScriptCommand& c) {
+    if (code == domain_link) b.link_reset();
+    if (code == domain_eth_tx || code == domain_eth_rx) b.host.hold_until_release(code);
+    if (code == domain_eth_tx) b.host.allow_bad_frames(b.now_s + length + 1e-6);
+    b.note(format("reset of the %s domain forced for %.3f us", domain_name(code), length * 1e6));
+    c.code = command_pulse;
+    c.argument = static_cast<uint32_t>(code);
+    c.data = static_cast<uint32_t>(std::lround(length * 1e9));
+    return true;
+  };
+  auto accesses_after = [](uint64_t count) {
+    return [count](Bench& b) { return b.register_accesses >= count; };
+  };
+
+  if (code == domain_eth_rx) {
+    // The request waits for the release and starts in its first clock.
+    s.push_back(pulse);
+    s.push_back(request({{false, reg::ident, 0}, {true, reg::ident, 1}, {false, reg::ident, 0}}, [](Bench& b, const Transaction& t) {
+      bool ok = t.ok && entry(t, 0).status == host_ok && entry(t, 1).status == host_bad_address && entry(t, 2).status == host_ok;
+      b.check(ok, "request in the first clock after the eth_rx reset",
+              format("%s, %d retransmissions", t.ok ? "executed" : "failed", t.retransmissions));
+    }));
+    return;
+  }
+
+  std::shared_ptr<uint64_t> start = std::make_shared<uint64_t>(0);
+  std::shared_ptr<uint16_t> session = std::make_shared<uint16_t>(0);
+  uint16_t address = static_cast<uint16_t>(code == domain_guard ? reg::trip_count : reg::channel_base + 16 * 7 + 3);
+  std::vector<Operation> operations;
+  for (int k = 0; k < 20; k++) {
+    if (code == domain_guard) {
+      operations.push_back({false, address, 0});
+      operations.push_back({false, reg::host_trip, 0});
+    } else {
+      operations.push_back({true, address, static_cast<uint32_t>(0x5A00 + k)});
+      operations.push_back({false, address, 0});
+    }
+  }
+
+  // start the request, and reset the domain once it has made four accesses
+  s.push_back([=](Bench& b, ScriptCommand& c) {
+    *start = b.register_accesses;
+    *session = b.host.session();
+    b.host.submit(operations);
+    c.code = command_wait;
+    c.argument = 100;
+    return true;
+  });
+  s.push_back([=](Bench& b, ScriptCommand& c) {
+    b.script.push_front(pulse);
+    b.script.push_front(await(accesses_after(*start + 4), b.now_s + 30e-6, "request reaches the register port"));
+    (void)c;
+    return false;
+  });
+  s.push_back(await_host([=](Bench& b, const Transaction& t) {
+    std::string name = format("accesses around the %s reset", domain_name(code));
+    if (code == domain_eth_tx) {
+      uint16_t expected = static_cast<uint16_t>(*session + 1 == 0x10000 ? 1 : *session + 1);
+      bool ok = t.ok && t.resyncs > 0 && b.host.session() == expected;
+      for (size_t k = 0; ok && k < operations.size(); k++) ok = entry(t, k).status == host_ok;
+      b.check(ok, "request rebuilt after the eth_tx reset",
+              format("%s after %d resyncs, session %04x to %04x, %d retransmissions", t.ok ? "executed" : "failed", t.resyncs, *session,
+                     b.host.session(), t.retransmissions));
+      return;
+    }
+
+    // Refused accesses come as one run, and every access after them is ok.
+    int refused = 0, first_ok_after = -1, errors = 0;
+    uint32_t written = 0;
+    bool seen_refusal = false, written_valid = false;
+    for (size_t k = 0; k < operations.size(); k++) {
+      Entry e = entry(t, k);
+      const Operation& op = operations[k];
+      bool in_reset = e.status == host_in_reset || e.status == host_not_executed;
+      if (in_reset) {
+        refused++;
+        seen_refusal = true;
+        written_valid = false;
+        if (first_ok_after >= 0 || e.data != 0) errors++;
+        continue;
+      }
+      if (e.status != host_ok) {
+        errors++;
+        continue;
+      }
+      if (seen_refusal && first_ok_after < 0) first_ok_after = static_cast<int>(k);
+      if (op.write) {
+        written = op.data;
+        written_valid = true;
+      } else if (code != domain_guard && written_valid && e.data != written) {
+        errors++;
+      }
+    }
+    bool affects = code == domain_dsp || code == domain_guard;
+    bool ok = t.ok && errors == 0 && (!affects || (refused > 0 && first_ok_after > 0));
+    b.check(ok, name,
+            format("%d of %zu accesses answered in reset, first ok after them is access %d, %d errors", refused, operations.size(),
+                   first_ok_after, errors));
+  }));
+}
+
+// Read back the newest words of one channel's post-mortem store and compare
+// them with the comb inputs of the model
+void Bench::postmortem(int channel, int words) {
+  auto& s = script;
+  std::vector<Operation> header = {{false, reg::capture_status, 0},
+                                   {false, reg::capture_pointer, 0},
+                                   {false, reg::capture_index, 0},
+                                   {false, reg::capture_labelled, 0},
+                                   {true, reg::capture_channel, static_cast<uint32_t>(channel)},
+                                   {false, reg::capture_channel, 0},
+                                   {true, reg::capture_pointer, 1},
+                                   {false, 0x8005, 0},
+                                   {true, static_cast<uint16_t>(reg::capture_window), 0}};
+  s.push_back(request(header, [channel](Bench& b, const Transaction& t) {
+    static const int expected[] = {host_ok, host_ok, host_ok, host_ok, host_ok, host_ok, host_bad_address, host_bad_address,
+                                   host_bad_address};
+    bool ok = t.ok;
+    for (int k = 0; k < 9; k++) ok = ok && entry(t, k).status == expected[k];
+    ok = ok && entry(t, 0).data == 1 && entry(t, 5).data == static_cast<uint32_t>(channel);
+    b.readback = Readback{};
+    b.readback.frozen = entry(t, 0).data == 1;
+    b.readback.pointer = entry(t, 1).data;
+    b.readback.index = entry(t, 2).data;
+    b.readback.labelled = entry(t, 3).data;
+    b.check(ok, format("post-mortem record of channel %d", channel),
+            format("frozen %u, P %u, X %u, L %u, channel %u", entry(t, 0).data, b.readback.pointer, b.readback.index, b.readback.labelled,
+                   entry(t, 5).data));
+  }));
+  for (int first = 0; first < words; first += 32) {
+    s.push_back([=](Bench& b, ScriptCommand&) {
+      std::vector<Operation> reads;
+      for (int k = first; k < std::min(words, first + 32); k++) {
+        uint32_t address = (b.readback.pointer + 2 * capture_words - 1 - static_cast<uint32_t>(k)) % capture_words;
+        reads.push_back({false, static_cast<uint16_t>(reg::capture_window + 2 * address), 0});
+        reads.push_back({false, static_cast<uint16_t>(reg::capture_window + 2 * address + 1), 0});
+      }
+      b.script.push_front(request(reads, [](Bench& bb, const Transaction& t) {
+        for (size_t k = 0; k + 1 < t.operations.size(); k += 2) {
+          Entry i = entry(t, k), q = entry(t, k + 1);
+          if (i.status != host_ok || q.status != host_ok) bb.readback.errors++;
+          bb.readback.words.push_back({static_cast<int32_t>(i.data), static_cast<int32_t>(q.data)});
+        }
+      }));
+      return false;
+    });
+  }
+  s.push_back(action([channel](Bench& b) {
+    const auto& history = b.grid_words[channel];
+    const auto& words = b.readback.words;
+    if (plant() == "postmortem" && !b.readback.words.empty()) b.readback.words[words.size() / 2].first ^= 1;
+
+    // the newest stored word is the model's word at m
+    long match = -1;
+    for (long m = static_cast<long>(history.size()) - 1; m >= 0 && match < 0; m--) {
+      size_t k = 0;
+      while (k < words.size() && m - static_cast<long>(k) >= 0 && history[m - k].i == words[k].first && history[m - k].q == words[k].second)
+        k++;
+      if (k == words.size()) match = m;
+    }
+    bool found = match >= 0 && b.readback.errors == 0 && !words.empty();
+    b.check(found, format("post-mortem words equal the model's comb input, channel %d", channel),
+            found ? format("%zu newest words found in the model's history", words.size())
+                  : format("%zu words read, %d errors, no run of the model's history matches", words.size(), b.readback.errors));
+    if (!found) return;
+
+    // the store stops at the trip, and its record labels the words
+    const Bench::GridWord& newest = history[match];
+    long offset = static_cast<long>(newest.cycle) - static_cast<long>(b.trip_rise_cycle);
+    long after = match + 1 < static_cast<long>(history.size()) ? static_cast<long>(history[match + 1].cycle) - static_cast<long>(b.trip_rise_cycle) : 1000;
+    // The model's clock c starts at the edge that brings the trip into the
+    // first synchronizer flop. A grid word of an earlier clock is presented
+    // to the store by the second edge after it and is kept, and the word of
+    // clock c comes one edge too late.
+    b.check(offset < 0 && after >= 0, format("post-mortem store stops at the trip, channel %d", channel),
+            format("newest word %+ld clocks from the trip at the first synchronizer flop, the next %+ld", offset, after));
+    long labelled = std::min<long>(b.readback.labelled, static_cast<long>(words.size()));
+    int label_errors = newest.index == b.readback.index ? 0 : 1;
+    for (long k = 0; k < labelled; k++)
+      if (history[match - k].index != ((b.readback.index + 512 - static_cast<uint32_t>(k)) & 511)) label_errors++;
+    b.check(label_errors == 0, format("post-mortem labels, channel %d", channel),
+            format("X %u against the model's %u, %ld labelled words checked", b.readback.index, newest.index, labelled));
+  }));
+}
+
+// A duplicate and a stale request, and a request in another session
+void Bench::replay() {
+  auto& s = script;
+  uint16_t address = static_cast<uint16_t>(reg::channel_base + 16 * 7 + 3);
+  auto first = std::make_shared<Transaction>();
+  auto datagram = std::make_shared<Bytes>();
+
+  // the original, with a read of a counter that moves
+  s.push_back(request({{true, address, 0x1234}, {false, reg::words_accepted, 0}}, [=](Bench& b, const Transaction& t) {
+    *first = t;
+    *datagram = b.host.last_datagram();
+    b.check(t.ok && entry(t, 0).status == host_ok, "replay: original request executed", describe(t.reply));
+  }));
+  s.push_back(wait_for(3e-6));
+
+  // a duplicate gets the cached reply and runs nothing
+  s.push_back(probe([=](Bench&) { return *datagram; }, 20e-6, [=](Bench& b, const Reply& r) {
+    bool same = r.kind == reply_cached && r.entries.size() == first->reply.entries.size();
+    for (size_t k = 0; same && k < r.entries.size(); k++)
+      same = r.entries[k].status == first->reply.entries[k].status && r.entries[k].data == first->reply.entries[k].data;
+    b.check(same && r.last == first->reply.last, "duplicate answered from the cache", describe(r));
+  }));
+
+  // the next request moves last on, so the old datagram is stale
+  s.push_back(request({{true, address, 0x5678}}, [](Bench& b, const Transaction& t) {
+    b.check(t.ok && entry(t, 0).status == host_ok, "replay: next request executed", describe(t.reply));
+  }));
+  s.push_back(probe([=](Bench&) { return *datagram; }, 20e-6, [=](Bench& b, const Reply& r) {
+    bool ok = r.kind == reply_out_of_sequence && (r.flags & flag_synchronized) && r.bridge_session == b.host.session() &&
+              r.last == b.host.last() && r.entries.empty();
+    b.check(ok, "stale request answered out of sequence", describe(r));
+  }));
+
+  // a request of another session, numbered as the next one
+  s.push_back(probe(
+      [](Bench& b) {
+        return request_payload(0, static_cast<uint16_t>(b.host.session() ^ 0x5555), b.host.last() + 1, {{true, reg::host_trip, 1}});
+      },
+      20e-6, [](Bench& b, const Reply& r) {
+        bool ok = r.kind == reply_out_of_sequence && r.bridge_session == b.host.session() && r.last == b.host.last();
+        b.check(ok, "request of another session answered out of sequence", describe(r));
+      }));
+
+  // a resync while synchronized changes nothing
+  s.push_back(probe([](Bench&) { return request_payload(flag_resync, 0, 0x7E570000, {}); }, 20e-6, [](Bench& b, const Reply& r) {
+    bool ok = r.kind == reply_out_of_sequence && (r.flags & flag_resync) && r.bridge_session == b.host.session() && r.last == b.host.last();
+    b.check(ok, "resync while synchronized answered out of sequence", describe(r));
+  }));
+
+  // none of them ran
+  s.push_back(request({{false, address, 0}, {false, reg::host_trip, 0}}, [](Bench& b, const Transaction& t) {
+    bool ok = t.ok && entry(t, 0).data == 0x5678 && entry(t, 1).data == 0;
+    b.check(ok, "replayed and stale requests did not run", format("loop phase %08x, host trip %u", entry(t, 0).data, entry(t, 1).data));
+  }));
+}
+
+// Malformed requests are rejected with a reply and change nothing
+void Bench::malformed() {
+  auto& s = script;
+  struct Case {
+    const char* what;
+    std::function<Bytes(Bench&)> build;
+  };
+  auto next_request = [](std::vector<Operation> operations, uint8_t version) {
+    return [operations, version](Bench& b) { return request_payload(0, b.host.session(), b.host.last() + 1, operations, version); };
+  };
+  std::vector<Operation> too_many(65, Operation{false, reg::ident, 0});
+  const Case cases[] = {
+      {"version 2", next_request({{false, reg::ident, 0}}, 2)},
+      {"65 operations", next_request(too_many, 1)},
+      {"a length of 12 bytes",
+       [](Bench& b) {
+         Bytes p = request_payload(0, b.host.session(), b.host.last() + 1, {});
+         p.resize(12, 0);
+         return p;
+       }},
+      {"a header of 4 bytes",
+       [](Bench& b) {
+         Bytes p = request_payload(0, b.host.session(), b.host.last() + 1, {});
+         p.resize(4);
+         return p;
+       }},
+      {"operation code 2",
+       [](Bench& b) {
+         Bytes p = request_payload(0, b.host.session(), b.host.last() + 1, {{true, reg::host_trip, 1}});
+         p[8] = 2;
+         return p;
+       }},
+      {"a resync with an operation",
+       [](Bench&) { return request_payload(flag_resync, 0, 0x7E580000, {{false, reg::ident, 0}}); }},
+  };
+  for (const Case& c : cases) {
+    std::string what = c.what;
+    s.push_back(probe(c.build, 20e-6, [what](Bench& b, const Reply& r) {
+      bool ok = r.kind == reply_rejected && r.entries.empty() && r.bridge_session == b.host.session() && r.last == b.host.last();
+      b.check(ok, "request with " + what + " rejected", describe(r));
+    }));
+  }
+  s.push_back(request({{false, reg::host_trip, 0}}, [](Bench& b, const Transaction& t) {
+    b.check(t.ok && entry(t, 0).status == host_ok && entry(t, 0).data == 0, "next request runs after the rejected ones",
+            describe(t.reply));
+  }));
+}
+
+// Frames that the bridge must drop without an answer, back to back, then a
+// request that runs
+void Bench::junk() {
+  auto& s = script;
+  s.push_back([](Bench& b, ScriptCommand& c) {
+    Bytes payload = request_payload(0, b.host.session(), b.host.last() + 1, {{false, reg::ident, 0}});
+    Bytes segment = udp(host_ip, bridge_ip, host_port, request_port, payload);
+    const Mac other_mac{{0x02, 0x4F, 0x54, 0x46, 0x42, 0x02}};
+    const Mac multicast{{0x01, 0x00, 0x5E, 0x00, 0x00, 0x01}};
+    const Ip other_ip{{192, 168, 10, 11}};
+    const Ip broadcast_ip{{192, 168, 10, 255}};
+    auto frame = [&](const Bytes& ip_packet) { return ethernet(bridge_mac, host_mac, 0x0800, ip_packet); };
+    IpOptions fragment;
+    fragment.flags = 0x2000;
+    IpOptions bad_header;
+    bad_header.bad_checksum = true;
+    IpOptions options;
+    options.header_words = 6;
+    Bytes vlan{0x81, 0x00, 0x00, 0x05, 0x08, 0x00};
+    Bytes tagged = ipv4(host_ip, bridge_ip, 17, segment);
+    tagged.insert(tagged.begin(), vlan.begin() + 2, vlan.end());
+    Bytes runt(bridge_mac.begin(), bridge_mac.end());
+    runt.insert(runt.end(), host_mac.begin(), host_mac.end());
+    runt.resize(40, 0x11);
+    uint32_t fcs = crc32(runt.data(), runt.size());
+    for (int i = 0; i < 4; i++) runt.push_back(static_cast<uint8_t>(fcs >> (8 * i)));
+
+    std::vector<std::pair<const char*, Bytes>> frames = {
+        {"bad FCS", ethernet(bridge_mac, host_mac, 0x0800, ipv4(host_ip, bridge_ip, 17, segment), true)},
+        {"another MAC", ethernet(other_mac, host_mac, 0x0800, ipv4(host_ip, bridge_ip, 17, segment))},
+        {"multicast MAC", ethernet(multicast, host_mac, 0x0800, ipv4(host_ip, bridge_ip, 17, segment))},
+        {"another address", frame(ipv4(host_ip, other_ip, 17, udp(host_ip, other_ip, host_port, request_port, payload)))},
+        {"broadcast address", frame(ipv4(host_ip, broadcast_ip, 17, udp(host_ip, broadcast_ip, host_port, request_port, payload)))},
+        {"another port", frame(ipv4(host_ip, bridge_ip, 17, udp(host_ip, bridge_ip, host_port, request_port + 1, payload)))},
+        {"bad UDP checksum", frame(ipv4(host_ip, bridge_ip, 17, udp(host_ip, bridge_ip, host_port, request_port, payload, true, true)))},
+        {"bad IPv4 checksum", frame(ipv4(host_ip, bridge_ip, 17, segment, bad_header))},
+        {"fragment", frame(ipv4(host_ip, bridge_ip, 17, segment, fragment))},
+        {"IPv4 options", frame(ipv4(host_ip, bridge_ip, 17, segment, options))},
+        {"VLAN tag", ethernet(bridge_mac, host_mac, 0x8100, tagged)},
+        {"IPv6", ethernet(bridge_mac, host_mac, 0x86DD, segment)},
+        {"empty UDP payload", frame(ipv4(host_ip, bridge_ip, 17, udp(host_ip, bridge_ip, host_port, request_port, {})))},
+        {"ICMP timestamp", frame(ipv4(host_ip, bridge_ip, 1, icmp_echo(13, 1, 2, Bytes(12, 0))))},
+        {"bad ICMP checksum", frame(ipv4(host_ip, bridge_ip, 1, icmp_echo(8, 1, 2, Bytes(8, 0x33), true)))},
+        {"ARP for another address", ethernet(bridge_mac, host_mac, 0x0806, arp(1, host_mac, host_ip, Mac{}, other_ip))},
+        {"ARP reply", ethernet(bridge_mac, host_mac, 0x0806, arp(2, host_mac, host_ip, bridge_mac, bridge_ip))},
+        {"runt", runt},
+        {"1522-byte frame", frame(ipv4(host_ip, bridge_ip, 1, icmp_echo(8, 1, 3, Bytes(1476, 0x44))))},
+        {"RX_ER", frame(ipv4(host_ip, bridge_ip, 17, segment))},
+    };
+    for (const auto& f : frames) b.host.send_frame(f.second, std::string(f.first) == "RX_ER" ? 30 : -1, f.first);
+    b.note(format("host: %zu frames sent back to back that the bridge must drop", frames.size()));
+    c.code = command_wait;
+    c.argument = 200;
+    return true;
+  });
+  s.push_back(await([](Bench& b) { return b.host.line_idle(); }, 1.0, "junk frames sent"));
+  s.push_back(wait_for(20e-6));
+  s.push_back(request({{false, reg::ident, 0}}, [](Bench& b, const Transaction& t) {
+    b.check(t.ok && entry(t, 0).data == ident_value && t.retransmissions == 0, "request after the dropped frames runs",
+            format("%s, %d retransmissions", describe(t.reply).c_str(), t.retransmissions));
+  }));
+}
+
+// Read data against the bench's own account of every register it can predict
+void Bench::check_reads(const Transaction& t) {
+  if (!t.ok) return;
+  for (size_t k = 0; k < t.operations.size(); k++) {
+    const Operation& op = t.operations[k];
+    const Entry& e = t.reply.entries[k];
+    model_check_ = true;
+    for (size_t j = k + 1; j < t.operations.size(); j++)
+      if (t.operations[j].write && t.operations[j].address == op.address) model_check_ = false;
+    if (e.status != host_ok) {
+      if (e.data != 0 && read_mismatches++ < 8) fail_now(format("failed access %04x reads zero", op.address), format("%08x", e.data));
+      continue;
+    }
+    if (op.write) {
+      if (e.data != 0 && read_mismatches++ < 8) fail_now(format("write %04x answers zero data", op.address), format("%08x", e.data));
+      uint32_t a = op.address;
+      auto sign18 = [](uint32_t v) { return (v & 0x20000) ? (v | 0xFFFC0000u) : (v & 0x3FFFF); };
+      if (a == reg::harmonic) settings[a] = op.data & 0x7F;
+      else if (a == reg::external_delay || a == reg::tag_offset) settings[a] = op.data & 0xFFFF;
+      else if (a >= reg::channel_base && a < reg::channel_base + 128 && (a & 15) < 3) settings[a] = sign18(op.data);
+      else if (a >= reg::channel_base && a < reg::channel_base + 128 && (a & 15) == 3) settings[a] = op.data;
+      else if (a == reg::host_trip) guard_settings[a] = op.data & 1;
+      else if (a == reg::reset_control) guard_settings[a] = op.data & 7;
+      else if (a == reg::capture_channel) capture_channel_setting = op.data & 7;
+      continue;
+    }
+    if (op.address >= reg::capture_window) continue;
+    std::string why;
+    uint32_t value = plant() == "host_data" ? e.data ^ 1u : e.data;
+    reads_checked++;
+    if (!read_expected(op, value, t, why) && read_mismatches++ < 8)
+      fail_now(format("register read %04x", op.address), format("%08x, %s", value, why.c_str()));
+  }
+}
+
+bool Bench::read_expected(const Operation& op, uint32_t value, const Transaction& t, std::string& why) {
+  uint32_t a = op.address;
+  double from = t.submitted - 3e-6, to = t.answered;
+  auto equal = [&](uint32_t expected, const char* what) {
+    why = format("expected %08x (%s)", expected, what);
+    return value == expected;
+  };
+  auto level = [&](bool bit, bool now, double changed, const char* what) {
+    why = format("%s is %d", what, now ? 1 : 0);
+    return bit == now || changed >= from;
+  };
+
+  if (a == reg::ident) return equal(ident_value, "identity");
+  if (a == reg::trip_clear) return equal(0, "write-only");
+  if (settings.count(a) || (a >= reg::harmonic && a <= reg::tag_offset) ||
+      (a >= reg::channel_base && a < reg::channel_base + 128 && (a & 15) < 4)) {
+    if (dsp_reset_seen >= from) return true;
+    uint32_t expected = settings.count(a) ? settings[a] : 0;
+    // the model runs on the settings at the register file's outputs
+    const otfb::OtfbModelInputs& m = previous_.inputs;
+    uint32_t model = a == reg::harmonic ? m.harmonic : a == reg::external_delay ? m.external_delay : a == reg::tag_offset ? m.tag_offset : 0;
+    if (a >= reg::channel_base) {
+      int c = static_cast<int>((a - reg::channel_base) / 16);
+      int field = static_cast<int>(a & 15);
+      model = field == 0 ? m.direct_gain[c] : field == 1 ? m.comb_feedback[c] : field == 2 ? m.comb_gain[c] : m.loop_phase[c];
+    }
+    why = format("written %08x, model input %08x", expected, model);
+    return value == expected && (!model_check_ || value == model);
+  }
+  if (a == reg::host_trip || a == reg::reset_control) return equal(guard_settings[a], "written");
+  if (a == reg::capture_channel) return equal(capture_channel_setting, "written");
+  if (a == reg::words_accepted) {
+    // words that the timing engine took since the dsp domain left reset
+    auto count = [&](double until) {
+      return static_cast<uint32_t>(std::upper_bound(accepted_times_.begin(), accepted_times_.end(), until) - accepted_times_.begin());
+    };
+    uint32_t low = count(from) & 0xFFFF, high = count(to) & 0xFFFF;
+    why = format("words delivered since the dsp reset %u to %u", low, high);
+    return static_cast<uint16_t>(value - low) <= static_cast<uint16_t>(high - low);
+  }
+  if (a >= reg::crc_errors && a <= reg::range_errors) {
+    // counts of the link rules over the words that ended before the request, and before the reply
+    auto count = [&](double until) {
+      uint32_t n = 0;
+      for (const Verdict& v : verdicts_) {
+        if (v.end > until) break;
+        bool counts = a == reg::crc_errors ? v.verdict == LinkRules::crc_error
+                    : a == reg::sequence_errors ? v.verdict == LinkRules::sequence_error
+                    : a == reg::range_errors ? v.verdict == LinkRules::range_error : v.gap;
+        n += counts ? 1 : 0;
+      }
+      return n & 0xFFFF;
+    };
+    uint32_t low = count(from), high = count(to);
+    why = format("link rules count %u to %u", low, high);
+    return static_cast<uint16_t>(value - low) <= static_cast<uint16_t>(high - low);
+  }
+  if (a == reg::frequency) {
+    why = "no accepted word carried it";
+    for (auto it = delivered_.rbegin(); it != delivered_.rend(); ++it) {
+      if (it->time <= to && it->frequency == value) return true;
+      if (it->time < from) break;
+    }
+    return false;
+  }
+  if (a == reg::tag_status) return level(value & 1, tag_fault_, tag_fault_change, "tag fault");
+  if (a == reg::guard_status) return level((value >> 1) & 1, rf_off, rf_off_change, "rf_off") &&
+                                     level(value & 1, trip_level, trip_change, "trip");
+  if (a == reg::trip_count) {
+    bool ok = last_trip_count < 0 || guard_reset_seen >= from || static_cast<uint16_t>(value - last_trip_count) < 0x100;
+    why = format("previous read %lld", (long long)last_trip_count);
+    last_trip_count = value & 0xFFFF;
+    return ok;
+  }
+  if (a == reg::capture_status) {
+    why = format("trip %d since %.3f us", trip_level ? 1 : 0, trip_change * 1e6);
+    return trip_change >= from - 2e-6 || value == (trip_level ? 1u : 0u);
+  }
+  reads_checked--;
+  return true;
 }
 
 void Bench::set_parameters(const otfb::OtfbModelParameters& p) {
@@ -844,6 +1437,7 @@ void Bench::set_parameters(const otfb::OtfbModelParameters& p) {
 void Bench::link_reset() {
   link_resync_ = true;
   link.rules.reset();
+  verdicts_.clear();
 }
 
 ScriptCommand Bench::command(int64_t now) {
@@ -858,11 +1452,21 @@ ScriptCommand Bench::command(int64_t now) {
   return c;
 }
 
-void Bench::host_done(int64_t now, int status, uint32_t data) {
+void Bench::reset_change(int64_t now, int domain, bool level) {
   now_s = now * ps;
-  last_status = status;
-  last_data = plant() == "host_data" ? data ^ 1u : data;
-  last_done = now;
+  if (domain == domain_guard && now > 0) note(format("guard domain %s reset", level ? "enters" : "leaves"));
+  if (level) {
+    if (domain == domain_eth_tx) capture_channel_setting = 0;
+    if (domain == domain_guard) {
+      guard_reset_seen = now_s;
+      guard_settings.clear();
+      last_trip_count = -1;
+    }
+    return;
+  }
+  if (now == 0) return;
+  released_once[domain] = true;
+  host.reset_released(domain);
 }
 
 // ---------------------------------------------------------------- end of run
@@ -910,6 +1514,9 @@ int Bench::finish() {
           format("%llu turns of exactly 64, %llu fires, spacing %d to %d clocks", (unsigned long long)grid_turns_,
                  (unsigned long long)grid_fires_, grid_min_spacing_, grid_max_spacing_));
   }
+  host.finish();
+  check(read_mismatches == 0 && reads_checked > 0, "register reads equal the bench's values",
+        format("%llu reads checked, %llu mismatches", (unsigned long long)reads_checked, (unsigned long long)read_mismatches));
   if (!script.empty()) fail_now("scenario script", format("%zu steps left at the end", script.size()));
 
   std::printf("scenario %s: %d passed, %d failed\n", scenario.name.c_str(), passed, failed);

@@ -6,22 +6,25 @@
 #include <cstdint>
 #include <deque>
 #include <functional>
+#include <map>
 #include <memory>
 #include <string>
 #include <vector>
 
+#include "ethernet.h"
 #include "figures.h"
 #include "otfb_model.h"
+#include "rgmii_host.h"
 #include "scenario.h"
 #include "sources.h"
 
 namespace otfb_tb {
 
 // Command codes shared with tb_top.sv
-enum Command { command_wait = 0, command_read, command_write, command_force, command_release, command_finish = 6, command_pulse };
+enum Command { command_wait = 0, command_force = 3, command_release, command_finish = 6, command_pulse };
 
 // Reset domains for forced resets, shared with tb_paths.svh
-enum Domain { domain_adc = 0, domain_dsp, domain_link, domain_eth_tx, domain_eth_rx };
+enum Domain { domain_adc = 0, domain_dsp, domain_link, domain_eth_tx, domain_eth_rx, domain_guard };
 
 // Register map of the register file
 namespace reg {
@@ -45,7 +48,16 @@ constexpr uint32_t trip_count = 0x2003;
 constexpr uint32_t trip_clear = 0x2004;
 constexpr uint32_t host_trip = 0x2005;
 constexpr uint32_t reset_control = 0x2006;
+constexpr uint32_t capture_status = 0x8000;
+constexpr uint32_t capture_pointer = 0x8001;
+constexpr uint32_t capture_index = 0x8002;
+constexpr uint32_t capture_labelled = 0x8003;
+constexpr uint32_t capture_channel = 0x8004;
+constexpr uint32_t capture_window = 0x9000;  // + 2*w for I, + 2*w + 1 for Q
 }  // namespace reg
+
+constexpr uint32_t ident_value = 0x4F544642;
+constexpr int capture_words = 6144;
 
 enum HostStatus { host_ok = 0, host_in_reset = 1, host_not_executed = 2, host_bad_address = 3, host_refused = 4 };
 
@@ -107,7 +119,10 @@ class Bench {
 
   // script
   ScriptCommand command(int64_t now);
-  void host_done(int64_t now, int status, uint32_t data);
+  void reset_change(int64_t now, int domain, bool level);
+  void register_accepted() { register_accesses++; }
+  uint64_t register_accesses = 0;
+  void check_reads(const Transaction& t);
 
   int finish();
   void link_reset();
@@ -126,18 +141,48 @@ class Bench {
   AdcSource adc;
   LinkSource link;
   TagSource tag;
-  ClockSource rgmii;
+  RgmiiHost host;
 
   // script state
   std::deque<Step> script;
   int last_status = 0;
   uint32_t last_data = 0;
-  int64_t last_done = 0;
   double now_s = 0.0;
+
+  // comb inputs of the model per channel, for the post-mortem readback
+  struct GridWord {
+    uint64_t cycle;
+    int32_t i, q;
+    uint32_t index;
+  };
+  std::array<std::deque<GridWord>, 8> grid_words;
+  uint64_t trip_rise_cycle = 0;
+  uint64_t dsp_cycles() const { return cycle_; }
+  std::array<bool, 6> released_once{};
+
+  // registers as the bench expects them
+  std::map<uint32_t, uint32_t> settings;       // dsp block, cleared by a dsp reset
+  std::map<uint32_t, uint32_t> guard_settings;  // HOST_TRIP and RESET_CONTROL
+  uint32_t capture_channel_setting = 0;
+  int64_t last_trip_count = -1;
+  uint64_t reads_checked = 0, read_mismatches = 0;
+  struct Readback {
+    bool frozen = false;
+    uint32_t pointer = 0, index = 0, labelled = 0;
+    std::vector<std::pair<int32_t, int32_t>> words;
+    int errors = 0;
+  };
+  Readback readback;
 
   // observed events
   double rf_off_rise = -1.0, rf_off_fall = -1.0;
   bool rf_off = true;
+  double rf_off_change = 0.0;
+  bool trip_level = true;
+  double trip_change = 0.0;
+  double tag_fault_change = 0.0;
+  double dsp_reset_seen = 0.0;  // last clock in dsp reset
+  double guard_reset_seen = 0.0;
   double midscale_since = 0.0;  // all buses at mid-scale since, or -1
   bool all_midscale = true;
 
@@ -146,6 +191,11 @@ class Bench {
 
  private:
   void build_script();
+  void force_reset(int code, double length);
+  void postmortem(int channel, int words);
+  void replay();
+  void malformed();
+  void junk();
   void analyse_block(int channel);
   void record_word(int channel, double t, uint32_t code);
   struct HeldWord {
@@ -206,6 +256,22 @@ class Bench {
   uint64_t adc_errors_ = 0;
 
   // link crossing
+  struct Delivered {
+    double time;
+    uint32_t frequency;
+  };
+  std::deque<Delivered> delivered_;
+  std::vector<double> accepted_times_;  // since the last dsp reset
+  struct Verdict {
+    double end;
+    LinkRules::Verdict verdict;
+    bool gap;
+  };
+  uint16_t last_gaps_ = 0;
+  bool model_check_ = true;  // the read is the last access to its register in the request
+  std::vector<Verdict> verdicts_;  // since the last link reset
+  size_t verdicts_seen_ = 0;
+  bool read_expected(const Operation& op, uint32_t value, const Transaction& t, std::string& why);
   size_t link_cursor_ = 0;
   bool link_resync_ = true;
   uint64_t link_words_ = 0;

@@ -58,6 +58,7 @@ Scenario load_scenario(const std::string& path) {
     else if (key == "tag_phase") s.tag_phase = number(w, 1, line);
     else if (key == "tag_jitter_ns") s.tag_jitter = number(w, 1, line) * 1e-9;
     else if (key == "first_tag_us") s.first_tag = number(w, 1, line) * 1e-6;
+    else if (key == "setup_us") s.setup = number(w, 1, line) * 1e-6;
     else if (key == "initial_arm") s.initial_arm = number(w, 1, line) != 0.0;
     else if (key == "clkdivf_start_phase") s.clkdivf_start_phase = static_cast<int>(number(w, 1, line));
     else if (key == "reference_ppm") s.reference_ppm = number(w, 1, line);

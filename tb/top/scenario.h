@@ -36,6 +36,7 @@ struct Scenario {
   double tag_phase = 0.3;
   double tag_jitter = 0.0;
   double first_tag = 0.0;
+  double setup = 2e-6;  // first configuration and arming
   bool initial_arm = true;
   int clkdivf_start_phase = -1;  // -1 starts the divider at the first edge
   double reference_ppm = 0.0;

@@ -136,7 +136,8 @@ void LinkSource::start_word(double t) {
   bit_ = 0;
   if (advance) sequence_ = static_cast<uint16_t>(sequence + 1);
   last_sent_ = sequence;
-  sent.push_back({t, word_, bits_, rules.judge(word_, bits_)});
+  LinkRules::Verdict verdict = rules.judge(word_, bits_);
+  sent.push_back({t, word_, bits_, verdict, rules.gaps()});
   word_ends.push_back(t + bits_ * period_ * ps);
   while (word_ends.size() > 256) word_ends.pop_front();
 }

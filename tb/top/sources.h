@@ -96,6 +96,7 @@ struct SentWord {
   uint64_t word;
   int bits;
   LinkRules::Verdict verdict;
+  uint16_t gaps;  // gap count of the rules after this word
 };
 
 class LinkSource {

@@ -148,7 +148,13 @@ extern "C" int tb_command(long long now, int* argument, int* data) {
   return c.code;
 }
 
-extern "C" void tb_host_done(long long now, int status, int data) { bench->host_done(now, status, static_cast<uint32_t>(data)); }
+extern "C" void tb_rgmii_byte(long long now, svBit enable, svBit error, unsigned char data) {
+  bench->host.wire_byte(now, enable, error, data);
+}
+
+extern "C" void tb_reset_change(long long now, int domain, svBit level) { bench->reset_change(now, domain, level); }
+
+extern "C" void tb_register_accepted() { bench->register_accepted(); }
 
 // ---------------------------------------------------------------- main
 

@@ -39,30 +39,27 @@
 `define TB_TAG_SAMPLED     `TB_TIMING_UNIT.tag_sync[0]
 `define TB_TRIP_SAMPLED    dut.dac.trip_sync.chain[0]
 
-// host request port of the register file, eth_tx domain
+// Ethernet resets and the register file's request port, eth_tx domain
 `define TB_ETH_TX_CLK      dut.eth_tx_clk
+`define TB_ETH_TX_RST      dut.eth_tx_rst
+`define TB_ETH_RX_RST      dut.eth_rx_rst
+`define TB_GUARD_RST       dut.guard_rst
+`define TB_REQUEST_VALID   dut.registers.request_valid
 `define TB_REQUEST_READY   dut.registers.request_ready
-`define TB_RESPONSE_VALID  dut.registers.response_valid
-`define TB_RESPONSE_STATUS dut.registers.response_status
-`define TB_RESPONSE_DATA   dut.registers.response_data
-
-`define TB_HOST_DRIVE \
-  initial begin \
-    force dut.registers.request_valid   = request_valid; \
-    force dut.registers.request_write   = request_write; \
-    force dut.registers.request_address = request_address; \
-    force dut.registers.request_data    = request_data; \
-  end
 
 // Forced resets act on the asynchronous input of each domain's reset
-// synchronizer, so the domain leaves reset through its own synchronizer.
+// synchronizer, so the domain leaves reset through its own synchronizer. The
+// guard's input is tied low, and Verilator keeps a released tie forced, so
+// the guard's synchronizer chain is forced instead. It holds its ones after
+// the release until the guard clock shifts them out.
 `define TB_FORCE_RESET(domain) \
   case (domain) \
     0: force dut.clocks.adc_reset_sync.async_reset = 1'b1; \
     1: force dut.clocks.dsp_reset_sync.async_reset = 1'b1; \
     2: force dut.clocks.link_reset_sync.async_reset = 1'b1; \
     3: force dut.clocks.eth_tx_reset_sync.async_reset = 1'b1; \
-    default: force dut.clocks.eth_rx_reset_sync.async_reset = 1'b1; \
+    4: force dut.clocks.eth_rx_reset_sync.async_reset = 1'b1; \
+    default: force dut.clocks.guard_reset_sync.chain = '1; \
   endcase
 
 `define TB_RELEASE_RESET(domain) \
@@ -71,7 +68,8 @@
     1: release dut.clocks.dsp_reset_sync.async_reset; \
     2: release dut.clocks.link_reset_sync.async_reset; \
     3: release dut.clocks.eth_tx_reset_sync.async_reset; \
-    default: release dut.clocks.eth_rx_reset_sync.async_reset; \
+    4: release dut.clocks.eth_rx_reset_sync.async_reset; \
+    default: release dut.clocks.guard_reset_sync.chain; \
   endcase
 
 // ADC word clock divider

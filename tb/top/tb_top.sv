@@ -28,7 +28,9 @@ module tb_top;
   import "DPI-C" function void tb_dac_change(input longint now, input int bus, input int value);
   import "DPI-C" function void tb_pin_change(input longint now, input int pin, input bit value);
   import "DPI-C" function int tb_command(input longint now, output int argument, output int data);
-  import "DPI-C" function void tb_host_done(input longint now, input int status, input int data);
+  import "DPI-C" function void tb_rgmii_byte(input longint now, input bit enable, input bit error, input byte unsigned data);
+  import "DPI-C" function void tb_reset_change(input longint now, input int domain, input bit level);
+  import "DPI-C" function void tb_register_accepted();
 
   // board pins
   logic        reference = 1'b0;
@@ -47,10 +49,10 @@ module tb_top;
   wire [13:0]  dac_a_data, dac_b_data, dac_c_data, dac_d_data;
   wire         dac_a_clk, dac_b_clk, dac_c_clk, dac_d_clk;
   wire         dac_a_select, dac_b_select, dac_c_select, dac_d_select;
-  // The bench has no PHY, so the Ethernet outputs stay unchecked.
-  /* verilator lint_off UNUSEDSIGNAL */
   wire         rgmii_txc, rgmii_tx_ctl;
   wire [3:0]   rgmii_txd;
+  // The PHY management pins are checked by the bridge's own testbench.
+  /* verilator lint_off UNUSEDSIGNAL */
   wire         mdc, phy_reset_n;
   /* verilator lint_on UNUSEDSIGNAL */
   wire         mdio;
@@ -128,7 +130,7 @@ module tb_top;
     forever begin
       #(next - $time);
       next = tb_source_next(RGMII, $time, pins);
-      rgmii_rxc = pins[0];
+      {rgmii_rxd, rgmii_rx_ctl, rgmii_rxc} = pins[5:0];
     end
   end
   /* verilator lint_on UNUSEDSIGNAL */
@@ -184,42 +186,49 @@ module tb_top;
   // protection outputs
   always @(rf_off) tb_pin_change($time, 0, rf_off);
 
-  // host requests on the register file port, eth_tx domain
-  logic        request_valid = 1'b0;
-  logic        request_write = 1'b0;
-  logic [15:0] request_address = '0;
-  logic [31:0] request_data = '0;
+  // Take each transmitted byte from the pins on the forwarded clock, and
+  // hand it to the host while a frame lasts and once after it.
+  logic [3:0] tx_low;
+  logic       tx_enable;
+  logic       tx_active;
 
-  `TB_HOST_DRIVE
+  always @(posedge rgmii_txc) begin
+    tx_low    <= rgmii_txd;
+    tx_enable <= rgmii_tx_ctl;
+  end
 
-  // Drive on the falling edge and sample on the rising edge, so the bench
-  // never races the port's own flops.
-  task automatic host_access(input bit write, input logic [15:0] address, input logic [31:0] data);
-    @(negedge `TB_ETH_TX_CLK);
-    request_valid   = 1'b1;
-    request_write   = write;
-    request_address = address;
-    request_data    = data;
-    do @(posedge `TB_ETH_TX_CLK); while (!`TB_REQUEST_READY);
-    @(negedge `TB_ETH_TX_CLK);
-    request_valid = 1'b0;
-    do @(posedge `TB_ETH_TX_CLK); while (!`TB_RESPONSE_VALID);
-    tb_host_done($time, int'(`TB_RESPONSE_STATUS), int'(`TB_RESPONSE_DATA));
-  endtask
+  always @(negedge rgmii_txc) begin
+    if (tx_enable || tx_active) tb_rgmii_byte($time, tx_enable, tx_enable ^ rgmii_tx_ctl, {rgmii_txd, tx_low});
+    tx_active <= tx_enable;
+  end
+
+  // resets that the host and the register checks follow
+  always @(`TB_ETH_TX_RST) tb_reset_change($time, 3, `TB_ETH_TX_RST);
+  always @(`TB_ETH_RX_RST) tb_reset_change($time, 4, `TB_ETH_RX_RST);
+  always @(`TB_GUARD_RST)  tb_reset_change($time, 5, `TB_GUARD_RST);
+
+  initial begin
+    #1000;
+    tb_reset_change($time, 3, `TB_ETH_TX_RST);
+    tb_reset_change($time, 4, `TB_ETH_RX_RST);
+    tb_reset_change($time, 5, `TB_GUARD_RST);
+  end
+
+  // accesses taken by the register file, so that a reset can meet a request
+  always @(posedge `TB_ETH_TX_CLK)
+    if (`TB_REQUEST_VALID && `TB_REQUEST_READY) tb_register_accepted();
 
   // scenario commands
   localparam int COMMAND_WAIT    = 0;
-  localparam int COMMAND_READ    = 1;
-  localparam int COMMAND_WRITE   = 2;
   localparam int COMMAND_FORCE   = 3;
   localparam int COMMAND_RELEASE = 4;
   localparam int COMMAND_FINISH  = 6;
   localparam int COMMAND_PULSE   = 7;
 
   // Release a forced reset in the background, so that accesses can wait on it.
-  longint pulse_ns [5] = '{default: 0};
+  longint pulse_ns [6] = '{default: 0};
 
-  for (genvar d = 0; d < 5; d++) begin : pulse
+  for (genvar d = 0; d < 6; d++) begin : pulse
     initial forever begin
       wait (pulse_ns[d] != 0);
       /* verilator lint_off ZERODLY */
@@ -240,8 +249,6 @@ module tb_top;
           #(longint'(unsigned'(argument)) * 1000);
           /* verilator lint_on ZERODLY */
         end
-        COMMAND_READ:    host_access(1'b0, argument[15:0], 32'(data));
-        COMMAND_WRITE:   host_access(1'b1, argument[15:0], 32'(data));
         COMMAND_FORCE:   `TB_FORCE_RESET(argument)
         COMMAND_RELEASE: `TB_RELEASE_RESET(argument)
         COMMAND_PULSE: begin
