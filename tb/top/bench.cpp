@@ -757,9 +757,11 @@ Step send_and_expect(Bytes frame, Bytes reply, std::string what) {
 }
 
 // Send one datagram unchanged and check the reply that echoes it
-Step probe(std::function<Bytes(Bench&)> build, double timeout, std::function<void(Bench&, const Reply&)> check) {
+constexpr uint16_t address_of_replay = reg::channel_base + 16 * 7 + 3;
+
+Step probe(std::function<Bytes(Bench&)> build, double timeout, std::function<void(Bench&, const Reply&)> check, int copies = 1) {
   return [=](Bench& b, ScriptCommand& c) {
-    b.host.probe(build(b), timeout);
+    b.host.probe(build(b), timeout, copies);
     b.script.push_front(await([](Bench& bb) { return !bb.host.probing(); }, b.now_s + timeout + 30e-6, "probe answered"));
     b.script.push_front(action([check](Bench& bb) {
       if (bb.host.probe_answered()) check(bb, bb.host.probe_reply());
@@ -905,6 +907,17 @@ void Bench::build_script() {
       s.push_back(access(true, reg::reset_control, 0));
       s.push_back(action([bit](Bench& b) { if (bit == 4u) b.link_reset(); }));
       s.push_back(action([domain](Bench& b) { b.note("host reset of the " + domain + " domain released"); }));
+    } else if (a.kind == "pulse_reset") {
+      // a forced reset alone, timed to the picosecond
+      int code = domain_code(a.arguments.empty() ? "dsp" : a.arguments[0]);
+      double length = argument(a, 1, 1.0) * 1e-6;
+      s.push_back([code, length](Bench& b, ScriptCommand& c) {
+        b.note(format("reset of the %s domain forced for %.4f us", domain_name(code), length * 1e6));
+        c.code = command_pulse;
+        c.argument = static_cast<uint32_t>(code);
+        c.data = static_cast<uint32_t>(std::lround(length / ps));
+        return true;
+      });
     } else if (a.kind == "force_reset") {
       force_reset(domain_code(a.arguments.empty() ? "dsp" : a.arguments[0]), argument(a, 1, 1.0) * 1e-6);
     } else if (a.kind == "adc_status") {
@@ -963,7 +976,7 @@ void Bench::force_reset(int code, double length) {
     b.note(format("reset of the %s domain forced for %.3f us", domain_name(code), length * 1e6));
     c.code = command_pulse;
     c.argument = static_cast<uint32_t>(code);
-    c.data = static_cast<uint32_t>(std::lround(length * 1e9));
+    c.data = static_cast<uint32_t>(std::lround(length / ps));
     return true;
   };
   auto accesses_after = [](uint64_t count) {
@@ -1184,6 +1197,29 @@ void Bench::replay() {
         b.check(ok, "request of another session answered out of sequence", describe(r));
       }));
 
+  // three copies back to back: the first runs, the others wait behind it
+  // and get the cached reply
+  s.push_back(probe(
+      [](Bench& b) {
+        return request_payload(0, b.host.session(), b.host.last() + 1, {{true, address_of_replay, 0x2468}, {false, reg::words_accepted, 0}});
+      },
+      20e-6, [](Bench& b, const Reply& r) {
+        b.check(r.kind == reply_executed && r.entries.size() == 2 && r.entries[0].status == host_ok, "first of three copies executed", describe(r));
+      }, 3));
+  s.push_back(await([](Bench& b) { return b.host.probe_copies().size() >= 2; }, 1.0, "later copies answered"));
+  s.push_back(action([](Bench& b) {
+    const Reply& first = b.host.probe_reply();
+    bool same = true;
+    for (const Reply& copy : b.host.probe_copies()) {
+      same = same && copy.kind == reply_cached && copy.entries.size() == first.entries.size();
+      for (size_t k = 0; same && k < first.entries.size(); k++)
+        same = copy.entries[k].status == first.entries[k].status && copy.entries[k].data == first.entries[k].data;
+    }
+    b.check(same, "copies sent back to back answered from the cache", describe(b.host.probe_copies().back()));
+    b.host.adopt_last(first.last);
+    b.settings[address_of_replay] = 0x2468;
+  }));
+
   // a resync while synchronized changes nothing
   s.push_back(probe([](Bench&) { return request_payload(flag_resync, 0, 0x7E570000, {}); }, 20e-6, [](Bench& b, const Reply& r) {
     bool ok = r.kind == reply_out_of_sequence && (r.flags & flag_resync) && r.bridge_session == b.host.session() && r.last == b.host.last();
@@ -1192,7 +1228,7 @@ void Bench::replay() {
 
   // none of them ran
   s.push_back(request({{false, address, 0}, {false, reg::host_trip, 0}}, [](Bench& b, const Transaction& t) {
-    bool ok = t.ok && entry(t, 0).data == 0x5678 && entry(t, 1).data == 0;
+    bool ok = t.ok && entry(t, 0).data == 0x2468 && entry(t, 1).data == 0;
     b.check(ok, "replayed and stale requests did not run", format("loop phase %08x, host trip %u", entry(t, 0).data, entry(t, 1).data));
   }));
 }
@@ -1295,7 +1331,11 @@ void Bench::junk() {
         {"RX_ER", frame(ipv4(host_ip, bridge_ip, 17, segment))},
     };
     for (const auto& f : frames) b.host.send_frame(f.second, std::string(f.first) == "RX_ER" ? 30 : -1, f.first);
-    b.note(format("host: %zu frames sent back to back that the bridge must drop", frames.size()));
+    Bytes broken{0x55, 0x55, 0x55, 0x12, 0x55, 0x55, 0x55, 0xD5};
+    Bytes request = request_frame(payload);
+    broken.insert(broken.end(), request.begin(), request.end());
+    b.host.send_wire(broken, "broken preamble");
+    b.note(format("host: %zu frames sent back to back that the bridge must drop", frames.size() + 1));
     c.code = command_wait;
     c.argument = 200;
     return true;

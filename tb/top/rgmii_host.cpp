@@ -6,6 +6,7 @@
 #include <cmath>
 #include <cstdarg>
 #include <cstdio>
+#include <cstdlib>
 
 #include "bench.h"
 
@@ -115,6 +116,8 @@ void RgmiiHost::send_frame(const Bytes& frame, int error_at, const std::string& 
   line_.push_back(f);
 }
 
+void RgmiiHost::send_wire(const Bytes& wire, const std::string& label) { line_.push_back({wire, -1, label}); }
+
 void RgmiiHost::expect_frame(const Bytes& frame, const std::string& what, double deadline) {
   expected_.push_back({frame, what, deadline, now_});
 }
@@ -174,6 +177,8 @@ void RgmiiHost::receive_frame(const Bytes& frame, double start) {
     }
     Bytes payload(frame.begin() + 42, frame.begin() + 42 + static_cast<long>(length) - 8);
     Bytes expected = reply_frame(payload);
+    const char* plant = std::getenv("OTFB_TB_PLANT");
+    if (plant && std::string(plant) == "reply_frame") expected[30] ^= 1;
     if (expected != frame) {
       format_error("reply frame " + hex(frame, 64) + ", expected " + hex(expected, 64));
       return;
@@ -223,6 +228,7 @@ void RgmiiHost::send_datagram(Purpose purpose, const Bytes& payload, uint16_t se
 }
 
 void RgmiiHost::submit(const std::vector<Operation>& operations) {
+  last_probe_.active = false;
   transaction_ = Transaction{};
   transaction_.operations = operations;
   transaction_.submitted = now_;
@@ -242,8 +248,9 @@ void RgmiiHost::send_request() {
   send_datagram(Purpose::request, request_payload(0, session_, number, transaction_.operations), session_, number, false, timeout);
 }
 
-void RgmiiHost::probe(const Bytes& payload, double timeout) {
+void RgmiiHost::probe(const Bytes& payload, double timeout, int copies) {
   probe_answered_ = false;
+  last_probe_.active = false;
   // a header cut short is echoed as if its missing bytes were zero
   Bytes header(payload);
   header.resize(std::max<size_t>(header.size(), 8), 0);
@@ -251,6 +258,7 @@ void RgmiiHost::probe(const Bytes& payload, double timeout) {
   uint32_t sequence = static_cast<uint32_t>(get16(header, 4)) << 16 | get16(header, 6);
   bool resync = header[1] & flag_resync;
   send_datagram(Purpose::probe, payload, session, sequence, resync, timeout);
+  for (int k = 1; k < copies; k++) send_frame(request_frame(payload), -1, "copy");
   // a probe is never retransmitted
   outstanding_.retransmissions = 1 << 20;
 }
@@ -272,6 +280,12 @@ void RgmiiHost::receive_reply(const Bytes& payload) {
   }
   bool echo = outstanding_.active && r.session == outstanding_.session && r.sequence == outstanding_.sequence &&
               ((r.flags & flag_resync) != 0) == outstanding_.resync;
+  bool copy = last_probe_.active && r.session == last_probe_.session && r.sequence == last_probe_.sequence &&
+              ((r.flags & flag_resync) != 0) == last_probe_.resync;
+  if (!echo && copy) {
+    probe_copies_.push_back(r);
+    return;
+  }
   if (!echo) {
     stale_replies++;
     bench_->note(text("host: stale %s reply to %04x/%08x discarded", reply_kind_name(r.kind), r.session, r.sequence));
@@ -282,6 +296,8 @@ void RgmiiHost::receive_reply(const Bytes& payload) {
   bool synced = r.flags & flag_synchronized;
 
   if (o.purpose == Purpose::probe) {
+    last_probe_ = o;
+    probe_copies_.clear();
     probe_reply_ = r;
     probe_answered_ = true;
     return;

@@ -39,6 +39,7 @@ class RgmiiHost {
 
   // line
   void send_frame(const Bytes& frame, int error_at = -1, const std::string& label = "");
+  void send_wire(const Bytes& wire, const std::string& label);  // preamble and SFD included
   void hold_until_release(int domain) { hold_domain_ = domain; }
   void expect_frame(const Bytes& frame, const std::string& what, double deadline);
   void allow_bad_frames(double until) { bad_allowed_until_ = until; }
@@ -52,14 +53,16 @@ class RgmiiHost {
   void forget_session() { synchronized_ = false; }
 
   // A probe sends one datagram unchanged and keeps the reply that echoes it.
-  void probe(const Bytes& payload, double timeout);
+  void probe(const Bytes& payload, double timeout, int copies = 1);
   bool probing() const { return outstanding_.active && outstanding_.purpose == Purpose::probe; }
   bool probe_answered() const { return probe_answered_; }
   const Reply& probe_reply() const { return probe_reply_; }
+  const std::vector<Reply>& probe_copies() const { return probe_copies_; }  // later replies that echo the probe
   const Bytes& last_datagram() const { return last_datagram_; }
   uint16_t session() const { return session_; }
   uint32_t last() const { return last_; }
   bool synchronized() const { return synchronized_; }
+  void adopt_last(uint32_t last) { last_ = last; }  // after a probe that ran
 
   void finish();
 
@@ -136,6 +139,8 @@ class RgmiiHost {
   Bytes last_datagram_;
   bool probe_answered_ = false;
   Reply probe_reply_;
+  std::vector<Reply> probe_copies_;
+  Outstanding last_probe_;
 };
 
 }  // namespace otfb_tb

@@ -97,8 +97,12 @@ Scenario load_scenario(const std::string& path) {
           char gap[32];
           std::snprintf(gap, sizeof gap, "%.6f", 2.0 + (i / 2 % 7) * 25e-3 / 7.0);
           s.actions.push_back({t, "adc_clock_loss", {gap}});
-        } else {
+        } else if (domain == "adc") {
           s.actions.push_back({t, "host_reset", {domain, length}});
+        } else {
+          // A request frame cannot place a release to 12.5 ns, so the dsp
+          // restarts force the reset synchronizer's input directly.
+          s.actions.push_back({t, "pulse_reset", {domain, length}});
         }
         if (domain == "dsp") s.actions.push_back({t + 5e-6, "configure", {}});
         s.actions.push_back({t + 5e-6, "rearm", {std::to_string((t + period - 5e-6) * 1e6)}});

@@ -226,15 +226,15 @@ module tb_top;
   localparam int COMMAND_PULSE   = 7;
 
   // Release a forced reset in the background, so that accesses can wait on it.
-  longint pulse_ns [6] = '{default: 0};
+  longint pulse_ps [6] = '{default: 0};
 
   for (genvar d = 0; d < 6; d++) begin : pulse
     initial forever begin
-      wait (pulse_ns[d] != 0);
+      wait (pulse_ps[d] != 0);
       /* verilator lint_off ZERODLY */
-      #(pulse_ns[d] * 1000);
+      #(pulse_ps[d]);
       /* verilator lint_on ZERODLY */
-      pulse_ns[d] = 0;
+      pulse_ps[d] = 0;
       `TB_RELEASE_RESET(d)
     end
   end
@@ -253,7 +253,7 @@ module tb_top;
         COMMAND_RELEASE: `TB_RELEASE_RESET(argument)
         COMMAND_PULSE: begin
           `TB_FORCE_RESET(argument)
-          pulse_ns[argument] = longint'(unsigned'(data));
+          pulse_ps[argument] = longint'(unsigned'(data));
         end
         COMMAND_FINISH:  $finish;
         default:         $fatal(1, "unknown script command %0d", command);
