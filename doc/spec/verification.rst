@@ -34,8 +34,9 @@ Link               100 MHz from its own oscillator with a ppm offset, one word
 Tag                50 ns high at every revolution phase n + 0.3 (or the
                    scenario's phase) of the true revolution, with optional
                    uniform jitter, shifts and gaps.
-RGMII              Receive clock at 125 MHz with a ppm offset, control and data
-                   idle.
+RGMII              The host's frames on ``rgmii_rxd`` and ``rgmii_rx_ctl`` with
+                   the receive clock at 125 MHz and a ppm offset, as described
+                   below.
 =================  ==========================================================
 
 The revolution frequency is piecewise linear in time. Its phase is
@@ -59,9 +60,93 @@ Probe              Lines
 A channel marked ``off`` carries a multitone at 0.02 of full scale, so that
 every ADC word stays distinct for the crossing check.
 
-The Ethernet bridge is instantiated but carries no traffic. Every register
-access is forced onto the register file's host request port in the eth_tx
-domain, and every run prints that it bypasses the bridge.
+Host
+----
+
+Every register access of a scenario is a request of the host protocol,
+carried in a UDP datagram on the RGMII pins and answered through the whole
+bridge. The host is written in C++ (``tb/top/rgmii_host.cpp``, with the
+frame builders in ``tb/top/ethernet.cpp``) and uses the addresses below.
+
+==============  ==========================  =======================================
+Station         MAC                         IPv4 address and UDP port
+==============  ==========================  =======================================
+Bridge          02:4F:54:46:42:01           192.168.10.10, port 20308
+Host            0A:1B:2C:3D:4E:5F           192.168.10.1, port 50123
+==============  ==========================  =======================================
+
+The host drives each byte as a PHY with its receive clock delay on would.
+The low nibble and RX_DV change a quarter period ahead of the rising edge of
+``rgmii_rxc``, and the high nibble and RX_DV xor RX_ER a quarter period ahead
+of the falling edge. A frame is sent with seven bytes of 0x55, the SFD, the
+frame padded to 60 bytes and the FCS, and frames are at least 12 byte times
+apart. On the transmit side the bench takes the low nibble and TX_EN on the
+rising edge of ``rgmii_txc`` and the high nibble and TX_EN xor TX_ER on the
+falling edge.
+
+Every transmitted frame must start with the exact preamble and SFD, carry a
+good FCS with TX_ER clear and follow the previous frame after at least 12
+idle bytes. The only bad frame allowed is one cut by a forced eth_tx reset.
+A UDP reply must equal, byte for byte and FCS included, the frame that the
+bench builds from its payload with the header fields of the Ethernet
+section. An ARP or echo reply must equal the frame that the bench built when
+it sent the request, and any other frame fails the run.
+
+The host keeps the rules of the host protocol section. It starts with an
+ARP request and a resync, numbers each request one above the last executed
+one, keeps one request outstanding and sends the same datagram again when no
+reply comes within 10 µs plus 0.4 µs per operation, at most eight times. An
+out-of-sequence reply with the synchronized bit clear makes it resync and
+build the request again in the new session. A reply that does not echo the
+outstanding request is counted as stale and dropped. Every executed or
+cached reply must show the synchronized bit, the host's session, the
+request's number as the last number and one entry per operation, with zero
+data for every write and every failed access.
+
+The bench checks the read data of every reply against its own account of
+the registers.
+
+=================================  ===============================================================
+Register                           Expected read data
+=================================  ===============================================================
+IDENT, TRIP_CLEAR                  0x4F544642 and zero
+dsp settings                       the last value written with status ok, in its field width and
+                                   sign-extended, and zero after a dsp reset. The last read of a
+                                   register in a request must also equal the setting that the
+                                   model receives from the register file's outputs.
+HOST_TRIP, RESET_CONTROL           the last value written, zero after a guard reset
+CAPTURE_CHANNEL                    the last value written, zero after an eth_tx reset
+WORDS_ACCEPTED                     the words delivered to the timing engine since the dsp domain
+                                   left reset, counted between 3 µs before the request was sent
+                                   and the reply
+CRC_ERRORS to RANGE_ERRORS         the bench's own link rules over the words sent since the last
+                                   link reset, in the same window
+FREQUENCY                          the frequency of a word delivered in that window
+TAG_STATUS, GUARD_STATUS [1:0]     the tag fault, RF-off pin and trip level, unless it changed in
+                                   the window
+TRIP_COUNT                         never below the previous read, except across a guard reset
+CAPTURE_STATUS                     the trip level, unless it changed within 5 µs of the request
+=================================  ===============================================================
+
+The other registers are printed and checked only where a scenario gives the
+expected value. A general read or write in a scenario also gives the status
+that its access must answer.
+
+Post-mortem readback
+~~~~~~~~~~~~~~~~~~~~
+
+The bench keeps the model's grid resampler output of every channel, which is
+the comb input that the store writes, with the clock and grid index of each
+word. After a trip the readback reads CAPTURE_STATUS, P, X and L, writes and
+reads CAPTURE_CHANNEL, and then reads I and Q of the newest words, address
+(P − 1 − k) mod 6144 for word k, 32 words to a request. The readback passes
+when the words read are a run of the model's history, newest first, when X
+is the grid index of the newest word and the labels of the newest
+min(L, words read) words step down by one, and when the store stops at the
+trip. The model's clock c starts at the edge at which the trip reaches the
+first flop of the DAC interface's synchronizer. A grid word of an earlier
+clock must be the newest one stored, and the word of clock c must not be
+stored, because it reaches the store one edge after the store has frozen.
 
 Model feed
 ----------
@@ -121,6 +206,12 @@ Processing clock               Falling edges 12.5 ns apart whenever the dsp     
                                domain is out of reset.
 DAC data eye                   Time from the last settled data change to the    3 ns each
                                latching edge and from it to the next change.
+Host replies                   Every frame from the transmit pins against the   exact, every frame
+                               frame that the bench builds, as described
+                               above.
+Register reads                 Every read against the bench's account of the    exact or in the window
+                               registers, every status against the scenario.
+Post-mortem readback           Words, record and stop against the model.        exact
 =============================  ==============================================  ==========================
 
 Figures
@@ -230,21 +321,37 @@ sweep_h77                 The same from 198.84 kHz at h = 77, across ⌊D⌋ fro
 link_errors               CRC error, repeated and behind counts, a gap of 5, a 63-bit and a
                           65-bit frame, an out-of-range frequency and a 2 µs stall, with the
                           link at +120 ppm, RGMII at −100 ppm and the reference at +3 ppm
-                          drifting by 20 ppm/ms. RF-off must stay low.
+                          drifting by 20 ppm/ms. RF-off must stay low, and the link counters
+                          read over the host must equal the bench's link rules.
 resets                    A reset of the eth_tx, eth_rx, link, adc and dsp domains alone in
                           mid-traffic, then one turn again. A forced reset drives the
-                          asynchronous input of the domain's reset synchronizer, and the
-                          accesses start while it is held, so the first one is taken in the
-                          first clocks after the reset ends. The dsp and link domains are
-                          also reset through the reset control register.
+                          asynchronous input of the domain's reset synchronizer. It starts once
+                          a request of 40 accesses (write and read back of a setting) has made
+                          four of them, so the request meets the reset and one access is taken
+                          in the first clocks after it ends. The eth_tx reset cuts a request,
+                          and the host's copy sent in the first clock after the release is
+                          answered out of sequence, so the host resyncs in session + 1. The
+                          eth_rx request is sent in the first clock after its release. The dsp
+                          and adc domains are also reset through the reset control register.
 protection_reference      Reference lost for 100 µs: mid-scale, RF-off, clears refused until
                           the clock has been back for the guard's wait, then normal operation.
+                          The bridge is down while the eth_tx PLL has no reference, so the
+                          host retransmits and resyncs. A forced guard reset at 250 µs meets a
+                          request of 40 guard reads, which answer error-in-reset and zero data
+                          while it lasts, and HOST_TRIP reads zero after it.
+host_access               ARP, echo requests with 0, 18 and 1472 data bytes, the register map
+                          with its statuses while the dsp domain is held in reset and while it
+                          runs, six malformed requests (rejected), 21 frames that must be
+                          dropped, the replay rules (a duplicate, a copy back to back, a stale
+                          number, another session, a resync while synchronized), a host trip
+                          with the readback of 96 words of channel 0 and 32 of channel 5, and
+                          a dsp reset met by a request, then one turn.
 protection_link           Link stopped for 30 µs: mid-scale, clear refused, then recovery.
 protection_tag            At 150 kHz a tag 1.9 grid samples early and then none: mid-scale.
 no_tag                    No tag until 247.3 µs: trip held and clear refused, then the first
                           tag locks at once and the one-turn check passes.
 restarts                  Divider started at phase 3, a host reset of the adc domain, a 2 µs
-                          gap in the bit clock and two host resets of the dsp domain 12.5 ns
+                          gap in the bit clock and two forced resets of the dsp domain 12.5 ns
                           apart, each followed by a one-turn check.
 full/one_turn_*           150, 175 and 200 kHz with T_ext 0 and 3 µs, 1 ms each.
 full/sweep_full*          The whole ramp, 150 to 200 kHz in 0.25 s, at h = 30 and h = 77.
@@ -255,6 +362,41 @@ full/restarts_phase0..6   The word clock divider started at each of its seven ph
                           clock gaps of 2 µs plus some bits, and the dsp restarts alternate
                           their release by one clock, which covers both read phases.
 ========================  ======================================================================
+
+The dsp restarts are the one place where the bench does not go through the
+host. A reset requested over the host starts and ends where the request's
+frame, the receive FIFO handoff and the guard crossing place it, which is not
+under the bench's control to 12.5 ns. Those restarts therefore force the
+dsp reset synchronizer's input, the same input that RESET_CONTROL drives,
+for 1.0000 µs and 1.0125 µs in turn, and their releases fall on both
+phases of the reference (0 and 25 ns after a reference edge in
+``restarts``). No scenario forces the register file's request port.
+
+Scenarios can use these actions besides the fault and check actions above.
+
+=================================== ===============================================================
+Action                              Meaning
+=================================== ===============================================================
+``read ADDRESS [STATUS [VALUE]]``   one read, its status (ok unless given) and optionally its value
+``write ADDRESS DATA [STATUS]``     one write and its status
+``postmortem CHANNEL WORDS``        the readback above, after a trip
+``arp``, ``ping BYTES``             an ARP request or an echo request with that many data bytes
+``replay``                          the duplicate and stale requests of ``host_access``
+``malformed``, ``junk``             the rejected requests and dropped frames of ``host_access``
+``force_reset DOMAIN US``           a forced reset met by a request, for adc, dsp, link, eth_tx,
+                                     eth_rx or guard
+``pulse_reset DOMAIN US``           a forced reset alone, timed to the picosecond
+``setup_us T``                      (key) time of the first configuration and arming, 2 µs
+                                     unless given
+=================================== ===============================================================
+
+Each single access takes about 2.4 µs from the script to the reply, and a
+request of 64 reads of the store about 25 µs, so the times of a scenario are
+chosen at that pace. A refused trip clear reads TRIP_COUNT in one request and
+sends the clear, a read of FAULT_PRESENT and a read of TRIP_COUNT in the
+next. It passes only when the count is unchanged and a fault is present, so
+the refusal comes from the fault. In ``tag_late`` the fault lasts one turn
+(5.7 µs), and the clear is sent at 225.6 µs, just after the late tag.
 
 Self-test and planted faults
 ----------------------------
@@ -299,6 +441,8 @@ Plant                What it does                                      Check tha
 ``midscale_late``    moves the measured mid-scale onset by 10 µs       mid-scale after a loss
 ``eye``              takes 4 ns off every measured setup time          DAC data eye
 ``host_data``        flips bit 0 of every register read                register reads and read-backs
+``postmortem``       flips bit 0 of one word read from the store       post-mortem words
+``reply_frame``      changes one byte of every expected UDP reply      reply frames well formed
 ===================  ================================================  ===============================
 
 The checks of the crossings, the processing clock and the arming sequence
@@ -311,17 +455,23 @@ from starting.
 Results
 -------
 
-``tb/top/run`` builds in about 60 s and runs the self-test and the twelve
-scenarios in parallel in about 20 s on 15 cores. The self-test passes its 24
-checks. At commit f30c6db the run ends with 645 checks passed and 0 failed.
+``tb/top/run`` builds in about 40 s and runs the self-test and the 16
+scenarios in parallel in 13 to 19 s on 15 cores, about the time the set took
+before the host went through the bridge. The self-test passes its 24
+checks. At commit f4b9742 the run ends with 894 checks passed and 0 failed,
+with every DAC word equal to the model. The host sent every request of the
+CI set as frames, and no reply frame was malformed or unexpected. The only
+retransmissions are those of ``protection_reference`` (7, while the eth_tx
+PLL had no reference) and the copy sent at the eth_tx release in
+``resets``. The longest transaction took 79.3 µs, across the reference loss.
 
 ===============================  =============================  ==================
 Figure                           Measured                       Limit
 ===============================  =============================  ==================
-One-turn delay error, fixed      +0.006 to +0.083 ns            1 ns
-One-turn delay error, mid-sweep  +0.053 to +0.071 ns            2 ns
-Carrier phase against one turn   −0.105° to +0.085°             1.6° to 11.1°
-Pass-through SNR                 82.9 to 88.3 dB                72 dB
+One-turn delay error, fixed      +0.001 to +0.084 ns            1 ns
+One-turn delay error, mid-sweep  +0.055 to +0.070 ns            2 ns
+Carrier phase against one turn   −0.105° to +0.084°             1.6° to 11.1°
+Pass-through SNR                 81.3 to 87.4 dB                72 dB
 Direct path, pin to pin          912.6 ns                       1200 ns
 ADC pins to dsp sampling edge    156.4 ns at every start        the same at every start
 Mid-scale after reference loss   0.177 µs                       10 µs
@@ -402,53 +552,58 @@ data, so they are neither counted nor left out.
 Result
 ~~~~~~
 
-At commit fd49943 the 15 CI scenarios reach 1677 of 2130 lines, which is
-78.7% against the specification's 90%. The limit is not met. The run takes
-about 30 s after a 60 s build on 15 cores.
+At commit f4b9742 the 16 CI scenarios reach 2096 of 2128 lines, which is
+98.5% against the specification's 90%. The run takes about 20 s after a
+60 s build on 15 cores.
 
 ====================================  =======  =====  =======
 Files                                 Reached  Lines  Percent
 ====================================  =======  =====  =======
-``bridge_*.sv``, ``host_bridge.sv``   348      760    45.8
-Rest of ``rtl/``                      1329     1370   97.0
-Total                                 1677     2130   78.7
+``bridge_*.sv``, ``host_bridge.sv``   737      760    97.0
+Rest of ``rtl/``                      1359     1368   99.3
+Total                                 2096     2128   98.5
 ====================================  =======  =====  =======
 
-The bridge is the cause. Every register access of the bench is forced onto
-the register file's host port, and the RGMII receive pins stay idle, so the
-bridge's reached lines are its resets and idle states. The limit needs 1917
-lines, 240 more than are reached, and only 41 lines outside the bridge are
-left unreached. The bench therefore has to send frames through the
-bridge, or the coverage of the bridge's own unit testbench, which does, has
-to be merged, before the figure can reach 90%.
-
-These lines are not reached, apart from the bridge's frame paths.
+Before the host went through the bridge, at commit fd49943, the same files
+reached 348 and 1329 lines (78.7% in total). These 32 lines are not reached.
 
 ====================================  ==================================================
 Lines                                 Reason
 ====================================  ==================================================
-``register_file`` (22 lines)          Status reads, bad addresses, the host trip and
-                                      writes to read-only registers. The scenario
-                                      language has no general register access.
-``postmortem_channel`` 45, 52, 67     Readback of the store, which goes through the
-                                      bridge's capture port.
+``bridge_parse`` 401, 402,            The default branch of a state case. Unreachable,
+``bridge_request`` 389, 390,          because the unused encodings are never entered.
+``adc_fifo`` 215, ``postmortem`` 85,
+``register_file`` 237
+``bridge_parse`` 437 to 452           The skid buffer, which fills only when the request
+                                      engine stops taking bytes in the middle of a
+                                      datagram. Three copies of a request sent back to
+                                      back did not make it stop. The bridge's own
+                                      testbench reaches it with random back-pressure.
+``bridge_transmit`` 208 to 218        Reply bytes drained because they have no frame.
+                                      Not provoked at the top level.
+``bridge_transmit`` 235               A header that already fills the 60-byte minimum
+                                      without payload. Unreachable, because every frame
+                                      that the bridge builds is shorter than that before
+                                      its payload or padding.
+``bridge_transmit`` 243, 244          A reply whose data stops before the frame is
+                                      complete, which only an Ethernet reset during an
+                                      echo or request reply on the wire can cause. No
+                                      scenario resets a domain while a reply is sent.
+``host_bridge`` 213                   The PHY reset release, 2,097,152 eth_tx clocks
+                                      (16.8 ms) after start-up. Reached by
+                                      ``full/reference_offset_long``.
 ``postmortem`` 82                     A new freeze in the few eth_tx clocks in which a
                                       release waits for its acknowledge to be withdrawn.
 ``postmortem`` 107                    A write while the lock is lost. The store is
                                       frozen whenever the tag is not locked, and only a
                                       change of ``tag_offset`` unlocks without a dsp
                                       reset, which no scenario does.
-``postmortem`` 85, ``adc_fifo`` 215   The default branch of a state case. Unreachable,
-                                      because the unused encoding is never entered.
-``decimator`` 32 to 43,               Elaboration functions that Verilator keeps as
-``constant_multiplier`` 43, 45, 46    run-time code but never calls with these values.
+``constant_multiplier`` 43, 45, 46    Elaboration functions that Verilator keeps as
+                                      run-time code but never calls with these values.
                                       They build no logic.
 ``timing_engine`` 315                 The lock integral at its negative limit, which
                                       takes a frequency error beyond 50 ppm held for
                                       several milliseconds. Reached by
-                                      ``full/reference_offset_long``.
-``host_bridge`` 213                   The PHY reset release, 2,097,152 eth_tx clocks
-                                      (16.8 ms) after start-up. Reached by
                                       ``full/reference_offset_long``.
 ====================================  ==================================================
 
@@ -483,10 +638,15 @@ lines marked above.
 Not covered
 -----------
 
-The bench does not exercise the Ethernet bridge, RGMII traffic, ARP, ICMP or
-the request protocol, and it does not read the post-mortem store. The
-simulation models have no I/O or routing delays and no metastability, so the
-synchronizers always resolve on the first flop and the data eye check only
-shows the clock placement of the design. Four-state behaviour is not checked
-here. The long scenarios of ``tests/cases/top/full/`` take about 70 minutes
-each for the 0.25 s sweeps and are not part of CI.
+The bench does not replay the traces of ``tests/cases/host`` at the top
+level, does not reset an Ethernet domain while a reply is on the wire, and
+reads at most 96 words of a channel's store per readback, never the whole
+6144. A forced guard reset is used only while the reference is lost, because
+the guard is reset only at power-on in the device, and a guard reset in
+normal operation switches the processing clock before the dsp reset is
+asserted. The simulation models have no I/O or routing delays and no
+metastability, so the synchronizers always resolve on the first flop and
+the data eye check only shows the clock placement of the design. Four-state
+behaviour is not checked here. The long scenarios of ``tests/cases/top/full/``
+take about 70 minutes each for the 0.25 s sweeps, are not part of CI and
+were not run again with the host on the bridge.
