@@ -58,6 +58,7 @@ Scenario load_scenario(const std::string& path) {
     else if (key == "tag_phase") s.tag_phase = number(w, 1, line);
     else if (key == "tag_jitter_ns") s.tag_jitter = number(w, 1, line) * 1e-9;
     else if (key == "first_tag_us") s.first_tag = number(w, 1, line) * 1e-6;
+    else if (key == "setup_us") s.setup = number(w, 1, line) * 1e-6;
     else if (key == "initial_arm") s.initial_arm = number(w, 1, line) != 0.0;
     else if (key == "clkdivf_start_phase") s.clkdivf_start_phase = static_cast<int>(number(w, 1, line));
     else if (key == "reference_ppm") s.reference_ppm = number(w, 1, line);
@@ -96,8 +97,12 @@ Scenario load_scenario(const std::string& path) {
           char gap[32];
           std::snprintf(gap, sizeof gap, "%.6f", 2.0 + (i / 2 % 7) * 25e-3 / 7.0);
           s.actions.push_back({t, "adc_clock_loss", {gap}});
-        } else {
+        } else if (domain == "adc") {
           s.actions.push_back({t, "host_reset", {domain, length}});
+        } else {
+          // A request frame cannot place a release to 12.5 ns, so the dsp
+          // restarts force the reset synchronizer's input directly.
+          s.actions.push_back({t, "pulse_reset", {domain, length}});
         }
         if (domain == "dsp") s.actions.push_back({t + 5e-6, "configure", {}});
         s.actions.push_back({t + 5e-6, "rearm", {std::to_string((t + period - 5e-6) * 1e6)}});
