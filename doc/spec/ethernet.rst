@@ -461,6 +461,7 @@ delivery it must cut is reported by the bench, and a copy without the reset
 of the transmit enable fails the four-state run. The script reports
 37 passed, 0 failed and takes about two and a half minutes.
 
-Not run: the bridge inside ``otfb_top`` in the top-level testbench, the
-timing of the pins (see the budget), speeds other than 1000 Mb/s, and a
-real PHY.
+The top-level testbench also reaches every register through the bridge
+inside ``otfb_top``, with RGMII frames on its pins (see the verification
+section). Not run: the timing of the pins (see the budget), speeds other than
+1000 Mb/s, and a real PHY.

@@ -481,7 +481,6 @@ Command                                     Meaning
 Consecutive ``send`` lines are offered back to back by the RTL test. Any
 other command first waits until every reply has been sent.
 
-Not yet run: the lower layers of the bridge (RGMII, MAC with CRC-32, ARP,
-ICMP echo, IPv4 and UDP, and the receive FIFO) and their wrapper
-``host_bridge`` do not exist yet, so no test drives the protocol from RGMII
-frames, and the top-level testbench does not replay these traces.
+The unit test ``host_bridge`` and the top-level scenario ``host_access``
+drive the protocol with RGMII frames through the whole bridge (see the
+verification section). Not run: a replay of these traces at the top level.
