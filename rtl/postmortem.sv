@@ -58,12 +58,15 @@ module postmortem
   logic [12:0]    labelled          = '0;
   history_index_t newest_index      = '0;
   logic           acknowledge       = 1'b0;
+  logic           hold              = 1'b1;
   /* verilator lint_on PROCASSINIT */
-  logic           hold;
   logic           acknowledged;
   logic           read_open;
 
-  assign hold = state[1];
+  // Send the hold one clock after the state, because the group copies in the blocks land
+  // the last word one clock after the strobe.
+  always_ff @(posedge clk)
+    hold <= state[1];
 
   // eth_tx acknowledge, synchronized without reset
   always_ff @(posedge clk)
@@ -111,10 +114,9 @@ module postmortem
 
   // ---------------------------------------------------------- memories
 
-  logic [BLOCKS-1:0]          block_select;
-  logic [8:0]                 select_word;
-  logic [CHANNELS-1:0]        channel_select;
-  logic [CHANNELS-1:0][35:0]  channel_data;
+  logic [CHANNELS-1:0][BLOCKS-1:0] block_select;
+  logic [CHANNELS-1:0][8:0]        select_word;
+  logic [CHANNELS-1:0][35:0]       channel_data;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : channel
     postmortem_channel #(.BLOCKS(BLOCKS)) store (
@@ -123,9 +125,8 @@ module postmortem
       .write_address(pointer),
       .write_sample({comb_input[c].i, comb_input[c].q}),
       .read_clk(eth_clk),
-      .block_select,
-      .read_word(select_word),
-      .channel_select(channel_select[c]),
+      .block_select(block_select[c]),
+      .read_word(select_word[c]),
       .read_data(channel_data[c])
     );
   end
@@ -182,32 +183,27 @@ module postmortem
     request_word    <= read_address[8:0];
   end
 
-  // select the block, then the channel
-  logic [4:1] pending;
-  logic [4:1] pending_error;
-  logic [2:0] select_channel;
-  logic [2:0] held_channel;
+  // Select the block of the requested channel only. Each channel keeps its own copy of
+  // the word address, loaded only for its own reads, so the copies are not merged.
+  logic [6:1] pending;
+  logic [6:1] pending_error;
 
   always_ff @(posedge eth_clk or posedge eth_rst)
     if (eth_rst) begin
-      pending        <= '0;
-      pending_error  <= '0;
-      block_select   <= '0;
-      channel_select <= '0;
+      pending      <= '0;
+      pending_error <= '0;
+      block_select <= '0;
     end else begin
-      pending       <= {pending[3:1], request};
-      pending_error <= {pending_error[3:1], request_error};
-      for (int b = 0; b < BLOCKS; b++)
-        block_select[b] <= request && !request_error && request_block == 4'(b);
+      pending       <= {pending[5:1], request};
+      pending_error <= {pending_error[5:1], request_error};
       for (int c = 0; c < CHANNELS; c++)
-        channel_select[c] <= pending[2] && !pending_error[2] && held_channel == 3'(c);
+        for (int b = 0; b < BLOCKS; b++)
+          block_select[c][b] <= request && !request_error && request_channel == 3'(c) && request_block == 4'(b);
     end
 
-  always_ff @(posedge eth_clk) begin
-    select_word    <= request_word;
-    select_channel <= request_channel;
-    held_channel   <= select_channel;
-  end
+  always_ff @(posedge eth_clk)
+    for (int c = 0; c < CHANNELS; c++)
+      if (request && request_channel == 3'(c)) select_word[c] <= request_word;
 
   // Acknowledge the hold until the last accepted read has reached the
   // blocks, so that no read is in flight when writing resumes. The eth_tx
@@ -215,25 +211,30 @@ module postmortem
   always_ff @(posedge eth_clk)
     acknowledge <= read_open || (request && !request_error) || block_select != '0;
 
-  // merge the channels
-  logic [35:0] merged;
+  // Merge the channels in two halves, then the halves. Unselected channels give zero.
+  logic [1:0][35:0] half_merged;
+  logic [1:0][35:0] half;
 
-  always_comb begin
-    merged = '0;
-    for (int c = 0; c < CHANNELS; c++) merged |= channel_data[c];
-  end
+  always_comb
+    for (int h = 0; h < 2; h++) begin
+      half_merged[h] = '0;
+      for (int c = 0; c < CHANNELS / 2; c++) half_merged[h] |= channel_data[CHANNELS / 2 * h + c];
+    end
+
+  always_ff @(posedge eth_clk)
+    half <= half_merged;
 
   always_ff @(posedge eth_clk or posedge eth_rst)
     if (eth_rst) begin
       read_valid <= 1'b0;
       read_error <= 1'b0;
     end else begin
-      read_valid <= pending[4];
-      read_error <= pending[4] && pending_error[4];
+      read_valid <= pending[6];
+      read_error <= pending[6] && pending_error[6];
     end
 
   always_ff @(posedge eth_clk)
-    read_data <= merged;
+    read_data <= half[0] | half[1];
 
 `ifndef SYNTHESIS
   // Every channel runs on the common grid, so channel 0 stands for all.

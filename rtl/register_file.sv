@@ -202,18 +202,7 @@ module register_file
   end
 
   // dsp settings, kept packed and copied to the ports
-  logic            dsp_write;
-  channel_config_t channel_updated;
-
-  always_comb begin
-    channel_updated = channel_selected;
-    case (channel_field)
-      2'd0: channel_updated.direct_gain   = dsp_access_data[17:0];
-      2'd1: channel_updated.comb_feedback = dsp_access_data[17:0];
-      2'd2: channel_updated.comb_gain     = dsp_access_data[17:0];
-      2'd3: channel_updated.loop_phase    = dsp_access_data;
-    endcase
-  end
+  logic dsp_write;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : settings_port
     assign channel_config[c] = settings[c];
@@ -221,6 +210,8 @@ module register_file
 
   assign dsp_write = dsp_access && dsp_access_write && dsp_access_status == HOST_OK;
 
+  // Write each field straight from the access data, so that no settings word is read back
+  // through the channel multiplexer on its way in.
   always_ff @(posedge dsp_clk or posedge dsp_rst)
     if (dsp_rst) begin
       timing_config <= '0;
@@ -228,7 +219,13 @@ module register_file
     end else if (dsp_write) begin
       if (channel_hit) begin
         for (int c = 0; c < CHANNELS; c++)
-          if (channel_number == 3'(c)) settings[c] <= channel_updated;
+          if (channel_number == 3'(c))
+            case (channel_field)
+              2'd0: settings[c].direct_gain   <= dsp_access_data[17:0];
+              2'd1: settings[c].comb_feedback <= dsp_access_data[17:0];
+              2'd2: settings[c].comb_gain     <= dsp_access_data[17:0];
+              2'd3: settings[c].loop_phase    <= dsp_access_data;
+            endcase
       end else begin
         case (dsp_access_address)
           HARMONIC_ADDRESS:       timing_config.harmonic       <= dsp_access_data[6:0];

@@ -102,7 +102,9 @@ Freeze and release
 ------------------
 
 The store has three states. The top bit of the state is the hold flag, which
-is sent to the eth_tx side and opens the read window there.
+is registered once more and then sent to the eth_tx side, where it opens the
+read window. The extra register matches the copy of the write in each block
+group (see Reading), which lands every word one dsp clock after its strobe.
 
 ===========  =====  ==============================================================
 State        Hold   Leaves when
@@ -130,12 +132,14 @@ trip rises                      The last accepted word is the one presented on
                                 the 2nd dsp edge after the rise. Grid samples
                                 are at least 6 clocks apart, so at most one
                                 sample after the trip is stored. The state
-                                becomes FROZEN on the 3rd dsp edge, which is
-                                also the edge that writes that last word.
+                                becomes FROZEN on the 3rd dsp edge, and the
+                                hold rises on the 4th, which is also the edge
+                                that writes that last word.
 hold rises                      The read window opens on the 2nd eth_tx edge,
                                 reads are taken from the 3rd, and ``frozen``
                                 rises on the 3rd.
-trip falls                      The state becomes RELEASING on the 3rd dsp edge.
+trip falls                      The state becomes RELEASING on the 3rd dsp edge
+                                and the hold falls on the 4th.
 hold falls                      The read window closes on the 2nd eth_tx edge
                                 (f2), which still takes a read, and ``frozen``
                                 falls on the 3rd.
@@ -147,9 +151,9 @@ acknowledge seen                Let d1 be the first dsp edge after the
                                 presented on d1 + 3.
 ==============================  ================================================
 
-From trip falling to the first stored word this is at most 7 dsp clocks and
-3 eth_tx clocks (111.5 ns at 80 and 125 MHz), or 7 dsp and 5 eth_tx clocks
-(127.5 ns) when reads run up to the close. When all three synchronizers take
+From trip falling to the first stored word this is at most 8 dsp clocks and
+3 eth_tx clocks (124 ns at 80 and 125 MHz), or 8 dsp and 5 eth_tx clocks
+(140 ns) when reads run up to the close. When all three synchronizers take
 their extra edge, 33 ns are added. Reading is safe for the following reasons.
 
 * No word is written while the read window is open. The window only opens
@@ -175,7 +179,7 @@ Reading
 -------
 
 A request is one clock of ``read_enable`` with ``read_channel`` and
-``read_address``. ``read_valid`` is high in the 6th clock after the clock of
+``read_address``. ``read_valid`` is high in the 8th clock after the clock of
 the request, for every request, and a new request can be made on every clock.
 
 =================================================  ===========  =============
@@ -186,12 +190,21 @@ read window closed (the store writes or releases)  1            0
 address 6144 to 8191                               1            0
 =================================================  ===========  =============
 
-The pipeline registers the request, decodes one of the twelve blocks, reads
-it with its clock enable, registers the block output in the fabric and zeroes
-the unselected blocks there, merges the twelve blocks of each channel with an
-OR into a register that is zero for the unselected channels, and merges the
-eight channels with an OR into ``read_data``. Only the selected block is
-enabled, so no block is read while words are written.
+The pipeline registers the request, decodes one block of the requested
+channel and loads that channel's own copy of the word address, reads the block
+with its clock enable, registers the block output in the fabric and zeroes the
+unselected blocks there, merges each group of three blocks with an OR into a
+register, merges the four groups of a channel into a register, merges the
+channels in two halves of four into registers, and merges the halves into
+``read_data``. Only the selected block is enabled, so no block is read while
+words are written.
+
+The twelve blocks of a channel form four groups of three. Each group has its
+own copy of the write strobe, address and word, loaded only for writes to its
+own blocks, so the copies differ and synthesis keeps them apart. No net then
+fans out to, or gathers from, more than three blocks. The first place and route
+of the full image without these copies showed the post-mortem nets as the most
+congested of the design, around the block rows.
 
 Resets
 ------
@@ -244,6 +257,10 @@ Resources and timing
 
 The whole store (eight channels) was synthesized alone with
 ``yosys -p "read_slang rtl/otfb_pkg.sv rtl/bit_sync.sv rtl/postmortem_channel.sv rtl/postmortem.sv --top postmortem; synth_ecp5 -top postmortem -json postmortem.json"``.
+The figures below and the timing runs after them were made before the block
+groups, the channel copies of the read address and the two extra read stages
+were added. Those add 200 flip-flops per channel on the write side and 153 on
+the read side, and the store was not timed alone again.
 
 ==========  ======  ==============================================================
 Cell        Count   Note

@@ -8,7 +8,7 @@ module tb_postmortem;
   import otfb_pkg::*;
 
   localparam int     DEPTH    = 6144;
-  localparam longint LATENCY  = 6;
+  localparam longint LATENCY  = 8;
   localparam longint DSP_HALF = 6250;
   localparam int     GRID     = 73;  // grid period, tenths of a dsp clock
   localparam longint SPACING  = 8000;  // least time between a block write and read, ps
@@ -273,25 +273,28 @@ module tb_postmortem;
     return 0;
   endfunction
 
-  // The hold rises on dsp edge e. The eth_tx side opens its window on its
-  // second edge after that and takes reads from the third.
+  // The state changes on dsp edge e and the hold follows HOLD_LATE edges later.
+  localparam longint HOLD_LATE = 1;
+
+  // The hold rises on dsp edge e + HOLD_LATE. The eth_tx side opens its window
+  // on its second edge after that and takes reads from the third.
   task automatic open_read_window(input longint e);
-    read_windows.push_back('{first: eth_edges(dsp_edge_time(e)) + 3, last: OPEN});
+    read_windows.push_back('{first: eth_edges(dsp_edge_time(e + HOLD_LATE)) + 3, last: OPEN});
   endtask
 
-  // The hold falls on dsp edge e3. The eth_tx window closes on its second
-  // edge f2, which still takes a read. The acknowledge falls on the first
-  // edge after f2 that is three edges after the last read taken, and the
+  // The hold falls on dsp edge e3 + HOLD_LATE. The eth_tx window closes on its
+  // second edge f2, which still takes a read. The acknowledge falls on the
+  // first edge after f2 that is three edges after the last read taken, and the
   // dsp side writes from the fourth dsp edge after it.
   task automatic release_on(input longint e3);
-    longint f2 = eth_edges(dsp_edge_time(e3)) + 2;
+    longint f2 = eth_edges(dsp_edge_time(e3 + HOLD_LATE)) + 2;
     read_windows[$].last = f2;
     write_windows.push_back('{first: OPEN, last: OPEN});
     releases.push_back('{e3: e3, window: write_windows.size() - 1});
   endtask
 
   function automatic longint first_write_edge(input longint e3);
-    longint f2          = eth_edges(dsp_edge_time(e3)) + 2;
+    longint f2          = eth_edges(dsp_edge_time(e3 + HOLD_LATE)) + 2;
     longint acknowledge = f2 + 1;
     longint d1;
     foreach (data_reads[k])
