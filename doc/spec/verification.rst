@@ -359,3 +359,164 @@ synchronizers always resolve on the first flop and the data eye check only
 shows the clock placement of the design. Four-state behaviour is not checked
 here. The long scenarios of ``tests/cases/top/full/`` take about 70 minutes
 each for the 0.25 s sweeps and are not part of CI.
+
+Netlist runs
+------------
+
+Two runs check the synthesized design rather than its source. Both read
+the netlist that ``make synth`` leaves in ``build/synth/otfb_top.json``,
+write it out with ``write_verilog -noattr`` as module ``otfb_top_netlist``,
+and simulate it with the fabric cell models of Yosys (``common_sim.vh`` and
+``ccu2c_sim.vh`` from its ``ecp5`` data directory, read in place) and the
+project's primitive models in ``sim/ecp5/``. The Yosys file ``cells_sim.v``
+is not read, because it only adds a black box of DP16KD to those two files,
+and that would clash with the project's model. The one Yosys internal cell
+left in the netlist, the tristate buffer of ``mdio``, is modelled in
+``tb/netlist/tribuf.v``.
+
+Block RAM model
+~~~~~~~~~~~~~~~
+
+``sim/ecp5/DP16KD.v`` holds the block as 1024 rows of 18 bits, loaded from
+INITVAL. It covers the settings that synth_ecp5 gives the image and stops
+the simulation with ``$fatal`` on widths, modes and multiplexer settings that
+it does not model. Its header lists both.
+
+=============================  =========  =====================  =============================
+Use in the image               Blocks     Widths A/B             Write modes A/B
+=============================  =========  =====================  =============================
+Cosine tables                  16         18/18, read only       READBEFOREWRITE/READBEFOREWRITE
+Turn buffers                   8          18/18                  NORMAL/READBEFOREWRITE
+Post-mortem store              96         36/36 pseudo-dual      none
+Request buffer of the bridge   3          36/36 pseudo-dual      none
+Receive FIFO of the bridge     1          9/9                    READBEFOREWRITE/READBEFOREWRITE
+=============================  =========  =====================  =============================
+
+Every block runs with REGMODE NOREG, RESETMODE ASYNC with both resets tied
+low and CSDECODE 0b000. ``tb/unit/ecp5_models/run`` synthesizes
+``ram_netlist_dut.sv``, which holds the same five memory shapes, and compares
+the netlist with its source on every clock for 8,192 clocks of random
+traffic on two unrelated clocks, in Icarus and in Verilator. Four faults
+planted in copies of the model (the 9-bit lane select inverted, the halves
+of a 36-bit word swapped, NORMAL taken as READBEFOREWRITE, a byte enable
+moved) must each fail that comparison, and four settings outside the model
+must each stop the simulation. The test reports 189 passed, 0 failed. The
+comparison shows that the model matches the way Yosys maps memories onto
+the block. It does not show that either matches the silicon, and the
+OUTREG, WRITETHROUGH, reset and chip select paths of the model are not
+exercised.
+
+Smoke test on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/netlist/run`` builds one Verilator simulation that holds the source
+``otfb_top`` and ``otfb_top_netlist`` side by side on the same input pins. The
+reference, ADC, link and tag sources are those of the top-level bench
+(``tb/top/sources.cpp``) at 175 kHz with the link at +20 ppm, and every
+channel's probe is a multitone. The host reaches the registers only through
+the RGMII pins, with UDP requests laid out as in the host protocol section.
+
+==============  ====================================================================
+Time            Host action
+==============  ====================================================================
+5 µs            resync, sent again every 20 µs until the bridge answers
+after that      GUARD_STATUS read every 5 µs until the dsp domain is no longer held
+dsp running     one request of 35 writes (h = 50, T_ext 0, tag offset 120, and per
+                channel direct gain 0.5 and up, comb feedback 0.5, comb gain 0.75,
+                a loop phase of c/8 turn) and three read-backs
+then            FAULT_PRESENT and TRIP_COUNT every 5 µs until no fault is present,
+                then TRIP_CLEAR with that count and a read of TAG_STATUS
+5 turns         FREQUENCY and TAG_STATUS read every 5 µs, then the run ends
+==============  ====================================================================
+
+The 74 output pin values of the two designs (rf_off, the four DAC buses with
+their clocks and selects, the RGMII transmit pins, mdc, phy_reset_n and
+mdio) are compared 1 ps after every edge of the source's dsp_clk, eth_tx_clk,
+eth_tx_clk90 and guard clock, from time zero to the end. The run also
+decodes every reply frame from the source's transmit pins.
+
+=====================================  =========================================  ============================
+Check                                  Method                                     Pass limit
+=====================================  =========================================  ============================
+Every output pin equal on every edge   source against netlist at each compare     no difference
+Resync, writes, read-backs, clear      reply kind and per-operation status        executed, status ok, values
+                                                                                  read back as written
+Tag locked and stays locked            TAG_STATUS after the clear and every 5 µs  0
+rf_off low after the clear             source pin at the end                      0
+DAC A to D carry signal                codes off mid-scale in the compare window  more than 1,000, span above
+                                                                                  200 codes
+Replies with a good FCS                CRC-32 of every frame                      no bad frame
+=====================================  =========================================  ============================
+
+The run ends with ``netlist: N passed, N failed`` and exits non-zero on any
+failure, a missing tool, file or model, a build failure, a run without a
+result line or a time-out (7,200 s for the build and for the run). It ran on
+the netlist of this tree with these results.
+
+======================================================  ==========================
+Step                                                    Time
+======================================================  ==========================
+``make synth``, when its inputs have changed            about 8 minutes
+``write_verilog`` (136 MB netlist)                      11 to 15 s
+Verilator, source and netlist (verilation then C++)     29 to 32 minutes
+Run, 187 µs of simulated time                           43 s
+======================================================  ==========================
+
+=====================================  ==============================================
+Figure                                 Measured
+=====================================  ==============================================
+Pin comparisons                        141,473, no difference
+Resync accepted                        at 29 µs, the first copy sent before the
+                                       eth_tx domain ran was lost
+dsp domain running                     132 µs
+Trip clear accepted, tag locked        155 µs
+Compare window after the lock          32 µs, more than 5 turns at 175 kHz
+DAC codes in the window                1,288 to 15,063, about 25,000 words per bus
+                                       off mid-scale
+Reply frames                           30, all with a good FCS
+Result                                 13 passed, 0 failed
+=====================================  ==============================================
+
+Two faults were planted to see the run fail. ``NETLIST_PLANT=pin`` makes one
+comparison 2 µs after the lock count as a difference, and the pin check
+fails (shown on a build in which the netlist module wraps the source).
+``tb/netlist/run --plant remodulator_rounding`` copies the tree, halves the
+rounding constant of the remodulator, synthesizes the copy and compares its
+netlist with the clean source. The DAC pins first differed at 153.75 µs
+(``dac_b_data[0]`` and ``dac_d_data[0]``), the pin check failed with 17,852
+differences and the planted run reported the fault as caught. That run takes
+about 41 minutes, most of it synthesis and the Verilator build.
+
+The run checks only pin equality, and only for this one scenario. Both
+designs use the same zero-delay primitive models, so a fault in a model that
+both share (the clock, I/O and multiplier models, and DP16KD for the
+netlist alone) is not found here, and no timing is simulated. Verilator is
+two-state, so the netlist's unknown constants read as zero. The ADC, link
+and dsp resets are released once only, no fault is injected and the
+post-mortem store is not read.
+
+Four-state run on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/netlist/run_icarus`` compiles the same netlist with ``tb_netlist_x.sv``
+in Icarus and runs it from power-up with the reference, the ADC lanes (a
+ramp per channel with the 1111000 frame pattern), valid link words at
+175 kHz, the tag and an idle RGMII receive clock. Every nanosecond, and on
+every change, it checks that rf_off is neither X nor Z from the release of
+the guard reset, that every DAC data, clock and select pin is neither from
+the release of the dsp reset, and that rgmii_tx_ctl, rgmii_txc, mdc and
+phy_reset_n are neither from the release of the eth_tx reset. It runs until
+5 µs after the last of the guard, eth_tx, link, adc and dsp resets is
+released, or fails at 400 µs. The eth_rx reset keeps no net of its own name
+in the netlist and is not timed. ``--plant tx_ctl_unknown`` gives the
+transmit enable flip-flop an unknown data input in a copy of the netlist,
+and the run must then fail.
+
+This run has not completed. Icarus 13 took 66 minutes to compile the
+netlist once, and that attempt stopped at a reference to the eth_rx reset
+net, which has since been removed. The run, its planted fault and its
+duration are open. Note also that the Yosys flip-flop model starts every
+flip-flop at its reset value, as the device does at configuration, so this
+run finds unknown values that come from the netlist's undefined constants,
+the LUT RAM and the primitive models, and not from flip-flops without a
+reset.
