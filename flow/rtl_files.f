@@ -23,6 +23,7 @@ rtl/decimator.sv
 rtl/direct_path.sv
 rtl/remodulator.sv
 rtl/farrow_bank.sv
+rtl/grid_bank.sv
 rtl/farrow_loop.sv
 rtl/farrow_pipeline.sv
 rtl/grid_resampler.sv

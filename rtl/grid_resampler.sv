@@ -23,7 +23,7 @@ module grid_resampler
   subfilter_set_t set;
   logic [1:0]     age;
 
-  farrow_bank #(.RETURN(1'b0), .LATENCY(SET_LATENCY)) bank (
+  grid_bank #(.LATENCY(SET_LATENCY)) bank (
     .clk,
     .rst,
     .shift(in.valid),

@@ -56,6 +56,7 @@ DECIMATOR_SMALL_LEVELS = (0.5, 1.0, 2.0)
 FARROW_BRANCHES = 4
 FARROW_TAPS = 6
 FARROW_SHIFT = 16
+FARROW_FOLD_WIDTH = 19
 FARROW_IMAGES = 12
 GRID_FARROW_DIGITS = 3
 RETURN_FARROW_DIGITS = 4
@@ -280,7 +281,7 @@ def trailing_zeros(value):
     return count
 
 
-def graph_steps(left, right):
+def graph_steps(left, right, normalized=True):
     """Odd positive values (left + sign * (right << shift)) >> normalize, with the shifted operand second."""
     steps = []
     for first, second in ((left, right), (right, left)):
@@ -289,7 +290,7 @@ def graph_steps(left, right):
                 value = first - (second << shift) if subtract else first + (second << shift)
                 if 0 < value < DECIMATOR_NODE_LIMIT and value % 2:
                     steps.append((value, first, second, shift, subtract, 0))
-    for subtract in (0, 1):
+    for subtract in (0, 1) if normalized else ():
         first, second = left, right
         value = first - second if subtract else first + second
         if value < 0:
@@ -309,7 +310,7 @@ def graph_cost(step):
     return DECIMATOR_SAMPLE_WIDTH + (value - 1).bit_length() + normalize - shift
 
 
-def decimator_graph(unique):
+def decimator_graph(unique, normalized=True, width=DECIMATOR_SAMPLE_WIDTH):
     """Shared adder graph for the products of one sample by every unique coefficient.
 
     Node 0 is the sample itself. A target that one adder can reach from the nodes built so far
@@ -325,7 +326,7 @@ def decimator_graph(unique):
         ordered = sorted(values)
         for a, left in enumerate(ordered):
             for right in ordered[a:]:
-                for step in graph_steps(left, right):
+                for step in graph_steps(left, right, normalized):
                     key = (max(level[step[1]], level[step[2]]) + 1, graph_cost(step), step)
                     if step[0] not in found or key < found[step[0]]:
                         found[step[0]] = key
@@ -345,13 +346,23 @@ def decimator_graph(unique):
                 continue
             near = set()
             for other in level:
-                near.update(step[0] for step in graph_steps(value, other))
+                near.update(step[0] for step in graph_steps(value, other, normalized))
             gain = len(targets & near)
             rank = (-gain, key[0], key[1], value)
             if gain and (best is None or rank < best[0]):
                 best = (rank, value, key)
         if best is None:
-            raise SystemExit("gen_filters: the decimator graph search found no step")
+            # Take the value that leaves the fewest signed digits to some target.
+            for value, key in sorted(found.items()):
+                if value in level:
+                    continue
+                rest = min(csd_digits(target - sign * (value << shift)) for target in targets
+                           for sign in (1, -1) for shift in range(width + 1))
+                rank = (rest, key[0], key[1], value)
+                if best is None or rank < best[0]:
+                    best = (rank, value, key)
+        if best is None:
+            raise SystemExit("gen_filters: the product graph search found no step")
         level[best[1]], how[best[1]] = best[2][0], best[2][2]
 
     order = [1] + sorted(how, key=lambda value: (level[value], value))
@@ -368,7 +379,28 @@ def decimator_graph(unique):
                 total != node["value"] << node["normalize"]:
             raise SystemExit("gen_filters: the decimator graph does not evaluate")
     for node in nodes:
-        node["width"] = DECIMATOR_SAMPLE_WIDTH + (node["value"] - 1).bit_length()
+        node["width"] = width + (node["value"] - 1).bit_length()
+    return nodes
+
+
+def farrow_graph(coeff):
+    """Adder graphs of the grid bank, one per folded value, without normalized steps.
+
+    Folded value f = n (sums, even branches) or 3 + n (differences, odd branches) feeds the
+    odd parts of C[k][n] for the branches of its parity. Node 0 of each group is the folded
+    value itself, and LEFT and RIGHT index the whole list.
+    """
+    half = FARROW_TAPS // 2
+    nodes = []
+    for fold in range(2 * half):
+        parity, n = divmod(fold, half)
+        group = decimator_graph([int(coeff[k][n]) for k in range(parity, FARROW_BRANCHES, 2)],
+                                normalized=False, width=FARROW_FOLD_WIDTH)
+        base = len(nodes)
+        for node in group:
+            nodes.append({"fold": fold, "value": node["value"], "left": base + node["left"],
+                          "right": base + node["right"], "shift": node["shift"],
+                          "subtract": node["subtract"], "width": node["width"]})
     return nodes
 
 
@@ -726,6 +758,8 @@ def scalars(design):
         ("DECIMATOR_ROUNDING", design["decimator_chain"]["rounding"]),
         ("DECIMATOR_NODES", len(design["decimator_graph"])),
         ("DECIMATOR_GRAPH_CUT", DECIMATOR_GRAPH_CUT),
+        ("GRID_FARROW_NODES", len(design["grid_graph"])),
+        ("FARROW_FOLD_WIDTH", FARROW_FOLD_WIDTH),
         ("FARROW_BRANCHES", FARROW_BRANCHES),
         ("FARROW_TAPS", FARROW_TAPS),
         ("GRID_FARROW_SHIFT", FARROW_SHIFT),
@@ -749,6 +783,7 @@ def arrays(design):
 def int_arrays(design):
     nodes = design["decimator_graph"]
     terms = design["decimator_chain"]["terms"]
+    farrow = design["grid_graph"]
     return [
         ("DECIMATOR_NODE_VALUE", [node["value"] for node in nodes]),
         ("DECIMATOR_NODE_LEFT", [node["left"] for node in nodes]),
@@ -762,6 +797,13 @@ def int_arrays(design):
         ("DECIMATOR_TERM_SHIFT", [term["shift"] for term in terms]),
         ("DECIMATOR_TERM_WIDTH", [term["width"] for term in terms]),
         ("DECIMATOR_CHAIN_WIDTH", design["decimator_chain"]["widths"]),
+        ("GRID_FARROW_NODE_FOLD", [node["fold"] for node in farrow]),
+        ("GRID_FARROW_NODE_VALUE", [node["value"] for node in farrow]),
+        ("GRID_FARROW_NODE_LEFT", [node["left"] for node in farrow]),
+        ("GRID_FARROW_NODE_RIGHT", [node["right"] for node in farrow]),
+        ("GRID_FARROW_NODE_SHIFT", [node["shift"] for node in farrow]),
+        ("GRID_FARROW_NODE_SUBTRACT", [node["subtract"] for node in farrow]),
+        ("GRID_FARROW_NODE_WIDTH", [node["width"] for node in farrow]),
     ]
 
 
@@ -889,6 +931,13 @@ def report(design):
         print(f"{name} Farrow")
         coeff = design[name]
         print(f"  branch sums {' '.join(str(v) for v in coeff.sum(axis=1))}, scale 2^{FARROW_SHIFT}")
+        if name == "grid":
+            graph = design["grid_graph"]
+            adders = [node for node in graph if node["left"] != node["right"] or node["shift"]]
+            separate = sum(max(csd_digits(v) - 1, 0) for v in np.ravel(coeff[:, :FARROW_TAPS // 2]))
+            print(f"  product graphs: {len(adders)} adders, "
+                  f"{sum(node['width'] - node['shift'] for node in adders)} adder bits, "
+                  f"against {separate} for separate CSD multipliers")
         for grid_rate in (GRID_RATE_MIN, GRID_RATE_MAX):
             rate_in = DECIMATED_RATE if name == "grid" else grid_rate
             rate_out = grid_rate if name == "grid" else OUTPUT_RATE
@@ -919,12 +968,14 @@ def report(design):
 def build():
     unique = decimator()
     graph = decimator_graph(unique)
+    grid = farrow_design(BAND_EDGE / DECIMATED_RATE, GRID_FARROW_DIGITS)
     return {
         "cosine": cosine_table(),
         "decimator": unique,
         "decimator_graph": graph,
         "decimator_chain": decimator_terms(unique, graph),
-        "grid": farrow_design(BAND_EDGE / DECIMATED_RATE, GRID_FARROW_DIGITS),
+        "grid": grid,
+        "grid_graph": farrow_graph(grid),
         "return": farrow_refine(farrow_design(BAND_EDGE / GRID_RATE_MIN, RETURN_FARROW_DIGITS),
                                 BAND_EDGE / GRID_RATE_MIN, RETURN_FARROW_LIMIT, RETURN_FARROW_RADIUS),
         "interpolator": interpolator(),

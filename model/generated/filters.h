@@ -20,6 +20,8 @@ inline constexpr int DECIMATOR_GUARD = 2;
 inline constexpr int DECIMATOR_ROUNDING = 1;
 inline constexpr int DECIMATOR_NODES = 25;
 inline constexpr int DECIMATOR_GRAPH_CUT = 1;
+inline constexpr int GRID_FARROW_NODES = 26;
+inline constexpr int FARROW_FOLD_WIDTH = 19;
 inline constexpr int FARROW_BRANCHES = 4;
 inline constexpr int FARROW_TAPS = 6;
 inline constexpr int GRID_FARROW_SHIFT = 16;
@@ -237,6 +239,41 @@ inline constexpr std::int32_t DECIMATOR_TERM_WIDTH[16] = {
 inline constexpr std::int32_t DECIMATOR_CHAIN_WIDTH[31] = {
   21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 20, 20,
   20, 19, 18, 17, 17, 17, 16, 15, 14, 14, 13, 13, 11, 10, 7
+};
+
+inline constexpr std::int32_t GRID_FARROW_NODE_FOLD[26] = {
+  0, 0, 0, 0, 1, 1, 1, 2, 2, 2, 2, 2, 3, 3, 3, 3,
+  3, 4, 4, 4, 4, 4, 5, 5, 5, 5
+};
+
+inline constexpr std::int32_t GRID_FARROW_NODE_VALUE[26] = {
+  1, 3, 1537, 1535, 1, 3, 25, 1, 3, 11, 75, 11265, 1, 5, 17, 21,
+  55, 1, 5, 65, 55, 59, 1, 9, 19, 37
+};
+
+inline constexpr std::int32_t GRID_FARROW_NODE_LEFT[26] = {
+  0, 0, 0, 2, 4, 4, 4, 7, 7, 8, 9, 7, 12, 12, 12, 13,
+  15, 17, 17, 17, 19, 20, 22, 22, 22, 22
+};
+
+inline constexpr std::int32_t GRID_FARROW_NODE_RIGHT[26] = {
+  0, 0, 1, 0, 4, 4, 5, 7, 7, 7, 7, 9, 12, 12, 12, 12,
+  14, 17, 17, 17, 18, 17, 22, 22, 23, 23
+};
+
+inline constexpr std::int32_t GRID_FARROW_NODE_SHIFT[26] = {
+  0, 1, 9, 1, 0, 1, 3, 0, 1, 3, 6, 10, 0, 2, 4, 4,
+  1, 0, 2, 6, 1, 2, 0, 3, 1, 2
+};
+
+inline constexpr std::int32_t GRID_FARROW_NODE_SUBTRACT[26] = {
+  0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+  0, 0, 0, 0, 1, 0, 0, 0, 0, 0
+};
+
+inline constexpr std::int32_t GRID_FARROW_NODE_WIDTH[26] = {
+  19, 21, 30, 30, 19, 21, 24, 19, 21, 23, 26, 33, 19, 22, 24, 24,
+  25, 19, 22, 26, 25, 25, 19, 23, 24, 25
 };
 
 }  // namespace otfb::filters

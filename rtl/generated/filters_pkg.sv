@@ -18,6 +18,8 @@ package filters_pkg;
   localparam int DECIMATOR_ROUNDING = 1;
   localparam int DECIMATOR_NODES = 25;
   localparam int DECIMATOR_GRAPH_CUT = 1;
+  localparam int GRID_FARROW_NODES = 26;
+  localparam int FARROW_FOLD_WIDTH = 19;
   localparam int FARROW_BRANCHES = 4;
   localparam int FARROW_TAPS = 6;
   localparam int GRID_FARROW_SHIFT = 16;
@@ -235,6 +237,41 @@ package filters_pkg;
   localparam int DECIMATOR_CHAIN_WIDTH [0:30] = '{
     21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 21, 20, 20,
     20, 19, 18, 17, 17, 17, 16, 15, 14, 14, 13, 13, 11, 10, 7
+  };
+
+  localparam int GRID_FARROW_NODE_FOLD [0:25] = '{
+    0, 0, 0, 0, 1, 1, 1, 2, 2, 2, 2, 2, 3, 3, 3, 3,
+    3, 4, 4, 4, 4, 4, 5, 5, 5, 5
+  };
+
+  localparam int GRID_FARROW_NODE_VALUE [0:25] = '{
+    1, 3, 1537, 1535, 1, 3, 25, 1, 3, 11, 75, 11265, 1, 5, 17, 21,
+    55, 1, 5, 65, 55, 59, 1, 9, 19, 37
+  };
+
+  localparam int GRID_FARROW_NODE_LEFT [0:25] = '{
+    0, 0, 0, 2, 4, 4, 4, 7, 7, 8, 9, 7, 12, 12, 12, 13,
+    15, 17, 17, 17, 19, 20, 22, 22, 22, 22
+  };
+
+  localparam int GRID_FARROW_NODE_RIGHT [0:25] = '{
+    0, 0, 1, 0, 4, 4, 5, 7, 7, 7, 7, 9, 12, 12, 12, 12,
+    14, 17, 17, 17, 18, 17, 22, 22, 23, 23
+  };
+
+  localparam int GRID_FARROW_NODE_SHIFT [0:25] = '{
+    0, 1, 9, 1, 0, 1, 3, 0, 1, 3, 6, 10, 0, 2, 4, 4,
+    1, 0, 2, 6, 1, 2, 0, 3, 1, 2
+  };
+
+  localparam int GRID_FARROW_NODE_SUBTRACT [0:25] = '{
+    0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+    0, 0, 0, 0, 1, 0, 0, 0, 0, 0
+  };
+
+  localparam int GRID_FARROW_NODE_WIDTH [0:25] = '{
+    19, 21, 30, 30, 19, 21, 24, 19, 21, 23, 26, 33, 19, 22, 24, 24,
+    25, 19, 22, 26, 25, 25, 19, 23, 24, 25
   };
 
 endpackage
