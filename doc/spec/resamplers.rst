@@ -15,23 +15,25 @@ Both resamplers are cubic Farrow structures with the coefficients, the
 centred fraction d = μ − 1/2 and the tap convention of the filters section
 (x[m] newest, μ = 0 on x[m−3]). They form their subfilter sets by the same
 formula, the grid resampler in a bank of constant multipliers
-(``farrow_bank``) for every input sample and the return resampler on four
+(``grid_bank``) for every input sample and the return resampler on four
 multipliers once per grid sample (``return_sets``), and they differ in how
 they schedule the Horner steps.
 
 Subfilter bank
 --------------
 
-``farrow_bank`` keeps a line of six complex taps that shifts on its ``shift`` input.
-For every shift it forms one subfilter set, the four branch values of I and Q
-for the window whose newest tap is the sample just shifted in. I is computed
-on the clock after the shift and Q on the next one, through one folded bank
-of twelve constant multipliers (three per branch). The folded taps are
-registered, and the constant products and the sum of each branch's first two
-products are formed in the following clock. The set register loads I and Q
-together 5 clocks after the shift (the set latency) and holds them until the
-next set. A 2-bit ``age`` counts the clocks since that load and
-stops at 3. Shifts must be at least two clocks apart.
+A subfilter bank keeps a line of six complex taps that shifts on its ``shift``
+input. For every shift it forms one subfilter set, the four branch values of I
+and Q for the window whose newest tap is the sample just shifted in. I is
+computed on the clock after the shift and Q on the next one, through one
+folded bank of twelve constant products (three per branch). The folded taps
+are registered, and the constant products and the sum of each branch's first
+two products are formed in the following clock. The set register loads I and
+Q together 5 clocks after the shift (the set latency) and holds them until
+the next set. A 2-bit ``age`` counts the clocks since that load and stops at
+3. Shifts must be at least two clocks apart. The grid resampler uses
+``grid_bank``, described below. ``farrow_bank`` is the plain form of the same
+bank and serves as the reference for ``grid_bank`` and ``return_sets``.
 
 For a window with samples x (18-bit, I or Q) the bank computes, exactly:
 
@@ -54,6 +56,72 @@ coefficients stay below 3.8·2¹⁵ for both sets, under the 18-bit limit of
 4·2¹⁵, so no operand can wrap. The bank repeats this bound at elaboration,
 with two LSBs for the dropped bits and the rounding, and stops the build if a
 coefficient change breaks it or breaks the branch symmetry.
+
+Grid bank
+---------
+
+``grid_bank`` gives exactly the ``set`` and ``age`` of ``farrow_bank`` with
+the grid coefficients on every clock, for any input in which shifts are at
+least two clocks apart, with pauses and resets at any time. Its ports, the
+set latency of 5 clocks and the reset values (a zero set, ``age`` = 3) are
+those of ``farrow_bank``.
+
+The tap line holds I and Q interleaved in twelve words. The shift enters I
+at position 0 and keeps Q in a holding register, and the next clock enters
+that Q, so the even positions 0 to 10 hold x[m] to x[m−5] of I for one clock
+and then those of Q. The fold reads positions 2n and 10 − 2n on every clock,
+which needs no I/Q multiplexer. Reset clears the twelve words, which is the
+zero history of ``farrow_bank``. A shift on the clock after another shift
+would meet the Q entry, and a simulation check in the RTL flags it.
+
+Each of the six folded values (the sums f_0 to f_2 for branches 0 and 2, the
+differences for branches 1 and 3) feeds one adder graph that forms the odd
+parts of the magnitudes of its two coefficients. ``scripts/gen_filters.py``
+searches the graphs and writes them to the ``GRID_FARROW_NODE_*`` arrays of
+the filter package. Every node is u + (v << s) or u − (v << s) with s ≥ 1,
+so the low s bits of u pass straight through. The 20 adders replace 25 for
+separate multipliers, and no product is negated.
+
+A coefficient C = ±o·2^t with o odd gives its product at the bank's cut
+of 12 bits as follows, with r = 12 − t and y = o·f from the graph:
+
+- for C > 0, floor(C·f / 2¹²) = y >>> r,
+- for C < 0, floor(C·f / 2¹²) = −(y >>> r) − e, where e is 1 when the low
+  r bits of y are not all zero,
+- for r ≤ 0, the product is y << −r and e is 0.
+
+Each branch sum takes its positive products first. The first two products
+form the pair and the third is added to the rounding constant (2³ for c0,
+2⁵ for c1 to c3). A negative product enters as a subtraction whose borrow e
+is appended below the LSB of both operands, so each sum stays one carry
+chain. The sums are 24 bits wide and wrap, which is exact for the set,
+because c0 keeps bits 4 to 23 of S_0 and c1 to c3 keep bits 6 to 23. A
+branch whose three coefficients are all negative, or a coefficient whose
+odd part is missing from the graph, stops the build.
+
+A transposed form, in which each new sample multiplies the twelve unique
+coefficients and a register chain per branch accumulates the products, was
+considered and not built. Its chain adds the two products of a fold pair at
+different points, so it cannot floor their sum at the cut as the formula
+does. It would have to carry the dropped bits of every open pair along the
+chain to stay exact.
+
+The bank and the whole grid resampler were synthesized out of context with
+``synth_ecp5`` and placed and routed with
+``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 107
+--placer static``. The files are those of the grid resampler's unit test
+with ``grid_bank.sv`` in place of ``farrow_bank.sv``, read with
+``read_slang -D SYNTHESIS``.
+
+==========================  ======  ======  =====  ===========  =========
+Unit                        LUT4    CCU2C   FF     LUT4 + 2·    Fmax
+                                                   CCU2C
+==========================  ======  ======  =====  ===========  =========
+``farrow_bank`` (grid)      218     493     744    1,204        not run
+``grid_bank``               32      412     739    856          not run
+Grid resampler, before      336     553     1,082  1,442        115.2 MHz
+Grid resampler, after       153     472     1,077  1,097        128.3 MHz
+==========================  ======  ======  =====  ===========  =========
 
 Horner arithmetic
 -----------------
@@ -409,6 +477,18 @@ part of these three units.
 
 Verification
 ------------
+
+``tb/unit/grid_bank/run`` builds ``grid_bank`` beside ``farrow_bank`` with
+the grid coefficients, drives both with the same inputs and compares every
+bit of ``set`` and ``age`` after every clock edge and after every reset
+assertion. Its scenarios are uniform random samples with shifts every 4 and
+every 2 clocks, random gaps with long pauses, small samples, full scale of
+either sign, alternating signs, I and Q of opposite sign, extreme values, and
+resets asserted between edges on 1% and 5% of the clocks. The inputs change
+on every clock between shifts. ``PLANT=borrow``, ``rounding``, ``line`` and
+``reset`` (no borrow for a negative product, a doubled rounding constant, a
+fold that reads the wrong tap, a tap word that reset leaves) and
+``BAD_INPUT=consecutive`` were each seen to fail it.
 
 ``tb/unit/grid_resampler/run``, ``tb/unit/comb/run``,
 ``tb/unit/return_sets/run`` and ``tb/unit/return_resampler/run`` build each
