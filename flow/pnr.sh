@@ -30,7 +30,7 @@ case $mode in
     # A run that has not finished in three hours is stopped and counts as failed.
     timeout "${PNR_TIMEOUT:-10800}" nextpnr-ecp5 "${device[@]}" --placer static --router router2 --seed "$seed" --quiet \
       --report "$out/report.json" --detailed-timing-report --placed-svg "$out/placed.svg" \
-      --sdf "$out/routed.sdf" --write "$out/routed.json" \
+      --sdf "$out/routed.sdf" --write "$out/routed.json" --router2-heatmap "$out/heat" \
       --textcfg "$out/otfb_top.config" --log "$out/nextpnr.log"
     status=$?
     [[ $status -eq 124 ]] && echo "pnr: seed $seed timed out"
