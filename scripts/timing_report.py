@@ -31,7 +31,7 @@ UTILISATION = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X1
                "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "DCSC", "OSCG",
                "ECLKSYNCB", "CLKDIVF", "ECLKBRIDGECS", "DCCA"]
 
-FMAX_LINE = re.compile(r"^Info: Max frequency for clock +'(?P<clock>[^']+)': "
+FMAX_LINE = re.compile(r"^(?:Info|ERROR): Max frequency for clock +'(?P<clock>[^']+)': "
                        r"(?P<achieved>[0-9.]+) MHz \((?P<verdict>PASS|FAIL) at "
                        r"(?P<constraint>[0-9.]+) MHz\)$")
 DELAY_LINE = re.compile(r"^Info: Max delay (?P<from>.+?) +-> (?P<to>.+?) *: (?P<delay>[0-9.]+) ns$")
@@ -214,6 +214,11 @@ def check_run(directory, problems):
     for (source, destination), delay in sorted(log["delays"].items()):
         if destination == "<async>":
             print(f"  {source + ' -> reset pins':<34} {delay:>6.2f} ns      n/a")
+            continue
+        # Pad inputs have no launching clock. Their bounds are the input budgets, which the
+        # crossing report checks.
+        if source == "<async>":
+            print(f"  {'input pins -> ' + destination:<34} {delay:>6.2f} ns      n/a")
             continue
         periods = [1000.0 / CLOCKS[c][0] for c in (source, destination) if c in CLOCKS]
         if len(periods) != 2:
