@@ -8,7 +8,7 @@ RTL_FILES := $(shell grep -v '^\#' flow/rtl_files.f)
 SEEDS ?= 1 2 3 4
 COMMITTED_SEED := 1
 
-.PHONY: test lint generators budget unit top synth pack faults model pnr sweep full clean
+.PHONY: test lint generators budget unit top synth pack faults model pnr sweep coverage netlist fourstate full clean
 
 # CI test set, run with make -j4 -O test
 test: lint generators budget unit top pack faults
@@ -53,7 +53,16 @@ pnr: synth
 sweep:
 	tb/top/run_full
 
-full: test model pnr sweep
+coverage:
+	tb/top/run_coverage
+
+netlist: synth
+	tb/netlist/run
+
+fourstate: synth
+	tb/netlist/run_icarus
+
+full: test model pnr sweep coverage netlist fourstate
 	@echo "full: done"
 
 clean:

@@ -47,8 +47,11 @@ Runs outside CI:
 | Target | What it runs |
 |---|---|
 | `make model` | both Murphi models of the host protocol (rumur, about 70 s) |
-| `make pnr` | place and route on seeds 1 to 4 side by side, timing report |
-| `make sweep` | the long top-level runs: 0.25 s sweeps, restarts at every divider phase |
+| `make pnr` | place and route on seeds 1 to 4 side by side, timing report (about 35 minutes a seed when it routes) |
+| `make sweep` | every top-level scenario, with the 0.25 s sweeps and the restarts at every divider phase (about 65 minutes) |
+| `make coverage` | line coverage of the top-level testbench against the specification's 90% |
+| `make netlist` | the smoke test of the synthesized netlist against its source at the pins (a 30-minute Verilator build) |
+| `make fourstate` | the four-state Icarus run of the netlist (more than an hour to compile) |
 | `make full` | all of the above |
 
 `build/` holds every result. Stages are rerun when the content of their
@@ -57,93 +60,107 @@ committed files.
 
 ## Status
 
-Figures below come from commit f30c6db unless a line names another. The unit
-figures come from the unit testbenches, the top-level figures from
-`tb/top/run` (645 checks, 0 failed), and the resource and timing figures from
-the place-and-route record in `runs/`.
+The figures below name the run and commit they come from. The top-level
+figures come from `make sweep` (`tb/top/run_full`) at commit a4c485a, 33
+scenarios with 113,128 checks and none failed, and the resource and timing
+figures from the fourth full place and route at commit bf46db2
+(`runs/2026-12-21-second-full-place-and-route.md`). Between the two commits
+only the grid resampler's subfilter bank changed, and its unit test
+`grid_bank` shows the new bank equal to the old one on every output bit of
+every clock. Unit figures come from the unit testbenches.
 
 ### Met
 
 | Requirement | Limit | Measured |
 |---|---|---|
-| One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs) | 1 ns | +0.006 to +0.083 ns |
-| One-turn path mid-sweep | 2 ns | +0.053 to +0.071 ns |
-| Direct path, ADC pins to DAC pins | 1.2 µs | 912.6 ns |
-| Pass-through SNR, full-scale tone, carrier offsets 0, ±0.5, ±1.0 MHz | 72 dB | 82.9 dB worst |
-| Carrier phase against a true one-turn delay through sweeps (h = 30, 77) | 1.6 to 11 ° | 0.11 ° worst |
-| Grid samples per turn through sweeps | exactly 64 | 64 in every turn |
-| Samples lost or repeated through a compressed sweep | none | none (worst 16-sample error −69 dBc) |
+| One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs, 286 checks) | 1 ns | +0.008 to +0.123 ns |
+| One-turn path mid-sweep (0.25 s sweeps at h = 30 and 77, and the short sweeps) | 2 ns | +0.051 to +0.079 ns |
+| Direct path, ADC pins to DAC pins | 1.2 µs | 912.6 to 912.7 ns |
+| Pass-through SNR, full-scale tone, carrier offsets up to ±1.0 MHz | 72 dB | 80.9 dB worst |
+| Carrier phase against a true one-turn delay through the 0.25 s sweeps (h = 30, 77) | 1.6 to 11 ° | 0.12 ° worst |
+| Grid samples per turn through each 0.25 s sweep from 150 to 200 kHz at 200 kHz/s | exactly 64 | 43,802 turns of exactly 64 |
+| Samples lost or repeated through the 0.25 s sweeps | none | none (worst 16-sample error −56.3 dBc against −50 dBc) |
 | Drives at mid-scale after reference, link and tag loss | 10 µs | 0.18, 4.13 and 7.16 µs |
 | RF-off held until cleared, clear refused while a fault is present | | passes |
 | Every DAC word at the pins equals the bit-exact model | exact | 0 mismatches |
-| ADC latency the same after every adc or dsp restart | exact | 156.4 ns every start |
+| ADC latency the same after 42 adc and dsp restarts over all seven divider phases, each followed by a one-turn check | exact, 1 ns | 156.4 ns every start, one-turn +0.032 to +0.059 ns |
+| Registers and post-mortem readback over RGMII at the top level | | passes (scenario `host_access`) |
+| Line coverage of the RTL by the top-level testbench (`make coverage` at a4c485a) | 90% | 98.5% |
+| Netlist smoke test, 74 output pins on every clock edge (`make netlist` at b9993ec) | equal | 141,473 comparisons, 0 differences |
+| Place and route of the full image (seed 3 at bf46db2) | routed | routed, bitstream packs |
+| Clock crossings in the routed design (`scripts/crossing_report.py`, seed 3) | listed and bounded | 710 paths, all listed, all but one within bound |
 | Oscillator error with Taylor correction | −100 dBc | −101.4 dBc rms, −107.1 dBc worst spur |
-| Decimator stopband from 8.6 MHz | −97 dB | −98.0 dB |
+| Decimator stopband from 8.6 MHz, coefficients and RTL | −97 dB | −98.0 dB and −97.8 dB |
 | Each Farrow resampler over ±1.0 MHz at 9.6 MS/s | −80 dBc | grid −98.4 dBc, return −85.6 dBc |
 | Host protocol model-checked | | message model 609,843 states, pipeline model 4,156 states, no error |
 | Pin file against the Trellis database | | passes, and fails on each of 7 bad inputs |
-| Planted faults | all caught | 4 caught, 1 listed as equivalent |
+| Planted faults | all caught | 4 caught, 1 listed as equivalent, 1 retired with its line |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Timing closure at 80 MHz | not met, see the known issues |
-| Place and route of the full image | placed, not routed, see the known issues |
-| 0.25 s sweep from 150 to 200 kHz and 20 restarts at every divider phase | written (`make sweep`), not run to completion |
-| Line coverage of 90%, netlist smoke test, four-state Icarus run of the top | not run |
+| Timing closure at 80 MHz | not met: dsp 59.2 MHz, eth_tx 89.5 MHz on seed 3 |
+| Every clock met on the committed seed and one other, all four reported | only seed 3 routed, see the known issues |
+| Link input budget | 4.09 ns against 4.0 ns |
+| Four-state Icarus run of the netlist | written (`make fourstate`), not completed |
 | Harmonic change mid-ramp after the first release | not started |
 
 ## Known issues
 
-1. **Timing at 80 MHz is not met.** The placement of the full image
-   estimated the dsp clock at 65.7 MHz and eth_tx at 95.4 MHz before routing
-   (run 2 of `runs/2026-12-21-first-full-place-and-route.md`). Every unit
-   reaches 107 MHz out of context, so the loss is in the full device.
-2. **The full image does not route.** At 80% LUT use (67,255 TRELLIS_COMB)
-   router2 stalled at 14,000 to 22,000 overused wires on two seeds, and router1 was far from
-   done after 50 minutes (same record). The four-seed results, hold, the
-   crossing report on the full design and the bitstream are therefore
-   missing. The record names the LUT reductions that come next.
-3. **LUTs and flip-flops exceed the plan's estimates.** The decimator alone
-   takes about 2,440 LUTs per channel against 1,400 for the whole
-   demodulator and decimator, because a stopband of −97 dB from 8.6 MHz needs
-   4 to 5 signed digits on each large coefficient.
-4. **Register access in the top-level testbench bypasses the Ethernet
-   bridge.** The bridge is built and has its own unit test with RGMII frames,
-   but the top-level bench writes registers through the register file's host
-   port and says so in every run.
-5. **The crossing report has run only on a cut-down build** (channels
-   replaced by registers). There the register-file bundle crossing reached
-   8.38 ns against its 8.0 ns bound.
-6. **eth_tx reaches 165 to 175 MHz out of context in the bridge and 150 to
-   160 MHz in the post-mortem store**, against 167 MHz (125 MHz plus a third).
-7. **Yosys has only a black box for DP16KD**, so a netlist simulation needs a
-   project-written model, which does not exist yet. Icarus 13 cannot read the
-   unpacked array parameters of the filter package, so the four-state run of
-   the whole top level needs a netlist. Four-state runs pass on the units that
-   Icarus reads (timing engine, link receiver, ADC capture, bridge).
-8. **Synthesis merges `trip` with `rf_off`** and merges the DAC and
+1. **Timing at 80 MHz is not met.** The routed seed 3 reaches 59.2 MHz on
+   the dsp clock and 89.5 MHz on eth_tx. The dsp path (16.9 ns, 13.4 ns of it
+   routing) runs through a grid bank's graph adder and branch sums and takes
+   one 7.6 ns detour around the congestion in the middle of the device. The
+   eth_tx path starts at the eth_tx reset flop in the bridge, which the
+   register file reads in its accept logic 5 ns away. The record names the
+   fixes that follow. Every unit reaches 107 MHz out of context.
+2. **Only one seed has routed.** router2 needed 161 iterations on seed 3.
+   Seeds 1, 2 and 4 were still far from routed when the record was written,
+   so the committed seed (1) does not yet route, and nextpnr stops on the
+   timing failure before `flow/pnr.sh` packs a bitstream. The bitstream of
+   seed 3 was packed by hand and is not committed.
+3. **The link frame input misses its budget** by 0.09 ns (4.09 ns from pin
+   to fabric flop against 4.0 ns). Its flop is in the fabric, not in the
+   I/O logic.
+4. **Multipliers exceed the plan.** The return resampler's set unit uses four
+   MULT18X18D per channel, so 129 of 156 are used against the plan's 98,
+   and the DSP rows are among the congested areas.
+5. **The four-state Icarus run has not completed.** Icarus 13 took about an
+   hour to compile the netlist. Flip-flops start at their reset value in the
+   Yosys models, so the run can only find unknowns from undefined constants,
+   LUT RAM and the primitive models.
+6. **The DP16KD model is checked against Yosys's memory mapping only**, not
+   against silicon, and its output register, write-through, reset and
+   chip-select paths are not exercised.
+7. **Synthesis merges `trip` with `rf_off`** and merges the DAC and
    post-mortem trip synchronizers, so the separate RF-off pad flop that the
    guard asks for is not kept.
-9. **Silicon behaviour of IDDR71B word order and ALIGNWD** is taken from the
+8. **Silicon behaviour of IDDR71B word order and ALIGNWD** is taken from the
    project's own models and is unchecked on a board. `EXPECTED_FILL` of the
    ADC crossing must be set per board from its start-fill status.
-10. **The tag lock settles slowly.** The PI trim has a time constant of 1024
-    turns, and a frequency error present at lock overshoots by about 0.02
-    grid samples per ppm.
-11. **A jump of the history position** (tag relabel or a change of T_ext
-    while running) gives a few return-resampler outputs from a stale window.
-12. **Link words arriving faster than one per 0.74 µs** can fill the 4-word
+9. **The tag lock settles slowly.** The PI trim has a time constant of 1024
+   turns, and a frequency error present at lock overshoots by about 0.02
+   grid samples per ppm.
+10. **A jump of the history position** (tag relabel or a change of T_ext
+    while running) gives five return sets that mix samples from both sides
+    of the jump, and indices not yet written read a stale or zero set.
+11. **Link words arriving faster than one per 0.74 µs** can fill the 4-word
     crossing FIFO, and words that find it full are dropped without a count.
-13. **The tag offset must be at most 390 clocks.**
-14. **The guard clock tolerance is assumed** (+15% on the OSCG's 62 MHz), and
+12. **The tag offset must be at most 390 clocks.**
+13. **The guard clock tolerance is assumed** (+15% on the OSCG's 62 MHz), and
     LVDS termination must be on the board, because the LPF sets none.
-15. **The unit testbenches were written together with their units.** Only
-    the top-level testbench was written from the specification alone, and it
-    checks every DAC word against the composed unit models.
-16. **The long top-level runs** (`make sweep`) were last made before the trim
-    and reset fixes, over the first 59 ms of the 0.25 s sweeps, and have not
-    been repeated.
-17. **The decimator's stopband margin is 1.0 dB** from 8.0 MHz on the design
-    grid, and the return Farrow's margin is 5.8 dB.
+14. **The unit testbenches were written together with their units.** The
+    top-level testbench was written from the specification alone and checks
+    every DAC word against the composed unit models. The decimator and
+    return set changes had a separate review (cases D9 and D10).
+15. **The decimator's stopband margin is 0.8 dB** in the RTL (−97.8 dB at
+    10.2 MHz), and the return Farrow's margin is 5.6 dB.
+16. **The post-mortem store was not timed alone** after its blocks were
+    grouped. The full run covers it.
+17. **The grid resampler's unit test fails its coefficient plant at build
+    time**, because the grid bank checks its adder graph against the
+    coefficients, not at a figure check.
+18. **The netlist smoke test is one scenario** with each reset released once
+    and no fault injected, and the netlist shares the zero-delay primitive
+    models with the source.

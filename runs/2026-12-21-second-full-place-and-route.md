@@ -143,11 +143,11 @@ The placement of seed 3 is in `2026-12-21-full-image-run4-seed3-placement.png`.
 ## What this decides and what follows
 
 The image routes at 58% LUT use, once. It does not close timing. The fixes
-that follow from the reports are a register stage inside the grid bank's
-branch sums (the set has no clock to spare, so the stage must come out of
-the fold or the rounding), the eth_tx reset out of the register file's
-accept logic and a register on the request from the bridge, and the link
-inputs in I/O registers.
+that follow from the reports are a register stage between the grid bank's
+adder graph and its branch sums, which must keep the set's latency of five
+clocks, the eth_tx reset out of the register file's accept logic and a
+register on the request from the bridge, the link inputs in I/O registers,
+and relief of the congestion in the middle of the device.
 
 ## Not run
 
