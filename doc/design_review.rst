@@ -211,8 +211,9 @@ Findings
        DP16KD (878 instead of 1,867 TRELLIS_COMB for the return resampler
        out of context). 129 multipliers are used instead of the plan's 98.
      - Unit tests ``decimator``, ``return_sets`` and ``return_resampler``,
-       the top-level testbench. Open: the second place-and-route record in
-       ``runs/``.
+       the top-level testbench, and the second place-and-route record in
+       ``runs/``, in which the image routed at 58% LUT use after the
+       post-mortem and grid bank changes that the same record describes.
    * - D9
      - The first transposed decimator floored each product and added a
        constant of 7 before the final shift. A zero input then gave 1 LSB on
