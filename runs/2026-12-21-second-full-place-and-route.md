@@ -138,6 +138,10 @@ Seeds 1, 2 and 4 were still routing when this record was written (8,270,
 11,768 and 17,724 overused wires after 19, 12 and 7 iterations). A fifth run
 of seed 1 with router1 had placed and begun routing.
 
+The Makefile's committed seed was 1 up to this run. It is now 3, the only
+seed of the four that routed. The choice was made after the results, and
+the other three seeds stay in this record.
+
 The placement of seed 3 is in `2026-12-21-full-image-run4-seed3-placement.png`.
 
 ## What this decides and what follows
