@@ -43,3 +43,17 @@ request engine. Both have more than 1.9 ns of slack at the real 125 MHz.
 Not run: the units on seeds other than those listed, and the constant
 multiplier inside a full unit (alone, a 9-digit coefficient reached
 134.8 MHz with one register stage).
+
+## Later figures
+
+Three units were rebuilt to let the full image route (see the second place
+and route record). Measured with the same commands:
+
+| Unit | Commit | Fmax | LUTs | FFs | EBR | MULT18 |
+|---|---|---|---|---|---|---|
+| decimator, transposed with rounded products | 8b3411a | 124.5 MHz | 1,486 | 1,487 | 0 | 0 |
+| return_resampler with its set unit | d6415f5 | 160.1 MHz | 878 | 869 | 2 | 7 |
+| grid_resampler with grid_bank | e1bedb8 | 128.3 MHz | 1,275 | 1,077 | 0 | 2 |
+
+The post-mortem store and the register file changed after their figures
+above and were not timed alone again.
