@@ -134,9 +134,12 @@ and within its bound but one:
 The link frame pin reaches its fabric flop in 4.09 ns against the link input
 budget of 4.0 ns.
 
-Seeds 1, 2 and 4 were still routing when this record was written (8,270,
-11,768 and 17,724 overused wires after 19, 12 and 7 iterations). A fifth run
-of seed 1 with router1 had placed and begun routing.
+Seeds 1, 2 and 4 did not route. Their fewest overused wires were 6,324
+(iteration 14), 11,227 (iteration 11) and 17,338 (iteration 9), and they had
+grown to 16,636, 16,183 and 17,905 when the runs were stopped after about an
+hour. Their placement estimates were dsp_clk 63.9, 75.8 and 63.5 MHz and
+eth_tx 96.8, 59.4 and 90.1 MHz. A fifth run of seed 1 with router1 still had
+190,600 of its 229,427 arcs to route after 2,709 s and was stopped.
 
 The Makefile's committed seed was 1 up to this run. It is now 3, the only
 seed of the four that routed. The choice was made after the results, and
@@ -156,5 +159,4 @@ and relief of the congestion in the middle of the device.
 ## Not run
 
 Timing closure, the bitstream from `flow/pnr.sh` (nextpnr stops on the
-timing failure first), and the routed runs of the other three seeds to their
-end.
+timing failure first), and routing of seeds 1, 2 and 4 to their end.
