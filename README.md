@@ -116,7 +116,9 @@ every clock. Unit figures come from the unit testbenches.
    register file reads in its accept logic 5 ns away. The record names the
    fixes that follow. Every unit reaches 107 MHz out of context.
 2. **Only one seed has routed.** router2 needed 161 iterations on seed 3.
-   Seeds 1, 2 and 4 were still far from routed when the record was written.
+   Seeds 1, 2 and 4 did not route. Their overused wires fell to 6,324,
+   11,227 and 17,338 and then grew, and the runs were stopped after about an
+   hour.
    The committed seed was 1 until this run and is now 3, the only one of the
    four that routed, so the choice was made after the results and the other
    three stay reported. nextpnr stops on the timing failure before
