@@ -74,7 +74,9 @@ module host_crossing #(
   assign acknowledge_seen = acknowledge_chain[1];
   assign rx_in_reset      = rx_reset_chain[1];
   assign aligned          = acknowledge_seen == request_toggle;
-  assign ready            = !tx_rst && !pending && (aligned || rx_in_reset);
+  // Leave tx_rst out of ready and accept. The caller holds start low during
+  // its own reset, and pending, done and status are held by the reset.
+  assign ready            = !pending && (aligned || rx_in_reset);
   assign accept           = ready && start && !rx_in_reset;
 
   // issue the request

@@ -77,35 +77,71 @@ module register_file
   logic [2:0]  dsp_status,  guard_status_code;
   logic [31:0] dsp_data,    guard_data;
 
+  logic        open;
+  logic        take;
+  logic        held;
+  logic        held_write;
+  logic [15:0] held_address;
+  logic [31:0] held_data;
+  logic        issue;
   logic        busy;
   logic        busy_write;
-  logic        accept;
+  logic        held_next;
+  logic        busy_next;
   logic [3:0]  block;
 
-  assign block         = request_address[15:12];
-  assign request_ready = !busy && dsp_ready && guard_ready;
-  assign accept        = request_valid && request_ready;
-  assign dsp_start     = accept && block == 4'h1;
-  assign guard_start   = accept && block == 4'h2;
+  // Take the request into a slice, so that the dispatch below reads local
+  // flops only. The ready flop stays low while a request is held or in flight.
+  assign request_ready = open;
+  assign take          = request_valid && open;
 
+  // Load the slice on every open clock, because held qualifies its contents
+  // and request_valid then stays off the enable.
+  always_ff @(posedge eth_tx_clk)
+    if (open) begin
+      held_write   <= request_write;
+      held_address <= request_address;
+      held_data    <= request_data;
+    end
+
+  // issue from the slice
+  assign block       = held_address[15:12];
+  assign issue       = held && dsp_ready && guard_ready;
+  assign dsp_start   = issue && block == 4'h1;
+  assign guard_start = issue && block == 4'h2;
+
+  always_comb begin
+    held_next = held;
+    busy_next = busy;
+    if (take)       held_next = 1'b1;
+    else if (issue) held_next = 1'b0;
+    if (dsp_start || guard_start)  busy_next = 1'b1;
+    else if (dsp_done || guard_done) busy_next = 1'b0;
+  end
+
+  // The slice's held flop is reset with the domain, so neither crossing
+  // sees a start during an eth_tx reset.
   always_ff @(posedge eth_tx_clk or posedge eth_tx_rst)
     if (eth_tx_rst) begin
+      open            <= 1'b0;
+      held            <= 1'b0;
       busy            <= 1'b0;
       busy_write      <= 1'b0;
       response_valid  <= 1'b0;
       response_status <= HOST_OK;
       response_data   <= '0;
     end else begin
+      open           <= !held_next && !busy_next;
+      held           <= held_next;
+      busy           <= busy_next;
       response_valid <= 1'b0;
-      if (accept) begin
+      if (issue) begin
         case (block)
-          4'h1, 4'h2: begin
-            busy       <= 1'b1;
-            busy_write <= request_write;
-          end
+          4'h1, 4'h2:
+            busy_write <= held_write;
           4'h0: begin
-            response_valid  <= 1'b1;
-            if (request_address == IDENT_ADDRESS && !request_write) begin
+            response_valid <= 1'b1;
+            if (held_address == IDENT_ADDRESS && !held_write) begin
               response_status <= HOST_OK;
               response_data   <= IDENT_VALUE;
             end else begin
@@ -120,7 +156,6 @@ module register_file
           end
         endcase
       end else if (dsp_done || guard_done) begin
-        busy            <= 1'b0;
         response_valid  <= 1'b1;
         response_status <= dsp_done ? dsp_status : guard_status_code;
         if (busy_write)
@@ -143,8 +178,8 @@ module register_file
 
   host_crossing dsp_crossing (
     .tx_clk(eth_tx_clk), .tx_rst(eth_tx_rst),
-    .ready(dsp_ready), .start(dsp_start), .write(request_write),
-    .address(request_address), .write_data(request_data),
+    .ready(dsp_ready), .start(dsp_start), .write(held_write),
+    .address(held_address), .write_data(held_data),
     .done(dsp_done), .status(dsp_status), .read_data(dsp_data),
     .rx_clk(dsp_clk), .rx_rst(dsp_rst),
     .access(dsp_access), .access_write(dsp_access_write),
@@ -250,8 +285,8 @@ module register_file
 
   host_crossing guard_crossing (
     .tx_clk(eth_tx_clk), .tx_rst(eth_tx_rst),
-    .ready(guard_ready), .start(guard_start), .write(request_write),
-    .address(request_address), .write_data(request_data),
+    .ready(guard_ready), .start(guard_start), .write(held_write),
+    .address(held_address), .write_data(held_data),
     .done(guard_done), .status(guard_status_code), .read_data(guard_data),
     .rx_clk(guard_clk), .rx_rst(guard_rst),
     .access(guard_access), .access_write(guard_access_write),

@@ -30,7 +30,8 @@ module tb_host_crossing;
 
   // device under test
   logic        ready;
-  logic        start = 1'b0;
+  logic        offer = 1'b0;
+  logic        start;
   logic        write = 1'b0;
   logic [15:0] address = '0;
   logic [31:0] write_data = '0;
@@ -43,6 +44,10 @@ module tb_host_crossing;
   logic [31:0] access_data;
   logic [2:0]  access_status;
   logic [31:0] access_read_data;
+
+  // Hold start low in the sender reset, as the register file does with a
+  // flop on the same reset. The crossing relies on it.
+  assign start = offer && !tx_rst;
 
   host_crossing dut (.*);
 
@@ -111,13 +116,13 @@ module tb_host_crossing;
     was_write[number]   = is_write;
     register_of[number] = register;
     data_of[number]     = $urandom;
-    start      = 1'b1;
+    offer      = 1'b1;
     write      = is_write;
     address    = {12'(number), register};
     write_data = data_of[number];
     forever begin
       if (tx_reset_source || tx_rst) begin
-        start = 1'b0;
+        offer = 1'b0;
         outcome[number] = ABANDONED;
         return;
       end
@@ -126,7 +131,7 @@ module tb_host_crossing;
     end
     refused_now[number] = dut.rx_in_reset;
     @(negedge tx_clk);
-    start = 1'b0;
+    offer = 1'b0;
     forever begin
       if (tx_rst) begin
         outcome[number] = ABANDONED;

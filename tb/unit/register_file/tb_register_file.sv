@@ -90,22 +90,60 @@ module tb_register_file;
       last_clear = trip_clear_count;
     end
 
+  // Neither crossing may see a start while eth_tx is in reset, because their
+  // request toggles have no reset.
+  int starts_in_reset = 0;
+
+  always @(posedge eth_tx_clk)
+    if (eth_tx_rst && (dut.dsp_start || dut.guard_start)) starts_in_reset++;
+
+  // record responses and takes for the back-to-back run
+  logic [2:0]  response_status_log [$];
+  logic [31:0] response_data_log   [$];
+  int          takes = 0;
+
+  always @(posedge eth_tx_clk) begin
+    if (response_valid) begin
+      response_status_log.push_back(response_status);
+      response_data_log.push_back(response_data);
+    end
+    if (request_valid && request_ready && !eth_tx_rst) takes++;
+  end
+
   // Run one access on the host port. Inputs change and outputs are sampled
-  // on the falling edge.
+  // on the falling edge. Latency counts clocks from the taking edge to the
+  // first edge with response_valid high.
+  int latency;
+  int ready_wait;
+  int latency_min [4] = '{99, 99, 99, 99};
+  int latency_max [4] = '{0, 0, 0, 0};
+
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                        output logic [2:0] status, output logic [31:0] read);
-    @(negedge eth_tx_clk);
+                        output logic [2:0] status, output logic [31:0] read, input bit now = 1'b0);
+    int kind;
+    if (!now) @(negedge eth_tx_clk);
     request_valid   = 1'b1;
     request_write   = write;
     request_address = address;
     request_data    = data;
-    while (!request_ready) @(negedge eth_tx_clk);
+    ready_wait = 0;
+    while (!request_ready) begin
+      @(negedge eth_tx_clk);
+      ready_wait++;
+    end
     @(negedge eth_tx_clk);
     request_valid = 1'b0;
+    latency = 1;
     check(!request_ready || response_valid, $sformatf("ready held low while %h is in flight", address));
-    while (!response_valid) @(negedge eth_tx_clk);
+    while (!response_valid) begin
+      @(negedge eth_tx_clk);
+      latency++;
+    end
     status = response_status;
     read   = response_data;
+    kind   = status == HOST_IN_RESET ? 3 : address[15:12] == 4'h1 ? 1 : address[15:12] == 4'h2 ? 2 : 0;
+    latency_min[kind] = latency < latency_min[kind] ? latency : latency_min[kind];
+    latency_max[kind] = latency > latency_max[kind] ? latency : latency_max[kind];
   endtask
 
   task automatic expect_read(input logic [15:0] address, input logic [31:0] value, input string what);
@@ -254,6 +292,159 @@ module tb_register_file;
     eth_tx_reset_source = 1'b0;
     #100_000;
     expect_read(16'h1000, 32'h0000_001E, "harmonic kept over an eth_tx reset");
+
+    // back-to-back requests
+    $display("back-to-back requests");
+    begin
+      logic [15:0] addresses [16];
+      logic        writes    [16];
+      logic [31:0] values    [16];
+      logic [2:0]  statuses  [16];
+      logic [31:0] reads     [16];
+      int          first_take;
+      int          waited;
+
+      for (int n = 0; n < 4; n++) begin
+        values[n]      = $urandom;
+        addresses[n]   = 16'h1103 + 16'(n * 16);
+        writes[n]      = 1'b1;
+        statuses[n]    = HOST_OK;
+        reads[n]       = '0;
+        addresses[n+8] = addresses[n];
+        writes[n+8]    = 1'b0;
+        values[n+8]    = '0;
+        statuses[n+8]  = HOST_OK;
+        reads[n+8]     = values[n];
+      end
+      addresses[4]  = 16'h0000; writes[4]  = 1'b0; values[4]  = '0; statuses[4]  = HOST_OK;          reads[4]  = 32'h4F54_4642;
+      addresses[5]  = 16'h3000; writes[5]  = 1'b0; values[5]  = '0; statuses[5]  = HOST_BAD_ADDRESS; reads[5]  = '0;
+      addresses[6]  = 16'h2003; writes[6]  = 1'b0; values[6]  = '0; statuses[6]  = HOST_OK;          reads[6]  = 32'd7;
+      addresses[7]  = 16'h2005; writes[7]  = 1'b1; values[7]  = 1;  statuses[7]  = HOST_OK;          reads[7]  = '0;
+      addresses[12] = 16'h2005; writes[12] = 1'b0; values[12] = '0; statuses[12] = HOST_OK;          reads[12] = 32'd1;
+      addresses[13] = 16'h2005; writes[13] = 1'b1; values[13] = '0; statuses[13] = HOST_OK;          reads[13] = '0;
+      addresses[14] = 16'h1000; writes[14] = 1'b0; values[14] = '0; statuses[14] = HOST_OK;          reads[14] = 32'h1E;
+      addresses[15] = 16'h0000; writes[15] = 1'b1; values[15] = '1; statuses[15] = HOST_BAD_ADDRESS; reads[15] = '0;
+
+      // keep request_valid high and move to the next request after each take
+      @(negedge eth_tx_clk);
+      response_status_log.delete();
+      response_data_log.delete();
+      first_take    = takes;
+      request_valid = 1'b1;
+      for (int n = 0; n < 16; n++) begin
+        request_write   = writes[n];
+        request_address = addresses[n];
+        request_data    = values[n];
+        while (!request_ready) @(negedge eth_tx_clk);
+        @(negedge eth_tx_clk);
+      end
+      request_valid = 1'b0;
+      waited = 0;
+      while (response_status_log.size() < 16 && waited < 400) begin
+        @(negedge eth_tx_clk);
+        waited++;
+      end
+      repeat (40) @(negedge eth_tx_clk);
+
+      check(takes - first_take == 16, $sformatf("16 back-to-back requests taken once each (%0d)", takes - first_take));
+      check(response_status_log.size() == 16,
+            $sformatf("16 back-to-back responses (%0d)", response_status_log.size()));
+      for (int n = 0; n < 16 && n < response_status_log.size(); n++)
+        check(response_status_log[n] == statuses[n] && response_data_log[n] == reads[n],
+              $sformatf("back-to-back %0d at %h: status %0d data %h, expected %0d %h", n, addresses[n],
+                        response_status_log[n], response_data_log[n], statuses[n], reads[n]));
+    end
+
+    // eth_tx reset while the slice holds a request
+    $display("eth_tx reset with a request held in the slice");
+    for (int k = 0; k < 2; k++) begin
+      logic [15:0] address;
+      address = k == 0 ? 16'h1000 : 16'h2005;
+      @(negedge eth_tx_clk);
+      request_valid   = 1'b1;
+      request_write   = 1'b1;
+      request_address = address;
+      request_data    = 32'h0000_0055;
+      while (!request_ready) @(negedge eth_tx_clk);
+      @(posedge eth_tx_clk);
+      #1000;
+      check(dut.held, $sformatf("write to %h held in the slice when the reset comes", address));
+      eth_tx_reset_source = 1'b1;
+      request_valid       = 1'b0;
+      #100_000;
+      eth_tx_reset_source = 1'b0;
+      #200_000;
+    end
+    expect_read(16'h1000, 32'h0000_001E, "dsp write held across an eth_tx reset is dropped");
+    expect_read(16'h2005, 32'h0000_0000, "guard write held across an eth_tx reset is dropped");
+    check(!host_trip, "host trip untouched by the dropped write");
+
+    $display("latency in eth_tx clocks so far: block 0 %0d to %0d, dsp %0d to %0d, guard %0d to %0d, in reset %0d to %0d",
+             latency_min[0], latency_max[0], latency_min[1], latency_max[1], latency_min[2], latency_max[2],
+             latency_min[3], latency_max[3]);
+
+    // first clock after each reset
+    $display("access in the first clock after each reset ends");
+    for (int k = 0; k < 10; k++) begin
+      logic [2:0]  status;
+      logic [31:0] read;
+      eth_tx_reset_source = 1'b1;
+      repeat ($urandom_range(1, 5)) @(posedge eth_tx_clk);
+      eth_tx_reset_source = 1'b0;
+      do @(negedge eth_tx_clk); while (eth_tx_rst);
+      access(1'b0, 16'h1000, '0, status, read, 1'b1);
+      check(ready_wait == 1, $sformatf("request offered in the first clock after eth_tx reset %0d taken on the second (%0d)",
+                                       k, ready_wait));
+      check(status == HOST_OK && read == 32'h0000_001E,
+            $sformatf("first access after eth_tx reset %0d gives status %0d data %h", k, status, read));
+    end
+
+    for (int k = 0; k < 10; k++) begin
+      logic [2:0]  status;
+      logic [31:0] read;
+      int          tries;
+      dsp_reset_source = 1'b1;
+      repeat ($urandom_range(3, 8)) @(posedge dsp_clk);
+      dsp_reset_source = 1'b0;
+      do @(negedge dsp_clk); while (dsp_rst);
+      @(negedge eth_tx_clk);
+      tries = 0;
+      do begin
+        access(1'b1, 16'h1002, 32'(k + 1), status, read, tries == 0);
+        tries++;
+      end while (status == HOST_IN_RESET && tries < 10);
+      check(status == HOST_OK && tries <= 4,
+            $sformatf("first access after dsp reset %0d gives status %0d after %0d tries", k, status, tries));
+      expect_read(16'h1002, 32'(k + 1), $sformatf("tag offset written after dsp reset %0d", k));
+    end
+
+    for (int k = 0; k < 10; k++) begin
+      logic [2:0]  status;
+      logic [31:0] read;
+      int          tries;
+      guard_reset_source = 1'b1;
+      repeat ($urandom_range(3, 8)) @(posedge guard_clk);
+      guard_reset_source = 1'b0;
+      do @(negedge guard_clk); while (guard_rst);
+      @(negedge eth_tx_clk);
+      tries = 0;
+      do begin
+        access(1'b1, 16'h2006, 32'(k % 2 + 2), status, read, tries == 0);
+        tries++;
+      end while (status == HOST_IN_RESET && tries < 10);
+      check(status == HOST_OK && tries <= 4,
+            $sformatf("first access after guard reset %0d gives status %0d after %0d tries", k, status, tries));
+      expect_read(16'h2006, 32'(k % 2 + 2), $sformatf("reset control written after guard reset %0d", k));
+    end
+    expect_write(16'h2006, 32'h0000_0000, HOST_OK, "reset control release");
+
+    // latency and reset hazards
+    $display("latency in eth_tx clocks: block 0 %0d to %0d, dsp %0d to %0d, guard %0d to %0d, in reset %0d to %0d",
+             latency_min[0], latency_max[0], latency_min[1], latency_max[1], latency_min[2], latency_max[2],
+             latency_min[3], latency_max[3]);
+    check(latency_min[0] == 2 && latency_max[0] == 2, "block 0 answered two clocks after it is taken");
+    check(latency_min[3] == 3 && latency_max[3] == 3, "in-reset answered three clocks after it is taken");
+    check(starts_in_reset == 0, $sformatf("no crossing start during an eth_tx reset (%0d)", starts_in_reset));
 
     $display("register_file: %0d passed, %0d failed", passed, failed);
     $finish;
