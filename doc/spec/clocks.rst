@@ -156,6 +156,13 @@ bundle.
 * The sender's synchronizers have no reset, so on its first clock out of
   reset the sender already sees the receiver's true state and can accept an
   access.
+* The sender's own reset is left out of ``ready`` and of its accept logic,
+  because in the image it comes from the bridge's reset synchronizer across
+  the device. The flops that accept controls are held by that reset, except
+  the request toggle and the bundle. You must therefore hold ``start`` low
+  while ``tx_rst`` is high. The register file drives ``start`` from its
+  request slice, whose held flag is cleared by the eth_tx reset, and its unit
+  test checks that no start reaches either handshake during that reset.
 
 An access offered in the first two or three eth_tx clocks after a receiver
 reset ends can still be answered error-in-reset, because the sender sees the

@@ -24,24 +24,36 @@ Request port
 
 The port carries one access at a time. A request is taken on a clock on
 which ``request_valid`` and ``request_ready`` are both high, and its answer
-comes back as a one-clock pulse on ``response_valid``. While an access to
-block 1 or 2 is in flight, ``request_ready`` is low, so the bridge never
-has more than one access outstanding. It is also low for a few clocks after
-the dsp or guard domain leaves reset, until the handshake of that domain is
-aligned again. There is no back-pressure on the response.
+comes back as a one-clock pulse on ``response_valid``. There is no
+back-pressure on the response.
 
-=====================  =========  =====  ===========================================
+The port registers a taken request in a one-entry slice and issues the
+access from there on a later clock, so the dispatch and both handshakes
+read only flops of the register file. ``request_ready`` is itself a flop and
+never depends on ``request_valid`` in the same clock. It falls on the clock
+after a request is taken and rises again with ``response_valid``, so the
+bridge never has more than one access outstanding. The slice issues the
+access once the handshakes of both the dsp and the guard block are idle and
+aligned. For a few clocks after the dsp or guard domain leaves reset they
+are not, and the request waits in the slice.
+
+``request_ready`` is low during an eth_tx reset and in the first clock after
+that reset ends. A request offered in that first clock is taken on the
+second. An eth_tx reset empties the slice, so a request that was taken but
+not yet issued is dropped without an answer and never runs.
+
+=====================  =========  =====  ==============================================
 Port                   Direction  Width  Meaning
-=====================  =========  =====  ===========================================
+=====================  =========  =====  ==============================================
 ``request_valid``      in         1      an access is offered
-``request_ready``      out        1      the access is taken on this clock
+``request_ready``      out        1      the access is taken on this clock, from a flop
 ``request_write``      in         1      high for a write
 ``request_address``    in         16     word address
 ``request_data``       in         32     write data
 ``response_valid``     out        1      one-clock pulse with the answer
 ``response_status``    out        3      outcome, see below
 ``response_data``      out        32     read data, zero for writes and errors
-=====================  =========  =====  ===========================================
+=====================  =========  =====  ==============================================
 
 ======  =====================  ==================================================
 Status  Name                   Meaning
@@ -60,13 +72,16 @@ Status  Name                   Meaning
                                present fault, and nothing changed
 ======  =====================  ==================================================
 
-An access to block 0, or to a block that does not exist, is answered on the
-clock after it is taken. An access to block 1 or 2 crosses into the dsp or
-guard domain through the toggle handshake of the clock plan. In simulation
-at the nominal clock rates its answer came 10 to 12 eth_tx clocks after the
-request was taken for the dsp block and 12 to 14 for the guard block. An
-access to a domain that is in reset is answered error-in-reset two eth_tx
-clocks after it is taken, and no access waits for a domain to leave reset.
+Latencies count eth_tx clocks from the clock edge that takes the request to
+the first edge with ``response_valid`` high. An access to block 0, or to a
+block that does not exist, is answered two clocks after it is taken. An
+access to block 1 or 2 crosses into the dsp or guard domain through the
+toggle handshake of the clock plan. In simulation at the nominal clock rates
+its answer came 11 to 13 clocks after the request was taken for the dsp
+block and 13 to 14 for the guard block, and up to 16 for an access that
+waited in the slice right after a guard reset. An access to a domain that is
+in reset is answered error-in-reset three clocks after it is taken, and no
+access waits for a domain to leave reset.
 
 Identification, block 0
 -----------------------
@@ -219,5 +234,16 @@ access, field width, sign extension and reset value, the errors for holes,
 unknown blocks and writes to read-only registers, the settings at the
 timing engine and channel ports, the trip clear with a stale count, with a
 present fault and with the current count, the answers while the dsp domain
-is in reset and after it, and that an eth_tx reset keeps every setting.
-Three planted faults are each caught.
+is in reset and after it, and that an eth_tx reset keeps every setting. For
+the request slice it runs 16 back-to-back requests with ``request_valid``
+held high and requires each to be taken once and answered in order, resets
+eth_tx while the slice holds a dsp write and a guard write and requires that
+neither runs, and offers an access in the first clock after each eth_tx,
+dsp and guard reset ends. After an eth_tx reset the access must be taken on
+the second clock, and after a dsp or guard reset it must succeed within
+four tries. The test also measures the latencies above, requires exactly two
+clocks for block 0 and three for error-in-reset, and requires that neither
+handshake sees a start during an eth_tx reset. Five planted faults are each
+caught (two settings fields swapped, a read-only register made writable, a
+lost refusal, a slice not cleared by the eth_tx reset, and a slice that
+takes a request while it is not ready).
