@@ -86,7 +86,7 @@ every clock. Unit figures come from the unit testbenches.
 | ADC latency the same after 42 adc and dsp restarts over all seven divider phases, each followed by a one-turn check | exact, 1 ns | 156.4 ns every start, one-turn +0.032 to +0.059 ns |
 | Registers and post-mortem readback over RGMII at the top level | | passes (scenario `host_access`) |
 | Line coverage of the RTL by the top-level testbench (`make coverage` at a4c485a) | 90% | 98.5% |
-| Netlist smoke test, 74 output pins on every clock edge (`make netlist` at b9993ec) | equal | 141,473 comparisons, 0 differences |
+| Netlist smoke test, 74 output pins on every clock edge (`make netlist` at b9993ec and bf46db2) | equal | 141,473 comparisons each, 0 differences |
 | Place and route of the full image (seed 3 at bf46db2) | routed | routed, bitstream packs |
 | Clock crossings in the routed design (`scripts/crossing_report.py`, seed 3) | listed and bounded | 710 paths, all listed, all but one within bound |
 | Oscillator error with Taylor correction | −100 dBc | −101.4 dBc rms, −107.1 dBc worst spur |
