@@ -61,13 +61,13 @@ committed files.
 ## Status
 
 The figures below name the run and commit they come from. The top-level
-figures come from `make sweep` (`tb/top/run_full`) at commit a4c485a, 33
-scenarios with 113,128 checks and none failed, and the resource and timing
-figures from the fourth full place and route at commit bf46db2
-(`runs/2026-12-21-second-full-place-and-route.md`). Between the two commits
-only the grid resampler's subfilter bank changed, and its unit test
-`grid_bank` shows the new bank equal to the old one on every output bit of
-every clock. Unit figures come from the unit testbenches.
+figures come from `make sweep` (`tb/top/run_full`) at commit bf46db2, 33
+scenarios with 113,128 checks and none failed (the same run at a4c485a gave
+the same figures), and the resource and timing figures from the fourth full
+place and route at commit bf46db2
+(`runs/2026-12-21-second-full-place-and-route.md`). Unit figures come from
+the unit testbenches. The register file's request slice came after bf46db2
+and has passed the unit tests and `tb/top/run`, not yet `make sweep`.
 
 ### Met
 
