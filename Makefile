@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 
 RTL_FILES := $(shell grep -v '^\#' flow/rtl_files.f)
 SEEDS ?= 1 2 3 4
-COMMITTED_SEED := 3
+COMMITTED_SEED := 1
 
 .PHONY: test lint generators budget unit top synth pack faults model pnr sweep coverage netlist fourstate full clean
 

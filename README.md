@@ -63,11 +63,12 @@ committed files.
 The figures below name the run and commit they come from. The top-level
 figures come from `make sweep` (`tb/top/run_full`) at commit bf46db2, 33
 scenarios with 113,128 checks and none failed (the same run at a4c485a gave
-the same figures), and the resource and timing figures from the fourth full
-place and route at commit bf46db2
+the same figures), and the resource and timing figures from the fifth full
+place and route at commit f6bbf10, on the committed seed 1
 (`runs/2026-12-21-second-full-place-and-route.md`). Unit figures come from
-the unit testbenches. The register file's request slice came after bf46db2
-and has passed the unit tests and `tb/top/run`, not yet `make sweep`.
+the unit testbenches. The register file's request slice, the one change
+between bf46db2 and f6bbf10, has passed the unit tests and `tb/top/run`, not
+yet `make sweep`.
 
 ### Met
 
@@ -87,8 +88,9 @@ and has passed the unit tests and `tb/top/run`, not yet `make sweep`.
 | Registers and post-mortem readback over RGMII at the top level | | passes (scenario `host_access`) |
 | Line coverage of the RTL by the top-level testbench (`make coverage` at a4c485a) | 90% | 98.5% |
 | Netlist smoke test, 74 output pins on every clock edge (`make netlist` at b9993ec and bf46db2) | equal | 141,473 comparisons each, 0 differences |
-| Place and route of the full image (seed 3 at bf46db2) | routed | routed, bitstream packs |
-| Clock crossings in the routed design (`scripts/crossing_report.py`, seed 3) | listed and bounded | 710 paths, all listed, all but one within bound |
+| Place and route of the full image (committed seed 1 at f6bbf10, and seed 3 at bf46db2) | routed | routed, bitstream packs |
+| Clock crossings in the routed design (`scripts/crossing_report.py`, seed 1 at f6bbf10) | listed and bounded | 710 paths, all listed, all within bound |
+| Link input budget, pin to flop (seed 1 at f6bbf10) | 4.0 ns | 3.19 ns |
 | Oscillator error with Taylor correction | −100 dBc | −101.4 dBc rms, −107.1 dBc worst spur |
 | Decimator stopband from 8.6 MHz, coefficients and RTL | −97 dB | −98.0 dB and −97.8 dB |
 | Each Farrow resampler over ±1.0 MHz at 9.6 MS/s | −80 dBc | grid −98.4 dBc, return −85.6 dBc |
@@ -100,33 +102,28 @@ and has passed the unit tests and `tb/top/run`, not yet `make sweep`.
 
 | Item | State |
 |---|---|
-| Timing closure at 80 MHz | not met: dsp 59.2 MHz, eth_tx 89.5 MHz on seed 3 |
-| Every clock met on the committed seed and one other, all four reported | only seed 3 routed, see the known issues |
-| Link input budget | 4.09 ns against 4.0 ns |
+| Timing closure at 80 MHz | not met: dsp 75.4 MHz, eth_tx 105.2 MHz on the committed seed |
+| Every clock met on the committed seed and one other, all four reported | one seed routed in each of the last two runs, see the known issues |
 | Four-state Icarus run of the netlist | written (`make fourstate`), not completed |
 | Harmonic change mid-ramp after the first release | not started |
 
 ## Known issues
 
-1. **Timing at 80 MHz is not met.** The routed seed 3 reaches 59.2 MHz on
-   the dsp clock and 89.5 MHz on eth_tx. The dsp path (16.9 ns, 13.4 ns of it
-   routing) runs through a grid bank's graph adder and branch sums and takes
-   one 7.6 ns detour around the congestion in the middle of the device. The
-   eth_tx path starts at the eth_tx reset flop in the bridge, which the
-   register file reads in its accept logic 5 ns away. The record names the
-   fixes that follow. Every unit reaches 107 MHz out of context.
-2. **Only one seed has routed.** router2 needed 161 iterations on seed 3.
-   Seeds 1, 2 and 4 did not route. Their overused wires fell to 6,324,
-   11,227 and 17,338 and then grew, and the runs were stopped after about an
-   hour.
-   The committed seed was 1 until this run and is now 3, the only one of the
-   four that routed, so the choice was made after the results and the other
-   three stay reported. nextpnr stops on the timing failure before
-   `flow/pnr.sh` packs a bitstream. The bitstream of seed 3 was packed by
-   hand and is not committed.
-3. **The link frame input misses its budget** by 0.09 ns (4.09 ns from pin
-   to fabric flop against 4.0 ns). Its flop is in the fabric, not in the
-   I/O logic.
+1. **Timing at 80 MHz is not met.** The committed seed reaches 75.4 MHz on
+   the dsp clock and 105.2 MHz on eth_tx (run 5). The dsp path (13.25 ns,
+   9.60 ns of it routing) runs through the later levels of a decimator's
+   product graph, and the eth_tx path (9.51 ns) through the bridge's request
+   engine from its sequence memory. The record names the fixes that follow.
+   Every unit reaches 107 MHz out of context.
+2. **Only one seed routes in each run.** Run 4 routed on seed 3 only (seeds
+   1, 2 and 4 stopped at 6,324, 11,227 and 17,338 overused wires), and run 5
+   on the committed seed 1, with seeds 2 to 4 still routing when it was
+   recorded. nextpnr stops on the timing failure before `flow/pnr.sh` packs
+   a bitstream. The routed configurations were packed by hand and are not
+   committed.
+3. **The link input budget depends on placement.** The link frame pin
+   reached its fabric flop in 4.09 ns in run 4 and 3.19 ns in run 5, against
+   4.0 ns, because the flop is in the fabric and not in the I/O logic.
 4. **Multipliers exceed the plan.** The return resampler's set unit uses four
    MULT18X18D per channel, so 129 of 156 are used against the plan's 98,
    and the DSP rows are among the congested areas.
