@@ -70,6 +70,8 @@ bit.
 
 .. include:: spec/timing.rst
 
+.. include:: spec/harmonic.rst
+
 .. include:: spec/adc.rst
 
 .. include:: spec/postmortem.rst

@@ -31,26 +31,49 @@ package otfb_pkg;
     logic           grid_fire;   // a grid sample falls in this clock
     logic [15:0]    grid_frac;   // its position after this clock edge, Q0.16 clocks
     history_index_t grid_index;  // its number mod 512
+    logic           restart;     // with grid_fire, the sample is in the turn after a switch
     logic           out_strobe;  // return resampler output instant
     history_index_t out_base;    // integer part of the history position
     logic [17:0]    out_mu;      // fraction of the history position, Q0.18
-    phase_t         increment;   // oscillator step per 40 MS/s sample
-    phase_t         advance;     // carrier phase advance
+    logic           out_zero;    // with out_strobe, the output is zero across a switch
+    logic           bank;        // loop phase bank in force
+    phase_t         increment;   // oscillator step in launch clocks, carrier advance between
   } timing_t;
 
   // timing engine settings
   typedef struct packed {
-    logic [6:0]  harmonic;        // h, 1 to 127
     logic [15:0] external_delay;  // Q8.8 dsp clocks
     logic [15:0] tag_offset;      // dsp clocks from the tag to grid sample 0
   } timing_config_t;
+
+  // harmonic register writes, one-clock strobes on the executing clock
+  typedef struct packed {
+    logic       hold;            // a harmonic write is decoded or executed, take no word
+    logic       write_harmonic;  // HARMONIC accepted
+    logic       write_next;      // HARMONIC_NEXT accepted, arms the switch
+    logic       cancel;          // cancel accepted
+    logic [6:0] value;           // written harmonic number
+  } harmonic_request_t;
+
+  // harmonic state of the timing engine
+  typedef struct packed {
+    logic [6:0]  harmonic;       // h in force
+    logic [6:0]  harmonic_next;  // armed h
+    logic        armed;
+    logic        committed;      // flag seen with the switch armed
+    logic        done;           // a switch completed since the last arm
+    logic        fault;          // flag seen with nothing armed
+    logic        bank;           // loop phase bank in force
+    logic [15:0] turn_count;     // grid samples labelled 0 mod 64 since reset
+    logic [15:0] switch_turn;    // turn count of the last switch
+  } harmonic_status_t;
 
   // per channel settings
   typedef struct packed {
     logic signed [17:0] direct_gain;    // Q2.16
     logic signed [17:0] comb_feedback;  // Q1.17
     logic signed [17:0] comb_gain;      // Q2.16
-    phase_t             loop_phase;     // added to the remodulating phase
+    phase_t [1:0]       loop_phase;     // per bank, added to the remodulating phase
   } channel_config_t;
 
   // timing engine status

@@ -1,0 +1,386 @@
+Harmonic change
+===============
+
+The machine changes the harmonic number h while it ramps, and the carrier at
+the ADC and at the DAC pins must go on without a phase step. The board and
+the machine must switch on the same turn boundary. Only the coincidence of
+the two switches matters, because both mixers run on the common phase P, and
+a constant offset of P cancels around the loop. A switch one turn late
+leaves the probe Δh·f_rev away from the demodulating carrier and the carrier
+advance wrong by Δh·ω_rev·T_x (217° at Δh = 1, 175 kHz and T_x = 3.44 µs),
+which turns the loop positive.
+
+You cannot name the switch turn from the host, because a request arrives an
+unknown number of turns late and the tag carries no turn number. The
+machine's timing system marks the turn in the revolution link instead, and
+you only arm the new harmonic and the new loop phases beforehand.
+
+Link flag
+---------
+
+Bits 31 and 30 of the f_rev field are zero in every word whose frequency
+lies in range (202 kHz is below 2³⁰·2⁻¹² Hz), so bit 31 is the switch flag.
+The link receiver leaves the flag out of the range check and passes all 32
+bits on. The timing engine takes f_rev from bits 29 to 0 and the flag from
+bit 31. A source that never sets the flag sees no change from the first
+release.
+
+The source sets the flag in every word from a lead before the switch turn
+until at least the first word after the switch, and clears it again before
+the next switch. The engine acts on the first flagged word that it reads
+after an unflagged one. The word read before the first word after a dsp
+reset counts as flagged, so a flag period that is already running when the
+link starts is ignored.
+
+Registers
+---------
+
+The harmonic registers sit in the dsp block, beside HARMONIC.
+
+==================  ================  ======  =====  ==========================================
+Address             Name              Access  Reset  Contents
+==================  ================  ======  =====  ==========================================
+0x1000              HARMONIC          RW      0      [6:0] harmonic number h in force
+0x1003              HARMONIC_NEXT     RW      0      [6:0] armed harmonic number
+0x1004              HARMONIC_CONTROL  W       --     [0] cancel the armed switch; reads
+                                                     answer bad-address
+0x1005              HARMONIC_STATUS   R       0      [0] armed, [1] committed, [2] done,
+                                                     [3] refused, [4] harmonic fault,
+                                                     [31:16] turn count of the last switch
+0x1006              TURN_COUNT        R       0      [15:0] turns since the dsp reset
+0x1104 + 16·c       LOOP_PHASE_NEXT   RW      0      [31:0] channel c loop phase for the
+                                                     armed harmonic
+==================  ================  ======  =====  ==========================================
+
+Each channel holds two loop phase registers, and a bank bit of the timing
+engine says which of them is in force. LOOP_PHASE reaches the one in force
+and LOOP_PHASE_NEXT the other. A switch flips the bank, so after a switch
+LOOP_PHASE reads the value you armed and LOOP_PHASE_NEXT the loop phase of
+the previous harmonic.
+
+TURN_COUNT steps on every grid sample whose label is a multiple of 64, from
+0 after a dsp reset, modulo 2¹⁶. The turn count of a switch is the value
+that TURN_COUNT takes on the switch turn's grid sample 0.
+
+The write rules are below. A refused write changes nothing and answers
+error-refused (status 4), and it sets the refused bit. The next accepted
+write to any register in the table clears it.
+
+=================  ==========================================================================
+Write              Accepted when
+=================  ==========================================================================
+HARMONIC           the drives are tripped and no switch is armed. The value takes effect
+                   with the next link word, as in the first release. A write while the
+                   drives are live or a switch is armed is refused
+HARMONIC_NEXT      no switch is armed and the value lies in 30 to 77. An accepted write
+                   arms the switch and clears done
+HARMONIC_CONTROL   always, except a cancel of a committed switch. With bit 0 set it
+                   cancels an armed switch that is not yet committed. With nothing armed,
+                   or with bit 0 clear, it is accepted and changes nothing
+LOOP_PHASE,        no switch is armed
+LOOP_PHASE_NEXT
+=================  ==========================================================================
+
+The drives are tripped while the guard's trip latch, seen through the dsp
+domain's two-flop synchronizer, is high. That is the case after power-on and
+after every dsp reset, which always trips, so you set HARMONIC there before
+you clear the trip. The write rule keeps h fixed while the loops run,
+because a direct change of h moves the demodulating carrier at an arbitrary
+instant.
+
+A dsp reset clears HARMONIC, HARMONIC_NEXT, HARMONIC_STATUS, TURN_COUNT, both
+loop phase banks and the bank bit, so it also clears an armed switch. A trip
+does not touch them, because the machine's RF switches whatever the drives
+do, and a switch during a trip runs exactly as it would with live drives.
+
+Armed, committed and done
+-------------------------
+
+An accepted HARMONIC_NEXT write arms the switch. When the engine reads the
+first flagged word and the switch is armed, it commits the switch and
+chooses its turn (see `Switch turn`_). From then on a cancel is refused.
+At the switch h takes the armed value, the bank flips, armed and committed
+clear, done sets and the status takes the switch's turn count.
+
+A first flagged word that finds nothing armed is a harmonic fault. The
+engine changes nothing, raises ``harmonic_fault``, and the guard trips on it
+as on any other fault (bit 8 of FAULT_PRESENT and FAULT_LATCHED). The drives
+are at mid-scale within 10 µs of the flagged word at the link pins, and
+RF-off holds until you clear the trip. The fault stays present until an
+accepted HARMONIC write or a dsp reset, so you cannot clear the trip before
+you have set the harmonic that the machine now runs at. An arm that arrives
+after the flagged word was read stays armed and waits for the next flag, so
+you cancel it.
+
+The outcome of a harmonic register write is decided on the dsp clock on
+which the access is decoded, from the state on that clock, and the write is
+executed on the next clock. The timing engine takes no link word on either
+clock, so no commit can fall between the decision and the execution.
+
+Switch instant
+--------------
+
+A grid sample carries data that the demodulator mixed a fixed time before
+the sample appears in the bundle. With the latencies of the channel and
+resampler sections, grid sample n, which appears in the bundle in port clock
+c_n with fraction φ_n, stands for the decimated input at c_n + φ_n − 16, and
+that word was mixed with the common phase of the time
+
+  t_n = c_n + φ_n − 63
+
+on the port time line of the oscillator (P(c) is the common phase that the
+launch in clock c adds the offset to). The switch instant t_s is t_n of the
+switch turn's grid sample 0. The data boundary, the comb's turn boundary and
+the machine's turn boundary at the ADC pins therefore meet at sample 0, as
+long as TAG_OFFSET puts them together (see `Setting TAG_OFFSET`_).
+
+The accumulator knows only its next fire, so the engine predicts t_s one
+turn ahead. On every fire of a grid sample labelled 0 modulo 64, with g its
+fraction and T_eff the period in force, the engine sets
+
+  X = g + 64·T_eff − 63
+
+in Q10.16 clocks (g and T_eff truncated to 16 fraction bits), and X falls
+by one every clock. X is the time from the bundle clock that matches the
+current core clock (LATENCY clocks later) to the predicted t_s of the next
+turn's sample 0. The prediction error is the change of T_eff over the turn:
+the frequency ramp (64·T_g times the relative change of f_rev over one turn,
+about 0.001 clocks at 200 kHz/s), the step of the word in force, and a change
+of the tag trim after the prediction. The trim moves by a few 10⁻⁷ of T_g per
+tag in steady lock, and by at most 2·L in a lock transient. The timing
+engine section gives the bound and its test.
+
+Switch turn
+-----------
+
+Let T_x = T_ext + T_xfix be the carrier delay (Q8.8 clocks) and M = 32
+clocks the time the engine needs between a commit and the start of the
+advance ramp. On the clock on which the first flagged word's results take
+effect, the engine compares X with T_x + M. If X ≥ T_x + M, the switch is at
+the next grid sample 0, the one X counts down to. Otherwise it is at the
+following one, and the engine takes its prediction from the next fire of a
+sample labelled 0. X ≥ 333 clocks at that fire (at 202 kHz) while
+T_x + M ≤ 257 + 19 + 32 = 308, so that prediction is always early enough.
+
+The switch is thus at the first grid sample 0 whose ramp start t_s − T_x lies
+at least LATENCY + M clocks after the commit. The window of commit times
+that selects a given turn is one turn long, and it moves with t_s − T_x.
+
+Lead window
+-----------
+
+The source marks the machine's switch turn N by the tag edge that starts it,
+at the tag pin. The probe at the ADC pins shows the switch d_p later, where
+d_p is the delay from the tag pin to the cavity's turn boundary at the ADC
+pins. In the testbench d_p = T_ext, because its probe follows the machine's
+RF through the external delay.
+
+The flagged word's results take effect L_w after the end of the word at the
+link pins. L_w is the receiver, the crossing and the arithmetic. With
+TAG_OFFSET set as below, the board switches on turn N when the lead λ from
+the end of the first flagged word to the tag edge of turn N satisfies
+
+  λ_min ≤ λ < λ_min + T_rev, with λ_min = L_w + LATENCY + M + T_x − d_p − d_P,
+
+where d_P = 7 clocks is the delay from the ADC pins to the oscillator's time
+line (12.5 clocks to ``adc_valid``, up to one clock to the launch, less the
+6 clocks of the mixing phase). With d_p = T_ext, T_x − d_p is T_xfix and the
+window does not depend on T_ext.
+
+WINDOW_TABLE
+
+A flagged word lost to a CRC error moves the first flagged word that the
+board reads 1 µs later, so the switch stays on turn N if the second flagged
+word also lies inside the window. Where the probe path is shorter than T_ext
+(d_p < T_ext), the whole window moves later by T_ext − d_p.
+
+Setting TAG_OFFSET
+------------------
+
+The tag lock puts grid sample 0 in the bundle at port clock
+E + 2 + TAG_OFFSET + LATENCY, where E is the first clock that samples the tag
+high, on average 0.5 clocks after the tag edge (timing engine section). For
+t_s to meet the switch at the mixer you need
+
+  TAG_OFFSET = d_p + d_P + 63 − 2.5 − LATENCY = d_p + 57.5 − LATENCY clocks,
+
+which is d_p + 47.5 with LATENCY = 10, rounded to the nearest clock. With
+d_p = T_ext = 3.2 µs (256 clocks) this is 304 clocks, inside the limit of
+390.
+
+Oscillators
+-----------
+
+Let INC₁ and INC₂ be the increments of the old and new harmonic for the link
+word in force, and ΔINC = INC₂ − INC₁. The demodulating phase is the
+integral of the increment about t_s. A launch in port clock c adds
+
+* INC₁ if c + 2 ≤ t_s,
+* INC₂ if c ≥ t_s,
+* INC₁ + ΔINC·(1 − a) for the launch that straddles t_s, with a = (t_s − c)/2
+  the part of its sample interval before t_s.
+
+The remodulating oscillator must produce P(c + T_x), the demodulating phase
+T_x later. Its carrier advance is therefore
+
+* INC₁·T_x/2 while c + T_x ≤ t_s,
+* INC₂·T_x/2 from the launch after the straddling one,
+* INC₁·T_x/2 + ΔINC·(c + T_x − t_s)/2 for the launches in between (the
+  ramp), the straddling launch included.
+
+The ramp rises by ΔINC per launch and starts with the fraction
+f₀ = (c₀ + T_x − t_s)/2 of the first ramp launch c₀. Launches lie two clocks
+apart, so a = frac(X/2) and f₀ = frac((T_x − X)/2) for X taken on any launch
+clock, and the engine forms both as soon as the turn is chosen.
+
+Each channel's remodulator changes to the armed loop phase on the first
+ramp launch. The residual phase of a cavity whose delay differs from the
+shared T_ext grows with the carrier's step, so the new loop phase must hold
+from the first launch whose carrier is above INC₁.
+
+Word arithmetic
+---------------
+
+The arithmetic divides once per word for an increment per unit harmonic and
+forms both harmonics from it by short shift-and-add passes, so the second
+harmonic costs no second division. With F = bits 29 to 0 of the word, G = 7
+guard bits, T_x as above (17-bit Q8.8 sum) and all divisions rounded down:
+
+=========  ===============================================  ===============================
+Value      Exact formula                                    Format
+=========  ===============================================  ===============================
+u          F·2¹¹⁺ᴳ / 78125                                   2⁻³⁹ turns per sample, 32 bits
+w          u·T_x / 2⁹                                        2⁻³⁹ turns, 40 bits
+INC_h      h·u / 2ᴳ, modulo 2³²                              2⁻³² turns per sample
+ADV_h      h·w / 2ᴳ, modulo 2³²                              2⁻³² turns
+=========  ===============================================  ===============================
+
+Each word forms INC and ADV for the harmonic in force and for HARMONIC_NEXT
+(or for h again when nothing is armed), with 7-bit passes over h. INC_h lies
+within one LSB below the first release's ⌊h·F·2¹¹/78125⌋, because u's
+truncation costs at most h·2⁻ᴳ < 0.61 LSB. The other values (T_g, R, D, L)
+keep the first release's formulas. All results must take effect within 80
+clocks of the word being read, the spacing of words at the fastest word rate.
+
+The straddle and the ramp start use a and f₀ to 12 bits, and the products
+ΔINC·(1 − a) and ΔINC·f₀ are formed with ΔINC of the word in force when the
+turn is chosen. The ramp then steps with the ΔINC of the word in force at
+each launch. Against the integral of the exact increments about the
+predicted t_s, each launch's step and carrier advance are then exact to
+2⁻¹²·|ΔINC| plus the first release's rounding and the change of ΔINC during
+the ramp, about 0.03° at Δh = 47. The timing engine section states the bound
+that its test applies.
+
+Comb and return resampler across the switch
+-------------------------------------------
+
+The comb's history was demodulated at the old harmonic, and expressed at the
+new one it differs by a phase that ramps by Δh turns across the turn, so the
+comb restarts at every switch. Let S₀ be the history index of the switch
+turn's grid sample 0.
+
+* For the 64 grid samples S₀ to S₀ + 63 the recursion reads zero in place of
+  y[n − 64]. The timing engine marks their fires with ``restart``.
+* The return resampler outputs zero for every output instant whose window
+  (``out_base`` − 2 to ``out_base`` + 3) holds a history index from S₀ − 64
+  to S₀ − 1, the turn mixed just before t_s. The timing engine marks those
+  output instants with ``out_zero``.
+
+Data older than S₀ − 64 is remodulated before t_s at the old harmonic, and
+data from S₀ on after it at the new one, so only these windows would mix the
+two. The direct path runs on throughout.
+
+The comb path therefore contributes nothing for about one turn and five grid
+samples, starting when the return resampler's window first reaches S₀ − 64,
+which is close to the ramp start. It then rebuilds as after a dsp reset that
+cleared the turn buffer at S₀: the first turn out of the comb is b·x and
+each later turn adds a·y of the turn before. The bit-exact model reproduces
+this transient.
+
+Timing bundle
+-------------
+
+The bundle gains three bits, and its two carrier words share one field,
+which saves 32 of its 122 bits in every copy of the fan-out tree.
+
+==============  ==================================================================
+Field           Value in port clock c
+==============  ==================================================================
+``increment``   in a launch clock (``phase``\[0\] = 0) the step of that launch; in
+                the other clocks the carrier advance of the launch in clock c + 1
+``restart``     with ``grid_fire``: the sample is one of S₀ to S₀ + 63
+``out_zero``    with ``out_strobe``: the output instant is to be zero
+``bank``        the loop phase bank in force, flipped in the clock before the
+                first ramp launch
+==============  ==================================================================
+
+The remodulator loads its offset on every clock from ``increment`` and the
+loop phase of the bank, and a launch uses the offset of the clock before, so
+it sees the advance. The oscillator is unchanged.
+
+Post-mortem record
+------------------
+
+The trip record gains three fields beside P, X and L.
+
+=====  =======  ==================================================================
+Name   Width    Content
+=====  =======  ==================================================================
+H      7 bits   harmonic number in force when the store froze
+N      16 bits  TURN_COUNT of the turn of the newest word whose index is a multiple
+                of 64, taken when that word is written
+S      16 bits  turn count of the last switch, 0 if none since the dsp reset
+=====  =======  ==================================================================
+
+A turn start found as in the post-mortem section that lies k turn starts
+before the newest one has the turn count N − k. Turns whose count is at
+least S (in modulo-2¹⁶ order) were taken at H, earlier ones at the harmonic
+before the switch, which you know from your own arm.
+
+Requests that meet
+------------------
+
+==================================================  =================================================
+Requests                                            Outcome
+==================================================  =================================================
+HARMONIC_NEXT write and the first flagged word      if the write is executed before the clock on which
+                                                    the word is read, the switch commits; otherwise
+                                                    the word finds nothing armed, the harmonic fault
+                                                    rises, and the arm stays until you cancel it
+Cancel and the first flagged word                   a cancel executed before the clock on which the
+                                                    word is read is accepted and the word then causes
+                                                    a harmonic fault; after it the cancel is refused
+                                                    and the switch runs
+Cancel and the switch itself                        refused; the switch completes
+HARMONIC_NEXT write during the switch               refused while armed or committed; accepted after
+                                                    the switch clears armed
+HARMONIC write and a clear of the trip              the trip level on the decode clock decides; a
+                                                    write that sees the trip still high is accepted
+LOOP_PHASE or LOOP_PHASE_NEXT write while armed     refused, so the bank that flips is the one that
+                                                    was armed
+Flagged word during a trip                          the switch runs; the drives stay at mid-scale
+dsp reset with a switch armed or committed          the switch is cleared and does not happen; the
+                                                    reset trips
+Flagged word lost to a CRC error                    the next flagged word is the first; the switch
+                                                    turn holds while it lies inside the lead window
+==================================================  =================================================
+
+Differences from the architecture
+---------------------------------
+
+* The architecture puts the switch at the first grid sample 0 far enough
+  after the first flagged word. The engine takes the first one whose ramp
+  start lies LATENCY + M clocks after the commit, because the ramp start
+  moves with T_x while the probe's switch moves with d_p. With d_p = T_ext
+  the lead window is then the same for every T_ext. A rule that counted from
+  the previous sample 0 instead would leave a window common to all T_ext and
+  f_rev narrower than the spacing of link words.
+* The increment and the carrier advance share one bundle field, because the
+  oscillator reads the increment only in launch clocks and the remodulator's
+  launch reads the advance of the clock before. The saving pays for the
+  flip-flops that the switch adds to the timing engine.
+* The harmonic fault is bit 8 of the fault registers, because bits 0 to 7
+  were taken.
+* The trip record carries the turn count of the newest turn beside that of
+  the switch, because the switch's turn count alone does not place it among
+  the stored turns.
