@@ -2,6 +2,7 @@
 
 #pragma once
 
+#include <array>
 #include <cstdint>
 
 namespace otfb {
@@ -17,7 +18,7 @@ struct channel_config_t {
   int32_t direct_gain = 0;    // Q2.16
   int32_t comb_feedback = 0;  // Q1.17
   int32_t comb_gain = 0;      // Q2.16
-  uint32_t loop_phase = 0;
+  std::array<uint32_t, 2> loop_phase{};  // per bank
 };
 
 namespace farrow {

@@ -184,12 +184,16 @@ void OtfbModel::clock(const OtfbModelInputs& in, OtfbModelOutputs& out) {
 
   // timing engine, ports during this clock
   timing_engineInputs timing_in;
-  timing_in.settings.harmonic = static_cast<uint8_t>(in.harmonic);
   timing_in.settings.external_delay = static_cast<uint16_t>(in.external_delay);
   timing_in.settings.tag_offset = static_cast<uint16_t>(in.tag_offset);
   timing_in.word_valid = in.word_valid;
   timing_in.word_frequency = in.word_frequency;
   timing_in.tag_async = in.tag_async;
+  timing_in.harmonic_request.hold = in.harmonic_hold;
+  timing_in.harmonic_request.write_harmonic = in.harmonic_write;
+  timing_in.harmonic_request.write_next = in.harmonic_next_write;
+  timing_in.harmonic_request.cancel = in.harmonic_cancel;
+  timing_in.harmonic_request.value = static_cast<uint8_t>(in.harmonic_value & 0x7F);
   // The engine model has no reset input, so a clock in reset shows the
   // reset state and leaves it there.
   timing_engineOutputs timing_out;
@@ -230,11 +234,23 @@ void OtfbModel::clock(const OtfbModelInputs& in, OtfbModelOutputs& out) {
   out.grid_fire = common.grid_fire;
   out.grid_frac = common.grid_frac;
   out.grid_index = common.grid_index;
+  out.restart = common.restart;
   out.out_strobe = common.out_strobe;
   out.out_base = common.out_base;
   out.out_mu = common.out_mu;
+  out.out_zero = common.out_zero;
+  out.bank = common.bank;
   out.increment = common.increment;
-  out.advance = common.advance;
+
+  const harmonic_status_t& harmonic = timing_out.harmonic_status;
+  out.harmonic = harmonic.harmonic;
+  out.harmonic_next = harmonic.harmonic_next;
+  out.harmonic_armed = harmonic.armed;
+  out.harmonic_committed = harmonic.committed;
+  out.harmonic_done = harmonic.done;
+  out.harmonic_fault = timing_out.harmonic_fault;
+  out.turn_count = harmonic.turn_count;
+  out.switch_turn = harmonic.switch_turn;
 }
 
 OtfbChannelTaps OtfbModel::taps(int channel) const {

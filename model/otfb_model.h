@@ -20,13 +20,19 @@ struct OtfbModelInputs {
   bool tag_async = false;
   bool trip = false;
 
-  uint32_t harmonic = 0;
+  // harmonic request of the register file
+  bool harmonic_hold = false;
+  bool harmonic_write = false;
+  bool harmonic_next_write = false;
+  bool harmonic_cancel = false;
+  uint32_t harmonic_value = 0;
+
   uint32_t external_delay = 0;
   uint32_t tag_offset = 0;
   std::array<int32_t, 8> direct_gain{};
   std::array<int32_t, 8> comb_feedback{};
   std::array<int32_t, 8> comb_gain{};
-  std::array<uint32_t, 8> loop_phase{};
+  std::array<std::array<uint32_t, 2>, 8> loop_phase{};  // per channel and bank
 };
 
 struct OtfbModelOutputs {
@@ -47,11 +53,23 @@ struct OtfbModelOutputs {
   bool grid_fire = false;
   uint32_t grid_frac = 0;
   uint32_t grid_index = 0;
+  bool restart = false;
   bool out_strobe = false;
   uint32_t out_base = 0;
   uint32_t out_mu = 0;
+  bool out_zero = false;
+  bool bank = false;
   uint32_t increment = 0;
-  uint32_t advance = 0;
+
+  // harmonic state of the timing engine
+  uint32_t harmonic = 0;
+  uint32_t harmonic_next = 0;
+  bool harmonic_armed = false;
+  bool harmonic_committed = false;
+  bool harmonic_done = false;
+  bool harmonic_fault = false;
+  uint32_t turn_count = 0;
+  uint32_t switch_turn = 0;
 };
 
 // Timing engine parameters as otfb_top sets them

@@ -57,7 +57,7 @@ void remodulator::clock(const remodulatorInputs& in, remodulatorOutputs& out) {
   const int64_t sum_q = saturate((comb.valid ? wrap(comb.q, 18) : s_.comb_q) + (direct.valid ? wrap(direct.q, 18) : s_.direct_q), 18);
 
   // I by cosine, then Q by sine
-  next.offset = in.timing.advance + in.loop_phase;
+  next.offset = in.timing.increment + in.loop_phase[in.timing.bank ? 1 : 0];
   next.stage[1] = launch;
   next.stage[2] = s_.stage[1] && wave_.out_valid;
   next.stage[3] = s_.stage[2];

@@ -16,7 +16,7 @@ struct remodulatorInputs {
   timing_t timing;
   iq_t comb_path;
   iq_t direct_path;
-  uint32_t loop_phase = 0;
+  std::array<uint32_t, 2> loop_phase{};  // per bank
 };
 
 struct remodulatorOutputs {

@@ -33,8 +33,14 @@ timing_t idle_bundle(int phase) {
 bool operator==(const timing_t& a, const timing_t& b) {
   return a.phase == b.phase && a.running == b.running && a.locked == b.locked &&
          a.grid_fire == b.grid_fire && a.grid_frac == b.grid_frac && a.grid_index == b.grid_index &&
-         a.out_strobe == b.out_strobe && a.out_base == b.out_base && a.out_mu == b.out_mu &&
-         a.increment == b.increment && a.advance == b.advance;
+         a.restart == b.restart && a.out_strobe == b.out_strobe && a.out_base == b.out_base &&
+         a.out_mu == b.out_mu && a.out_zero == b.out_zero && a.bank == b.bank && a.increment == b.increment;
+}
+
+bool operator==(const harmonic_status_t& a, const harmonic_status_t& b) {
+  return a.harmonic == b.harmonic && a.harmonic_next == b.harmonic_next && a.armed == b.armed &&
+         a.committed == b.committed && a.done == b.done && a.fault == b.fault && a.bank == b.bank &&
+         a.turn_count == b.turn_count && a.switch_turn == b.switch_turn;
 }
 
 bool operator==(const timing_status_t& a, const timing_status_t& b) {
@@ -103,7 +109,7 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   state_t n = s_;
 
   // Ports during this clock
-  const bool word_read = in.word_valid && s.ready && !s.busy;
+  const bool word_read = in.word_valid && s.ready && !s.busy && !in.harmonic_request.hold;
   out.word_read = word_read;
   for (auto& copy : out.timing) copy = s.tree.back();
   out.timing_common = s.tree.back();
@@ -113,6 +119,12 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   out.status.tag_fault = s.tag_fault;
   out.word_accepted = s.applying;
   out.tag_fault = s.tag_fault;
+  out.harmonic_status = harmonic_status_t{};
+  out.harmonic_status.harmonic = s.harmonic;
+  out.harmonic_fault = false;
+
+  // Harmonic in force
+  if (in.harmonic_request.write_harmonic) n.harmonic = in.harmonic_request.value & 0x7F;
 
   // Word intake and per-word arithmetic
   n.ready = true;
@@ -120,7 +132,7 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   if (word_read) {
     n.busy = true;
     n.step = 0;
-    n.computing = compute_ratios(in.word_frequency, in.settings.harmonic, in.settings.external_delay,
+    n.computing = compute_ratios(in.word_frequency, s.harmonic, in.settings.external_delay,
                               fixed_delay_, carrier_delay_, group_delay_);
   } else if (s.busy) {
     n.step = s.step + 1;
@@ -145,8 +157,6 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
     n.running = true;
     n.ratio = s.result.ratio;
     n.delay = s.result.delay;
-    n.increment = s.result.increment;
-    n.advance = s.result.advance;
   }
 
   // Trim and period step
@@ -275,8 +285,14 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   // Grid pipe to the relabel point
   n.pipe[0] = slot_t{s.running, fire, uint16_t(s.grid_time >> 16), s.raw_index};
   for (int i = 1; i < kRelabelStages; ++i) n.pipe[i] = s.pipe[i - 1];
-  for (int i = kRelabelStages; i > 0; --i) n.apply_chain[i] = s.apply_chain[i - 1];
+  for (int i = kRelabelStages - 1; i > 0; --i) n.apply_chain[i] = s.apply_chain[i - 1];
   n.apply_chain[0] = s.applying;
+
+  // Carrier words at the bundle's pace
+  if (s.apply_chain[kRelabelStages - 1]) {
+    n.increment = s.result.increment;
+    n.advance = s.result.advance;
+  }
 
   // Label and assemble the bundle
   const slot_t& slot = s.pipe[kRelabelStages - 1];
@@ -307,10 +323,7 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
     n.source.out_base = ((s.slipped_position >> 18) + s.label_offset) & 511;
     n.source.out_mu = s.slipped_position & 0x3FFFF;
   }
-  if (s.apply_chain[kRelabelStages]) {
-    n.source.increment = s.increment;
-    n.source.advance = s.advance;
-  }
+  n.source.increment = (s.source.phase & 1) ? s.increment : s.advance;
 
   // Fan-out levels
   n.tree[0] = s.source;

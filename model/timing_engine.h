@@ -12,10 +12,32 @@ constexpr int kChannels = 8;
 
 // Mirrors of the otfb_pkg structs the engine uses
 struct timing_config_t {
-  uint8_t harmonic = 0;         // h, 7 bits
   uint16_t external_delay = 0;  // Q8.8 clocks
   uint16_t tag_offset = 0;      // clocks
 };
+
+struct harmonic_request_t {
+  bool hold = false;
+  bool write_harmonic = false;
+  bool write_next = false;
+  bool cancel = false;
+  uint8_t value = 0;  // 7 bits
+};
+
+struct harmonic_status_t {
+  uint8_t harmonic = 0;
+  uint8_t harmonic_next = 0;
+  bool armed = false;
+  bool committed = false;
+  bool done = false;
+  bool fault = false;
+  bool bank = false;
+  uint16_t turn_count = 0;
+  uint16_t switch_turn = 0;
+};
+
+bool operator==(const harmonic_status_t& a, const harmonic_status_t& b);
+inline bool operator!=(const harmonic_status_t& a, const harmonic_status_t& b) { return !(a == b); }
 
 struct timing_t {
   uint8_t phase = 0;
@@ -24,11 +46,13 @@ struct timing_t {
   bool grid_fire = false;
   uint16_t grid_frac = 0;
   uint16_t grid_index = 0;  // 9 bits
+  bool restart = false;
   bool out_strobe = false;
   uint16_t out_base = 0;    // 9 bits
   uint32_t out_mu = 0;      // Q0.18
-  uint32_t increment = 0;
-  uint32_t advance = 0;
+  bool out_zero = false;
+  bool bank = false;
+  uint32_t increment = 0;   // step in launch clocks, carrier advance between
 };
 
 bool operator==(const timing_t& a, const timing_t& b);
@@ -53,6 +77,7 @@ struct timing_engineInputs {
   bool word_valid = false;
   uint32_t word_frequency = 0;
   bool tag_async = false;
+  harmonic_request_t harmonic_request;
 };
 
 struct timing_engineOutputs {
@@ -62,6 +87,8 @@ struct timing_engineOutputs {
   timing_status_t status;
   bool word_accepted = false;
   bool tag_fault = false;
+  harmonic_status_t harmonic_status;
+  bool harmonic_fault = false;
 };
 
 // Results of the per-word arithmetic, by their exact formulas
@@ -124,6 +151,7 @@ class timing_engine {
     uint32_t advance = 0;
     uint32_t frequency = 0;
     uint16_t words_accepted = 0;
+    uint8_t harmonic = 0;
 
     // accumulator and trim loop
     std::array<bool, 5> trim_step{};  // [1..4]
@@ -181,7 +209,7 @@ class timing_engine {
 
     // bundle
     std::array<slot_t, kRelabelStages> pipe{};
-    std::array<bool, kRelabelStages + 1> apply_chain{};
+    std::array<bool, kRelabelStages> apply_chain{};
     timing_t source;
     bool relabel_pending = false;
     uint16_t relabel_target = 0;

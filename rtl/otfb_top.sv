@@ -140,7 +140,13 @@ module otfb_top
   timing_status_t timing_status;
   logic           word_accepted;
   logic           tag_fault;
-  timing_config_t timing_config;
+  timing_config_t    timing_config;
+  harmonic_request_t harmonic_request;
+  // The guard and the register file take the harmonic state in a later step.
+  /* verilator lint_off UNUSEDSIGNAL */
+  harmonic_status_t  harmonic_status;
+  logic              harmonic_fault;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   link_receiver link (
     .clk(link_clk), .rst(link_rst), .link_data, .link_frame,
@@ -164,6 +170,7 @@ module otfb_top
   ) timing_unit (
     .clk(dsp_clk), .rst(dsp_rst), .settings(timing_config),
     .word_valid, .word_frequency, .word_read, .tag_async(tag),
+    .harmonic_request, .harmonic_status, .harmonic_fault,
     .timing, .timing_common, .status(engine_status), .word_accepted, .tag_fault);
 
   // The two status halves fill disjoint fields and leave the rest at zero.
@@ -277,7 +284,7 @@ module otfb_top
     .eth_tx_clk, .eth_tx_rst,
     .request_valid, .request_ready, .request_write, .request_address, .request_data,
     .response_valid, .response_status, .response_data,
-    .dsp_clk, .dsp_rst, .timing_config, .channel_config, .timing_status, .adc_status,
+    .dsp_clk, .dsp_rst, .timing_config, .harmonic_request, .channel_config, .timing_status, .adc_status,
     .guard_clk, .guard_rst, .host_trip, .dsp_reset_request, .adc_reset_request,
     .link_reset_request, .trip_clear, .trip_clear_count, .trip_clear_refused,
     .guard_status, .fault_present, .fault_latched, .trip_count);

@@ -19,6 +19,7 @@ module register_file
   input  logic              dsp_clk,
   input  logic              dsp_rst,
   output timing_config_t    timing_config,
+  output harmonic_request_t harmonic_request,
   output channel_config_t   channel_config [CHANNELS],
   input  timing_status_t    timing_status,
   input  logic [31:0]       adc_status,
@@ -218,7 +219,7 @@ module register_file
     decoded_read   = '0;
     if (!channel_hit) begin
       case (dsp_access_address)
-        HARMONIC_ADDRESS:        decoded_read = 32'(timing_config.harmonic);
+        HARMONIC_ADDRESS:        decoded_read = 32'(harmonic);
         EXTERNAL_DELAY_ADDRESS:  decoded_read = 32'(timing_config.external_delay);
         TAG_OFFSET_ADDRESS:      decoded_read = 32'(timing_config.tag_offset);
         WORDS_ACCEPTED_ADDRESS:  decoded_read = 32'(timing_status.words_accepted);
@@ -281,7 +282,7 @@ module register_file
         2'd0: field_read[c] <= 32'(settings[c].direct_gain);
         2'd1: field_read[c] <= 32'(settings[c].comb_feedback);
         2'd2: field_read[c] <= 32'(settings[c].comb_gain);
-        2'd3: field_read[c] <= settings[c].loop_phase;
+        2'd3: field_read[c] <= settings[c].loop_phase[0];
       endcase
       for (int f = 0; f < 4; f++)
         write_select[f] <= dsp_access_write && channel_hit && channel_number == 3'(c)
@@ -294,16 +295,29 @@ module register_file
         if (write_select[0]) settings[c].direct_gain   <= dsp_access_data[17:0];
         if (write_select[1]) settings[c].comb_feedback <= dsp_access_data[17:0];
         if (write_select[2]) settings[c].comb_gain     <= dsp_access_data[17:0];
-        if (write_select[3]) settings[c].loop_phase    <= dsp_access_data;
+        if (write_select[3]) settings[c].loop_phase[0] <= dsp_access_data;
       end
 
     assign channel_config[c] = settings[c];
   end
 
+  logic [6:0] harmonic;
+
+  always_ff @(posedge dsp_clk or posedge dsp_rst)
+    if (dsp_rst) harmonic <= '0;
+    else if (dsp_access && harmonic_select) harmonic <= dsp_access_data[6:0];
+
+  // Pass the HARMONIC write to the timing engine, which takes no word meanwhile
+  always_comb begin
+    harmonic_request                = '0;
+    harmonic_request.hold           = harmonic_select;
+    harmonic_request.write_harmonic = dsp_access && harmonic_select;
+    harmonic_request.value          = dsp_access_data[6:0];
+  end
+
   always_ff @(posedge dsp_clk or posedge dsp_rst)
     if (dsp_rst) timing_config <= '0;
     else if (dsp_access) begin
-      if (harmonic_select)       timing_config.harmonic       <= dsp_access_data[6:0];
       if (external_delay_select) timing_config.external_delay <= dsp_access_data[15:0];
       if (tag_offset_select)     timing_config.tag_offset     <= dsp_access_data[15:0];
     end

@@ -8,7 +8,7 @@ module remodulator
   input  timing_t              timing,
   input  iq_t                  comb_path,
   input  iq_t                  direct_path,
-  input  phase_t               loop_phase,
+  input  phase_t [1:0]         loop_phase,
   output logic                 dac_valid,
   output logic [DAC_WIDTH-1:0] dac_code
 );
@@ -22,7 +22,7 @@ module remodulator
   sample_t wave;
 
   always_ff @(posedge clk)
-    offset <= timing.advance + loop_phase;
+    offset <= timing.increment + loop_phase[timing.bank];
 
   oscillator osc (
     .clk,

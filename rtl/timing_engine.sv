@@ -9,18 +9,23 @@ module timing_engine
   parameter int          RETURN_LEAD   = 24,           // clocks
   parameter int          FANOUT_STAGES = 2
 ) (
-  input  logic           clk,
-  input  logic           rst,
-  input  timing_config_t settings,
-  input  logic           word_valid,
-  input  logic [31:0]    word_frequency,
-  output logic           word_read,
-  input  logic           tag_async,
-  output timing_t        timing [CHANNELS],
-  output timing_t        timing_common,
-  output timing_status_t status,
-  output logic           word_accepted,
-  output logic           tag_fault
+  input  logic              clk,
+  input  logic              rst,
+  input  timing_config_t    settings,
+  input  logic              word_valid,
+  input  logic [31:0]       word_frequency,
+  output logic              word_read,
+  input  logic              tag_async,
+  // verilator lint_off UNUSEDSIGNAL
+  input  harmonic_request_t harmonic_request,
+  // verilator lint_on UNUSEDSIGNAL
+  output harmonic_status_t  harmonic_status,
+  output logic              harmonic_fault,
+  output timing_t           timing [CHANNELS],
+  output timing_t           timing_common,
+  output timing_status_t    status,
+  output logic              word_accepted,
+  output logic              tag_fault
 );
 
   // The bundle trails the accumulator by RELABEL_STAGES so that the first tag
@@ -51,7 +56,14 @@ module timing_engine
     if (rst) ready <= 1'b0;
     else     ready <= 1'b1;
 
-  assign word_read = word_valid && ready && !ratio_busy;
+  assign word_read = word_valid && ready && !ratio_busy && !harmonic_request.hold;
+
+  // Hold the harmonic in force
+  logic [6:0] harmonic;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                                  harmonic <= '0;
+    else if (harmonic_request.write_harmonic) harmonic <= harmonic_request.value;
 
   timing_ratio #(
     .FIXED_DELAY   (FIXED_DELAY),
@@ -62,7 +74,7 @@ module timing_engine
     .rst            (rst),
     .start          (word_read),
     .frequency      (word_frequency[29:0]),
-    .harmonic       (settings.harmonic),
+    .harmonic       (harmonic),
     .external_delay (settings.external_delay),
     .busy           (ratio_busy),
     .done           (ratio_done),
@@ -113,21 +125,16 @@ module timing_engine
   logic        running;
   logic [17:0] ratio;
   logic [26:0] delay;
-  logic [31:0] increment, advance;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      running   <= 1'b0;
-      ratio     <= '0;
-      delay     <= '0;
-      increment <= '0;
-      advance   <= '0;
+      running <= 1'b0;
+      ratio   <= '0;
+      delay   <= '0;
     end else if (applying) begin
-      running   <= 1'b1;
-      ratio     <= new_ratio;
-      delay     <= new_delay;
-      increment <= new_increment;
-      advance   <= new_advance;
+      running <= 1'b1;
+      ratio   <= new_ratio;
+      delay   <= new_delay;
     end
 
   // Trim the period, limited to the window of the period in force
@@ -442,7 +449,7 @@ module timing_engine
   } slot_t;
 
   slot_t                 pipe [RELABEL_STAGES];
-  logic [RELABEL_STAGES:0] apply_chain;
+  logic [RELABEL_STAGES-1:0] apply_chain;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -451,7 +458,20 @@ module timing_engine
     end else begin
       pipe[0] <= {running, fire, grid_time[31:16], raw_index};
       for (int i = 1; i < RELABEL_STAGES; i++) pipe[i] <= pipe[i-1];
-      apply_chain <= {apply_chain[RELABEL_STAGES-1:0], applying};
+      apply_chain <= {apply_chain[RELABEL_STAGES-2:0], applying};
+    end
+
+  // Take the carrier words at the bundle's pace. The unit holds them until
+  // the next word's division, which starts no earlier than this.
+  logic [31:0] increment, advance;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      increment <= '0;
+      advance   <= '0;
+    end else if (apply_chain[RELABEL_STAGES-1]) begin
+      increment <= new_increment;
+      advance   <= new_advance;
     end
 
   slot_t slot;
@@ -508,10 +528,9 @@ module timing_engine
         source.out_mu   <= slipped_position[17:0];
       end
 
-      if (apply_chain[RELABEL_STAGES]) begin
-        source.increment <= increment;
-        source.advance   <= advance;
-      end
+      // The oscillator reads the increment in launch clocks and the remodulator
+      // latches the advance in the clock before, so one field carries both.
+      source.increment <= source.phase[0] ? increment : advance;
     end
 
   // Fan the bundle out through a registered tree
@@ -547,6 +566,14 @@ module timing_engine
   end
 
   assign timing_common = tree[FANOUT_STAGES].copy[CHANNELS].node;
+
+  // Report the harmonic state
+  always_comb begin
+    harmonic_status          = '0;
+    harmonic_status.harmonic = harmonic;
+  end
+
+  assign harmonic_fault = 1'b0;
 
   // Report status
   always_comb begin

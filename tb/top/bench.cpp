@@ -243,15 +243,17 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
     const otfb::OtfbModelOutputs& m = outputs;
     if (m.phase != o.phase || m.running != o.running || m.locked != o.locked || m.grid_fire != o.grid_fire ||
         m.grid_frac != o.grid_frac || m.grid_index != o.grid_index || m.out_strobe != o.out_strobe ||
-        m.out_base != o.out_base || m.out_mu != o.out_mu || m.increment != o.increment || m.advance != o.advance ||
-        m.tag_fault != o.tag_fault) {
+        m.out_base != o.out_base || m.out_mu != o.out_mu || m.increment != o.increment || m.restart != o.restart ||
+        m.out_zero != o.out_zero || m.bank != o.bank || m.tag_fault != o.tag_fault) {
       if (timing_mismatches_++ < 5)
         fail_now("timing bundle equals the model",
                  format("cycle %llu (design/model): phase %u/%u fire %d/%d frac %u/%u index %u/%u strobe %d/%d base %u/%u "
-                        "mu %u/%u increment %08x/%08x advance %08x/%08x running %d/%d locked %d/%d tag fault %d/%d",
+                        "mu %u/%u increment %08x/%08x restart %d/%d zero %d/%d bank %d/%d running %d/%d locked %d/%d "
+                        "tag fault %d/%d",
                         (unsigned long long)cycle, o.phase, m.phase, o.grid_fire, m.grid_fire, o.grid_frac, m.grid_frac,
                         o.grid_index, m.grid_index, o.out_strobe, m.out_strobe, o.out_base, m.out_base, o.out_mu, m.out_mu,
-                        o.increment, m.increment, o.advance, m.advance, o.running, m.running, o.locked, m.locked, o.tag_fault,
+                        o.increment, m.increment, o.restart, m.restart, o.out_zero, m.out_zero, o.bank, m.bank, o.running,
+                        m.running, o.locked, m.locked, o.tag_fault,
                         m.tag_fault));
     }
     timing_compared_++;
@@ -1780,11 +1782,13 @@ bool Bench::read_expected(const Operation& op, uint32_t value, const Transaction
     uint32_t expected = settings.count(a) ? settings[a] : 0;
     // the model runs on the settings at the register file's outputs
     const otfb::OtfbModelInputs& m = previous_.inputs;
-    uint32_t model = a == reg::harmonic ? m.harmonic : a == reg::external_delay ? m.external_delay : a == reg::tag_offset ? m.tag_offset : 0;
+    // HARMONIC is held in the timing engine
+    const uint32_t harmonic = model_history_.empty() ? 0 : model_history_.back().second.harmonic;
+    uint32_t model = a == reg::harmonic ? harmonic : a == reg::external_delay ? m.external_delay : a == reg::tag_offset ? m.tag_offset : 0;
     if (a >= reg::channel_base) {
       int c = static_cast<int>((a - reg::channel_base) / 16);
       int field = static_cast<int>(a & 15);
-      model = field == 0 ? m.direct_gain[c] : field == 1 ? m.comb_feedback[c] : field == 2 ? m.comb_gain[c] : m.loop_phase[c];
+      model = field == 0 ? m.direct_gain[c] : field == 1 ? m.comb_feedback[c] : field == 2 ? m.comb_gain[c] : m.loop_phase[c][0];
     }
     why = format("written %08x, model input %08x", expected, model);
     return value == expected && (!model_check_ || value == model);

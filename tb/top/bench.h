@@ -108,8 +108,8 @@ class Bench {
     uint32_t phase = 0;
     bool running = false, locked = false, grid_fire = false;
     uint32_t grid_frac = 0, grid_index = 0;
-    bool out_strobe = false;
-    uint32_t out_base = 0, out_mu = 0, increment = 0, advance = 0;
+    bool restart = false, out_strobe = false, out_zero = false, bank = false;
+    uint32_t out_base = 0, out_mu = 0, increment = 0;
     bool tag_fault = true;
   };
   void dsp_observe(int64_t now, const Observation& observation, bool midscale);

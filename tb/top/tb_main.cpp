@@ -48,8 +48,8 @@ extern "C" long long tb_source_next(int source, long long now, int* pins) {
 
 extern "C" void tb_dsp_cycle(long long now, svBit rst, svBit adc_valid, const svBitVecVal* adc_sample, svBit word_valid,
                              svBit word_read, const svBitVecVal* word_sequence, const svBitVecVal* word_frequency,
-                             svBit tag_sampled, const svBitVecVal* timing_config, const svBitVecVal* channel_config,
-                             svBit trip_sampled) {
+                             svBit tag_sampled, const svBitVecVal* timing_config, const svBitVecVal* harmonic_request,
+                             const svBitVecVal* channel_config, svBit trip_sampled) {
   Bench::DspSample s;
   s.rst = rst;
   s.inputs.adc_valid = adc_valid;
@@ -59,37 +59,46 @@ extern "C" void tb_dsp_cycle(long long now, svBit rst, svBit adc_valid, const sv
   s.word_sequence = static_cast<uint16_t>(bits(word_sequence, 0, 16));
   s.inputs.word_frequency = bits(word_frequency, 0, 32);
 
-  // timing_config_t: harmonic [38:32], external_delay [31:16], tag_offset [15:0]
-  s.inputs.harmonic = bits(timing_config, 32, 7);
+  // timing_config_t: external_delay [31:16], tag_offset [15:0]
   s.inputs.external_delay = bits(timing_config, 16, 16);
   s.inputs.tag_offset = bits(timing_config, 0, 16);
 
-  // channel_config_t: direct_gain [85:68], comb_feedback [67:50], comb_gain [49:32], loop_phase [31:0]
+  // harmonic_request_t: hold [10], write_harmonic [9], write_next [8], cancel [7], value [6:0]
+  s.inputs.harmonic_hold = bits(harmonic_request, 10, 1);
+  s.inputs.harmonic_write = bits(harmonic_request, 9, 1);
+  s.inputs.harmonic_next_write = bits(harmonic_request, 8, 1);
+  s.inputs.harmonic_cancel = bits(harmonic_request, 7, 1);
+  s.inputs.harmonic_value = bits(harmonic_request, 0, 7);
+
+  // channel_config_t: direct_gain [117:100], comb_feedback [99:82], comb_gain [81:64], loop_phase [63:0] by bank
   for (int c = 0; c < 8; c++) {
-    int base = 86 * c;
-    s.inputs.direct_gain[c] = signed_bits(channel_config, base + 68, 18);
-    s.inputs.comb_feedback[c] = signed_bits(channel_config, base + 50, 18);
-    s.inputs.comb_gain[c] = signed_bits(channel_config, base + 32, 18);
-    s.inputs.loop_phase[c] = bits(channel_config, base, 32);
+    int base = 118 * c;
+    s.inputs.direct_gain[c] = signed_bits(channel_config, base + 100, 18);
+    s.inputs.comb_feedback[c] = signed_bits(channel_config, base + 82, 18);
+    s.inputs.comb_gain[c] = signed_bits(channel_config, base + 64, 18);
+    s.inputs.loop_phase[c][1] = bits(channel_config, base + 32, 32);
+    s.inputs.loop_phase[c][0] = bits(channel_config, base, 32);
   }
   bench->dsp_cycle(now, s, tag_sampled, trip_sampled);
 }
 
-// timing_t: phase [121:120], running [119], locked [118], grid_fire [117], grid_frac [116:101],
-// grid_index [100:92], out_strobe [91], out_base [90:82], out_mu [81:64], increment [63:32], advance [31:0]
+// timing_t: phase [92:91], running [90], locked [89], grid_fire [88], grid_frac [87:72], grid_index [71:63],
+// restart [62], out_strobe [61], out_base [60:52], out_mu [51:34], out_zero [33], bank [32], increment [31:0]
 extern "C" void tb_dsp_observe(long long now, const svBitVecVal* timing, svBit tag_fault, svBit midscale) {
   Bench::Observation o;
-  o.phase = bits(timing, 120, 2);
-  o.running = bits(timing, 119, 1);
-  o.locked = bits(timing, 118, 1);
-  o.grid_fire = bits(timing, 117, 1);
-  o.grid_frac = bits(timing, 101, 16);
-  o.grid_index = bits(timing, 92, 9);
-  o.out_strobe = bits(timing, 91, 1);
-  o.out_base = bits(timing, 82, 9);
-  o.out_mu = bits(timing, 64, 18);
-  o.increment = bits(timing, 32, 32);
-  o.advance = bits(timing, 0, 32);
+  o.phase = bits(timing, 91, 2);
+  o.running = bits(timing, 90, 1);
+  o.locked = bits(timing, 89, 1);
+  o.grid_fire = bits(timing, 88, 1);
+  o.grid_frac = bits(timing, 72, 16);
+  o.grid_index = bits(timing, 63, 9);
+  o.restart = bits(timing, 62, 1);
+  o.out_strobe = bits(timing, 61, 1);
+  o.out_base = bits(timing, 52, 9);
+  o.out_mu = bits(timing, 34, 18);
+  o.out_zero = bits(timing, 33, 1);
+  o.bank = bits(timing, 32, 1);
+  o.increment = bits(timing, 0, 32);
   o.tag_fault = tag_fault;
   bench->dsp_observe(now, o, midscale);
 }

@@ -14,6 +14,7 @@
 `define TB_WORD_SEQUENCE   dut.word_sequence
 `define TB_WORD_FREQUENCY  dut.word_frequency
 `define TB_TIMING_CONFIG   dut.timing_config
+`define TB_HARMONIC_REQUEST dut.harmonic_request
 `define TB_CHANNEL_CONFIG  dut.channel_config
 `define TB_TIMING          dut.timing_common
 `define TB_TAG_FAULT       dut.tag_fault

@@ -13,10 +13,10 @@ module tb_top;
   import "DPI-C" function void tb_dsp_cycle(
     input longint now, input bit rst, input bit adc_valid, input bit [111:0] adc_sample,
     input bit word_valid, input bit word_read, input bit [15:0] word_sequence, input bit [31:0] word_frequency,
-    input bit tag_sampled, input bit [38:0] timing_config, input bit [687:0] channel_config,
-    input bit trip_sampled);
+    input bit tag_sampled, input bit [31:0] timing_config, input bit [10:0] harmonic_request,
+    input bit [943:0] channel_config, input bit trip_sampled);
   import "DPI-C" function void tb_dsp_observe(
-    input longint now, input bit [121:0] timing, input bit tag_fault, input bit midscale);
+    input longint now, input bit [92:0] timing, input bit tag_fault, input bit midscale);
   import "DPI-C" function void tb_channel_taps(
     input longint now, input bit demod_valid, input int demod_sample, input bit [36:0] decim, input bit [36:0] grid,
     input int grid_index, input bit read_enable, input int read_index, input bit [36:0] read_data, input bit [36:0] direct, input bit [36:0] back,
@@ -149,18 +149,18 @@ module tb_top;
   // dsp-side crossing outputs, seen between edges so that they hold the
   // values that the next rising edge samples
   logic [111:0] adc_sample_bits;
-  logic [687:0] channel_config_bits;
+  logic [943:0] channel_config_bits;
 
   always_comb
     for (int c = 0; c < CHANNELS; c++) begin
       adc_sample_bits[14*c +: 14] = `TB_ADC_SAMPLE[c];
-      channel_config_bits[86*c +: 86] = `TB_CHANNEL_CONFIG[c];
+      channel_config_bits[118*c +: 118] = `TB_CHANNEL_CONFIG[c];
     end
 
   always @(negedge `TB_DSP_CLK) begin
     tb_dsp_cycle($time, `TB_DSP_RST, `TB_ADC_VALID, adc_sample_bits,
                  `TB_WORD_VALID, `TB_WORD_READ, `TB_WORD_SEQUENCE, `TB_WORD_FREQUENCY,
-                 `TB_TAG_SAMPLED, `TB_TIMING_CONFIG, channel_config_bits, `TB_TRIP_SAMPLED);
+                 `TB_TAG_SAMPLED, `TB_TIMING_CONFIG, `TB_HARMONIC_REQUEST, channel_config_bits, `TB_TRIP_SAMPLED);
     tb_dsp_observe($time, `TB_TIMING, `TB_TAG_FAULT, `TB_MIDSCALE);
     tb_channel_taps($time, `TB_TAP_DEMOD_VALID, int'($signed(`TB_TAP_DEMOD_SAMPLE)), `TB_TAP_DECIM, `TB_TAP_GRID,
                     int'(`TB_TAP_GRID_INDEX), `TB_TAP_READ_ENABLE, int'(`TB_TAP_READ_INDEX), `TB_TAP_READ, `TB_TAP_DIRECT, `TB_TAP_BACK,

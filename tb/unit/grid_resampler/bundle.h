@@ -32,19 +32,21 @@ inline int32_t signed_bits(uint64_t value, int width) {
   return static_cast<int32_t>(static_cast<int64_t>((value ^ sign)) - static_cast<int64_t>(sign));
 }
 
-// timing_t, 122 bits, first field at the top
+// timing_t, 93 bits, first field at the top
 inline void pack_timing(uint32_t* words, const otfb::timing_t& t) {
-  put_bits(words, 120, 2, t.phase);
-  put_bits(words, 119, 1, t.running);
-  put_bits(words, 118, 1, t.locked);
-  put_bits(words, 117, 1, t.grid_fire);
-  put_bits(words, 101, 16, t.grid_frac);
-  put_bits(words, 92, 9, t.grid_index);
-  put_bits(words, 91, 1, t.out_strobe);
-  put_bits(words, 82, 9, t.out_base);
-  put_bits(words, 64, 18, t.out_mu);
-  put_bits(words, 32, 32, t.increment);
-  put_bits(words, 0, 32, t.advance);
+  put_bits(words, 91, 2, t.phase);
+  put_bits(words, 90, 1, t.running);
+  put_bits(words, 89, 1, t.locked);
+  put_bits(words, 88, 1, t.grid_fire);
+  put_bits(words, 72, 16, t.grid_frac);
+  put_bits(words, 63, 9, t.grid_index);
+  put_bits(words, 62, 1, t.restart);
+  put_bits(words, 61, 1, t.out_strobe);
+  put_bits(words, 52, 9, t.out_base);
+  put_bits(words, 34, 18, t.out_mu);
+  put_bits(words, 33, 1, t.out_zero);
+  put_bits(words, 32, 1, t.bank);
+  put_bits(words, 0, 32, t.increment);
 }
 
 // iq_t, 37 bits
@@ -61,12 +63,13 @@ inline otfb::iq_t unpack_iq(uint64_t word) {
   return s;
 }
 
-// channel_config_t, 86 bits
+// channel_config_t, 118 bits
 inline void pack_settings(uint32_t* words, const otfb::channel_config_t& c) {
-  put_bits(words, 68, 18, static_cast<uint32_t>(c.direct_gain) & 0x3FFFF);
-  put_bits(words, 50, 18, static_cast<uint32_t>(c.comb_feedback) & 0x3FFFF);
-  put_bits(words, 32, 18, static_cast<uint32_t>(c.comb_gain) & 0x3FFFF);
-  put_bits(words, 0, 32, c.loop_phase);
+  put_bits(words, 100, 18, static_cast<uint32_t>(c.direct_gain) & 0x3FFFF);
+  put_bits(words, 82, 18, static_cast<uint32_t>(c.comb_feedback) & 0x3FFFF);
+  put_bits(words, 64, 18, static_cast<uint32_t>(c.comb_gain) & 0x3FFFF);
+  put_bits(words, 32, 32, c.loop_phase[1]);
+  put_bits(words, 0, 32, c.loop_phase[0]);
 }
 
 }  // namespace otfb_tb

@@ -49,6 +49,7 @@ module tb_register_file;
   logic [2:0]      response_status;
   logic [31:0]     response_data;
   timing_config_t  timing_config;
+  harmonic_request_t harmonic_request;
   channel_config_t channel_config [CHANNELS];
   timing_status_t  timing_status;
   logic [31:0]     adc_status;
@@ -219,7 +220,7 @@ module tb_register_file;
     expect_read(16'h1000, 32'h0000_004D, "harmonic");
     expect_read(16'h1001, 32'h0000_1234, "external delay");
     expect_read(16'h1002, 32'h0000_0156, "tag offset");
-    check(timing_config.harmonic == 7'h4D && timing_config.external_delay == 16'h1234
+    check(dut.harmonic == 7'h4D && timing_config.external_delay == 16'h1234
           && timing_config.tag_offset == 16'h0156, "timing settings reach the timing engine");
 
     // tag offset limit
@@ -253,7 +254,7 @@ module tb_register_file;
       check(channel_config[c].direct_gain   == expected[c][0][17:0]
             && channel_config[c].comb_feedback == expected[c][1][17:0]
             && channel_config[c].comb_gain     == expected[c][2][17:0]
-            && channel_config[c].loop_phase    == expected[c][3],
+            && channel_config[c].loop_phase[0] == expected[c][3],
             $sformatf("channel %0d settings reach the channel", c));
     end
 

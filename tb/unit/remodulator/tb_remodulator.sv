@@ -24,14 +24,17 @@ module tb_remodulator
   output logic [13:0] chain_code
 );
 
-  timing_t timing;
+  timing_t      timing;
+  phase_t [1:0] loop_phases;
 
+  // carry the increment in launch clocks and the advance between them
   always_comb begin
     timing           = '0;
     timing.phase     = phase;
-    timing.increment = increment;
-    timing.advance   = advance;
+    timing.increment = phase[0] ? advance : increment;
   end
+
+  assign loop_phases = {32'd0, loop_phase};
 
   // unit alone
   iq_t comb_path;
@@ -40,7 +43,7 @@ module tb_remodulator
   assign comb_path   = '{valid: comb_valid, i: comb_i, q: comb_q};
   assign direct_path = '{valid: direct_valid, i: direct_i, q: direct_q};
 
-  remodulator dut (.*);
+  remodulator dut (.*, .loop_phase(loop_phases));
 
   // pass-through chain with the comb path idle
   logic    mixed_valid;
@@ -86,7 +89,7 @@ module tb_remodulator
     .timing,
     .comb_path('0),
     .direct_path(direct),
-    .loop_phase,
+    .loop_phase(loop_phases),
     .dac_valid(chain_valid),
     .dac_code(chain_code)
   );

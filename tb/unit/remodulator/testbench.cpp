@@ -72,8 +72,7 @@ struct Bench {
 
     otfb::timing_t timing;
     timing.phase = static_cast<uint8_t>(phase);
-    timing.increment = s.increment;
-    timing.advance = s.advance;
+    timing.increment = (phase & 1) ? s.advance : s.increment;
 
     // unit alone
     otfb::remodulatorInputs alone;
@@ -81,7 +80,7 @@ struct Bench {
     alone.timing = timing;
     alone.comb_path = s.comb;
     alone.direct_path = s.direct;
-    alone.loop_phase = s.loop_phase;
+    alone.loop_phase = {s.loop_phase, 0};
     otfb::remodulatorOutputs expected;
     model.clock(alone, expected);
 
@@ -105,7 +104,7 @@ struct Bench {
     remod_in.rst = s.rst;
     remod_in.timing = timing;
     remod_in.direct_path = gain_out.out;
-    remod_in.loop_phase = s.loop_phase;
+    remod_in.loop_phase = {s.loop_phase, 0};
     demod.clock(demod_in, demod_out);
     decim.clock(decim_in, decim_out);
     gain.clock(gain_in, gain_out);
@@ -185,7 +184,7 @@ int main(int argc, char** argv) {
     s.direct = random_word(random, (phase & 1) == direct_parity && random.range(0, 50) != 0);
 
     // the offset register runs through reset
-    offset_history.push_back(s.advance + s.loop_phase);
+    offset_history.push_back(((bench->phase & 1) ? s.advance : s.increment) + s.loop_phase);
     if (offset_history.size() > 16) offset_history.pop_front();
     if (s.rst) {
       common = 0;

@@ -12,6 +12,9 @@ module four_state;
   logic [31:0]    word_frequency;
   logic           word_read;
   logic           tag_async = 1'b0;
+  harmonic_request_t harmonic_request = '0;
+  harmonic_status_t  harmonic_status;
+  logic              harmonic_fault;
   timing_t        timing [CHANNELS];
   timing_t        timing_common;
   timing_status_t status;
@@ -30,7 +33,7 @@ module four_state;
   // Count unknown bits on every output after the first reset
   always @(negedge clk) begin
     if ($isunknown(timing_common) || $isunknown(status) || $isunknown(word_read) || $isunknown(word_accepted)
-        || $isunknown(tag_fault)) unknown++;
+        || $isunknown(tag_fault) || $isunknown(harmonic_status) || $isunknown(harmonic_fault)) unknown++;
     for (int i = 0; i < CHANNELS; i++)
       if ($isunknown(timing[i])) unknown++;
     if (timing_common.grid_fire) fires++;
@@ -48,19 +51,28 @@ module four_state;
     tag_async <= (clocks % 266) < 4;
   end
 
-  initial begin
-    settings.harmonic       = 7'd30;
+  // Write the harmonic in the first clock after each reset release
+  task automatic write_harmonic();
+    harmonic_request.write_harmonic <= 1'b1;
+    harmonic_request.value          <= 7'd30;
 `ifdef PLANT_UNKNOWN
-    settings.harmonic       = 7'bx;
+    harmonic_request.value          <= 7'bx;
 `endif
+    @(posedge clk);
+    harmonic_request <= '0;
+  endtask
+
+  initial begin
     settings.external_delay = 16'h8000;
     settings.tag_offset     = 16'd20;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
+    write_harmonic();
     repeat (6000) @(posedge clk);
     rst <= 1'b1;
     repeat (3) @(posedge clk);
     rst <= 1'b0;
+    write_harmonic();
     repeat (4000) @(posedge clk);
     $display("four-state: %0d clocks, %0d fires, %0d strobes, %0d clocks with unknown outputs", clocks, fires,
              strobes, unknown);

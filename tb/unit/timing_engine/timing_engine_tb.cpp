@@ -71,18 +71,35 @@ uint64_t bits(const uint32_t* words, int lsb, int width) {
 
 otfb::timing_t unpack_timing(const uint32_t* w) {
   otfb::timing_t t;
-  t.advance = uint32_t(bits(w, 0, 32));
-  t.increment = uint32_t(bits(w, 32, 32));
-  t.out_mu = uint32_t(bits(w, 64, 18));
-  t.out_base = uint16_t(bits(w, 82, 9));
-  t.out_strobe = bits(w, 91, 1);
-  t.grid_index = uint16_t(bits(w, 92, 9));
-  t.grid_frac = uint16_t(bits(w, 101, 16));
-  t.grid_fire = bits(w, 117, 1);
-  t.locked = bits(w, 118, 1);
-  t.running = bits(w, 119, 1);
-  t.phase = uint8_t(bits(w, 120, 2));
+  t.increment = uint32_t(bits(w, 0, 32));
+  t.bank = bits(w, 32, 1);
+  t.out_zero = bits(w, 33, 1);
+  t.out_mu = uint32_t(bits(w, 34, 18));
+  t.out_base = uint16_t(bits(w, 52, 9));
+  t.out_strobe = bits(w, 61, 1);
+  t.restart = bits(w, 62, 1);
+  t.grid_index = uint16_t(bits(w, 63, 9));
+  t.grid_frac = uint16_t(bits(w, 72, 16));
+  t.grid_fire = bits(w, 88, 1);
+  t.locked = bits(w, 89, 1);
+  t.running = bits(w, 90, 1);
+  t.phase = uint8_t(bits(w, 91, 2));
   return t;
+}
+
+otfb::harmonic_status_t unpack_harmonic(uint64_t word) {
+  const uint32_t w[2] = {uint32_t(word), uint32_t(word >> 32)};
+  otfb::harmonic_status_t h;
+  h.switch_turn = uint16_t(bits(w, 0, 16));
+  h.turn_count = uint16_t(bits(w, 16, 16));
+  h.bank = bits(w, 32, 1);
+  h.fault = bits(w, 33, 1);
+  h.done = bits(w, 34, 1);
+  h.committed = bits(w, 35, 1);
+  h.armed = bits(w, 36, 1);
+  h.harmonic_next = uint8_t(bits(w, 37, 7));
+  h.harmonic = uint8_t(bits(w, 44, 7));
+  return h;
 }
 
 otfb::timing_status_t unpack_status(const uint32_t* w) {
@@ -100,9 +117,9 @@ otfb::timing_status_t unpack_status(const uint32_t* w) {
 
 std::string describe(const otfb::timing_t& t) {
   char b[256];
-  std::snprintf(b, sizeof b, "ph%u run%d lk%d fire%d frac%04x idx%u st%d base%u mu%05x inc%08x adv%08x",
-                t.phase, t.running, t.locked, t.grid_fire, t.grid_frac, t.grid_index, t.out_strobe,
-                t.out_base, t.out_mu, t.increment, t.advance);
+  std::snprintf(b, sizeof b, "ph%u run%d lk%d fire%d frac%04x idx%u rs%d st%d base%u mu%05x z%d bk%d inc%08x",
+                t.phase, t.running, t.locked, t.grid_fire, t.grid_frac, t.grid_index, t.restart, t.out_strobe,
+                t.out_base, t.out_mu, t.out_zero, t.bank, t.increment);
   return b;
 }
 
@@ -125,9 +142,17 @@ struct Bench {
   bool in_reset = false;
   bool compare = true;
 
+  // harmonic written after every reset release
+  unsigned harmonic = 0;
+  bool harmonic_written = false;
+
   // port history
   otfb::timing_t port;
+  uint32_t port_increment = 0;  // latest launch clock
+  uint32_t port_advance = 0;    // latest clock between launches
   otfb::timing_status_t status;
+  otfb::harmonic_status_t harmonic_status;
+  bool harmonic_fault = false;
   bool word_accepted = false;
   bool tag_fault = true;
   int64_t period_probe = 0;
@@ -147,17 +172,28 @@ struct Bench {
 
   void set_reset(bool on) {
     in_reset = on;
-    if (on) clock = 0;
+    if (on) {
+      clock = 0;
+      harmonic_written = false;
+    }
   }
 
   void pack_settings() {
-    dut->settings = (uint64_t(in.settings.harmonic & 0x7F) << 32) |
-                    (uint64_t(in.settings.external_delay) << 16) | in.settings.tag_offset;
+    dut->settings = (uint32_t(in.settings.external_delay) << 16) | in.settings.tag_offset;
+    const otfb::harmonic_request_t& r = in.harmonic_request;
+    dut->harmonic_request = (uint32_t(r.hold) << 10) | (uint32_t(r.write_harmonic) << 9) |
+                            (uint32_t(r.write_next) << 8) | (uint32_t(r.cancel) << 7) | (r.value & 0x7F);
   }
 
   void step() {
     in.word_valid = !fifo.empty() && !in_reset;
     in.word_frequency = fifo.empty() ? 0 : fifo.front();
+    in.harmonic_request = otfb::harmonic_request_t{};
+    if (!in_reset && !harmonic_written) {
+      in.harmonic_request.write_harmonic = true;
+      in.harmonic_request.value = uint8_t(harmonic);
+      harmonic_written = true;
+    }
     pack_settings();
     dut->rst = in_reset;
     dut->word_valid = in.word_valid;
@@ -170,7 +206,11 @@ struct Bench {
     for (int i = 0; i < otfb::kChannels; ++i) copies[i] = unpack_timing(dut->timing[i].data());
     copies[otfb::kChannels] = unpack_timing(dut->timing_common.data());
     port = copies[otfb::kChannels];
+    if (port.phase & 1) port_advance = port.increment;
+    else port_increment = port.increment;
     status = unpack_status(dut->status.data());
+    harmonic_status = unpack_harmonic(dut->harmonic_status);
+    harmonic_fault = dut->harmonic_fault;
     word_accepted = dut->word_accepted;
     tag_fault = dut->tag_fault;
     const auto* root = dut->rootp;
@@ -190,7 +230,8 @@ struct Bench {
       otfb::timing_engineOutputs expected;
       model.clock(in, expected);
       bool same = expected.word_read == bool(dut->word_read) && expected.word_accepted == word_accepted &&
-                  expected.tag_fault == tag_fault && expected.status == status;
+                  expected.tag_fault == tag_fault && expected.status == status &&
+                  expected.harmonic_status == harmonic_status && expected.harmonic_fault == harmonic_fault;
       for (int i = 0; i <= otfb::kChannels; ++i) same = same && copies[i] == expected.timing_common;
       if (!same) {
         std::snprintf(text, sizeof text, "%s clock %llu\n    rtl   %s rd%d acc%d tf%d\n    model %s rd%d acc%d tf%d",
@@ -402,13 +443,13 @@ struct Scenario {
 
   // T_g, D, INC and advance of every applied word
   void check_applied(int64_t c, Bench& b) {
-    while (!applied.empty() && c >= applied.front().clock + 1 + kLatency) {
+    while (!applied.empty() && c >= applied.front().clock + 2 + kLatency) {
       const int64_t w = applied.front().clock;
       applied.pop_front();
-      if (c != w + 1 + kLatency) continue;
+      if (c != w + 2 + kLatency) continue;
       const uint32_t f = b.status.frequency;
       const double frev = f / 4096.0;
-      const unsigned h = b.in.settings.harmonic;
+      const unsigned h = b.harmonic;
       const double ext = b.in.settings.external_delay / 256.0;
 
       // T_g and D, loaded in clock w + 1
@@ -421,9 +462,9 @@ struct Scenario {
       std::snprintf(text, sizeof text, "F %u D %.8f expected %.8f", f, delay, delay_expected);
       checks.expect("D within 2^-16 grid samples", std::fabs(delay - delay_expected) <= std::ldexp(1.0, -16), text);
 
-      // INC and advance at the bundle, from clock w + 1 + latency
+      // INC and advance at the bundle, both in force from clock w + 1 + latency
       const double increment_expected = h * frev * kTwo32 / 40e6;
-      const double increment = b.port.increment + (planted("increment") ? 2.0 : 0.0);
+      const double increment = b.port_increment + (planted("increment") ? 2.0 : 0.0);
       std::snprintf(text, sizeof text, "F %u h %u INC %.3f expected %.3f", f, h, increment, increment_expected);
       checks.expect("INC within 1 LSB", h * frev >= 20e6 || std::fabs(increment - increment_expected) < 1.0, text);
 
@@ -431,7 +472,7 @@ struct Scenario {
       const double advance_expected = (cycles - std::floor(cycles)) * kTwo32;
       // the floor of INC is multiplied by T_x in samples, so allow that many LSB plus one
       const double samples = (CARRIER_DELAY + b.in.settings.external_delay) / 512.0;
-      const double advance = b.port.advance + (planted("advance") ? samples + 2.0 : 0.0);
+      const double advance = b.port_advance + (planted("advance") ? samples + 2.0 : 0.0);
       double error = std::fmod(advance - advance_expected + 1.5 * kTwo32, kTwo32) - 0.5 * kTwo32;
       std::snprintf(text, sizeof text, "F %u advance %.1f expected %.1f", f, advance, advance_expected);
       checks.expect("advance within T_x/512 + 1 LSB of omega T_x",
@@ -530,7 +571,7 @@ Scenario* make(uint64_t seed, std::vector<Bench*> benches) {
 }
 
 void configure(Bench& b, unsigned harmonic, double external_us, unsigned tag_offset) {
-  b.in.settings.harmonic = uint8_t(harmonic);
+  b.harmonic = harmonic;
   b.in.settings.external_delay = uint16_t(std::lround(external_us * 80.0 * 256.0));
   b.in.settings.tag_offset = uint16_t(tag_offset);
 }
