@@ -71,7 +71,8 @@ void link_receiver::clock(const link_receiverInputs& in, link_receiverOutputs& o
   const uint16_t distance = uint16_t(sequence - s.last_sequence);
   const bool behind = !s.first && (distance == 0 || distance >= 0x8000);
   const bool gapped = !s.first && distance > 1;
-  const bool out_of_range = frequency < kFrequencyMin || frequency > kFrequencyMax;
+  const uint32_t unflagged = frequency & 0x7FFFFFFFu;  // bit 31 is the switch flag
+  const bool out_of_range = unflagged < kFrequencyMin || unflagged > kFrequencyMax;
   const bool accept = in.write_ready && s.checked && !behind && !out_of_range;
   n.word_valid = accept;
   if (!in.write_ready) {

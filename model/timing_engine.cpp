@@ -11,6 +11,14 @@ constexpr uint64_t kMask36 = (uint64_t(1) << 36) - 1;
 constexpr uint64_t kClocksPerGrid = 5120000000ull;  // 80 MHz * 4096 / 64
 constexpr uint64_t kIncrementDivisor = 78125;       // 40e6 / 2^9
 
+// Two's complement wrap to a width
+int64_t wrap(int64_t value, int width) {
+  const uint64_t mask = (uint64_t(1) << width) - 1;
+  uint64_t bits = uint64_t(value) & mask;
+  if (bits >> (width - 1)) bits |= ~mask;
+  return int64_t(bits);
+}
+
 int64_t clamp(int64_t value, int64_t limit) {
   if (value > limit) return limit;
   if (value < -limit) return -limit;
@@ -50,8 +58,8 @@ bool operator==(const timing_status_t& a, const timing_status_t& b) {
          a.tag_fault == b.tag_fault;
 }
 
-timing_ratios compute_ratios(uint32_t frequency, unsigned harmonic, unsigned external_delay,
-                             unsigned fixed_delay, unsigned carrier_delay, unsigned group_delay) {
+timing_ratios compute_ratios(uint32_t frequency, unsigned harmonic, unsigned harmonic_next, unsigned external_delay,
+                             unsigned fixed_delay, unsigned carrier_sum, unsigned group_delay) {
   timing_ratios r;
   const uint64_t f = frequency & 0x3FFFFFFFu;
 
@@ -70,13 +78,15 @@ timing_ratios compute_ratios(uint32_t frequency, unsigned harmonic, unsigned ext
   const uint64_t fixed_sum = uint64_t(fixed_delay) + external_delay;
   r.delay = uint32_t(((fixed_sum * r.ratio_full) >> 22) + group_delay) & 0x7FFFFFFu;
 
-  // INC = floor(h * F * 2^11 / 78125)
-  const uint64_t harmonic_product = uint64_t(harmonic & 0x7F) * f;
-  r.increment = uint32_t((harmonic_product << 11) / kIncrementDivisor);
+  // u = floor(F * 2^18 / 78125) and w = floor(u * T_x / 2^9), per unit harmonic with 7 guard bits
+  r.unit = uint32_t((f << 18) / kIncrementDivisor);
+  r.unit_advance = (uint64_t(r.unit) * (carrier_sum & 0x1FFFF)) >> 9;
 
-  // advance = (INC * (T_ext + T_xfix)) >> 9
-  const uint64_t carrier_sum = uint64_t(carrier_delay) + external_delay;
-  r.advance = uint32_t((uint64_t(r.increment) * carrier_sum) >> 9);
+  // INC_h = floor(h * u / 2^7) and ADV_h = floor(h * w / 2^7) modulo 2^32
+  r.increment = uint32_t((uint64_t(harmonic & 0x7F) * r.unit) >> 7);
+  r.increment_next = uint32_t((uint64_t(harmonic_next & 0x7F) * r.unit) >> 7);
+  r.advance = uint32_t((uint64_t(harmonic & 0x7F) * r.unit_advance) >> 7);
+  r.advance_next = uint32_t((uint64_t(harmonic_next & 0x7F) * r.unit_advance) >> 7);
   return r;
 }
 
@@ -119,12 +129,44 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   out.status.tag_fault = s.tag_fault;
   out.word_accepted = s.applying;
   out.tag_fault = s.tag_fault;
-  out.harmonic_status = harmonic_status_t{};
   out.harmonic_status.harmonic = s.harmonic;
-  out.harmonic_fault = false;
+  out.harmonic_status.harmonic_next = s.harmonic_next;
+  out.harmonic_status.armed = s.armed;
+  out.harmonic_status.committed = s.committed;
+  out.harmonic_status.done = s.done_switch;
+  out.harmonic_status.fault = s.harmonic_fault;
+  out.harmonic_status.bank = s.bank;
+  out.harmonic_status.turn_count = s.turn_count;
+  out.harmonic_status.switch_turn = s.switch_turn;
+  out.harmonic_fault = s.harmonic_fault;
 
-  // Harmonic in force
-  if (in.harmonic_request.write_harmonic) n.harmonic = in.harmonic_request.value & 0x7F;
+  // Carrier delay, registered from the setting
+  n.carrier_sum = (carrier_delay_ + in.settings.external_delay) & 0x1FFFF;
+
+  // Harmonic register writes
+  const harmonic_request_t& request = in.harmonic_request;
+  if (request.write_harmonic) {
+    n.harmonic = request.value & 0x7F;
+    n.harmonic_fault = false;
+  }
+  if (request.write_next && !s.armed) {
+    n.harmonic_next = request.value & 0x7F;
+    n.armed = true;
+    n.done_switch = false;
+  }
+  if (request.cancel && !s.committed) n.armed = false;
+
+  // Switch flag of the word read: its first flagged word commits an armed switch
+  if (word_read) {
+    const bool flag = (in.word_frequency >> 31) != 0;
+    const bool first = flag && !s.previous_flag;
+    const bool commit = first && s.armed && !s.committed;
+    n.previous_flag = flag;
+    n.read_commit = commit;
+    n.read_epoch = s.epoch;
+    if (commit) n.committed = true;
+    if (first && !s.armed) n.harmonic_fault = true;
+  }
 
   // Word intake and per-word arithmetic
   n.ready = true;
@@ -132,17 +174,22 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   if (word_read) {
     n.busy = true;
     n.step = 0;
-    n.computing = compute_ratios(in.word_frequency, s.harmonic, in.settings.external_delay,
-                              fixed_delay_, carrier_delay_, group_delay_);
+    n.computing = compute_ratios(in.word_frequency, s.harmonic, s.armed ? s.harmonic_next : s.harmonic,
+                                 in.settings.external_delay, fixed_delay_, s.carrier_sum, group_delay_);
   } else if (s.busy) {
     n.step = s.step + 1;
-    if (s.step == kRatioSteps - 1) {
-      n.busy = false;
+    if (s.step == kDoneStep) {
       n.done = true;
       n.result = s.computing;
     }
+    if (s.step == kRatioSteps - 1) n.busy = false;
+    if (s.step == kPassEnds[0]) n.increment = s.computing.increment;
+    if (s.step == kPassEnds[1]) n.increment_next = s.computing.increment_next;
+    if (s.step == kPassEnds[2]) n.advance = s.computing.advance;
+    if (s.step == kPassEnds[3]) n.advance_next = s.computing.advance_next;
   }
-  if (word_read) n.pending_frequency = in.word_frequency;
+  n.carrier_done = s.busy && s.step == kRatioSteps - 1;
+  if (word_read) n.pending_frequency = in.word_frequency & 0x3FFFFFFFu;
 
   // Period group first, the rest one clock later
   n.applying = s.done;
@@ -171,6 +218,20 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
     n.grid_time = (s.grid_time + (fire ? s.period_step : (kMask36 + 1 - kOne))) & kMask36;
     if (fire) n.raw_index = (s.raw_index + 1) & 511;
   }
+
+  // Count turns and predict t_s of the next turn's sample 0 at every fire of a sample
+  // labelled 0, then count the prediction down by one clock per clock
+  const bool turn_fire = fire && (s.label_index & 63) == 0;
+  if (turn_fire) {
+    n.turn_count = uint16_t(s.turn_count + 1);
+    const uint32_t period16 = uint32_t(s.period_step >> 16);
+    const uint32_t fraction = uint32_t(s.grid_time >> 16) & 0xFFFF;
+    n.prediction = int32_t(2 * period16 + (fraction >> 5) + 7 * 2048);
+    n.prediction_valid = true;
+  } else {
+    n.prediction = wrap(s.prediction - 2048, 22);
+  }
+
 
   // Re-arm on a change of the tag offset
   n.offset_seen = in.settings.tag_offset;
@@ -285,13 +346,87 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   // Grid pipe to the relabel point
   n.pipe[0] = slot_t{s.running, fire, uint16_t(s.grid_time >> 16), s.raw_index};
   for (int i = 1; i < kRelabelStages; ++i) n.pipe[i] = s.pipe[i - 1];
-  for (int i = kRelabelStages - 1; i > 0; --i) n.apply_chain[i] = s.apply_chain[i - 1];
-  n.apply_chain[0] = s.applying;
 
-  // Carrier words at the bundle's pace
-  if (s.apply_chain[kRelabelStages - 1]) {
-    n.increment = s.result.increment;
-    n.advance = s.result.advance;
+  // The word's tags follow its last carrier word
+  if (s.carrier_done) n.word_epoch = s.read_epoch;
+
+  // The bundle source assembles port clock s; prediction is t_s - s. A launch is
+  // assembled when the source's phase is odd.
+  const bool launch = (s.source.phase & 1) != 0;
+  const int32_t index = s.prediction >> 12;  // launch index floor(Y / 2), straddle at 0
+  const int32_t delta = int32_t(s.increment_next - s.increment);
+  const bool after = s.word_epoch != s.epoch;
+
+  // Choose the turn: the prediction must leave T_x + M clocks before t_s
+  if (s.carrier_done && s.read_commit) n.pending = true;
+  if (s.pending && s.prediction_valid && (s.prediction >> 3) - int32_t(s.carrier_sum) >= kChooseMargin * 256) {
+    n.pending = false;
+    n.starting = true;
+    n.chosen_delta = delta;
+  }
+
+  // On the first launch clock after the choice take a, f0, the ramp start and S0
+  if (s.starting && launch) {
+    const uint32_t a = uint32_t(s.prediction) & 4095;
+    const uint32_t one_less_a = 4096 - a;  // 1 - a, Q1.12
+    const uint32_t start = (s.carrier_sum << 3) + one_less_a;  // T_x / 2 + 1 - a, Q.12
+    n.starting = false;
+    n.active = true;
+    n.ramp_start = (start >> 12) & 511;
+    n.fraction_a = a;
+    n.fraction_f0 = start & 4095;
+    n.product_step = 0;
+    n.producing = true;
+    n.ramp = 0;
+    n.switch_label = ((s.label_index >> 6) + ((s.label_index & 63) != 0 ? 1 : 0)) & 7;
+    n.zero_active = true;
+  }
+
+  // dINC (1 - a) and dINC f0, rounded down, ready after 14 and 26 steps
+  if (s.producing) {
+    const int j = s.product_step;
+    const int64_t chosen = s.chosen_delta;
+    if (j == 13) n.straddle = uint32_t((chosen * int64_t(4096 - s.fraction_a)) >> 12);
+    if (j == kProductSteps - 1) n.ramp = (chosen * int64_t(s.fraction_f0)) >> 12;
+    n.product_step = j + 1;
+    if (j == kProductSteps - 1) n.producing = false;
+  }
+
+  // Step through the ramp to the straddling launch
+  uint32_t base = 0, addend = 0;
+  bool bank = s.bank;
+  const bool straddling = s.straddling;
+  const int32_t whole = s.prediction >> 11;
+  n.straddling = s.active && !launch && (whole == 1 || whole == 2);
+  if (launch) {
+    base = after ? s.increment_next : s.increment;
+    if (straddling) addend = s.straddle;
+    if (s.active && index == int32_t(s.ramp_start)) {
+      n.ramp_first = true;
+      n.ramp_on = true;
+    }
+    if (straddling) {
+      n.epoch = !s.epoch;
+      n.harmonic = s.harmonic_next;
+      n.armed = false;
+      n.committed = false;
+      n.done_switch = true;
+      n.switch_turn = uint16_t(s.turn_count + 1);
+      n.active = false;
+      n.ramp_on = false;
+      n.restart_window = true;
+    }
+  } else {
+    base = after ? s.advance_next : s.advance;
+    if (s.ramp_on) {
+      addend = uint32_t(s.ramp);
+      n.ramp = wrap(s.ramp + delta, 33);
+    }
+    if (s.ramp_first) {
+      bank = !s.bank;
+      n.bank = bank;
+      n.ramp_first = false;
+    }
   }
 
   // Label and assemble the bundle
@@ -308,6 +443,10 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
     n.relabel_pending = false;
     n.source.locked = false;
   }
+  const uint32_t fire_label = (slot.raw + s.label_offset) & 511;
+  const uint32_t base_label = ((s.slipped_position >> 18) + s.label_offset) & 511;
+  const bool switch_fire = s.restart_window && slot.fire && (fire_label >> 6) == s.switch_label;
+  if (switch_fire && (fire_label & 63) == 63 && !straddling) n.restart_window = false;
   if (slot.fire) {
     n.source.grid_frac = slot.frac;
     if (relabel_hit) {
@@ -323,7 +462,15 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
     n.source.out_base = ((s.slipped_position >> 18) + s.label_offset) & 511;
     n.source.out_mu = s.slipped_position & 0x3FFFF;
   }
-  n.source.increment = (s.source.phase & 1) ? s.increment : s.advance;
+  n.source.restart = switch_fire;
+  n.source.increment = base + addend;
+  n.source.bank = bank;
+
+  // Zero the output instants whose window reaches into S0 - 64 to S0 - 1, until it has passed S0 + 1
+  const uint32_t distance = ((((base_label >> 6) - s.switch_label) & 7) << 6) | (base_label & 63);
+  n.source.out_zero = slipped_strobe && s.zero_active && (distance >= 512 - 67 || distance <= 1);
+  const bool starting_now = s.starting && launch;
+  if (!starting_now && slipped_strobe && distance >= 2 && distance < 256) n.zero_active = false;
 
   // Fan-out levels
   n.tree[0] = s.source;

@@ -99,18 +99,27 @@ struct timing_ratios {
   uint32_t ratio_full = 0;     // R, Q0.32 grid samples per clock
   uint32_t ratio = 0;          // R, Q0.20 in 18 bits
   uint32_t delay = 0;          // D, Q9.18 grid samples
-  uint32_t increment = 0;      // per 40 MS/s sample, 2^-32 turns
-  uint32_t advance = 0;        // 2^-32 turns
+  uint32_t unit = 0;           // u, 2^-39 turns per 40 MS/s sample per unit harmonic
+  uint64_t unit_advance = 0;   // w, 2^-39 turns per unit harmonic
+  uint32_t increment = 0;      // INC of the first harmonic, 2^-32 turns per sample
+  uint32_t increment_next = 0; // INC of the second harmonic
+  uint32_t advance = 0;        // advance of the first harmonic, 2^-32 turns
+  uint32_t advance_next = 0;   // advance of the second harmonic
 };
 
-timing_ratios compute_ratios(uint32_t frequency, unsigned harmonic, unsigned external_delay,
-                             unsigned fixed_delay, unsigned carrier_delay, unsigned group_delay);
+// carrier_sum is T_x = T_xfix + T_ext, Q8.8 clocks in 17 bits
+timing_ratios compute_ratios(uint32_t frequency, unsigned harmonic, unsigned harmonic_next, unsigned external_delay,
+                             unsigned fixed_delay, unsigned carrier_sum, unsigned group_delay);
 
 class timing_engine {
  public:
   static constexpr int kRelabelStages = 7;
   static constexpr int kPositionStages = 3;
-  static constexpr int kRatioSteps = 58;
+  static constexpr int kRatioSteps = 63;     // busy from the step after the read
+  static constexpr int kDoneStep = 57;       // results of the period group at done
+  static constexpr int kProductSteps = 26;  // straddle and ramp-start products
+  static constexpr int kChooseMargin = 39;  // M plus the 7 clocks from the core to the bundle source
+  static constexpr int kPassEnds[4] = {38, 45, 55, 62};  // steps that end the INC and advance passes
 
   timing_engine(unsigned fixed_delay = 0x7000, unsigned carrier_delay = 0x1D00,
                 unsigned group_delay = 0, int return_lead = 24, int fanout_stages = 2);
@@ -147,11 +156,51 @@ class timing_engine {
     uint32_t trim_limit = 0;
     uint32_t ratio = 0;
     uint32_t delay = 0;
-    uint32_t increment = 0;
-    uint32_t advance = 0;
     uint32_t frequency = 0;
     uint16_t words_accepted = 0;
+
+    // harmonic registers and switch state
     uint8_t harmonic = 0;
+    uint8_t harmonic_next = 0;
+    bool armed = false;
+    bool committed = false;
+    bool done_switch = false;
+    bool harmonic_fault = false;
+    bool bank = false;
+    bool epoch = false;
+    uint16_t turn_count = 0;
+    uint16_t switch_turn = 0;
+    bool previous_flag = true;
+    uint32_t carrier_sum = 0;     // T_x, Q8.8
+
+    // word tags: taken at the read, in force after the last carrier word
+    bool read_commit = false, read_epoch = false;
+    bool carrier_done = false;
+    bool word_epoch = false;
+
+    // carrier words, in force from the end of each pass
+    uint32_t increment = 0, increment_next = 0, advance = 0, advance_next = 0;
+
+    // prediction of t_s and the switch sequence
+    int32_t prediction = 0;       // Y, Q11.11 clocks, 22 bits
+    bool prediction_valid = false;
+    bool pending = false;         // commit word in force, turn not chosen
+    bool starting = false;        // turn chosen, waiting for a launch clock
+    bool active = false;          // switch running up to the straddling launch
+    bool straddling = false;      // this launch straddles t_s, found a clock before
+    bool ramp_first = false;      // the next advance is the first of the ramp
+    bool ramp_on = false;
+    uint32_t ramp_start = 0;      // index of the launch before the first ramp launch
+    uint32_t fraction_a = 0;      // a, Q0.12
+    uint32_t fraction_f0 = 0;     // f0, Q0.12
+    int product_step = 0;
+    bool producing = false;
+    int32_t chosen_delta = 0;     // dINC when the turn was chosen
+    int64_t ramp = 0;             // product and ramp accumulator, 33 bits
+    uint32_t straddle = 0;        // dINC (1 - a)
+    uint32_t switch_label = 0;    // S0 / 64 modulo 8
+    bool zero_active = false;
+    bool restart_window = false;
 
     // accumulator and trim loop
     std::array<bool, 5> trim_step{};  // [1..4]
@@ -209,7 +258,6 @@ class timing_engine {
 
     // bundle
     std::array<slot_t, kRelabelStages> pipe{};
-    std::array<bool, kRelabelStages> apply_chain{};
     timing_t source;
     bool relabel_pending = false;
     uint16_t relabel_target = 0;

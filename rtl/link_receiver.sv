@@ -91,13 +91,15 @@ module link_receiver (
       frame_bad <= frame_end && !(length == 7'd64 && crc == 16'h0000);
     end
 
-  // Compare the frequency with its range as the payload loads, so acceptance reads a flop
-  logic out_of_range;
+  // Compare the frequency with its range as the payload loads, so acceptance reads a flop.
+  // Bit 31 is the harmonic switch flag and stays out of the compare.
+  logic        out_of_range;
+  wire  [31:0] unflagged = {1'b0, shift[46:16]};
 
   always_ff @(posedge clk)
     if (frame_end) begin
       payload      <= shift[63:16];
-      out_of_range <= shift[47:16] < FREQUENCY_MIN || shift[47:16] > FREQUENCY_MAX;
+      out_of_range <= unflagged < FREQUENCY_MIN || unflagged > FREQUENCY_MAX;
     end
 
   // Apply the sequence and range rules

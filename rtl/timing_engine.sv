@@ -13,12 +13,13 @@ module timing_engine
   input  logic              rst,
   input  timing_config_t    settings,
   input  logic              word_valid,
+  // Bit 30 is out of range, so the link receiver never passes it set.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]       word_frequency,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic              word_read,
   input  logic              tag_async,
-  // verilator lint_off UNUSEDSIGNAL
   input  harmonic_request_t harmonic_request,
-  // verilator lint_on UNUSEDSIGNAL
   output harmonic_status_t  harmonic_status,
   output logic              harmonic_fault,
   output timing_t           timing [CHANNELS],
@@ -40,15 +41,18 @@ module timing_engine
   localparam logic        OUT_PARITY = 1'((RETURN_LEAD + LATENCY) % 2);
   localparam logic [35:0] ONE        = 36'h1_0000_0000;
 
+  // The turn choice leaves M = 32 clocks, plus the 7 from the core to the bundle source
+  localparam logic [18:0] CHOOSE_MARGIN = 19'(39 * 256);
+
   // Take words and run the per-word arithmetic
-  logic        ratio_busy, ratio_done;
+  logic        ratio_busy, ratio_done, carrier_done;
   logic [35:0] new_period;
   logic [36:0] new_period_triple;
   logic [21:0] new_trim_limit;
   logic [17:0] new_ratio;
   logic [26:0] new_delay;
-  logic [31:0] new_increment, new_advance;
-  logic [31:0] pending_frequency;
+  logic [31:0] increment, increment_next, advance, advance_next;
+  logic [29:0] pending_frequency;
   logic        ready;
 
   // Take no word in reset or in the first clock after it
@@ -58,16 +62,74 @@ module timing_engine
 
   assign word_read = word_valid && ready && !ratio_busy && !harmonic_request.hold;
 
-  // Hold the harmonic in force
-  logic [6:0] harmonic;
+  // Register the carrier delay T_x
+  logic [16:0] carrier_sum;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)                                  harmonic <= '0;
-    else if (harmonic_request.write_harmonic) harmonic <= harmonic_request.value;
+    if (rst) carrier_sum <= '0;
+    else     carrier_sum <= {1'b0, CARRIER_DELAY} + {1'b0, settings.external_delay};
+
+  // Hold the harmonic registers and the switch's progress
+  logic [6:0]  harmonic, harmonic_next;
+  logic        armed, committed, switch_done, bank, epoch;
+  logic [15:0] turn_count, turn_next, switch_turn;
+  logic        switching;
+
+  // Judge the flag of the word read: the first flagged word commits an armed
+  // switch and faults when nothing is armed
+  logic previous_flag;
+  logic read_commit, read_epoch;
+
+  wire flag_edge = word_read && word_frequency[31] && !previous_flag;
+  wire commit    = flag_edge && armed && !committed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      previous_flag <= 1'b1;
+      read_commit   <= 1'b0;
+      read_epoch    <= 1'b0;
+    end else if (word_read) begin
+      previous_flag <= word_frequency[31];
+      read_commit   <= commit;
+      read_epoch    <= epoch;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      harmonic       <= '0;
+      harmonic_next  <= '0;
+      armed          <= 1'b0;
+      committed      <= 1'b0;
+      switch_done    <= 1'b0;
+      harmonic_fault <= 1'b0;
+      epoch          <= 1'b0;
+      switch_turn    <= '0;
+    end else begin
+      if (harmonic_request.write_harmonic) begin
+        harmonic       <= harmonic_request.value;
+        harmonic_fault <= 1'b0;
+      end
+      if (harmonic_request.write_next && !armed) begin
+        harmonic_next <= harmonic_request.value;
+        armed         <= 1'b1;
+        switch_done   <= 1'b0;
+      end
+      if (harmonic_request.cancel && !committed) armed <= 1'b0;
+      if (commit) committed <= 1'b1;
+      if (flag_edge && !armed) harmonic_fault <= 1'b1;
+
+      if (switching) begin
+        harmonic    <= harmonic_next;
+        armed       <= 1'b0;
+        committed   <= 1'b0;
+        switch_done <= 1'b1;
+        epoch       <= !epoch;
+        switch_turn <= turn_next;
+      end
+    end
 
   timing_ratio #(
     .FIXED_DELAY   (FIXED_DELAY),
-    .CARRIER_DELAY (CARRIER_DELAY),
     .GROUP_DELAY   (GROUP_DELAY)
   ) ratio_unit (
     .clk            (clk),
@@ -75,21 +137,26 @@ module timing_engine
     .start          (word_read),
     .frequency      (word_frequency[29:0]),
     .harmonic       (harmonic),
+    .harmonic_next  (armed ? harmonic_next : harmonic),
     .external_delay (settings.external_delay),
-    .busy           (ratio_busy),
-    .done           (ratio_done),
-    .period         (new_period),
-    .period_triple  (new_period_triple),
-    .trim_limit     (new_trim_limit),
-    .ratio          (new_ratio),
-    .delay          (new_delay),
-    .increment      (new_increment),
-    .advance        (new_advance)
+    .carrier_sum    (carrier_sum),
+    .busy                (ratio_busy),
+    .done                (ratio_done),
+    .carrier_done        (carrier_done),
+    .period              (new_period),
+    .period_triple       (new_period_triple),
+    .trim_limit          (new_trim_limit),
+    .ratio               (new_ratio),
+    .delay               (new_delay),
+    .increment           (increment),
+    .increment_next      (increment_next),
+    .advance             (advance),
+    .advance_next        (advance_next)
   );
 
   always_ff @(posedge clk or posedge rst)
     if (rst)            pending_frequency <= '0;
-    else if (word_read) pending_frequency <= word_frequency;
+    else if (word_read) pending_frequency <= word_frequency[29:0];
 
   // Load the period and its limits first, so that the trim is clamped to the
   // new limit before the accumulator takes the new period one clock later
@@ -97,7 +164,7 @@ module timing_engine
   logic [35:0] period;
   logic [36:0] period_triple;
   logic [21:0] trim_limit;
-  logic [31:0] frequency;
+  logic [29:0] frequency;
   logic [15:0] words_accepted;
 
   always_ff @(posedge clk or posedge rst)
@@ -111,10 +178,10 @@ module timing_engine
     end else begin
       applying <= ratio_done;
       if (ratio_done) begin
-        period        <= new_period;
-        period_triple <= new_period_triple;
-        trim_limit    <= new_trim_limit;
-        frequency     <= pending_frequency;
+        period         <= new_period;
+        period_triple  <= new_period_triple;
+        trim_limit     <= new_trim_limit;
+        frequency      <= pending_frequency;
         if (words_accepted != 16'hFFFF) words_accepted <= words_accepted + 16'd1;
       end
     end
@@ -167,6 +234,29 @@ module timing_engine
     end else if (running) begin
       grid_time <= grid_time + (fire ? period_step : -ONE);
       if (fire) raw_index <= raw_index + 9'd1;
+    end
+
+  // Count turns and predict t_s of the next turn's sample 0 at every fire of a
+  // sample labelled 0, as the time from the port clock that the bundle source
+  // assembles: Y = g + 64 T_eff - 57, Q11.11 clocks. Y then falls by one per clock,
+  // which leaves its fraction alone.
+  logic signed [21:0] prediction;
+  logic               prediction_valid;
+
+  wire        turn_fire = fire && label_index[5:0] == 6'd0;
+  assign turn_next = turn_count + 16'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      turn_count       <= '0;
+      prediction       <= '0;
+      prediction_valid <= 1'b0;
+    end else if (turn_fire) begin
+      turn_count       <= turn_next;
+      prediction       <= {period_step[35:16], 1'b0} + {8'b0, 3'd7, grid_time[31:21]};
+      prediction_valid <= 1'b1;
+    end else begin
+      prediction[21:11] <= prediction[21:11] - 11'd1;
     end
 
   // Re-arm the lock when the tag offset changes
@@ -234,28 +324,31 @@ module timing_engine
       end
     end
 
-  // Measure the error to grid sample 0
-  logic signed [39:0] multiple;
-  logic               index_inside;
+  // Measure the error to grid sample 0, e = g - n T_g, by adding or subtracting
+  // |n| T_g. The extra low bit carries the 1 of the subtraction.
+  logic [37:0] multiple;
+  logic        index_inside, index_subtract;
 
-  wire signed [39:0] period_wide  = 40'(period);
   wire signed [39:0] period_twice = 40'({period, 1'b0});
 
   always_comb begin
-    index_inside = 1'b1;
+    index_inside   = 1'b1;
+    index_subtract = snap_label == 6'd1 || snap_label == 6'd2 || snap_label == 6'd3;
     case (snap_label)
-      6'd62:   multiple = -period_twice;
-      6'd63:   multiple = -period_wide;
-      6'd0:    multiple = '0;
-      6'd1:    multiple = period_wide;
-      6'd2:    multiple = period_twice;
-      6'd3:    multiple = 40'(period_triple);
+      6'd62, 6'd2: multiple = {1'b0, period, 1'b0};
+      6'd63, 6'd1: multiple = {2'b0, period};
+      6'd3:        multiple = {1'b0, period_triple};
+      6'd0:        multiple = '0;
       default: begin
         multiple     = '0;
         index_inside = 1'b0;
       end
     endcase
   end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [40:0] error_total = {4'b0, snap_time, 1'b1} + {{2'b0, multiple} ^ {40{index_subtract}}, index_subtract};
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic               locked;
   logic               check_valid;
@@ -275,7 +368,7 @@ module timing_engine
     end else begin
       check_valid <= snap_valid && locked && !rearm;
       check_index <= index_inside;
-      tag_error   <= 40'(snap_time) - multiple;
+      tag_error   <= error_total[40:1];
       if (rearm)            locked <= 1'b0;
       else if (relabel_now) locked <= 1'b1;
 
@@ -284,7 +377,11 @@ module timing_engine
     end
 
   // Judge the tag
-  wire tag_good = check_valid && check_index && tag_error <= period_twice && tag_error >= -period_twice;
+  // Only the sign of e + 2 T_g is needed.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire signed [39:0] error_above = tag_error + period_twice;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire tag_good = check_valid && check_index && tag_error <= period_twice && !error_above[39];
   wire tag_bad  = check_valid && !tag_good;
 
   // Update the trim in four steps after a good tag: round the two terms, add the
@@ -448,34 +545,190 @@ module timing_engine
     logic [8:0]  raw;
   } slot_t;
 
-  slot_t                 pipe [RELABEL_STAGES];
-  logic [RELABEL_STAGES-1:0] apply_chain;
+  slot_t pipe [RELABEL_STAGES];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int i = 0; i < RELABEL_STAGES; i++) pipe[i] <= '0;
-      apply_chain <= '0;
     end else begin
       pipe[0] <= {running, fire, grid_time[31:16], raw_index};
       for (int i = 1; i < RELABEL_STAGES; i++) pipe[i] <= pipe[i-1];
-      apply_chain <= {apply_chain[RELABEL_STAGES-2:0], applying};
     end
 
-  // Take the carrier words at the bundle's pace. The unit holds them until
-  // the next word's division, which starts no earlier than this.
-  logic [31:0] increment, advance;
+  slot_t      slot;
+  logic [8:0] label_offset;
+
+  assign slot = pipe[RELABEL_STAGES-1];
+
+  // The carrier words are in force from the end of their passes. The word's tags
+  // follow the last one, so a word read before a switch keeps its second harmonic
+  // in force until a word read after it is complete. After is registered from the
+  // next values of both epochs.
+  logic word_epoch, after;
+  logic pending;
+
+  wire word_epoch_next = carrier_done ? read_epoch : word_epoch;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      increment <= '0;
-      advance   <= '0;
-    end else if (apply_chain[RELABEL_STAGES-1]) begin
-      increment <= new_increment;
-      advance   <= new_advance;
+      word_epoch <= 1'b0;
+      after      <= 1'b0;
+    end else begin
+      word_epoch <= word_epoch_next;
+      after      <= word_epoch_next != (epoch ^ switching);
     end
 
-  slot_t slot;
-  assign slot = pipe[RELABEL_STAGES-1];
+  // The bundle source assembles one port clock ahead of its own phase, and a
+  // launch when that phase is odd. The prediction counts to the straddling
+  // launch: its launch index Y / 2 is 0 there.
+  timing_t            source;
+  logic signed [31:0] delta;
+  logic               launch;
+  logic signed [9:0]  launch_index;
+
+  assign delta        = increment_next - increment;
+  assign launch       = source.phase[0];
+  assign launch_index = prediction[21:12];
+
+  // Choose the turn once the prediction leaves T_x + M clocks before t_s
+  logic               starting, active;
+  logic signed [31:0] chosen_delta;
+
+  wire signed [18:0] choose_slack = 19'(prediction >>> 3) - $signed({2'b0, carrier_sum});
+  wire               choose       = pending && prediction_valid && choose_slack >= $signed(CHOOSE_MARGIN);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pending  <= 1'b0;
+      starting <= 1'b0;
+    end else begin
+      if (choose)                            pending <= 1'b0;
+      else if (carrier_done && read_commit) pending <= 1'b1;
+
+      if (choose)                  starting <= 1'b1;
+      else if (starting && launch) starting <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (choose) chosen_delta <= delta;
+
+  // Take a, f0, the ramp start and the switch turn on the first launch clock after
+  // the choice. T_x / 2 + 1 - a gives the index of the launch before the first ramp
+  // launch and f0. The multiplier holds 1 - a in 13 bits, a spare zero and f0.
+  logic [8:0]  ramp_start;
+  logic [25:0] multiplier;
+  logic [2:0]  switch_label;
+
+  wire [11:0] fraction_a  = prediction[11:0];
+  wire [12:0] one_less_a  = 13'd4096 - {1'b0, fraction_a};
+  wire [20:0] start_point = {1'b0, carrier_sum, 3'b0} + {8'b0, one_less_a};
+  wire        begin_ramp  = starting && launch;
+
+  always_ff @(posedge clk)
+    if (begin_ramp) begin
+      ramp_start   <= start_point[20:12];
+      switch_label <= label_index[8:6] + 3'(label_index[5:0] != 6'd0);
+    end
+
+  // Form dINC (1 - a) and dINC f0 LSB first in the ramp accumulator: 12 steps
+  // for 1 - a below 1, one that adds dINC when a is 0, one that moves the product
+  // to the straddle and clears, and 12 for f0.
+  logic        producing;
+  logic [4:0]  product_step;
+  logic [32:0] ramp;
+  logic [31:0] straddle;
+  logic        ramp_first, ramp_on;
+
+  wire        product_add    = producing && product_step == 5'd12;
+  wire        product_move   = producing && product_step == 5'd13;
+  wire        product_shift  = producing && !product_add && !product_move;
+  wire        ramp_step      = ramp_on && !launch;
+  wire [31:0] operand_source = ramp_step ? delta : chosen_delta;
+  wire [32:0] ramp_operand   = ramp_step || multiplier[0] ? {operand_source[31], operand_source} : 33'd0;
+  wire [32:0] ramp_sum       = ramp + ramp_operand;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      producing    <= 1'b0;
+      product_step <= '0;
+    end else if (begin_ramp) begin
+      producing    <= 1'b1;
+      product_step <= '0;
+    end else if (producing) begin
+      product_step <= product_step + 5'd1;
+      if (product_step == 5'd25) producing <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (begin_ramp)     multiplier <= {start_point[11:0], 1'b0, one_less_a};
+    else if (producing) multiplier <= multiplier >> 1;
+
+  always_ff @(posedge clk)
+    if (begin_ramp || product_move)    ramp <= '0;
+    else if (ramp_step || product_add) ramp <= ramp_sum;
+    else if (product_shift)            ramp <= {ramp_sum[32], ramp_sum[32:1]};
+
+  always_ff @(posedge clk)
+    if (product_move) straddle <= ramp[31:0];
+
+  // Step through the ramp to the straddling launch, which switches. The straddle is
+  // found in the clock before, where Y lies from 1 to 3.
+  logic straddling;
+
+  wire ramp_found = active && launch && launch_index == $signed({1'b0, ramp_start});
+
+  assign switching = straddling;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      active     <= 1'b0;
+      straddling <= 1'b0;
+      ramp_first <= 1'b0;
+      ramp_on    <= 1'b0;
+      bank       <= 1'b0;
+    end else begin
+      straddling <= active && !launch && (prediction[21:11] == 11'd1 || prediction[21:11] == 11'd2);
+
+      if (begin_ramp)      active <= 1'b1;
+      else if (straddling) active <= 1'b0;
+
+      if (ramp_found)   ramp_first <= 1'b1;
+      else if (!launch) ramp_first <= 1'b0;
+
+      if (ramp_found)      ramp_on <= 1'b1;
+      else if (straddling) ramp_on <= 1'b0;
+
+      if (ramp_first && !launch) bank <= !bank;
+    end
+
+  // Mark the switch turn's fires for the comb restart, and zero the output instants
+  // whose window reaches into S0 - 64 to S0 - 1 until the windows have passed S0 + 1.
+  // Both compare bundle labels with S0, a multiple of 64.
+  logic       restart_window, zero_active;
+  wire  [8:0] fire_label    = slot.raw + label_offset;
+  wire  [8:0] base_label    = slipped_position[26:18] + label_offset;
+  wire        switch_fire   = restart_window && slot.fire && fire_label[8:6] == switch_label;
+  wire  [8:0] zero_distance = {base_label[8:6] - switch_label, base_label[5:0]};
+  wire        zero_hit      = zero_active && (zero_distance >= 9'd445 || zero_distance <= 9'd1);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      restart_window <= 1'b0;
+      zero_active    <= 1'b0;
+    end else begin
+      if (straddling)                                       restart_window <= 1'b1;
+      else if (switch_fire && fire_label[5:0] == 6'd63)     restart_window <= 1'b0;
+
+      if (begin_ramp) zero_active <= 1'b1;
+      else if (slipped_strobe && zero_distance >= 9'd2 && zero_distance < 9'd256) zero_active <= 1'b0;
+    end
+
+  // Pick the carrier word for the port clock: the step in a launch clock, the
+  // advance of the next launch otherwise, with the second harmonic's word after
+  // a switch until a word read after it is complete
+  wire [31:0] carrier_base   = launch ? (after ? increment_next : increment) : (after ? advance_next : advance);
+  wire [31:0] carrier_addend = straddling ? straddle : ramp_step ? ramp[31:0] : 32'd0;
+
 
   // Label the grid and assemble the bundle
   function automatic timing_t idle_bundle(int phase);
@@ -484,10 +737,8 @@ module timing_engine
     return bundle;
   endfunction
 
-  timing_t    source;
   logic       relabel_pending;
   logic [8:0] relabel_target;
-  logic [8:0] label_offset;
 
   wire relabel_hit = relabel_pending && slot.fire && slot.raw == relabel_target && !rearm;
 
@@ -519,18 +770,21 @@ module timing_engine
           label_offset      <= -relabel_target;
           relabel_pending   <= 1'b0;
         end else begin
-          source.grid_index <= slot.raw + label_offset;
+          source.grid_index <= fire_label;
         end
       end
 
       if (slipped_strobe) begin
-        source.out_base <= slipped_position[26:18] + label_offset;
+        source.out_base <= base_label;
         source.out_mu   <= slipped_position[17:0];
       end
 
       // The oscillator reads the increment in launch clocks and the remodulator
       // latches the advance in the clock before, so one field carries both.
-      source.increment <= source.phase[0] ? increment : advance;
+      source.increment <= carrier_base + carrier_addend;
+      source.bank      <= bank ^ (ramp_first && !launch);
+      source.restart   <= switch_fire;
+      source.out_zero  <= slipped_strobe && zero_hit;
     end
 
   // Fan the bundle out through a registered tree
@@ -569,17 +823,22 @@ module timing_engine
 
   // Report the harmonic state
   always_comb begin
-    harmonic_status          = '0;
-    harmonic_status.harmonic = harmonic;
+    harmonic_status.harmonic      = harmonic;
+    harmonic_status.harmonic_next = harmonic_next;
+    harmonic_status.armed         = armed;
+    harmonic_status.committed     = committed;
+    harmonic_status.done          = switch_done;
+    harmonic_status.fault         = harmonic_fault;
+    harmonic_status.bank          = bank;
+    harmonic_status.turn_count    = turn_count;
+    harmonic_status.switch_turn   = switch_turn;
   end
-
-  assign harmonic_fault = 1'b0;
 
   // Report status
   always_comb begin
     status                = '0;
     status.words_accepted = words_accepted;
-    status.frequency      = frequency;
+    status.frequency      = {2'b0, frequency};
     status.tag_fault      = tag_fault;
   end
 

@@ -88,7 +88,8 @@ struct Reference {
       bump(sequence_errors);
       return;
     }
-    if (frequency < 148000u * 4096u || frequency > 202000u * 4096u) {
+    const uint32_t unflagged = frequency & (planted("flag") ? 0xFFFFFFFFu : 0x7FFFFFFFu);
+    if (unflagged < 148000u * 4096u || unflagged > 202000u * 4096u) {
       bump(range_errors);
       return;
     }
@@ -253,7 +254,7 @@ struct Bench {
     bool read = (random() % 10) < 7 && !planted("stall");
     dsp_clocks_since_read++;
     if (reading == Reading::stalled) read = false;
-    if (reading == Reading::paced) read = dsp_clocks_since_read >= (planted("fast_reader") ? 1 : 59);
+    if (reading == Reading::paced) read = dsp_clocks_since_read >= (planted("fast_reader") ? 1 : 64);
     dut->word_read = read;
     dut->eval();
     if (read && dut->word_valid && !dsp_reset) {
@@ -418,6 +419,21 @@ int main(int argc, char** argv) {
                                   0xFFFFFFFFu, kF150};
   for (uint32_t f : frequencies) b.send_word(sequence++, f);
   b.settle("frequency range");
+
+  // the switch flag in bit 31 passes the range check and reaches the crossing, bit 30 does not
+  const uint32_t flagged[] = {kF150 | 0x80000000u, (148000u * 4096u) | 0x80000000u, (202000u * 4096u) | 0x80000000u,
+                              (202000u * 4096u + 1) | 0x80000000u, kF150 | 0x40000000u, kF150 | 0xC0000000u,
+                              0x80000000u, kF150};
+  const size_t flagged_from = b.reference.accepted.size();
+  for (uint32_t f : flagged) b.send_word(sequence++, f);
+  b.settle("switch flag in bit 31");
+  {
+    const auto& accepted = b.reference.accepted;
+    const bool three = accepted.size() - flagged_from == 4 && accepted[flagged_from].second == flagged[0] &&
+                       accepted[flagged_from + 1].second == flagged[1] && accepted[flagged_from + 2].second == flagged[2];
+    checks.expect("flagged words in range are accepted with all 32 bits", three,
+                  format("%zu accepted", accepted.size() - flagged_from));
+  }
 
   // back-to-back frames with one idle bit
   for (int i = 0; i < 40; ++i) b.send_word(sequence++, kF150 + i, 1);

@@ -465,18 +465,23 @@ struct Scenario {
       // INC and advance at the bundle, both in force from clock w + 1 + latency
       const double increment_expected = h * frev * kTwo32 / 40e6;
       const double increment = b.port_increment + (planted("increment") ? 2.0 : 0.0);
+      // u drops up to one LSB of 2^-39 turns, so INC lies up to h/128 + 1 LSB below
       std::snprintf(text, sizeof text, "F %u h %u INC %.3f expected %.3f", f, h, increment, increment_expected);
-      checks.expect("INC within 1 LSB", h * frev >= 20e6 || std::fabs(increment - increment_expected) < 1.0, text);
+      checks.expect("INC within h/128 + 1 LSB below h f_rev",
+                    h * frev >= 20e6 ||
+                        (increment <= increment_expected + 1e-6 && increment > increment_expected - h / 128.0 - 1.0),
+                    text);
 
       const double cycles = h * frev * ((CARRIER_DELAY / 256.0 + ext) * kClock);
       const double advance_expected = (cycles - std::floor(cycles)) * kTwo32;
-      // the floor of INC is multiplied by T_x in samples, so allow that many LSB plus one
+      // u's floor is multiplied by T_x in samples and w's by h/128, so allow
+      // h/128 (T_x/512 + 1) + 1 LSB below
       const double samples = (CARRIER_DELAY + b.in.settings.external_delay) / 512.0;
       const double advance = b.port_advance + (planted("advance") ? samples + 2.0 : 0.0);
       double error = std::fmod(advance - advance_expected + 1.5 * kTwo32, kTwo32) - 0.5 * kTwo32;
       std::snprintf(text, sizeof text, "F %u advance %.1f expected %.1f", f, advance, advance_expected);
-      checks.expect("advance within T_x/512 + 1 LSB of omega T_x",
-                    h * frev >= 20e6 || (error <= 1.0 && error >= -(samples + 1.0)), text);
+      checks.expect("advance within h/128 (T_x/512 + 1) + 1 LSB below omega T_x",
+                    h * frev >= 20e6 || (error <= 1e-3 && error >= -(h / 128.0 * (samples + 1.0) + 1.0)), text);
     }
 
     // trim limit, every clock
