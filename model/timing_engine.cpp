@@ -157,14 +157,23 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   if (request.cancel && !s.committed) n.armed = false;
 
   // Switch flag of the word read: its first flagged word commits an armed switch
+  const bool flag_edge = word_read && (in.word_frequency >> 31) != 0 && !s.previous_flag;
+  const bool commit = flag_edge && s.armed && !s.committed;
   if (word_read) {
     const bool flag = (in.word_frequency >> 31) != 0;
-    const bool first = flag && !s.previous_flag;
-    const bool commit = first && s.armed && !s.committed;
+    const bool first = flag_edge;
     n.previous_flag = flag;
     n.read_commit = commit;
     n.read_epoch = s.epoch;
-    if (commit) n.committed = true;
+    if (commit) {
+      n.committed = true;
+      // the rule X >= T_x + M at the clock the results take effect, 65 clocks later
+      const bool later = !(s.prediction_valid && (s.prediction >> 3) - int32_t(s.carrier_sum) >=
+                                                     (kChooseMargin + kCommitToEffect) * 256);
+      n.later_turn = later;
+      n.switch_label = ((s.label_index >> 6) + ((s.label_index & 63) != 0 ? 1 : 0) + (later ? 1 : 0)) & 7;
+      n.zero_active = true;
+    }
     if (first && !s.armed) n.harmonic_fault = true;
   }
 
@@ -223,7 +232,7 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   // labelled 0, then count the prediction down by one clock per clock
   const bool turn_fire = fire && (s.label_index & 63) == 0;
   if (turn_fire) {
-    n.turn_count = uint16_t(s.turn_count + 1);
+    n.later_turn = false;
     const uint32_t period16 = uint32_t(s.period_step >> 16);
     const uint32_t fraction = uint32_t(s.grid_time >> 16) & 0xFFFF;
     n.prediction = int32_t(2 * period16 + (fraction >> 5) + 7 * 2048);
@@ -359,7 +368,7 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
 
   // Choose the turn: the prediction must leave T_x + M clocks before t_s
   if (s.carrier_done && s.read_commit) n.pending = true;
-  if (s.pending && s.prediction_valid && (s.prediction >> 3) - int32_t(s.carrier_sum) >= kChooseMargin * 256) {
+  if (s.pending && !s.later_turn) {
     n.pending = false;
     n.starting = true;
     n.chosen_delta = delta;
@@ -378,15 +387,13 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
     n.product_step = 0;
     n.producing = true;
     n.ramp = 0;
-    n.switch_label = ((s.label_index >> 6) + ((s.label_index & 63) != 0 ? 1 : 0)) & 7;
-    n.zero_active = true;
   }
 
-  // dINC (1 - a) and dINC f0, rounded down, ready after 14 and 26 steps
+  // dINC a and dINC f0, rounded down, ready after 13 and 25 steps
   if (s.producing) {
     const int j = s.product_step;
     const int64_t chosen = s.chosen_delta;
-    if (j == 13) n.straddle = uint32_t((chosen * int64_t(4096 - s.fraction_a)) >> 12);
+    if (j == 12) n.straddle = uint32_t((chosen * int64_t(s.fraction_a)) >> 12);
     if (j == kProductSteps - 1) n.ramp = (chosen * int64_t(s.fraction_f0)) >> 12;
     n.product_step = j + 1;
     if (j == kProductSteps - 1) n.producing = false;
@@ -399,8 +406,9 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   const int32_t whole = s.prediction >> 11;
   n.straddling = s.active && !launch && (whole == 1 || whole == 2);
   if (launch) {
-    base = after ? s.increment_next : s.increment;
-    if (straddling) addend = s.straddle;
+    // the straddle is INC2 - dINC a
+    base = after || straddling ? s.increment_next : s.increment;
+    if (straddling) addend = uint32_t(0) - s.straddle;
     if (s.active && index == int32_t(s.ramp_start)) {
       n.ramp_first = true;
       n.ramp_on = true;
@@ -431,7 +439,6 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
 
   // Label and assemble the bundle
   const slot_t& slot = s.pipe[kRelabelStages - 1];
-  const bool relabel_hit = s.relabel_pending && slot.fire && slot.raw == s.relabel_target && !s.rearm;
   n.source.phase = (s.source.phase + 1) & 3;
   n.source.running = slot.running;
   n.source.grid_fire = slot.fire;
@@ -446,6 +453,8 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   const uint32_t fire_label = (slot.raw + s.label_offset) & 511;
   const uint32_t base_label = ((s.slipped_position >> 18) + s.label_offset) & 511;
   const bool switch_fire = s.restart_window && slot.fire && (fire_label >> 6) == s.switch_label;
+  const bool relabel_hit = s.relabel_pending && slot.fire && slot.raw == s.relabel_target && !s.rearm;
+  if (slot.fire && (relabel_hit || (fire_label & 63) == 0)) n.turn_count = uint16_t(s.turn_count + 1);
   if (switch_fire && (fire_label & 63) == 63 && !straddling) n.restart_window = false;
   if (slot.fire) {
     n.source.grid_frac = slot.frac;
@@ -469,8 +478,7 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   // Zero the output instants whose window reaches into S0 - 64 to S0 - 1, until it has passed S0 + 1
   const uint32_t distance = ((((base_label >> 6) - s.switch_label) & 7) << 6) | (base_label & 63);
   n.source.out_zero = slipped_strobe && s.zero_active && (distance >= 512 - 67 || distance <= 1);
-  const bool starting_now = s.starting && launch;
-  if (!starting_now && slipped_strobe && distance >= 2 && distance < 256) n.zero_active = false;
+  if (!commit && slipped_strobe && distance >= 2 && distance < 256) n.zero_active = false;
 
   // Fan-out levels
   n.tree[0] = s.source;

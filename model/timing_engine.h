@@ -117,8 +117,9 @@ class timing_engine {
   static constexpr int kPositionStages = 3;
   static constexpr int kRatioSteps = 63;     // busy from the step after the read
   static constexpr int kDoneStep = 57;       // results of the period group at done
-  static constexpr int kProductSteps = 26;  // straddle and ramp-start products
+  static constexpr int kProductSteps = 25;  // straddle and ramp-start products
   static constexpr int kChooseMargin = 39;  // M plus the 7 clocks from the core to the bundle source
+  static constexpr int kCommitToEffect = 65;  // read of a word to its carrier words in force
   static constexpr int kPassEnds[4] = {38, 45, 55, 62};  // steps that end the INC and advance passes
 
   timing_engine(unsigned fixed_delay = 0x7000, unsigned carrier_delay = 0x1D00,
@@ -185,6 +186,7 @@ class timing_engine {
     int32_t prediction = 0;       // Y, Q11.11 clocks, 22 bits
     bool prediction_valid = false;
     bool pending = false;         // commit word in force, turn not chosen
+    bool later_turn = false;      // the switch is at the turn after the predicted one
     bool starting = false;        // turn chosen, waiting for a launch clock
     bool active = false;          // switch running up to the straddling launch
     bool straddling = false;      // this launch straddles t_s, found a clock before

@@ -41,8 +41,10 @@ module timing_engine
   localparam logic        OUT_PARITY = 1'((RETURN_LEAD + LATENCY) % 2);
   localparam logic [35:0] ONE        = 36'h1_0000_0000;
 
-  // The turn choice leaves M = 32 clocks, plus the 7 from the core to the bundle source
-  localparam logic [18:0] CHOOSE_MARGIN = 19'(39 * 256);
+  // The turn choice leaves M = 32 clocks, plus the 7 from the core to the bundle source.
+  // It is made at the read of the first flagged word, 65 clocks before its results
+  // take effect, so the prediction must leave those clocks too.
+  localparam logic [18:0] CHOOSE_MARGIN = 19'((39 + 65) * 256);
 
   // Take words and run the per-word arithmetic
   logic        ratio_busy, ratio_done, carrier_done;
@@ -236,23 +238,20 @@ module timing_engine
       if (fire) raw_index <= raw_index + 9'd1;
     end
 
-  // Count turns and predict t_s of the next turn's sample 0 at every fire of a
-  // sample labelled 0, as the time from the port clock that the bundle source
-  // assembles: Y = g + 64 T_eff - 57, Q11.11 clocks. Y then falls by one per clock,
-  // which leaves its fraction alone.
+  // Predict t_s of the next turn's sample 0 at every fire of a sample labelled 0,
+  // as the time from the port clock that the bundle source assembles:
+  // Y = g + 64 T_eff - 57, Q11.11 clocks. Y then falls by one per clock, which
+  // leaves its fraction alone.
   logic signed [21:0] prediction;
   logic               prediction_valid;
 
-  wire        turn_fire = fire && label_index[5:0] == 6'd0;
-  assign turn_next = turn_count + 16'd1;
+  wire turn_fire = fire && label_index[5:0] == 6'd0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      turn_count       <= '0;
       prediction       <= '0;
       prediction_valid <= 1'b0;
     end else if (turn_fire) begin
-      turn_count       <= turn_next;
       prediction       <= {period_step[35:16], 1'b0} + {8'b0, 3'd7, grid_time[31:21]};
       prediction_valid <= 1'b1;
     end else begin
@@ -557,8 +556,12 @@ module timing_engine
 
   slot_t      slot;
   logic [8:0] label_offset;
+  logic       relabel_pending;
+  logic [8:0] relabel_target;
 
   assign slot = pipe[RELABEL_STAGES-1];
+
+  wire relabel_hit = relabel_pending && slot.fire && slot.raw == relabel_target && !rearm;
 
   // The carrier words are in force from the end of their passes. The word's tags
   // follow the last one, so a word read before a switch keeps its second harmonic
@@ -590,61 +593,75 @@ module timing_engine
   assign launch       = source.phase[0];
   assign launch_index = prediction[21:12];
 
-  // Choose the turn once the prediction leaves T_x + M clocks before t_s
-  logic               starting, active;
+  // Choose the turn at the commit. The results take effect 65 clocks after the read,
+  // so X then is the prediction less 65 clocks, and the rule X >= T_x + M picks the
+  // turn that the prediction counts to, or else the following one. The switch turn's
+  // sample 0 is then known, and the windows that reach the turn before it are zeroed
+  // from here on.
+  logic               starting, active, later_turn, zero_active;
+  logic [2:0]         switch_label;
   logic signed [31:0] chosen_delta;
 
   wire signed [18:0] choose_slack = 19'(prediction >>> 3) - $signed({2'b0, carrier_sum});
-  wire               choose       = pending && prediction_valid && choose_slack >= $signed(CHOOSE_MARGIN);
+  wire               later        = !(prediction_valid && choose_slack >= $signed(CHOOSE_MARGIN));
+  wire               choose       = pending && !later_turn;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      pending  <= 1'b0;
-      starting <= 1'b0;
+      pending    <= 1'b0;
+      starting   <= 1'b0;
+      later_turn <= 1'b0;
     end else begin
       if (choose)                            pending <= 1'b0;
       else if (carrier_done && read_commit) pending <= 1'b1;
 
       if (choose)                  starting <= 1'b1;
       else if (starting && launch) starting <= 1'b0;
+
+      if (turn_fire)   later_turn <= 1'b0;
+      else if (commit) later_turn <= later;
     end
+
+  always_ff @(posedge clk)
+    if (commit) switch_label <= label_index[8:6] + 3'(label_index[5:0] != 6'd0) + 3'(later);
 
   always_ff @(posedge clk)
     if (choose) chosen_delta <= delta;
 
-  // Take a, f0, the ramp start and the switch turn on the first launch clock after
-  // the choice. T_x / 2 + 1 - a gives the index of the launch before the first ramp
-  // launch and f0. The multiplier holds 1 - a in 13 bits, a spare zero and f0.
+  // Take a, f0 and the ramp start on the first launch clock after the choice.
+  // T_x / 2 + 1 - a gives the index of the launch before the first ramp launch and
+  // f0, with the 1 of the negation of a carried by an extra low bit. The multiplier
+  // holds a, a spare zero and f0.
   logic [8:0]  ramp_start;
-  logic [25:0] multiplier;
-  logic [2:0]  switch_label;
+  logic [24:0] multiplier;
 
   wire [11:0] fraction_a  = prediction[11:0];
-  wire [12:0] one_less_a  = 13'd4096 - {1'b0, fraction_a};
-  wire [20:0] start_point = {1'b0, carrier_sum, 3'b0} + {8'b0, one_less_a};
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [21:0] start_sum   = {1'b0, carrier_sum, 3'b0, 1'b1} + {9'b0, ~fraction_a, 1'b1};
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [20:0] start_point = start_sum[21:1];
   wire        begin_ramp  = starting && launch;
 
   always_ff @(posedge clk)
     if (begin_ramp) begin
-      ramp_start   <= start_point[20:12];
-      switch_label <= label_index[8:6] + 3'(label_index[5:0] != 6'd0);
+      ramp_start <= start_point[20:12];
+      multiplier <= {start_point[11:0], 1'b0, fraction_a};
     end
 
-  // Form dINC (1 - a) and dINC f0 LSB first in the ramp accumulator: 12 steps
-  // for 1 - a below 1, one that adds dINC when a is 0, one that moves the product
-  // to the straddle and clears, and 12 for f0.
+  // Form dINC a and dINC f0 LSB first in the ramp accumulator: 12 steps for a, one
+  // that moves the product to the straddle and clears, and 12 for f0
   logic        producing;
   logic [4:0]  product_step;
   logic [32:0] ramp;
   logic [31:0] straddle;
   logic        ramp_first, ramp_on;
 
-  wire        product_add    = producing && product_step == 5'd12;
-  wire        product_move   = producing && product_step == 5'd13;
-  wire        product_shift  = producing && !product_add && !product_move;
+  wire        product_move   = producing && product_step == 5'd12;
+  wire        product_shift  = producing && !product_move;
+  wire        product_bit    = multiplier[product_step];
   wire        ramp_step      = ramp_on && !launch;
   wire [31:0] operand_source = ramp_step ? delta : chosen_delta;
-  wire [32:0] ramp_operand   = ramp_step || multiplier[0] ? {operand_source[31], operand_source} : 33'd0;
+  wire [32:0] ramp_operand   = ramp_step || (producing && product_bit) ? {operand_source[31], operand_source} : 33'd0;
   wire [32:0] ramp_sum       = ramp + ramp_operand;
 
   always_ff @(posedge clk or posedge rst)
@@ -656,17 +673,13 @@ module timing_engine
       product_step <= '0;
     end else if (producing) begin
       product_step <= product_step + 5'd1;
-      if (product_step == 5'd25) producing <= 1'b0;
+      if (product_step == 5'd24) producing <= 1'b0;
     end
 
   always_ff @(posedge clk)
-    if (begin_ramp)     multiplier <= {start_point[11:0], 1'b0, one_less_a};
-    else if (producing) multiplier <= multiplier >> 1;
-
-  always_ff @(posedge clk)
-    if (begin_ramp || product_move)    ramp <= '0;
-    else if (ramp_step || product_add) ramp <= ramp_sum;
-    else if (product_shift)            ramp <= {ramp_sum[32], ramp_sum[32:1]};
+    if (begin_ramp || product_move) ramp <= '0;
+    else if (ramp_step)             ramp <= ramp_sum;
+    else if (product_shift)         ramp <= {ramp_sum[32], ramp_sum[32:1]};
 
   always_ff @(posedge clk)
     if (product_move) straddle <= ramp[31:0];
@@ -704,12 +717,19 @@ module timing_engine
   // Mark the switch turn's fires for the comb restart, and zero the output instants
   // whose window reaches into S0 - 64 to S0 - 1 until the windows have passed S0 + 1.
   // Both compare bundle labels with S0, a multiple of 64.
-  logic       restart_window, zero_active;
+  logic       restart_window;
   wire  [8:0] fire_label    = slot.raw + label_offset;
   wire  [8:0] base_label    = slipped_position[26:18] + label_offset;
   wire        switch_fire   = restart_window && slot.fire && fire_label[8:6] == switch_label;
   wire  [8:0] zero_distance = {base_label[8:6] - switch_label, base_label[5:0]};
   wire        zero_hit      = zero_active && (zero_distance >= 9'd445 || zero_distance <= 9'd1);
+
+  // Count turns by the bundle's labels, as the comb and the post-mortem store see them
+  assign turn_next = turn_count + 16'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                                      turn_count <= '0;
+    else if (slot.fire && (relabel_hit || fire_label[5:0] == 6'd0)) turn_count <= turn_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -719,15 +739,20 @@ module timing_engine
       if (straddling)                                       restart_window <= 1'b1;
       else if (switch_fire && fire_label[5:0] == 6'd63)     restart_window <= 1'b0;
 
-      if (begin_ramp) zero_active <= 1'b1;
+      if (commit) zero_active <= 1'b1;
       else if (slipped_strobe && zero_distance >= 9'd2 && zero_distance < 9'd256) zero_active <= 1'b0;
     end
 
   // Pick the carrier word for the port clock: the step in a launch clock, the
-  // advance of the next launch otherwise, with the second harmonic's word after
-  // a switch until a word read after it is complete
-  wire [31:0] carrier_base   = launch ? (after ? increment_next : increment) : (after ? advance_next : advance);
-  wire [31:0] carrier_addend = straddling ? straddle : ramp_step ? ramp[31:0] : 32'd0;
+  // advance of the next launch otherwise, with the second harmonic's word from the
+  // straddling launch until a word read after the switch is complete. The straddle
+  // subtracts dINC a from INC2, with the 1 of the negation in an extra low bit.
+  wire        second         = after || straddling;
+  wire [31:0] carrier_base   = launch ? (second ? increment_next : increment) : (second ? advance_next : advance);
+  wire [31:0] carrier_addend = straddling ? ~straddle : ramp_step ? ramp[31:0] : 32'd0;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [32:0] field_total = {carrier_base, 1'b1} + {carrier_addend, straddling};
+  /* verilator lint_on UNUSEDSIGNAL */
 
 
   // Label the grid and assemble the bundle
@@ -737,10 +762,6 @@ module timing_engine
     return bundle;
   endfunction
 
-  logic       relabel_pending;
-  logic [8:0] relabel_target;
-
-  wire relabel_hit = relabel_pending && slot.fire && slot.raw == relabel_target && !rearm;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -781,7 +802,7 @@ module timing_engine
 
       // The oscillator reads the increment in launch clocks and the remodulator
       // latches the advance in the clock before, so one field carries both.
-      source.increment <= carrier_base + carrier_addend;
+      source.increment <= field_total[32:1];
       source.bank      <= bank ^ (ramp_first && !launch);
       source.restart   <= switch_fire;
       source.out_zero  <= slipped_strobe && zero_hit;

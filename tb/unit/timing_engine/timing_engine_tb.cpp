@@ -146,6 +146,28 @@ struct Bench {
   unsigned harmonic = 0;
   bool harmonic_written = false;
 
+  // Harmonic register writes as the register file sends them: hold in the
+  // decode clock, hold and the strobe in the executing clock
+  enum class Request { harmonic, next, cancel };
+  struct Pending {
+    Request kind;
+    unsigned value;
+    int clocks;
+  };
+  std::deque<Pending> requests;
+  void request(Request kind, unsigned value = 0) { requests.push_back({kind, value, 2}); }
+
+  // Port history for the switch checks, one entry per clock since the reset release
+  struct Record {
+    otfb::timing_t port;
+    otfb::harmonic_status_t harmonic;
+    bool harmonic_fault = false;
+    bool word_read = false;
+    uint32_t word = 0;
+  };
+  std::vector<Record> history;
+  bool recording = false;
+
   // port history
   otfb::timing_t port;
   uint32_t port_increment = 0;  // latest launch clock
@@ -153,6 +175,7 @@ struct Bench {
   otfb::timing_status_t status;
   otfb::harmonic_status_t harmonic_status;
   bool harmonic_fault = false;
+  bool history_word_read = false;
   bool word_accepted = false;
   bool tag_fault = true;
   int64_t period_probe = 0;
@@ -193,7 +216,18 @@ struct Bench {
       in.harmonic_request.write_harmonic = true;
       in.harmonic_request.value = uint8_t(harmonic);
       harmonic_written = true;
+    } else if (!in_reset && !requests.empty()) {
+      Pending& r = requests.front();
+      in.harmonic_request.hold = true;
+      if (--r.clocks == 0) {
+        in.harmonic_request.write_harmonic = r.kind == Request::harmonic;
+        in.harmonic_request.write_next = r.kind == Request::next;
+        in.harmonic_request.cancel = r.kind == Request::cancel;
+        in.harmonic_request.value = uint8_t(r.value);
+        requests.pop_front();
+      }
     }
+    if (in_reset) requests.clear();
     pack_settings();
     dut->rst = in_reset;
     dut->word_valid = in.word_valid;
@@ -211,6 +245,7 @@ struct Bench {
     status = unpack_status(dut->status.data());
     harmonic_status = unpack_harmonic(dut->harmonic_status);
     harmonic_fault = dut->harmonic_fault;
+    history_word_read = dut->word_read && !in_reset;
     word_accepted = dut->word_accepted;
     tag_fault = dut->tag_fault;
     const auto* root = dut->rootp;
@@ -242,6 +277,8 @@ struct Bench {
       checks.expect("RTL equals model every clock", same, text);
     }
 
+    if (recording && !in_reset)
+      history.push_back({port, harmonic_status, harmonic_fault, bool(dut->word_read), in.word_frequency});
     if (dut->word_read && !in_reset) fifo.pop_front();
     dut->clk = 1;
     dut->eval();
@@ -264,6 +301,7 @@ struct Scenario {
   std::vector<double> tag_times;      // pin times in clocks
   std::vector<int64_t> tag_edges;     // first sampling edge
   bool tags_on = true;
+  bool flag = false;                  // words pushed now carry the switch flag
   double tag_jitter = 0.08;           // clocks rms added to the pin time
   double tag_shift = 0;               // next tag moved by this many clocks
   int shift_repeat = planted("sticky") ? 3 : 1;  // tags that take the shift or the drop
@@ -295,9 +333,11 @@ struct Scenario {
   // pending word-level checks
   struct Applied {
     int64_t clock;
-    uint32_t frequency;
+    unsigned harmonic;  // h in force at the word's read, or none when a switch was armed
   };
   std::deque<Applied> applied;
+  std::deque<unsigned> read_harmonics;
+  static constexpr unsigned kArmed = 1000;
 
   explicit Scenario(uint64_t seed) : random(seed) {}
 
@@ -357,7 +397,7 @@ struct Scenario {
     while (machine_clock < clock + kAhead + 1) advance_machine();
     if (clock >= next_word) {
       next_word += 80;
-      push_word(link_word());
+      push_word(link_word() | (flag ? 0x80000000u : 0u));
     }
     const bool tag = tag_level();
     for (auto* b : benches) {
@@ -376,6 +416,7 @@ struct Scenario {
       frequency_history.clear();
       delay_history.clear();
       applied.clear();
+      read_harmonics.clear();
       relabel_clock = -1;
       first_fire = -1;
       first_fires.clear();
@@ -389,7 +430,12 @@ struct Scenario {
       frequency_history.pop_front();
       delay_history.pop_front();
     }
-    if (b.word_accepted) applied.push_back({c, 0});
+    if (b.history_word_read)
+      read_harmonics.push_back(b.harmonic_status.armed ? kArmed : b.harmonic_status.harmonic);
+    if (b.word_accepted && !read_harmonics.empty()) {
+      applied.push_back({c, read_harmonics.front()});
+      read_harmonics.pop_front();
+    }
     const otfb::timing_t& t = b.port;
     if (t.running && first_running < 0) first_running = c - kLatency;
 
@@ -445,11 +491,13 @@ struct Scenario {
   void check_applied(int64_t c, Bench& b) {
     while (!applied.empty() && c >= applied.front().clock + 2 + kLatency) {
       const int64_t w = applied.front().clock;
+      const unsigned h = applied.front().harmonic;
       applied.pop_front();
       if (c != w + 2 + kLatency) continue;
+      // a switch changes the carrier words on its own timeline, checked by the switch runs
+      if (h == kArmed || h != b.harmonic_status.harmonic) continue;
       const uint32_t f = b.status.frequency;
       const double frev = f / 4096.0;
-      const unsigned h = b.harmonic;
       const double ext = b.in.settings.external_delay / 256.0;
 
       // T_g and D, loaded in clock w + 1
@@ -939,6 +987,450 @@ void resets() {
   checks.expect("locked again after resets", bench.port.locked);
 }
 
+
+// Carrier words of a word by the specification's formulas, 2^-32 turns
+struct Carrier {
+  uint32_t increment = 0, increment_next = 0, advance = 0, advance_next = 0;
+};
+
+Carrier carrier_words(uint32_t word, unsigned h, unsigned h_next, unsigned carrier_sum) {
+  const uint64_t f = word & 0x3FFFFFFFu;
+  const uint64_t u = (f << 18) / 78125;
+  const uint64_t w = (u * carrier_sum) >> 9;
+  Carrier c;
+  c.increment = uint32_t((h * u) >> 7);
+  c.increment_next = uint32_t((h_next * u) >> 7);
+  c.advance = uint32_t((h * w) >> 7);
+  c.advance_next = uint32_t((h_next * w) >> 7);
+  return c;
+}
+
+// The words read in a run, with their carrier words, and the clocks from the
+// read at which each is in force (timing engine section)
+struct WordLog {
+  struct Read {
+    int64_t clock;
+    Carrier carrier;
+  };
+  std::vector<Read> reads;
+  static constexpr int kIncrement = 40, kIncrementNext = 47, kAdvance = 57, kAdvanceNext = 64, kTag = 65;
+
+  void build(const Bench& b) {
+    const unsigned carrier_sum = CARRIER_DELAY + b.in.settings.external_delay;
+    for (size_t i = 0; i < b.history.size(); ++i) {
+      const Bench::Record& r = b.history[i];
+      if (!r.word_read) continue;
+      const unsigned h = r.harmonic.harmonic;
+      const unsigned h_next = r.harmonic.armed ? r.harmonic.harmonic_next : h;
+      reads.push_back({int64_t(i), carrier_words(r.word, h, h_next, carrier_sum)});
+    }
+  }
+  // the read whose value is in force in core clock k, after the given delay
+  const Read* in_force(int64_t k, int delay) const {
+    const Read* found = nullptr;
+    for (const auto& r : reads)
+      if (r.clock + delay <= k) found = &r;
+    return found;
+  }
+  uint32_t value(int64_t k, int which) const {
+    static const int delays[4] = {kIncrement, kIncrementNext, kAdvance, kAdvanceNext};
+    const Read* r = in_force(k, delays[which]);
+    if (!r) return 0;
+    const Carrier& c = r->carrier;
+    return which == 0 ? c.increment : which == 1 ? c.increment_next : which == 2 ? c.advance : c.advance_next;
+  }
+};
+
+// What a switch run saw, for the report
+struct SwitchResult {
+  bool switched = false;
+  double prediction_error = 0;   // clocks, t_s at the straddle against the switch turn's sample 0
+  double worst_increment = 0;    // straddle and ramp errors, LSB
+  double worst_advance = 0;
+  double worst_phase_deg = 0;
+  int64_t commit = -1;
+  double choose_margin = 0;      // clocks by which the turn before the switch missed the rule
+  long zeroed = 0, missed_zero = 0;
+};
+
+// Check the switch of one run from the port history. commit is the read clock of
+// the first flagged word, h_from and h_to the harmonics.
+SwitchResult check_switch(const Bench& b, int64_t commit, unsigned h_from, unsigned h_to, const char* name) {
+  SwitchResult result;
+  result.commit = commit;
+  const auto& hist = b.history;
+  WordLog log;
+  log.build(b);
+  const double tx = (CARRIER_DELAY + b.in.settings.external_delay) / 256.0;
+  const int core_to_port = 1 + FANOUT_STAGES;  // core clock k assembles port clock k + 1 + FANOUT_STAGES
+  auto port_core = [&](int64_t c) { return c - core_to_port; };
+  auto port_after_commit = [&](int64_t c) { return c > commit; };
+
+  // bank flip and first ramp launch
+  int64_t flip = -1;
+  int flips = 0;
+  for (size_t c = size_t(commit); c < hist.size(); ++c)
+    if (c > 0 && hist[c].port.bank != hist[c - 1].port.bank) {
+      if (flip < 0) flip = int64_t(c);
+      flips++;
+    }
+  std::snprintf(text, sizeof text, "%s: %d bank flips", name, flips);
+  checks.expect("one bank flip per switch", flips == 1, text);
+  if (flip < 0) return result;
+  const int64_t first_ramp = flip + 1 + (planted("bank") ? 2 : 0);
+  checks.expect("bank flips in the clock before a launch", (hist[size_t(first_ramp)].port.phase & 1) == 0);
+
+  // straddling launch: the first launch from the ramp start that leaves INC1
+  int64_t straddle = -1;
+  for (int64_t c = first_ramp; c < int64_t(hist.size()); c += 2)
+    if (hist[size_t(c)].port.increment != log.value(port_core(c), 0)) {
+      straddle = c;
+      break;
+    }
+  if (straddle < 0) {
+    checks.expect("straddling launch found", false);
+    return result;
+  }
+  result.switched = true;
+  const int64_t ks = port_core(straddle);
+  const int32_t delta = int32_t(log.value(ks, 1) - log.value(ks, 0));
+  uint32_t straddle_value = hist[size_t(straddle)].port.increment;
+  if (planted("straddle")) straddle_value = log.value(ks, 1);
+  const double a = 1.0 - double(int32_t(straddle_value - log.value(ks, 0))) / delta;
+  const double ts = straddle + 2.0 * a;
+  std::snprintf(text, sizeof text, "%s: a %.6f", name, a);
+  checks.expect("straddle fraction a in 0 to 1", a >= -1e-6 && a < 1.0 + 1e-6, text);
+
+  // the switch turn's sample 0 is the first restarted fire, and the restart covers 64 fires
+  int64_t zero_clock = -1;
+  int zero_index = -1, restarted = 0;
+  bool restart_run = true;
+  for (int64_t c = straddle; c < int64_t(hist.size()); ++c) {
+    const otfb::timing_t& t = hist[size_t(c)].port;
+    if (!t.grid_fire) {
+      restart_run = restart_run && !t.restart;
+      continue;
+    }
+    if (t.restart) {
+      if (zero_clock < 0) {
+        zero_clock = c;
+        zero_index = t.grid_index;
+      }
+      restart_run = restart_run && int((t.grid_index - zero_index) & 511) == restarted;
+      restarted++;
+    }
+  }
+  const int expected_restarts = planted("restart") ? 63 : 64;
+  std::snprintf(text, sizeof text, "%s: %d restarted fires from index %d", name, restarted, zero_index);
+  checks.expect("restart marks the switch turn's 64 fires",
+                zero_clock >= 0 && zero_index % 64 == 0 && restarted == expected_restarts && restart_run, text);
+  if (zero_clock < 0) return result;
+  const double actual = zero_clock + hist[size_t(zero_clock)].port.grid_frac / 65536.0 - 63.0;
+  result.prediction_error = ts - actual;
+
+  // turn choice: the first sample 0 whose ramp start lies LATENCY + M after the commit
+  const int64_t results_in_force = commit + WordLog::kTag;
+  const double earliest = double(results_in_force + kLatency + 32) + (planted("turn") ? 64 * 7.0 : 0.0);
+  double chosen = NAN, previous = NAN;
+  for (int64_t c = commit; c < int64_t(hist.size()); ++c) {
+    const otfb::timing_t& t = hist[size_t(c)].port;
+    if (!t.grid_fire || t.grid_index % 64 != 0) continue;
+    const double tn = c + t.grid_frac / 65536.0 - 63.0;
+    if (tn - tx >= earliest) {
+      chosen = tn;
+      break;
+    }
+    previous = tn;
+  }
+  const double margin = std::min(std::fabs(chosen - tx - earliest), std::fabs(previous - tx - earliest));
+  result.choose_margin = previous - tx - earliest;
+  std::snprintf(text, sizeof text, "%s: switch at %.3f, rule gives %.3f", name, actual, chosen);
+  checks.expect("switch turn is the first whose ramp start lies LATENCY + M after the commit",
+                margin < 0.05 || std::fabs(chosen - actual) < 0.5, text);
+
+  // increments and advances: INC1 and ADV1 before the switch, the straddle, the ramp
+  // about t_s, and the second harmonic's words after it
+  double worst_increment = 0, worst_advance = 0;
+  const double bound = std::fabs(double(delta)) * std::ldexp(1.0, -11) + 4.0;
+  // dINC when the turn was chosen, two clocks at most after the results of the commit
+  const int64_t chosen_clock = commit + WordLog::kTag;
+  const int32_t chosen_delta = int32_t(log.value(chosen_clock, 1) - log.value(chosen_clock, 0));
+  double drift = 0;  // sum over the ramp launches so far of |dINC - dINC at the choice|
+  for (int64_t c = commit; c < int64_t(hist.size()); ++c) {
+    const int64_t k = port_core(c);
+    const bool launch = (hist[size_t(c)].port.phase & 1) == 0;
+    uint32_t observed = hist[size_t(c)].port.increment;
+    const int64_t launch_clock = launch ? c : c + 1;
+    // words read up to the straddle's core clock keep the second harmonic until a later word is in force
+    const WordLog::Read* tag = log.in_force(k, WordLog::kTag);
+    const bool after = k > ks && tag && tag->clock <= ks;
+    if (planted("after") && k > ks) observed += 1;
+    if (launch) {
+      if (c < straddle) {
+        checks.expect("INC1 before the straddling launch", observed == log.value(k, 0));
+      } else if (c == straddle) {
+        const double ideal = log.value(k, 0) + delta * (1.0 - a);
+        worst_increment = std::max(worst_increment, std::fabs(observed - ideal));
+      } else {
+        const uint32_t expected = after ? log.value(k, 1) : log.value(k, 0);
+        std::snprintf(text, sizeof text, "%s: clock %lld increment %08x expected %08x", name, (long long)c, observed,
+                      expected);
+        checks.expect("INC2 after the straddling launch", observed == expected, text);
+      }
+    } else {
+      if (launch_clock < first_ramp) {
+        checks.expect("ADV1 before the ramp", observed == log.value(k, 2));
+      } else if (launch_clock <= straddle) {
+        if (planted("ramp")) observed = log.value(k, 2);
+        const int32_t d = int32_t(log.value(k, 1) - log.value(k, 0));
+        const double ideal = log.value(k, 2) + d * (launch_clock + tx - ts) / 2.0;
+        double error = double(observed) - ideal;
+        error -= std::round(error / kTwo32) * kTwo32;
+        worst_advance = std::max(worst_advance, std::fabs(error));
+        drift += std::fabs(double(d) - chosen_delta);
+        const double ramp_bound = bound + drift + std::fabs(double(d) - chosen_delta) * (launch_clock + tx - ts) / 2.0;
+        std::snprintf(text, sizeof text, "%s: launch %lld advance error %.0f LSB, bound %.0f", name,
+                      (long long)launch_clock, error, ramp_bound);
+        checks.expect("ramp advance about t_s within |dINC| 2^-11 + 4 LSB and the change of dINC",
+                      std::fabs(error) <= ramp_bound, text);
+      } else {
+        const uint32_t expected = after ? log.value(k, 3) : log.value(k, 2);
+        std::snprintf(text, sizeof text, "%s: clock %lld advance %08x expected %08x", name, (long long)c, observed,
+                      expected);
+        checks.expect("ADV2 after the straddling launch", observed == expected, text);
+      }
+    }
+  }
+  std::snprintf(text, sizeof text, "%s: straddle error %.0f LSB, bound %.0f", name, worst_increment, bound);
+  checks.expect("straddling step within |dINC| 2^-11 + 4 LSB", worst_increment <= bound, text);
+  // the ramp starts at the first launch c with c + T_x >= t_s
+  const bool ramp_late = first_ramp - 2 + tx >= ts + 1e-3;
+  const bool ramp_early = first_ramp + tx < ts - 1e-3;
+  std::snprintf(text, sizeof text, "%s: first ramp launch %lld, c + T_x - t_s = %.4f", name, (long long)first_ramp,
+                first_ramp + tx - ts);
+  checks.expect("ramp starts at the first launch with c + T_x >= t_s", !ramp_late && !ramp_early, text);
+  result.worst_increment = worst_increment;
+  result.worst_advance = worst_advance;
+  result.worst_phase_deg = std::max(worst_increment, worst_advance) / kTwo32 * 360.0;
+
+  // output zeroing: every zeroed instant overlaps S0 - 64 to S0 - 1, and every one that
+  // overlaps is zeroed once the turn is chosen
+  const int s0 = zero_index;
+  for (int64_t c = commit; c < int64_t(hist.size()); ++c) {
+    const otfb::timing_t& t = hist[size_t(c)].port;
+    if (!t.out_strobe) continue;
+    const int distance = int((t.out_base - s0) & 511);  // window base - 2 .. base + 3 against S0 - 64 .. S0 - 1
+    const bool overlaps = distance >= 512 - 67 || distance <= 1;
+    const bool zero = t.out_zero && !planted("zero");
+    if (zero) result.zeroed++;
+    checks.expect("out_zero only where the window reaches S0 - 64 to S0 - 1", !zero || overlaps);
+    if (overlaps && !zero) {
+      if (c >= commit + 2 + FANOUT_STAGES) {
+        std::snprintf(text, sizeof text, "%s: clock %lld base %u not zeroed", name, (long long)c, t.out_base);
+        checks.expect("every overlapping window zeroed after the turn is chosen", false, text);
+      }
+      result.missed_zero++;
+    }
+  }
+  checks.expect("zeroed windows seen", result.zeroed > 0);
+
+  // status after the switch: h2 in force, done, nothing armed, the switch turn's count
+  long turns = 0;
+  for (int64_t c = 0; c <= zero_clock; ++c)
+    if (hist[size_t(c)].port.grid_fire && hist[size_t(c)].port.grid_index % 64 == 0) turns++;
+  const Bench::Record& last = hist.back();
+  std::snprintf(text, sizeof text, "%s: h %u done %d armed %d committed %d switch turn %u (%ld turn starts seen)", name,
+                last.harmonic.harmonic, last.harmonic.done, last.harmonic.armed, last.harmonic.committed,
+                last.harmonic.switch_turn, turns);
+  checks.expect("status after the switch", last.harmonic.harmonic == h_to && last.harmonic.done &&
+                                               !last.harmonic.armed && !last.harmonic.committed &&
+                                               last.harmonic.switch_turn == uint16_t(turns + (planted("count") ? 1 : 0)),
+                text);
+  (void)h_from;
+  (void)port_after_commit;
+  return result;
+}
+
+// First flagged word read after the given clock
+int64_t first_flag_read(const Bench& b, int64_t from) {
+  for (size_t i = size_t(from); i < b.history.size(); ++i)
+    if (b.history[i].word_read && (b.history[i].word >> 31)) return int64_t(i);
+  return -1;
+}
+
+struct SwitchCase {
+  const char* name;
+  double frequency, slope;
+  unsigned from, to;
+  double external_us;
+  double lead_turns;   // flag start after the arm, in turns
+  double slack;        // or, if a number, the commit placed this many clocks inside the rule for a turn
+};
+
+// Harmonic switches against the model and the specification's port rules
+void switches() {
+  const SwitchCase cases[] = {
+      {"up by 1 at 175 kHz", 175e3, 0.0, 40, 41, 0.0, 0.3, NAN},
+      {"down by 1 at 150 kHz", 150e3, 0.0, 41, 40, 3.19, 0.7, NAN},
+      {"30 to 77 at 200 kHz", 199.5e3, 0.0, 30, 77, 1.0, 0.5, NAN},
+      {"77 to 30 at 160 kHz", 160e3, 0.0, 77, 30, 3.19, 0.05, NAN},
+      {"30 to 77 sweeping 200 kHz/s", 170e3, 200e3, 30, 77, 3.19, 0.9, NAN},
+      {"50 to 49 sweeping 200 kHz/s", 185e3, 200e3, 50, 49, 0.0, 0.4, NAN},
+      {"commit 4 clocks inside the rule", 150e3, 0.0, 30, 77, 3.19, 0.0, 4.0},
+      {"commit 4 clocks outside the rule", 150e3, 0.0, 30, 77, 3.19, 0.0, -4.0},
+      {"commit 2 clocks inside at 200 kHz", 200e3, 0.0, 77, 30, 0.0, 0.0, 2.0},
+  };
+  int run = 0;
+  for (const SwitchCase& sc : cases) {
+    std::snprintf(text, sizeof text, "switch: %s, T_ext %.1f us", sc.name, sc.external_us);
+    progress(text);
+    Bench bench("switch");
+    configure(bench, sc.from, sc.external_us, 250);
+    Scenario& s = *make(500 + run++, {&bench});
+    s.machine.frequency = sc.frequency;
+    s.tag_jitter = 0.02;
+    s.reset_all(4);
+    s.clock_offset = int64_t(s.clock);
+    bench.recording = true;
+    const double turn = 64 * grid_period(uint32_t(std::llround(sc.frequency * 4096.0)));
+    s.run(uint64_t(200 * turn));
+    s.machine.slope = sc.slope;
+    s.run(uint64_t(3 * turn));
+
+    // arm, then flag words from a point in the turn until two turns later
+    bench.request(Bench::Request::next, sc.to);
+    int64_t flag_from;
+    if (std::isnan(sc.slack)) {
+      s.run(uint64_t((1.0 + sc.lead_turns) * turn));
+      flag_from = int64_t(bench.clock);
+      s.flag = true;
+    } else {
+      // place the flagged word's read so that the turn two tags ahead meets the
+      // rule with the given slack: t_s - T_x - (read + 65 + LATENCY + M)
+      s.run(uint64_t(turn));
+      const double per_clock = s.machine.frequency * kClock;
+      const double pin = double(s.machine_clock) + (std::ceil(s.machine.phase) - s.machine.phase) / per_clock +
+                         2.0 / per_clock - double(s.clock_offset);
+      const double ts = pin + 0.5 + 2 + bench.in.settings.tag_offset + kLatency - 63;
+      const double tx = (CARRIER_DELAY + bench.in.settings.external_delay) / 256.0;
+      const int64_t read = int64_t(std::floor(ts - tx - kLatency - 32 - 65 - sc.slack));
+      // the word before it is pushed at least 80 clocks earlier, so the unit is idle
+      while (int64_t(bench.clock) + 81 < read) s.step();
+      s.next_word = uint64_t(read + s.clock_offset);
+      flag_from = int64_t(bench.clock);
+      s.flag = true;
+      std::printf("  flagged word read at %lld, aimed at the turn with t_s near %.1f\n", (long long)read, ts);
+    }
+    s.run(uint64_t(2 * turn));
+    s.flag = false;
+    s.run(uint64_t(3 * turn));
+    const int64_t commit = first_flag_read(bench, flag_from);
+    const SwitchResult r = check_switch(bench, commit, sc.from, sc.to, sc.name);
+    std::printf("  %s: t_s error %+.4f clocks, straddle error %.0f LSB, ramp error %.0f LSB (%.5f deg), "
+                "%ld windows zeroed, %ld overlapping before the choice, previous turn %.1f clocks short of the rule\n",
+                sc.name, r.prediction_error, r.worst_increment, r.worst_advance, r.worst_phase_deg, r.zeroed,
+                r.missed_zero, -r.choose_margin);
+    const double prediction_bound = sc.slope != 0 ? 0.02 : 0.01;
+    std::snprintf(text, sizeof text, "%s: %.4f clocks", sc.name, r.prediction_error);
+    checks.expect("predicted t_s within the bound of the actual sample 0", r.switched &&
+                                                                             std::fabs(r.prediction_error) <= prediction_bound,
+                  text);
+    checks.expect("no harmonic fault on an armed switch", !bench.harmonic_fault);
+    delete &s;
+  }
+}
+
+// Flags that find nothing armed, a cancel, and resets while armed and committed
+void switch_faults() {
+  progress("switch faults: unarmed flag, cancel, resets while armed and committed");
+  Bench bench("faults");
+  configure(bench, 45, 1.0, 100);
+  Scenario& s = *make(611, {&bench});
+  s.machine.frequency = 180e3;
+  s.reset_all(4);
+  s.clock_offset = int64_t(s.clock);
+  bench.recording = true;
+  const double turn = 64 * grid_period(uint32_t(std::llround(180e3 * 4096.0)));
+  s.run(uint64_t(120 * turn));
+  auto bank_flips = [&](size_t from) {
+    int n = 0;
+    for (size_t c = std::max<size_t>(from, 1); c < bench.history.size(); ++c)
+      n += bench.history[c].port.bank != bench.history[c - 1].port.bank;
+    return n;
+  };
+
+  // a flag with nothing armed raises the fault and changes nothing
+  size_t from = bench.history.size();
+  s.flag = true;
+  s.run(uint64_t(2 * turn));
+  s.flag = false;
+  const int64_t unarmed = first_flag_read(bench, int64_t(from));
+  bool raised = unarmed >= 0 && size_t(unarmed + 1) < bench.history.size() && bench.history[size_t(unarmed + 1)].harmonic_fault;
+  bool quiet = !(unarmed >= 0 && bench.history[size_t(unarmed)].harmonic_fault);
+  checks.expect("unarmed flag raises harmonic_fault in the clock after the read", raised && quiet != planted("fault"));
+  s.run(uint64_t(turn));
+  checks.expect("the fault holds until a HARMONIC write", bench.harmonic_fault && bench.harmonic_status.harmonic == 45 &&
+                                                             bank_flips(from) == 0);
+  bench.request(Bench::Request::harmonic, 45);
+  s.run(40);
+  checks.expect("a HARMONIC write clears the fault", !bench.harmonic_fault);
+
+  // an armed switch cancelled before the flag: the flag then faults
+  from = bench.history.size();
+  bench.request(Bench::Request::next, 60);
+  s.run(uint64_t(turn));
+  checks.expect("HARMONIC_NEXT arms", bench.harmonic_status.armed && bench.harmonic_status.harmonic_next == 60);
+  bench.request(Bench::Request::cancel);
+  s.run(20);
+  checks.expect("cancel clears armed", !bench.harmonic_status.armed);
+  s.flag = true;
+  s.run(uint64_t(2 * turn));
+  s.flag = false;
+  s.run(uint64_t(2 * turn));
+  checks.expect("a cancelled switch does not happen and the flag faults",
+                bench.harmonic_fault && bench.harmonic_status.harmonic == 45 && bank_flips(from) == 0);
+  bench.request(Bench::Request::harmonic, 45);
+  s.run(40);
+
+  // a cancel after the commit is ignored and the switch runs
+  from = bench.history.size();
+  bench.request(Bench::Request::next, 46);
+  s.run(uint64_t(turn));
+  s.flag = true;
+  const int64_t flagged_from = int64_t(bench.clock);
+  while (first_flag_read(bench, flagged_from) < 0) s.step();
+  s.run(30);
+  checks.expect("the first flagged word commits", bench.harmonic_status.committed);
+  bench.request(Bench::Request::cancel);
+  s.run(uint64_t(2 * turn));
+  s.flag = false;
+  s.run(uint64_t(turn));
+  checks.expect("a cancel after the commit leaves the switch to run",
+                bench.harmonic_status.harmonic == 46 && bank_flips(from) == 1 && !bench.harmonic_fault);
+
+  // a reset while armed, and one while committed, clear the switch
+  for (int committed = 0; committed < 2; ++committed) {
+    bench.request(Bench::Request::next, 47 + committed);
+    s.run(uint64_t(turn));
+    if (committed) {
+      s.flag = true;
+      const int64_t start = int64_t(bench.clock);
+      while (first_flag_read(bench, start) < 0) s.step();
+      s.run(30);
+      checks.expect("committed before the reset", bench.harmonic_status.committed);
+    }
+    s.reset_all(3);
+    s.flag = false;
+    s.clock_offset = int64_t(s.clock);
+    bench.history.clear();
+    configure(bench, 45, 1.0, 100);
+    s.run(uint64_t(4 * turn));
+    checks.expect("a reset clears an armed or committed switch",
+                  !bench.harmonic_status.armed && !bench.harmonic_status.committed && !bench.harmonic_status.done &&
+                      bench.harmonic_status.harmonic == 45 && bank_flips(0) == 0 && !bench.harmonic_fault);
+  }
+  delete &s;
+}
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -956,6 +1448,8 @@ int main(int argc, char** argv) {
   if (only.empty() || only == "sweep") sweep();
   if (only.empty() || only == "steady") steady();
   if (only.empty() || only == "rearm") rearm();
+  if (only.empty() || only == "switch") switches();
+  if (only.empty() || only == "switchfaults") switch_faults();
 
   long passed = 0, failed = 0;
   for (const auto& name : checks.order) {
