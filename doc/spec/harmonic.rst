@@ -187,7 +187,27 @@ line (12.5 clocks to ``adc_valid``, up to one clock to the launch, less the
 6 clocks of the mixing phase). With d_p = T_ext, T_x − d_p is T_xfix and the
 window does not depend on T_ext.
 
-WINDOW_TABLE
+L_w is 47.5 to 60.0 ns from the end of the word at the link pins to the
+first dsp clock that offers it (revolution link section) and 65 clocks from
+the read to the results (timing engine section), 0.860 to 0.873 µs in all. A
+harmonic register write that holds the read adds up to 25 ns. With
+T_xfix = 19.0 clocks, LATENCY = 10, M = 32 and d_P = 7, λ_min is L_w plus
+54.0 clocks, and the window below holds for every L_w in the range.
+
+=========================================  =========================  =========================
+Figure                                     T_ext 0                    T_ext 3.2 µs
+=========================================  =========================  =========================
+L_w                                        0.860 to 0.873 µs          0.860 to 0.873 µs
+λ_min                                      1.535 to 1.548 µs          1.535 to 1.548 µs
+λ at 150 kHz                               1.548 to 8.202 µs,         1.548 to 8.202 µs,
+                                           0.232 to 1.230 turns       0.232 to 1.230 turns
+λ at 200 kHz                               1.548 to 6.535 µs,         1.548 to 6.535 µs,
+                                           0.310 to 1.307 turns       0.310 to 1.307 turns
+flag start that survives one lost word,    2.548 to 8.202 µs,         2.548 to 8.202 µs,
+150 kHz                                    0.382 to 1.230 turns       0.382 to 1.230 turns
+flag start that survives one lost word,    2.548 to 6.535 µs,         2.548 to 6.535 µs,
+200 kHz                                    0.510 to 1.307 turns       0.510 to 1.307 turns
+=========================================  =========================  =========================
 
 A flagged word lost to a CRC error moves the first flagged word that the
 board reads 1 µs later, so the switch stays on turn N if the second flagged

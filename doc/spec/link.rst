@@ -19,9 +19,14 @@ Word
 Bits        Field
 ==========  ==============================================================
 [63:48]     sequence count, incremented by one per word, wrapping
-[47:16]     f_rev, unsigned, in units of 2⁻¹² Hz
+[47]        harmonic switch flag
+[46:16]     f_rev, unsigned, in units of 2⁻¹² Hz
 [15:0]      CRC-16/CCITT-FALSE of bits [63:16], sent MSB first
 ==========  ==============================================================
+
+The flag is bit 31 of the 32-bit f_rev field that the receiver passes on, and
+the timing engine acts on it (harmonic change section). Every f_rev in range
+has bits 30 and 31 clear.
 
 The CRC has the polynomial 0x1021, the initial value 0xFFFF, no reflection
 and no final XOR. Its check value for the ASCII string "123456789" is 0x29B1.
@@ -44,9 +49,10 @@ Each discarded frame counts in exactly one counter.
    count. For every later frame, with d = (sequence − last) mod 2¹⁶ and last
    the count of the last accepted word, a frame with d = 0 or d ≥ 0x8000 is
    discarded and counts in ``sequence_errors``.
-4. A frame whose f_rev lies outside 606 208 000 to 827 392 000 (148 kHz to
-   202 kHz, both included) is discarded and counts in ``range_errors``. The
-   range keeps the grid period inside the budget of the timing engine.
+4. A frame whose f_rev, with the flag taken as zero, lies outside
+   606 208 000 to 827 392 000 (148 kHz to 202 kHz, both included) is discarded
+   and counts in ``range_errors``. The range keeps the grid period inside the
+   budget of the timing engine. A set bit 30 is out of range.
 5. Any other frame is accepted. If it is not the first and 2 ≤ d ≤ 0x7FFF, it
    also counts in ``sequence_gaps``, because every word carries an absolute
    frequency and a lost word does no harm.
@@ -85,7 +91,7 @@ Port                   Dir  Width  Function
 ``write_full``         in   1      the crossing's FIFO is full
 ``word_valid``         out  1      one clock per accepted word
 ``word_sequence``      out  16     its count, valid with ``word_valid``
-``word_frequency``     out  32     its f_rev, valid with ``word_valid``
+``word_frequency``     out  32     its f_rev with the flag, valid with ``word_valid``
 ``crc_errors``         out  16     counters, link domain
 ``sequence_errors``
 ``sequence_gaps``
@@ -106,7 +112,7 @@ link clock edge that writes it, so a word reaches the timing engine 65 to
 80 ns after the edge that samples its last bit.
 
 At one word per microsecond the FIFO never holds more than one word. The
-timing engine takes a word every 59 dsp clocks at most (0.74 µs). A sender
+timing engine takes a word every 64 dsp clocks at most (0.8 µs). A sender
 that sends frames back to back, 65 bit periods apart, could fill the FIFO
 over many words, and a word that finds the FIFO full is dropped and counted
 in ``dropped_words``. A word that ends while the write side is held by a dsp
@@ -202,7 +208,15 @@ output is unknown after either reset.
 
 The dropped words are tested with the dsp side of the crossing reading in
 three ways: at random, not at all, and at the timing engine's fastest pace
-of one word per 59 dsp clocks.
+of one word per 64 dsp clocks. Flagged words are sent at both ends of the
+range and just above it, with bit 30 set, and with both bits set: the four in
+range come out with all 32 bits and the others count as range errors.
+
+For every accepted word that finds the crossing empty the testbench measures
+the time from the end of the word at the pins, where ``link_frame`` falls, to
+the start of the first dsp clock that offers it with ``word_valid``. Over 2324
+words this took 47.5 to 60.0 ns, and the testbench requires 45 to 65 ns. It is
+the first part of the timing engine's L_w.
 
 .. list-table::
    :header-rows: 1
@@ -227,9 +241,10 @@ of one word per 59 dsp clocks.
    * - 65 600 words 65 bit periods apart, reader stopped
      - ``dropped_words`` saturates at 0xFFFF on both sides of the crossing.
 
-Every check was seen to fail on a planted fault (``run --plants``). Nine
+Every check was seen to fail on a planted fault (``run --plants``). Eleven
 faults are planted in the testbench, among them a reader as fast as the
-dsp clock and a reset sweep that stops before the end of the word, and an
+dsp clock, a reset sweep that stops before the end of the word, a reference
+that keeps the flag in the range check and a latency 20 ns longer, and an
 unknown data bit in the Icarus run. Six more are planted in copies of the
 RTL: a full FIFO not counted, a frame dropped by rule 2 not counted, a reset
 between acceptance and write not counted, ``dropped_words`` not saturating,

@@ -6,16 +6,18 @@ tag into the timing of every resampler. It runs in the dsp domain and keeps
 one grid accumulator, so the sixteen resamplers of the eight channels can
 never disagree about a grid slot. For every link word it computes, with exact
 integer arithmetic, the grid period T_g, the ratio R = 1/T_g, the latency
-split D, the oscillator increment and the carrier phase advance. Every clock
-it decides whether a grid sample falls in that clock, labels it with its
-history index, and gives every second clock the history position q of the
-return resampler's output instant. The results go out as ``timing_t``
-bundles through a registered fan-out tree, one copy per channel and one for
-the ADC crossing and the DAC interface. The tree's registers are marked
-``(* keep *)``, and the synthesis script keeps their flops apart, because
-synthesis would otherwise merge copies with equal inputs into one flop that
-drives every channel's strip of the floorplan. ``make pack`` checks that the
-netlist holds all 12 copies (3, then 9).
+split D, and the oscillator increment and carrier phase advance for the
+harmonic in force and for the armed one. Every clock it decides whether a
+grid sample falls in that clock, labels it with its history index, and gives
+every second clock the history position q of the return resampler's output
+instant. It also holds the harmonic registers and runs the switch of the
+harmonic number on the turn that the link's flag marks. The results go out as
+``timing_t`` bundles through a registered fan-out tree, one copy per channel
+and one for the ADC crossing and the DAC interface. The tree's registers are
+marked ``(* keep *)``, and the synthesis script keeps their flops apart,
+because synthesis would otherwise merge copies with equal inputs into one
+flop that drives every channel's strip of the floorplan. ``make pack`` checks
+that the netlist holds all 12 copies (3, then 9).
 
 The engine works on an internal time line, the core, that runs ahead of the
 bundle at the ports by a fixed latency. All rules below are given on the core
@@ -24,35 +26,43 @@ time line unless they name a port clock.
 Ports and parameters
 --------------------
 
-==================  ===  =====================  ==============================================
-Port                Dir  Type                   Function
-==================  ===  =====================  ==============================================
-``clk``, ``rst``    in   1                      dsp clock and its reset
-``settings``        in   ``timing_config_t``    harmonic, external delay, tag offset; a change
-                                                of the offset re-arms the lock
-``word_valid``      in   1                      the link crossing holds a word
-``word_frequency``  in   32                     its f_rev, 2⁻¹² Hz
-``word_read``       out  1                      takes the word in this clock
-``tag_async``       in   1                      tag from its input buffer, any phase
-``timing``          out  ``timing_t`` × 8       channel copies
-``timing_common``   out  ``timing_t``           copy for the ADC crossing and DAC interface
-``status``          out  ``timing_status_t``    ``words_accepted``, ``frequency``,
-                                                ``tag_fault``; the link counters are zero here
-``word_accepted``   out  1                      one-clock pulse when a word is applied
-``tag_fault``       out  1                      level, see `Tag lock`_
-==================  ===  =====================  ==============================================
+====================  ===  ======================  ==============================================
+Port                  Dir  Type                    Function
+====================  ===  ======================  ==============================================
+``clk``, ``rst``      in   1                       dsp clock and its reset
+``settings``          in   ``timing_config_t``     external delay and tag offset; a change of
+                                                   the offset re-arms the lock
+``word_valid``        in   1                       the link crossing holds a word
+``word_frequency``    in   32                      its f_rev in bits 29 to 0 (2⁻¹² Hz) and the
+                                                   switch flag in bit 31
+``word_read``         out  1                       takes the word in this clock
+``tag_async``         in   1                       tag from its input buffer, any phase
+``harmonic_request``  in   ``harmonic_request_t``  harmonic register writes, see `Harmonic
+                                                   registers`_
+``timing``            out  ``timing_t`` × 8        channel copies
+``timing_common``     out  ``timing_t``            copy for the ADC crossing and DAC interface
+``status``            out  ``timing_status_t``     ``words_accepted``, ``frequency``,
+                                                   ``tag_fault``; the link counters are zero here
+``harmonic_status``   out  ``harmonic_status_t``   harmonic registers, switch state and turn
+                                                   counts
+``word_accepted``     out  1                       one-clock pulse when a word is applied
+``tag_fault``         out  1                       level, see `Tag lock`_
+``harmonic_fault``    out  1                       level, see `Harmonic registers`_
+====================  ===  ======================  ==============================================
 
 The port called ``config`` in the architecture is named ``settings`` because
 ``config`` is a Verilog keyword. The top level forms the status register from
 this ``status`` and the ``link_status`` of ``link_crossing``. Each leaves the
-other's fields at zero, so a bitwise OR joins them.
+other's fields at zero, so a bitwise OR joins them. ``status.frequency`` is the
+f_rev field of the last applied word, without the flag.
 
 ===================  ======  ============  =============================================
 Parameter            Format  Default       Meaning
 ===================  ======  ============  =============================================
 ``FIXED_DELAY``      Q8.8    0x7000 (112)  T_fix, clocks of loop delay fixed in time
 ``CARRIER_DELAY``    Q8.8    0x1D00 (29)   T_xfix, ADC pins to the demodulating mixer
-                                           plus remodulating mixer to the DAC pins, clocks
+                                           plus remodulating mixer to the DAC pins, clocks,
+                                           at least 2
 ``GROUP_DELAY``      Q6.18   0             G, return resampler group delay, grid samples
 ``RETURN_LEAD``      int     24            clocks from an output instant back to the time
                                            its position is formed for, at least 0
@@ -66,39 +76,62 @@ Per-word arithmetic
 -------------------
 
 The engine takes a word when ``word_valid`` is high, its arithmetic unit
-(``timing_ratio``) is idle and the reset has been released for at least one
-clock, so no word is taken in reset or in the first clock after it. With F the
-word's f_rev field, h the harmonic, T_ext the external delay (Q8.8 clocks)
-and all divisions rounded down, the unit computes:
+(``timing_ratio``) is idle, the reset has been released for at least one
+clock and ``harmonic_request.hold`` is low, so no word is taken in reset, in
+the first clock after it, or while a harmonic register write is decoded or
+executed. With F bits 29 to 0 of the word, h the harmonic in force, h₂ the
+armed harmonic (h again when nothing is armed), T_ext the external delay and
+T_x = T_ext + T_xfix (17-bit Q8.8 sums), and all divisions rounded down, the
+unit computes:
 
-==================  ================================================  =============================
+==================  ================================================  ==================================
 Value               Exact formula                                     Format
-==================  ================================================  =============================
+==================  ================================================  ==================================
 T_g                 5.12·10⁹·2³² / F                                  Q4.32 clocks, 36 bits
 3·T_g               3·T_g                                             37 bits
 L                   (T_g >> 15) + (T_g >> 16) + (T_g >> 18)           2⁻³² clocks, 22 bits
-R                   F·2³² / 5.12·10⁹                                  Q0.32, 30 bits used
+u                   F·2¹⁸ / 78125                                     2⁻³⁹ turns per 40 MS/s sample
+                                                                      per unit harmonic, 32 bits
+R                   u / 4 = F·2³² / 5.12·10⁹                          Q0.32, 30 bits used
 R₁₈                 R >> 12                                           Q0.20 in 18 bits
 D                   ((T_fix + T_ext)·R >> 22) + G                     Q9.18 grid samples, 27 bits
-INC                 h·F·2¹¹ / 78125, modulo 2³²                       2⁻³² turns per 40 MS/s sample
-advance             (INC·(T_ext + T_xfix) >> 9) modulo 2³²            2⁻³² turns
-==================  ================================================  =============================
+w                   u·T_x / 2⁹                                        2⁻³⁹ turns per unit harmonic,
+                                                                      40 bits
+INC, INC₂           h·u / 2⁷ and h₂·u / 2⁷                            2⁻³² turns per 40 MS/s sample
+ADV, ADV₂           h·w / 2⁷ and h₂·w / 2⁷, modulo 2³²                2⁻³² turns
+==================  ================================================  ==================================
 
 T_g = 80 MHz/(64·f_rev) with f_rev = F·2⁻¹² Hz, and 40·10⁶ = 2⁹·78125, so INC
-is h·f_rev·2³²/40 MHz rounded down. T_fix + T_ext and T_ext + T_xfix are 17-bit
-sums. A 40 MS/s sample lasts two clocks, so INC·T/512 is the phase that the
-oscillator advances in T (Q8.8 clocks), that is Φ = ω·T_x. INC wraps for
-h·f_rev ≥ 20 MHz, which lies outside the carrier band of 4.5 to 15.5 MHz.
+is h·f_rev·2³²/40 MHz less up to h/128 + 1 LSB, because u drops less than one
+LSB of 2⁻³⁹ turns. ADV is ω·T_x less up to h/128·(T_x/512 + 1) + 1 LSB, where
+T_x/512 is T_x in 40 MS/s samples. R equals u/4 rounded down because
+5.12·10⁹ = 78125·2¹⁶, so the unit divides by F once for T_g and by 78125
+once for u and R. INC and ADV are below 2³² for every h below 128, and the
+carrier band of 4.5 to 15.5 MHz keeps INC below 2³¹.
 
-The unit works serially and needs no multiplier. T_g comes from a restoring
-divider with one quotient bit per clock for 36 clocks, starting from the
-remainder 320·10⁶ = 5.12·10⁹ >> 4, which is below every accepted F. R comes
-from a second restoring divider by the constant 5.12·10⁹ in 32 clocks. The
-products h·F, (T_fix + T_ext)·R and INC·(T_ext + T_xfix) are shift-and-add
-loops over the short operand, and INC comes from a restoring divider by
-78125. A word takes 58 clocks from the clock after ``word_read`` to the
-result, and a new word can be taken every 59 clocks, well inside the 80
-clocks between words.
+The unit works serially, one step per clock, and needs no multiplier. Step s
+runs in clock p + 1 + s after the read in clock p.
+
+=========  ==================================================================
+Steps      Work
+=========  ==================================================================
+0 to 35    T_g, a restoring divider from the remainder 320·10⁶ = 5.12·10⁹ >> 4,
+           which is below every accepted F
+0 to 31    u, a restoring divider by 78125, R = u/4 with it
+32 to 48   (T_fix + T_ext)·R and u·T_x, shift-and-add LSB first, each step
+           dropping its low bit
+32 to 38   INC, 7-bit pass over h, LSB first
+39 to 45   INC₂, 7-bit pass over h₂
+36         3·T_g and L
+49         D
+49 to 55   ADV, 7-bit pass over h with w
+56 to 62   ADV₂, 7-bit pass over h₂ with w
+=========  ==================================================================
+
+Dropping one bit per step of an LSB-first pass leaves exactly the rounded-down
+product. The unit signals done after step 57, as in the first release, and
+stays busy to the end of step 62, so it takes a new word every 64 clocks at
+most, 80 % of the 80 clocks between words at the fastest word rate.
 
 The architecture computed T_g with a Newton reciprocal on the two
 multipliers. The exact divider replaces it for three reasons: it meets the
@@ -118,15 +151,19 @@ Value                                         In force from
 ============================================  ==================================
 ``status.frequency``, ``words_accepted``,     clock w
 T_g, 3·T_g, L
-``running``, R₁₈, D, INC, advance             clock w + 1
+``running``, R₁₈, D                           clock w + 1
 first grid step with the new T_g              clock w + 1
-``increment`` and ``advance`` in the bundle   port clock w + 1 + LATENCY
+INC, INC₂, ADV, ADV₂                          clocks p + 40, p + 47, p + 57, p + 64
+the word's switch results                     clock p + 65
 ============================================  ==================================
 
 T_g and L lead the other values by one clock so that the trim is clamped to
-the new limit before the accumulator steps with the new period. The first
-word sets ``running``, which stays set until a dsp reset. ``words_accepted``
-counts applied words and saturates at 0xFFFF.
+the new limit before the accumulator takes the new period one clock later.
+The carrier words take effect at the end of their passes. In the bundle a
+value in force in core clock k reaches the ports in port clock
+k + 1 + ``FANOUT_STAGES``. The first word sets ``running``, which stays set
+until a dsp reset. ``words_accepted`` counts applied words and saturates at
+0xFFFF.
 
 Grid accumulator
 ----------------
@@ -168,11 +205,16 @@ Bundle field        Value in port clock c
 ``grid_frac``       bits 31 to 16 of g at that fire, Q0.16 clocks after the
                     fire clock's edge; held between fires
 ``grid_index``      label of that sample, modulo 512; held between fires
+``restart``         with ``grid_fire``, the sample is one of the 64 of a switch turn,
+                    see `Comb restart and output zeroing`_
 ``out_strobe``      see `Output positions`_
 ``out_base``,       see `Output positions`_; held between strobes
 ``out_mu``
-``increment``,      INC and advance of the word in force at core clock
-``advance``         c − LATENCY
+``out_zero``        with ``out_strobe``, the output instant is to be zero
+``bank``            the loop phase bank in force, see `Switch sequence`_
+``increment``       in a launch clock (``phase``\[0\] = 0) the step of that launch, in
+                    the other clocks the carrier advance of the launch in clock c + 1,
+                    see `Carrier words`_
 ==================  ============================================================
 
 Every copy carries the same values in the same clock. Each level of the tree
@@ -360,6 +402,215 @@ a read point two samples behind the write point. The engine does not check the
 bound. D is kept in 27 bits, so it cannot overflow inside the allowed range of
 the settings.
 
+Harmonic registers
+------------------
+
+The engine holds the harmonic number in force, the armed one and the switch
+state. The register file decides every write (harmonic change section) and
+passes the accepted ones in ``harmonic_request``, one-clock strobes on the
+executing clock, with ``hold`` high on the decoding and the executing clock.
+
+=======================  ==================================================================
+Request                  Effect in the engine
+=======================  ==================================================================
+``write_harmonic``       h ← ``value``, and the harmonic fault clears. The next word read
+                         uses the new h.
+``write_next``           h₂ ← ``value``, armed sets and done clears, unless a switch is
+                         already armed
+``cancel``               armed clears, unless the switch is committed
+=======================  ==================================================================
+
+============================  ======  ==============================================================
+``harmonic_status`` field     Reset   Meaning
+============================  ======  ==============================================================
+``harmonic``                  0       h in force
+``harmonic_next``             0       h₂, the armed harmonic
+``armed``                     0       a switch is armed
+``committed``                 0       the first flagged word found the switch armed
+``done``                      0       a switch completed since the last arm
+``fault``                     0       the first flagged word found nothing armed; equals
+                                      ``harmonic_fault``
+``bank``                      0       loop phase bank in force
+``turn_count``                0       bundle fires labelled 0 modulo 64 since the reset, modulo 2¹⁶
+``switch_turn``               0       ``turn_count`` of the last switch turn's sample 0
+============================  ======  ==============================================================
+
+``turn_count`` counts the labels of the bundle, as the comb and the
+post-mortem store see them, so it also counts the sample that the first tag
+labels 0. It steps when the sample is assembled into the bundle, one clock
+plus ``FANOUT_STAGES`` before it reaches the ports.
+
+Each word read carries the flag in bit 31. The engine acts on the first
+flagged word read after an unflagged one. After a reset the previous word
+counts as flagged, so a flag period that runs at the release is ignored. If
+that first flagged word finds a switch armed and not committed, it commits
+the switch in its read clock p and the engine chooses the turn (see `Turn
+choice`_). If nothing is armed, ``harmonic_fault`` rises in clock p + 1 and
+nothing else changes. The fault holds until a ``write_harmonic`` or a reset.
+A flagged word that finds the switch already committed does nothing.
+
+Turn prediction
+---------------
+
+At every fire of a grid sample labelled 0 modulo 64 on the core, with g its
+fraction and T_eff − 1 the period step in force at that fire, the engine
+loads the prediction
+
+  Y = g + 64·T_eff − 57
+
+in Q11.11 clocks, with g and T_eff − 1 truncated to 16 fraction bits and the
+sum to 11. Y then falls by one every clock. Y is the time from the port
+clock that the bundle source assembles in the current core clock
+(1 + ``FANOUT_STAGES`` clocks later) to t_s of the next turn's sample 0, that
+is X + 7 in the terms of the harmonic change section, where X refers to the
+port clock that matches the core clock (LATENCY later). The launch index
+i = ⌊Y/2⌋ of a launch clock counts the launches to the straddling one, which
+has i = 0.
+
+Turn choice
+-----------
+
+The rule of the harmonic change section compares X with T_x + M (M = 32) on
+the clock e = p + 65 on which the first flagged word's results take effect.
+The engine evaluates it on the read clock p instead, as Y − 65 ≥ T_x + 39,
+because X in clock e is the prediction in clock p less 65 clocks. If the rule
+fails and a fire labelled 0 falls between p and e, the prediction has already
+moved to the following turn, which the rule then selects, so the outcome is
+the same. Knowing the turn at p starts the output zeroing 65 clocks earlier
+(see `Comb restart and output zeroing`_).
+
+If the rule holds, the switch is at the sample 0 that Y counts to, and the
+engine chooses in clock e. Otherwise it waits for the next fire labelled 0
+and chooses in the clock after it, with the new prediction. That prediction
+is at least 340 clocks at 202 kHz, and T_x + 39 is at most 315 with the top
+level's T_xfix of 19 clocks, so it always holds. In the clock of the choice the engine
+latches ΔINC = INC₂ − INC₁ of the word in force.
+
+In the first core clock after the choice whose source assembles a launch
+(clock L), the engine takes from Y, with T_x in Q8.8:
+
+======  ======================================  ================================================
+Value   Formula                                 Use
+======  ======================================  ================================================
+a       frac(Y/2), 12 bits                      the part of the straddling launch's interval
+                                                before t_s
+n_r     ⌊T_x/2 + 1 − a⌋                         the ramp starts after the launch with index n_r
+f₀      frac(T_x/2 − a), 12 bits                fraction of the first ramp launch
+======  ======================================  ================================================
+
+In clocks L + 1 to L + 25 the ramp accumulator forms ⌊ΔINC·a⌋ in 12
+shift-and-add steps LSB first, moves it to the straddle register, and forms
+⌊ΔINC·f₀⌋ in 12 more. The first ramp advance is assembled at least 34 clocks
+after L, so the products are always ready.
+
+Carrier words
+-------------
+
+The ``increment`` field carries, for the launch in port clock c (even) and
+with t_s the predicted switch instant:
+
+==============================  ===============================  ===================================
+Launch                          Step (in clock c)                Advance (in clock c − 1)
+==============================  ===============================  ===================================
+before the ramp, c + T_x < t_s  INC                              ADV
+ramp, c + T_x ≥ t_s, i ≥ 1      INC                              ADV + ⌊ΔINC·f₀⌋ + k·ΔINC, k the
+                                                                 ramp launches before this one
+straddling, i = 0               INC₂ − ⌊ΔINC·a⌋                   as the ramp
+after the straddle              INC₂, until a word read after    ADV₂, likewise
+                                the switch is in force, then
+                                INC
+==============================  ===============================  ===================================
+
+INC, INC₂, ADV and ADV₂ are those of the word in force in each clock, and
+each ramp step adds the ΔINC in force at that step. The words after the
+switch are INC and ADV of the new h, either as the second harmonic of a word
+read before the switch or as the first of a word read after it.
+
+Switch sequence
+---------------
+
+On the port time line, with c₀ the first ramp launch and c_s the straddling
+launch (t_s − 2 < c_s ≤ t_s):
+
+==========================  ====================================================================
+Port clock                  Event
+==========================  ====================================================================
+p + 2 + FANOUT_STAGES       zeroing of the output instants starts; the first flagged word was
+                            read in core clock p and committed the switch
+c₀ − 1                      ``bank`` flips, and the field is the first ramp advance,
+                            ADV + ⌊ΔINC·f₀⌋
+c₀ + 1, c₀ + 3, ...         ramp advances, each ΔINC larger
+c_s                         straddling step INC₂ − ⌊ΔINC·a⌋
+c_s + 1, c_s + 2, ...       ADV₂ and INC₂ of the word in force
+first fire labelled 0       S₀ with ``restart``, and 63 more fires
+==========================  ====================================================================
+
+The engine's own state changes when the straddling launch is assembled, in
+core clock c_s − 1 − ``FANOUT_STAGES``: h takes h₂, armed and committed
+clear, done sets, ``switch_turn`` takes ``turn_count`` + 1, and the epoch
+bit of `A word in flight`_ flips. ``harmonic_status.bank`` flips with the
+bundle's ``bank``, when the advance for c₀ is assembled. The remodulator
+loads its offset from ``increment`` and the loop phase of ``bank`` in every
+clock, so launch c₀ is the first with the new loop phase.
+
+A word in flight
+----------------
+
+Each word is tagged at its read with an epoch bit, which flips at every
+switch. The tag takes effect in clock p + 65, after the word's last carrier
+word. While the tag in force differs from the epoch, that is from the
+straddling launch until a word read after the switch is complete, the bundle
+takes INC₂ and ADV₂ instead of INC and ADV. A word read before the switch
+was read with the switch armed, so its INC₂ and ADV₂ belong to the new h, and
+this holds whether its passes end before or after the straddle. A word read
+after the switch has INC = INC₂ for the new h. The ramp and the straddle use
+ΔINC of the words in force, all of which were read while the switch was
+armed.
+
+Comb restart and output zeroing
+-------------------------------
+
+At the commit the engine knows the switch turn and records S₀ / 64 modulo 8
+from the core's labels. The bundle source compares its own labels with it:
+
+* ``restart`` is high with every fire whose label lies from S₀ to S₀ + 63,
+  from the straddle until the fire labelled S₀ + 63.
+* ``out_zero`` is high with every ``out_strobe`` whose window ``out_base`` − 2
+  to ``out_base`` + 3 reaches into S₀ − 64 to S₀ − 1, from port clock
+  p + 2 + ``FANOUT_STAGES`` until the first strobe whose ``out_base`` lies from
+  S₀ + 2 to S₀ + 255.
+
+The first window that reaches S₀ − 64 is at about
+t_s + 87 − T_fix − T_ext − (G + 3)·T_g on the port time line (with
+``RETURN_LEAD`` = 24), and the latest commit comes 107 + T_x clocks before
+t_s, so with the top level's parameters zeroing starts at least 30 clocks
+before the first window that needs it. The core and the bundle labels differ
+for up to seven clocks when the first tag relabels the grid, so a switch
+committed within a turn of the first lock can be marked one turn off.
+
+Switch accuracy
+---------------
+
+The prediction misses t_s of S₀ by the truncation of g and T_eff
+(65·2⁻¹⁶ clocks), the 2⁻¹¹ of Y, and the change of T_eff over the turn. A
+200 kHz/s ramp at 150 kHz changes T_eff by 9·10⁻⁶ of itself over a turn,
+which sums to 0.0024 clocks over its 64 samples, and a word's step adds a
+part of that. In steady lock the trim moves by a few 10⁻⁷ of T_g per tag, but
+in a lock transient a trim step of up to 2·L moves the turn by up to
+0.054 clocks. ``tb/unit/timing_engine`` requires |t_s − t_{S₀}| within
+0.005 clocks at a fixed frequency and 0.01 clocks in a 200 kHz/s sweep, with
+t_s taken from the straddling step (c_s + 2a) and t_{S₀} = c + φ − 63 from the
+port clock c and fraction φ of S₀ in the bundle.
+
+Against the integral of the exact increments about that t_s, the test
+requires of the straddling step and of every ramp advance
+
+  |error| ≤ |ΔINC|·2⁻¹¹ + 4 LSB + Σ|ΔINC_k − ΔINC_c| + |ΔINC − ΔINC_c|·(c + T_x − t_s)/2
+
+where ΔINC_c is ΔINC at the choice, ΔINC_k that of each earlier ramp launch
+and ΔINC that of the launch checked. At Δh = 47 the first term is 0.03° at
+200 kHz.
+
 Resets
 ------
 
@@ -367,6 +618,8 @@ A dsp reset clears the engine. ``running`` and ``locked`` are low and
 ``tag_fault`` is high until a word and a tag arrive again, the bundle shows
 zeros with ``phase`` counting from 0, and ``word_read`` stays low in the reset
 and in the first clock after it. The trim and its integral start from zero.
+The harmonic registers, an armed or committed switch, the bank, both turn
+counts and the carrier words clear, and the previous word counts as flagged.
 Nothing in the engine depends on another domain's reset.
 
 Resources and timing
@@ -377,23 +630,22 @@ with ``yosys -p "read_slang rtl/otfb_pkg.sv rtl/timing_ratio.sv
 rtl/timing_engine.sv --top timing_engine; synth_ecp5 -top timing_engine
 -json timing_engine.json"`` and placed and routed with ``nextpnr-ecp5 --85k
 --package CABGA381 --speed 8 --out-of-context --freq 107 --json
-timing_engine.json --placer static``.
+timing_engine.json --placer static`` on seeds 1 and 2, for the first release
+(6820e9a) and for this design. Out of context synthesis merges the fan-out
+tree's copies, so the tree counts three copies of the bundle in both.
 
-==========================  =============================
-Figure                      Value
-==========================  =============================
-Fmax                        127.9 MHz (target 107 MHz)
-LUT4                        956
-CCU2C (carry, 2 LUTs each)  559
-Flip-flops                  2062, of which 1586 in the tree
-LUT RAM (DPR16X4)           14, the position ring
-MULT18X18D                  1
-EBR                         0
-==========================  =============================
+==========================  =================  =================  ============
+Figure                      First release      This design        Limit
+==========================  =================  =================  ============
+TRELLIS_COMB                2377               RESOURCE_COMB      2614
+TRELLIS_FF                  2062               RESOURCE_FF        2268
+MULT18X18D                  1                  1                  1
+DP16KD                      0                  0                  0
+LUT RAM (DPR16X4)           14                 14
+Fmax, seeds 1 and 2         126.2, 118.9 MHz   RESOURCE_FMAX      107 MHz
+==========================  =================  =================  ============
 
-The trim's pipeline of four steps is needed for this figure. With the
-integral's rounding, sum and clamp in one clock the engine reached only
-97.2 MHz.
+RESOURCE_NOTE
 
 Verification
 ------------
@@ -401,17 +653,30 @@ Verification
 ``tb/unit/timing_engine/run`` drives the RTL and ``model/timing_engine`` with
 the same inputs and compares every output on every clock, with the default
 parameters and two other sets (no ``RETURN_LEAD``, one fan-out stage and
-other delays, and ``RETURN_LEAD`` = 37 with three stages). Beside the model it
-checks, from floating point and the port history alone: T_g within 2⁻³⁰
-clocks of 80 MHz/(64·f_rev), D within 2⁻¹⁶, INC within 1 LSB, advance within
-T_x/512 + 1 LSB of ω·T_x (the rounding of INC times T_x in samples, at most
-3·10⁻⁸ turns), every ``out_base``/``out_mu`` within 2⁻¹⁵ grid samples of q
-computed from the fires seen at the ports, the trim within 50 ppm on every
-clock, the trim's noise about a straight line over 300 turns as one-turn
-delay within 10 ps rms (a phase error of −84 dBc 1 MHz from the carrier), the
-steady trim within 1 ppm of the link's frequency error, the fault rules and
-the re-arm. An Icarus run checks that no output is unknown after reset. Every check was seen to fail on a planted fault
-(``run --plants``).
+other delays, and ``RETURN_LEAD`` = 37 with three stages), the switch runs
+with all three. Beside the model it checks, from floating point and the port
+history alone: T_g within 2⁻³⁰ clocks of 80 MHz/(64·f_rev), D within 2⁻¹⁶,
+INC from 0 to h/128 + 1 LSB below h·f_rev·2³²/40 MHz, the advance from 0 to
+h/128·(T_x/512 + 1) + 1 LSB below ω·T_x, every ``out_base``/``out_mu`` within
+2⁻¹⁵ grid samples of q computed from the fires seen at the ports, the trim
+within 50 ppm on every clock, the trim's noise about a straight line over 300
+turns as one-turn delay within 10 ps rms (a phase error of −84 dBc 1 MHz from
+the carrier), the steady trim within 1 ppm of the link's frequency error, the
+fault rules and the re-arm. An Icarus run checks that no output is unknown
+after reset.
+
+For every switch it checks, from the port history and the carrier words
+that the formulas give for the words read: one ``bank`` flip, in the clock
+before the first launch with c + T_x ≥ t_s; INC before the straddling launch
+and ADV before the ramp exactly; the straddle and the ramp within the bound
+of `Switch accuracy`_; INC₂ and ADV₂ after the straddle exactly, with the
+in-flight rule of `A word in flight`_; t_s against S₀; the switch turn against
+the rule, from the actual sample 0 times, unless the decision lies within
+0.05 clocks of the rule; ``restart`` on exactly the 64 fires from S₀;
+``out_zero`` only on windows that reach S₀ − 64 to S₀ − 1 and on every such
+window from port clock p + 2 + ``FANOUT_STAGES``; and the status after the
+switch, with ``switch_turn`` equal to the sample 0 count at the ports. Every
+check was seen to fail on a planted fault (``run --plants``).
 
 =============================================  ===================================
 Scenario and figure                            Result
@@ -442,6 +707,36 @@ Random F every 1 µs, h = 1, 30, 77, 127        exact against the model and the
                                                formulas
 dsp reset in mid-traffic, six times            exact, locks again
 =============================================  ===================================
+
+The switch runs lock for 200 turns, arm, and flag the words for two turns.
+The first six place the flag at a point of the turn, the last three place the
+flagged word's read a few clocks inside or outside the rule for a given turn.
+The t_s error is t_s at the straddle less t of S₀, and the ramp error the
+largest of the straddle and ramp errors of `Switch accuracy`_.
+
+==============================================  =============  ==========================
+Switch                                          t_s error      Ramp error
+==============================================  =============  ==========================
+40 to 41 at 175 kHz, T_ext 0                    −0.0006        1 LSB
+41 to 40 at 150 kHz, T_ext 3.19 µs              −0.0014        2 LSB
+30 to 77 at 199.5 kHz, T_ext 1 µs               −0.0012        1 LSB
+77 to 30 at 160 kHz, T_ext 3.19 µs              −0.0005        1 LSB
+30 to 77 in a 200 kHz/s sweep from 170 kHz,     +0.0002        2.9·10⁵ LSB (0.025°), the
+T_ext 3.19 µs                                                  change of ΔINC in the ramp
+50 to 49 in a 200 kHz/s sweep from 185 kHz      +0.0019        62 LSB
+30 to 77 at 150 kHz, read 4 clocks inside the   +0.0002        on that turn
+rule
+the same 4 clocks outside                       −0.0022        on the next turn; the turn
+                                                               before missed by 3.6 clocks
+77 to 30 at 200 kHz, 2 clocks inside            +0.0012        on that turn
+==============================================  =============  ==========================
+
+No output instant with a window into the zeroed turn came before the commit
+in these runs. A flag with nothing armed raised ``harmonic_fault`` in the
+clock after its read and held it until a HARMONIC write; a cancel before the
+flag left the flag to fault and nothing switched; a cancel after the commit
+was ignored and the switch ran; a reset while armed and one while committed
+cleared the switch.
 
 The lock error is measured against the tag time at the pin plus half a clock,
 so it includes the tag's sampling jitter. The steady cases give the tag no

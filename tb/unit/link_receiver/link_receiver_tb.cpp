@@ -134,6 +134,13 @@ struct Bench {
   long written = 0;                   // steps of the crossing's write pointer
 
   std::vector<std::pair<uint16_t, uint32_t>> delivered;
+
+  // Latency from the end of a word at the pins to the start of the first dsp clock
+  // that shows it, for words that find the crossing empty
+  std::map<uint64_t, double> word_end;  // by count and f_rev
+  double last_delivery = 0;
+  double latency_min = 1e9, latency_max = 0;
+  long latency_words = 0;
   struct Sample {
     double time;
     uint16_t counters[5];
@@ -195,7 +202,12 @@ struct Bench {
       case Action::dsp_reset_off: dsp_release_pending = true; break;
       default: break;
     }
+    const size_t accepted_before = reference.accepted.size();
     if (slot.frame_end >= 0 && !sweeping) reference.frame(frames[slot.frame_end], !dsp_reset && !dsp_release_pending);
+    if (reference.accepted.size() > accepted_before) {
+      const auto& word = reference.accepted.back();
+      word_end[(uint64_t(word.first) << 32) | word.second] = now;
+    }
     if (dsp_reset || dsp_release_pending) reference.dsp_reset();
     dut->link_data = slot.data;
     dut->link_frame = slot.frame;
@@ -257,9 +269,22 @@ struct Bench {
     if (reading == Reading::paced) read = dsp_clocks_since_read >= (planted("fast_reader") ? 1 : 64);
     dut->word_read = read;
     dut->eval();
+    if (dut->word_valid && !dsp_reset && !sweeping) {
+      const auto end = word_end.find((uint64_t(dut->word_sequence) << 32) | dut->word_frequency);
+      if (end != word_end.end()) {
+        if (end->second > last_delivery && reading == Reading::random) {
+          const double latency = (now - dsp_period - end->second) / 1000.0 + (planted("latency") ? 20.0 : 0.0);
+          latency_min = std::min(latency_min, latency);
+          latency_max = std::max(latency_max, latency);
+          latency_words++;
+        }
+        word_end.erase(end);
+      }
+    }
     if (read && dut->word_valid && !dsp_reset) {
       delivered.push_back({dut->word_sequence, dut->word_frequency});
       dsp_clocks_since_read = 0;
+      last_delivery = now;
     }
 
     // every counter seen in dsp must be a value the link side held within 150 ns
@@ -578,6 +603,14 @@ int main(int argc, char** argv) {
     b.settle("dropped_words saturation");
     checks.expect("dropped_words saturates", b.dut->dropped_words == 0xFFFF && b.status_field(113) == 0xFFFF);
   }
+
+  // The end of a word at the pins to the start of the first dsp clock that offers it,
+  // the first part of the timing engine's L_w
+  std::printf("word end to the first dsp clock that offers it: %.1f to %.1f ns over %ld words\n", b.latency_min,
+              b.latency_max, b.latency_words);
+  checks.expect("words offered 45 to 65 ns after their end at the pins",
+                b.latency_words > 1000 && b.latency_min >= 45.0 && b.latency_max <= 65.0,
+                format("%ld to %ld ns", long(b.latency_min), long(b.latency_max)));
 
   long passed = 0, failed = 0;
   for (const auto& name : checks.order) {

@@ -29,6 +29,9 @@ module four_state;
   int clocks = 0;
   int fires = 0;
   int strobes = 0;
+  int flips = 0;
+  logic flag = 1'b0;
+  logic bank_seen = 1'b0;
 
   // Count unknown bits on every output after the first reset
   always @(negedge clk) begin
@@ -38,6 +41,8 @@ module four_state;
       if ($isunknown(timing[i])) unknown++;
     if (timing_common.grid_fire) fires++;
     if (timing_common.out_strobe) strobes++;
+    if (timing_common.bank && !bank_seen) flips++;
+    bank_seen = timing_common.bank;
     clocks++;
   end
 
@@ -46,7 +51,7 @@ module four_state;
     if (word_read) word_valid <= 1'b0;
     if (clocks % 80 == 0) begin
       word_valid     <= 1'b1;
-      word_frequency <= 32'd614_400_000 + 32'(clocks);
+      word_frequency <= {flag, 31'd614_400_000 + 31'(clocks)};
     end
     tag_async <= (clocks % 266) < 4;
   end
@@ -68,15 +73,28 @@ module four_state;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
     write_harmonic();
-    repeat (6000) @(posedge clk);
+
+    // arm a switch and flag the words for two turns
+    repeat (2000) @(posedge clk);
+    harmonic_request.hold <= 1'b1;
+    @(posedge clk);
+    harmonic_request.write_next <= 1'b1;
+    harmonic_request.value      <= 7'd61;
+    @(posedge clk);
+    harmonic_request <= '0;
+    repeat (1000) @(posedge clk);
+    flag <= 1'b1;
+    repeat (1100) @(posedge clk);
+    flag <= 1'b0;
+    repeat (1900) @(posedge clk);
     rst <= 1'b1;
     repeat (3) @(posedge clk);
     rst <= 1'b0;
     write_harmonic();
     repeat (4000) @(posedge clk);
-    $display("four-state: %0d clocks, %0d fires, %0d strobes, %0d clocks with unknown outputs", clocks, fires,
-             strobes, unknown);
-    if (unknown == 0 && fires > 500 && strobes > 3000) $display("four-state: pass");
+    $display("four-state: %0d clocks, %0d fires, %0d strobes, %0d bank flips, %0d clocks with unknown outputs",
+             clocks, fires, strobes, flips, unknown);
+    if (unknown == 0 && fires > 500 && strobes > 3000 && flips == 1) $display("four-state: pass");
     else $display("four-state: FAIL");
     $finish;
   end

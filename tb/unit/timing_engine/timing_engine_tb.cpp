@@ -1326,11 +1326,13 @@ void switches() {
     s.run(uint64_t(3 * turn));
     const int64_t commit = first_flag_read(bench, flag_from);
     const SwitchResult r = check_switch(bench, commit, sc.from, sc.to, sc.name);
-    std::printf("  %s: t_s error %+.4f clocks, straddle error %.0f LSB, ramp error %.0f LSB (%.5f deg), "
-                "%ld windows zeroed, %ld overlapping before the choice, previous turn %.1f clocks short of the rule\n",
-                sc.name, r.prediction_error, r.worst_increment, r.worst_advance, r.worst_phase_deg, r.zeroed,
-                r.missed_zero, -r.choose_margin);
-    const double prediction_bound = sc.slope != 0 ? 0.02 : 0.01;
+    char previous[64] = "no sample 0 between the commit and the switch";
+    if (!std::isnan(r.choose_margin))
+      std::snprintf(previous, sizeof previous, "the turn before %.1f clocks short of the rule", -r.choose_margin);
+    std::printf("  %s: t_s error %+.4f clocks, ramp error %.0f LSB (%.5f deg), %ld windows zeroed, %ld overlapping "
+                "before the commit, %s\n",
+                sc.name, r.prediction_error, r.worst_advance, r.worst_phase_deg, r.zeroed, r.missed_zero, previous);
+    const double prediction_bound = sc.slope != 0 ? 0.01 : 0.005;
     std::snprintf(text, sizeof text, "%s: %.4f clocks", sc.name, r.prediction_error);
     checks.expect("predicted t_s within the bound of the actual sample 0", r.switched &&
                                                                              std::fabs(r.prediction_error) <= prediction_bound,
