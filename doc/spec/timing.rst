@@ -584,7 +584,10 @@ The first window that reaches S₀ − 64 is at about
 t_s + 87 − T_fix − T_ext − (G + 3)·T_g on the port time line (with
 ``RETURN_LEAD`` = 24), and the latest commit comes 107 + T_x clocks before
 t_s, so with the top level's parameters zeroing starts at least 30 clocks
-before the first window that needs it. The core and the bundle labels differ
+before the first window that needs it. The bundle source makes the decision,
+not the position stage, which forms each position ``RETURN_LEAD`` + 4 clocks
+before the source takes it from the ring, because that margin would shrink
+by as much. The core and the bundle labels differ
 for up to seven clocks when the first tag relabels the grid, so a switch
 committed within a turn of the first lock can be marked one turn off.
 
@@ -637,15 +640,30 @@ tree's copies, so the tree counts three copies of the bundle in both.
 ==========================  =================  =================  ============
 Figure                      First release      This design        Limit
 ==========================  =================  =================  ============
-TRELLIS_COMB                2377               RESOURCE_COMB      2614
-TRELLIS_FF                  2062               RESOURCE_FF        2268
+TRELLIS_COMB                2377               2779 (+16.9 %)     2614
+TRELLIS_FF                  2062               2155 (+4.5 %)      2268
 MULT18X18D                  1                  1                  1
 DP16KD                      0                  0                  0
 LUT RAM (DPR16X4)           14                 14
-Fmax, seeds 1 and 2         126.2, 118.9 MHz   RESOURCE_FMAX      107 MHz
+Fmax, seeds 1 and 2         126.2, 118.9 MHz   126.7, 120.4 MHz   107 MHz
 ==========================  =================  =================  ============
 
-RESOURCE_NOTE
+The design meets the flip-flop limit and the clock and adds no block RAM or
+multiplier, but it misses the LUT limit by 165 TRELLIS_COMB. In Yosys's
+statistics, with the switch disabled (no commit ever sets ``pending``) the
+engine needs 954 LUT4 and 499 CCU2C, 135 LUTs fewer than the first release's
+973 and 557: R taken as u/4 saves the second divider, the tag error adds or
+subtracts |n|·T_g instead of negating its multiples, and the passes replace
+the product and divider of INC. The switch then adds about 500 LUTs: about
+270 for the ramp accumulator, its products and ΔINC, 70 for the choice of
+the second harmonic's words, 60 for the straddle, and the rest for the
+prediction, the turn choice and the status. Sharing one adder between these
+steps needs operand multiplexers that cost as much as the adders they
+replace, and the trim loop's four stages, about 590 LUTs, are the largest
+block left to revisit. The slowest path runs from the prediction through the
+turn choice's compare to the switch turn's label, 8.3 ns on seed 2. The pass
+flags of ``timing_ratio`` are decoded a clock ahead, because their decode
+from the step counter limited an earlier version to 99.7 MHz.
 
 Verification
 ------------
