@@ -19,6 +19,7 @@ module guard #(
   input  logic        word_toggle,
   input  logic        tag_fault,
   input  logic        adc_fault,
+  input  logic        harmonic_fault,
   input  logic        adc_clock_toggle,
   input  logic        link_clock_toggle,
   input  logic        eth_rx_clock_toggle,
@@ -42,8 +43,8 @@ module guard #(
   output logic        clock_stable,
 
   // status
-  output logic [7:0]  fault_present,
-  output logic [7:0]  fault_latched,
+  output logic [8:0]  fault_present,
+  output logic [8:0]  fault_latched,
   output logic [15:0] trip_count
 );
 
@@ -56,6 +57,7 @@ module guard #(
   localparam int FAULT_ADC       = 5;
   localparam int FAULT_ADC_CLOCK = 6;
   localparam int FAULT_HOST      = 7;
+  localparam int FAULT_HARMONIC  = 8;
 
   // edge watchdogs
   localparam int WATCHED = 6;
@@ -97,6 +99,7 @@ module guard #(
   logic lock_synced;
   logic tag_fault_synced;
   logic adc_fault_synced;
+  logic harmonic_fault_synced;
 
   bit_sync #(.RESET_VALUE(1'b0)) lock_sync (
     .clk, .rst, .d(dsp_pll_lock), .q(lock_synced));
@@ -104,6 +107,8 @@ module guard #(
     .clk, .rst, .d(tag_fault), .q(tag_fault_synced));
   bit_sync #(.RESET_VALUE(1'b1)) adc_sync (
     .clk, .rst, .d(adc_fault), .q(adc_fault_synced));
+  bit_sync #(.RESET_VALUE(1'b1)) harmonic_sync (
+    .clk, .rst, .d(harmonic_fault), .q(harmonic_fault_synced));
 
   // collect faults
   always_comb begin
@@ -116,6 +121,7 @@ module guard #(
     fault_present[FAULT_ADC]       = adc_fault_synced;
     fault_present[FAULT_ADC_CLOCK] = lost[WATCH_ADC];
     fault_present[FAULT_HOST]      = host_trip;
+    fault_present[FAULT_HARMONIC]  = harmonic_fault_synced;
   end
 
   assign adc_clock_lost    = lost[WATCH_ADC];
@@ -123,7 +129,7 @@ module guard #(
   assign eth_rx_clock_lost = lost[WATCH_ETH_RX];
 
   // trip latch and count
-  logic [7:0] fault_previous;
+  logic [8:0] fault_previous;
   logic       clear_accepted;
   logic       trip_next;
 

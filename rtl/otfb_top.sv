@@ -142,11 +142,8 @@ module otfb_top
   logic           tag_fault;
   timing_config_t    timing_config;
   harmonic_request_t harmonic_request;
-  // The guard and the register file take the harmonic state in a later step.
-  /* verilator lint_off UNUSEDSIGNAL */
   harmonic_status_t  harmonic_status;
   logic              harmonic_fault;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   link_receiver link (
     .clk(link_clk), .rst(link_rst), .link_data, .link_frame,
@@ -228,15 +225,15 @@ module otfb_top
   logic [15:0] trip_clear_count;
   logic        trip_clear_refused;
   logic        clock_stable;
-  logic [7:0]  fault_present;
-  logic [7:0]  fault_latched;
+  logic [8:0]  fault_present;
+  logic [8:0]  fault_latched;
   logic [15:0] trip_count;
   logic [7:0]  guard_status;
 
   guard protection (
     .clk(guard_clk), .rst(guard_rst),
     .reference_toggle, .dsp_pll_lock, .dsp_heartbeat, .word_toggle, .tag_fault, .adc_fault,
-    .adc_clock_toggle, .link_clock_toggle, .eth_rx_clock_toggle,
+    .harmonic_fault, .adc_clock_toggle, .link_clock_toggle, .eth_rx_clock_toggle,
     .host_trip, .trip_clear, .trip_clear_count, .trip_clear_refused,
     .rf_off, .trip, .select_pll, .dsp_hold, .adc_clock_lost, .link_clock_lost,
     .eth_rx_clock_lost, .clock_stable, .fault_present, .fault_latched, .trip_count);
@@ -280,11 +277,18 @@ module otfb_top
   logic [2:0]  response_status;
   logic [31:0] response_data;
 
+  // The harmonic write rules read the trip level in the dsp domain.
+  logic drives_tripped;
+
+  bit_sync #(.RESET_VALUE(1'b1)) drives_sync (
+    .clk(dsp_clk), .rst(dsp_rst), .d(trip), .q(drives_tripped));
+
   register_file registers (
     .eth_tx_clk, .eth_tx_rst,
     .request_valid, .request_ready, .request_write, .request_address, .request_data,
     .response_valid, .response_status, .response_data,
-    .dsp_clk, .dsp_rst, .timing_config, .harmonic_request, .channel_config, .timing_status, .adc_status,
+    .dsp_clk, .dsp_rst, .timing_config, .harmonic_request, .harmonic_status, .drives_tripped,
+    .channel_config, .timing_status, .adc_status,
     .guard_clk, .guard_rst, .host_trip, .dsp_reset_request, .adc_reset_request,
     .link_reset_request, .trip_clear, .trip_clear_count, .trip_clear_refused,
     .guard_status, .fault_present, .fault_latched, .trip_count);

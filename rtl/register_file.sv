@@ -20,6 +20,8 @@ module register_file
   input  logic              dsp_rst,
   output timing_config_t    timing_config,
   output harmonic_request_t harmonic_request,
+  input  harmonic_status_t  harmonic_status,
+  input  logic              drives_tripped,
   output channel_config_t   channel_config [CHANNELS],
   input  timing_status_t    timing_status,
   input  logic [31:0]       adc_status,
@@ -35,42 +37,49 @@ module register_file
   output logic [15:0]       trip_clear_count,
   input  logic              trip_clear_refused,
   input  logic [7:0]        guard_status,
-  input  logic [7:0]        fault_present,
-  input  logic [7:0]        fault_latched,
+  input  logic [8:0]        fault_present,
+  input  logic [8:0]        fault_latched,
   input  logic [15:0]       trip_count
 );
 
   // response status codes, 1 and 2 come from host_crossing
-  localparam logic [2:0] HOST_OK           = 3'd0;
-  localparam logic [2:0] HOST_BAD_ADDRESS  = 3'd3;
-  localparam logic [2:0] HOST_REFUSED      = 3'd4;
+  localparam logic [2:0]  HOST_OK                  = 3'd0;
+  localparam logic [2:0]  HOST_BAD_ADDRESS         = 3'd3;
+  localparam logic [2:0]  HOST_REFUSED             = 3'd4;
 
   // address map
-  localparam logic [15:0] IDENT_ADDRESS           = 16'h0000;
-  localparam logic [31:0] IDENT_VALUE             = 32'h4F54_4642;
+  localparam logic [15:0] IDENT_ADDRESS            = 16'h0000;
+  localparam logic [31:0] IDENT_VALUE              = 32'h4F54_4642;
 
-  localparam logic [15:0] HARMONIC_ADDRESS        = 16'h1000;
-  localparam logic [15:0] EXTERNAL_DELAY_ADDRESS  = 16'h1001;
-  localparam logic [15:0] TAG_OFFSET_ADDRESS      = 16'h1002;
-  localparam logic [15:0] WORDS_ACCEPTED_ADDRESS  = 16'h1010;
-  localparam logic [15:0] CRC_ERRORS_ADDRESS      = 16'h1011;
-  localparam logic [15:0] SEQUENCE_ERRORS_ADDRESS = 16'h1012;
-  localparam logic [15:0] SEQUENCE_GAPS_ADDRESS   = 16'h1013;
-  localparam logic [15:0] RANGE_ERRORS_ADDRESS    = 16'h1014;
-  localparam logic [15:0] FREQUENCY_ADDRESS       = 16'h1015;
-  localparam logic [15:0] TAG_STATUS_ADDRESS      = 16'h1016;
-  localparam logic [15:0] LINK_DROPPED_ADDRESS    = 16'h1017;
-  localparam logic [15:0] ADC_STATUS_ADDRESS      = 16'h1018;
-  localparam logic [15:0] CHANNEL_BASE            = 16'h1100;
-  localparam logic [15:0] TAG_OFFSET_LIMIT        = 16'd390;
+  localparam logic [15:0] HARMONIC_ADDRESS         = 16'h1000;
+  localparam logic [15:0] EXTERNAL_DELAY_ADDRESS   = 16'h1001;
+  localparam logic [15:0] TAG_OFFSET_ADDRESS       = 16'h1002;
+  localparam logic [15:0] HARMONIC_NEXT_ADDRESS    = 16'h1003;
+  localparam logic [15:0] HARMONIC_CONTROL_ADDRESS = 16'h1004;
+  localparam logic [15:0] HARMONIC_STATUS_ADDRESS  = 16'h1005;
+  localparam logic [15:0] TURN_COUNT_ADDRESS       = 16'h1006;
+  localparam logic [15:0] WORDS_ACCEPTED_ADDRESS   = 16'h1010;
+  localparam logic [15:0] CRC_ERRORS_ADDRESS       = 16'h1011;
+  localparam logic [15:0] SEQUENCE_ERRORS_ADDRESS  = 16'h1012;
+  localparam logic [15:0] SEQUENCE_GAPS_ADDRESS    = 16'h1013;
+  localparam logic [15:0] RANGE_ERRORS_ADDRESS     = 16'h1014;
+  localparam logic [15:0] FREQUENCY_ADDRESS        = 16'h1015;
+  localparam logic [15:0] TAG_STATUS_ADDRESS       = 16'h1016;
+  localparam logic [15:0] LINK_DROPPED_ADDRESS     = 16'h1017;
+  localparam logic [15:0] ADC_STATUS_ADDRESS       = 16'h1018;
+  localparam logic [15:0] CHANNEL_BASE             = 16'h1100;
+  localparam int          CHANNEL_FIELDS           = 5;
+  localparam logic [15:0] TAG_OFFSET_LIMIT         = 16'd390;
+  localparam logic [6:0]  HARMONIC_LOWEST          = 7'd30;
+  localparam logic [6:0]  HARMONIC_HIGHEST         = 7'd77;
 
-  localparam logic [15:0] GUARD_STATUS_ADDRESS    = 16'h2000;
-  localparam logic [15:0] FAULT_PRESENT_ADDRESS   = 16'h2001;
-  localparam logic [15:0] FAULT_LATCHED_ADDRESS   = 16'h2002;
-  localparam logic [15:0] TRIP_COUNT_ADDRESS      = 16'h2003;
-  localparam logic [15:0] TRIP_CLEAR_ADDRESS      = 16'h2004;
-  localparam logic [15:0] HOST_TRIP_ADDRESS       = 16'h2005;
-  localparam logic [15:0] RESET_CONTROL_ADDRESS   = 16'h2006;
+  localparam logic [15:0] GUARD_STATUS_ADDRESS     = 16'h2000;
+  localparam logic [15:0] FAULT_PRESENT_ADDRESS    = 16'h2001;
+  localparam logic [15:0] FAULT_LATCHED_ADDRESS    = 16'h2002;
+  localparam logic [15:0] TRIP_COUNT_ADDRESS       = 16'h2003;
+  localparam logic [15:0] TRIP_CLEAR_ADDRESS       = 16'h2004;
+  localparam logic [15:0] HOST_TRIP_ADDRESS        = 16'h2005;
+  localparam logic [15:0] RESET_CONTROL_ADDRESS    = 16'h2006;
 
   // ------------------------------------------------------------ dispatch
 
@@ -189,6 +198,7 @@ module register_file
   logic [15:0] dsp_access_address;
   logic [31:0] dsp_access_data;
   logic [2:0]  dsp_access_status;
+  logic        harmonic_refused;
   logic [31:0] dsp_access_read;
 
   host_crossing #(.ACCESS_DELAY(1)) dsp_crossing (
@@ -205,39 +215,49 @@ module register_file
   channel_config_t [CHANNELS-1:0] settings;
   logic            channel_hit;
   logic [2:0]      channel_number;
-  logic [1:0]      channel_field;
+  logic [2:0]      channel_field;
+  logic            dsp_writable;
   logic [2:0]      decoded_status;
   logic [31:0]     decoded_read;
 
   assign channel_hit    = dsp_access_address[15:7] == CHANNEL_BASE[15:7]
-                          && dsp_access_address[3:2] == 2'b00;
+                          && dsp_access_address[3:0] <= 4'(CHANNEL_FIELDS - 1);
   assign channel_number = dsp_access_address[6:4];
-  assign channel_field  = dsp_access_address[1:0];
+  assign channel_field  = dsp_access_address[2:0];
+  assign dsp_writable   = channel_hit || dsp_access_address == HARMONIC_ADDRESS
+                          || dsp_access_address == EXTERNAL_DELAY_ADDRESS
+                          || dsp_access_address == TAG_OFFSET_ADDRESS
+                          || dsp_access_address == HARMONIC_NEXT_ADDRESS
+                          || dsp_access_address == HARMONIC_CONTROL_ADDRESS;
 
   always_comb begin
     decoded_status = HOST_OK;
     decoded_read   = '0;
     if (!channel_hit) begin
       case (dsp_access_address)
-        HARMONIC_ADDRESS:        decoded_read = 32'(harmonic);
-        EXTERNAL_DELAY_ADDRESS:  decoded_read = 32'(timing_config.external_delay);
-        TAG_OFFSET_ADDRESS:      decoded_read = 32'(timing_config.tag_offset);
-        WORDS_ACCEPTED_ADDRESS:  decoded_read = 32'(timing_status.words_accepted);
-        CRC_ERRORS_ADDRESS:      decoded_read = 32'(timing_status.crc_errors);
-        SEQUENCE_ERRORS_ADDRESS: decoded_read = 32'(timing_status.sequence_errors);
-        SEQUENCE_GAPS_ADDRESS:   decoded_read = 32'(timing_status.sequence_gaps);
-        RANGE_ERRORS_ADDRESS:    decoded_read = 32'(timing_status.range_errors);
-        FREQUENCY_ADDRESS:       decoded_read = timing_status.frequency;
-        TAG_STATUS_ADDRESS:      decoded_read = 32'(timing_status.tag_fault);
-        LINK_DROPPED_ADDRESS:    decoded_read = 32'(timing_status.dropped_words);
-        ADC_STATUS_ADDRESS:      decoded_read = adc_status;
-        default:                 decoded_status = HOST_BAD_ADDRESS;
+        HARMONIC_ADDRESS:         decoded_read = 32'(harmonic_status.harmonic);
+        EXTERNAL_DELAY_ADDRESS:   decoded_read = 32'(timing_config.external_delay);
+        TAG_OFFSET_ADDRESS:       decoded_read = 32'(timing_config.tag_offset);
+        HARMONIC_NEXT_ADDRESS:    decoded_read = 32'(harmonic_status.harmonic_next);
+        HARMONIC_CONTROL_ADDRESS: if (!dsp_access_write) decoded_status = HOST_BAD_ADDRESS;
+        HARMONIC_STATUS_ADDRESS:  decoded_read = {harmonic_status.switch_turn, 11'd0, harmonic_status.fault,
+                                                  harmonic_refused, harmonic_status.done,
+                                                  harmonic_status.committed, harmonic_status.armed};
+        TURN_COUNT_ADDRESS:       decoded_read = 32'(harmonic_status.turn_count);
+        WORDS_ACCEPTED_ADDRESS:   decoded_read = 32'(timing_status.words_accepted);
+        CRC_ERRORS_ADDRESS:       decoded_read = 32'(timing_status.crc_errors);
+        SEQUENCE_ERRORS_ADDRESS:  decoded_read = 32'(timing_status.sequence_errors);
+        SEQUENCE_GAPS_ADDRESS:    decoded_read = 32'(timing_status.sequence_gaps);
+        RANGE_ERRORS_ADDRESS:     decoded_read = 32'(timing_status.range_errors);
+        FREQUENCY_ADDRESS:        decoded_read = timing_status.frequency;
+        TAG_STATUS_ADDRESS:       decoded_read = 32'(timing_status.tag_fault);
+        LINK_DROPPED_ADDRESS:     decoded_read = 32'(timing_status.dropped_words);
+        ADC_STATUS_ADDRESS:       decoded_read = adc_status;
+        default:                  decoded_status = HOST_BAD_ADDRESS;
       endcase
-      if (dsp_access_write && dsp_access_address != HARMONIC_ADDRESS
-          && dsp_access_address != EXTERNAL_DELAY_ADDRESS
-          && dsp_access_address != TAG_OFFSET_ADDRESS)
-        decoded_status = HOST_BAD_ADDRESS;
     end
+    if (dsp_access_write && !dsp_writable)
+      decoded_status = HOST_BAD_ADDRESS;
   end
 
   // The crossing runs a dsp access one clock after its copy, so the read and
@@ -247,20 +267,29 @@ module register_file
   // and the second brings the picked words back through the channel select.
   logic [CHANNELS-1:0][31:0] field_read;
   logic [31:0]               block_read;
+  logic [2:0]                decoded_status_held;
   logic                      read_channel_hit;
   logic [2:0]                read_channel_number;
   logic                      harmonic_select;
   logic                      external_delay_select;
   logic                      tag_offset_select;
+  logic                      next_select;
+  logic                      next_in_range;
+  logic                      control_select;
+  logic                      phase_select;
 
   always_ff @(posedge dsp_clk) begin
-    dsp_access_status     <= decoded_status;
+    decoded_status_held   <= decoded_status;
     block_read            <= decoded_read;
     read_channel_hit      <= channel_hit;
     read_channel_number   <= channel_number;
     harmonic_select       <= dsp_access_write && dsp_access_address == HARMONIC_ADDRESS;
     external_delay_select <= dsp_access_write && dsp_access_address == EXTERNAL_DELAY_ADDRESS;
     tag_offset_select     <= dsp_access_write && dsp_access_address == TAG_OFFSET_ADDRESS;
+    next_select           <= dsp_access_write && dsp_access_address == HARMONIC_NEXT_ADDRESS;
+    next_in_range         <= dsp_access_data[6:0] >= HARMONIC_LOWEST && dsp_access_data[6:0] <= HARMONIC_HIGHEST;
+    control_select        <= dsp_access_write && dsp_access_address == HARMONIC_CONTROL_ADDRESS;
+    phase_select          <= dsp_access_write && channel_hit && channel_field >= 3'd3;
   end
 
   always_comb begin
@@ -268,25 +297,74 @@ module register_file
     if (read_channel_hit) dsp_access_read = field_read[read_channel_number];
   end
 
+  // Decide a harmonic register write on the clock on which it runs, from the
+  // harmonic state and the trip level of that clock, and execute it on the
+  // next. The timing engine takes no link word on either clock, so no commit
+  // falls between the decision and the execution.
+  logic harmonic_write;
+  logic switch_armed;
+  logic cancel_asked;
+  logic refuse;
+  logic executing;
+
+  assign harmonic_write = harmonic_select || next_select || control_select || phase_select;
+  assign switch_armed   = harmonic_status.armed || harmonic_status.committed;
+  assign cancel_asked   = control_select && dsp_access_data[0];
+  assign refuse         = harmonic_select && (!drives_tripped || switch_armed)
+                          || next_select && (switch_armed || !next_in_range)
+                          || cancel_asked && harmonic_status.committed
+                          || phase_select && switch_armed;
+
+  assign dsp_access_status = refuse && dsp_access ? HOST_REFUSED : decoded_status_held;
+
+  logic write_harmonic;
+  logic write_next;
+  logic cancel;
+
+  always_ff @(posedge dsp_clk or posedge dsp_rst)
+    if (dsp_rst) begin
+      executing        <= 1'b0;
+      write_harmonic   <= 1'b0;
+      write_next       <= 1'b0;
+      cancel           <= 1'b0;
+      harmonic_refused <= 1'b0;
+    end else begin
+      executing      <= dsp_access && harmonic_write;
+      write_harmonic <= dsp_access && harmonic_select && !refuse;
+      write_next     <= dsp_access && next_select && !refuse;
+      cancel         <= dsp_access && cancel_asked && switch_armed && !refuse;
+      if (dsp_access && harmonic_write) harmonic_refused <= refuse;
+    end
+
+  // The copy of the access data holds until the next access, past the executing clock.
+  always_comb begin
+    harmonic_request.hold           = dsp_access && harmonic_write || executing;
+    harmonic_request.write_harmonic = write_harmonic;
+    harmonic_request.write_next     = write_next;
+    harmonic_request.cancel         = cancel;
+    harmonic_request.value          = dsp_access_data[6:0];
+  end
+
   // dsp settings, kept packed and copied to the ports
   // Write each field straight from the access data, so that no settings word is read back
   // through the channel multiplexer on its way in. Each channel has its own process,
   // because Icarus takes only a constant index into the outer dimension of a packed array
-  // on the left.
+  // on the left. LOOP_PHASE reaches the bank in force and LOOP_PHASE_NEXT the other.
   for (genvar c = 0; c < CHANNELS; c++) begin : settings_port
-    logic [3:0] write_select;
+    logic [CHANNEL_FIELDS-1:0] write_select;
 
     // pick the field and decode the write in the strip
     always_ff @(posedge dsp_clk) begin
       case (channel_field)
-        2'd0: field_read[c] <= 32'(settings[c].direct_gain);
-        2'd1: field_read[c] <= 32'(settings[c].comb_feedback);
-        2'd2: field_read[c] <= 32'(settings[c].comb_gain);
-        2'd3: field_read[c] <= settings[c].loop_phase[0];
+        3'd0:    field_read[c] <= 32'(settings[c].direct_gain);
+        3'd1:    field_read[c] <= 32'(settings[c].comb_feedback);
+        3'd2:    field_read[c] <= 32'(settings[c].comb_gain);
+        3'd3:    field_read[c] <= settings[c].loop_phase[harmonic_status.bank];
+        default: field_read[c] <= settings[c].loop_phase[!harmonic_status.bank];
       endcase
-      for (int f = 0; f < 4; f++)
+      for (int f = 0; f < CHANNEL_FIELDS; f++)
         write_select[f] <= dsp_access_write && channel_hit && channel_number == 3'(c)
-                           && channel_field == 2'(f);
+                           && channel_field == 3'(f);
     end
 
     always_ff @(posedge dsp_clk or posedge dsp_rst)
@@ -295,24 +373,13 @@ module register_file
         if (write_select[0]) settings[c].direct_gain   <= dsp_access_data[17:0];
         if (write_select[1]) settings[c].comb_feedback <= dsp_access_data[17:0];
         if (write_select[2]) settings[c].comb_gain     <= dsp_access_data[17:0];
-        if (write_select[3]) settings[c].loop_phase[0] <= dsp_access_data;
+        if (!switch_armed) begin
+          if (write_select[3]) settings[c].loop_phase[harmonic_status.bank]  <= dsp_access_data;
+          if (write_select[4]) settings[c].loop_phase[!harmonic_status.bank] <= dsp_access_data;
+        end
       end
 
     assign channel_config[c] = settings[c];
-  end
-
-  logic [6:0] harmonic;
-
-  always_ff @(posedge dsp_clk or posedge dsp_rst)
-    if (dsp_rst) harmonic <= '0;
-    else if (dsp_access && harmonic_select) harmonic <= dsp_access_data[6:0];
-
-  // Pass the HARMONIC write to the timing engine, which takes no word meanwhile
-  always_comb begin
-    harmonic_request                = '0;
-    harmonic_request.hold           = harmonic_select;
-    harmonic_request.write_harmonic = dsp_access && harmonic_select;
-    harmonic_request.value          = dsp_access_data[6:0];
   end
 
   always_ff @(posedge dsp_clk or posedge dsp_rst)

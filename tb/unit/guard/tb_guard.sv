@@ -15,6 +15,7 @@ module tb_guard;
   localparam int FAULT_ADC       = 5;
   localparam int FAULT_ADC_CLOCK = 6;
   localparam int FAULT_HOST      = 7;
+  localparam int FAULT_HARMONIC  = 8;
 
   // limits, ps
   localparam longint REFERENCE_LIMIT = 1_000_000;
@@ -91,6 +92,7 @@ module tb_guard;
   logic        word_toggle      = 1'b0;
   logic        tag_fault        = 1'b0;
   logic        adc_fault        = 1'b0;
+  logic        harmonic_fault   = 1'b0;
   logic        bench_host_trip  = 1'b0;
   logic        bench_clear      = 1'b0;
   logic [15:0] bench_clear_count = '0;
@@ -122,13 +124,14 @@ module tb_guard;
   logic        rf_off;
   logic        trip;
   logic        clock_stable;
-  logic [7:0]  fault_present;
-  logic [7:0]  fault_latched;
+  logic [8:0]  fault_present;
+  logic [8:0]  fault_latched;
   logic [15:0] trip_count;
 
   guard dut (
     .clk(guard_clk), .rst(guard_rst),
     .reference_toggle, .dsp_pll_lock, .dsp_heartbeat, .word_toggle, .tag_fault, .adc_fault,
+    .harmonic_fault,
     .adc_clock_toggle, .link_clock_toggle, .eth_rx_clock_toggle,
     .host_trip, .trip_clear, .trip_clear_count, .trip_clear_refused,
     .rf_off, .trip, .select_pll, .dsp_hold, .adc_clock_lost, .link_clock_lost,
@@ -177,8 +180,8 @@ module tb_guard;
     .eth_tx_clk, .eth_tx_rst,
     .request_valid, .request_ready, .request_write, .request_address, .request_data,
     .response_valid, .response_status, .response_data,
-    .dsp_clk, .dsp_rst, .timing_config, .harmonic_request(), .channel_config, .timing_status('0),
-    .adc_status('0),
+    .dsp_clk, .dsp_rst, .timing_config, .harmonic_request(), .harmonic_status('0),
+    .drives_tripped(1'b1), .channel_config, .timing_status('0), .adc_status('0),
     .guard_clk, .guard_rst, .host_trip(register_host_trip),
     .dsp_reset_request(register_dsp_reset_request), .adc_reset_request(register_adc_reset_request),
     .link_reset_request(register_link_reset_request), .trip_clear(register_clear),
@@ -428,6 +431,21 @@ module tb_guard;
     fault_cycle("adc", FAULT_ADC, 200_000, 1'b1);
     adc_fault = 1'b0;
     fault_recovered("adc", 1_000_000);
+
+    harmonic_fault = 1'b1;
+    fault_cycle("harmonic", FAULT_HARMONIC, 200_000, 1'b1);
+    begin
+      logic [2:0]  status;
+      logic [31:0] read;
+      access(1'b0, 16'h2001, '0, status, read);
+      check(status == HOST_OK && read == 32'h0000_0100,
+            $sformatf("harmonic: FAULT_PRESENT reads %h through the register file", read));
+      access(1'b0, 16'h2002, '0, status, read);
+      check(status == HOST_OK && read == 32'h0000_0100,
+            $sformatf("harmonic: FAULT_LATCHED reads %h through the register file", read));
+    end
+    harmonic_fault = 1'b0;
+    fault_recovered("harmonic", 1_000_000);
 
     @(negedge guard_clk) bench_host_trip = 1'b1;
     fault_cycle("host", FAULT_HOST, 200_000, 1'b1);

@@ -50,6 +50,8 @@ module tb_register_file;
   logic [31:0]     response_data;
   timing_config_t  timing_config;
   harmonic_request_t harmonic_request;
+  harmonic_status_t harmonic_status;
+  logic            drives_tripped = 1'b1;
   channel_config_t channel_config [CHANNELS];
   timing_status_t  timing_status;
   logic [31:0]     adc_status;
@@ -61,11 +63,96 @@ module tb_register_file;
   logic [15:0]     trip_clear_count;
   logic            trip_clear_refused;
   logic [7:0]      guard_status;
-  logic [7:0]      fault_present;
-  logic [7:0]      fault_latched;
+  logic [8:0]      fault_present;
+  logic [8:0]      fault_latched;
   logic [15:0]     trip_count;
 
   register_file dut (.*);
+
+  // Harmonic state of the timing engine. The requests arm, cancel and set
+  // the harmonic, and the bench commits, switches and raises the fault.
+  harmonic_status_t engine = '0;
+  bit               commit_now = 0;
+  bit               switch_now = 0;
+  bit               fault_now = 0;
+  bit               turns_on = 0;
+
+  assign harmonic_status = engine;
+
+  always_ff @(posedge dsp_clk or posedge dsp_rst)
+    if (dsp_rst) engine <= '0;
+    else begin
+      if (harmonic_request.write_harmonic) begin
+        engine.harmonic <= harmonic_request.value;
+        engine.fault    <= 1'b0;
+      end
+      if (harmonic_request.write_next) begin
+        engine.armed         <= 1'b1;
+        engine.harmonic_next <= harmonic_request.value;
+        engine.done          <= 1'b0;
+      end
+      if (harmonic_request.cancel) engine.armed <= 1'b0;
+      if (commit_now) engine.committed <= 1'b1;
+      if (fault_now) engine.fault <= 1'b1;
+      if (switch_now) begin
+        engine.harmonic    <= engine.harmonic_next;
+        engine.armed       <= 1'b0;
+        engine.committed   <= 1'b0;
+        engine.done        <= 1'b1;
+        engine.bank        <= !engine.bank;
+        engine.switch_turn <= engine.turn_count;
+      end
+      if (turns_on) engine.turn_count <= engine.turn_count + 16'd1;
+    end
+
+  task automatic engine_event(ref bit event_flag);
+    @(negedge dsp_clk);
+    event_flag = 1;
+    @(negedge dsp_clk);
+    event_flag = 0;
+    @(negedge dsp_clk);
+  endtask
+
+  // Every harmonic register write must hold the link words on the clock on
+  // which it runs and on the next, and nothing else may hold them. Requests
+  // come only on the next clock, and only for accepted writes.
+  int   hold_errors = 0;
+  int   strobes_seen = 0;
+  bit   executing_seen = 0;
+  logic harmonic_access;
+
+  function automatic bit is_harmonic_write(input logic write, input logic [15:0] address);
+    return write && (address == 16'h1000 || address == 16'h1003 || address == 16'h1004
+                     || (address[15:7] == 9'h022 && (address[3:0] == 4'd3 || address[3:0] == 4'd4)));
+  endfunction
+
+  always @(negedge dsp_clk) begin
+    harmonic_access = dut.dsp_access && is_harmonic_write(dut.dsp_access_write, dut.dsp_access_address);
+    if (harmonic_request.hold !== (harmonic_access || executing_seen)) begin
+      hold_errors++;
+      if (hold_errors <= 5) $display("FAIL at %0t ps: hold %b, harmonic access %b, executing %b", $time,
+                                     harmonic_request.hold, harmonic_access, executing_seen);
+    end
+    if ((harmonic_request.write_harmonic || harmonic_request.write_next || harmonic_request.cancel)
+        && !executing_seen) begin
+      hold_errors++;
+      $display("FAIL at %0t ps: harmonic request outside the clock after an access", $time);
+    end
+    if (harmonic_request.write_harmonic || harmonic_request.write_next || harmonic_request.cancel)
+      strobes_seen++;
+    executing_seen = !dsp_rst && harmonic_access;
+  end
+
+  // Make the trip level follow the access clock, so that only the level on
+  // that clock can decide.
+  bit trip_follows_access = 0;
+  bit trip_inverted       = 0;
+
+  always @(posedge dsp_clk)
+    if (trip_follows_access) begin
+      #1000;
+      drives_tripped = dut.dsp_access ^ trip_inverted;
+    end
 
   // status sources
   initial begin
@@ -74,8 +161,8 @@ module tb_register_file;
                       tag_fault: 1'b1, dropped_words: 16'h6666};
     adc_status    = 32'hADC0_5A7E;
     guard_status  = 8'h5A;
-    fault_present = 8'h00;
-    fault_latched = 8'h81;
+    fault_present = 9'h000;
+    fault_latched = 9'h181;
     trip_count    = 16'd7;
   end
 
@@ -192,7 +279,7 @@ module tb_register_file;
 
   initial begin
     logic [31:0] value;
-    logic [31:0] expected [CHANNELS][4];
+    logic [31:0] expected [CHANNELS][5];
 
     #100_000;
     guard_reset_source  = 1'b0;
@@ -207,8 +294,24 @@ module tb_register_file;
     expect_error(1'b0, 16'h0001, HOST_BAD_ADDRESS, "local block");
     expect_error(1'b0, 16'h3000, HOST_BAD_ADDRESS, "block 3");
     expect_error(1'b0, 16'hF123, HOST_BAD_ADDRESS, "block 15");
-    expect_error(1'b0, 16'h1003, HOST_BAD_ADDRESS, "dsp hole");
-    expect_error(1'b0, 16'h1104, HOST_BAD_ADDRESS, "channel hole");
+    expect_error(1'b0, 16'h1007, HOST_BAD_ADDRESS, "dsp hole");
+    expect_error(1'b0, 16'h1105, HOST_BAD_ADDRESS, "channel hole");
+    expect_error(1'b0, 16'h117F, HOST_BAD_ADDRESS, "channel hole");
+    expect_error(1'b1, 16'h1108, HOST_BAD_ADDRESS, "channel hole");
+    expect_error(1'b0, 16'h1004, HOST_BAD_ADDRESS, "harmonic control is write-only");
+    expect_error(1'b1, 16'h1005, HOST_BAD_ADDRESS, "harmonic status is read-only");
+    expect_error(1'b1, 16'h1006, HOST_BAD_ADDRESS, "turn count is read-only");
+
+    // harmonic registers after reset
+    $display("harmonic registers after reset");
+    expect_read(16'h1000, 32'h0000_0000, "harmonic reset");
+    expect_read(16'h1003, 32'h0000_0000, "harmonic next reset");
+    expect_read(16'h1005, 32'h0000_0000, "harmonic status reset");
+    expect_read(16'h1006, 32'h0000_0000, "turn count reset");
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_read(16'h1103 + 16'(c * 16), 32'h0000_0000, $sformatf("channel %0d loop phase reset", c));
+      expect_read(16'h1104 + 16'(c * 16), 32'h0000_0000, $sformatf("channel %0d loop phase next reset", c));
+    end
     expect_error(1'b0, 16'h1180, HOST_BAD_ADDRESS, "past the channels");
     expect_error(1'b0, 16'h2007, HOST_BAD_ADDRESS, "guard hole");
 
@@ -220,7 +323,7 @@ module tb_register_file;
     expect_read(16'h1000, 32'h0000_004D, "harmonic");
     expect_read(16'h1001, 32'h0000_1234, "external delay");
     expect_read(16'h1002, 32'h0000_0156, "tag offset");
-    check(dut.harmonic == 7'h4D && timing_config.external_delay == 16'h1234
+    check(engine.harmonic == 7'h4D && timing_config.external_delay == 16'h1234
           && timing_config.tag_offset == 16'h0156, "timing settings reach the timing engine");
 
     // tag offset limit
@@ -243,19 +346,130 @@ module tb_register_file;
     // channel settings
     $display("channel settings");
     for (int c = 0; c < CHANNELS; c++)
-      for (int f = 0; f < 4; f++) begin
+      for (int f = 0; f < 5; f++) begin
         value = $urandom;
-        expected[c][f] = f == 3 ? value : {{14{value[17]}}, value[17:0]};
+        expected[c][f] = f >= 3 ? value : {{14{value[17]}}, value[17:0]};
         expect_write(16'h1100 + 16'(c * 16 + f), value, HOST_OK, $sformatf("channel %0d field %0d", c, f));
       end
     for (int c = 0; c < CHANNELS; c++) begin
-      for (int f = 0; f < 4; f++)
+      for (int f = 0; f < 5; f++)
         expect_read(16'h1100 + 16'(c * 16 + f), expected[c][f], $sformatf("channel %0d field %0d", c, f));
       check(channel_config[c].direct_gain   == expected[c][0][17:0]
             && channel_config[c].comb_feedback == expected[c][1][17:0]
             && channel_config[c].comb_gain     == expected[c][2][17:0]
-            && channel_config[c].loop_phase[0] == expected[c][3],
-            $sformatf("channel %0d settings reach the channel", c));
+            && channel_config[c].loop_phase[0] == expected[c][3]
+            && channel_config[c].loop_phase[1] == expected[c][4],
+            $sformatf("channel %0d settings reach the channel, bank 0 in force", c));
+    end
+
+    // harmonic write rules
+    $display("harmonic write rules");
+    begin
+      int strobes;
+
+      // HARMONIC: tripped and nothing armed
+      strobes = strobes_seen;
+      expect_write(16'h1000, 32'h0000_0123, HOST_OK, "harmonic with the drives tripped");
+      check(strobes_seen == strobes + 1 && engine.harmonic == 7'h23, "accepted harmonic reaches the timing engine");
+      drives_tripped = 1'b0;
+      strobes = strobes_seen;
+      expect_write(16'h1000, 32'h0000_0030, HOST_REFUSED, "harmonic with the drives live");
+      check(strobes_seen == strobes && engine.harmonic == 7'h23, "refused harmonic sends no request");
+      expect_read(16'h1005, 32'h0000_0008, "refused bit after a refused harmonic");
+      expect_read(16'h1000, 32'h0000_0023, "harmonic kept after the refusal");
+      expect_write(16'h1001, 32'h0000_1234, HOST_OK, "external delay between harmonic writes");
+      expect_read(16'h1005, 32'h0000_0008, "refused bit kept over a write outside the harmonic table");
+
+      // the trip level on the access clock decides
+      trip_follows_access = 1;
+      trip_inverted       = 0;
+      expect_write(16'h1000, 32'h0000_0024, HOST_OK, "harmonic with the trip high only on the access clock");
+      expect_read(16'h1005, 32'h0000_0000, "accepted harmonic clears the refused bit");
+      trip_inverted = 1;
+      expect_write(16'h1000, 32'h0000_0025, HOST_REFUSED, "harmonic with the trip low only on the access clock");
+      trip_follows_access = 0;
+      drives_tripped      = 1'b1;
+      check(engine.harmonic == 7'h24, "only the write that saw the trip took effect");
+
+      // HARMONIC_NEXT: range and arming
+      strobes = strobes_seen;
+      expect_write(16'h1003, 32'd29, HOST_REFUSED, "harmonic next of 29");
+      expect_write(16'h1003, 32'd78, HOST_REFUSED, "harmonic next of 78");
+      expect_write(16'h1003, 32'h0000_0000, HOST_REFUSED, "harmonic next of 0");
+      check(strobes_seen == strobes && !engine.armed, "out-of-range harmonic next arms nothing");
+      expect_read(16'h1005, 32'h0000_0008, "refused bit after an out-of-range harmonic next");
+      engine_event(fault_now);
+      expect_read(16'h1005, 32'h0000_0018, "fault and refused bits");
+      expect_write(16'h1003, 32'hFFFF_FF9E, HOST_OK, "harmonic next of 30 with high bits set");
+      check(engine.armed && engine.harmonic_next == 7'd30, "harmonic next arms the switch");
+      expect_read(16'h1003, 32'd30, "armed harmonic next");
+      expect_read(16'h1005, 32'h0000_0011, "armed and fault bits, refused bit cleared");
+      expect_write(16'h1003, 32'd50, HOST_REFUSED, "harmonic next while armed");
+      expect_read(16'h1003, 32'd30, "armed harmonic next kept");
+      expect_write(16'h1000, 32'd40, HOST_REFUSED, "harmonic while armed, drives tripped");
+      check(engine.fault, "refused harmonic leaves the fault");
+
+      // loop phases while armed
+      expect_write(16'h1123, 32'hDEAD_BEEF, HOST_REFUSED, "loop phase while armed");
+      expect_write(16'h1174, 32'hDEAD_BEEF, HOST_REFUSED, "loop phase next while armed");
+      expect_read(16'h1123, expected[2][3], "loop phase kept while armed");
+      expect_read(16'h1174, expected[7][4], "loop phase next kept while armed");
+      check(channel_config[2].loop_phase[0] == expected[2][3] && channel_config[7].loop_phase[1] == expected[7][4],
+            "loop phase banks at the channel kept while armed");
+
+      // cancel while armed, then nothing armed
+      strobes = strobes_seen;
+      expect_write(16'h1004, 32'h0000_0000, HOST_OK, "harmonic control with bit 0 clear");
+      check(strobes_seen == strobes && engine.armed, "control with bit 0 clear changes nothing");
+      expect_write(16'h1004, 32'hFFFF_FFFF, HOST_OK, "cancel while armed");
+      check(strobes_seen == strobes + 1 && !engine.armed, "cancel disarms the switch");
+      expect_write(16'h1004, 32'h0000_0001, HOST_OK, "cancel with nothing armed");
+      check(strobes_seen == strobes + 1, "cancel with nothing armed sends no request");
+
+      // cancel of a committed switch, and the switch itself
+      expect_write(16'h1003, 32'd77, HOST_OK, "harmonic next of 77");
+      expect_write(16'h1174, 32'h0BAD_CAFE, HOST_REFUSED, "loop phase next while armed");
+      engine_event(commit_now);
+      expect_read(16'h1005, 32'h0000_001B, "armed, committed, refused and fault bits");
+      expect_write(16'h1004, 32'h0000_0001, HOST_REFUSED, "cancel of a committed switch");
+      check(engine.armed && engine.committed, "refused cancel leaves the switch committed");
+      expect_write(16'h1004, 32'h0000_0000, HOST_OK, "control with bit 0 clear while committed");
+      expect_write(16'h1003, 32'd40, HOST_REFUSED, "harmonic next while committed");
+      expect_write(16'h1103, 32'h1234_5678, HOST_REFUSED, "loop phase while committed");
+      @(negedge dsp_clk);
+      turns_on = 1;
+      repeat (3) @(negedge dsp_clk);
+      turns_on = 0;
+      engine_event(switch_now);
+      expect_read(16'h1005, {engine.switch_turn, 16'h001C},
+                  "done, refused, fault and the switch turn after the switch");
+      check(engine.switch_turn == 16'd3, $sformatf("switch turn %0d in the bench", engine.switch_turn));
+      expect_read(16'h1006, 32'(engine.turn_count), "turn count");
+      expect_read(16'h1000, 32'd77, "harmonic after the switch");
+
+      // the bank flipped, so LOOP_PHASE and LOOP_PHASE_NEXT swap
+      for (int c = 0; c < CHANNELS; c++) begin
+        expect_read(16'h1103 + 16'(c * 16), expected[c][4], $sformatf("channel %0d loop phase after the switch", c));
+        expect_read(16'h1104 + 16'(c * 16), expected[c][3], $sformatf("channel %0d loop phase next after the switch", c));
+      end
+      value = $urandom;
+      expect_write(16'h1133, value, HOST_OK, "loop phase in bank 1");
+      check(channel_config[3].loop_phase[1] == value && channel_config[3].loop_phase[0] == expected[3][3],
+            "loop phase write reaches bank 1 in force");
+      expected[3][4] = value;
+      value = $urandom;
+      expect_write(16'h1134, value, HOST_OK, "loop phase next in bank 0");
+      check(channel_config[3].loop_phase[0] == value && channel_config[3].loop_phase[1] == expected[3][4],
+            "loop phase next write reaches bank 0");
+      expected[3][3] = value;
+      expect_read(16'h1005, {engine.switch_turn, 16'h0014}, "done and fault after accepted writes");
+
+      // HARMONIC clears the fault, then the state as at the start for the tests below
+      drives_tripped = 1'b1;
+      expect_write(16'h1000, 32'h0000_004D, HOST_OK, "harmonic after the switch");
+      expect_read(16'h1005, {engine.switch_turn, 16'h0004}, "done alone");
+      check(hold_errors == 0, $sformatf("hold on the access and executing clocks of every harmonic write (%0d errors)",
+                                        hold_errors));
     end
 
     // status registers
@@ -275,7 +489,7 @@ module tb_register_file;
     expect_read(16'h1010, 32'h0000_1111, "words accepted unchanged");
     expect_read(16'h2000, 32'h0000_005A, "guard status");
     expect_read(16'h2001, 32'h0000_0000, "fault present");
-    expect_read(16'h2002, 32'h0000_0081, "fault latched");
+    expect_read(16'h2002, 32'h0000_0181, "fault latched, harmonic bit 8");
     expect_read(16'h2003, 32'h0000_0007, "trip count");
     expect_error(1'b1, 16'h2003, HOST_BAD_ADDRESS, "trip count is read-only");
     expect_read(16'h2003, 32'h0000_0007, "trip count unchanged");
@@ -297,9 +511,9 @@ module tb_register_file;
     $display("trip clear");
     expect_write(16'h2004, 32'h0000_0006, HOST_REFUSED, "stale trip clear");
     check(clears_seen == 1 && last_clear == 16'd6, "stale clear reaches the guard once");
-    fault_present = 8'h10;
+    fault_present = 9'h100;
     expect_write(16'h2004, 32'h0000_0007, HOST_REFUSED, "trip clear with a fault present");
-    fault_present = 8'h00;
+    fault_present = 9'h000;
     expect_write(16'h2004, 32'h0000_0007, HOST_OK, "trip clear");
     check(clears_seen == 3 && last_clear == 16'd7, "each clear reaches the guard once");
     expect_read(16'h2004, 32'h0000_0000, "trip clear reads zero");
@@ -307,9 +521,13 @@ module tb_register_file;
 
     // dsp reset
     $display("dsp reset");
+    expect_write(16'h1003, 32'd5, HOST_REFUSED, "harmonic next of 5 before the dsp reset");
     dsp_reset_source = 1'b1;
     #100_000;
     check(timing_config == '0 && channel_config[3] == '0, "dsp reset clears the settings");
+    check(!dut.harmonic_refused && !harmonic_request.hold && !harmonic_request.write_harmonic
+          && !harmonic_request.write_next && !harmonic_request.cancel,
+          "dsp reset clears the refused bit and the requests");
     expect_error(1'b0, 16'h1000, HOST_IN_RESET, "read from a dsp domain in reset");
     expect_error(1'b1, 16'h1000, HOST_IN_RESET, "write to a dsp domain in reset");
     expect_error(1'b1, 16'h1002, HOST_REFUSED, "tag offset above 390 to a dsp domain in reset");
@@ -317,6 +535,7 @@ module tb_register_file;
     dsp_reset_source = 1'b0;
     #200_000;
     expect_read(16'h1000, 32'h0000_0000, "harmonic after the reset");
+    expect_read(16'h1005, 32'h0000_0000, "harmonic status after the reset");
     expect_write(16'h1000, 32'h0000_001E, HOST_OK, "harmonic after the reset");
     expect_read(16'h1000, 32'h0000_001E, "harmonic written after the reset");
 
