@@ -34,7 +34,10 @@ module bridge_capture (
   input  logic        capture_frozen,
   input  logic [12:0] capture_frozen_pointer,
   input  logic [8:0]  capture_frozen_index,
-  input  logic [12:0] capture_frozen_labelled
+  input  logic [12:0] capture_frozen_labelled,
+  input  logic [6:0]  capture_frozen_harmonic,
+  input  logic [15:0] capture_frozen_turn,
+  input  logic [15:0] capture_frozen_switch_turn
 );
 
   localparam logic [2:0] HOST_OK          = 3'd0;
@@ -46,6 +49,9 @@ module bridge_capture (
   localparam logic [15:0] INDEX_ADDRESS    = 16'h8002;
   localparam logic [15:0] LABELLED_ADDRESS = 16'h8003;
   localparam logic [15:0] CHANNEL_ADDRESS  = 16'h8004;
+  localparam logic [15:0] HARMONIC_ADDRESS = 16'h8005;
+  localparam logic [15:0] TURN_ADDRESS     = 16'h8006;
+  localparam logic [15:0] SWITCH_ADDRESS   = 16'h8007;
   localparam logic [15:0] WINDOW_ADDRESS   = 16'h9000;
 
   // Take every access into a register first, because the engine's address
@@ -95,6 +101,9 @@ module bridge_capture (
       INDEX_ADDRESS:    register_read = 32'(capture_frozen_index);
       LABELLED_ADDRESS: register_read = 32'(capture_frozen_labelled);
       CHANNEL_ADDRESS:  register_read = 32'(channel);
+      HARMONIC_ADDRESS: register_read = 32'(capture_frozen_harmonic);
+      TURN_ADDRESS:     register_read = 32'(capture_frozen_turn);
+      SWITCH_ADDRESS:   register_read = 32'(capture_frozen_switch_turn);
       default:          register_status = HOST_BAD_ADDRESS;
     endcase
     if (register_write && register_address != CHANNEL_ADDRESS)

@@ -53,7 +53,10 @@ module host_bridge
   input  logic        capture_frozen,
   input  logic [12:0] capture_frozen_pointer,
   input  logic [8:0]  capture_frozen_index,
-  input  logic [12:0] capture_frozen_labelled
+  input  logic [12:0] capture_frozen_labelled,
+  input  logic [6:0]  capture_frozen_harmonic,
+  input  logic [15:0] capture_frozen_turn,
+  input  logic [15:0] capture_frozen_switch_turn
 );
 
   // ------------------------------------------------------------ resets
@@ -176,7 +179,8 @@ module host_bridge
     .register_response_data(response_data),
     .capture_read_enable, .capture_read_channel, .capture_read_address,
     .capture_read_valid, .capture_read_error, .capture_read_data,
-    .capture_frozen, .capture_frozen_pointer, .capture_frozen_index, .capture_frozen_labelled);
+    .capture_frozen, .capture_frozen_pointer, .capture_frozen_index, .capture_frozen_labelled,
+    .capture_frozen_harmonic, .capture_frozen_turn, .capture_frozen_switch_turn);
 
   // ---------------------------------------------------------- transmit
 

@@ -255,16 +255,21 @@ module otfb_top
   logic [12:0]    capture_frozen_pointer;
   history_index_t capture_frozen_index;
   logic [12:0]    capture_frozen_labelled;
+  logic [6:0]     capture_frozen_harmonic;
+  logic [15:0]    capture_frozen_turn;
+  logic [15:0]    capture_frozen_switch_turn;
 
   postmortem capture (
     .clk(dsp_clk), .rst(dsp_rst), .timing(timing_common), .comb_input,
-    .comb_index(comb_index[0]), .trip,
+    .comb_index(comb_index[0]), .harmonic(harmonic_status), .trip,
     .eth_clk(eth_tx_clk), .eth_rst(eth_tx_rst),
     .read_enable(capture_read_enable), .read_channel(capture_read_channel),
     .read_address(capture_read_address), .read_valid(capture_read_valid),
     .read_error(capture_read_error), .read_data(capture_read_data),
     .frozen(capture_frozen), .frozen_pointer(capture_frozen_pointer),
-    .frozen_index(capture_frozen_index), .frozen_labelled(capture_frozen_labelled));
+    .frozen_index(capture_frozen_index), .frozen_labelled(capture_frozen_labelled),
+    .frozen_harmonic(capture_frozen_harmonic), .frozen_turn(capture_frozen_turn),
+    .frozen_switch_turn(capture_frozen_switch_turn));
 
   // ------------------------------------------------------ registers and host
 
@@ -340,6 +345,7 @@ module otfb_top
     .response_valid, .response_status, .response_data,
     .capture_read_enable, .capture_read_channel, .capture_read_address,
     .capture_read_valid, .capture_read_error, .capture_read_data,
-    .capture_frozen, .capture_frozen_pointer, .capture_frozen_index, .capture_frozen_labelled);
+    .capture_frozen, .capture_frozen_pointer, .capture_frozen_index, .capture_frozen_labelled,
+    .capture_frozen_harmonic, .capture_frozen_turn, .capture_frozen_switch_turn);
 
 endmodule

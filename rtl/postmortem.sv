@@ -4,29 +4,34 @@ module postmortem
   import otfb_pkg::*;
 (
   // write side, dsp domain
-  input  logic           clk,
-  input  logic           rst,
-  // Only the lock flag of the bundle is used here.
+  input  logic             clk,
+  input  logic             rst,
+  // Only the lock flag of the bundle and the harmonic number and turn counts
+  // of the harmonic state are used here.
   // verilator lint_off UNUSEDSIGNAL
-  input  timing_t        timing,
+  input  timing_t          timing,
+  input  harmonic_status_t harmonic,
   // verilator lint_on UNUSEDSIGNAL
-  input  iq_t            comb_input [CHANNELS],
-  input  history_index_t comb_index,
-  input  logic           trip,
+  input  iq_t              comb_input [CHANNELS],
+  input  history_index_t   comb_index,
+  input  logic             trip,
 
   // read side, eth_tx domain
-  input  logic           eth_clk,
-  input  logic           eth_rst,
-  input  logic           read_enable,
-  input  logic [2:0]     read_channel,
-  input  logic [12:0]    read_address,
-  output logic           read_valid,
-  output logic           read_error,
-  output logic [35:0]    read_data,
-  output logic           frozen,
-  output logic [12:0]    frozen_pointer,
-  output history_index_t frozen_index,
-  output logic [12:0]    frozen_labelled
+  input  logic             eth_clk,
+  input  logic             eth_rst,
+  input  logic             read_enable,
+  input  logic [2:0]       read_channel,
+  input  logic [12:0]      read_address,
+  output logic             read_valid,
+  output logic             read_error,
+  output logic [35:0]      read_data,
+  output logic             frozen,
+  output logic [12:0]      frozen_pointer,
+  output history_index_t   frozen_index,
+  output logic [12:0]      frozen_labelled,
+  output logic [6:0]       frozen_harmonic,
+  output logic [15:0]      frozen_turn,
+  output logic [15:0]      frozen_switch_turn
 );
 
   localparam int          BLOCKS = 12;
@@ -57,6 +62,9 @@ module postmortem
   logic [12:0]    pointer           = '0;
   logic [12:0]    labelled          = '0;
   history_index_t newest_index      = '0;
+  logic [6:0]     harmonic_in_force = '0;
+  logic [15:0]    newest_turn       = '0;
+  logic [15:0]    switch_turn       = '0;
   logic           acknowledge       = 1'b0;
   logic           hold              = 1'b1;
   /* verilator lint_on PROCASSINIT */
@@ -91,6 +99,7 @@ module postmortem
   // register the strobe and the label
   history_index_t write_index;
   logic           write_locked;
+  logic [15:0]    write_turn;
 
   // Select the valid bit by position, because Icarus cannot select a member of an
   // element of an unpacked array.
@@ -98,6 +107,7 @@ module postmortem
     write_strobe <= comb_input[0][2*DATA_WIDTH] && state == WRITING && !freeze;
     write_index  <= comb_index;
     write_locked <= timing.locked;
+    write_turn   <= harmonic.turn_count;
   end
 
   // advance the pointer and the label record
@@ -112,6 +122,16 @@ module postmortem
       if (!write_locked)          labelled <= '0;
       else if (!continuous)       labelled <= 13'd1;
       else if (labelled != DEPTH) labelled <= labelled + 13'd1;
+      if (write_index[5:0] == '0) newest_turn <= write_turn;
+    end
+
+  // Follow the harmonic state on the clocks that could accept a word. The
+  // synchronized trip rises asynchronously with a dsp reset, so the values
+  // that the reset clears never enter the record.
+  always_ff @(posedge clk)
+    if (state == WRITING && !freeze) begin
+      harmonic_in_force <= harmonic.harmonic;
+      switch_turn       <= harmonic.switch_turn;
     end
 
   // ---------------------------------------------------------- memories
@@ -150,16 +170,22 @@ module postmortem
   // hold rose and stays unchanged until the window has closed.
   always_ff @(posedge eth_clk or posedge eth_rst)
     if (eth_rst) begin
-      frozen          <= 1'b0;
-      frozen_pointer  <= '0;
-      frozen_index    <= '0;
-      frozen_labelled <= '0;
+      frozen             <= 1'b0;
+      frozen_pointer     <= '0;
+      frozen_index       <= '0;
+      frozen_labelled    <= '0;
+      frozen_harmonic    <= '0;
+      frozen_turn        <= '0;
+      frozen_switch_turn <= '0;
     end else begin
       frozen <= read_open;
       if (read_open) begin
-        frozen_pointer  <= pointer;
-        frozen_index    <= newest_index;
-        frozen_labelled <= labelled;
+        frozen_pointer     <= pointer;
+        frozen_index       <= newest_index;
+        frozen_labelled    <= labelled;
+        frozen_harmonic    <= harmonic_in_force;
+        frozen_turn        <= newest_turn;
+        frozen_switch_turn <= switch_turn;
       end
     end
 

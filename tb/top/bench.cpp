@@ -1168,7 +1168,7 @@ void Bench::postmortem(int channel, int words) {
                                    {true, reg::capture_channel, static_cast<uint32_t>(channel)},
                                    {false, reg::capture_channel, 0},
                                    {true, reg::capture_pointer, 1},
-                                   {false, 0x8005, 0},
+                                   {false, 0x8008, 0},
                                    {true, static_cast<uint16_t>(reg::capture_window), 0}};
   s.push_back(request(header, [channel](Bench& b, const Transaction& t) {
     static const int expected[] = {host_ok, host_ok, host_ok, host_ok, host_ok, host_ok, host_bad_address, host_bad_address,

@@ -27,7 +27,7 @@ OTHER_PORT = 40000
 BROADCAST = b"\xff" * 6
 
 CAPTURE_WORDS = 6144
-CAPTURE_RECORD = (4660, 0x1A5, 6000)
+CAPTURE_RECORD = (4660, 0x1A5, 6000, 47, 0xC3A5, 0xC39F)
 
 # A planted fault in the stimulus, to show that the bench notices a reset
 # that misses the delivery it is meant to cut.
@@ -433,8 +433,9 @@ class CaptureRegisters(reference.Registers):
                 return status["refused"], 0
             value = capture_word(self.channel, word)
             return status["ok"], signed_field(value if part else value >> 18)
-        registers = {0x8000: int(self.frozen), 0x8001: CAPTURE_RECORD[0],
-                     0x8002: CAPTURE_RECORD[1], 0x8003: CAPTURE_RECORD[2], 0x8004: self.channel}
+        registers = {0x8000: int(self.frozen), 0x8004: self.channel}
+        for offset, value in zip((1, 2, 3, 5, 6, 7), CAPTURE_RECORD):
+            registers[0x8000 + offset] = value
         if address not in registers or (write and address != 0x8004):
             return status["bad-address"], 0
         if write:
@@ -455,13 +456,15 @@ def capture_scenario():
         scenario.request(reference.encode_request(session, number, False, operations))
 
     scenario.settle()
-    scenario.emit(f"capture 0 {CAPTURE_RECORD[0]} {CAPTURE_RECORD[1]} {CAPTURE_RECORD[2]}")
+    record = " ".join(str(value) for value in CAPTURE_RECORD)
+    scenario.emit(f"capture 0 {record}")
     run([(False, 0x8000, 0), (False, 0x9000, 0), (False, 0x9001, 0), (True, 0x8004, 5),
          (False, 0x8004, 0), (False, 0x2003, 0)])
     scenario.settle()
     registers.frozen = True
-    scenario.emit(f"capture 1 {CAPTURE_RECORD[0]} {CAPTURE_RECORD[1]} {CAPTURE_RECORD[2]}")
-    run([(False, 0x8000, 0), (False, 0x8001, 0), (False, 0x8002, 0), (False, 0x8003, 0)])
+    scenario.emit(f"capture 1 {record}")
+    run([(False, 0x8000, 0), (False, 0x8001, 0), (False, 0x8002, 0), (False, 0x8003, 0),
+         (False, 0x8005, 0), (False, 0x8006, 0), (False, 0x8007, 0), (True, 0x8006, 1)])
     rng = random.Random(3)
     for channel in (0, 3, 7):
         operations = [(True, 0x8004, channel)]
@@ -470,7 +473,7 @@ def capture_scenario():
             operations.append((False, 0x9000 + 2 * word, 0))
             operations.append((False, 0x9000 + 2 * word + 1, 0))
         run(operations)
-    run([(True, 0x8000, 1), (True, 0x9002, 1), (False, 0x8005, 0), (False, 0xC000, 0),
+    run([(True, 0x8000, 1), (True, 0x9002, 1), (False, 0x8008, 0), (False, 0xC000, 0),
          (True, 0x8004, 0xFFFFFFF9), (False, 0x8004, 0), (False, 0x0000, 0)])
     return scenario
 

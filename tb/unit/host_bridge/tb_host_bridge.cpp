@@ -156,8 +156,9 @@ class Bench {
                 unsigned char *response_status, uint32_t *response_data, bool read_enable,
                 unsigned read_channel, unsigned read_address, svBit *read_valid, svBit *read_error,
                 uint64_t *read_data, svBit *frozen, unsigned short *frozen_pointer,
-                unsigned short *frozen_index, unsigned short *frozen_labelled, bool phy_reset_n,
-                bool mdc, bool mdio_drive) {
+                unsigned short *frozen_index, unsigned short *frozen_labelled,
+                unsigned short *frozen_harmonic, unsigned short *frozen_turn,
+                unsigned short *frozen_switch_turn, bool phy_reset_n, bool mdc, bool mdio_drive) {
     ++tx_clocks_;
     random_ = random_ * 1103515245u + 12345u;
 
@@ -228,6 +229,9 @@ class Bench {
     *frozen_pointer = static_cast<unsigned short>(capture_record_[0]);
     *frozen_index = static_cast<unsigned short>(capture_record_[1]);
     *frozen_labelled = static_cast<unsigned short>(capture_record_[2]);
+    *frozen_harmonic = static_cast<unsigned short>(capture_record_[3]);
+    *frozen_turn = static_cast<unsigned short>(capture_record_[4]);
+    *frozen_switch_turn = static_cast<unsigned short>(capture_record_[5]);
 
     // PHY management pins
     if (mdc || mdio_drive) {
@@ -413,7 +417,7 @@ class Bench {
         latency_ = int(number(1));
       } else if (verb == "capture") {
         capture_frozen_ = number(1) != 0;
-        for (int i = 0; i < 3; ++i) capture_record_[i] = unsigned(number(2 + i));
+        for (int i = 0; i < 6; ++i) capture_record_[i] = unsigned(number(2 + i));
       } else if (verb == "settle") {
         settled_ = true;
         settle_start_ = rx_clocks_;
@@ -534,7 +538,7 @@ class Bench {
 
   std::deque<Read> reads_;
   bool capture_frozen_ = false;
-  unsigned capture_record_[3] = {0, 0, 0};
+  unsigned capture_record_[6] = {0, 0, 0, 0, 0, 0};
 
   bool in_frame_ = false;
   bool frame_error_ = false;
@@ -565,12 +569,15 @@ extern "C" void tx_clock(svBit *reset, svBit request_valid, svBit request_write,
                          unsigned short read_address, svBit *read_valid, svBit *read_error,
                          unsigned long long *read_data, svBit *frozen, unsigned short *frozen_pointer,
                          unsigned short *frozen_index, unsigned short *frozen_labelled,
+                         unsigned short *frozen_harmonic, unsigned short *frozen_turn,
+                         unsigned short *frozen_switch_turn,
                          svBit phy_reset_n, svBit mdc, svBit mdio_drive) {
   uint64_t data = 0;
   bench->tx_clock(reset, request_valid, request_write, request_address, request_data, request_ready,
                   response_valid, response_status, response_data, read_enable, read_channel,
                   read_address, read_valid, read_error, &data, frozen, frozen_pointer, frozen_index,
-                  frozen_labelled, phy_reset_n, mdc, mdio_drive);
+                  frozen_labelled, frozen_harmonic, frozen_turn, frozen_switch_turn, phy_reset_n, mdc,
+                  mdio_drive);
   *read_data = data;
 }
 

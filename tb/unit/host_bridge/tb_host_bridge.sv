@@ -19,7 +19,8 @@ module tb_host_bridge #(
     input bit read_enable, input byte unsigned read_channel, input shortint unsigned read_address,
     output bit read_valid, output bit read_error, output longint unsigned read_data,
     output bit frozen, output shortint unsigned frozen_pointer, output shortint unsigned frozen_index,
-    output shortint unsigned frozen_labelled,
+    output shortint unsigned frozen_labelled, output shortint unsigned frozen_harmonic,
+    output shortint unsigned frozen_turn, output shortint unsigned frozen_switch_turn,
     input bit phy_reset_n, input bit mdc, input bit mdio_drive);
 
   import "DPI-C" function void wire_byte(input bit enable, input bit error, input byte unsigned data);
@@ -71,6 +72,9 @@ module tb_host_bridge #(
   logic [12:0] capture_frozen_pointer = '0;
   logic [8:0]  capture_frozen_index = '0;
   logic [12:0] capture_frozen_labelled = '0;
+  logic [6:0]  capture_frozen_harmonic = '0;
+  logic [15:0] capture_frozen_turn = '0;
+  logic [15:0] capture_frozen_switch_turn = '0;
 
   // I/O cells as in otfb_top
   DCCA eth_rx_clock_buffer (.CLKI(rgmii_rxc), .CE(1'b1), .CLKO(eth_rx_clk));
@@ -102,7 +106,8 @@ module tb_host_bridge #(
     .response_valid, .response_status, .response_data,
     .capture_read_enable, .capture_read_channel, .capture_read_address,
     .capture_read_valid, .capture_read_error, .capture_read_data,
-    .capture_frozen, .capture_frozen_pointer, .capture_frozen_index, .capture_frozen_labelled);
+    .capture_frozen, .capture_frozen_pointer, .capture_frozen_index, .capture_frozen_labelled,
+    .capture_frozen_harmonic, .capture_frozen_turn, .capture_frozen_switch_turn);
 
   // ------------------------------------------------------------ host
 
@@ -158,25 +163,32 @@ module tb_host_bridge #(
   shortint unsigned frozen_pointer;
   shortint unsigned frozen_index;
   shortint unsigned frozen_labelled;
+  shortint unsigned frozen_harmonic;
+  shortint unsigned frozen_turn;
+  shortint unsigned frozen_switch_turn;
 
   always @(negedge eth_tx_clk) begin
     tx_clock(tx_reset, request_valid, request_write, request_address, request_data,
              ready, answer, answer_status, answer_data,
              capture_read_enable, 8'(capture_read_channel), 16'(capture_read_address),
              read_valid, read_error, read_data, frozen, frozen_pointer, frozen_index,
-             frozen_labelled, phy_reset_n, mdc, mdio_drive);
-    eth_tx_rst              = tx_reset;
-    request_ready           = ready;
-    response_valid          = answer;
-    response_status         = answer_status[2:0];
-    response_data           = answer_data;
-    capture_read_valid      = read_valid;
-    capture_read_error      = read_error;
-    capture_read_data       = read_data[35:0];
-    capture_frozen          = frozen;
-    capture_frozen_pointer  = frozen_pointer[12:0];
-    capture_frozen_index    = frozen_index[8:0];
-    capture_frozen_labelled = frozen_labelled[12:0];
+             frozen_labelled, frozen_harmonic, frozen_turn, frozen_switch_turn, phy_reset_n, mdc,
+             mdio_drive);
+    eth_tx_rst                 = tx_reset;
+    request_ready              = ready;
+    response_valid             = answer;
+    response_status            = answer_status[2:0];
+    response_data              = answer_data;
+    capture_read_valid         = read_valid;
+    capture_read_error         = read_error;
+    capture_read_data          = read_data[35:0];
+    capture_frozen             = frozen;
+    capture_frozen_pointer     = frozen_pointer[12:0];
+    capture_frozen_index       = frozen_index[8:0];
+    capture_frozen_labelled    = frozen_labelled[12:0];
+    capture_frozen_harmonic    = frozen_harmonic[6:0];
+    capture_frozen_turn        = frozen_turn;
+    capture_frozen_switch_turn = frozen_switch_turn;
   end
 
   // Take each transmitted byte from the pins on the forwarded clock.

@@ -36,7 +36,8 @@ module tb_host_bridge_x;
     .capture_read_enable, .capture_read_channel, .capture_read_address,
     .capture_read_valid(1'b0), .capture_read_error(1'b0), .capture_read_data(36'd0),
     .capture_frozen(1'b0), .capture_frozen_pointer(13'd0), .capture_frozen_index(9'd0),
-    .capture_frozen_labelled(13'd0));
+    .capture_frozen_labelled(13'd0), .capture_frozen_harmonic(7'd0), .capture_frozen_turn(16'd0),
+    .capture_frozen_switch_turn(16'd0));
 
   always #4000 eth_rx_clk = !eth_rx_clk;
   always #4001 eth_tx_clk = !eth_tx_clk;

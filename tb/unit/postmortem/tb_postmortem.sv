@@ -98,6 +98,10 @@ module tb_postmortem;
   logic [12:0]    frozen_pointer;
   history_index_t frozen_index;
   logic [12:0]    frozen_labelled;
+  logic [6:0]     frozen_harmonic;
+  logic [15:0]    frozen_turn;
+  logic [15:0]    frozen_switch_turn;
+  harmonic_status_t harmonic = '0;
 
   postmortem dut (.*);
 
@@ -110,6 +114,7 @@ module tb_postmortem;
     int     number;
     int     index;
     bit     locked;
+    int     turn;
     longint edge_number;
   } grid_word_t;
 
@@ -151,8 +156,9 @@ module tb_postmortem;
         end
         comb_index    = 9'(grid_index);
         timing.locked = grid_locked;
+        if (grid_index % 64 == 0) harmonic.turn_count = harmonic.turn_count + 16'd1;
         presented.push_back('{number: next_number, index: grid_index, locked: grid_locked,
-                              edge_number: dsp_edges($time) + 1});
+                              turn: int'(harmonic.turn_count), edge_number: dsp_edges($time) + 1});
         next_number++;
         grid_index = (grid_index + 1) % 512;
         sent++;
@@ -163,6 +169,47 @@ module tb_postmortem;
     @(negedge clk);
     for (int c = 0; c < CHANNELS; c++) comb_input[c].valid = 1'b0;
   endtask
+
+  // --------------------------------------------------------- harmonic state
+
+  // The harmonic and the switch turn change at random between dsp edges, and
+  // a dsp reset clears them with the turn count, as it clears the timing
+  // engine. Each change takes effect from the next edge.
+  typedef struct {
+    longint     edge_number;
+    logic [6:0] harmonic;
+    logic [15:0] switch_turn;
+  } harmonic_change_t;
+
+  harmonic_change_t harmonic_changes [$] = '{'{edge_number: 0, harmonic: '0, switch_turn: '0}};
+
+  function automatic void log_harmonic();
+    harmonic_changes.push_back('{edge_number: dsp_edges($time) + 1, harmonic: harmonic.harmonic,
+                                 switch_turn: harmonic.switch_turn});
+  endfunction
+
+  initial forever begin
+    #($urandom_range(1_000_000, 5_000_000));
+    if (dsp_running && !dsp_reset_source) begin
+      @(negedge clk);
+      #($urandom_range(200, 6000));
+      harmonic.harmonic    = 7'($urandom_range(1, 127));
+      harmonic.switch_turn = 16'($urandom);
+      log_harmonic();
+    end
+  end
+
+  always @(posedge dsp_reset_source) begin
+    harmonic = '0;
+    log_harmonic();
+  end
+
+  function automatic harmonic_change_t harmonic_at(input longint edge_number);
+    harmonic_change_t found = harmonic_changes[0];
+    foreach (harmonic_changes[k])
+      if (harmonic_changes[k].edge_number <= edge_number) found = harmonic_changes[k];
+    return found;
+  endfunction
 
   // ------------------------------------------------------------ host reads
 
@@ -345,6 +392,9 @@ module tb_postmortem;
   int          expected_pointer;
   int          expected_index;
   int          expected_labelled;
+  int          expected_harmonic;
+  int          expected_turn;
+  int          expected_switch_turn;
 
   // Settle the start of every write window from the reads taken before it.
   task automatic expect_contents();
@@ -368,8 +418,26 @@ module tb_postmortem;
       if (k < total - 1 && accepted[k+1].index != (accepted[k].index + 1) % 512) break;
       expected_labelled++;
     end
-    $display("  %0d words stored in all, pointer %0d, newest index %0d, %0d labelled",
-             total, expected_pointer, expected_index, expected_labelled);
+    expected_turn = 0;
+    for (int k = total - 1; k >= 0; k--)
+      if (accepted[k].index % 64 == 0) begin
+        expected_turn = accepted[k].turn;
+        break;
+      end
+    begin
+      longint          last_writing = -1;
+      harmonic_change_t state;
+      foreach (write_windows[w])
+        if (write_windows[w].first != OPEN && write_windows[w].first <= write_windows[w].last
+            && write_windows[w].last > last_writing)
+          last_writing = write_windows[w].last;
+      state = harmonic_at(last_writing < 0 ? 0 : last_writing);
+      expected_harmonic    = last_writing < 0 ? 0 : int'(state.harmonic);
+      expected_switch_turn = last_writing < 0 ? 0 : int'(state.switch_turn);
+    end
+    $display("  %0d words stored in all, pointer %0d, newest index %0d, %0d labelled, H %0d, N %0d, S %0d",
+             total, expected_pointer, expected_index, expected_labelled, expected_harmonic, expected_turn,
+             expected_switch_turn);
   endtask
 
   // Check every answer against the read windows and the expected contents.
@@ -435,6 +503,12 @@ module tb_postmortem;
           $sformatf("%s: newest index %0d, expected %0d", what, frozen_index, expected_index));
     check(frozen_labelled == 13'(expected_labelled),
           $sformatf("%s: labelled %0d, expected %0d", what, frozen_labelled, expected_labelled));
+    check(frozen_harmonic == 7'(expected_harmonic),
+          $sformatf("%s: harmonic %0d, expected %0d", what, frozen_harmonic, expected_harmonic));
+    check(frozen_turn == 16'(expected_turn),
+          $sformatf("%s: turn count %0d, expected %0d", what, frozen_turn, expected_turn));
+    check(frozen_switch_turn == 16'(expected_switch_turn),
+          $sformatf("%s: switch turn %0d, expected %0d", what, frozen_switch_turn, expected_switch_turn));
   endtask
 
   // Find the turn starts from the record alone, as the host does, and
@@ -444,11 +518,13 @@ module tb_postmortem;
     int starts = 0;
     int wrong = 0;
     int oldest_start = -1;
+    int wrong_turns = 0;
     for (int k = 0; k < frozen_labelled && k < total; k++) begin
       int address = (int'(frozen_pointer) - 1 - k + DEPTH) % DEPTH;
       int label   = (int'(frozen_index) - k + 512 * 16) % 512;
       if (label != accepted[total-1-k].index || address != (total - 1 - k) % DEPTH) wrong++;
       if (label % 64 == 0) begin
+        if (16'(int'(frozen_turn) - starts) != 16'(accepted[total-1-k].turn)) wrong_turns++;
         starts++;
         oldest_start = address;
       end
@@ -457,6 +533,8 @@ module tb_postmortem;
              what, starts, frozen_labelled, oldest_start);
     check(wrong == 0 && frozen_labelled > 0,
           $sformatf("%s: labels derived from the record match the grid (%0d wrong)", what, wrong));
+    check(wrong_turns == 0 && starts > 0,
+          $sformatf("%s: turn counts N - k of the turn starts match the grid (%0d wrong)", what, wrong_turns));
   endtask
 
   task automatic wait_frozen(input bit state, input string what);
@@ -493,10 +571,10 @@ module tb_postmortem;
   int status_changes = 0;
 
   initial begin
-    logic [34:0] record;
-    logic [35:0] status;
-    logic [34:0] last_record;
-    logic [35:0] last_status;
+    logic [73:0] record;
+    logic [74:0] status;
+    logic [73:0] last_record;
+    logic [74:0] last_status;
     last_record = '0;
     last_status = '0;
     forever begin
@@ -506,10 +584,12 @@ module tb_postmortem;
         last_read = $time + eth_half;
         if (last_read - last_write < SPACING) close_accesses++;
       end
-      record = {dut.pointer, dut.newest_index, dut.labelled};
-      status = {frozen, frozen_pointer, frozen_index, frozen_labelled};
+      record = {dut.pointer, dut.newest_index, dut.labelled, dut.harmonic_in_force, dut.newest_turn,
+                dut.switch_turn};
+      status = {frozen, frozen_pointer, frozen_index, frozen_labelled, frozen_harmonic, frozen_turn,
+                frozen_switch_turn};
       if (dut.read_open && record !== last_record) record_changes++;
-      if (frozen && last_status[35] && status !== last_status) status_changes++;
+      if (frozen && last_status[74] && status !== last_status) status_changes++;
       last_record = record;
       last_status = status;
     end
@@ -731,6 +811,25 @@ module tb_postmortem;
       check(resume > 0 && resume <= resume_limit,
             $sformatf("unfreeze: writing resumes within %0d ps of the trip clear", resume_limit));
     end
+
+    // The record keeps the turn count of the newest stored turn start, even
+    // when later words of the next turn are stored without theirs.
+    $display("turn start lost in a freeze");
+    clear_trip();
+    wait_frozen(0, "release before a turn start");
+    stream((60 - grid_index + 64) % 64 + 64);
+    raise_trip();
+    stream(10);
+    wait_frozen(1, "freeze before a turn start");
+    clear_trip();
+    wait_frozen(0, "release after a turn start");
+    stream(20);
+    raise_trip();
+    wait_frozen(1, "freeze after the lost turn start");
+    expect_contents();
+    check(accepted[accepted.size()-1].turn != expected_turn,
+          "turn start lost in a freeze: the newest words belong to a turn whose start was not stored");
+    check_record("turn start lost in a freeze");
 
     $display("dsp reset while writing");
     clear_trip();
