@@ -22,6 +22,10 @@ void comb::clock(const combInputs& in, combOutputs& out) {
       next.clearing = s_.sweep != 1023;
     }
 
+    // restart mark of each fire, delayed to its grid sample
+    next.restart_line[1] = in.timing.grid_fire && in.timing.restart;
+    for (int n = 2; n <= kGridLatency; n++) next.restart_line[n] = s_.restart_line[n - 1];
+
     // slot sequence
     const bool start = in.in.valid && !s_.clearing;
     for (int n = 5; n > 1; n--) next.slot[n] = s_.slot[n - 1];
@@ -30,6 +34,7 @@ void comb::clock(const combInputs& in, combOutputs& out) {
       next.x_i = in.in.i;
       next.x_q = in.in.q;
       next.index = in.in_index & 0x1FF;
+      next.restart = s_.restart_line[kGridLatency];
     }
     const uint16_t previous = (s_.index - 64) & 0x1FF;
 
@@ -39,7 +44,7 @@ void comb::clock(const combInputs& in, combOutputs& out) {
     next.x_operand = s_.slot[1] ? s_.x_i : s_.x_q;
     next.x_product = s_.gain * s_.x_operand;
     next.x_scaled = farrow::wrap((s_.x_product + 32768) >> 16, 20);
-    next.y_operand = s_.a_q;
+    next.y_operand = s_.restart ? 0 : s_.a_q;
     next.y_product = s_.feedback * s_.y_operand;
     const int64_t total =
         farrow::wrap((s_.y_product >> 17) + ((s_.y_product >> 16) & 1) + s_.x_scaled, 21);

@@ -27,6 +27,8 @@ struct combOutputs {
 
 class comb {
  public:
+  static constexpr int kGridLatency = 9;  // fire to the grid sample at in
+
   comb() { reset(); }
 
   void reset();
@@ -39,6 +41,8 @@ class comb {
     std::array<bool, 6> slot{};  // [1..5]
     int64_t x_i = 0, x_q = 0;
     uint16_t index = 0;
+    bool restart = false;
+    std::array<bool, kGridLatency + 1> restart_line{};  // [1..kGridLatency]
     int64_t feedback = 0, gain = 0;
     int64_t x_operand = 0, x_product = 0, x_scaled = 0;
     int64_t y_operand = 0, y_product = 0;

@@ -24,6 +24,9 @@ void return_resampler::clock(const return_resamplerInputs& in, return_resamplerO
     next.slot = (s_.slot + 1) & 15;
     next.mu_line[s_.slot] = in.timing.out_mu & 0x3FFFF;
 
+    next.zero_line[1] = in.timing.out_strobe && in.timing.out_zero;
+    for (int n = 2; n <= kLatency; n++) next.zero_line[n] = s_.zero_line[n - 1];
+
     next.strobe_delay[1] = s_.strobe;
     for (int n = 2; n <= kCaptureDelay; n++) next.strobe_delay[n] = s_.strobe_delay[n - 1];
     next.target_delay[1] = s_.target;
@@ -42,6 +45,7 @@ void return_resampler::clock(const return_resamplerInputs& in, return_resamplerO
   }
 
   out.out = horner_.out();
+  if (s_.zero_line[kLatency]) out.out.i = out.out.q = 0;
 }
 
 }  // namespace otfb

@@ -48,6 +48,7 @@ class return_resampler {
     std::array<uint16_t, kReadDelay> target_delay{};          // [1..kReadDelay-1]
     unsigned slot = 0;
     std::array<uint32_t, 16> mu_line{};
+    std::array<bool, kLatency + 1> zero_line{};  // [1..kLatency]
   };
 
   return_sets sets_;

@@ -5,7 +5,8 @@ module comb
 (
   input  logic            clk,
   input  logic            rst,
-  // The timing bundle and the other channel settings belong to the neighbouring units.
+  // Of the bundle only the fire and its restart mark are used here, and the
+  // other channel settings belong to the neighbouring units.
   // verilator lint_off UNUSEDSIGNAL
   input  timing_t         timing,
   input  channel_config_t settings,
@@ -39,12 +40,23 @@ module comb
       clearing <= sweep != 10'd1023;
     end
 
+  // Delay the restart mark of each fire to its grid sample, which the grid
+  // resampler hands over GRID_LATENCY clocks after the fire.
+  localparam int GRID_LATENCY = 9;
+
+  logic [GRID_LATENCY:1] restart_line;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) restart_line <= '0;
+    else restart_line <= {restart_line[GRID_LATENCY-1:1], timing.grid_fire && timing.restart};
+
   // slot sequence
   logic           start;
   logic [5:1]     slot;
   sample_t        x_i;
   sample_t        x_q;
   history_index_t index;
+  logic           restart;
   history_index_t previous;
 
   assign start    = in.valid && !clearing;
@@ -56,9 +68,10 @@ module comb
 
   always_ff @(posedge clk)
     if (start) begin
-      x_i   <= in.i;
-      x_q   <= in.q;
-      index <= in_index;
+      x_i     <= in.i;
+      x_q     <= in.q;
+      index   <= in_index;
+      restart <= restart_line[GRID_LATENCY];
     end
 
   // registered settings
@@ -81,7 +94,8 @@ module comb
     x_scaled  <= 20'((x_product + 36'sd32768) >>> 16);
   end
 
-  // a * y[n-64], I then Q, where the low product bits only decide the rounding
+  // a * y[n-64], I then Q, where the low product bits only decide the rounding.
+  // The turn after a harmonic switch reads zero in place of y[n-64].
   sample_t            y_operand;
   // verilator lint_off UNUSEDSIGNAL
   logic signed [35:0] y_product;
@@ -89,7 +103,7 @@ module comb
   logic signed [20:0] total;
 
   always_ff @(posedge clk) begin
-    y_operand <= a_q;
+    y_operand <= restart ? '0 : a_q;
     y_product <= feedback * y_operand;
   end
 

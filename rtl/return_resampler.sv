@@ -85,14 +85,32 @@ module return_resampler
   assign mu_late = mu_line[slot - 4'(CAPTURE_DELAY + 1)];
 
   // Horner in the centred fraction
+  iq_t interpolated;
+
   farrow_pipeline horner (
     .clk,
     .rst,
     .load(strobe_delay[CAPTURE_DELAY]),
     .set,
     .mu({~mu_late[17], mu_late[16:0]}),
-    .out
+    .out(interpolated)
   );
+
+  // Carry the zero mark of each instant to its output. The instants whose
+  // window straddles a harmonic switch give zero.
+  logic [LATENCY:1] zero_line;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) zero_line <= '0;
+    else zero_line <= {zero_line[LATENCY-1:1], timing.out_strobe && timing.out_zero};
+
+  always_comb begin
+    out = interpolated;
+    if (zero_line[LATENCY]) begin
+      out.i = '0;
+      out.q = '0;
+    end
+  end
 
 `ifndef SYNTHESIS
   // Check that every output comes LATENCY clocks after its instant.

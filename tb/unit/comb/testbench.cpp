@@ -4,6 +4,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
+#include <functional>
 #include <map>
 #include <memory>
 #include <random>
@@ -22,6 +23,8 @@ namespace {
 constexpr int kHistory = 512;
 constexpr int kClearClocks = 1025;
 constexpr int kOutputDelay = 6;  // in valid to out valid
+// grid_fire to the grid sample at in, through the grid resampler
+constexpr int kGridLatency = otfb::comb::kGridLatency;
 
 // BAD_INPUT=crowded sends two grid samples 5 clocks apart; the comb's own check must stop the run.
 std::string bad_input() {
@@ -70,15 +73,8 @@ class Bench {
     timing_.period = [](int64_t) { return 6.7; };
     int dropped = 0;
     for (int64_t n = 0; n < kClearClocks + 64 * 8; n++) {
-      Drive drive;
-      const otfb::timing_t t = timing_.step();
-      if (t.grid_fire) {
-        drive.in.valid = true;
-        drive.in_index = t.grid_index;
-        drive.in.i = static_cast<int32_t>(random_() % 262144) - 131072;
-        drive.in.q = static_cast<int32_t>(random_() % 262144) - 131072;
-        if (cycle_ < clear_until_) dropped++;
-      }
+      const Drive drive = step([this] { return random_sample(); });
+      if (drive.in.valid && cycle_ < clear_until_) dropped++;
       tick(drive);
     }
     flush();
@@ -105,19 +101,15 @@ class Bench {
     int64_t impulse_slot = -1;
     echoes_.clear();
     while (slots < kHistory) {
-      Drive drive;
-      const otfb::timing_t t = timing_.step();
-      if (t.grid_fire) {
-        drive.in.valid = true;
-        drive.in_index = t.grid_index;
+      tick(step([&] {
+        otfb::iq_t value{true, 0, 0};
         if (slots == 5) {
-          impulse_slot = t.grid_index;
-          drive.in.i = amplitude_i;
-          drive.in.q = amplitude_q;
+          impulse_slot = timing_.last_fire.index & 0x1FF;
+          value = {true, amplitude_i, amplitude_q};
         }
         slots++;
-      }
-      tick(drive);
+        return value;
+      }));
     }
     flush();
 
@@ -165,19 +157,17 @@ class Bench {
         if (n >= 40000 && n < 60000) settings_.comb_feedback = -131072;
         if (n >= 60000 && n < 80000) settings_.comb_gain = -131072;
       }
-      Drive drive;
-      const otfb::timing_t t = timing_.step();
-      if (t.grid_fire) {
-        drive.in.valid = true;
-        drive.in_index = t.grid_index;
-        const bool extreme = random_() % 4 == 0;
-        drive.in.i = extreme ? ((random_() & 1) ? 131071 : -131072) : static_cast<int32_t>(random_() % 262144) - 131072;
-        drive.in.q = static_cast<int32_t>(random_() % 262144) - 131072;
+      Drive drive = step([this] {
+        otfb::iq_t value = random_sample();
+        if (random_() % 4 == 0) value.i = (random_() & 1) ? 131071 : -131072;
+        return value;
+      });
+      if (drive.in.valid) {
         last_in = cycle_;
         slots++;
       } else if (bad_input() == "crowded" && n > length / 2 && cycle_ - last_in == 5) {
         drive.in.valid = true;
-        drive.in_index = static_cast<uint16_t>((t.grid_index + 1) % kHistory);
+        drive.in_index = static_cast<uint16_t>((timing_.last_fire.index + 1) % kHistory);
       }
       tick(drive);
     }
@@ -190,11 +180,108 @@ class Bench {
     finish_phase(name);
   }
 
+  // The 64 samples after a harmonic switch read zero in place of y[n-64]:
+  // an impulse stops echoing at the switch turn, and every restarted sample
+  // comes out as the rounded b*x whatever the history.
+  void restart() {
+    std::printf("phase restart after a harmonic switch\n");
+    begin_phase();
+    reset(3);
+    for (int n = 0; n < kClearClocks; n++) tick(Drive{});
+    settings_.comb_feedback = 1 << 16;
+    settings_.comb_gain = 1 << 16;
+    timing_.period = [](int64_t) { return 7.1; };
+
+    // the impulse enters in the turn that starts at the next multiple of 64, the switch two turns later
+    const uint64_t first_turn = (timing_.last_fire.index / 64 + 2) * 64;
+    restart_from_ = first_turn + 128;
+    restart_until_ = restart_from_ + 64;
+    const int32_t amplitude_i = -120000;
+    const int32_t amplitude_q = 77777;
+    int64_t impulse_slot = -1;
+    echoes_.clear();
+    while (timing_.last_fire.index < first_turn + 5 * 64) {
+      tick(step([&] {
+        otfb::iq_t value{true, 0, 0};
+        if (timing_.last_fire.index == first_turn + 5) {
+          impulse_slot = timing_.last_fire.index & 0x1FF;
+          value = {true, amplitude_i, amplitude_q};
+        }
+        return value;
+      }));
+    }
+    flush();
+    bool ok = impulse_slot >= 0;
+    std::string listing;
+    for (int k = 0; k < 5 && ok; k++) {
+      const uint16_t index = static_cast<uint16_t>((impulse_slot + 64 * k) % kHistory);
+      const auto found = echoes_.find(index);
+      const double expected_i = k == 0 ? amplitude_i : k == 1 ? rule(0.5, amplitude_i, 0.0, 0.0) : 0.0;
+      const double expected_q = k == 0 ? amplitude_q : k == 1 ? rule(0.5, amplitude_q, 0.0, 0.0) : 0.0;
+      const bool match = found != echoes_.end() && found->second.first == expected_i && found->second.second == expected_q;
+      ok = ok && match;
+      listing += " " + (found == echoes_.end() ? std::string("none") : std::to_string(static_cast<int>(found->second.first)));
+    }
+    check(ok && bad_outputs_ == 0 && restarted_ == 64,
+          "impulse echoes once and stops at the switch turn:" + listing + " (" + std::to_string(restarted_) +
+              " samples restarted)");
+
+    // random samples and settings across a switch
+    restarted_ = 0;
+    restart_wrong_ = 0;
+    timing_.period = [](int64_t clock) { return 6.25 + 2.08 * (0.5 + 0.5 * std::sin(clock * 3e-4)); };
+    settings_.comb_feedback = 117000;
+    settings_.comb_gain = -90000;
+    const uint64_t start = (timing_.last_fire.index / 64 + 3) * 64;
+    restart_from_ = start;
+    restart_until_ = start + 64;
+    while (timing_.last_fire.index < start + 4 * 64) tick(step([this] { return random_sample(); }));
+    flush();
+    check(restarted_ == 64 && restart_wrong_ == 0 && bad_outputs_ == 0 && dropped_outputs_ == 0,
+          "every sample of the switch turn comes out as round(b*x), the turns around it follow the recursion (" +
+              std::to_string(restarted_) + " restarted, " + std::to_string(restart_wrong_ + bad_outputs_) + " wrong)");
+    restart_from_ = restart_until_ = 0;
+    finish_phase("restart");
+  }
+
  private:
   struct Drive {
+    otfb::timing_t timing;
     otfb::iq_t in;
     uint16_t in_index = 0;
+    bool restart = false;
   };
+
+  struct Pending {
+    int64_t due;
+    uint16_t index;
+    otfb::iq_t value;
+    bool restart;
+  };
+
+  otfb::iq_t random_sample() {
+    return {true, static_cast<int32_t>(random_() % 262144) - 131072, static_cast<int32_t>(random_() % 262144) - 131072};
+  }
+
+  // One clock of the bundle. A fire hands its sample to the comb kGridLatency clocks later,
+  // as the grid resampler does, and fires in the switch turn carry the restart mark.
+  Drive step(const std::function<otfb::iq_t()>& sample) {
+    Drive drive;
+    drive.timing = timing_.step();
+    if (drive.timing.grid_fire) {
+      const uint64_t fire = timing_.last_fire.index;
+      drive.timing.restart = fire >= restart_from_ && fire < restart_until_;
+      pending_.push_back({cycle_ + kGridLatency, drive.timing.grid_index, sample(), drive.timing.restart});
+    }
+    if (!pending_.empty() && pending_.front().due == cycle_) {
+      drive.in = pending_.front().value;
+      drive.in.valid = true;
+      drive.in_index = pending_.front().index;
+      drive.restart = pending_.front().restart;
+      pending_.pop_front();
+    }
+    return drive;
+  }
 
   void begin_phase() {
     mismatches_ = 0;
@@ -217,13 +304,17 @@ class Bench {
       apply(drive, true);
     }
     expected_.clear();
+    pending_.clear();
     reference_i_.assign(kHistory, 0.0);
     reference_q_.assign(kHistory, 0.0);
     clear_until_ = cycle_ + kClearClocks;
   }
 
+  // Let the samples in flight arrive and leave, with no more fires.
   void flush() {
-    for (int n = 0; n < 16; n++) tick(Drive{});
+    timing_.enabled = false;
+    for (int n = 0; n < kGridLatency + 16; n++) tick(step([] { return otfb::iq_t{}; }));
+    timing_.enabled = true;
   }
 
   // one clock; every accepted slot is expected at the output with the floating-point comb's value
@@ -235,8 +326,12 @@ class Bench {
         const uint16_t previous = static_cast<uint16_t>((n + kHistory - 64) % kHistory);
         const double a = settings_.comb_feedback / 131072.0;
         const double b = settings_.comb_gain / 65536.0;
-        const double yi = rule(a, reference_i_[previous], b, drive.in.i);
-        const double yq = rule(a, reference_q_[previous], b, drive.in.q);
+        const double yi = rule(a, drive.restart ? 0.0 : reference_i_[previous], b, drive.in.i);
+        const double yq = rule(a, drive.restart ? 0.0 : reference_q_[previous], b, drive.in.q);
+        if (drive.restart) {
+          restarted_++;
+          if (yi != rule(0.0, 0.0, b, drive.in.i) || yq != rule(0.0, 0.0, b, drive.in.q)) restart_wrong_++;
+        }
         if (std::fabs(yi) >= 131071 || std::fabs(yq) >= 131071) saturated_++;
         reference_i_[n] = yi;
         reference_q_[n] = yq;
@@ -250,11 +345,13 @@ class Bench {
     otfb::combInputs in;
     in.rst = reset;
     in.settings = settings_;
+    in.timing = drive.timing;
     in.in = drive.in;
     in.in_index = drive.in_index;
 
     top_->rst = in.rst;
     otfb_tb::pack_settings(top_->settings.data(), in.settings);
+    otfb_tb::pack_timing(top_->timing.data(), in.timing);
     top_->in = otfb_tb::pack_iq(in.in);
     top_->in_index = in.in_index;
     top_->eval();
@@ -319,6 +416,9 @@ class Bench {
   otfb::channel_config_t settings_;
   std::vector<double> reference_i_, reference_q_;
   std::deque<Expected> expected_;
+  std::deque<Pending> pending_;
+  uint64_t restart_from_ = 0, restart_until_ = 0;
+  int restarted_ = 0, restart_wrong_ = 0;
   std::map<uint16_t, std::pair<double, double>> echoes_;
   int64_t cycle_ = 0;
   int64_t clear_until_ = 0;
@@ -335,6 +435,7 @@ int main(int argc, char** argv) {
   bench.impulse();
   bench.random_traffic("random samples and settings", false);
   bench.random_traffic("random samples with a reset in mid-traffic", true);
+  bench.restart();
   std::printf("comb: %d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;
 }

@@ -52,12 +52,14 @@ struct Segment {
   std::function<double(int64_t)> delay;
   int64_t length;
   bool reset_midway = false;
+  bool switch_midway = false;  // mark the instants around a harmonic switch to give zero
 };
 
 struct Instant {
   int64_t clock;
   double position;
   bool scored;
+  bool zero;
 };
 
 struct Arrival {
@@ -87,6 +89,10 @@ class Bench {
     steps_ = 0;
     late_sets_ = 0;
     least_slack_ = INT64_MAX;
+    zero_marked_ = 0;
+    zero_outputs_ = 0;
+    zero_wrong_ = 0;
+    zero_from_ = zero_until_ = INT64_MIN;
     floor_steps_up_ = 0;
     floor_steps_down_ = 0;
     error_power_ = 0;
@@ -103,6 +109,12 @@ class Bench {
 
     for (int64_t n = 0; n < segment.length; n++) {
       const bool in_reset = segment.reset_midway && n >= segment.length / 2 && n < segment.length / 2 + 3;
+      // The switch turn starts at the grid sample S0 that the segment has reached by its middle,
+      // and the instants whose window holds S0 - 64 to S0 - 1 are zero.
+      if (segment.switch_midway && n == segment.length / 2) {
+        zero_until_ = (static_cast<int64_t>(timing_.last_fire.index) / 64 + 1) * 64;
+        zero_from_ = zero_until_ - 64;
+      }
       tick(in_reset);
     }
 
@@ -118,6 +130,11 @@ class Bench {
     check(late_sets_ == 0 && least_slack_ != INT64_MAX,
           segment.name + ": every set written before it is read (least margin " +
               (least_slack_ == INT64_MAX ? std::string("none") : std::to_string(least_slack_)) + " clocks)");
+    if (segment.switch_midway)
+      check(zero_marked_ > 64 && zero_outputs_ == zero_marked_ && zero_wrong_ == 0,
+            segment.name + ": every instant whose window holds the turn before the switch gives zero (" +
+                std::to_string(zero_outputs_) + " of " + std::to_string(zero_marked_) + " marked instants, " +
+                std::to_string(zero_wrong_) + " not zero)");
     if (!std::isnan(tone_)) {
       const double error = 10.0 * std::log10(error_power_ / signal_power_);
       char text[200];
@@ -181,8 +198,12 @@ class Bench {
       last_floor_ = floor_now;
       instants_++;
       const bool settled = cycle_ >= settled_from_ && cycle_ >= accepted_from_;
-      const bool scored = settled && window_ready(timing_.position);
-      instants_queue_.push_back({cycle_, timing_.position, scored});
+      const int64_t window_newest = static_cast<int64_t>(std::floor(timing_.position)) + 3;
+      const bool zero = window_newest >= zero_from_ && window_newest - 5 < zero_until_;
+      in.timing.out_zero = zero;
+      if (zero) zero_marked_++;
+      const bool scored = settled && window_ready(timing_.position) && !zero;
+      instants_queue_.push_back({cycle_, timing_.position, scored, zero});
 
       // The set is read on clock s + 9 and must have entered 11 clocks before.
       const int64_t newest = static_cast<int64_t>(std::floor(timing_.position)) + 3;
@@ -271,6 +292,10 @@ class Bench {
       } else {
         const Instant instant = instants_queue_.front();
         instants_queue_.pop_front();
+        if (instant.zero) {
+          zero_outputs_++;
+          if (out.i != 0 || out.q != 0) zero_wrong_++;
+        }
         if (instant.scored && !std::isnan(tone_)) {
           const std::complex<double> ideal = tone(instant.position);
           error_power_ += std::norm(std::complex<double>(out.i, out.q) - ideal);
@@ -299,6 +324,8 @@ class Bench {
   uint64_t first_index_ = 0;
   int mismatches_ = 0, bad_outputs_ = 0, outputs_ = 0, instants_ = 0, out_of_order_ = 0, steps_ = 0;
   int late_sets_ = 0;
+  int zero_marked_ = 0, zero_outputs_ = 0, zero_wrong_ = 0;
+  int64_t zero_from_ = INT64_MIN, zero_until_ = INT64_MIN;
   int floor_steps_up_ = 0, floor_steps_down_ = 0;
   double error_power_ = 0, signal_power_ = 0;
 };
@@ -343,6 +370,8 @@ int main(int argc, char** argv) {
       {"-1.00 MHz, D steps up and down", -1.00 * megahertz, fixed(slowest), steps, 80000},
       {"+1.00 MHz, sweep and D ramp", 1.00 * megahertz, sweep, ramp, 80000},
       {"-1.00 MHz, D ramp with reset", -1.00 * megahertz, fixed(slowest), ramp, 40000, true},
+      {"random history, harmonic switch", nan, fixed(fastest), fixed(20.4), 20000, false, true},
+      {"+1.00 MHz, sweep and D ramp, harmonic switch", 1.00 * megahertz, sweep, ramp, 40000, false, true},
   };
   for (const Segment& segment : segments) bench.run(segment);
 
