@@ -9,6 +9,8 @@ module tb_remodulator
   input  logic [31:0] increment,
   input  logic [31:0] advance,
   input  logic [31:0] loop_phase,
+  input  logic [31:0] loop_phase_next,
+  input  logic        bank,
   input  logic        comb_valid,
   input  logic [17:0] comb_i,
   input  logic [17:0] comb_q,
@@ -32,9 +34,10 @@ module tb_remodulator
     timing           = '0;
     timing.phase     = phase;
     timing.increment = phase[0] ? advance : increment;
+    timing.bank      = bank;
   end
 
-  assign loop_phases = {32'd0, loop_phase};
+  assign loop_phases = {loop_phase_next, loop_phase};
 
   // unit alone
   iq_t comb_path;

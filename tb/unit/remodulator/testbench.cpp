@@ -22,7 +22,8 @@ int64_t saturate(int64_t value, int width) {
 
 struct Stimulus {
   bool rst = false;
-  uint32_t increment = 0, advance = 0, loop_phase = 0;
+  uint32_t increment = 0, advance = 0, loop_phase = 0, loop_phase_next = 0;
+  bool bank = false;
   otfb::iq_t comb, direct;
   bool adc_valid = false;
   int32_t adc_sample = 0;
@@ -59,6 +60,8 @@ struct Bench {
     rtl.increment = s.increment;
     rtl.advance = s.advance;
     rtl.loop_phase = s.loop_phase;
+    rtl.loop_phase_next = s.loop_phase_next;
+    rtl.bank = s.bank;
     rtl.comb_valid = s.comb.valid;
     rtl.comb_i = static_cast<uint32_t>(s.comb.i) & 0x3FFFF;
     rtl.comb_q = static_cast<uint32_t>(s.comb.q) & 0x3FFFF;
@@ -73,6 +76,7 @@ struct Bench {
     otfb::timing_t timing;
     timing.phase = static_cast<uint8_t>(phase);
     timing.increment = (phase & 1) ? s.advance : s.increment;
+    timing.bank = s.bank;
 
     // unit alone
     otfb::remodulatorInputs alone;
@@ -80,7 +84,7 @@ struct Bench {
     alone.timing = timing;
     alone.comb_path = s.comb;
     alone.direct_path = s.direct;
-    alone.loop_phase = {s.loop_phase, 0};
+    alone.loop_phase = {s.loop_phase, s.loop_phase_next};
     otfb::remodulatorOutputs expected;
     model.clock(alone, expected);
 
@@ -104,7 +108,7 @@ struct Bench {
     remod_in.rst = s.rst;
     remod_in.timing = timing;
     remod_in.direct_path = gain_out.out;
-    remod_in.loop_phase = {s.loop_phase, 0};
+    remod_in.loop_phase = {s.loop_phase, s.loop_phase_next};
     demod.clock(demod_in, demod_out);
     decim.clock(decim_in, decim_out);
     gain.clock(gain_in, gain_out);
@@ -160,7 +164,7 @@ int main(int argc, char** argv) {
   std::printf("random paths, cadences and phases against the model and the ideal remodulation\n");
   uint32_t common = 0;
   std::deque<uint32_t> common_history;  // common phase of each clock, newest last
-  std::deque<uint32_t> offset_history;  // advance + loop phase of each clock
+  std::deque<uint32_t> offset_history;  // advance + loop phase of the bank in force, each clock
   std::deque<Expected> expected;
   int comb_parity = 0, direct_parity = 1, reset_left = 4;
   int64_t comb_i = 0, comb_q = 0, direct_i = 0, direct_q = 0;
@@ -172,6 +176,8 @@ int main(int argc, char** argv) {
     if (n % 1013 == 0) s.increment = random.bits32();
     if (n % 997 == 0) s.advance = random.bits32();
     if (n % 5003 == 0) s.loop_phase = random.bits32();
+    if (n % 4999 == 0) s.loop_phase_next = random.bits32();
+    if (n % 3001 == 0) s.bank = !s.bank;
     if (n % 20000 == 0) {
       comb_parity = static_cast<int>(random.range(0, 1));
       direct_parity = static_cast<int>(random.range(0, 1));
@@ -184,7 +190,7 @@ int main(int argc, char** argv) {
     s.direct = random_word(random, (phase & 1) == direct_parity && random.range(0, 50) != 0);
 
     // the offset register runs through reset
-    offset_history.push_back(((bench->phase & 1) ? s.advance : s.increment) + s.loop_phase);
+    offset_history.push_back(((bench->phase & 1) ? s.advance : s.increment) + (s.bank ? s.loop_phase_next : s.loop_phase));
     if (offset_history.size() > 16) offset_history.pop_front();
     if (s.rst) {
       common = 0;
