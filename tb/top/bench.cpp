@@ -209,7 +209,8 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
   if (model_->taps(0).grid_valid) {
     for (int c = 0; c < 8; c++) {
       otfb::OtfbChannelTaps taps = model_->taps(c);
-      grid_words[c].push_back({cycle, taps.grid_i, taps.grid_q, taps.grid_index});
+      grid_words[c].push_back({cycle, taps.grid_i, taps.grid_q, taps.grid_index, outputs.harmonic, outputs.turn_count,
+                               outputs.switch_turn});
       // keep the store's 6144 words through a readback of several milliseconds
       if (grid_words[c].size() > 131072) grid_words[c].pop_front();
     }
@@ -1169,18 +1170,25 @@ void Bench::postmortem(int channel, int words) {
                                    {false, reg::capture_channel, 0},
                                    {true, reg::capture_pointer, 1},
                                    {false, 0x8008, 0},
-                                   {true, static_cast<uint16_t>(reg::capture_window), 0}};
+                                   {true, static_cast<uint16_t>(reg::capture_window), 0},
+                                   {false, reg::capture_harmonic, 0},
+                                   {false, reg::capture_turn, 0},
+                                   {false, reg::capture_switch, 0}};
   s.push_back(request(header, [channel](Bench& b, const Transaction& t) {
     static const int expected[] = {host_ok, host_ok, host_ok, host_ok, host_ok, host_ok, host_bad_address, host_bad_address,
-                                   host_bad_address};
+                                   host_bad_address, host_ok, host_ok, host_ok};
     bool ok = t.ok;
-    for (int k = 0; k < 9; k++) ok = ok && entry(t, k).status == expected[k];
+    for (int k = 0; k < 12; k++) ok = ok && entry(t, k).status == expected[k];
     ok = ok && entry(t, 0).data == 1 && entry(t, 5).data == static_cast<uint32_t>(channel);
     b.readback = Readback{};
     b.readback.frozen = entry(t, 0).data == 1;
     b.readback.pointer = entry(t, 1).data;
     b.readback.index = entry(t, 2).data;
     b.readback.labelled = entry(t, 3).data;
+    b.readback.harmonic = entry(t, 9).data;
+    b.readback.turn = entry(t, 10).data;
+    b.readback.switch_turn = entry(t, 11).data;
+    if (plant() == "postmortem_record") b.readback.harmonic ^= 1;
     b.check(ok, format("post-mortem record of channel %d", channel),
             format("frozen %u, P %u, X %u, L %u, channel %u", entry(t, 0).data, b.readback.pointer, b.readback.index, b.readback.labelled,
                    entry(t, 5).data));
@@ -1240,6 +1248,17 @@ void Bench::postmortem(int channel, int words) {
       if (history[match - k].index != ((b.readback.index + 512 - static_cast<uint32_t>(k)) & 511)) label_errors++;
     b.check(label_errors == 0, format("post-mortem labels, channel %d", channel),
             format("X %u against the model's %u, %ld labelled words checked", b.readback.index, newest.index, labelled));
+
+    // H and S as the model's engine held them at the newest word, N from the newest turn start read back
+    long start = -1;
+    for (long k = 0; k < static_cast<long>(words.size()) && start < 0; k++)
+      if (history[match - k].index % 64 == 0) start = match - k;
+    bool record = b.readback.harmonic == newest.harmonic && b.readback.switch_turn == newest.switch_turn &&
+                  (start < 0 || b.readback.turn == history[start].turn);
+    b.check(record, format("post-mortem harmonic and turn counts, channel %d", channel),
+            format("H %u, N %u, S %u against the model's %u, %s, %u", b.readback.harmonic, b.readback.turn,
+                   b.readback.switch_turn, newest.harmonic,
+                   start < 0 ? "no turn start read back" : std::to_string(history[start].turn).c_str(), newest.switch_turn));
   }));
 }
 
@@ -1788,7 +1807,9 @@ bool Bench::read_expected(const Operation& op, uint32_t value, const Transaction
     if (a >= reg::channel_base) {
       int c = static_cast<int>((a - reg::channel_base) / 16);
       int field = static_cast<int>(a & 15);
-      model = field == 0 ? m.direct_gain[c] : field == 1 ? m.comb_feedback[c] : field == 2 ? m.comb_gain[c] : m.loop_phase[c][0];
+      // LOOP_PHASE reaches the bank in force
+      const bool bank = !model_history_.empty() && model_history_.back().second.bank;
+      model = field == 0 ? m.direct_gain[c] : field == 1 ? m.comb_feedback[c] : field == 2 ? m.comb_gain[c] : m.loop_phase[c][bank];
     }
     why = format("written %08x, model input %08x", expected, model);
     return value == expected && (!model_check_ || value == model);

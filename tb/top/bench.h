@@ -54,6 +54,9 @@ constexpr uint32_t capture_pointer = 0x8001;
 constexpr uint32_t capture_index = 0x8002;
 constexpr uint32_t capture_labelled = 0x8003;
 constexpr uint32_t capture_channel = 0x8004;
+constexpr uint32_t capture_harmonic = 0x8005;
+constexpr uint32_t capture_turn = 0x8006;
+constexpr uint32_t capture_switch = 0x8007;
 constexpr uint32_t capture_window = 0x9000;  // + 2*w for I, + 2*w + 1 for Q
 }  // namespace reg
 
@@ -156,6 +159,7 @@ class Bench {
     uint64_t cycle;
     int32_t i, q;
     uint32_t index;
+    uint32_t harmonic, turn, switch_turn;  // harmonic state of the model's timing engine
   };
   std::array<std::deque<GridWord>, 8> grid_words;
   uint64_t trip_rise_cycle = 0;
@@ -172,6 +176,7 @@ class Bench {
   struct Readback {
     bool frozen = false;
     uint32_t pointer = 0, index = 0, labelled = 0;
+    uint32_t harmonic = 0, turn = 0, switch_turn = 0;
     std::vector<std::pair<int32_t, int32_t>> words;
     int errors = 0;
   };
