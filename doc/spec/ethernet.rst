@@ -32,39 +32,42 @@ FCS check and is dropped.
 Ports
 -----
 
-============================  ===  =====  ==============================================
-Port                          Dir  Width  Description
-============================  ===  =====  ==============================================
-``eth_rx_clk``                in   1      receive clock from ``rgmii_rxc`` through a DCCA
-``eth_rx_rst``                in   1      eth_rx reset, released on ``eth_rx_clk``
-``rx_data_rise``              in   4      IDDRX1F Q0 of ``rgmii_rxd``, low nibble
-``rx_data_fall``              in   4      IDDRX1F Q1 of ``rgmii_rxd``, high nibble
-``rx_ctl_rise``               in   1      IDDRX1F Q0 of ``rgmii_rx_ctl``, RX_DV
-``rx_ctl_fall``               in   1      IDDRX1F Q1 of ``rgmii_rx_ctl``, RX_DV xor RX_ER
-``eth_tx_clk``                in   1      transmit clock, PLL output at 0 degrees
-``eth_tx_rst``                in   1      eth_tx reset, released on ``eth_tx_clk``
-``tx_data_rise``              out  4      ODDRX1F D0 of ``rgmii_txd``, low nibble
-``tx_data_fall``              out  4      ODDRX1F D1 of ``rgmii_txd``, high nibble
-``tx_ctl_rise``               out  1      ODDRX1F D0 of ``rgmii_tx_ctl``, TX_EN
-``tx_ctl_fall``               out  1      ODDRX1F D1 of ``rgmii_tx_ctl``, TX_EN xor TX_ER
-``mdc``                       out  1      held low
-``mdio_out``                  out  1      held low
-``mdio_drive``                out  1      held low, so ``mdio`` is released
-``mdio_in``                   in   1      not used
-``phy_reset_n``               out  1      PHY reset, low from configuration, see below
-``request_*``                 out         register request port of the register map
-``response_*``                in          its answer
-``capture_read_enable``       out  1      read of the post-mortem store
-``capture_read_channel``      out  3      channel of the read
-``capture_read_address``      out  13     word of the read, 0 to 6143
-``capture_read_valid``        in   1      answer of the store
-``capture_read_error``        in   1      the store was not frozen
-``capture_read_data``         in   36     I in bits 35:18, Q in bits 17:0
-``capture_frozen``            in   1      store frozen and readable
-``capture_frozen_pointer``    in   13     record of the store at the freeze
-``capture_frozen_index``      in   9      record of the store at the freeze
-``capture_frozen_labelled``   in   13     record of the store at the freeze
-============================  ===  =====  ==============================================
+==============================  ===  =====  ==============================================
+Port                            Dir  Width  Description
+==============================  ===  =====  ==============================================
+``eth_rx_clk``                  in   1      receive clock from ``rgmii_rxc`` through a DCCA
+``eth_rx_rst``                  in   1      eth_rx reset, released on ``eth_rx_clk``
+``rx_data_rise``                in   4      IDDRX1F Q0 of ``rgmii_rxd``, low nibble
+``rx_data_fall``                in   4      IDDRX1F Q1 of ``rgmii_rxd``, high nibble
+``rx_ctl_rise``                 in   1      IDDRX1F Q0 of ``rgmii_rx_ctl``, RX_DV
+``rx_ctl_fall``                 in   1      IDDRX1F Q1 of ``rgmii_rx_ctl``, RX_DV xor RX_ER
+``eth_tx_clk``                  in   1      transmit clock, PLL output at 0 degrees
+``eth_tx_rst``                  in   1      eth_tx reset, released on ``eth_tx_clk``
+``tx_data_rise``                out  4      ODDRX1F D0 of ``rgmii_txd``, low nibble
+``tx_data_fall``                out  4      ODDRX1F D1 of ``rgmii_txd``, high nibble
+``tx_ctl_rise``                 out  1      ODDRX1F D0 of ``rgmii_tx_ctl``, TX_EN
+``tx_ctl_fall``                 out  1      ODDRX1F D1 of ``rgmii_tx_ctl``, TX_EN xor TX_ER
+``mdc``                         out  1      held low
+``mdio_out``                    out  1      held low
+``mdio_drive``                  out  1      held low, so ``mdio`` is released
+``mdio_in``                     in   1      not used
+``phy_reset_n``                 out  1      PHY reset, low from configuration, see below
+``request_*``                   out         register request port of the register map
+``response_*``                  in          its answer
+``capture_read_enable``         out  1      read of the post-mortem store
+``capture_read_channel``        out  3      channel of the read
+``capture_read_address``        out  13     word of the read, 0 to 6143
+``capture_read_valid``          in   1      answer of the store
+``capture_read_error``          in   1      the store was not frozen
+``capture_read_data``           in   36     I in bits 35:18, Q in bits 17:0
+``capture_frozen``              in   1      store frozen and readable
+``capture_frozen_pointer``      in   13     record of the store at the freeze
+``capture_frozen_index``        in   9      record of the store at the freeze
+``capture_frozen_labelled``     in   13     record of the store at the freeze
+``capture_frozen_harmonic``     in   7      record of the store at the freeze
+``capture_frozen_turn``         in   16     record of the store at the freeze
+``capture_frozen_switch_turn``  in   16     record of the store at the freeze
+==============================  ===  =====  ==============================================
 
 Every port after ``eth_tx_rst`` is in the eth_tx domain. The request port
 has the names, widths and handshake of the register map section.
@@ -222,6 +225,8 @@ of a 60-byte ARP request or of an echo request without data, and 113 clocks
 of 2 clocks. A longer frame adds its length once for the scan, and a UDP or
 echo payload adds its length again for the second pass.
 
+.. The interface document includes the capture access section from here.
+
 Capture access
 --------------
 
@@ -240,6 +245,11 @@ Address         Name              Access  Reset  Contents
 0x8002          CAPTURE_INDEX     R       0      [8:0] frozen grid index of the store
 0x8003          CAPTURE_LABELLED  R       0      [12:0] frozen label count of the store
 0x8004          CAPTURE_CHANNEL   RW      0      [2:0] channel that the window reads
+0x8005          CAPTURE_HARMONIC  R       0      [6:0] frozen harmonic number H
+0x8006          CAPTURE_TURN      R       0      [15:0] frozen turn count N of the newest
+                                                 stored turn start
+0x8007          CAPTURE_SWITCH    R       0      [15:0] frozen turn count S of the last
+                                                 switch
 0x9000 + 2·w    CAPTURE_I         R       --     [31:0] I of word w, sign-extended from 18 bits
 0x9001 + 2·w    CAPTURE_Q         R       --     [31:0] Q of word w, sign-extended from 18 bits
 ==============  ================  ======  =====  =============================================
@@ -251,6 +261,8 @@ address of block 8, answers error-bad-address and changes nothing. A window
 read while the store is not frozen answers error-refused with zero data.
 CAPTURE_CHANNEL is cleared by an eth_tx reset, so a request that reads the
 window must write it first, which also keeps the request safe to repeat.
+
+.. The interface document includes the capture access section up to here.
 
 Resets
 ------
@@ -439,7 +451,7 @@ resets                      each reset alone in the middle of traffic, with a fr
                             a request frame, and eth_tx in a 574-byte reply, which must leave exactly
                             one bad frame on the wire
 capture                     capture registers and window reads before and after the freeze, three
-                            channels, bad addresses and writes
+                            channels, the six record registers, bad addresses and writes
 trace_*                     every trace of ``tests/cases/host``, replies checked against
                             ``tb/unit/host_protocol/reference.py``
 random_0, random_1          150 host steps each with retries, duplicates, junk, faults, register
@@ -453,16 +465,17 @@ run of ``host_bridge`` in Icarus checks that no control output is unknown on
 any eth_tx clock after reset, while an ARP request is answered with a frame
 of 72 bytes on the wire.
 
-The run script then builds fifteen copies of the RTL, each with one planted
+The run script then builds sixteen copies of the RTL, each with one planted
 fault, and requires each to fail the scenario named for it: any destination
 MAC taken, CRC ignored, ARP operation 1 in the reply, echo checksum off by
 one, IPv4 checksum from a wrong TTL, UDP checksum ignored, FCS not inverted,
 padding to 59 bytes, a 6-byte gap, no pop of the source queue, no parser
 flush, no cross reset of the receiver, a skid buffer overrun, swapped capture
-halves, and the PHY reset at half its delay. A reset moved ahead of the
+halves, CAPTURE_TURN answered with the switch turn, and the PHY reset at half
+its delay. A reset moved ahead of the
 delivery it must cut is reported by the bench, and a copy without the reset
 of the transmit enable fails the four-state run. The script reports
-37 passed, 0 failed and takes about two and a half minutes.
+38 passed, 0 failed and takes about two and a half minutes.
 
 The top-level testbench also reaches every register through the bridge
 inside ``otfb_top``, with RGMII frames on its pins (see the verification

@@ -17,28 +17,35 @@ clock and port B reading on the eth_tx clock. The eight channels use 96 of the
 Ports
 -----
 
-===================  ===  ============  =========================================
-Port                 Dir  Type          Meaning
-===================  ===  ============  =========================================
-``clk``              in   logic         dsp clock, 80 MHz
-``rst``              in   logic         dsp reset
-``timing``           in   ``timing_t``  timing bundle, only ``locked`` is used
-``comb_input``       in   ``iq_t`` [8]  comb input of every channel
-``comb_index``       in   9 bits        grid index of the words in ``comb_input``
-``trip``             in   logic         the guard's trip level, guard domain
-``eth_clk``          in   logic         eth_tx clock, 125 MHz
-``eth_rst``          in   logic         eth_tx reset
-``read_enable``      in   logic         read request, one per clock at most
-``read_channel``     in   3 bits        channel to read
-``read_address``     in   13 bits       word within the channel, 0 to 6143
-``read_valid``       out  logic         answer to a request
-``read_error``       out  logic         the request was refused
-``read_data``        out  36 bits       I in 35:18, Q in 17:0
-``frozen``           out  logic         reads are answered with data
-``frozen_pointer``   out  13 bits       record P, valid while ``frozen``
-``frozen_index``     out  9 bits        record X, valid while ``frozen``
-``frozen_labelled``  out  13 bits       record L, valid while ``frozen``
-===================  ===  ============  =========================================
+======================  ===  =====================  ======================================
+Port                    Dir  Type                   Meaning
+======================  ===  =====================  ======================================
+``clk``                 in   logic                  dsp clock, 80 MHz
+``rst``                 in   logic                  dsp reset
+``timing``              in   ``timing_t``           timing bundle, only ``locked`` is used
+``comb_input``          in   ``iq_t`` [8]           comb input of every channel
+``comb_index``          in   9 bits                 grid index of the words in
+                                                    ``comb_input``
+``harmonic``            in   ``harmonic_status_t``  harmonic state of the timing engine,
+                                                    of which the harmonic number and both
+                                                    turn counts are used
+``trip``                in   logic                  the guard's trip level, guard domain
+``eth_clk``             in   logic                  eth_tx clock, 125 MHz
+``eth_rst``             in   logic                  eth_tx reset
+``read_enable``         in   logic                  read request, one per clock at most
+``read_channel``        in   3 bits                 channel to read
+``read_address``        in   13 bits                word within the channel, 0 to 6143
+``read_valid``          out  logic                  answer to a request
+``read_error``          out  logic                  the request was refused
+``read_data``           out  36 bits                I in 35:18, Q in 17:0
+``frozen``              out  logic                  reads are answered with data
+``frozen_pointer``      out  13 bits                record P, valid while ``frozen``
+``frozen_index``        out  9 bits                 record X, valid while ``frozen``
+``frozen_labelled``     out  13 bits                record L, valid while ``frozen``
+``frozen_harmonic``     out  7 bits                 record H, valid while ``frozen``
+``frozen_turn``         out  16 bits                record N, valid while ``frozen``
+``frozen_switch_turn``  out  16 bits                record S, valid while ``frozen``
+======================  ===  =====================  ======================================
 
 The eth_tx ports are registered in the eth_tx domain, and the dsp ports are
 sampled in the dsp domain. ``trip`` is asynchronous and passes through a
@@ -62,8 +69,9 @@ into all eight memories at address P on the next edge, and P then advances by
 one, wrapping from 6143 to 0. P starts at 0 at configuration, so the k-th word
 accepted since configuration (counting from 0) sits at address k mod 6144.
 
-The store keeps a record of three registers beside P, which is enough to place
-every turn without storing a label in each word:
+The store keeps a record of registers beside P, which is enough to place
+every turn without storing a label in each word and to tell which turns were
+taken at which harmonic:
 
 =====  ========  ===============================================================
 Name   Width     Content
@@ -73,6 +81,10 @@ P      13 bits   next address to write, which holds the oldest word once 6144
 X      9 bits    grid index of the newest word (at P − 1)
 L      13 bits   number of the newest words that carry continuous locked
                  labels, at most 6144
+H      7 bits    harmonic number in force when the store froze
+N      16 bits   TURN_COUNT of the turn of the newest word whose index is a
+                 multiple of 64, taken when that word is written
+S      16 bits   turn count of the last switch, 0 if none since the dsp reset
 =====  ========  ===============================================================
 
 L follows each accepted word as below, where ``locked`` and the index are
@@ -86,6 +98,13 @@ those sampled with the word.
 X then takes the new index. A tag relabel, or grid samples missed during a
 freeze or a dsp reset, leave a jump in the indices, so L restarts after it.
 
+N takes the turn count that was sampled with a word whose index is a
+multiple of 64, on the edge that writes it. H and S follow the timing
+engine on every dsp edge on which the store could accept a word (WRITING
+with the synchronized trip low), so they hold the values of the last such
+edge. The synchronized trip rises as soon as a dsp reset is asserted, so the
+zeros to which the reset clears the timing engine never enter H, N or S.
+
 Finding the turns
 ~~~~~~~~~~~~~~~~~
 
@@ -97,6 +116,12 @@ successive turn starts lie 64 addresses apart. Words of age L and more were
 written before the lock or before a gap, so their position in the turn is not
 known. The memories hold zeros at configuration, so until 6144 words have
 been written the oldest addresses read as zero.
+
+A turn start that lies k turn starts before the newest one has the turn count
+N − k (modulo 2¹⁶). Turns whose count is at least S, in modulo-2¹⁶ order,
+were taken at the harmonic H, and earlier ones at the harmonic before the
+switch, which you know from your own arm. When a freeze lost the start of
+the newest turn, N still belongs to the newest turn start that was stored.
 
 Freeze and release
 ------------------
@@ -165,12 +190,12 @@ their extra edge, 33 ns are added. Reading is safe for the following reasons.
   acknowledge stays high up to E + 3. The first write comes at least four dsp
   edges (50 ns) after the acknowledge falls, whatever the ratio of the two
   clocks.
-* P, X and L change only with a write, so they are constant while the window
-  is open. The eth_tx side copies them into ``frozen_pointer``,
-  ``frozen_index`` and ``frozen_labelled`` on every edge while the window is
-  open. The first copy is made more than two eth_tx periods after their last
-  change. Their routed delay must stay below 8 ns, one eth_tx period, which
-  leaves a period of margin.
+* P, X, L and N change only with a write, and H and S only on edges that
+  could accept one, so the record is constant while the window is open. The
+  eth_tx side copies it into the ``frozen_*`` outputs on every edge while the
+  window is open. The first copy is made more than two eth_tx periods after
+  the last change. The routed delay of the record must stay below 8 ns, one
+  eth_tx period, which leaves a period of margin.
 
 The release depends on the eth_tx clock. While that clock is stopped the
 store stays frozen, which is safe, and it resumes once the clock returns.
@@ -223,7 +248,7 @@ Reset          What it does to the store
 =============  ==================================================================
 dsp            The trip synchronizer is set, so the store enters FROZEN on the
                first dsp edge and accepts no word while the reset is held. The
-               memories, P, X, L and the state keep their values, because they
+               memories, the record and the state keep their values, because they
                have no reset. Reads are answered with data throughout. When the
                reset ends with the trip low, the store releases as after a trip
                clear, counting the edge on which the reset ends as the edge
@@ -243,7 +268,7 @@ the reverse. The store's state machine runs on the dsp clock during the reset.
 When the guard switches the clock to the internal oscillator, the state
 machine only sees the forced freeze, and no word is accepted.
 
-At configuration the state is FROZEN, P, X and L are 0 and the memories hold
+At configuration the state is FROZEN, the record is 0 and the memories hold
 zeros. Nothing else clears the store or its record. Only an accepted trip
 clear releases it, and writing then overwrites the oldest words first.
 
@@ -273,8 +298,8 @@ eth_tx reset ends                  The bridge has drawn a new session and is not
                                    A request of the old session gets an out-of-sequence reply
                                    with the synchronized bit clear, so you must resync (see the
                                    host protocol). CAPTURE_CHANNEL reads 0.
-After the resync                   CAPTURE_STATUS reads 1. CAPTURE_POINTER, CAPTURE_INDEX,
-                                   CAPTURE_LABELLED and every window word read as they were at
+After the resync                   CAPTURE_STATUS reads 1. The six record registers and every
+                                   window word read as they were at
                                    the freeze, and they read the same before and after the dsp
                                    reset ends. Window reads are answered with data while the
                                    guard still holds the dsp reset, because the store's read
@@ -292,7 +317,7 @@ The dsp PLL may stop its clock before LOCK falls. If that happens within two
 clocks after a word is accepted, the pointer update and the block write of
 that word are still pending when the DCSC switches to the oscillator, and
 the runt pulse that the unsynchronized switch can produce then reaches flops
-whose next state differs from their state. P, X, L and the newest word can
+whose next state differs from their state. The record and the newest word can
 then be wrong. A grid sample is accepted about once every 7.3 dsp clocks, so
 a write is pending in about a quarter of such stops. The simulation models
 produce no runt pulses, so this case is not simulated.
@@ -306,7 +331,7 @@ Signal                          From      To        Method
 ``trip``                        guard     dsp       two flops, set by the dsp reset
 hold flag                       dsp       eth_tx    two flops, no reset
 acknowledge                     eth_tx    dsp       two flops, no reset
-P, X and L (35 bits)            dsp       eth_tx    stable while the window is open, routed
+P, X, L, H, N and S (74 bits)   dsp       eth_tx    stable while the window is open, routed
                                                     delay at most 8 ns
 memories                        dsp       eth_tx    independent port clocks, no write while
                                                     the window is open
@@ -322,7 +347,9 @@ and placed and routed alone with ``nextpnr-ecp5 --85k --package CABGA381
 --speed 8 --out-of-context --freq 167 --placer static --seed N`` and a
 pre-pack script that constrains ``clk`` to 107 MHz, a third above its
 80 MHz. ``eth_clk`` keeps the 167 MHz of ``--freq``, a third above 125 MHz.
-The runs do not use ``--timing-allow-fail``. The figures before the change
+The runs do not use ``--timing-allow-fail``. These runs were made before
+the record gained H, N and S (39 flops on each side and 39 more bits in the
+record copy), and they were not repeated since. The figures before the change
 come from commit 7cca9ba, where each block was read into a fabric register
 and the acknowledge took the OR of all 96 block selects.
 
@@ -394,21 +421,33 @@ the following.
   must read zero. All 8 × 6144 words, P, X, L and the turn starts must then
   read as stored at the freeze, while the dsp reset is held, and again after
   the second loss.
+* It drives the harmonic state as the timing engine would: the turn count
+  steps with every word whose index is a multiple of 64, the harmonic and
+  the switch turn change at random every 1 to 5 µs between edges, and every
+  dsp reset clears all three. At every record check it requires H and S to
+  be the values of the last edge on which a word could be stored and N the
+  turn count of the newest stored turn start, and at every turn-start check
+  it requires the turn counts N − k to match those presented. One freeze is
+  placed four words before a turn start and released after it, so that the
+  newest stored words belong to a turn whose start was lost.
 * Throughout, it checks that no word is written while the read window is
-  open, that no block is read within 8 ns of a write, that P, X and L do not
-  change while the window is open, and that the status outputs do not change
-  while ``frozen`` is high.
+  open, that no block is read within 8 ns of a write, that the record does
+  not change while the window is open, and that the status outputs do not
+  change while ``frozen`` is high.
 
-The run ends with ``postmortem: 242 passed, 0 failed`` (121 checks at each
-eth_tx clock). ``PLANT`` builds the store with one of 21 faults (a late stop,
+The run ends with ``postmortem: 314 passed, 0 failed`` (157 checks at each
+eth_tx clock, 121 before the record gained H, N and S). ``PLANT`` builds the
+store with one of 24 faults (a late stop,
 a release without the handshake, a slow release, an acknowledge that ignores
 reads in flight, writes while frozen, a pointer or state reset by the dsp
 reset, a synchronizer that clears in reset, label and index errors, a short
 read pipeline, a missing read or range gate, a wrong block decode, requests
 taken in the eth_tx reset, a release that never comes, an ignored trip,
 reads gated by the status flag, a group register that takes unread blocks,
-a group pick one clock early, and a status flag kept through the eth_tx
-reset). ``BAD_INPUT=+late_eth_reset`` moves the eth_tx reset after the
+a group pick one clock early, a status flag kept through the eth_tx
+reset, a turn count taken with every word, a harmonic followed while
+frozen, and a harmonic taken on the edge that the dsp reset clears).
+``BAD_INPUT=+late_eth_reset`` moves the eth_tx reset after the
 reads, and ``BAD_INPUT=+quiet_outage`` makes no request during a reference
 loss. The 27 checks that existed before the reference loss was added each
 failed for at least one of the first 18 faults when they were written. After
@@ -429,6 +468,11 @@ Fault or bad input              First failing checks
 ``reads_in_flight``             record of the second freeze
 ``+late_eth_reset``             requests made in the eth_tx reset and in flight
 ``+quiet_outage``               requests made in the eth_tx reset of a reference
+                                loss
+``turn_every_word``             turn count of the freeze after a lost turn start
+``harmonic_while_frozen``       harmonic and switch turn of every freeze, record
+                                and status unchanged while frozen
+``harmonic_in_reset``           harmonic and switch turn after each reference
                                 loss
 ==============================  ==================================================
 

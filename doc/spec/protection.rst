@@ -105,6 +105,7 @@ Bit  Source              Fault when                                Timeout  Decl
 5    ADC crossing        ADC FIFO fault high                       level    2 to 3 clocks
 6    ADC clock           no edge of the adc_sclk/8 toggle          16       0.22 to 0.36 µs
 7    host trip           HOST_TRIP set                             level    1 clock
+8    harmonic            timing engine harmonic fault high         level    2 to 3 clocks
 ===  ==================  ========================================  =======  ==================
 
 The times in the last column run from the last edge (or the level change)
@@ -117,7 +118,10 @@ watchdog rides through one lost word (a 2 µs gap) and declares a stop
 within 3.85 µs of the last accepted word, inside the specification's 4 µs.
 
 The heartbeat stops while the dsp domain is in reset, so every dsp reset,
-whatever its cause, raises a trip. The timing engine holds its tag fault
+whatever its cause, raises a trip. The harmonic fault rises when a switch
+flag in the revolution link finds no switch armed, and it stays until an
+accepted HARMONIC write or a dsp reset (see the harmonic change section).
+Like the tag fault, its synchronizer resets to faulted. The timing engine holds its tag fault
 high until the grid is locked to the tag, so a board without a tag stays
 tripped, and a clear is refused.
 
@@ -155,8 +159,10 @@ reference, link or tag. The tag is the longest case. The timing engine
 declares a missing tag T_rev plus 4 grid samples after the last good tag,
 7.1 µs at 150 kHz (see the timing section). Adding 0.11 µs for the guard
 and the DAC pipeline gives 7.2 µs. A stopped link gives at most 3.85 µs plus
-the link receiver's latency plus 0.11 µs. A lost reference is covered in the
-next section and takes about 1.1 µs. The trip also goes to the post-mortem
+the link receiver's latency plus 0.11 µs. A harmonic fault is a level fault
+that the timing engine raises when it reads the flagged link word, so the
+drives reach mid-scale within 107 ns of that. A lost reference is covered
+in the next section and takes about 1.1 µs. The trip also goes to the post-mortem
 store as a level, which freezes the stored history.
 
 Processing clock sequence
@@ -231,7 +237,9 @@ oscillator, DCSC and I/O registers, and runs at the nominal oscillator and
 at both ends of the assumed tolerance. It checks the power-on state, the startup sequence and
 its 100 µs wait, every fault source with its detection time, mid-scale at
 the DAC pins, the refusal of a clear while the fault is present and of a
-stale clear, the accepted clear, one lost link word, the domain resets of
+stale clear, the accepted clear, the harmonic fault as bit 8 of
+FAULT_PRESENT and FAULT_LATCHED read through the register file, one lost
+link word, the domain resets of
 the clock monitors, a reference loss of 100 µs with the order of hold and
 switch and the DAC clocks running on the oscillator, and a reference glitch
 during the stable wait. It then forces a guard reset alone while the dsp
@@ -244,8 +252,11 @@ the PLL with the dsp reset held. A monitor fails the run on any dsp clock
 edge on which the dsp domain is out of reset while the DCSC selects the
 oscillator, and another on any move of the select less than 10 ns after the
 dsp reset was asserted or while it is released. The dsp reset leads every
-move by at least 55 ns. Seven planted faults (set with ``PLANT``) are each
-caught, among them ``select_with_reset``, which gives the select chain the
+move by at least 55 ns. The run ends with ``guard: 450 passed, 0 failed``
+over the three oscillator frequencies (405 before the harmonic fault). Eight
+planted faults (set with ``PLANT``) are each caught, among them
+``harmonic_ignored``, which ties the harmonic fault's synchronizer low, and
+``select_with_reset``, which gives the select chain the
 guard reset. The guard as it was before the chain fails the select monitor
 at all three oscillator frequencies. Nothing here has run on a board.
 

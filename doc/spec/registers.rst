@@ -69,8 +69,9 @@ Status  Name                   Meaning
 3       error-bad-address      no register at that address, or a write to a
                                read-only register, and nothing changed
 4       error-refused          a trip clear that was stale or that met a
-                               present fault, or a TAG_OFFSET write above
-                               390, and nothing changed
+                               present fault, a TAG_OFFSET write above 390,
+                               or a harmonic register write that its rule
+                               refuses, and nothing changed
 ======  =====================  ==================================================
 
 Latencies count eth_tx clocks from the clock edge that takes the request to
@@ -104,38 +105,49 @@ always raises a trip (the guard sees the dsp heartbeat stop), so you must
 write the settings again before you clear that trip. Zero gains give zero
 drive, so the cleared state is safe.
 
-=======================  ===============  ======  =====  ====================================
-Address                  Name             Access  Reset  Contents
-=======================  ===============  ======  =====  ====================================
-0x1000                   HARMONIC         RW      0      [6:0] harmonic number h
-0x1001                   EXTERNAL_DELAY   RW      0      [15:0] T_ext, Q8.8 dsp clocks
-0x1002                   TAG_OFFSET       RW      0      [15:0] dsp clocks from the tag to
-                                                         grid sample 0, at most 390
-0x1010                   WORDS_ACCEPTED   R       0      [15:0] accepted link words
-0x1011                   CRC_ERRORS       R       0      [15:0] link words with a bad CRC or
-                                                         length
-0x1012                   SEQUENCE_ERRORS  R       0      [15:0] repeated or old sequence
-                                                         counts
-0x1013                   SEQUENCE_GAPS    R       0      [15:0] gaps in the sequence count
-0x1014                   RANGE_ERRORS     R       0      [15:0] frequencies out of range
-0x1015                   FREQUENCY        R       0      [31:0] last accepted f_rev,
-                                                         2^-12 Hz
-0x1016                   TAG_STATUS       R       1      [0] tag fault (not locked, missed
-                                                         or outside the window)
-0x1017                   LINK_DROPPED     R       0      [15:0] link words with a good CRC
-                                                         that never entered the link
-                                                         crossing
-0x1018                   ADC_STATUS       R       --     ADC capture status, see the ADC
-                                                         section
-0x1100 + 16·c            DIRECT_GAIN      RW      0      [17:0] channel c direct gain,
-                                                         signed Q2.16
-0x1101 + 16·c            COMB_FEEDBACK    RW      0      [17:0] channel c comb feedback a,
-                                                         signed Q1.17
-0x1102 + 16·c            COMB_GAIN        RW      0      [17:0] channel c comb gain b,
-                                                         signed Q2.16
-0x1103 + 16·c            LOOP_PHASE       RW      0      [31:0] channel c loop phase, added
-                                                         to the remodulating phase
-=======================  ===============  ======  =====  ====================================
+=======================  ================  ======  =====  ====================================
+Address                  Name              Access  Reset  Contents
+=======================  ================  ======  =====  ====================================
+0x1000                   HARMONIC          RW      0      [6:0] harmonic number h in force
+0x1001                   EXTERNAL_DELAY    RW      0      [15:0] T_ext, Q8.8 dsp clocks
+0x1002                   TAG_OFFSET        RW      0      [15:0] dsp clocks from the tag to
+                                                          grid sample 0, at most 390
+0x1003                   HARMONIC_NEXT     RW      0      [6:0] armed harmonic number, 30 to
+                                                          77
+0x1004                   HARMONIC_CONTROL  W       --     [0] cancel the armed switch
+0x1005                   HARMONIC_STATUS   R       0      [0] armed, [1] committed, [2] done,
+                                                          [3] refused, [4] harmonic fault,
+                                                          [31:16] turn count of the last
+                                                          switch
+0x1006                   TURN_COUNT        R       0      [15:0] turns since the dsp reset
+0x1010                   WORDS_ACCEPTED    R       0      [15:0] accepted link words
+0x1011                   CRC_ERRORS        R       0      [15:0] link words with a bad CRC or
+                                                          length
+0x1012                   SEQUENCE_ERRORS   R       0      [15:0] repeated or old sequence
+                                                          counts
+0x1013                   SEQUENCE_GAPS     R       0      [15:0] gaps in the sequence count
+0x1014                   RANGE_ERRORS      R       0      [15:0] frequencies out of range
+0x1015                   FREQUENCY         R       0      [31:0] last accepted f_rev,
+                                                          2^-12 Hz
+0x1016                   TAG_STATUS        R       1      [0] tag fault (not locked, missed
+                                                          or outside the window)
+0x1017                   LINK_DROPPED      R       0      [15:0] link words with a good CRC
+                                                          that never entered the link
+                                                          crossing
+0x1018                   ADC_STATUS        R       --     ADC capture status, see the ADC
+                                                          section
+0x1100 + 16·c            DIRECT_GAIN       RW      0      [17:0] channel c direct gain,
+                                                          signed Q2.16
+0x1101 + 16·c            COMB_FEEDBACK     RW      0      [17:0] channel c comb feedback a,
+                                                          signed Q1.17
+0x1102 + 16·c            COMB_GAIN         RW      0      [17:0] channel c comb gain b,
+                                                          signed Q2.16
+0x1103 + 16·c            LOOP_PHASE        RW      0      [31:0] channel c loop phase in
+                                                          force, added to the remodulating
+                                                          phase
+0x1104 + 16·c            LOOP_PHASE_NEXT   RW      0      [31:0] channel c loop phase for the
+                                                          armed harmonic
+=======================  ================  ======  =====  ====================================
 
 A write to TAG_OFFSET with a value above 390 in bits 15 to 0 is refused
 by the register file before it crosses into the dsp domain. It answers
@@ -157,6 +169,66 @@ write is executed. The counters and the frequency are owned by the link
 receiver and the timing engine (see the link and timing sections), which
 also define when they change.
 
+Harmonic registers
+~~~~~~~~~~~~~~~~~~
+
+You change the harmonic while the loops run by arming the switch:
+HARMONIC_NEXT and LOOP_PHASE_NEXT hold the harmonic number and the loop
+phases for it, and the machine's timing system marks the switch turn in the
+revolution link. The harmonic change section gives when the timing engine
+commits and switches, and what the status bits and the turn counts mean.
+HARMONIC reads the harmonic number that the timing engine holds.
+
+Each channel has two loop phase registers, one per bank, and the timing
+engine's bank bit says which of them is in force. LOOP_PHASE reaches the
+bank in force and LOOP_PHASE_NEXT the other. A switch flips the bank, so
+afterwards LOOP_PHASE reads the value that you armed. A switch is armed
+from an accepted HARMONIC_NEXT write until the switch or a cancel, and that
+includes the time in which it is committed.
+
+=================  ==========================================================
+Write              Accepted when
+=================  ==========================================================
+HARMONIC           the drives are tripped and no switch is armed
+HARMONIC_NEXT      no switch is armed and bits 6 to 0 hold 30 to 77. The
+                   write arms the switch and clears done
+HARMONIC_CONTROL   always, except with bit 0 set while the switch is
+                   committed. Bit 0 set cancels an armed switch that is not
+                   committed. Otherwise nothing changes
+LOOP_PHASE,        no switch is armed
+LOOP_PHASE_NEXT
+=================  ==========================================================
+
+A refused write changes nothing, answers error-refused and sets the refused
+bit of HARMONIC_STATUS. The next accepted write to any register of this
+table clears the bit, and writes to other registers leave it. A read of
+HARMONIC_CONTROL answers error-bad-address.
+
+The register file decides each of these writes on the dsp clock on which
+the access runs, from the timing engine's harmonic state and the trip level
+of that clock, and executes it on the next clock. The drives count as
+tripped while the guard's trip, passed through two dsp flops that a dsp
+reset sets, is high. The DAC interface synchronizes the same trip with flops
+of its own, so the two can see a change of the trip one dsp clock apart.
+
+=====================  =========  ======================================================
+Port                   Direction  Meaning
+=====================  =========  ======================================================
+``harmonic_request``   out        ``hold`` on the clock on which a harmonic register
+                                  write runs and on the next, so that the timing
+                                  engine takes no link word, and the one-clock strobes
+                                  ``write_harmonic``, ``write_next`` and ``cancel``
+                                  with ``value`` (bits 6 to 0 of the written data) for
+                                  an accepted write that changes the harmonic state,
+                                  on the clock after the access
+``harmonic_status``    in         harmonic state of the timing engine
+``drives_tripped``     in         trip level in the dsp domain
+=====================  =========  ======================================================
+
+A dsp reset clears the refused bit, both loop phase banks and the requests,
+and the timing engine clears its harmonic state with it, so an armed switch
+never happens.
+
 Protection, block 2 (guard domain)
 ----------------------------------
 
@@ -172,9 +244,9 @@ Address  Name           Access  Reset        Contents
                                              stable for 100 µs, [5] ADC clock lost,
                                              [6] link clock lost, [7] eth_rx clock
                                              lost
-0x2001   FAULT_PRESENT  R       --           [7:0] faults present now, one bit per
+0x2001   FAULT_PRESENT  R       --           [8:0] faults present now, one bit per
                                              source as in the protection section
-0x2002   FAULT_LATCHED  R       0            [7:0] faults seen since the last
+0x2002   FAULT_LATCHED  R       0            [8:0] faults seen since the last
                                              accepted clear
 0x2003   TRIP_COUNT     R       0            [15:0] fault onsets since power-on,
                                              modulo 2^16
@@ -224,6 +296,21 @@ on a register. A host access can still meet the hardware on the same clock:
   depending on which edge the eth_tx side sees first. Either way the setting
   reads zero afterwards, and the trip that the reset raises tells you to
   write the settings again.
+* A harmonic register write is decided on the dsp clock on which it runs
+  and executed on the next, and the timing engine takes no link word on
+  either clock. A HARMONIC_NEXT write executed before the clock on which the
+  first flagged word is read arms the switch in time. Otherwise the word
+  finds nothing armed, the harmonic fault rises, and the arm stays until you
+  cancel it. A cancel decided before the commit is accepted, and the flagged
+  word then raises the harmonic fault. After the commit the cancel is
+  refused and the switch runs.
+* A HARMONIC write on the dsp clock on which the trip clears is decided by
+  the trip level of that clock, so a write that still sees the trip is
+  accepted.
+* A LOOP_PHASE or LOOP_PHASE_NEXT write while a switch is armed is refused,
+  so the bank that flips holds the loop phases that you armed.
+* A dsp reset with a switch armed or committed clears the switch, which
+  does not happen, and the reset trips.
 * A TAG_OFFSET write above 390 is refused in the eth_tx domain and never
   meets the timing engine. An accepted TAG_OFFSET write re-arms the tag lock
   on the dsp clock after it is executed, whatever the tag is doing on that
@@ -298,3 +385,24 @@ not change, and 390 must read back afterwards. A write of 0xFFFF0000 must be
 accepted as 0, and a write above 390 while the dsp domain is in reset must
 answer error-refused. Two more planted faults are caught: a limit of 391,
 and a refused write that is still started in the dsp domain.
+
+For the harmonic registers the test drives ``harmonic_status`` from a small
+stand-in of the timing engine that arms, cancels and takes the harmonic from
+the requests, and whose commit, switch, fault and turn count the bench sets.
+It checks the reset value of every harmonic register and of both loop phase
+banks, each row of the write rules with its refusal, the refused bit being
+set by a refused write, kept over a write to EXTERNAL_DELAY and cleared by
+the next accepted harmonic register write, every status bit and the switch
+turn, the loop phases of both banks at the channel ports, and the swap of
+LOOP_PHASE and LOOP_PHASE_NEXT after a switch. To show that only the trip
+level of the clock on which the access runs decides, it makes the trip
+follow that clock, once high on it alone and once low on it alone. On every
+dsp clock it requires ``harmonic_request.hold`` to be high exactly on the
+clock of each harmonic register access and on the next, and the strobes to
+come only on that next clock. The run ends with ``register_file: 735
+passed, 0 failed`` (517 before the harmonic registers). Seven more planted
+faults are each caught: HARMONIC accepted with live drives, a HARMONIC_NEXT
+limit of 78, a cancel of a committed switch accepted, a loop phase write
+while armed answered ok, LOOP_PHASE_NEXT read from bank 1 whatever the bank,
+a hold on the executing clock only, and a refused bit that an accepted
+write does not clear.

@@ -209,7 +209,7 @@ flags it in simulation if it does.
 Port                    Dir    Width    Function
 ======================  =====  =======  ==============================================
 ``clk``, ``rst``        in     1        dsp clock, its reset
-``timing``              in     122      ``timing_t``, of which ``grid_fire``,
+``timing``              in     93       ``timing_t``, of which ``grid_fire``,
                                         ``grid_frac`` and ``grid_index`` are used
 ``in``                  in     37       ``iq_t``, 20 MS/s, valid one clock in four
 ``out``                 out    37       ``iq_t``, one valid per grid slot,
@@ -281,12 +281,28 @@ written since the reset reads as zero, so the first turn after the sweep sees
 a zero history. The sweep takes 12.8 µs, during which the drives are held at
 mid-scale anyway.
 
+**Harmonic switch.** The turn buffer holds a history demodulated at the old
+harmonic, so the comb restarts at every switch. For a grid sample whose fire
+carries ``restart`` in the bundle, the recursion reads zero in place of
+y[n−64], and
+
+  y[n] = sat18((b·x[n] + 2¹⁵) >>> 16).
+
+The timing engine marks the 64 fires of the turn that starts at the switch
+(see the harmonic change section). The grid resampler hands each sample to
+the comb 9 clocks after its fire, so the comb delays each fire's mark by 9
+flops and latches it with the sample. The mark then clears the operand of
+the a·y product, whose flop takes the clear as a synchronous reset. The
+following turn reads the restarted turn from the buffer as usual, so the
+comb rebuilds as after the sweep.
+
 ======================  =====  =======  ==============================================
 Port                    Dir    Width    Function
 ======================  =====  =======  ==============================================
 ``clk``, ``rst``        in     1        dsp clock, its reset
-``timing``              in     122      unused, kept for the channel's common wiring
-``settings``            in     86       ``channel_config_t``, of which
+``timing``              in     93       ``timing_t``, of which ``grid_fire`` and
+                                        ``restart`` are used
+``settings``            in     118      ``channel_config_t``, of which
                                         ``comb_feedback`` and ``comb_gain`` are used
 ``in``, ``in_index``    in     37, 9    grid sample and its history index
 ``out``, ``out_index``  out    37, 9    y[n] and n, 6 clocks after ``in``
@@ -301,6 +317,14 @@ timing bundle, interpolated at the history position
 q = out_base + out_mu / 2¹⁸. Its window runs from out_base − 2 to
 out_base + 3, so the interpolated point falls exactly on q and the unit adds
 no group delay in grid samples (G = 0).
+
+For an instant whose ``out_zero`` is set, the output is zero (I and Q) with
+its valid flag. The timing engine sets the flag for the instants whose
+window holds a sample of the turn before a harmonic switch, because that
+window would mix the two harmonics (see the harmonic change section). The
+flag travels with its instant through 20 flops and clears the Horner
+pipeline's output, which adds one gate to the path from the pipeline's
+output register into the remodulator's path sum.
 
 The unit forms the subfilter set of every grid sample once, when the comb
 hands it over, and keeps it in a set memory indexed by the history index.
@@ -422,7 +446,7 @@ is written on every clock and read 11 clocks behind the write.
 Port                    Dir    Width    Function
 ======================  =====  =======  ==============================================
 ``clk``, ``rst``        in     1        dsp clock, its reset
-``timing``              in     122      ``timing_t``, of which ``out_strobe``,
+``timing``              in     93       ``timing_t``, of which ``out_strobe``,
                                         ``out_base`` and ``out_mu`` are used
 ``in``, ``in_index``    in     37, 9    comb output y[n] and n, at least 6 clocks
                                         apart
@@ -536,8 +560,9 @@ seen to fail it.
 unit with Verilator, drive it and its C++ model with the same inputs on
 every clock and compare every output. A small stand-in for the grid
 accumulator drives the timing bundle with T_g from 6.25 to 8.33 clocks,
-fixed and swept, and the return resampler's test delivers every grid sample
-15 clocks after its fire, as the grid resampler and the comb do. The
+fixed and swept. The comb's test delivers every grid sample 9 clocks after
+its fire, as the grid resampler does, and the return resampler's test 15
+clocks after it, as the grid resampler and the comb do. The
 registers and memories start from random values. The model-independent
 figures are these:
 
@@ -567,6 +592,14 @@ figures are these:
   above, with random samples and settings (saturating in about half of the
   slots), and the first turn after the sweep sees a zero history,
 - an impulse with a = 0.5 and b = 1 echoes every 64 samples, halving,
+- across a harmonic switch, with the 64 fires of the switch turn marked
+  ``restart``, an impulse two turns before the switch echoes once and then
+  stops, and with random samples and settings every restarted sample equals
+  round(b·x) and the turns around it follow the recursion,
+- for instants whose window holds a sample of the turn before a switch,
+  marked ``out_zero``, the return resampler gives exactly zero 20 clocks
+  after the instant (216 and 221 instants in two segments), and the
+  instants around them are scored against the tone as before,
 - each figure holds again after a reset in mid-traffic.
 
 ========================================  ==========
@@ -589,7 +622,9 @@ or latency, the recursion distance, the rounding of b·x, the sweep length,
 the comb output register, the fold's low-bit correction, the rounding
 constant of the sets, a tap pair, the set write address, the blanking of
 reads during the sweep, the set memory sweep, the target index, a late
-capture, an early output, a c0 delay one clock short), and ``BAD_INPUT``
+capture, an early output, a c0 delay one clock short, a restart mark that
+the comb ignores or delays one clock too long, a zero mark that the return
+resampler ignores or applies one clock early), and ``BAD_INPUT``
 breaks a rule of the inputs (slots 5.6 clocks apart, two grid resampler
 inputs 2 clocks apart, two comb or set inputs 5 clocks apart, a set read
 before its write, grid samples delivered 9 clocks late). Every check,
