@@ -349,7 +349,8 @@ module register_file
   // Write each field straight from the access data, so that no settings word is read back
   // through the channel multiplexer on its way in. Each channel has its own process,
   // because Icarus takes only a constant index into the outer dimension of a packed array
-  // on the left. LOOP_PHASE reaches the bank in force and LOOP_PHASE_NEXT the other.
+  // on the left, and no variable index into a packed member. LOOP_PHASE reaches the bank in
+  // force and LOOP_PHASE_NEXT the other.
   for (genvar c = 0; c < CHANNELS; c++) begin : settings_port
     logic [CHANNEL_FIELDS-1:0] write_select;
 
@@ -359,8 +360,8 @@ module register_file
         3'd0:    field_read[c] <= 32'(settings[c].direct_gain);
         3'd1:    field_read[c] <= 32'(settings[c].comb_feedback);
         3'd2:    field_read[c] <= 32'(settings[c].comb_gain);
-        3'd3:    field_read[c] <= settings[c].loop_phase[harmonic_status.bank];
-        default: field_read[c] <= settings[c].loop_phase[!harmonic_status.bank];
+        3'd3:    field_read[c] <= harmonic_status.bank ? settings[c].loop_phase[1] : settings[c].loop_phase[0];
+        default: field_read[c] <= harmonic_status.bank ? settings[c].loop_phase[0] : settings[c].loop_phase[1];
       endcase
       for (int f = 0; f < CHANNEL_FIELDS; f++)
         write_select[f] <= dsp_access_write && channel_hit && channel_number == 3'(c)
@@ -374,8 +375,10 @@ module register_file
         if (write_select[1]) settings[c].comb_feedback <= dsp_access_data[17:0];
         if (write_select[2]) settings[c].comb_gain     <= dsp_access_data[17:0];
         if (!switch_armed) begin
-          if (write_select[3]) settings[c].loop_phase[harmonic_status.bank]  <= dsp_access_data;
-          if (write_select[4]) settings[c].loop_phase[!harmonic_status.bank] <= dsp_access_data;
+          if (write_select[3] && !harmonic_status.bank || write_select[4] && harmonic_status.bank)
+            settings[c].loop_phase[0] <= dsp_access_data;
+          if (write_select[3] && harmonic_status.bank || write_select[4] && !harmonic_status.bank)
+            settings[c].loop_phase[1] <= dsp_access_data;
         end
       end
 
