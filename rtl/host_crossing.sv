@@ -52,17 +52,18 @@ module host_crossing #(
   // ---------------------------------------------------------------- sender
 
   // Synchronize the receiver's state without reset, so that the first
-  // cycle after a sender reset already sees true values.
-  logic [1:0] acknowledge_chain;
-  logic [1:0] executed_chain;
-  logic [1:0] rx_reset_chain;
+  // cycle after a sender reset already sees true values. The third flop
+  // lets ready be registered from the second, which has already resolved.
+  logic [2:0] acknowledge_chain;
+  logic [2:0] executed_chain;
+  logic [2:0] rx_reset_chain;
 
   // The receiver's reset is sampled here as a level on purpose.
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge tx_clk) begin
-    acknowledge_chain <= {acknowledge_chain[0], acknowledge_toggle};
-    executed_chain    <= {executed_chain[0], executed};
-    rx_reset_chain    <= {rx_reset_chain[0], rx_rst};
+    acknowledge_chain <= {acknowledge_chain[1:0], acknowledge_toggle};
+    executed_chain    <= {executed_chain[1:0], executed};
+    rx_reset_chain    <= {rx_reset_chain[1:0], rx_rst};
   end
   /* verilator lint_on SYNCASYNCNET */
 
@@ -70,16 +71,33 @@ module host_crossing #(
   logic rx_in_reset;
   logic aligned;
   logic pending;
+  logic pending_next;
   logic settle;
   logic accept;
 
-  assign acknowledge_seen = acknowledge_chain[1];
-  assign rx_in_reset      = rx_reset_chain[1];
+  assign acknowledge_seen = acknowledge_chain[2];
+  assign rx_in_reset      = rx_reset_chain[2];
   assign aligned          = acknowledge_seen == request_toggle;
   // Leave tx_rst out of ready and accept. The caller holds start low during
   // its own reset, and pending, done and status are held by the reset.
-  assign ready            = !pending && (aligned || rx_in_reset);
   assign accept           = ready && start && !rx_in_reset;
+
+  always_comb begin
+    pending_next = pending;
+    if (!pending)
+      pending_next = accept;
+    else if (rx_in_reset || (aligned && settle))
+      pending_next = 1'b0;
+  end
+
+  // Register ready from the state of the next clock, so that the caller's
+  // issue logic starts at a flop. It equals !pending && (aligned ||
+  // rx_in_reset) on every clock. It has no reset, because the caller holds
+  // start low during tx_rst, so pending stays low and ready follows the
+  // synchronizers.
+  always_ff @(posedge tx_clk)
+    ready <= !pending_next
+             && (acknowledge_chain[1] == (request_toggle ^ accept) || rx_reset_chain[1]);
 
   // issue the request
   always_ff @(posedge tx_clk)
@@ -119,7 +137,7 @@ module host_crossing #(
           pending <= 1'b0;
           settle  <= 1'b0;
           done    <= 1'b1;
-          status  <= executed_chain[1] ? response_status : HOST_NOT_EXECUTED;
+          status  <= executed_chain[2] ? response_status : HOST_NOT_EXECUTED;
         end
       end
     end

@@ -148,8 +148,8 @@ guard             adc, link,        clock lost, RESET_CONTROL bits 1, 2   asynch
 eth_tx            dsp, guard        register request                      request toggle with the bundle (write,
                                                                           address, data) held stable
 dsp, guard        eth_tx            register acknowledge                  acknowledge toggle and executed bit through
-                                                                          two flops each, response bundle held stable
-dsp, guard        eth_tx            receiver reset                        two flops, sampled as a level
+                                                                          three flops each, response bundle held stable
+dsp, guard        eth_tx            receiver reset                        three flops, sampled as a level
 eth_rx            eth_tx            received frames                       asynchronous FIFO in one EBR (bridge)
 dsp               eth_tx            post-mortem contents, freeze state    EBRs with independent port clocks, read only
                                                                           while frozen, freeze handshake
@@ -198,6 +198,17 @@ bundle.
 * The sender's synchronizers have no reset, so on its first clock out of
   reset the sender already sees the receiver's true state and can accept an
   access.
+* The sender's ``ready`` is a flop. It is loaded from the state that the
+  sender will have on the next clock (the pending flag after this clock's
+  accept, the request toggle after its flip, and the second flops of the
+  acknowledge and receiver-reset synchronizers), so it equals
+  ``!pending && (aligned || rx_in_reset)`` on every clock outside the
+  sender's reset. The third synchronizer flop makes this possible without
+  feeding logic from a first flop. The register file's issue logic then
+  starts at flops, where it started at the synchronizers before and, through
+  the accept enable of the 49 bundle flops, made the worst eth_tx path of
+  two seeds in the release runs. The unit test compares the flop with its
+  combinational form on every sender clock.
 * The sender's own reset is left out of ``ready`` and of its accept logic,
   because in the image it comes from the bridge's reset synchronizer across
   the device. The flops that accept controls are held by that reset, except
@@ -206,9 +217,9 @@ bundle.
   request slice, whose held flag is cleared by the eth_tx reset, and its unit
   test checks that no start reaches either handshake during that reset.
 
-An access offered in the first two or three eth_tx clocks after a receiver
+An access offered in the first three or four eth_tx clocks after a receiver
 reset ends can still be answered error-in-reset, because the sender sees the
-end of the reset through two flops. The unit test retries such an access and
+end of the reset through three flops. The unit test retries such an access and
 requires success within four tries.
 
 Routed-delay bounds
@@ -220,7 +231,7 @@ periods. This one rule covers every crossing in the table. A Gray pointer
 then changes by at most one bit within any capture window. A bundle reaches
 its receiver before the synchronized toggle does, because the toggle needs
 at least one receiver clock to pass two flops. The response bundle of the
-register handshake is taken at least two eth_tx clocks after it was loaded.
+register handshake is taken at least three eth_tx clocks after it was loaded.
 A synchronizer's first flop gets the rest of its period to resolve.
 
 =======================  =========

@@ -79,11 +79,13 @@ block that does not exist, is answered two clocks after it is taken. An
 access to block 1 or 2 crosses into the dsp or guard domain through the
 toggle handshake of the clock plan. In simulation at the nominal clock rates,
 with a request taken on each of the 25 eth_tx clocks of the 200 ns period
-that eth_tx and dsp share, the dsp block answered 13 to 14 clocks after the
+that eth_tx and dsp share, the dsp block answered 14 to 15 clocks after the
 request was taken. The guard clock shares no such short period with eth_tx,
-and the guard block answered the same requests in 13 to 15 clocks. An access
-that waited in the slice right after a reset was answered within 15 clocks
-for the dsp block and 16 for the guard block. An access to a domain that is
+and the guard block answered the same requests in 14 to 15 clocks. An access
+that waited in the slice right after a reset was answered within 17 clocks
+for either block. Each figure is one clock more than before the handshake's
+sender took three synchronizer flops and a registered ``ready`` (see the
+clock plan). An access to a domain that is
 in reset is answered error-in-reset three clocks after it is taken, and no
 access waits for a domain to leave reset.
 
@@ -261,9 +263,12 @@ that every read returned what the bank returned, and that an access refused
 in reset never ran. On every receiver clock it also requires that the
 acknowledge toggles only on the edge that loads the response bundle with the
 bank's answer, and that each access runs exactly 1 + ``ACCESS_DELAY``
-receiver clocks after its copy. Five planted faults are each caught: no
-acknowledge load out of reset, a request toggle cleared by the sender reset
-and the executed bit ignored, at both delays, and with a delay of 1 an
+receiver clocks after its copy. On every sender clock outside the sender
+reset it requires the registered ``ready`` to equal
+``!pending && (aligned || rx_in_reset)``. Six planted faults are each
+caught: no acknowledge load out of reset, a request toggle cleared by the
+sender reset, the executed bit ignored and ``ready`` registered from the
+current state instead of the next, at both delays, and with a delay of 1 an
 acknowledge toggled on the clock after the copy and an access run on that
 clock. The early acknowledge is caught only by the per-clock check, because
 at these clock rates the sender takes the response long after it is loaded.

@@ -140,6 +140,22 @@ module tb_host_crossing #(
       end
     end
 
+  // The registered ready must equal its combinational form on every sender
+  // clock outside the sender reset. Only mismatches are counted as they come.
+  int ready_clocks = 0;
+  int ready_mismatches = 0;
+
+  always @(negedge tx_clk)
+    if (!tx_rst && !tx_reset_source) begin
+      ready_clocks++;
+      if (ready !== (!dut.pending && (dut.aligned || dut.rx_in_reset))) begin
+        ready_mismatches++;
+        if (ready_mismatches <= 5)
+          $display("FAIL at %0t ps: ready %b, combinational form %b", $time, ready,
+                   !dut.pending && (dut.aligned || dut.rx_in_reset));
+      end
+    end
+
   // access records on the sending side
   typedef enum int { UNUSED, ABANDONED, ANSWERED } outcome_t;
 
@@ -404,6 +420,11 @@ module tb_host_crossing #(
       check(outcome[n] == ANSWERED
             && reported[n] == (register_of[n] == 4'hF ? HOST_BAD_ADDRESS : HOST_OK),
             $sformatf("final: access %0d answered with its expected status", n));
+
+    check(ready_mismatches == 0 && ready_clocks > 0,
+          $sformatf("registered ready equal to its combinational form on %0d sender clocks, %0d differ",
+                    ready_clocks, ready_mismatches));
+    $display("host_crossing: ready compared on %0d sender clocks, %0d differ", ready_clocks, ready_mismatches);
 
     $display("host_crossing: %0d passed, %0d failed", passed, failed);
     $finish;

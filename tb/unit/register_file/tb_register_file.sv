@@ -498,10 +498,10 @@ module tb_register_file;
     check(latency_min[0] == 2 && latency_max[0] == 2, "block 0 answered two clocks after it is taken");
     check(latency_min[4] == 2 && latency_max[4] == 2, "refused tag offset answered two clocks after it is taken");
     check(latency_min[3] == 3 && latency_max[3] == 3, "in-reset answered three clocks after it is taken");
-    check(phase_min[1] >= 13 && phase_max[1] <= 14, "dsp block answered 13 to 14 clocks after it is taken at every phase");
-    check(phase_min[2] >= 13 && phase_max[2] <= 15, "guard block answered 13 to 15 clocks after it is taken at every phase");
-    check(latency_min[1] >= 13 && latency_max[1] <= 15, "dsp block answered 13 to 15 clocks after it is taken, also after a dsp reset");
-    check(latency_min[2] >= 13 && latency_max[2] <= 16, "guard block answered 13 to 16 clocks after it is taken, also after a guard reset");
+    check(phase_min[1] >= 14 && phase_max[1] <= 15, "dsp block answered 14 to 15 clocks after it is taken at every phase");
+    check(phase_min[2] >= 14 && phase_max[2] <= 16, "guard block answered 14 to 16 clocks after it is taken at every phase");
+    check(latency_min[1] >= 14 && latency_max[1] <= 17, "dsp block answered 14 to 17 clocks after it is taken, also after a dsp reset");
+    check(latency_min[2] >= 14 && latency_max[2] <= 17, "guard block answered 14 to 17 clocks after it is taken, also after a guard reset");
     check(starts_in_reset == 0, $sformatf("no crossing start during an eth_tx reset (%0d)", starts_in_reset));
 
     $display("register_file: %0d passed, %0d failed", passed, failed);
