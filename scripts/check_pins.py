@@ -8,6 +8,9 @@ import sys
 from pathlib import Path
 
 DEFAULT_IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+DEFAULT_FROZEN = Path(__file__).resolve().parent.parent / "constraints" / "pins_release_1.0.tsv"
+FROZEN_COLUMNS = ["port", "site", "bank", "io_type"]
+RELEASE = "6820e9a"
 PACKAGE = "CABGA381"
 
 # Plan per port: direction, width, I/O standard, allowed banks
@@ -212,6 +215,57 @@ def load_iodb(path):
     return pins, by_site
 
 
+def natural_key(bit):
+    match = re.match(r"^(.*?)(?:\[(\d+)\])?$", bit)
+    return (match.group(1), int(match.group(2)) if match.group(2) else -1)
+
+
+def pin_rows(lpf, pins):
+    """Every located port bit with its site, bank and I/O standard."""
+    io_types = {}
+    for bit, settings, _ in lpf.iobufs:
+        for key, value in settings:
+            if key == "IO_TYPE":
+                io_types.setdefault(bit, []).append(value)
+    rows = {}
+    for bit, site, _ in lpf.locates:
+        bank = str(pins[site]["bank"]) if site in pins else "none"
+        rows.setdefault(bit, []).append((site, bank, ",".join(io_types.get(bit, [])) or "none"))
+    return {bit: entries[0] if len(entries) == 1 else ("several", "none", "none")
+            for bit, entries in rows.items()}
+
+
+def write_frozen(path, lpf_path, rows):
+    lines = [f"# Pins of release 1.0 (commit {RELEASE}), written by scripts/check_pins.py --write-frozen",
+             f"# from {lpf_path} of that commit, do not edit",
+             "\t".join(FROZEN_COLUMNS)]
+    for bit in sorted(rows, key=natural_key):
+        lines.append("\t".join((bit,) + rows[bit]))
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def read_frozen(path):
+    rows = {}
+    header = None
+    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+        if not raw.strip() or raw.startswith("#"):
+            continue
+        fields = raw.split("\t")
+        if header is None:
+            if fields != FROZEN_COLUMNS:
+                raise ValueError(f"{path} line {number}: header must be {' '.join(FROZEN_COLUMNS)}")
+            header = fields
+            continue
+        if len(fields) != len(FROZEN_COLUMNS) or not all(fields):
+            raise ValueError(f"{path} line {number}: cannot parse: {raw}")
+        if fields[0] in rows:
+            raise ValueError(f"{path} line {number}: {fields[0]} listed twice")
+        rows[fields[0]] = tuple(fields[1:])
+    if not rows:
+        raise ValueError(f"{path}: no pins listed")
+    return rows
+
+
 def port_bits(name, width):
     if width == 1:
         return [name]
@@ -219,11 +273,12 @@ def port_bits(name, width):
 
 
 class Checker:
-    def __init__(self, lpf, ports, pins, by_site):
+    def __init__(self, lpf, ports, pins, by_site, frozen):
         self.lpf = lpf
         self.ports = ports
         self.pins = pins
         self.by_site = by_site
+        self.frozen = frozen
         self.plan = {name: (direction, width, io_type, banks) for name, direction, width, io_type, banks in PLAN}
         self.bit_owner = {}
         for name, _, width in ports:
@@ -406,6 +461,22 @@ class Checker:
                     errors.append(f"FREQUENCY {kind} {name} is {given[(kind, name)]:g} MHz, plan is {value} MHz")
         return errors
 
+    def check_frozen(self):
+        errors = []
+        current = pin_rows(self.lpf, self.pins)
+        for bit in sorted(set(current) | set(self.frozen), key=natural_key):
+            now = current.get(bit)
+            then = self.frozen.get(bit)
+            if now == then:
+                continue
+            if then is None:
+                errors.append(f"{bit}: {' '.join(now)}, not in the release 1.0 pins")
+            elif now is None:
+                errors.append(f"{bit}: not located, release 1.0 has {' '.join(then)}")
+            else:
+                errors.append(f"{bit}: {' '.join(now)}, release 1.0 has {' '.join(then)}")
+        return errors
+
     def checks(self):
         return [
             ("constraint file parses", self.check_parse),
@@ -422,6 +493,7 @@ class Checker:
             ("one VCCIO per bank, as planned", self.check_vccio),
             ("pull-ups", self.check_pull_ups),
             ("clock FREQUENCY constraints", self.check_frequency),
+            ("pins, banks and I/O standards as frozen at release 1.0", self.check_frozen),
         ]
 
 
@@ -438,11 +510,27 @@ def main():
     parser.add_argument("--ports", help="plain port list used instead of --top")
     parser.add_argument("--iodb", default=DEFAULT_IODB)
     parser.add_argument("--write-ports", metavar="FILE", help="write the planned port list and exit")
+    parser.add_argument("--frozen", default=str(DEFAULT_FROZEN), help="pin list frozen at release 1.0")
+    parser.add_argument("--write-frozen", metavar="FILE", help="write the pin list of --lpf and exit")
     args = parser.parse_args()
 
     if args.write_ports:
         write_port_list(args.write_ports)
         print(f"wrote {args.write_ports}")
+        return 0
+
+    if args.write_frozen:
+        try:
+            pins, _ = load_iodb(args.iodb)
+            lpf = parse_lpf(args.lpf)
+        except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
+            print(f"FAIL: cannot load inputs: {error}")
+            return 1
+        if lpf.errors:
+            print(f"FAIL: {args.lpf} does not parse: {lpf.errors[0]}")
+            return 1
+        write_frozen(args.write_frozen, "constraints/otfb.lpf", pin_rows(lpf, pins))
+        print(f"wrote {args.write_frozen}")
         return 0
 
     # Load inputs
@@ -457,13 +545,15 @@ def main():
             ports = parse_top(args.top)
         print(f"reading {args.lpf}")
         lpf = parse_lpf(args.lpf)
+        print(f"reading {args.frozen}")
+        frozen = read_frozen(args.frozen)
     except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"FAIL: cannot load inputs: {error}")
         print("check_pins: 0 passed, 1 failed")
         return 1
 
     # Run checks
-    checker = Checker(lpf, ports, pins, by_site)
+    checker = Checker(lpf, ports, pins, by_site, frozen)
     passed = failed = 0
     for title, check in checker.checks():
         errors = check()

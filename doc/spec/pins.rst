@@ -233,7 +233,9 @@ The options are ``--lpf`` (default ``constraints/otfb.lpf``), ``--top``
 name and width, and ``--iodb`` (default
 ``/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json``).
 ``--write-ports FILE`` writes the planned port list, which is how
-``tests/cases/pins/ports.txt`` is generated. The script prints every check as
+``tests/cases/pins/ports.txt`` is generated. ``--frozen`` names the pin list
+of release 1.0 (default ``constraints/pins_release_1.0.tsv``), and
+``--write-frozen FILE`` writes the list of the pin file given with ``--lpf``. The script prints every check as
 it runs and exits with status 1 on any failure. A missing file, a line of the
 pin file that it cannot parse, or a port declaration that it cannot parse is a
 failure.
@@ -257,15 +259,38 @@ no configuration or VREF pins              bank 8 and pins with a configuration 
 one VCCIO per bank, as planned             implied by the I/O standards
 pull-ups                                   PULLMODE=UP on rf_off
 clock FREQUENCY constraints                every port and net above, with its frequency
+pins, banks and I/O standards as frozen    every located port bit has exactly the site, bank
+at release 1.0                             and IO_TYPE of the frozen list, and no bit is added
+                                           or missing
 =========================================  ===================================================
 
+Frozen pins
+-----------
+
+The pins of release 1.0 (commit 6820e9a) are listed in
+``constraints/pins_release_1.0.tsv``, one port bit a line with its site, its
+bank from the Trellis database and its I/O standard. The list is generated
+from the pin file of that commit with
+
+.. code-block:: sh
+
+   git show 6820e9a:constraints/otfb.lpf > release.lpf
+   scripts/check_pins.py --lpf release.lpf --write-frozen constraints/pins_release_1.0.tsv
+
+and the last check of the table compares the current pin file with it, so a
+moved pin, a changed standard or a new port fails ``make test``. Output
+settings other than the standard (slew rate, pull mode) are not part of the
+list.
+
 ``tb/unit/pins/run`` runs the check on the committed pin file, compares
-``tests/cases/pins/ports.txt`` with its generator, and plants one fault per
+``tests/cases/pins/ports.txt`` with its generator and the frozen list with
+its generator on the pin file of commit 6820e9a, read from the git history
+(a checkout without that history fails), and plants one fault per
 case by applying each ``tests/cases/pins/*.sed`` edit to a copy of the pin
 file in ``build/unit/pins/``. Line 1 of each edit gives the message that the
 check must print. A case passes only if the check fails with that message, and
-an edit that leaves the file unchanged is a failure. Two more cases remove the
-database and the pin file.
+an edit that leaves the file unchanged is a failure. Three more cases remove
+the database, the pin file and the frozen list.
 
 ==========================  =====================================================
 Case                        Expected message
@@ -277,7 +302,10 @@ missing_io_type             link_frame: 0 IO_TYPE settings
 duplicate_pin               pin K19 used twice
 missing_dsp_frequency       no FREQUENCY NET for dsp_clk
 unparsable_line             cannot parse: LOCATE COMP "tag" SITE "N16"
-missing_iodb, missing_lpf   cannot load inputs
+swapped_dac_pins            dac_a_data[0]: E11 1 LVCMOS18, release 1.0 has D11 1
+                            LVCMOS18
+missing_iodb, missing_lpf,  cannot load inputs
+missing_frozen
 ==========================  =====================================================
 
 Tool run
