@@ -7,8 +7,9 @@ export TMPDIR ?= /tmp
 RTL_FILES := $(shell grep -v '^\#' flow/rtl_files.f)
 SEEDS ?= 1 2 3 4
 COMMITTED_SEED := 1
+REPEAT_SEED ?= $(COMMITTED_SEED)
 
-.PHONY: test lint generators budget unit top synth pack faults model pnr sweep coverage netlist fourstate full clean
+.PHONY: test lint generators budget unit top synth pack faults model pnr repeat growth sweep coverage netlist fourstate install full clean
 
 # CI test set, run with make -j4 -O test
 test: lint generators budget unit top fourstate pack faults
@@ -52,7 +53,13 @@ model:
 
 pnr: synth
 	@for seed in $(SEEDS); do flow/pnr.sh route $$seed & done; wait
-	python3 scripts/timing_report.py --committed-seed $(COMMITTED_SEED) $(addprefix build/pnr/seed,$(SEEDS))
+	flow/pnr.sh check $(COMMITTED_SEED) $(SEEDS)
+
+repeat: synth
+	flow/pnr.sh repeat $(REPEAT_SEED)
+
+growth:
+	python3 scripts/growth.py
 
 sweep:
 	tb/top/run_full

@@ -28,7 +28,11 @@ case $mode in
     mkdir -p "$out"
     echo "pnr: seed $seed, placing and routing $netlist"
     # A run that has not finished in three hours is stopped and counts as failed.
-    FLOORPLAN_DIR=$out timeout "${PNR_TIMEOUT:-10800}" nextpnr-ecp5 "${device[@]}" --placer static --router router2 --seed "$seed" --quiet \
+    # Run nextpnr on one thread, because the static placer's threads share the
+    # set-up of the first density transforms, so a seed could place differently
+    # from one run to the next.
+    FLOORPLAN_DIR=$out timeout "${PNR_TIMEOUT:-10800}" nextpnr-ecp5 "${device[@]}" --threads 1 \
+      --placer static --router router2 --seed "$seed" --quiet \
       --pre-place flow/floorplan.py --pre-route flow/floorplan_check.py \
       --report "$out/report.json" --detailed-timing-report --placed-svg "$out/placed.svg" \
       --sdf "$out/routed.sdf" --write "$out/routed.json" --router2-heatmap "$out/heat" \
@@ -44,8 +48,73 @@ case $mode in
     fi
     exit $status
     ;;
+  check)
+    committed=${2:?usage: flow/pnr.sh check COMMITTED_SEED SEED...}
+    shift 2
+    dir=${PNR_DIR:-build/pnr}
+    runs=()
+    for seed in "$@"; do
+      runs+=("$dir/seed$seed")
+      rm -f "$dir/seed$seed/crossings.txt"
+    done
+    rm -f "$dir/passing.txt"
+
+    # time every seed
+    python3 scripts/timing_report.py --committed-seed "$committed" --passing "$dir/passing.txt" "${runs[@]}"
+    timing=$?
+    [[ -f $dir/passing.txt ]] || { echo "pnr: the timing report wrote no list of passing runs"; exit 1; }
+
+    # check the crossings of every seed that meets timing
+    crossings=0
+    while read -r run; do
+      echo "pnr: crossing report of $run, written to $run/crossings.txt"
+      python3 scripts/crossing_report.py "$run" --netlist "$netlist" --list "${CROSSING_LIST:-constraints/crossings.tsv}" \
+        > "$run/crossings.txt" 2>&1
+      status=$?
+      grep -E "^(FAIL|    )" "$run/crossings.txt" | head -n 20 || true
+      grep -E "^crossing_report: [0-9]+ problems" "$run/crossings.txt" \
+        || echo "pnr: $run: the crossing report gave no result line"
+      [[ $status -eq 0 ]] || crossings=$((crossings + 1))
+    done < "$dir/passing.txt"
+    echo "pnr: timing report exit status $timing, $crossings of $(wc -l < "$dir/passing.txt") crossing reports failed"
+    [[ $timing -eq 0 && $crossings -eq 0 ]]
+    exit $?
+    ;;
+  repeat)
+    seed=${2:?usage: flow/pnr.sh repeat SEED}
+    dir=build/repeat
+    rm -rf "$dir"
+    mkdir -p "$dir"
+
+    # place and route the seed twice, side by side, from the same netlist
+    echo "pnr: seed $seed twice, into $dir/first and $dir/second"
+    for run in first second; do
+      PNR_DIR=$dir/$run "$0" route "$seed" > "$dir/$run.log" 2>&1 &
+    done
+    wait
+    tail -n 3 "$dir/first.log" "$dir/second.log"
+
+    # compare the results byte by byte
+    differ=0
+    for file in routed.json otfb_top.config otfb_top.bit; do
+      first=$dir/first/seed$seed/$file
+      second=$dir/second/seed$seed/$file
+      if [[ ! -f $first || ! -f $second ]]; then
+        echo "pnr: $file missing from a run, so the runs cannot be compared"
+        differ=$((differ + 1))
+      elif cmp -s "$first" "$second"; then
+        echo "pnr: $file identical, $(sha256sum < "$first" | cut -c1-16), $(stat -c %s "$first") bytes"
+      else
+        echo "pnr: $file differs, $(cmp "$first" "$second" | head -n 1)"
+        differ=$((differ + 1))
+      fi
+    done
+    echo "pnr: repeat of seed $seed, $differ of 3 results differ or are missing"
+    [[ $differ -eq 0 ]]
+    exit $?
+    ;;
   *)
-    echo "usage: flow/pnr.sh pack | route SEED"
+    echo "usage: flow/pnr.sh pack | route SEED | check COMMITTED_SEED SEED... | repeat SEED"
     exit 2
     ;;
 esac

@@ -266,15 +266,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="run directories with nextpnr.log and report.json")
     parser.add_argument("--committed-seed", type=int, help="seed that must meet timing")
+    parser.add_argument("--passing", help="file to write the run directories that meet every check to")
     arguments = parser.parse_args()
 
     problems = []
     passing = []
+    passing_directories = []
     for directory in arguments.runs:
         before = len(problems)
         check_run(directory, problems)
         if len(problems) == before:
             passing.append(os.path.basename(os.path.normpath(directory)))
+            passing_directories.append(directory)
+    if arguments.passing:
+        with open(arguments.passing, "w") as handle:
+            handle.writelines(directory + "\n" for directory in passing_directories)
 
     # The committed seed and one other must meet every check. Without a
     # committed seed every run must.
