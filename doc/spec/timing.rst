@@ -395,6 +395,33 @@ The trim's pipeline of four steps is needed for this figure. With the
 integral's rounding, sum and clamp in one clock the engine reached only
 97.2 MHz.
 
+Growth against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later change of the engine or of the oscillator must keep its unit close
+to its size at release 1.0 (commit 6820e9a). ``make growth`` synthesizes
+both units alone, at that commit (taken from the git history into
+``build/growth/release``) and in the working tree, with the command above
+plus the keep step of ``flow/synth.tcl``, so that the fan-out tree's copies
+count as they do in the image. The oscillator is read with ``otfb_pkg``, the
+generated ``filters_pkg`` and ``constant_multiplier``. Each unit is placed
+out of context at 107 MHz with seed 1 on one thread. The target fails when
+the working tree's unit has more than a tenth more TRELLIS_COMB or
+flip-flops than at release 1.0, any more DP16KD or MULT18X18D, or an Fmax
+below 107 MHz. LUT4 and CCU2C are reported apart.
+
+=============  ============  ====  =====  ==========  ======  ==========  =========
+Unit           TRELLIS_COMB  LUT4  CCU2C  Flip-flops  DP16KD  MULT18X18D  Fmax
+=============  ============  ====  =====  ==========  ======  ==========  =========
+oscillator     251           75    71     240         1       1           179.5 MHz
+timing engine  2,356         952   557    3,282       0       1           125.1 MHz
+=============  ============  ====  =====  ==========  ======  ==========  =========
+
+These are the release 1.0 figures, which the working tree matched exactly
+when the target was added. The engine keeps 3,282 flip-flops here against
+the 2,062 of the table above, because the keep step stops synthesis from
+merging the tree's copies.
+
 Verification
 ------------
 
