@@ -1,6 +1,8 @@
 // Clocks, domain resets and clock monitors
 
-module clock_reset (
+module clock_reset #(
+  parameter int CHANNELS = 8
+) (
   // clock inputs
   input  logic reference_clk,
   input  logic adc_sclk,
@@ -28,6 +30,7 @@ module clock_reset (
   // domain resets
   output logic adc_rst,
   output logic dsp_rst,
+  output logic [CHANNELS-1:0] dsp_channel_rst,
   output logic link_rst,
   output logic eth_rx_rst,
   output logic eth_tx_rst,
@@ -104,9 +107,23 @@ module clock_reset (
     .clk(dsp_clk), .async_reset(!dsp_pll_lock || dsp_hold || dsp_reset_request),
     .reset(dsp_reset_synchronized));
 
-  always_ff @(posedge dsp_clk or posedge dsp_reset_synchronized)
-    if (dsp_reset_synchronized) dsp_rst <= 1'b1;
-    else if (reference_strobe)  dsp_rst <= 1'b0;
+  // Give each channel strip its own release flop, and the shared units one
+  // more. The copies are exact duplicates, so every one releases on the same
+  // clock, and (* keep *) stops synthesis from merging them back into one
+  // flop whose net spans the device.
+  for (genvar i = 0; i <= CHANNELS; i++) begin : dsp_release
+    (* keep *) logic reset;
+
+    always_ff @(posedge dsp_clk or posedge dsp_reset_synchronized)
+      if (dsp_reset_synchronized) reset <= 1'b1;
+      else if (reference_strobe)  reset <= 1'b0;
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : channel_reset
+    assign dsp_channel_rst[c] = dsp_release[c].reset;
+  end
+
+  assign dsp_rst = dsp_release[CHANNELS].reset;
 
   reset_sync adc_reset_sync (
     .clk(adc_sclk), .async_reset(adc_clock_lost || adc_reset_request), .reset(adc_rst));

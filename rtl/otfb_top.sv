@@ -63,6 +63,7 @@ module otfb_top
 
   logic adc_rst;
   logic dsp_rst;
+  logic [CHANNELS-1:0] dsp_channel_rst;
   logic reference_strobe;
   logic link_rst;
   logic eth_rx_rst;
@@ -89,13 +90,13 @@ module otfb_top
   // Buffer the receive clock so that eth_rx_clk is a net of its own.
   DCCA eth_rx_clock_buffer (.CLKI(rgmii_rxc), .CE(1'b1), .CLKO(eth_rx_clk));
 
-  clock_reset clocks (
+  clock_reset #(.CHANNELS(CHANNELS)) clocks (
     .reference_clk(reference), .adc_sclk, .link_clk, .eth_rx_clk,
     .select_pll, .dsp_hold, .dsp_reset_request, .reference_strobe,
     .adc_clock_lost, .adc_reset_request,
     .link_clock_lost, .link_reset_request, .eth_rx_clock_lost,
     .dsp_clk, .guard_clk, .eth_tx_clk, .eth_tx_clk90, .dsp_pll_lock,
-    .adc_rst, .dsp_rst, .link_rst, .eth_rx_rst, .eth_tx_rst, .guard_rst,
+    .adc_rst, .dsp_rst, .dsp_channel_rst, .link_rst, .eth_rx_rst, .eth_tx_rst, .guard_rst,
     .reference_marker, .reference_toggle, .dsp_heartbeat,
     .adc_clock_toggle, .link_clock_toggle, .eth_rx_clock_toggle);
 
@@ -179,7 +180,7 @@ module otfb_top
 
   for (genvar c = 0; c < CHANNELS; c++) begin : channel_slice
     channel channel_unit (
-      .clk(dsp_clk), .rst(dsp_rst), .timing(timing[c]), .settings(channel_config[c]),
+      .clk(dsp_clk), .rst(dsp_channel_rst[c]), .timing(timing[c]), .settings(channel_config[c]),
       .adc_valid, .adc_sample(adc_sample[c]),
       .dac_valid(dac_valid[c]), .dac_code(dac_code[c]),
       .comb_input(comb_input[c]), .comb_index(comb_index[c]));

@@ -33,6 +33,7 @@ def main():
     # collect the flip-flops of each copy
     tree = {}
     groups = set()
+    releases = {}
     for name, cell in cells.items():
         if cell["type"] != "TRELLIS_FF":
             continue
@@ -42,6 +43,9 @@ def main():
         match = re.match(r"capture\.channel\[(\d)\]\.store\.group\[(\d)\]\.address", name)
         if match:
             groups.add((int(match.group(1)), int(match.group(2))))
+        match = re.match(r"clocks\.dsp_release\[(\d+)\]\.reset", name)
+        if match:
+            releases.setdefault(int(match.group(1)), []).append(cell)
 
     problems = []
     for level, expected in TREE_COPIES.items():
@@ -53,6 +57,26 @@ def main():
     print(f"check_copies: post-mortem group addresses: {len(groups)} of {expected} copies")
     if len(groups) != expected:
         problems.append(f"post-mortem group addresses have {len(groups)} copies, not {expected}")
+
+
+    # The dsp release copies must be single flops with the same clock, preset
+    # and data, so that every strip leaves reset on the same clock.
+    expected = CHANNELS + 1
+    print(f"check_copies: dsp reset release flops: {len(releases)} of {expected} copies")
+    if sorted(releases) != list(range(expected)):
+        problems.append(f"dsp reset release has copies {sorted(releases)}, not 0 to {expected - 1}")
+    inputs = set()
+    for index, flops in sorted(releases.items()):
+        if len(flops) != 1:
+            problems.append(f"dsp reset release copy {index} has {len(flops)} flip-flops, not 1")
+            continue
+        connections = flops[0]["connections"]
+        parameters = flops[0].get("parameters", {})
+        inputs.add((tuple(connections.get("CLK", ())), tuple(connections.get("LSR", ())),
+                    tuple(connections.get("DI", ())), tuple(connections.get("CE", ())),
+                    str(parameters.get("SRMODE", "")), str(parameters.get("REGSET", ""))))
+    if len(inputs) > 1:
+        problems.append(f"dsp reset release copies differ in clock, preset or data ({len(inputs)} kinds)")
 
     for problem in problems:
         print(f"check_copies: FAIL {problem}")

@@ -70,6 +70,19 @@ guard       none, power-on only                   not reset in operation, so the
                                                   RF-off survive every other reset
 ==========  ====================================  ==========================================
 
+The dsp reset is released by one more flop after its synchronizer, on the
+clock after a reference strobe. That release flop exists nine times: one
+copy for each channel strip, which resets that channel's units, and one for
+the shared units (timing engine, ADC and link crossings, DAC interface,
+register file, post-mortem store and heartbeat). Every copy is preset by
+the same synchronizer output and cleared by the same strobe on the same
+clock, so all nine release on the same dsp clock, exactly as one flop did.
+Each copy is a ``(* keep *)`` register, whose flop ``flow/synth.tcl`` keeps
+apart in synthesis, and ``scripts/check_copies.py`` (run by ``make pack``)
+requires nine single flip-flops with the same clock, preset, enable and data.
+With one release flop for all strips, the reset net needed 12.08 ns of
+routing on one seed of the release runs and missed dsp_clk by 0.27 ns.
+
 No port accepts a transfer while the logic behind it is in reset. A host
 access to the dsp or guard block while that domain is in reset is answered
 at once with error-in-reset (see the register map). The reset sources are
