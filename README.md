@@ -27,8 +27,21 @@ The documents are in `doc/`:
 
 You need Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Verilator 5,
 Icarus Verilog, g++, Python 3 with the packages in `scripts/requirements.txt`,
-and rumur for the protocol models. `.ci/run` installs what is missing on a
-Debian machine.
+and rumur for the protocol models. On a Debian 13 machine you install them
+once, as root, with
+
+    scripts/install
+
+It installs the Debian packages (build-essential, git, pip and rumur among
+them), installs Debian's FPGA tools only where a command is missing, checks
+that Yosys has `read_slang`, that nextpnr has the static placer and that the
+Trellis database is in `/usr/local/share/trellis`, and installs the Python
+packages with pip into the `python3` on your `PATH`. On Debian's own
+`/usr/bin/python3` it passes pip's `--break-system-packages` setting, because
+the project uses that interpreter as it is. It writes the tool versions to
+`build/versions.txt`. `.ci/run` calls it before the tests. Debian's own Yosys
+has no `read_slang`, so on a machine without the project's Yosys build the
+step stops with that message.
 
 The test command, which CI runs, is
 
@@ -50,11 +63,13 @@ Runs outside CI:
 | Target | What it runs |
 |---|---|
 | `make model` | both Murphi models of the host protocol (rumur, about 80 s) |
-| `make pnr` | place and route on the floorplan, seeds 1 to 4 side by side, the timing report, and the bitstream of every seed that meets timing (about 25 minutes for the four) |
+| `make pnr` | place and route on the floorplan, seeds 1 to 4 side by side, the timing report of every seed, the bitstream and the crossing report (`build/pnr/seedN/crossings.txt`) of every seed that meets timing, and a failure on any timing or crossing problem |
+| `make repeat` | places and routes one seed (`REPEAT_SEED`, default the committed seed 1) twice side by side from the same netlist and requires byte-identical `routed.json`, textual configuration and bitstream |
+| `make growth` | synthesizes the oscillator and the timing engine alone at release 1.0 and in the working tree, places each out of context at 107 MHz, and fails on more than a tenth more LUTs or flip-flops, an added block RAM or multiplier, or a miss of 107 MHz (about 4 minutes) |
 | `make sweep` | every top-level scenario, with the 0.25 s sweeps and the restarts at every divider phase (about 65 minutes) |
 | `make coverage` | line coverage of the top-level testbench against the specification's 90% |
 | `make netlist` | the smoke test of the synthesized netlist against its source at the pins (a 30-minute Verilator build) |
-| `make full` | all of the above (51 minutes with `make -j4 full` on 15 cores) |
+| `make full` | the CI test set and `make model`, `pnr`, `sweep`, `coverage` and `netlist` (51 minutes with `make -j4 full` on 15 cores for release 1.0) |
 
 `build/` holds every result. Stages are rerun when the content of their
 inputs changes, so `make full` on a clean checkout rebuilds everything from
