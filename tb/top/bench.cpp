@@ -1359,12 +1359,15 @@ void Bench::guard_access(double hold) {
                    status_name(e.status), e.data));
 
     // The accesses that met the reset are refused, and one of the first four after it runs.
+    // An access taken before the reset but still in flight when it comes, within the
+    // longest answer of 17 eth_tx clocks, may be abandoned with error-in-reset.
     int refused_in_reset = 0, errors = 0;
     size_t first_ok = count;
     for (size_t k = 0; k < count; k++) {
       Entry x = entry(t, k);
       if (takes[k] <= b.guard_reset_time) {
-        if (x.status != host_ok) errors++;
+        bool in_flight = b.guard_reset_time - takes[k] < 17 * 8000;
+        if (x.status != host_ok && !(in_flight && x.status == host_in_reset)) errors++;
       } else if (k < first) {
         if (x.status != host_in_reset) errors++;
         refused_in_reset++;
