@@ -4,6 +4,9 @@ SHELL := bash
 .SHELLFLAGS := -euo pipefail -c
 export TMPDIR ?= /tmp
 
+# The Python packages live in the environment that scripts/install makes.
+export PATH := $(CURDIR)/.venv/bin:$(PATH)
+
 RTL_FILES := $(shell grep -v '^\#' flow/rtl_files.f)
 SEEDS ?= 1 2 3 4
 COMMITTED_SEED := 1
@@ -72,6 +75,9 @@ netlist: synth
 
 full: test model pnr sweep coverage netlist
 	@echo "full: done"
+
+install:
+	scripts/install
 
 clean:
 	rm -rf build/*
