@@ -32,16 +32,18 @@ once, as root, with
 
     scripts/install
 
-It installs the Debian packages (build-essential, git, pip and rumur among
-them), installs Debian's FPGA tools only where a command is missing, checks
-that Yosys has `read_slang`, that nextpnr has the static placer and that the
-Trellis database is in `/usr/local/share/trellis`, and installs the Python
-packages with pip into the `python3` on your `PATH`. On Debian's own
-`/usr/bin/python3` it passes pip's `--break-system-packages` setting, because
-the project uses that interpreter as it is. It writes the tool versions to
-`build/versions.txt`. `.ci/run` calls it before the tests. Debian's own Yosys
-has no `read_slang`, so on a machine without the project's Yosys build the
-step stops with that message.
+(or `make install`). It installs the Debian packages (build-essential, git,
+pip, venv and rumur among them), installs Debian's FPGA tools only where a
+command is missing, checks that Yosys has `read_slang`, that nextpnr has the
+static placer and that the Trellis database is in
+`/usr/local/share/trellis`, and writes the tool versions to
+`build/versions.txt`. The pinned Python packages go into `.venv`, made from
+the `python3` on your `PATH`, because pip may not replace the numpy that
+Debian's `/usr/bin/python3` carries. `make` puts `.venv/bin` first on `PATH`
+for every stage, so to run a script by hand you use `.venv/bin/python3` or
+activate the environment first. `.ci/run` calls the step before the tests.
+Debian's own Yosys has no `read_slang`, so on a machine without the
+project's Yosys build the step stops with that message.
 
 The test command, which CI runs, is
 
