@@ -4,11 +4,15 @@ SHELL := bash
 .SHELLFLAGS := -euo pipefail -c
 export TMPDIR ?= /tmp
 
+# The Python packages live in the environment that scripts/install makes.
+export PATH := $(CURDIR)/.venv/bin:$(PATH)
+
 RTL_FILES := $(shell grep -v '^\#' flow/rtl_files.f)
 SEEDS ?= 1 2 3 4
 COMMITTED_SEED := 1
+REPEAT_SEED ?= $(COMMITTED_SEED)
 
-.PHONY: test lint generators budget unit top synth pack faults model pnr sweep coverage netlist fourstate full clean
+.PHONY: test lint generators budget unit top synth pack faults model pnr repeat growth sweep coverage netlist fourstate install full clean
 
 # CI test set, run with make -j4 -O test
 test: lint generators budget unit top fourstate pack faults
@@ -52,7 +56,13 @@ model:
 
 pnr: synth
 	@for seed in $(SEEDS); do flow/pnr.sh route $$seed & done; wait
-	python3 scripts/timing_report.py --committed-seed $(COMMITTED_SEED) $(addprefix build/pnr/seed,$(SEEDS))
+	flow/pnr.sh check $(COMMITTED_SEED) $(SEEDS)
+
+repeat: synth
+	flow/pnr.sh repeat $(REPEAT_SEED)
+
+growth:
+	python3 scripts/growth.py
 
 sweep:
 	tb/top/run_full
@@ -65,6 +75,9 @@ netlist: synth
 
 full: test model pnr sweep coverage netlist
 	@echo "full: done"
+
+install:
+	scripts/install
 
 clean:
 	rm -rf build/*

@@ -70,6 +70,19 @@ guard       none, power-on only                   not reset in operation, so the
                                                   RF-off survive every other reset
 ==========  ====================================  ==========================================
 
+The dsp reset is released by one more flop after its synchronizer, on the
+clock after a reference strobe. That release flop exists nine times: one
+copy for each channel strip, which resets that channel's units, and one for
+the shared units (timing engine, ADC and link crossings, DAC interface,
+register file, post-mortem store and heartbeat). Every copy is preset by
+the same synchronizer output and cleared by the same strobe on the same
+clock, so all nine release on the same dsp clock, exactly as one flop did.
+Each copy is a ``(* keep *)`` register, whose flop ``flow/synth.tcl`` keeps
+apart in synthesis, and ``scripts/check_copies.py`` (run by ``make pack``)
+requires nine single flip-flops with the same clock, preset, enable and data.
+With one release flop for all strips, the reset net needed 12.08 ns of
+routing on one seed of the release runs and missed dsp_clk by 0.27 ns.
+
 No port accepts a transfer while the logic behind it is in reset. A host
 access to the dsp or guard block while that domain is in reset is answered
 at once with error-in-reset (see the register map). The reset sources are
@@ -148,8 +161,8 @@ guard             adc, link,        clock lost, RESET_CONTROL bits 1, 2   asynch
 eth_tx            dsp, guard        register request                      request toggle with the bundle (write,
                                                                           address, data) held stable
 dsp, guard        eth_tx            register acknowledge                  acknowledge toggle and executed bit through
-                                                                          two flops each, response bundle held stable
-dsp, guard        eth_tx            receiver reset                        two flops, sampled as a level
+                                                                          three flops each, response bundle held stable
+dsp, guard        eth_tx            receiver reset                        three flops, sampled as a level
 eth_rx            eth_tx            received frames                       asynchronous FIFO in one EBR (bridge)
 dsp               eth_tx            post-mortem contents, freeze state    EBRs with independent port clocks, read only
                                                                           while frozen, freeze handshake
@@ -198,6 +211,17 @@ bundle.
 * The sender's synchronizers have no reset, so on its first clock out of
   reset the sender already sees the receiver's true state and can accept an
   access.
+* The sender's ``ready`` is a flop. It is loaded from the state that the
+  sender will have on the next clock (the pending flag after this clock's
+  accept, the request toggle after its flip, and the second flops of the
+  acknowledge and receiver-reset synchronizers), so it equals
+  ``!pending && (aligned || rx_in_reset)`` on every clock outside the
+  sender's reset. The third synchronizer flop makes this possible without
+  feeding logic from a first flop. The register file's issue logic then
+  starts at flops, where it started at the synchronizers before and, through
+  the accept enable of the 49 bundle flops, made the worst eth_tx path of
+  two seeds in the release runs. The unit test compares the flop with its
+  combinational form on every sender clock.
 * The sender's own reset is left out of ``ready`` and of its accept logic,
   because in the image it comes from the bridge's reset synchronizer across
   the device. The flops that accept controls are held by that reset, except
@@ -206,9 +230,9 @@ bundle.
   request slice, whose held flag is cleared by the eth_tx reset, and its unit
   test checks that no start reaches either handshake during that reset.
 
-An access offered in the first two or three eth_tx clocks after a receiver
+An access offered in the first three or four eth_tx clocks after a receiver
 reset ends can still be answered error-in-reset, because the sender sees the
-end of the reset through two flops. The unit test retries such an access and
+end of the reset through three flops. The unit test retries such an access and
 requires success within four tries.
 
 Routed-delay bounds
@@ -220,7 +244,7 @@ periods. This one rule covers every crossing in the table. A Gray pointer
 then changes by at most one bit within any capture window. A bundle reaches
 its receiver before the synchronized toggle does, because the toggle needs
 at least one receiver clock to pass two flops. The response bundle of the
-register handshake is taken at least two eth_tx clocks after it was loaded.
+register handshake is taken at least three eth_tx clocks after it was loaded.
 A synchronizer's first flop gets the rest of its period to resolve.
 
 =======================  =========
