@@ -155,8 +155,10 @@ Switch turn
 
 Let T_x = T_ext + T_xfix be the carrier delay (Q8.8 clocks) and M = 32
 clocks the time the engine needs between a commit and the start of the
-advance ramp. On the clock on which the first flagged word's results take
-effect, the engine compares X with T_x + M. If X ≥ T_x + M, the switch is at
+advance ramp. The rule applies on the clock on which the first flagged
+word's results take effect, 65 clocks after the read, and the engine
+evaluates it on the read clock itself from X less those 65 clocks (timing
+engine section). If X ≥ T_x + M on the later clock, the switch is at
 the next grid sample 0, the one X counts down to. Otherwise it is at the
 following one, and the engine takes its prediction from the next fire of a
 sample labelled 0. X ≥ 333 clocks at that fire (at 202 kHz) while
@@ -222,10 +224,10 @@ E + 2 + TAG_OFFSET + LATENCY, where E is the first clock that samples the tag
 high, on average 0.5 clocks after the tag edge (timing engine section). For
 t_s to meet the switch at the mixer you need
 
-  TAG_OFFSET = d_p + d_P + 63 − 2.5 − LATENCY = d_p + 57.5 − LATENCY clocks,
+  TAG_OFFSET = d_p + d_P + 63 − 2.5 − LATENCY = d_p + 67.5 − LATENCY clocks,
 
-which is d_p + 47.5 with LATENCY = 10, rounded to the nearest clock. With
-d_p = T_ext = 3.2 µs (256 clocks) this is 304 clocks, inside the limit of
+which is d_p + 57.5 with LATENCY = 10, rounded to a whole clock. With
+d_p = T_ext = 3.2 µs (256 clocks) this is 313 or 314 clocks, inside the limit of
 390.
 
 Oscillators
@@ -287,7 +289,7 @@ The straddle and the ramp start use a and f₀ to 12 bits, and the products
 turn is chosen. The ramp then steps with the ΔINC of the word in force at
 each launch. Against the integral of the exact increments about the
 predicted t_s, each launch's step and carrier advance are then exact to
-2⁻¹²·|ΔINC| plus the first release's rounding and the change of ΔINC during
+2⁻¹¹·\|ΔINC\| plus the first release's rounding and the change of ΔINC during
 the ramp, about 0.03° at Δh = 47. The timing engine section states the bound
 that its test applies.
 
