@@ -233,10 +233,10 @@ Remodulator
 Port               Dir    Width   Description
 =================  =====  ======  ===============================================
 clk, rst           in     1       dsp clock and reset
-timing             in     bundle  ``timing_t``, ``phase``, ``increment`` and ``advance``
+timing             in     bundle  ``timing_t``, ``phase``, ``increment`` and ``bank``
 comb_path          in     37      ``iq_t`` at 40 MS/s from the return resampler
 direct_path        in     37      ``iq_t`` at 40 MS/s from the direct path
-loop_phase         in     32      from ``channel_config_t``
+loop_phase         in     2 × 32  both banks, from ``channel_config_t``
 dac_valid          out    1       a code is present, every second clock
 dac_code           out    14      offset binary, 8192 is zero drive
 =================  =====  ======  ===============================================
@@ -250,8 +250,11 @@ at fixed clocks after reset, so the pairing never changes. The sum of the
 two words saturates to 18 bits per component. This can only happen when the
 output would exceed the DAC range anyway.
 
-The oscillator's offset is ``timing.advance`` + ``loop_phase``, registered in
-every clock. The launch c uses the oscillator words c and s of the launch
+The oscillator's offset is ``timing.increment`` plus the loop phase of the
+bank that ``timing.bank`` selects, registered in every clock. Between launch
+clocks the bundle's ``increment`` field carries the carrier advance (harmonic
+change section), so the offset that a launch uses holds the advance. The
+launch c uses the oscillator words c and s of the launch
 c − 6, whose θ is P(c − 6) plus the offset registered in clock c − 7::
 
   v = (I·c − Q·s + 2¹⁹) >>> 20
