@@ -193,7 +193,6 @@ module postmortem
   logic           request;
   logic           request_error;
   logic [2:0]     request_channel;
-  logic [3:0]     request_block;
   logic [8:0]     request_word;
 
   always_ff @(posedge eth_clk or posedge eth_rst)
@@ -207,7 +206,6 @@ module postmortem
 
   always_ff @(posedge eth_clk) begin
     request_channel <= read_channel;
-    request_block   <= read_address[12:9];
     request_word    <= read_address[8:0];
   end
 
@@ -229,14 +227,25 @@ module postmortem
     end
 
   // The block selects sit in every channel's strip, so they take no reset. The
-  // reset holds request low, which clears them on the first clock, and the
-  // pending chain that they feed is reset itself.
+  // reset holds the read enable low, which clears them within two clocks, and
+  // the pending chain that they feed is reset itself.
+  // Decide each channel's read and take its block number in a flop of its own as
+  // the request loads, so that each strip's selects read only local flops and no
+  // net of the decision crosses the strips.
   // Give each channel its own process, because Icarus takes only a constant index into
   // the outer dimension of a packed array on the left.
   for (genvar c = 0; c < CHANNELS; c++) begin : channel_select
+    (* keep *) logic       granted;
+    (* keep *) logic [3:0] granted_block;
+
+    always_ff @(posedge eth_clk) begin
+      granted       <= read_enable && read_open && read_address < DEPTH && read_channel == 3'(c);
+      granted_block <= read_address[12:9];
+    end
+
     always_ff @(posedge eth_clk)
       for (int b = 0; b < BLOCKS; b++)
-        block_select[c][b] <= request && !request_error && request_channel == 3'(c) && request_block == 4'(b);
+        block_select[c][b] <= granted && granted_block == 4'(b);
   end
 
   always_ff @(posedge eth_clk)

@@ -101,6 +101,8 @@ module register_file
   logic        held_next;
   logic        busy_next;
   logic [3:0]  block;
+  logic        tag_offset_write;
+  logic        tag_offset_above;
   logic        tag_offset_refused;
 
   // Take the request into a slice, so that the dispatch below reads local
@@ -111,16 +113,19 @@ module register_file
   // Load the slice on every open clock, because held qualifies its contents
   // and request_valid then stays off the enable.
   // Refuse a tag offset beyond the timing engine's range here, so that the
-  // dsp domain never sees it and the tag lock is not re-armed. The compare is
-  // made as the slice loads, so the issue logic reads a flop.
+  // dsp domain never sees it and the tag lock is not re-armed. The address and
+  // the value are compared apart as the slice loads, so that neither compare
+  // waits for the other and the issue logic reads two flops.
   always_ff @(posedge eth_tx_clk)
     if (open) begin
-      held_write         <= request_write;
-      held_address       <= request_address;
-      held_data          <= request_data;
-      tag_offset_refused <= request_write && request_address == TAG_OFFSET_ADDRESS
-                            && request_data[15:0] > TAG_OFFSET_LIMIT;
+      held_write       <= request_write;
+      held_address     <= request_address;
+      held_data        <= request_data;
+      tag_offset_write <= request_write && request_address == TAG_OFFSET_ADDRESS;
+      tag_offset_above <= request_data[15:0] > TAG_OFFSET_LIMIT;
     end
+
+  assign tag_offset_refused = tag_offset_write && tag_offset_above;
 
   // issue from the slice
   assign block       = held_address[15:12];
