@@ -25,18 +25,22 @@ namespace {
 
 // Figures taken from the specification
 constexpr int kLatency = 10;               // core to ports, two fan-out stages
+constexpr int kPortDelay = 3;              // carrier words, core to ports
+constexpr int kIncAt = 40;                 // clocks from the read to INC in force
+constexpr int kInc2At = 47;                // INC2
+constexpr int kAdvAt = 57;                 // ADV
+constexpr int kAdv2At = 64;                // ADV2
+constexpr int kSwitchAt = 65;              // the word's switch results
 constexpr int kGuardBits = 7;              // G of the word arithmetic
 constexpr double kMargin = 32.0;           // M, clocks from commit to ramp start
 constexpr uint32_t kCarrierDelay = CARRIER_DELAY;
 constexpr uint32_t kLowest = 606208000;    // 148 kHz in 2^-12 Hz
 constexpr uint32_t kHighest = 827392000;   // 202 kHz
-constexpr double kTwo32 = 4294967296.0;
 
-// Bounds stated by the timing engine section for the switch instant and the
-// carrier phase of the straddle and the ramp. A negative value means that the
-// section states none, and the checks that need it fail.
-constexpr double kPredictionBound = -1.0;  // clocks
-constexpr double kPhaseBound = -1.0;       // degrees
+// Bound on |t_s - t(S0)| in a 200 kHz/s sweep, from the switch accuracy of
+// the timing engine section. The faster ramp scales it with the rate.
+constexpr double kSweepBound = 0.01;       // clocks
+constexpr double kSweepRate = 200e3;       // Hz/s
 
 // Results per named check
 struct Checks {
@@ -84,6 +88,7 @@ long double ideal_increment(int harmonic, uint32_t frequency) {
 
 // signed distance between two phase words, in LSB
 int64_t phase_difference(uint32_t a, uint32_t b) { return int64_t(int32_t(a - b)); }
+long double wrap(long double lsb) { return lsb - std::round(lsb / 4294967296.0L) * 4294967296.0L; }
 double degrees(long double lsb) { return double(std::fabs(lsb) * 360.0L / 4294967296.0L); }
 
 // One port clock of the bench
@@ -151,7 +156,10 @@ class Bench {
   }
 
   const Record& at(long c) const { return history[size_t(c)]; }
-  const Record& last() const { return history.back(); }
+  const Record& last() const {
+    static const Record none{};
+    return history.empty() ? none : history.back();
+  }
 
   // Queue a harmonic request decoded at clock d and executed at d + 1
   void request(long decode, const Request& r) { requests[decode + 1] = r; }
@@ -248,26 +256,15 @@ class Bench {
     dut->eval();
     clock++;
   }
-
-  // Word in force at port clock c: its results reach the ports LATENCY after
-  // the clock that follows word_accepted
-  long word_in_force(long c) const {
-    long k = -1;
-    for (long j = 0; j < long(words.size()); ++j) {
-      if (words[j].accepted < 0 || words[j].accepted + 1 + kLatency > c) break;
-      k = j;
-    }
-    return k;
-  }
 };
 
-// Index of the word in force at every port clock, built once per run
-std::vector<long> force_table(const Bench& b) {
+// Newest word whose value read + offset is in force at each port clock
+std::vector<long> force_table(const Bench& b, int offset) {
   std::vector<long> table(b.history.size(), -1);
   long k = -1;
   for (long c = 0; c < long(table.size()); ++c) {
-    while (k + 1 < long(b.words.size()) && b.words[k + 1].accepted >= 0 &&
-           b.words[k + 1].accepted + 1 + kLatency <= c)
+    while (k + 1 < long(b.words.size()) && b.words[k + 1].read >= 0 &&
+           b.words[k + 1].read + offset + kPortDelay <= c)
       k++;
     table[c] = k;
   }
@@ -329,30 +326,30 @@ void word_arithmetic(std::mt19937_64& random, long count) {
     while (expected < long(b.history.size()) && b.at(expected).hold) expected++;
     checks.expect("word read on arrival", w.read == expected,
                   format("word %zu arrives %ld, read %ld", j, w.arrival, w.read));
-    checks.expect("word accepted", w.accepted > w.read, format("word %zu read %ld", j, w.read));
+    checks.expect("word_accepted 60 clocks after the read", w.accepted == w.read + 60,
+                  format("word %zu read %ld, accepted %ld", j, w.read, w.accepted));
     if (j + 1 < b.words.size() && b.words[j + 1].read >= 0)
-      checks.expect("results in force before the next word is read",
-                    w.accepted >= 0 && w.accepted + 1 <= b.words[j + 1].read,
-                    format("word %zu read %ld, accepted %ld, next read %ld (%ld clocks)", j, w.read,
-                           w.accepted, b.words[j + 1].read, b.words[j + 1].read - w.read));
+      checks.expect("results in force before the next word is read", w.read + kSwitchAt <= b.words[j + 1].read,
+                    format("word %zu read %ld, next read %ld", j, w.read, b.words[j + 1].read));
   }
 
-  // The shared field against the exact formulas
-  const std::vector<long> force = force_table(b);
+  // The shared field against the exact formulas, on the schedule of the
+  // timing engine section
+  const std::vector<long> steps = force_table(b, kIncAt), advances = force_table(b, kAdvAt);
   long worst_first = 0;
   long double worst_ideal = 0;
-  for (long c = 0; c < long(b.history.size()); ++c) {
+  for (long c = 0; c + 1 < long(b.history.size()); ++c) {
     const Record& r = b.at(c);
     checks.expect("bundle copies equal", r.equal, format("clock %ld", c));
     checks.expect("no restart, out_zero or bank flip without a switch", !r.restart && !r.zero && !r.bank,
                   format("clock %ld", c));
-    const long k = force[c];
-    if (k < 0) {
-      checks.expect("increment zero before the first word", r.increment == 0, format("clock %ld", c));
-      continue;
-    }
-    const Word& w = b.words[k];
     if (launch(r)) {
+      const long k = steps[c];
+      if (k < 0) {
+        checks.expect("INC_h exact in launch clocks", r.increment == 0, format("clock %ld before the first word", c));
+        continue;
+      }
+      const Word& w = b.words[k];
       const uint32_t expected = increment(w.harmonic, w.frequency);
       checks.expect("INC_h exact in launch clocks", r.increment == expected,
                     format("clock %ld word %ld F %u h %d: %08x, expected %08x", c, k, w.frequency, w.harmonic,
@@ -367,23 +364,21 @@ void word_arithmetic(std::mt19937_64& random, long count) {
                     format("clock %ld: %.3Lf LSB", c, ideal));
     } else {
       // the advance of the next launch, whose word may change with it
-      const long k_next = c + 1 < long(force.size()) ? force[c + 1] : k;
-      const Word& v = b.words[k_next];
-      const uint32_t expected = advance(w.harmonic, w.frequency, w.external_delay);
-      const uint32_t expected_next = advance(v.harmonic, v.frequency, v.external_delay);
-      checks.expect("ADV_h exact between launches", r.increment == expected || r.increment == expected_next,
-                    format("clock %ld word %ld F %u h %d T_ext %04x: %08x, expected %08x", c, k, w.frequency,
-                           w.harmonic, w.external_delay, r.increment, expected_next));
+      bool ok = false;
+      uint32_t expected = 0;
+      for (long k : {advances[c], advances[c + 1]}) {
+        expected = k < 0 ? 0 : advance(b.words[k].harmonic, b.words[k].frequency, b.words[k].external_delay);
+        ok |= r.increment == expected;
+      }
+      checks.expect("ADV_h exact between launches", ok,
+                    format("clock %ld word %ld: %08x, expected %08x", c, advances[c + 1], r.increment, expected));
     }
   }
   long spacing_79 = 0;
   for (size_t j = 1; j < b.words.size(); ++j) spacing_79 += b.words[j].arrival - b.words[j - 1].arrival == 79;
-  long slowest = 0;
-  for (const Word& w : b.words)
-    if (w.accepted >= 0) slowest = std::max(slowest, w.accepted + 1 - w.read);
-  std::printf("word arithmetic: %zu words, %ld spaced 79 clocks, results in force %ld clocks after the read at most, "
-              "INC %.3Lf LSB from the ideal and %ld below the first release at most\n",
-              b.words.size(), spacing_79, slowest, worst_ideal, worst_first);
+  std::printf("word arithmetic: %zu words, %ld spaced 79 clocks, INC %.3Lf LSB from the ideal and %ld below the "
+              "first release at most\n",
+              b.words.size(), spacing_79, worst_ideal, worst_first);
 }
 
 // -------------------------------------------------------------- group 2
@@ -454,19 +449,31 @@ struct Segment {
   double start, rate;
   int switches;
   bool real_rate;
+  long external_delay;  // Q8.8 clocks, negative for a random one
 };
 
 struct Tally {
-  double worst_prediction = 0, worst_straddle = 0, worst_ramp = 0, worst_ramp_true = 0;
+  double worst_prediction = 0, worst_ramp = 0, worst_straddle = 0;
   long switches = 0, following = 0, near_threshold = 0;
+};
+
+// One switch as seen at the ports
+struct Seen {
+  long straddle = -1;   // port clock of the straddling launch
+  double instant = 0;   // t_s from the straddling step
+  long first_ramp = -1;
+  long switch_core = 0; // core clock in which the engine's state changes
+  int to = 0;
 };
 
 void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tally) {
   Bench b;
-  b.external_delay = (random() % 4 == 0) ? 0xFFFF : uint16_t(random());
+  b.external_delay = segment.external_delay < 0 ? uint16_t(random()) : uint16_t(segment.external_delay);
   const double carrier = carrier_delay(b.external_delay) / 256.0;
   b.tag_offset = uint16_t(std::min(390.0, std::round(b.external_delay / 256.0 + 47.5)));
   b.reset();
+  const double bound = kSweepBound * std::max(1.0, std::fabs(segment.rate) / kSweepRate);
+  const std::string rate = segment.real_rate ? "" : " (2 MHz/s)";
 
   Source source;
   source.random = &random;
@@ -498,14 +505,15 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
               b.tag_offset);
 
   // first harmonic, lock and three turns
-  int harmonic = 30 + int(random() % 48);
+  const int first_harmonic = 30 + int(random() % 48);
+  int harmonic = first_harmonic;
   b.request(2, Request{true, false, false, harmonic});
   const bool locked = run_until([&] { return b.last().locked; }, 20000);
   checks.expect("grid locks to the tags", locked, segment.name);
   if (!locked) return;
   for (int i = 0; i < 3; ++i) next_zero_fire(2000);
 
-  // Switch with the first flagged word placed so that X at its commit lies
+  // Switch with the first flagged word placed so that X at its results lies
   // on either side of T_x + M, near it and far from it
   std::vector<Switch> switches;
   const double offsets[] = {1.0, -1.0, 2.5, -2.5, 0.25, -0.25};
@@ -518,18 +526,14 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
     run(40 + long(random() % 300));
 
     next_zero_fire(2000);
-    const Record& zero = b.last();
-    const double fire = double(b.clock - 1) + zero.frac / 65536.0;
-    long read_to_commit = 61;
-    for (const Word& w : b.words)
-      if (w.accepted >= 0) read_to_commit = w.accepted + 1 - w.read;
+    const double fire = double(b.clock - 1) + b.last().frac / 65536.0;
     const double turn = 64 * 5.12e9 / double(b.words.back().frequency & 0x3FFFFFFF);
     const double delta = s < 6 ? offsets[s] : double(long(random() % 400) - 200);
     long arrival = -1;
     for (int m = 1; m < 6; ++m) {
       const double instant = fire + m * turn - 63;
-      const long commit = std::lround(instant - carrier - kMargin - delta);
-      arrival = commit - kLatency - read_to_commit;
+      const long results = std::lround(instant - carrier - kMargin - delta);
+      arrival = results - kLatency - kSwitchAt;
       if (arrival >= std::max(b.clock + 2, source.last_arrival + 80)) break;
     }
     source.force(arrival);
@@ -539,14 +543,14 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
 
     // wait for the switch and the comb's turn after it, then drop the flag
     const bool done = run_until(
-        [&] { return b.words.size() > flagged && b.words[flagged].accepted >= 0 && b.last().done && !b.last().armed; },
+        [&] { return b.words.size() > flagged && b.words[flagged].read >= 0 && b.last().done && !b.last().armed; },
         4000);
     checks.expect("switch completes", done, format("%s switch %d", segment.name, s));
     run(long(1.3 * turn) + 100);
     source.flag = false;
     run(200);
-    checks.expect("status after a switch: h in force, nothing armed, done", b.last().harmonic == next &&
-                  !b.last().armed && !b.last().committed && b.last().done,
+    checks.expect("status after a switch: h in force, nothing armed, done",
+                  b.last().harmonic == next && !b.last().armed && !b.last().committed && b.last().done,
                   format("h %u armed %d committed %d done %d", b.last().harmonic, b.last().armed,
                          b.last().committed, b.last().done));
     harmonic = next;
@@ -555,8 +559,49 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
 
   // ---- analysis on the recorded ports
 
-  const std::vector<long> force = force_table(b);
   const long end = long(b.history.size());
+  const std::vector<long> steps = force_table(b, kIncAt), seconds = force_table(b, kInc2At);
+  const std::vector<long> advances = force_table(b, kAdvAt), second_advances = force_table(b, kAdv2At);
+  const std::vector<long> epochs = force_table(b, kSwitchAt);
+  auto frequency = [&](long k) { return b.words[k].frequency; };
+  auto delay = [&](long k) { return b.words[k].external_delay; };
+
+  // ΔINC in force at a port clock
+  auto delta_at = [&](long c, int from, int to) {
+    return int64_t(increment(to, frequency(seconds[c]))) - int64_t(increment(from, frequency(steps[c])));
+  };
+
+  // Carrier words outside a ramp: the harmonic in force, and after a switch
+  // INC2 and ADV2 until a word read after it has its results in force
+  std::vector<Seen> seen_switches;
+  auto expected_words = [&](long c, bool step) {
+    int h = first_harmonic;
+    const Seen* last = nullptr;
+    for (const Seen& sw : seen_switches)
+      if (sw.straddle >= 0 && c > sw.straddle) {
+        h = sw.to;
+        last = &sw;
+      }
+    std::vector<uint32_t> options;
+    for (long at : {c, c + 1}) {
+      if (step && at != c) continue;
+      const long first = step ? steps[at] : advances[at];
+      const long second = step ? seconds[at] : second_advances[at];
+      const long epoch = epochs[at];
+      const bool renewed = last == nullptr || (epoch >= 0 && b.words[epoch].read > last->switch_core);
+      const bool edge = last != nullptr && epoch >= 0 && std::labs(b.words[epoch].read - last->switch_core) <= 1;
+      for (int use_second : {0, 1}) {
+        if (use_second == renewed && !edge) continue;
+        const long k = use_second ? second : first;
+        if (k < 0) options.push_back(0);
+        else options.push_back(step ? increment(h, frequency(k)) : advance(h, frequency(k), delay(k)));
+      }
+    }
+    return options;
+  };
+  auto matches = [](uint32_t value, const std::vector<uint32_t>& options) {
+    return std::find(options.begin(), options.end(), value) != options.end();
+  };
 
   // unwrapped labels from the first locked fire on
   std::vector<Fire> fires;
@@ -576,17 +621,13 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
     }
     label_at[c] = label;
   }
-  auto zero_fires = [&] {
-    std::vector<Fire> list;
-    for (const Fire& f : fires)
-      if (f.label % 64 == 0) list.push_back(f);
-    return list;
-  }();
+  std::vector<Fire> zero_fires;
+  for (const Fire& f : fires)
+    if (f.label % 64 == 0) zero_fires.push_back(f);
 
   struct Window {
-    long first, last;  // port clocks of the switch's carrier change
+    long first, last;  // port clocks of the ramp and the straddle
     long start_label;  // S0
-    int from, to;
   };
   std::vector<Window> windows;
 
@@ -594,55 +635,62 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
     const Switch& sw = switches[s];
     const std::string name = format("%s switch %zu (h %d to %d)", segment.name, s, sw.from, sw.to);
     const Word& flagged = b.words[sw.flagged_word];
-    if (flagged.accepted < 0) {
-      checks.expect("switch instant predicted within the stated bound", false, name + ": flagged word not applied");
+    if (flagged.read < 0) {
+      checks.expect("switch instant predicted within the stated bound" + rate, false, name + ": flagged word not read");
       continue;
     }
-    const long commit = flagged.accepted + 1 + kLatency;  // port clock of the commit
-
-    auto steps_for = [&](long c, int h) { return increment(h, b.words[force[c]].frequency); };
-    auto delta_for = [&](long c) {
-      return int64_t(steps_for(c, sw.to)) - int64_t(steps_for(c, sw.from));
-    };
+    const long read = flagged.read;
+    const long results = read + kSwitchAt + kLatency;  // port clock that matches the core's results clock
 
     // the straddling launch is the first whose step leaves INC1
     long straddle = -1;
-    for (long c = commit; c < std::min(end, commit + 2000); ++c)
-      if (launch(b.at(c)) && b.at(c).increment != steps_for(c, sw.from)) {
+    for (long c = read + 1; c < std::min(end, read + 2000); ++c)
+      if (launch(b.at(c)) && b.at(c).increment != increment(sw.from, frequency(steps[c]))) {
         straddle = c;
         break;
       }
     if (straddle < 0) {
-      checks.expect("switch instant predicted within the stated bound", false, name + ": no straddling launch");
+      checks.expect("switch instant predicted within the stated bound" + rate, false, name + ": no straddling launch");
       continue;
     }
-    const int64_t delta = delta_for(straddle);
-    const int64_t rise = phase_difference(b.at(straddle).increment, steps_for(straddle, sw.from));
-    const double rest = double(rise) / double(delta);  // 1 - a
-    checks.expect("straddling step between INC1 and INC2", rest > 0 && rest <= 1,
-                  format("%s: 1 - a = %.6f", name.c_str(), rest));
-    const double predicted = double(straddle) + 2 * (1 - std::clamp(rest, 0.0, 1.0));
 
-    // the switch turn seen at the ports and the one the rule chooses
+    // the turn that X counts down to at the results clock, and the one after
+    size_t counted = 0;
+    while (counted + 1 < zero_fires.size() && zero_fires[counted + 1].clock <= results) counted++;
+    if (counted + 2 >= zero_fires.size()) continue;
+    const double x = zero_fires[counted + 1].instant() - double(results);
+    const double threshold = carrier + kMargin;
+
+    // t_s from the straddling step INC2 - floor(ΔINC a), with ΔINC taken at the
+    // choice: the results clock if the rule holds, else the clock after the
+    // next fire labelled 0
+    const uint32_t second_step = increment(sw.to, frequency(seconds[straddle]));
+    const int64_t below = int64_t(second_step) - int64_t(b.at(straddle).increment);
+    double predicted = 0;
     size_t seen = 0;
-    for (size_t i = 0; i < zero_fires.size(); ++i)
-      if (std::fabs(zero_fires[i].instant() - predicted) < std::fabs(zero_fires[seen].instant() - predicted)) seen = i;
+    int64_t chosen_delta = delta_at(straddle, sw.from, sw.to);
+    for (int pass = 0; pass < 2; ++pass) {
+      const double a = double(below) / double(chosen_delta);
+      predicted = double(straddle) + 2 * a;
+      for (size_t i = 0; i < zero_fires.size(); ++i)
+        if (std::fabs(zero_fires[i].instant() - predicted) < std::fabs(zero_fires[seen].instant() - predicted))
+          seen = i;
+      const long choice = seen == counted + 1 ? read + kSwitchAt : zero_fires[counted + 1].clock - kLatency + 1;
+      chosen_delta = delta_at(std::min(end - 1, choice + kPortDelay), sw.from, sw.to);
+    }
+    const double a = double(below) / double(chosen_delta);
+    checks.expect("straddling step between INC1 and INC2", a >= 0 && a < 1,
+                  format("%s: a = %.6f", name.c_str(), a));
+
     const Fire& switch_zero = zero_fires[seen];
     const double error = predicted - switch_zero.instant();
     tally.worst_prediction = std::max(tally.worst_prediction, std::fabs(error));
-    checks.expect("switch instant predicted within the stated bound",
-                  kPredictionBound >= 0 && std::fabs(error) <= kPredictionBound + 1.0 / 2048,
-                  kPredictionBound < 0 ? std::string("the timing engine section states no bound")
-                                       : format("%s: t_s %.5f, predicted %.5f, error %.5f clocks", name.c_str(),
-                                                switch_zero.instant(), predicted, error));
+    checks.expect("switch instant predicted within the stated bound" + rate, std::fabs(error) <= bound,
+                  format("%s: t_s %.5f, predicted %.5f, error %.5f clocks, bound %.3f", name.c_str(),
+                         switch_zero.instant(), predicted, error, bound));
 
-    size_t counted = 0;
-    while (counted + 1 < zero_fires.size() && zero_fires[counted + 1].clock <= commit) counted++;
-    const Fire& next_zero = zero_fires[std::min(counted + 1, zero_fires.size() - 1)];
-    const double x = next_zero.instant() - double(commit);
-    const double threshold = carrier + kMargin;
-    const double slack = std::max(kPredictionBound, 0.0) + 1.0 / 1024;
     bool turn_ok;
+    const double slack = bound + 1.0 / 1024;
     if (x >= threshold + slack) turn_ok = seen == counted + 1;
     else if (x < threshold - slack) turn_ok = seen == counted + 2;
     else turn_ok = seen == counted + 1 || seen == counted + 2;
@@ -650,89 +698,83 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
     tally.following += seen == counted + 2;
     tally.near_threshold += std::fabs(x - threshold) < 3;
     checks.expect("switch turn by the rule X >= T_x + M", turn_ok,
-                  format("%s: X %.3f at commit, T_x + M %.3f, switched %ld turns after the counted one", name.c_str(),
-                         x, threshold, long(seen) - long(counted)));
+                  format("%s: X %.3f at the results clock, T_x + M %.3f, switched %ld turns after the one X counts "
+                         "to, fire labelled 0 at read %+ld",
+                         name.c_str(), x, threshold, long(seen) - long(counted),
+                         zero_fires[counted].clock - kLatency - read));
 
-    // launch steps around the straddle
-    const double true_instant = switch_zero.instant();
-    for (long c = commit; c < std::min(end, straddle + 600); ++c) {
-      if (!launch(b.at(c)) || c == straddle) continue;
-      const uint32_t expected = steps_for(c, c < straddle ? sw.from : sw.to);
-      checks.expect("launch steps INC1 before the straddle and INC2 after", b.at(c).increment == expected,
-                    format("%s clock %ld (straddle %ld): %08x, expected %08x", name.c_str(), c, straddle,
-                           b.at(c).increment, expected));
-    }
-    const double exact_rest = std::clamp((double(straddle) + 2 - true_instant) / 2, 0.0, 1.0);
-    const long double straddle_error =
-        (long double)rise - (long double)delta * exact_rest;
+    Seen record;
+    record.straddle = straddle;
+    record.instant = predicted;
+    record.switch_core = straddle - 1 - (kPortDelay - 1);
+    record.to = sw.to;
+
+    // launch steps before the straddle, and the straddle against the true t_s
+    for (long c = read + 1; c < straddle; ++c)
+      if (launch(b.at(c)))
+        checks.expect("launch steps INC1 before the straddle", b.at(c).increment == increment(sw.from, frequency(steps[c])),
+                      format("%s clock %ld: %08x", name.c_str(), c, b.at(c).increment));
+    const double true_a = std::clamp((switch_zero.instant() - double(straddle)) / 2, 0.0, 1.0);
+    const int64_t delta = delta_at(straddle, sw.from, sw.to);
+    const long double straddle_error = (long double)below - (long double)delta * true_a;
+    const long double straddle_allowed =
+        std::llabs(delta) / 2048.0L + 4 + std::llabs(delta - chosen_delta) + std::llabs(delta) * bound / 2;
     tally.worst_straddle = std::max(tally.worst_straddle, degrees(straddle_error));
-    checks.expect("straddling step within the stated phase bound",
-                  kPhaseBound >= 0 && degrees(straddle_error) <= kPhaseBound,
-                  kPhaseBound < 0 ? std::string("the timing engine section states no bound")
-                                  : format("%s: %.4f degrees", name.c_str(), degrees(straddle_error)));
+    checks.expect("straddling step within the stated bounds about the true t_s" + rate,
+                  std::fabs(straddle_error) <= straddle_allowed,
+                  format("%s: %.1Lf LSB (%.4f deg), allowed %.1Lf", name.c_str(), straddle_error,
+                         degrees(straddle_error), straddle_allowed));
 
-    // carrier advance of every launch: INC1 T_x/2, the ramp, INC2 T_x/2
-    long first_ramp = -1;
-    for (long c = commit; c < std::min(end - 1, straddle + 600); ++c) {
+    // carrier advance of every launch up to the straddle: ADV, then the ramp
+    long double sum = 0;
+    for (long c = read + 1; c < straddle; ++c) {
       if (launch(b.at(c))) continue;
       const long next_launch = c + 1;
-      if (first_ramp < 0 && double(next_launch) + carrier > predicted) first_ramp = next_launch;
-      long double worst = 1e30L, worst_true = 1e30L, tolerance = 0;
-      bool in_ramp = false, exact_ok = false;
-      for (long candidate : {force[c], force[c + 1]}) {
-        const Word& w = b.words[candidate];
-        const uint32_t before = advance(sw.from, w.frequency, w.external_delay);
-        const uint32_t after = advance(sw.to, w.frequency, w.external_delay);
-        const double reach = double(next_launch) + carrier;
-        if (reach <= predicted - 1.0 / 1024) {
-          exact_ok |= b.at(c).increment == before;
-        } else if (next_launch > straddle) {
-          exact_ok |= b.at(c).increment == after;
-        } else {
-          in_ramp = true;
-          const int64_t step = int64_t(increment(sw.to, w.frequency)) - int64_t(increment(sw.from, w.frequency));
-          const long double expected = (long double)step * std::max(0.0, (reach - predicted) / 2);
-          const long double expected_true = (long double)step * std::max(0.0, (reach - true_instant) / 2);
-          const long double seen_rise = phase_difference(b.at(c).increment, before);
-          // change of the step over the ramp, and the product taken with the committed word's step
-          long double drift = 0;
-          const int64_t committed_step = int64_t(increment(sw.to, flagged.frequency)) -
-                                         int64_t(increment(sw.from, flagged.frequency));
-          drift += std::llabs(committed_step - step);
-          for (long l = first_ramp; l <= next_launch; l += 2)
-            drift += std::llabs(delta_for(l) - step);
-          tolerance = std::llabs(step) / 2048.0L + 4 + drift;
-          worst = std::min(worst, std::fabs(seen_rise - expected));
-          worst_true = std::min(worst_true, std::fabs(seen_rise - expected_true));
-        }
-      }
-      if (!in_ramp) {
-        checks.expect("advance INC1 T_x/2 before the ramp and INC2 T_x/2 after the straddle", exact_ok,
+      const double reach = double(next_launch) + carrier;
+      if (reach < predicted - 1.0 / 1024) {
+        bool ok = false;
+        for (long k : {advances[c], advances[c + 1]}) ok |= b.at(c).increment == advance(sw.from, frequency(k), delay(k));
+        checks.expect("advance ADV exact before the ramp", ok,
                       format("%s clock %ld (straddle %ld): %08x", name.c_str(), c, straddle, b.at(c).increment));
         continue;
       }
+      if (record.first_ramp < 0) record.first_ramp = next_launch;
+      long double worst = 1e30L, allowed = 0;
+      for (long at : {c, c + 1}) {
+        const long k = advances[at];
+        const int64_t step = delta_at(at, sw.from, sw.to);
+        const long double expected = (long double)step * std::max(0.0, (reach - predicted) / 2);
+        const long double rise = phase_difference(b.at(c).increment, advance(sw.from, frequency(k), delay(k)));
+        const long double miss = wrap(rise - expected);
+        const long double tolerance = std::llabs(step) / 2048.0L + 4 + sum +
+                                      std::llabs(step - chosen_delta) * std::max(0.0, (reach - predicted) / 2);
+        if (std::fabs(miss) - tolerance < worst - allowed) {
+          worst = std::fabs(miss);
+          allowed = tolerance;
+        }
+      }
+      sum += std::llabs(delta_at(c, sw.from, sw.to) - chosen_delta);
       tally.worst_ramp = std::max(tally.worst_ramp, degrees(worst));
-      tally.worst_ramp_true = std::max(tally.worst_ramp_true, degrees(worst_true));
-      checks.expect("ramp of the advance linear from the first-step fraction", worst <= tolerance,
-                    format("%s clock %ld: %.1Lf LSB from the ramp, allowed %.1Lf", name.c_str(), c, worst, tolerance));
-      checks.expect("ramp within the stated phase bound", kPhaseBound >= 0 && degrees(worst_true) <= kPhaseBound,
-                    kPhaseBound < 0 ? std::string("the timing engine section states no bound")
-                                    : format("%s clock %ld: %.4f degrees", name.c_str(), c, degrees(worst_true)));
+      checks.expect("ramp of the advance within the stated bound about t_s", worst <= allowed,
+                    format("%s clock %ld: %.1Lf LSB from the ramp, allowed %.1Lf", name.c_str(), c, worst, allowed));
     }
 
     // the bank flips once, in the clock before the first ramp launch
     std::vector<long> flips;
-    for (long c = commit; c < std::min(end, straddle + 600); ++c)
+    for (long c = read; c < std::min(end, straddle + 600); ++c)
       if (b.at(c).bank != b.at(c - 1).bank) flips.push_back(c);
-    const bool edge_case = first_ramp >= 0 && std::fabs(double(first_ramp) + carrier - predicted) < 1.0 / 1024;
+    const bool edge = record.first_ramp >= 0 && std::fabs(double(record.first_ramp) + carrier - predicted) < 1.0 / 1024;
     checks.expect("bank flips in the clock before the first ramp launch",
-                  flips.size() == 1 && (flips[0] == first_ramp - 1 || (edge_case && flips[0] == first_ramp + 1)),
+                  flips.size() == 1 && (flips[0] == record.first_ramp - 1 || (edge && flips[0] == record.first_ramp + 1)),
                   format("%s: flips at %s, first ramp launch %ld", name.c_str(),
-                         flips.empty() ? "none" : std::to_string(flips[0]).c_str(), first_ramp));
+                         flips.empty() ? "none" : std::to_string(flips[0]).c_str(), record.first_ramp));
 
-    windows.push_back(Window{first_ramp - 2, straddle + 2, switch_zero.label, sw.from, sw.to});
-    std::printf("  switch %zu: h %d to %d, X %.2f at commit (T_x + M %.2f), turn +%ld, t_s error %+.5f clocks\n", s,
-                sw.from, sw.to, x, threshold, long(seen) - long(counted), error);
+    seen_switches.push_back(record);
+    windows.push_back(Window{record.first_ramp >= 0 ? record.first_ramp - 2 : straddle - 2, straddle + 1,
+                             switch_zero.label});
+    std::printf("  switch %zu: h %d to %d, X %.2f at the results clock (T_x + M %.2f), turn +%ld, t_s error %+.5f "
+                "clocks\n",
+                s, sw.from, sw.to, x, threshold, long(seen) - long(counted), error);
   }
 
   // Restart and out_zero over the whole locked run, bank flips one per switch
@@ -747,45 +789,40 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
                   format("%s clock %ld label %ld: restart %d", segment.name, f.clock, f.label % 512,
                          b.at(f.clock).restart));
   }
-  for (long c = 0; c < end; ++c) {
+  const long settled = fires.size() > 64 ? fires[64].clock : end;
+  for (long c = settled; c < end; ++c) {
     const Record& r = b.at(c);
-    if (!r.strobe || label_at[c] < 0 || c < fires[64].clock) continue;
-    const long newest = label_at[c];
-    const long base = newest - 34 + ((long(r.base) - (newest - 34)) % 512 + 512 + 256) % 512 - 256;
+    if (!r.strobe) continue;
+    const long reference = label_at[c] - 34;
+    const long base = reference + ((long(r.base) - reference) % 512 + 512 + 256) % 512 - 256;
     bool expected = false;
     for (const Window& w : windows) expected |= base + 3 >= w.start_label - 64 && base - 2 <= w.start_label - 1;
     checks.expect("out_zero on exactly the strobes whose window meets S0 - 64 to S0 - 1", r.zero == expected,
                   format("%s clock %ld base %ld: out_zero %d", segment.name, c, base % 512, r.zero));
   }
 
-  // Between switches the field carries the harmonic in force
-  for (long c = 0; c < end - 1; ++c) {
-    const long k = force[c];
-    if (k < 0) continue;
+  // Outside the ramps the field carries the harmonic in force
+  const long first_read = b.words.empty() ? end : b.words[0].read;
+  for (long c = first_read; c < end - 1; ++c) {
     checks.expect("bundle copies equal", b.at(c).equal, format("clock %ld", c));
-    int h = b.words[k].harmonic;
     bool inside = false;
-    for (const Window& w : windows) {
-      if (c >= w.first && c <= w.last) inside = true;
-      if (c > w.last) h = w.to;
-    }
+    for (const Window& w : windows) inside |= c >= w.first && c <= w.last;
     if (inside) continue;
-    const Word& w = b.words[k];
-    const Word& v = b.words[force[c + 1]];
-    const bool ok = launch(b.at(c)) ? b.at(c).increment == increment(h, w.frequency)
-                                    : (b.at(c).increment == advance(h, w.frequency, w.external_delay) ||
-                                       b.at(c).increment == advance(h, v.frequency, v.external_delay));
-    checks.expect("carrier of the harmonic in force between switches", ok,
-                  format("%s clock %ld h %d: %08x", segment.name, c, h, b.at(c).increment));
+    const bool step = launch(b.at(c));
+    checks.expect(step ? "launch steps of the harmonic in force outside the ramps, INC2 after a switch"
+                       : "advances of the harmonic in force outside the ramps, ADV2 after a switch",
+                  matches(b.at(c).increment, expected_words(c, step)),
+                  format("%s clock %ld: %08x", segment.name, c, b.at(c).increment));
   }
 }
 
 void switch_instants(std::mt19937_64& random, bool fast_only) {
   const Segment segments[] = {
-      {"150kHz", 150e3, 200e3, 8, true},  {"165kHz", 165e3, 200e3, 8, true},
-      {"180kHz-down", 180e3, -200e3, 8, true}, {"195kHz", 195e3, 200e3, 8, true},
-      {"201kHz", 201.5e3, 200e3, 6, true}, {"148kHz", 148.3e3, 200e3, 6, true},
-      {"fast-160kHz", 160e3, 2e6, 8, false}, {"fast-185kHz", 185e3, 2e6, 8, false},
+      {"150kHz", 150e3, 200e3, 8, true, -1},           {"165kHz", 165e3, 200e3, 8, true, 0},
+      {"180kHz-down", 180e3, -200e3, 8, true, -1},     {"195kHz", 195e3, 200e3, 8, true, 0xFFFF},
+      {"201kHz", 201.5e3, 200e3, 6, true, 0xE000},     {"148kHz", 148.3e3, 200e3, 6, true, 0xFFFF},
+      {"199kHz-down", 199.5e3, -200e3, 8, true, 0xF000},
+      {"fast-160kHz", 160e3, 2e6, 8, false, 0xFFFF},   {"fast-185kHz", 185e3, 2e6, 8, false, -1},
   };
   Tally real, fast;
   for (const Segment& segment : segments) {
@@ -795,10 +832,9 @@ void switch_instants(std::mt19937_64& random, bool fast_only) {
   for (auto* t : {&real, &fast}) {
     if (t->switches == 0) continue;
     std::printf("switch instants at %s: %ld switches, %ld on the following turn, %ld with X within 3 clocks of "
-                "T_x + M, worst t_s error %.5f clocks, straddle %.4f deg, ramp %.4f deg (%.4f deg against the true "
-                "t_s)\n",
+                "T_x + M, worst t_s error %.5f clocks, straddle %.4f deg from the true t_s, ramp %.4f deg\n",
                 t == &real ? "200 kHz/s" : "2 MHz/s", t->switches, t->following, t->near_threshold,
-                t->worst_prediction, t->worst_straddle, t->worst_ramp, t->worst_ramp_true);
+                t->worst_prediction, t->worst_straddle, t->worst_ramp);
   }
 }
 
@@ -806,8 +842,9 @@ void switch_instants(std::mt19937_64& random, bool fast_only) {
 
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
+  std::setvbuf(stdout, nullptr, _IOLBF, 0);
   std::string group = argc > 1 ? argv[1] : "all";
-  long words = 2000;
+  long words = 6000;
   std::mt19937_64 random(0x5EED0001);
 
   if (group == "all" || group == "words") word_arithmetic(random, words);

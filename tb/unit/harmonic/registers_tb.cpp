@@ -360,8 +360,11 @@ void refused_write(Sim& sim, const char* check, uint16_t address, uint32_t data,
   checks.expect("refused bit set by a refused write", (after.status & kRefusedBit) != 0,
                 format("write %04x to %04x, status %08x", data, address, after.status));
   checks.expect("a refused write changes nothing", before == after,
-                format("write %04x to %04x: HARMONIC %u to %u, NEXT %u to %u, status %08x to %08x", data, address,
-                       before.harmonic, after.harmonic, before.next, after.next, before.status, after.status));
+                format("write %04x to %04x: HARMONIC %u to %u, NEXT %u to %u, status %08x to %08x, engine h %d to %d, "
+                       "h2 %d to %d, armed %d to %d, bank %d to %d",
+                       data, address, before.harmonic, after.harmonic, before.next, after.next, before.status,
+                       after.status, before.port_harmonic, after.port_harmonic, before.port_next, after.port_next,
+                       before.port_armed, after.port_armed, before.port_bank, after.port_bank));
 }
 
 void accepted_write(Sim& sim, const char* check, uint16_t address, uint32_t data) {
@@ -427,6 +430,12 @@ void write_rules(Sim& sim) {
                   format("channel %d bank %d: %08x %08x", c, bank, sim.bank_phase(0, c), sim.bank_phase(1, c)));
   }
 
+  // only bits 6 to 0 count
+  accepted_write(sim, "HARMONIC_NEXT takes bits 6 to 0", kHarmonicNext, 0xFFFFFF80u | 45);
+  checks.expect("HARMONIC_NEXT takes bits 6 to 0", sim.read(kHarmonicNext).data == 45 && (status(sim) & kArmed),
+                format("HARMONIC_NEXT %u", sim.read(kHarmonicNext).data));
+  accepted_write(sim, "cancel accepted before a commit", kHarmonicControl, 1);
+
   // arm at both ends of the range
   for (uint32_t value : {30u, 77u}) {
     accepted_write(sim, "HARMONIC_NEXT accepted in 30 to 77 with nothing armed", kHarmonicNext, value);
@@ -478,12 +487,10 @@ void switch_through_registers(Sim& sim, int to, double carrier) {
   accepted_write(sim, "HARMONIC_NEXT accepted in 30 to 77 with nothing armed", kHarmonicNext, to);
   if (was_done) checks.expect("done cleared by an arm", (status(sim) & kDone) == 0, format("status %08x", status(sim)));
 
-  long read_to_commit = 61;
-  for (const Word& w : sim.words)
-    if (w.accepted >= 0) read_to_commit = w.accepted + 1 - w.read;
+  const long read_to_commit = 65;  // results of the flagged word in force
   wait_zero_fire(sim);
   const double instant = double(sim.dsp_clock - 1) + sim.turn - 63;
-  const long commit = std::lround(instant - carrier - 32 - 5);
+  const long commit = std::lround(instant - carrier - 32 + 5);
   flag_word_at(sim, std::max(sim.dsp_clock + 2, commit - kLatency - read_to_commit));
   const size_t flagged = sim.words.size();
   sim.run_until([&] { return sim.words.size() > flagged && sim.words[flagged].accepted >= 0; }, 600);
@@ -558,6 +565,8 @@ void harmonic_fault(Sim& sim) {
   std::printf("harmonic fault: a flag with nothing armed\n");
   sim.trip = false;
   sim.run_dsp(20);
+  const uint32_t quiet = status(sim);
+  const int before = int(sim.read(kHarmonic).data);
   wait_zero_fire(sim);
   flag_word_at(sim, long(std::ceil(sim.word_end + 6)));
   size_t flagged = sim.words.size();
@@ -565,11 +574,11 @@ void harmonic_fault(Sim& sim) {
   sim.run_dsp(20);
   checks.expect("a flag with nothing armed raises the fault", (status(sim) & kFault) && sim.dut->harmonic_fault,
                 format("status %08x, harmonic_fault %d", status(sim), sim.dut->harmonic_fault));
-  const int before = int(sim.read(kHarmonic).data);
   sim.run_dsp(1500);
-  checks.expect("a fault changes nothing else", sim.read(kHarmonic).data == uint32_t(before) &&
-                                                    !(status(sim) & (kArmed | kCommitted | kDone)),
-                format("status %08x", status(sim)));
+  checks.expect("a fault changes nothing else",
+                sim.read(kHarmonic).data == uint32_t(before) &&
+                    (status(sim) & ~(kFault | kRefusedBit)) == (quiet & ~(kFault | kRefusedBit)),
+                format("status %08x before the flag, %08x after", quiet, status(sim)));
 
   // a refused HARMONIC write leaves the fault
   refused_write(sim, "HARMONIC refused while the drives are live", kHarmonic, 33);
@@ -609,7 +618,7 @@ void harmonic_takes_effect(Sim& sim) {
   while (next < sim.words.size() && sim.words[next].read <= executed) next++;
   bool ok = executed >= 0 && next < sim.words.size() && sim.words[next].accepted >= 0;
   if (ok) {
-    const long from = sim.words[next].accepted + 1 + kLatency;
+    const long from = sim.words[next].read + 40 + 3;  // INC in force, then the bundle register and tree
     for (long c = from; c < from + 60; ++c)
       if (sim.at(c).launch) ok = ok && sim.at(c).increment == increment(66, sim.words[next].frequency);
     for (long c = executed + kLatency; c < from - 2; ++c)
@@ -754,6 +763,7 @@ void turn_count_after_reset(Sim& sim) {
 
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
+  std::setvbuf(stdout, nullptr, _IOLBF, 0);
   Sim sim;
 
   // settings and lock; T_x = T_ext + 0x1303
