@@ -328,9 +328,36 @@ void word_arithmetic(std::mt19937_64& random, long count) {
                   format("word %zu arrives %ld, read %ld", j, w.arrival, w.read));
     checks.expect("word_accepted 60 clocks after the read", w.accepted == w.read + 60,
                   format("word %zu read %ld, accepted %ld", j, w.read, w.accepted));
-    if (j + 1 < b.words.size() && b.words[j + 1].read >= 0)
-      checks.expect("results in force before the next word is read", w.read + kSwitchAt <= b.words[j + 1].read,
-                    format("word %zu read %ld, next read %ld", j, w.read, b.words[j + 1].read));
+  }
+
+  // Results in force before the next read, seen at the ports: the first launch
+  // clock with the word's INC and the first other clock with its ADV, less the
+  // three clocks to the ports. Each shows in every other clock, so a value in
+  // force in core clock k appears by port clock k + 4.
+  long slowest = 0;
+  for (size_t j = 1; j + 1 < b.words.size(); ++j) {
+    const Word& w = b.words[j];
+    const Word& previous = b.words[j - 1];
+    if (w.read < 0) {
+      checks.expect("results in force before the next word is read", false, format("word %zu never read", j));
+      continue;
+    }
+    const uint32_t step = increment(w.harmonic, w.frequency);
+    const uint32_t carrier = advance(w.harmonic, w.frequency, w.external_delay);
+    if (step == increment(previous.harmonic, previous.frequency) ||
+        carrier == advance(previous.harmonic, previous.frequency, previous.external_delay))
+      continue;
+    long seen_step = -1, seen_advance = -1;
+    for (long c = w.read; c < long(b.history.size()) && (seen_step < 0 || seen_advance < 0); ++c) {
+      if (launch(b.at(c)) && seen_step < 0 && b.at(c).increment == step) seen_step = c;
+      if (!launch(b.at(c)) && seen_advance < 0 && b.at(c).increment == carrier) seen_advance = c;
+    }
+    const long effect = std::max(seen_step, seen_advance) - kPortDelay - 1;
+    slowest = std::max(slowest, effect - w.read);
+    checks.expect("results in force before the next word is read",
+                  seen_step >= 0 && seen_advance >= 0 && effect <= b.words[j + 1].read,
+                  format("word %zu read %ld: INC at port %ld, ADV at port %ld, next read %ld", j, w.read, seen_step,
+                         seen_advance, b.words[j + 1].read));
   }
 
   // The shared field against the exact formulas, on the schedule of the
@@ -376,9 +403,9 @@ void word_arithmetic(std::mt19937_64& random, long count) {
   }
   long spacing_79 = 0;
   for (size_t j = 1; j < b.words.size(); ++j) spacing_79 += b.words[j].arrival - b.words[j - 1].arrival == 79;
-  std::printf("word arithmetic: %zu words, %ld spaced 79 clocks, INC %.3Lf LSB from the ideal and %ld below the "
-              "first release at most\n",
-              b.words.size(), spacing_79, worst_ideal, worst_first);
+  std::printf("word arithmetic: %zu words, %ld spaced 79 clocks, results in force %ld clocks after the read at most, "
+              "INC %.3Lf LSB from the ideal and %ld below the first release at most\n",
+              b.words.size(), spacing_79, slowest, worst_ideal, worst_first);
 }
 
 // -------------------------------------------------------------- group 2
@@ -642,16 +669,27 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
     const long read = flagged.read;
     const long results = read + kSwitchAt + kLatency;  // port clock that matches the core's results clock
 
-    // the straddling launch is the first whose step leaves INC1
-    long straddle = -1;
+    // The switch turn is the first whose sample 0 lies after the first launch
+    // whose step leaves INC1. Its straddling launch is placed from the true t_s,
+    // either of two when t_s lies within the bound of a launch clock.
+    long departure = -1;
     for (long c = read + 1; c < std::min(end, read + 2000); ++c)
       if (launch(b.at(c)) && b.at(c).increment != increment(sw.from, frequency(steps[c]))) {
-        straddle = c;
+        departure = c;
         break;
       }
-    if (straddle < 0) {
+    size_t seen = 0;
+    while (seen < zero_fires.size() && zero_fires[seen].instant() < double(departure) - 1) seen++;
+    if (departure < 0 || seen >= zero_fires.size()) {
       checks.expect("switch instant predicted within the stated bound" + rate, false, name + ": no straddling launch");
       continue;
+    }
+    const Fire& switch_zero = zero_fires[seen];
+    long straddle = -1;
+    for (long c = long(std::floor(switch_zero.instant() - bound)) - 2; c <= switch_zero.instant() + bound; ++c) {
+      if (c < 0 || c >= end || !launch(b.at(c)) || double(c) + 2 <= switch_zero.instant() - bound) continue;
+      straddle = c;
+      if (b.at(c).increment != increment(sw.from, frequency(steps[c]))) break;
     }
 
     // the turn that X counts down to at the results clock, and the one after
@@ -666,23 +704,13 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
     // next fire labelled 0
     const uint32_t second_step = increment(sw.to, frequency(seconds[straddle]));
     const int64_t below = int64_t(second_step) - int64_t(b.at(straddle).increment);
-    double predicted = 0;
-    size_t seen = 0;
-    int64_t chosen_delta = delta_at(straddle, sw.from, sw.to);
-    for (int pass = 0; pass < 2; ++pass) {
-      const double a = double(below) / double(chosen_delta);
-      predicted = double(straddle) + 2 * a;
-      for (size_t i = 0; i < zero_fires.size(); ++i)
-        if (std::fabs(zero_fires[i].instant() - predicted) < std::fabs(zero_fires[seen].instant() - predicted))
-          seen = i;
-      const long choice = seen == counted + 1 ? read + kSwitchAt : zero_fires[counted + 1].clock - kLatency + 1;
-      chosen_delta = delta_at(std::min(end - 1, choice + kPortDelay), sw.from, sw.to);
-    }
+    const long choice = seen == counted + 1 ? read + kSwitchAt : zero_fires[counted + 1].clock - kLatency + 1;
+    const int64_t chosen_delta = delta_at(std::min(end - 1, choice + kPortDelay), sw.from, sw.to);
     const double a = double(below) / double(chosen_delta);
+    const double predicted = double(straddle) + 2 * a;
     checks.expect("straddling step between INC1 and INC2", a >= 0 && a < 1,
                   format("%s: a = %.6f", name.c_str(), a));
 
-    const Fire& switch_zero = zero_fires[seen];
     const double error = predicted - switch_zero.instant();
     tally.worst_prediction = std::max(tally.worst_prediction, std::fabs(error));
     checks.expect("switch instant predicted within the stated bound" + rate, std::fabs(error) <= bound,

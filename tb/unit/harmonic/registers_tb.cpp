@@ -240,8 +240,14 @@ class Sim {
     r.switch_turn = dut->switch_turn;
     history.push_back(r);
 
-    checks.expect("no word taken on a harmonic decode or execute clock", !(r.read && r.hold),
-                  format("dsp clock %ld", dsp_clock));
+    // hold on the decoding and executing clock of every write that the strobes show
+    if (r.write_harmonic || r.write_next || r.cancel) {
+      const Record& decode = history[history.size() - 2];
+      checks.expect("hold on the decode and execute clocks of each harmonic write, no word taken on them",
+                    r.hold && decode.hold && !r.read && !decode.read, format("dsp clock %ld", dsp_clock));
+    }
+    checks.expect("hold on the decode and execute clocks of each harmonic write, no word taken on them",
+                  !(r.read && r.hold), format("dsp clock %ld", dsp_clock));
     if (r.read && r.valid) {
       words[fifo.front()].read = dsp_clock;
       fifo.pop_front();
@@ -399,29 +405,31 @@ void write_rules(Sim& sim) {
 
   // HARMONIC while tripped, then while live
   accepted_write(sim, "HARMONIC accepted while tripped and nothing armed", kHarmonic, 40);
-  checks.expect("HARMONIC reads back", sim.read(kHarmonic).data == 40, "");
+  checks.expect("HARMONIC accepted while tripped and nothing armed", sim.read(kHarmonic).data == 40,
+                format("HARMONIC %u", sim.read(kHarmonic).data));
   sim.trip = false;
   sim.run_dsp(20);
   refused_write(sim, "HARMONIC refused while the drives are live", kHarmonic, 50);
-  accepted_write(sim, "HARMONIC_CONTROL accepted with nothing armed", kHarmonicControl, 1);
+  accepted_write(sim, "cancel with nothing armed accepted", kHarmonicControl, 1);
   checks.expect("an accepted write clears the refused bit", (status(sim) & kRefusedBit) == 0,
                 format("status %08x", status(sim)));
 
   // HARMONIC_NEXT range
   for (uint32_t value : {29u, 78u, 0u, 127u, 1u, 100u}) {
     refused_write(sim, "HARMONIC_NEXT refused outside 30 to 77", kHarmonicNext, value);
-    checks.expect("nothing armed by a refused HARMONIC_NEXT", (status(sim) & kArmed) == 0, format("value %u", value));
+    checks.expect("HARMONIC_NEXT refused outside 30 to 77", (status(sim) & kArmed) == 0,
+                  format("armed by %u", value));
   }
   sim.write(kHarmonicControl, 0);
 
   // LOOP_PHASE and LOOP_PHASE_NEXT with nothing armed
   for (int c = 0; c < kChannels; ++c) {
-    accepted_write(sim, "LOOP_PHASE accepted with nothing armed", loop_phase(c), 0x11110000u + c);
-    accepted_write(sim, "LOOP_PHASE_NEXT accepted with nothing armed", loop_phase_next(c), 0x22220000u + c);
+    accepted_write(sim, "loop phase writes accepted with nothing armed", loop_phase(c), 0x11110000u + c);
+    accepted_write(sim, "loop phase writes accepted with nothing armed", loop_phase_next(c), 0x22220000u + c);
   }
   sim.run_dsp(10);
   for (int c = 0; c < kChannels; ++c) {
-    checks.expect("loop phases read back", sim.read(loop_phase(c)).data == 0x11110000u + c &&
+    checks.expect("loop phase writes accepted with nothing armed", sim.read(loop_phase(c)).data == 0x11110000u + c &&
                                                sim.read(loop_phase_next(c)).data == 0x22220000u + c,
                   format("channel %d", c));
     const int bank = sim.dut->bank;
@@ -434,15 +442,15 @@ void write_rules(Sim& sim) {
   accepted_write(sim, "HARMONIC_NEXT takes bits 6 to 0", kHarmonicNext, 0xFFFFFF80u | 45);
   checks.expect("HARMONIC_NEXT takes bits 6 to 0", sim.read(kHarmonicNext).data == 45 && (status(sim) & kArmed),
                 format("HARMONIC_NEXT %u", sim.read(kHarmonicNext).data));
-  accepted_write(sim, "cancel accepted before a commit", kHarmonicControl, 1);
+  accepted_write(sim, "cancel accepted before a commit and disarms", kHarmonicControl, 1);
 
   // arm at both ends of the range
   for (uint32_t value : {30u, 77u}) {
-    accepted_write(sim, "HARMONIC_NEXT accepted in 30 to 77 with nothing armed", kHarmonicNext, value);
+    accepted_write(sim, "HARMONIC_NEXT accepted in 30 to 77 with nothing armed, arms", kHarmonicNext, value);
     const uint32_t s = status(sim);
-    checks.expect("armed bit set by an accepted HARMONIC_NEXT", (s & kArmed) && !(s & kCommitted),
+    checks.expect("HARMONIC_NEXT accepted in 30 to 77 with nothing armed, arms",
+                  (s & kArmed) && !(s & kCommitted) && sim.read(kHarmonicNext).data == value,
                   format("status %08x", s));
-    checks.expect("HARMONIC_NEXT reads back", sim.read(kHarmonicNext).data == value, "");
 
     // everything but a cancel is refused while armed
     sim.trip = true;
@@ -453,21 +461,22 @@ void write_rules(Sim& sim) {
     refused_write(sim, "LOOP_PHASE_NEXT refused while armed", loop_phase_next(5), 0x44444444);
 
     // a control write without bit 0 changes nothing, a cancel disarms
-    accepted_write(sim, "HARMONIC_CONTROL without bit 0 accepted", kHarmonicControl, 0xFFFFFFFE);
-    checks.expect("HARMONIC_CONTROL without bit 0 leaves the arm", (status(sim) & kArmed) != 0, "");
-    accepted_write(sim, "cancel accepted before a commit", kHarmonicControl, 1);
-    checks.expect("cancel disarms", (status(sim) & (kArmed | kCommitted)) == 0, format("status %08x", status(sim)));
+    accepted_write(sim, "HARMONIC_CONTROL without bit 0 accepted and changes nothing", kHarmonicControl, 0xFFFFFFFE);
+    checks.expect("HARMONIC_CONTROL without bit 0 accepted and changes nothing", (status(sim) & kArmed) != 0, "");
+    accepted_write(sim, "cancel accepted before a commit and disarms", kHarmonicControl, 1);
+    checks.expect("cancel accepted before a commit and disarms", (status(sim) & (kArmed | kCommitted)) == 0,
+                  format("status %08x", status(sim)));
     sim.trip = false;
     sim.run_dsp(20);
   }
 
   // read-only and write-only registers
-  checks.expect("HARMONIC_CONTROL read answers bad-address", sim.read(kHarmonicControl).status == kBadAddress, "");
+  const char* bad = "HARMONIC_CONTROL read, HARMONIC_STATUS and TURN_COUNT writes answer bad-address, change nothing";
+  checks.expect(bad, sim.read(kHarmonicControl).status == kBadAddress, "HARMONIC_CONTROL read");
   const Snapshot before = snapshot(sim);
-  checks.expect("HARMONIC_STATUS write answers bad-address", sim.write(kHarmonicStatus, 0xFFFFFFFF).status == kBadAddress,
-                "");
-  checks.expect("TURN_COUNT write answers bad-address", sim.write(kTurnCount, 0x1234).status == kBadAddress, "");
-  checks.expect("a bad-address write changes nothing", snapshot(sim) == before, "");
+  checks.expect(bad, sim.write(kHarmonicStatus, 0xFFFFFFFF).status == kBadAddress, "HARMONIC_STATUS write");
+  checks.expect(bad, sim.write(kTurnCount, 0x1234).status == kBadAddress, "TURN_COUNT write");
+  checks.expect(bad, snapshot(sim) == before, "registers changed");
   sim.trip = true;
   sim.run_dsp(20);
 }
@@ -479,12 +488,12 @@ void switch_through_registers(Sim& sim, int to, double carrier) {
   const int from = int(sim.read(kHarmonic).data);
   std::printf("switch through the registers: h %d to %d\n", from, to);
   for (int c = 0; c < kChannels; ++c) {
-    accepted_write(sim, "LOOP_PHASE accepted with nothing armed", loop_phase(c), 0x01000000u * uint32_t(from) + c);
-    accepted_write(sim, "LOOP_PHASE_NEXT accepted with nothing armed", loop_phase_next(c),
+    accepted_write(sim, "loop phase writes accepted with nothing armed", loop_phase(c), 0x01000000u * uint32_t(from) + c);
+    accepted_write(sim, "loop phase writes accepted with nothing armed", loop_phase_next(c),
                    0x01000000u * uint32_t(to) + c);
   }
   const bool was_done = (status(sim) & kDone) != 0;
-  accepted_write(sim, "HARMONIC_NEXT accepted in 30 to 77 with nothing armed", kHarmonicNext, to);
+  accepted_write(sim, "HARMONIC_NEXT accepted in 30 to 77 with nothing armed, arms", kHarmonicNext, to);
   if (was_done) checks.expect("done cleared by an arm", (status(sim) & kDone) == 0, format("status %08x", status(sim)));
 
   const long read_to_commit = 65;  // results of the flagged word in force
@@ -502,13 +511,13 @@ void switch_through_registers(Sim& sim, int to, double carrier) {
                 format("status %08x", committed));
   refused_write(sim, "cancel refused after the commit", kHarmonicControl, 1, true);
   refused_write(sim, "HARMONIC_NEXT refused while armed", kHarmonicNext, 40, true);
-  checks.expect("still committed after the refused writes", (status(sim) & kCommitted) != 0,
-                "the switch came before the refused writes were checked");
+  checks.expect("cancel refused after the commit", (status(sim) & kCommitted) != 0,
+                "not committed after the refused writes");
 
   // done, with h, the bank and the turn count of the switch
   const long waited = sim.dsp_clock;
   const bool done = sim.run_until([&] { return sim.last().done && !sim.last().armed; }, 3000);
-  checks.expect("switch completes", done, "");
+  checks.expect("switch completes", done, format("status %08x", status(sim)));
   sim.run_dsp(600);
   long flip = -1;
   for (long c = waited - 600; c < sim.dsp_clock; ++c)
@@ -585,7 +594,7 @@ void harmonic_fault(Sim& sim) {
   checks.expect("fault stays until an accepted HARMONIC write", (status(sim) & kFault) != 0, "");
 
   // an arm after the flag waits for the next flag period and then switches
-  accepted_write(sim, "HARMONIC_NEXT accepted in 30 to 77 with nothing armed", kHarmonicNext, 60);
+  accepted_write(sim, "HARMONIC_NEXT accepted in 30 to 77 with nothing armed, arms", kHarmonicNext, 60);
   sim.run_dsp(1500);
   checks.expect("an arm after the flagged word waits for the next flag", (status(sim) & kArmed) &&
                                                                             !(status(sim) & kCommitted),
@@ -694,7 +703,7 @@ void reset_clears(Sim& sim) {
     sim.write(loop_phase(c), 0x55550000u + c);
     sim.write(loop_phase_next(c), 0x66660000u + c);
   }
-  accepted_write(sim, "HARMONIC_NEXT accepted in 30 to 77 with nothing armed", kHarmonicNext, 52);
+  accepted_write(sim, "HARMONIC_NEXT accepted in 30 to 77 with nothing armed, arms", kHarmonicNext, 52);
 
   // the flag rises before the reset and stays up through it
   sim.flag = true;
@@ -755,7 +764,7 @@ void turn_count_after_reset(Sim& sim) {
   const long fire = sim.dsp_clock - 1;
   const uint32_t value = sim.read(kTurnCount).data;
   const long fires = count_zero_fires(sim, sim.reset_release, fire);
-  checks.expect("TURN_COUNT counts the label-0 samples since the dsp reset", std::labs(long(value) - fires) <= 1,
+  checks.expect("TURN_COUNT counts the label-0 samples since the dsp reset", long(value) == fires,
                 format("TURN_COUNT %u, %ld label-0 fires in the bundle, relabel included", value, fires));
 }
 
