@@ -385,6 +385,120 @@ Flagged word lost to a CRC error                    the next flagged word is the
                                                     turn holds while it lies inside the lead window
 ==================================================  =================================================
 
+Verification
+------------
+
+``tb/unit/harmonic/run`` tests the change from this section and the timing
+engine section alone, with expectations computed from their formulas in
+exact integer or floating-point arithmetic and not from the C++ model. It
+builds two Verilator benches: ``timing_engine`` on its own, driven at its
+ports with the top level's ``FIXED_DELAY`` and ``CARRIER_DELAY``, and
+``register_file`` with ``timing_engine`` and the two-flop trip synchronizer
+of the top level, driven through the request port with eth_tx, dsp and
+guard clocks of their own. Both run in about 10 seconds after a build of
+about 20 seconds.
+
+Link words are 100 link clocks apart, 80 dsp clocks at the nominal rates.
+The crossing shows a word two to three dsp clocks after the link edge that
+writes it, so two words can reach the engine 79 clocks apart. The word
+arithmetic runs therefore space 6000 words 79 or 80 clocks apart at random,
+0.9945 µs on average, which is faster than a link clock 150 ppm fast
+(79.988 clocks). F is drawn over the whole link range, h and the armed h
+over 30 to 77, and T_ext over the whole EXTERNAL_DELAY field, 0 to 255.996
+clocks. Harmonic writes and arms, with ``hold`` on their two clocks, and
+T_ext changes fall between words.
+
+=====================================  ==========================================================
+Check                                  Requirement
+=====================================  ==========================================================
+Word schedule                          every word read on the clock it arrives, its INC and ADV
+                                       in force before the next word is read
+Carrier words                          INC_h = h·u/2⁷ in every launch clock and ADV_h = h·w/2⁷
+                                       in every other clock, exactly, on the schedule of the
+                                       timing engine section; INC_h within one LSB below the
+                                       first release and within 1 LSB of h·f_rev·2³²/40 MHz
+Switch instant                         t_s from the straddling step (c_s + 2a) within 0.01 clocks
+                                       of c + φ − 63 of the switch turn's sample 0 at 200 kHz/s,
+                                       the bound of the timing engine section
+Switch turn                            the turn that X ≥ T_x + M selects on the results clock,
+                                       unless X lies within the bound of the rule
+Carrier across the switch              INC₁ before the straddle, ADV₁ before the ramp, the ramp
+                                       from the first-step fraction and the straddle within the
+                                       accuracy bound of the timing engine section, INC₂ and ADV₂
+                                       after it
+Bank, restart and zeroing              one ``bank`` flip, in the clock before the first ramp
+                                       launch; ``restart`` on exactly the fires S₀ to S₀ + 63;
+                                       ``out_zero`` on exactly the strobes whose window meets
+                                       S₀ − 64 to S₀ − 1, over the whole run
+Write rules                            every row of the write rules, each refusal with
+                                       error-refused, the refused bit and no other change
+Status and turn counts                 armed, committed, done, refused and fault; TURN_COUNT
+                                       against the label-0 fires in the bundle, from 0 after a
+                                       dsp reset; the turn count of each switch
+Requests that meet                     an arm or a cancel executed from 6 clocks before to 5
+                                       clocks after the read of the first flagged word
+Resets                                 a dsp reset clears an armed switch, both banks and the
+                                       bank bit, and a flag period that runs through it is
+                                       ignored
+=====================================  ==========================================================
+
+The switch runs lock the grid to tags from a machine whose revolution
+frequency ramps at 200 kHz/s, and send words of that frequency at a link
+100 ppm fast. Seven segments at the real rate start between 148.3 and
+201.5 kHz, two of them ramping down, with T_ext of 0, 224, 240 and 255.996
+clocks and two drawn at random. Each arms and switches six or eight times,
+and places the first flagged word so that X on the results clock lies 0.25,
+1 or 2.5 clocks on either side of T_x + M, or anywhere. Two more segments
+ramp at 2 MHz/s, with the bound scaled to 0.1 clocks.
+
+=================================  ===================================================
+Result                             Value
+=================================  ===================================================
+Word arithmetic                    INC and ADV exact on all 477,396 clocks, results
+                                   in force 57 clocks after the read at most
+INC against h·f_rev·2³²/40 MHz     up to 1.56 LSB below, so 43,603 of 238,666 launch
+                                   clocks miss the 1 LSB requirement
+Switches at 200 kHz/s              52, of which 18 on the following turn and 42 with
+                                   X within 3 clocks of T_x + M
+t_s error at 200 kHz/s             0.0077 clocks at most (bound 0.01)
+Ramp against t_s                   0.023° at most
+Switch turn                        10 of 52 switches one turn early, see below
+Switches at 2 MHz/s                16, t_s error 0.020 clocks at most
+Register path                      42 checks pass; of 24 meeting requests, 8 arms and
+                                   8 cancels were executed before the read
+=================================  ===================================================
+
+The switch turn misses the rule when a sample labelled 0 fires between the
+read of the first flagged word and its results clock, 65 clocks later, and X
+on the results clock lies below T_x + M. The engine then switches on the turn
+that X counts down to instead of the following one, one turn early. The
+prediction that it takes at that fire is at least 64·T_g − 63 clocks, but X
+on the results clock can be up to 65 clocks less, so the miss can happen
+whenever T_x exceeds 64·T_g − 160 clocks, that is above 184 kHz with T_ext
+near its top. The run shows it in 10 switches, 3 at 195 kHz with T_ext
+255.996 clocks, 4 at 201.5 kHz with T_ext 224 clocks and 3 at 199.5 kHz with
+T_ext 240 clocks, with X from 0.02 to 2.92 clocks below the rule. The lead
+window above assumes the rule.
+
+INC_h = h·u/2⁷ lies up to h/128 + 1 LSB below h·f_rev·2³²/40 MHz, as the
+timing engine section states, so the check of 1 LSB fails. The increment
+stays within one LSB below the first release's, which this section
+requires.
+
+Each check was seen to fail: ``run --plants`` builds 64 copies of the RTL,
+each with one fault, among them a dropped straddle, a zeroing window one
+sample wide of S₀ − 1, a restart one fire short, a bank flip one clock late,
+a ramp without its first-step fraction, a cancel accepted after the commit,
+a HARMONIC_NEXT range of 30 to 78 and a hold without its decode clock. A
+plant is caught when its check fails more often than on the clean RTL, and
+all 64 are caught. The check of 1 LSB against the ideal increment fails on
+the clean RTL and has no plant of its own.
+
+Not run here: TURN_COUNT past 2¹⁶, the guard's fault bit and RF-off, the
+link receiver and the lead window at the pins, a flagged word lost to a CRC
+error, the post-mortem fields, and the comb and return resampler acting on
+``restart`` and ``out_zero``.
+
 Differences from the architecture
 ---------------------------------
 
