@@ -461,7 +461,6 @@ struct Source {
 struct Switch {
   int from, to;
   size_t flagged_word;
-  double delta;
 };
 
 struct Fire {
@@ -566,7 +565,7 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
     source.force(arrival);
     source.flag = true;
     const size_t flagged = b.words.size();
-    switches.push_back(Switch{harmonic, next, flagged, delta});
+    switches.push_back(Switch{harmonic, next, flagged});
 
     // wait for the switch and the comb's turn after it, then drop the flag
     const bool done = run_until(
@@ -844,7 +843,7 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
   }
 }
 
-void switch_instants(std::mt19937_64& random, bool fast_only) {
+void switch_instants(std::mt19937_64& random) {
   const Segment segments[] = {
       {"150kHz", 150e3, 200e3, 8, true, -1},           {"165kHz", 165e3, 200e3, 8, true, 0},
       {"180kHz-down", 180e3, -200e3, 8, true, -1},     {"195kHz", 195e3, 200e3, 8, true, 0xFFFF},
@@ -854,7 +853,6 @@ void switch_instants(std::mt19937_64& random, bool fast_only) {
   };
   Tally real, fast;
   for (const Segment& segment : segments) {
-    if (fast_only && segment.real_rate) continue;
     switch_segment(random, segment, segment.real_rate ? real : fast);
   }
   for (auto* t : {&real, &fast}) {
@@ -876,7 +874,7 @@ int main(int argc, char** argv) {
   std::mt19937_64 random(0x5EED0001);
 
   if (group == "all" || group == "words") word_arithmetic(random, words);
-  if (group == "all" || group == "switch") switch_instants(random, false);
+  if (group == "all" || group == "switch") switch_instants(random);
 
   long passed = 0, failed = 0;
   for (const std::string& name : checks.order) {
