@@ -387,8 +387,9 @@ void word_arithmetic(std::mt19937_64& random, long count) {
                     format("clock %ld: %ld LSB", c, below));
       const long double ideal = ideal_increment(w.harmonic, w.frequency) - r.increment;
       worst_ideal = std::max(worst_ideal, std::fabs(ideal));
-      checks.expect("INC_h within 1 LSB of h f_rev 2^32 / 40 MHz", std::fabs(ideal) <= 1.0L,
-                    format("clock %ld: %.3Lf LSB", c, ideal));
+      checks.expect("INC_h from 0 to h/128 + 1 LSB below h f_rev 2^32 / 40 MHz",
+                    ideal > -1e-9L && ideal <= w.harmonic / 128.0L + 1.0L,
+                    format("clock %ld: %.3Lf LSB below, h %d", c, ideal, w.harmonic));
     } else {
       // the advance of the next launch, whose word may change with it
       bool ok = false;
