@@ -92,9 +92,9 @@ module host_crossing #(
 
   // Register ready from the state of the next clock, so that the caller's
   // issue logic starts at a flop. It equals !pending && (aligned ||
-  // rx_in_reset) on every clock. It has no reset, because the caller holds
-  // start low during tx_rst, so pending stays low and ready follows the
-  // synchronizers.
+  // rx_in_reset) on every clock outside tx_rst. It has no reset, because the
+  // caller holds start low during tx_rst, so pending stays low and ready
+  // follows the synchronizers.
   always_ff @(posedge tx_clk)
     ready <= !pending_next
              && (acknowledge_chain[1] == (request_toggle ^ accept) || rx_reset_chain[1]);
