@@ -87,9 +87,15 @@ case $mode in
     mkdir -p "$dir"
 
     # place and route the seed twice, side by side, from the same netlist
-    echo "pnr: seed $seed twice, into $dir/first and $dir/second"
+    # Each run works in a copy of the flow and constraints, so that the paths
+    # nextpnr records in routed.json (the heat map prefix) read the same.
+    echo "pnr: seed $seed twice, in $dir/first and $dir/second"
     for run in first second; do
-      PNR_DIR=$dir/$run "$0" route "$seed" > "$dir/$run.log" 2>&1 &
+      mkdir -p "$dir/$run/build/synth"
+      cp -r flow constraints "$dir/$run/"
+      ln -s "$PWD/$netlist" "$dir/$run/build/synth/otfb_top.json"
+      (cd "$dir/$run" && NETLIST=build/synth/otfb_top.json PNR_DIR=build/pnr flow/pnr.sh route "$seed") \
+        > "$dir/$run.log" 2>&1 &
     done
     wait
     tail -n 3 "$dir/first.log" "$dir/second.log"
@@ -97,8 +103,8 @@ case $mode in
     # compare the results byte by byte
     differ=0
     for file in routed.json otfb_top.config otfb_top.bit; do
-      first=$dir/first/seed$seed/$file
-      second=$dir/second/seed$seed/$file
+      first=$dir/first/build/pnr/seed$seed/$file
+      second=$dir/second/build/pnr/seed$seed/$file
       if [[ ! -f $first || ! -f $second ]]; then
         echo "pnr: $file missing from a run, so the runs cannot be compared"
         differ=$((differ + 1))

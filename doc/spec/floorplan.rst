@@ -94,6 +94,14 @@ toward its own anchors, and legalisation takes seconds. The heap placer
 honours regions in its solver but did not legalise this design in 15
 minutes (see the second place-and-route record).
 
+nextpnr runs on one thread (``--threads 1``). One seed once placed
+differently from one run to the next, from the static placer's first step
+on. At that step the placer transforms the density of its four cell groups
+on parallel threads that share one table whose set-up is not guarded, and a
+single thread removes that hazard. It cost no placement time here. ``make repeat`` places and routes one seed twice from the same
+netlist and requires identical routed netlists, configurations and
+bitstreams.
+
 ``tb/unit/floorplan/run`` places a two-unit case with the static placer,
 both units constrained to opposite corners, and requires every constrained
 cell inside its region. It then makes the same regions without constraining

@@ -296,7 +296,9 @@ the synthesized netlist for the names of every net. You run it as::
 
 It prints each crossing with its number of paths, its worst routed delay and
 its bound, then every failure, and ends with a line
-``crossing_report: N problems, pass`` or ``fail``.
+``crossing_report: N problems, pass`` or ``fail``. ``make pnr`` runs it on
+every seed that meets timing, writes its output to
+``build/pnr/seedN/crossings.txt`` and fails on any problem it reports.
 
 The list was run against a routed build of the image in which the eight
 channel units were replaced by a register stand-in, with every crossing

@@ -85,7 +85,11 @@ full` from a clean clone (`runs/2026-12-22-release-run.md`): the CI test
 set, both protocol models, `make pnr` on four seeds, `make sweep` (37
 scenarios, 113,271 checks, none failed), `make coverage`, `make netlist` and
 `make fourstate`, with `scripts/crossing_report.py` run on the routed seeds
-that met timing. The commits after 6820e9a add records and documents only.
+that met timing. The commits after 6820e9a add records and documents, and
+the dsp reset copies, the registered ready of the host crossing and the flow
+changes of `runs/2026-12-22-reset-copies-and-repeatable-flow.md`, whose
+run 11 (commit 955fed8) gives the rows that name it. The other figures were
+not measured again on that netlist.
 How the timing closed is in `runs/2026-12-21-floorplan-and-timing-closure.md`.
 Unit figures come from the unit testbenches.
 
@@ -93,9 +97,10 @@ Unit figures come from the unit testbenches.
 
 | Requirement | Limit | Measured |
 |---|---|---|
-| Every clock met, setup and hold, on the committed seed and one of three others, all four reported | 80, 125, 125, 100, 40 and 72 MHz, no hold violation | seeds 1 (committed) and 3 meet every clock; seed 1: dsp 87.5, eth_tx 130.1, eth_rx 144.0, link 117.3, adc_sclk 160.7, guard 81.7 MHz; 0 hold violations on all four |
-| Bitstream of every seed that closes, packed by `make pnr` | packs | seeds 1 and 3 packed (not committed) |
-| Clock crossings in the routed design (`scripts/crossing_report.py`) | listed and bounded | 724 paths on each of seeds 1 and 3, all listed, all within bound |
+| Every clock met, setup and hold, on the committed seed and one of three others, all four reported | 80, 125, 125, 100, 40 and 72 MHz, no hold violation | release: seeds 1 (committed) and 3 meet every clock; seed 1: dsp 87.5, eth_tx 130.1, eth_rx 144.0, link 117.3, adc_sclk 160.7, guard 81.7 MHz; 0 hold violations on all four. Run 11: seeds 1, 2 and 3 meet every clock; seed 1: dsp 84.3, eth_tx 132.9, eth_rx 148.5, link 130.8, adc_sclk 148.2, guard 95.5 MHz; 0 hold violations on all four |
+| Bitstream of every seed that closes, packed by `make pnr` | packs | release: seeds 1 and 3 packed; run 11: seeds 1, 2 and 3 packed (none committed) |
+| Clock crossings in the routed design (`scripts/crossing_report.py`, run by `make pnr` on every seed that meets timing since run 11) | listed and bounded | release: 724 paths on each of seeds 1 and 3, run by hand; run 11: 724 paths on each of seeds 1, 2 and 3; all listed, all within bound |
+| One seed placed and routed twice from the same netlist (`make repeat`) | byte-identical | seed 1 of run 11 twice more: `routed.json`, configuration and bitstream identical to each other and to run 11 |
 | Resources | 83,640 LUT4, 208 EBR, 156 MULT18 | 50,845 TRELLIS_COMB (61%), 55,045 FF (66%), 140 DP16KD, 129 MULT18X18D |
 | One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs) | 1 ns | +0.007 to +0.123 ns (286 checks) |
 | One-turn path mid-sweep (0.25 s sweeps at h = 30 and 77, and the short sweeps) | 2 ns | +0.05 to +0.08 ns |
@@ -118,27 +123,32 @@ Unit figures come from the unit testbenches.
 | Each Farrow resampler over ±1.0 MHz at 9.6 MS/s | −80 dBc | grid −98.4 dBc, return −85.6 dBc |
 | Host protocol model-checked | | message model 609,843 states, pipeline model 5,101 states, no error, every broken variant finds its counterexample |
 | Pin file against the Trellis database | | passes, and fails on each of 7 bad inputs |
+| Pins, banks and I/O standards equal to release 1.0 (`constraints/pins_release_1.0.tsv`) | exact | passes, and fails on a swapped pair of DAC pins and on a missing list |
+| Oscillator and timing engine against release 1.0 (`make growth`) | a tenth more LUTs or flip-flops, no added block RAM or multiplier, 107 MHz | equal to release 1.0: 251 and 2,356 TRELLIS_COMB, 240 and 3,282 flip-flops, 179.5 and 125.1 MHz; fails on a planted third fan-out stage |
 | Planted faults | all caught | 4 caught, 1 listed as equivalent, 1 retired with its line |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Seeds 2 and 4 of the release run | miss dsp_clk by 0.27 ns and eth_tx_clk by 0.28 ns (the target needs the committed seed and one other, see the known issues) |
+| Seed 4 of run 11 | misses dsp_clk by 0.29 ns in the timing engine's tag check (the target needs the committed seed and one other, see the known issues) |
 | Harmonic change mid-ramp after the first release | not started |
 
 ## Known issues
 
-1. **Two seeds of four miss timing.** In the release run, seed 2 misses
-   dsp_clk at 78.3 MHz, on the dsp reset net (12.08 ns of routing from the
-   one release flop to a flop in another strip), and seed 4 misses
-   eth_tx_clk at 120.7 MHz, from the guard crossing's receiver-reset flop.
-   One exact copy of the dsp release flop per strip is the fix that follows
-   for seed 2. Seed 4 met every clock in run 10 on the same netlist, so the
-   static placer's result for a seed is not repeatable between runs here,
-   and the eth_tx slack of the closing seeds is small (0.31 and 0.35 ns).
-2. **The crossing report is not part of `make pnr`.** It was run by hand on
-   the routed seeds of the release run.
+1. **One seed of four misses timing.** In run 11 (commit 955fed8) seed 4
+   misses dsp_clk at 78.2 MHz in the timing engine's tag check (12.79 ns,
+   9.89 ns of routing through the tag judge), and the worst dsp paths of
+   seeds 1 and 2 are in the timing engine too. The dsp reset nets now reach
+   at most 8.33 ns, against 12.08 ns for the one release flop of the release
+   run. The eth_tx slack of the closing seeds is small (0.14 to 0.48 ns), on
+   paths in the bridge's parser and capture and the post-mortem read side.
+2. **A seed's placement changed once between two runs.** Seed 4 of run 10
+   and of the release run placed differently on the same netlist from the
+   static placer's first step on. 72 later runs did not reproduce it. The
+   flow now runs nextpnr on one thread, which removes the one unguarded
+   table set-up shared between threads that the placer has at that step,
+   and `make repeat` checks that a seed repeats. The cause is not proven.
 3. **The link input budget is assumed.** The link pins are sampled in their
    I/O registers, so placement no longer moves the data delay (4.09 ns in
    run 4 and 3.19 ns in run 5 with fabric flops). nextpnr has no timing for
@@ -222,9 +232,10 @@ What the release meets, from those runs alone:
 
 What is open, with the reason:
 
-* Seeds 2 and 4 miss timing by 0.27 and 0.28 ns (known issue 1). The target
-  needs the committed seed and one other. The fix for seed 2 is known and
-  was not made, because it needs a new netlist and another full run.
+* Seeds 2 and 4 miss timing by 0.27 and 0.28 ns. The target needs the
+  committed seed and one other. The fixes of both paths (dsp reset copies,
+  registered host crossing ready) came after the release, in commit 955fed8,
+  whose run 11 leaves seed 4 failing on another path (known issue 1).
 * The harmonic change mid-ramp follows the first release and is not
   started.
 * The assumed figures of the I/O budgets (link input hold margin, DAC setup
