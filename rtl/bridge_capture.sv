@@ -60,6 +60,7 @@ module bridge_capture (
   // holds 6144 words of I and Q.
   typedef enum logic [2:0] {
     IDLE     = 3'd0,
+    LOOKUP   = 3'd6,
     DECODE   = 3'd1,
     FORWARD  = 3'd2,
     WAIT     = 3'd3,
@@ -91,6 +92,8 @@ module bridge_capture (
   // register reads
   logic [2:0]  register_status;
   logic [31:0] register_read;
+  logic [2:0]  decoded_status;
+  logic [31:0] decoded_read;
 
   always_comb begin
     register_status = HOST_OK;
@@ -110,6 +113,13 @@ module bridge_capture (
       register_status = HOST_BAD_ADDRESS;
     if (register_write || register_status != HOST_OK)
       register_read = '0;
+  end
+
+  // Register the decode on the lookup clock, so that the response takes it
+  // from flops and the read multiplexer has a clock of its own.
+  always_ff @(posedge clk) begin
+    decoded_status <= register_status;
+    decoded_read   <= register_read;
   end
 
   logic        part;
@@ -132,7 +142,10 @@ module bridge_capture (
 
       case (state)
         IDLE:
-          if (request_valid) state <= DECODE;
+          if (request_valid) state <= LOOKUP;
+
+        LOOKUP:
+          state <= DECODE;
 
         DECODE:
           if (!own) begin
@@ -143,9 +156,9 @@ module bridge_capture (
             state               <= CAPTURE;
           end else begin
             response_valid  <= 1'b1;
-            response_status <= window ? HOST_BAD_ADDRESS : register_status;
-            response_data   <= window ? '0 : register_read;
-            if (!window && register_write && register_status == HOST_OK) channel <= register_data[2:0];
+            response_status <= window ? HOST_BAD_ADDRESS : decoded_status;
+            response_data   <= window ? '0 : decoded_read;
+            if (!window && register_write && decoded_status == HOST_OK) channel <= register_data[2:0];
             state <= RESPOND;
           end
 

@@ -194,7 +194,9 @@ module host_crossing #(
 
   // The copy holds until the acknowledge, so with an ACCESS_DELAY of 1 the
   // receiver can answer from flops that it loads from the copy on every clock.
-  assign access = run && !rx_rst;
+  // The reset clears armed at once, so run is already low in reset, and the
+  // reset net stays off the receiver's decode.
+  assign access = run;
 
   // capture the response
   always_ff @(posedge rx_clk)
