@@ -213,13 +213,17 @@ module timing_engine
   wire signed [23:0] limit      = {2'b0, trim_limit};
   wire signed [23:0] limit_next = {2'b0, ratio_done ? new_trim_limit : trim_limit};
 
+  // Compare by the signs of L - trim and trim + L, which map onto carry chains.
+  wire [24:0] above = 25'(limit_next) - 25'(trim);
+  wire [24:0] below = 25'(trim) + 25'(limit_next);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       trim_applied <= '0;
       period_step  <= '0;
     end else begin
-      trim_applied <= trim > limit_next ? limit_next : trim < -limit_next ? -limit_next : trim;
-      period_step  <= period - 36'(trim_applied) - ONE;
+      trim_applied <= above[24] ? limit_next : below[24] ? -limit_next : trim;
+      period_step  <= {period[35:32] - 4'd1, period[31:0]} - 36'(trim_applied);
     end
 
   // Step the grid accumulator
