@@ -67,7 +67,6 @@ timing_ratios compute_ratios(uint32_t frequency, unsigned harmonic, unsigned har
   const uint64_t whole = kClocksPerGrid / f;
   const uint64_t rest = kClocksPerGrid % f;
   r.period = ((whole << 32) + (rest << 32) / f) & kMask36;
-  r.period_triple = 3 * r.period;
   r.trim_limit = uint32_t((r.period >> 15) + (r.period >> 16) + (r.period >> 18)) & 0x3FFFFFu;
 
   // R = floor(F * 2^32 / 5.12e9)
@@ -204,7 +203,6 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   n.applying = s.done;
   if (s.done) {
     n.period = s.result.period;
-    n.period_triple = s.result.period_triple;
     n.trim_limit = s.result.trim_limit;
     n.frequency = s.pending_frequency;
     if (s.words_accepted != 0xFFFF) n.words_accepted = s.words_accepted + 1;
@@ -216,7 +214,6 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   }
 
   // Trim and period step
-  const int64_t limit = s.trim_limit;
   const int64_t limit_next = s.done ? s.result.trim_limit : s.trim_limit;
   n.trim_applied = int32_t(clamp(s.trim, limit_next));
   n.period_step = (s.period - uint64_t(int64_t(s.trim_applied)) - kOne) & kMask36;
@@ -264,51 +261,68 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   // Snapshot at the delayed tag
   n.snap_valid = tag_now && s.running;
   if (tag_now) {
-    n.snap_time = s.grid_time;
     n.snap_raw = s.raw_index;
-    n.snap_label = s.label_index & 63;
     n.snap_previous = 2 * s.grid_time > s.period;
   }
 
-  // Error to grid sample 0, and the first relabel
-  int64_t multiple = 0;
-  bool index_inside = true;
-  const int64_t period = int64_t(s.period);
-  switch (s.snap_label) {
-    case 62: multiple = -2 * period; break;
-    case 63: multiple = -period; break;
-    case 0: multiple = 0; break;
-    case 1: multiple = period; break;
-    case 2: multiple = 2 * period; break;
-    case 3: multiple = int64_t(s.period_triple); break;
-    default: index_inside = false; break;
-  }
+  // First relabel
   const uint16_t zero_raw = (s.snap_raw - (s.snap_previous ? 1 : 0)) & 511;
   const bool relabel_now = s.snap_valid && !s.locked && !s.rearm;
-  n.check_valid = s.snap_valid && s.locked && !s.rearm;
-  n.check_index = index_inside;
-  n.tag_error = int64_t(s.snap_time) - multiple;
   if (s.rearm) n.locked = false;
   else if (relabel_now) n.locked = true;
   if (relabel_now) n.label_index = (s.raw_index + (fire ? 1 : 0) - zero_raw) & 511;
   else if (fire) n.label_index = (s.label_index + 1) & 511;
 
-  // Tag judgement
-  const bool tag_good = s.check_valid && s.check_index && s.tag_error <= 2 * period &&
-                        s.tag_error >= -2 * period;
-  const bool tag_bad = s.check_valid && !tag_good;
-
-  // Trim update in four steps after a good tag
-  for (int i = 4; i > 1; --i) n.trim_step[i] = s.trim_step[i - 1];
-  n.trim_step[1] = tag_good;
-  if (tag_good) {
-    n.integral_step = int32_t(round_shift(s.tag_error, 17));
-    n.proportional = int32_t(round_shift(s.tag_error, 15));
+  // Serial judgement and trim update: g, T_g, L and n taken at the delayed tag,
+  // the tag judged at count 54 and the trim loaded at the end of count 127
+  const bool idle = s.serial_count == 0;
+  const bool take = tag_now && idle;
+  const bool check = s.snap_valid && s.locked && !s.rearm;
+  if (idle) n.serial_count = take ? 15 : 0;
+  else if (s.serial_count == 15 && !check) n.serial_count = 0;
+  else n.serial_count = (s.serial_count + 1) & 127;
+  if (take) {
+    n.serial_time = s.grid_time;
+    n.serial_period = s.period;
+    n.serial_limit = s.trim_limit;
+    n.serial_label = s.label_index & 63;
   }
-  if (s.trim_step[1]) n.integral_sum = s.integral + s.integral_step;
-  if (s.trim_step[2]) n.integral = int32_t(clamp(s.integral_sum, int64_t(s.trim_limit) << 8));
-  if (s.trim_step[3]) n.trim_sum = int32_t(round_shift(s.integral, 8) + s.proportional);
-  if (s.trim_step[4]) n.trim = int32_t(clamp(s.trim_sum, limit));
+
+  // a tag that falls while an update runs is bad, and so is the running one
+  const bool extra_tag = s.refused && check;
+  bool tag_good = false;
+  bool tag_bad = extra_tag;
+  if (s.serial_count == 54 && !s.dropped && !s.rearm) {
+    int64_t multiple = 0;
+    bool index_inside = true;
+    const int64_t period = int64_t(s.serial_period);
+    switch (s.serial_label) {
+      case 62: multiple = -2 * period; break;
+      case 63: multiple = -period; break;
+      case 0: multiple = 0; break;
+      case 1: multiple = period; break;
+      case 2: multiple = 2 * period; break;
+      case 3: multiple = 3 * period; break;
+      default: index_inside = false; break;
+    }
+    const int64_t error = int64_t(s.serial_time) - multiple;
+    tag_good = index_inside && error <= 2 * period && error >= -2 * period && !s.doubled && !extra_tag;
+    tag_bad = tag_bad || !tag_good;
+    n.tag_error = error;
+  }
+  n.refused = tag_now && !idle;
+  n.doubled = !take && (s.doubled || extra_tag);
+  n.dropped = !take && (s.dropped || s.rearm);
+  if (s.serial_count == 54) n.update = tag_good;
+
+  if (s.serial_count == 127 && s.update) {
+    const int64_t limit = s.serial_limit;
+    const int64_t integral_sum = int32_t(s.integral + int32_t(round_shift(s.tag_error, 17)));
+    const int32_t integral = int32_t(clamp(integral_sum, limit << 8));
+    const int64_t trim_sum = round_shift(integral, 8) + int32_t(round_shift(s.tag_error, 15));
+    n.integral = integral;
+    n.trim = int32_t(clamp(trim_sum, limit));
+  }
 
   // Missing tag and fault level
   const bool window_end = fire && s.locked && (s.label_index & 63) == 2;

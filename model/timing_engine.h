@@ -94,7 +94,6 @@ struct timing_engineOutputs {
 // Results of the per-word arithmetic, by their exact formulas
 struct timing_ratios {
   uint64_t period = 0;         // T_g, Q4.32 clocks
-  uint64_t period_triple = 0;  // 3 T_g
   uint32_t trim_limit = 0;     // L, 2^-32 clocks
   uint32_t ratio_full = 0;     // R, Q0.32 grid samples per clock
   uint32_t ratio = 0;          // R, Q0.20 in 18 bits
@@ -153,7 +152,6 @@ class timing_engine {
     bool applying = false;
     bool running = false;
     uint64_t period = 0;
-    uint64_t period_triple = 0;
     uint32_t trim_limit = 0;
     uint32_t ratio = 0;
     uint32_t delay = 0;
@@ -205,13 +203,8 @@ class timing_engine {
     bool restart_window = false;
 
     // accumulator and trim loop
-    std::array<bool, 5> trim_step{};  // [1..4]
-    int32_t integral_step = 0;        // 2^-40 clocks
-    int32_t proportional = 0;         // 2^-32 clocks
-    int32_t integral_sum = 0;
-    int32_t integral = 0;
-    int32_t trim_sum = 0;
-    int32_t trim = 0;
+    int32_t integral = 0;             // 2^-40 clocks
+    int32_t trim = 0;                 // 2^-32 clocks
     int32_t trim_applied = 0;
     uint64_t period_step = 0;
     uint64_t grid_time = 0;
@@ -227,14 +220,21 @@ class timing_engine {
     bool tag_waiting = false;
     uint16_t tag_count = 0;
     bool snap_valid = false;
-    uint64_t snap_time = 0;
     uint16_t snap_raw = 0;
-    uint16_t snap_label = 0;
     bool snap_previous = false;
     bool locked = false;
-    bool check_valid = false;
-    bool check_index = false;
-    int64_t tag_error = 0;
+
+    // serial judgement and trim update, on a count from 15 to 127
+    int serial_count = 0;
+    uint64_t serial_time = 0;     // g, T_g and L at the delayed tag
+    uint64_t serial_period = 0;
+    uint32_t serial_limit = 0;
+    uint16_t serial_label = 0;    // n modulo 64
+    bool refused = false;
+    bool doubled = false;
+    bool dropped = false;
+    bool update = false;
+    int64_t tag_error = 0;        // e, 2^-32 clocks
     bool tag_seen = false;
     bool fault = false;
     bool tag_fault = true;

@@ -49,7 +49,6 @@ module timing_engine
   // Take words and run the per-word arithmetic
   logic        ratio_busy, ratio_done, carrier_done;
   logic [35:0] new_period;
-  logic [36:0] new_period_triple;
   logic [21:0] new_trim_limit;
   logic [17:0] new_ratio;
   logic [26:0] new_delay;
@@ -146,7 +145,6 @@ module timing_engine
     .done                (ratio_done),
     .carrier_done        (carrier_done),
     .period              (new_period),
-    .period_triple       (new_period_triple),
     .trim_limit          (new_trim_limit),
     .ratio               (new_ratio),
     .delay               (new_delay),
@@ -164,7 +162,6 @@ module timing_engine
   // new limit before the accumulator takes the new period one clock later
   logic        applying;
   logic [35:0] period;
-  logic [36:0] period_triple;
   logic [21:0] trim_limit;
   logic [29:0] frequency;
   logic [15:0] words_accepted;
@@ -173,7 +170,6 @@ module timing_engine
     if (rst) begin
       applying       <= 1'b0;
       period         <= '0;
-      period_triple  <= '0;
       trim_limit     <= '0;
       frequency      <= '0;
       words_accepted <= '0;
@@ -181,7 +177,6 @@ module timing_engine
       applying <= ratio_done;
       if (ratio_done) begin
         period         <= new_period;
-        period_triple  <= new_period_triple;
         trim_limit     <= new_trim_limit;
         frequency      <= pending_frequency;
         if (words_accepted != 16'hFFFF) words_accepted <= words_accepted + 16'd1;
@@ -210,12 +205,13 @@ module timing_engine
   logic signed [23:0] trim, trim_applied;
   logic        [35:0] period_step;
 
-  wire signed [23:0] limit      = {2'b0, trim_limit};
   wire signed [23:0] limit_next = {2'b0, ratio_done ? new_trim_limit : trim_limit};
 
   // Compare by the signs of L - trim and trim + L, which map onto carry chains.
+  /* verilator lint_off UNUSEDSIGNAL */
   wire [24:0] above = 25'(limit_next) - 25'(trim);
   wire [24:0] below = 25'(trim) + 25'(limit_next);
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -304,59 +300,29 @@ module timing_engine
     end
 
   // Capture the grid at the delayed tag
-  logic        snap_valid;
-  logic [35:0] snap_time;
-  logic [8:0]  snap_raw;
-  logic [5:0]  snap_label;
-  logic        snap_previous;
+  logic       snap_valid;
+  logic [8:0] snap_raw;
+  logic       snap_previous;
+
+  // Compare by the sign of 2 g - T_g, which maps onto a carry chain.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [37:0] half_turn = {1'b0, period} - {grid_time, 1'b0};
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       snap_valid    <= 1'b0;
-      snap_time     <= '0;
       snap_raw      <= '0;
-      snap_label    <= '0;
       snap_previous <= 1'b0;
     end else begin
       snap_valid <= tag_now && running;
       if (tag_now) begin
-        snap_time     <= grid_time;
         snap_raw      <= raw_index;
-        snap_label    <= label_index[5:0];
-        snap_previous <= {grid_time, 1'b0} > {1'b0, period};
+        snap_previous <= half_turn[37];
       end
     end
 
-  // Measure the error to grid sample 0, e = g - n T_g, by adding or subtracting
-  // |n| T_g. The extra low bit carries the 1 of the subtraction.
-  logic [37:0] multiple;
-  logic        index_inside, index_subtract;
-
-  wire signed [39:0] period_twice = 40'({period, 1'b0});
-
-  always_comb begin
-    index_inside   = 1'b1;
-    index_subtract = snap_label == 6'd1 || snap_label == 6'd2 || snap_label == 6'd3;
-    case (snap_label)
-      6'd62, 6'd2: multiple = {1'b0, period, 1'b0};
-      6'd63, 6'd1: multiple = {2'b0, period};
-      6'd3:        multiple = {1'b0, period_triple};
-      6'd0:        multiple = '0;
-      default: begin
-        multiple     = '0;
-        index_inside = 1'b0;
-      end
-    endcase
-  end
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [40:0] error_total = {4'b0, snap_time, 1'b1} + {{2'b0, multiple} ^ {40{index_subtract}}, index_subtract};
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  logic               locked;
-  logic               check_valid;
-  logic               check_index;
-  logic signed [39:0] tag_error;
+  logic locked;
 
   wire [8:0] zero_raw    = snap_raw - {8'd0, snap_previous};
   wire       relabel_now = snap_valid && !locked && !rearm;
@@ -364,14 +330,8 @@ module timing_engine
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       locked      <= 1'b0;
-      check_valid <= 1'b0;
-      check_index <= 1'b0;
-      tag_error   <= '0;
       label_index <= '0;
     end else begin
-      check_valid <= snap_valid && locked && !rearm;
-      check_index <= index_inside;
-      tag_error   <= error_total[40:1];
       if (rearm)            locked <= 1'b0;
       else if (relabel_now) locked <= 1'b1;
 
@@ -379,56 +339,210 @@ module timing_engine
       else if (fire)   label_index <= label_index + 9'd1;
     end
 
-  // Judge the tag
-  // Only the sign of e + 2 T_g is needed.
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire signed [39:0] error_above = tag_error + period_twice;
-  /* verilator lint_on UNUSEDSIGNAL */
-  wire tag_good = check_valid && check_index && tag_error <= period_twice && !error_above[39];
-  wire tag_bad  = check_valid && !tag_good;
+  // Judge the tag and update the trim one bit per clock, LSB first, on a count
+  // that a delayed tag starts at 15 when no update runs. Bit i of e = g - n T_g
+  // forms at count 15 + i and the tag is judged at count 54. I + s forms at
+  // counts 32 to 63, I is clamped and written back at 64 to 95 while the trim
+  // sum forms at 73 to 97, and the trim is clamped at 104 to 127 and loaded at
+  // the end of 127. Delay lines hold each stream until its next pass.
+  localparam logic [6:0] COUNT_START   = 7'd15;
+  localparam logic [6:0] COUNT_ROUND   = 7'd29;
+  localparam logic [6:0] COUNT_SUM     = 7'd31;
+  localparam logic [6:0] COUNT_JUDGE   = 7'd54;
+  localparam logic [6:0] COUNT_DECIDE  = 7'd63;
+  localparam logic [6:0] COUNT_CARRY   = 7'd72;
+  localparam logic [6:0] COUNT_SIDE    = 7'd97;
+  localparam logic [6:0] COUNT_LAST    = 7'd127;
 
-  // Update the trim in four steps after a good tag: round the two terms, add the
-  // integral step, clamp the integral, add the terms and clamp the sum. The integral
-  // carries 8 more fraction bits than the trim, so that small errors still move it.
-  logic [4:1]         trim_step;
-  logic signed [31:0] integral, integral_sum, integral_step;
-  logic signed [23:0] proportional;
-  logic signed [24:0] trim_sum;
+  logic [6:0]  serial_count;
+  logic        refused, doubled, dropped, update;
+  logic [35:0] serial_time, serial_period;
+  logic [21:0] serial_limit;
+  logic        error_inside, error_subtract;
+  logic [1:0]  error_multiple;
 
-  wire signed [31:0] integral_limit = {2'b0, trim_limit, 8'b0};
-  wire signed [24:0] limit_sum      = 25'(limit);
+  wire idle  = serial_count == 7'd0;
+  wire take  = tag_now && idle;
+  wire check = snap_valid && locked && !rearm;
+  wire judge = serial_count == COUNT_JUDGE;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                                        serial_count <= '0;
+    else if (idle)                                  serial_count <= take ? COUNT_START : 7'd0;
+    else if (serial_count == COUNT_START && !check) serial_count <= '0;
+    else                                            serial_count <= serial_count + 7'd1;
+
+  // Take g, T_g, L and n at the delayed tag and shift g and T_g out LSB first.
+  // n is the label of the next grid sample, read as -2 to +3.
+  wire [5:0] label = label_index[5:0];
+
+  always_ff @(posedge clk) begin
+    serial_time   <= take ? grid_time : {1'b0, serial_time[35:1]};
+    serial_period <= take ? period : {1'b0, serial_period[35:1]};
+    if (take) begin
+      error_inside   <= label <= 6'd3 || label >= 6'd62;
+      error_subtract <= label >= 6'd1 && label <= 6'd3;
+      case (label)
+        6'd1, 6'd63: error_multiple <= 2'd1;
+        6'd2, 6'd62: error_multiple <= 2'd2;
+        6'd3:        error_multiple <= 2'd3;
+        default:     error_multiple <= 2'd0;
+      endcase
+    end
+  end
+
+  // Rotate L through its three windows, counts 8 to 29 modulo 32
+  wire limit_window = serial_count >= 7'd32 && serial_count[4:0] >= 5'd8 && serial_count[4:0] <= 5'd29;
+  wire limit_bit    = limit_window && serial_limit[0];
+
+  always_ff @(posedge clk)
+    if (take)              serial_limit <= trim_limit;
+    else if (limit_window) serial_limit <= {serial_limit[0], serial_limit[21:1]};
+
+  // Form e with 2 T_g as T_g delayed by a bit and 3 T_g as their serial sum, and
+  // judge it by the signs of e + 2 T_g and 2 T_g - e
+  logic period_previous, triple_carry, error_carry, low_carry, high_carry;
+  logic multiple_bit;
+
+  wire period_bit = serial_period[0];
+  wire triple_bit = period_bit ^ period_previous ^ triple_carry;
+
+  always_comb
+    case (error_multiple)
+      2'd1:    multiple_bit = period_bit;
+      2'd2:    multiple_bit = period_previous;
+      2'd3:    multiple_bit = triple_bit;
+      default: multiple_bit = 1'b0;
+    endcase
+
+  wire operand   = multiple_bit ^ error_subtract;
+  wire error_bit = serial_time[0] ^ operand ^ error_carry;
+  wire low_bit   = error_bit ^ period_previous ^ low_carry;
+  wire high_bit  = !error_bit ^ period_previous ^ high_carry;
+
+  function automatic logic majority(logic a, logic b, logic c);
+    return (a && b) || (a && c) || (b && c);
+  endfunction
+
+  always_ff @(posedge clk)
+    if (take) begin
+      period_previous <= 1'b0;
+      triple_carry    <= 1'b0;
+      error_carry     <= label >= 6'd1 && label <= 6'd3;
+      low_carry       <= 1'b0;
+      high_carry      <= 1'b1;
+    end else begin
+      period_previous <= period_bit;
+      triple_carry    <= majority(period_bit, period_previous, triple_carry);
+      error_carry     <= majority(serial_time[0], operand, error_carry);
+      low_carry       <= majority(error_bit, period_previous, low_carry);
+      high_carry      <= majority(!error_bit, period_previous, high_carry);
+    end
+
+  // A tag that falls while an update runs is bad, and so is the running one if
+  // it has not been judged yet.
+  wire extra_tag = refused && check;
+  wire judged    = judge && !dropped && !rearm;
+  wire tag_good  = judged && error_inside && !low_bit && !high_bit && !doubled && !extra_tag;
+  wire tag_bad   = (judged && !tag_good) || extra_tag;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      trim_step     <= '0;
-      integral_step <= '0;
-      proportional  <= '0;
-      integral_sum  <= '0;
-      integral      <= '0;
-      trim_sum      <= '0;
-      trim          <= '0;
+      refused <= 1'b0;
+      doubled <= 1'b0;
+      dropped <= 1'b0;
+      update  <= 1'b0;
     end else begin
-      trim_step <= {trim_step[3:1], tag_good};
-
-      if (tag_good) begin
-        integral_step <= 32'((tag_error + 40'sd65536) >>> 17);
-        proportional  <= 24'((tag_error + 40'sd16384) >>> 15);
-      end
-
-      if (trim_step[1]) integral_sum <= integral + integral_step;
-
-      if (trim_step[2])
-        integral <= integral_sum > integral_limit  ? integral_limit
-                  : integral_sum < -integral_limit ? -integral_limit
-                  : integral_sum;
-
-      if (trim_step[3]) trim_sum <= 25'((integral + 32'sd128) >>> 8) + 25'(proportional);
-
-      if (trim_step[4])
-        trim <= trim_sum > limit_sum  ? limit
-              : trim_sum < -limit_sum ? -limit
-              : 24'(trim_sum);
+      refused <= tag_now && !idle;
+      doubled <= !take && (doubled || extra_tag);
+      dropped <= !take && (dropped || rearm);
+      if (judge) update <= tag_good;
     end
+
+  // Round the two terms from the e stream: P = (e >> 15) + e[14] enters its delay
+  // line at counts 30 to 54, and s = (e >> 17) + e[16] meets I at counts 32 to 63.
+  // I + s is compared with 256 L as it forms.
+  logic [42:0]        proportional_line;
+  logic [31:0]        sum_line;
+  logic signed [31:0] integral;
+  logic               round_carry, sum_carry, over_carry, under_carry;
+  logic               integral_high, integral_low;
+
+  wire proportional_bit = error_bit ^ round_carry;
+  wire sum_bit          = integral[0] ^ error_bit ^ sum_carry;
+  wire over_bit         = limit_bit ^ !sum_bit ^ over_carry;
+  wire under_bit        = sum_bit ^ limit_bit ^ under_carry;
+
+  always_ff @(posedge clk) begin
+    proportional_line <= {proportional_bit, proportional_line[42:1]};
+    sum_line          <= {sum_bit, sum_line[31:1]};
+    round_carry       <= serial_count == COUNT_ROUND ? error_bit : error_bit && round_carry;
+    if (serial_count == COUNT_SUM) begin
+      sum_carry   <= error_bit;
+      over_carry  <= 1'b1;
+      under_carry <= 1'b0;
+    end else begin
+      sum_carry   <= majority(integral[0], error_bit, sum_carry);
+      over_carry  <= majority(limit_bit, !sum_bit, over_carry);
+      under_carry <= majority(sum_bit, limit_bit, under_carry);
+    end
+    if (serial_count == COUNT_DECIDE) begin
+      integral_high <= over_bit;
+      integral_low  <= under_bit;
+    end
+  end
+
+  // Clamp I + s to 256 L, with -256 L formed as L with every bit above its
+  // lowest one inverted, and write I back. The trim sum (I >> 8) + I[7] + P
+  // reads the written bits a clock later from the top of I, which then holds
+  // its sign for the last bit, and compares itself with L as it forms.
+  logic        limit_seen, limit_previous;
+  logic        trim_carry, above_carry, below_carry;
+  logic        trim_high, trim_low;
+  logic [30:0] trim_line;
+
+  wire negative_bit = limit_bit ^ limit_seen;
+  wire clamped_bit  = integral_high ? limit_bit : integral_low ? negative_bit : sum_line[0];
+  wire rotate       = serial_count >= 7'd32 && serial_count <= 7'd95;
+  wire write_back   = serial_count >= 7'd64 && update;
+  wire trim_bit     = integral[31] ^ proportional_line[0] ^ trim_carry;
+  wire above_bit    = limit_previous ^ !trim_bit ^ above_carry;
+  wire below_bit    = trim_bit ^ limit_previous ^ below_carry;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)         integral <= '0;
+    else if (rotate) integral <= {write_back ? clamped_bit : integral[0], integral[31:1]};
+
+  always_ff @(posedge clk) begin
+    limit_seen     <= serial_count[4:0] != 5'd31 && (limit_seen || limit_bit);
+    limit_previous <= limit_bit;
+    if (serial_count == COUNT_CARRY) begin
+      trim_carry  <= integral[31];
+      above_carry <= 1'b1;
+      below_carry <= 1'b0;
+    end else begin
+      trim_carry  <= majority(integral[31], proportional_line[0], trim_carry);
+      above_carry <= majority(limit_previous, !trim_bit, above_carry);
+      below_carry <= majority(trim_bit, limit_previous, below_carry);
+    end
+    if (serial_count == COUNT_SIDE) begin
+      trim_high <= above_bit;
+      trim_low  <= below_bit;
+    end
+  end
+
+  // Clamp the trim sum to L at counts 104 to 127 and load the trim
+  wire clamping     = serial_count >= 7'd104;
+  wire trim_clamped = trim_high ? limit_bit : trim_low ? negative_bit : trim_line[0];
+
+  wire [30:0] trim_line_next = {clamping ? trim_clamped : trim_bit, trim_line[30:1]};
+
+  always_ff @(posedge clk)
+    trim_line <= trim_line_next;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                                       trim <= '0;
+    else if (serial_count == COUNT_LAST && update) trim <= trim_line_next[30:7];
 
   // Declare a missing tag when grid sample 2 fires without one
   logic tag_seen;

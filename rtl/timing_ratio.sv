@@ -16,7 +16,6 @@ module timing_ratio #(
   output logic        done,
   output logic        carrier_done,
   output logic [35:0] period,
-  output logic [36:0] period_triple,
   output logic [21:0] trim_limit,
   output logic [17:0] ratio,
   output logic [26:0] delay,
@@ -84,12 +83,10 @@ module timing_ratio #(
       period           <= {period[34:0], period_bit};
     end
 
-  // Derive the tag window and the trim limit
+  // Derive the trim limit
   always_ff @(posedge clk)
-    if (busy && step == PERIOD_LAST + 6'd1) begin
-      period_triple <= {1'b0, period} + {period, 1'b0};
-      trim_limit    <= 22'(period >> 15) + 22'(period >> 16) + 22'(period >> 18);
-    end
+    if (busy && step == PERIOD_LAST + 6'd1)
+      trim_limit <= 22'(period >> 15) + 22'(period >> 16) + 22'(period >> 18);
 
   // Divide F * 2^18 by 78125 for u, the increment per unit harmonic with 7 guard bits
   logic [16:0] unit_remainder;

@@ -88,7 +88,6 @@ unit computes:
 Value               Exact formula                                     Format
 ==================  ================================================  ==================================
 T_g                 5.12·10⁹·2³² / F                                  Q4.32 clocks, 36 bits
-3·T_g               3·T_g                                             37 bits
 L                   (T_g >> 15) + (T_g >> 16) + (T_g >> 18)           2⁻³² clocks, 22 bits
 u                   F·2¹⁸ / 78125                                     2⁻³⁹ turns per 40 MS/s sample
                                                                       per unit harmonic, 32 bits
@@ -122,7 +121,7 @@ Steps      Work
            dropping its low bit
 32 to 38   INC, 7-bit pass over h, LSB first
 39 to 45   INC₂, 7-bit pass over h₂
-36         3·T_g and L
+36         L
 49         D
 49 to 55   ADV, 7-bit pass over h with w
 56 to 62   ADV₂, 7-bit pass over h₂ with w
@@ -150,7 +149,7 @@ w = p + 60. The values take effect as follows.
 Value                                         In force from
 ============================================  ==================================
 ``status.frequency``, ``words_accepted``,     clock w
-T_g, 3·T_g, L
+T_g, L
 ``running``, R₁₈, D                           clock w + 1
 first grid step with the new T_g              clock w + 1
 INC, INC₂, ADV, ADV₂                          clocks p + 40, p + 47, p + 57, p + 64
@@ -275,12 +274,17 @@ and the trim (in 2⁻³² clocks) through a pipeline:
 
   trim = clamp(((I + 2⁷) >> 8) + P, −L, +L)
 
-The shifts are arithmetic, and T_eff = T_g − trim. If the tag is judged good
-in clock j, s and P load at the end of clock j, I + s at the end of j + 1, I
-at the end of j + 2, the sum of the terms at the end of j + 3 and the trim at
-the end of j + 4, each clamp using the L in force in its clock. Tags come
-hundreds of clocks apart, so the steps never overlap. I and the trim start
-from zero after a dsp reset and are cleared by nothing else.
+The shifts are arithmetic, and T_eff = T_g − trim. The engine works these
+steps one bit per clock, LSB first, with the T_g and L in force in clock t of
+the delayed tag. It judges the tag in clock t + 40 and loads the new trim at
+the end of clock t + 113, so the applied trim changes in clock t + 115 and the
+accumulator steps with it from clock t + 116. I and the trim start from zero
+after a dsp reset and are cleared by nothing else.
+
+Tags come one turn apart, at least 396 clocks. A delayed tag that falls in
+clocks t + 1 to t + 113, while the update runs, is bad in the clock after it.
+If it falls in clocks t + 1 to t + 39, before tag t is judged, tag t is bad as
+well, so it neither clears the fault nor moves the trim.
 
 Counting turns k, the error evolves as e_{k+1} = e_k − 64·trim_k + d, where d
 is the drift per turn of the tag against a grid with no trim (64·T_g times
@@ -290,7 +294,10 @@ characteristic polynomial (z − 1)² + a·(z − 1) + b, so its natural frequen
 is √b = 0.0014 rad per turn, its damping a/(2·√b) = 0.71 and its time constant
 2/a = 1024 turns (5.9 ms at 175 kHz). I takes up any constant frequency error
 within ±L, so it leaves no steady error. The clamp limits the correction to
-64·L ≈ 0.0032 grid samples per turn.
+64·L ≈ 0.0032 grid samples per turn. Because the trim takes effect 116 clocks
+after its tag, the first 14 to 19 grid samples after a tag still use the trim
+before it. That lag is under a third of a turn against a time constant of
+1024 turns, and the figures of the verification below include it.
 
 The gains are this low because the delayed tag is known only to one clock.
 The error therefore carries a quantization error spread over one clock
@@ -321,8 +328,9 @@ moves a sample by at most 62 × 49.6 ppm × 8.45 clocks = 0.026 clocks
 index would otherwise keep the labels of the old offset and every later tag
 would fall outside the window. The engine compares ``tag_offset`` with its
 value in the clock before. If clock x is the first with a new value, then in
-clock x + 1 the engine drops a delayed tag that is still counting and a
-relabel that has not yet reached the bundle, clears the fault and unlocks.
+clock x + 1 the engine drops a delayed tag that is still counting, a tag that
+has not yet been judged (one with t ≥ x − 39) and a relabel that has not yet
+reached the bundle, clears the fault and unlocks.
 ``locked`` falls in the bundle in port clock x + 2 + ``FANOUT_STAGES`` and
 ``tag_fault`` rises in clock x + 3. The grid, its labels and the trim run on
 unchanged. The first tag with E ≥ x + 1 then relabels the grid with the new
@@ -340,8 +348,10 @@ at once.
 
   ``tag_fault`` = not locked, or fault
 
-It is a register, so it rises two clocks after a missing tag is declared and
-four clocks after a bad tag. It is high from reset until the first tag locks.
+It is a register, so it rises two clocks after a missing tag is declared,
+42 clocks after a delayed tag that is judged bad and three clocks after a
+delayed tag that falls during an update. It is high from reset until the
+first tag locks.
 
 The worst case is a tag 2 grid samples early followed by no tag. The missing
 tag is then declared T_rev + 4·T_g after that delayed tag (7.08 µs at
@@ -640,30 +650,32 @@ tree's copies, so the tree counts three copies of the bundle in both.
 ==========================  =================  =================  ============
 Figure                      First release      This design        Limit
 ==========================  =================  =================  ============
-TRELLIS_COMB                2377               2779 (+16.9 %)     2614
-TRELLIS_FF                  2062               2155 (+4.5 %)      2268
+TRELLIS_COMB                2377               2213 (−6.9 %)      2614
+TRELLIS_FF                  2062               2123 (+3.0 %)      2268
 MULT18X18D                  1                  1                  1
 DP16KD                      0                  0                  0
 LUT RAM (DPR16X4)           14                 14
-Fmax, seeds 1 and 2         126.2, 118.9 MHz   126.7, 120.4 MHz   107 MHz
+Fmax, seeds 1 and 2         126.2, 118.9 MHz   116.3, 114.7 MHz   107 MHz
 ==========================  =================  =================  ============
 
-The design meets the flip-flop limit and the clock and adds no block RAM or
-multiplier, but it misses the LUT limit by 165 TRELLIS_COMB. In Yosys's
-statistics, with the switch disabled (no commit ever sets ``pending``) the
-engine needs 954 LUT4 and 499 CCU2C, 135 LUTs fewer than the first release's
-973 and 557: R taken as u/4 saves the second divider, the tag error adds or
-subtracts |n|·T_g instead of negating its multiples, and the passes replace
-the product and divider of INC. The switch then adds about 500 LUTs: about
-270 for the ramp accumulator, its products and ΔINC, 70 for the choice of
-the second harmonic's words, 60 for the straddle, and the rest for the
-prediction, the turn choice and the status. Sharing one adder between these
-steps needs operand multiplexers that cost as much as the adders they
-replace, and the trim loop's four stages, about 590 LUTs, are the largest
-block left to revisit. The slowest path runs from the prediction through the
-turn choice's compare to the switch turn's label, 8.3 ns on seed 2. The pass
-flags of ``timing_ratio`` are decoded a clock ahead, because their decode
-from the step counter limited an earlier version to 99.7 MHz.
+The design meets every limit. The tag judgement and the trim update run bit
+by bit, so their 40-bit error, window compares and clamps shrink to a few
+single-bit adders and the shift registers that feed them. With the four-stage
+pipeline of the first design the engine needed 2779 TRELLIS_COMB and
+2155 flip-flops. 3·T_g is no longer kept, because the serial error forms it
+from T_g. The applied trim's clamp and T_g − 1 − trim_a are written as
+additions, so that Yosys maps them onto carry chains instead of LUT
+comparators.
+
+The switch needs about 500 LUTs: about 270 for the ramp accumulator, its
+products and ΔINC, 70 for the choice of the second harmonic's words, 60 for
+the straddle, and the rest for the prediction, the turn choice and the
+status. Sharing one adder between these steps needs operand multiplexers
+that cost as much as the adders they replace. The slowest path runs from
+the ramp accumulator's step counter through the selection of the multiplier
+bit to the accumulator, 8.7 ns on seed 2. The pass flags of
+``timing_ratio`` are decoded a clock ahead, because their decode from the
+step counter limited an earlier version to 99.7 MHz.
 
 Growth against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -688,7 +700,9 @@ timing engine  2,356         952   557    3,282       0       1           125.1 
 =============  ============  ====  =====  ==========  ======  ==========  =========
 
 These are the release 1.0 figures, which the working tree matched exactly
-when the target was added. The engine keeps 3,282 flip-flops here against
+when the target was added. This design measures 2,251 TRELLIS_COMB (1,123
+LUT4 and 418 CCU2C), 3,053 flip-flops and 115.8 MHz in the same run, against
+limits of 2,592 and 3,610. The engine keeps 3,282 flip-flops here against
 the 2,062 of the table above, because the keep step stops synthesis from
 merging the tree's copies.
 
@@ -706,9 +720,10 @@ h/128·(T_x/512 + 1) + 1 LSB below ω·T_x, every ``out_base``/``out_mu`` within
 2⁻¹⁵ grid samples of q computed from the fires seen at the ports, the trim
 within 50 ppm on every clock, the trim's noise about a straight line over 300
 turns as one-turn delay within 10 ps rms (a phase error of −84 dBc 1 MHz from
-the carrier), the steady trim within 1 ppm of the link's frequency error, the
-fault rules and the re-arm. An Icarus run checks that no output is unknown
-after reset.
+the carrier), the steady trim within 1 ppm of the link's frequency error,
+every change of the applied trim 115 clocks after a delayed tag, ``tag_fault``
+42 clocks after a tag judged bad, the fault rules, a tag during an update and
+the re-arm. An Icarus run checks that no output is unknown after reset.
 
 For every switch it checks, from the port history and the carrier words
 that the formulas give for the words read: one ``bank`` flip, in the clock
@@ -731,21 +746,28 @@ Sweep 150 to 200 kHz at 2 MHz/s after locking  4355 turns, every one with 64 gri
 T_ext = 3 µs, 0.08 clock tag jitter            0.045 grid samples
 Lock at 150 kHz after 250 turns                largest error 0.037 grid samples
                                                over 38 turns
-Steady lock at 175 kHz, h = 50, no tag         trim 1.24 ppm rms, 7.06 ps rms of
+Steady lock at 175 kHz, h = 50, no tag         trim 1.24 ppm rms, 7.09 ps rms of
 jitter, 300 turns after 2000                   one-turn delay (limit 10 ps),
-                                               largest lock error 0.014 samples
+                                               largest lock error 0.014 samples,
+                                               300 of 300 trim changes 115 clocks
+                                               after their delayed tag
 Steady lock at 150 kHz with the link 20 ppm    trim −19.90 ppm mean (limit ±1 ppm
-high, 300 turns after 4000                     of −20), 6.66 ps rms
-``tag_offset`` changed 4 times while locked,   ``tag_fault`` up 3 clocks after each
-to 200, 37, 390 and 5 clocks, at 160 kHz       change, down 3 clocks after the
-                                               next delayed tag, which labels its
-                                               nearest sample 0
+high, 300 turns after 4000                     of −20), 6.66 ps rms, 300 of 300
+                                               trim changes timed
+``tag_offset`` changed 5 times while locked,   ``tag_fault`` up 3 clocks after each
+to 200, 37, 390, 5 and 120 clocks, at          change, down 3 clocks after the
+160 kHz, the last 20 clocks after a tag        next delayed tag, which labels its
+2.5 samples early                              nearest sample 0; the early tag is
+                                               dropped
 First tag at 40 random grid phases, some at    nearest sample labelled 0 in 40 of
 148 kHz                                        40, fires identical to an untagged
                                                twin
 Tag 1.5 samples late                           good, no fault
 Tag 3 samples late, 2.5 samples early,         fault, cleared by the next good tag
 one tag missing
+Tag 2.5 samples early                          ``tag_fault`` 42 clocks after the
+                                               delayed tag
+Second tag 10 clocks after a good one          fault, cleared by the next good tag
 Tag 1.9 samples early, then none, at 150 kHz   ``tag_fault`` 568 clocks (7.10 µs)
                                                after the delayed tag
 Random F every 1 µs, h = 1, 30, 77, 127        exact against the model and the

@@ -306,6 +306,7 @@ struct Scenario {
   double tag_shift = 0;               // next tag moved by this many clocks
   int shift_repeat = planted("sticky") ? 3 : 1;  // tags that take the shift or the drop
   bool drop_next_tag = false;
+  double double_gap = 0;              // the next tag is followed by another this many clocks later
   bool stop_tags = false;
   long crossings = 0;
   int64_t tag_high_until = -1;
@@ -371,6 +372,11 @@ struct Scenario {
       if (drop) return;
       tag_times.push_back(time);
       tag_edges.push_back(int64_t(std::ceil(time)));
+      if (double_gap > 0) {
+        tag_times.push_back(time + double_gap);
+        tag_edges.push_back(int64_t(std::ceil(time + double_gap)));
+        double_gap = 0;
+      }
     }
   }
 
@@ -682,13 +688,33 @@ void steady() {
     TurnStats settle, track;
     watch_turns(s, uint64_t(c.settle_turns * 64 * period), settle, false, 0);
 
-    // record the trim once per turn while the lock is judged
+    // record the trim once per turn while the lock is judged, and every clock in
+    // which the applied trim changes
     std::vector<double> trims;
+    std::vector<int64_t> changes;
     uint64_t clocks = 0;
+    int64_t previous_trim = bench.trim_probe;
     watch_turns(s, uint64_t(300 * 64 * period), track, true, 0.1, [&] {
       if (clocks++ % uint64_t(64 * period) == 0)
         trims.push_back(double(bench.trim_probe) / double(bench.period_probe) * 1e6);
+      if (bench.trim_probe != previous_trim) changes.push_back(int64_t(bench.clock) - 1);
+      previous_trim = bench.trim_probe;
     });
+
+    // each change comes 115 clocks after a delayed tag
+    const int lag = planted("trimtime") ? 114 : 115;
+    long timed = 0;
+    for (int64_t change : changes) {
+      bool found = false;
+      for (int64_t edge : s.tag_edges)
+        found = found || edge + 2 + bench.in.settings.tag_offset - s.clock_offset + lag == change;
+      if (found) timed++;
+    }
+    std::snprintf(text, sizeof text, "%s: %ld of %zu trim changes 115 clocks after a delayed tag", c.name, timed,
+                  changes.size());
+    checks.expect("trim in force 115 clocks after the delayed tag", !changes.empty() && timed == long(changes.size()),
+                  text);
+    std::printf("  %s: %zu trim changes, each 115 clocks after a delayed tag\n", c.name, changes.size());
 
     // trim noise about a straight line, as one-turn delay jitter
     const double n = double(trims.size());
@@ -720,7 +746,7 @@ void steady() {
 
 // A change of tag_offset while locked re-arms the lock, which relabels at the next delayed tag
 void rearm() {
-  progress("rearm: tag_offset changed four times while locked at 160 kHz");
+  progress("rearm: tag_offset changed five times while locked at 160 kHz");
   Bench bench("rearm");
   configure(bench, 40, 1.0, 0);
   Scenario& s = *make(77, {&bench});
@@ -735,10 +761,21 @@ void rearm() {
   checks.expect("locked before the offset change", bench.port.locked && !bench.tag_fault);
 
   std::uniform_real_distribution<double> wait(0.1, 0.9);
-  const unsigned offsets[] = {200, 37, 390, 5};
+  const unsigned offsets[] = {200, 37, 390, 5, 120};
   for (unsigned offset : offsets) {
-    // change at a random point of the turn
-    s.run(uint64_t(wait(s.random) * turn));
+    if (offset == 120) {
+      // change 20 clocks after a bad delayed tag, before it is judged, so that
+      // its judgement must be dropped
+      s.tag_shift = -2.5 * period;
+      const size_t before = s.tag_edges.size();
+      while (s.tag_edges.size() == before) s.step();
+      const int64_t delayed = s.tag_edges.back() + 2 + bench.in.settings.tag_offset - s.clock_offset;
+      while (int64_t(bench.clock) < delayed + 20) s.step();
+      std::printf("  offset 120: changed 20 clocks after a delayed tag 2.5 samples early\n");
+    } else {
+      // change at a random point of the turn
+      s.run(uint64_t(wait(s.random) * turn));
+    }
     const int64_t change = int64_t(bench.clock);
     bench.in.settings.tag_offset = uint16_t(planted("offset") ? bench.in.settings.tag_offset : offset);
     bool raised = false, bundle_unlocked = false, relapsed = false;
@@ -930,6 +967,29 @@ void tag_faults() {
   checks.expect("tag 2.5 samples early trips", watch_next_turn(10 * period));
   run_turns(2);
   checks.expect("tag after an early one clears the fault", !bench.tag_fault);
+  run_turns(30);
+
+  // a bad tag trips when it is judged, 42 clocks after its delayed tag
+  s.tag_shift = -2.5 * period;
+  const size_t tags_before = s.tag_edges.size();
+  while (s.tag_edges.size() == tags_before) s.step();
+  const int64_t judged = s.tag_edges.back() + 2 + bench.in.settings.tag_offset - s.clock_offset;
+  int64_t rise = -1;
+  while (int64_t(bench.clock) < judged + 100) {
+    s.step();
+    if (rise < 0 && bench.tag_fault && int64_t(bench.clock) - 1 >= judged) rise = int64_t(bench.clock) - 1;
+  }
+  std::snprintf(text, sizeof text, "tag_fault rose %lld clocks after the delayed tag", (long long)(rise - judged));
+  checks.expect("bad tag raises tag_fault 42 clocks after the delayed tag",
+                rise == judged + (planted("judgetime") ? 41 : 42), text);
+  run_turns(2);
+  run_turns(30);
+
+  // a second tag 10 clocks after a good one falls inside its update and trips
+  s.double_gap = planted("double") ? 0 : 10;
+  checks.expect("tag during the update of the one before trips", watch_next_turn(10 * period));
+  run_turns(2);
+  checks.expect("tag after a doubled one clears the fault", !bench.tag_fault);
   run_turns(30);
 
   // early by 1.9 samples, then no more tags
