@@ -266,7 +266,7 @@ in 2⁻³² clocks, the time of grid sample 0 minus the time of the delayed tag.
 The tag is good if n lies in −2 to +3 and −2·T_g ≤ e ≤ 2·T_g, and bad
 otherwise. A positive e means that the grid is late, and a positive trim
 shortens the period. A good tag updates an integral term I (in 2⁻⁴⁰ clocks)
-and the trim (in 2⁻³² clocks) through a pipeline:
+and the trim (in 2⁻³² clocks):
 
   s = (e + 2¹⁶) >> 17 and P = (e + 2¹⁴) >> 15
 
@@ -660,9 +660,9 @@ Fmax, seeds 1 and 2         126.2, 118.9 MHz   116.3, 114.7 MHz   107 MHz
 
 The design meets every limit. The tag judgement and the trim update run bit
 by bit, so their 40-bit error, window compares and clamps shrink to a few
-single-bit adders and the shift registers that feed them. With the four-stage
-pipeline of the first design the engine needed 2779 TRELLIS_COMB and
-2155 flip-flops. 3·T_g is no longer kept, because the serial error forms it
+single-bit adders and the shift registers that feed them. With these steps
+in a four-stage pipeline, as in the first release, the engine needed
+2779 TRELLIS_COMB and 2155 flip-flops. 3·T_g is no longer kept, because the serial error forms it
 from T_g. The applied trim's clamp and T_g − 1 − trim_a are written as
 additions, so that Yosys maps them onto carry chains instead of LUT
 comparators.
@@ -722,8 +722,8 @@ within 50 ppm on every clock, the trim's noise about a straight line over 300
 turns as one-turn delay within 10 ps rms (a phase error of −84 dBc 1 MHz from
 the carrier), the steady trim within 1 ppm of the link's frequency error,
 every change of the applied trim 115 clocks after a delayed tag, ``tag_fault``
-42 clocks after a tag judged bad, the fault rules, a tag during an update and
-the re-arm. An Icarus run checks that no output is unknown after reset.
+42 clocks after a tag judged bad and 3 clocks after a tag during an update,
+the fault rules and the re-arm. An Icarus run checks that no output is unknown after reset.
 
 For every switch it checks, from the port history and the carrier words
 that the formulas give for the words read: one ``bank`` flip, in the clock
@@ -767,7 +767,9 @@ Tag 3 samples late, 2.5 samples early,         fault, cleared by the next good t
 one tag missing
 Tag 2.5 samples early                          ``tag_fault`` 42 clocks after the
                                                delayed tag
-Second tag 10 clocks after a good one          fault, cleared by the next good tag
+Second tag 10 clocks after a good one          ``tag_fault`` 3 clocks after the
+                                               second delayed tag, cleared by the
+                                               next good tag
 Tag 1.9 samples early, then none, at 150 kHz   ``tag_fault`` 568 clocks (7.10 µs)
                                                after the delayed tag
 Random F every 1 µs, h = 1, 30, 77, 127        exact against the model and the

@@ -986,8 +986,20 @@ void tag_faults() {
   run_turns(30);
 
   // a second tag 10 clocks after a good one falls inside its update and trips
+  // three clocks after its delayed time
   s.double_gap = planted("double") ? 0 : 10;
-  checks.expect("tag during the update of the one before trips", watch_next_turn(10 * period));
+  const size_t tags_single = s.tag_edges.size();
+  while (s.tag_edges.size() == tags_single) s.step();
+  const int64_t second = s.tag_edges.back() + 2 + bench.in.settings.tag_offset - s.clock_offset;
+  int64_t doubled_rise = -1;
+  while (int64_t(bench.clock) < second + 100) {
+    s.step();
+    if (doubled_rise < 0 && bench.tag_fault) doubled_rise = int64_t(bench.clock) - 1;
+  }
+  std::snprintf(text, sizeof text, "tag_fault rose %lld clocks after the second delayed tag",
+                (long long)(doubled_rise - second));
+  checks.expect("tag during the update of the one before trips 3 clocks after it",
+                doubled_rise == second + (planted("doubletime") ? 4 : 3), text);
   run_turns(2);
   checks.expect("tag after a doubled one clears the fault", !bench.tag_fault);
   run_turns(30);
