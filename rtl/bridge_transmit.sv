@@ -82,13 +82,31 @@ module bridge_transmit
 
   // ------------------------------------------------------------- jobs
 
-  logic take_udp;
+  // Choose the job in one clock and take it in the next, so that the handshakes
+  // and the loads of the frame fields start at flops. A job source holds its
+  // valid until it is taken, and the reply stream waits for out_ready.
+  logic  take_udp;
+  logic  taking;
+  kind_t choice;
 
-  assign arp_ready  = state == IDLE && arp_valid;
-  assign echo_ready = state == IDLE && !arp_valid && echo_valid;
-  assign take_udp   = state == IDLE && !arp_valid && !echo_valid && out_valid && out_start
-                      && source_valid;
+  assign arp_ready  = taking && choice == KIND_ARP;
+  assign echo_ready = taking && choice == KIND_ECHO;
+  assign take_udp   = taking && choice == KIND_UDP;
   assign source_pop = take_udp;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      taking <= 1'b0;
+      choice <= KIND_ARP;
+    end else begin
+      taking <= 1'b0;
+      if (state == IDLE && !taking) begin
+        taking <= arp_valid || echo_valid || (out_valid && out_start && source_valid);
+        if (arp_valid)       choice <= KIND_ARP;
+        else if (echo_valid) choice <= KIND_ECHO;
+        else                 choice <= KIND_UDP;
+      end
+    end
 
   logic [47:0] destination_mac;
   logic [31:0] destination_ip;
@@ -205,7 +223,7 @@ module bridge_transmit
           end else if (take_udp) begin
             kind  <= KIND_UDP;
             state <= SETUP;
-          end else if (out_valid) begin
+          end else if (out_valid && !taking && !arp_valid && !echo_valid && !(out_start && source_valid)) begin
             state    <= DRAIN;
             draining <= 1'b1;
           end
