@@ -33,7 +33,8 @@ LinkRules::Verdict LinkRules::judge(uint64_t word, int frame_bits) {
   uint16_t step = static_cast<uint16_t>(sequence - last_);
   if (has_last_ && (step == 0 || step >= 0x8000)) return sequence_error;
 
-  double hz = static_cast<double>(static_cast<uint32_t>(word >> 16)) / 4096.0;
+  // bit 31 is the switch flag, which the range check leaves out
+  double hz = static_cast<double>(static_cast<uint32_t>(word >> 16) & 0x7FFFFFFFu) / 4096.0;
   if (hz < 148e3 || hz > 202e3) return range_error;
 
   if (has_last_ && step >= 2 && gaps_ != 0xFFFF) gaps_++;

@@ -11,6 +11,7 @@ uint16_t crc16_ccitt_false(const uint8_t* data, int length);
 // Sequence in [63:48], f_rev in 2^-12 Hz in [47:16], CRC over [63:16] in [15:0]
 uint64_t link_word(uint16_t sequence, uint32_t frequency);
 uint32_t frequency_code(double hz);
+constexpr uint32_t switch_flag = 0x80000000u;  // bit 31 of the f_rev field
 
 // Acceptance rules of the link receiver, kept independently of its model
 class LinkRules {

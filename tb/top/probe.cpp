@@ -3,6 +3,7 @@
 #include "probe.h"
 
 #include <cmath>
+#include <stdexcept>
 
 namespace otfb_tb {
 
@@ -22,8 +23,26 @@ Probe::Probe(const Revolution* revolution, int harmonic, std::vector<Tone> tones
 
 double Probe::carrier_phase(double t) const {
   // keep only the fraction of h*turns to hold the phase accurate over long runs
-  double cycles = harmonic_ * revolution_->turns(t);
+  double turns = revolution_->turns(t);
+  double cycles = harmonic_ * turns;
+  for (auto it = segments_.rbegin(); it != segments_.rend(); ++it)
+    if (t >= it->start) {
+      cycles = it->cycles + it->harmonic * (turns - it->turns);
+      break;
+    }
   return two_pi * (cycles - std::floor(cycles));
+}
+
+void Probe::add_switch(double time, int harmonic) {
+  if (!segments_.empty() && time <= segments_.back().start) throw std::runtime_error("probe switches must be in time order");
+  double cycles = carrier_phase(time) / two_pi;
+  segments_.push_back({time, harmonic, revolution_->turns(time), cycles});
+}
+
+int Probe::harmonic_at(double t) const {
+  for (auto it = segments_.rbegin(); it != segments_.rend(); ++it)
+    if (t >= it->start) return it->harmonic;
+  return harmonic_;
 }
 
 double Probe::tone_phase(size_t k, double t) const {

@@ -37,6 +37,11 @@ class Probe {
   const Envelope& envelope() const { return envelope_; }
   int harmonic() const { return harmonic_; }
 
+  // Switch the carrier to another harmonic at a time, keeping its phase.
+  // Switches must come in time order.
+  void add_switch(double time, int harmonic);
+  int harmonic_at(double t) const;
+
   double carrier_phase(double t) const;
   double tone_phase(size_t k, double t) const;
 
@@ -53,6 +58,16 @@ class Probe {
   int harmonic_ = 0;
   std::vector<Tone> tones_;
   Envelope envelope_;
+
+  // carrier segments after each switch, with the carrier's cycles at the
+  // start of the segment kept as a fraction
+  struct Segment {
+    double start;
+    int harmonic;
+    double turns;
+    double cycles;
+  };
+  std::vector<Segment> segments_;
 };
 
 // Standard line sets

@@ -12,6 +12,7 @@
 #include "probe.h"
 #include "revolution.h"
 #include "sources.h"
+#include "switch_figures.h"
 
 using namespace otfb_tb;
 
@@ -88,6 +89,12 @@ void link_checks() {
             rules.judge(link_word(14, frequency_code(140e3)), 64) == LinkRules::range_error &&
             rules.judge(link_word(0x800E, frequency_code(175e3)), 64) == LinkRules::sequence_error;
   check(ok, "acceptance rules", "repeat, behind, CRC, length, gap, range");
+
+  // the switch flag lies outside the range check, bit 30 does not
+  LinkRules flagged;
+  bool flag_ok = flagged.judge(link_word(20, frequency_code(175e3) | switch_flag), 64) == LinkRules::accepted &&
+                 flagged.judge(link_word(21, frequency_code(175e3) | 0x40000000u), 64) == LinkRules::range_error;
+  check(flag_ok, "flagged word in range, bit 30 out of range", "bit 31 left out of the range check");
 }
 
 void one_turn_checks(bool sweeping, double planted_delay, double planted_phase, int lost_at, const char* name, bool expect_fail) {
@@ -217,6 +224,53 @@ void link_source_checks() {
   check(std::fabs(spacing - 1e-6 / (1.0 - 80e-6)) < 1e-12, "one word per 100 link clocks", format("%.6f us", spacing * 1e6));
 }
 
+// Flagged words placed before a switch turn, the first one lost
+void flag_source_checks() {
+  std::printf("switch flag\n");
+  Revolution revolution(175e3);
+  LinkSource link(&revolution, 35.0, 1e-6);
+  double target = 31.4567e-6;
+  FlagPeriod flag;
+  flag.first_end = target;
+  flag.last_start = 36e-6;
+  flag.dropped = 1;
+  link.flags.push_back(flag);
+  int64_t now = link.first();
+  uint32_t pins = 0;
+  uint64_t word = 0;
+  int length = 0, flagged = 0, lost = 0, plain_after = 0;
+  double first_end = -1.0;
+  bool clock = false;
+  int64_t last_rise = 0;
+  while (now < 45000000) {
+    int64_t event = now;
+    now = link.next(event, pins);
+    bool rising = (pins & 1u) && !clock;
+    clock = pins & 1u;
+    if (!rising) continue;
+    if (pins & 4u) {
+      word = (word << 1) | ((pins >> 1) & 1u);
+      length++;
+      last_rise = event;
+    } else if (length > 0) {
+      bool good = length == 64 && link_word(static_cast<uint16_t>(word >> 48), static_cast<uint32_t>(word >> 16)) == word;
+      bool flag = (word >> 47) & 1u;
+      // the word's last bit is valid for half a period after the rising edge that samples it
+      double end = last_rise * ps + 0.5 * 1e-8 / (1.0 + 35e-6);
+      if (flag && first_end < 0.0) first_end = end;
+      if (flag && !good) lost++;
+      if (flag && good) flagged++;
+      if (!flag && first_end > 0.0) plain_after++;
+      length = 0;
+    }
+  }
+  double lead = target - first_end;
+  check(link.flags[0].placed && lead >= 0.0 && lead < 10.1e-9, "first flagged word ends at the planned lead",
+        format("%.3f ns before the planned end", lead * 1e9));
+  check(lost == 1 && flagged == 5 && plain_after >= 5, "flag period with its first word lost",
+        format("%.0f flagged words sent good, %.0f with a CRC error", flagged, lost));
+}
+
 // Tags at the true revolution, one early one
 void tag_source_checks() {
   std::printf("tag source\n");
@@ -239,6 +293,90 @@ void tag_source_checks() {
         format("%.0f tags, %.0f shifted", static_cast<double>(tag.sent.size()), shifted));
 }
 
+// A probe whose carrier switches harmonic keeps its phase
+void probe_switch_checks() {
+  std::printf("probe carrier switch\n");
+  Revolution revolution(150e3);
+  revolution.add_ramp(10e-6, 200e3, 200e3);
+  Probe probe(&revolution, 30, single_tone(0.0, 1.0));
+  double at = 40.123e-6;
+  probe.add_switch(at, 77);
+  double before = probe.carrier_phase(at - 1e-12), after = probe.carrier_phase(at);
+  double step = wrap_phase(after - before) * 180.0 / M_PI;
+  double slope = wrap_phase(probe.carrier_phase(at + 1e-9) - after) / 1e-9 / (2.0 * M_PI);
+  check(std::fabs(step) < 0.01 && std::fabs(slope - 77 * revolution.frequency(at)) < 2e3, "carrier continuous at the switch",
+        format("step %+.4f deg, then %.4f MHz", step, slope * 1e-6));
+  Probe plain(&revolution, 77, single_tone(0.0, 1.0));
+  double offset = wrap_phase(probe.carrier_phase(60e-6) - plain.carrier_phase(60e-6));
+  double later = wrap_phase(probe.carrier_phase(80e-6) - plain.carrier_phase(80e-6));
+  check(std::fabs(wrap_phase(offset - later)) < 1e-6, "switched carrier runs at the new harmonic",
+        format("%.3g rad of drift against h = 77 over 20 us", wrap_phase(offset - later)));
+}
+
+// Bundle of an ideal switch as the harmonic change section describes it, with
+// optional faults
+std::vector<BundleClock> synthetic_switch(double period, double carrier_delay, uint32_t inc1, uint32_t inc2, const std::string& plant) {
+  std::vector<BundleClock> clocks(static_cast<size_t>(64 * period * 3 + 300));
+  double first = 20.3;
+  for (size_t i = 0; i < clocks.size(); i++) {
+    clocks[i].time = i * 12.5e-9;
+    clocks[i].phase = i % 4;
+  }
+  for (int k = 0; first + k * period < clocks.size() - 1; k++) {
+    double t = first + k * period;
+    size_t c = static_cast<size_t>(t);
+    clocks[c].grid_fire = true;
+    clocks[c].grid_frac = static_cast<uint32_t>((t - c) * 65536.0);
+    clocks[c].grid_index = k % 512;
+    clocks[c].restart = k >= 64 && k < 128;
+  }
+  double ts = std::floor(first + 64 * period) + std::floor((first + 64 * period - std::floor(first + 64 * period)) * 65536.0) / 65536.0 - 63.0;
+  if (plant == "turn_late") ts += 64 * period;
+  double dinc = static_cast<double>(static_cast<int32_t>(inc2 - inc1));
+  for (size_t c = 0; c < clocks.size(); c += 2) {
+    double step = c + 2 <= ts ? inc1 : c >= ts ? inc2 : inc1 + dinc * (1.0 - (ts - c) / 2.0);
+    if (plant == "straddle" && c < ts && c + 2 > ts) step = inc2;
+    double ramp = std::clamp((c + carrier_delay - ts) / 2.0, 0.0, carrier_delay / 2.0);
+    if (plant == "ramp_late") ramp = std::clamp((c - 4.0 + carrier_delay - ts) / 2.0, 0.0, carrier_delay / 2.0);
+    double advance = inc1 * carrier_delay / 2.0 + dinc * ramp;
+    clocks[c].increment = static_cast<uint32_t>(static_cast<int64_t>(std::llround(step)));
+    if (c > 0) clocks[c - 1].increment = static_cast<uint32_t>(static_cast<int64_t>(std::llround(std::fmod(advance, 4294967296.0))));
+  }
+  return clocks;
+}
+
+void switch_phase_checks(const std::string& plant, const char* name, bool expect_fail) {
+  uint32_t f = frequency_code(175e3);
+  double carrier_delay = (0x1303 + 0xF000) / 256.0;
+  auto clocks = synthetic_switch(80e6 / (64 * 175e3), carrier_delay, harmonic_increment(f, 30), harmonic_increment(f, 77), plant);
+  SwitchPhases r = switch_phases(clocks, carrier_delay, 30, 77, {f});
+  bool ok = r.switched && r.problem.empty() && std::fabs(r.step_error) <= r.bound && r.demod_error <= r.bound && r.remod_error <= r.bound &&
+            std::fabs(r.predicted - r.actual) < 0.002;
+  char detail[200];
+  std::snprintf(detail, sizeof detail, "step %.2g, demod %.2g, remodulating %.2g against %.2g turns, prediction %+.4f clocks, %d ramp launches%s%s",
+                r.step_error, r.demod_error, r.remod_error, r.bound, r.predicted - r.actual, r.ramp_launches, r.problem.empty() ? "" : ", ",
+                r.problem.c_str());
+  check(ok != expect_fail, name, detail);
+}
+
+void carrier_track_checks(double step_degrees, const char* name, bool expect_fail) {
+  Revolution revolution(175e3);
+  Probe probe(&revolution, 50, single_tone(0.0, 0.9));
+  double at = 30e-6;
+  probe.add_switch(at, 51);
+  Record record;
+  for (int j = 0; j < 1600; j++) {
+    double t = 10e-6 + j * 25e-9 + 3.3e-9;
+    double phase = probe.carrier_phase(t + 3e-6) + (t > at - 3e-6 ? step_degrees * M_PI / 180.0 : 0.0);
+    record.times.push_back(t);
+    record.values.push_back(std::round(7000.0 * std::cos(phase + 0.01)));
+  }
+  auto track = carrier_track(probe, 3e-6, record, 0.5e-6);
+  double worst = 0.0;
+  for (const auto& w : track) worst = std::max(worst, std::fabs(wrap_phase(w.phase - 0.01)));
+  check((worst * 180 / M_PI <= 1.0 && track.size() >= 78) != expect_fail, name, format("worst %.4f deg over %.0f windows", worst * 180 / M_PI, track.size()));
+}
+
 }  // namespace
 
 int main() {
@@ -248,6 +386,17 @@ int main() {
   adc_source_checks();
   link_source_checks();
   tag_source_checks();
+  flag_source_checks();
+  probe_switch_checks();
+
+  std::printf("harmonic switch in the timing bundle\n");
+  switch_phase_checks("", "ideal steps and advance ramp", false);
+  switch_phase_checks("straddle", "straddling step dropped is caught", true);
+  switch_phase_checks("ramp_late", "advance ramp 4 clocks late is caught", true);
+
+  std::printf("drive carrier across a switch\n");
+  carrier_track_checks(0.0, "phase-continuous carrier", false);
+  carrier_track_checks(5.0, "5 deg step at the switch is caught", true);
 
   std::printf("one-turn delay by line phase slope\n");
   one_turn_checks(false, 0.0, 0.0, -1, "fixed f_rev, exact loop", false);

@@ -140,6 +140,18 @@ void LinkSource::start_word(double t) {
     return;
   }
 
+  // switch flag from the first placed word to the end of its period
+  for (FlagPeriod& flag : flags) {
+    if (!flag.placed || t < (flag.slot - 0.5) * period_ * ps - 1e-12 || t > flag.last_start) continue;
+    frequency |= switch_flag;
+    if (flag.sent_with_error < flag.dropped) {
+      flip_crc = true;
+      flag.sent_with_error++;
+    }
+    flag.starts.push_back(t);
+    flag.ends.push_back(t + bits_ * period_ * ps);
+  }
+
   word_ = link_word(sequence, frequency) ^ (flip_crc ? 1u : 0u);
   bit_ = 0;
   if (advance) sequence_ = static_cast<uint16_t>(sequence + 1);
@@ -163,7 +175,10 @@ int64_t LinkSource::next(int64_t, uint32_t& pins) {
     // frames 65 bit periods apart, one idle bit between them, during a burst
     int64_t slots_per_word = bursting(t * ps) ? 65 : static_cast<int64_t>(std::llround(word_period_ / (period_ * ps)));
     if (!halted && slot == word_start_) start_word(t * ps);
-    if (slot >= word_start_ + slots_per_word - 1) word_start_ += slots_per_word;
+    if (slot >= word_start_ + slots_per_word - 1) {
+      word_start_ += slots_per_word;
+      place_flags();
+    }
     if (bit_ >= 0 && bit_ < bits_) {
       int shift = 63 - bit_;
       data_ = shift >= 0 ? ((word_ >> shift) & 1u) != 0 : false;
@@ -182,6 +197,22 @@ int64_t LinkSource::next(int64_t, uint32_t& pins) {
   pins = (clock_ ? 1u : 0u) | (data_ ? 2u : 0u) | (frame_ ? 4u : 0u);
   tick_++;
   return at(0.5 * tick_ * period_);
+}
+
+// Delay the next word onto the slot of a flag period's first word when that
+// slot falls before the word after it. Bit 0 of slot s leaves at the falling
+// edge (s - 0.5) periods from the start and the word ends 64 periods later.
+void LinkSource::place_flags() {
+  for (FlagPeriod& flag : flags) {
+    if (flag.placed || flag.missed) continue;
+    if (flag.slot < 0) flag.slot = static_cast<int64_t>(std::floor(flag.first_end / (period_ * ps) - 63.5));
+    if (flag.slot < word_start_) {
+      flag.missed = true;
+    } else if (flag.slot < word_start_ + 100) {
+      word_start_ = flag.slot;
+      flag.placed = true;
+    }
+  }
 }
 
 double TagSource::tag_time(int64_t turn) {

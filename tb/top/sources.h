@@ -99,6 +99,20 @@ struct SentWord {
   uint16_t gaps;  // gap count of the rules after this word
 };
 
+// Words that carry the switch flag. The source delays its word schedule once,
+// by up to 99 bit periods, so that the first flagged word ends within one bit
+// period before first_end.
+struct FlagPeriod {
+  double first_end;   // s
+  double last_start;  // s, words that start up to here carry the flag
+  int dropped = 0;    // the first flagged words go out with a CRC error
+  int64_t slot = -1;  // bit slot of the first flagged word, set by the source
+  bool placed = false;
+  bool missed = false;  // the schedule had already passed the slot
+  std::vector<double> starts, ends;  // flagged words as sent
+  int sent_with_error = 0;
+};
+
 class LinkSource {
  public:
   LinkSource(const Revolution* revolution, double ppm, double word_period)
@@ -107,6 +121,7 @@ class LinkSource {
   int64_t next(int64_t now, uint32_t& pins);
 
   std::vector<LinkFault> faults;
+  std::vector<FlagPeriod> flags;
   std::deque<SentWord> sent;
   std::deque<double> word_ends;  // last bit of each word, s
   LinkRules rules;
@@ -129,6 +144,7 @@ class LinkSource {
   bool stopped(double t) const;
   bool bursting(double t) const;
   void start_word(double t);
+  void place_flags();
 };
 
 // Shift of the first tag due after a given time
