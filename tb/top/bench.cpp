@@ -108,6 +108,9 @@ Bench::Bench(const Scenario& s)
       adc.clock_outages.push_back({a.time, a.time + argument(a, 0, 2.0) * 1e-6});
     }
   }
+  if (s.carrier_track >= 0 && (s.carrier_track > 7 || s.channels[s.carrier_track].path != "direct" ||
+                               s.channels[s.carrier_track].signal != "tone" || s.channels[s.carrier_track].offset != 0.0))
+    throw std::runtime_error("the carrier track needs a direct channel with a tone at the carrier");
 
   model_ = std::make_unique<otfb::OtfbModel>(parameters_);
   model_->reset();
@@ -125,6 +128,7 @@ void Bench::check(bool ok, const std::string& name, const std::string& detail) {
   std::printf("[%9.3f us] %-46s %s  %s\n", now_s * 1e6, name.c_str(), ok ? "pass" : "FAIL", detail.c_str());
   std::fflush(stdout);
   (ok ? passed : failed)++;
+  if (!ok) failed_names.push_back(name);
 }
 
 void Bench::note(const std::string& text) {
@@ -218,6 +222,11 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
     trip_level = step.inputs.trip;
     trip_change = now_s;
     if (trip_level) trip_rise_cycle = cycle;
+    if (!trip_level) trip_low_seen_ = true;
+    if (trip_level && trip_low_seen_) {
+      trips_after_clear++;
+      note("drives tripped");
+    }
 
     // A dsp reset sets the store's trip synchronizer at once, so a trip that
     // comes with one stops the store two clocks earlier, or one clock when
@@ -233,6 +242,14 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
     dsp_reset_seen = now_s;
     settings.clear();
     accepted_times_.clear();
+    turn_count_ = 0;
+    turn_counts_.clear();
+    turn_offset_ = INT64_MIN;
+    switch_turn_valid_ = false;
+    switch_turn_pending_ = false;
+    switch_turn_ = 0;
+    previous_flagged_ = true;
+    bank_ = false;
   } else if (!dsp_resets_.empty() && dsp_resets_.back().second == 1e9) {
     dsp_resets_.back().second = now_s;
   }
@@ -323,6 +340,16 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
     link_words_++;
     taken_times.push_back(now_s);
     delivered_.push_back({now_s, step.inputs.word_frequency});
+    word_fields_.push_back(step.inputs.word_frequency);
+    while (word_fields_.size() > 16) word_fields_.pop_front();
+
+    // the first flagged word after an unflagged one, the word before the first after a reset counting as flagged
+    bool flagged = (step.inputs.word_frequency & switch_flag) != 0;
+    if (flagged && !previous_flagged_) {
+      flag_reads.push_back(now_s);
+      note("timing engine takes the first flagged word");
+    }
+    previous_flagged_ = flagged;
     accepted_times_.push_back(now_s);
     while (delivered_.size() > 64) delivered_.pop_front();
     uint64_t seen = (static_cast<uint64_t>(step.word_sequence) << 32) | step.inputs.word_frequency;
@@ -390,6 +417,7 @@ void Bench::dsp_observe(int64_t now, const Observation& observation, bool midsca
   observed_ = observation;
   observed_.cycle = cycle_;
   forced_ = midscale || previous_.rst;
+  observe_switches(observation);
 
   if (!running) {
     grid_seen_fire_ = false;
@@ -508,6 +536,7 @@ void Bench::dac_capture(int64_t now, int bus, bool select, uint32_t code) {
 void Bench::record_word(int channel, double t, uint32_t code) {
   if (plant() == "dac_time") t += 2e-9;
   if (plant() == "direct_delay" && scenario.channels[channel].path == "direct") t += 400e-9;
+  if (!rf_off && !forced_) record_track(channel, t, static_cast<double>(code) - mid_scale);
   bool measuring = scenario.measuring(t) && scenario.channels[channel].path != "off";
   Record& r = records_[channel];
   if (!measuring) {
@@ -571,14 +600,20 @@ void Bench::analyse_block(int channel) {
   double start = record.times.front(), end = record.times.back();
   bool sweeping = revolution.frequency(start) != revolution.frequency(end);
   double f_rev = revolution.frequency(0.5 * (start + end));
-  double carrier = scenario.harmonic * f_rev;
+  int harmonic = harmonic_at(start + scenario.external_delay);
+  if (harmonic != harmonic_at(end + scenario.external_delay)) {
+    note(format("channel %d: block across a switch of the machine dropped", channel));
+    record.clear();
+    return;
+  }
+  double carrier = harmonic * f_rev;
   f.blocks++;
 
   try {
     if (setup.path == "comb" && setup.signal == "multitone") {
       LineFigures lines = line_figures(probe, one_turn_sources(revolution, scenario.external_delay, record), record, 16);
       double delay_limit = sweeping ? 2e-9 : 1e-9;
-      double phase = lines.slope.carrier_phase;
+      double phase = wrap_phase(lines.slope.carrier_phase - expected_loop_phase(channel));
       if (plant() == "phase") phase += 0.26;
       double phase_limit = 2.0 * M_PI * carrier * delay_limit;
       check(std::fabs(lines.slope.delay) <= delay_limit, format("one-turn delay, channel %d", channel),
@@ -825,18 +860,23 @@ void Bench::build_script() {
   }));
 
   // configure the timing engine and the channels in one request
-  auto configure = [this](std::deque<Step>& q, double deadline) {
+  auto configure = [this](std::deque<Step>& q, double deadline, int harmonic) {
     uint32_t external = static_cast<uint32_t>(std::lround(scenario.external_delay / clock_period * 256.0));
-    std::vector<Operation> writes = {{true, reg::harmonic, static_cast<uint32_t>(scenario.harmonic)},
+    // TAG_OFFSET = d_p + 57.5 - LATENCY clocks with d_p = T_ext (harmonic change, Setting TAG_OFFSET)
+    uint32_t offset = static_cast<uint32_t>(scenario.tag_offset);
+    if (scenario.tag_offset_rule)
+      offset = static_cast<uint32_t>(std::floor(external / 256.0 + 57.5 - (8 + parameters_.fanout_stages) + 0.5));
+    std::vector<Operation> writes = {{true, reg::harmonic, static_cast<uint32_t>(harmonic)},
                                      {true, reg::external_delay, external},
-                                     {true, reg::tag_offset, static_cast<uint32_t>(scenario.tag_offset)}};
+                                     {true, reg::tag_offset, offset}};
     for (int c = 0; c < 8; c++) {
       const ChannelSetup& ch = scenario.channels[c];
       uint16_t base = static_cast<uint16_t>(reg::channel_base + 16 * c);
       writes.push_back({true, base, ch.path == "direct" ? 0x10000u : 0u});
       writes.push_back({true, static_cast<uint16_t>(base + 1), 0u});
       writes.push_back({true, static_cast<uint16_t>(base + 2), ch.path == "comb" ? 0x10000u : 0u});
-      writes.push_back({true, static_cast<uint16_t>(base + 3), 0u});
+      uint32_t phase = static_cast<uint32_t>(static_cast<int64_t>(std::llround(scenario.loop_phase[c] * 4294967296.0)));
+      writes.push_back({true, static_cast<uint16_t>(base + 3), phase});
     }
     q.push_back(write_all(writes, deadline, "settings written"));
   };
@@ -859,19 +899,21 @@ void Bench::build_script() {
     if (set_up) return;
     set_up = true;
     s.push_back(wait_until(scenario.setup));
-    configure(s, deadline);
+    configure(s, deadline, scenario.harmonic);
     if (scenario.initial_arm) arm(s, deadline);
   };
   for (const TimedAction& a : scenario.actions) {
     if (a.kind == "link" || a.kind == "reference_loss" || a.kind == "tag_loss" || a.kind == "tag_shift" ||
-        a.kind == "adc_clock_loss")
+        a.kind == "adc_clock_loss" || a.kind == "switch")
       continue;
     if (a.time >= scenario.setup) setup();
     s.push_back(wait_until(a.time));
     if (a.kind == "rearm") {
       arm(s, a.time + argument(a, 0, 400.0) * 1e-6);
     } else if (a.kind == "configure") {
-      configure(s, a.time + 400e-6);
+      configure(s, a.time + 400e-6, static_cast<int>(argument(a, 0, scenario.harmonic)));
+    } else if (a.kind == "arm" || a.kind == "expect_harmonic_status") {
+      switch_actions(a);
     } else if (a.kind == "clear_expect") {
       bool expect_ok = !a.arguments.empty() && a.arguments[0] == "ok";
       // The clear names the count just read, and the same request reads the
@@ -905,6 +947,8 @@ void Bench::build_script() {
       } else if (event == "link") {
         for (const LinkFault& f : link.faults)
           if ((f.kind == LinkFault::stall || f.kind == LinkFault::stop) && f.time <= a.time) event_time = f.time;
+      } else if (event != "tag" && event != "flag") {
+        throw std::runtime_error("expect_midscale: unknown event " + event);
       }
       s.push_back(action([this, limit, event, event_time](Bench& b) {
         double start = event_time;
@@ -917,6 +961,11 @@ void Bench::build_script() {
           // end of the last word that went out before the link went quiet
           start = -1.0;
           for (double t : link.word_ends) if (t <= event_time) start = t;
+        } else if (event == "flag") {
+          // end of the first flagged word that arrived whole
+          start = -1.0;
+          for (const FlagPeriod& f : link.flags)
+            if (f.ends.size() > static_cast<size_t>(f.dropped) && f.ends[f.dropped] < b.now_s) start = f.ends[f.dropped];
         }
         double onset = b.all_midscale ? b.midscale_since : -1.0;
         if (plant() == "midscale_late") onset += 10e-6;
@@ -924,7 +973,8 @@ void Bench::build_script() {
         bool ok = start >= 0.0 && onset >= start && delay <= limit && b.rf_off;
         b.check(ok, format("mid-scale after %s loss", event.c_str()),
                 format("%.3f us from the %s, limit %.1f us, rf_off %d", delay * 1e6,
-                       event == "tag" ? "last good tag" : event == "link" ? "last word" : "loss", limit * 1e6, b.rf_off ? 1 : 0));
+                       event == "tag" ? "last good tag" : event == "link" ? "last word" : event == "flag" ? "flagged word" : "loss",
+                       limit * 1e6, b.rf_off ? 1 : 0));
       }));
     } else if (a.kind == "host_reset") {
       std::string domain = a.arguments.empty() ? "dsp" : a.arguments[0];
@@ -1241,6 +1291,54 @@ void Bench::postmortem(int channel, int words) {
     b.check(label_errors == 0, format("post-mortem labels, channel %d", channel),
             format("X %u against the model's %u, %ld labelled words checked", b.readback.index, newest.index, labelled));
   }));
+}
+
+// Arming a switch, and the harmonic status by the scenario's expectation
+void Bench::switch_actions(const TimedAction& a) {
+  auto& s = script;
+  if (a.kind == "arm") {
+    // LOOP_PHASE_NEXT of every channel, then HARMONIC_NEXT, then the status
+    uint32_t harmonic = number_argument(a, 0);
+    std::vector<Operation> writes;
+    for (int c = 0; c < 8; c++) {
+      double turns = argument(a, 1 + c, 0.0);
+      uint32_t phase = static_cast<uint32_t>(static_cast<int64_t>(std::llround(turns * 4294967296.0)));
+      writes.push_back({true, static_cast<uint16_t>(reg::channel_base + 16 * c + 4), phase});
+    }
+    writes.push_back({true, reg::harmonic_next, harmonic});
+    writes.push_back({false, reg::harmonic_status, 0});
+    s.push_back(request(writes, [harmonic](Bench& b, const Transaction& t) {
+      std::string problems;
+      for (size_t k = 0; k + 1 < t.operations.size(); k++)
+        if (entry(t, k).status != host_ok) problems += format(" %04x %s", t.operations[k].address, status_name(entry(t, k).status));
+      Entry status = entry(t, t.operations.size() - 1);
+      bool ok = t.ok && problems.empty() && status.status == host_ok && (status.data & 0x1F) == 0x01;
+      b.check(ok, "switch armed", format("HARMONIC_NEXT %u and 8 loop phases%s, status %08x (armed only)", harmonic,
+                                         problems.empty() ? " ok" : problems.c_str(), status.data));
+    }));
+  } else if (a.kind == "expect_harmonic_status") {
+    // the bits [4:0] under a mask, and with 'turn' the switch turn against TURN_COUNT
+    uint32_t value = number_argument(a, 0), mask = a.arguments.size() > 1 ? number_argument(a, 1) : 0x1F;
+    bool turn = a.arguments.size() > 2 && a.arguments[2] == "turn";
+    s.push_back(request({{false, reg::harmonic_status, 0}, {false, reg::turn_count, 0}}, [=](Bench& b, const Transaction& t) {
+      Entry status = entry(t, 0), count = entry(t, 1);
+      if (plant() == "host_data") status.data ^= 1u;
+      bool ok = t.ok && status.status == host_ok && count.status == host_ok && (status.data & mask) == value;
+      std::string detail = format("status %08x, expected %02x under %02x", status.data, value, mask);
+      if (turn) {
+        // TURN_COUNT less the turns that the bench counted since the switch
+        uint16_t low = static_cast<uint16_t>(b.bench_turn_count(t.submitted) - b.switch_turn_);
+        uint16_t high = static_cast<uint16_t>(b.bench_turn_count(t.answered) - b.switch_turn_);
+        uint16_t switched = static_cast<uint16_t>(status.data >> 16);
+        uint16_t since = static_cast<uint16_t>(count.data - switched);
+        bool same = b.switch_turn_valid_ && since >= low && since <= high;
+        ok = ok && same && count.data != 0;
+        detail += format(", switch turn %u, TURN_COUNT %u: %u turns since the switch, the bench counted %u to %u", switched,
+                         count.data, since, low, high);
+      }
+      b.check(ok, "harmonic status", detail);
+    }));
+  }
 }
 
 // A request while the bridge has no clock, which must get no answer
@@ -1744,10 +1842,10 @@ void Bench::check_reads(const Transaction& t) {
       if (e.data != 0 && read_mismatches++ < 8) fail_now(format("write %04x answers zero data", op.address), format("%08x", e.data));
       uint32_t a = op.address;
       auto sign18 = [](uint32_t v) { return (v & 0x20000) ? (v | 0xFFFC0000u) : (v & 0x3FFFF); };
-      if (a == reg::harmonic) settings[a] = op.data & 0x7F;
+      if (a == reg::harmonic || a == reg::harmonic_next) settings[a] = op.data & 0x7F;
       else if (a == reg::external_delay || a == reg::tag_offset) settings[a] = op.data & 0xFFFF;
       else if (a >= reg::channel_base && a < reg::channel_base + 128 && (a & 15) < 3) settings[a] = sign18(op.data);
-      else if (a >= reg::channel_base && a < reg::channel_base + 128 && (a & 15) == 3) settings[a] = op.data;
+      else if (a >= reg::channel_base && a < reg::channel_base + 128 && ((a & 15) == 3 || (a & 15) == 4)) settings[a] = op.data;
       else if (a == reg::host_trip) guard_settings[a] = op.data & 1;
       else if (a == reg::reset_control) guard_settings[a] = op.data & 7;
       else if (a == reg::capture_channel) capture_channel_setting = op.data & 7;
@@ -1776,19 +1874,26 @@ bool Bench::read_expected(const Operation& op, uint32_t value, const Transaction
 
   if (a == reg::ident) return equal(ident_value, "identity");
   if (a == reg::trip_clear) return equal(0, "write-only");
-  if (settings.count(a) || (a >= reg::harmonic && a <= reg::tag_offset) ||
-      (a >= reg::channel_base && a < reg::channel_base + 128 && (a & 15) < 4)) {
+  bool known = false;
+  bool harmonic_ok = harmonic_read(op, value, from, to, why, known);
+  if (known) return harmonic_ok;
+  if (settings.count(a) || (a >= reg::harmonic && a <= reg::harmonic_next) ||
+      (a >= reg::channel_base && a < reg::channel_base + 128 && (a & 15) < 5)) {
     if (dsp_reset_seen >= from) return true;
     uint32_t expected = settings.count(a) ? settings[a] : 0;
     // the model runs on the settings at the register file's outputs
     const otfb::OtfbModelInputs& m = previous_.inputs;
-    // HARMONIC is held in the timing engine
-    const uint32_t harmonic = model_history_.empty() ? 0 : model_history_.back().second.harmonic;
-    uint32_t model = a == reg::harmonic ? harmonic : a == reg::external_delay ? m.external_delay : a == reg::tag_offset ? m.tag_offset : 0;
+    // HARMONIC and HARMONIC_NEXT are held in the timing engine, the loop phase bank in force is the bundle's
+    const otfb::OtfbModelOutputs* engine = model_history_.empty() ? nullptr : &model_history_.back().second;
+    uint32_t model = a == reg::external_delay ? m.external_delay : a == reg::tag_offset ? m.tag_offset : 0;
+    if (a == reg::harmonic) model = engine ? engine->harmonic : 0;
+    if (a == reg::harmonic_next) model = engine ? engine->harmonic_next : 0;
     if (a >= reg::channel_base) {
       int c = static_cast<int>((a - reg::channel_base) / 16);
       int field = static_cast<int>(a & 15);
-      model = field == 0 ? m.direct_gain[c] : field == 1 ? m.comb_feedback[c] : field == 2 ? m.comb_gain[c] : m.loop_phase[c][0];
+      int bank = engine && engine->bank ? 1 : 0;
+      model = field == 0 ? m.direct_gain[c] : field == 1 ? m.comb_feedback[c] : field == 2 ? m.comb_gain[c]
+            : field == 3 ? m.loop_phase[c][bank] : m.loop_phase[c][1 - bank];
     }
     why = format("written %08x, model input %08x", expected, model);
     return value == expected && (!model_check_ || value == model);
@@ -1878,6 +1983,8 @@ bool Bench::read_expected(const Operation& op, uint32_t value, const Transaction
 void Bench::set_parameters(const otfb::OtfbModelParameters& p) {
   parameters_ = p;
   model_ = std::make_unique<otfb::OtfbModel>(parameters_);
+  // the flag's lead depends on the carrier delay and the engine's latency
+  if (machine_switches.empty()) build_switches();
   note(format("timing engine parameters from otfb_top: FIXED_DELAY %04x, CARRIER_DELAY %04x, GROUP_DELAY %06x, "
               "RETURN_LEAD %d, FANOUT_STAGES %d",
               p.fixed_delay, p.carrier_delay, p.group_delay, p.return_lead, p.fanout_stages));
@@ -1991,10 +2098,25 @@ int Bench::finish() {
           format("%llu turns of exactly 64, %llu fires, spacing %d to %d clocks", (unsigned long long)grid_turns_,
                  (unsigned long long)grid_fires_, grid_min_spacing_, grid_max_spacing_));
   }
+  harmonic_checks();
   host.finish();
   check(read_mismatches == 0 && reads_checked > 0, "register reads equal the bench's values",
         format("%llu reads checked, %llu mismatches", (unsigned long long)reads_checked, (unsigned long long)read_mismatches));
   if (!script.empty()) fail_now("scenario script", format("%zu steps left at the end", script.size()));
+
+  // A negative scenario passes when each named check has failed.
+  if (!scenario.expect_fail.empty()) {
+    int seen = 0, missing = 0;
+    for (const std::string& name : scenario.expect_fail) {
+      bool found = false;
+      for (const std::string& f : failed_names) found = found || f.find(name) != std::string::npos;
+      std::printf("negative: check '%s' %s\n", name.c_str(), found ? "failed as it must" : "did not fail");
+      (found ? seen : missing)++;
+    }
+    std::printf("negative: %d checks failed in all, %d of them expected\n", failed, seen);
+    passed = seen;
+    failed = missing;
+  }
 
   std::printf("scenario %s: %d passed, %d failed\n", scenario.name.c_str(), passed, failed);
   std::fflush(stdout);

@@ -17,6 +17,7 @@
 #include "rgmii_host.h"
 #include "scenario.h"
 #include "sources.h"
+#include "switch_figures.h"
 
 namespace otfb_tb {
 
@@ -38,6 +39,10 @@ constexpr uint32_t sequence_errors = 0x1012;
 constexpr uint32_t sequence_gaps = 0x1013;
 constexpr uint32_t range_errors = 0x1014;
 constexpr uint32_t frequency = 0x1015;
+constexpr uint32_t harmonic_next = 0x1003;
+constexpr uint32_t harmonic_control = 0x1004;
+constexpr uint32_t harmonic_status = 0x1005;
+constexpr uint32_t turn_count = 0x1006;
 constexpr uint32_t tag_status = 0x1016;
 constexpr uint32_t link_dropped = 0x1017;
 constexpr uint32_t adc_status = 0x1018;
@@ -227,10 +232,47 @@ class Bench {
   double midscale_since = 0.0;  // all buses at mid-scale since, or -1
   bool all_midscale = true;
 
+  // machine harmonic switches, with the bundle and the tracked drive around each
+  struct MachineSwitch {
+    double requested = 0.0;   // s
+    int64_t turn = 0;         // N, started by the tag edge
+    double tag_edge = 0.0;    // s, at the tag pin
+    double probe_time = 0.0;  // s, the probe switches at the ADC pins
+    double revolution = 0.0;  // s, turn period at the tag edge
+    int from = 0, to = 0;
+    double lead = 0.0;        // s, from the end of the first flagged word to the tag edge
+    std::string lead_name;
+    bool expect = true;       // the board must switch on this turn
+    size_t flag = 0;          // into link.flags
+    std::vector<BundleClock> bundle;
+    Record track;
+    bool analysed = false;
+  };
+  std::vector<MachineSwitch> machine_switches;
+  struct BoardSwitch {
+    double time;  // s, bank flip in the bundle
+    bool matched;
+  };
+  std::vector<BoardSwitch> board_switches;
+  std::vector<double> flag_reads;  // first flagged word read after an unflagged one
+  int trips_after_clear = 0;
+  std::vector<std::string> failed_names;
+
   int passed = 0;
   int failed = 0;
 
  private:
+  void build_switches();
+  void observe_switches(const Observation& o);
+  void record_track(int channel, double t, double value);
+  void analyse_switch(MachineSwitch& sw);
+  void switch_actions(const TimedAction& a);
+  void harmonic_checks();
+  bool harmonic_read(const Operation& op, uint32_t value, double from, double to, std::string& why, bool& known);
+  double expected_loop_phase(int channel) const;
+  int harmonic_at(double t) const;
+  uint32_t bench_turn_count(double until) const;
+
   void build_script();
   void force_reset(int code, double length);
   void postmortem(int channel, int words);
@@ -336,6 +378,20 @@ class Bench {
   bool grid_locked_ = false;
   bool tag_fault_ = true;
   int grid_min_spacing_ = 1000, grid_max_spacing_ = 0;
+
+  // harmonic change: the bench's turn count (label-0 fires in the bundle
+  // since the dsp reset), the offset of TURN_COUNT to it, flag edges and the
+  // switch turn
+  uint32_t turn_count_ = 0;
+  std::vector<std::pair<double, uint32_t>> turn_counts_;
+  int64_t turn_offset_ = INT64_MIN;
+  bool switch_turn_pending_ = false;
+  bool switch_turn_valid_ = false;
+  uint32_t switch_turn_ = 0;
+  bool previous_flagged_ = true;
+  bool bank_ = false;
+  bool trip_low_seen_ = false;
+  std::deque<uint32_t> word_fields_;  // f_rev fields delivered, newest last
 
   // figures
   std::array<Record, 8> records_;

@@ -3,6 +3,7 @@
 #include "scenario.h"
 
 #include <algorithm>
+#include <cctype>
 #include <fstream>
 #include <cstdio>
 #include <sstream>
@@ -54,7 +55,21 @@ Scenario load_scenario(const std::string& path) {
     else if (key == "ramp") s.ramps.push_back({number(w, 1, line) * 1e-6, number(w, 2, line) * 1e3, number(w, 3, line) * 1e3});
     else if (key == "harmonic") s.harmonic = static_cast<int>(number(w, 1, line));
     else if (key == "external_delay_us") s.external_delay = number(w, 1, line) * 1e-6;
+    else if (key == "tag_offset_clocks" && w.size() > 1 && w[1] == "rule") s.tag_offset_rule = true;
     else if (key == "tag_offset_clocks") s.tag_offset = static_cast<int>(number(w, 1, line));
+    else if (key == "loop_phase_turns") {
+      int c = static_cast<int>(number(w, 1, line));
+      if (c < 0 || c > 7) throw std::runtime_error("scenario: bad channel in '" + line + "'");
+      s.loop_phase[c] = number(w, 2, line);
+    } else if (key == "carrier_track") s.carrier_track = static_cast<int>(number(w, 1, line));
+    else if (key == "trips_expected") s.trips_expected = static_cast<int>(number(w, 1, line));
+    else if (key == "expect_fail") {
+      // the rest of the line names the check
+      std::string name = text.substr(text.find("expect_fail") + 12);
+      while (!name.empty() && std::isspace(static_cast<unsigned char>(name.back()))) name.pop_back();
+      if (name.empty()) throw std::runtime_error("scenario: expect_fail needs a check name");
+      s.expect_fail.push_back(name);
+    }
     else if (key == "tag_phase") s.tag_phase = number(w, 1, line);
     else if (key == "tag_jitter_ns") s.tag_jitter = number(w, 1, line) * 1e-9;
     else if (key == "first_tag_us") s.first_tag = number(w, 1, line) * 1e-6;

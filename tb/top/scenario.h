@@ -2,6 +2,7 @@
 
 #pragma once
 
+#include <array>
 #include <string>
 #include <vector>
 
@@ -50,6 +51,13 @@ struct Scenario {
   ChannelSetup channels[8];
   std::vector<std::string> checks;
   std::vector<TimedAction> actions;
+
+  // harmonic change
+  bool tag_offset_rule = false;       // TAG_OFFSET from the probe delay, as the harmonic change section sets it
+  std::array<double, 8> loop_phase{};  // turns, written by configure
+  int carrier_track = -1;             // channel whose drive carrier is followed across each switch
+  int trips_expected = 0;             // trips after the first accepted clear, with the check 'trips'
+  std::vector<std::string> expect_fail;  // a negative scenario passes only when a check of each of these names fails
 
   bool checks_for(const std::string& figure) const;
 };
