@@ -213,7 +213,7 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
   if (model_->taps(0).grid_valid) {
     for (int c = 0; c < 8; c++) {
       otfb::OtfbChannelTaps taps = model_->taps(c);
-      grid_words[c].push_back({cycle, taps.grid_i, taps.grid_q, taps.grid_index});
+      grid_words[c].push_back({cycle, taps.grid_i, taps.grid_q, taps.grid_index, turn_count_});
       // keep the store's 6144 words through a readback of several milliseconds
       if (grid_words[c].size() > 131072) grid_words[c].pop_front();
     }
@@ -222,6 +222,7 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
     trip_level = step.inputs.trip;
     trip_change = now_s;
     if (trip_level) trip_rise_cycle = cycle;
+    if (trip_level) trip_harmonic = settings.count(reg::harmonic) ? settings[reg::harmonic] : 0;
     if (!trip_level) trip_low_seen_ = true;
     if (trip_level && trip_low_seen_) {
       trips_after_clear++;
@@ -1219,21 +1220,30 @@ void Bench::postmortem(int channel, int words) {
                                    {false, reg::capture_channel, 0},
                                    {true, reg::capture_pointer, 1},
                                    {false, 0x8005, 0},
-                                   {true, static_cast<uint16_t>(reg::capture_window), 0}};
+                                   {true, static_cast<uint16_t>(reg::capture_window), 0},
+                                   {false, reg::capture_harmonic, 0},
+                                   {false, reg::capture_turn, 0},
+                                   {false, reg::capture_switch_turn, 0},
+                                   {true, reg::capture_turn, 1},
+                                   {false, 0x8008, 0}};
   s.push_back(request(header, [channel](Bench& b, const Transaction& t) {
     static const int expected[] = {host_ok, host_ok, host_ok, host_ok, host_ok, host_ok, host_bad_address, host_bad_address,
-                                   host_bad_address};
+                                   host_bad_address, host_ok, host_ok, host_ok, host_bad_address, host_bad_address};
     bool ok = t.ok;
-    for (int k = 0; k < 9; k++) ok = ok && entry(t, k).status == expected[k];
+    for (int k = 0; k < 14; k++) ok = ok && entry(t, k).status == expected[k];
     ok = ok && entry(t, 0).data == 1 && entry(t, 5).data == static_cast<uint32_t>(channel);
     b.readback = Readback{};
     b.readback.frozen = entry(t, 0).data == 1;
     b.readback.pointer = entry(t, 1).data;
     b.readback.index = entry(t, 2).data;
     b.readback.labelled = entry(t, 3).data;
+    b.readback.harmonic = entry(t, 9).data;
+    b.readback.turn = entry(t, 10).data;
+    b.readback.switch_turn = entry(t, 11).data;
+    if (plant() == "host_data") b.readback.switch_turn ^= 1u;
     b.check(ok, format("post-mortem record of channel %d", channel),
-            format("frozen %u, P %u, X %u, L %u, channel %u", entry(t, 0).data, b.readback.pointer, b.readback.index, b.readback.labelled,
-                   entry(t, 5).data));
+            format("frozen %u, P %u, X %u, L %u, H %u, N %u, S %u, channel %u", entry(t, 0).data, b.readback.pointer, b.readback.index,
+                   b.readback.labelled, b.readback.harmonic, b.readback.turn, b.readback.switch_turn, entry(t, 5).data));
   }));
   for (int first = 0; first < words; first += 32) {
     s.push_back([=](Bench& b, ScriptCommand&) {
@@ -1290,6 +1300,20 @@ void Bench::postmortem(int channel, int words) {
       if (history[match - k].index != ((b.readback.index + 512 - static_cast<uint32_t>(k)) & 511)) label_errors++;
     b.check(label_errors == 0, format("post-mortem labels, channel %d", channel),
             format("X %u against the model's %u, %ld labelled words checked", b.readback.index, newest.index, labelled));
+
+    // H, N and S by the bench's account: N is the turn count of the newest
+    // word labelled 0 mod 64, S that of the switch turn's sample 0, both with
+    // the offset of TURN_COUNT to the bench's count
+    long zero = match;
+    while (zero >= 0 && history[zero].index % 64 != 0) zero--;
+    int64_t turn_offset = b.turn_offset_ == INT64_MIN ? 0 : b.turn_offset_;
+    uint32_t turn = zero >= 0 ? static_cast<uint16_t>(history[zero].turn + turn_offset) : 0;
+    uint32_t switch_turn = b.switch_turn_valid_ ? static_cast<uint16_t>(b.switch_turn_ + turn_offset) : 0;
+    bool fields = zero >= 0 && b.readback.harmonic == b.trip_harmonic && b.readback.turn == turn && b.readback.switch_turn == switch_turn;
+    b.check(fields, format("post-mortem harmonic and turn counts, channel %d", channel),
+            format("H %u, N %u, S %u against %u, %u and %u (TURN_COUNT offset %lld%s)", b.readback.harmonic, b.readback.turn,
+                   b.readback.switch_turn, b.trip_harmonic, turn, switch_turn, (long long)turn_offset,
+                   b.turn_offset_ == INT64_MIN ? ", not read" : ""));
   }));
 }
 

@@ -59,6 +59,9 @@ constexpr uint32_t capture_pointer = 0x8001;
 constexpr uint32_t capture_index = 0x8002;
 constexpr uint32_t capture_labelled = 0x8003;
 constexpr uint32_t capture_channel = 0x8004;
+constexpr uint32_t capture_harmonic = 0x8005;
+constexpr uint32_t capture_turn = 0x8006;
+constexpr uint32_t capture_switch_turn = 0x8007;
 constexpr uint32_t capture_window = 0x9000;  // + 2*w for I, + 2*w + 1 for Q
 }  // namespace reg
 
@@ -161,6 +164,7 @@ class Bench {
     uint64_t cycle;
     int32_t i, q;
     uint32_t index;
+    uint32_t turn;  // the bench's turn count when the word left the grid resampler
   };
   std::array<std::deque<GridWord>, 8> grid_words;
   uint64_t trip_rise_cycle = 0;
@@ -174,9 +178,11 @@ class Bench {
   uint32_t capture_channel_setting = 0;
   int64_t last_trip_count = -1;
   uint64_t reads_checked = 0, read_mismatches = 0;
+  uint32_t trip_harmonic = 0;  // HARMONIC by the bench's account when the trip rose
   struct Readback {
     bool frozen = false;
     uint32_t pointer = 0, index = 0, labelled = 0;
+    uint32_t harmonic = 0, turn = 0, switch_turn = 0;
     std::vector<std::pair<int32_t, int32_t>> words;
     int errors = 0;
   };

@@ -342,16 +342,21 @@ bool Bench::harmonic_read(const Operation& op, uint32_t value, double from, doub
   known = true;
   uint32_t a = op.address;
   if (a == reg::turn_count) {
-    // the count can differ from the bench's by one turn for good after the
-    // lock's relabel, so the first read fixes the offset
+    // The engine's count can differ from the bench's by one turn for good
+    // after the lock's relabel, so the first read fixes that offset.
     if (dsp_reset_seen >= from) return true;
     uint32_t low = bench_turn_count(from), high = bench_turn_count(to);
-    int64_t offset = static_cast<int16_t>(static_cast<uint16_t>(value - high));
-    if (turn_offset_ == INT64_MIN && std::llabs(offset) <= 1 && low == high) turn_offset_ = offset;
-    int64_t o = turn_offset_ == INT64_MIN ? 0 : turn_offset_;
-    uint16_t lowest = static_cast<uint16_t>(low + o), highest = static_cast<uint16_t>(high + o);
-    why = format("bench's count %u to %u, offset %lld", low, high, (long long)o);
-    return std::llabs(offset) <= 1 + (high - low) && static_cast<uint16_t>(value - lowest) <= static_cast<uint16_t>(highest - lowest);
+    if (turn_offset_ == INT64_MIN) {
+      int16_t below = static_cast<int16_t>(value - low), above = static_cast<int16_t>(value - high);
+      if (below >= 0 && above <= 0) turn_offset_ = 0;
+      else if (above == 1) turn_offset_ = 1;
+      else if (below == -1) turn_offset_ = -1;
+      if (turn_offset_ != INT64_MIN && turn_offset_ != 0) note(format("TURN_COUNT is the bench's count %+lld", (long long)turn_offset_));
+    }
+    int64_t offset = turn_offset_ == INT64_MIN ? 0 : turn_offset_;
+    uint16_t lowest = static_cast<uint16_t>(low + offset);
+    why = format("bench's count %u to %u, offset %lld", low, high, (long long)offset);
+    return turn_offset_ != INT64_MIN && static_cast<uint16_t>(value - lowest) <= static_cast<uint16_t>(high - low);
   }
   for (const BoardSwitch& b : board_switches)
     if (b.time >= from - 1e-6 && b.time <= to) {
