@@ -216,6 +216,10 @@ void Bench::analyse_switch(MachineSwitch& sw) {
               name.c_str(), (long long)sw.turn, sw.tag_edge * 1e6, sw.probe_time * 1e6,
               flag.ends.empty() ? -1.0 : (sw.tag_edge - flag.ends.front()) * 1e6, sw.lead_name.c_str(), sw.lead / clock_period,
               flag.ends.size(), flag.sent_with_error));
+  for (double read : flag_reads)
+    if (flag.ends.size() > static_cast<size_t>(flag.dropped) && read > flag.ends[flag.dropped] && read < flag.ends[flag.dropped] + 2e-6)
+      note(format("%s: the timing engine took the first flagged word %.1f ns (%.2f clocks) after its end at the link pins",
+                  name.c_str(), (read - flag.ends[flag.dropped]) * 1e9, (read - flag.ends[flag.dropped]) / clock_period));
   if (!flag.placed || flag.ends.empty()) {
     fail_now(format("switch flag sent, %s", name.c_str()), flag.missed ? "the link schedule had passed the first word's slot" : "no flagged word");
     return;
