@@ -213,7 +213,8 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
   if (model_->taps(0).grid_valid) {
     for (int c = 0; c < 8; c++) {
       otfb::OtfbChannelTaps taps = model_->taps(c);
-      grid_words[c].push_back({cycle, taps.grid_i, taps.grid_q, taps.grid_index, turn_count_});
+      grid_words[c].push_back({cycle, taps.grid_i, taps.grid_q, taps.grid_index, outputs.harmonic, outputs.turn_count,
+                               outputs.switch_turn, turn_count_});
       // keep the store's 6144 words through a readback of several milliseconds
       if (grid_words[c].size() > 131072) grid_words[c].pop_front();
     }
@@ -1223,7 +1224,7 @@ void Bench::postmortem(int channel, int words) {
                                    {true, static_cast<uint16_t>(reg::capture_window), 0},
                                    {false, reg::capture_harmonic, 0},
                                    {false, reg::capture_turn, 0},
-                                   {false, reg::capture_switch_turn, 0},
+                                   {false, reg::capture_switch, 0},
                                    {true, reg::capture_turn, 1},
                                    {false, 0x800F, 0}};
   s.push_back(request(header, [channel](Bench& b, const Transaction& t) {
@@ -1241,6 +1242,7 @@ void Bench::postmortem(int channel, int words) {
     b.readback.turn = entry(t, 10).data;
     b.readback.switch_turn = entry(t, 11).data;
     if (plant() == "host_data") b.readback.switch_turn ^= 1u;
+    if (plant() == "postmortem_record") b.readback.harmonic ^= 1;
     b.check(ok, format("post-mortem record of channel %d", channel),
             format("frozen %u, P %u, X %u, L %u, H %u, N %u, S %u, channel %u", entry(t, 0).data, b.readback.pointer, b.readback.index,
                    b.readback.labelled, b.readback.harmonic, b.readback.turn, b.readback.switch_turn, entry(t, 5).data));
@@ -1301,13 +1303,24 @@ void Bench::postmortem(int channel, int words) {
     b.check(label_errors == 0, format("post-mortem labels, channel %d", channel),
             format("X %u against the model's %u, %ld labelled words checked", b.readback.index, newest.index, labelled));
 
+    // H and S as the model's engine held them at the newest word, N from the newest turn start read back
+    long start = -1;
+    for (long k = 0; k < static_cast<long>(words.size()) && start < 0; k++)
+      if (history[match - k].index % 64 == 0) start = match - k;
+    bool record = b.readback.harmonic == newest.harmonic && b.readback.switch_turn == newest.switch_turn &&
+                  (start < 0 || b.readback.turn == history[start].turn);
+    b.check(record, format("post-mortem record equals the model's engine, channel %d", channel),
+            format("H %u, N %u, S %u against the model's %u, %s, %u", b.readback.harmonic, b.readback.turn,
+                   b.readback.switch_turn, newest.harmonic,
+                   start < 0 ? "no turn start read back" : std::to_string(history[start].turn).c_str(), newest.switch_turn));
+
     // H, N and S by the bench's account: N is the turn count of the newest
     // word labelled 0 mod 64, S that of the switch turn's sample 0, both with
     // the offset of TURN_COUNT to the bench's count
     long zero = match;
     while (zero >= 0 && history[zero].index % 64 != 0) zero--;
     int64_t turn_offset = b.turn_offset_ == INT64_MIN ? 0 : b.turn_offset_;
-    uint32_t turn = zero >= 0 ? static_cast<uint16_t>(history[zero].turn + turn_offset) : 0;
+    uint32_t turn = zero >= 0 ? static_cast<uint16_t>(history[zero].bench_turn + turn_offset) : 0;
     uint32_t switch_turn = b.switch_turn_valid_ ? static_cast<uint16_t>(b.switch_turn_ + turn_offset) : 0;
     bool fields = zero >= 0 && b.readback.harmonic == b.trip_harmonic && b.readback.turn == turn && b.readback.switch_turn == switch_turn;
     b.check(fields, format("post-mortem harmonic and turn counts, channel %d", channel),

@@ -61,7 +61,7 @@ constexpr uint32_t capture_labelled = 0x8003;
 constexpr uint32_t capture_channel = 0x8004;
 constexpr uint32_t capture_harmonic = 0x8005;
 constexpr uint32_t capture_turn = 0x8006;
-constexpr uint32_t capture_switch_turn = 0x8007;
+constexpr uint32_t capture_switch = 0x8007;
 constexpr uint32_t capture_window = 0x9000;  // + 2*w for I, + 2*w + 1 for Q
 }  // namespace reg
 
@@ -164,7 +164,8 @@ class Bench {
     uint64_t cycle;
     int32_t i, q;
     uint32_t index;
-    uint32_t turn;  // the bench's turn count when the word left the grid resampler
+    uint32_t harmonic, turn, switch_turn;  // harmonic state of the model's timing engine
+    uint32_t bench_turn;  // the bench's turn count when the word left the grid resampler
   };
   std::array<std::deque<GridWord>, 8> grid_words;
   uint64_t trip_rise_cycle = 0;
