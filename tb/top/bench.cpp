@@ -187,6 +187,10 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
   previous_ = sample;
   uint64_t cycle = cycle_ - 1;
 
+  // the clock E that starts with the first edge that samples a tag high
+  if (tag_sampled && !tag_sampled_) tag_samples_.push_back(edge_time);
+  tag_sampled_ = tag_sampled;
+
   // tag offset at the timing engine, for the re-arm checks
   if (offset_changes.empty() || offset_changes.back().value != sample.inputs.tag_offset)
     offset_changes.push_back({cycle_, now_s, sample.inputs.tag_offset});
@@ -342,8 +346,8 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
     link_words_++;
     taken_times.push_back(now_s);
     delivered_.push_back({now_s, step.inputs.word_frequency});
-    word_fields_.push_back(step.inputs.word_frequency);
-    while (word_fields_.size() > 16) word_fields_.pop_front();
+    for (MachineSwitch& sw : machine_switches)
+      if (!sw.bundle.empty() && now_s < sw.probe_time + 2.0 * sw.revolution + 2e-6) sw.words.push_back(step.inputs.word_frequency);
 
     // the first flagged word after an unflagged one, the word before the first after a reset counting as flagged
     bool flagged = (step.inputs.word_frequency & switch_flag) != 0;
@@ -864,10 +868,12 @@ void Bench::build_script() {
   // configure the timing engine and the channels in one request
   auto configure = [this](std::deque<Step>& q, double deadline, int harmonic) {
     uint32_t external = static_cast<uint32_t>(std::lround(scenario.external_delay / clock_period * 256.0));
-    // TAG_OFFSET = d_p + 57.5 - LATENCY clocks with d_p = T_ext (harmonic change, Setting TAG_OFFSET)
+    // TAG_OFFSET = d_p + d_P + 63 - 2.5 - LATENCY clocks with d_p = T_ext and
+    // d_P = 7 (harmonic change, Setting TAG_OFFSET). The section simplifies
+    // this to d_p + 57.5 - LATENCY, which is 10 clocks short.
     uint32_t offset = static_cast<uint32_t>(scenario.tag_offset);
     if (scenario.tag_offset_rule)
-      offset = static_cast<uint32_t>(std::floor(external / 256.0 + 57.5 - (8 + parameters_.fanout_stages) + 0.5));
+      offset = static_cast<uint32_t>(std::floor(external / 256.0 + 7.0 + 63.0 - 2.5 - (8 + parameters_.fanout_stages) + 0.5));
     std::vector<Operation> writes = {{true, reg::harmonic, static_cast<uint32_t>(harmonic)},
                                      {true, reg::external_delay, external},
                                      {true, reg::tag_offset, offset}};

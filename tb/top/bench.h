@@ -252,6 +252,7 @@ class Bench {
     bool expect = true;       // the board must switch on this turn
     size_t flag = 0;          // into link.flags
     std::vector<BundleClock> bundle;
+    std::vector<uint32_t> words;  // f_rev fields taken while the bundle is recorded
     Record track;
     bool analysed = false;
   };
@@ -398,7 +399,8 @@ class Bench {
   bool previous_flagged_ = true;
   bool bank_ = false;
   bool trip_low_seen_ = false;
-  std::deque<uint32_t> word_fields_;  // f_rev fields delivered, newest last
+  std::vector<double> tag_samples_;  // s, rising edges at which the first tag flop took the tag high
+  bool tag_sampled_ = false;
 
   // figures
   std::array<Record, 8> records_;

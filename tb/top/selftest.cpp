@@ -316,7 +316,7 @@ void probe_switch_checks() {
 // Bundle of an ideal switch as the harmonic change section describes it, with
 // optional faults
 std::vector<BundleClock> synthetic_switch(double period, double carrier_delay, uint32_t inc1, uint32_t inc2, const std::string& plant) {
-  std::vector<BundleClock> clocks(static_cast<size_t>(64 * period * 3 + 300));
+  std::vector<BundleClock> clocks(static_cast<size_t>(64 * period * 4 + 300));
   double first = 20.3;
   for (size_t i = 0; i < clocks.size(); i++) {
     clocks[i].time = i * 12.5e-9;
@@ -328,9 +328,10 @@ std::vector<BundleClock> synthetic_switch(double period, double carrier_delay, u
     clocks[c].grid_fire = true;
     clocks[c].grid_frac = static_cast<uint32_t>((t - c) * 65536.0);
     clocks[c].grid_index = k % 512;
-    clocks[c].restart = k >= 64 && k < 128;
+    clocks[c].restart = k >= 128 && k < 192;
   }
-  double ts = std::floor(first + 64 * period) + std::floor((first + 64 * period - std::floor(first + 64 * period)) * 65536.0) / 65536.0 - 63.0;
+  double s0 = first + 128 * period;
+  double ts = std::floor(s0) + std::floor((s0 - std::floor(s0)) * 65536.0) / 65536.0 - 63.0;
   if (plant == "turn_late") ts += 64 * period;
   double dinc = static_cast<double>(static_cast<int32_t>(inc2 - inc1));
   for (size_t c = 0; c < clocks.size(); c += 2) {

@@ -97,8 +97,14 @@ SwitchPhases switch_phases(const std::vector<BundleClock>& clocks, double carrie
     return r;
   }
 
-  // prediction from the label-0 fire one turn before
-  double period = (fires[p + 8].time - fires[p].time) / 8.0;
+  // Prediction from the label-0 fire one turn before. Its T_eff is the
+  // spacing to the next fire, and a tag can move the trim right after it, so
+  // the span ends there.
+  if (p < 7) {
+    r.problem = "record too short before the prediction";
+    return r;
+  }
+  double period = (fires[p + 1].time - fires[p - 7].time) / 8.0;
   r.predicted = fires[p].time + 64.0 * period - 63.0;
   r.actual = fires[s0].time - 63.0;
   r.turn_clocks = fires[s0].time - fires[p].time;
@@ -169,10 +175,17 @@ SwitchPhases switch_phases(const std::vector<BundleClock>& clocks, double carrie
     high = std::max(high, d);
   }
   double drift = words.empty() ? 0.0 : high - low;
+
+  // In a sweep T_g moves with every word, and the span that gives T_eff can hold one change.
+  double period_step = 0.0;
+  for (size_t k = 1; k < words.size(); k++) {
+    double a = 80e6 / (64.0 * (words[k - 1] & 0x3FFFFFFFu) / 4096.0), b = 80e6 / (64.0 * (words[k] & 0x3FFFFFFFu) / 4096.0);
+    period_step = std::max(period_step, std::fabs(a - b));
+  }
+  double uncertainty = prediction_uncertainty + 64.0 * period_step;
   double spec = std::fabs(dinc) / 4096.0;
   r.spec_bound = spec * lsb;
-  r.bound = (spec + std::fabs(dinc) * prediction_uncertainty / 2.0 + carrier_delay / 512.0 + 16.0 +
-             drift * (carrier_delay / 2.0 + 1.0)) * lsb;
+  r.bound = (spec + std::fabs(dinc) * uncertainty / 2.0 + carrier_delay / 512.0 + 16.0 + drift * (carrier_delay / 2.0 + 1.0)) * lsb;
 
   // remodulating phase: the launch's phase plus the advance it took from the clock before
   double ideal_start = -1.0;

@@ -55,9 +55,9 @@ struct SwitchPhases {
 constexpr int64_t word_step_limit = 1 << 16;
 
 // Reconstruction of the engine's prediction from the bundle: g exactly, and
-// T_eff from the span of 8 fires against its 16-bit truncation in the
-// engine, so the predicted instant is known to (64 * (1 + 1/8) + 1) * 2^-16
-// clocks.
+// T_eff from the span of the 8 fires up to the one after the prediction's,
+// against its 16-bit truncation in the engine, so the predicted instant is
+// known to (64 * (1 + 1/8) + 1) * 2^-16 clocks at a fixed frequency.
 constexpr double prediction_uncertainty = (64.0 * 1.125 + 1.0) / 65536.0;
 
 // Oscillator increment of harmonic h for a link word, as the harmonic change

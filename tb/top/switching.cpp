@@ -30,10 +30,11 @@ constexpr double adc_to_phase = 7.0;    // d_P
 constexpr double lead_margin = 3.0;
 constexpr double lead_outside = 24.0;
 
-// The board's switch instant against the machine's at the mixer. TAG_OFFSET
-// is rounded to the nearest clock and d_P holds up to half a clock of
-// launch wait either way.
-constexpr double coincidence_limit = 1.0;
+// The board's switch instant against the machine's at the mixer, less the
+// tag lock's error at the switch turn: the tag's sampling phase against its
+// average of half a clock, TAG_OFFSET's rounding to the nearest clock and
+// d_P's launch wait against its average, half a clock each.
+constexpr double coincidence_limit = 1.5;
 
 std::string format(const char* fmt, ...) __attribute__((format(printf, 1, 2)));
 std::string format(const char* fmt, ...) {
@@ -241,22 +242,38 @@ void Bench::analyse_switch(MachineSwitch& sw) {
     fail_now(format("switch on the machine's turn, %s", name.c_str()), format("%zu bundle clocks recorded", sw.bundle.size()));
     return;
   }
-  std::vector<uint32_t> words(word_fields_.begin(), word_fields_.end());
-  SwitchPhases r = switch_phases(sw.bundle, carrier_delay, sw.from, sw.to, words);
+  SwitchPhases r = switch_phases(sw.bundle, carrier_delay, sw.from, sw.to, sw.words);
   if (plant() == "switch_late") {
     r.from_steps += sw.revolution / clock_period;
     note("note: planted fault 'switch_late' moves the board's switch one turn later");
+  }
+
+  // The tag lock puts sample 0 at E + 2 + TAG_OFFSET + LATENCY, E the clock
+  // that samples the tag, once it has settled. Its error at the switch turn
+  // moves the board's instant with it.
+  double lock_error = 0.0;
+  bool lock_known = false;
+  if (r.switched && r.problem.empty()) {
+    double sample0 = sw.bundle.front().time + (r.actual + 63.0) * clock_period;
+    double delay = (2.0 + previous_.inputs.tag_offset + latency_of(parameters_)) * clock_period;
+    double best = 1.0;
+    for (double e : tag_samples_)
+      if (std::fabs(sample0 - (e + delay)) < std::fabs(best)) best = sample0 - (e + delay);
+    lock_known = std::fabs(best) < 0.5 * sw.revolution;
+    lock_error = best / clock_period;
   }
 
   // the board's instant from its straddling step, against the machine's turn at the mixer
   double board = sw.bundle.front().time + r.from_steps * clock_period;
   double offset = (board - expected) / clock_period;
   long turns = std::lround((board - expected) / sw.revolution);
-  bool on_turn = r.switched && turns == 0 && std::fabs(offset) <= coincidence_limit;
+  bool on_turn = r.switched && lock_known && turns == 0 && std::fabs(offset - lock_error) <= coincidence_limit;
   check(on_turn, format("switch on the machine's turn, %s", name.c_str()),
         !r.switched ? std::string("no launch step changed near the machine's switch")
-                    : format("board at %.4f us, machine's turn at the mixer %.4f us: %+.3f clocks (%ld turns), limit %.1f clocks",
-                             board * 1e6, expected * 1e6, offset, turns, coincidence_limit));
+                    : format("board at %.4f us, machine's turn at the mixer %.4f us: %+.3f clocks (%ld turns), tag lock error "
+                             "%+.3f clocks%s, so %+.3f clocks against a limit of %.1f",
+                             board * 1e6, expected * 1e6, offset, turns, lock_error, lock_known ? "" : " (no tag found)",
+                             offset - lock_error, coincidence_limit));
   if (!r.switched) return;
 
   // steps and advance against the integral about the predicted instant
@@ -303,14 +320,15 @@ void Bench::analyse_switch(MachineSwitch& sw) {
   }
   double steady_limit = 2.0 * M_PI * sw.to * f_rev * limit_time;
   steady_limit = std::min(steady_limit, 2.0 * M_PI * sw.from * f_rev * limit_time);
-  double transient_limit = 2.0 * M_PI * std::abs(sw.to - sw.from) * f_rev * coincidence_limit * clock_period + steady_limit;
+  double instant = std::fabs(lock_error) + coincidence_limit;
+  double transient_limit = 2.0 * M_PI * std::abs(sw.to - sw.from) * f_rev * instant * clock_period + steady_limit;
   bool enough = before >= 8 && after >= 8 && within >= 4;
   check(enough && worst_steady <= steady_limit && worst_transient <= transient_limit,
         format("drive carrier continuous through the switch, %s", name.c_str()),
         format("channel %d against the machine's carrier: %.3f deg worst outside the switch (at %.3f us, limit %.2f deg), "
-               "%.3f deg worst within it (limit %.2f deg), %d, %d and %d windows of 0.5 us",
+               "%.3f deg worst within it (limit %.2f deg for an instant within %.2f clocks), %d, %d and %d windows of 0.5 us",
                scenario.carrier_track, worst_steady * 180 / M_PI, worst_time * 1e6, steady_limit * 180 / M_PI,
-               worst_transient * 180 / M_PI, transient_limit * 180 / M_PI, before, within, after));
+               worst_transient * 180 / M_PI, transient_limit * 180 / M_PI, instant, before, within, after));
 }
 
 void Bench::harmonic_checks() {
