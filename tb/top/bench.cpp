@@ -218,7 +218,7 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
     for (int c = 0; c < 8; c++) {
       otfb::OtfbChannelTaps taps = model_->taps(c);
       grid_words[c].push_back({cycle, taps.grid_i, taps.grid_q, taps.grid_index, outputs.harmonic, outputs.turn_count,
-                               outputs.switch_turn, turn_count_});
+                               outputs.switch_turn, turn_count_, turn_epoch_});
       // keep the store's 6144 words through a readback of several milliseconds
       if (grid_words[c].size() > 131072) grid_words[c].pop_front();
     }
@@ -228,6 +228,7 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
     trip_change = now_s;
     if (trip_level) trip_rise_cycle = cycle;
     if (trip_level) trip_harmonic = settings.count(reg::harmonic) ? settings[reg::harmonic] : 0;
+    if (trip_level) trip_epoch_ = turn_epoch_;
     if (!trip_level) trip_low_seen_ = true;
     if (trip_level && trip_low_seen_) {
       trips_after_clear++;
@@ -250,7 +251,10 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
     accepted_times_.clear();
     turn_count_ = 0;
     turn_counts_.clear();
+    if (turn_offset_ != INT64_MIN || relabels_ > 0) turn_epoch_++;
     turn_offset_ = INT64_MIN;
+    relabels_ = 0;
+    bundle_locked_ = false;
     switch_turn_valid_ = false;
     switch_turn_pending_ = false;
     switch_turn_ = 0;
@@ -1233,6 +1237,12 @@ void Bench::postmortem(int channel, int words) {
                                    {false, reg::capture_switch, 0},
                                    {true, reg::capture_turn, 1},
                                    {false, 0x800F, 0}};
+  for (int k = 0; k < 4; k++)
+    s.push_back([](Bench& b, ScriptCommand&) {
+      if (!b.epoch_offsets_.count(b.trip_epoch_) && b.turn_epoch_ == b.trip_epoch_)
+        b.script.push_front(request({{false, reg::turn_count, 0}}, [](Bench&, const Transaction&) {}));
+      return false;
+    });
   s.push_back(request(header, [channel](Bench& b, const Transaction& t) {
     static const int expected[] = {host_ok, host_ok, host_ok, host_ok, host_ok, host_ok, host_bad_address, host_bad_address,
                                    host_bad_address, host_ok, host_ok, host_ok, host_bad_address, host_bad_address};
@@ -1325,14 +1335,21 @@ void Bench::postmortem(int channel, int words) {
     // the offset of TURN_COUNT to the bench's count
     long zero = match;
     while (zero >= 0 && history[zero].index % 64 != 0) zero--;
-    int64_t turn_offset = b.turn_offset_ == INT64_MIN ? 0 : b.turn_offset_;
+    // Without a TURN_COUNT read that fixed the offset between the lock and
+    // the trip, only N - S is known.
+    auto learned = b.epoch_offsets_.find(newest.epoch);
+    bool known = learned != b.epoch_offsets_.end();
+    int64_t turn_offset = known ? learned->second : 0;
     uint32_t turn = zero >= 0 ? static_cast<uint16_t>(history[zero].bench_turn + turn_offset) : 0;
     uint32_t switch_turn = b.switch_turn_valid_ ? static_cast<uint16_t>(b.switch_turn_ + turn_offset) : 0;
-    bool fields = zero >= 0 && b.readback.harmonic == b.trip_harmonic && b.readback.turn == turn && b.readback.switch_turn == switch_turn;
+    bool fields = zero >= 0 && b.readback.harmonic == b.trip_harmonic;
+    if (known) fields = fields && b.readback.turn == turn && b.readback.switch_turn == switch_turn;
+    else fields = fields && b.switch_turn_valid_ && static_cast<uint16_t>(b.readback.turn - b.readback.switch_turn) == static_cast<uint16_t>(turn - switch_turn);
     b.check(fields, format("post-mortem harmonic and turn counts, channel %d", channel),
-            format("H %u, N %u, S %u against %u, %u and %u (TURN_COUNT offset %lld%s)", b.readback.harmonic, b.readback.turn,
-                   b.readback.switch_turn, b.trip_harmonic, turn, switch_turn, (long long)turn_offset,
-                   b.turn_offset_ == INT64_MIN ? ", not read" : ""));
+            format("H %u, N %u, S %u against %u, %u and %u (%s)", b.readback.harmonic, b.readback.turn, b.readback.switch_turn,
+                   b.trip_harmonic, turn, switch_turn,
+                   known ? format("TURN_COUNT offset %+lld", (long long)turn_offset).c_str()
+                         : "no TURN_COUNT read fixed the offset between the lock and the trip, N - S checked"));
   }));
 }
 
@@ -1871,9 +1888,16 @@ void Bench::junk() {
 // Read data against the bench's own account of every register it can predict
 void Bench::check_reads(const Transaction& t) {
   if (!t.ok) return;
+
+  // the takes of the register port since the request was sent, one per access when nothing was sent twice
+  std::vector<double> takes;
+  for (int64_t x : register_takes)
+    if (x * ps > t.submitted && x * ps <= t.answered) takes.push_back(x * ps);
+  bool timed = takes.size() == t.operations.size();
   for (size_t k = 0; k < t.operations.size(); k++) {
     const Operation& op = t.operations[k];
     const Entry& e = t.reply.entries[k];
+    access_time_ = timed ? takes[k] : -1.0;
     model_check_ = true;
     for (size_t j = k + 1; j < t.operations.size(); j++)
       if (t.operations[j].write && t.operations[j].address == op.address) model_check_ = false;

@@ -166,6 +166,7 @@ class Bench {
     uint32_t index;
     uint32_t harmonic, turn, switch_turn;  // harmonic state of the model's timing engine
     uint32_t bench_turn;  // the bench's turn count when the word left the grid resampler
+    int epoch;            // the bench's turn epoch then
   };
   std::array<std::deque<GridWord>, 8> grid_words;
   uint64_t trip_rise_cycle = 0;
@@ -277,6 +278,7 @@ class Bench {
   void switch_actions(const TimedAction& a);
   void harmonic_checks();
   bool harmonic_read(const Operation& op, uint32_t value, double from, double to, std::string& why, bool& known);
+  double access_time_ = -1.0;  // s, when the register port took the access being checked, or -1
   double expected_loop_phase(int channel) const;
   int harmonic_at(double t) const;
   uint32_t bench_turn_count(double until) const;
@@ -393,6 +395,11 @@ class Bench {
   uint32_t turn_count_ = 0;
   std::vector<std::pair<double, uint32_t>> turn_counts_;
   int64_t turn_offset_ = INT64_MIN;
+  int relabels_ = 0;  // relabels of the grid in the bundle since the dsp reset
+  bool bundle_locked_ = false;
+  int turn_epoch_ = 0;  // steps at every dsp reset and relabel, each with its own offset
+  std::map<int, int64_t> epoch_offsets_;
+  int trip_epoch_ = -1;
   bool switch_turn_pending_ = false;
   bool switch_turn_valid_ = false;
   uint32_t switch_turn_ = 0;

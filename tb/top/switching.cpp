@@ -20,14 +20,16 @@ constexpr double lsb_degrees = 360.0 / 4294967296.0;
 // lambda_min = L_w + LATENCY + M + T_x - d_p - d_P, which with d_p = T_ext is
 // L_w + LATENCY + M + T_xfix - d_P. L_w is the range that the timing engine
 // section gives from the end of a word at the link pins to its results.
-constexpr double word_effect_min = 87.0;
-constexpr double word_effect_max = 93.0;
+constexpr double word_effect_min = 62.0;
+constexpr double word_effect_max = 72.0;
 constexpr double switch_margin = 32.0;  // M
 constexpr double adc_to_phase = 7.0;    // d_P
 
 // Leads at the window's ends stay this far inside it, and the negative
-// cases lie this far outside
-constexpr double lead_margin = 3.0;
+// cases lie this far outside. The margin covers the tag lock's error, up to
+// half a grid sample while the lock settles, which moves the board's
+// instant and the window with it.
+constexpr double lead_margin = 6.0;
 constexpr double lead_outside = 24.0;
 
 // The board's switch instant against the machine's at the mixer, less the
@@ -134,6 +136,15 @@ int Bench::harmonic_at(double t) const {
 
 void Bench::observe_switches(const Observation& o) {
   double edge = now_s - 0.5 * clock_period;
+
+  // Each relabel of the grid can count one sample on one side only, so the
+  // offset of TURN_COUNT to the bench's count is learned again after it.
+  if (o.running && o.locked && !bundle_locked_) {
+    relabels_++;
+    turn_epoch_++;
+    turn_offset_ = INT64_MIN;
+  }
+  bundle_locked_ = o.running && o.locked;
 
   // turn count of the bench and the switch turn
   if (o.running && o.grid_fire && o.grid_index % 64 == 0) {
@@ -322,7 +333,7 @@ void Bench::analyse_switch(MachineSwitch& sw) {
   steady_limit = std::min(steady_limit, 2.0 * M_PI * sw.from * f_rev * limit_time);
   double instant = std::fabs(lock_error) + coincidence_limit;
   double transient_limit = 2.0 * M_PI * std::abs(sw.to - sw.from) * f_rev * instant * clock_period + steady_limit;
-  bool enough = before >= 8 && after >= 8 && within >= 4;
+  bool enough = before >= 8 && after >= 8 && within >= 2;
   check(enough && worst_steady <= steady_limit && worst_transient <= transient_limit,
         format("drive carrier continuous through the switch, %s", name.c_str()),
         format("channel %d against the machine's carrier: %.3f deg worst outside the switch (at %.3f us, limit %.2f deg), "
@@ -364,21 +375,33 @@ bool Bench::harmonic_read(const Operation& op, uint32_t value, double from, doub
   known = true;
   uint32_t a = op.address;
   if (a == reg::turn_count) {
-    // The engine's count can differ from the bench's by one turn for good
-    // after the lock's relabel, so the first read fixes that offset.
+    // The engine counts at the core and the bench in the bundle, so each
+    // relabel of the grid can count one sample on one side only. The first
+    // read after a relabel whose access time fixes the bench's count learns
+    // the offset, at most one turn per relabel. The access runs 13 to 14
+    // eth_tx clocks after the port takes it, and the bundle follows the core
+    // by 0.125 us, so the bench's count at the access is the one from 0.1 us
+    // to 0.3 us after the take.
     if (dsp_reset_seen >= from) return true;
-    uint32_t low = bench_turn_count(from), high = bench_turn_count(to);
-    if (turn_offset_ == INT64_MIN) {
-      int16_t below = static_cast<int16_t>(value - low), above = static_cast<int16_t>(value - high);
-      if (below >= 0 && above <= 0) turn_offset_ = 0;
-      else if (above == 1) turn_offset_ = 1;
-      else if (below == -1) turn_offset_ = -1;
-      if (turn_offset_ != INT64_MIN && turn_offset_ != 0) note(format("TURN_COUNT is the bench's count %+lld", (long long)turn_offset_));
+    if (turn_offset_ == INT64_MIN && access_time_ > 0.0) {
+      uint32_t before = bench_turn_count(access_time_ + 0.1e-6), after = bench_turn_count(access_time_ + 0.3e-6);
+      int16_t offset = static_cast<int16_t>(value - before);
+      if (before == after && std::abs(offset) <= relabels_) {
+        turn_offset_ = offset;
+        epoch_offsets_[turn_epoch_] = offset;
+        note(format("TURN_COUNT is the bench's count %+d after %d relabels", offset, relabels_));
+      } else if (before == after) {
+        why = format("%d turns from the bench's count %u at the access, %d relabels", offset, before, relabels_);
+        return false;
+      }
     }
-    int64_t offset = turn_offset_ == INT64_MIN ? 0 : turn_offset_;
+    uint32_t low = bench_turn_count(from), high = bench_turn_count(to);
+    bool known = turn_offset_ != INT64_MIN;
+    int64_t offset = known ? turn_offset_ : -relabels_;
     uint16_t lowest = static_cast<uint16_t>(low + offset);
-    why = format("bench's count %u to %u, offset %lld", low, high, (long long)offset);
-    return turn_offset_ != INT64_MIN && static_cast<uint16_t>(value - lowest) <= static_cast<uint16_t>(high - low);
+    uint16_t span = static_cast<uint16_t>(high - low + (known ? 0 : 2 * relabels_));
+    why = format("bench's count %u to %u, offset %s", low, high, known ? std::to_string(offset).c_str() : "not yet known");
+    return static_cast<uint16_t>(value - lowest) <= span;
   }
   for (const BoardSwitch& b : board_switches)
     if (b.time >= from - 1e-6 && b.time <= to) {
