@@ -168,13 +168,15 @@ SwitchPhases switch_phases(const std::vector<BundleClock>& clocks, double carrie
 
   // bound: 2^-12 of the step, the bench's reconstruction of the prediction,
   // the first release's rounding and the change of dINC during the ramp
-  double low = 1e30, high = -1e30;
-  for (uint32_t f : words) {
-    double d = static_cast<double>(difference(harmonic_increment(f, to), harmonic_increment(f, from)));
-    low = std::min(low, d);
-    high = std::max(high, d);
+  // dINC moves from the word in force when the turn is chosen, a turn ahead,
+  // to the end of the ramp, so over (64 T_g + T_x)/80 words
+  double per_word = 0.0;
+  for (size_t k = 1; k < words.size(); k++) {
+    double a = static_cast<double>(difference(harmonic_increment(words[k], to), harmonic_increment(words[k], from)));
+    double b = static_cast<double>(difference(harmonic_increment(words[k - 1], to), harmonic_increment(words[k - 1], from)));
+    per_word = std::max(per_word, std::fabs(a - b));
   }
-  double drift = words.empty() ? 0.0 : high - low;
+  double drift = per_word * ((r.turn_clocks + carrier_delay) / 80.0 + 1.0);
 
   // In a sweep T_g moves with every word, and the span that gives T_eff can hold one change.
   double period_step = 0.0;
@@ -183,9 +185,20 @@ SwitchPhases switch_phases(const std::vector<BundleClock>& clocks, double carrie
     period_step = std::max(period_step, std::fabs(a - b));
   }
   double uncertainty = prediction_uncertainty + 64.0 * period_step;
+
+  // In a sweep the advance is that of the word in force, as in the first
+  // release, while the increments that follow within T_x come from the next
+  // words, so one word's change of the increment times T_x/2 is allowed.
+  double word_change = 0.0;
+  for (size_t k = 1; k < launches.size(); k++) {
+    if (k == k_st || k == k_st + 1) continue;
+    int64_t change = std::llabs(difference(clocks[launches[k]].increment, clocks[launches[k - 1]].increment));
+    if (change <= word_step_limit) word_change = std::max(word_change, static_cast<double>(change));
+  }
   double spec = std::fabs(dinc) / 4096.0;
   r.spec_bound = spec * lsb;
-  r.bound = (spec + std::fabs(dinc) * uncertainty / 2.0 + carrier_delay / 512.0 + 16.0 + drift * (carrier_delay / 2.0 + 1.0)) * lsb;
+  r.bound = (spec + std::fabs(dinc) * uncertainty / 2.0 + carrier_delay / 512.0 + 16.0 +
+             (drift + word_change) * (carrier_delay / 2.0 + 1.0)) * lsb;
 
   // remodulating phase: the launch's phase plus the advance it took from the clock before
   double ideal_start = -1.0;
@@ -195,15 +208,25 @@ SwitchPhases switch_phases(const std::vector<BundleClock>& clocks, double carrie
     if (i < 1 || i + carrier_delay + 16 < c || i > c + 16) continue;
     if (is_launch(clocks[i - 1])) continue;
     double advance = clocks[i - 1].increment;
-    double base = k <= k_st ? static_cast<double>(clocks[i].increment)
-                            : static_cast<double>(clocks[i].increment) - dinc;
-    if (k == k_st) base = inc1;
+
+    // The advance in clock i - 1 belongs to the word in force then, which is
+    // the word of this launch's step or of the launch before.
+    auto base_of = [&](size_t kk) {
+      size_t j = launches[kk];
+      if (kk == k_st) return static_cast<double>(inc1);
+      return kk < k_st ? static_cast<double>(clocks[j].increment) : static_cast<double>(clocks[j].increment) - dinc;
+    };
+    double bases[2] = {base_of(k), base_of(k - 1)};
     double ramp = std::clamp((i + carrier_delay - r.predicted) / 2.0, 0.0, carrier_delay / 2.0);
     if (ramp > 0.0 && ideal_start < 0.0) ideal_start = static_cast<double>(i);
     if (ramp > 0.0 && ramp < carrier_delay / 2.0) r.ramp_launches++;
-    double expected = base * carrier_delay / 2.0 + dinc * ramp;
-    double off = wrapped(advance - expected);
-    double away = wrapped(advance - base * carrier_delay / 2.0);
+    double off = 1e30, away = 1e30;
+    for (double base : bases) {
+      double o = wrapped(advance - (base * carrier_delay / 2.0 + dinc * ramp));
+      double w = wrapped(advance - base * carrier_delay / 2.0);
+      if (std::fabs(o) < std::fabs(off)) off = o;
+      if (std::fabs(w) < std::fabs(away)) away = w;
+    }
     if (first_off < 0 && std::fabs(away) * lsb > r.bound) first_off = static_cast<int>(i);
     double remod = std::fabs(demod[i] + off) * lsb;
     if (remod > r.remod_error) {

@@ -315,8 +315,15 @@ void Bench::analyse_switch(MachineSwitch& sw) {
   double transient_start = sw.tag_edge - 0.1e-6, transient_end = sw.probe_time + 1.1e-6;
   double worst_steady = 0.0, worst_transient = 0.0, worst_time = 0.0;
   int before = 0, after = 0, within = 0;
+  double inside_sum = 0.0;
+  int inside = 0;
   for (const CarrierWindow& w : track) {
-    double error = std::fabs(wrap_phase(w.phase - reference));
+    double signed_error = wrap_phase(w.phase - reference);
+    double error = std::fabs(signed_error);
+    if (w.start > sw.tag_edge + 0.1e-6 && w.end < sw.probe_time + 0.85e-6) {
+      inside_sum += signed_error;
+      inside++;
+    }
     if (plant() == "carrier_step" && w.start > sw.probe_time) error += 0.1;
     if (w.end < transient_start || w.start > transient_end) {
       (w.end < transient_start ? before : after)++;
@@ -332,14 +339,21 @@ void Bench::analyse_switch(MachineSwitch& sw) {
   double steady_limit = 2.0 * M_PI * sw.to * f_rev * limit_time;
   steady_limit = std::min(steady_limit, 2.0 * M_PI * sw.from * f_rev * limit_time);
   double instant = std::fabs(lock_error) + coincidence_limit;
+
+  // While only the remodulating phase has switched, the drive is off by
+  // -2 pi dh f_rev (t_s - t_p), t_p the probe's switch at the mixer, which
+  // gives the mixing mismatch that the carrier saw.
+  double angular = 2.0 * M_PI * (sw.to - sw.from) * f_rev * clock_period;
+  double mismatch = inside > 0 ? -(inside_sum / inside) / angular : 0.0;
   double transient_limit = 2.0 * M_PI * std::abs(sw.to - sw.from) * f_rev * instant * clock_period + steady_limit;
   bool enough = before >= 8 && after >= 8 && within >= 2;
   check(enough && worst_steady <= steady_limit && worst_transient <= transient_limit,
         format("drive carrier continuous through the switch, %s", name.c_str()),
         format("channel %d against the machine's carrier: %.3f deg worst outside the switch (at %.3f us, limit %.2f deg), "
-               "%.3f deg worst within it (limit %.2f deg for an instant within %.2f clocks), %d, %d and %d windows of 0.5 us",
+               "%.3f deg worst within it (limit %.2f deg for an instant within %.2f clocks), %d, %d and %d windows of 0.5 us; "
+               "the drive shows t_s - t_p = %+.2f clocks against %+.2f clocks from the bundle with d_P = 7",
                scenario.carrier_track, worst_steady * 180 / M_PI, worst_time * 1e6, steady_limit * 180 / M_PI,
-               worst_transient * 180 / M_PI, transient_limit * 180 / M_PI, instant, before, within, after));
+               worst_transient * 180 / M_PI, transient_limit * 180 / M_PI, instant, before, within, after, mismatch, offset));
 }
 
 void Bench::harmonic_checks() {
