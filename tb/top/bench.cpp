@@ -1257,7 +1257,7 @@ void Bench::postmortem(int channel, int words) {
     b.readback.harmonic = entry(t, 9).data;
     b.readback.turn = entry(t, 10).data;
     b.readback.switch_turn = entry(t, 11).data;
-    if (plant() == "host_data") b.readback.switch_turn ^= 1u;
+    if (plant() == "postmortem_turn") b.readback.turn += 1;
     if (plant() == "postmortem_record") b.readback.harmonic ^= 1;
     b.check(ok, format("post-mortem record of channel %d", channel),
             format("frozen %u, P %u, X %u, L %u, H %u, N %u, S %u, channel %u", entry(t, 0).data, b.readback.pointer, b.readback.index,
