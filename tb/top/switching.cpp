@@ -18,10 +18,10 @@ constexpr double lsb_degrees = 360.0 / 4294967296.0;
 
 // Lead window of the switch flag, clocks (harmonic change, Lead window):
 // lambda_min = L_w + LATENCY + M + T_x - d_p - d_P, which with d_p = T_ext is
-// L_w + LATENCY + M + T_xfix - d_P. L_w is the range that the timing engine
-// section gives from the end of a word at the link pins to its results.
-constexpr double word_effect_min = 62.0;
-constexpr double word_effect_max = 72.0;
+// L_w + LATENCY + M + T_xfix - d_P. L_w runs from 0.860 to 0.873 us after
+// the end of a word at the link pins (harmonic change, Lead window).
+constexpr double word_effect_min = 0.860e-6 / 12.5e-9;
+constexpr double word_effect_max = 0.873e-6 / 12.5e-9;
 constexpr double switch_margin = 32.0;  // M
 constexpr double adc_to_phase = 7.0;    // d_P
 
