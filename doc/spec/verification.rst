@@ -31,7 +31,9 @@ Link               100 MHz from its own oscillator with a ppm offset, one word
                    and frame change on the falling edge. The word holds the
                    sequence count, f_rev(t) at its first bit in units of
                    2⁻¹² Hz and the CRC-16/CCITT-FALSE. The count starts at
-                   0xFFF0, so every run wraps it.
+                   0xFFF0, so every run wraps it. Bit 31 of f_rev carries
+                   the switch flag of a harmonic change (see `Harmonic
+                   switches`_).
 Tag                50 ns high at every revolution phase n + 0.3 (or the
                    scenario's phase) of the true revolution, with optional
                    uniform jitter, shifts and gaps.
@@ -410,6 +412,8 @@ for 1.0000 µs and 1.0125 µs in turn, and their releases fall on both
 phases of the reference (0 and 25 ns after a reference edge in
 ``restarts``). No scenario forces the register file's request port.
 
+The scenarios of the harmonic change are listed in `Harmonic switches`_.
+
 Scenarios can use these actions besides the fault and check actions above.
 
 =================================== ===============================================================
@@ -477,6 +481,14 @@ Burst delayed 1023.4 ns         1023.3958 ns            pass
 Burst delayed 1310 ns           1309.9919 ns            fail
 Full-scale tone, 14 bits        86.74 dB                pass
 Spur at −68 dBc                 67.94 dB                fail
+Flagged word, bit 30 set        accepted, range error   pass
+First flagged word placed       ends 2.8 ns early       pass
+Probe switch 30 to 77           +0.0016° step           pass
+Ideal steps and advance ramp    3·10⁻⁶ turns            pass
+Straddling step dropped         0.16 turns              fail
+Advance ramp 4 clocks late      0.41 turns              fail
+Phase-continuous drive          0.0016°                 pass
+Drive with a 5° step            5.0017°                 fail
 ==============================  ======================  =================
 
 Each check of the bench itself is shown to fail on a planted fault, set by
@@ -503,6 +515,13 @@ Plant                What it does                                      Check tha
 ``guard_late``       releases the guard reset one guard clock late     guard access in the first clock
 ``rf_off_late``      moves the guard reset time 60 ns earlier          RF-off raised by the guard reset
 ``tag_time``         moves the tag that should relabel by one clock    tag lock regained at the tag
+``switch_late``      moves the board's switch instant one turn later   switch on the machine's turn
+``switch_phase``     adds twice the bound to the worst phase error     oscillator phases about the
+                                                                       predicted instant
+``carrier_step``     adds 5.7° to the drive after the probe's switch   drive carrier continuous through
+                                                                       the switch
+``trip_count``       counts one trip more                              no trip but those expected
+``postmortem_turn``  adds one to N read from the post-mortem record    post-mortem H, N and S
 ===================  ================================================  ===============================
 
 The checks of the crossings, the processing clock and the arming sequence

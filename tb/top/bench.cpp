@@ -983,7 +983,7 @@ void Bench::build_script() {
         if (plant() == "midscale_late") onset += 10e-6;
         double delay = onset - start;
         bool ok = start >= 0.0 && onset >= start && delay <= limit && b.rf_off;
-        b.check(ok, format("mid-scale after %s loss", event.c_str()),
+        b.check(ok, event == "flag" ? std::string("mid-scale after a flag with nothing armed") : format("mid-scale after %s loss", event.c_str()),
                 format("%.3f us from the %s, limit %.1f us, rf_off %d", delay * 1e6,
                        event == "tag" ? "last good tag" : event == "link" ? "last word" : event == "flag" ? "flagged word" : "loss",
                        limit * 1e6, b.rf_off ? 1 : 0));
