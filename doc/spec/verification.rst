@@ -603,6 +603,325 @@ stayed within +0.150 to +0.333 ns, the carrier phase within −0.119° to
 that h = 77 run still took the carrier at t and failed at −47 dBc, which led
 to the second fit described above. The sweeps were not run to their end.
 
+Harmonic switches
+-----------------
+
+The bench plays the machine of the harmonic change section. It chooses the
+turn on which the machine switches, switches the probe's carrier, sends the
+flag in the link words and arms the board over the host. It then checks that
+the board switched on the same turn, at the instant that the section
+derives, with the oscillator phases that the section gives and without a
+phase step in the drive.
+
+Machine, probe and flag
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A scenario line ``at T switch H`` makes the machine switch to harmonic H on
+turn N, the turn that starts with the first tag edge t_N at or after T. The
+probe follows the machine's RF through the external delay, so the carrier of
+every channel switches at the ADC pins at t_N + T_ext, and d_p = T_ext. The
+carrier keeps its phase there: from the switch on, its phase is the phase at
+the switch plus H·(φ_rev(t) − φ_rev(t_N + T_ext)).
+
+The scenarios set TAG_OFFSET by the derivation of the harmonic change
+section (``tag_offset_clocks rule``), d_p + d_P + 63 − 2.5 − LATENCY with
+d_P = 7, which is T_ext + 57.5 clocks rounded to the nearest clock. Note that
+the section simplifies this to d_p + 57.5 − LATENCY (T_ext + 47.5), which is
+10 clocks short. A negative run with the short value is listed below.
+
+The link source sets bit 31 of the f_rev field in every word from the first
+flagged word to the last one that starts within 1.2 µs after the probe's
+switch. It delays its word schedule once, by up to 99 bit periods, so that
+the first flagged word ends at most one bit period (10 ns) before t_N − λ,
+λ being the lead. The bench's link rules leave bit 31 out of the range
+check, as the receiver does.
+
+The lead window is λ_min ≤ λ < λ_min + T_rev with
+λ_min = L_w + LATENCY + M + T_xfix − d_P, because d_p = T_ext. With L_w from
+0.860 to 0.873 µs (harmonic change section, Lead window), LATENCY = 10,
+M = 32, T_xfix = 19.01 and d_P = 7, every L_w gives the switch on turn N for
+λ from 123.8 clocks to 122.8 clocks + T_rev. A switch line names its lead as
+below. The margin of 6 clocks covers the tag lock's error, up to half a grid
+sample while the lock settles, which moves the board's instant and with it
+the window.
+
+=========  ====================================  ============================
+Lead       λ, clocks                             The board must switch on
+=========  ====================================  ============================
+``low``    123.8 + 6 = 129.8                     turn N
+``high``   122.8 + T_rev − 6                     turn N
+``below``  123.8 − 24 = 99.8                     turn N + 1, a negative run
+``above``  122.8 + T_rev + 24                    turn N − 1, a negative run
+=========  ====================================  ============================
+
+``drop K`` sends the first K flagged words with a CRC error, and
+``expect none`` says that the board must not switch on that turn, because
+the flag finds nothing armed or a dsp reset has cleared the arm.
+
+Host sequences
+~~~~~~~~~~~~~~
+
+=====================================  =============================================================
+Action                                 Meaning
+=====================================  =============================================================
+``arm H [P0 ... P7]``                  one request: LOOP_PHASE_NEXT of every channel (turns, 0
+                                       unless given), HARMONIC_NEXT = H and a read of
+                                       HARMONIC_STATUS, which must show armed alone
+``expect_harmonic_status V [MASK]``    HARMONIC_STATUS and TURN_COUNT in one request. Bits [4:0]
+``[turn]``                             under the mask must equal V, and with ``turn`` the switch
+                                       turn [31:16] must equal TURN_COUNT less the turns that the
+                                       bench counted since the switch
+``configure [H]``                      the settings request with HARMONIC = H, the scenario's loop
+                                       phases (``loop_phase_turns C P``) and TAG_OFFSET, also after
+                                       a dsp reset with the link running
+``expect_midscale US flag``            mid-scale within US of the end of the first flagged word
+                                       that arrived whole
+``write 0x1004 1 STATUS``              a cancel and its status
+=====================================  =============================================================
+
+The bench's account of the registers follows the switch. When the bundle's
+bank flips, HARMONIC takes the armed value and LOOP_PHASE and LOOP_PHASE_NEXT
+of every channel swap. A read whose request spans a flip is not checked.
+TURN_COUNT must equal the bench's own count of grid samples labelled 0
+modulo 64 in the common bundle since the dsp reset. A relabel of the grid
+can count a sample on one side only, so after each dsp reset and each
+relabel the first read whose access time fixes the bench's count learns an
+offset of at most one turn per relabel, and every later read and post-mortem
+record of that lock must keep it. The access time is the eth_tx edge at
+which the register port took the access, plus 0.1 to 0.3 µs. With the
+engine that counts the bundle's labels the offset was 0 in every run.
+
+The post-mortem readback also reads H, N and S (CAPTURE_HARMONIC,
+CAPTURE_TURN and CAPTURE_SWITCH) and a TURN_COUNT first where none has fixed
+the offset. H must equal HARMONIC when the trip rose, N the bench's count
+when the newest stored word labelled 0 modulo 64 left the grid resampler,
+and S the bench's count at the switch turn's sample 0, or 0 without a switch
+since the dsp reset. A second check compares the three fields with the
+model's engine at the newest stored word.
+
+Checks
+~~~~~~
+
+======================================  =============================================  ==============================
+Check                                   Method                                         Pass limit
+======================================  =============================================  ==============================
+Switch on the machine's turn            The board's instant from its straddling step   same turn, and within
+                                        s in launch clock c of the common bundle,      1.5 clocks after the lock
+                                        c + 2·(1 − (s − INC₁)/ΔINC), against the       error is taken off
+                                        machine's turn at the oscillator's time
+                                        line, t_N + T_ext + d_P. The tag lock's
+                                        error at the switch turn (sample 0 against
+                                        E + 2 + TAG_OFFSET + LATENCY, E from the
+                                        first tag flop) is taken off.
+Oscillator phases about the predicted   The engine's prediction is rebuilt from the    2⁻¹² of ΔINC and the terms
+instant                                 bundle: the label-0 fire one turn before       in the text
+                                        with its ``grid_frac``, and T_eff from the
+                                        8 fires up to the one after it. The
+                                        straddling step, the demodulating phase
+                                        (the sum of the steps) and the remodulating
+                                        phase (a launch's phase plus the advance of
+                                        the clock before) are compared with the
+                                        integral of INC₁ and INC₂ about it.
+Drive carrier continuous through the    A direct channel carrying a tone at the        carrier phase limit outside
+switch                                  carrier (``carrier_track C``) is fitted in     the switch, and
+                                        0.5 µs windows to the machine's                360°·Δh·f_rev·12.5 ns times
+                                        phase-continuous carrier at t + T_ext, from    (lock error + 1.5) more
+                                        8 µs before t_N to 10 µs after the probe's     from t_N − 0.1 µs to the
+                                        switch.                                        probe's switch + 1.1 µs
+Grid samples per turn                   as before, through every switch                exactly 64
+One-turn delay and carrier phase        as before, in windows that end before t_N      1 ns and 2 ns, the loop phase
+                                        and start after the comb's restart turn, at    in force
+                                        the probe's harmonic
+Direct path latency                     as before, outside the switches                1.2 µs
+No switch of the board                  for ``expect none``: no bank flip and no       none
+                                        restart fire within three turns
+Board switches only with the machine    every bank flip within two turns of an         none other
+                                        expected switch, one for each
+No trip but those expected              trip rises after the first accepted clear      ``trips_expected``
+Switch armed, harmonic status           as above                                       exact
+Post-mortem H, N and S                  as above                                       exact
+======================================  =============================================  ==============================
+
+The phase bound adds four terms to the 2⁻¹² of the step that the harmonic
+change section gives. The engine truncates T_eff to 16 fraction bits, and
+``grid_frac`` carries 16, so the bench knows the predicted instant only to
+(64·(1 + 1/8) + 1)·2⁻¹⁶ clocks plus 64 times the largest step of T_g between
+two words, and ΔINC times half of that is added. The first release's
+rounding of the advance adds T_x/512 + 16 LSB. In a sweep, ΔINC moves from
+the word in force when the turn is chosen to the end of the ramp, over
+(64·T_g + T_x)/80 + 1 words, and the advance of the word in force differs
+from the increments that follow it by one word's change. Both changes count
+T_x/2 + 1 times. At a fixed frequency the last two terms are zero.
+
+The drive's carrier leaves the machine's while the remodulating phase has
+passed the board's instant t_s and the demodulating phase has not yet passed
+the probe's switch t_p at the mixer. At the DAC pins this runs from about t_N
+to t_N + T_ext + 0.92 µs, and the error there is −2π·Δh·f_rev·(t_s − t_p).
+The bench reports t_s − t_p from the mean error inside that stretch. A
+switch one turn late or early leaves the demodulating carrier Δh·f_rev away
+from the probe for a turn and fails both this check and the turn check. The
+error wraps at 360°, so for a large step a wrong instant can alias into the
+limit, and the turn check is the one that must catch it.
+
+Scenarios
+~~~~~~~~~
+
+The scenarios in ``tests/cases/top/`` run in CI, those in
+``tests/cases/top/full/`` with ``make sweep``. Every switch scenario arms
+over the host, checks the status after the switch, and measures the figures
+before the first switch and after each restart turn.
+
+=========================  ======================================================================
+Scenario                   What it runs
+=========================  ======================================================================
+switch_175                 175 kHz, T_ext = 3 µs, h 50 to 51 with the low lead and back with the
+                           high lead, loop phases armed per channel
+switch_200_step            200 kHz, T_ext = 0, h 30 to 77 with the high lead and back with the low
+                           lead
+harmonic_arming            HARMONIC_NEXT of 29, 78, 0 and 127 refused, HARMONIC refused while the
+                           drives run and while armed, a cancel with nothing armed, an arm, a
+                           second HARMONIC_NEXT, LOOP_PHASE and LOOP_PHASE_NEXT refused while
+                           armed, the refused bit and its clear, a cancel, then a switch to a new
+                           arm with the armed bank read back
+flag_unarmed               a flag with nothing armed: mid-scale within 10 µs of the flagged word,
+                           RF-off, fault bit 8, clear refused, HARMONIC accepted while tripped,
+                           fault cleared, clear accepted, figures at the new harmonic
+flag_lost                  the first flagged word lost to a CRC error with the high lead, switch
+                           on turn N, CRC_ERRORS 1
+cancel                     an arm cancelled before its flag, a second arm, and a cancel after
+                           the commit refused with armed, committed and refused set, the switch
+                           completing
+reset_armed                a forced dsp reset while the flag runs: no switch and no fault,
+                           HARMONIC written after the reset with the link running, figures at the
+                           new harmonic
+trip_switch                a switch while the host trip holds the drives at mid-scale, figures
+                           at the new harmonic after the clear
+postmortem_switch          a host trip three turns after a switch, readback of 384 words of
+                           channel 0 and 64 of channel 3 with P, X, L, H, N and S
+switch_lead_below          negative: the lead 24 clocks below the window, the turn and drive
+                           checks must fail
+switch_lead_above          negative: the lead 24 clocks above the window, likewise
+full/switch_150            150 kHz, T_ext = 3 µs, h 30 to 77 (low lead) and back (high lead)
+full/switch_200            200 kHz, T_ext = 3 µs, h 76 to 77 (high lead) and back (low lead)
+full/switch_175_text0      175 kHz, T_ext = 0, h 50 to 51 (high lead), then 51 to 30 (low lead)
+full/switch_sweep          mid-sweep at 200 kHz/s near 175 kHz, T_ext = 3 µs, h 30 to 77 (low
+                           lead) and 77 to 76 (high lead)
+full/switch_sweep_text0    mid-sweep near 160 kHz, T_ext = 0, h 40 to 41 (high) and 41 to 30 (low)
+full/sweep_switches        150 to 200 kHz in 0.25 s, T_ext = 3 µs, h 30 to 31, 31 to 77, 77 to 76
+                           and 76 to 30 at 50, 100, 150 and 200 ms, alternating the leads
+full/switch_tag_offset     negative: TAG_OFFSET by the section's simplified figure, 10 clocks
+                           short, h 50 to 55 with the high lead: the instant and drive checks
+                           must fail
+full/switch_expect_none    negative: an armed switch marked ``expect none``, the no-switch checks
+                           must fail
+=========================  ======================================================================
+
+A negative scenario names its checks with ``expect_fail``. It passes, one
+count for each, when a check of that name has failed, and it fails for each
+one that did not. The other failures of the run are printed but not counted.
+
+Results
+~~~~~~~
+
+The CI set at commit d8d36ef ends with 1,674 checks passed and 0 failed, every DAC word equal to the
+model and every bundle clock equal to the model's. The nine switch and error
+scenarios of the CI set pass every check, and the two negative runs fail
+their two named checks each. The runs of ``make sweep`` below were made with
+the same bench.
+
+===================================  =============================================  ======================
+Figure                               Measured                                       Limit
+===================================  =============================================  ======================
+Board's instant less the lock error  −0.001 to +0.857 clocks                        1.5 clocks
+Tag lock error at the switch turn    −3.05 to +3.31 clocks, 90 to 120 µs after      (reported)
+                                     the lock
+Straddling step, demodulating and    0.0002° to 0.0542° (h 30 to 77 at 200 kHz,     0.0013° to 0.2390°
+remodulating phase                   bound 0.0678°), 0.0200° remodulating in the
+                                     200 kHz/s sweep
+Prediction against t_n of sample 0   −0.0001 to +0.0021 clocks                      (reported)
+Drive carrier outside the switch     0.013° to 0.097°                               1.6° to 12.6°
+Drive carrier within the switch      0.5° (Δh = 1) to 56.0° (Δh = 21, T_ext = 0)    see the misses
+t_s − t_p seen by the drive,         +1.47 to +1.53 clocks in every run             (reported)
+less the bundle's figure
+One-turn delay after the restart     −0.008 to +0.095 ns, mid-sweep within the      1 ns, 2 ns
+turn                                 same range
+Carrier phase against the loop       −0.103° to −0.005°                             1.6° to 11.1°
+phase in force
+Pass-through SNR                     81.65 to 84.04 dB                              72 dB
+Direct path, pin to pin              912.64 to 912.67 ns                            1200 ns
+Worst 16-sample residual             −68.3 dBc                                      −50 dBc
+Mid-scale after the unarmed flag     0.134 µs                               10 µs
+First flagged word taken after its   5.5 to 6.3 clocks                              (reported)
+end at the link pins
+===================================  =============================================  ======================
+
+The lead window was also scanned in steps of 4 clocks with h 50 to 51 and
+T_ext = 3 µs, and the board switched on turn N for the leads below.
+
+=========  ======================================  ==================================
+f_rev      Leads on turn N                         Harmonic change section, with the
+                                                   run's lock error
+=========  ======================================  ==================================
+150 kHz    128 to 652 clocks                       125.1 to 657.4 clocks
+175 kHz    128 to 582 clocks, the highest tried    126.8 to 583.0 clocks
+200 kHz    108 to 504 clocks                       126.7 to 525.7 clocks
+=========  ======================================  ==================================
+
+These runs found three departures from the harmonic change section, and
+each stays in the sets as a listed miss.
+
+===================================  =========================================================================
+Miss                                 Found by
+===================================  =========================================================================
+TAG_OFFSET's simplified figure       The section's own derivation, d_p + d_P + 63 − 2.5 − LATENCY, is
+                                     T_ext + 57.5 clocks and not T_ext + 47.5. With the simplified figure
+                                     the board switched 9.4 clocks early (``full/switch_tag_offset``, and
+                                     one turn late with the low lead, because the window moves by as
+                                     much). The bench uses the derivation.
+The probe's switch reaches the       The drive's carrier within the switch gives t_s − t_p 1.47 to 1.53
+mixer 1.5 clocks before d_P = 7      clocks larger than the bundle's instant against t_p + 7 clocks, up and
+puts it                              down and at every T_ext, so d_P is about 5.5 clocks or t_n lies 1.5
+                                     clocks late. With the lock error this takes the drive past its limit
+                                     in ``full/switch_175_text0`` (h 51 to 30, 56.0° against 44.0°) and
+                                     ``full/switch_sweep_text0`` (h 41 to 30, 41.06° against 41.00°).
+Turn choice at 200 kHz and           The window lies about 20 clocks below the section's. The high lead
+T_ext = 3 µs                         of 516.8 clocks switched one turn early in ``full/switch_200``
+                                     (h 76 to 77). The timing engine section evaluates the rule on the
+                                     read clock and states that the outcome is the same when a fire
+                                     labelled 0 falls before the results; with T_x + M close to a turn
+                                     less the 65 clocks it is not.
+===================================  =========================================================================
+
+``make sweep`` ran the switch scenarios of ``tests/cases/top/full/`` with
+517 checks passed and 4 failed, the four misses of ``full/switch_200`` (turn and drive), ``full/switch_175_text0`` and ``full/switch_sweep_text0``; the negative runs failed their named checks. SWEEP_TEXT
+
+Every new check was seen to fail: the turn and drive checks in the negative
+runs, the phase check in ``switch_lead_below`` before the prediction's span
+was fixed and with ``switch_phase``, the no-switch checks in
+``full/switch_expect_none``, the harmonic status and TURN_COUNT reads with
+``host_data``, the post-mortem fields with ``postmortem_record`` and
+``postmortem_turn``, the trip count with ``trip_count``, and ``switch armed``
+against the first release's register file, which answered bad-address.
+
+Each switch scenario of 300 to 720 µs runs in about 5 s, so the CI set
+takes 95 s with the build, 83 s of it for the scenarios on 15 cores, about what it took before. The 0.25 s sweep takes
+SWEEP_TIME.
+
+Not covered
+~~~~~~~~~~~
+
+Every switch of the CI set falls 90 to 120 µs after the tag lock, so the
+lock's error (up to half a grid sample, settling with 1024 turns) moves the
+instant, and the turn check takes it off. Only the 0.25 s sweep switches
+with a settled lock. The window ends are tested 6 clocks inside, not at the
+clock. The drive's error within the switch wraps at 360°, and with
+T_ext = 0 only one to three windows fall inside it. The bench plants its
+faults in its own measurements, and the negative runs change the stimulus;
+no fault is planted in the RTL here (the unit tests of the timing engine
+and the harmonic change do that). HARMONIC_STATUS is checked only where a
+scenario gives the value, and the requests that meet on one clock are left
+to the unit tests.
+
 Line coverage
 -------------
 

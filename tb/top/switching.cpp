@@ -14,12 +14,11 @@ namespace otfb_tb {
 namespace {
 
 constexpr double clock_period = 12.5e-9;
-constexpr double lsb_degrees = 360.0 / 4294967296.0;
 
-// Lead window of the switch flag, clocks (harmonic change, Lead window):
+// Lead window of the switch flag in clocks (harmonic change, Lead window):
 // lambda_min = L_w + LATENCY + M + T_x - d_p - d_P, which with d_p = T_ext is
 // L_w + LATENCY + M + T_xfix - d_P. L_w runs from 0.860 to 0.873 us after
-// the end of a word at the link pins (harmonic change, Lead window).
+// the end of a word at the link pins.
 constexpr double word_effect_min = 0.860e-6 / 12.5e-9;
 constexpr double word_effect_max = 0.873e-6 / 12.5e-9;
 constexpr double switch_margin = 32.0;  // M
@@ -55,10 +54,10 @@ std::string plant() {
 
 double degrees(double turns) { return turns * 360.0; }
 
-}  // namespace
+// latency from the engine's core to the bundle at the ports
+int latency_of(const otfb::OtfbModelParameters& p) { return 8 + p.fanout_stages; }
 
-// Latency of the engine's fan-out plus the fixed core stages
-static int latency_of(const otfb::OtfbModelParameters& p) { return 8 + p.fanout_stages; }
+}  // namespace
 
 // ---------------------------------------------------------------- schedule
 
