@@ -823,11 +823,12 @@ one that did not. The other failures of the run are printed but not counted.
 Results
 ~~~~~~~
 
-The CI set at commit d8d36ef ends with 1,674 checks passed and 0 failed, every DAC word equal to the
-model and every bundle clock equal to the model's. The nine switch and error
-scenarios of the CI set pass every check, and the two negative runs fail
-their two named checks each. The runs of ``make sweep`` below were made with
-the same bench.
+The CI set at commit d8d36ef ends with 1,674 checks passed and 0 failed,
+with every DAC word and every bundle clock equal to the model's. The nine
+switch and error scenarios of the CI set pass every check, and the two
+negative runs fail their two named checks each. The figures below are those
+of the CI set and the short scenarios of ``make sweep``, which ran with the
+same bench.
 
 ===================================  =============================================  ======================
 Figure                               Measured                                       Limit
@@ -850,22 +851,24 @@ phase in force
 Pass-through SNR                     81.65 to 84.04 dB                              72 dB
 Direct path, pin to pin              912.64 to 912.67 ns                            1200 ns
 Worst 16-sample residual             −68.3 dBc                                      −50 dBc
-Mid-scale after the unarmed flag     0.134 µs                               10 µs
+Mid-scale after the unarmed flag     0.134 µs                                       10 µs
 First flagged word taken after its   5.5 to 6.3 clocks                              (reported)
 end at the link pins
 ===================================  =============================================  ======================
 
-The lead window was also scanned in steps of 4 clocks with h 50 to 51 and
-T_ext = 3 µs, and the board switched on turn N for the leads below.
+The lead window was also scanned in steps of 4 to 8 clocks with h 50 to 51,
+and the board switched on turn N for the leads below.
 
-=========  ======================================  ==================================
-f_rev      Leads on turn N                         Harmonic change section, with the
-                                                   run's lock error
-=========  ======================================  ==================================
-150 kHz    128 to 652 clocks                       125.1 to 657.4 clocks
-175 kHz    128 to 582 clocks, the highest tried    126.8 to 583.0 clocks
-200 kHz    108 to 504 clocks                       126.7 to 525.7 clocks
-=========  ======================================  ==================================
+=====================  ======================================  ==================================
+f_rev and T_ext        Leads on turn N, clocks                 Harmonic change section, with the
+                                                               run's lock error
+=====================  ======================================  ==================================
+150 kHz, 3 µs          128 to 652                              125.1 to 657.4
+175 kHz, 3 µs          128 to 582, the highest tried           126.8 to 583.0
+195 kHz, 3 µs          120 to 128, the leads tried             from 127.4
+200 kHz, 3 µs          108 to 504                              126.7 to 525.7
+200 kHz, 0             124 to 516                              124.3 to 523.3
+=====================  ======================================  ==================================
 
 These runs found three departures from the harmonic change section, and
 each stays in the sets as a listed miss.
@@ -881,19 +884,38 @@ TAG_OFFSET's simplified figure       The section's own derivation, d_p + d_P + 6
 The probe's switch reaches the       The drive's carrier within the switch gives t_s − t_p 1.47 to 1.53
 mixer 1.5 clocks before d_P = 7      clocks larger than the bundle's instant against t_p + 7 clocks, up and
 puts it                              down and at every T_ext, so d_P is about 5.5 clocks or t_n lies 1.5
-                                     clocks late. With the lock error this takes the drive past its limit
-                                     in ``full/switch_175_text0`` (h 51 to 30, 56.0° against 44.0°) and
-                                     ``full/switch_sweep_text0`` (h 41 to 30, 41.06° against 41.00°).
-Turn choice at 200 kHz and           The window lies about 20 clocks below the section's. The high lead
-T_ext = 3 µs                         of 516.8 clocks switched one turn early in ``full/switch_200``
-                                     (h 76 to 77). The timing engine section evaluates the rule on the
-                                     read clock and states that the outcome is the same when a fire
-                                     labelled 0 falls before the results; with T_x + M close to a turn
-                                     less the 65 clocks it is not.
+                                     clocks late. This takes the drive past its limit in
+                                     ``full/switch_175_text0`` (h 51 to 30, 56.0° against 44.0°),
+                                     ``full/switch_sweep_text0`` (h 41 to 30, 41.06° against 41.00°) and
+                                     with a settled lock in ``full/sweep_switches`` (below).
+Turn choice at high f_rev and        With T_ext = 3 µs the window lies about 20 clocks below the
+large T_ext                          section's at 200 kHz and about 10 at 195 kHz, and not at 150 kHz,
+                                     175 kHz or with T_ext = 0. The high lead of 516.8 clocks switched
+                                     one turn early in ``full/switch_200`` (h 76 to 77). The timing
+                                     engine section evaluates the rule on the read clock and states that
+                                     the outcome is the same when a fire labelled 0 falls before the
+                                     results. When a turn is shorter than T_x + M plus the 65 clocks
+                                     and the distance from t_s to the fire, it is not.
 ===================================  =========================================================================
 
-``make sweep`` ran the switch scenarios of ``tests/cases/top/full/`` with
-517 checks passed and 4 failed, the four misses of ``full/switch_200`` (turn and drive), ``full/switch_175_text0`` and ``full/switch_sweep_text0``; the negative runs failed their named checks. SWEEP_TEXT
+The short switch scenarios of ``tests/cases/top/full/`` ended with 517 checks
+passed and 4 failed. The failures are the misses above, the turn and drive
+checks of ``full/switch_200`` and the drive checks of
+``full/switch_175_text0`` and ``full/switch_sweep_text0``, and both negative
+runs failed their named checks.
+
+``full/sweep_switches`` ran at commit 04a282d with 40,002 checks passed and
+2 failed. Every one of its 80,087,204 DAC words and 20,021,801 bundle clocks
+equalled the model, and all 43,801 turns held 64 grid samples. Its four
+switches came with a settled lock, 0.11 to 0.46 clocks of lock error, and
+the board's instant lay +0.51 clocks from the machine's by the bundle, and
+0.05 to 0.86 clocks with the lock error taken off. The drive showed
+t_s − t_p = +1.90 to +2.05 clocks instead, and its two large steps fail the
+drive check on that account (h 31 to 77, 70.3° against 68.9°, and h 76 to
+30, 78.4° against 67.3°). The phases stayed within 0.0515° (bound 0.205°),
+the one-turn error within +0.051 to +0.096 ns mid-sweep, the carrier phase
+within −0.105° to −0.007°, the worst 16-sample residual at −63.5 dBc and the
+direct path at 912.64 to 912.66 ns.
 
 Every new check was seen to fail: the turn and drive checks in the negative
 runs, the phase check in ``switch_lead_below`` before the prediction's span
@@ -903,9 +925,9 @@ was fixed and with ``switch_phase``, the no-switch checks in
 ``postmortem_turn``, the trip count with ``trip_count``, and ``switch armed``
 against the first release's register file, which answered bad-address.
 
-Each switch scenario of 300 to 720 µs runs in about 5 s, so the CI set
-takes 95 s with the build, 83 s of it for the scenarios on 15 cores, about what it took before. The 0.25 s sweep takes
-SWEEP_TIME.
+Each switch scenario of 300 to 720 µs runs in about 5 s. The CI run took
+95 s, 83 s of it for the scenarios in parallel on 15 cores, about what it
+took before. The 0.25 s sweep took 46.6 minutes alone on one core.
 
 Not covered
 ~~~~~~~~~~~
