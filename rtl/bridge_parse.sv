@@ -148,7 +148,10 @@ module bridge_parse
 
   // The first 42 bytes shift in from the top, so that byte k ends in
   // header[k].
+  // Byte 0 of the destination address is shifted out unused.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [HEADER_BYTES-1:0][7:0] header;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [10:0]                  offset;
   logic [7:0]                   protocol;
   logic [15:0]                  segment_end;
@@ -159,9 +162,24 @@ module bridge_parse
 
   assign word = offset[0] ? {8'd0, stream_data} : {stream_data, 8'd0};
 
+  // Shift each header byte in on the clock after its pop, so that the wide
+  // header register is enabled from a flop. The fields are read only after
+  // the scan, and the scan runs on well past the header.
+  logic       header_shift;
+  logic [7:0] header_byte;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) header_shift <= 1'b0;
+    else     header_shift <= state == SCAN && pop && offset < 11'(HEADER_BYTES);
+
+  always_ff @(posedge clk)
+    if (pop) header_byte <= stream_data;
+
+  always_ff @(posedge clk)
+    if (header_shift) header <= {header_byte, header[HEADER_BYTES-1:1]};
+
   always_ff @(posedge clk)
     if (state == SCAN && pop) begin
-      if (offset < 11'(HEADER_BYTES)) header <= {stream_data, header[HEADER_BYTES-1:1]};
       if (offset == 11'd23) protocol <= stream_data;
 
       // Sum the IPv4 header, the two addresses of the pseudo header and the
@@ -170,9 +188,9 @@ module bridge_parse
       if (offset >= 11'd14 && offset < 11'd34) ip_sum <= ip_sum + 20'(word);
       if (offset >= 11'd26 && offset < 11'd34) address_sum <= address_sum + 19'(word);
       if (offset >= 11'd34 && 16'(offset) < segment_end) segment_sum <= segment_sum + 26'(word);
-      if (offset == 11'd17) segment_end <= {header[HEADER_BYTES-1], stream_data} + 16'd14;
+      if (offset == 11'd17) segment_end <= {header_byte, stream_data} + 16'd14;
       if (offset == 11'd39 && protocol == PROTOCOL_UDP)
-        segment_end <= {header[HEADER_BYTES-1], stream_data} + 16'd34;
+        segment_end <= {header_byte, stream_data} + 16'd34;
     end else if (state == SCAN_START) begin
       ip_sum      <= '0;
       address_sum <= '0;
