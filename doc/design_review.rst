@@ -7,7 +7,9 @@ cases through it and recomputed its budgets. A second review of the plan later
 added the cases S1 to S3, and the development found the cases D1 to D8. A
 separate review of the two changes of D8 found D9 and D10. A reading of the
 image, its tests and its documents at commit f42f596 found D11 to D16, and
-the timing closure of the full image found D17. Each row names the
+the timing closure of the full image found D17. The harmonic change was
+reviewed in the same way before its design (H1 to H5), and its tests and
+place and route found HD1 to HD6. Each row names the
 test or run that covers the case. A test that has not yet run to completion on
 the full design is marked open in the last column, and the README's known
 issues give its state.
@@ -328,3 +330,123 @@ Findings
      - ``scripts/check_copies.py`` in ``make pack`` (12 tree copies and 32
        group addresses; it fails on the netlist of commit 8993f7d), and the
        floorplan record in ``runs/``.
+
+Review of the harmonic change
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The host cannot name the machine's switch turn, because its requests
+       arrive an unknown number of turns late and the tag carries no turn
+       number. A switch one turn off leaves the advance wrong by
+       Δh·ω_rev·T_x, 217° at Δh = 1, 175 kHz and T_x = 3.44 µs.
+     - serious
+     - Bit 31 of the link's f_rev field flags the switch from a stated lead.
+       The host only arms the new h and loop phases, and a flag with nothing
+       armed is a harmonic fault (fault bit 8).
+     - Top-level scenarios ``switch_175``, ``switch_200_step``,
+       ``flag_lost``, ``flag_unarmed`` and the negative runs
+       ``switch_lead_below`` and ``switch_lead_above`` (CI), and
+       ``full/switch_150``, ``full/switch_200`` and
+       ``full/sweep_switches`` (``make sweep``), with leads at both ends of
+       the window. Unit tests ``link_receiver`` (flag past the range check)
+       and ``harmonic`` (switch turn).
+   * - H2
+     - Gates keyed to the fire of grid sample 0 miss samples 0 to 10 of the
+       switch turn, whose data was mixed about 63 clocks earlier at the old
+       harmonic.
+     - serious
+     - The switch instant is the mixing time of grid sample 0's data, so the
+       data, comb and machine turn boundaries meet at sample 0. TAG_OFFSET
+       is set from the probe delay.
+     - Unit tests ``comb`` (restart turn against a floating-point comb),
+       ``return_resampler`` (every zeroed instant), ``timing_engine`` and
+       ``harmonic`` (``restart`` on exactly S₀ to S₀ + 63, ``out_zero`` on
+       exactly the windows that meet S₀ − 64 to S₀ − 1). Every DAC word
+       equals the model through each top-level switch.
+   * - H3
+     - HARMONIC could not be set after power-on or a dsp reset, because the
+       first link word sets running and writes while running were refused.
+     - serious
+     - HARMONIC is written while the drives are tripped and refused only
+       while they are live or a switch is armed.
+     - Unit tests ``register_file`` and ``harmonic`` (every write rule), and
+       scenarios ``harmonic_arming`` and ``reset_armed`` (HARMONIC after
+       power-on and after a dsp reset with the link running, then a clear
+       and the carrier).
+   * - H4
+     - The word arithmetic did not fit: a second increment and advance in
+       series end at 89 of the 80 clocks between words, and a second chain
+       costs more than the tenth allowed. The ramp starts up to 275 clocks
+       before sample 0 fires.
+     - serious
+     - One division per word gives the increment per unit harmonic with 7
+       guard bits, and 7-bit passes form both increments and advances. t_s
+       is predicted one turn ahead.
+     - Unit test ``harmonic`` (words 79 to 80 clocks apart, results in force
+       57 clocks after the read at most, t_s within 0.01 clocks at
+       200 kHz/s) and ``make growth`` (see HD3).
+   * - H5
+     - The loop phase stays at its old value across a switch, and a cavity
+       whose delay differs from the shared T_ext then carries a residual
+       phase up to 2.4 times the whole sweep's.
+     - serious
+     - Each channel's next loop phase is armed with the new h, in a second
+       bank, and the bank flips on the first ramp launch.
+     - Unit tests ``remodulator`` (bank select against the model) and
+       ``harmonic`` (one flip, in the clock before the first ramp launch).
+       The top-level switches arm new loop phases, and every DAC word
+       equals the model.
+   * - HD1
+     - The specification-based test found the engine one turn early against
+       the stated turn rule in 10 of 52 switches above 184 kHz with long
+       T_ext, where a sample 0 fires between the read of the flagged word
+       and its results. The following turn's ramp could also start before
+       the products were ready.
+     - serious
+     - The rule is stated on the read clock with the margin that the output
+       zeroing needs, and the engine tests the predicted sample 0 and the
+       one after it on that clock.
+     - Unit tests ``harmonic`` (group 2) and ``timing_engine`` (the read
+       swept clock by clock across a sample-0 fire at 200 and 202 kHz).
+   * - HD2
+     - The TAG_OFFSET rule of the harmonic change section simplified
+       d_p + 67.5 − LATENCY to d_p + 47.5 instead of d_p + 57.5, so a board
+       set by it switched 9.4 clocks early.
+     - minor
+     - Corrected in the section.
+     - Negative scenario ``full/switch_tag_offset`` (must fail the instant
+       check).
+   * - HD3
+     - The timing engine alone grew by 16.9 % in LUTs against the tenth
+       allowed, 270 LUTs of it in the ramp and its products.
+     - serious
+     - The tag judgement and the trim update run one bit per clock, since
+       tags come hundreds of clocks apart, and the trim clamp maps onto carry
+       chains. The shared bundle field saves 32 flops in every tree copy.
+     - ``make growth`` and the unit test ``timing_engine`` (trim in force
+       115 clocks after each delayed tag, lock figures measured again).
+   * - HD4
+     - The first place and route runs of the change missed eth_tx on two
+       seeds and guard on one: the TAG_OFFSET refusal and the capture read
+       multiplexer as deep cones, the post-mortem block selects behind one
+       decision net, the transmitter's job loads and the parser's header
+       enable behind combinational handshakes, and the guard reset through
+       the trip clear to RF-off.
+     - serious
+     - Each path starts at flops near its end.
+     - ``make pnr``, runs 12 to 15 in ``runs/``.
+   * - HD5
+     - The crossing report found the post-mortem record's new fields and
+       the harmonic fault's synchronizer unlisted.
+     - minor
+     - Both are listed in ``constraints/crossings.tsv``.
+     - Crossing report in ``make pnr``.
