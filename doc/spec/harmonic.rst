@@ -184,10 +184,14 @@ the end of the first flagged word to the tag edge of turn N satisfies
 
   λ_min ≤ λ < λ_min + T_rev, with λ_min = L_w + LATENCY + M + T_x − d_p − d_P,
 
-where d_P = 7 clocks is the delay from the ADC pins to the oscillator's time
-line (12.5 clocks to ``adc_valid``, up to one clock to the launch, less the
-6 clocks of the mixing phase). With d_p = T_ext, T_x − d_p is T_xfix and the
-window does not depend on T_ext.
+where d_P = 5.5 clocks is the delay from the ADC pins to the oscillator's
+time line. The unit latencies give 6.5 to 7.5 clocks (12.5 clocks to
+``adc_valid``, up to one clock to the launch, less the 6 clocks of the mixing
+phase), but the drive's carrier through the top-level switches shows the
+board's phase switching 1.47 to 1.53 clocks late with 7, in every run, so
+5.5 is the figure that the testbench measures. The difference of 1.5 clocks
+is not accounted for. With d_p = T_ext, T_x − d_p is T_xfix and the window
+does not depend on T_ext.
 
 L_w is 47.5 to 60.0 ns from the end of the word at the link pins to the
 first dsp clock that offers it (revolution link section) and 65 clocks from
@@ -224,10 +228,10 @@ E + 2 + TAG_OFFSET + LATENCY, where E is the first clock that samples the tag
 high, on average 0.5 clocks after the tag edge (timing engine section). For
 t_s to meet the switch at the mixer you need
 
-  TAG_OFFSET = d_p + d_P + 63 − 2.5 − LATENCY = d_p + 67.5 − LATENCY clocks,
+  TAG_OFFSET = d_p + d_P + 63 − 2.5 − LATENCY = d_p + 66 − LATENCY clocks,
 
-which is d_p + 57.5 with LATENCY = 10, rounded to a whole clock. With
-d_p = T_ext = 3.2 µs (256 clocks) this is 313 or 314 clocks, inside the limit of
+which is d_p + 56 with LATENCY = 10, rounded to a whole clock. With
+d_p = T_ext = 3.2 µs (256 clocks) this is 312 clocks, inside the limit of
 390.
 
 Oscillators

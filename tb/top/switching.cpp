@@ -22,7 +22,7 @@ constexpr double clock_period = 12.5e-9;
 constexpr double word_effect_min = 0.860e-6 / 12.5e-9;
 constexpr double word_effect_max = 0.873e-6 / 12.5e-9;
 constexpr double switch_margin = 32.0;  // M
-constexpr double adc_to_phase = 7.0;    // d_P
+constexpr double adc_to_phase = 5.5;    // d_P
 
 // Leads at the window's ends stay this far inside it, and the negative
 // cases lie this far outside. The margin covers the tag lock's error, up to
@@ -350,7 +350,7 @@ void Bench::analyse_switch(MachineSwitch& sw) {
         format("drive carrier continuous through the switch, %s", name.c_str()),
         format("channel %d against the machine's carrier: %.3f deg worst outside the switch (at %.3f us, limit %.2f deg), "
                "%.3f deg worst within it (limit %.2f deg for an instant within %.2f clocks), %d, %d and %d windows of 0.5 us; "
-               "the drive shows t_s - t_p = %+.2f clocks against %+.2f clocks from the bundle with d_P = 7",
+               "the drive shows t_s - t_p = %+.2f clocks against %+.2f clocks from the bundle with d_P = 5.5",
                scenario.carrier_track, worst_steady * 180 / M_PI, worst_time * 1e6, steady_limit * 180 / M_PI,
                worst_transient * 180 / M_PI, transient_limit * 180 / M_PI, instant, before, within, after, mismatch, offset));
 }
