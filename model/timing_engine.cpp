@@ -167,11 +167,15 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
     n.read_epoch = s.epoch;
     if (commit) {
       n.committed = true;
-      // the rule X >= T_x + M at the clock the results take effect, 65 clocks later
-      const bool later = !(s.prediction_valid && (s.prediction >> 3) - int32_t(s.carrier_sum) >=
-                                                     (kChooseMargin + kCommitToEffect) * 256);
-      n.later_turn = later;
-      n.switch_label = ((s.label_index >> 6) + ((s.label_index & 63) != 0 ? 1 : 0) + (later ? 1 : 0)) & 7;
+      // the first sample 0 whose ramp start leaves the 65 clocks to the results and M:
+      // the predicted one, Y - T_x >= 104 (Q.8), or the one 64 T_eff later (Q.11)
+      const int32_t slack = (s.prediction >> 3) - int32_t(s.carrier_sum);
+      const int32_t follow = slack * 8 + (s.prediction & 7) + 2 * int32_t(s.period_step >> 16);
+      uint32_t turns = 2;
+      if (slack >= (kChooseMargin + kCommitToEffect) * 256) turns = 0;
+      else if (follow >= (kChooseMargin + kCommitToEffect - 64) * 2048) turns = 1;
+      n.turns_left = turns;  // counted down below by a fire in this clock
+      n.switch_label = ((s.label_index >> 6) + ((s.label_index & 63) != 0 ? 1 : 0) + turns) & 7;
       n.zero_active = true;
     }
     if (first && !s.armed) n.harmonic_fault = true;
@@ -231,12 +235,11 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   // Count turns and predict t_s of the next turn's sample 0 at every fire of a sample
   // labelled 0, then count the prediction down by one clock per clock
   const bool turn_fire = fire && (s.label_index & 63) == 0;
+  if (turn_fire && n.turns_left != 0) n.turns_left = n.turns_left - 1;
   if (turn_fire) {
-    n.later_turn = false;
     const uint32_t period16 = uint32_t(s.period_step >> 16);
     const uint32_t fraction = uint32_t(s.grid_time >> 16) & 0xFFFF;
     n.prediction = int32_t(2 * period16 + (fraction >> 5) + 7 * 2048);
-    n.prediction_valid = true;
   } else {
     n.prediction = wrap(s.prediction - 2048, 22);
   }
@@ -368,7 +371,7 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
 
   // Choose the turn: the prediction must leave T_x + M clocks before t_s
   if (s.carrier_done && s.read_commit) n.pending = true;
-  if (s.pending && !s.later_turn) {
+  if (s.pending && s.turns_left == 0) {
     n.pending = false;
     n.starting = true;
     n.chosen_delta = delta;

@@ -184,9 +184,8 @@ class timing_engine {
 
     // prediction of t_s and the switch sequence
     int32_t prediction = 0;       // Y, Q11.11 clocks, 22 bits
-    bool prediction_valid = false;
     bool pending = false;         // commit word in force, turn not chosen
-    bool later_turn = false;      // the switch is at the turn after the predicted one
+    uint32_t turns_left = 0;      // fires labelled 0 still to come before the choice
     bool starting = false;        // turn chosen, waiting for a launch clock
     bool active = false;          // switch running up to the straddling launch
     bool straddling = false;      // this launch straddles t_s, found a clock before

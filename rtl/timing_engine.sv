@@ -43,8 +43,10 @@ module timing_engine
 
   // The turn choice leaves M = 32 clocks, plus the 7 from the core to the bundle source.
   // It is made at the read of the first flagged word, 65 clocks before its results
-  // take effect, so the prediction must leave those clocks too.
+  // take effect, so the prediction must leave those clocks too. The sample 0 after
+  // the predicted one is 64 T_eff later, with T_eff - 1 in Q4.16 and the rest in Q.11.
   localparam logic [18:0] CHOOSE_MARGIN = 19'((39 + 65) * 256);
+  localparam logic [22:0] FOLLOW_MARGIN = 23'(CHOOSE_MARGIN * 8 - 64 * 2048);
 
   // Take words and run the per-word arithmetic
   logic        ratio_busy, ratio_done, carrier_done;
@@ -243,20 +245,13 @@ module timing_engine
   // Y = g + 64 T_eff - 57, Q11.11 clocks. Y then falls by one per clock, which
   // leaves its fraction alone.
   logic signed [21:0] prediction;
-  logic               prediction_valid;
 
   wire turn_fire = fire && label_index[5:0] == 6'd0;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      prediction       <= '0;
-      prediction_valid <= 1'b0;
-    end else if (turn_fire) begin
-      prediction       <= {period_step[35:16], 1'b0} + {8'b0, 3'd7, grid_time[31:21]};
-      prediction_valid <= 1'b1;
-    end else begin
-      prediction[21:11] <= prediction[21:11] - 11'd1;
-    end
+    if (rst)            prediction <= '0;
+    else if (turn_fire) prediction <= {period_step[35:16], 1'b0} + {8'b0, 3'd7, grid_time[31:21]};
+    else                prediction[21:11] <= prediction[21:11] - 11'd1;
 
   // Re-arm the lock when the tag offset changes
   logic [15:0] offset_seen;
@@ -593,24 +588,33 @@ module timing_engine
   assign launch       = source.phase[0];
   assign launch_index = prediction[21:12];
 
-  // Choose the turn at the commit. The results take effect 65 clocks after the read,
-  // so X then is the prediction less 65 clocks, and the rule X >= T_x + M picks the
-  // turn that the prediction counts to, or else the following one. The switch turn's
-  // sample 0 is then known, and the windows that reach the turn before it are zeroed
-  // from here on.
-  logic               starting, active, later_turn, zero_active;
+  // Choose the turn at the commit: the first sample 0 whose ramp start leaves the
+  // 65 clocks to the results and M. The prediction gives the next sample 0, and the
+  // one after it lies 64 T_eff later. A sample 0 that fires before the results
+  // therefore never shortens the margin. The switch turn's sample 0 is then known,
+  // and the windows that reach the turn before it are zeroed from here on.
+  logic               starting, active, zero_active;
+  logic [1:0]         turns_left;
   logic [2:0]         switch_label;
   logic signed [31:0] chosen_delta;
 
   wire signed [18:0] choose_slack = 19'(prediction >>> 3) - $signed({2'b0, carrier_sum});
-  wire               later        = !(prediction_valid && choose_slack >= $signed(CHOOSE_MARGIN));
-  wire               choose       = pending && !later_turn;
+  wire signed [21:0] choose_fine  = {choose_slack, prediction[2:0]};
+  wire signed [22:0] follow_slack = 23'(choose_fine) + $signed({2'b0, period_step[35:16], 1'b0});
+  wire        [1:0]  turns_ahead  = choose_slack >= $signed(CHOOSE_MARGIN) ? 2'd0
+                                  : follow_slack >= $signed(FOLLOW_MARGIN) ? 2'd1 : 2'd2;
+  wire               choose       = pending && turns_left == 2'd0;
+
+  // Count the fires labelled 0 from the commit down to the chosen turn, so that the
+  // prediction counts to it when the turn is chosen. A fire in the commit clock is
+  // the predicted sample 0 itself.
+  wire [1:0] turns_base = commit ? turns_ahead : turns_left;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       pending    <= 1'b0;
       starting   <= 1'b0;
-      later_turn <= 1'b0;
+      turns_left <= '0;
     end else begin
       if (choose)                            pending <= 1'b0;
       else if (carrier_done && read_commit) pending <= 1'b1;
@@ -618,12 +622,11 @@ module timing_engine
       if (choose)                  starting <= 1'b1;
       else if (starting && launch) starting <= 1'b0;
 
-      if (turn_fire)   later_turn <= 1'b0;
-      else if (commit) later_turn <= later;
+      turns_left <= turns_base - 2'(turn_fire && turns_base != 2'd0);
     end
 
   always_ff @(posedge clk)
-    if (commit) switch_label <= label_index[8:6] + 3'(label_index[5:0] != 6'd0) + 3'(later);
+    if (commit) switch_label <= label_index[8:6] + 3'(label_index[5:0] != 6'd0) + 3'(turns_ahead);
 
   always_ff @(posedge clk)
     if (choose) chosen_delta <= delta;

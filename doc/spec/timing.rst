@@ -467,24 +467,60 @@ port clock that matches the core clock (LATENCY later). The launch index
 i = ⌊Y/2⌋ of a launch clock counts the launches to the straddling one, which
 has i = 0.
 
+Y is defined at every commit. A commit needs a flagged word after an
+unflagged one, and the word read first after a reset counts as following a
+flagged one, so the earliest commit is the second word, read at least 64
+clocks after the first. The first word sets ``running`` 61 clocks after its
+read, and the grid sample that fires in that clock carries label 0 and loads
+Y.
+
 Turn choice
 -----------
 
-The rule of the harmonic change section compares X with T_x + M (M = 32) on
-the clock e = p + 65 on which the first flagged word's results take effect.
-The engine evaluates it on the read clock p instead, as Y − 65 ≥ T_x + 39,
-because X in clock e is the prediction in clock p less 65 clocks. If the rule
-fails and a fire labelled 0 falls between p and e, the prediction has already
-moved to the following turn, which the rule then selects, so the outcome is
-the same. Knowing the turn at p starts the output zeroing 65 clocks earlier
-(see `Comb restart and output zeroing`_).
+The rule of the harmonic change section switches at the first grid sample 0
+whose ramp start t_s − T_x lies at least LATENCY + M clocks (M = 97) after
+the read clock p of the first flagged word. The engine applies it on clock p
+to its own predictions. With S_a the sample 0 that Y counts to, it takes t_s
+of S_a from Y and that of S_a + 64 from Y + 64·T_eff, with T_eff the period
+in force on clock p:
 
-If the rule holds, the switch is at the sample 0 that Y counts to, and the
-engine chooses in clock e. Otherwise it waits for the next fire labelled 0
-and chooses in the clock after it, with the new prediction. That prediction
-is at least 340 clocks at 202 kHz, and T_x + 39 is at most 315 with the top
-level's T_xfix of 19 clocks, so it always holds. In the clock of the choice the engine
-latches ΔINC = INC₂ − INC₁ of the word in force.
+==============  =======================================  ====================
+Switch turn     Condition on clock p                     Fires labelled 0 to
+                                                         wait for
+==============  =======================================  ====================
+S_a             Y − T_x ≥ 104                            0
+S_a + 64        Y − T_x + 64·(T_eff − 1) ≥ 40            1
+S_a + 128       otherwise                                2
+==============  =======================================  ====================
+
+The first comparison is made in Q11.8 and is exact, because T_x and 104 are
+multiples of 2⁻⁸ clocks. The second is made in Q11.11 with T_eff − 1 truncated
+to 16 fraction bits, as in the prediction. The 104 clocks are M and the 7
+clocks from the bundle source to the port clock that matches the core. S_a
+can fire in clock p itself, and then Y is about −56. The third row needs
+Y < T_x + 104 − 64·T_eff, at most −17 at 202 kHz with T_x = 275 clocks, so it
+is taken only when S_a fires within about 40 clocks after the read and T_x
+is near its top. S_a + 192 is never needed, because Y + 128·T_eff − T_x ≥
+−57 + 792 − 275 is far above 104.
+
+At the commit the engine records S₀ / 64 modulo 8 from the core's labels and
+the number of fires labelled 0 still to come before the prediction counts to
+S₀, the last column less one if S_a fires in clock p itself. The count falls
+with every later fire labelled 0. The engine chooses the turn in the first
+clock in which the count is zero and the word's results are in force, that
+is in clock p + 65 or in the clock after the fire of S₀ − 64, whichever comes
+later, and latches ΔINC = INC₂ − INC₁ of the word in force. From then on Y
+counts to S₀.
+
+The products are always ready before the ramp needs them. If the engine
+chooses in clock p + 65, Y − T_x ≥ 104 − 65 = 39 there, because Y falls by
+one per clock. For S_a + 64 the prediction that S_a loads replaces the
+estimate Y + 64·T_eff, and the two differ by the error of the prediction of
+S_a and the change of T_eff since the read, well below 0.1 clocks (see
+`Switch accuracy`_). If the engine chooses in the clock after a fire
+labelled 0, Y = g + 64·T_eff − 57 ≥ 339 clocks at 202 kHz, and Y − T_x ≥ 39
+holds for every T_x up to 300 clocks. The launch clock L comes at most two
+clocks after the choice, so Y − T_x ≥ 37 − 0.1 in clock L.
 
 In the first core clock after the choice whose source assembles a launch
 (clock L), the engine takes from Y, with T_x in Q8.8:
@@ -500,8 +536,10 @@ f₀      frac(T_x/2 − a), 12 bits                fraction of the first ramp l
 
 In clocks L + 1 to L + 25 the ramp accumulator forms ⌊ΔINC·a⌋ in 12
 shift-and-add steps LSB first, moves it to the straddle register, and forms
-⌊ΔINC·f₀⌋ in 12 more. The first ramp advance is assembled at least 34 clocks
-after L, so the products are always ready.
+⌊ΔINC·f₀⌋ in 12 more, so both products are complete from clock L + 26. The
+launch with index n_r comes 2·(⌊Y/2⌋ − n_r) clocks after L, and
+⌊Y/2⌋ − n_r ≥ (Y − T_x)/2 − 1 > 17 in clock L, so the first ramp advance is
+assembled at least 37 clocks after L.
 
 Carrier words
 -------------
@@ -580,16 +618,38 @@ from the core's labels. The bundle source compares its own labels with it:
   p + 2 + ``FANOUT_STAGES`` until the first strobe whose ``out_base`` lies from
   S₀ + 2 to S₀ + 255.
 
-The first window that reaches S₀ − 64 is at about
-t_s + 87 − T_fix − T_ext − (G + 3)·T_g on the port time line (with
-``RETURN_LEAD`` = 24), and the latest commit comes 107 + T_x clocks before
-t_s, so with the top level's parameters zeroing starts at least 30 clocks
-before the first window that needs it. The bundle source makes the decision,
-not the position stage, which forms each position ``RETURN_LEAD`` + 4 clocks
-before the source takes it from the ring, because that margin would shrink
-by as much. The core and the bundle labels differ
-for up to seven clocks when the first tag relabels the grid, so a switch
-committed within a turn of the first lock can be marked one turn off.
+The marks must start before the first window that reaches S₀ − 64. Such a
+window has ``out_base`` ≥ S₀ − 67, so its reference sample satisfies
+n_ref + D + x ≥ S₀ − 3 with x < 1.0001 and lies fewer than D + 4.0001 samples
+before S₀. It appears in the bundle before c − ``RETURN_LEAD``, and S₀ appears
+at t_s + 63. With D ≤ (T_fix + T_ext)/T_g + G and T_eff within 50 ppm of
+T_g, the first window that needs a mark comes after port clock
+
+  t_s + 63 + ``RETURN_LEAD`` − T_fix − T_ext − (G + 4)·T_g − 0.03.
+
+The latest read that selects S₀ has t_s − T_x ≥ p + LATENCY + 97 less the
+error of the prediction, below 0.1 clocks, so the marks start in port clock
+p + 2 + ``FANOUT_STAGES`` ≤ t_s − T_ext − T_xfix − 103 + 0.1 or earlier. An
+earlier read only adds margin. Zeroing therefore starts in time for every
+read if
+
+  T_fix + (G + 4)·T_g ≤ ``RETURN_LEAD`` + T_xfix + 166 − 0.2 clocks
+
+with T_g = 8.446 clocks at 148 kHz. The top level's T_fix of 120.008 clocks,
+G = 0, T_xfix of 19.012 clocks and ``RETURN_LEAD`` of 24 give 153.8 against
+208.8 clocks, a margin of 55 clocks. The engine does not check the condition.
+The bundle source makes the decision, not the position stage, which forms
+each position ``RETURN_LEAD`` + 4 clocks before the source takes it from the
+ring, because the margin would shrink by as much.
+
+A relabel changes the core's labels at once and the bundle's up to seven
+clocks later, while Y counts to a sample that is no longer labelled 0 until
+the next fire labelled 0 reloads it. A relabel happens at the first lock
+after a dsp reset and at the first tag after a TAG_OFFSET change. A switch
+whose read, choice or ramp falls between a relabel and that fire is not
+placed by the rule: its ramp can follow the old labels while ``restart`` and
+``out_zero`` follow the new ones. You therefore leave TAG_OFFSET alone while
+a switch is armed.
 
 Switch accuracy
 ---------------
@@ -612,7 +672,17 @@ requires of the straddling step and of every ramp advance
 
 where ΔINC_c is ΔINC at the choice, ΔINC_k that of each earlier ramp launch
 and ΔINC that of the launch checked. At Δh = 47 the first term is 0.03° at
-200 kHz.
+200 kHz. Against the integral about the actual t_{S₀}, every step and advance
+from the read to the straddling launch must meet the same bound plus
+|ΔINC|·ε/2, with ε the bound on |t_s − t_{S₀}| above. At Δh = 47 and 200 kHz
+that term is 0.2° for ε = 0.005 clocks.
+
+The turn choice works on the same predictions. Y misses t_s of S_a by the
+bound above, and Y + 64·T_eff misses t_s of S_a + 64 by the same again for
+the turn after S_a, so a sample 0 whose ramp start lies within twice the
+bound of the threshold (0.01 clocks at a fixed frequency, 0.02 clocks in a
+200 kHz/s sweep) can be taken or passed over. The test accepts either turn
+there and the exact one everywhere else.
 
 Resets
 ------
