@@ -482,7 +482,7 @@ whose ramp start t_s − T_x lies at least LATENCY + M clocks (M = 97) after
 the read clock p of the first flagged word. The engine applies it on clock p
 to its own predictions. With S_a the sample 0 that Y counts to, it takes t_s
 of S_a from Y and that of S_a + 64 from Y + 64·T_eff, with T_eff the period
-in force on clock p:
+in force:
 
 ==============  =======================================  ====================
 Switch turn     Condition on clock p                     Fires labelled 0 to
@@ -494,8 +494,12 @@ S_a + 128       otherwise                                2
 ==============  =======================================  ====================
 
 The first comparison is made in Q11.8 and is exact, because T_x and 104 are
-multiples of 2⁻⁸ clocks. The second is made in Q11.11 with T_eff − 1 truncated
-to 16 fraction bits, as in the prediction. The 104 clocks are M and the 7
+multiples of 2⁻⁸ clocks. The second is made in Q11.11 with T_eff − 1
+truncated to 16 fraction bits, as in the prediction. It reuses Y − T_x of the
+first and compares it with the complement of 64·(T_eff − 1) − 40, so the
+path from Y to the switch turn's label holds two carry chains. With a third
+adder on it that path was the slowest of the engine, 8.4 ns after routing on
+seed 1. The 104 clocks are M and the 7
 clocks from the bundle source to the port clock that matches the core. S_a
 can fire in clock p itself, and then Y is about −56. The third row needs
 Y < T_x + 104 − 64·T_eff, at most −17 at 202 kHz with T_x = 275 clocks, so it
