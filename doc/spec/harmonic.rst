@@ -153,20 +153,29 @@ engine section gives the bound and its test.
 Switch turn
 -----------
 
-Let T_x = T_ext + T_xfix be the carrier delay (Q8.8 clocks) and M = 32
-clocks the time the engine needs between a commit and the start of the
-advance ramp. The rule applies on the clock on which the first flagged
-word's results take effect, 65 clocks after the read, and the engine
-evaluates it on the read clock itself from X less those 65 clocks (timing
-engine section). If X ≥ T_x + M on the later clock, the switch is at
-the next grid sample 0, the one X counts down to. Otherwise it is at the
-following one, and the engine takes its prediction from the next fire of a
-sample labelled 0. X ≥ 333 clocks at that fire (at 202 kHz) while
-T_x + M ≤ 257 + 19 + 32 = 308, so that prediction is always early enough.
+Let T_x = T_ext + T_xfix be the carrier delay (Q8.8 clocks) and M = 97 clocks
+the time the engine needs from the read of the first flagged word to the
+start of the advance ramp: 65 clocks until the word's results take effect and
+32 to form the ramp's products. The switch is at the first grid sample 0
+whose ramp start lies at least LATENCY + M clocks after the read clock p,
 
-The switch is thus at the first grid sample 0 whose ramp start t_s − T_x lies
-at least LATENCY + M clocks after the commit. The window of commit times
-that selects a given turn is one turn long, and it moves with t_s − T_x.
+  t_s − T_x ≥ p + LATENCY + M.
+
+The engine decides on clock p from its prediction. X on that clock gives t_s
+of the next sample 0, and the sample 0 after it is taken 64·T_eff later, with
+T_eff the grid period in force. The switch is therefore at
+
+* the next sample 0 if X ≥ T_x + M,
+* the one after it if X + 64·T_eff ≥ T_x + M,
+* otherwise the third, which always meets the rule.
+
+The third is taken only when the next sample 0 fires within about 40 clocks
+after the read, above 184 kHz and with T_ext near its top. A sample 0 whose
+ramp start lies within twice the prediction's bound of the threshold (timing
+engine section, 0.02 clocks in a 200 kHz/s sweep) can be taken or passed
+over. Every read clock selects exactly one turn, a later read never an
+earlier turn, and the reads that select a given turn span one turn, the
+64·T_eff between its ramp start and that of the turn before.
 
 Lead window
 -----------
@@ -177,44 +186,47 @@ d_p is the delay from the tag pin to the cavity's turn boundary at the ADC
 pins. In the testbench d_p = T_ext, because its probe follows the machine's
 RF through the external delay.
 
-The flagged word's results take effect L_w after the end of the word at the
-link pins. L_w is the receiver, the crossing and the arithmetic. With
-TAG_OFFSET set as below, the board switches on turn N when the lead λ from
-the end of the first flagged word to the tag edge of turn N satisfies
+The first flagged word is read L_r after the end of the word at the link
+pins. L_r is the receiver and the crossing, 47.5 to 60.0 ns to the first dsp
+clock that offers the word (revolution link section). With TAG_OFFSET set as
+below, t_s of turn N lies d_p + d_P after its tag edge, so the board switches
+on turn N when the lead λ from the end of the first flagged word to the tag
+edge of turn N satisfies
 
-  λ_min ≤ λ < λ_min + T_rev, with λ_min = L_w + LATENCY + M + T_x − d_p − d_P,
+  λ_min ≤ λ < λ_min + T_rev, with λ_min = L_r + LATENCY + M + T_x − d_p − d_P,
 
 where d_P = 7 clocks is the delay from the ADC pins to the oscillator's time
 line (12.5 clocks to ``adc_valid``, up to one clock to the launch, less the
 6 clocks of the mixing phase). With d_p = T_ext, T_x − d_p is T_xfix and the
 window does not depend on T_ext.
 
-L_w is 47.5 to 60.0 ns from the end of the word at the link pins to the
-first dsp clock that offers it (revolution link section) and 65 clocks from
-the read to the results (timing engine section), 0.860 to 0.873 µs in all. A
-harmonic register write that holds the read adds up to 25 ns. With
-T_xfix = 19.0 clocks, LATENCY = 10, M = 32 and d_P = 7, λ_min is L_w plus
-54.0 clocks, and the window below holds for every L_w in the range.
+With T_xfix = 19.012 clocks, LATENCY = 10, M = 97 and d_P = 7, λ_min is L_r
+plus 119.0 clocks (1.488 µs), 1.535 to 1.548 µs. The table gives the window
+common to every L_r in that range, at both ends of the f_rev range and at
+150 and 200 kHz.
 
-=========================================  =========================  =========================
-Figure                                     T_ext 0                    T_ext 3.2 µs
-=========================================  =========================  =========================
-L_w                                        0.860 to 0.873 µs          0.860 to 0.873 µs
-λ_min                                      1.535 to 1.548 µs          1.535 to 1.548 µs
-λ at 150 kHz                               1.548 to 8.202 µs,         1.548 to 8.202 µs,
-                                           0.232 to 1.230 turns       0.232 to 1.230 turns
-λ at 200 kHz                               1.548 to 6.535 µs,         1.548 to 6.535 µs,
-                                           0.310 to 1.307 turns       0.310 to 1.307 turns
-flag start that survives one lost word,    2.548 to 8.202 µs,         2.548 to 8.202 µs,
-150 kHz                                    0.382 to 1.230 turns       0.382 to 1.230 turns
-flag start that survives one lost word,    2.548 to 6.535 µs,         2.548 to 6.535 µs,
-200 kHz                                    0.510 to 1.307 turns       0.510 to 1.307 turns
-=========================================  =========================  =========================
+===========================================  ======================  ======================
+Figure                                       λ                       λ in turns
+===========================================  ======================  ======================
+λ_min                                        1.535 to 1.548 µs
+window at 148 kHz                            1.548 to 8.292 µs       0.229 to 1.227
+window at 150 kHz                            1.548 to 8.202 µs       0.232 to 1.230
+window at 200 kHz                            1.548 to 6.535 µs       0.310 to 1.307
+window at 202 kHz                            1.548 to 6.486 µs       0.313 to 1.310
+flag start that survives one lost word,      2.548 to 8.202 µs       0.382 to 1.230
+150 kHz
+flag start that survives one lost word,      2.548 to 6.486 µs       0.515 to 1.310
+202 kHz
+===========================================  ======================  ======================
 
-A flagged word lost to a CRC error moves the first flagged word that the
-board reads 1 µs later, so the switch stays on turn N if the second flagged
-word also lies inside the window. Where the probe path is shorter than T_ext
-(d_p < T_ext), the whole window moves later by T_ext − d_p.
+The figures are the same for every T_ext from 0 to 255.996 clocks. A
+flagged word lost to a CRC error moves the first flagged word that the board
+reads 1 µs later, so the switch stays on turn N if the second flagged word
+also lies inside the window. A harmonic register write that holds the read
+adds up to 25 ns to L_r and moves λ_min by as much. Where the probe path is
+shorter than T_ext (d_p < T_ext), the whole window moves later by
+T_ext − d_p. The prediction's error, below 0.1 clocks, moves the ends of the
+window by less than 1.3 ns.
 
 Setting TAG_OFFSET
 ------------------
@@ -423,8 +435,9 @@ Carrier words                          INC_h = h·u/2⁷ in every launch clock a
 Switch instant                         t_s from the straddling step (c_s + 2a) within 0.01 clocks
                                        of c + φ − 63 of the switch turn's sample 0 at 200 kHz/s,
                                        the bound of the timing engine section
-Switch turn                            the turn that X ≥ T_x + M selects on the results clock,
-                                       unless X lies within the bound of the rule
+Switch turn                            the first sample 0 whose X on the read clock meets
+                                       X ≥ T_x + M, either turn where a sample 0 lies within
+                                       twice the switch instant's bound of T_x + M
 Carrier across the switch              INC₁ before the straddle, ADV₁ before the ramp, the ramp
                                        from the first-step fraction and the straddle within the
                                        accuracy bound of the timing engine section, INC₂ and ADV₂
@@ -450,9 +463,9 @@ frequency ramps at 200 kHz/s, and send words of that frequency at a link
 100 ppm fast. Seven segments at the real rate start between 148.3 and
 201.5 kHz, two of them ramping down, with T_ext of 0, 224, 240 and 255.996
 clocks and two drawn at random. Each arms and switches six or eight times,
-and places the first flagged word so that X on the results clock lies 0.25,
-1 or 2.5 clocks on either side of T_x + M, or anywhere. Two more segments
-ramp at 2 MHz/s, with the bound scaled to 0.1 clocks.
+and places the first flagged word so that X on its read clock lies 0.25, 1
+or 2.5 clocks on either side of T_x + M, or anywhere. Two more segments ramp
+at 2 MHz/s, with the bound scaled to 0.1 clocks.
 
 =================================  ===================================================
 Result                             Value
@@ -461,27 +474,24 @@ Word arithmetic                    INC and ADV exact on all 477,396 clocks, resu
                                    in force 57 clocks after the read at most
 INC against h·f_rev·2³²/40 MHz     up to 1.56 LSB below (bound h/128 + 1, 1.60 at
                                    h = 77)
-Switches at 200 kHz/s              52, of which 18 on the following turn and 42 with
-                                   X within 3 clocks of T_x + M
+Switches at 200 kHz/s              52, of which 28 on the sample 0 after the next one,
+                                   8 on the third and 42 with a sample 0 within
+                                   3 clocks of T_x + M
 t_s error at 200 kHz/s             0.0077 clocks at most (bound 0.01)
-Ramp against t_s                   0.023° at most
-Switch turn                        10 of 52 switches one turn early, see below
-Switches at 2 MHz/s                16, t_s error 0.020 clocks at most
+Straddle and ramp against the      0.10° and 0.021° at most
+true t_s
+Switch turn                        by the rule in all 68 switches
+Switches at 2 MHz/s                16, t_s error 0.046 clocks at most (bound 0.1)
 Register path                      42 checks pass; of 24 meeting requests, 8 arms and
-                                   8 cancels were executed before the read
+                                   7 cancels were executed before the read
 =================================  ===================================================
 
-The switch turn misses the rule when a sample labelled 0 fires between the
-read of the first flagged word and its results clock, 65 clocks later, and X
-on the results clock lies below T_x + M. The engine then switches on the turn
-that X counts down to instead of the following one, one turn early. The
-prediction that it takes at that fire is at least 64·T_g − 63 clocks, but X
-on the results clock can be up to 65 clocks less, so the miss can happen
-whenever T_x exceeds 64·T_g − 160 clocks, that is above 184 kHz with T_ext
-near its top. The run shows it in 10 switches, 3 at 195 kHz with T_ext
-255.996 clocks, 4 at 201.5 kHz with T_ext 224 clocks and 3 at 199.5 kHz with
-T_ext 240 clocks, with X from 0.02 to 2.92 clocks below the rule. The lead
-window above assumes the rule.
+The 8 switches on the third sample 0 are those whose next sample 0 fired
+within 40 clocks after the read, at 195, 199.5 and 201.5 kHz with T_ext of
+224 to 255.996 clocks. The turn choice that the timing engine had before,
+which compared X − 65 with T_x + M on the read clock and otherwise waited for
+a single fire labelled 0, failed this check in 10 of 52 switches, one turn
+early, with X from 0.02 to 2.92 clocks below the rule.
 
 INC_h = h·u/2⁷ lies up to h/128 + 1 LSB below h·f_rev·2³²/40 MHz, as the
 timing engine section states, and stays within one LSB below the first
@@ -509,7 +519,7 @@ Differences from the architecture
 
 * The architecture puts the switch at the first grid sample 0 far enough
   after the first flagged word. The engine takes the first one whose ramp
-  start lies LATENCY + M clocks after the commit, because the ramp start
+  start lies LATENCY + M clocks after the word's read, because the ramp start
   moves with T_x while the probe's switch moves with d_p. With d_p = T_ext
   the lead window is then the same for every T_ext. A rule that counted from
   the previous sample 0 instead would leave a window common to all T_ext and

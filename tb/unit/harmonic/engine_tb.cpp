@@ -32,7 +32,7 @@ constexpr int kAdvAt = 57;                 // ADV
 constexpr int kAdv2At = 64;                // ADV2
 constexpr int kSwitchAt = 65;              // the word's switch results
 constexpr int kGuardBits = 7;              // G of the word arithmetic
-constexpr double kMargin = 32.0;           // M, clocks from commit to ramp start
+constexpr double kMargin = 97.0;           // M, clocks from the read to the ramp start
 constexpr uint32_t kCarrierDelay = CARRIER_DELAY;
 constexpr uint32_t kLowest = 606208000;    // 148 kHz in 2^-12 Hz
 constexpr uint32_t kHighest = 827392000;   // 202 kHz
@@ -481,7 +481,7 @@ struct Segment {
 
 struct Tally {
   double worst_prediction = 0, worst_ramp = 0, worst_straddle = 0;
-  long switches = 0, following = 0, near_threshold = 0;
+  long switches = 0, following = 0, third = 0, near_threshold = 0;
 };
 
 // One switch as seen at the ports
@@ -540,7 +540,7 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
   if (!locked) return;
   for (int i = 0; i < 3; ++i) next_zero_fire(2000);
 
-  // Switch with the first flagged word placed so that X at its results lies
+  // Switch with the first flagged word placed so that X on its read clock lies
   // on either side of T_x + M, near it and far from it
   std::vector<Switch> switches;
   const double offsets[] = {1.0, -1.0, 2.5, -2.5, 0.25, -0.25};
@@ -559,8 +559,8 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
     long arrival = -1;
     for (int m = 1; m < 6; ++m) {
       const double instant = fire + m * turn - 63;
-      const long results = std::lround(instant - carrier - kMargin - delta);
-      arrival = results - kLatency - kSwitchAt;
+      const long read = std::lround(instant - carrier - kMargin - delta);
+      arrival = read - kLatency;
       if (arrival >= std::max(b.clock + 2, source.last_arrival + 80)) break;
     }
     source.force(arrival);
@@ -667,7 +667,7 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
       continue;
     }
     const long read = flagged.read;
-    const long results = read + kSwitchAt + kLatency;  // port clock that matches the core's results clock
+    const long reference = read + kLatency;  // port clock that matches the core's read clock
 
     // The switch turn is the first whose sample 0 lies after the first launch
     // whose step leaves INC1. Its straddling launch is placed from the true t_s,
@@ -692,19 +692,23 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
       if (b.at(c).increment != increment(sw.from, frequency(steps[c]))) break;
     }
 
-    // the turn that X counts down to at the results clock, and the one after
+    // the sample 0 that X counts to on the read clock, the first one after it whose
+    // X meets the rule, and the one before that
     size_t counted = 0;
-    while (counted + 1 < zero_fires.size() && zero_fires[counted + 1].clock <= results) counted++;
-    if (counted + 2 >= zero_fires.size()) continue;
-    const double x = zero_fires[counted + 1].instant() - double(results);
+    while (counted + 1 < zero_fires.size() && zero_fires[counted + 1].clock - kLatency < read) counted++;
     const double threshold = carrier + kMargin;
+    size_t rule = counted + 1;
+    while (rule < zero_fires.size() && zero_fires[rule].instant() - double(reference) < threshold) rule++;
+    if (rule + 1 >= zero_fires.size() || seen == 0) continue;
+    const double x = zero_fires[rule].instant() - double(reference);
+    const double x_before = zero_fires[rule - 1].instant() - double(reference);
 
     // t_s from the straddling step INC2 - floor(ΔINC a), with ΔINC taken at the
-    // choice: the results clock if the rule holds, else the clock after the
-    // next fire labelled 0
+    // choice: the results clock, or the clock after the fire of the sample 0
+    // before the switch turn if that comes later
     const uint32_t second_step = increment(sw.to, frequency(seconds[straddle]));
     const int64_t below = int64_t(second_step) - int64_t(b.at(straddle).increment);
-    const long choice = seen == counted + 1 ? read + kSwitchAt : zero_fires[counted + 1].clock - kLatency + 1;
+    const long choice = std::max(read + kSwitchAt, zero_fires[seen - 1].clock - kLatency + 1);
     const int64_t chosen_delta = delta_at(std::min(end - 1, choice + kPortDelay), sw.from, sw.to);
     const double a = double(below) / double(chosen_delta);
     const double predicted = double(straddle) + 2 * a;
@@ -717,19 +721,19 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
                   format("%s: t_s %.5f, predicted %.5f, error %.5f clocks, bound %.3f", name.c_str(),
                          switch_zero.instant(), predicted, error, bound));
 
-    bool turn_ok;
-    const double slack = bound + 1.0 / 1024;
-    if (x >= threshold + slack) turn_ok = seen == counted + 1;
-    else if (x < threshold - slack) turn_ok = seen == counted + 2;
-    else turn_ok = seen == counted + 1 || seen == counted + 2;
+    // either turn within twice the bound of the threshold
+    const double slack = 2 * bound + 1.0 / 1024;
+    const bool turn_ok = seen == rule || (seen == rule + 1 && x < threshold + slack) ||
+                         (seen + 1 == rule && x_before >= threshold - slack);
     tally.switches++;
     tally.following += seen == counted + 2;
-    tally.near_threshold += std::fabs(x - threshold) < 3;
+    tally.third += seen == counted + 3;
+    tally.near_threshold += std::min(std::fabs(x - threshold), std::fabs(x_before - threshold)) < 3;
     checks.expect("switch turn by the rule X >= T_x + M", turn_ok,
-                  format("%s: X %.3f at the results clock, T_x + M %.3f, switched %ld turns after the one X counts "
-                         "to, fire labelled 0 at read %+ld",
-                         name.c_str(), x, threshold, long(seen) - long(counted),
-                         zero_fires[counted].clock - kLatency - read));
+                  format("%s: X %.3f on the read clock for the rule's turn and %.3f for the one before, T_x + M "
+                         "%.3f, switched %ld turns after the rule's, fire labelled 0 at read %+ld",
+                         name.c_str(), x, x_before, threshold, long(seen) - long(rule),
+                         zero_fires[counted + 1].clock - kLatency - read));
 
     Seen record;
     record.straddle = straddle;
@@ -800,9 +804,9 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
     seen_switches.push_back(record);
     windows.push_back(Window{record.first_ramp >= 0 ? record.first_ramp - 2 : straddle - 2, straddle + 1,
                              switch_zero.label});
-    std::printf("  switch %zu: h %d to %d, X %.2f at the results clock (T_x + M %.2f), turn +%ld, t_s error %+.5f "
-                "clocks\n",
-                s, sw.from, sw.to, x, threshold, long(seen) - long(counted), error);
+    std::printf("  switch %zu: h %d to %d, X %.2f on the read clock for the rule's turn (T_x + M %.2f), turn +%ld "
+                "after the next sample 0, t_s error %+.5f clocks\n",
+                s, sw.from, sw.to, x, threshold, long(seen) - long(counted) - 1, error);
   }
 
   // Restart and out_zero over the whole locked run, bank flips one per switch
@@ -858,9 +862,10 @@ void switch_instants(std::mt19937_64& random) {
   }
   for (auto* t : {&real, &fast}) {
     if (t->switches == 0) continue;
-    std::printf("switch instants at %s: %ld switches, %ld on the following turn, %ld with X within 3 clocks of "
-                "T_x + M, worst t_s error %.5f clocks, straddle %.4f deg from the true t_s, ramp %.4f deg\n",
-                t == &real ? "200 kHz/s" : "2 MHz/s", t->switches, t->following, t->near_threshold,
+    std::printf("switch instants at %s: %ld switches, %ld on the turn after the next sample 0 and %ld on the third, "
+                "%ld with X within 3 clocks of T_x + M, worst t_s error %.5f clocks, straddle %.4f deg from the "
+                "true t_s, ramp %.4f deg\n",
+                t == &real ? "200 kHz/s" : "2 MHz/s", t->switches, t->following, t->third, t->near_threshold,
                 t->worst_prediction, t->worst_straddle, t->worst_ramp);
   }
 }
