@@ -788,14 +788,28 @@ For every switch it checks, from the port history and the carrier words
 that the formulas give for the words read: one ``bank`` flip, in the clock
 before the first launch with c + T_x ≥ t_s; INC before the straddling launch
 and ADV before the ramp exactly; the straddle and the ramp within the bound
-of `Switch accuracy`_; INC₂ and ADV₂ after the straddle exactly, with the
-in-flight rule of `A word in flight`_; t_s against S₀; the switch turn against
-the rule, from the actual sample 0 times, unless the decision lies within
-0.05 clocks of the rule; ``restart`` on exactly the 64 fires from S₀;
-``out_zero`` only on windows that reach S₀ − 64 to S₀ − 1 and on every such
-window from port clock p + 2 + ``FANOUT_STAGES``; and the status after the
-switch, with ``switch_turn`` equal to the sample 0 count at the ports. Every
-check was seen to fail on a planted fault (``run --plants``).
+of `Switch accuracy`_, both about the predicted t_s and about the actual
+t_{S₀}; INC₂ and ADV₂ after the straddle exactly, with the in-flight rule of
+`A word in flight`_; t_s against S₀; the switch turn against the rule, from
+the actual sample 0 times, unless a sample 0 lies within twice the t_s bound
+of the threshold; ``restart`` on exactly the 64 fires from S₀; ``out_zero``
+only on windows that reach S₀ − 64 to S₀ − 1 and on every such window from
+port clock p + 2 + ``FANOUT_STAGES``; and the status after the switch, with
+``switch_turn`` equal to the sample 0 count at the ports.
+
+The commit sweep (``commits``, run with all three parameter sets) locks at
+200 and at 202 kHz and, for T_ext of 0, 128, 224 and 255.996 clocks, reads
+the first flagged word in every clock from 72 clocks before a core fire
+labelled 0 to 3 clocks after it, and in three clocks about the threshold of
+that sample 0 itself, 316 switches per frequency. Each switch gets the checks
+above, and across the swept clocks the chosen turn must never fall as the
+read moves later.
+
+Every check was seen to fail on a planted fault (``run --plants``). Two of
+the plants are copies of the RTL: the turn choice of the earlier
+version, which never waits for a second fire labelled 0, and a wait that
+ignores a fire labelled 0 in the read clock itself. The commit sweep catches
+both.
 
 =============================================  ===================================
 Scenario and figure                            Result
@@ -856,6 +870,37 @@ clock after its read and held it until a HARMONIC write; a cancel before the
 flag left the flag to fault and nothing switched; a cancel after the commit
 was ignored and the switch ran; a reset while armed and one while committed
 cleared the switch.
+
+In the commit sweep with the default parameters (T_xfix = 29 clocks) every
+one of the 632 switches met the rule, the checks above and the order of the
+turns. Relative to the core clock in which a sample 0 S fires, the reads
+selected the turns below. With T_ext of 224 and 255.996 clocks both ends of
+the reads that select S + 64 lie in the sweep, and they span exactly one
+turn, 396 clocks at 202 kHz and 400 at 200 kHz.
+
+==========================  ==============  =====================  ==============
+Sweep                       S for reads     S + 64 for reads       S + 128 for
+                            up to                                  reads from
+==========================  ==============  =====================  ==============
+200 kHz, T_ext 0            −189            −188 to +3             none
+200 kHz, T_ext 128 clocks   −317            −316 to +3             none
+200 kHz, T_ext 224 clocks   −413            −412 to −13            −12
+200 kHz, T_ext 255.996      −445            −444 to −45            −44
+202 kHz, T_ext 0            −189            −188 to +3             none
+202 kHz, T_ext 128 clocks   −317            −316 to +3             none
+202 kHz, T_ext 224 clocks   −413            −412 to −17            −16
+202 kHz, T_ext 255.996      −445            −444 to −49            −48
+==========================  ==============  =====================  ==============
+
+The t_s error was 0.0032 clocks at most, and the steps and advances stayed
+within 0.14° of the integral about the actual t_{S₀}, which is the t_s error
+times ΔINC/2 at Δh = 47. The nearest sample 0 lay 0.0021 clocks from the
+threshold, inside the band in which either turn is accepted, and the engine
+took the turn of the rule there. With the turn choice of the earlier
+version, planted in a copy of the RTL, 105 switches landed one turn early,
+on S + 64 where the rule gives S + 128, and 23 switches at 200 kHz and
+T_ext = 255.996 clocks had no ramp at all, because the choice came too late
+for their ramp start.
 
 The lock error is measured against the tag time at the pin plus half a clock,
 so it includes the tag's sampling jitter. The steady cases give the tag no

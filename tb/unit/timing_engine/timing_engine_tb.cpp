@@ -164,6 +164,7 @@ struct Bench {
     bool harmonic_fault = false;
     bool word_read = false;
     uint32_t word = 0;
+    uint16_t external_delay = 0;
   };
   std::vector<Record> history;
   bool recording = false;
@@ -278,7 +279,8 @@ struct Bench {
     }
 
     if (recording && !in_reset)
-      history.push_back({port, harmonic_status, harmonic_fault, bool(dut->word_read), in.word_frequency});
+      history.push_back({port, harmonic_status, harmonic_fault, bool(dut->word_read), in.word_frequency,
+                         in.settings.external_delay});
     if (dut->word_read && !in_reset) fifo.pop_front();
     dut->clk = 1;
     dut->eval();
@@ -334,9 +336,12 @@ struct Scenario {
   struct Applied {
     int64_t clock;
     unsigned harmonic;  // h in force at the word's read, or none when a switch was armed
+    unsigned delay;     // T_ext at the read, for D
+    unsigned carrier;   // T_ext of the clock before, registered into T_x
   };
   std::deque<Applied> applied;
-  std::deque<unsigned> read_harmonics;
+  std::deque<Applied> reads;
+  unsigned previous_delay = 0;
   static constexpr unsigned kArmed = 1000;
 
   explicit Scenario(uint64_t seed) : random(seed) {}
@@ -416,7 +421,7 @@ struct Scenario {
       frequency_history.clear();
       delay_history.clear();
       applied.clear();
-      read_harmonics.clear();
+      reads.clear();
       relabel_clock = -1;
       first_fire = -1;
       first_fires.clear();
@@ -431,10 +436,13 @@ struct Scenario {
       delay_history.pop_front();
     }
     if (b.history_word_read)
-      read_harmonics.push_back(b.harmonic_status.armed ? kArmed : b.harmonic_status.harmonic);
-    if (b.word_accepted && !read_harmonics.empty()) {
-      applied.push_back({c, read_harmonics.front()});
-      read_harmonics.pop_front();
+      reads.push_back({c, b.harmonic_status.armed ? kArmed : b.harmonic_status.harmonic, b.in.settings.external_delay,
+                       previous_delay});
+    previous_delay = b.in.settings.external_delay;
+    if (b.word_accepted && !reads.empty()) {
+      applied.push_back(reads.front());
+      applied.back().clock = c;
+      reads.pop_front();
     }
     const otfb::timing_t& t = b.port;
     if (t.running && first_running < 0) first_running = c - kLatency;
@@ -492,13 +500,14 @@ struct Scenario {
     while (!applied.empty() && c >= applied.front().clock + 2 + kLatency) {
       const int64_t w = applied.front().clock;
       const unsigned h = applied.front().harmonic;
+      const double ext = applied.front().delay / 256.0;
+      const unsigned carrier = CARRIER_DELAY + applied.front().carrier;
       applied.pop_front();
       if (c != w + 2 + kLatency) continue;
       // a switch changes the carrier words on its own timeline, checked by the switch runs
       if (h == kArmed || h != b.harmonic_status.harmonic) continue;
       const uint32_t f = b.status.frequency;
       const double frev = f / 4096.0;
-      const double ext = b.in.settings.external_delay / 256.0;
 
       // T_g and D, loaded in clock w + 1
       const double period = double(b.period_probe) / kTwo32 + (planted("period") ? std::ldexp(1.0, -29) : 0.0);
@@ -520,11 +529,11 @@ struct Scenario {
                         (increment <= increment_expected + 1e-6 && increment > increment_expected - h / 128.0 - 1.0),
                     text);
 
-      const double cycles = h * frev * ((CARRIER_DELAY / 256.0 + ext) * kClock);
+      const double cycles = h * frev * (carrier / 256.0 * kClock);
       const double advance_expected = (cycles - std::floor(cycles)) * kTwo32;
       // u's floor is multiplied by T_x in samples and w's by h/128, so allow
       // h/128 (T_x/512 + 1) + 1 LSB below
-      const double samples = (CARRIER_DELAY + b.in.settings.external_delay) / 512.0;
+      const double samples = carrier / 512.0;
       const double advance = b.port_advance + (planted("advance") ? samples + 2.0 : 0.0);
       double error = std::fmod(advance - advance_expected + 1.5 * kTwo32, kTwo32) - 0.5 * kTwo32;
       std::snprintf(text, sizeof text, "F %u advance %.1f expected %.1f", f, advance, advance_expected);
@@ -1016,10 +1025,11 @@ struct WordLog {
   static constexpr int kIncrement = 40, kIncrementNext = 47, kAdvance = 57, kAdvanceNext = 64, kTag = 65;
 
   void build(const Bench& b) {
-    const unsigned carrier_sum = CARRIER_DELAY + b.in.settings.external_delay;
     for (size_t i = 0; i < b.history.size(); ++i) {
       const Bench::Record& r = b.history[i];
       if (!r.word_read) continue;
+      // the read takes T_x as registered from the setting of the clock before
+      const unsigned carrier_sum = CARRIER_DELAY + b.history[i > 0 ? i - 1 : 0].external_delay;
       const unsigned h = r.harmonic.harmonic;
       const unsigned h_next = r.harmonic.armed ? r.harmonic.harmonic_next : h;
       reads.push_back({int64_t(i), carrier_words(r.word, h, h_next, carrier_sum)});
@@ -1027,10 +1037,9 @@ struct WordLog {
   }
   // the read whose value is in force in core clock k, after the given delay
   const Read* in_force(int64_t k, int delay) const {
-    const Read* found = nullptr;
-    for (const auto& r : reads)
-      if (r.clock + delay <= k) found = &r;
-    return found;
+    auto later = std::upper_bound(reads.begin(), reads.end(), k - delay,
+                                  [](int64_t clock, const Read& r) { return clock < r.clock; });
+    return later == reads.begin() ? nullptr : &*(later - 1);
   }
   uint32_t value(int64_t k, int which) const {
     static const int delays[4] = {kIncrement, kIncrementNext, kAdvance, kAdvanceNext};
@@ -1048,30 +1057,45 @@ struct SwitchResult {
   double worst_increment = 0;    // straddle and ramp errors, LSB
   double worst_advance = 0;
   double worst_phase_deg = 0;
+  double worst_true_deg = 0;     // straddle and ramp about the actual t_s of S0
   int64_t commit = -1;
+  int64_t zero_clock = -1;       // port clock of S0
+  int zero_index = -1;           // label of S0
   double choose_margin = 0;      // clocks by which the turn before the switch missed the rule
+  double chosen_slack = 0;       // clocks by which the turn of the rule meets it
+  double rule_distance = 0;      // clocks from the rule's threshold to the nearest sample 0
+  bool rule_turn = false;        // the switch is on the turn of the rule
   long zeroed = 0, missed_zero = 0;
 };
 
-// Check the switch of one run from the port history. commit is the read clock of
-// the first flagged word, h_from and h_to the harmonics.
-SwitchResult check_switch(const Bench& b, int64_t commit, unsigned h_from, unsigned h_to, const char* name) {
+// Clocks from the read of the first flagged word to the ramp start: 65 to the
+// word's results and M = 32
+constexpr int kReadToRamp = 97;
+
+// Check the switch of one run from the port history up to port clock stop. commit
+// is the read clock of the first flagged word, h_from and h_to the harmonics,
+// ts_bound the bound on the predicted t_s and rule_bound the clocks about the
+// rule's threshold within which either turn is taken.
+SwitchResult check_switch(const Bench& b, const WordLog& log, int64_t commit, int64_t stop, unsigned h_from,
+                          unsigned h_to, const char* name, double ts_bound, double rule_bound) {
   SwitchResult result;
   result.commit = commit;
   const auto& hist = b.history;
-  WordLog log;
-  log.build(b);
-  const double tx = (CARRIER_DELAY + b.in.settings.external_delay) / 256.0;
+  stop = std::min<int64_t>(stop, int64_t(hist.size()));
+  if (commit < 0) {
+    checks.expect("one bank flip per switch", false, "no flagged word read");
+    return result;
+  }
+  const double tx = (CARRIER_DELAY + hist[size_t(commit)].external_delay) / 256.0;
   const int core_to_port = 1 + FANOUT_STAGES;  // core clock k assembles port clock k + 1 + FANOUT_STAGES
   auto port_core = [&](int64_t c) { return c - core_to_port; };
-  auto port_after_commit = [&](int64_t c) { return c > commit; };
 
   // bank flip and first ramp launch
   int64_t flip = -1;
   int flips = 0;
-  for (size_t c = size_t(commit); c < hist.size(); ++c)
-    if (c > 0 && hist[c].port.bank != hist[c - 1].port.bank) {
-      if (flip < 0) flip = int64_t(c);
+  for (int64_t c = commit; c < stop; ++c)
+    if (c > 0 && hist[size_t(c)].port.bank != hist[size_t(c - 1)].port.bank) {
+      if (flip < 0) flip = c;
       flips++;
     }
   std::snprintf(text, sizeof text, "%s: %d bank flips", name, flips);
@@ -1082,7 +1106,7 @@ SwitchResult check_switch(const Bench& b, int64_t commit, unsigned h_from, unsig
 
   // straddling launch: the first launch from the ramp start that leaves INC1
   int64_t straddle = -1;
-  for (int64_t c = first_ramp; c < int64_t(hist.size()); c += 2)
+  for (int64_t c = first_ramp; c < stop; c += 2)
     if (hist[size_t(c)].port.increment != log.value(port_core(c), 0)) {
       straddle = c;
       break;
@@ -1105,7 +1129,7 @@ SwitchResult check_switch(const Bench& b, int64_t commit, unsigned h_from, unsig
   int64_t zero_clock = -1;
   int zero_index = -1, restarted = 0;
   bool restart_run = true;
-  for (int64_t c = straddle; c < int64_t(hist.size()); ++c) {
+  for (int64_t c = straddle; c < stop; ++c) {
     const otfb::timing_t& t = hist[size_t(c)].port;
     if (!t.grid_fire) {
       restart_run = restart_run && !t.restart;
@@ -1125,14 +1149,16 @@ SwitchResult check_switch(const Bench& b, int64_t commit, unsigned h_from, unsig
   checks.expect("restart marks the switch turn's 64 fires",
                 zero_clock >= 0 && zero_index % 64 == 0 && restarted == expected_restarts && restart_run, text);
   if (zero_clock < 0) return result;
+  result.zero_clock = zero_clock;
+  result.zero_index = zero_index;
   const double actual = zero_clock + hist[size_t(zero_clock)].port.grid_frac / 65536.0 - 63.0;
   result.prediction_error = ts - actual;
 
-  // turn choice: the first sample 0 whose ramp start lies LATENCY + M after the commit
-  const int64_t results_in_force = commit + WordLog::kTag;
-  const double earliest = double(results_in_force + kLatency + 32) + (planted("turn") ? 64 * 7.0 : 0.0);
+  // turn choice: the first sample 0 whose ramp start lies LATENCY + 97 after the read
+  const double earliest = double(commit + kLatency + kReadToRamp) + (planted("turn") ? 64 * 7.0 : 0.0);
   double chosen = NAN, previous = NAN;
-  for (int64_t c = commit; c < int64_t(hist.size()); ++c) {
+  int64_t previous_clock = -1;
+  for (int64_t c = commit; c < stop; ++c) {
     const otfb::timing_t& t = hist[size_t(c)].port;
     if (!t.grid_fire || t.grid_index % 64 != 0) continue;
     const double tn = c + t.grid_frac / 65536.0 - 63.0;
@@ -1141,22 +1167,31 @@ SwitchResult check_switch(const Bench& b, int64_t commit, unsigned h_from, unsig
       break;
     }
     previous = tn;
+    previous_clock = c;
   }
   const double margin = std::min(std::fabs(chosen - tx - earliest), std::fabs(previous - tx - earliest));
   result.choose_margin = previous - tx - earliest;
-  std::snprintf(text, sizeof text, "%s: switch at %.3f, rule gives %.3f", name, actual, chosen);
-  checks.expect("switch turn is the first whose ramp start lies LATENCY + M after the commit",
-                margin < 0.05 || std::fabs(chosen - actual) < 0.5, text);
+  result.chosen_slack = chosen - tx - earliest;
+  result.rule_distance = margin;
+  result.rule_turn = std::fabs(chosen - actual) < 0.5;
+  std::snprintf(text, sizeof text, "%s: read %lld, switch at %.3f, rule gives %.3f (%.4f clocks from it)", name,
+                (long long)commit, actual, chosen, margin);
+  checks.expect("switch turn is the first whose ramp start lies LATENCY + 97 after the read",
+                margin < rule_bound || std::fabs(chosen - actual) < 0.5, text);
+
+  // dINC when the turn was chosen: at the results of the commit, or in the clock
+  // after the fire of the sample 0 before S0 if that comes later
+  int64_t chosen_clock = commit + WordLog::kTag;
+  if (previous_clock >= 0 && std::fabs(chosen - actual) < 0.5)
+    chosen_clock = std::max(chosen_clock, previous_clock - kLatency + 1);
+  const int32_t chosen_delta = int32_t(log.value(chosen_clock, 1) - log.value(chosen_clock, 0));
 
   // increments and advances: INC1 and ADV1 before the switch, the straddle, the ramp
   // about t_s, and the second harmonic's words after it
   double worst_increment = 0, worst_advance = 0;
   const double bound = std::fabs(double(delta)) * std::ldexp(1.0, -11) + 4.0;
-  // dINC when the turn was chosen, two clocks at most after the results of the commit
-  const int64_t chosen_clock = commit + WordLog::kTag;
-  const int32_t chosen_delta = int32_t(log.value(chosen_clock, 1) - log.value(chosen_clock, 0));
   double drift = 0;  // sum over the ramp launches so far of |dINC - dINC at the choice|
-  for (int64_t c = commit; c < int64_t(hist.size()); ++c) {
+  for (int64_t c = commit; c < stop; ++c) {
     const int64_t k = port_core(c);
     const bool launch = (hist[size_t(c)].port.phase & 1) == 0;
     uint32_t observed = hist[size_t(c)].port.increment;
@@ -1213,10 +1248,39 @@ SwitchResult check_switch(const Bench& b, int64_t commit, unsigned h_from, unsig
   result.worst_advance = worst_advance;
   result.worst_phase_deg = std::max(worst_increment, worst_advance) / kTwo32 * 360.0;
 
+  // every step and advance from the read to the straddle against the piecewise
+  // integral of the exact increments about the actual t_s of S0, with the t_s bound
+  double worst_true = 0, drift_true = 0;
+  for (int64_t c = commit + 2; c <= straddle; ++c) {
+    if (hist[size_t(c)].port.phase & 1) continue;
+    const int64_t k = port_core(c), k_advance = port_core(c - 1);
+    const int32_t d = int32_t(log.value(k, 1) - log.value(k, 0));
+    const int32_t d_advance = int32_t(log.value(k_advance, 1) - log.value(k_advance, 0));
+    const double reach = std::max(0.0, (c + tx - actual) / 2.0);
+    double step = log.value(k, 0), advance = log.value(k_advance, 2) + d_advance * reach;
+    if (c + 2 > actual) step += d * std::clamp(1.0 - (actual - c) / 2.0, 0.0, 1.0);
+    if (reach > 0) drift_true += std::fabs(double(d_advance) - chosen_delta);
+    const double slack = std::fabs(double(d)) * (std::ldexp(1.0, -11) + ts_bound / 2) + 4.0;
+    const double step_bound = slack + drift_true + std::fabs(double(d) - chosen_delta) * reach;
+    const double advance_bound = std::fabs(double(d_advance)) * (std::ldexp(1.0, -11) + ts_bound / 2) + 4.0 +
+                                 drift_true + std::fabs(double(d_advance) - chosen_delta) * reach;
+    double step_error = double(hist[size_t(c)].port.increment) - step;
+    double advance_error = double(hist[size_t(c - 1)].port.increment) - advance;
+    step_error -= std::round(step_error / kTwo32) * kTwo32;
+    advance_error -= std::round(advance_error / kTwo32) * kTwo32;
+    worst_true = std::max({worst_true, std::fabs(step_error), std::fabs(advance_error)});
+    std::snprintf(text, sizeof text, "%s: launch %lld step error %.0f LSB (bound %.0f), advance error %.0f LSB "
+                  "(bound %.0f), t_s %.4f", name, (long long)c, step_error, step_bound, advance_error, advance_bound,
+                  actual);
+    checks.expect("steps and advances about the actual t_s of S0 within the bound",
+                  std::fabs(step_error) <= step_bound && std::fabs(advance_error) <= advance_bound, text);
+  }
+  result.worst_true_deg = worst_true / kTwo32 * 360.0;
+
   // output zeroing: every zeroed instant overlaps S0 - 64 to S0 - 1, and every one that
-  // overlaps is zeroed once the turn is chosen
+  // overlaps is zeroed from the commit on
   const int s0 = zero_index;
-  for (int64_t c = commit; c < int64_t(hist.size()); ++c) {
+  for (int64_t c = commit; c < stop; ++c) {
     const otfb::timing_t& t = hist[size_t(c)].port;
     if (!t.out_strobe) continue;
     const int distance = int((t.out_base - s0) & 511);  // window base - 2 .. base + 3 against S0 - 64 .. S0 - 1
@@ -1238,7 +1302,7 @@ SwitchResult check_switch(const Bench& b, int64_t commit, unsigned h_from, unsig
   long turns = 0;
   for (int64_t c = 0; c <= zero_clock; ++c)
     if (hist[size_t(c)].port.grid_fire && hist[size_t(c)].port.grid_index % 64 == 0) turns++;
-  const Bench::Record& last = hist.back();
+  const Bench::Record& last = hist[size_t(stop - 1)];
   std::snprintf(text, sizeof text, "%s: h %u done %d armed %d committed %d switch turn %u (%ld turn starts seen)", name,
                 last.harmonic.harmonic, last.harmonic.done, last.harmonic.armed, last.harmonic.committed,
                 last.harmonic.switch_turn, turns);
@@ -1247,7 +1311,6 @@ SwitchResult check_switch(const Bench& b, int64_t commit, unsigned h_from, unsig
                                                last.harmonic.switch_turn == uint16_t(turns + (planted("count") ? 1 : 0)),
                 text);
   (void)h_from;
-  (void)port_after_commit;
   return result;
 }
 
@@ -1325,19 +1388,174 @@ void switches() {
     s.flag = false;
     s.run(uint64_t(3 * turn));
     const int64_t commit = first_flag_read(bench, flag_from);
-    const SwitchResult r = check_switch(bench, commit, sc.from, sc.to, sc.name);
+    WordLog log;
+    log.build(bench);
+    const double prediction_bound = sc.slope != 0 ? 0.01 : 0.005;
+    const SwitchResult r = check_switch(bench, log, commit, int64_t(bench.history.size()), sc.from, sc.to, sc.name,
+                                        prediction_bound, 2 * prediction_bound);
     char previous[64] = "no sample 0 between the commit and the switch";
     if (!std::isnan(r.choose_margin))
       std::snprintf(previous, sizeof previous, "the turn before %.1f clocks short of the rule", -r.choose_margin);
     std::printf("  %s: t_s error %+.4f clocks, ramp error %.0f LSB (%.5f deg), %ld windows zeroed, %ld overlapping "
                 "before the commit, %s\n",
                 sc.name, r.prediction_error, r.worst_advance, r.worst_phase_deg, r.zeroed, r.missed_zero, previous);
-    const double prediction_bound = sc.slope != 0 ? 0.01 : 0.005;
     std::snprintf(text, sizeof text, "%s: %.4f clocks", sc.name, r.prediction_error);
     checks.expect("predicted t_s within the bound of the actual sample 0", r.switched &&
                                                                              std::fabs(r.prediction_error) <= prediction_bound,
                   text);
     checks.expect("no harmonic fault on an armed switch", !bench.harmonic_fault);
+    delete &s;
+  }
+}
+
+// The read of the first flagged word swept clock by clock across a fire labelled 0
+// at 200 and 202 kHz, with carrier delays up to the top of the field, and a few
+// reads about the threshold of the predicted sample 0 itself
+void commit_sweep() {
+  const double frequencies[] = {200e3, 202e3};
+  const unsigned delays[] = {0, 128 * 256, 224 * 256, 0xFFFF};
+  int run = 0;
+  for (double frequency : frequencies) {
+    std::snprintf(text, sizeof text, "commit sweep: %.0f kHz, T_ext 0, 128, 224 and 256 clocks", frequency / 1e3);
+    progress(text);
+    Bench bench("commits");
+    configure(bench, 30, 0.0, 250);
+    Scenario& s = *make(700 + run++, {&bench});
+    s.machine.frequency = frequency;
+    s.tag_jitter = 0.02;
+    s.reset_all(4);
+    s.clock_offset = int64_t(s.clock);
+    bench.recording = true;
+    const double turn = 64 * grid_period(uint32_t(std::llround(frequency * 4096.0)));
+    s.run(uint64_t(200 * turn));
+
+    struct Run {
+      int64_t commit, stop, target;
+      unsigned from, to, delay;
+    };
+    std::vector<Run> runs;
+    unsigned harmonic = 30;
+    for (unsigned delay : delays) {
+      bench.in.settings.external_delay = uint16_t(delay);
+      s.run(uint64_t(2 * turn));
+      const double tx = (CARRIER_DELAY + delay) / 256.0;
+
+      // reads from 72 clocks before the fire to 3 after it, and three about the
+      // threshold of that sample 0, about T_x + 160 clocks before its fire
+      std::vector<int> offsets;
+      for (int offset = -72; offset <= 3; ++offset) offsets.push_back(offset);
+      const int edge = int(std::lround(-tx - 160));
+      for (int offset = edge - 1; offset <= edge + 1; ++offset) offsets.push_back(offset);
+
+      for (int offset : offsets) {
+        const unsigned to = harmonic == 30 ? 77 : 30;
+        bench.request(Bench::Request::next, to);
+        s.run(10);
+
+        // the next fire labelled 0 that leaves room for the word before the read
+        double zero = NAN;
+        for (auto it = s.fires.rbegin(); it != s.fires.rend(); ++it)
+          if (it->index % 64 == 0) {
+            zero = it->position;
+            break;
+          }
+        do zero += turn;
+        while (zero - kLatency + offset < double(bench.clock) + 100);
+        const int64_t target = int64_t(std::floor(zero)) - kLatency;
+        const int64_t read = target + offset;
+        while (int64_t(bench.clock) + 81 < read) s.step();
+        s.next_word = uint64_t(read + s.clock_offset);
+        s.flag = true;
+        const int64_t flag_from = int64_t(bench.clock);
+        for (uint64_t waited = 0; waited < uint64_t(5 * turn); ++waited) {
+          if (bench.harmonic_status.done && !bench.harmonic_status.armed) break;
+          s.step();
+        }
+        s.flag = false;
+        s.run(uint64_t(1.3 * turn));
+        runs.push_back({first_flag_read(bench, flag_from), int64_t(bench.history.size()), target, harmonic, to, delay});
+        harmonic = to;
+      }
+    }
+
+    // check every switch, and that the chosen turn never falls as the read moves later
+    WordLog log;
+    log.build(bench);
+    const auto& hist = bench.history;
+    unsigned group = delays[0];
+    int64_t last_offset = 0;
+    int last_turn = -1;
+    double worst_error = 0, worst_true = 0, nearest = 1e9;
+    long close = 0, close_rule = 0;
+    std::vector<std::string> edges;
+    auto report = [&]() {
+      std::string list;
+      for (const auto& e : edges) list += " " + e;
+      std::printf("  %.0f kHz, T_ext %.2f clocks: chosen turn after the fire%s\n", frequency / 1e3, group / 256.0,
+                  list.empty() ? " never changes" : list.c_str());
+      edges.clear();
+      last_turn = -1;
+    };
+    for (const Run& r : runs) {
+      if (r.delay != group) {
+        report();
+        group = r.delay;
+      }
+      char name[96];
+      std::snprintf(name, sizeof name, "%.0f kHz, T_ext %.2f, read %lld", frequency / 1e3, r.delay / 256.0,
+                    (long long)r.commit);
+      const SwitchResult result = check_switch(bench, log, r.commit, r.stop, r.from, r.to, name, 0.005, 0.01);
+      if (!result.switched || result.zero_clock < 0) continue;
+      worst_error = std::max(worst_error, std::fabs(result.prediction_error));
+      worst_true = std::max(worst_true, result.worst_true_deg);
+      nearest = std::min(nearest, result.rule_distance);
+      if (result.rule_distance < 0.01) {
+        close++;
+        close_rule += result.rule_turn;
+      }
+      std::snprintf(text, sizeof text, "%.0f kHz, T_ext %.2f, read %lld: %.4f clocks", frequency / 1e3,
+                    r.delay / 256.0, (long long)r.commit, result.prediction_error);
+      checks.expect("predicted t_s within the bound of the actual sample 0",
+                    std::fabs(result.prediction_error) <= 0.005, text);
+
+      // the fire labelled 0 that the read was placed against, as seen at the ports
+      int64_t fire = -1;
+      int fire_index = -1;
+      for (int64_t c = r.target + kLatency - 3; c <= r.target + kLatency + 3; ++c)
+        if (hist[size_t(c)].port.grid_fire && hist[size_t(c)].port.grid_index % 64 == 0) {
+          fire = c - kLatency;
+          fire_index = hist[size_t(c)].port.grid_index;
+        }
+      if (fire < 0) continue;
+      const int64_t offset = r.commit - fire;
+      const int turn_after = int(((result.zero_index - fire_index) & 511) / 64) - (planted("order") && offset == -8);
+      if (offset >= -72 && offset <= 3) {
+        std::snprintf(text, sizeof text, "%.0f kHz, T_ext %.2f: turn +%d at read %+lld after +%d at %+lld",
+                      frequency / 1e3, r.delay / 256.0, turn_after, (long long)offset, last_turn,
+                      (long long)last_offset);
+        checks.expect("chosen turn never earlier for a later read", last_turn < 0 || turn_after >= last_turn, text);
+        if (last_turn >= 0 && turn_after != last_turn) {
+          std::snprintf(text, sizeof text, "+%d from read %+lld,", turn_after, (long long)offset);
+          edges.push_back(text);
+        } else if (last_turn < 0) {
+          std::snprintf(text, sizeof text, "+%d at read %+lld,", turn_after, (long long)offset);
+          edges.push_back(text);
+        }
+        last_turn = turn_after;
+        last_offset = offset;
+      } else {
+        char before[64] = "";
+        if (!std::isnan(result.choose_margin))
+          std::snprintf(before, sizeof before, ", the one before %.4f outside", -result.choose_margin);
+        std::printf("  %.0f kHz, T_ext %.2f clocks, read %+lld: turn +%d, the rule's turn %.4f clocks inside%s\n",
+                    frequency / 1e3, r.delay / 256.0, (long long)offset, turn_after, result.chosen_slack, before);
+      }
+    }
+    report();
+    std::printf("  %.0f kHz: %zu switches, t_s error up to %.4f clocks, steps and advances up to %.5f deg from "
+                "the actual t_s, nearest sample 0 %.4f clocks from the rule's threshold, %ld within 0.01 clocks "
+                "of it, %ld of them on the rule's turn\n",
+                frequency / 1e3, runs.size(), worst_error, worst_true, nearest, close, close_rule);
     delete &s;
   }
 }
@@ -1442,16 +1660,20 @@ int main(int argc, char** argv) {
   std::printf("timing engine testbench: RETURN_LEAD %d, FANOUT_STAGES %d, latency %d clocks\n", RETURN_LEAD,
               FANOUT_STAGES, kLatency);
 
-  std::string only = argc > 1 ? argv[argc - 1] : "";
-  if (only.empty() || only == "random") random_words();
-  if (only.empty() || only == "relabel") relabel();
-  if (only.empty() || only == "faults") tag_faults();
-  if (only.empty() || only == "resets") resets();
-  if (only.empty() || only == "sweep") sweep();
-  if (only.empty() || only == "steady") steady();
-  if (only.empty() || only == "rearm") rearm();
-  if (only.empty() || only == "switch") switches();
-  if (only.empty() || only == "switchfaults") switch_faults();
+  std::vector<std::string> only(argv + 1, argv + argc);
+  auto wanted = [&](const char* scenario) {
+    return only.empty() || std::find(only.begin(), only.end(), scenario) != only.end();
+  };
+  if (wanted("random")) random_words();
+  if (wanted("relabel")) relabel();
+  if (wanted("faults")) tag_faults();
+  if (wanted("resets")) resets();
+  if (wanted("sweep")) sweep();
+  if (wanted("steady")) steady();
+  if (wanted("rearm")) rearm();
+  if (wanted("switch")) switches();
+  if (wanted("commits")) commit_sweep();
+  if (wanted("switchfaults")) switch_faults();
 
   long passed = 0, failed = 0;
   for (const auto& name : checks.order) {
