@@ -716,13 +716,17 @@ module timing_engine
   logic [2:0]         switch_label;
   logic signed [31:0] chosen_delta;
 
-  // The second comparison tests Y - T_x >= -(64 (T_eff - 1) - 40), written as a compare
-  // with the complement, so that the path from Y holds two carry chains and no negation.
+  // The second comparison takes the sign of Y - T_x + 64 (T_eff - 1) - 40, so that the
+  // path from Y holds two carry chains.
   wire signed [18:0] choose_slack = 19'(prediction >>> 3) - $signed({2'b0, carrier_sum});
   wire signed [21:0] choose_fine  = {choose_slack, prediction[2:0]};
   wire signed [21:0] turn_span    = $signed({1'b0, period_step[35:16], 1'b0}) - $signed(22'(FOLLOW_MARGIN));
-  wire               follow       = choose_fine > ~turn_span;
-  wire        [1:0]  turns_ahead  = choose_slack >= $signed(CHOOSE_MARGIN) ? 2'd0 : follow ? 2'd1 : 2'd2;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire signed [22:0] follow_sum   = 23'(choose_fine) + 23'(turn_span);
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire               follow       = !follow_sum[22];
+  wire               first        = choose_slack >= $signed(CHOOSE_MARGIN);
+  wire        [1:0]  turns_ahead  = {!first && !follow, !first && follow};
   wire               choose       = pending && turns_left == 2'd0;
 
   // Count the fires labelled 0 from the commit down to the chosen turn, so that the

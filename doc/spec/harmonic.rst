@@ -477,8 +477,8 @@ INC against h·f_rev·2³²/40 MHz     up to 1.56 LSB below (bound h/128 + 1, 1.
 Switches at 200 kHz/s              52, of which 28 on the sample 0 after the next one,
                                    8 on the third and 42 with a sample 0 within
                                    3 clocks of T_x + M
-t_s error at 200 kHz/s             0.0077 clocks at most (bound 0.01)
-Straddle and ramp against the      0.10° and 0.021° at most
+t_s error at 200 kHz/s             0.0062 clocks at most (bound 0.01)
+Straddle and ramp against the      0.083° and 0.021° at most
 true t_s
 Switch turn                        by the rule in all 68 switches
 Switches at 2 MHz/s                16, t_s error 0.046 clocks at most (bound 0.1)

@@ -504,18 +504,17 @@ S_a + 128       otherwise                                2
 ==============  =======================================  ====================
 
 The first comparison is made in Q11.8 and is exact, because T_x and 104 are
-multiples of 2⁻⁸ clocks. The second is made in Q11.11 with T_eff − 1
-truncated to 16 fraction bits, as in the prediction. It reuses Y − T_x of the
-first and compares it with the complement of 64·(T_eff − 1) − 40, so the
-path from Y to the switch turn's label holds two carry chains. With a third
-adder on it that path was the slowest of the engine, 8.4 ns after routing on
-seed 1. The 104 clocks are M and the 7
-clocks from the bundle source to the port clock that matches the core. S_a
-can fire in clock p itself, and then Y is about −56. The third row needs
-Y < T_x + 104 − 64·T_eff, at most −17 at 202 kHz with T_x = 275 clocks, so it
-is taken only when S_a fires within about 40 clocks after the read and T_x
-is near its top. S_a + 192 is never needed, because Y + 128·T_eff − T_x ≥
-−57 + 792 − 275 is far above 104.
+multiples of 2⁻⁸ clocks. The second is made in Q11.11 with T_eff − 1 truncated
+to 16 fraction bits, as in the prediction. It adds 64·(T_eff − 1) − 40 to
+Y − T_x of the first and takes the sign, so the path from Y to the switch
+turn's label holds two carry chains. With a third adder on it that path was the
+slowest of the engine, 8.4 ns after routing on seed 1. The 104 clocks are M
+and the 7 clocks from the bundle source to the port clock that matches the
+core. S_a can fire in clock p itself, and then Y is about −56. The third row
+needs Y < T_x + 104 − 64·T_eff, at most −17 at 202 kHz with T_x = 275 clocks,
+so it is taken only when S_a fires within about 40 clocks after the read and
+T_x is near its top. S_a + 192 is never needed, because
+Y + 128·T_eff − T_x ≥ −57 + 792 − 275 is far above 104.
 
 At the commit the engine records S₀ / 64 modulo 8 from the core's labels and
 the number of fires labelled 0 still to come before the prediction counts to
@@ -724,12 +723,12 @@ tree's copies, so the tree counts three copies of the bundle in both.
 ==========================  =================  =================  ============
 Figure                      First release      This design        Limit
 ==========================  =================  =================  ============
-TRELLIS_COMB                2377               2213 (−6.9 %)      2614
+TRELLIS_COMB                2377               2248 (−5.4 %)      2614
 TRELLIS_FF                  2062               2123 (+3.0 %)      2268
 MULT18X18D                  1                  1                  1
 DP16KD                      0                  0                  0
 LUT RAM (DPR16X4)           14                 14
-Fmax, seeds 1 and 2         126.2, 118.9 MHz   116.3, 114.7 MHz   107 MHz
+Fmax, seeds 1 and 2         126.2, 118.9 MHz   121.4, 111.3 MHz   107 MHz
 ==========================  =================  =================  ============
 
 The design meets every limit. The tag judgement and the trim update run bit
@@ -745,11 +744,18 @@ The switch needs about 500 LUTs: about 270 for the ramp accumulator, its
 products and ΔINC, 70 for the choice of the second harmonic's words, 60 for
 the straddle, and the rest for the prediction, the turn choice and the
 status. Sharing one adder between these steps needs operand multiplexers
-that cost as much as the adders they replace. The slowest path runs from
-the ramp accumulator's step counter through the selection of the multiplier
-bit to the accumulator, 8.7 ns on seed 2. The pass flags of
-``timing_ratio`` are decoded a clock ahead, because their decode from the
-step counter limited an earlier version to 99.7 MHz.
+that cost as much as the adders they replace. The turn choice's second
+comparison and its count of fires labelled 0 add 35 TRELLIS_COMB to the
+figure above and 78 to that of ``make growth`` below. Yosys's LUT mapping
+of the whole engine moved by 76 LUT4 when one comparison was written as
+``a < b`` instead of ``!(a >= b)``, so differences of this size carry that
+much noise. The Fmax
+figures are the lower of the placer's estimate and the routed result. After
+routing the slowest path runs from the prediction through the turn choice
+to the switch turn's label on seed 1 (7.97 ns) and from the ramp
+accumulator's step counter to the accumulator on seed 2 (7.80 ns). The pass
+flags of ``timing_ratio`` are decoded a clock ahead, because their decode
+from the step counter limited an earlier version to 99.7 MHz.
 
 Growth against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -774,8 +780,8 @@ timing engine  2,356         952   557    3,282       0       1           125.1 
 =============  ============  ====  =====  ==========  ======  ==========  =========
 
 These are the release 1.0 figures, which the working tree matched exactly
-when the target was added. This design measures 2,251 TRELLIS_COMB (1,123
-LUT4 and 418 CCU2C), 3,053 flip-flops and 115.8 MHz in the same run, against
+when the target was added. This design measures 2,329 TRELLIS_COMB (1,175
+LUT4 and 429 CCU2C), 3,053 flip-flops and 115.1 MHz in the same run, against
 limits of 2,592 and 3,610. The engine keeps 3,282 flip-flops here against
 the 2,062 of the table above, because the keep step stops synthesis from
 merging the tree's copies.
@@ -874,18 +880,18 @@ largest of the straddle and ramp errors of `Switch accuracy`_.
 ==============================================  =============  ==========================
 Switch                                          t_s error      Ramp error
 ==============================================  =============  ==========================
-40 to 41 at 175 kHz, T_ext 0                    −0.0006        1 LSB
+40 to 41 at 175 kHz, T_ext 0                    −0.0008        1 LSB
 41 to 40 at 150 kHz, T_ext 3.19 µs              −0.0014        2 LSB
-30 to 77 at 199.5 kHz, T_ext 1 µs               −0.0012        1 LSB
-77 to 30 at 160 kHz, T_ext 3.19 µs              −0.0005        1 LSB
-30 to 77 in a 200 kHz/s sweep from 170 kHz,     +0.0002        2.9·10⁵ LSB (0.025°), the
+30 to 77 at 199.5 kHz, T_ext 1 µs               −0.0011        1 LSB
+77 to 30 at 160 kHz, T_ext 3.19 µs              −0.0006        1 LSB
+30 to 77 in a 200 kHz/s sweep from 170 kHz,     +0.0005        2.9·10⁵ LSB (0.025°), the
 T_ext 3.19 µs                                                  change of ΔINC in the ramp
-50 to 49 in a 200 kHz/s sweep from 185 kHz      +0.0019        62 LSB
-30 to 77 at 150 kHz, read 4 clocks inside the   +0.0002        on that turn
+50 to 49 in a 200 kHz/s sweep from 185 kHz      +0.0018        62 LSB
+30 to 77 at 150 kHz, read 4 clocks inside the   +0.0000        on that turn
 rule
-the same 4 clocks outside                       −0.0022        on the next turn; the turn
+the same 4 clocks outside                       −0.0021        on the next turn; the turn
                                                                before missed by 3.6 clocks
-77 to 30 at 200 kHz, 2 clocks inside            +0.0012        on that turn
+77 to 30 at 200 kHz, 2 clocks inside            +0.0006        on that turn
 ==============================================  =============  ==========================
 
 No output instant with a window into the zeroed turn came before the commit
@@ -916,9 +922,9 @@ Sweep                       S for reads     S + 64 for reads       S + 128 for
 202 kHz, T_ext 255.996      −445            −444 to −49            −48
 ==========================  ==============  =====================  ==============
 
-The t_s error was 0.0032 clocks at most, and the steps and advances stayed
-within 0.14° of the integral about the actual t_{S₀}, which is the t_s error
-times ΔINC/2 at Δh = 47. The nearest sample 0 lay 0.0021 clocks from the
+The t_s error was 0.0026 clocks at most, and the steps and advances stayed
+within 0.11° of the integral about the actual t_{S₀}, which is the t_s error
+times ΔINC/2 at Δh = 47. The nearest sample 0 lay 0.0019 clocks from the
 threshold, inside the band in which either turn is accepted, and the engine
 took the turn of the rule there. With the turn choice of the earlier
 version, planted in a copy of the RTL, 105 switches landed one turn early,
