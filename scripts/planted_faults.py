@@ -122,9 +122,14 @@ def draw(args):
         with open(os.path.join(ROOT, path)) as handle:
             lines = handle.read().splitlines()
         operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+        first, last = 1, len(lines)
+        if args.lines:
+            first, last = (int(number) for number in args.lines.split("-"))
         for index, line in enumerate(lines):
             stripped = line.strip()
             if not stripped or stripped.startswith("//") or stripped.startswith("#"):
+                continue
+            if not first <= index + 1 <= last:
                 continue
             candidates.append((path, index, lines, operators))
     rng.shuffle(candidates)
@@ -247,6 +252,7 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--count", type=int, default=1)
     draw_parser.add_argument("--check", required=True, help="command that must fail on the fault")
+    draw_parser.add_argument("--lines", default=None, help="draw only from lines FIRST-LAST, counted from 1")
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--timeout", type=int, default=1200)
