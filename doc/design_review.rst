@@ -450,3 +450,15 @@ Review of the harmonic change
      - minor
      - Both are listed in ``constraints/crossings.tsv``.
      - Crossing report in ``make pnr``.
+   * - HD6
+     - The drive's carrier through the top-level switches showed the board's
+       phase switching 1.47 to 1.53 clocks after the probe's switch at the
+       mixer, with TAG_OFFSET set from d_P = 7 clocks, the figure that the
+       unit latencies give. At Δh = 21 and T_ext = 0 the drive's error within
+       the switch reached 56.0° against a limit of 44.0°.
+     - serious
+     - d_P is taken as the 5.5 clocks that the testbench measures, and
+       TAG_OFFSET is d_p + 56 clocks. The difference from the unit latencies
+       is not accounted for (known issues).
+     - Scenarios ``full/switch_175_text0``, ``full/switch_sweep_text0`` and
+       ``full/sweep_switches`` (drive carrier through the switch).

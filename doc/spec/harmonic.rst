@@ -204,22 +204,22 @@ board's phase switching 1.47 to 1.53 clocks late with 7, in every run, so
 is not accounted for. With d_p = T_ext, T_x − d_p is T_xfix and the window
 does not depend on T_ext.
 
-With T_xfix = 19.012 clocks, LATENCY = 10, M = 97 and d_P = 7, λ_min is L_r
-plus 119.0 clocks (1.488 µs), 1.535 to 1.548 µs. The table gives the window
+With T_xfix = 19.012 clocks, LATENCY = 10, M = 97 and d_P = 5.5, λ_min is
+L_r plus 120.5 clocks (1.506 µs), 1.554 to 1.566 µs. The table gives the window
 common to every L_r in that range, at both ends of the f_rev range and at
 150 and 200 kHz.
 
 ===========================================  ======================  ======================
 Figure                                       λ                       λ in turns
 ===========================================  ======================  ======================
-λ_min                                        1.535 to 1.548 µs
-window at 148 kHz                            1.548 to 8.292 µs       0.229 to 1.227
-window at 150 kHz                            1.548 to 8.202 µs       0.232 to 1.230
-window at 200 kHz                            1.548 to 6.535 µs       0.310 to 1.307
-window at 202 kHz                            1.548 to 6.486 µs       0.313 to 1.310
-flag start that survives one lost word,      2.548 to 8.202 µs       0.382 to 1.230
+λ_min                                        1.554 to 1.566 µs
+window at 148 kHz                            1.566 to 8.311 µs       0.232 to 1.230
+window at 150 kHz                            1.566 to 8.221 µs       0.235 to 1.233
+window at 200 kHz                            1.566 to 6.554 µs       0.313 to 1.311
+window at 202 kHz                            1.566 to 6.504 µs       0.316 to 1.314
+flag start that survives one lost word,      2.566 to 8.221 µs       0.385 to 1.233
 150 kHz
-flag start that survives one lost word,      2.548 to 6.486 µs       0.515 to 1.310
+flag start that survives one lost word,      2.566 to 6.504 µs       0.518 to 1.314
 202 kHz
 ===========================================  ======================  ======================
 

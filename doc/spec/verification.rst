@@ -623,11 +623,11 @@ every channel switches at the ADC pins at t_N + T_ext, and d_p = T_ext. The
 carrier keeps its phase there: from the switch on, its phase is the phase at
 the switch plus H·(φ_rev(t) − φ_rev(t_N + T_ext)).
 
-The scenarios set TAG_OFFSET by the derivation of the harmonic change
-section (``tag_offset_clocks rule``), d_p + d_P + 63 − 2.5 − LATENCY with
-d_P = 7, which is T_ext + 57.5 clocks rounded to the nearest clock. Note that
-the section simplifies this to d_p + 57.5 − LATENCY (T_ext + 47.5), which is
-10 clocks short. A negative run with the short value is listed below.
+The scenarios set TAG_OFFSET by the rule of the harmonic change section
+(``tag_offset_clocks rule``), d_p + d_P + 63 − 2.5 − LATENCY with
+d_P = 5.5, which is T_ext + 56 clocks rounded to the nearest clock. A
+negative run with the section's first, wrongly simplified figure
+(T_ext + 47.5) is listed below.
 
 The link source sets bit 31 of the f_rev field in every word from the first
 flagged word to the last one that starts within 1.2 µs after the probe's
@@ -637,10 +637,10 @@ the first flagged word ends at most one bit period (10 ns) before t_N − λ,
 check, as the receiver does.
 
 The lead window is λ_min ≤ λ < λ_min + T_rev with
-λ_min = L_w + LATENCY + M + T_xfix − d_P, because d_p = T_ext. With L_w from
-0.860 to 0.873 µs (harmonic change section, Lead window), LATENCY = 10,
-M = 32, T_xfix = 19.01 and d_P = 7, every L_w gives the switch on turn N for
-λ from 123.8 clocks to 122.8 clocks + T_rev. A switch line names its lead as
+λ_min = L_r + LATENCY + M + T_xfix − d_P, because d_p = T_ext. With L_r from
+47.5 to 60.0 ns (harmonic change section, Lead window), LATENCY = 10,
+M = 97, T_xfix = 19.01 and d_P = 5.5, every L_r gives the switch on turn N
+for λ from 125.3 clocks to 124.3 clocks + T_rev. A switch line names its lead as
 below. The margin of 6 clocks covers the tag lock's error, up to half a grid
 sample while the lock settles, which moves the board's instant and with it
 the window.
@@ -648,10 +648,10 @@ the window.
 =========  ====================================  ============================
 Lead       λ, clocks                             The board must switch on
 =========  ====================================  ============================
-``low``    123.8 + 6 = 129.8                     turn N
-``high``   122.8 + T_rev − 6                     turn N
-``below``  123.8 − 24 = 99.8                     turn N + 1, a negative run
-``above``  122.8 + T_rev + 24                    turn N − 1, a negative run
+``low``    125.3 + 6 = 131.3                     turn N
+``high``   124.3 + T_rev − 6                     turn N
+``below``  125.3 − 24 = 101.3                    turn N + 1, a negative run
+``above``  124.3 + T_rev + 24                    turn N − 1, a negative run
 =========  ====================================  ============================
 
 ``drop K`` sends the first K flagged words with a CRC error, and
@@ -870,8 +870,13 @@ f_rev and T_ext        Leads on turn N, clocks                 Harmonic change s
 200 kHz, 0             124 to 516                              124.3 to 523.3
 =====================  ======================================  ==================================
 
-These runs found three departures from the harmonic change section, and
-each stays in the sets as a listed miss.
+These runs, on the RTL of commit 04a282d, found three departures from the
+harmonic change section. All three were fixed afterwards (design review HD1,
+HD2 and HD6): the section's TAG_OFFSET figure was corrected, d_P is taken as
+the 5.5 clocks that the drive shows, and the turn rule is stated on the read
+clock with the margin that the engine needs and tests. The figures below are
+those of the runs that found them, and the release run record gives the
+figures after the fixes.
 
 ===================================  =========================================================================
 Miss                                 Found by

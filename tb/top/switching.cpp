@@ -16,12 +16,12 @@ namespace {
 constexpr double clock_period = 12.5e-9;
 
 // Lead window of the switch flag in clocks (harmonic change, Lead window):
-// lambda_min = L_w + LATENCY + M + T_x - d_p - d_P, which with d_p = T_ext is
-// L_w + LATENCY + M + T_xfix - d_P. L_w runs from 0.860 to 0.873 us after
-// the end of a word at the link pins.
-constexpr double word_effect_min = 0.860e-6 / 12.5e-9;
-constexpr double word_effect_max = 0.873e-6 / 12.5e-9;
-constexpr double switch_margin = 32.0;  // M
+// lambda_min = L_r + LATENCY + M + T_x - d_p - d_P, which with d_p = T_ext is
+// L_r + LATENCY + M + T_xfix - d_P. L_r runs from 47.5 to 60.0 ns after the
+// end of a word at the link pins to the dsp clock that reads it.
+constexpr double word_effect_min = 47.5e-9 / 12.5e-9;
+constexpr double word_effect_max = 60.0e-9 / 12.5e-9;
+constexpr double switch_margin = 97.0;  // M
 constexpr double adc_to_phase = 5.5;    // d_P
 
 // Leads at the window's ends stay this far inside it, and the negative
