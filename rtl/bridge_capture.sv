@@ -90,36 +90,35 @@ module bridge_capture (
   assign register_valid = state == FORWARD;
 
   // register reads
+  // Every own register lies in 0x8000 to 0x8007, so the lookup clock compares
+  // the page and keeps the slot in flops, and the decode reads only those.
+  logic        page_hit;
+  logic [2:0]  slot;
   logic [2:0]  register_status;
   logic [31:0] register_read;
-  logic [2:0]  decoded_status;
-  logic [31:0] decoded_read;
+
+  always_ff @(posedge clk) begin
+    page_hit <= register_address[15:3] == STATUS_ADDRESS[15:3];
+    slot     <= register_address[2:0];
+  end
 
   always_comb begin
-    register_status = HOST_OK;
-    register_read   = '0;
-    case (register_address)
-      STATUS_ADDRESS:   register_read = 32'(capture_frozen);
-      POINTER_ADDRESS:  register_read = 32'(capture_frozen_pointer);
-      INDEX_ADDRESS:    register_read = 32'(capture_frozen_index);
-      LABELLED_ADDRESS: register_read = 32'(capture_frozen_labelled);
-      CHANNEL_ADDRESS:  register_read = 32'(channel);
-      HARMONIC_ADDRESS: register_read = 32'(capture_frozen_harmonic);
-      TURN_ADDRESS:     register_read = 32'(capture_frozen_turn);
-      SWITCH_ADDRESS:   register_read = 32'(capture_frozen_switch_turn);
-      default:          register_status = HOST_BAD_ADDRESS;
+    register_status = page_hit ? HOST_OK : HOST_BAD_ADDRESS;
+    case (slot)
+      STATUS_ADDRESS[2:0]:   register_read = 32'(capture_frozen);
+      POINTER_ADDRESS[2:0]:  register_read = 32'(capture_frozen_pointer);
+      INDEX_ADDRESS[2:0]:    register_read = 32'(capture_frozen_index);
+      LABELLED_ADDRESS[2:0]: register_read = 32'(capture_frozen_labelled);
+      CHANNEL_ADDRESS[2:0]:  register_read = 32'(channel);
+      HARMONIC_ADDRESS[2:0]: register_read = 32'(capture_frozen_harmonic);
+      TURN_ADDRESS[2:0]:     register_read = 32'(capture_frozen_turn);
+      SWITCH_ADDRESS[2:0]:   register_read = 32'(capture_frozen_switch_turn);
+      default:               register_read = '0;
     endcase
-    if (register_write && register_address != CHANNEL_ADDRESS)
+    if (register_write && slot != CHANNEL_ADDRESS[2:0])
       register_status = HOST_BAD_ADDRESS;
     if (register_write || register_status != HOST_OK)
       register_read = '0;
-  end
-
-  // Register the decode on the lookup clock, so that the response takes it
-  // from flops and the read multiplexer has a clock of its own.
-  always_ff @(posedge clk) begin
-    decoded_status <= register_status;
-    decoded_read   <= register_read;
   end
 
   logic        part;
@@ -156,9 +155,9 @@ module bridge_capture (
             state               <= CAPTURE;
           end else begin
             response_valid  <= 1'b1;
-            response_status <= window ? HOST_BAD_ADDRESS : decoded_status;
-            response_data   <= window ? '0 : decoded_read;
-            if (!window && register_write && decoded_status == HOST_OK) channel <= register_data[2:0];
+            response_status <= window ? HOST_BAD_ADDRESS : register_status;
+            response_data   <= window ? '0 : register_read;
+            if (!window && register_write && register_status == HOST_OK) channel <= register_data[2:0];
             state <= RESPOND;
           end
 
