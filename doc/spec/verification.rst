@@ -310,8 +310,9 @@ Scenarios
 
 A scenario file in ``tests/cases/top/`` sets the revolution profile, the
 settings, each channel's path and probe, the measurement windows, the checks
-and the timed actions. ``tb/top/run`` builds the bench into ``build/top/bench``,
-runs the stimulus and measurement self-test and then every scenario of
+and the timed actions. ``tb/top/run`` builds the bench into
+``build/top/bench`` (``make sweep`` into ``build/top/bench_full``), runs the
+stimulus and measurement self-test and then every scenario of
 ``tests/cases/top/`` in parallel, one process each. ``tb/top/run_full`` adds
 the long scenarios of ``tests/cases/top/full/``.
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 # OTFB_TB_COVERAGE=1 builds a separate bench with line coverage
 coverage=${OTFB_TB_COVERAGE:-0}
-out=build/top/bench
+out=${OTFB_TB_BENCH:-build/top/bench}
 [[ $coverage == 1 ]] && out=build/coverage/bench
 mkdir -p "$out"
 
