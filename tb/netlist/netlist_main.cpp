@@ -37,6 +37,8 @@ constexpr uint16_t host_port = 50123;
 constexpr uint16_t harmonic_register = 0x1000;
 constexpr uint16_t external_delay_register = 0x1001;
 constexpr uint16_t tag_offset_register = 0x1002;
+constexpr uint16_t harmonic_next_register = 0x1003;
+constexpr uint16_t harmonic_status_register = 0x1005;
 constexpr uint16_t frequency_register = 0x1015;
 constexpr uint16_t tag_status_register = 0x1016;
 constexpr uint16_t channel_base = 0x1100;
@@ -49,7 +51,7 @@ constexpr uint16_t trip_clear_register = 0x2004;
 constexpr int harmonic = 50;
 constexpr double revolution_frequency = 175e3;
 constexpr uint32_t tag_offset = 120;
-constexpr double turns_after_lock = 5.0;
+constexpr double turns_after_lock = 7.0;
 constexpr double deadline = 700 * microsecond;
 
 const char* pin_name(int bit) {
@@ -526,6 +528,11 @@ class Host {
         lock_time_ = now_;
         armed_ = true;
         note(format("comparing for %.0f turns of revolution after the lock", turns_after_lock));
+
+        // arm a switch to h + 1 and flag it in the link words from 15 us on
+        link.flags.push_back(FlagPeriod{now_ + 15 * microsecond, now_ + 25 * microsecond});
+        note(format("harmonic switch to %d armed, flagged from %.1f us", harmonic + 1, (now_ + 15 * microsecond) / microsecond));
+        send(false, {{true, harmonic_next_register, harmonic + 1}});
         resume_ = now_ + 5 * microsecond;
         step_ = 6;
         break;
@@ -544,6 +551,16 @@ class Host {
           check(active_[bus] > 1000 && maximum_[bus] - minimum_[bus] > 200, format("DAC %c carries signal", 'A' + bus),
                 format("%llu samples off mid-scale, codes %u to %u", (unsigned long long)active_[bus], minimum_[bus], maximum_[bus]));
         note(format("ran %.1f us after the lock", (now_ - lock_time_) / microsecond));
+        send(false, {{false, harmonic_register, 0}, {false, harmonic_status_register, 0}});
+        step_ = 7;
+        break;
+
+      case 7:
+        // the switch has run: h in force is the armed one and done is set
+        check(ok && reply_.entries.size() == 2 && reply_.entries[0].data == uint32_t(harmonic + 1) &&
+                  (reply_.entries[1].data & 0x7) == 0x4,
+              "harmonic switch done", format("HARMONIC %u, HARMONIC_STATUS %08x", reply_.entries.size() == 2 ? reply_.entries[0].data : 0,
+                                             reply_.entries.size() == 2 ? reply_.entries[1].data : 0));
         finished_ = true;
         break;
     }
