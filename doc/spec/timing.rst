@@ -673,7 +673,7 @@ The prediction misses t_s of S₀ by the truncation of g and T_eff
 which sums to 0.0024 clocks over its 64 samples, and a word's step adds a
 part of that. In steady lock the trim moves by a few 10⁻⁷ of T_g per tag, but
 in a lock transient a trim step of up to 2·L moves the turn by up to
-0.054 clocks. ``tb/unit/timing_engine`` requires |t_s − t_{S₀}| within
+0.054 clocks. ``tb/unit/timing_engine`` requires \|t_s − t_{S₀}\| within
 0.005 clocks at a fixed frequency and 0.01 clocks in a 200 kHz/s sweep, with
 t_s taken from the straddling step (c_s + 2a) and t_{S₀} = c + φ − 63 from the
 port clock c and fraction φ of S₀ in the bundle.
@@ -681,13 +681,13 @@ port clock c and fraction φ of S₀ in the bundle.
 Against the integral of the exact increments about that t_s, the test
 requires of the straddling step and of every ramp advance
 
-  |error| ≤ |ΔINC|·2⁻¹¹ + 4 LSB + Σ|ΔINC_k − ΔINC_c| + |ΔINC − ΔINC_c|·(c + T_x − t_s)/2
+  \|error\| ≤ \|ΔINC\|·2⁻¹¹ + 4 LSB + Σ\|ΔINC_k − ΔINC_c\| + \|ΔINC − ΔINC_c\|·(c + T_x − t_s)/2
 
 where ΔINC_c is ΔINC at the choice, ΔINC_k that of each earlier ramp launch
 and ΔINC that of the launch checked. At Δh = 47 the first term is 0.03° at
 200 kHz. Against the integral about the actual t_{S₀}, every step and advance
 from the read to the straddling launch must meet the same bound plus
-|ΔINC|·ε/2, with ε the bound on |t_s − t_{S₀}| above. At Δh = 47 and 200 kHz
+\|ΔINC\|·ε/2, with ε the bound on \|t_s − t_{S₀}\| above. At Δh = 47 and 200 kHz
 that term is 0.2° for ε = 0.005 clocks.
 
 The turn choice works on the same predictions. Y misses t_s of S_a by the

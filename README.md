@@ -12,7 +12,10 @@ resamples back to 40 MS/s, adds a direct path and remodulates onto one half of
 a dual 14-bit DAC. The revolution frequency arrives once per microsecond on an
 LVDS link, a tag labels each turn, and the host reaches registers and the
 post-mortem store over RGMII Ethernet. A guard domain on the internal
-oscillator zeroes every drive and raises RF-off on any fault.
+oscillator zeroes every drive and raises RF-off on any fault. The harmonic
+number changes mid-ramp with phase continuity: the host arms the new h and
+loop phases, and the machine's timing system marks the switch turn with a
+flag in the revolution link.
 
 The documents are in `doc/`:
 
