@@ -74,7 +74,7 @@ Runs outside CI:
 | `make sweep` | every top-level scenario, with the 0.25 s sweeps and the restarts at every divider phase (about 65 minutes) |
 | `make coverage` | line coverage of the top-level testbench against the specification's 90% |
 | `make netlist` | the smoke test of the synthesized netlist against its source at the pins (a 30-minute Verilator build) |
-| `make full` | the CI test set and `make model`, `pnr`, `sweep`, `coverage` and `netlist` (51 minutes with `make -j4 full` on 15 cores for release 1.0) |
+| `make full` | the CI test set and `make model`, `pnr`, `sweep`, `coverage` and `netlist` (84 minutes with `make -j6 --output-sync=target full` on 15 cores for release 2.0) |
 
 `build/` holds every result. Stages are rerun when the content of their
 inputs changes, so `make full` on a clean checkout rebuilds everything from
@@ -83,130 +83,224 @@ committed files.
 ## Status
 
 Every figure below names the run and commit it comes from. Unless a row
-says otherwise, it comes from the release runs of commit 6820e9a, `make -j4
-full` from a clean clone (`runs/2026-12-22-release-run.md`): the CI test
-set, both protocol models, `make pnr` on four seeds, `make sweep` (37
-scenarios, 113,271 checks, none failed), `make coverage`, `make netlist` and
-`make fourstate`, with `scripts/crossing_report.py` run on the routed seeds
-that met timing. The commits after 6820e9a add records and documents, and
-the dsp reset copies, the registered ready of the host crossing and the flow
-changes of `runs/2026-12-22-reset-copies-and-repeatable-flow.md`, whose
-run 11 (commit 955fed8) gives the rows that name it. The other figures were
-not measured again on that netlist.
-How the timing closed is in `runs/2026-12-21-floorplan-and-timing-closure.md`.
-Unit figures come from the unit testbenches.
+says otherwise, it comes from the release 2.0 run of commit dac24e6,
+`make -j6 --output-sync=target full` from a clean clone with an empty
+`HOME` after `scripts/install` (`runs/2026-12-22-release-2.0-run.md`): the
+CI test set, both protocol models, `make pnr` on four seeds with the
+crossing report of every seed, `make sweep` (56 scenarios), `make coverage`,
+`make netlist` and `make fourstate`. The commits after dac24e6 change
+documents and records only. `make growth` and `make repeat` are not part of
+`make full`; the rows that give their figures name their runs. How the
+timing closed is in `runs/2026-12-21-floorplan-and-timing-closure.md` and
+`runs/2026-12-22-harmonic-change-place-and-route.md`. Unit figures come from
+the unit testbenches.
 
 ### Met
 
 | Requirement | Limit | Measured |
 |---|---|---|
-| Every clock met, setup and hold, on the committed seed and one of three others, all four reported | 80, 125, 125, 100, 40 and 72 MHz, no hold violation | release: seeds 1 (committed) and 3 meet every clock; seed 1: dsp 87.5, eth_tx 130.1, eth_rx 144.0, link 117.3, adc_sclk 160.7, guard 81.7 MHz; 0 hold violations on all four. Run 11: seeds 1, 2 and 3 meet every clock; seed 1: dsp 84.3, eth_tx 132.9, eth_rx 148.5, link 130.8, adc_sclk 148.2, guard 95.5 MHz; 0 hold violations on all four |
-| Bitstream of every seed that closes, packed by `make pnr` | packs | release: seeds 1 and 3 packed; run 11: seeds 1, 2 and 3 packed (none committed) |
-| Clock crossings in the routed design (`scripts/crossing_report.py`, run by `make pnr` on every seed that meets timing since run 11) | listed and bounded | release: 724 paths on each of seeds 1 and 3, run by hand; run 11: 724 paths on each of seeds 1, 2 and 3; all listed, all within bound |
-| One seed placed and routed twice from the same netlist (`make repeat`) | byte-identical | seed 1 of run 11 twice more: `routed.json`, configuration and bitstream identical to each other and to run 11 |
-| Resources | 83,640 LUT4, 208 EBR, 156 MULT18 | 50,845 TRELLIS_COMB (61%), 55,045 FF (66%), 140 DP16KD, 129 MULT18X18D |
-| One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs) | 1 ns | +0.007 to +0.123 ns (286 checks) |
-| One-turn path mid-sweep (0.25 s sweeps at h = 30 and 77, and the short sweeps) | 2 ns | +0.05 to +0.08 ns |
-| Direct path, ADC pins to DAC pins | 1.2 µs | 912.6 to 912.7 ns |
-| Pass-through SNR, full-scale tone, carrier offsets up to ±1.0 MHz | 72 dB | 80.9 dB worst |
-| Carrier phase against a true one-turn delay through the 0.25 s sweeps (h = 30, 77) | 1.6 to 11 ° | 0.12 ° worst |
-| Grid samples per turn through each 0.25 s sweep from 150 to 200 kHz at 200 kHz/s | exactly 64 | 43,802 turns of exactly 64 in each |
-| Samples lost or repeated through the 0.25 s sweeps | none | none (worst 16-sample error −56.4 dBc against −50 dBc) |
-| Drives at mid-scale after reference, link and tag loss | 10 µs | 0.16, 4.13 and 7.16 µs |
+| Every clock met, setup and hold, on the committed seed and one of three others, all four reported | 80, 125, 125, 100, 40 and 72 MHz, no hold violation | all four seeds meet every clock; seed 1 (committed): dsp 101.6, eth_tx 143.9, eth_rx 151.7, link 131.4, adc_sclk 150.4, guard 87.4 MHz; worst of the four seeds: dsp 95.4, eth_tx 131.2, eth_rx 137.8, link 122.1, adc_sclk 139.9, guard 78.6 MHz; 0 hold violations on all four |
+| Bitstream of every seed that closes, packed by `make pnr` | packs | seeds 1 to 4 packed (none committed) |
+| Clock crossings in the routed design (`scripts/crossing_report.py`, run by `make pnr` on every seed that meets timing) | listed and bounded | 761 paths on each of the four seeds, all listed in `constraints/crossings.tsv`, all within bound |
+| One seed placed and routed twice from the same netlist (`make repeat`) | byte-identical | seed 1 of run 11 (commit 955fed8): `routed.json`, configuration and bitstream identical to each other and to run 11; not repeated on the release 2.0 netlist |
+| Resources | 83,640 LUT4, 208 EBR, 156 MULT18 | 51,549 TRELLIS_COMB (61%), 55,485 FF (66%), 140 DP16KD, 129 MULT18X18D |
+| Pins, banks and I/O standards equal to release 1.0 (`constraints/pins_release_1.0.tsv`) | exact | passes, and fails on a swapped pair of DAC pins and on a missing list |
+| One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch | 1 ns | −0.014 to +0.124 ns (604 checks); +0.034 to +0.059 ns after the ADC and dsp restarts |
+| One-turn path mid-sweep (0.25 s sweeps at h = 30 and 77, the sweep with four switches, and the short sweeps) | 2 ns | +0.049 to +0.117 ns (40,012 checks) |
+| Harmonic change at the machine's turn: the board's switch instant against the machine's, less the tag lock's error | 1.5 clocks | −0.501 to +0.358 clocks, 23 switch turns, each on the machine's turn |
+| Demodulating and remodulating phase against the piecewise integral on every launch through each switch | the bound of the harmonic change section | within the bound in every switch scenario |
+| Drive carrier against an ideal phase-continuous carrier through each switch | the verification plan's limits | 20 checks pass; 0.052° worst outside the switch window, 54.1° worst within it, each within its limit |
+| Direct path, ADC pins to DAC pins | 1.2 µs | 912.60 to 912.66 ns |
+| Pass-through SNR, full-scale tone, carrier offsets up to ±1.0 MHz | 72 dB | 81.0 dB worst |
+| Carrier phase against a true one-turn delay through the 0.25 s sweeps (h = 30, 77) | 1.6 to 11 ° | 0.11 ° worst |
+| Grid samples per turn through each 0.25 s sweep from 150 to 200 kHz at 200 kHz/s | exactly 64 | 43,802 turns of exactly 64 at h = 30 and at h = 77, 43,801 in the sweep with four switches |
+| Samples lost or repeated through the 0.25 s sweeps | none | none (worst 16-sample error −57.7 dBc against −50 dBc) |
+| Drives at mid-scale after reference, link and tag loss, and after a flag with nothing armed | 10 µs | 0.161, 4.134, 7.158 and 0.154 µs |
 | RF-off held until cleared, clear refused while a fault is present | | passes |
 | Every DAC word at the pins equals the bit-exact model | exact | 0 mismatches in every scenario |
-| ADC latency the same after the adc and dsp restarts over all seven divider phases, each followed by a one-turn check | exact, 1 ns | 156.4 ns after every start, one-turn +0.032 to +0.059 ns |
-| Registers and post-mortem readback over RGMII, also after a reference loss, a guard reset alone, a link burst and TAG_OFFSET limits | | passes (scenarios `host_access`, `postmortem_reference`, `guard_reset`, `link_burst`, `tag_offset_limit`) |
-| Line coverage of the RTL by the top-level testbench | 90% | 98.7% (2,228 of 2,258 lines) |
-| Netlist smoke test, 74 output pins on every clock edge | equal | 143,038 comparisons, 0 differences |
-| No control output unknown after reset (`make fourstate`, in CI, 70 pins and stream flags from power-up to 20.6 µs past the last release) | none | none, and 4 planted faults caught |
+| ADC latency the same after the adc and dsp restarts over all seven divider phases, each followed by a one-turn check | exact, 1 ns | 156.400 ns after every start |
+| Registers, arming, cancel, refusals and post-mortem readback across a switch over RGMII | | passes (the CI set and the scenarios of `make sweep`) |
+| Line coverage of the RTL by the top-level testbench | 90% | 98.8% (2,507 of 2,537 lines) |
+| Netlist smoke test, 74 output pins on every clock edge, through a switch to h + 1 | equal | 154,014 comparisons, 0 differences; HARMONIC reads 51 and HARMONIC_STATUS 000a0004 after the switch |
+| No control output unknown after reset (`make fourstate`, in CI) | none | none, and 4 planted faults caught |
 | Link inputs and RF-off in the I/O registers of their pins (`make pack`) | IOLOGIC | 3 of 3 |
 | Oscillator error with Taylor correction | −100 dBc | −101.4 dBc rms, −107.1 dBc worst spur |
 | Decimator stopband from 8.6 MHz, coefficients and RTL | −97 dB | −98.0 dB and −97.8 dB |
 | Each Farrow resampler over ±1.0 MHz at 9.6 MS/s | −80 dBc | grid −98.4 dBc, return −85.6 dBc |
 | Host protocol model-checked | | message model 609,843 states, pipeline model 5,101 states, no error, every broken variant finds its counterexample |
 | Pin file against the Trellis database | | passes, and fails on each of 7 bad inputs |
-| Pins, banks and I/O standards equal to release 1.0 (`constraints/pins_release_1.0.tsv`) | exact | passes, and fails on a swapped pair of DAC pins and on a missing list |
-| Oscillator and timing engine against release 1.0 (`make growth`) | a tenth more LUTs or flip-flops, no added block RAM or multiplier, 107 MHz | equal to release 1.0: 251 and 2,356 TRELLIS_COMB, 240 and 3,282 flip-flops, 179.5 and 125.1 MHz; fails on a planted third fan-out stage |
-| Planted faults | all caught | 4 caught, 1 listed as equivalent, 1 retired with its line |
+| Oscillator and timing engine against release 1.0 (`make growth` at commit 897ecdb, whose RTL equals dac24e6) | a tenth more LUTs or flip-flops, no added block RAM or multiplier, 107 MHz alone | oscillator as at release 1.0: 251 TRELLIS_COMB (75 LUT4, 71 CCU2C), 240 FF, 1 DP16KD, 1 MULT18X18D, 176.4 MHz; timing engine 2,329 TRELLIS_COMB (1,175 LUT4, 429 CCU2C) against 2,356, 3,053 FF against 3,282, 0 DP16KD, 1 MULT18X18D as before, 115.1 MHz; fails on a planted third fan-out stage |
+| Planted faults in CI | all caught | 6 run, 6 caught (2 of them in the switch logic), 1 listed as equivalent, 1 retired with its line |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Seed 4 of run 11 | misses dsp_clk by 0.29 ns in the timing engine's tag check (the target needs the committed seed and one other, see the known issues) |
-| Harmonic change mid-ramp after the first release | not started |
+| Board | nothing has run on a board; the assumed I/O figures and the LVDS termination are unchecked (known issues 5, 12 and 15) |
+| d_P, the probe-to-mixer delay of the switch | taken from the testbench's measurement (5.5 clocks), 1.5 clocks below what the unit latencies give, cause not found (known issue 2) |
+| eth_tx_clk margin | 0.38 ns on the worst seed (known issue 1) |
 
 ## Known issues
 
-1. **One seed of four misses timing.** In run 11 (commit 955fed8) seed 4
-   misses dsp_clk at 78.2 MHz in the timing engine's tag check (12.79 ns,
-   9.89 ns of routing through the tag judge), and the worst dsp paths of
-   seeds 1 and 2 are in the timing engine too. The dsp reset nets now reach
-   at most 8.33 ns, against 12.08 ns for the one release flop of the release
-   run. The eth_tx slack of the closing seeds is small (0.14 to 0.48 ns), on
-   paths in the bridge's parser and capture and the post-mortem read side.
-2. **A seed's placement changed once between two runs.** Seed 4 of run 10
-   and of the release run placed differently on the same netlist from the
-   static placer's first step on. 72 later runs did not reproduce it. The
-   flow now runs nextpnr on one thread, which removes the one unguarded
-   table set-up shared between threads that the placer has at that step,
-   and `make repeat` checks that a seed repeats. The cause is not proven.
-3. **The link input budget is assumed.** The link pins are sampled in their
-   I/O registers, so placement no longer moves the data delay (4.09 ns in
-   run 4 and 3.19 ns in run 5 with fabric flops). nextpnr has no timing for
-   the I/O logic, and the 0.60 ns hold margin rests on assumed device
-   figures.
-4. **Multipliers exceed the plan.** The return resampler's set unit uses four
+1. **eth_tx_clk closes with little margin.** The worst of the four release
+   seeds meets eth_tx_clk at 131.2 MHz (seed 4, 0.38 ns of slack), against
+   143.9 MHz on the committed seed 1. Runs 12 to 15 missed eth_tx on six
+   seed runs, and each fix moved the worst path elsewhere in the bridge. The
+   path of run 15's seed 3, from the request engine's reply byte multiplexer
+   into the transmitter's byte register (3.23 ns of it one net), was not
+   changed.
+2. **d_P is measured, not derived.** The switch instant uses d_P = 5.5
+   clocks, the delay from the probe's switch to the mixer that the top-level
+   testbench's drive carrier shows, and TAG_OFFSET is d_p + 56 clocks from
+   it. The unit latencies give 6.5 to 7.5 clocks. The difference is not
+   accounted for, so a board whose probe path differs from the testbench's
+   model would switch up to 1.5 clocks off until TAG_OFFSET is set from a
+   measurement on the board.
+3. **A relabel while a switch is armed is not handled.** A TAG_OFFSET change
+   or the first lock after a dsp reset relabels the grid; a switch whose
+   read, choice or ramp falls between the relabel and the next sample 0 can
+   ramp on the old labels and restart on the new ones. The timing engine
+   section tells the host to leave TAG_OFFSET alone while a switch is armed;
+   the register file does not refuse it.
+4. **A sample 0 within 0.01 clocks of the turn threshold** (0.02 clocks in
+   a 200 kHz/s sweep) can be switched on or passed over, because the
+   prediction's error is that large. The tests accept either turn there.
+5. **The link input budget is assumed.** The link pins are sampled in their
+   I/O registers, so placement no longer moves the data delay. nextpnr has
+   no timing for the I/O logic, and the 0.60 ns hold margin rests on assumed
+   device figures.
+6. **The tag trim acts 115 clocks after its tag.** The tag judgement and
+   trim update run one bit per clock since the harmonic change. The loop's
+   analysis takes the lag as small against its 1024-turn time constant and
+   was not redone as a delayed loop; the unit test measures the lock
+   figures again with the lag. A tag within 113 clocks of the one before is
+   bad.
+7. **Multipliers exceed the plan.** The return resampler's set unit uses four
    MULT18X18D per channel, so 129 of 156 are used against the plan's 98.
-5. **The floorplan fixes only the hard blocks.** The static placer's solver
+8. **The floorplan fixes only the hard blocks.** The static placer's solver
    does not see regions, so each channel's logic is pulled into its strip by
    its anchored multipliers and block RAMs, and the decimators, which have
    none, drift by up to one strip.
-6. **The four-state run covers one power-up.** It starts every RTL
+9. **The four-state run covers one power-up.** It starts every RTL
    flip-flop and memory without an initial value at X, but releases each
-   reset once, sends no host traffic (the RGMII line is idle) and forces no
-   reset or fault. It checks the control pins and stream flags, and reports
-   unknown DAC and RGMII data without failing.
-7. **The DP16KD model is not checked against silicon or against the
-   vendor's memory guide text.** Every mode the image uses is checked
-   against expected values written from the block's behaviour as the
-   project understands it (the guide could not be read here) and against
-   Yosys's memory mapping. A write while a port's reset is held and a
-   collision of the two ports are not checked.
-8. **Synthesis merges the DAC and post-mortem trip synchronizers.** RF-off
-   is kept apart from the trip latch in its pin's output register.
-9. **Silicon behaviour of IDDR71B word order and ALIGNWD** is taken from the
-   project's own models and is unchecked on a board. `EXPECTED_FILL` of the
-   ADC crossing must be set per board from its start-fill status.
-10. **The tag lock settles slowly.** The PI trim has a time constant of 1024
-   turns, and a frequency error present at lock overshoots by about 0.02
-   grid samples per ppm.
-11. **A jump of the history position** (tag relabel or a change of T_ext
+   reset once, sends no host traffic (the RGMII line is idle), arms no
+   switch and forces no reset or fault. It checks the control pins and
+   stream flags, and reports unknown DAC and RGMII data without failing.
+10. **The DP16KD model is not checked against silicon or against the
+    vendor's memory guide text.** Every mode the image uses is checked
+    against expected values written from the block's behaviour as the
+    project understands it (the guide could not be read here) and against
+    Yosys's memory mapping. A write while a port's reset is held and a
+    collision of the two ports are not checked.
+11. **Synthesis merges the DAC and post-mortem trip synchronizers.** RF-off
+    is kept apart from the trip latch in its pin's output register.
+12. **Silicon behaviour of IDDR71B word order and ALIGNWD** is taken from the
+    project's own models and is unchecked on a board. `EXPECTED_FILL` of the
+    ADC crossing must be set per board from its start-fill status.
+13. **The tag lock settles slowly.** The PI trim has a time constant of 1024
+    turns, and a frequency error present at lock overshoots by about 0.02
+    grid samples per ppm. Every switch of the CI set falls 90 to 120 µs
+    after the lock, so only the 0.25 s sweep switches with a settled lock.
+14. **A jump of the history position** (tag relabel or a change of T_ext
     while running) gives five return sets that mix samples from both sides
     of the jump, and indices not yet written read a stale or zero set.
-12. **Link words arriving faster than one per 0.74 µs** can fill the 4-word
+15. **The guard clock tolerance is assumed** (+15% on the OSCG's 62 MHz), and
+    LVDS termination must be on the board, because the LPF sets none.
+    nextpnr warns on every run that the guard clock's constraint overrides
+    the OSCG's own 62 MHz.
+16. **Link words arriving faster than one per 0.74 µs** can fill the 4-word
     crossing FIFO. Words that find it full are dropped and counted in
     LINK_DROPPED.
-13. **The tag offset is at most 390 clocks.** The register file refuses a
+17. **The tag offset is at most 390 clocks.** The register file refuses a
     larger TAG_OFFSET, because the timing engine would lose tags at 202 kHz.
-14. **The guard clock tolerance is assumed** (+15% on the OSCG's 62 MHz), and
-    LVDS termination must be on the board, because the LPF sets none.
-15. **The unit testbenches were written together with their units.** The
-    top-level testbench was written from the specification alone and checks
-    every DAC word against the composed unit models. The decimator and
-    return set changes had a separate review (cases D9 and D10).
-16. **The decimator's stopband margin is 0.8 dB** in the RTL (−97.8 dB at
+18. **Most unit testbenches were written together with their units.** The
+    top-level testbench and the harmonic change's unit test
+    (`tb/unit/harmonic`) were written from the specification alone, and the
+    top level checks every DAC word against the composed unit models. The
+    decimator and return set changes had a separate review (cases D9 and
+    D10).
+19. **The decimator's stopband margin is 0.8 dB** in the RTL (−97.8 dB at
     10.2 MHz), and the return Farrow's margin is 5.6 dB.
-17. **A runt pulse at the clock switch can disturb the post-mortem record**
+20. **A runt pulse at the clock switch can disturb the post-mortem record**
     if the dsp PLL stops its clock within two clocks after a word was
     accepted. This is not simulated.
-18. **The grid resampler's unit test fails its coefficient plant at build
+21. **The grid resampler's unit test fails its coefficient plant at build
     time**, because the grid bank checks its adder graph against the
     coefficients, not at a figure check.
-19. **The netlist smoke test is one scenario** with each reset released once
-    and no fault injected, and the netlist shares the zero-delay primitive
-    models with the source.
+22. **The netlist smoke test is one scenario** with each reset released once,
+    one switch and no fault injected, and the netlist shares the zero-delay
+    primitive models with the source.
+23. **A seed's placement changed once between two runs** before the flow
+    ran nextpnr on one thread (seed 4 of run 10 and of the release 1.0
+    run). The one-thread flow repeats byte for byte on run 11's seed 1
+    (`make repeat`), and the cause of the earlier change is not proven.
+24. **The post-mortem store's own resource and timing figures** (post-mortem
+    section) predate the record's fields H, N and S and were not measured
+    again alone; the store is timed in every full place and route.
+
+## Release 2.0
+
+The release is commit dac24e6. Its release run is
+`make -j6 --output-sync=target full` from a clean clone of that commit with
+an empty `HOME`, after `scripts/install`. It passed in 5,040 s (84 minutes on
+15 cores), and `runs/2026-12-22-release-2.0-run.md` records it with the two
+attempts before it that were stopped and why.
+
+What the release meets, from that run alone:
+
+* Every clock, setup and hold, on all four seeds, with the bitstream of each
+  packed by `make pnr`, and every one of the 761 clock-crossing paths listed
+  and within bound on each, on the release 1.0 pin file unchanged.
+* The harmonic change mid-ramp: the switch on the machine's turn and within
+  1.5 clocks of its instant, at 150, 175 and 200 kHz fixed and mid-sweep at
+  200 kHz/s, with h rising and falling by 1 and from 30 to 77 and back,
+  T_ext 0 and 3 µs and the flag's lead at both ends of its window; four
+  switches in one 0.25 s sweep; the demodulating and remodulating phases
+  within their bound on every launch; the drive's carrier continuous; 64
+  samples in every turn; and the lost flagged word, the unarmed flag, the
+  refusals, the cancel, the dsp reset with a switch armed, the switch
+  during a trip, HARMONIC written after power-on and after a dsp reset, and
+  post-mortem readback across a switch.
+* Every invariant of the requirements against the bit-exact model, with the
+  figures of the status above, 98.8% line coverage, the netlist smoke test
+  through a switch with 0 differences, no unknown control output after reset
+  in four-state logic, both protocol models, and every planted fault caught.
+* The oscillator unchanged and the timing engine smaller than at release 1.0
+  (`make growth`).
+
+What changed for a host:
+
+* **Link flag.** Bit 31 of the link word's f_rev field is the harmonic
+  switch flag. The range check takes it as zero, and a source that never
+  sets it sees no change.
+* **New registers.** HARMONIC_NEXT (0x1003) arms the new h, 30 to 77;
+  HARMONIC_CONTROL (0x1004) cancels; HARMONIC_STATUS (0x1005) shows armed,
+  committed, done, refused, harmonic fault and the turn count of the last
+  switch; TURN_COUNT (0x1006); LOOP_PHASE_NEXT (0x1104 + 16·c) arms each
+  channel's next loop phase. The interface gives the outcome wherever an
+  arming or a cancel meets a flag or the switch.
+* **HARMONIC write rule.** HARMONIC is written directly only while the
+  drives are tripped and no switch is armed (after power-on and after every
+  dsp reset); the write is refused while the drives are live or a switch is
+  armed. A dsp reset clears an armed switch, a trip does not.
+* **Harmonic fault.** A flag with nothing armed trips the drives like any
+  other fault, as bit 8 of FAULT_PRESENT and FAULT_LATCHED. It clears with
+  an accepted HARMONIC write or a dsp reset.
+* **Trip record.** The post-mortem record carries the h in force and the
+  turn count of the last switch, read at capture registers 0x8005 to
+  0x8007.
+* **TAG_OFFSET** is set as d_p + 56 clocks from the probe delay (harmonic
+  change section).
+
+What is open, with the reason:
+
+* d_P comes from the testbench's measurement, 1.5 clocks below the unit
+  latencies, with the difference not found (known issue 2).
+* eth_tx_clk has 0.38 ns of margin on the worst seed (known issue 1).
+* `make repeat` was shown on run 11's netlist and not repeated on the
+  release netlist.
+* The assumed figures of the I/O budgets and LVDS termination on the board
+  are unchecked, and nothing has run on a board (known issues 5, 12 and 15).
 
 ## Release 1.0
 
@@ -238,11 +332,11 @@ What is open, with the reason:
 * Seeds 2 and 4 miss timing by 0.27 and 0.28 ns. The target needs the
   committed seed and one other. The fixes of both paths (dsp reset copies,
   registered host crossing ready) came after the release, in commit 955fed8,
-  whose run 11 leaves seed 4 failing on another path (known issue 1).
-* The harmonic change mid-ramp follows the first release and is not
-  started.
+  whose run 11 left seed 4 failing in the timing engine's tag check. All
+  four seeds of release 2.0 meet every clock.
+* The harmonic change mid-ramp followed the first release (release 2.0).
 * The assumed figures of the I/O budgets (link input hold margin, DAC setup
   and hold, IDDR71B timing, OSCG tolerance) and LVDS termination on the
   board are not checked, because no data sheet figures or board were
-  available to the project (known issues 3, 9 and 14).
+  available to the project (known issues 5, 12 and 15).
 * Nothing has run on a board.
