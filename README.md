@@ -87,10 +87,13 @@ says otherwise, it comes from the release 2.0 run of commit dac24e6,
 `make -j6 --output-sync=target full` from a clean clone with an empty
 `HOME` after `scripts/install` (`runs/2026-12-22-release-2.0-run.md`): the
 CI test set, both protocol models, `make pnr` on four seeds with the
-crossing report of every seed, `make sweep` (56 scenarios), `make coverage`,
-`make netlist` and `make fourstate`. The commits after dac24e6 change
-documents and records only. `make growth` and `make repeat` are not part of
-`make full`; the rows that give their figures name their runs. How the
+crossing report of every seed, `make sweep` (55 scenarios), `make coverage`,
+`make netlist` and `make fourstate`. The run was made twice, on two machines
+of the same kind; the figures come from the logs of the second, and the
+first gave the same figure in every line compared. The commits after
+dac24e6 change documents and records only. `make growth` and `make repeat`
+are not part of `make full`; the rows that give their figures name their
+runs. How the
 timing closed is in `runs/2026-12-21-floorplan-and-timing-closure.md` and
 `runs/2026-12-22-harmonic-change-place-and-route.md`. Unit figures come from
 the unit testbenches.
@@ -105,11 +108,11 @@ the unit testbenches.
 | One seed placed and routed twice from the same netlist (`make repeat`) | byte-identical | seed 1 of run 11 (commit 955fed8): `routed.json`, configuration and bitstream identical to each other and to run 11; not repeated on the release 2.0 netlist |
 | Resources | 83,640 LUT4, 208 EBR, 156 MULT18 | 51,549 TRELLIS_COMB (61%), 55,485 FF (66%), 140 DP16KD, 129 MULT18X18D |
 | Pins, banks and I/O standards equal to release 1.0 (`constraints/pins_release_1.0.tsv`) | exact | passes, and fails on a swapped pair of DAC pins and on a missing list |
-| One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch | 1 ns | −0.014 to +0.124 ns (604 checks); +0.034 to +0.059 ns after the ADC and dsp restarts |
+| One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch | 1 ns | −0.014 to +0.124 ns (484 checks); +0.034 to +0.064 ns after the ADC and dsp restarts (98 checks); −0.167 ns worst with the reference 55 ppm fast |
 | One-turn path mid-sweep (0.25 s sweeps at h = 30 and 77, the sweep with four switches, and the short sweeps) | 2 ns | +0.049 to +0.117 ns (40,012 checks) |
 | Harmonic change at the machine's turn: the board's switch instant against the machine's, less the tag lock's error | 1.5 clocks | −0.501 to +0.358 clocks, 23 switch turns, each on the machine's turn |
-| Demodulating and remodulating phase against the piecewise integral on every launch through each switch | the bound of the harmonic change section | within the bound in every switch scenario |
-| Drive carrier against an ideal phase-continuous carrier through each switch | the verification plan's limits | 20 checks pass; 0.052° worst outside the switch window, 54.1° worst within it, each within its limit |
+| Demodulating and remodulating phase against the piecewise integral on every launch through each switch | the bound of the harmonic change section | 0.0002° to 0.0424°, at most 0.86 of each switch's bound |
+| Drive carrier against an ideal phase-continuous carrier through each switch | the verification plan's limits | 20 switches pass; 0.013° to 0.094° outside the switch window, up to 54.1° within it, at most 0.72 of each switch's limit |
 | Direct path, ADC pins to DAC pins | 1.2 µs | 912.60 to 912.66 ns |
 | Pass-through SNR, full-scale tone, carrier offsets up to ±1.0 MHz | 72 dB | 81.0 dB worst |
 | Carrier phase against a true one-turn delay through the 0.25 s sweeps (h = 30, 77) | 1.6 to 11 ° | 0.11 ° worst |
@@ -118,7 +121,7 @@ the unit testbenches.
 | Drives at mid-scale after reference, link and tag loss, and after a flag with nothing armed | 10 µs | 0.161, 4.134, 7.158 and 0.154 µs |
 | RF-off held until cleared, clear refused while a fault is present | | passes |
 | Every DAC word at the pins equals the bit-exact model | exact | 0 mismatches in every scenario |
-| ADC latency the same after the adc and dsp restarts over all seven divider phases, each followed by a one-turn check | exact, 1 ns | 156.400 ns after every start |
+| ADC latency the same after the adc and dsp restarts over all seven divider phases, each followed by a one-turn check | exact, 1 ns | 156.400 ns after every start (156.391 ns with the reference 55 ppm fast), no change over any start |
 | Registers, arming, cancel, refusals and post-mortem readback across a switch over RGMII | | passes (the CI set and the scenarios of `make sweep`) |
 | Line coverage of the RTL by the top-level testbench | 90% | 98.8% (2,507 of 2,537 lines) |
 | Netlist smoke test, 74 output pins on every clock edge, through a switch to h + 1 | equal | 154,014 comparisons, 0 differences; HARMONIC reads 51 and HARMONIC_STATUS 000a0004 after the switch |
@@ -144,18 +147,24 @@ the unit testbenches.
 
 1. **eth_tx_clk closes with little margin.** The worst of the four release
    seeds meets eth_tx_clk at 131.2 MHz (seed 4, 0.38 ns of slack), against
-   143.9 MHz on the committed seed 1. Runs 12 to 15 missed eth_tx on six
-   seed runs, and each fix moved the worst path elsewhere in the bridge. The
-   path of run 15's seed 3, from the request engine's reply byte multiplexer
-   into the transmitter's byte register (3.23 ns of it one net), was not
-   changed.
+   143.9 MHz on the committed seed 1. Seed 4's path runs from channel 1's
+   read word register in the post-mortem store to the address pins of that
+   channel's block RAMs, 7.05 ns of it on one address bit's net. Runs 12 to
+   15 missed eth_tx on six seed runs, and each fix moved the worst path
+   elsewhere in the bridge. The path of run 15's seed 3, from the request
+   engine's reply byte multiplexer into the transmitter's byte register
+   (3.23 ns of it one net), was not changed.
 2. **d_P is measured, not derived.** The switch instant uses d_P = 5.5
    clocks, the delay from the probe's switch to the mixer that the top-level
    testbench's drive carrier shows, and TAG_OFFSET is d_p + 56 clocks from
    it. The unit latencies give 6.5 to 7.5 clocks. The difference is not
    accounted for, so a board whose probe path differs from the testbench's
    model would switch up to 1.5 clocks off until TAG_OFFSET is set from a
-   measurement on the board.
+   measurement on the board. The drive's figure of t_s − t_p, from which
+   d_P was taken, reads +0.00 on 2 of the 20 switches of the release run,
+   the value that the bench prints when no 0.5 µs window falls in the
+   interval that it averages, so it was not measured there; on the other
+   18 it matches the bundle's within 0.12 clocks.
 3. **A relabel while a switch is armed is not handled.** A TAG_OFFSET change
    or the first lock after a dsp reset relabels the grid; a switch whose
    read, choice or ramp falls between the relabel and the next sample 0 can
@@ -243,10 +252,11 @@ the unit testbenches.
 The release is commit dac24e6. Its release run is
 `make -j6 --output-sync=target full` from a clean clone of that commit with
 an empty `HOME`, after `scripts/install`. It passed in 5,040 s (84 minutes on
-15 cores), and `runs/2026-12-22-release-2.0-run.md` records it with the two
-attempts before it that were stopped and why.
+15 cores), and again in 3,831 s on a new machine with the same figures.
+`runs/2026-12-22-release-2.0-run.md` records both, with the two attempts
+before them that were stopped and why.
 
-What the release meets, from that run alone:
+What the release meets, from those runs alone:
 
 * Every clock, setup and hold, on all four seeds, with the bitstream of each
   packed by `make pnr`, and every one of the 761 clock-crossing paths listed
