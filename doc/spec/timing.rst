@@ -780,9 +780,13 @@ timing engine  2,356         952   557    3,282       0       1           125.1 
 =============  ============  ====  =====  ==========  ======  ==========  =========
 
 These are the release 1.0 figures, which the working tree matched exactly
-when the target was added. This design measures 2,329 TRELLIS_COMB (1,175
-LUT4 and 429 CCU2C), 3,053 flip-flops and 115.1 MHz in the same run, against
-limits of 2,592 and 3,610. The engine keeps 3,282 flip-flops here against
+when the target was added. In ``make growth`` at commit 897ecdb, whose RTL
+is that of release 2.0 (dac24e6), the timing engine measures 2,329
+TRELLIS_COMB (1,175 LUT4 and 429 CCU2C), 3,053 flip-flops, no DP16KD, one
+MULT18X18D and 115.1 MHz, against limits of 2,592 and 3,610, and the
+oscillator, whose source is unchanged, measures the cells of the table
+above and 176.4 MHz. Its netlist differs from release 1.0's only because
+``otfb_pkg`` changed, and the placement moves with it. The engine keeps 3,282 flip-flops here against
 the 2,062 of the table above, because the keep step stops synthesis from
 merging the tree's copies.
 

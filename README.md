@@ -105,7 +105,7 @@ the unit testbenches.
 | Every clock met, setup and hold, on the committed seed and one of three others, all four reported | 80, 125, 125, 100, 40 and 72 MHz, no hold violation | all four seeds meet every clock; seed 1 (committed): dsp 101.6, eth_tx 143.9, eth_rx 151.7, link 131.4, adc_sclk 150.4, guard 87.4 MHz; worst of the four seeds: dsp 95.4, eth_tx 131.2, eth_rx 137.8, link 122.1, adc_sclk 139.9, guard 78.6 MHz; 0 hold violations on all four |
 | Bitstream of every seed that closes, packed by `make pnr` | packs | seeds 1 to 4 packed (none committed) |
 | Clock crossings in the routed design (`scripts/crossing_report.py`, run by `make pnr` on every seed that meets timing) | listed and bounded | 761 paths on each of the four seeds, all listed in `constraints/crossings.tsv`, all within bound |
-| One seed placed and routed twice from the same netlist (`make repeat`) | byte-identical | seed 1 of run 11 (commit 955fed8): `routed.json`, configuration and bitstream identical to each other and to run 11; not repeated on the release 2.0 netlist |
+| One seed placed and routed twice from the same netlist (`make repeat`) | byte-identical | seed 1 of the release netlist, in the clone of the second release run: `routed.json`, configuration and bitstream identical to each other and to that run's `make pnr` seed 1 (bitstream MD5 85cf3973bf6ca25af3c99b211fa500d0); before that, seed 1 of run 11 (955fed8) |
 | Resources | 83,640 LUT4, 208 EBR, 156 MULT18 | 51,549 TRELLIS_COMB (61%), 55,485 FF (66%), 140 DP16KD, 129 MULT18X18D |
 | Pins, banks and I/O standards equal to release 1.0 (`constraints/pins_release_1.0.tsv`) | exact | passes, and fails on a swapped pair of DAC pins and on a missing list |
 | One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch | 1 ns | −0.014 to +0.124 ns (484 checks); +0.034 to +0.064 ns after the ADC and dsp restarts (98 checks); −0.167 ns worst with the reference 55 ppm fast |
@@ -241,8 +241,9 @@ the unit testbenches.
     primitive models with the source.
 23. **A seed's placement changed once between two runs** before the flow
     ran nextpnr on one thread (seed 4 of run 10 and of the release 1.0
-    run). The one-thread flow repeats byte for byte on run 11's seed 1
-    (`make repeat`), and the cause of the earlier change is not proven.
+    run). The one-thread flow repeats byte for byte on run 11's seed 1 and
+    on the release netlist's seed 1 (`make repeat`), and the cause of the
+    earlier change is not proven.
 24. **The post-mortem store's own resource and timing figures** (post-mortem
     section) predate the record's fields H, N and S and were not measured
     again alone; the store is timed in every full place and route.
@@ -307,8 +308,6 @@ What is open, with the reason:
 * d_P comes from the testbench's measurement, 1.5 clocks below the unit
   latencies, with the difference not found (known issue 2).
 * eth_tx_clk has 0.38 ns of margin on the worst seed (known issue 1).
-* `make repeat` was shown on run 11's netlist and not repeated on the
-  release netlist.
 * The assumed figures of the I/O budgets and LVDS termination on the board
   are unchecked, and nothing has run on a board (known issues 5, 12 and 15).
 

@@ -93,7 +93,16 @@ Every nextpnr log holds the two warnings of overridden clock constraints,
 for dsp_clk and guard_clk. The timing report times guard_clk at 72 MHz
 (`PASS at 72.00 MHz` in nextpnr's own lines).
 
-`make repeat` is not part of `make full` and was not run on this netlist.
+`make repeat` is not part of `make full`. It ran afterwards in the clone of
+run B on the same netlist (949 s): seed 1 placed and routed twice side by
+side gave the same results as each other and as `make pnr`'s seed 1:
+
+    pnr: routed.json identical, 3e8721059db2de05, 241120971 bytes
+    pnr: otfb_top.config identical, 7ce85603c55d6ecf, 35627705 bytes
+    pnr: otfb_top.bit identical, 4af49647ea77c894, 1530470 bytes
+    pnr: repeat of seed 1, 0 of 3 results differ or are missing
+
+The MD5 of all three bitstreams is 85cf3973bf6ca25af3c99b211fa500d0.
 
 ## Simulation and checks
 
@@ -148,4 +157,5 @@ passed.
 No bitstream was loaded on a board. The sweep and the netlist smoke test use
 the project's zero-delay primitive models. `make growth` and `make repeat`
 are outside `make full`; `make growth` ran at commit 897ecdb, whose RTL
-equals dac24e6, with the figures of the timing engine section.
+equals dac24e6, with the figures of the timing engine section, and
+`make repeat` as above.
