@@ -76,6 +76,8 @@ bit.
 
 .. include:: spec/postmortem.rst
 
+.. include:: spec/snapshot.rst
+
 .. include:: spec/ethernet.rst
 
 .. include:: spec/budgets.rst

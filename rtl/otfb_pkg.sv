@@ -64,9 +64,48 @@ package otfb_pkg;
     logic        done;           // a switch completed since the last arm
     logic        fault;          // flag seen with nothing armed
     logic        bank;           // loop phase bank in force
+    logic        settled;        // a fire labelled 0 has followed the last relabel
     logic [15:0] turn_count;     // grid samples labelled 0 mod 64 since reset
     logic [15:0] switch_turn;    // turn count of the last switch
   } harmonic_status_t;
+
+  // switch state for the snapshot record, latched at the switch or live
+  typedef struct packed {
+    logic [6:0]         harmonic_before;
+    logic [6:0]         harmonic_after;
+    logic [29:0]        frequency;   // last accepted f_rev, 2^-12 Hz
+    logic signed [31:0] lock_error;  // e of the last judged tag, 2^-24 clocks
+    logic               lock_good;   // that tag was good
+    logic signed [23:0] trim;        // trim in force, 2^-32 clocks
+  } switch_record_t;
+
+  // snapshot commands, one-clock strobes on the executing clock
+  typedef struct packed {
+    logic       arm;      // stop after the next switch
+    logic       trigger;  // stop after the next turn start
+    logic       resume;   // leave FROZEN and write again
+    logic [4:0] turns;    // turns stored from the event turn on, 0 to 16
+  } snapshot_request_t;
+
+  typedef enum logic [2:0] {
+    SNAPSHOT_RUNNING   = 3'd0,
+    SNAPSHOT_ARMED     = 3'd1,
+    SNAPSHOT_STOPPING  = 3'd2,
+    SNAPSHOT_FROZEN    = 3'd3,
+    SNAPSHOT_RELEASING = 3'd4
+  } snapshot_state_t;
+
+  // snapshot record, constant while the read window is open
+  typedef struct packed {
+    logic [9:0]     pointer;      // address of the oldest word
+    history_index_t first_index;  // grid index of the oldest word
+    logic [10:0]    labelled;     // newest words with continuous locked labels
+    logic [15:0]    first_turn;   // turn count of the oldest word's turn
+    logic [15:0]    event_turn;   // turn count of the event turn
+    logic [4:0]     turns;        // turns stored from the event turn on
+    logic [1:0]     trigger;      // 1 switch, 2 host trigger
+    switch_record_t state;        // switch state at the event
+  } snapshot_record_t;
 
   // per channel settings
   typedef struct packed {

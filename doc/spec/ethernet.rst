@@ -237,22 +237,42 @@ clocks later, and its answer is registered once on its way back, so each
 access to the register file takes three clocks more than the register map
 states.
 
-==============  ================  ======  =====  =============================================
-Address         Name              Access  Reset  Contents
-==============  ================  ======  =====  =============================================
-0x8000          CAPTURE_STATUS    R       0      [0] store frozen and readable
-0x8001          CAPTURE_POINTER   R       0      [12:0] frozen pointer of the store
-0x8002          CAPTURE_INDEX     R       0      [8:0] frozen grid index of the store
-0x8003          CAPTURE_LABELLED  R       0      [12:0] frozen label count of the store
-0x8004          CAPTURE_CHANNEL   RW      0      [2:0] channel that the window reads
-0x8005          CAPTURE_HARMONIC  R       0      [6:0] frozen harmonic number H
-0x8006          CAPTURE_TURN      R       0      [15:0] frozen turn count N of the newest
-                                                 stored turn start
-0x8007          CAPTURE_SWITCH    R       0      [15:0] frozen turn count S of the last
-                                                 switch
-0x9000 + 2·w    CAPTURE_I         R       --     [31:0] I of word w, sign-extended from 18 bits
-0x9001 + 2·w    CAPTURE_Q         R       --     [31:0] Q of word w, sign-extended from 18 bits
-==============  ================  ======  =====  =============================================
+==============  ==================  ======  =====  =============================================
+Address         Name                Access  Reset  Contents
+==============  ==================  ======  =====  =============================================
+0x8000          CAPTURE_STATUS      R       0      [0] store frozen and readable
+0x8001          CAPTURE_POINTER     R       0      [12:0] frozen pointer of the store
+0x8002          CAPTURE_INDEX       R       0      [8:0] frozen grid index of the store
+0x8003          CAPTURE_LABELLED    R       0      [12:0] frozen label count of the store
+0x8004          CAPTURE_CHANNEL     RW      0      [2:0] channel that the window reads
+0x8005          CAPTURE_HARMONIC    R       0      [6:0] frozen harmonic number H
+0x8006          CAPTURE_TURN        R       0      [15:0] frozen turn count N of the newest
+                                                   stored turn start
+0x8007          CAPTURE_SWITCH      R       0      [15:0] frozen turn count S of the last
+                                                   switch
+0x9000 + 2·w    CAPTURE_I           R       --     [31:0] I of word w, sign-extended from 18 bits
+0x9001 + 2·w    CAPTURE_Q           R       --     [31:0] Q of word w, sign-extended from 18 bits
+0xC000          SNAPSHOT_STATUS     R       0      [0] snapshot frozen and readable
+0xC001          SNAPSHOT_POINTER    R       0      [9:0] ``pointer``
+0xC002          SNAPSHOT_INDEX      R       0      [8:0] ``first_index``
+0xC003          SNAPSHOT_LABELLED   R       0      [10:0] ``labelled``
+0xC004          SNAPSHOT_TURN       R       0      [15:0] ``first_turn``
+0xC005          SNAPSHOT_EVENT      R       0      [15:0] ``event_turn``, [20:16] ``turns``,
+                                                   [25:24] ``trigger``, [28] ``lock_good``
+0xC006          SNAPSHOT_HARMONIC   R       0      [6:0] ``harmonic_before``,
+                                                   [14:8] ``harmonic_after``
+0xC007          SNAPSHOT_FREQUENCY  R       0      [29:0] ``frequency``
+0xC008          SNAPSHOT_ERROR      R       0      [31:0] ``lock_error``, 2⁻²⁴ clocks
+0xC009          SNAPSHOT_TRIM       R       0      [31:0] ``trim``, 2⁻³² clocks, sign-extended
+0xC800 + 2·w    SNAPSHOT_I          R       --     [31:0] I of snapshot word w, sign-extended
+0xC801 + 2·w    SNAPSHOT_Q          R       --     [31:0] Q of snapshot word w, sign-extended
+==============  ==================  ======  =====  =============================================
+
+CAPTURE_CHANNEL selects the channel of both windows. The snapshot word w
+runs from 0 to 1023, and the record fields are those of the switch snapshot
+section. A read of the snapshot window while the snapshot is not frozen
+answers error-refused with zero data. Every other address of block 12, and a
+write to any address of block 12, answers error-bad-address.
 
 The word w runs from 0 to 6143, so the window ends at 0xBFFF. The meaning of
 the record and of the word order is given in the post-mortem section. A write

@@ -93,11 +93,24 @@ access waits for a domain to leave reset.
 Identification, block 0
 -----------------------
 
-=======  ========  ======  ===========  ===========================================
-Address  Name      Access  Reset        Contents
-=======  ========  ======  ===========  ===========================================
-0x0000   IDENT     R       0x4F544642   the characters "OTFB"
-=======  ========  ======  ===========  ===========================================
+=======  ==================  ======  ===========  ===========================================
+Address  Name                Access  Reset        Contents
+=======  ==================  ======  ===========  ===========================================
+0x0000   IDENT               R       0x4F544642   the characters "OTFB"
+0x0001   RELEASE             R       build        [15:8] major, [7:0] minor release number
+0x0002   INTERFACE_REVISION  R       build        [15:0] revision of this interface
+0x0003   BUILD_ID            R       build        [31:0] identifier of the build's sources
+0x0004   BUILD_FLAGS         R       build        [0] the sources differed from the commit,
+                                                  [1] built without an identifier
+=======  ==================  ======  ===========  ===========================================
+
+RELEASE and INTERFACE_REVISION come from ``rtl/identification_pkg.sv``.
+BUILD_ID is the first 32 bits of the git object name of a tree with the
+three entries ``constraints``, ``flow`` and ``rtl``, each the tree of that
+folder as it was built. When the build's sources equal the commit's, this is
+the tree that ``git mktree`` makes of ``HEAD:constraints``, ``HEAD:flow`` and
+``HEAD:rtl``, so a commit that changes only documents, tests or run records
+keeps the identifier. The build takes nothing else from its surroundings.
 
 Timing and channels, block 1 (dsp domain)
 -----------------------------------------
@@ -119,9 +132,13 @@ Address                  Name              Access  Reset  Contents
 0x1004                   HARMONIC_CONTROL  W       --     [0] cancel the armed switch
 0x1005                   HARMONIC_STATUS   R       0      [0] armed, [1] committed, [2] done,
                                                           [3] refused, [4] harmonic fault,
-                                                          [31:16] turn count of the last
-                                                          switch
+                                                          [5] grid settled, [31:16] turn
+                                                          count of the last switch
 0x1006                   TURN_COUNT        R       0      [15:0] turns since the dsp reset
+0x1007                   SNAPSHOT_CONTROL  W       --     [1:0] command: 1 arm, 2 trigger,
+                                                          3 resume; [12:8] turns D, 0 to 16
+0x1008                   SNAPSHOT_STATE    R       0      [2:0] 0 running, 1 armed,
+                                                          2 stopping, 3 frozen, 4 releasing
 0x1010                   WORDS_ACCEPTED    R       0      [15:0] accepted link words
 0x1011                   CRC_ERRORS        R       0      [15:0] link words with a bad CRC or
                                                           length
