@@ -16,16 +16,19 @@ specification limits it to 1.2 µs pin to pin.
 ==============================================  ======  =====
 Stage                                           Clocks  ns
 ==============================================  ======  =====
-ADC pins to ``adc_valid``                       12.5    156.4
+ADC pins to ``adc_valid``                       11.5    143.9
 Demodulator launch to ``dac_code``              58      725.0
-``dac_code`` to the DAC pins                    2.5     31.2
+``dac_code`` to the DAC pins                    3.5     43.7
 Total                                           73.0    912.6
 ==============================================  ======  =====
 
 The ADC stage holds the lanes, the alignment and the crossing FIFO. The
 demodulator-to-code stage is the envelope delay of the mixer (4 clocks), the
 decimator (7 + 30), the direct path (13) and the remodulator (4). The last
-stage holds the interleave, the I/O register and the forwarded clock.
+stage holds the interleave, the I/O register and the forwarded clock, up to
+the edge that latches a pair's odd word, because both words of the pair leave
+the dual DAC there. The ADC stage runs to the start of the clock with
+``adc_valid``. The harmonic change section traces both stages clock by clock.
 
 The total is the figure measured at the pins by the top-level testbench
 (912.6 ns by burst fit and by line phase slope), which leaves 287 ns against

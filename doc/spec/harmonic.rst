@@ -181,10 +181,16 @@ Lead window
 -----------
 
 The source marks the machine's switch turn N by the tag edge that starts it,
-at the tag pin. The probe at the ADC pins shows the switch d_p later, where
-d_p is the delay from the tag pin to the cavity's turn boundary at the ADC
-pins. In the testbench d_p = T_ext, because its probe follows the machine's
-RF through the external delay.
+at the tag pin. The probe at the ADC pins shows the switch d_p later. The
+probe delay d_p runs from the tag edge at the tag pin to the first bit, at
+the ADC's data pins, of the frame that carries the first sample of the new
+turn. It therefore holds the converter's own latency, from its sampling
+instant to the first bit of that sample's frame (its pipeline latency in
+sample clocks and its output delay), as T_ext does on the loop, because both
+end at the ADC pins. The testbench's converter has no latency, since a frame
+carries the probe's value at the instant its first bit leaves the pins. Its
+probe follows the machine's RF through the external delay, so there
+d_p = T_ext.
 
 The first flagged word is read L_r after the end of the word at the link
 pins. L_r is the receiver and the crossing, 47.5 to 60.0 ns to the first dsp
@@ -195,16 +201,11 @@ edge of turn N satisfies
 
   λ_min ≤ λ < λ_min + T_rev, with λ_min = L_r + LATENCY + M + T_x − d_p − d_P,
 
-where d_P = 5.5 clocks is the delay from the ADC pins to the oscillator's
-time line. The unit latencies give 6.5 to 7.5 clocks (12.5 clocks to
-``adc_valid``, up to one clock to the launch, less the 6 clocks of the mixing
-phase), but the drive's carrier through the top-level switches shows the
-board's phase switching 1.47 to 1.53 clocks late with 7, in every run, so
-5.5 is the figure that the testbench measures. The difference of 1.5 clocks
-is not accounted for. With d_p = T_ext, T_x − d_p is T_xfix and the window
-does not depend on T_ext.
+where d_P = 5.512 clocks is the delay from the ADC pins to the oscillator's
+time line (see `Probe path to the mixer`_). With d_p = T_ext, T_x − d_p is
+T_xfix and the window does not depend on T_ext.
 
-With T_xfix = 19.012 clocks, LATENCY = 10, M = 97 and d_P = 5.5, λ_min is
+With T_xfix = 19.012 clocks, LATENCY = 10, M = 97 and d_P = 5.512, λ_min is
 L_r plus 120.5 clocks (1.506 µs), 1.554 to 1.566 µs. The table gives the window
 common to every L_r in that range, at both ends of the f_rev range and at
 150 and 200 kHz.
@@ -232,6 +233,56 @@ shorter than T_ext (d_p < T_ext), the whole window moves later by
 T_ext − d_p. The prediction's error, below 0.1 clocks, moves the ends of the
 window by less than 1.3 ns.
 
+Probe path to the mixer
+-----------------------
+
+A sample mixed in launch clock c meets the common phase P(c − 6), and the
+oscillator's time line puts P(c) at the starting edge of clock c. The probe
+delay d_P is therefore the time from a frame's first bit at the ADC pins to
+the start of the clock in which its sample is launched, less 6 clocks. The
+top-level testbench traces one sample on the real ``otfb_top`` at its board
+delay of 6.1 ns (``tb/top/trace/run``):
+
+=======================================================  ========  ==========
+Stage                                                    ns        Clocks
+=======================================================  ========  ==========
+First bit to the adc_sclk edge that publishes the        23.2
+IDDR71B word (the seventh bit's edge)
+Fabric word register                                     25.0
+FIFO write                                               25.0
+Pointer through two dsp flops, and the wait for the      45.7
+following word, seen in a clock with ``phase`` = 2
+Wait for the next decision clock (``phase``\[0\] = 1)    12.5
+Output register, ``adc_valid`` in a launch clock         12.5
+ADC pins to the start of the clock with ``adc_valid``    143.9     11.512
+Launch of the sample, in the same clock                  0         0
+Mixing phase P(c − 6)                                              −6
+d_P                                                                5.512
+=======================================================  ========  ==========
+
+The crossing decides in clocks with ``phase``\[0\] = 1, so ``adc_valid`` always
+falls in a launch clock and no sample waits for its launch. The remodulating
+side gives the rest of T_xfix. A code at ``dac_code`` in clock n carries
+P(n − 10) plus the advance (channel section), and the pair of a bus leaves
+the dual DAC at the edge that latches its odd word, 3.5 clocks after the
+start of clock n (the even word is latched at 2.5). So
+
+  T_xfix = d_P + 10 + 3.5 = 19.012 clocks,
+
+which is ``CARRIER_DELAY`` (0x1303) as the one-turn carrier phase check set
+it. On a board the ADC latency and with it d_P change with the board delay
+(d_P is 4.800 clocks at 15 ns in the testbench). The remodulating side does
+not, so d_P and T_xfix move together.
+
+An earlier account gave 6.5 to 7.5 clocks. It took 12.5 clocks to
+``adc_valid`` from the testbench's 156.4 ns, which runs to the dsp edge that
+samples the word at the end of the clock with ``adc_valid``, and it added up
+to one clock for a launch wait that does not occur. The direct path table of
+the budgets section split the same clock the other way (2.5 clocks from
+``dac_code`` to the pins), so its total was right. The testbench's drive
+carrier had shown the board switching 1.5 clocks late with 7, which is the
+same clock and a half.
+
 Setting TAG_OFFSET
 ------------------
 
@@ -240,11 +291,11 @@ E + 2 + TAG_OFFSET + LATENCY, where E is the first clock that samples the tag
 high, on average 0.5 clocks after the tag edge (timing engine section). For
 t_s to meet the switch at the mixer you need
 
-  TAG_OFFSET = d_p + d_P + 63 − 2.5 − LATENCY = d_p + 66 − LATENCY clocks,
+  TAG_OFFSET = d_p + d_P + 63 − 2.5 − LATENCY = d_p + 66.012 − LATENCY clocks,
 
-which is d_p + 56 with LATENCY = 10, rounded to a whole clock. With
-d_p = T_ext = 3.2 µs (256 clocks) this is 312 clocks, inside the limit of
-390.
+which is d_p + 56.012 with LATENCY = 10, rounded to the nearest clock, so
+d_p + 56 for a whole number of clocks. With d_p = T_ext = 3.2 µs (256 clocks)
+this is 312 clocks, inside the limit of 390.
 
 Oscillators
 -----------

@@ -872,11 +872,9 @@ void Bench::build_script() {
   // configure the timing engine and the channels in one request
   auto configure = [this](std::deque<Step>& q, double deadline, int harmonic) {
     uint32_t external = static_cast<uint32_t>(std::lround(scenario.external_delay / clock_period * 256.0));
-    // TAG_OFFSET = d_p + d_P + 63 - 2.5 - LATENCY clocks with d_p = T_ext and
-    // d_P = 5.5 (harmonic change, Setting TAG_OFFSET).
+    // the probe follows the machine's RF through T_ext, so d_p = T_ext
     uint32_t offset = static_cast<uint32_t>(scenario.tag_offset);
-    if (scenario.tag_offset_rule)
-      offset = static_cast<uint32_t>(std::floor(external / 256.0 + 5.5 + 63.0 - 2.5 - (8 + parameters_.fanout_stages) + 0.5));
+    if (scenario.tag_offset_rule) offset = static_cast<uint32_t>(tag_offset_by_rule(external / 256.0, 8 + parameters_.fanout_stages));
     std::vector<Operation> writes = {{true, reg::harmonic, static_cast<uint32_t>(harmonic)},
                                      {true, reg::external_delay, external},
                                      {true, reg::tag_offset, offset}};

@@ -4,6 +4,7 @@
 
 #include <algorithm>
 #include <cctype>
+#include <cmath>
 #include <fstream>
 #include <cstdio>
 #include <sstream>
@@ -32,6 +33,10 @@ double number(const std::vector<std::string>& words, size_t i, const std::string
 }
 
 }  // namespace
+
+int tag_offset_by_rule(double probe_delay_clocks, int latency) {
+  return static_cast<int>(std::floor(probe_delay_clocks + probe_to_phase + 63.0 - 2.5 - latency + 0.5));
+}
 
 Scenario load_scenario(const std::string& path) {
   std::ifstream file(path);

@@ -22,7 +22,7 @@ constexpr double clock_period = 12.5e-9;
 constexpr double word_effect_min = 47.5e-9 / 12.5e-9;
 constexpr double word_effect_max = 60.0e-9 / 12.5e-9;
 constexpr double switch_margin = 97.0;  // M
-constexpr double adc_to_phase = 5.5;    // d_P
+constexpr double adc_to_phase = probe_to_phase;  // d_P
 
 // Leads at the window's ends stay this far inside it, and the negative
 // cases lie this far outside. The margin covers the tag lock's error, up to
@@ -33,8 +33,10 @@ constexpr double lead_outside = 24.0;
 
 // The board's switch instant against the machine's at the mixer, less the
 // tag lock's error at the switch turn: the tag's sampling phase against its
-// average of half a clock, TAG_OFFSET's rounding to the nearest clock and
-// d_P's launch wait against its average, half a clock each.
+// average and TAG_OFFSET's rounding to the nearest clock take half a clock
+// each. The limit was set with a third half clock for a launch wait of d_P,
+// which the top level does not have, because adc_valid always falls in a
+// launch clock.
 constexpr double coincidence_limit = 1.5;
 
 std::string format(const char* fmt, ...) __attribute__((format(printf, 1, 2)));
@@ -343,21 +345,34 @@ void Bench::analyse_switch(MachineSwitch& sw) {
   // -2 pi dh f_rev (t_s - t_p), t_p the probe's switch at the mixer, which
   // gives the mixing mismatch that the carrier saw.
   double angular = 2.0 * M_PI * (sw.to - sw.from) * f_rev * clock_period;
-  double mismatch = inside > 0 ? -(inside_sum / inside) / angular : 0.0;
+  std::string mismatch = inside > 0 ? format("%+.2f clocks", -(inside_sum / inside) / angular) : std::string("not measured (no window)");
   double transient_limit = 2.0 * M_PI * std::abs(sw.to - sw.from) * f_rev * instant * clock_period + steady_limit;
   bool enough = before >= 8 && after >= 8 && within >= 2;
   check(enough && worst_steady <= steady_limit && worst_transient <= transient_limit,
         format("drive carrier continuous through the switch, %s", name.c_str()),
         format("channel %d against the machine's carrier: %.3f deg worst outside the switch (at %.3f us, limit %.2f deg), "
                "%.3f deg worst within it (limit %.2f deg for an instant within %.2f clocks), %d, %d and %d windows of 0.5 us; "
-               "the drive shows t_s - t_p = %+.2f clocks against %+.2f clocks from the bundle with d_P = 5.5",
+               "the drive shows t_s - t_p = %s against %+.2f clocks from the bundle with d_P = %.3f",
                scenario.carrier_track, worst_steady * 180 / M_PI, worst_time * 1e6, steady_limit * 180 / M_PI,
-               worst_transient * 180 / M_PI, transient_limit * 180 / M_PI, instant, before, within, after, mismatch, offset));
+               worst_transient * 180 / M_PI, transient_limit * 180 / M_PI, instant, before, within, after, mismatch.c_str(), offset,
+               adc_to_phase));
 }
 
 void Bench::harmonic_checks() {
   for (MachineSwitch& sw : machine_switches)
     if (!sw.analysed) analyse_switch(sw);
+
+  // The rule's d_P must be the one that this run's ADC latency gives. The
+  // latency runs to the edge that samples the word, one clock after the
+  // start of the clock with adc_valid, and the mixer uses the phase of the
+  // launch 6 clocks before that clock.
+  if (scenario.tag_offset_rule) {
+    double measured = adc_first_latency_ / clock_period - 1.0 - 6.0;
+    if (plant() == "probe_delay") measured += 1.0;
+    check(adc_first_latency_ > 0.0 && std::fabs(measured - adc_to_phase) <= 0.01, "d_P of the rule from the ADC latency",
+          format("ADC pins to the sampling edge %.3f ns, so d_P = %.4f clocks against the rule's %.3f", adc_first_latency_ * 1e9,
+                 measured, adc_to_phase));
+  }
 
   // every switch of the board belongs to a switch of the machine
   if (!machine_switches.empty() || !board_switches.empty()) {
