@@ -249,8 +249,20 @@ void OtfbModel::clock(const OtfbModelInputs& in, OtfbModelOutputs& out) {
   out.harmonic_committed = harmonic.committed;
   out.harmonic_done = harmonic.done;
   out.harmonic_fault = timing_out.harmonic_fault;
+  out.harmonic_settled = harmonic.settled;
   out.turn_count = harmonic.turn_count;
   out.switch_turn = harmonic.switch_turn;
+
+  auto copy_record = [](const switch_record_t& from, OtfbSwitchRecord& to) {
+    to.harmonic_before = from.harmonic_before;
+    to.harmonic_after = from.harmonic_after;
+    to.frequency = from.frequency;
+    to.lock_error = from.lock_error;
+    to.lock_good = from.lock_good;
+    to.trim = from.trim;
+  };
+  copy_record(timing_out.switch_record, out.switch_record);
+  copy_record(timing_out.live_record, out.live_record);
 }
 
 OtfbChannelTaps OtfbModel::taps(int channel) const {

@@ -35,6 +35,16 @@ struct OtfbModelInputs {
   std::array<std::array<uint32_t, 2>, 8> loop_phase{};  // per channel and bank
 };
 
+// Switch state of the timing engine, latched at the switch or of this clock
+struct OtfbSwitchRecord {
+  uint32_t harmonic_before = 0;
+  uint32_t harmonic_after = 0;
+  uint32_t frequency = 0;   // 2^-12 Hz
+  int32_t lock_error = 0;   // 2^-24 clocks
+  bool lock_good = false;
+  int32_t trim = 0;         // 2^-32 clocks
+};
+
 struct OtfbModelOutputs {
   // DAC buses as loaded into the output registers
   std::array<uint32_t, 4> bus_data{};
@@ -68,8 +78,11 @@ struct OtfbModelOutputs {
   bool harmonic_committed = false;
   bool harmonic_done = false;
   bool harmonic_fault = false;
+  bool harmonic_settled = false;
   uint32_t turn_count = 0;
   uint32_t switch_turn = 0;
+  OtfbSwitchRecord switch_record;
+  OtfbSwitchRecord live_record;
 };
 
 // Timing engine parameters as otfb_top sets them

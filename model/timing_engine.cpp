@@ -2,6 +2,9 @@
 
 #include "timing_engine.h"
 
+#include <algorithm>
+#include <climits>
+
 namespace otfb {
 
 namespace {
@@ -48,7 +51,12 @@ bool operator==(const timing_t& a, const timing_t& b) {
 bool operator==(const harmonic_status_t& a, const harmonic_status_t& b) {
   return a.harmonic == b.harmonic && a.harmonic_next == b.harmonic_next && a.armed == b.armed &&
          a.committed == b.committed && a.done == b.done && a.fault == b.fault && a.bank == b.bank &&
-         a.turn_count == b.turn_count && a.switch_turn == b.switch_turn;
+         a.settled == b.settled && a.turn_count == b.turn_count && a.switch_turn == b.switch_turn;
+}
+
+bool operator==(const switch_record_t& a, const switch_record_t& b) {
+  return a.harmonic_before == b.harmonic_before && a.harmonic_after == b.harmonic_after &&
+         a.frequency == b.frequency && a.lock_error == b.lock_error && a.lock_good == b.lock_good && a.trim == b.trim;
 }
 
 bool operator==(const timing_status_t& a, const timing_status_t& b) {
@@ -135,9 +143,17 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   out.harmonic_status.done = s.done_switch;
   out.harmonic_status.fault = s.harmonic_fault;
   out.harmonic_status.bank = s.bank;
+  out.harmonic_status.settled = s.settled;
   out.harmonic_status.turn_count = s.turn_count;
   out.harmonic_status.switch_turn = s.switch_turn;
   out.harmonic_fault = s.harmonic_fault;
+  out.live_record.harmonic_before = s.harmonic;
+  out.live_record.harmonic_after = s.harmonic;
+  out.live_record.frequency = s.frequency;
+  out.live_record.lock_error = s.lock_error;
+  out.live_record.lock_good = s.lock_good;
+  out.live_record.trim = s.trim_applied;
+  out.switch_record = s.switch_record;
 
   // Carrier delay, registered from the setting
   n.carrier_sum = (carrier_delay_ + in.settings.external_delay) & 0x1FFFF;
@@ -276,6 +292,10 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   if (relabel_now) n.label_index = (s.raw_index + (fire ? 1 : 0) - zero_raw) & 511;
   else if (fire) n.label_index = (s.label_index + 1) & 511;
 
+  // The grid settles at the first fire labelled 0 after the relabel
+  if (s.rearm) n.settled = false;
+  else if (s.locked && turn_fire) n.settled = true;
+
   // Serial judgement and trim update: g, T_g, L and n taken at the delayed tag,
   // the tag judged at count 54 and the trim loaded at the end of count 127
   const bool idle = s.serial_count == 0;
@@ -312,6 +332,8 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
     tag_good = index_inside && error <= 2 * period && error >= -2 * period && !s.doubled && !extra_tag;
     tag_bad = tag_bad || !tag_good;
     n.tag_error = error;
+    n.lock_error = int32_t(std::clamp<int64_t>(error >> 8, INT32_MIN, INT32_MAX));
+    n.lock_good = tag_good;
   }
   n.refused = tag_now && !idle;
   n.doubled = !take && (s.doubled || extra_tag);
@@ -431,6 +453,7 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
       n.ramp_on = true;
     }
     if (straddling) {
+      n.switch_record = {s.harmonic, s.harmonic_next, s.frequency, s.lock_error, s.lock_good, s.trim_applied};
       n.epoch = !s.epoch;
       n.harmonic = s.harmonic_next;
       n.armed = false;

@@ -32,12 +32,25 @@ struct harmonic_status_t {
   bool done = false;
   bool fault = false;
   bool bank = false;
+  bool settled = false;
   uint16_t turn_count = 0;
   uint16_t switch_turn = 0;
 };
 
 bool operator==(const harmonic_status_t& a, const harmonic_status_t& b);
 inline bool operator!=(const harmonic_status_t& a, const harmonic_status_t& b) { return !(a == b); }
+
+struct switch_record_t {
+  uint8_t harmonic_before = 0;
+  uint8_t harmonic_after = 0;
+  uint32_t frequency = 0;   // 30 bits, 2^-12 Hz
+  int32_t lock_error = 0;   // 2^-24 clocks
+  bool lock_good = false;
+  int32_t trim = 0;         // 24 bits, 2^-32 clocks
+};
+
+bool operator==(const switch_record_t& a, const switch_record_t& b);
+inline bool operator!=(const switch_record_t& a, const switch_record_t& b) { return !(a == b); }
 
 struct timing_t {
   uint8_t phase = 0;
@@ -89,6 +102,8 @@ struct timing_engineOutputs {
   bool tag_fault = false;
   harmonic_status_t harmonic_status;
   bool harmonic_fault = false;
+  switch_record_t switch_record;
+  switch_record_t live_record;
 };
 
 // Results of the per-word arithmetic, by their exact formulas
@@ -170,6 +185,8 @@ class timing_engine {
     uint16_t turn_count = 0;
     uint16_t switch_turn = 0;
     bool previous_flag = true;
+    bool settled = false;         // a fire labelled 0 has followed the last relabel
+    switch_record_t switch_record;
     uint32_t carrier_sum = 0;     // T_x, Q8.8
 
     // word tags: taken at the read, in force after the last carrier word
@@ -234,6 +251,8 @@ class timing_engine {
     bool dropped = false;
     bool update = false;
     int64_t tag_error = 0;        // e, 2^-32 clocks
+    int32_t lock_error = 0;       // e of the last judged tag, 2^-24 clocks
+    bool lock_good = false;
     bool tag_seen = false;
     bool fault = false;
     bool tag_fault = true;

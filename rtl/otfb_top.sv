@@ -145,6 +145,15 @@ module otfb_top
   harmonic_request_t harmonic_request;
   harmonic_status_t  harmonic_status;
   logic              harmonic_fault;
+  // The snapshot store reads the switch records and takes the requests.
+  /* verilator lint_off UNUSEDSIGNAL */
+  switch_record_t    switch_record;
+  switch_record_t    live_record;
+  snapshot_request_t snapshot_request;
+  /* verilator lint_on UNUSEDSIGNAL */
+  snapshot_state_t   snapshot_state;
+
+  assign snapshot_state = SNAPSHOT_RUNNING;
 
   link_receiver link (
     .clk(link_clk), .rst(link_rst), .link_data, .link_frame,
@@ -169,7 +178,8 @@ module otfb_top
     .clk(dsp_clk), .rst(dsp_rst), .settings(timing_config),
     .word_valid, .word_frequency, .word_read, .tag_async(tag),
     .harmonic_request, .harmonic_status, .harmonic_fault,
-    .timing, .timing_common, .status(engine_status), .word_accepted, .tag_fault);
+    .timing, .timing_common, .status(engine_status), .word_accepted, .tag_fault,
+    .switch_record, .live_record);
 
   // The two status halves fill disjoint fields and leave the rest at zero.
   assign timing_status = engine_status | link_status;
@@ -294,7 +304,7 @@ module otfb_top
     .request_valid, .request_ready, .request_write, .request_address, .request_data,
     .response_valid, .response_status, .response_data,
     .dsp_clk, .dsp_rst, .timing_config, .harmonic_request, .harmonic_status, .drives_tripped,
-    .channel_config, .timing_status, .adc_status,
+    .snapshot_request, .snapshot_state, .channel_config, .timing_status, .adc_status,
     .guard_clk, .guard_rst, .host_trip, .dsp_reset_request, .adc_reset_request,
     .link_reset_request, .trip_clear, .trip_clear_count, .trip_clear_refused,
     .guard_status, .fault_present, .fault_latched, .trip_count);

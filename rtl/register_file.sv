@@ -22,6 +22,8 @@ module register_file
   output harmonic_request_t harmonic_request,
   input  harmonic_status_t  harmonic_status,
   input  logic              drives_tripped,
+  output snapshot_request_t snapshot_request,
+  input  snapshot_state_t   snapshot_state,
   output channel_config_t   channel_config [CHANNELS],
   input  timing_status_t    timing_status,
   input  logic [31:0]       adc_status,
@@ -58,6 +60,8 @@ module register_file
   localparam logic [15:0] HARMONIC_CONTROL_ADDRESS = 16'h1004;
   localparam logic [15:0] HARMONIC_STATUS_ADDRESS  = 16'h1005;
   localparam logic [15:0] TURN_COUNT_ADDRESS       = 16'h1006;
+  localparam logic [15:0] SNAPSHOT_CONTROL_ADDRESS = 16'h1007;
+  localparam logic [15:0] SNAPSHOT_STATE_ADDRESS   = 16'h1008;
   localparam logic [15:0] WORDS_ACCEPTED_ADDRESS   = 16'h1010;
   localparam logic [15:0] CRC_ERRORS_ADDRESS       = 16'h1011;
   localparam logic [15:0] SEQUENCE_ERRORS_ADDRESS  = 16'h1012;
@@ -72,6 +76,7 @@ module register_file
   localparam logic [15:0] TAG_OFFSET_LIMIT         = 16'd390;
   localparam logic [6:0]  HARMONIC_LOWEST          = 7'd30;
   localparam logic [6:0]  HARMONIC_HIGHEST         = 7'd77;
+  localparam logic [4:0]  SNAPSHOT_TURNS_HIGHEST   = 5'd16;
 
   localparam logic [15:0] GUARD_STATUS_ADDRESS     = 16'h2000;
   localparam logic [15:0] FAULT_PRESENT_ADDRESS    = 16'h2001;
@@ -233,7 +238,8 @@ module register_file
                           || dsp_access_address == EXTERNAL_DELAY_ADDRESS
                           || dsp_access_address == TAG_OFFSET_ADDRESS
                           || dsp_access_address == HARMONIC_NEXT_ADDRESS
-                          || dsp_access_address == HARMONIC_CONTROL_ADDRESS;
+                          || dsp_access_address == HARMONIC_CONTROL_ADDRESS
+                          || dsp_access_address == SNAPSHOT_CONTROL_ADDRESS;
 
   always_comb begin
     decoded_status = HOST_OK;
@@ -245,10 +251,12 @@ module register_file
         TAG_OFFSET_ADDRESS:       decoded_read = 32'(timing_config.tag_offset);
         HARMONIC_NEXT_ADDRESS:    decoded_read = 32'(harmonic_status.harmonic_next);
         HARMONIC_CONTROL_ADDRESS: if (!dsp_access_write) decoded_status = HOST_BAD_ADDRESS;
-        HARMONIC_STATUS_ADDRESS:  decoded_read = {harmonic_status.switch_turn, 11'd0, harmonic_status.fault,
-                                                  harmonic_refused, harmonic_status.done,
+        HARMONIC_STATUS_ADDRESS:  decoded_read = {harmonic_status.switch_turn, 10'd0, harmonic_status.settled,
+                                                  harmonic_status.fault, harmonic_refused, harmonic_status.done,
                                                   harmonic_status.committed, harmonic_status.armed};
         TURN_COUNT_ADDRESS:       decoded_read = 32'(harmonic_status.turn_count);
+        SNAPSHOT_CONTROL_ADDRESS: if (!dsp_access_write) decoded_status = HOST_BAD_ADDRESS;
+        SNAPSHOT_STATE_ADDRESS:   decoded_read = 32'(snapshot_state);
         WORDS_ACCEPTED_ADDRESS:   decoded_read = 32'(timing_status.words_accepted);
         CRC_ERRORS_ADDRESS:       decoded_read = 32'(timing_status.crc_errors);
         SEQUENCE_ERRORS_ADDRESS:  decoded_read = 32'(timing_status.sequence_errors);
@@ -282,6 +290,9 @@ module register_file
   logic                      next_in_range;
   logic                      control_select;
   logic                      phase_select;
+  logic                      snapshot_select;
+  logic [1:0]                snapshot_command;
+  logic                      snapshot_turns_valid;
 
   always_ff @(posedge dsp_clk) begin
     decoded_status_held   <= decoded_status;
@@ -295,6 +306,9 @@ module register_file
     next_in_range         <= dsp_access_data[6:0] >= HARMONIC_LOWEST && dsp_access_data[6:0] <= HARMONIC_HIGHEST;
     control_select        <= dsp_access_write && dsp_access_address == HARMONIC_CONTROL_ADDRESS;
     phase_select          <= dsp_access_write && channel_hit && channel_field >= 3'd3;
+    snapshot_select       <= dsp_access_write && dsp_access_address == SNAPSHOT_CONTROL_ADDRESS;
+    snapshot_command      <= dsp_access_data[1:0];
+    snapshot_turns_valid  <= dsp_access_data[12:8] <= SNAPSHOT_TURNS_HIGHEST;
   end
 
   always_comb begin
@@ -320,7 +334,20 @@ module register_file
                           || cancel_asked && harmonic_status.committed
                           || phase_select && switch_armed;
 
-  assign dsp_access_status = refuse && dsp_access ? HOST_REFUSED : decoded_status_held;
+  // Decide a snapshot command from the store's state on the same clock
+  logic snapshot_accept;
+
+  always_comb
+    case (snapshot_command)
+      2'd1:    snapshot_accept = snapshot_turns_valid && snapshot_state == SNAPSHOT_RUNNING;
+      2'd2:    snapshot_accept = snapshot_turns_valid
+                                 && (snapshot_state == SNAPSHOT_RUNNING || snapshot_state == SNAPSHOT_ARMED);
+      2'd3:    snapshot_accept = snapshot_turns_valid && snapshot_state == SNAPSHOT_FROZEN;
+      default: snapshot_accept = 1'b0;
+    endcase
+
+  assign dsp_access_status = (refuse || snapshot_select && !snapshot_accept) && dsp_access ? HOST_REFUSED
+                                                                                         : decoded_status_held;
 
   logic write_harmonic;
   logic write_next;
@@ -333,12 +360,18 @@ module register_file
       write_next       <= 1'b0;
       cancel           <= 1'b0;
       harmonic_refused <= 1'b0;
+      snapshot_request <= '0;
     end else begin
       executing      <= dsp_access && harmonic_write;
       write_harmonic <= dsp_access && harmonic_select && !refuse;
       write_next     <= dsp_access && next_select && !refuse;
       cancel         <= dsp_access && cancel_asked && switch_armed && !refuse;
       if (dsp_access && harmonic_write) harmonic_refused <= refuse;
+
+      snapshot_request.arm     <= dsp_access && snapshot_select && snapshot_accept && snapshot_command == 2'd1;
+      snapshot_request.trigger <= dsp_access && snapshot_select && snapshot_accept && snapshot_command == 2'd2;
+      snapshot_request.resume  <= dsp_access && snapshot_select && snapshot_accept && snapshot_command == 2'd3;
+      snapshot_request.turns   <= dsp_access_data[12:8];
     end
 
   // The copy of the access data holds until the next access, past the executing clock.

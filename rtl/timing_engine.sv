@@ -26,7 +26,9 @@ module timing_engine
   output timing_t           timing_common,
   output timing_status_t    status,
   output logic              word_accepted,
-  output logic              tag_fault
+  output logic              tag_fault,
+  output switch_record_t    switch_record,
+  output switch_record_t    live_record
 );
 
   // The bundle trails the accumulator by RELABEL_STAGES so that the first tag
@@ -77,6 +79,7 @@ module timing_engine
   logic        armed, committed, switch_done, bank, epoch;
   logic [15:0] turn_count, turn_next, switch_turn;
   logic        switching;
+  logic        settled;
 
   // Judge the flag of the word read: the first flagged word commits an armed
   // switch and faults when nothing is armed
@@ -334,6 +337,13 @@ module timing_engine
       else if (fire)   label_index <= label_index + 9'd1;
     end
 
+  // Settle the grid on the first fire labelled 0 after the relabel, the first
+  // that loads the prediction from the new labels
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                       settled <= 1'b0;
+    else if (rearm)                settled <= 1'b0;
+    else if (locked && turn_fire)  settled <= 1'b1;
+
   // Judge the tag and update the trim one bit per clock, LSB first, on a count
   // that a delayed tag starts at 15 when no update runs. Bit i of e = g - n T_g
   // forms at count 15 + i and the tag is judged at count 54. I + s forms at
@@ -452,6 +462,25 @@ module timing_engine
       doubled <= !take && (doubled || extra_tag);
       dropped <= !take && (dropped || rearm);
       if (judge) update <= tag_good;
+    end
+
+  // Keep e of the last judged tag in 2^-24 clocks. Bits 8 to 38 of the stream
+  // pass a shift register and bit 39 joins them at the judgement. e lies within
+  // 33 clocks of zero, so these bits hold it whole and need no saturation.
+  logic [30:0]        error_line;
+  logic signed [31:0] lock_error;
+  logic               lock_good;
+
+  always_ff @(posedge clk)
+    error_line <= {error_bit, error_line[30:1]};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lock_error <= '0;
+      lock_good  <= 1'b0;
+    end else if (judged) begin
+      lock_error <= {error_bit, error_line};
+      lock_good  <= tag_good;
     end
 
   // Round the two terms from the e stream: P = (e >> 15) + e[14] enters its delay
@@ -978,9 +1007,28 @@ module timing_engine
     harmonic_status.done          = switch_done;
     harmonic_status.fault         = harmonic_fault;
     harmonic_status.bank          = bank;
+    harmonic_status.settled       = settled;
     harmonic_status.turn_count    = turn_count;
     harmonic_status.switch_turn   = switch_turn;
   end
+
+  // Report the switch state of this clock
+  always_comb begin
+    live_record.harmonic_before = harmonic;
+    live_record.harmonic_after  = harmonic;
+    live_record.frequency       = frequency;
+    live_record.lock_error      = lock_error;
+    live_record.lock_good       = lock_good;
+    live_record.trim            = trim_applied;
+  end
+
+  // Latch it on the clock on which the engine switches
+  always_ff @(posedge clk or posedge rst)
+    if (rst) switch_record <= '0;
+    else if (switching) begin
+      switch_record                <= live_record;
+      switch_record.harmonic_after <= harmonic_next;
+    end
 
   // Report status
   always_comb begin

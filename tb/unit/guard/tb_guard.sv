@@ -181,7 +181,7 @@ module tb_guard;
     .request_valid, .request_ready, .request_write, .request_address, .request_data,
     .response_valid, .response_status, .response_data,
     .dsp_clk, .dsp_rst, .timing_config, .harmonic_request(), .harmonic_status('0),
-    .drives_tripped(1'b1), .channel_config, .timing_status('0), .adc_status('0),
+    .drives_tripped(1'b1), .snapshot_request(), .snapshot_state(SNAPSHOT_RUNNING), .channel_config, .timing_status('0), .adc_status('0),
     .guard_clk, .guard_rst, .host_trip(register_host_trip),
     .dsp_reset_request(register_dsp_reset_request), .adc_reset_request(register_adc_reset_request),
     .link_reset_request(register_link_reset_request), .trip_clear(register_clear),

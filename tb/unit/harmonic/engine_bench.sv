@@ -53,6 +53,8 @@ module engine_bench
   timing_config_t    settings;
   harmonic_request_t request;
   harmonic_status_t  status;
+  switch_record_t    switch_record;
+  switch_record_t    live_record;
   timing_t           timing [CHANNELS];
   timing_t           common;
   timing_status_t    engine_status;
@@ -67,7 +69,8 @@ module engine_bench
   ) dut (
     .clk, .rst, .settings, .word_valid, .word_frequency, .word_read, .tag_async,
     .harmonic_request(request), .harmonic_status(status), .harmonic_fault,
-    .timing, .timing_common(common), .status(engine_status), .word_accepted, .tag_fault);
+    .timing, .timing_common(common), .status(engine_status), .word_accepted, .tag_fault,
+    .switch_record, .live_record);
 
   // flatten the common copy
   assign bundle_phase = common.phase;

@@ -59,6 +59,9 @@ module registers_bench
   timing_config_t    timing_config;
   harmonic_request_t request;
   harmonic_status_t  status;
+  switch_record_t    switch_record;
+  switch_record_t    live_record;
+  snapshot_request_t snapshot_request;
   channel_config_t   channel_config [CHANNELS];
   timing_status_t    engine_status;
   timing_t           timing [CHANNELS];
@@ -77,7 +80,8 @@ module registers_bench
     .eth_tx_clk, .eth_tx_rst, .request_valid, .request_ready, .request_write, .request_address,
     .request_data, .response_valid, .response_status, .response_data,
     .dsp_clk, .dsp_rst, .timing_config, .harmonic_request(request), .harmonic_status(status),
-    .drives_tripped, .channel_config, .timing_status(engine_status), .adc_status(32'h0),
+    .drives_tripped, .snapshot_request, .snapshot_state(SNAPSHOT_RUNNING), .channel_config,
+    .timing_status(engine_status), .adc_status(32'h0),
     .guard_clk, .guard_rst, .host_trip, .dsp_reset_request, .adc_reset_request,
     .link_reset_request, .trip_clear, .trip_clear_count, .trip_clear_refused(1'b0),
     .guard_status(8'h00), .fault_present('0), .fault_latched('0), .trip_count(16'h0000));
@@ -88,7 +92,8 @@ module registers_bench
   ) engine (
     .clk(dsp_clk), .rst(dsp_rst), .settings(timing_config), .word_valid, .word_frequency, .word_read,
     .tag_async, .harmonic_request(request), .harmonic_status(status), .harmonic_fault,
-    .timing, .timing_common(common), .status(engine_status), .word_accepted, .tag_fault);
+    .timing, .timing_common(common), .status(engine_status), .word_accepted, .tag_fault,
+    .switch_record, .live_record);
 
   assign bundle_phase = common.phase;
   assign locked       = common.locked;

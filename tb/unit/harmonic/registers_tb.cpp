@@ -40,6 +40,7 @@ constexpr uint32_t kCommitted = 1u << 1;
 constexpr uint32_t kDone = 1u << 2;
 constexpr uint32_t kRefusedBit = 1u << 3;
 constexpr uint32_t kFault = 1u << 4;
+constexpr uint32_t kSettled = 1u << 5;
 
 constexpr int kChannels = 8;
 constexpr int kLatency = 10;
@@ -714,7 +715,8 @@ void reset_clears(Sim& sim) {
   sim.run_dsp(3000);
 
   const Snapshot after = snapshot(sim);
-  bool zero = after.harmonic == 0 && after.next == 0 && (after.status & ~kRefusedBit) == 0 &&
+  // the grid has locked and settled again since the reset
+  bool zero = after.harmonic == 0 && after.next == 0 && (after.status & ~(kRefusedBit | kSettled)) == 0 &&
               after.port_bank == 0 && !after.port_armed;
   for (int c = 0; c < kChannels; ++c)
     zero = zero && after.phases[c] == 0 && after.next_phases[c] == 0 && after.port_bank0[c] == 0 &&

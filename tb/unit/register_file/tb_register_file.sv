@@ -52,6 +52,8 @@ module tb_register_file;
   harmonic_request_t harmonic_request;
   harmonic_status_t harmonic_status;
   logic            drives_tripped = 1'b1;
+  snapshot_request_t snapshot_request;
+  snapshot_state_t   snapshot_state = SNAPSHOT_RUNNING;
   channel_config_t channel_config [CHANNELS];
   timing_status_t  timing_status;
   logic [31:0]     adc_status;

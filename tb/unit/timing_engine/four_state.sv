@@ -20,6 +20,8 @@ module four_state;
   timing_status_t status;
   logic           word_accepted;
   logic           tag_fault;
+  switch_record_t switch_record;
+  switch_record_t live_record;
 
   timing_engine dut (.*);
 

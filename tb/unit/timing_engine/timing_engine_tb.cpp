@@ -92,14 +92,28 @@ otfb::harmonic_status_t unpack_harmonic(uint64_t word) {
   otfb::harmonic_status_t h;
   h.switch_turn = uint16_t(bits(w, 0, 16));
   h.turn_count = uint16_t(bits(w, 16, 16));
-  h.bank = bits(w, 32, 1);
-  h.fault = bits(w, 33, 1);
-  h.done = bits(w, 34, 1);
-  h.committed = bits(w, 35, 1);
-  h.armed = bits(w, 36, 1);
-  h.harmonic_next = uint8_t(bits(w, 37, 7));
-  h.harmonic = uint8_t(bits(w, 44, 7));
+  h.settled = bits(w, 32, 1);
+  h.bank = bits(w, 33, 1);
+  h.fault = bits(w, 34, 1);
+  h.done = bits(w, 35, 1);
+  h.committed = bits(w, 36, 1);
+  h.armed = bits(w, 37, 1);
+  h.harmonic_next = uint8_t(bits(w, 38, 7));
+  h.harmonic = uint8_t(bits(w, 45, 7));
   return h;
+}
+
+// switch_record_t: harmonic_before [100:94], harmonic_after [93:87], frequency [86:57],
+// lock_error [56:25], lock_good [24], trim [23:0]
+otfb::switch_record_t unpack_record(const uint32_t* w) {
+  otfb::switch_record_t r;
+  r.trim = int32_t(bits(w, 0, 24) << 8) >> 8;
+  r.lock_good = bits(w, 24, 1);
+  r.lock_error = int32_t(bits(w, 25, 32));
+  r.frequency = uint32_t(bits(w, 57, 30));
+  r.harmonic_after = uint8_t(bits(w, 87, 7));
+  r.harmonic_before = uint8_t(bits(w, 94, 7));
+  return r;
 }
 
 otfb::timing_status_t unpack_status(const uint32_t* w) {
@@ -267,7 +281,9 @@ struct Bench {
       model.clock(in, expected);
       bool same = expected.word_read == bool(dut->word_read) && expected.word_accepted == word_accepted &&
                   expected.tag_fault == tag_fault && expected.status == status &&
-                  expected.harmonic_status == harmonic_status && expected.harmonic_fault == harmonic_fault;
+                  expected.harmonic_status == harmonic_status && expected.harmonic_fault == harmonic_fault &&
+                  expected.switch_record == unpack_record(dut->switch_record.data()) &&
+                  expected.live_record == unpack_record(dut->live_record.data());
       for (int i = 0; i <= otfb::kChannels; ++i) same = same && copies[i] == expected.timing_common;
       if (!same) {
         std::snprintf(text, sizeof text, "%s clock %llu\n    rtl   %s rd%d acc%d tf%d\n    model %s rd%d acc%d tf%d",
