@@ -172,11 +172,12 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
   if (request.cancel && !s.committed) n.armed = false;
 
   // Switch flag of the word read: its first flagged word commits an armed switch
-  const bool flag_edge = word_read && (in.word_frequency >> 31) != 0 && !s.previous_flag;
+  // once the grid has settled, and faults when nothing is armed or before that
+  const bool first = word_read && (in.word_frequency >> 31) != 0 && !s.previous_flag;
+  const bool flag_edge = first && s.settled;
   const bool commit = flag_edge && s.armed && !s.committed;
   if (word_read) {
     const bool flag = (in.word_frequency >> 31) != 0;
-    const bool first = flag_edge;
     n.previous_flag = flag;
     n.read_commit = commit;
     n.read_epoch = s.epoch;
@@ -193,7 +194,7 @@ void timing_engine::clock(const timing_engineInputs& in, timing_engineOutputs& o
       n.switch_label = ((s.label_index >> 6) + ((s.label_index & 63) != 0 ? 1 : 0) + turns) & 7;
       n.zero_active = true;
     }
-    if (first && !s.armed) n.harmonic_fault = true;
+    if (first && (!s.armed || !s.settled)) n.harmonic_fault = true;
   }
 
   // Word intake and per-word arithmetic

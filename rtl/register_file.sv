@@ -319,18 +319,24 @@ module register_file
   // Decide a harmonic register write on the clock on which it runs, from the
   // harmonic state and the trip level of that clock, and execute it on the
   // next. The timing engine takes no link word on either clock, so no commit
-  // falls between the decision and the execution.
+  // falls between the decision and the execution. A write of the external
+  // delay or the tag offset is decided on its clock as well, refused while a
+  // switch is armed and otherwise taken at once.
   logic harmonic_write;
+  logic setting_select;
   logic switch_armed;
   logic cancel_asked;
   logic refuse;
   logic executing;
 
   assign harmonic_write = harmonic_select || next_select || control_select || phase_select;
+  assign setting_select = external_delay_select || tag_offset_select;
   assign switch_armed   = harmonic_status.armed || harmonic_status.committed;
   assign cancel_asked   = control_select && dsp_access_data[0];
   assign refuse         = harmonic_select && (!drives_tripped || switch_armed)
                           || next_select && (switch_armed || !next_in_range)
+                          || next_select && !harmonic_status.settled
+                          || setting_select && switch_armed
                           || cancel_asked && harmonic_status.committed
                           || phase_select && switch_armed;
 
@@ -367,6 +373,7 @@ module register_file
       write_next     <= dsp_access && next_select && !refuse;
       cancel         <= dsp_access && cancel_asked && switch_armed && !refuse;
       if (dsp_access && harmonic_write) harmonic_refused <= refuse;
+      else if (dsp_access && refuse)    harmonic_refused <= 1'b1;
 
       snapshot_request.arm     <= dsp_access && snapshot_select && snapshot_accept && snapshot_command == 2'd1;
       snapshot_request.trigger <= dsp_access && snapshot_select && snapshot_accept && snapshot_command == 2'd2;
@@ -425,7 +432,7 @@ module register_file
 
   always_ff @(posedge dsp_clk or posedge dsp_rst)
     if (dsp_rst) timing_config <= '0;
-    else if (dsp_access) begin
+    else if (dsp_access && !switch_armed) begin
       if (external_delay_select) timing_config.external_delay <= dsp_access_data[15:0];
       if (tag_offset_select)     timing_config.tag_offset     <= dsp_access_data[15:0];
     end

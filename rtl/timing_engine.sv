@@ -82,11 +82,15 @@ module timing_engine
   logic        settled;
 
   // Judge the flag of the word read: the first flagged word commits an armed
-  // switch and faults when nothing is armed
+  // switch and faults when nothing is armed. Before the grid has settled the
+  // prediction may count to a sample that the relabel renamed, so such a flag
+  // faults and commits nothing.
   logic previous_flag;
   logic read_commit, read_epoch;
 
-  wire flag_edge = word_read && word_frequency[31] && !previous_flag;
+  wire flag_first = word_read && word_frequency[31] && !previous_flag;
+  wire flag_edge  = flag_first && settled;
+  wire flag_early = flag_first && !settled;
   wire commit    = flag_edge && armed && !committed;
 
   always_ff @(posedge clk or posedge rst)
@@ -123,6 +127,7 @@ module timing_engine
       if (harmonic_request.cancel && !committed) armed <= 1'b0;
       if (commit) committed <= 1'b1;
       if (flag_edge && !armed) harmonic_fault <= 1'b1;
+      if (flag_early) harmonic_fault <= 1'b1;
 
       if (switching) begin
         harmonic    <= harmonic_next;

@@ -78,6 +78,7 @@ module tb_register_file;
   bit               switch_now = 0;
   bit               fault_now = 0;
   bit               turns_on = 0;
+  bit               settle_now = 0;
 
   assign harmonic_status = engine;
 
@@ -96,6 +97,7 @@ module tb_register_file;
       if (harmonic_request.cancel) engine.armed <= 1'b0;
       if (commit_now) engine.committed <= 1'b1;
       if (fault_now) engine.fault <= 1'b1;
+      if (settle_now) engine.settled <= 1'b1;
       if (switch_now) begin
         engine.harmonic    <= engine.harmonic_next;
         engine.armed       <= 1'b0;
@@ -369,6 +371,9 @@ module tb_register_file;
     begin
       int strobes;
 
+      // the grid has settled, so an arm can be accepted
+      engine_event(settle_now);
+
       // HARMONIC: tripped and nothing armed
       strobes = strobes_seen;
       expect_write(16'h1000, 32'h0000_0123, HOST_OK, "harmonic with the drives tripped");
@@ -377,16 +382,16 @@ module tb_register_file;
       strobes = strobes_seen;
       expect_write(16'h1000, 32'h0000_0030, HOST_REFUSED, "harmonic with the drives live");
       check(strobes_seen == strobes && engine.harmonic == 7'h23, "refused harmonic sends no request");
-      expect_read(16'h1005, 32'h0000_0008, "refused bit after a refused harmonic");
+      expect_read(16'h1005, 32'h0000_0028, "refused bit after a refused harmonic");
       expect_read(16'h1000, 32'h0000_0023, "harmonic kept after the refusal");
       expect_write(16'h1001, 32'h0000_1234, HOST_OK, "external delay between harmonic writes");
-      expect_read(16'h1005, 32'h0000_0008, "refused bit kept over a write outside the harmonic table");
+      expect_read(16'h1005, 32'h0000_0028, "refused bit kept over a write outside the harmonic table");
 
       // the trip level on the access clock decides
       trip_follows_access = 1;
       trip_inverted       = 0;
       expect_write(16'h1000, 32'h0000_0024, HOST_OK, "harmonic with the trip high only on the access clock");
-      expect_read(16'h1005, 32'h0000_0000, "accepted harmonic clears the refused bit");
+      expect_read(16'h1005, 32'h0000_0020, "accepted harmonic clears the refused bit");
       trip_inverted = 1;
       expect_write(16'h1000, 32'h0000_0025, HOST_REFUSED, "harmonic with the trip low only on the access clock");
       trip_follows_access = 0;
@@ -399,13 +404,13 @@ module tb_register_file;
       expect_write(16'h1003, 32'd78, HOST_REFUSED, "harmonic next of 78");
       expect_write(16'h1003, 32'h0000_0000, HOST_REFUSED, "harmonic next of 0");
       check(strobes_seen == strobes && !engine.armed, "out-of-range harmonic next arms nothing");
-      expect_read(16'h1005, 32'h0000_0008, "refused bit after an out-of-range harmonic next");
+      expect_read(16'h1005, 32'h0000_0028, "refused bit after an out-of-range harmonic next");
       engine_event(fault_now);
-      expect_read(16'h1005, 32'h0000_0018, "fault and refused bits");
+      expect_read(16'h1005, 32'h0000_0038, "fault and refused bits");
       expect_write(16'h1003, 32'hFFFF_FF9E, HOST_OK, "harmonic next of 30 with high bits set");
       check(engine.armed && engine.harmonic_next == 7'd30, "harmonic next arms the switch");
       expect_read(16'h1003, 32'd30, "armed harmonic next");
-      expect_read(16'h1005, 32'h0000_0011, "armed and fault bits, refused bit cleared");
+      expect_read(16'h1005, 32'h0000_0031, "armed and fault bits, refused bit cleared");
       expect_write(16'h1003, 32'd50, HOST_REFUSED, "harmonic next while armed");
       expect_read(16'h1003, 32'd30, "armed harmonic next kept");
       expect_write(16'h1000, 32'd40, HOST_REFUSED, "harmonic while armed, drives tripped");
@@ -432,7 +437,7 @@ module tb_register_file;
       expect_write(16'h1003, 32'd77, HOST_OK, "harmonic next of 77");
       expect_write(16'h1174, 32'h0BAD_CAFE, HOST_REFUSED, "loop phase next while armed");
       engine_event(commit_now);
-      expect_read(16'h1005, 32'h0000_001B, "armed, committed, refused and fault bits");
+      expect_read(16'h1005, 32'h0000_003B, "armed, committed, refused and fault bits");
       expect_write(16'h1004, 32'h0000_0001, HOST_REFUSED, "cancel of a committed switch");
       check(engine.armed && engine.committed, "refused cancel leaves the switch committed");
       expect_write(16'h1004, 32'h0000_0000, HOST_OK, "control with bit 0 clear while committed");
@@ -443,7 +448,7 @@ module tb_register_file;
       repeat (3) @(negedge dsp_clk);
       turns_on = 0;
       engine_event(switch_now);
-      expect_read(16'h1005, {engine.switch_turn, 16'h001C},
+      expect_read(16'h1005, {engine.switch_turn, 16'h003C},
                   "done, refused, fault and the switch turn after the switch");
       check(engine.switch_turn == 16'd3, $sformatf("switch turn %0d in the bench", engine.switch_turn));
       expect_read(16'h1006, 32'(engine.turn_count), "turn count");
@@ -464,12 +469,12 @@ module tb_register_file;
       check(channel_config[3].loop_phase[0] == value && channel_config[3].loop_phase[1] == expected[3][4],
             "loop phase next write reaches bank 0");
       expected[3][3] = value;
-      expect_read(16'h1005, {engine.switch_turn, 16'h0014}, "done and fault after accepted writes");
+      expect_read(16'h1005, {engine.switch_turn, 16'h0034}, "done and fault after accepted writes");
 
       // HARMONIC clears the fault, then the state as at the start for the tests below
       drives_tripped = 1'b1;
       expect_write(16'h1000, 32'h0000_004D, HOST_OK, "harmonic after the switch");
-      expect_read(16'h1005, {engine.switch_turn, 16'h0004}, "done alone");
+      expect_read(16'h1005, {engine.switch_turn, 16'h0024}, "done alone");
       check(hold_errors == 0, $sformatf("hold on the access and executing clocks of every harmonic write (%0d errors)",
                                         hold_errors));
     end
