@@ -471,7 +471,7 @@ module timing_engine
 
   // Keep e of the last judged tag in 2^-24 clocks. Bits 8 to 38 of the stream
   // pass a shift register and bit 39 joins them at the judgement. e lies within
-  // 33 clocks of zero, so these bits hold it whole and need no saturation.
+  // 26 clocks of zero, so these bits hold it whole and need no saturation.
   logic [30:0]        error_line;
   logic signed [31:0] lock_error;
   logic               lock_good;
