@@ -46,7 +46,8 @@ Address             Name              Access  Reset  Contents
                                                      answer bad-address
 0x1005              HARMONIC_STATUS   R       0      [0] armed, [1] committed, [2] done,
                                                      [3] refused, [4] harmonic fault,
-                                                     [31:16] turn count of the last switch
+                                                     [5] grid settled, [31:16] turn count of
+                                                     the last switch
 0x1006              TURN_COUNT        R       0      [15:0] turns since the dsp reset
 0x1104 + 16·c       LOOP_PHASE_NEXT   RW      0      [31:0] channel c loop phase for the
                                                      armed harmonic
@@ -62,31 +63,15 @@ TURN_COUNT steps on every grid sample whose label is a multiple of 64, from
 0 after a dsp reset, modulo 2¹⁶. The turn count of a switch is the value
 that TURN_COUNT takes on the switch turn's grid sample 0.
 
-The write rules are below. A refused write changes nothing and answers
-error-refused (status 4), and it sets the refused bit. The next accepted
-write to any register in the table clears it.
-
-=================  ==========================================================================
-Write              Accepted when
-=================  ==========================================================================
-HARMONIC           the drives are tripped and no switch is armed. The value takes effect
-                   with the next link word, as in the first release. A write while the
-                   drives are live or a switch is armed is refused
-HARMONIC_NEXT      no switch is armed and the value lies in 30 to 77. An accepted write
-                   arms the switch and clears done
-HARMONIC_CONTROL   always, except a cancel of a committed switch. With bit 0 set it
-                   cancels an armed switch that is not yet committed. With nothing armed,
-                   or with bit 0 clear, it is accepted and changes nothing
-LOOP_PHASE,        no switch is armed
-LOOP_PHASE_NEXT
-=================  ==========================================================================
-
-The drives are tripped while the guard's trip latch, seen through the dsp
-domain's two-flop synchronizer, is high. That is the case after power-on and
-after every dsp reset, which always trips, so you set HARMONIC there before
-you clear the trip. The write rule keeps h fixed while the loops run,
-because a direct change of h moves the demodulating carrier at an arbitrary
-instant.
+The register map section gives the write rules of these registers and of
+EXTERNAL_DELAY and TAG_OFFSET under Harmonic registers, with the clock on
+which each write is decided and executed and the refused bit. In short, you
+set HARMONIC while the drives are tripped, arm only once the grid has
+settled after its lock, and leave the loop phases, EXTERNAL_DELAY and
+TAG_OFFSET alone until the switch has run or you have cancelled it.
+The rules keep h fixed while the loops run, because a direct change of h moves
+the demodulating carrier at an arbitrary instant, and they keep T_x and the
+labels of the grid fixed while a switch is armed.
 
 A dsp reset clears HARMONIC, HARMONIC_NEXT, HARMONIC_STATUS, TURN_COUNT, both
 loop phase banks and the bank bit, so it also clears an armed switch. A trip
@@ -96,14 +81,21 @@ do, and a switch during a trip runs exactly as it would with live drives.
 Armed, committed and done
 -------------------------
 
-An accepted HARMONIC_NEXT write arms the switch. When the engine reads the
-first flagged word and the switch is armed, it commits the switch and
-chooses its turn (see `Switch turn`_). From then on a cancel is refused.
-At the switch h takes the armed value, the bank flips, armed and committed
-clear, done sets and the status takes the switch's turn count.
+The tag lock labels the grid at the first lock after a dsp reset and again
+after a change of TAG_OFFSET. The grid counts as settled from the first grid
+sample 0 that the engine fires with the new labels (timing engine section,
+Tag lock), and HARMONIC_STATUS bit 5 shows it. Only then does the turn
+prediction that places the switch come from the current labels, so the
+register file refuses HARMONIC_NEXT before it. An accepted HARMONIC_NEXT
+write arms the switch. When the engine reads the first flagged word and the
+switch is armed, it commits the switch and chooses its turn (see `Switch
+turn`_). From then on a cancel is refused. At the switch h takes the armed
+value, the bank flips, armed and committed clear, done sets and the status
+takes the switch's turn count.
 
-A first flagged word that finds nothing armed is a harmonic fault. The
-engine changes nothing, raises ``harmonic_fault``, and the guard trips on it
+A first flagged word that finds nothing armed, or that is read before the
+grid has settled, is a harmonic fault. The engine commits nothing and changes
+nothing else, raises ``harmonic_fault``, and the guard trips on it
 as on any other fault (bit 8 of FAULT_PRESENT and FAULT_LATCHED). The drives
 are at mid-scale within 10 µs of the flagged word at the link pins, and
 RF-off holds until you clear the trip. The fault stays present until an
@@ -112,10 +104,10 @@ you have set the harmonic that the machine now runs at. An arm that arrives
 after the flagged word was read stays armed and waits for the next flag, so
 you cancel it.
 
-The outcome of a harmonic register write is decided on the dsp clock on
-which the access is decoded, from the state on that clock, and the write is
-executed on the next clock. The timing engine takes no link word on either
-clock, so no commit can fall between the decision and the execution.
+A missed or bad tag raises the tag fault, and the guard trips on it, but the
+engine neither relabels the grid nor changes the trim or the switch state. An
+armed switch stays armed, and a committed switch completes on the turn that
+it chose.
 
 Switch instant
 --------------
@@ -401,6 +393,15 @@ dsp reset with a switch armed or committed          the switch is cleared and do
                                                     reset trips
 Flagged word lost to a CRC error                    the next flagged word is the first; the switch
                                                     turn holds while it lies inside the lead window
+TAG_OFFSET or EXTERNAL_DELAY write while armed      refused while armed or committed, so the labels
+                                                    and T_x of the switch stay as they were at the
+                                                    arm; accepted after the switch clears armed
+HARMONIC_NEXT write before the grid has settled     refused; accepted from the clock on which
+                                                    HARMONIC_STATUS bit 5 is set
+First flagged word before the grid has settled      harmonic fault, and nothing commits
+Missed or bad tag while armed or committed          tag fault and trip; no relabel, the switch stays
+                                                    armed, and a committed switch completes on the
+                                                    turn that it chose
 ==================================================  =================================================
 
 Verification
@@ -516,7 +517,12 @@ its own; the plants that change the arithmetic fail the exact check first.
 Not run here: TURN_COUNT past 2¹⁶, the guard's fault bit and RF-off, the
 link receiver and the lead window at the pins, a flagged word lost to a CRC
 error, the post-mortem fields, and the comb and return resampler acting on
-``restart`` and ``out_zero``.
+``restart`` and ``out_zero``. The rules on the settled grid, the refusal of
+TAG_OFFSET and EXTERNAL_DELAY while armed and a tag fault during a switch
+have no checks of their own in this test. The register bench arms only
+after the lock and three grid samples 0, and the switch runs of the engine
+bench lock for 200 turns first, so every switch in them is armed on a
+settled grid.
 
 Differences from the architecture
 ---------------------------------
@@ -537,3 +543,26 @@ Differences from the architecture
 * The trip record carries the turn count of the newest turn beside that of
   the switch, because the switch's turn count alone does not place it among
   the stored turns.
+* The architecture counts the grid as settled from the first sample labelled
+  0 after the relabel. The engine takes the first such fire on its core time
+  line, where the relabel takes effect two clocks after the delayed tag. A
+  sample 0 that fired before that clock does not count, even though the
+  bundle shows it with label 0 up to seven clocks later, because the
+  prediction of that sample was formed from the old labels. The grid then
+  settles one turn after the lock instead of with it.
+* TAG_OFFSET and EXTERNAL_DELAY join the write rules of the harmonic
+  registers for their refusal only. An accepted write of either is executed
+  on the clock on which it is decided, holds no link word and leaves the
+  refused bit as it is, because nothing that a commit reads can change
+  between its decision and its execution, and the refused bit keeps
+  reporting the outcome of the last write to the harmonic registers
+  themselves.
+* A first flagged word before the grid has settled is a harmonic fault even
+  when a switch is armed. Through the register file this cannot happen,
+  because an arm is refused before the grid has settled and a change of
+  TAG_OFFSET is refused while armed, but the engine applies the rule to its
+  own port as well.
+* The architecture asks for e in the switch record to be shifted and
+  saturated. e stays within 26 clocks of zero, well inside the ±128 clocks
+  that 32 bits of 2⁻²⁴ clocks hold, so the engine shifts without a saturation
+  stage (timing engine section, Switch record).

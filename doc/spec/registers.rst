@@ -70,7 +70,8 @@ Status  Name                   Meaning
                                read-only register, and nothing changed
 4       error-refused          a trip clear that was stale or that met a
                                present fault, a TAG_OFFSET write above 390,
-                               or a harmonic register write that its rule
+                               a write that the harmonic write rules refuse,
+                               or a snapshot command that the store's state
                                refuses, and nothing changed
 ======  =====================  ==================================================
 
@@ -203,32 +204,44 @@ engine's bank bit says which of them is in force. LOOP_PHASE reaches the
 bank in force and LOOP_PHASE_NEXT the other. A switch flips the bank, so
 afterwards LOOP_PHASE reads the value that you armed. A switch is armed
 from an accepted HARMONIC_NEXT write until the switch or a cancel, and that
-includes the time in which it is committed.
+includes the time in which it is committed. The grid has settled once the
+timing engine has fired a grid sample 0 with the labels of the latest tag
+lock. A dsp reset and a change of TAG_OFFSET unlock the grid, and it settles
+again after the next lock (timing engine section, Tag lock).
+HARMONIC_STATUS bit 5 shows it.
 
 =================  ==========================================================
 Write              Accepted when
 =================  ==========================================================
-HARMONIC           the drives are tripped and no switch is armed
-HARMONIC_NEXT      no switch is armed and bits 6 to 0 hold 30 to 77. The
-                   write arms the switch and clears done
+HARMONIC           the drives are tripped and no switch is armed. The value
+                   takes effect with the next link word
+HARMONIC_NEXT      no switch is armed, the grid has settled and bits 6 to 0
+                   hold 30 to 77. The write arms the switch and clears done
 HARMONIC_CONTROL   always, except with bit 0 set while the switch is
                    committed. Bit 0 set cancels an armed switch that is not
                    committed. Otherwise nothing changes
 LOOP_PHASE,        no switch is armed
 LOOP_PHASE_NEXT
+EXTERNAL_DELAY,    no switch is armed. A TAG_OFFSET write above 390 is
+TAG_OFFSET         refused before it reaches the dsp domain (see above)
 =================  ==========================================================
 
 A refused write changes nothing, answers error-refused and sets the refused
-bit of HARMONIC_STATUS. The next accepted write to any register of this
-table clears the bit, and writes to other registers leave it. A read of
-HARMONIC_CONTROL answers error-bad-address.
+bit of HARMONIC_STATUS. The next accepted write to HARMONIC, HARMONIC_NEXT,
+HARMONIC_CONTROL, LOOP_PHASE or LOOP_PHASE_NEXT clears the bit. Accepted
+writes to EXTERNAL_DELAY and TAG_OFFSET, and writes to every other register,
+leave it. A TAG_OFFSET write above 390 never reaches the dsp domain and
+leaves it as well. A read of HARMONIC_CONTROL answers error-bad-address.
 
 The register file decides each of these writes on the dsp clock on which
 the access runs, from the timing engine's harmonic state and the trip level
-of that clock, and executes it on the next clock. The drives count as
-tripped while the guard's trip, passed through two dsp flops that a dsp
-reset sets, is high. The DAC interface synchronizes the same trip with flops
-of its own, so the two can see a change of the trip one dsp clock apart.
+of that clock. It executes a write to HARMONIC, HARMONIC_NEXT or
+HARMONIC_CONTROL on the next clock, and a write to the other registers of
+the table on the deciding clock itself, so each setting takes effect on the
+clock after that. The drives count as tripped while the guard's trip,
+passed through two dsp flops that a dsp reset sets, is high. The DAC
+interface synchronizes the same trip with flops of its own, so the two can
+see a change of the trip one dsp clock apart.
 
 =====================  =========  ======================================================
 Port                   Direction  Meaning
@@ -242,11 +255,38 @@ Port                   Direction  Meaning
                                   on the clock after the access
 ``harmonic_status``    in         harmonic state of the timing engine
 ``drives_tripped``     in         trip level in the dsp domain
+``snapshot_request``   out        the one-clock strobes ``arm``, ``trigger`` and
+                                  ``resume`` of an accepted SNAPSHOT_CONTROL command,
+                                  on the clock after the access, with ``turns`` (bits
+                                  12 to 8 of the written data)
+``snapshot_state``     in         state of the snapshot store
 =====================  =========  ======================================================
 
 A dsp reset clears the refused bit, both loop phase banks and the requests,
 and the timing engine clears its harmonic state with it, so an armed switch
 never happens.
+
+Snapshot commands
+~~~~~~~~~~~~~~~~~
+
+SNAPSHOT_CONTROL passes commands to the snapshot store (snapshot section),
+and SNAPSHOT_STATE reads the store's state in bits 2 to 0. The register file
+decides a command on the dsp clock on which the access runs, from the state
+of that clock, and passes an accepted one to the store on the next clock.
+
+================  ===========  ============================================
+Bits 1 to 0       Command      Accepted when
+================  ===========  ============================================
+1                 arm          RUNNING, and D (bits 12 to 8) is 0 to 16
+2                 trigger      RUNNING or ARMED, and D is 0 to 16
+3                 resume       FROZEN, and D is 0 to 16
+0                 none         never
+================  ===========  ============================================
+
+A refused command answers error-refused and changes nothing. It leaves the
+refused bit of HARMONIC_STATUS, which reports the harmonic write rules only.
+The other bits of the written data are ignored, and a read of
+SNAPSHOT_CONTROL answers error-bad-address.
 
 Protection, block 2 (guard domain)
 ----------------------------------
@@ -328,12 +368,21 @@ on a register. A host access can still meet the hardware on the same clock:
   accepted.
 * A LOOP_PHASE or LOOP_PHASE_NEXT write while a switch is armed is refused,
   so the bank that flips holds the loop phases that you armed.
+* An EXTERNAL_DELAY or TAG_OFFSET write while a switch is armed is refused,
+  so T_x and the labels of the grid stay as they were at the arm.
+* A HARMONIC_NEXT write on the clock on which the grid settles is decided by
+  the settled bit of that clock, so a write that still sees it low is
+  refused.
 * A dsp reset with a switch armed or committed clears the switch, which
   does not happen, and the reset trips.
 * A TAG_OFFSET write above 390 is refused in the eth_tx domain and never
   meets the timing engine. An accepted TAG_OFFSET write re-arms the tag lock
   on the dsp clock after it is executed, whatever the tag is doing on that
-  clock, as the timing section describes.
+  clock, as the timing section describes, and the grid is not settled again
+  until the next lock has labelled it.
+* A snapshot command is decided by the store's state on the clock on which
+  the access runs, so a command that meets a change of state is decided by
+  the state from before the change.
 * LINK_DROPPED counts words in the link domain, so a word dropped on the
   dsp clock of a read appears in the next read at the latest, within the
   crossing delay of the link counters (48 ns).
@@ -410,20 +459,25 @@ and a refused write that is still started in the dsp domain.
 
 For the harmonic registers the test drives ``harmonic_status`` from a small
 stand-in of the timing engine that arms, cancels and takes the harmonic from
-the requests, and whose commit, switch, fault and turn count the bench sets.
-It checks the reset value of every harmonic register and of both loop phase
-banks, each row of the write rules with its refusal, the refused bit being
-set by a refused write, kept over a write to EXTERNAL_DELAY and cleared by
-the next accepted harmonic register write, every status bit and the switch
-turn, the loop phases of both banks at the channel ports, and the swap of
-LOOP_PHASE and LOOP_PHASE_NEXT after a switch. To show that only the trip
-level of the clock on which the access runs decides, it makes the trip
-follow that clock, once high on it alone and once low on it alone. On every
-dsp clock it requires ``harmonic_request.hold`` to be high exactly on the
-clock of each harmonic register access and on the next, and the strobes to
-come only on that next clock. The run ends with ``register_file: 735
-passed, 0 failed`` (517 before the harmonic registers). Seven more planted
-faults are each caught: HARMONIC accepted with live drives, a HARMONIC_NEXT
+the requests, and whose commit, switch, fault, settled bit and turn count
+the bench sets. The settled bit is set before the write rules are checked.
+The test checks the reset value of every harmonic register and of both loop
+phase banks, the rows of the write rules for HARMONIC, HARMONIC_NEXT (range
+and armed), HARMONIC_CONTROL, LOOP_PHASE and LOOP_PHASE_NEXT with their
+refusals, the refused bit being set by a refused write, kept over a write to
+EXTERNAL_DELAY and cleared by the next accepted harmonic register write,
+every status bit and the switch turn, the loop phases of both banks at the
+channel ports, and the swap of LOOP_PHASE and LOOP_PHASE_NEXT after a
+switch. To show that only the trip level of the clock on which the access
+runs decides, it makes the trip follow that clock, once high on it alone and
+once low on it alone. On every dsp clock it requires
+``harmonic_request.hold`` to be high exactly on the clock of each harmonic
+register access and on the next, and the strobes to come only on that next
+clock. The run of commit e1a30f8 ends with ``register_file: 745 passed, 0
+failed`` (517 before the harmonic registers). It does not check the refusal
+of HARMONIC_NEXT before the grid has settled or of EXTERNAL_DELAY and
+TAG_OFFSET while armed, nor SNAPSHOT_CONTROL and SNAPSHOT_STATE. Seven more
+planted faults are each caught: HARMONIC accepted with live drives, a HARMONIC_NEXT
 limit of 78, a cancel of a committed switch accepted, a loop phase write
 while armed answered ok, LOOP_PHASE_NEXT read from bank 1 whatever the bank,
 a hold on the executing clock only, and a refused bit that an accepted

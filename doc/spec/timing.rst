@@ -48,6 +48,9 @@ Port                  Dir  Type                    Function
 ``word_accepted``     out  1                       one-clock pulse when a word is applied
 ``tag_fault``         out  1                       level, see `Tag lock`_
 ``harmonic_fault``    out  1                       level, see `Harmonic registers`_
+``switch_record``     out  ``switch_record_t``     switch state latched at the last switch, see
+                                                   `Switch record`_
+``live_record``       out  ``switch_record_t``     the same fields for the current clock
 ====================  ===  ======================  ==============================================
 
 The port called ``config`` in the architecture is named ``settings`` because
@@ -339,12 +342,30 @@ three clocks after its delayed tag. The engine's copy of the offset resets to
 zero with the dsp domain, as the register does, so a write of the same value
 re-arms nothing. Because an unlocked tag is a present tag fault, a change of
 the offset trips the drives, and you clear the trip after the fault has gone.
+The register file refuses a TAG_OFFSET write while a switch is armed, so a
+re-arm never falls inside a switch.
+
+**Settled.** The turn prediction (`Turn prediction`_) is loaded only by a
+fire labelled 0, so after a relabel it counts to a sample that may no longer
+carry label 0 until the next such fire. The grid therefore counts as settled
+from the first core fire labelled 0 after the relabel. The new labels are in
+force on the core from two clocks after the delayed tag, and a fire in that
+clock already carries its new label. When the sample that the relabel names 0
+has fired before that clock, the grid settles one turn later. ``settled`` is a
+register that is set by that fire and is high from the next clock. It is
+cleared by a dsp reset and by a re-arm (in clock x + 1 above), and nothing
+else clears it. Until it is set, the register file refuses HARMONIC_NEXT and
+the engine treats a first flagged word as a harmonic fault (`Harmonic
+registers`_).
 
 **Faults.** The window for a turn closes when the sample labelled 2 modulo 64
 fires. If no delayed tag has arrived since the previous window closed, this
 clock included, the tag is missing. A missing or bad tag sets the fault, a
 good tag or a re-arm clears it, and a set wins over a good tag if both happen
-at once.
+at once. A missing or bad tag changes neither the labels nor the trim, nor
+the switch state. The grid runs on with the trim in force, an armed switch
+stays armed, and a committed switch completes on the turn that it chose.
+The tag fault trips the drives, which does not stop the switch either.
 
   ``tag_fault`` = not locked, or fault
 
@@ -441,6 +462,8 @@ Request                  Effect in the engine
 ``fault``                     0       the first flagged word found nothing armed; equals
                                       ``harmonic_fault``
 ``bank``                      0       loop phase bank in force
+``settled``                   0       a core fire labelled 0 has followed the last relabel, see
+                                      `Tag lock`_
 ``turn_count``                0       bundle fires labelled 0 modulo 64 since the reset, modulo 2¹⁶
 ``switch_turn``               0       ``turn_count`` of the last switch turn's sample 0
 ============================  ======  ==============================================================
@@ -453,11 +476,13 @@ plus ``FANOUT_STAGES`` before it reaches the ports.
 Each word read carries the flag in bit 31. The engine acts on the first
 flagged word read after an unflagged one. After a reset the previous word
 counts as flagged, so a flag period that runs at the release is ignored. If
-that first flagged word finds a switch armed and not committed, it commits
-the switch in its read clock p and the engine chooses the turn (see `Turn
-choice`_). If nothing is armed, ``harmonic_fault`` rises in clock p + 1 and
-nothing else changes. The fault holds until a ``write_harmonic`` or a reset.
-A flagged word that finds the switch already committed does nothing.
+that first flagged word finds the grid settled and a switch armed and not
+committed, it commits the switch in its read clock p and the engine chooses
+the turn (see `Turn choice`_). If nothing is armed, or the grid has not
+settled, ``harmonic_fault`` rises in clock p + 1 and nothing else changes, so
+an armed switch stays armed and commits nothing. The fault holds until a
+``write_harmonic`` or a reset. A flagged word that finds the switch already
+committed does nothing.
 
 Turn prediction
 ---------------
@@ -477,12 +502,9 @@ port clock that matches the core clock (LATENCY later). The launch index
 i = ⌊Y/2⌋ of a launch clock counts the launches to the straddling one, which
 has i = 0.
 
-Y is defined at every commit. A commit needs a flagged word after an
-unflagged one, and the word read first after a reset counts as following a
-flagged one, so the earliest commit is the second word, read at least 64
-clocks after the first. The first word sets ``running`` 61 clocks after its
-read, and the grid sample that fires in that clock carries label 0 and loads
-Y.
+Y counts to a sample labelled 0 at every commit. A commit needs the grid
+settled, so a core fire labelled 0 has loaded Y since the last relabel, and
+every later fire labelled 0 reloads it.
 
 Turn choice
 -----------
@@ -657,12 +679,50 @@ ring, because the margin would shrink by as much.
 
 A relabel changes the core's labels at once and the bundle's up to seven
 clocks later, while Y counts to a sample that is no longer labelled 0 until
-the next fire labelled 0 reloads it. A relabel happens at the first lock
-after a dsp reset and at the first tag after a TAG_OFFSET change. A switch
-whose read, choice or ramp falls between a relabel and that fire is not
-placed by the rule: its ramp can follow the old labels while ``restart`` and
-``out_zero`` follow the new ones. You therefore leave TAG_OFFSET alone while
-a switch is armed.
+the next fire labelled 0 reloads it. A switch whose read, choice or ramp fell
+between a relabel and that fire would not be placed by the rule, because its
+ramp could follow the old labels while ``restart`` and ``out_zero`` follow
+the new ones. The rules of `Tag lock`_ exclude it: a relabel happens only at
+the first lock after a dsp reset, which clears the switch, and at the first
+tag after a TAG_OFFSET change, which is refused while a switch is armed, and
+neither an arm nor a commit is accepted before the grid has settled again.
+
+Switch record
+-------------
+
+The engine reports its switch state on two ports of type
+``switch_record_t``, which the snapshot store reads. ``live_record`` holds
+the values of the current clock. ``switch_record`` takes the values of
+``live_record``, with ``harmonic_after`` set to h₂, on the clock on which the
+engine switches (core clock c_s − 1 − ``FANOUT_STAGES`` of `Switch
+sequence`_, in which h takes h₂), and holds them until the next switch. A dsp
+reset clears both.
+
+===================  ======  ==================================================================
+Field                Bits    ``live_record`` in the current clock, ``switch_record`` at the
+                             switch
+===================  ======  ==================================================================
+``harmonic_before``  7       h in force
+``harmonic_after``   7       h in force, and h₂ in ``switch_record``
+``frequency``        30      f_rev of the last applied word, as ``status.frequency``, 2⁻¹² Hz
+``lock_error``       32      ⌊e/2⁸⌋ of the last judged tag, signed, 2⁻²⁴ clocks
+``lock_good``        1       that tag was judged good
+``trim``             24      trim_a, the applied trim that the accumulator uses, signed,
+                             2⁻³² clocks
+===================  ======  ==================================================================
+
+A tag is judged in clock t + 40 (`Tag lock`_), good or bad, and the two lock
+fields take its values at the end of that clock, so a record holds the last
+tag judged before its clock. A tag that falls while an update runs is bad
+without a judgement, and a tag dropped by a re-arm is not judged, so neither
+changes the fields. The judgement of the running tag that such a tag makes
+bad does change them. The lock fields read zero until the first judgement
+and ``frequency`` until the first word.
+
+e lies within 26 clocks of zero (g at most 8.45 clocks and n from −2 to
++3), so ⌊e/2⁸⌋ always fits in 32 bits and is never saturated. The engine takes bits 8
+to 39 of the serial e stream, the first 31 through a shift register and the
+last at the judgement.
 
 Switch accuracy
 ---------------
@@ -705,7 +765,8 @@ A dsp reset clears the engine. ``running`` and ``locked`` are low and
 zeros with ``phase`` counting from 0, and ``word_read`` stays low in the reset
 and in the first clock after it. The trim and its integral start from zero.
 The harmonic registers, an armed or committed switch, the bank, both turn
-counts and the carrier words clear, and the previous word counts as flagged.
+counts, ``settled``, both switch records and the carrier words clear, and the
+previous word counts as flagged.
 Nothing in the engine depends on another domain's reset.
 
 Resources and timing
@@ -790,6 +851,16 @@ above and 176.4 MHz. Its netlist differs from release 1.0's only because
 the 2,062 of the table above, because the keep step stops synthesis from
 merging the tree's copies.
 
+The settled bit, the switch record and the live record add 166 flip-flops:
+101 for ``switch_record``, 31 for the shift register of e, 33 for the last
+judged tag's e and judgement, and one for ``settled``. The live record reads
+flops that the engine keeps anyway. In ``make growth`` at commit 38e2e90 the
+engine measures 2,325 TRELLIS_COMB (1,161 LUT4 and 432 CCU2C), 3,219
+flip-flops, no DP16KD, one MULT18X18D and 117.6 MHz, against the same limits
+of 2,592 and 3,610. The oscillator measures the same figures as at 897ecdb.
+The TRELLIS_COMB count fell by 4 against 897ecdb although logic was added,
+which lies within the noise of Yosys's LUT mapping described above.
+
 Verification
 ------------
 
@@ -797,7 +868,14 @@ Verification
 the same inputs and compares every output on every clock, with the default
 parameters and two other sets (no ``RETURN_LEAD``, one fan-out stage and
 other delays, and ``RETURN_LEAD`` = 37 with three stages), the switch runs
-with all three. Beside the model it checks, from floating point and the port
+with all three. The comparison includes ``settled``, ``switch_record`` and
+``live_record``, which no check of this test compares with their
+definitions. The comparison of these three was seen to fail on three faults
+planted in a copy of the model by hand (not part of ``run --plants``): e
+shifted by 9 bits instead of 8, h in place of h₂ in the latched record, and
+a re-arm that leaves ``settled`` set. No check of the test covers a flag
+before the grid has settled, because every switch run locks for 200 turns
+before it arms. Beside the model it checks, from floating point and the port
 history alone: T_g within 2⁻³⁰ clocks of 80 MHz/(64·f_rev), D within 2⁻¹⁶,
 INC from 0 to h/128 + 1 LSB below h·f_rev·2³²/40 MHz, the advance from 0 to
 h/128·(T_x/512 + 1) + 1 LSB below ω·T_x, every ``out_base``/``out_mu`` within
