@@ -34,6 +34,8 @@ rtl/return_resampler.sv
 rtl/channel.sv
 rtl/postmortem_channel.sv
 rtl/postmortem.sv
+rtl/snapshot_channel.sv
+rtl/snapshot.sv
 rtl/bridge_fifo.sv
 rtl/bridge_receive.sv
 rtl/bridge_parse.sv

@@ -1,6 +1,8 @@
-// Post-mortem capture access on the register port
+// Capture and snapshot access on the register port
 
-module bridge_capture (
+module bridge_capture
+  import otfb_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
 
@@ -37,7 +39,17 @@ module bridge_capture (
   input  logic [12:0] capture_frozen_labelled,
   input  logic [6:0]  capture_frozen_harmonic,
   input  logic [15:0] capture_frozen_turn,
-  input  logic [15:0] capture_frozen_switch_turn
+  input  logic [15:0] capture_frozen_switch_turn,
+
+  // snapshot store read side
+  output logic             snapshot_read_enable,
+  output logic [2:0]       snapshot_read_channel,
+  output logic [9:0]       snapshot_read_address,
+  input  logic             snapshot_read_valid,
+  input  logic             snapshot_read_error,
+  input  logic [35:0]      snapshot_read_data,
+  input  logic             snapshot_frozen,
+  input  snapshot_record_t snapshot_record
 );
 
   localparam logic [2:0] HOST_OK          = 3'd0;
@@ -54,10 +66,23 @@ module bridge_capture (
   localparam logic [15:0] SWITCH_ADDRESS   = 16'h8007;
   localparam logic [15:0] WINDOW_ADDRESS   = 16'h9000;
 
+  localparam logic [15:0] SNAPSHOT_STATUS_ADDRESS    = 16'hC000;
+  localparam logic [15:0] SNAPSHOT_POINTER_ADDRESS   = 16'hC001;
+  localparam logic [15:0] SNAPSHOT_INDEX_ADDRESS     = 16'hC002;
+  localparam logic [15:0] SNAPSHOT_LABELLED_ADDRESS  = 16'hC003;
+  localparam logic [15:0] SNAPSHOT_TURN_ADDRESS      = 16'hC004;
+  localparam logic [15:0] SNAPSHOT_EVENT_ADDRESS     = 16'hC005;
+  localparam logic [15:0] SNAPSHOT_HARMONIC_ADDRESS  = 16'hC006;
+  localparam logic [15:0] SNAPSHOT_FREQUENCY_ADDRESS = 16'hC007;
+  localparam logic [15:0] SNAPSHOT_ERROR_ADDRESS     = 16'hC008;
+  localparam logic [15:0] SNAPSHOT_TRIM_ADDRESS      = 16'hC009;
+  localparam logic [15:0] SNAPSHOT_WINDOW_ADDRESS    = 16'hC800;
+
   // Take every access into a register first, because the engine's address
   // comes straight from a DP16KD output. Blocks 8 to 11 stay here and every
   // other block goes on to the register file. The window of blocks 9 to 11
-  // holds 6144 words of I and Q.
+  // holds 6144 words of I and Q. Block 12 holds the snapshot record and the
+  // snapshot window of 1024 words.
   typedef enum logic [2:0] {
     IDLE     = 3'd0,
     LOOKUP   = 3'd6,
@@ -65,6 +90,7 @@ module bridge_capture (
     FORWARD  = 3'd2,
     WAIT     = 3'd3,
     CAPTURE  = 3'd4,
+    SNAPSHOT = 3'd7,
     RESPOND  = 3'd5
   } state_t;
 
@@ -88,6 +114,42 @@ module bridge_capture (
   assign window_offset = register_address[13:0] - WINDOW_ADDRESS[13:0];
 
   assign register_valid = state == FORWARD;
+
+  // snapshot page
+  // The lookup clock also compares block 12 and reads its record register
+  // into a flop, so that the decode reads only flops here too.
+  logic        snapshot_page;
+  logic        snapshot_window;
+  logic        snapshot_hit;
+  logic [31:0] snapshot_value;
+  logic [31:0] snapshot_field;
+
+  always_comb
+    case (register_address[3:0])
+      SNAPSHOT_STATUS_ADDRESS[3:0]:    snapshot_field = 32'(snapshot_frozen);
+      SNAPSHOT_POINTER_ADDRESS[3:0]:   snapshot_field = 32'(snapshot_record.pointer);
+      SNAPSHOT_INDEX_ADDRESS[3:0]:     snapshot_field = 32'(snapshot_record.first_index);
+      SNAPSHOT_LABELLED_ADDRESS[3:0]:  snapshot_field = 32'(snapshot_record.labelled);
+      SNAPSHOT_TURN_ADDRESS[3:0]:      snapshot_field = 32'(snapshot_record.first_turn);
+      SNAPSHOT_EVENT_ADDRESS[3:0]:     snapshot_field = {3'b000, snapshot_record.state.lock_good,
+                                                         2'b00, snapshot_record.trigger,
+                                                         3'b000, snapshot_record.turns,
+                                                         snapshot_record.event_turn};
+      SNAPSHOT_HARMONIC_ADDRESS[3:0]:  snapshot_field = {17'd0, snapshot_record.state.harmonic_after,
+                                                         1'b0, snapshot_record.state.harmonic_before};
+      SNAPSHOT_FREQUENCY_ADDRESS[3:0]: snapshot_field = 32'(snapshot_record.state.frequency);
+      SNAPSHOT_ERROR_ADDRESS[3:0]:     snapshot_field = snapshot_record.state.lock_error;
+      SNAPSHOT_TRIM_ADDRESS[3:0]:      snapshot_field = 32'(signed'(snapshot_record.state.trim));
+      default:                         snapshot_field = '0;
+    endcase
+
+  always_ff @(posedge clk) begin
+    snapshot_page   <= register_address[15:12] == SNAPSHOT_STATUS_ADDRESS[15:12];
+    snapshot_window <= register_address[11:0] >= SNAPSHOT_WINDOW_ADDRESS[11:0] && !register_write;
+    snapshot_hit    <= register_address[15:4] == SNAPSHOT_STATUS_ADDRESS[15:4]
+                       && register_address[3:0] <= SNAPSHOT_TRIM_ADDRESS[3:0] && !register_write;
+    snapshot_value  <= snapshot_field;
+  end
 
   // register reads
   // Every own register lies in 0x8000 to 0x8007, so the lookup clock compares
@@ -126,18 +188,24 @@ module bridge_capture (
 
   assign sample = part ? capture_read_data[17:0] : capture_read_data[35:18];
 
+  logic [17:0] snapshot_sample;
+
+  assign snapshot_sample = part ? snapshot_read_data[17:0] : snapshot_read_data[35:18];
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state               <= IDLE;
-      part                <= 1'b0;
-      channel             <= '0;
-      capture_read_enable <= 1'b0;
-      response_valid      <= 1'b0;
-      response_status     <= HOST_OK;
-      response_data       <= '0;
+      state                <= IDLE;
+      part                 <= 1'b0;
+      channel              <= '0;
+      capture_read_enable  <= 1'b0;
+      snapshot_read_enable <= 1'b0;
+      response_valid       <= 1'b0;
+      response_status      <= HOST_OK;
+      response_data        <= '0;
     end else begin
-      capture_read_enable <= 1'b0;
-      response_valid      <= 1'b0;
+      capture_read_enable  <= 1'b0;
+      snapshot_read_enable <= 1'b0;
+      response_valid       <= 1'b0;
 
       case (state)
         IDLE:
@@ -147,7 +215,18 @@ module bridge_capture (
           state <= DECODE;
 
         DECODE:
-          if (!own) begin
+          if (snapshot_page) begin
+            if (snapshot_window) begin
+              part                 <= register_address[0];
+              snapshot_read_enable <= 1'b1;
+              state                <= SNAPSHOT;
+            end else begin
+              response_valid  <= 1'b1;
+              response_status <= snapshot_hit ? HOST_OK : HOST_BAD_ADDRESS;
+              response_data   <= snapshot_hit ? snapshot_value : '0;
+              state           <= RESPOND;
+            end
+          end else if (!own) begin
             state <= FORWARD;
           end else if (window && !register_write) begin
             part                <= window_offset[0];
@@ -180,6 +259,14 @@ module bridge_capture (
             state           <= RESPOND;
           end
 
+        SNAPSHOT:
+          if (snapshot_read_valid) begin
+            response_valid  <= 1'b1;
+            response_status <= snapshot_read_error ? HOST_REFUSED : HOST_OK;
+            response_data   <= snapshot_read_error ? '0 : 32'(signed'(snapshot_sample));
+            state           <= RESPOND;
+          end
+
         default:
           state <= IDLE;
       endcase
@@ -189,6 +276,12 @@ module bridge_capture (
     if (state == DECODE) begin
       capture_read_channel <= channel;
       capture_read_address <= window_offset[13:1];
+    end
+
+  always_ff @(posedge clk)
+    if (state == DECODE) begin
+      snapshot_read_channel <= channel;
+      snapshot_read_address <= register_address[10:1];
     end
 
 endmodule

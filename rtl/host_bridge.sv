@@ -2,6 +2,7 @@
 
 module host_bridge
   import bridge_pkg::*;
+  import otfb_pkg::*;
 #(
   parameter logic [47:0] MAC_ADDRESS      = 48'h02_4F_54_46_42_01,
   parameter logic [31:0] IP_ADDRESS       = 32'hC0A8_0A0A,
@@ -56,7 +57,17 @@ module host_bridge
   input  logic [12:0] capture_frozen_labelled,
   input  logic [6:0]  capture_frozen_harmonic,
   input  logic [15:0] capture_frozen_turn,
-  input  logic [15:0] capture_frozen_switch_turn
+  input  logic [15:0] capture_frozen_switch_turn,
+
+  // snapshot store read side, eth_tx domain
+  output logic             snapshot_read_enable,
+  output logic [2:0]       snapshot_read_channel,
+  output logic [9:0]       snapshot_read_address,
+  input  logic             snapshot_read_valid,
+  input  logic             snapshot_read_error,
+  input  logic [35:0]      snapshot_read_data,
+  input  logic             snapshot_frozen,
+  input  snapshot_record_t snapshot_record
 );
 
   // ------------------------------------------------------------ resets
@@ -180,7 +191,10 @@ module host_bridge
     .capture_read_enable, .capture_read_channel, .capture_read_address,
     .capture_read_valid, .capture_read_error, .capture_read_data,
     .capture_frozen, .capture_frozen_pointer, .capture_frozen_index, .capture_frozen_labelled,
-    .capture_frozen_harmonic, .capture_frozen_turn, .capture_frozen_switch_turn);
+    .capture_frozen_harmonic, .capture_frozen_turn, .capture_frozen_switch_turn,
+    .snapshot_read_enable, .snapshot_read_channel, .snapshot_read_address,
+    .snapshot_read_valid, .snapshot_read_error, .snapshot_read_data,
+    .snapshot_frozen, .snapshot_record);
 
   // ---------------------------------------------------------- transmit
 

@@ -422,9 +422,16 @@ class CaptureRegisters(reference.Registers):
         self.channel = 0
 
     def access(self, write, address, data):
+        status = reference.STATUSES
+        if 0xC000 <= address <= 0xCFFF:
+            # The snapshot store is tied off as never frozen, with its record at zero.
+            if write or not (address <= 0xC009 or address >= 0xC800):
+                return status["bad-address"], 0
+            if address >= 0xC800:
+                return status["refused"], 0
+            return status["ok"], 0
         if not 0x8000 <= address <= 0xBFFF:
             return super().access(write, address, data)
-        status = reference.STATUSES
         if address >= 0x9000:
             word, part = (address - 0x9000) >> 1, address & 1
             if write:
@@ -475,6 +482,8 @@ def capture_scenario():
         run(operations)
     run([(True, 0x8000, 1), (True, 0x9002, 1), (False, 0x8008, 0), (False, 0xC000, 0),
          (True, 0x8004, 0xFFFFFFF9), (False, 0x8004, 0), (False, 0x0000, 0)])
+    run([(False, 0xC009, 0), (False, 0xC00A, 0), (False, 0xC7FF, 0), (False, 0xC800, 0),
+         (False, 0xCFFF, 0), (True, 0xC000, 1), (True, 0xC801, 1), (False, 0xD000, 0)])
     return scenario
 
 

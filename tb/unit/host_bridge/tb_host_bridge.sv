@@ -75,6 +75,10 @@ module tb_host_bridge #(
   logic [6:0]  capture_frozen_harmonic = '0;
   logic [15:0] capture_frozen_turn = '0;
   logic [15:0] capture_frozen_switch_turn = '0;
+  logic        snapshot_read_enable;
+  logic [2:0]  snapshot_read_channel;
+  logic [9:0]  snapshot_read_address;
+  logic        snapshot_read_valid = 1'b0;
 
   // I/O cells as in otfb_top
   DCCA eth_rx_clock_buffer (.CLKI(rgmii_rxc), .CE(1'b1), .CLKO(eth_rx_clk));
@@ -107,7 +111,14 @@ module tb_host_bridge #(
     .capture_read_enable, .capture_read_channel, .capture_read_address,
     .capture_read_valid, .capture_read_error, .capture_read_data,
     .capture_frozen, .capture_frozen_pointer, .capture_frozen_index, .capture_frozen_labelled,
-    .capture_frozen_harmonic, .capture_frozen_turn, .capture_frozen_switch_turn);
+    .capture_frozen_harmonic, .capture_frozen_turn, .capture_frozen_switch_turn,
+    .snapshot_read_enable, .snapshot_read_channel, .snapshot_read_address,
+    .snapshot_read_valid, .snapshot_read_error(1'b1), .snapshot_read_data(36'd0),
+    .snapshot_frozen(1'b0), .snapshot_record('0));
+
+  // Refuse every snapshot read, as a store that is not frozen does.
+  always @(posedge eth_tx_clk)
+    snapshot_read_valid <= snapshot_read_enable;
 
   // ------------------------------------------------------------ host
 

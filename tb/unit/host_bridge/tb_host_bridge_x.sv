@@ -26,6 +26,9 @@ module tb_host_bridge_x;
   logic        capture_read_enable;
   logic [2:0]  capture_read_channel;
   logic [12:0] capture_read_address;
+  logic        snapshot_read_enable;
+  logic [2:0]  snapshot_read_channel;
+  logic [9:0]  snapshot_read_address;
 
   host_bridge #(.PHY_RESET_CLOCKS(100)) bridge (
     .eth_rx_clk, .eth_rx_rst, .rx_data_rise, .rx_data_fall, .rx_ctl_rise, .rx_ctl_fall,
@@ -37,7 +40,10 @@ module tb_host_bridge_x;
     .capture_read_valid(1'b0), .capture_read_error(1'b0), .capture_read_data(36'd0),
     .capture_frozen(1'b0), .capture_frozen_pointer(13'd0), .capture_frozen_index(9'd0),
     .capture_frozen_labelled(13'd0), .capture_frozen_harmonic(7'd0), .capture_frozen_turn(16'd0),
-    .capture_frozen_switch_turn(16'd0));
+    .capture_frozen_switch_turn(16'd0),
+    .snapshot_read_enable, .snapshot_read_channel, .snapshot_read_address,
+    .snapshot_read_valid(1'b0), .snapshot_read_error(1'b0), .snapshot_read_data(36'd0),
+    .snapshot_frozen(1'b0), .snapshot_record('0));
 
   always #4000 eth_rx_clk = !eth_rx_clk;
   always #4001 eth_tx_clk = !eth_tx_clk;
@@ -51,8 +57,9 @@ module tb_host_bridge_x;
   always @(posedge eth_tx_clk)
     if (!eth_tx_rst) begin
       if ((^{tx_data_rise, tx_data_fall, tx_ctl_rise, tx_ctl_fall, mdc, mdio_out,
-             mdio_drive, phy_reset_n, request_valid, capture_read_enable}) === 1'bx) begin
-        if (unknown < 5) $display("unknown control output at %0t: %b %b %b %b %b %b %b %b %b %b", $time, tx_data_rise, tx_data_fall, tx_ctl_rise, tx_ctl_fall, mdc, mdio_out, mdio_drive, phy_reset_n, request_valid, capture_read_enable);
+             mdio_drive, phy_reset_n, request_valid, capture_read_enable,
+             snapshot_read_enable}) === 1'bx) begin
+        if (unknown < 5) $display("unknown control output at %0t: %b %b %b %b %b %b %b %b %b %b %b", $time, tx_data_rise, tx_data_fall, tx_ctl_rise, tx_ctl_fall, mdc, mdio_out, mdio_drive, phy_reset_n, request_valid, capture_read_enable, snapshot_read_enable);
         unknown = unknown + 1;
       end
       if (tx_ctl_rise === 1'b1) transmitted = transmitted + 1;
