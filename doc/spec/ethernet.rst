@@ -231,7 +231,7 @@ Capture access
 --------------
 
 ``bridge_capture`` takes every access of the request engine into a register
-first and decodes it on the next clock. Blocks 8 to 11 are answered here and
+first and decodes it on the next clock. Blocks 8 to 12 are answered here and
 never reach the register file. Every other block is passed on unchanged two
 clocks later, and its answer is registered once on its way back, so each
 access to the register file takes three clocks more than the register map
@@ -471,7 +471,9 @@ resets                      each reset alone in the middle of traffic, with a fr
                             a request frame, and eth_tx in a 574-byte reply, which must leave exactly
                             one bad frame on the wire
 capture                     capture registers and window reads before and after the freeze, three
-                            channels, the six record registers, bad addresses and writes
+                            channels, the six record registers, bad addresses and writes, and block
+                            12 with the snapshot store tied off as never frozen: a record register,
+                            window reads refused, bad addresses and writes
 trace_*                     every trace of ``tests/cases/host``, replies checked against
                             ``tb/unit/host_protocol/reference.py``
 random_0, random_1          150 host steps each with retries, duplicates, junk, faults, register
@@ -485,17 +487,18 @@ run of ``host_bridge`` in Icarus checks that no control output is unknown on
 any eth_tx clock after reset, while an ARP request is answered with a frame
 of 72 bytes on the wire.
 
-The run script then builds sixteen copies of the RTL, each with one planted
+The run script then builds seventeen copies of the RTL, each with one planted
 fault, and requires each to fail the scenario named for it: any destination
 MAC taken, CRC ignored, ARP operation 1 in the reply, echo checksum off by
 one, IPv4 checksum from a wrong TTL, UDP checksum ignored, FCS not inverted,
 padding to 59 bytes, a 6-byte gap, no pop of the source queue, no parser
 flush, no cross reset of the receiver, a skid buffer overrun, swapped capture
-halves, CAPTURE_TURN answered with the switch turn, and the PHY reset at half
-its delay. A reset moved ahead of the
+halves, CAPTURE_TURN answered with the switch turn, the PHY reset at half
+its delay, and block 12 passed on to the register file. A reset moved ahead of the
 delivery it must cut is reported by the bench, and a copy without the reset
 of the transmit enable fails the four-state run. The script reports
-38 passed, 0 failed and takes about two and a half minutes.
+39 passed, 0 failed at commit 1053a12 (38 before the snapshot page) and takes
+about two and a half minutes.
 
 The top-level testbench also reaches every register through the bridge
 inside ``otfb_top``, with RGMII frames on its pins (see the verification

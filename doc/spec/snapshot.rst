@@ -76,7 +76,19 @@ word is the word whose index is a multiple of 64 and whose turn count is
 E + D. The stop word is not written, so the newest stored word is grid
 sample 63 of turn E + D − 1, and the store holds turns E + D − 16 to
 E + D − 1. With D = 0 the event word is also the stop word, and the store
-holds the 16 turns before the event turn.
+holds the 16 turns before the event turn. The store then goes to FROZEN at
+the event word without a clock in STOPPING.
+
+After a trigger the store is in STOPPING before its event word has come. The
+event word of a trigger is written when D is above 0, like every word before
+the stop word. The store sees the word of each clock before the command
+strobe of that clock, so a word presented on the clock on which a trigger
+executes is never its event word.
+
+The stop word is the first word that the store does not write. The previous
+word was presented at least six clocks earlier, so its write has reached its
+block when the state becomes FROZEN. The hold follows the state one clock
+later, as in the post-mortem store.
 
 A second switch, a harmonic fault or a cancel changes nothing in the store.
 A switch that the store sees in STOPPING or FROZEN is not recorded, and the
@@ -140,7 +152,10 @@ resume       FROZEN                                  the window closes, then RUN
 
 Any other command, or a D above 16, is refused, answers error-refused and
 changes nothing. A trigger that meets the switch's event word on the clock
-on which it executes leaves the store stopping for the switch.
+on which it executes leaves the store stopping for the switch, with the D
+of the arm, and the record shows a switch (``trigger`` 1). A resume that
+arrives before the eth_tx side has acknowledged the hold is kept, and the
+store releases as soon as the acknowledge is seen.
 
 Resets
 ------
@@ -149,10 +164,38 @@ A dsp reset returns an armed or stopping store to RUNNING, so a snapshot
 armed before a dsp reset is lost, as the armed switch is. A frozen store
 stays frozen and a releasing store completes its release, because the
 handshake and the record carry no reset. No word is written while the dsp
-reset is held, and ``labelled`` restarts after it. An eth_tx reset drops the
-requests in flight and clears the eth_tx status outputs, like the
-post-mortem store's read side. At configuration the store is RUNNING with
-the record at zero.
+reset is held or in the two clocks after it, and ``labelled`` restarts with
+the first word written after it. An eth_tx reset drops the requests in
+flight and clears ``frozen``, ``read_valid``, ``read_error`` and the record
+copy, like the post-mortem store's read side. The copy is taken again on the
+next clock on which the window is open. At configuration the store is
+RUNNING with the record at zero.
+
+The state machine reads a registered copy of the blocked level that the dsp
+reset sets, and only the write strobe reads the level itself. The level
+rises asynchronously with the reset, and a state of three bits that sampled
+it directly could split on that edge.
+
+Reading
+-------
+
+A request is one clock of ``read_enable`` with ``read_channel`` and
+``read_address``. ``read_valid`` is high in the 7th clock after the clock of
+the request, for every request, and a new request can be made on every
+clock. A request is refused (``read_error`` high, ``read_data`` zero) when
+the read window is closed. Every address from 0 to 1023 exists, so no
+request is refused for its address.
+
+The request is registered once for each channel, together with that
+channel's own copy of the address, loaded only for its own reads. The
+channel then registers its block select and word address beside its two
+blocks, reads the selected block with its clock enable and holds the word in
+the block's output register (REGMODE OUTREG). A register of the channel
+takes the word of the block that was read, picked with the selects of two
+clocks before, or zero when neither was read. The channels are merged in two
+halves of four into registers, and the halves into ``read_data``. The
+acknowledge is built from the registered request and one flop that stands
+for the block selects, as in the post-mortem store.
 
 Clock crossings
 ---------------
@@ -167,3 +210,70 @@ record (170 bits)           dsp       eth_tx    stable while the window is open,
 memories                    dsp       eth_tx    independent port clocks, no write while
                                                 the window is open
 ==========================  ========  ========  ============================================
+
+Resources and timing
+--------------------
+
+The store (eight channels) was synthesized alone with
+``yosys -p "read_slang dp16kd_interface.v rtl/otfb_pkg.sv rtl/bit_sync.sv
+rtl/snapshot_channel.sv rtl/snapshot.sv --top snapshot; setattr -set keep 1
+a:keep %ci1 c:* %i; synth_ecp5 -top snapshot -json snapshot.json"``, with the
+DP16KD interface that ``flow/synth.tcl`` writes, and placed and routed alone
+with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
+--freq 167 --placer static --seed N`` and a pre-pack script that constrains
+``clk`` to 107 MHz. Both clocks are thereby a third above their own (80 and
+125 MHz). The runs do not use ``--timing-allow-fail``. The figures come from
+commit ae03c6b, seeds 1 and 2 run side by side, each in less than 30 s.
+
+==========  ======  ===============================================================
+Cell        Count   Note
+==========  ======  ===============================================================
+DP16KD      16      two per channel, 36 bits on both ports, OUTREG
+MULT18X18D  0
+LUT4        716
+PFUMX       41
+L6MUX21     14
+CCU2C       32      pointer, label count, index and turn counts
+TRELLIS_FF  1,854   the record on both sides (340 flops) among them
+==========  ======  ===============================================================
+
+=====  ==========  ============  ===============================  ===========  ===========
+Seed   ``clk``     ``eth_clk``   Critical eth_tx path             dsp to       eth_tx to
+                                                                  eth_tx       dsp
+=====  ==========  ============  ===============================  ===========  ===========
+1      169.1 MHz   364.2 MHz     2.75 ns, 1.85 ns of it routing   1.16 ns      0.92 ns
+2      173.7 MHz   370.1 MHz     2.70 ns, 1.78 ns of it routing   1.19 ns      0.77 ns
+=====  ==========  ============  ===============================  ===========  ===========
+
+On both seeds the critical eth_tx path runs from a block's output register
+(0.72 to 0.74 ns from clock to output) through the channel's pick, one LUT,
+into the channel's read register. The request, select and merge registers
+are not on it. The critical dsp path is the label count, from the newest
+index through the index comparison into the count's flops (5.75 to 5.91 ns).
+The cross-domain paths are the record copy and the acknowledge
+synchronizer, far below the 8 ns bound. These are out-of-context figures;
+the store has not yet been placed and routed in the full image.
+
+Smoke test
+----------
+
+``tb/unit/snapshot_smoke/run`` builds the store with Verilator
+(``--timing``) and runs it outside CI with the dsp clock at 80 MHz and the
+eth_tx clock at 125 MHz. It presents a word every seven clocks and follows
+the rules above to know which words must be stored. It triggers with D = 3,
+triggers with D = 0 after a relabel that lands on the event word, arms with
+D = 2 and D = 16 and switches, and resets the dsp domain while armed and
+while frozen. It holds the switch turn count without a bank flip for five
+turns while armed. After every freeze it checks the record and reads back
+the words of one to eight channels with random idle clocks, checking the
+data and the latency of every answer, and it checks that reads are refused
+while the store runs. The run at commit 0a82032 ends with
+``snapshot_smoke: 44107 passed, 0 failed``.
+
+``PLANT`` builds the store with one of six faults, and each made the run
+fail: a stop word that is written, a switch taken without the bank flip, an
+oldest turn count that ignores a partial turn, a read answer one clock
+early, a dsp reset that leaves the store armed, and a channel register that
+takes a block output that was not read. The testbench does not cover an
+eth_tx reset, a trigger on the clock of a switch's event word, a resume
+before the window opens, or turn counts that wrap.
