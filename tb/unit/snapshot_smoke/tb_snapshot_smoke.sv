@@ -87,6 +87,8 @@ module tb_snapshot_smoke;
   int             spacing_count = 0;
   int             quiet = 0;
   bit             jump = 0;
+  bit             trigger_at_event = 0;
+  bit             event_now;
 
   initial
     for (int a = 0; a < DEPTH; a++) shadow[a] = -1;
@@ -131,6 +133,8 @@ module tb_snapshot_smoke;
       if (mode == WAIT_SWITCH && harmonic.bank != armed_bank) flipped = 1;
 
       written = 1;
+      event_now = turn_start && mode == WAIT_SWITCH && flipped
+                  && harmonic.turn_count == harmonic.switch_turn;
       if (turn_start && (mode == WAIT_TRIGGER
                          || mode == WAIT_SWITCH && flipped && harmonic.turn_count == harmonic.switch_turn)) begin
         event_turn  = harmonic.turn_count;
@@ -163,6 +167,14 @@ module tb_snapshot_smoke;
 
     // The command strobe executes on the coming edge, after that edge's word.
     request = '0;
+    if (trigger_at_event && event_now) begin
+      next_request = '0;
+      next_request.trigger = 1'b1;
+      next_request.turns = 5'd5;
+      request_queued = 1;
+      trigger_at_event = 0;
+    end
+    event_now = 0;
     if (request_queued) begin
       request = next_request;
       request_queued = 0;
@@ -342,6 +354,17 @@ module tb_snapshot_smoke;
     harmonic.bank = !harmonic.bank;
     switch_record = {$urandom, $urandom, $urandom, $urandom};
     freeze_and_read("switch D = 16", 7, 7);
+
+    $display("snapshot_smoke: trigger on the clock of a switch's event word");
+    repeat (3 * 64 * SPACING) @(posedge clk);
+    command(1, 0, 0, 2);
+    trigger_at_event = 1;
+    @(negedge clk);
+    harmonic.switch_turn = harmonic.turn_count + 16'd1;
+    harmonic.bank = !harmonic.bank;
+    switch_record = {$urandom, $urandom, $urandom, $urandom};
+    freeze_and_read("trigger on the event word", 6, 6);
+    check(!trigger_at_event, "trigger met the event word");
 
     $display("snapshot_smoke: dsp reset while armed, then while frozen");
     command(1, 0, 0, 1);
