@@ -262,18 +262,19 @@ Smoke test
 eth_tx clock at 125 MHz. It presents a word every seven clocks and follows
 the rules above to know which words must be stored. It triggers with D = 3,
 triggers with D = 0 after a relabel that lands on the event word, arms with
-D = 2 and D = 16 and switches, and resets the dsp domain while armed and
-while frozen. It holds the switch turn count without a bank flip for five
+D = 2 and D = 16 and switches, triggers with D = 5 on the clock of a
+switch's event word with D = 2 armed, and resets the dsp domain while armed
+and while frozen. It holds the switch turn count without a bank flip for five
 turns while armed. After every freeze it checks the record and reads back
 the words of one to eight channels with random idle clocks, checking the
 data and the latency of every answer, and it checks that reads are refused
-while the store runs. The run at commit 0a82032 ends with
-``snapshot_smoke: 44107 passed, 0 failed``.
+while the store runs. The run at commit 5f94000 ends with
+``snapshot_smoke: 47193 passed, 0 failed``.
 
-``PLANT`` builds the store with one of six faults, and each made the run
+``PLANT`` builds the store with one of seven faults, and each made the run
 fail: a stop word that is written, a switch taken without the bank flip, an
-oldest turn count that ignores a partial turn, a read answer one clock
-early, a dsp reset that leaves the store armed, and a channel register that
+oldest turn count that ignores a partial turn, a trigger that replaces the
+switch whose event word it meets, a read answer one clock early, a dsp reset that leaves the store armed, and a channel register that
 takes a block output that was not read. The testbench does not cover an
-eth_tx reset, a trigger on the clock of a switch's event word, a resume
-before the window opens, or turn counts that wrap.
+eth_tx reset, a resume before the window opens, a slow or stopped eth_tx
+clock, or turn counts that wrap.
