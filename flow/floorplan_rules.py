@@ -20,12 +20,13 @@ ROW_PREFERENCE = {
     "direct": ((1, 0, 2), (1, 0, 2, 3)),
     "return": ((1, 0, 2), (0, 1, 2, 3)),
     "postmortem": ((1, 0, 2), (3, 2, 1, 0)),
+    "snapshot": ((1, 0, 2), (3, 2, 1, 0)),
     "bridge": ((0, 1, 2), (0, 1, 2, 3)),
 }
 DEFAULT_PREFERENCE = ((1, 0, 2), (1, 2, 0, 3))
 UNIT_NAME = re.compile(r"^channel_slice\[\d\]\.channel_unit\.(\w+?)_unit\.")
 
-CHANNEL_NAME = re.compile(r"^(?:channel_slice\[(\d)\]\.|capture\.channel\[(\d)\]\.)")
+CHANNEL_NAME = re.compile(r"^(?:channel_slice\[(\d)\]\.|(?:capture|snapshot_store)\.channel\[(\d)\]\.)")
 
 
 def device_grid(ctx):
@@ -76,6 +77,8 @@ def unit_of(name):
         return match.group(1)
     if name.startswith("capture.channel["):
         return "postmortem"
+    if name.startswith("snapshot_store.channel["):
+        return "snapshot"
     return name.split(".")[0]
 
 

@@ -145,15 +145,10 @@ module otfb_top
   harmonic_request_t harmonic_request;
   harmonic_status_t  harmonic_status;
   logic              harmonic_fault;
-  // The snapshot store reads the switch records and takes the requests.
-  /* verilator lint_off UNUSEDSIGNAL */
   switch_record_t    switch_record;
   switch_record_t    live_record;
   snapshot_request_t snapshot_request;
-  /* verilator lint_on UNUSEDSIGNAL */
   snapshot_state_t   snapshot_state;
-
-  assign snapshot_state = SNAPSHOT_RUNNING;
 
   link_receiver link (
     .clk(link_clk), .rst(link_rst), .link_data, .link_frame,
@@ -282,6 +277,27 @@ module otfb_top
     .frozen_harmonic(capture_frozen_harmonic), .frozen_turn(capture_frozen_turn),
     .frozen_switch_turn(capture_frozen_switch_turn));
 
+  // ------------------------------------------------------ switch snapshot
+
+  logic             snapshot_read_enable;
+  logic [2:0]       snapshot_read_channel;
+  logic [9:0]       snapshot_read_address;
+  logic             snapshot_read_valid;
+  logic             snapshot_read_error;
+  logic [35:0]      snapshot_read_data;
+  logic             snapshot_frozen;
+  snapshot_record_t snapshot_record;
+
+  snapshot snapshot_store (
+    .clk(dsp_clk), .rst(dsp_rst), .timing(timing_common), .comb_input,
+    .comb_index(comb_index[0]), .harmonic(harmonic_status), .switch_record, .live_record,
+    .request(snapshot_request), .state(snapshot_state),
+    .eth_clk(eth_tx_clk), .eth_rst(eth_tx_rst),
+    .read_enable(snapshot_read_enable), .read_channel(snapshot_read_channel),
+    .read_address(snapshot_read_address), .read_valid(snapshot_read_valid),
+    .read_error(snapshot_read_error), .read_data(snapshot_read_data),
+    .frozen(snapshot_frozen), .record(snapshot_record));
+
   // ------------------------------------------------------ registers and host
 
   logic        request_valid;
@@ -357,6 +373,9 @@ module otfb_top
     .capture_read_enable, .capture_read_channel, .capture_read_address,
     .capture_read_valid, .capture_read_error, .capture_read_data,
     .capture_frozen, .capture_frozen_pointer, .capture_frozen_index, .capture_frozen_labelled,
-    .capture_frozen_harmonic, .capture_frozen_turn, .capture_frozen_switch_turn);
+    .capture_frozen_harmonic, .capture_frozen_turn, .capture_frozen_switch_turn,
+    .snapshot_read_enable, .snapshot_read_channel, .snapshot_read_address,
+    .snapshot_read_valid, .snapshot_read_error, .snapshot_read_data,
+    .snapshot_frozen, .snapshot_record);
 
 endmodule
