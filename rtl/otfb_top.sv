@@ -145,6 +145,10 @@ module otfb_top
   harmonic_request_t harmonic_request;
   harmonic_status_t  harmonic_status;
   logic              harmonic_fault;
+  switch_record_t    switch_record;
+  switch_record_t    live_record;
+  snapshot_request_t snapshot_request;
+  snapshot_state_t   snapshot_state;
 
   link_receiver link (
     .clk(link_clk), .rst(link_rst), .link_data, .link_frame,
@@ -169,7 +173,8 @@ module otfb_top
     .clk(dsp_clk), .rst(dsp_rst), .settings(timing_config),
     .word_valid, .word_frequency, .word_read, .tag_async(tag),
     .harmonic_request, .harmonic_status, .harmonic_fault,
-    .timing, .timing_common, .status(engine_status), .word_accepted, .tag_fault);
+    .timing, .timing_common, .status(engine_status), .word_accepted, .tag_fault,
+    .switch_record, .live_record);
 
   // The two status halves fill disjoint fields and leave the rest at zero.
   assign timing_status = engine_status | link_status;
@@ -272,6 +277,27 @@ module otfb_top
     .frozen_harmonic(capture_frozen_harmonic), .frozen_turn(capture_frozen_turn),
     .frozen_switch_turn(capture_frozen_switch_turn));
 
+  // ------------------------------------------------------ switch snapshot
+
+  logic             snapshot_read_enable;
+  logic [2:0]       snapshot_read_channel;
+  logic [9:0]       snapshot_read_address;
+  logic             snapshot_read_valid;
+  logic             snapshot_read_error;
+  logic [35:0]      snapshot_read_data;
+  logic             snapshot_frozen;
+  snapshot_record_t snapshot_record;
+
+  snapshot snapshot_store (
+    .clk(dsp_clk), .rst(dsp_rst), .timing(timing_common), .comb_input,
+    .comb_index(comb_index[0]), .harmonic(harmonic_status), .switch_record, .live_record,
+    .request(snapshot_request), .state(snapshot_state),
+    .eth_clk(eth_tx_clk), .eth_rst(eth_tx_rst),
+    .read_enable(snapshot_read_enable), .read_channel(snapshot_read_channel),
+    .read_address(snapshot_read_address), .read_valid(snapshot_read_valid),
+    .read_error(snapshot_read_error), .read_data(snapshot_read_data),
+    .frozen(snapshot_frozen), .record(snapshot_record));
+
   // ------------------------------------------------------ registers and host
 
   logic        request_valid;
@@ -294,7 +320,7 @@ module otfb_top
     .request_valid, .request_ready, .request_write, .request_address, .request_data,
     .response_valid, .response_status, .response_data,
     .dsp_clk, .dsp_rst, .timing_config, .harmonic_request, .harmonic_status, .drives_tripped,
-    .channel_config, .timing_status, .adc_status,
+    .snapshot_request, .snapshot_state, .channel_config, .timing_status, .adc_status,
     .guard_clk, .guard_rst, .host_trip, .dsp_reset_request, .adc_reset_request,
     .link_reset_request, .trip_clear, .trip_clear_count, .trip_clear_refused,
     .guard_status, .fault_present, .fault_latched, .trip_count);
@@ -347,6 +373,9 @@ module otfb_top
     .capture_read_enable, .capture_read_channel, .capture_read_address,
     .capture_read_valid, .capture_read_error, .capture_read_data,
     .capture_frozen, .capture_frozen_pointer, .capture_frozen_index, .capture_frozen_labelled,
-    .capture_frozen_harmonic, .capture_frozen_turn, .capture_frozen_switch_turn);
+    .capture_frozen_harmonic, .capture_frozen_turn, .capture_frozen_switch_turn,
+    .snapshot_read_enable, .snapshot_read_channel, .snapshot_read_address,
+    .snapshot_read_valid, .snapshot_read_error, .snapshot_read_data,
+    .snapshot_frozen, .snapshot_record);
 
 endmodule
