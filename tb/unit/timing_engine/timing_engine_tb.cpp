@@ -325,6 +325,8 @@ struct Scenario {
   int shift_repeat = planted("sticky") ? 3 : 1;  // tags that take the shift or the drop
   bool drop_next_tag = false;
   double double_gap = 0;              // the next tag is followed by another this many clocks later
+  double tag_step = 0;                // every later tag moved by this many clocks, except the twin's
+  std::vector<int64_t> twin_edges;    // first sampling edges of the twin's tags, without the step
   bool stop_tags = false;
   long crossings = 0;
   int64_t tag_high_until = -1;
@@ -384,6 +386,8 @@ struct Scenario {
       const double crossing = std::floor(machine.phase);
       double time = double(now) + (crossing - before) / (machine.phase - before);
       time += tag_jitter * normal(random) + tag_shift;
+      if (!drop_next_tag && !stop_tags) twin_edges.push_back(int64_t(std::ceil(time)));
+      time += tag_step;
       const bool drop = drop_next_tag || stop_tags;
       if ((tag_shift != 0 || drop_next_tag) && --shift_repeat <= 0) {
         tag_shift = 0;
@@ -410,9 +414,9 @@ struct Scenario {
     }
   }
 
-  bool tag_level() {
-    for (size_t i = tag_edges.size(); i-- > 0;) {
-      const int64_t edge = tag_edges[i];
+  bool tag_level(const std::vector<int64_t>& edges) {
+    for (size_t i = edges.size(); i-- > 0;) {
+      const int64_t edge = edges[i];
       if (int64_t(clock) >= edge - 1 && int64_t(clock) < edge + 3) return true;
       if (edge + 3 < int64_t(clock) - 100) break;
     }
@@ -426,9 +430,10 @@ struct Scenario {
       next_word += 80;
       push_word(link_word() | (flag ? 0x80000000u : 0u));
     }
-    const bool tag = tag_level();
+    const bool tag = tag_level(tag_edges);
+    const bool twin_tag = tag_level(twin_edges);
     for (auto* b : benches) {
-      b->in.tag_async = tag && b->name != "untagged";
+      b->in.tag_async = b->name == "twin" ? twin_tag : tag && b->name != "untagged";
       b->step();
     }
     collect();
@@ -769,6 +774,178 @@ void steady() {
   }
 }
 
+// Response of the tag lock to a step of the tag's phase, from the sampled
+// loop of the timing engine section: e = g - n T_g at each delayed tag, the
+// trim of tag k in force from clock t + 116, so the first m fires of a turn
+// that starts at t + e still step with the trim before it. The loop runs on
+// the difference to a twin without the step, whose own lock error and trim
+// per turn (operating) set m and the fires on which the two trims differ.
+// Returns the time of grid sample 0 of each turn against the twin's.
+struct Operating {
+  double error = 0;  // twin's e at its delayed tag, clocks
+  double trim = 0;   // twin's trim loaded by that tag, clocks per grid period
+};
+
+std::vector<double> loop_step(double period, double step, const std::vector<Operating>& twin, bool at_once) {
+  const double proportional = std::ldexp(1.0, -15), integral = std::ldexp(1.0, -25);
+  std::vector<double> position{0.0};
+  double y = 0, sum = 0, trim_before = 0;
+  for (size_t k = 0; k + 1 < twin.size(); ++k) {
+    const double e = y - step;
+    sum += integral * e;
+    const double trim = proportional * e + sum;
+    const int m = at_once ? 0 : int(std::ceil((116.0 - twin[k].error - e) / period));
+    const int m_twin = at_once ? 0 : int(std::ceil((116.0 - twin[k].error) / period));
+    const double twin_change = k > 0 ? twin[k - 1].trim - twin[k].trim : 0.0;
+    y -= m * trim_before + (64 - m) * trim + (m - m_twin) * twin_change;
+    trim_before = trim;
+    position.push_back(y);
+  }
+  return position;
+}
+
+// The same loop at a steady operating point, as the timing engine section analyses it
+std::vector<double> loop_step(double period, double step, int turns, bool at_once) {
+  return loop_step(period, step, std::vector<Operating>(size_t(turns) + 1), at_once);
+}
+
+// Overshoot and the last turn outside a band about the final value
+struct StepFigures {
+  double overshoot = 0;
+  int peak = 0;
+  int settled = 0;
+};
+
+StepFigures step_figures(const std::vector<double>& y, double step, double band) {
+  StepFigures f;
+  for (size_t k = 0; k < y.size(); ++k) {
+    if (y[k] / step - 1.0 > f.overshoot) {
+      f.overshoot = y[k] / step - 1.0;
+      f.peak = int(k);
+    }
+    if (std::fabs(y[k] / step - 1.0) > band) f.settled = int(k) + 1;
+  }
+  return f;
+}
+
+// A tag phase step of 6 clocks at 150 and 200 kHz, measured as the shift of
+// grid sample 0 against a twin engine whose tags keep their phase
+void step_response() {
+  const double step = 6.0;
+  const int turns = 4500;
+  const double tolerance = 0.0005;  // clocks, the rounding bound of the verification text
+  for (double frequency : {150e3, 200e3}) {
+    std::snprintf(text, sizeof text, "step: tag phase step of %.0f clocks at %.0f kHz against a twin", step,
+                  frequency / 1e3);
+    progress(text);
+    Bench bench("step"), twin("twin");
+    twin.compare = false;
+    configure(bench, 50, 0.0, 0);
+    configure(twin, 50, 0.0, 0);
+    Scenario& s = *make(88, {&bench, &twin});
+    s.machine.frequency = frequency;
+    s.machine.phase = 0.35;
+    s.tag_jitter = 0.0;
+    s.reset_all(4);
+    s.clock_offset = int64_t(s.clock);
+    const double period = grid_period(uint32_t(std::llround(frequency * 4096.0)));
+    const double turn_clocks = 64 * period;
+
+    // sample 0 of every turn at the ports of both engines, and the twin's trim changes
+    std::vector<double> zeros, twin_zeros;
+    std::vector<std::pair<int64_t, int64_t>> twin_trims{{0, 0}};
+    auto watch = [&](uint64_t clocks) {
+      for (uint64_t i = 0; i < clocks; ++i) {
+        s.step();
+        const int64_t now = int64_t(bench.clock) - 1;
+        if (bench.port.grid_fire && bench.port.grid_index % 64 == 0)
+          zeros.push_back(double(now) + bench.port.grid_frac / 65536.0);
+        if (twin.port.grid_fire && twin.port.grid_index % 64 == 0)
+          twin_zeros.push_back(double(now) + twin.port.grid_frac / 65536.0);
+        if (twin.trim_probe != twin_trims.back().second) twin_trims.push_back({now, twin.trim_probe});
+      }
+    };
+    auto twin_trim_at = [&](double clock) {
+      int64_t value = 0;
+      for (const auto& change : twin_trims)
+        if (double(change.first) <= clock) value = change.second;
+      return double(value) / kTwo32;
+    };
+
+    // lock, then step every tag drawn from now on
+    watch(uint64_t(600 * turn_clocks));
+    const double step_clock = double(bench.clock);
+    s.tag_step = step;
+    watch(uint64_t((turns + 2) * turn_clocks));
+
+    // pair the turns, find the first one that moved, and take the twin's lock
+    // error and trim at the delayed tag of each turn
+    std::vector<double> measured;
+    std::vector<Operating> operating;
+    size_t j = 0, tag = 0;
+    for (double zero : zeros) {
+      while (j + 1 < twin_zeros.size() && std::fabs(twin_zeros[j + 1] - zero) < std::fabs(twin_zeros[j] - zero)) j++;
+      if (j >= twin_zeros.size() || zero < step_clock) continue;
+      auto delayed = [&](size_t k) {
+        return double(s.twin_edges[k]) + 2 + twin.in.settings.tag_offset + kLatency - double(s.clock_offset);
+      };
+      while (tag + 1 < s.twin_edges.size() && std::fabs(delayed(tag + 1) - twin_zeros[j]) < std::fabs(delayed(tag) - twin_zeros[j]))
+        tag++;
+      measured.push_back(zero - twin_zeros[j]);
+      operating.push_back({twin_zeros[j] - delayed(tag), twin_trim_at(delayed(tag) + 120)});
+    }
+    size_t first = 0;
+    while (first < measured.size() && std::fabs(measured[first]) < 1e-9) first++;
+    const bool found = first > 0 && first < measured.size();
+    if (found) {
+      measured.erase(measured.begin(), measured.begin() + long(first - 1));
+      operating.erase(operating.begin(), operating.begin() + long(first - 1));
+    }
+    double error = 0;
+    for (const Operating& o : operating) error += o.error;
+    error = operating.empty() ? 0 : error / double(operating.size());
+
+    // against the sampled loop with the trim's lag, and the loop as if it acted at once
+    const std::vector<double> analysed = loop_step(period, step, operating, planted("steplag"));
+    const std::vector<double> at_once = loop_step(period, step, operating, true);
+    const std::vector<double> steady_loop = loop_step(period, step, turns, false);
+    double worst = 0, worst_once = 0;
+    int worst_turn = 0;
+    for (size_t k = 0; k < measured.size() && k < analysed.size(); ++k) {
+      if (std::fabs(measured[k] - analysed[k]) > worst) {
+        worst = std::fabs(measured[k] - analysed[k]);
+        worst_turn = int(k);
+      }
+      worst_once = std::max(worst_once, std::fabs(measured[k] - at_once[k]));
+    }
+    const StepFigures got = step_figures(measured, step, 0.02);
+    const StepFigures want = step_figures(analysed, step, 0.02);
+    const StepFigures section = step_figures(steady_loop, step, 0.02);
+    std::printf("  %.0f kHz: the loop at a steady operating point overshoots %.5f at turn %d and stays within 2%% from "
+                "turn %d\n", frequency / 1e3, section.overshoot, section.peak, section.settled);
+
+    // The settling turn moves by the tolerance over the response's slope where it leaves the band.
+    const size_t edge = std::min<size_t>(size_t(std::max(want.settled, 1)), analysed.size() - 1);
+    const double slope = std::fabs(analysed[edge] - analysed[edge - 1]);
+    const double settle_limit = 1.0 + tolerance / std::max(slope, 1e-12);
+    std::printf("  %.0f kHz: %zu turns, lock error of the twin %+.3f clocks; overshoot %.5f at turn %d, analysis "
+                "%.5f at turn %d; within 2%% from turn %d, analysis %d (limit %.0f turns); worst %.6f clocks from the "
+                "analysis at turn %d, %.6f from the loop acting at once\n",
+                frequency / 1e3, measured.size(), error, got.overshoot, got.peak, want.overshoot, want.peak, got.settled,
+                want.settled, settle_limit, worst, worst_turn, worst_once);
+    std::snprintf(text, sizeof text, "%.0f kHz: %.6f clocks at turn %d, limit %.4f", frequency / 1e3, worst, worst_turn,
+                  tolerance);
+    checks.expect("step response within 0.0005 clocks of the sampled loop", found && measured.size() > size_t(turns - 10) &&
+                                                                                worst <= tolerance, text);
+    std::snprintf(text, sizeof text, "%.0f kHz: %.5f against %.5f", frequency / 1e3, got.overshoot, want.overshoot);
+    checks.expect("step overshoot as analysed", found && std::fabs(got.overshoot - want.overshoot) <= tolerance / step, text);
+    std::snprintf(text, sizeof text, "%.0f kHz: turn %d against %d", frequency / 1e3, got.settled, want.settled);
+    checks.expect("step settling within 2% as analysed", found && std::abs(got.settled - want.settled) <= settle_limit, text);
+    checks.expect("no tag fault through the step", !bench.tag_fault && !twin.tag_fault);
+    delete &s;
+  }
+}
+
 // A change of tag_offset while locked re-arms the lock, which relabels at the next delayed tag
 void rearm() {
   progress("rearm: tag_offset changed five times while locked at 160 kHz");
@@ -1028,6 +1205,31 @@ void tag_faults() {
   run_turns(2);
   checks.expect("tag after a doubled one clears the fault", !bench.tag_fault);
   run_turns(30);
+
+  // A tag 113 clocks after a good one falls in the last clock of its update and
+  // is bad 3 clocks after it. One 114 clocks after is judged normally, outside
+  // the window, and trips 42 clocks after it.
+  for (int gap : {113, 114}) {
+    s.double_gap = planted("updategap") ? gap + 1 : gap;
+    const size_t tags_gap = s.tag_edges.size();
+    while (s.tag_edges.size() == tags_gap) s.step();
+    const int64_t late = s.tag_edges.back() + 2 + bench.in.settings.tag_offset - s.clock_offset;
+    int64_t gap_rise = -1;
+    while (int64_t(bench.clock) < late + 100) {
+      s.step();
+      if (gap_rise < 0 && bench.tag_fault) gap_rise = int64_t(bench.clock) - 1;
+    }
+    std::snprintf(text, sizeof text, "tag_fault rose %lld clocks after a delayed tag %d clocks after the one before",
+                  (long long)(gap_rise - late), gap);
+    if (gap == 113)
+      checks.expect("tag 113 clocks after the one before is bad 3 clocks after it", gap_rise == late + 3, text);
+    else
+      checks.expect("tag 114 clocks after the one before is judged, 42 clocks after it", gap_rise == late + 42, text);
+    std::printf("  %s\n", text);
+    run_turns(2);
+    checks.expect("tag after a doubled one clears the fault", !bench.tag_fault);
+    run_turns(30);
+  }
 
   // early by 1.9 samples, then no more tags
   const double early = planted("early") ? 2.2 : 1.9;
@@ -1758,6 +1960,7 @@ int main(int argc, char** argv) {
   if (wanted("resets")) resets();
   if (wanted("sweep")) sweep();
   if (wanted("steady")) steady();
+  if (wanted("step")) step_response();
   if (wanted("rearm")) rearm();
   if (wanted("switch")) switches();
   if (wanted("commits")) commit_sweep();
