@@ -289,18 +289,59 @@ clocks t + 1 to t + 113, while the update runs, is bad in the clock after it.
 If it falls in clocks t + 1 to t + 39, before tag t is judged, tag t is bad as
 well, so it neither clears the fault nor moves the trim.
 
-Counting turns k, the error evolves as e_{k+1} = e_k − 64·trim_k + d, where d
-is the drift per turn of the tag against a grid with no trim (64·T_g times
-the relative frequency error between the link and the tag, both seen in dsp
-clocks). With a = 64·2⁻¹⁵ = 2⁻⁹ and b = 64·2⁻²⁵ = 2⁻¹⁹ the loop has the
-characteristic polynomial (z − 1)² + a·(z − 1) + b, so its natural frequency
-is √b = 0.0014 rad per turn, its damping a/(2·√b) = 0.71 and its time constant
-2/a = 1024 turns (5.9 ms at 175 kHz). I takes up any constant frequency error
-within ±L, so it leaves no steady error. The clamp limits the correction to
-64·L ≈ 0.0032 grid samples per turn. Because the trim takes effect 116 clocks
-after its tag, the first 14 to 19 grid samples after a tag still use the trim
-before it. That lag is under a third of a turn against a time constant of
-1024 turns, and the figures of the verification below include it.
+**Loop with the trim's lag.** Counting turns k, let e_k be the error at tag
+k, trim_k the trim that tag k loads and d the drift per turn of the tag
+against a grid with no trim (64·T_g times the relative frequency error between
+the link and the tag, both seen in dsp clocks). In the units of the shifts
+above, trim_k = p·e_k + I_k and I_k = I_{k−1} + c·e_k, with p = 2⁻¹⁵ and
+c = 2⁻²⁵ in clocks per grid period and per clock of error. Grid sample 0 of
+turn k fires e_k after the delayed tag in clock t, and the accumulator steps
+with the new trim from clock t + 116, so the first
+
+  m_k = ⌈(116 − e_k)/T_g⌉
+
+fires of the turn still step with trim_{k−1}, and the error at the next tag is
+
+  e_{k+1} = e_k − m_k·trim_{k−1} − (64 − m_k)·trim_k + d.
+
+m is 14 at 150 kHz (15 while e_k lies below −0.67 clocks) and 19 at 200 kHz
+(for e_k from −2.75 to 3.5 clocks). With m fixed the loop gain is
+
+  L(z) = (64 − m + m·z⁻¹)·(p + c·z/(z − 1)) / (z − 1)
+
+and the characteristic polynomial is
+z·(z − 1)² + ((64 − m)·z + m)·(p·(z − 1) + c·z). For m = 0, the trim acting
+at once, this is z·((z − 1)² + a·(z − 1) + b·z) with a = 64·p = 2⁻⁹ and
+b = 64·c = 2⁻¹⁹, a natural frequency of about √b = 0.0014 rad per turn, a
+damping of about a/(2·√b) = 0.71 and a time constant of about 2/a = 1024
+turns (5.9 ms at 175 kHz). The figures below come from L(z) and from the
+difference equation with m_k as above, for a step of the tag's phase with no
+drift and no clamp, counting turn 0 as the turn whose tag first carries the
+step (``scripts/tag_lock_analysis.py`` prints them).
+
+=======================  =====================  ================================  ================================
+Figure                   Trim at once           150 kHz, m = 14                   200 kHz, m = 19
+=======================  =====================  ================================  ================================
+Gain crossover           0.002147 rad/turn      0.002147 rad/turn                 0.002147 rad/turn
+Phase margin             65.49°                 65.46°                            65.45°
+Gain margin              60.2 dB at π rad/turn  65.2 dB at π rad/turn             64.7 dB at 2.32 rad/turn
+Closed-loop poles        0.999022 ± 0.000976j   0.999022 ± 0.000976j and 0.00043  0.999022 ± 0.000976j and 0.00058
+Time constant, damping   1023.5 turns, 0.707    1023.3 turns, 0.707               1023.2 turns, 0.707
+Step overshoot           20.797 % at turn 1607  20.806 % at turn 1607             20.809 % at turn 1607
+Step within 2 % from     turn 3542              turn 3542 (23.6 ms)               turn 3541 (17.7 ms)
+Step within 5 % from     turn 3138              turn 3138                         turn 3138
+Grid sample 0 of turn 1  0.0020 of the step     0.0015 of the step                0.0014 of the step
+=======================  =====================  ================================  ================================
+
+The lag takes 0.04° of phase margin and adds 0.0001 of the step to the
+overshoot, because it delays part of one turn's correction in a loop that
+settles over thousands of turns. It shows mainly in turn 1, where only 64 − m
+fires carry the new trim. The grid then trails the loop without the lag by at
+most 0.00046 and 0.00058 of the step at 150 and 200 kHz, about m·p of it,
+until the integral catches up. The unit test measures the step response
+(Verification below). I takes up any constant frequency error within ±L, so
+the loop leaves no steady error, and the clamp limits the correction to
+64·L ≈ 0.0032 grid samples per turn.
 
 The gains are this low because the delayed tag is known only to one clock.
 The error therefore carries a quantization error spread over one clock
@@ -884,8 +925,27 @@ within 50 ppm on every clock, the trim's noise about a straight line over 300
 turns as one-turn delay within 10 ps rms (a phase error of −84 dBc 1 MHz from
 the carrier), the steady trim within 1 ppm of the link's frequency error,
 every change of the applied trim 115 clocks after a delayed tag, ``tag_fault``
-42 clocks after a tag judged bad and 3 clocks after a tag during an update,
-the fault rules and the re-arm. An Icarus run checks that no output is unknown after reset.
+42 clocks after a tag judged bad and 3 clocks after a tag during an update
+(10 and 113 clocks after a good tag, against 42 clocks for one 114 clocks
+after it, which is judged), the response to a step of the tag's phase, the
+fault rules and the re-arm. An Icarus run checks that no output is unknown
+after reset.
+
+The step runs (``step``) lock an engine and a twin on the same tags at 150
+and at 200 kHz for 600 turns, with no tag jitter, then move every later tag of
+the first engine by 6 clocks. A whole number of clocks keeps both engines
+sampling their tags at the same phase. The difference of the two grids'
+sample 0 over the next 4,500 turns is the step response, and it is compared
+turn by turn with the difference equation of `Tag lock`_, run from the twin's
+own lock error and trim at each of its tags, which set m_k and the fires on
+which the two trims differ. The limit of 0.0005 clocks is the rounding of the
+loop over K = 4,500 turns: s rounded to 2⁻⁴¹ clocks per grid period in I,
+whose error moves the grid by at most 32·K²·2⁻⁴¹ = 3·10⁻⁴ clocks, P and the
+trim rounded to 2⁻³³ clocks per grid period, 64·K·2⁻³³ = 3·10⁻⁵ clocks each,
+and ``grid_frac`` read to 2⁻¹⁶ clocks at both grids, 4·10⁻⁴ clocks in all.
+The overshoot must then agree within 0.0005/6 of the step, and the turn from
+which the response stays within 2 % of the step within one turn plus
+0.0005 clocks over the response's slope at that turn (2 turns).
 
 For every switch it checks, from the port history and the carrier words
 that the formulas give for the words read: one ``bank`` flip, in the clock
@@ -908,8 +968,10 @@ that sample 0 itself, 316 switches per frequency. Each switch gets the checks
 above, and across the swept clocks the chosen turn must never fall as the
 read moves later.
 
-Every check was seen to fail on a planted fault (``run --plants``). Two of
-the plants are copies of the RTL: the turn choice of the earlier
+Every check was seen to fail on a planted fault (``run --plants``). The step
+comparison fails against the loop as if the trim acted at once
+(``steplag``), and the check of the 113-clock tag with a gap of 114 clocks
+(``updategap``). Two of the plants are copies of the RTL: the turn choice of the earlier
 version, which never waits for a second fire labelled 0, and a wait that
 ignores a fire labelled 0 in the read clock itself. The commit sweep catches
 both.
@@ -946,6 +1008,20 @@ Tag 2.5 samples early                          ``tag_fault`` 42 clocks after the
 Second tag 10 clocks after a good one          ``tag_fault`` 3 clocks after the
                                                second delayed tag, cleared by the
                                                next good tag
+Second tag 113 clocks after a good one         ``tag_fault`` 3 clocks after it,
+                                               cleared by the next good tag
+Second tag 114 clocks after a good one         ``tag_fault`` 42 clocks after it,
+                                               judged outside the window
+Tag phase step of 6 clocks at 150 kHz,         within 0.00011 clocks of the
+4,500 turns against a twin                     sampled loop in every turn (the
+                                               loop acting at once is 0.0028
+                                               away), overshoot 20.836 % at turn
+                                               1602 (analysis 20.836 %), within
+                                               2 % from turn 3540 (3540)
+Tag phase step of 6 clocks at 200 kHz          within 0.00011 clocks (0.0037 at
+                                               once), overshoot 20.809 % at turn
+                                               1604 (20.809 %), within 2 % from
+                                               turn 3541 (3541)
 Tag 1.9 samples early, then none, at 150 kHz   ``tag_fault`` 568 clocks (7.10 µs)
                                                after the delayed tag
 Random F every 1 µs, h = 1, 30, 77, 127        exact against the model and the
@@ -1013,6 +1089,14 @@ version, planted in a copy of the RTL, 105 switches landed one turn early,
 on S + 64 where the rule gives S + 128, and 23 switches at 200 kHz and
 T_ext = 255.996 clocks had no ramp at all, because the choice came too late
 for their ramp start.
+
+At a steady operating point the sampled loop overshoots by 20.806 % at
+150 kHz. In the step run the tag's sampling phase repeats every three turns,
+so the twin's trim moves a little at every tag, and the fires on which m
+differs between the two engines add 0.0003 of the step, which the comparison
+includes. The rows of the 113- and 114-clock tags and of the steps come from
+the run of commit dca923d, in which all 168 checks and all 52 plants passed;
+the analysis' own figures agree with the step runs' steady loop to the turn.
 
 The lock error is measured against the tag time at the pin plus half a clock,
 so it includes the tag's sampling jitter. The steady cases give the tag no
