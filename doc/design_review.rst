@@ -457,8 +457,12 @@ Review of the harmonic change
        unit latencies give. At Δh = 21 and T_ext = 0 the drive's error within
        the switch reached 56.0° against a limit of 44.0°.
      - serious
-     - d_P is taken as the 5.5 clocks that the testbench measures, and
-       TAG_OFFSET is d_p + 56 clocks. The difference from the unit latencies
-       is not accounted for (known issues).
+     - d_P is derived as 5.512 clocks from one sample traced through the
+       top level (harmonic change section, Probe path to the mixer), and
+       TAG_OFFSET is d_p + 56.012 clocks rounded. The unit latencies' figure
+       had taken 12.5 clocks to ``adc_valid`` from a measurement that runs to
+       the edge that ends its clock, and a launch wait that does not occur.
      - Scenarios ``full/switch_175_text0``, ``full/switch_sweep_text0`` and
-       ``full/sweep_switches`` (drive carrier through the switch).
+       ``full/sweep_switches`` (drive carrier through the switch), the probe
+       path trace ``tb/top/trace/run`` and the bench's check of d_P against
+       each run's ADC latency.

@@ -523,6 +523,8 @@ Plant                What it does                                      Check tha
                                                                        the switch
 ``trip_count``       counts one trip more                              no trip but those expected
 ``postmortem_turn``  adds one to N read from the post-mortem record    post-mortem H, N and S
+``probe_delay``      adds one clock to d_P from the ADC latency        d_P of the rule from the ADC
+                                                                       latency
 ===================  ================================================  ===============================
 
 The checks of the crossings, the processing clock and the arming sequence
@@ -626,9 +628,10 @@ the switch plus H·(φ_rev(t) − φ_rev(t_N + T_ext)).
 
 The scenarios set TAG_OFFSET by the rule of the harmonic change section
 (``tag_offset_clocks rule``), d_p + d_P + 63 − 2.5 − LATENCY with
-d_P = 5.5, which is T_ext + 56 clocks rounded to the nearest clock. A
-negative run with the section's first, wrongly simplified figure
-(T_ext + 47.5) is listed below.
+d_P = 5.512 (harmonic change section, Probe path to the mixer), which is
+T_ext + 56.012 clocks rounded to the nearest clock. The bench keeps d_P and
+the rule in ``tb/top/scenario.h``. A negative run with the section's first,
+wrongly simplified figure (T_ext + 47.5) is listed below.
 
 The link source sets bit 31 of the f_rev field in every word from the first
 flagged word to the last one that starts within 1.2 µs after the probe's
@@ -640,7 +643,7 @@ check, as the receiver does.
 The lead window is λ_min ≤ λ < λ_min + T_rev with
 λ_min = L_r + LATENCY + M + T_xfix − d_P, because d_p = T_ext. With L_r from
 47.5 to 60.0 ns (harmonic change section, Lead window), LATENCY = 10,
-M = 97, T_xfix = 19.01 and d_P = 5.5, every L_r gives the switch on turn N
+M = 97, T_xfix = 19.01 and d_P = 5.512, every L_r gives the switch on turn N
 for λ from 125.3 clocks to 124.3 clocks + T_rev. A switch line names its lead as
 below. The margin of 6 clocks covers the tag lock's error, up to half a grid
 sample while the lock settles, which moves the board's instant and with it
@@ -738,6 +741,11 @@ No switch of the board                  for ``expect none``: no bank flip and no
                                         restart fire within three turns
 Board switches only with the machine    every bank flip within two turns of an         none other
                                         expected switch, one for each
+d_P of the rule from the ADC latency    with ``tag_offset_clocks rule``: the run's     0.01 clocks
+                                        ADC latency to the sampling edge, less the
+                                        clock to the start of the clock with
+                                        ``adc_valid`` and the 6 clocks of the mixing
+                                        phase, against the rule's d_P
 No trip but those expected              trip rises after the first accepted clear      ``trips_expected``
 Switch armed, harmonic status           as above                                       exact
 Post-mortem H, N and S                  as above                                       exact
@@ -764,6 +772,33 @@ from the probe for a turn and fails both this check and the turn check. The
 error wraps at 360°, so for a large step a wrong instant can alias into the
 limit, and the turn check is the one that must catch it.
 
+Probe path trace
+~~~~~~~~~~~~~~~~
+
+``tb/top/trace/run`` builds the bench with ``tb/top/trace/sample_trace.sv``
+bound into ``tb_top`` (``OTFB_TB_EXTRA_SOURCES``) and runs
+``tests/cases/top/trace/sample_trace.scn``. The trace takes the first frame
+after 150 µs at the pins, follows its channel 0 code through the IDDR71B
+outputs, the fabric word register, the FIFO write, the read side's pointer
+and decision, ``adc_valid`` and the demodulator's launch, and finds which
+launch's phase the cosine word at the mixer carries. It then follows one
+DAC pair from ``dac_code`` to the forwarded clock edges that latch its words.
+The run checks the account of the harmonic change section (Probe path to the
+mixer): 23.215 ns to the IDDR71B word, 73.215 ns to the FIFO write, 11.512
+clocks to the start of the clock with ``adc_valid``, the launch in that
+clock, the phase of the launch 6 clocks before, d_P equal to the bench's
+5.512 clocks, the even and odd DAC words 2.5 and 3.5 clocks after
+``dac_code``, and d_P + 10 + 3.5 equal to ``CARRIER_DELAY`` within 0.001
+clocks.
+
+At commits a932de6 and f142a49 all 9 checks pass. With
+``tests/cases/top/trace/board_delay_15.scn``, a bad input that moves the
+frames 8.9 ns later against the reference, ``adc_valid`` comes 10.800 clocks
+after the first bit, d_P is 4.800 clocks, and the ``adc_valid``, d_P and
+``CARRIER_DELAY`` checks fail. The same input fails the bench's check of d_P
+against the ADC latency (147.5 ns to the sampling edge, d_P = 4.800 against
+5.512).
+
 Scenarios
 ~~~~~~~~~
 
@@ -772,50 +807,58 @@ The scenarios in ``tests/cases/top/`` run in CI, those in
 over the host, checks the status after the switch, and measures the figures
 before the first switch and after each restart turn.
 
-=========================  ======================================================================
-Scenario                   What it runs
-=========================  ======================================================================
-switch_175                 175 kHz, T_ext = 3 µs, h 50 to 51 with the low lead and back with the
-                           high lead, loop phases armed per channel
-switch_200_step            200 kHz, T_ext = 0, h 30 to 77 with the high lead and back with the low
-                           lead
-harmonic_arming            HARMONIC_NEXT of 29, 78, 0 and 127 refused, HARMONIC refused while the
-                           drives run and while armed, a cancel with nothing armed, an arm, a
-                           second HARMONIC_NEXT, LOOP_PHASE and LOOP_PHASE_NEXT refused while
-                           armed, the refused bit and its clear, a cancel, then a switch to a new
-                           arm with the armed bank read back
-flag_unarmed               a flag with nothing armed: mid-scale within 10 µs of the flagged word,
-                           RF-off, fault bit 8, clear refused, HARMONIC accepted while tripped,
-                           fault cleared, clear accepted, figures at the new harmonic
-flag_lost                  the first flagged word lost to a CRC error with the high lead, switch
-                           on turn N, CRC_ERRORS 1
-cancel                     an arm cancelled before its flag, a second arm, and a cancel after
-                           the commit refused with armed, committed and refused set, the switch
-                           completing
-reset_armed                a forced dsp reset while the flag runs: no switch and no fault,
-                           HARMONIC written after the reset with the link running, figures at the
-                           new harmonic
-trip_switch                a switch while the host trip holds the drives at mid-scale, figures
-                           at the new harmonic after the clear
-postmortem_switch          a host trip three turns after a switch, readback of 384 words of
-                           channel 0 and 64 of channel 3 with P, X, L, H, N and S
-switch_lead_below          negative: the lead 24 clocks below the window, the turn and drive
-                           checks must fail
-switch_lead_above          negative: the lead 24 clocks above the window, likewise
-full/switch_150            150 kHz, T_ext = 3 µs, h 30 to 77 (low lead) and back (high lead)
-full/switch_200            200 kHz, T_ext = 3 µs, h 76 to 77 (high lead) and back (low lead)
-full/switch_175_text0      175 kHz, T_ext = 0, h 50 to 51 (high lead), then 51 to 30 (low lead)
-full/switch_sweep          mid-sweep at 200 kHz/s near 175 kHz, T_ext = 3 µs, h 30 to 77 (low
-                           lead) and 77 to 76 (high lead)
-full/switch_sweep_text0    mid-sweep near 160 kHz, T_ext = 0, h 40 to 41 (high) and 41 to 30 (low)
-full/sweep_switches        150 to 200 kHz in 0.25 s, T_ext = 3 µs, h 30 to 31, 31 to 77, 77 to 76
-                           and 76 to 30 at 50, 100, 150 and 200 ms, alternating the leads
-full/switch_tag_offset     negative: TAG_OFFSET by the section's simplified figure, 10 clocks
-                           short, h 50 to 55 with the high lead: the instant and drive checks
-                           must fail
-full/switch_expect_none    negative: an armed switch marked ``expect none``, the no-switch checks
-                           must fail
-=========================  ======================================================================
+=================================  ======================================================================
+Scenario                           What it runs
+=================================  ======================================================================
+switch_175                         175 kHz, T_ext = 3 µs, h 50 to 51 with the low lead and back with the
+                                   high lead, loop phases armed per channel
+switch_200_step                    200 kHz, T_ext = 0, h 30 to 77 with the high lead and back with the low
+                                   lead
+harmonic_arming                    HARMONIC_NEXT of 29, 78, 0 and 127 refused, HARMONIC refused while the
+                                   drives run and while armed, a cancel with nothing armed, an arm, a
+                                   second HARMONIC_NEXT, LOOP_PHASE and LOOP_PHASE_NEXT refused while
+                                   armed, the refused bit and its clear, a cancel, then a switch to a new
+                                   arm with the armed bank read back
+flag_unarmed                       a flag with nothing armed: mid-scale within 10 µs of the flagged word,
+                                   RF-off, fault bit 8, clear refused, HARMONIC accepted while tripped,
+                                   fault cleared, clear accepted, figures at the new harmonic
+flag_lost                          the first flagged word lost to a CRC error with the high lead, switch
+                                   on turn N, CRC_ERRORS 1
+cancel                             an arm cancelled before its flag, a second arm, and a cancel after
+                                   the commit refused with armed, committed and refused set, the switch
+                                   completing
+reset_armed                        a forced dsp reset while the flag runs: no switch and no fault,
+                                   HARMONIC written after the reset with the link running, figures at the
+                                   new harmonic
+trip_switch                        a switch while the host trip holds the drives at mid-scale, figures
+                                   at the new harmonic after the clear
+postmortem_switch                  a host trip three turns after a switch, readback of 384 words of
+                                   channel 0 and 64 of channel 3 with P, X, L, H, N and S
+switch_lead_below                  negative: the lead 24 clocks below the window, the turn and drive
+                                   checks must fail
+switch_lead_above                  negative: the lead 24 clocks above the window, likewise
+full/switch_150                    150 kHz, T_ext = 3 µs, h 30 to 77 (low lead) and back (high lead)
+full/switch_200                    200 kHz, T_ext = 3 µs, h 76 to 77 (high lead) and back (low lead)
+full/switch_175_text0              175 kHz, T_ext = 0, h 50 to 51 (high lead), then 51 to 30 (low lead)
+full/switch_sweep                  mid-sweep at 200 kHz/s near 175 kHz, T_ext = 3 µs, h 30 to 77 (low
+                                   lead) and 77 to 76 (high lead)
+full/switch_sweep_text0            mid-sweep near 160 kHz, T_ext = 0, h 40 to 41 (high) and 41 to 30 (low)
+full/sweep_switches                150 to 200 kHz in 0.25 s, T_ext = 3 µs, h 30 to 31, 31 to 77, 77 to 76
+                                   and 76 to 30 at 50, 100, 150 and 200 ms, alternating the leads
+full/switch_settled_150            150 kHz, T_ext = 3 µs, h 30 to 77 (low lead) and back (high lead), the
+                                   first tag edge 5,140 turns after the lock
+full/switch_settled_200            200 kHz, T_ext = 3 µs, h 76 to 77 (high lead) and back (low lead),
+                                   5,130 turns after the lock
+full/switch_settled_sweep          mid-sweep at 200 kHz/s from 150 kHz, T_ext = 3 µs, h 30 to 77 (low
+                                   lead) near 156.7 kHz and 77 to 76 (high lead), more than 5,120 turns
+                                   after the lock
+full/switch_settled_200_reference  as ``full/switch_settled_200`` with the reference 55 ppm fast
+full/switch_tag_offset             negative: TAG_OFFSET by the section's simplified figure, 10 clocks
+                                   short, h 50 to 55 with the high lead: the instant and drive checks
+                                   must fail
+full/switch_expect_none            negative: an armed switch marked ``expect none``, the no-switch checks
+                                   must fail
+=================================  ======================================================================
 
 A negative scenario names its checks with ``expect_fail``. It passes, one
 count for each, when a check of that name has failed, and it fails for each
@@ -873,8 +916,9 @@ f_rev and T_ext        Leads on turn N, clocks                 Harmonic change s
 
 These runs, on the RTL of commit 04a282d, found three departures from the
 harmonic change section. All three were fixed afterwards (design review HD1,
-HD2 and HD6): the section's TAG_OFFSET figure was corrected, d_P is taken as
-the 5.5 clocks that the drive shows, and the turn rule is stated on the read
+HD2 and HD6): the section's TAG_OFFSET figure was corrected, d_P is derived
+from a traced sample as 5.512 clocks (`Probe path trace`_), where the drive
+had shown 5.5, and the turn rule is stated on the read
 clock with the margin that the engine needs and tests. The figures below are
 those of the runs that found them, and the release run record gives the
 figures after the fixes.
@@ -893,7 +937,9 @@ puts it                              down and at every T_ext, so d_P is about 5.
                                      clocks late. This takes the drive past its limit in
                                      ``full/switch_175_text0`` (h 51 to 30, 56.0° against 44.0°),
                                      ``full/switch_sweep_text0`` (h 41 to 30, 41.06° against 41.00°) and
-                                     with a settled lock in ``full/sweep_switches`` (below).
+                                     with a settled lock in ``full/sweep_switches`` (below). The trace
+                                     found the 1.5 clocks: the 12.5 clocks to ``adc_valid`` ran to the
+                                     edge that ends its clock, and the launch wait does not occur.
 Turn choice at high f_rev and        With T_ext = 3 µs the window lies about 20 clocks below the
 large T_ext                          section's at 200 kHz and about 10 at 195 kHz, and not at 150 kHz,
                                      175 kHz or with T_ext = 0. The high lead of 516.8 clocks switched
@@ -935,13 +981,82 @@ Each switch scenario of 300 to 720 µs runs in about 5 s. The CI run took
 95 s, 83 s of it for the scenarios in parallel on 15 cores, about what it
 took before. The 0.25 s sweep took 46.6 minutes alone on one core.
 
+Runs with the derived d_P
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With d_P = 5.512 clocks in the rule, the eleven switch scenarios of the CI
+set and of ``make sweep`` (``switch_*`` and ``full/switch_*`` but the
+settled ones) and the four settled-lock scenarios ran at commit f142a49 on
+the bench of ``make sweep``, three at a time, in 891 s. They ended with
+1,605 checks passed and 10 failed, the self-test included. All 10 failures
+belong to ``full/switch_settled_200_reference`` (below). The four negative
+runs failed their named checks. The settled-lock scenarios took 405 to
+532 s each at a fixed frequency and about 890 s mid-sweep.
+
+====================================  =============================  ===========================  ===================
+Figure                                14 switches 90 to 120 µs       6 switches 5,120 turns or    Limit
+                                      after the lock                 more after the lock
+====================================  =============================  ===========================  ===================
+Board's instant less the lock error   −0.513 to +0.345 clocks        −0.513 to −0.094 clocks      1.5 clocks
+Tag lock error at the switch turn     −2.319 to +3.025 clocks        −0.008 to +0.372 clocks      (reported)
+Drive's t_s − t_p less the bundle's   within 0.11 clocks, not        within 0.12 clocks           (reported)
+                                      measured on 2 switches with
+                                      T_ext = 0
+Drive carrier outside the switch      0.013° to 0.093°               0.015° to 0.102°             1.6° to 9.6°
+Drive carrier within the switch       0.60° to 54.13°, at most       0.09° to 5.61°, at most      per switch
+                                      0.72 of the switch's limit     0.094 of the switch's limit
+Steps and phases about the            up to 0.042°, at most 0.86     up to 0.043°, at most 0.85   per switch
+predicted instant                     of the bound                   of the bound
+One-turn delay after the restart      −0.014 to +0.117 ns            +0.048 to +0.087 ns          1 ns, 2 ns mid-sweep
+Carrier phase against the loop phase  −0.104° to −0.005°             −0.108° to −0.005°           1.6° to 11.1°
+Grid samples per turn                 exactly 64                     exactly 64 in 5,166, 5,167   exactly 64
+                                                                     and 5,190 turns
+DAC words against the model           every word equal               every word equal (30.1       exact
+                                                                     million)
+Trips after the first clear           none                           none                         none
+d_P of the rule from the ADC latency  5.5120 clocks                  5.5120 clocks                5.512 ± 0.01
+====================================  =============================  ===========================  ===================
+
+The drive's carrier now gives the bundle's instant to within 0.12 clocks on
+every switch where a window falls inside the switch, with TAG_OFFSET set by
+the derived d_P, so the drive check stays in with no fitted figure. With a
+settled lock the board's instant lay 0.18 clocks (150 kHz) and 0.52 clocks
+(200 kHz) before the machine's, and 0.51 clocks before it at both with the
+lock error taken off. That is the tag's first sampling edge on its pin edge
+at those switch turns, half a clock below its average, and 0.012 clocks of
+TAG_OFFSET's rounding.
+
+``full/switch_settled_200_reference`` fails, and it stays in as a listed
+miss. A reference 55 ppm fast lies beyond the tag trim's range of ±49.6 ppm
+of T_g (timing engine section, Tag lock), as ``full/reference_offset_long``
+shows without a switch. The trim reached its limit, the tag left its window
+at 14.55 ms and the drives tripped. The fault cleared and came back nine
+times, lasting 15 to 215 µs each time, until 16.60 ms, and stayed from then
+on. The first switch still came
+on the machine's turn, 16.9 clocks early with the lock error of −16.9 clocks,
+the second one turn late. The run's DAC words equalled the model, all 5,167
+turns held 64 grid samples, the phases stayed within their bound and d_P
+read 5.5112 clocks.
+
+==============================================  ===================================================
+Failed check                                    Figure
+==============================================  ===================================================
+Figures measured, channels 0, 1, 2, 5, 6 and 7  no record, the drives tripped from 14.55 ms
+Drive carrier through both switches             no window, the drives tripped
+Switch on the machine's turn, h 77 to 76        +383.1 clocks, one turn late, lock error −16.5
+                                                clocks
+No trip but those expected                      1 trip after the first clear
+==============================================  ===================================================
+
 Not covered
 ~~~~~~~~~~~
 
 Every switch of the CI set falls 90 to 120 µs after the tag lock, so the
 lock's error (up to half a grid sample, settling with 1024 turns) moves the
-instant, and the turn check takes it off. Only the 0.25 s sweep switches
-with a settled lock. The window ends are tested 6 clocks inside, not at the
+instant, and the turn check takes it off. The settled-lock scenarios of
+``make sweep`` and the 0.25 s sweep switch with a settled lock, the former
+at T_ext = 3 µs only and with no link or reference offset inside the trim's
+range. The window ends are tested 6 clocks inside, not at the
 clock. The drive's error within the switch wraps at 360°, and with
 T_ext = 0 only one to three windows fall inside it. The bench plants its
 faults in its own measurements, and the negative runs change the stimulus;

@@ -111,6 +111,7 @@ the unit testbenches.
 | One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch | 1 ns | −0.014 to +0.124 ns (484 checks); +0.034 to +0.064 ns after the ADC and dsp restarts (98 checks); −0.167 ns worst with the reference 55 ppm fast |
 | One-turn path mid-sweep (0.25 s sweeps at h = 30 and 77, the sweep with four switches, and the short sweeps) | 2 ns | +0.049 to +0.117 ns (40,012 checks) |
 | Harmonic change at the machine's turn: the board's switch instant against the machine's, less the tag lock's error | 1.5 clocks | −0.501 to +0.358 clocks, 23 switch turns, each on the machine's turn |
+| The same with a settled lock, 5,120 turns or more after it, at 150 and 200 kHz and mid-sweep at 200 kHz/s (commit f142a49) | 1.5 clocks, and the release 2.0 checks | −0.513 to −0.094 clocks, 6 switches, each on the machine's turn, the drive within 0.094 of its limit, every DAC word equal to the model, no trip |
 | Demodulating and remodulating phase against the piecewise integral on every launch through each switch | the bound of the harmonic change section | 0.0002° to 0.0424°, at most 0.86 of each switch's bound |
 | Drive carrier against an ideal phase-continuous carrier through each switch | the verification plan's limits | 20 switches pass; 0.013° to 0.094° outside the switch window, up to 54.1° within it, at most 0.72 of each switch's limit |
 | Direct path, ADC pins to DAC pins | 1.2 µs | 912.60 to 912.66 ns |
@@ -140,7 +141,8 @@ the unit testbenches.
 | Item | State |
 |---|---|
 | Board | nothing has run on a board; the assumed I/O figures and the LVDS termination are unchecked (known issues 5, 12 and 15) |
-| d_P, the probe-to-mixer delay of the switch | taken from the testbench's measurement (5.5 clocks), 1.5 clocks below what the unit latencies give, cause not found (known issue 2) |
+| d_P, the probe-to-mixer delay of the switch, on a board | derived as 5.512 clocks for the testbench's board delay; on a board it follows the ADC latency, which moves with the board delay (known issue 2) |
+| Switch with a settled lock and the reference 55 ppm fast | fails: 55 ppm lies beyond the tag trim's range, the drives trip at 14.55 ms and the second switch comes one turn late (known issue 13) |
 | eth_tx_clk margin | 0.38 ns on the worst seed (known issue 1) |
 
 ## Known issues
@@ -154,17 +156,22 @@ the unit testbenches.
    elsewhere in the bridge. The path of run 15's seed 3, from the request
    engine's reply byte multiplexer into the transmitter's byte register
    (3.23 ns of it one net), was not changed.
-2. **d_P is measured, not derived.** The switch instant uses d_P = 5.5
-   clocks, the delay from the probe's switch to the mixer that the top-level
-   testbench's drive carrier shows, and TAG_OFFSET is d_p + 56 clocks from
-   it. The unit latencies give 6.5 to 7.5 clocks. The difference is not
-   accounted for, so a board whose probe path differs from the testbench's
-   model would switch up to 1.5 clocks off until TAG_OFFSET is set from a
-   measurement on the board. The drive's figure of t_s − t_p, from which
-   d_P was taken, reads +0.00 on 2 of the 20 switches of the release run,
-   the value that the bench prints when no 0.5 µs window falls in the
-   interval that it averages, so it was not measured there; on the other
-   18 it matches the bundle's within 0.12 clocks.
+2. **d_P follows the board's ADC latency.** The switch instant uses
+   d_P = 5.512 clocks, derived from one sample traced through the top level
+   (commits a932de6 and f142a49): 143.9 ns (11.512 clocks) from a frame's
+   first bit at the ADC pins to the start of the clock with `adc_valid`, at
+   the testbench's board delay of 6.1 ns, less the 6 clocks of the mixing
+   phase. TAG_OFFSET is d_p + 56.012 clocks, rounded, where d_p runs from
+   the tag pin to the ADC pins and so holds the converter's own latency. The
+   earlier 6.5 to 7.5 clocks took an ADC figure that runs to the edge that
+   ends the clock with `adc_valid`, and a launch wait that does not occur.
+   On a board the ADC latency moves with the board delay (d_P is 4.800
+   clocks at 15 ns in the testbench), as `CARRIER_DELAY` does, so TAG_OFFSET
+   must follow the board's own latency. The top level's latency is one clock
+   more than the ADC unit testbench gives for the same board delay (143.9
+   against 131.4 ns): at the top the following word's pointer arrives in a
+   clock that is not a decision clock and waits one clock. Why the unit
+   testbench's phase differs was not traced.
 3. **A relabel while a switch is armed is not handled.** A TAG_OFFSET change
    or the first lock after a dsp reset relabels the grid; a switch whose
    read, choice or ramp falls between the relabel and the next sample 0 can
@@ -179,11 +186,17 @@ the unit testbenches.
    no timing for the I/O logic, and the 0.60 ns hold margin rests on assumed
    device figures.
 6. **The tag trim acts 115 clocks after its tag.** The tag judgement and
-   trim update run one bit per clock since the harmonic change. The loop's
-   analysis takes the lag as small against its 1024-turn time constant and
-   was not redone as a delayed loop; the unit test measures the lock
-   figures again with the lag. A tag within 113 clocks of the one before is
-   bad.
+   trim update run one bit per clock since the harmonic change, so the first
+   14 (150 kHz) to 19 (200 kHz) grid samples of a turn still step with the
+   trim before. Analysed as a sampled loop with that lag, the lock has a
+   phase margin of 65.46° and 65.45° against 65.49° with the trim acting at
+   once, a step overshoot of 20.81 % and settles within 2 % after 3,542 and
+   3,541 turns (23.6 and 17.7 ms). The timing engine test measures a 6-clock
+   step of the tag's phase at both frequencies within 0.00011 clocks of that
+   loop in every turn, against a limit of 0.0005 clocks, where the loop
+   acting at once lies 0.0028 and 0.0037 clocks away (commit dca923d). A tag
+   113 clocks after the one before is bad, and one 114 clocks after it is
+   judged like any other, as the test checks.
 7. **Multipliers exceed the plan.** The return resampler's set unit uses four
    MULT18X18D per channel, so 129 of 156 are used against the plan's 98.
 8. **The floorplan fixes only the hard blocks.** The static placer's solver
@@ -209,7 +222,14 @@ the unit testbenches.
 13. **The tag lock settles slowly.** The PI trim has a time constant of 1024
     turns, and a frequency error present at lock overshoots by about 0.02
     grid samples per ppm. Every switch of the CI set falls 90 to 120 µs
-    after the lock, so only the 0.25 s sweep switches with a settled lock.
+    after the lock. `make sweep` adds switches 5,120 turns or more after the
+    lock at 150 and 200 kHz and mid-sweep at 200 kHz/s, which pass every
+    check with lock errors of −0.008 to +0.372 clocks and the board's
+    instant 0.094 to 0.513 clocks before the machine's once the lock error
+    is taken off (commit f142a49). The same switches at 200 kHz with the
+    reference 55 ppm fast fail, because 55 ppm lies beyond the trim's range
+    of ±49.6 ppm: the tag leaves its window at 14.55 ms, the drives trip and
+    the second switch comes one turn late. The scenario stays in as a miss.
 14. **A jump of the history position** (tag relabel or a change of T_ext
     while running) gives five return sets that mix samples from both sides
     of the jump, and indices not yet written read a stale or zero set.
