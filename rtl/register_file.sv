@@ -238,8 +238,8 @@ module register_file
                           || dsp_access_address == EXTERNAL_DELAY_ADDRESS
                           || dsp_access_address == TAG_OFFSET_ADDRESS
                           || dsp_access_address == HARMONIC_NEXT_ADDRESS
-                          || dsp_access_address == HARMONIC_CONTROL_ADDRESS
-                          || dsp_access_address == SNAPSHOT_CONTROL_ADDRESS;
+                          || dsp_access_address == SNAPSHOT_CONTROL_ADDRESS
+                          || dsp_access_address == HARMONIC_CONTROL_ADDRESS;
 
   always_comb begin
     decoded_status = HOST_OK;
