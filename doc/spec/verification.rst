@@ -991,7 +991,10 @@ the bench of ``make sweep``, three at a time, in 891 s. They ended with
 1,605 checks passed and 10 failed, the self-test included. All 10 failures
 belong to ``full/switch_settled_200_reference`` (below). The four negative
 runs failed their named checks. The settled-lock scenarios took 405 to
-532 s each at a fixed frequency and about 890 s mid-sweep.
+532 s each at a fixed frequency and about 890 s mid-sweep. The CI set of
+``tests/cases/top/`` at commit 362ff28 ended with 1,683 checks passed and
+0 failed, and each of its 11 scenarios that set TAG_OFFSET by the rule
+passed the d_P check.
 
 ====================================  =============================  ===========================  ===================
 Figure                                14 switches 90 to 120 µs       6 switches 5,120 turns or    Limit
