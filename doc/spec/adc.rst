@@ -182,6 +182,14 @@ and the wait for a second word (45.7 ns) and the output register (12.5 ns).
 The simulation models carry no I/O or routing delay, so the figure for the
 board adds the input buffer and the routed clock insertion.
 
+The unit testbench's reference rises 12.5 ns after time zero, while its
+serializer counts the board delay from time zero, so the delays in the table
+run from a falling reference edge. From a rising edge, as defined above, each
+is 12.5 ns larger, modulo 25 ns. The top-level testbench's 6.1 ns runs from a
+rising edge and gives 143.9 ns, 45.7 ns to the clock in which the following
+word is seen and one clock more to the decision. A top-level trace at 18.6 ns
+gives the table's 131.4 ns (harmonic change section, Probe path to the mixer).
+
 Reset of one domain alone
 -------------------------
 

@@ -254,11 +254,11 @@ d_P                                                                5.512
 
 The crossing decides in clocks with ``phase``\[0\] = 1, so ``adc_valid`` always
 falls in a launch clock and no sample waits for its launch. The ADC section's
-unit testbench gives one clock less for the same board delay (131.4 ns), with
-the decision in the clock in which the following word is seen. Why its phase
-differs from the top level's was not traced, and the top level's figure is
-the one that holds for the image. Every top-level scenario that sets
-TAG_OFFSET by the rule checks d_P against its own ADC latency. The remodulating
+table gives 131.4 ns at 6.1 ns, because its board delays run from a falling
+reference edge. The same trace at 18.6 ns from a rising edge gives 131.4 ns,
+with the decision in the clock in which the following word is seen. Every
+top-level scenario that sets TAG_OFFSET by the rule checks d_P against its
+own ADC latency. The remodulating
 side gives the rest of T_xfix. A code at ``dac_code`` in clock n carries
 P(n − 10) plus the advance (channel section), and the pair of a bus leaves
 the dual DAC at the edge that latches its odd word, 3.5 clocks after the

@@ -167,11 +167,10 @@ the unit testbenches.
    ends the clock with `adc_valid`, and a launch wait that does not occur.
    On a board the ADC latency moves with the board delay (d_P is 4.800
    clocks at 15 ns in the testbench), as `CARRIER_DELAY` does, so TAG_OFFSET
-   must follow the board's own latency. The top level's latency is one clock
-   more than the ADC unit testbench gives for the same board delay (143.9
-   against 131.4 ns): at the top the following word's pointer arrives in a
-   clock that is not a decision clock and waits one clock. Why the unit
-   testbench's phase differs was not traced.
+   must follow the board's own latency. The ADC section's latency table
+   counts its board delays from a falling reference edge, 12.5 ns off its
+   own definition, which is why it gives 131.4 ns at 6.1 ns where the top
+   level gives 143.9 ns; a top-level trace at 18.6 ns gives 131.4 ns.
 3. **A relabel while a switch is armed is not handled.** A TAG_OFFSET change
    or the first lock after a dsp reset relabels the grid; a switch whose
    read, choice or ramp falls between the relabel and the next sample 0 can
