@@ -1059,7 +1059,10 @@ lock's error (up to half a grid sample, settling with 1024 turns) moves the
 instant, and the turn check takes it off. The settled-lock scenarios of
 ``make sweep`` and the 0.25 s sweep switch with a settled lock, the former
 at T_ext = 3 µs only and with no link or reference offset inside the trim's
-range. The window ends are tested 6 clocks inside, not at the
+range. The instant's limit of 1.5 clocks holds half a clock for a launch
+wait of d_P that the top level does not have. The tag's sampling phase and
+TAG_OFFSET's rounding take up 1.0 clock, and every switch run lay within
+0.52 clocks, but the limit was not tightened. The window ends are tested 6 clocks inside, not at the
 clock. The drive's error within the switch wraps at 360°, and with
 T_ext = 0 only one to three windows fall inside it. The bench plants its
 faults in its own measurements, and the negative runs change the stimulus;
