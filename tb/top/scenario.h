@@ -66,8 +66,7 @@ Scenario load_scenario(const std::string& path);
 
 // Probe delay d_P from a frame's first bit at the ADC pins to the oscillator's
 // time line: 143.9 ns (11.512 clocks) to the clock with adc_valid at the
-// bench's board delay of 6.1 ns, less the 6 clocks of the mixing phase
-// (harmonic change, Lead window).
+// bench's board delay of 6.1 ns, less the 6 clocks of the mixing phase.
 constexpr double probe_to_phase = 5.512;
 
 // TAG_OFFSET = d_p + d_P + 63 - 2.5 - LATENCY, rounded to the nearest clock
