@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work began, by reviewers who had no part
 in it and were given only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets. A second review of the plan later
-added the cases S1 to S3, and the development found the cases D1 to D8. A
+added the cases P1 to P3, and the development found the cases D1 to D8. A
 separate review of the two changes of D8 found D9 and D10. A reading of the
 image, its tests and its documents at commit f42f596 found D11 to D16, and
 the timing closure of the full image found D17. The harmonic change was
@@ -121,7 +121,7 @@ Findings
      - minor
      - Corrected.
      - Pin check and the lane count of the full place and route (runs/).
-   * - S1
+   * - P1
      - Each step of the read point skips or repeats a sample inside the
        return resampler's taps for about five slots, about 14 times per
        sweep on every channel.
@@ -131,7 +131,7 @@ Findings
        moves back.
      - Unit test ``return_resampler`` (forced steps of D against an ideal
        interpolation of the same history).
-   * - S2
+   * - P2
      - Compensating a different ADC start latency only in the grid
        resampler's input time leaves a carrier phase error of 90° at 10 MHz
        for 25 ns.
@@ -139,7 +139,7 @@ Findings
      - Only starts with the expected fill are accepted, so no compensation is
        made and T_x stays exact.
      - Unit test ``adc_capture`` (latency identical after every restart).
-   * - S3
+   * - P3
      - A dsp reset can clear the acknowledge toggle so that it matches the
        request, and the bridge reports success for a write that never ran.
      - serious
