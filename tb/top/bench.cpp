@@ -77,6 +77,14 @@ Bench::Bench(const Scenario& s)
     probes[c] = Probe(&revolution, s.harmonic, tones, envelope);
   }
 
+  // probe path of a commissioning setup
+  ProbePathSetup path{s.probe_delay, s.converter_snr, s.resonator_quality, s.resonator_harmonic * s.frequency};
+  if (path.active())
+    for (int c = 0; c < 8; c++) {
+      probe_paths[c] = ProbePath(path, 1009u + static_cast<unsigned>(c));
+      probes[c].set_path(&probe_paths[c]);
+    }
+
   // faults that live in the sources
   tag.jitter = s.tag_jitter;
   if (s.first_tag > 0.0) tag.outages.push_back({0.0, s.first_tag});
@@ -1101,6 +1109,12 @@ void Bench::build_script() {
       if (a.arguments.size() < 2 || (a.arguments[1] != "yes" && a.arguments[1] != "no"))
         throw std::runtime_error("expect_rearm needs a start time and yes or no");
       rearm_check(argument(a, 0, 0.0) * 1e-6, a.arguments[1] == "yes");
+    } else if (a.kind == "snapshot_arm") {
+      snapshot_arm(a);
+    } else if (a.kind == "snapshot_read") {
+      snapshot_read(a);
+    } else if (a.kind == "tag_procedure") {
+      tag_procedure(a);
     } else if (a.kind == "note") {
       std::string text;
       for (const auto& w : a.arguments) text += w + " ";

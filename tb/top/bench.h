@@ -146,6 +146,7 @@ class Bench {
   const Scenario& scenario;
   Revolution revolution;
   std::array<Probe, 8> probes;
+  std::array<ProbePath, 8> probe_paths;
   ReferenceTimeline timeline;
   ReferenceSource reference;
   AdcSource adc;
@@ -251,6 +252,7 @@ class Bench {
     double lead = 0.0;        // s, from the end of the first flagged word to the tag edge
     std::string lead_name;
     bool expect = true;       // the board must switch on this turn
+    bool test = false;        // a test switch of the TAG_OFFSET procedure, before the setting
     size_t flag = 0;          // into link.flags
     std::vector<BundleClock> bundle;
     std::vector<uint32_t> words;  // f_rev fields taken while the bundle is recorded
@@ -270,6 +272,9 @@ class Bench {
   int passed = 0;
   int failed = 0;
 
+  // TAG_OFFSET procedure: dumps by name
+  std::map<std::string, std::string> procedure_dumps;
+
  private:
   void build_switches();
   void observe_switches(const Observation& o);
@@ -284,6 +289,10 @@ class Bench {
   uint32_t bench_turn_count(double until) const;
 
   void build_script();
+  void snapshot_arm(const TimedAction& a);
+  void snapshot_read(const TimedAction& a);
+  void model_dump(int channel, const std::string& name, const std::string& path);
+  void tag_procedure(const TimedAction& a);
   void force_reset(int code, double length);
   void postmortem(int channel, int words);
   void no_answer(double length);

@@ -66,8 +66,10 @@ double Probe::value(double t) const {
   return sum;
 }
 
+double Probe::revolution_frequency(double t) const { return revolution_->frequency(t); }
+
 int Probe::sample(double t) const {
-  double v = std::round(value(t));
+  double v = std::round(path_ ? path_->value(*this, t) : value(t));
   if (v > 8191.0) v = 8191.0;
   if (v < -8192.0) v = -8192.0;
   return static_cast<int>(v);

@@ -5,6 +5,7 @@
 #include <complex>
 #include <vector>
 
+#include "probe_path.h"
 #include "revolution.h"
 
 namespace otfb_tb {
@@ -41,6 +42,10 @@ class Probe {
   // Switches must come in time order.
   void add_switch(double time, int harmonic);
   int harmonic_at(double t) const;
+  double revolution_frequency(double t) const;
+
+  // Route the ADC samples through a probe path
+  void set_path(ProbePath* path) { path_ = path; }
 
   double carrier_phase(double t) const;
   double tone_phase(size_t k, double t) const;
@@ -58,6 +63,7 @@ class Probe {
   int harmonic_ = 0;
   std::vector<Tone> tones_;
   Envelope envelope_;
+  ProbePath* path_ = nullptr;
 
   // carrier segments after each switch, with the carrier's cycles at the
   // start of the segment kept as a fraction

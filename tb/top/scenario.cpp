@@ -70,6 +70,16 @@ Scenario load_scenario(const std::string& path) {
       if (name.empty()) throw std::runtime_error("scenario: expect_fail needs a check name");
       s.expect_fail.push_back(name);
     }
+    else if (key == "probe_delay_clocks") s.probe_delay = number(w, 1, line) * 12.5e-9;
+    else if (key == "snapshot_source") {
+      if (w.size() < 2 || (w[1] != "rgmii" && w[1] != "model")) throw std::runtime_error("scenario: snapshot_source is rgmii or model");
+      s.snapshot_source = w[1];
+    }
+    else if (key == "converter_snr_db") s.converter_snr = number(w, 1, line);
+    else if (key == "resonator") {
+      s.resonator_quality = number(w, 1, line);
+      s.resonator_harmonic = number(w, 2, line);
+    }
     else if (key == "tag_phase") s.tag_phase = number(w, 1, line);
     else if (key == "tag_jitter_ns") s.tag_jitter = number(w, 1, line) * 1e-9;
     else if (key == "first_tag_us") s.first_tag = number(w, 1, line) * 1e-6;

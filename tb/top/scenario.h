@@ -59,6 +59,13 @@ struct Scenario {
   int trips_expected = 0;             // trips after the first accepted clear, with the check 'trips'
   std::vector<std::string> expect_fail;  // a negative scenario passes only when a check of each of these names fails
 
+  // probe path of a commissioning setup, on every channel
+  double probe_delay = 0.0;         // s beyond T_ext
+  double converter_snr = 0.0;       // dB for a full-scale sine
+  double resonator_quality = 0.0;   // loaded Q, 0 for none
+  double resonator_harmonic = 0.0;  // tuned to this multiple of f_rev at the start
+  std::string snapshot_source = "rgmii";  // rgmii, or model where the image has no snapshot store
+
   bool checks_for(const std::string& figure) const;
 };
 

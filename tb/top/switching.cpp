@@ -77,7 +77,9 @@ void Bench::build_switches() {
     sw.turn = static_cast<int64_t>(std::ceil(turns));
     sw.tag_edge = revolution.time_at_turns(sw.turn + scenario.tag_phase);
     sw.revolution = revolution.time_at_turns(sw.turn + scenario.tag_phase) - revolution.time_at_turns(sw.turn - 1 + scenario.tag_phase);
-    sw.probe_time = sw.tag_edge + scenario.external_delay;
+    // the probe path's own delay moves the switch at the ADC pins
+    double machine_time = sw.tag_edge + scenario.external_delay;
+    sw.probe_time = machine_time + scenario.probe_delay;
 
     // lead of the first flagged word
     double carrier_fixed = parameters_.carrier_delay / 256.0;
@@ -100,6 +102,8 @@ void Bench::build_switches() {
       } else if (word == "drop") {
         dropped = std::stoi(value);
         i++;
+      } else if (word == "test") {
+        sw.test = true;
       } else if (word == "expect") {
         if (value != "none" && value != "turn") throw std::runtime_error("switch: expect turn or none");
         sw.expect = value == "turn";
@@ -119,7 +123,7 @@ void Bench::build_switches() {
       throw std::runtime_error("switch: flag periods overlap");
     sw.flag = link.flags.size();
     link.flags.push_back(flag);
-    for (Probe& p : probes) p.add_switch(sw.probe_time, sw.to);
+    for (Probe& p : probes) p.add_switch(machine_time, sw.to);
     machine_switches.push_back(sw);
   }
 }
@@ -265,7 +269,11 @@ void Bench::analyse_switch(MachineSwitch& sw) {
   bool lock_known = false;
   if (r.switched && r.problem.empty()) {
     double sample0 = sw.bundle.front().time + (r.actual + 63.0) * clock_period;
-    double delay = (2.0 + previous_.inputs.tag_offset + latency_of(parameters_)) * clock_period;
+    // TAG_OFFSET in force at the switch, which a later write may have changed
+    uint32_t offset = previous_.inputs.tag_offset;
+    for (const Change& x : offset_changes)
+      if (x.time <= sw.tag_edge) offset = x.value;
+    double delay = (2.0 + offset + latency_of(parameters_)) * clock_period;
     double best = 1.0;
     for (double e : tag_samples_)
       if (std::fabs(sample0 - (e + delay)) < std::fabs(best)) best = sample0 - (e + delay);
@@ -277,13 +285,16 @@ void Bench::analyse_switch(MachineSwitch& sw) {
   double board = sw.bundle.front().time + r.from_steps * clock_period;
   double offset = (board - expected) / clock_period;
   long turns = std::lround((board - expected) / sw.revolution);
-  bool on_turn = r.switched && lock_known && turns == 0 && std::fabs(offset - lock_error) <= coincidence_limit;
+  // A test switch comes before the procedure has set TAG_OFFSET, so its
+  // instant may miss by the probe path's own delay as well.
+  double allowance = sw.test ? std::fabs(scenario.probe_delay) / clock_period : 0.0;
+  bool on_turn = r.switched && lock_known && turns == 0 && std::fabs(offset - lock_error) <= coincidence_limit + allowance;
   check(on_turn, format("switch on the machine's turn, %s", name.c_str()),
         !r.switched ? std::string("no launch step changed near the machine's switch")
                     : format("board at %.4f us, machine's turn at the mixer %.4f us: %+.3f clocks (%ld turns), tag lock error "
                              "%+.3f clocks%s, so %+.3f clocks against a limit of %.1f",
                              board * 1e6, expected * 1e6, offset, turns, lock_error, lock_known ? "" : " (no tag found)",
-                             offset - lock_error, coincidence_limit));
+                             offset - lock_error, coincidence_limit + allowance));
   if (!r.switched) return;
 
   // steps and advance against the integral about the predicted instant
@@ -306,7 +317,11 @@ void Bench::analyse_switch(MachineSwitch& sw) {
 
   // the drive's carrier against the machine's phase-continuous carrier
   if (scenario.carrier_track < 0) return;
-  auto track = carrier_track(probes[scenario.carrier_track], scenario.external_delay, sw.track, 0.5e-6);
+  if (sw.test) {
+    note(format("%s: test switch of the TAG_OFFSET procedure, drive carrier not checked", name.c_str()));
+    return;
+  }
+  auto track = carrier_track(probes[scenario.carrier_track], scenario.external_delay - scenario.probe_delay, sw.track, 0.5e-6);
   double f_rev = revolution.frequency(sw.tag_edge);
   bool sweeping = revolution.frequency(sw.tag_edge - 10e-6) != revolution.frequency(sw.tag_edge + 10e-6);
   double limit_time = sweeping ? 2e-9 : 1e-9;

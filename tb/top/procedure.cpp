@@ -1,0 +1,417 @@
+// TAG_OFFSET procedure at the top level
+
+#include <sys/stat.h>
+
+#include <algorithm>
+#include <cerrno>
+#include <cmath>
+#include <cstdarg>
+#include <cstdio>
+#include <cstdlib>
+#include <fstream>
+#include <memory>
+#include <regex>
+#include <sstream>
+#include <stdexcept>
+
+#include "bench.h"
+
+namespace otfb_tb {
+
+namespace {
+
+constexpr double clock_period = 12.5e-9;
+
+// d_P, the probe's delay from the ADC pins to the oscillator's time line, as
+// the harmonic change section takes it for TAG_OFFSET
+constexpr double probe_to_phase = 5.5;
+
+// capture page and dsp block addresses of the snapshot
+constexpr uint16_t snapshot_control = 0x1007;
+constexpr uint16_t snapshot_state = 0x1008;
+constexpr uint16_t snapshot_record = 0xC000;
+constexpr int snapshot_record_words = 10;
+constexpr uint16_t snapshot_window = 0xC800;
+constexpr int snapshot_words = 1024;
+constexpr uint32_t snapshot_frozen = 3;
+
+std::string format(const char* fmt, ...) __attribute__((format(printf, 1, 2)));
+std::string format(const char* fmt, ...) {
+  char text[600];
+  va_list args;
+  va_start(args, fmt);
+  std::vsnprintf(text, sizeof text, fmt, args);
+  va_end(args);
+  return text;
+}
+
+using Handler = std::function<void(Bench&, const Transaction&)>;
+
+Entry result(const Transaction& t, size_t k) { return t.ok && k < t.reply.entries.size() ? t.reply.entries[k] : Entry{-1, 0}; }
+
+Step answered(Handler done) {
+  return [done](Bench& b, ScriptCommand& c) {
+    if (b.host.busy()) {
+      b.script.push_front(answered(done));
+      c.code = command_wait;
+      c.argument = 200;
+      return true;
+    }
+    const Transaction& t = b.host.transaction();
+    b.check_reads(t);
+    done(b, t);
+    return false;
+  };
+}
+
+Step submit(std::vector<Operation> operations, Handler done) {
+  return [=](Bench& b, ScriptCommand& c) {
+    b.host.submit(operations);
+    b.script.push_front(answered(done));
+    c.code = command_wait;
+    c.argument = 200;
+    return true;
+  };
+}
+
+Step then(std::function<void(Bench&)> body) {
+  return [body](Bench& b, ScriptCommand&) {
+    body(b);
+    return false;
+  };
+}
+
+Step pause(double length) {
+  return [length](Bench&, ScriptCommand& c) {
+    c.code = command_wait;
+    c.argument = static_cast<uint32_t>(std::ceil(length * 1e9));
+    return true;
+  };
+}
+
+std::string status_text(int status) {
+  static const char* names[] = {"ok", "in-reset", "not-executed", "bad-address", "refused"};
+  return status >= 0 && status < 5 ? names[status] : "no-reply";
+}
+
+// Folder of the dumps, beside the bench that runs them
+std::string dump_folder(const std::string& scenario) {
+  const char* bench = std::getenv("OTFB_TB_BENCH");
+  std::string folder = std::string(bench ? bench : "build/top/bench") + "/procedure";
+  for (const std::string& part : {folder, folder + "/" + scenario}) {
+    if (mkdir(part.c_str(), 0755) != 0 && errno != EEXIST) throw std::runtime_error("procedure: cannot make " + part);
+  }
+  return folder + "/" + scenario;
+}
+
+struct Dump {
+  std::vector<std::pair<uint16_t, uint32_t>> registers;
+  std::string comment;
+};
+
+bool write_dump(const std::string& path, const Dump& dump) {
+  std::ofstream out(path);
+  if (!out) return false;
+  out << "# " << dump.comment << "\n";
+  for (const auto& r : dump.registers) out << format("0x%04x 0x%08x\n", r.first, r.second);
+  return static_cast<bool>(out);
+}
+
+}  // namespace
+
+// ---------------------------------------------------------------- arm
+
+void Bench::snapshot_arm(const TimedAction& a) {
+  uint32_t turns = a.arguments.empty() ? 8 : static_cast<uint32_t>(std::stoul(a.arguments[0]));
+  if (scenario.snapshot_source == "model") {
+    script.push_back(then([turns](Bench& b) {
+      b.note(format("snapshot: the bench's model stands in for the store, %u turns after the switch", turns));
+    }));
+    return;
+  }
+  script.push_back(submit({{true, snapshot_control, 1u | turns << 8}, {false, snapshot_state, 0}},
+                          [turns](Bench& b, const Transaction& t) {
+                            Entry w = result(t, 0), s = result(t, 1);
+                            b.check(w.status == host_ok && s.status == host_ok && (s.data & 7) == 1, "snapshot armed",
+                                    format("SNAPSHOT_CONTROL arm with %u turns %s, SNAPSHOT_STATE %u", turns,
+                                           status_text(w.status).c_str(), s.data & 7));
+                          }));
+}
+
+// ---------------------------------------------------------------- read
+
+void Bench::snapshot_read(const TimedAction& a) {
+  if (a.arguments.size() < 2) throw std::runtime_error("snapshot_read needs a channel and a name");
+  int channel = std::stoi(a.arguments[0]);
+  std::string name = a.arguments[1];
+  std::string path = dump_folder(scenario.name) + "/" + name + ".txt";
+  procedure_dumps[name] = path;
+  if (scenario.snapshot_source == "model") {
+    script.push_back(then([channel, name, path](Bench& b) { b.model_dump(channel, name, path); }));
+    return;
+  }
+
+  // wait for the store to freeze, up to 200 us
+  double deadline = a.time + 200e-6;
+  auto poll = std::make_shared<std::function<Step()>>();
+  *poll = [poll, deadline]() {
+    return submit({{false, snapshot_state, 0}}, [poll, deadline](Bench& b, const Transaction& t) {
+      Entry s = result(t, 0);
+      if (s.status == host_ok && (s.data & 7) == snapshot_frozen) return;
+      if (b.now_s > deadline) {
+        b.fail_now("snapshot frozen", format("SNAPSHOT_STATE %s %u at the time-out", status_text(s.status).c_str(), s.data & 7));
+        return;
+      }
+      b.script.push_front((*poll)());
+      b.script.push_front(pause(2e-6));
+    });
+  };
+  script.push_back([poll](Bench& b, ScriptCommand&) {
+    b.script.push_front((*poll)());
+    return false;
+  });
+
+  // the record, TAG_OFFSET and the channel, then the window in requests of 32 words
+  auto dump = std::make_shared<Dump>();
+  auto errors = std::make_shared<int>(0);
+  std::vector<Operation> header = {{true, reg::capture_channel, static_cast<uint32_t>(channel)}, {false, reg::capture_channel, 0}};
+  for (int k = 0; k < snapshot_record_words; k++) header.push_back({false, static_cast<uint16_t>(snapshot_record + k), 0});
+  header.push_back({false, reg::tag_offset, 0});
+  script.push_back(submit(header, [dump, errors](Bench&, const Transaction& t) {
+    for (size_t k = 1; k < t.operations.size(); k++) {
+      Entry e = result(t, k);
+      if (e.status != host_ok) ++*errors;
+      dump->registers.push_back({t.operations[k].address, e.data});
+    }
+  }));
+  for (int first = 0; first < snapshot_words; first += 32) {
+    std::vector<Operation> reads;
+    for (int w = first; w < first + 32; w++) {
+      reads.push_back({false, static_cast<uint16_t>(snapshot_window + 2 * w), 0});
+      reads.push_back({false, static_cast<uint16_t>(snapshot_window + 2 * w + 1), 0});
+    }
+    script.push_back(submit(reads, [dump, errors](Bench&, const Transaction& t) {
+      for (size_t k = 0; k < t.operations.size(); k++) {
+        Entry e = result(t, k);
+        if (e.status != host_ok) ++*errors;
+        dump->registers.push_back({t.operations[k].address, e.data});
+      }
+    }));
+  }
+
+  // write the dump and resume the store
+  script.push_back(submit({{true, snapshot_control, 3}}, [=](Bench& b, const Transaction& t) {
+    dump->comment = format("snapshot of channel %d read over RGMII at %.3f us", channel, b.now_s * 1e6);
+    bool written = write_dump(path, *dump);
+    b.check(*errors == 0 && written && result(t, 0).status == host_ok, format("snapshot read, %s", name.c_str()),
+            format("%zu registers, %d errors, dump %s%s, resume %s", dump->registers.size(), *errors, path.c_str(),
+                   written ? "" : " not written", status_text(result(t, 0).status).c_str()));
+  }));
+}
+
+// The store's words and record taken from the bench's model: the last
+// switch's turn and D turns after it, and the lock state of the tag before
+// the switch turn from the common bundle and the tag flop
+void Bench::model_dump(int channel, const std::string& name, const std::string& path) {
+  const int turns_after = 8;
+  const auto& words = grid_words[channel];
+  std::string what = format("snapshot from the model, %s", name.c_str());
+
+  // the event word: the first word labelled 0 modulo 64 after the model's harmonic changed
+  long change = -1;
+  for (long k = static_cast<long>(words.size()) - 1; k > 0 && change < 0; k--)
+    if (words[k].harmonic != words[k - 1].harmonic) change = k;
+  long event = -1;
+  for (long k = std::max(change, 0L); change >= 0 && k < static_cast<long>(words.size()); k++)
+    if (words[k].index % 64 == 0) {
+      event = k;
+      break;
+    }
+  long newest = event + 64 * turns_after - 1, oldest = newest - (snapshot_words - 1);
+  if (event < 0 || oldest < 0 || newest >= static_cast<long>(words.size())) {
+    fail_now(what, format("no switch turn with %d turns on either side in the model's %zu words", turns_after, words.size()));
+    return;
+  }
+  uint32_t before = words[change - 1].harmonic, after = words[change].harmonic;
+
+  // the machine switch that belongs to it
+  const MachineSwitch* sw = nullptr;
+  for (const MachineSwitch& m : machine_switches)
+    if (m.to == static_cast<int>(after) && m.from == static_cast<int>(before) && m.tag_edge < now_s) sw = &m;
+  if (!sw) {
+    fail_now(what, format("no machine switch from %u to %u", before, after));
+    return;
+  }
+
+  // label-0 fires of the turns before the switch turn and of the switch turn, in the bundle
+  std::vector<double> fires;
+  for (const BundleClock& c : sw->bundle)
+    if (c.grid_fire && c.grid_index % 64 == 0) fires.push_back(c.time + c.grid_frac / 65536.0 * clock_period);
+  double flip = -1.0;
+  for (const BoardSwitch& f : board_switches)
+    if (f.time > sw->tag_edge - 2.0 * sw->revolution && f.time < sw->probe_time + 2.0 * sw->revolution) flip = f.time;
+  double switch_fire = -1.0;
+  for (const BundleClock& c : sw->bundle)
+    if (flip > 0.0 && c.grid_fire && c.grid_index % 64 == 0 && c.time > flip) {
+      switch_fire = c.time + c.grid_frac / 65536.0 * clock_period;
+      break;
+    }
+  auto it = std::find(fires.begin(), fires.end(), switch_fire);
+  if (switch_fire < 0.0 || it == fires.begin() || it == fires.end()) {
+    fail_now(what, "the bundle record holds no label-0 fire before the switch turn");
+    return;
+  }
+  double previous_fire = *(it - 1);
+
+  // lock error e of the tag before the switch turn, and the trim from that turn's span
+  uint32_t offset = previous_.inputs.tag_offset;
+  for (const Change& x : offset_changes)
+    if (x.time <= sw->tag_edge) offset = x.value;
+  double delay = (2.0 + offset + 8 + parameters_.fanout_stages) * clock_period;
+  double error = 1.0;
+  for (double e : tag_samples_)
+    if (std::fabs(previous_fire - (e + delay)) < std::fabs(error)) error = previous_fire - (e + delay);
+  double f_rev = revolution.frequency(sw->tag_edge);
+  double period = 80e6 / (64.0 * f_rev);
+  double trim = period - (switch_fire - previous_fire) / clock_period / 64.0;
+  double lock_error = error / clock_period;
+  bool good = std::fabs(lock_error) <= 2.0 * period;
+
+  // labels continuous over the window
+  int labelled = 1;
+  for (long k = newest; k > oldest && static_cast<uint32_t>((words[k - 1].index + 1) % 512) == words[k].index; k--) labelled++;
+
+  Dump dump;
+  dump.comment = format("snapshot of channel %d from the bench's model, switch %u to %u, TAG_OFFSET %u", channel, before, after, offset);
+  uint32_t pointer = static_cast<uint32_t>(event) % snapshot_words;
+  uint32_t event_turn = 1000 + static_cast<uint32_t>(sw->turn);
+  dump.registers = {
+      {reg::capture_channel, static_cast<uint32_t>(channel)},
+      {snapshot_record + 0, 1},
+      {snapshot_record + 1, pointer},
+      {snapshot_record + 2, words[oldest].index},
+      {snapshot_record + 3, static_cast<uint32_t>(labelled)},
+      {snapshot_record + 4, (event_turn - (16 - turns_after)) & 0xFFFF},
+      {snapshot_record + 5, (event_turn & 0xFFFF) | turns_after << 16 | 1u << 24 | (good ? 1u : 0u) << 28},
+      {snapshot_record + 6, before | after << 8},
+      {snapshot_record + 7, frequency_code(f_rev)},
+      {snapshot_record + 8, static_cast<uint32_t>(static_cast<int32_t>(std::lround(lock_error * 16777216.0)))},
+      {snapshot_record + 9, static_cast<uint32_t>(static_cast<int32_t>(std::lround(trim * 4294967296.0)))},
+      {reg::tag_offset, offset}};
+  for (int a = 0; a < snapshot_words; a++) {
+    const GridWord& w = words[oldest + (a - pointer + snapshot_words) % snapshot_words];
+    dump.registers.push_back({static_cast<uint16_t>(snapshot_window + 2 * a), static_cast<uint32_t>(w.i)});
+    dump.registers.push_back({static_cast<uint16_t>(snapshot_window + 2 * a + 1), static_cast<uint32_t>(w.q)});
+  }
+  bool written = write_dump(path, dump);
+  check(written && labelled == snapshot_words, what,
+        format("h %u to %u, lock error %+.3f clocks, trim %+.2e clocks, %d labelled words, dump %s", before, after, lock_error,
+               trim, labelled, path.c_str()));
+}
+
+// ---------------------------------------------------------------- procedure
+
+void Bench::tag_procedure(const TimedAction& a) {
+  bool write = false, settled = false, resonator = false;
+  std::vector<std::string> names;
+  for (const std::string& word : a.arguments) {
+    if (word == "write") write = true;
+    else if (word == "settled") settled = true;
+    else if (word == "resonator") resonator = true;
+    else names.push_back(word);
+  }
+  if (names.empty()) throw std::runtime_error("tag_procedure needs the names of its dumps");
+  auto setting = std::make_shared<int>(-1);
+
+  script.push_back(then([=](Bench& b) {
+    // run the host's procedure on the dumps
+    std::string folder = dump_folder(b.scenario.name);
+    std::string command = "python3 scripts/tag_offset.py";
+    if (settled) command += " --settled";
+    for (const std::string& n : names) {
+      if (!b.procedure_dumps.count(n)) throw std::runtime_error("tag_procedure: no dump named " + n);
+      command += " " + b.procedure_dumps[n];
+    }
+    std::string output_path = folder + "/procedure.txt";
+    command += " > " + output_path + " 2>&1";
+    b.note("procedure: " + command);
+    int status = std::system(command.c_str());
+    int exit_code = WIFEXITED(status) ? WEXITSTATUS(status) : -1;
+    std::ifstream in(output_path);
+    std::string line, text;
+    double ideal_found = NAN, measured = NAN, corrected = NAN;
+    std::map<int, double> by_size;
+    int written = -1;
+    while (std::getline(in, line)) {
+      std::printf("    %s\n", line.c_str());
+      std::smatch m;
+      if (std::regex_match(line, m, std::regex("tag_offset: write ([0-9]+)"))) written = std::stoi(m[1]);
+      if (std::regex_match(line, m, std::regex("tag_offset: TAG_OFFSET for t_s on the probe's switch ([-0-9.]+) clocks")))
+        ideal_found = std::stod(m[1]);
+      if (std::regex_match(line, m, std::regex("tag_offset: measured timing error ([-+0-9.]+) clocks, corrected for the lock ([-+0-9.]+) clocks"))) {
+        measured = std::stod(m[1]);
+        corrected = std::stod(m[2]);
+      }
+      if (std::regex_match(line, m, std::regex("tag_offset: \\|dh\\| = ([0-9]+): timing error t_s - t_p ([-+0-9.]+) clocks")))
+        by_size[std::stoi(m[1])] = std::stod(m[2]);
+    }
+    std::fflush(stdout);
+
+    // the ideal: the nominal rule with d_P and the probe path's own delay
+    double external = b.scenario.external_delay / clock_period;
+    double path = b.scenario.probe_delay / clock_period;
+    double ideal = external + path + probe_to_phase + 63.0 - 2.5 - (8 + b.parameters_.fanout_stages);
+    bool ok = exit_code == 0 && written >= 0 && std::fabs(written - ideal) <= 1.0;
+    b.check(ok, "TAG_OFFSET procedure within one clock of the ideal",
+            format("exit %d, setting %d, ideal %.3f clocks (T_ext %.3f + path %+.3f + d_P %.1f + 50.5), error %+.3f clocks; "
+                   "the procedure's fractional setting %.3f, timing error %+.3f measured and %+.3f corrected for the lock",
+                   exit_code, written, ideal, external, path, probe_to_phase, written - ideal, ideal_found, measured, corrected));
+    if (exit_code == 0) *setting = written;
+
+    // A resonator in the path reads as a timing error that depends on dh.
+    if (resonator) {
+      double nominal = 0.0;
+      for (const Change& x : b.offset_changes) nominal = x.value;
+      nominal -= ideal;
+      std::map<int, std::pair<double, int>> expected;
+      for (const MachineSwitch& sw : b.machine_switches) {
+        if (!sw.test) continue;
+        double f = b.revolution.frequency(sw.tag_edge);
+        const ProbePath& p = b.probe_paths[0];
+        double step = std::arg(p.response(sw.to * f) / p.response(sw.from * f));
+        double per_clock = 2.0 * M_PI * (sw.to - sw.from) * f * clock_period;
+        auto& e = expected[std::abs(sw.to - sw.from)];
+        e.first += step / per_clock;
+        e.second++;
+      }
+      std::string detail;
+      bool bias = !by_size.empty() && by_size.size() == expected.size();
+      for (const auto& [size, sum] : expected) {
+        double want = sum.first / sum.second;
+        double got = by_size.count(size) ? by_size[size] - nominal : NAN;
+        bias = bias && std::fabs(got - want) <= 1.5;
+        detail += format("|dh| %d: %+.2f clocks against %+.2f; ", size, got, want);
+      }
+      b.check(bias, "resonator bias as the design review states",
+              detail + format("the setting's own error %+.3f clocks taken off", nominal));
+    }
+  }));
+
+  // write the setting, which re-arms the tag lock
+  if (!write) return;
+  script.push_back([setting](Bench& b, ScriptCommand&) {
+    if (*setting < 0) {
+      b.note("procedure: no setting to write");
+      return false;
+    }
+    uint32_t value = static_cast<uint32_t>(*setting);
+    b.script.push_front(submit({{true, reg::tag_offset, value}, {false, reg::tag_offset, 0}}, [value](Bench& bb, const Transaction& t) {
+      Entry w = result(t, 0), r = result(t, 1);
+      bb.check(w.status == host_ok && r.status == host_ok && r.data == value, "TAG_OFFSET from the procedure written",
+               format("write %u %s, reads %u", value, status_text(w.status).c_str(), r.data));
+    }));
+    return false;
+  });
+}
+
+}  // namespace otfb_tb
