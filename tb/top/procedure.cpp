@@ -362,10 +362,18 @@ void Bench::tag_procedure(const TimedAction& a) {
     double path = b.scenario.probe_delay / clock_period;
     double ideal = external + path + probe_to_phase + 63.0 - 2.5 - (8 + b.parameters_.fanout_stages);
     bool ok = exit_code == 0 && written >= 0 && std::fabs(written - ideal) <= 1.0;
-    b.check(ok, "TAG_OFFSET procedure within one clock of the ideal",
-            format("exit %d, setting %d, ideal %.3f clocks (T_ext %.3f + path %+.3f + d_P %.1f + 50.5), error %+.3f clocks; "
+    if (resonator) {
+      // a resonator in the path must make the procedure refuse
+      bool refused = exit_code == 1 && written < 0 && by_size.size() >= 2;
+      b.check(refused, "TAG_OFFSET procedure refuses a resonant probe path",
+              format("exit %d, %s, step sizes read %zu timing errors", exit_code, written < 0 ? "no setting" : "a setting given",
+                     by_size.size()));
+    } else {
+      b.check(ok, "TAG_OFFSET procedure within one clock of the ideal",
+              format("exit %d, setting %d, ideal %.3f clocks (T_ext %.3f + path %+.3f + d_P %.1f + 50.5), error %+.3f clocks; "
                    "the procedure's fractional setting %.3f, timing error %+.3f measured and %+.3f corrected for the lock",
-                   exit_code, written, ideal, external, path, probe_to_phase, written - ideal, ideal_found, measured, corrected));
+                     exit_code, written, ideal, external, path, probe_to_phase, written - ideal, ideal_found, measured, corrected));
+    }
     if (exit_code == 0) *setting = written;
 
     // A resonator in the path reads as a timing error that depends on dh.
@@ -392,7 +400,7 @@ void Bench::tag_procedure(const TimedAction& a) {
         bias = bias && std::fabs(got - want) <= 1.5;
         detail += format("|dh| %d: %+.2f clocks against %+.2f; ", size, got, want);
       }
-      b.check(bias, "resonator bias as the design review states",
+      b.check(bias, "resonator bias of each step size",
               detail + format("the setting's own error %+.3f clocks taken off", nominal));
     }
   }));

@@ -267,13 +267,13 @@ void Bench::analyse_switch(MachineSwitch& sw) {
   // moves the board's instant with it.
   double lock_error = 0.0;
   bool lock_known = false;
+  // TAG_OFFSET in force at the switch, which a later write may have changed
+  uint32_t tag_offset = previous_.inputs.tag_offset;
+  for (const Change& x : offset_changes)
+    if (x.time <= sw.tag_edge) tag_offset = x.value;
   if (r.switched && r.problem.empty()) {
     double sample0 = sw.bundle.front().time + (r.actual + 63.0) * clock_period;
-    // TAG_OFFSET in force at the switch, which a later write may have changed
-    uint32_t offset = previous_.inputs.tag_offset;
-    for (const Change& x : offset_changes)
-      if (x.time <= sw.tag_edge) offset = x.value;
-    double delay = (2.0 + offset + latency_of(parameters_)) * clock_period;
+    double delay = (2.0 + tag_offset + latency_of(parameters_)) * clock_period;
     double best = 1.0;
     for (double e : tag_samples_)
       if (std::fabs(sample0 - (e + delay)) < std::fabs(best)) best = sample0 - (e + delay);
@@ -286,8 +286,10 @@ void Bench::analyse_switch(MachineSwitch& sw) {
   double offset = (board - expected) / clock_period;
   long turns = std::lround((board - expected) / sw.revolution);
   // A test switch comes before the procedure has set TAG_OFFSET, so its
-  // instant may miss by the probe path's own delay as well.
-  double allowance = sw.test ? std::fabs(scenario.probe_delay) / clock_period : 0.0;
+  // instant may miss by the probe path's own delay and by the offset's
+  // departure from the rule as well.
+  double rule = std::floor(previous_.inputs.external_delay / 256.0 + adc_to_phase + 63.0 - 2.5 - latency_of(parameters_) + 0.5);
+  double allowance = sw.test ? std::fabs(scenario.probe_delay) / clock_period + std::fabs(tag_offset - rule) : 0.0;
   bool on_turn = r.switched && lock_known && turns == 0 && std::fabs(offset - lock_error) <= coincidence_limit + allowance;
   check(on_turn, format("switch on the machine's turn, %s", name.c_str()),
         !r.switched ? std::string("no launch step changed near the machine's switch")
