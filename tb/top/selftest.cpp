@@ -1,5 +1,6 @@
 // Stimulus and measurement self-test
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <cstring>
@@ -378,6 +379,49 @@ void carrier_track_checks(double step_degrees, const char* name, bool expect_fai
   check((worst * 180 / M_PI <= 1.0 && track.size() >= 78) != expect_fail, name, format("worst %.4f deg over %.0f windows", worst * 180 / M_PI, track.size()));
 }
 
+// Converter noise at a stated SNR, measured on rounded samples of a
+// full-scale tone against the exact value
+void converter_noise_checks(double snr, const char* name, bool expect_fail) {
+  Revolution revolution(175e3);
+  Probe probe(&revolution, 50, single_tone(0.0, 1.0));
+  ProbePath path(ProbePathSetup{0.0, snr, 0.0, 0.0}, 5);
+  probe.set_path(&path);
+  double power = 0.0;
+  const int samples = 1 << 16;
+  for (int j = 0; j < samples; j++) {
+    double t = 1e-6 + j * 25e-9;
+    double error = probe.sample(t) - probe.value(t);
+    power += error * error;
+  }
+  double measured = 10.0 * std::log10(Probe::full_scale * Probe::full_scale / 2.0 / (power / samples));
+  check((std::fabs(measured - 73.0) <= 0.3) != expect_fail, name, format("%.2f dB against 73 dB", measured));
+}
+
+void probe_path_checks() {
+  std::printf("probe path\n");
+
+  // a cavity of loaded Q 5 tuned to 30 f_rev, as the TAG_OFFSET procedure section states it
+  ProbePath cavity(ProbePathSetup{0.0, 0.0, 5.0, 30 * 175e3}, 3);
+  double at31 = std::arg(cavity.response(31 * 175e3)) * 180 / M_PI, at40 = std::arg(cavity.response(40 * 175e3)) * 180 / M_PI;
+  check(std::fabs(at31 + 18.2) < 0.05 && std::fabs(at40 + 71.1) < 0.05, "resonator phase at h 31 and 40",
+        format("%.2f and %.2f deg", at31, at40));
+
+  // the path's delay moves every line and the switch with it
+  Revolution revolution(175e3);
+  Probe probe(&revolution, 50, multitone(0.3));
+  probe.add_switch(20e-6, 51);
+  ProbePath delayed(ProbePathSetup{1.3 * 12.5e-9, 0.0, 0.0, 0.0}, 3);
+  double worst = 0.0;
+  for (int j = 0; j < 4000; j++) {
+    double t = 18e-6 + j * 1e-9;
+    worst = std::max(worst, std::fabs(delayed.value(probe, t) - probe.value(t - 1.3 * 12.5e-9)));
+  }
+  check(worst < 1e-6, "probe path delay of 1.3 clocks", format("%.2g LSB worst over a switch", worst));
+
+  converter_noise_checks(73.0, "converter noise at 73 dB SNR", false);
+  converter_noise_checks(0.0, "converter noise missing is caught", true);
+}
+
 }  // namespace
 
 int main() {
@@ -389,6 +433,7 @@ int main() {
   tag_source_checks();
   flag_source_checks();
   probe_switch_checks();
+  probe_path_checks();
 
   std::printf("harmonic switch in the timing bundle\n");
   switch_phase_checks("", "ideal steps and advance ramp", false);
