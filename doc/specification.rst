@@ -72,6 +72,8 @@ bit.
 
 .. include:: spec/harmonic.rst
 
+.. include:: spec/tag_procedure.rst
+
 .. include:: spec/adc.rst
 
 .. include:: spec/postmortem.rst
