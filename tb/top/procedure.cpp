@@ -94,14 +94,17 @@ std::string status_text(int status) {
   return status >= 0 && status < 5 ? names[status] : "no-reply";
 }
 
-// Folder of the dumps, beside the bench that runs them
+// Folder of a scenario's dumps, which run_scenarios places beside its bench
 std::string dump_folder(const std::string& scenario) {
-  const char* bench = std::getenv("OTFB_TB_BENCH");
-  std::string folder = std::string(bench ? bench : "build/top/bench") + "/procedure";
-  for (const std::string& part : {folder, folder + "/" + scenario}) {
-    if (mkdir(part.c_str(), 0755) != 0 && errno != EEXIST) throw std::runtime_error("procedure: cannot make " + part);
+  const char* given = std::getenv("OTFB_TB_DUMPS");
+  std::string folder = given ? given : "build/top/procedure";
+  std::string path = folder + "/" + scenario;
+  for (size_t at = path.find('/', 1);; at = path.find('/', at + 1)) {
+    std::string prefix = path.substr(0, at);
+    if (mkdir(prefix.c_str(), 0755) != 0 && errno != EEXIST) throw std::runtime_error("procedure: cannot make " + prefix);
+    if (at == std::string::npos) break;
   }
-  return folder + "/" + scenario;
+  return path;
 }
 
 struct Dump {
