@@ -359,6 +359,11 @@ void Bench::tag_procedure(const TimedAction& a) {
         by_size[std::stoi(m[1])] = std::stod(m[2]);
     }
     std::fflush(stdout);
+    const char* planted = std::getenv("OTFB_TB_PLANT");
+    if (planted && std::string(planted) == "procedure_setting" && written >= 0) {
+      written += 2;
+      b.note("note: planted fault 'procedure_setting' adds 2 clocks to the procedure's setting");
+    }
 
     // the ideal: the nominal rule with d_P and the probe path's own delay
     double external = b.scenario.external_delay / clock_period;
@@ -400,6 +405,7 @@ void Bench::tag_procedure(const TimedAction& a) {
       for (const auto& [size, sum] : expected) {
         double want = sum.first / sum.second;
         double got = by_size.count(size) ? by_size[size] - nominal : NAN;
+        if (planted && std::string(planted) == "resonator_bias" && size == 1) got += 2.0;
         bias = bias && std::fabs(got - want) <= 1.5;
         detail += format("|dh| %d: %+.2f clocks against %+.2f; ", size, got, want);
       }
