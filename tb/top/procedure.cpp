@@ -277,8 +277,16 @@ void Bench::model_dump(int channel, const std::string& name, const std::string& 
   double f_rev = revolution.frequency(sw->tag_edge);
   double period = 80e6 / (64.0 * f_rev);
   double trim = period - (switch_fire - previous_fire) / clock_period / 64.0;
-  double lock_error = error / clock_period;
-  bool good = std::fabs(lock_error) <= 2.0 * period;
+  double estimate = error / clock_period;
+
+  // the record as the timing engine of the model latched it at the switch
+  const otfb::OtfbSwitchRecord& record = model_history_.back().second.switch_record;
+  if (record.harmonic_before != before || record.harmonic_after != after) {
+    fail_now(what, format("the model's switch record holds h %u to %u", record.harmonic_before, record.harmonic_after));
+    return;
+  }
+  double lock_error = record.lock_error / 16777216.0;
+  double record_trim = record.trim / 4294967296.0;
 
   // labels continuous over the window
   int labelled = 1;
@@ -295,11 +303,11 @@ void Bench::model_dump(int channel, const std::string& name, const std::string& 
       {snapshot_record + 2, words[oldest].index},
       {snapshot_record + 3, static_cast<uint32_t>(labelled)},
       {snapshot_record + 4, (event_turn - (16 - turns_after)) & 0xFFFF},
-      {snapshot_record + 5, (event_turn & 0xFFFF) | turns_after << 16 | 1u << 24 | (good ? 1u : 0u) << 28},
+      {snapshot_record + 5, (event_turn & 0xFFFF) | turns_after << 16 | 1u << 24 | (record.lock_good ? 1u : 0u) << 28},
       {snapshot_record + 6, before | after << 8},
-      {snapshot_record + 7, frequency_code(f_rev)},
-      {snapshot_record + 8, static_cast<uint32_t>(static_cast<int32_t>(std::lround(lock_error * 16777216.0)))},
-      {snapshot_record + 9, static_cast<uint32_t>(static_cast<int32_t>(std::lround(trim * 4294967296.0)))},
+      {snapshot_record + 7, record.frequency},
+      {snapshot_record + 8, static_cast<uint32_t>(record.lock_error)},
+      {snapshot_record + 9, static_cast<uint32_t>(record.trim)},
       {reg::tag_offset, offset}};
   for (int a = 0; a < snapshot_words; a++) {
     const GridWord& w = words[oldest + (a - pointer + snapshot_words) % snapshot_words];
@@ -307,9 +315,12 @@ void Bench::model_dump(int channel, const std::string& name, const std::string& 
     dump.registers.push_back({static_cast<uint16_t>(snapshot_window + 2 * a + 1), static_cast<uint32_t>(w.q)});
   }
   bool written = write_dump(path, dump);
-  check(written && labelled == snapshot_words, what,
-        format("h %u to %u, lock error %+.3f clocks, trim %+.2e clocks, %d labelled words, dump %s", before, after, lock_error,
-               trim, labelled, path.c_str()));
+  // The bench's own account of the record: e from the bundle and the tag
+  // flop, trim from the span of the turn before the switch turn
+  bool agree = std::fabs(estimate - lock_error) < 0.02 && std::fabs(trim - record_trim) < 1e-5;
+  check(written && labelled == snapshot_words && record.lock_good && agree, what,
+        format("h %u to %u, lock error %+.4f clocks (bench %+.4f), trim %+.3e clocks (bench %+.3e), %d labelled words, dump %s",
+               before, after, lock_error, estimate, record_trim, trim, labelled, path.c_str()));
 }
 
 // ---------------------------------------------------------------- procedure
