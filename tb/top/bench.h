@@ -80,6 +80,12 @@ class Bench;
 // A script step returns true once it has produced a command for the testbench
 using Step = std::function<bool(Bench&, ScriptCommand&)>;
 
+// Registers read for the TAG_OFFSET procedure, as its dump file holds them
+struct Dump {
+  std::vector<std::pair<uint16_t, uint32_t>> registers;
+  std::string comment;
+};
+
 // Per-channel block analysis of the DAC pins
 struct ChannelFigures {
   int blocks = 0;
@@ -293,6 +299,7 @@ class Bench {
   void snapshot_read(const TimedAction& a);
   void model_dump(int channel, const std::string& name, const std::string& path);
   void tag_procedure(const TimedAction& a);
+  void compare_dump(int channel, const std::string& name, const Dump& dump);
   void force_reset(int code, double length);
   void postmortem(int channel, int words);
   void no_answer(double length);

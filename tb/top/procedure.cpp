@@ -107,11 +107,6 @@ std::string dump_folder(const std::string& scenario) {
   return path;
 }
 
-struct Dump {
-  std::vector<std::pair<uint16_t, uint32_t>> registers;
-  std::string comment;
-};
-
 bool write_dump(const std::string& path, const Dump& dump) {
   std::ofstream out(path);
   if (!out) return false;
@@ -209,7 +204,38 @@ void Bench::snapshot_read(const TimedAction& a) {
     b.check(*errors == 0 && written && result(t, 0).status == host_ok, format("snapshot read, %s", name.c_str()),
             format("%zu registers, %d errors, dump %s%s, resume %s", dump->registers.size(), *errors, path.c_str(),
                    written ? "" : " not written", status_text(result(t, 0).status).c_str()));
+    b.compare_dump(channel, name, *dump);
   }));
+}
+
+// The words of a dump read over RGMII against the model's comb input, and
+// its lock fields against the model's switch record
+void Bench::compare_dump(int channel, const std::string& name, const Dump& dump) {
+  std::map<uint16_t, uint32_t> r(dump.registers.begin(), dump.registers.end());
+  uint32_t pointer = r[snapshot_record + 1] & 0x3FF;
+  std::vector<std::pair<int32_t, int32_t>> words;
+  for (int k = 0; k < snapshot_words; k++) {
+    uint32_t a = (pointer + k) % snapshot_words;
+    words.push_back({static_cast<int32_t>(r[snapshot_window + 2 * a]), static_cast<int32_t>(r[snapshot_window + 2 * a + 1])});
+  }
+  const auto& history = grid_words[channel];
+  long match = -1;
+  for (long m = static_cast<long>(history.size()) - snapshot_words; m >= 0 && match < 0; m--) {
+    int k = 0;
+    while (k < snapshot_words && history[m + k].i == words[k].first && history[m + k].q == words[k].second) k++;
+    if (k == snapshot_words) match = m;
+  }
+  const otfb::OtfbSwitchRecord& record = model_history_.back().second.switch_record;
+  uint32_t harmonics = record.harmonic_before | record.harmonic_after << 8;
+  bool fields = r[snapshot_record + 6] == harmonics && r[snapshot_record + 7] == record.frequency &&
+                static_cast<int32_t>(r[snapshot_record + 8]) == record.lock_error && static_cast<int32_t>(r[snapshot_record + 9]) == record.trim &&
+                ((r[snapshot_record + 5] >> 28) & 1) == (record.lock_good ? 1u : 0u);
+  check(match >= 0 && fields, format("snapshot equals the model, %s", name.c_str()),
+        format("%s; record h %04x, f %u, e %d, trim %d, good %u against the model's %04x, %u, %d, %d, %d",
+               match >= 0 ? "1024 words found in the model's comb input" : "no run of the model's comb input matches the words",
+               r[snapshot_record + 6], r[snapshot_record + 7], static_cast<int32_t>(r[snapshot_record + 8]),
+               static_cast<int32_t>(r[snapshot_record + 9]), (r[snapshot_record + 5] >> 28) & 1, harmonics, record.frequency,
+               record.lock_error, record.trim, record.lock_good ? 1 : 0));
 }
 
 // The store's words and record taken from the bench's model: the last
