@@ -297,7 +297,7 @@ class Bench {
   void build_script();
   void snapshot_arm(const TimedAction& a);
   void snapshot_read(const TimedAction& a);
-  void model_dump(int channel, const std::string& name, const std::string& path);
+  bool record_account(double& lock_error, double& trim);
   void tag_procedure(const TimedAction& a);
   void compare_dump(int channel, const std::string& name, const Dump& dump);
   void force_reset(int code, double length);

@@ -121,12 +121,6 @@ bool write_dump(const std::string& path, const Dump& dump) {
 
 void Bench::snapshot_arm(const TimedAction& a) {
   uint32_t turns = a.arguments.empty() ? 8 : static_cast<uint32_t>(std::stoul(a.arguments[0]));
-  if (scenario.snapshot_source == "model") {
-    script.push_back(then([turns](Bench& b) {
-      b.note(format("snapshot: the bench's model stands in for the store, %u turns after the switch", turns));
-    }));
-    return;
-  }
   script.push_back(submit({{true, snapshot_control, 1u | turns << 8}, {false, snapshot_state, 0}},
                           [turns](Bench& b, const Transaction& t) {
                             Entry w = result(t, 0), s = result(t, 1);
@@ -144,10 +138,6 @@ void Bench::snapshot_read(const TimedAction& a) {
   std::string name = a.arguments[1];
   std::string path = dump_folder(scenario.name) + "/" + name + ".txt";
   procedure_dumps[name] = path;
-  if (scenario.snapshot_source == "model") {
-    script.push_back(then([channel, name, path](Bench& b) { b.model_dump(channel, name, path); }));
-    return;
-  }
 
   // wait for the store to freeze, up to 200 us
   double deadline = a.time + 200e-6;
@@ -230,6 +220,16 @@ void Bench::compare_dump(int channel, const std::string& name, const Dump& dump)
   bool fields = r[snapshot_record + 6] == harmonics && r[snapshot_record + 7] == record.frequency &&
                 static_cast<int32_t>(r[snapshot_record + 8]) == record.lock_error && static_cast<int32_t>(r[snapshot_record + 9]) == record.trim &&
                 ((r[snapshot_record + 5] >> 28) & 1) == (record.lock_good ? 1u : 0u);
+  // the lock fields against the bench's own account
+  double lock_error = 0.0, trim = 0.0;
+  bool known = record_account(lock_error, trim);
+  double recorded_error = static_cast<int32_t>(r[snapshot_record + 8]) / 16777216.0;
+  double recorded_trim = static_cast<int32_t>(r[snapshot_record + 9]) / 4294967296.0;
+  check(known && std::fabs(recorded_error - lock_error) < 0.02 && std::fabs(recorded_trim - trim) < 1e-5,
+        format("snapshot lock fields as the bench sees the lock, %s", name.c_str()),
+        format("e %+.4f clocks against %+.4f from the bundle and the tag flop, trim %+.3e clocks against %+.3e from the "
+               "span of the turn before the switch turn%s",
+               recorded_error, lock_error, recorded_trim, trim, known ? "" : " (no account)"));
   check(match >= 0 && fields, format("snapshot equals the model, %s", name.c_str()),
         format("%s; record h %04x, f %u, e %d, trim %d, good %u against the model's %04x, %u, %d, %d, %d",
                match >= 0 ? "1024 words found in the model's comb input" : "no run of the model's comb input matches the words",
@@ -238,61 +238,27 @@ void Bench::compare_dump(int channel, const std::string& name, const Dump& dump)
                record.lock_error, record.trim, record.lock_good ? 1 : 0));
 }
 
-// The store's words and record taken from the bench's model: the last
-// switch's turn and D turns after it, and the lock state of the tag before
-// the switch turn from the common bundle and the tag flop
-void Bench::model_dump(int channel, const std::string& name, const std::string& path) {
-  const int turns_after = 8;
-  const auto& words = grid_words[channel];
-  std::string what = format("snapshot from the model, %s", name.c_str());
-
-  // the event word: the first word labelled 0 modulo 64 after the model's harmonic changed
-  long change = -1;
-  for (long k = static_cast<long>(words.size()) - 1; k > 0 && change < 0; k--)
-    if (words[k].harmonic != words[k - 1].harmonic) change = k;
-  long event = -1;
-  for (long k = std::max(change, 0L); change >= 0 && k < static_cast<long>(words.size()); k++)
-    if (words[k].index % 64 == 0) {
-      event = k;
-      break;
-    }
-  long newest = event + 64 * turns_after - 1, oldest = newest - (snapshot_words - 1);
-  if (event < 0 || oldest < 0 || newest >= static_cast<long>(words.size())) {
-    fail_now(what, format("no switch turn with %d turns on either side in the model's %zu words", turns_after, words.size()));
-    return;
-  }
-  uint32_t before = words[change - 1].harmonic, after = words[change].harmonic;
-
-  // the machine switch that belongs to it
+// The bench's own account of the lock fields of the last switch: e of the
+// tag before the switch turn from the common bundle and the tag flop, and
+// the trim from the span of that turn
+bool Bench::record_account(double& lock_error, double& trim) {
+  if (board_switches.empty()) return false;
+  double flip = board_switches.back().time;
   const MachineSwitch* sw = nullptr;
   for (const MachineSwitch& m : machine_switches)
-    if (m.to == static_cast<int>(after) && m.from == static_cast<int>(before) && m.tag_edge < now_s) sw = &m;
-  if (!sw) {
-    fail_now(what, format("no machine switch from %u to %u", before, after));
-    return;
-  }
+    if (flip > m.tag_edge - 2.0 * m.revolution && flip < m.probe_time + 2.0 * m.revolution) sw = &m;
+  if (!sw) return false;
 
-  // label-0 fires of the turns before the switch turn and of the switch turn, in the bundle
-  std::vector<double> fires;
-  for (const BundleClock& c : sw->bundle)
-    if (c.grid_fire && c.grid_index % 64 == 0) fires.push_back(c.time + c.grid_frac / 65536.0 * clock_period);
-  double flip = -1.0;
-  for (const BoardSwitch& f : board_switches)
-    if (f.time > sw->tag_edge - 2.0 * sw->revolution && f.time < sw->probe_time + 2.0 * sw->revolution) flip = f.time;
-  double switch_fire = -1.0;
-  for (const BundleClock& c : sw->bundle)
-    if (flip > 0.0 && c.grid_fire && c.grid_index % 64 == 0 && c.time > flip) {
-      switch_fire = c.time + c.grid_frac / 65536.0 * clock_period;
-      break;
-    }
-  auto it = std::find(fires.begin(), fires.end(), switch_fire);
-  if (switch_fire < 0.0 || it == fires.begin() || it == fires.end()) {
-    fail_now(what, "the bundle record holds no label-0 fire before the switch turn");
-    return;
+  // label-0 fires of the switch turn and of the turn before it
+  double previous_fire = -1.0, switch_fire = -1.0;
+  for (const BundleClock& c : sw->bundle) {
+    if (!c.grid_fire || c.grid_index % 64 != 0) continue;
+    double fire = c.time + c.grid_frac / 65536.0 * clock_period;
+    if (c.time < flip) previous_fire = fire;
+    else if (switch_fire < 0.0) switch_fire = fire;
   }
-  double previous_fire = *(it - 1);
+  if (previous_fire < 0.0 || switch_fire < 0.0) return false;
 
-  // lock error e of the tag before the switch turn, and the trim from that turn's span
   uint32_t offset = previous_.inputs.tag_offset;
   for (const Change& x : offset_changes)
     if (x.time <= sw->tag_edge) offset = x.value;
@@ -300,53 +266,10 @@ void Bench::model_dump(int channel, const std::string& name, const std::string& 
   double error = 1.0;
   for (double e : tag_samples_)
     if (std::fabs(previous_fire - (e + delay)) < std::fabs(error)) error = previous_fire - (e + delay);
-  double f_rev = revolution.frequency(sw->tag_edge);
-  double period = 80e6 / (64.0 * f_rev);
-  double trim = period - (switch_fire - previous_fire) / clock_period / 64.0;
-  double estimate = error / clock_period;
-
-  // the record as the timing engine of the model latched it at the switch
-  const otfb::OtfbSwitchRecord& record = model_history_.back().second.switch_record;
-  if (record.harmonic_before != before || record.harmonic_after != after) {
-    fail_now(what, format("the model's switch record holds h %u to %u", record.harmonic_before, record.harmonic_after));
-    return;
-  }
-  double lock_error = record.lock_error / 16777216.0;
-  double record_trim = record.trim / 4294967296.0;
-
-  // labels continuous over the window
-  int labelled = 1;
-  for (long k = newest; k > oldest && static_cast<uint32_t>((words[k - 1].index + 1) % 512) == words[k].index; k--) labelled++;
-
-  Dump dump;
-  dump.comment = format("snapshot of channel %d from the bench's model, switch %u to %u, TAG_OFFSET %u", channel, before, after, offset);
-  uint32_t pointer = static_cast<uint32_t>(event) % snapshot_words;
-  uint32_t event_turn = 1000 + static_cast<uint32_t>(sw->turn);
-  dump.registers = {
-      {reg::capture_channel, static_cast<uint32_t>(channel)},
-      {snapshot_record + 0, 1},
-      {snapshot_record + 1, pointer},
-      {snapshot_record + 2, words[oldest].index},
-      {snapshot_record + 3, static_cast<uint32_t>(labelled)},
-      {snapshot_record + 4, (event_turn - (16 - turns_after)) & 0xFFFF},
-      {snapshot_record + 5, (event_turn & 0xFFFF) | turns_after << 16 | 1u << 24 | (record.lock_good ? 1u : 0u) << 28},
-      {snapshot_record + 6, before | after << 8},
-      {snapshot_record + 7, record.frequency},
-      {snapshot_record + 8, static_cast<uint32_t>(record.lock_error)},
-      {snapshot_record + 9, static_cast<uint32_t>(record.trim)},
-      {reg::tag_offset, offset}};
-  for (int a = 0; a < snapshot_words; a++) {
-    const GridWord& w = words[oldest + (a - pointer + snapshot_words) % snapshot_words];
-    dump.registers.push_back({static_cast<uint16_t>(snapshot_window + 2 * a), static_cast<uint32_t>(w.i)});
-    dump.registers.push_back({static_cast<uint16_t>(snapshot_window + 2 * a + 1), static_cast<uint32_t>(w.q)});
-  }
-  bool written = write_dump(path, dump);
-  // The bench's own account of the record: e from the bundle and the tag
-  // flop, trim from the span of the turn before the switch turn
-  bool agree = std::fabs(estimate - lock_error) < 0.02 && std::fabs(trim - record_trim) < 1e-5;
-  check(written && labelled == snapshot_words && record.lock_good && agree, what,
-        format("h %u to %u, lock error %+.4f clocks (bench %+.4f), trim %+.3e clocks (bench %+.3e), %d labelled words, dump %s",
-               before, after, lock_error, estimate, record_trim, trim, labelled, path.c_str()));
+  double period = 80e6 / (64.0 * revolution.frequency(sw->tag_edge));
+  lock_error = error / clock_period;
+  trim = period - (switch_fire - previous_fire) / clock_period / 64.0;
+  return std::fabs(error) < 0.5 * sw->revolution;
 }
 
 // ---------------------------------------------------------------- procedure

@@ -71,10 +71,6 @@ Scenario load_scenario(const std::string& path) {
       s.expect_fail.push_back(name);
     }
     else if (key == "probe_delay_clocks") s.probe_delay = number(w, 1, line) * 12.5e-9;
-    else if (key == "snapshot_source") {
-      if (w.size() < 2 || (w[1] != "rgmii" && w[1] != "model")) throw std::runtime_error("scenario: snapshot_source is rgmii or model");
-      s.snapshot_source = w[1];
-    }
     else if (key == "converter_snr_db") s.converter_snr = number(w, 1, line);
     else if (key == "resonator") {
       s.resonator_quality = number(w, 1, line);

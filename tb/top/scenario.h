@@ -64,7 +64,6 @@ struct Scenario {
   double converter_snr = 0.0;       // dB for a full-scale sine
   double resonator_quality = 0.0;   // loaded Q, 0 for none
   double resonator_harmonic = 0.0;  // tuned to this multiple of f_rev at the start
-  std::string snapshot_source = "rgmii";  // rgmii, or model where the image has no snapshot store
 
   bool checks_for(const std::string& figure) const;
 };
