@@ -950,6 +950,122 @@ and the harmonic change do that). HARMONIC_STATUS is checked only where a
 scenario gives the value, and the requests that meet on one clock are left
 to the unit tests.
 
+TAG_OFFSET procedure
+--------------------
+
+The bench runs the procedure of the TAG_OFFSET procedure section on the top
+level. Channel 0 carries the machine's RF at the carrier, 0.9 of full scale,
+with its gains at zero, so its loop is open. Channel 7 is the direct channel
+whose drive ``carrier_track`` follows. The machine makes the four test
+switches, the bench arms each one and the snapshot over RGMII, reads the
+snapshot into a dump, runs ``scripts/tag_offset.py`` on the four dumps,
+checks its setting and writes it. A switch with the loop closed on channel 7
+follows.
+
+Probe path
+~~~~~~~~~~
+
+Three scenario keys put a commissioning probe path in front of the ADC of
+every channel (``tb/top/probe_path.cpp``).
+
+=========================  ==========================================================================
+Key                        Meaning
+=========================  ==========================================================================
+``probe_delay_clocks X``   the probe reaches the ADC X clocks later than T_ext puts it, so its switch
+                           at the pins is at t_N + T_ext + X and d_p = T_ext + X
+``converter_snr_db S``     Gaussian noise added before the rounding, so that the rounded samples of a
+                           full-scale sine have an SNR of S dB
+``resonator Q H``          every line of the probe multiplied by 1/(1 + jQ(f/f₀ − f₀/f)) at its
+                           frequency, with f₀ = H·f_rev at the start
+=========================  ==========================================================================
+
+The scenarios use 73 dB, an assumed figure for the converter, whose data
+sheet was not read. The resonator acts on each line's steady state at its
+instantaneous frequency, so its transient of 2Q/ω (0.2 to 0.35 µs) after a
+switch is left out. The self-test checks the resonator's phase at h = 31
+and 40 (−18.16° and −71.08° against −18.2° and −71.1°), the delay across a
+switch (0 LSB worst), and the noise (73.09 dB measured against 73 dB, and
+84.79 dB without the noise, which the same check must fail).
+
+With a path delay the bench takes the machine's turn at the mixer as
+t_N + T_ext + X + d_P and fits the drive to the probe's carrier at
+t + T_ext − X. A switch line with ``test`` is a test switch: it is armed
+before the procedure has set TAG_OFFSET, so its turn check allows
+\|X\| and the offset's departure from the rule beyond the 1.5 clocks, and its
+drive is not checked.
+
+Actions and checks
+~~~~~~~~~~~~~~~~~~
+
+=================================================  ===========================================================
+Action                                             Meaning
+=================================================  ===========================================================
+``snapshot_arm D``                                 SNAPSHOT_CONTROL arm with D turns, and SNAPSHOT_STATE in the
+                                                   same request, which must read 1
+``snapshot_read C NAME``                           SNAPSHOT_STATE polled every 2 µs until it reads 3 (200 µs at
+                                                   most), then CAPTURE_CHANNEL = C, the record, TAG_OFFSET and
+                                                   the 2,048 window registers in 33 requests, the dump written
+                                                   to ``build/top/bench/procedure/SET/SCENARIO/NAME.txt``, and
+                                                   a resume
+``tag_procedure [write] [settled] [resonator]      ``scripts/tag_offset.py`` (with ``--settled``) on the named
+NAME...``                                          dumps, its setting checked and, with ``write``, written
+=================================================  ===========================================================
+
+A read of the 2,060 registers takes 810 µs of simulated time, so the test
+switches are 940 µs apart.
+
+=======================================  ==============================================  ======================
+Check                                    Method                                          Pass limit
+=======================================  ==============================================  ======================
+Snapshot read                            every access of the read answers ok, the dump   all
+                                         is written and the resume is accepted
+Snapshot equals the model                the 1,024 words, in the record's order, form a  exact
+                                         run of the model's comb input; the harmonics,
+                                         frequency, e, judgement and trim equal the
+                                         model's switch record
+Snapshot lock fields as the bench sees   e against the bench's own e of the tag before   0.02 clocks and
+the lock                                 the switch turn (label-0 fire in the bundle     10⁻⁵ clocks
+                                         against E + 2 + TAG_OFFSET + LATENCY), the
+                                         trim against T_g less a 64th of that turn's
+                                         span
+TAG_OFFSET procedure within one clock    exit status 0 and the setting against T_ext +   1 clock
+of the ideal                             X + d_P + 63 − 2.5 − LATENCY with d_P = 5.5
+TAG_OFFSET from the procedure written    the write answers ok and reads back             exact
+TAG_OFFSET procedure refuses a           (``resonator``) exit status 1 and no setting    refused
+resonant probe path
+Resonator bias of each step size         (``resonator``) the timing error of each        1.5 clocks
+                                         \|Δh\|, less the setting's own error, against
+                                         arg(H(h₂)/H(h₁))/(2π·Δh·f_rev·12.5 ns) of the
+                                         test switches
+=======================================  ==============================================  ======================
+
+The switch after the procedure has the usual checks of a switch (`Harmonic
+switches`_), among them the drive's carrier through it.
+
+==============================  ======================================================================
+Scenario                        What it runs
+==============================  ======================================================================
+tag_procedure_minus_2p6         175 kHz, T_ext = 3 µs, X = −2.6, test switches 50 ↔ 51 and 50 ↔ 60,
+                                then 50 to 55
+tag_procedure_plus_0p4          150 kHz, T_ext = 1.5 µs, X = +0.4, 40 ↔ 41 and 40 ↔ 50, then 40 to 60
+tag_procedure_plus_2p3          200 kHz, T_ext = 0, X = +2.3, 60 ↔ 61 and 60 ↔ 70, then 60 to 50
+tag_procedure_resonator         175 kHz, T_ext = 3 µs, X = 0, the cavity of Q 5 at 30·f_rev in the
+                                path, 30 ↔ 31 and 30 ↔ 40: the bias and the refusal
+full/tag_procedure_after_change 200 kHz, T_ext = 2 µs, X = −1.7, TAG_OFFSET written one clock above
+                                the rule at 160 µs, test switches 45 ↔ 46 and 45 ↔ 55 from 80 µs
+                                after it, then 45 to 46
+full/tag_procedure_settled      150 kHz, T_ext = 3 µs, X = +1.6, test switches 35 ↔ 36 and 35 ↔ 45
+                                from 24.9 ms, 3,700 turns after the lock, ``--settled``, then 35 to 34
+==============================  ======================================================================
+
+Every scenario runs with the converter at 73 dB, starts from the rule's
+TAG_OFFSET, and switches first 100 µs after the tag lock.
+
+Results
+~~~~~~~
+
+RESULTS_PLACEHOLDER
+
 Line coverage
 -------------
 

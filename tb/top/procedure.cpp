@@ -22,9 +22,10 @@ namespace {
 
 constexpr double clock_period = 12.5e-9;
 
-// d_P, the probe's delay from the ADC pins to the oscillator's time line, as
-// the harmonic change section takes it for TAG_OFFSET
-constexpr double probe_to_phase = 5.5;
+// d_P, the probe's delay from the ADC pins to the oscillator's time line,
+// derived from a traced sample (143.9 ns to the clock with adc_valid, less
+// the 6 clocks of the mixing phase)
+constexpr double derived_probe_delay = 5.512;
 
 // capture page and dsp block addresses of the snapshot
 constexpr uint16_t snapshot_control = 0x1007;
@@ -322,13 +323,14 @@ void Bench::tag_procedure(const TimedAction& a) {
     const char* planted = std::getenv("OTFB_TB_PLANT");
     if (planted && std::string(planted) == "procedure_setting" && written >= 0) {
       written += 2;
-      b.note("note: planted fault 'procedure_setting' adds 2 clocks to the procedure's setting");
+      ideal_found += 2.0;
+      b.note("note: planted fault 'procedure_setting' adds 2 clocks to the procedure's setting and its fractional setting");
     }
 
     // the ideal: the nominal rule with d_P and the probe path's own delay
     double external = b.scenario.external_delay / clock_period;
     double path = b.scenario.probe_delay / clock_period;
-    double ideal = external + path + probe_to_phase + 63.0 - 2.5 - (8 + b.parameters_.fanout_stages);
+    double ideal = external + path + derived_probe_delay + 63.0 - 2.5 - (8 + b.parameters_.fanout_stages);
     bool ok = exit_code == 0 && written >= 0 && std::fabs(written - ideal) <= 1.0;
     if (resonator) {
       // a resonator in the path must make the procedure refuse
@@ -338,11 +340,43 @@ void Bench::tag_procedure(const TimedAction& a) {
                      by_size.size()));
     } else {
       b.check(ok, "TAG_OFFSET procedure within one clock of the ideal",
-              format("exit %d, setting %d, ideal %.3f clocks (T_ext %.3f + path %+.3f + d_P %.1f + 50.5), error %+.3f clocks; "
+              format("exit %d, setting %d, ideal %.3f clocks (T_ext %.3f + path %+.3f + d_P %.3f + 50.5), error %+.3f clocks; "
                    "the procedure's fractional setting %.3f, timing error %+.3f measured and %+.3f corrected for the lock",
-                     exit_code, written, ideal, external, path, probe_to_phase, written - ideal, ideal_found, measured, corrected));
+                     exit_code, written, ideal, external, path, derived_probe_delay, written - ideal, ideal_found, measured, corrected));
     }
     if (exit_code == 0) *setting = written;
+
+    // The procedure places t_s on the probe's switch for the tag's own
+    // sampling phase, E - T - 0.5 clocks against the rule's average: that of
+    // the tag judged before each switch turn, or its mean over the last 64
+    // turns with a settled lock.
+    std::vector<double> phases;
+    auto phase_of = [&b](double edge) {
+      double sampled = -1.0;
+      for (double e : b.tag_samples_)
+        if (e >= edge - 1e-12) {
+          sampled = e;
+          break;
+        }
+      return sampled < 0.0 ? NAN : (sampled - edge) / clock_period - 0.5;
+    };
+    for (const MachineSwitch& sw : b.machine_switches) {
+      if (!sw.test) continue;
+      if (!settled) {
+        phases.push_back(phase_of(b.revolution.time_at_turns(sw.turn - 1 + b.scenario.tag_phase)));
+        continue;
+      }
+      for (int k = 1; k <= 64; k++) phases.push_back(phase_of(b.revolution.time_at_turns(sw.turn - k + b.scenario.tag_phase)));
+      break;
+    }
+    double phase = 0.0;
+    for (double p : phases) phase += p / phases.size();
+    if (exit_code == 0 && !resonator) {
+      double expected = ideal - phase;
+      b.check(!phases.empty() && std::fabs(ideal_found - expected) <= 0.05, "TAG_OFFSET procedure's fractional setting",
+              format("%.3f clocks against %.3f, the ideal less the tag's sampling phase of %+.3f clocks%s, limit 0.05", ideal_found,
+                     expected, phase, settled ? " averaged over 64 turns" : " at the judged tags"));
+    }
 
     // A resonator in the path reads as a timing error that depends on dh.
     if (resonator) {
