@@ -1007,8 +1007,10 @@ Action                                             Meaning
                                                    the 2,048 window registers in 33 requests, the dump written
                                                    to ``build/top/bench/procedure/SET/SCENARIO/NAME.txt``, and
                                                    a resume
-``tag_procedure [write] [settled] [resonator]      ``scripts/tag_offset.py`` (with ``--settled``) on the named
-NAME...``                                          dumps, its setting checked and, with ``write``, written
+``tag_procedure [OPTIONS] NAME...``                ``scripts/tag_offset.py`` on the named dumps and its setting
+                                                   checked. The options are ``write`` (write the setting),
+                                                   ``settled`` (run with ``--settled``) and ``resonator``
+                                                   (expect the refusal and check the bias)
 =================================================  ===========================================================
 
 A read of the 2,060 registers takes 810 µs of simulated time, so the test
@@ -1028,8 +1030,14 @@ the lock                                 the switch turn (label-0 fire in the bu
                                          against E + 2 + TAG_OFFSET + LATENCY), the
                                          trim against T_g less a 64th of that turn's
                                          span
-TAG_OFFSET procedure within one clock    exit status 0 and the setting against T_ext +   1 clock
-of the ideal                             X + d_P + 63 − 2.5 − LATENCY with d_P = 5.5
+TAG_OFFSET procedure within one clock    exit status 0 and the setting against the       1 clock
+of the ideal                             ideal T_ext + X + d_P + 63 − 2.5 − LATENCY,
+                                         with the derived d_P = 5.512
+TAG_OFFSET procedure's fractional        the procedure's unrounded setting against the   0.05 clocks
+setting                                  ideal less the tag's sampling phase
+                                         E − T − 0.5 (E from the tag flop, T the tag
+                                         edge) of the judged tags, or its mean over 64
+                                         turns with ``settled``
 TAG_OFFSET from the procedure written    the write answers ok and reads back             exact
 TAG_OFFSET procedure refuses a           (``resonator``) exit status 1 and no setting    refused
 resonant probe path
@@ -1058,13 +1066,81 @@ full/tag_procedure_settled      150 kHz, T_ext = 3 µs, X = +1.6, test switches 
                                 from 24.9 ms, 3,700 turns after the lock, ``--settled``, then 35 to 34
 ==============================  ======================================================================
 
-Every scenario runs with the converter at 73 dB, starts from the rule's
-TAG_OFFSET, and switches first 100 µs after the tag lock.
+Every scenario runs with the converter at 73 dB and starts from the rule's
+TAG_OFFSET. The CI scenarios make their first test switch 100 µs (17 to 20
+turns) after the tag lock, while its error is still up to 3.6 clocks.
 
 Results
 ~~~~~~~
 
-RESULTS_PLACEHOLDER
+The CI set (``tb/top/run``) and the two scenarios of ``make sweep`` with the
+short switch scenarios of ``tests/cases/top/full/`` ran at commit a4bead0.
+The CI set ended with 1,875 checks passed and 0 failed in 208 s on three
+processes, each procedure scenario taking about 55 s for 4.2 ms. The sweep
+scenarios and the seven short switch scenarios ended with 662 passed and 0
+failed, ``full/tag_procedure_settled`` taking 431 s for 28.9 ms.
+
+==========================  =======  =======  ======  ==========  ========  ===========  ============  ===================
+Scenario                    Setting  Ideal    Error   Unrounded   Tag       Δt measured  Next switch   Drive within the
+                                                                  phase     and          less lock     switch, limit
+                                                                            corrected    error
+==========================  =======  =======  ======  ==========  ========  ===========  ============  ===================
+tag_procedure_minus_2p6     294      293.412  +0.588  293.698     −0.286    +2.101,      +0.385        9.45° of 17.03°
+                                                                            +2.302
+tag_procedure_plus_0p4      177      176.412  +0.588  176.579     −0.167    +1.726,      +0.100        0.52° of 23.09°
+                                                                            −0.579
+tag_procedure_plus_2p3      59       58.312   +0.688  58.812      −0.500    −2.010,      +0.199        23.73° of 43.08°
+                                                                            −2.812
+full/tag_procedure_after_   215      214.312  +0.688  214.812     −0.500    +3.835,      +0.200        1.96° of 6.36°
+change                                                                      +2.188
+full/tag_procedure_settled  298      297.612  +0.388  297.780     −0.167    −1.780,      −0.101        1.18° of 3.94°
+                                                                            −1.780
+==========================  =======  =======  ======  ==========  ========  ===========  ============  ===================
+
+All figures are in clocks unless marked. The unrounded setting equals the
+ideal less the tag's sampling phase to within 0.001 clocks in every run, and
+the two step sizes agree to 0.004 clocks. The drive outside each switch
+stayed within 0.013° to 0.027°. All 24 snapshots read over RGMII equalled
+the model's comb input and switch record, and their e equalled the bench's
+own to 0.0001 clocks and their trim to 2.3·10⁻⁶ clocks.
+
+The lock correction matters. In ``tag_procedure_plus_0p4`` the test switches
+came with lock errors of +3.56 to +1.18 clocks, and the uncorrected readings
+ran from +2.982 to +0.602 clocks while the corrected ones stayed at −0.579
+(±0.001). Their uncorrected mean would have given 174, 2.4 clocks from the
+ideal, and that of ``full/tag_procedure_after_change`` 213, 1.3 clocks from
+it. The uncorrected reading of every test switch lies 0.010 to 0.012 clocks
+below the bundle's instant against t_p + 5.5 clocks, so the demodulated probe
+shows the probe's switch at the mixer 5.511 clocks after the ADC pins, in
+agreement with the derived d_P.
+
+In ``tag_procedure_resonator`` the procedure read −23.36 clocks at
+\|Δh\| = 1 and −9.32 clocks at \|Δh\| = 10, against −23.06 and −9.03 from the
+resonator and the tag's sampling phase left in, and refused with the step
+sizes 14.03 clocks apart.
+
+Each check was seen to fail. ``OTFB_TB_PLANT=procedure_setting`` adds 2
+clocks to the setting and its unrounded figure: in
+``tag_procedure_minus_2p6`` both procedure checks failed, and so did the
+turn check of the next switch (+2.386 clocks against 1.5), its drive (9.71°
+against 9.40°) and the trip count, because the planted setting equalled the
+rule and re-armed nothing. ``resonator_bias`` adds 2 clocks to the reading
+at \|Δh\| = 1, and the bias check failed (−21.34 against −23.06). The refusal
+check failed when the ``resonator`` option was given to a scenario without a
+resonator, whose procedure gave a setting.
+
+Not covered
+~~~~~~~~~~~
+
+The probe path is the bench's own model: the converter has no pipeline
+latency, its noise is white at an assumed 73 dB, and the resonator has no
+transient. The tag has no jitter, so the sampling phase repeats with the beat
+of the tag against the clock, and the test switches of each scenario fall at
+one or two phases of it. Only channel 0 is measured, and only one run waits
+for a settled lock. The drive of a test switch is not checked, because its
+TAG_OFFSET is not yet set. The snapshot is read at one switch at a time,
+810 µs each, so no scenario switches faster than every 940 µs.
+
 
 Line coverage
 -------------
