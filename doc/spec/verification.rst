@@ -1050,21 +1050,21 @@ Resonator bias of each step size         (``resonator``) the timing error of eac
 The switch after the procedure has the usual checks of a switch (`Harmonic
 switches`_), among them the drive's carrier through it.
 
-==============================  ======================================================================
-Scenario                        What it runs
-==============================  ======================================================================
-tag_procedure_minus_2p6         175 kHz, T_ext = 3 µs, X = −2.6, test switches 50 ↔ 51 and 50 ↔ 60,
-                                then 50 to 55
-tag_procedure_plus_0p4          150 kHz, T_ext = 1.5 µs, X = +0.4, 40 ↔ 41 and 40 ↔ 50, then 40 to 60
-tag_procedure_plus_2p3          200 kHz, T_ext = 0, X = +2.3, 60 ↔ 61 and 60 ↔ 70, then 60 to 50
-tag_procedure_resonator         175 kHz, T_ext = 3 µs, X = 0, the cavity of Q 5 at 30·f_rev in the
-                                path, 30 ↔ 31 and 30 ↔ 40: the bias and the refusal
-full/tag_procedure_after_change 200 kHz, T_ext = 2 µs, X = −1.7, TAG_OFFSET written one clock above
-                                the rule at 160 µs, test switches 45 ↔ 46 and 45 ↔ 55 from 80 µs
-                                after it, then 45 to 46
-full/tag_procedure_settled      150 kHz, T_ext = 3 µs, X = +1.6, test switches 35 ↔ 36 and 35 ↔ 45
-                                from 24.9 ms, 3,700 turns after the lock, ``--settled``, then 35 to 34
-==============================  ======================================================================
+================================  ======================================================================
+Scenario                          What it runs
+================================  ======================================================================
+tag_procedure_minus_2p6           175 kHz, T_ext = 3 µs, X = −2.6, test switches 50 ↔ 51 and 50 ↔ 60,
+                                  then 50 to 55
+tag_procedure_plus_0p4            150 kHz, T_ext = 1.5 µs, X = +0.4, 40 ↔ 41 and 40 ↔ 50, then 40 to 60
+tag_procedure_plus_2p3            200 kHz, T_ext = 0, X = +2.3, 60 ↔ 61 and 60 ↔ 70, then 60 to 50
+tag_procedure_resonator           175 kHz, T_ext = 3 µs, X = 0, the cavity of Q 5 at 30·f_rev in the
+                                  path, 30 ↔ 31 and 30 ↔ 40: the bias and the refusal
+full/tag_procedure_after_change   200 kHz, T_ext = 2 µs, X = −1.7, TAG_OFFSET written one clock above
+                                  the rule at 160 µs, test switches 45 ↔ 46 and 45 ↔ 55 from 80 µs
+                                  after it, then 45 to 46
+full/tag_procedure_settled        150 kHz, T_ext = 3 µs, X = +1.6, test switches 35 ↔ 36 and 35 ↔ 45
+                                  from 24.9 ms, 3,700 turns after the lock, ``--settled``, then 35 to 34
+================================  ======================================================================
 
 Every scenario runs with the converter at 73 dB and starts from the rule's
 TAG_OFFSET. The CI scenarios make their first test switch 100 µs (17 to 20
@@ -1080,22 +1080,16 @@ processes, each procedure scenario taking about 55 s for 4.2 ms. The sweep
 scenarios and the seven short switch scenarios ended with 662 passed and 0
 failed, ``full/tag_procedure_settled`` taking 431 s for 28.9 ms.
 
-==========================  =======  =======  ======  ==========  ========  ===========  ============  ===================
-Scenario                    Setting  Ideal    Error   Unrounded   Tag       Δt measured  Next switch   Drive within the
-                                                                  phase     and          less lock     switch, limit
-                                                                            corrected    error
-==========================  =======  =======  ======  ==========  ========  ===========  ============  ===================
-tag_procedure_minus_2p6     294      293.412  +0.588  293.698     −0.286    +2.101,      +0.385        9.45° of 17.03°
-                                                                            +2.302
-tag_procedure_plus_0p4      177      176.412  +0.588  176.579     −0.167    +1.726,      +0.100        0.52° of 23.09°
-                                                                            −0.579
-tag_procedure_plus_2p3      59       58.312   +0.688  58.812      −0.500    −2.010,      +0.199        23.73° of 43.08°
-                                                                            −2.812
-full/tag_procedure_after_   215      214.312  +0.688  214.812     −0.500    +3.835,      +0.200        1.96° of 6.36°
-change                                                                      +2.188
-full/tag_procedure_settled  298      297.612  +0.388  297.780     −0.167    −1.780,      −0.101        1.18° of 3.94°
-                                                                            −1.780
-==========================  =======  =======  ======  ==========  ========  ===========  ============  ===================
+=================================  =======  =======  ======  =========  ======  ========  =========  ============  ==================
+Scenario                           Setting  Ideal    Error   Unrounded  Tag     Δt        Δt         Next switch,  Drive within the
+                                                                        phase   measured  corrected  less lock     next switch, limit
+=================================  =======  =======  ======  =========  ======  ========  =========  ============  ==================
+tag_procedure_minus_2p6            294      293.412  +0.588  293.698    −0.286  +2.101    +2.302     +0.385        9.45° of 17.03°
+tag_procedure_plus_0p4             177      176.412  +0.588  176.579    −0.167  +1.726    −0.579     +0.100        0.52° of 23.09°
+tag_procedure_plus_2p3             59       58.312   +0.688  58.812     −0.500  −2.010    −2.812     +0.199        23.73° of 43.08°
+full/tag_procedure_after_change    215      214.312  +0.688  214.812    −0.500  +3.835    +2.188     +0.200        1.96° of 6.36°
+full/tag_procedure_settled         298      297.612  +0.388  297.780    −0.167  −1.780    −1.780     −0.101        1.18° of 3.94°
+=================================  =======  =======  ======  =========  ======  ========  =========  ============  ==================
 
 All figures are in clocks unless marked. The unrounded setting equals the
 ideal less the tag's sampling phase to within 0.001 clocks in every run, and
