@@ -197,16 +197,17 @@ In the commissioning setup d_p is the delay of the machine's RF against its
 tag, as the machine's timing system gives it, plus the probe cable (5.1 ns
 per metre at a velocity factor of 0.66, so 25 m add 10.1 clocks). The
 testbench's converter sends every sample in the frame that starts at its
-sampling instant, so its d_P of 5.5 clocks holds no pipeline latency. The
-board's converter outputs each sample N_pipe sample clocks after it takes it,
-with N_pipe from the converter's data sheet, so on the board
+sampling instant, so the d_P of 5.512 clocks that a traced sample gives
+there holds no pipeline latency. The board's converter outputs each sample
+N_pipe sample clocks after it takes it, with N_pipe from the converter's
+data sheet, so on the board
 
-  d_P = 5.5 + 2·N_pipe clocks.
+  d_P = 5.512 + 2·N_pipe clocks.
 
 With the tag at the RF's turn boundary, 25 m of cable and LATENCY = 10, the
-nominal setting is 10.1 + 2·N_pipe + 56 clocks. The measured setting
-includes all of these, so you use the nominal one only to start the
-procedure inside the capture range of ±228 clocks. Neither converter's
+nominal setting is 10.1 + 2·N_pipe + 56.0 clocks, rounded. The measured
+setting includes all of these, so you need the nominal one only to start
+the procedure inside its capture range of ±228 clocks. Neither converter's
 latency is in the testbench's figures for T_fix and T_xfix either (budgets
 section), so on the board both need the latencies of the ADC and the DAC
 added.
