@@ -89,6 +89,9 @@ Registers                        Content
 0x1002                           TAG_OFFSET in force at the switch
 ===============================  =========================================================
 
+Leave TAG_OFFSET alone between a test switch and the read of its dump, so
+that the value read is the one in force at the switch.
+
 The procedure refuses a dump whose record shows no freeze, a trigger other
 than a switch, fewer than 1,024 labelled words, equal or out-of-range
 harmonics, f_rev outside 148 to 202 kHz, a judged tag that was not good, a
@@ -173,7 +176,8 @@ t_s then moves with the lock's error, which can reach half a grid sample and
 decays with the lock's time constant of 1,024 turns. The correction takes
 that error off each switch. The snapshot's 1,024 words must carry
 continuous labels, so the first test switch must come at least 16 − D = 8
-turns after the relabel.
+turns after the relabel. HARMONIC_NEXT is refused anyway until the grid has
+settled after the relabel (register map).
 
 Without the correction (``--settled``) you must wait until the lock has
 settled. The lock's characteristic polynomial (timing engine section, Tag
@@ -200,7 +204,8 @@ testbench's converter sends every sample in the frame that starts at its
 sampling instant, so the d_P of 5.512 clocks that a traced sample gives
 there holds no pipeline latency. The board's converter outputs each sample
 N_pipe sample clocks after it takes it, with N_pipe from the converter's
-data sheet, so on the board
+data sheet, so on the board (the project has not read that data sheet, ADC
+section, so no figure is given here)
 
   d_P = 5.512 + 2·N_pipe clocks.
 
