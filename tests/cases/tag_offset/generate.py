@@ -1,9 +1,7 @@
 #!/usr/bin/env python3
 """Snapshot dumps of test switches for the TAG_OFFSET procedure"""
 
-# Writes the dumps in this folder and cases.tsv from known switch instants.
-# Every file it writes says so in its first line. Run it with --check to
-# compare the committed files with a fresh generation.
+# Every file written here names this generator in its first line.
 
 import argparse
 import math
