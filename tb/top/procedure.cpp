@@ -22,11 +22,6 @@ namespace {
 
 constexpr double clock_period = 12.5e-9;
 
-// d_P, the probe's delay from the ADC pins to the oscillator's time line,
-// derived from a traced sample (143.9 ns to the clock with adc_valid, less
-// the 6 clocks of the mixing phase)
-constexpr double derived_probe_delay = 5.512;
-
 // capture page and dsp block addresses of the snapshot
 constexpr uint16_t snapshot_control = 0x1007;
 constexpr uint16_t snapshot_state = 0x1008;
@@ -330,7 +325,7 @@ void Bench::tag_procedure(const TimedAction& a) {
     // the ideal: the nominal rule with d_P and the probe path's own delay
     double external = b.scenario.external_delay / clock_period;
     double path = b.scenario.probe_delay / clock_period;
-    double ideal = external + path + derived_probe_delay + 63.0 - 2.5 - (8 + b.parameters_.fanout_stages);
+    double ideal = external + path + probe_to_phase + 63.0 - 2.5 - (8 + b.parameters_.fanout_stages);
     bool ok = exit_code == 0 && written >= 0 && std::fabs(written - ideal) <= 1.0;
     if (resonator) {
       // a resonator in the path must make the procedure refuse
@@ -342,7 +337,7 @@ void Bench::tag_procedure(const TimedAction& a) {
       b.check(ok, "TAG_OFFSET procedure within one clock of the ideal",
               format("exit %d, setting %d, ideal %.3f clocks (T_ext %.3f + path %+.3f + d_P %.3f + 50.5), error %+.3f clocks; "
                    "the procedure's fractional setting %.3f, timing error %+.3f measured and %+.3f corrected for the lock",
-                     exit_code, written, ideal, external, path, derived_probe_delay, written - ideal, ideal_found, measured, corrected));
+                     exit_code, written, ideal, external, path, probe_to_phase, written - ideal, ideal_found, measured, corrected));
     }
     if (exit_code == 0) *setting = written;
 

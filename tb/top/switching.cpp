@@ -290,7 +290,7 @@ void Bench::analyse_switch(MachineSwitch& sw) {
   // A test switch comes before the procedure has set TAG_OFFSET, so its
   // instant may miss by the probe path's own delay and by the offset's
   // departure from the rule as well.
-  double rule = std::floor(previous_.inputs.external_delay / 256.0 + adc_to_phase + 63.0 - 2.5 - latency_of(parameters_) + 0.5);
+  double rule = tag_offset_by_rule(previous_.inputs.external_delay / 256.0, latency_of(parameters_));
   double allowance = sw.test ? std::fabs(scenario.probe_delay) / clock_period + std::fabs(tag_offset - rule) : 0.0;
   bool on_turn = r.switched && lock_known && turns == 0 && std::fabs(offset - lock_error) <= coincidence_limit + allowance;
   check(on_turn, format("switch on the machine's turn, %s", name.c_str()),
