@@ -1195,21 +1195,22 @@ Results
 ~~~~~~~
 
 The CI set (``tb/top/run``) and the two scenarios of ``make sweep`` with the
-short switch scenarios of ``tests/cases/top/full/`` ran at commit a4bead0.
-The CI set ended with 1,875 checks passed and 0 failed in 208 s on three
-processes, each procedure scenario taking about 55 s for 4.2 ms. The sweep
-scenarios and the seven short switch scenarios ended with 662 passed and 0
-failed, ``full/tag_procedure_settled`` taking 431 s for 28.9 ms.
+seven short switch scenarios of ``tests/cases/top/full/`` ran at commit
+1ffa385. The CI set ended with 1,888 checks passed and 0 failed in 224 s on
+three processes, each procedure scenario taking about 55 s for 4.2 ms. The
+sweep scenarios and the short switch scenarios ended with 669 passed and 0
+failed, ``full/tag_procedure_settled`` taking 394 s for 28.9 ms. The rest of
+``make sweep`` was not run.
 
 =================================  =======  =======  ======  =========  ======  ========  =========  ============  ==================
 Scenario                           Setting  Ideal    Error   Unrounded  Tag     Δt        Δt         Next switch,  Drive within the
                                                                         phase   measured  corrected  less lock     next switch, limit
 =================================  =======  =======  ======  =========  ======  ========  =========  ============  ==================
-tag_procedure_minus_2p6            294      293.412  +0.588  293.698    −0.286  +2.101    +2.302     +0.385        9.45° of 17.03°
-tag_procedure_plus_0p4             177      176.412  +0.588  176.579    −0.167  +1.726    −0.579     +0.100        0.52° of 23.09°
-tag_procedure_plus_2p3             59       58.312   +0.688  58.812     −0.500  −2.010    −2.812     +0.199        23.73° of 43.08°
-full/tag_procedure_after_change    215      214.312  +0.688  214.812    −0.500  +3.835    +2.188     +0.200        1.96° of 6.36°
-full/tag_procedure_settled         298      297.612  +0.388  297.780    −0.167  −1.780    −1.780     −0.101        1.18° of 3.94°
+tag_procedure_minus_2p6            294      293.412  +0.588  293.698    −0.286  +2.101    +2.302     +0.373        9.45° of 17.03°
+tag_procedure_plus_0p4             177      176.412  +0.588  176.579    −0.167  +1.726    −0.579     +0.088        0.52° of 23.09°
+tag_procedure_plus_2p3             59       58.312   +0.688  58.812     −0.500  −2.010    −2.812     +0.187        23.73° of 43.08°
+full/tag_procedure_after_change    215      214.312  +0.688  214.812    −0.500  +3.835    +2.188     +0.188        1.96° of 6.36°
+full/tag_procedure_settled         298      297.612  +0.388  297.780    −0.167  −1.780    −1.780     −0.113        1.18° of 3.94°
 =================================  =======  =======  ======  =========  ======  ========  =========  ============  ==================
 
 All figures are in clocks unless marked. The unrounded setting equals the
@@ -1224,25 +1225,25 @@ came with lock errors of +3.56 to +1.18 clocks, and the uncorrected readings
 ran from +2.982 to +0.602 clocks while the corrected ones stayed at −0.579
 (±0.001). Their uncorrected mean would have given 174, 2.4 clocks from the
 ideal, and that of ``full/tag_procedure_after_change`` 213, 1.3 clocks from
-it. The uncorrected reading of every test switch lies 0.010 to 0.012 clocks
-below the bundle's instant against t_p + 5.5 clocks, so the demodulated probe
-shows the probe's switch at the mixer 5.511 clocks after the ADC pins, in
-agreement with the derived d_P.
+it. The uncorrected reading of every test switch equals the bundle's
+instant against t_p + 5.512 clocks within 0.002 clocks, so the demodulated
+probe shows the derived d_P as well.
 
-In ``tag_procedure_resonator`` the procedure read −23.36 clocks at
-\|Δh\| = 1 and −9.32 clocks at \|Δh\| = 10, against −23.06 and −9.03 from the
-resonator and the tag's sampling phase left in, and refused with the step
-sizes 14.03 clocks apart.
+In ``tag_procedure_resonator`` the procedure read −23.34 clocks at
+\|Δh\| = 1 and −9.31 clocks at \|Δh\| = 10, less the setting's own error,
+against −23.06 and −9.03 from the resonator alone, the tag's sampling phase
+being left in, and it refused with the step sizes 14.03 clocks apart.
 
 Each check was seen to fail. ``OTFB_TB_PLANT=procedure_setting`` adds 2
 clocks to the setting and its unrounded figure: in
 ``tag_procedure_minus_2p6`` both procedure checks failed, and so did the
-turn check of the next switch (+2.386 clocks against 1.5), its drive (9.71°
+turn check of the next switch (+2.374 clocks against 1.5), its drive (9.71°
 against 9.40°) and the trip count, because the planted setting equalled the
 rule and re-armed nothing. ``resonator_bias`` adds 2 clocks to the reading
 at \|Δh\| = 1, and the bias check failed (−21.34 against −23.06). The refusal
-check failed when the ``resonator`` option was given to a scenario without a
-resonator, whose procedure gave a setting.
+check failed when ``tag_procedure_minus_2p6`` was run with the
+``resonator`` option and no resonator, because its procedure gave a
+setting. These three runs were made at the same commit.
 
 Not covered
 ~~~~~~~~~~~
