@@ -292,7 +292,8 @@ t_s to meet the switch at the mixer you need
 
 which is d_p + 56.012 with LATENCY = 10, rounded to the nearest clock, so
 d_p + 56 for a whole number of clocks. With d_p = T_ext = 3.2 µs (256 clocks)
-this is 312 clocks, inside the limit of 390.
+this is 312 clocks, inside the limit of 390. On a board you measure the
+setting with test switches (TAG_OFFSET procedure section).
 
 Oscillators
 -----------
