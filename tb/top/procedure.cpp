@@ -135,6 +135,9 @@ void Bench::snapshot_read(const TimedAction& a) {
   std::string path = dump_folder(scenario.name) + "/" + name + ".txt";
   procedure_dumps[name] = path;
 
+  // A dump left by an earlier run must never stand in for this one.
+  std::remove(path.c_str());
+
   // wait for the store to freeze, up to 200 us
   double deadline = a.time + 200e-6;
   auto poll = std::make_shared<std::function<Step()>>();
@@ -292,6 +295,7 @@ void Bench::tag_procedure(const TimedAction& a) {
       command += " " + b.procedure_dumps[n];
     }
     std::string output_path = folder + "/procedure.txt";
+    std::remove(output_path.c_str());
     command += " > " + output_path + " 2>&1";
     b.note("procedure: " + command);
     int status = std::system(command.c_str());
