@@ -40,7 +40,9 @@ fourstate:
 
 synth:
 	mkdir -p build/synth
-	scripts/stage synth flow/synth.tcl $(RTL_FILES) -- yosys -q -l build/synth/yosys.log -c flow/synth.tcl
+	python3 scripts/build_id.py --format tcl > build/synth/build_id.new
+	mv build/synth/build_id.new build/synth/build_id.tcl
+	scripts/stage synth flow/synth.tcl build/synth/build_id.tcl $(RTL_FILES) -- yosys -q -l build/synth/yosys.log -c flow/synth.tcl
 	tail -n 30 build/synth/stat.txt
 
 pack: synth

@@ -3,11 +3,13 @@ rtl/otfb_pkg.sv
 rtl/generated/filters_pkg.sv
 rtl/farrow_pkg.sv
 rtl/bridge_pkg.sv
+rtl/identification_pkg.sv
 rtl/reset_sync.sv
 rtl/bit_sync.sv
 rtl/clock_reset.sv
 rtl/guard.sv
 rtl/host_crossing.sv
+rtl/identification.sv
 rtl/register_file.sv
 rtl/dac_interface.sv
 rtl/adc_fifo.sv

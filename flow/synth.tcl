@@ -41,12 +41,24 @@ foreach line [split $body "\n"] {
 }
 puts $interface "endmodule"
 close $interface
-set primitives [list $library/ecp5/cells_bb.v build/synth/dp16kd_interface.v]
+
+# LUT4 is missing from cells_bb.v as well. The identification ROM
+# instantiates it, and synth_ecp5 puts its own LUT4 cell in place of this
+# black box.
+set interface [open build/synth/lut4_interface.v w]
+puts $interface "(* blackbox *)\nmodule LUT4 (input A, input B, input C, input D, output Z);"
+puts $interface "  parameter \[15:0\] INIT = 16'h0000;\nendmodule"
+close $interface
+set primitives [list $library/ecp5/cells_bb.v build/synth/dp16kd_interface.v build/synth/lut4_interface.v]
+
+# build identifier, written by scripts/build_id.py
+source build/synth/build_id.tcl
+puts "synth: BUILD_ID $build_id, BUILD_FLAGS $build_flags"
 
 # The I/O register wrappers are missing from the black-box list, so their
 # ports are read from the flip-flop wrappers and synth_ecp5 maps them.
 yosys read_verilog -lib $library/ecp5/cells_ff.vh
-yosys read_slang {*}$primitives {*}$sources --top otfb_top
+yosys read_slang {*}$primitives {*}$sources --top otfb_top -G BUILD_ID=$build_id -G BUILD_FLAGS=$build_flags
 yosys hierarchy -check -top otfb_top
 
 # Keep every flop that drives a (* keep *) register apart. opt_merge otherwise

@@ -2,7 +2,10 @@
 
 module otfb_top
   import otfb_pkg::*;
-(
+#(
+  parameter logic [31:0] BUILD_ID    = 32'h0000_0000,
+  parameter logic [1:0]  BUILD_FLAGS = 2'b10
+) (
   // ADC, left banks 6 and 7
   input  logic        adc_bit_clk,
   input  logic        adc_frame,
@@ -289,7 +292,7 @@ module otfb_top
   bit_sync #(.RESET_VALUE(1'b1)) drives_sync (
     .clk(dsp_clk), .rst(dsp_rst), .d(trip), .q(drives_tripped));
 
-  register_file registers (
+  register_file #(.BUILD_ID(BUILD_ID), .BUILD_FLAGS(BUILD_FLAGS)) registers (
     .eth_tx_clk, .eth_tx_rst,
     .request_valid, .request_ready, .request_write, .request_address, .request_data,
     .response_valid, .response_status, .response_data,

@@ -2,7 +2,10 @@
 
 module register_file
   import otfb_pkg::*;
-(
+#(
+  parameter logic [31:0] BUILD_ID    = 32'h0000_0000,
+  parameter logic [1:0]  BUILD_FLAGS = 2'b10
+) (
   // host request port, eth_tx domain
   input  logic              eth_tx_clk,
   input  logic              eth_tx_rst,
@@ -48,8 +51,7 @@ module register_file
   localparam logic [2:0]  HOST_REFUSED             = 3'd4;
 
   // address map
-  localparam logic [15:0] IDENT_ADDRESS            = 16'h0000;
-  localparam logic [31:0] IDENT_VALUE              = 32'h4F54_4642;
+  localparam logic [15:0] IDENTIFICATION_LAST      = 16'h0004;
 
   localparam logic [15:0] HARMONIC_ADDRESS         = 16'h1000;
   localparam logic [15:0] EXTERNAL_DELAY_ADDRESS   = 16'h1001;
@@ -104,6 +106,7 @@ module register_file
   logic        tag_offset_write;
   logic        tag_offset_above;
   logic        tag_offset_refused;
+  logic [31:0] identification_read;
 
   // Take the request into a slice, so that the dispatch below reads local
   // flops only. The ready flop stays low while a request is held or in flight.
@@ -126,6 +129,10 @@ module register_file
     end
 
   assign tag_offset_refused = tag_offset_write && tag_offset_above;
+
+  // read block 0 from the slice's address flops
+  identification #(.BUILD_ID(BUILD_ID), .BUILD_FLAGS(BUILD_FLAGS)) identification_rom (
+    .address(held_address[3:0]), .data(identification_read));
 
   // issue from the slice
   assign block       = held_address[15:12];
@@ -170,9 +177,9 @@ module register_file
           end
           4'h0: begin
             response_valid <= 1'b1;
-            if (held_address == IDENT_ADDRESS && !held_write) begin
+            if (held_address <= IDENTIFICATION_LAST && !held_write) begin
               response_status <= HOST_OK;
-              response_data   <= IDENT_VALUE;
+              response_data   <= identification_read;
             end else begin
               response_status <= HOST_BAD_ADDRESS;
               response_data   <= '0;

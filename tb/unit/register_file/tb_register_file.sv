@@ -67,7 +67,11 @@ module tb_register_file;
   logic [8:0]      fault_latched;
   logic [15:0]     trip_count;
 
-  register_file dut (.*);
+  // an identifier with every nibble different, and flags away from the default
+  localparam logic [31:0] BUILD_ID    = 32'hC3A5_0F69;
+  localparam logic [1:0]  BUILD_FLAGS = 2'b01;
+
+  register_file #(.BUILD_ID(BUILD_ID), .BUILD_FLAGS(BUILD_FLAGS)) dut (.*);
 
   // Harmonic state of the timing engine. The requests arm, cancel and set
   // the harmonic, and the bench commits, switches and raises the fault.
@@ -291,7 +295,14 @@ module tb_register_file;
     $display("identity and address decoding");
     expect_read(16'h0000, 32'h4F54_4642, "ident");
     expect_error(1'b1, 16'h0000, HOST_BAD_ADDRESS, "ident is read-only");
-    expect_error(1'b0, 16'h0001, HOST_BAD_ADDRESS, "local block");
+    expect_read(16'h0001, 32'h0000_0201, "release 2.1");
+    expect_read(16'h0002, 32'h0000_0003, "interface revision 3");
+    expect_read(16'h0003, BUILD_ID, "build identifier");
+    expect_read(16'h0004, 32'(BUILD_FLAGS), "build flags");
+    expect_error(1'b1, 16'h0003, HOST_BAD_ADDRESS, "build identifier is read-only");
+    expect_error(1'b0, 16'h0005, HOST_BAD_ADDRESS, "local block past the identification");
+    expect_error(1'b0, 16'h0008, HOST_BAD_ADDRESS, "local block, ROM word 8");
+    expect_error(1'b0, 16'h0010, HOST_BAD_ADDRESS, "local block, ROM word 0 again");
     expect_error(1'b0, 16'h3000, HOST_BAD_ADDRESS, "block 3");
     expect_error(1'b0, 16'hF123, HOST_BAD_ADDRESS, "block 15");
     expect_error(1'b0, 16'h1007, HOST_BAD_ADDRESS, "dsp hole");
