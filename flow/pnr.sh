@@ -86,38 +86,58 @@ case $mode in
     rm -rf "$dir"
     mkdir -p "$dir"
 
-    # place and route the seed twice, side by side, from the same netlist
+    # check that the netlist carries the identifier of the sources on disk
+    identifier=build/synth/build_id.tcl
+    python3 scripts/build_id.py --format tcl > "$dir/build_id.tcl" || { echo "pnr: no build identifier"; exit 2; }
+    cmp -s "$identifier" "$dir/build_id.tcl" \
+      || { echo "pnr: $identifier differs from the sources on disk, run make synth first"; exit 2; }
+
+    # synthesize again with every bit of the identifier and the flags inverted
+    # The second netlist must differ from the first in the identification
+    # LUTs' INIT values alone, and its placement and routing must not change.
+    inverted=$dir/inverted
+    echo "pnr: synthesizing with the identifier inverted in $inverted"
+    mkdir -p "$inverted/build/synth"
+    cp -r rtl flow constraints "$inverted/"
+    python3 scripts/build_id.py --format tcl --invert > "$inverted/build/synth/build_id.tcl" \
+      || { echo "pnr: no inverted build identifier"; exit 2; }
+    start=$SECONDS
+    (cd "$inverted" && yosys -q -l build/synth/yosys.log -c flow/synth.tcl) > "$dir/synth.log" 2>&1
+    status=$?
+    echo "pnr: synthesis exit status $status after $((SECONDS - start)) s"
+    [[ $status -eq 0 ]] || { tail -n 5 "$dir/synth.log"; exit 1; }
+    python3 scripts/compare_routes.py --netlist "$netlist" "$inverted/build/synth/otfb_top.json" || exit 1
+
+    # place and route the seed once from each netlist, side by side
     # Each run works in a copy of the flow and constraints, so that the paths
     # nextpnr records in routed.json (the heat map prefix) read the same.
-    echo "pnr: seed $seed twice, in $dir/first and $dir/second"
+    echo "pnr: seed $seed from each netlist, in $dir/first and $dir/second"
     for run in first second; do
       mkdir -p "$dir/$run/build/synth"
       cp -r flow constraints "$dir/$run/"
-      ln -s "$PWD/$netlist" "$dir/$run/build/synth/otfb_top.json"
+    done
+    ln -s "$PWD/$netlist" "$dir/first/build/synth/otfb_top.json"
+    ln -s "$PWD/$inverted/build/synth/otfb_top.json" "$dir/second/build/synth/otfb_top.json"
+    for run in first second; do
       (cd "$dir/$run" && NETLIST=build/synth/otfb_top.json PNR_DIR=build/pnr flow/pnr.sh route "$seed") \
         > "$dir/$run.log" 2>&1 &
     done
     wait
     tail -n 3 "$dir/first.log" "$dir/second.log"
 
-    # compare the results byte by byte
-    differ=0
+    # compare the results apart from the identification LUTs
+    first=$dir/first/build/pnr/seed$seed
+    second=$dir/second/build/pnr/seed$seed
     for file in routed.json otfb_top.config otfb_top.bit; do
-      first=$dir/first/build/pnr/seed$seed/$file
-      second=$dir/second/build/pnr/seed$seed/$file
-      if [[ ! -f $first || ! -f $second ]]; then
-        echo "pnr: $file missing from a run, so the runs cannot be compared"
-        differ=$((differ + 1))
-      elif cmp -s "$first" "$second"; then
-        echo "pnr: $file identical, $(sha256sum < "$first" | cut -c1-16), $(stat -c %s "$first") bytes"
-      else
-        echo "pnr: $file differs, $(cmp "$first" "$second" | head -n 1)"
-        differ=$((differ + 1))
-      fi
+      for run in "$first" "$second"; do
+        [[ -f $run/$file ]] || { echo "pnr: $run/$file missing, so the runs cannot be compared"; exit 1; }
+      done
+      echo "pnr: $file $(sha256sum < "$first/$file" | cut -c1-16) and $(sha256sum < "$second/$file" | cut -c1-16)"
     done
-    echo "pnr: repeat of seed $seed, $differ of 3 results differ or are missing"
-    [[ $differ -eq 0 ]]
-    exit $?
+    python3 scripts/compare_routes.py "$first" "$second"
+    status=$?
+    echo "pnr: repeat of seed $seed with the identifier inverted, compare exit status $status"
+    exit $status
     ;;
   *)
     echo "usage: flow/pnr.sh pack | route SEED | check COMMITTED_SEED SEED... | repeat SEED"
