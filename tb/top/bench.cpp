@@ -1054,6 +1054,27 @@ void Bench::build_script() {
                 format("%s after %d resyncs, session %04x, %d retransmissions", t.ok ? "executed" : "failed", t.resyncs, b.host.session(),
                        t.retransmissions));
       }));
+    } else if (a.kind == "identification") {
+      // RELEASE and INTERFACE_REVISION against the scenario, BUILD_ID and BUILD_FLAGS against the run script's git values
+      uint32_t release = number_argument(a, 0), revision = number_argument(a, 1);
+      s.push_back(request({{false, 0x0001, 0}, {false, 0x0002, 0}, {false, 0x0003, 0}, {false, 0x0004, 0}},
+                          [=](Bench& b, const Transaction& t) {
+        bool read = true;
+        for (size_t k = 0; k < 4; k++) read = read && entry(t, k).status == host_ok;
+        b.check(read && entry(t, 0).data == release && entry(t, 1).data == revision, "RELEASE and INTERFACE_REVISION",
+                format("%08x and %08x, expected %08x and %08x", entry(t, 0).data, entry(t, 1).data, release, revision));
+        const char* id = std::getenv("OTFB_TB_BUILD_ID");
+        const char* flags = std::getenv("OTFB_TB_BUILD_FLAGS");
+        if (!id || !flags) {
+          b.check(false, "BUILD_ID and BUILD_FLAGS equal git's", "the run script gave no expected identifier");
+          return;
+        }
+        uint32_t got = plant() == "build_id" ? entry(t, 2).data ^ 1u : entry(t, 2).data;
+        uint32_t id_expected = static_cast<uint32_t>(std::stoul(id, nullptr, 16));
+        uint32_t flags_expected = static_cast<uint32_t>(std::stoul(flags));
+        b.check(read && got == id_expected && entry(t, 3).data == flags_expected, "BUILD_ID and BUILD_FLAGS equal git's",
+                format("BUILD_ID %08x, BUILD_FLAGS %x, expected %08x and %x", got, entry(t, 3).data, id_expected, flags_expected));
+      }));
     } else if (a.kind == "read_bits") {
       uint32_t address = number_argument(a, 0), mask = number_argument(a, 1), value = number_argument(a, 2);
       s.push_back(request({{false, static_cast<uint16_t>(address), 0}}, [=](Bench& b, const Transaction& t) {

@@ -57,6 +57,12 @@ for file in "${extra[@]}"; do
   esac
 done
 
+# take the build identifier
+identifier=()
+mapfile -t identifier < <(python3 scripts/build_id.py --format verilator)
+[[ ${#identifier[@]} -eq 2 ]] || { echo "top: scripts/build_id.py gave no build identifier"; exit 1; }
+echo "top: build identifier ${identifier[*]}"
+
 # build the bench
 echo "top: building the bench with Verilator"
 cxx_sources=(tb/top/tb_main.cpp tb/top/bench.cpp tb/top/scenario.cpp tb/top/sources.cpp tb/top/revolution.cpp
@@ -67,7 +73,7 @@ verilator --cc --exe --build --timing -j "$(nproc)" -O3 "${coverage_flags[@]}" \
   --x-assign fast --x-initial fast \
   -CFLAGS "-std=c++17 -O2 -I$PWD/tb/top ${include_extra:-} -I$PWD/model" \
   --output-split 4000 --output-split-cfuncs 400 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" \
-  -Mdir "$out/obj" -o tb_top \
+  -Mdir "$out/obj" -o tb_top "${identifier[@]}" \
   "${sources[@]}" "${cxx_sources[@]}" > "$out/build.log" 2>&1 || {
     tail -40 "$out/build.log"
     echo "top: the Verilator build failed, see $out/build.log"

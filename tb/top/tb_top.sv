@@ -4,7 +4,10 @@
 
 `include "tb_paths.svh"
 
-module tb_top;
+module tb_top #(
+  parameter logic [31:0] BUILD_ID    = 32'h0000_0000,
+  parameter logic [1:0]  BUILD_FLAGS = 2'b10
+);
   import otfb_pkg::*;
 
   // sources and monitors in C++
@@ -61,7 +64,7 @@ module tb_top;
 
   pullup (mdio);
 
-  otfb_top dut (
+  otfb_top #(.BUILD_ID(BUILD_ID), .BUILD_FLAGS(BUILD_FLAGS)) dut (
     .adc_bit_clk, .adc_frame, .adc_data,
     .reference, .link_clk, .link_data, .link_frame, .tag,
     .rf_off,
