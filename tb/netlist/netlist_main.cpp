@@ -34,6 +34,7 @@ constexpr uint16_t request_port = 20308;
 constexpr uint16_t host_port = 50123;
 
 // registers
+constexpr uint16_t release_register = 0x0001;
 constexpr uint16_t harmonic_register = 0x1000;
 constexpr uint16_t external_delay_register = 0x1001;
 constexpr uint16_t tag_offset_register = 0x1002;
@@ -468,9 +469,36 @@ class Host {
           break;
         }
         session_ = reply_.bridge_session;
+        send(false, {{false, release_register, 0}, {false, release_register + 1, 0}, {false, release_register + 2, 0},
+                     {false, release_register + 3, 0}});
+        step_ = 10;
+        break;
+
+      case 10: {
+        // identification against release 2.1, revision 3 and the run script's values from git
+        const char* id = std::getenv("NETLIST_BUILD_ID");
+        const char* flags = std::getenv("NETLIST_BUILD_FLAGS");
+        bool read = ok && reply_.entries.size() == 4;
+        uint32_t values[4] = {};
+        for (size_t k = 0; read && k < 4; k++) {
+          read = reply_.entries[k].status == 0;
+          values[k] = reply_.entries[k].data;
+        }
+        if (plant_ == "build_id") values[2] ^= 1u;
+        check(read && values[0] == 0x0201 && values[1] == 3, "RELEASE and INTERFACE_REVISION read 0201 and 3",
+              format("%08x and %08x", values[0], values[1]));
+        if (!id || !flags) {
+          check(false, "BUILD_ID and BUILD_FLAGS equal git's", "the run script gave no expected identifier");
+        } else {
+          uint32_t id_expected = static_cast<uint32_t>(std::stoul(id, nullptr, 16));
+          uint32_t flags_expected = static_cast<uint32_t>(std::stoul(flags));
+          check(read && values[2] == id_expected && values[3] == flags_expected, "BUILD_ID and BUILD_FLAGS equal git's",
+                format("BUILD_ID %08x, BUILD_FLAGS %x, expected %08x and %x", values[2], values[3], id_expected, flags_expected));
+        }
         send(false, {{false, guard_status_register, 0}});
         step_ = 2;
         break;
+      }
 
       case 2: {
         // poll until the guard releases the dsp domain

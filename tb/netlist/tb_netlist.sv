@@ -2,7 +2,10 @@
 
 `timescale 1ps/1ps
 
-module tb_netlist;
+module tb_netlist #(
+  parameter logic [31:0] BUILD_ID    = 32'h0000_0000,
+  parameter logic [1:0]  BUILD_FLAGS = 2'b10
+);
 
   localparam int PINS = 74;
 
@@ -54,7 +57,7 @@ module tb_netlist;
   pullup (rtl_mdio);
   pullup (net_mdio);
 
-  otfb_top source (
+  otfb_top #(.BUILD_ID(BUILD_ID), .BUILD_FLAGS(BUILD_FLAGS)) source (
     .adc_bit_clk, .adc_frame, .adc_data, .reference, .link_clk, .link_data, .link_frame, .tag,
     .rf_off(rtl_rf_off),
     .dac_a_data(rtl_dac_a_data), .dac_b_data(rtl_dac_b_data), .dac_a_clk(rtl_dac_a_clk), .dac_b_clk(rtl_dac_b_clk),
