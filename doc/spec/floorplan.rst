@@ -98,9 +98,33 @@ nextpnr runs on one thread (``--threads 1``). One seed once placed
 differently from one run to the next, from the static placer's first step
 on. At that step the placer transforms the density of its four cell groups
 on parallel threads that share one table whose set-up is not guarded, and a
-single thread removes that hazard. It cost no placement time here. ``make repeat`` places and routes one seed twice from the same
-netlist and requires identical routed netlists, configurations and
-bitstreams.
+single thread removes that hazard. It cost no placement time here.
+
+``make repeat`` checks both that a seed repeats and that the build
+identifier does not move the design. It synthesizes the tree a second time
+with every bit of BUILD_ID and BUILD_FLAGS inverted, in a copy under
+``build/repeat/inverted``, and places and routes the seed (``REPEAT_SEED``,
+default 1) once from each netlist, side by side, each in its own copy of the
+flow and constraints. ``scripts/compare_routes.py`` then compares, line by
+line, the two netlists, the two ``routed.json`` and the two textual
+configurations. A line may differ only where it holds the INIT value of one
+of the 32 identification LUTs (the cells named
+``identification_rom.rom[N].bit_lut``, and in the configuration the
+``SLICEx.Ky.INIT`` word of the slice that each was placed in, from its bel
+in ``routed.json``). Any other difference, a different line count, a missing
+file or no masked difference at all fails the check. In the netlists the
+LUT4 modules that Yosys derives for each INIT value it meets are left out,
+because they are black-box definitions whose number follows the values. The
+bitstreams differ with the INIT values and are only reported. Before it
+starts, the target requires ``build/synth/build_id.tcl`` to match the
+sources on disk. A pair of seeds 1 and 2 of a small design fails the check,
+and so does a pair built with the identifier as a constant read multiplexer.
+On the image at commit afcf4cd, seed 1 of both netlists gave routed designs
+and configurations equal apart from the 32 INIT values, with every clock
+met and identical timing (27 minutes with both routes side by side). Seeds 2
+to 4 were not routed with the identification ROM. The run record
+*Identification ROM and the placement check* gives both failing pairs and
+the run on the image.
 
 ``tb/unit/floorplan/run`` places a two-unit case with the static placer,
 both units constrained to opposite corners, and requires every constrained

@@ -104,13 +104,62 @@ Address  Name                Access  Reset        Contents
                                                   [1] built without an identifier
 =======  ==================  ======  ===========  ===========================================
 
-RELEASE and INTERFACE_REVISION come from ``rtl/identification_pkg.sv``.
+All five registers are read from one ROM in the register file, so every read
+of block 0 is answered two clocks after it is taken, as IDENT always was.
+Addresses 0x0005 to 0x0FFF and every write to block 0 answer bad-address.
+
+RELEASE and INTERFACE_REVISION are constants of ``rtl/identification_pkg.sv``.
+This is release 2.1, and its interface revision is 3. The revision counts the
+interfaces released so far (1 for release 1.0 and 2 for release 2.0, neither
+of which had the register), and it must be raised with every change that a
+host can see.
+
 BUILD_ID is the first 32 bits of the git object name of a tree with the
 three entries ``constraints``, ``flow`` and ``rtl``, each the tree of that
 folder as it was built. When the build's sources equal the commit's, this is
 the tree that ``git mktree`` makes of ``HEAD:constraints``, ``HEAD:flow`` and
 ``HEAD:rtl``, so a commit that changes only documents, tests or run records
-keeps the identifier. The build takes nothing else from its surroundings.
+keeps the identifier and gives the same bitstream. The build takes nothing
+else from its surroundings (no date, host name or user). To find the
+identifier of a commit C, run
+
+::
+
+    printf '040000 tree %s\tconstraints\n040000 tree %s\tflow\n040000 tree %s\trtl\n' \
+        $(git rev-parse C:constraints C:flow C:rtl) | git mktree | cut -c1-8
+
+===  ===================================================================
+Bit  BUILD_FLAGS set when
+===  ===================================================================
+0    a built folder differed from HEAD's, through a change not yet
+     committed or a file that git neither tracks nor ignores, so BUILD_ID
+     names a tree that no commit holds
+1    the build was made without an identifier, and BUILD_ID reads zero
+===  ===================================================================
+
+``scripts/build_id.py`` computes both values. It adds the three folders to a
+temporary index, writes each one's tree with ``git write-tree --prefix``,
+joins them with ``git mktree`` and compares each with HEAD's. ``make synth``
+runs it every time and passes the values to ``read_slang`` as ``-G``
+options through ``build/synth/build_id.tcl``, which is an input of the
+synthesis stage, so a new identifier synthesizes again. The script stops
+with an error when git or the repository is missing, and there is no
+fallback. ``otfb_top`` defaults to BUILD_ID zero with bit 1 of BUILD_FLAGS
+set, which lint and the unit tests use. The top-level testbench and the
+netlist smoke test take the script's values.
+
+The ROM (``rtl/identification.sv``) is 32 LUT4 cells, one per data bit,
+instantiated directly. Each takes the four low address bits from the
+request slice's flops, and its INIT value is computed from the parameters.
+The words from 5 to 15 are filled so that every LUT depends on all four
+inputs whatever the identifier, and each cell carries ``keep``, because
+synth_ecp5's ``opt_lut_ins`` ties an input that the INIT value ignores to a
+constant. A constant read multiplexer would instead be folded by Yosys into
+logic whose size follows the value, and would move placement in the
+eth_tx domain, which has the smallest margin of the image. With the fixed
+ROM, two builds that differ in the identifier differ in the 32 INIT values
+alone, and ``make repeat`` checks that they place and route identically
+(floorplan section).
 
 Timing and channels, block 1 (dsp domain)
 -----------------------------------------
@@ -399,6 +448,15 @@ not cleared by the eth_tx reset, a slice that takes a request while it is
 not ready, a dsp crossing that takes the registered answer one clock early,
 and one that waits a clock more than it needs).
 
+The test builds the register file with BUILD_ID 0xC3A50F69 and BUILD_FLAGS
+1, reads all five block 0 registers against 0x4F544642, 0x0201, 3 and those
+values, and requires bad-address for a write to BUILD_ID and for reads of
+0x0005, 0x0008 and 0x0010, the last two of which the ROM's four address bits
+alone would answer. Two planted faults are caught: address bits 0 and 1
+swapped at the ROM (``rom_address_swapped``, RELEASE and INTERFACE_REVISION
+read each other's value) and a block 0 range one address too long
+(``identification_range``).
+
 For the TAG_OFFSET limit the test writes 390 and reads it back at the port
 and through the register, then writes 391, 0xFFFF and 0x7FFF8000. Each of
 these must answer error-refused exactly two clocks after it is taken, no
@@ -422,7 +480,8 @@ follow that clock, once high on it alone and once low on it alone. On every
 dsp clock it requires ``harmonic_request.hold`` to be high exactly on the
 clock of each harmonic register access and on the next, and the strobes to
 come only on that next clock. The run ends with ``register_file: 735
-passed, 0 failed`` (517 before the harmonic registers). Seven more planted
+passed, 0 failed`` (517 before the harmonic registers, 760 with the
+identification registers). Seven more planted
 faults are each caught: HARMONIC accepted with live drives, a HARMONIC_NEXT
 limit of 78, a cancel of a committed switch accepted, a loop phase write
 while armed answered ok, LOOP_PHASE_NEXT read from bank 1 whatever the bank,

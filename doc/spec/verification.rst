@@ -113,6 +113,11 @@ the registers.
 Register                           Expected read data
 =================================  ===============================================================
 IDENT, TRIP_CLEAR                  0x4F544642 and zero
+RELEASE, INTERFACE_REVISION        the values that the scenario's ``identification`` action gives
+BUILD_ID, BUILD_FLAGS              the values that ``tb/top/run_scenarios`` takes from git with
+                                   ``tb/top/git_build_id``, which joins the trees of HEAD (or of a
+                                   stash commit when tracked files differ) and does not call
+                                   ``scripts/build_id.py``
 dsp settings                       the last value written with status ok, in its field width and
                                    sign-extended, and zero after a dsp reset. The last read of a
                                    register in a request must also equal the setting that the
@@ -523,6 +528,8 @@ Plant                What it does                                      Check tha
                                                                        the switch
 ``trip_count``       counts one trip more                              no trip but those expected
 ``postmortem_turn``  adds one to N read from the post-mortem record    post-mortem H, N and S
+``build_id``         flips bit 0 of the BUILD_ID read                  BUILD_ID and BUILD_FLAGS equal
+                                                                       git's
 ===================  ================================================  ===============================
 
 The checks of the crossings, the processing clock and the arming sequence
@@ -584,6 +591,18 @@ Mid-scale after link stop        4.134 µs after the last word   10 µs
 Mid-scale after tag loss         7.158 µs after the last tag    10 µs
 DAC words against the model      every word equal               every word equal
 ===============================  =============================  ==================
+
+At commit b9d5d05, with the identification read in ``host_access``,
+``tb/top/run`` ended with 1,676 checks passed and 0 failed (349 s for the
+scenarios on one process). The identification action first went in as four
+accesses of their own, at 150 µs and then at 40 µs of ``host_access``. Both
+times the later requests ran about 10 µs behind the scenario's schedule,
+and the sample checks of the window after the dsp reset failed (worst
+16-sample errors of −15.0 and −6.7 dBc on channel 0 at 485 and 483 µs, and
+with the accesses at 150 µs also channel 5 and the direct path fit), while
+the same bench passed with the scenario of before. The action now reads the four registers
+in one request beside the other block 0 reads. The ``build_id`` plant failed
+the identification check, as did a run without the expected values.
 
 Earlier runs of the same bench found four faults, each since fixed: the loop
 delay parameters held placeholders, the proportional-only tag trim swung
@@ -1241,6 +1260,7 @@ the RGMII pins, with UDP requests laid out as in the host protocol section.
 Time            Host action
 ==============  ====================================================================
 5 µs            resync, sent again every 20 µs until the bridge answers
+then            RELEASE, INTERFACE_REVISION, BUILD_ID and BUILD_FLAGS in one request
 after that      GUARD_STATUS read every 5 µs until the dsp domain is no longer held
 dsp running     one request of 35 writes (h = 50, T_ext 0, tag offset 120, and per
                 channel direct gain 0.5 and up, comb feedback 0.5, comb gain 0.75,
@@ -1262,6 +1282,9 @@ Check                                  Method                                   
 Every output pin equal on every edge   source against netlist at each compare     no difference
 Resync, writes, read-backs, clear      reply kind and per-operation status        executed, status ok, values
                                                                                   read back as written
+Identification                         RELEASE and INTERFACE_REVISION, BUILD_ID   0x0201 and 3, and the values
+                                       and BUILD_FLAGS against the run script's   of ``tb/top/git_build_id``
+                                       values from git
 Tag locked and stays locked            TAG_STATUS after the clear and every 5 µs  0
 rf_off low after the clear             source pin at the end                      0
 DAC A to D carry signal                codes off mid-scale in the compare window  more than 1,000, span above
@@ -1269,10 +1292,18 @@ DAC A to D carry signal                codes off mid-scale in the compare window
 Replies with a good FCS                CRC-32 of every frame                      no bad frame
 =====================================  =========================================  ============================
 
+The source is built with the identifier that synthesis gave the netlist
+(``build/synth/build_id.tcl``), so its pins can equal the netlist's. The
+identification check reads the source's replies, and the pin comparison
+carries the check over to the netlist. A planted copy of the tree takes its
+identifier from its own files against the repository's commit, so its
+identification check fails beside the pin check.
+
 The run ends with ``netlist: N passed, N failed`` and exits non-zero on any
 failure, a missing tool, file or model, a build failure, a run without a
 result line or a time-out (7,200 s for the build and for the run). It ran on
-the netlist of this tree with these results.
+the netlist of this tree with these results, before the identification
+registers existed.
 
 ======================================================  ==========================
 Step                                                    Time
@@ -1297,6 +1328,17 @@ DAC codes in the window                1,288 to 15,063, about 25,000 words per b
 Reply frames                           30, all with a good FCS
 Result                                 13 passed, 0 failed
 =====================================  ==============================================
+
+The smoke test has not been run on a netlist with the identification
+registers, because its Verilator build of the netlist takes about 30
+minutes on 15 cores. The identification step was run at commit fff509a on a
+build that holds the source twice, the second copy renamed in place of the
+netlist and left at the default identifier. The identification check passed
+(BUILD_ID ae462fd3 and BUILD_FLAGS 0, equal to git's), and the pin check
+failed with 48 differences on ``rgmii_txd`` from 32.03 µs, the reply that
+carried the two identifiers. The run ended with 15 passed and 1 failed.
+``NETLIST_PLANT=build_id`` flips bit 0 of the BUILD_ID read, and on the same
+build the identification check failed (BUILD_ID ae462fd2 against ae462fd3).
 
 Two faults were planted to see the run fail. ``NETLIST_PLANT=pin`` makes one
 comparison 2 µs after the lock count as a difference, and the pin check

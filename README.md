@@ -69,7 +69,7 @@ Runs outside CI:
 |---|---|
 | `make model` | both Murphi models of the host protocol (rumur, about 80 s) |
 | `make pnr` | place and route on the floorplan, seeds 1 to 4 side by side, the timing report of every seed, the bitstream and the crossing report (`build/pnr/seedN/crossings.txt`) of every seed that meets timing, and a failure on any timing or crossing problem |
-| `make repeat` | places and routes one seed (`REPEAT_SEED`, default the committed seed 1) twice side by side from the same netlist and requires byte-identical `routed.json`, textual configuration and bitstream |
+| `make repeat` | synthesizes a second netlist with the build identifier inverted, places and routes one seed (`REPEAT_SEED`, default the committed seed 1) from each side by side, and requires the netlists, `routed.json` and textual configurations to be identical apart from the INIT values of the 32 identification LUTs |
 | `make growth` | synthesizes the oscillator and the timing engine alone at release 1.0 and in the working tree, places each out of context at 107 MHz, and fails on more than a tenth more LUTs or flip-flops, an added block RAM or multiplier, or a miss of 107 MHz (about 4 minutes) |
 | `make sweep` | every top-level scenario, with the 0.25 s sweeps and the restarts at every divider phase (about 65 minutes) |
 | `make coverage` | line coverage of the top-level testbench against the specification's 90% |

@@ -1,0 +1,82 @@
+# Identification ROM and the placement check
+
+Block 0 now answers RELEASE, INTERFACE_REVISION, BUILD_ID and BUILD_FLAGS
+beside IDENT. A build identifier must not move the design: two builds that
+differ only in BUILD_ID have to place and route identically, because the
+eth_tx domain has the smallest margin of the image. This record covers why
+the registers are a ROM of instantiated LUT4 cells, and the first run of the
+extended `make repeat` on the full image.
+
+## Cause
+
+Written as a case statement of constants, the read multiplexer is folded by
+Yosys into logic whose size follows the constants. A small case (a 4-bit
+address flop, the five registers and a registered output) synthesized with
+BUILD_ID ae462fd3 and flags 0, and again with every bit inverted, gave 7 and
+8 LUT4 cells. Placed and routed with seed 1 on an LFE5U-25F, the two netlists
+differ in length and `scripts/compare_routes.py` fails:
+
+    compare_routes: FAIL s_ma.json has 22000 lines, s_mb.json 22060
+    compare_routes: FAIL ma/routed.json has 2293 lines, mb/routed.json 2344
+
+Instantiated LUT4 cells are not safe by themselves either. `synth_ecp5` runs
+`opt_lut_ins -tech lattice` after mapping, and on a LUT4 whose INIT value
+ignores an input it ties that input to a constant (`Optimizing lut n1 (4 ->
+1)` in a second small case). A cell with the keep attribute was left alone.
+Two LUT4 cells with equal INIT values and inputs were not merged.
+
+## Fix
+
+`rtl/identification.sv` holds 32 LUT4 cells with keep, one per data bit,
+each driven by the four low bits of the request slice's address flops. The
+INIT values are computed from the parameters, and the unused words 5 to 15
+are filled so that every LUT depends on all four inputs for any identifier.
+The register file answers bad-address above 0x0004, as its unit test checks.
+
+With the same small case built as a ROM, identifiers 0 and 0xFFFFFFFF give
+equal netlists and routed designs apart from the 32 INIT values, and the
+check passes. Routed with seed 1 against seed 2, the check fails on 187
+lines, the first being the seed and the placement of the first cells.
+
+## Run on the image
+
+`make repeat` at commit afcf4cd on a tree equal to the commit (BUILD_ID
+ae462fd3, BUILD_FLAGS 0; inverted 51b9d02c and 3). Synthesis took 301 s and
+279 s, and each route 17 minutes side by side, 27 minutes in all. nextpnr
+ran single-threaded, two runs at a time, at a machine load of about 19.
+
+    compare_routes: netlists equal apart from 32 INIT values of 32 identification LUTs
+    pnr: routed.json 26170d9d64190772 and 73e5e545e6dcc4fd
+    pnr: otfb_top.config 4fec30e3ef1964ef and abdf7c9c489ded35
+    pnr: otfb_top.bit 538bdbc1a0d0f7b8 and eac99b2167bc4f9a
+    compare_routes: routed.json equal apart from 32 INIT values of 32 identification LUTs
+    compare_routes: otfb_top.config equal apart from 32 INIT words of identification LUTs
+    compare_routes: pass
+
+Both runs logged the same HPWL after legalisation (448,841) and identical
+timing, while the checksums after packing differ (0xd9b427d2 and
+0xd1a4a7fb) because they cover the INIT values.
+
+| Clock | Release 2.0, seed 1 (dac24e6) | This run, seed 1, both netlists |
+|---|---|---|
+| dsp_clk | 101.6 MHz | 101.05 MHz |
+| eth_tx_clk | 143.9 MHz | 131.65 MHz |
+| eth_rx_clk | 151.7 MHz | 152.84 MHz |
+| adc_sclk | 150.4 MHz | 140.94 MHz |
+| guard_clk | 87.4 MHz | 85.59 MHz |
+| TRELLIS_COMB | 51,549 | 51,562 |
+| TRELLIS_FF | 55,485 | 55,485 |
+
+Every clock passes on seed 1. The ROM changed the netlist, so seed 1 placed
+differently from release 2.0, and eth_tx lost 12.3 MHz (0.40 ns of slack
+left). Its worst path does not pass through the ROM. It is the known
+transmitter path, 7.60 ns from `tx_data_rise` to the reset of `lead`, of
+which 5.21 ns is one net.
+
+## Not checked
+
+Only seed 1 was placed and routed. `make pnr` (seeds 2 to 4, the crossing
+report) was not run on this netlist, so the eth_tx margin of the other seeds
+is not known. The bitstreams differ, as they must, and were compared only
+through their textual configurations. The netlist smoke test was not run on
+this netlist.
