@@ -117,7 +117,8 @@ LUT4 modules that Yosys derives for each INIT value it meets are left out,
 because they are black-box definitions whose number follows the values. The
 bitstreams differ with the INIT values and are only reported. Before it
 starts, the target requires ``build/synth/build_id.tcl`` to match the
-sources on disk. A pair of seeds 1 and 2 of a small design fails the check,
+sources on disk, and ``flow/pnr.sh repeat`` run after a merge of new RTL
+without ``make synth`` stopped there. A pair of seeds 1 and 2 of a small design fails the check,
 and so does a pair built with the identifier as a constant read multiplexer.
 On the image at commit afcf4cd, seed 1 of both netlists gave routed designs
 and configurations equal apart from the 32 INIT values, with every clock

@@ -145,7 +145,9 @@ runs it every time and passes the values to ``read_slang`` as ``-G``
 options through ``build/synth/build_id.tcl``, which is an input of the
 synthesis stage, so a new identifier synthesizes again. The script stops
 with an error when git or the repository is missing, and there is no
-fallback. ``otfb_top`` defaults to BUILD_ID zero with bit 1 of BUILD_FLAGS
+fallback. Run from a copy of the tree outside any repository it stopped with
+``not in a git repository``, and with git off the ``PATH`` with ``git not
+found``, both with exit status 1. ``otfb_top`` defaults to BUILD_ID zero with bit 1 of BUILD_FLAGS
 set, which lint and the unit tests use. The top-level testbench and the
 netlist smoke test take the script's values.
 
@@ -532,7 +534,8 @@ once low on it alone. On every dsp clock it requires
 ``harmonic_request.hold`` to be high exactly on the clock of each harmonic
 register access and on the next, and the strobes to come only on that next
 clock. The run of commit e1a30f8 ends with ``register_file: 745 passed, 0
-failed`` (517 before the harmonic registers). It does not check the refusal
+failed`` (517 before the harmonic registers), and that of commit 53b0a18,
+with the identification registers, with 762 passed and 0 failed. It does not check the refusal
 of HARMONIC_NEXT before the grid has settled or of EXTERNAL_DELAY and
 TAG_OFFSET while armed, nor SNAPSHOT_CONTROL and SNAPSHOT_STATE. Seven more
 planted faults are each caught: HARMONIC accepted with live drives, a HARMONIC_NEXT
