@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
 # Build identifier from git's tree hashes
-"""Print BUILD_ID and BUILD_FLAGS for the sources in the working tree.
-
-The identifier is the first 32 bits of the object name of a tree whose
-entries are the trees of constraints, flow and rtl as they are on disk.
-Bit 0 of the flags is set when any of the three differs from HEAD's.
-"""
 
 import argparse
 import os
@@ -63,7 +57,7 @@ def identify():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Print BUILD_ID and BUILD_FLAGS of the sources on disk.")
     parser.add_argument("--format", choices=("text", "tcl", "yosys", "verilator", "shell"), default="text",
                         help="tcl: set commands for flow/synth.tcl, yosys: read_slang options, "
                              "verilator: -G options one a line, shell: NAME=value lines")

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
 # Comparison of two builds that differ only in the identifier
-"""Compare two netlists, routed designs or textual configurations line by line.
-
-Lines may differ only where they hold the INIT value of an identification
-LUT (cells named identification_rom.rom[N].bit_lut). Any other difference,
-a different line count, a missing file or no masked difference at all fails.
-"""
 
 import argparse
 import re
@@ -131,7 +125,8 @@ def compare_config(first_path, second_path, luts):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(
+        description="Compare two builds line by line, apart from the INIT values of the identification LUTs.")
     parser.add_argument("first", help="folder of the first build, or its netlist with --netlist")
     parser.add_argument("second", help="folder of the second build, or its netlist with --netlist")
     parser.add_argument("--netlist", action="store_true", help="compare two Yosys netlists")
