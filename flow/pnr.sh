@@ -118,26 +118,38 @@ case $mode in
     done
     ln -s "$PWD/$netlist" "$dir/first/build/synth/otfb_top.json"
     ln -s "$PWD/$inverted/build/synth/otfb_top.json" "$dir/second/build/synth/otfb_top.json"
+    pids=()
     for run in first second; do
       (cd "$dir/$run" && NETLIST=build/synth/otfb_top.json PNR_DIR=build/pnr flow/pnr.sh route "$seed") \
         > "$dir/$run.log" 2>&1 &
+      pids+=($!)
     done
-    wait
+    routes=0
+    for pid in "${pids[@]}"; do
+      wait "$pid" || routes=$((routes + 1))
+    done
     tail -n 3 "$dir/first.log" "$dir/second.log"
 
-    # compare the results apart from the identification LUTs
+    # Compare the results apart from the identification LUTs. A run that
+    # missed timing still leaves routed.json and the configuration, so the
+    # comparison runs, and the target fails on the route as well.
     first=$dir/first/build/pnr/seed$seed
     second=$dir/second/build/pnr/seed$seed
+    missing=0
     for file in routed.json otfb_top.config otfb_top.bit; do
-      for run in "$first" "$second"; do
-        [[ -f $run/$file ]] || { echo "pnr: $run/$file missing, so the runs cannot be compared"; exit 1; }
-      done
-      echo "pnr: $file $(sha256sum < "$first/$file" | cut -c1-16) and $(sha256sum < "$second/$file" | cut -c1-16)"
+      if [[ -f $first/$file && -f $second/$file ]]; then
+        echo "pnr: $file $(sha256sum < "$first/$file" | cut -c1-16) and $(sha256sum < "$second/$file" | cut -c1-16)"
+      else
+        echo "pnr: $file missing from a run"
+        missing=$((missing + 1))
+      fi
     done
     python3 scripts/compare_routes.py "$first" "$second"
     status=$?
-    echo "pnr: repeat of seed $seed with the identifier inverted, compare exit status $status"
-    exit $status
+    echo "pnr: repeat of seed $seed with the identifier inverted: compare exit status $status," \
+         "$routes of 2 routes failed, $missing of 3 results missing"
+    [[ $status -eq 0 && $routes -eq 0 && $missing -eq 0 ]]
+    exit $?
     ;;
   *)
     echo "usage: flow/pnr.sh pack | route SEED | check COMMITTED_SEED SEED... | repeat SEED"
