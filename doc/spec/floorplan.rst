@@ -122,8 +122,11 @@ without ``make synth`` stopped there. A pair of seeds 1 and 2 of a small design 
 and so does a pair built with the identifier as a constant read multiplexer.
 On the image at commit afcf4cd, seed 1 of both netlists gave routed designs
 and configurations equal apart from the 32 INIT values, with every clock
-met and identical timing (27 minutes with both routes side by side). Seeds 2
-to 4 were not routed with the identification ROM. The run record
+met and identical timing (27 minutes with both routes side by side). At
+commit 53b0a18, with the snapshot store merged, seed 1 missed eth_tx_clk in
+both runs (114.30 MHz, on the capture block's reset net), and the routed
+designs were again equal apart from the INIT values. Seeds 2 to 4 were not
+routed with the identification ROM. The run record
 *Identification ROM and the placement check* gives both failing pairs and
 the run on the image.
 

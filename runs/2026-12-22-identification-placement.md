@@ -4,8 +4,9 @@ Block 0 now answers RELEASE, INTERFACE_REVISION, BUILD_ID and BUILD_FLAGS
 beside IDENT. A build identifier must not move the design: two builds that
 differ only in BUILD_ID have to place and route identically, because the
 eth_tx domain has the smallest margin of the image. This record covers why
-the registers are a ROM of instantiated LUT4 cells, and the first run of the
-extended `make repeat` on the full image.
+the registers are a ROM of instantiated LUT4 cells, and the runs of the
+extended `make repeat` on the full image before and after the merge of the
+switch snapshot store.
 
 ## Cause
 
@@ -73,10 +74,39 @@ left). Its worst path does not pass through the ROM. It is the known
 transmitter path, 7.60 ns from `tx_data_rise` to the reset of `lead`, of
 which 5.21 ns is one net.
 
+## Run after the merge of the snapshot store
+
+`make repeat` at commit 53b0a18, the identification ROM merged with the
+switch snapshot store (BUILD_ID 4159df34, flags 0; inverted bea620cb and 3).
+Synthesis took 229 s and 249 s, and both routes 18 minutes side by side.
+Seed 1 missed eth_tx_clk in both runs, so nextpnr ended with an error, no
+bitstream was packed, and the target stopped before its comparison:
+
+    ERROR: Max frequency for clock             '$glbnet$eth_tx_clk': 114.30 MHz (FAIL at 125.00 MHz)
+    pnr: build/repeat/first/build/pnr/seed1/otfb_top.bit missing, so the runs cannot be compared
+
+`scripts/compare_routes.py` run by hand on the two routed designs passed:
+
+    compare_routes: routed.json equal apart from 32 INIT values of 32 identification LUTs
+    compare_routes: otfb_top.config equal apart from 32 INIT words of identification LUTs
+    compare_routes: pass
+
+The two logs give the same HPWL after legalisation (482,156) and the same
+figure for every clock: dsp 93.34, eth_tx 114.30, eth_rx 159.92, link
+119.49, adc_sclk 141.16 and guard 88.03 MHz, with 52,541 TRELLIS_COMB,
+57,239 TRELLIS_FF and 156 DP16KD. The failing eth_tx path runs from the
+reset flop of the bridge's capture block to a flop of the transmitter's
+`tx_data_rise`, 8.75 ns of which 8.07 ns is the one reset net, and does not
+pass through the ROM.
+
+`make repeat` now compares the routed designs of a seed that missed timing
+as well, and fails on the route and the missing bitstream beside the
+comparison (commit c8592e2). That version has not been run on the image.
+
 ## Not checked
 
 Only seed 1 was placed and routed. `make pnr` (seeds 2 to 4, the crossing
-report) was not run on this netlist, so the eth_tx margin of the other seeds
-is not known. The bitstreams differ, as they must, and were compared only
+report) was not run on either netlist, so the eth_tx margin of the other
+seeds is not known. The bitstreams differ, as they must, and were compared only
 through their textual configurations. The netlist smoke test was not run on
 this netlist.
