@@ -143,7 +143,9 @@ temporary index, writes each one's tree with ``git write-tree --prefix``,
 joins them with ``git mktree`` and compares each with HEAD's. ``make synth``
 runs it every time and passes the values to ``read_slang`` as ``-G``
 options through ``build/synth/build_id.tcl``, which is an input of the
-synthesis stage, so a new identifier synthesizes again. The script stops
+synthesis stage, so a new identifier synthesizes again. After a commit that
+changed only ``flow/pnr.sh``, which synthesis does not read, ``make synth``
+ran again with the new identifier (2e66f9ab against 4159df34). The script stops
 with an error when git or the repository is missing, and there is no
 fallback. Run from a copy of the tree outside any repository it stopped with
 ``not in a git repository``, and with git off the ``PATH`` with ``git not
