@@ -597,7 +597,8 @@ DAC words against the model      every word equal               every word equal
 At commit b9d5d05, with the identification read in ``host_access``,
 ``tb/top/run`` ended with 1,676 checks passed and 0 failed (349 s for the
 scenarios on one process), and so it did at commit 53b0a18, after the merge
-of the snapshot store (144 s on three processes). The identification action first went in as four
+of the snapshot store (144 s on three processes). At commit 088d6fb, after
+the merge of the derived d_P, it ended with 1,685 passed and 0 failed. The identification action first went in as four
 accesses of their own, at 150 µs and then at 40 µs of ``host_access``. Both
 times the later requests ran about 10 µs behind the scenario's schedule,
 and the sample checks of the window after the dsp reset failed (worst
