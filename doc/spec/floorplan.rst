@@ -124,7 +124,8 @@ On the image at commit afcf4cd, seed 1 of both netlists gave routed designs
 and configurations equal apart from the 32 INIT values, with every clock
 met and identical timing (27 minutes with both routes side by side). At
 commit 53b0a18, with the snapshot store merged, seed 1 missed eth_tx_clk in
-both runs (114.30 MHz, on the capture block's reset net), and the routed
+both runs (114.30 MHz, on the capture block's reset net, which main
+without the ROM also missed on seed 1 at 123.89 MHz), and the routed
 designs were again equal apart from the INIT values. Seeds 2 to 4 were not
 routed with the identification ROM. The run record
 *Identification ROM and the placement check* gives both failing pairs and

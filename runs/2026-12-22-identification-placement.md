@@ -99,6 +99,22 @@ reset flop of the bridge's capture block to a flop of the transmitter's
 `tx_data_rise`, 8.75 ns of which 8.07 ns is the one reset net, and does not
 pass through the ROM.
 
+The same seed of main at 429223b, the merge base without the ROM, also
+missed eth_tx_clk, at 123.89 MHz, on the same reset net (7.39 ns of routing
+from `bridge.capture.rst` to a flop of the register file's slice), with
+52,516 TRELLIS_COMB. The miss comes with the snapshot store's merge, and the
+ROM's 25 LUTs placed seed 1 differently and lost another 0.68 ns on that
+net:
+
+| Seed 1 | Main 429223b | With the ROM, 53b0a18 |
+|---|---|---|
+| eth_tx_clk | 123.89 MHz, fail | 114.30 MHz, fail |
+| dsp_clk | 88.89 MHz | 93.34 MHz |
+| guard_clk | 81.53 MHz | 88.03 MHz |
+| adc_sclk | 129.58 MHz | 141.16 MHz |
+| eth_rx_clk | 153.75 MHz | 159.92 MHz |
+| TRELLIS_COMB | 52,516 | 52,541 |
+
 `make repeat` now compares the routed designs of a seed that missed timing
 as well, and fails on the route and the missing bitstream beside the
 comparison (commit c8592e2). That version has not been run on the image.
