@@ -113,6 +113,7 @@ net:
 | guard_clk | 81.53 MHz | 88.03 MHz |
 | adc_sclk | 129.58 MHz | 141.16 MHz |
 | eth_rx_clk | 153.75 MHz | 159.92 MHz |
+| link_clk | 135.24 MHz | 119.49 MHz |
 | TRELLIS_COMB | 52,516 | 52,541 |
 
 `make repeat` now compares the routed designs of a seed that missed timing
