@@ -68,6 +68,9 @@ timing, while the checksums after packing differ (0xd9b427d2 and
 | TRELLIS_COMB | 51,549 | 51,562 |
 | TRELLIS_FF | 55,485 | 55,485 |
 
+The link_clk figure of this run was not kept before the next run cleared
+its folder.
+
 Every clock passes on seed 1. The ROM changed the netlist, so seed 1 placed
 differently from release 2.0, and eth_tx lost 12.3 MHz (0.40 ns of slack
 left). Its worst path does not pass through the ROM. It is the known
