@@ -383,9 +383,9 @@ module bridge_request (
   logic        reply_final;
   logic        group_last;
   logic        group_entry;
-  logic [34:0] entry;
   logic        load;
   logic [6:0]  entries;
+  logic        commit_synchronizes;
 
   assign load    = replying && (!out_valid || out_ready);
   assign entries = job_executed ? job_count : job_cached ? cached_count : 7'd0;
@@ -480,7 +480,7 @@ module bridge_request (
           end
 
         COMMIT: begin
-          if (job_kind == KIND_EXECUTED || job_kind == KIND_RESYNC_ACCEPTED) begin
+          if (commit_synchronizes) begin
             synchronized <= 1'b1;
             last         <= job_sequence;
             last_next    <= job_sequence + 32'd1;
@@ -509,51 +509,36 @@ module bridge_request (
 
   // ------------------------------------------------------------------- reply
 
-  logic [7:0] reply_byte;
-  logic [7:0] flags;
-  logic [31:0] last_shown;
+  // Send the reply from two shift registers, so that the reply byte is one
+  // LUT from flops. A multiplexer on the byte position put several LUT levels
+  // and a long net in front of out_data. The header is set up in COMMIT with
+  // the sequence state that COMMIT writes, and each entry is loaded one byte
+  // before it is sent.
+  logic [7:0]   flags;
+  logic [31:0]  last_shown;
+  logic [127:0] header;
+  logic [63:0]  entry;
+  logic [7:0]   reply_byte;
 
-  assign flags      = {6'd0, synchronized, job_resync};
-  assign last_shown = synchronized ? last : 32'd0;
+  assign commit_synchronizes = job_kind == KIND_EXECUTED || job_kind == KIND_RESYNC_ACCEPTED;
+  assign flags      = {6'd0, synchronized || commit_synchronizes, job_resync};
+  assign last_shown = commit_synchronizes ? job_sequence : synchronized ? last : 32'd0;
+  assign reply_byte = reply_header ? header[127:120] : entry[63:56];
 
-  always_comb begin
-    if (reply_header) begin
-      case (reply_position[3:0])
-        4'd0:  reply_byte = VERSION;
-        4'd1:  reply_byte = job_kind;
-        4'd2:  reply_byte = job_session[15:8];
-        4'd3:  reply_byte = job_session[7:0];
-        4'd4:  reply_byte = job_sequence[31:24];
-        4'd5:  reply_byte = job_sequence[23:16];
-        4'd6:  reply_byte = job_sequence[15:8];
-        4'd7:  reply_byte = job_sequence[7:0];
-        4'd8:  reply_byte = flags;
-        4'd9:  reply_byte = 8'd0;
-        4'd10: reply_byte = session[15:8];
-        4'd11: reply_byte = session[7:0];
-        4'd12: reply_byte = last_shown[31:24];
-        4'd13: reply_byte = last_shown[23:16];
-        4'd14: reply_byte = last_shown[15:8];
-        default: reply_byte = last_shown[7:0];
-      endcase
-    end else begin
-      case (reply_position[2:0])
-        3'd0:    reply_byte = {5'd0, entry[34:32]};
-        3'd4:    reply_byte = entry[31:24];
-        3'd5:    reply_byte = entry[23:16];
-        3'd6:    reply_byte = entry[15:8];
-        3'd7:    reply_byte = entry[7:0];
-        default: reply_byte = 8'd0;
-      endcase
-    end
-  end
+  always_ff @(posedge clk)
+    if (engine == COMMIT)
+      header <= {VERSION, job_kind, job_session, job_sequence, flags, 8'd0, session, last_shown};
+    else if (load)
+      header <= {header[119:0], 8'd0};
 
   // Take each entry from the cache one byte before it is sent, at byte 15
   // and at the last byte of every entry. The read address moves on at the
   // same time, and the next word is ready seven bytes later.
   always_ff @(posedge clk)
     if (load && reply_take)
-      entry <= cache_read_data;
+      entry <= {5'd0, cache_read_data[34:32], 24'd0, cache_read_data[31:0]};
+    else if (load)
+      entry <= {entry[55:0], 8'd0};
 
   // Compare the group of eight bytes on every clock. A group flag is read
   // only at byte 6 of its group, six loads after the group begins.

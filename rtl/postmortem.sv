@@ -136,9 +136,10 @@ module postmortem
 
   // ---------------------------------------------------------- memories
 
-  logic [CHANNELS-1:0][BLOCKS-1:0] block_select;
-  logic [CHANNELS-1:0][8:0]        select_word;
-  logic [CHANNELS-1:0][35:0]       channel_data;
+  logic [CHANNELS-1:0]       granted;
+  logic [CHANNELS-1:0][3:0]  granted_block;
+  logic [CHANNELS-1:0][8:0]  granted_word;
+  logic [CHANNELS-1:0][35:0] channel_data;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : channel
     postmortem_channel #(.BLOCKS(BLOCKS)) store (
@@ -147,8 +148,9 @@ module postmortem
       .write_address(pointer),
       .write_sample(comb_input[c][2*DATA_WIDTH-1:0]),
       .read_clk(eth_clk),
-      .block_select(block_select[c]),
-      .read_word(select_word[c]),
+      .read_grant(granted[c]),
+      .read_block(granted_block[c]),
+      .read_word(granted_word[c]),
       .read_data(channel_data[c])
     );
   end
@@ -192,8 +194,6 @@ module postmortem
   // accept the request
   logic           request;
   logic           request_error;
-  logic [2:0]     request_channel;
-  logic [8:0]     request_word;
 
   always_ff @(posedge eth_clk or posedge eth_rst)
     if (eth_rst) begin
@@ -204,13 +204,6 @@ module postmortem
       request_error <= !read_open || read_address >= DEPTH;
     end
 
-  always_ff @(posedge eth_clk) begin
-    request_channel <= read_channel;
-    request_word    <= read_address[8:0];
-  end
-
-  // Select the block of the requested channel only. Each channel keeps its own copy of
-  // the word address, loaded only for its own reads, so the copies are not merged.
   logic [6:1] pending;
   logic [6:1] pending_error;
   logic       selecting;
@@ -226,31 +219,28 @@ module postmortem
       selecting     <= request && !request_error;
     end
 
-  // The block selects sit in every channel's strip, so they take no reset. The
-  // reset holds the read enable low, which clears them within two clocks, and
-  // the pending chain that they feed is reset itself.
-  // Decide each channel's read and take its block number in a flop of its own as
-  // the request loads, so that each strip's selects read only local flops and no
-  // net of the decision crosses the strips.
+  // Decide each channel's read and take its block and word in flops of its own
+  // as the request loads, so that every strip reads only local flops and no net
+  // of the decision crosses the strips. The copies take no reset, because they
+  // sit in every strip. The reset holds the read enable low, which clears the
+  // grants, and the pending chain is reset itself.
   // Give each channel its own process, because Icarus takes only a constant index into
   // the outer dimension of a packed array on the left.
   for (genvar c = 0; c < CHANNELS; c++) begin : channel_select
-    (* keep *) logic       granted;
-    (* keep *) logic [3:0] granted_block;
+    (* keep *) logic       grant;
+    (* keep *) logic [3:0] block;
+    (* keep *) logic [8:0] word;
 
     always_ff @(posedge eth_clk) begin
-      granted       <= read_enable && read_open && read_address < DEPTH && read_channel == 3'(c);
-      granted_block <= read_address[12:9];
+      grant <= read_enable && read_open && read_address < DEPTH && read_channel == 3'(c);
+      block <= read_address[12:9];
+      word  <= read_address[8:0];
     end
 
-    always_ff @(posedge eth_clk)
-      for (int b = 0; b < BLOCKS; b++)
-        block_select[c][b] <= granted && granted_block == 4'(b);
+    assign granted[c]       = grant;
+    assign granted_block[c] = block;
+    assign granted_word[c]  = word;
   end
-
-  always_ff @(posedge eth_clk)
-    for (int c = 0; c < CHANNELS; c++)
-      if (request && request_channel == 3'(c)) select_word[c] <= request_word;
 
   // Acknowledge the hold until the last accepted read has reached the
   // blocks, so that no read is in flight when writing resumes. The eth_tx

@@ -11,7 +11,8 @@ module postmortem_channel #(
 
   // read port, eth_tx domain
   input  logic              read_clk,
-  input  logic [BLOCKS-1:0] block_select,
+  input  logic              read_grant,
+  input  logic [3:0]        read_block,
   input  logic [8:0]        read_word,
   output logic [35:0]       read_data
 );
@@ -33,10 +34,6 @@ module postmortem_channel #(
     write_data <= write_sample;
 
   logic [GROUPS-1:0][35:0] group_data;
-  logic [BLOCKS-1:0]       held_select;
-
-  always_ff @(posedge read_clk)
-    held_select <= block_select;
 
   for (genvar g = 0; g < GROUPS; g++) begin : group
     logic        hit;
@@ -63,6 +60,28 @@ module postmortem_channel #(
         address <= write_address;
         data    <= write_data;
       end
+
+    // Decode the read in the group and load the group's own copy of the word
+    // address, only for reads of its own blocks. One copy for all twelve
+    // blocks spanned both block rows of the strip, and its nets took up to
+    // 7 ns to route around them.
+    logic [SPAN-1:0] select;
+    logic [SPAN-1:0] held_select;
+    logic            group_read;
+    (* keep *) logic [8:0] read_address;
+
+    always_comb begin
+      group_read = 1'b0;
+      for (int s = 0; s < SPAN; s++)
+        if (read_block == 4'(SPAN * g + s)) group_read = read_grant;
+    end
+
+    always_ff @(posedge read_clk) begin
+      for (int s = 0; s < SPAN; s++)
+        select[s] <= read_grant && read_block == 4'(SPAN * g + s);
+      if (group_read) read_address <= read_word;
+      held_select <= select;
+    end
 
     // one 512 x 36 block per 512 words, read through its output register
     logic [SPAN-1:0][35:0] block_data;
@@ -99,11 +118,11 @@ module postmortem_channel #(
         .DIB12(data[30]), .DIB11(data[29]), .DIB10(data[28]), .DIB9(data[27]), .DIB8(data[26]),
         .DIB7(data[25]), .DIB6(data[24]), .DIB5(data[23]), .DIB4(data[22]), .DIB3(data[21]),
         .DIB2(data[20]), .DIB1(data[19]), .DIB0(data[18]),
-        .CLKB(read_clk), .CEB(block_select[B]), .WEB(1'b0), .OCEB(1'b1), .RSTB(1'b0),
+        .CLKB(read_clk), .CEB(select[s]), .WEB(1'b0), .OCEB(1'b1), .RSTB(1'b0),
         .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
-        .ADB13(read_word[8]), .ADB12(read_word[7]), .ADB11(read_word[6]), .ADB10(read_word[5]),
-        .ADB9(read_word[4]), .ADB8(read_word[3]), .ADB7(read_word[2]), .ADB6(read_word[1]),
-        .ADB5(read_word[0]), .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+        .ADB13(read_address[8]), .ADB12(read_address[7]), .ADB11(read_address[6]), .ADB10(read_address[5]),
+        .ADB9(read_address[4]), .ADB8(read_address[3]), .ADB7(read_address[2]), .ADB6(read_address[1]),
+        .ADB5(read_address[0]), .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
         .DOA17(word[17]), .DOA16(word[16]), .DOA15(word[15]), .DOA14(word[14]), .DOA13(word[13]),
         .DOA12(word[12]), .DOA11(word[11]), .DOA10(word[10]), .DOA9(word[9]), .DOA8(word[8]),
         .DOA7(word[7]), .DOA6(word[6]), .DOA5(word[5]), .DOA4(word[4]), .DOA3(word[3]),
@@ -122,8 +141,8 @@ module postmortem_channel #(
     logic [1:0] output_pick;
 
     always_ff @(posedge read_clk) begin
-      output_hit  <= held_select[SPAN*g +: SPAN] != '0;
-      output_pick <= held_select[SPAN*g + 1] ? 2'd1 : held_select[SPAN*g + 2] ? 2'd2 : 2'd0;
+      output_hit  <= held_select != '0;
+      output_pick <= held_select[1] ? 2'd1 : held_select[2] ? 2'd2 : 2'd0;
     end
 
     always_ff @(posedge read_clk)

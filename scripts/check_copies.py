@@ -33,6 +33,7 @@ def main():
     # collect the flip-flops of each copy
     tree = {}
     groups = set()
+    read_groups = set()
     releases = {}
     for name, cell in cells.items():
         if cell["type"] != "TRELLIS_FF":
@@ -43,6 +44,9 @@ def main():
         match = re.match(r"capture\.channel\[(\d)\]\.store\.group\[(\d)\]\.address", name)
         if match:
             groups.add((int(match.group(1)), int(match.group(2))))
+        match = re.match(r"capture\.channel\[(\d)\]\.store\.group\[(\d)\]\.read_address", name)
+        if match:
+            read_groups.add((int(match.group(1)), int(match.group(2))))
         match = re.match(r"clocks\.dsp_release\[(\d+)\]\.reset", name)
         if match:
             releases.setdefault(int(match.group(1)), []).append(cell)
@@ -57,6 +61,9 @@ def main():
     print(f"check_copies: post-mortem group addresses: {len(groups)} of {expected} copies")
     if len(groups) != expected:
         problems.append(f"post-mortem group addresses have {len(groups)} copies, not {expected}")
+    print(f"check_copies: post-mortem group read addresses: {len(read_groups)} of {expected} copies")
+    if len(read_groups) != expected:
+        problems.append(f"post-mortem group read addresses have {len(read_groups)} copies, not {expected}")
 
 
     # The dsp release copies must be single flops with the same clock, preset

@@ -553,6 +553,15 @@ module tb_postmortem;
   // be read within SPACING of a write.
   int     window_writes = 0;
   int     close_accesses = 0;
+  logic [CHANNELS-1:0][3:0] group_reads;
+
+  // gather the block selects of every group
+  for (genvar c = 0; c < CHANNELS; c++) begin : channel_reads
+    for (genvar g = 0; g < 4; g++) begin : group_read
+      assign group_reads[c][g] = dut.channel[c].store.group[g].select != '0;
+    end
+  end
+
   longint last_write = -OPEN;
   longint last_read = -OPEN;
 
@@ -580,7 +589,7 @@ module tb_postmortem;
     forever begin
       @(negedge eth_clk);
       if (dut.write_strobe && dut.read_open) window_writes++;
-      if (dut.block_select != '0) begin
+      if (group_reads != '0) begin
         last_read = $time + eth_half;
         if (last_read - last_write < SPACING) close_accesses++;
       end
