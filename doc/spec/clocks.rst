@@ -42,6 +42,42 @@ guard.
 The eth_rx clock passes through a DCCA only so that the pin file can name it.
 The ADC clocks belong to the ADC capture (see the ADC section).
 
+Clocks without a timed path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two of the constrained clocks clock no path that nextpnr-ecp5 can time, so
+the timing report lists them as not timed. nextpnr has no timing arcs for the
+I/O logic, models the edge and primary clock networks with zero delay, and
+does not time paths to pins. Each of the two is covered by an I/O budget
+instead.
+
+============  ===============================  =====================================
+Clock         Clocks                           Budget that covers it
+============  ===============================  =====================================
+adc_eclk      ECLK of the 17 IDDR71B and CLKI  ADC lanes, in the I/O timing section
+              of the CLKDIVF
+eth_tx_clk90  SCLK of the one ODDRX1F that     RGMII timing budget, transmit, in the
+              drives ``rgmii_txc``             Ethernet section
+============  ===============================  =====================================
+
+``adc_eclk`` samples each lane in the IDDR71B of its pin, straight from the
+pad, and the gearbox hands its word to the fabric on ``adc_sclk``. No fabric
+flop launches or captures on ``adc_eclk``, so the only timing on it is the
+sampling of the lanes at the pins, which the ADC lane budget gives with
+0.56 ns of setup and hold margin on assumed figures. The fabric side of the
+gearboxes is timed on ``adc_sclk``.
+
+``eth_tx_clk90`` clocks only the ODDRX1F of ``rgmii_txc``, whose data inputs
+are tied to 1 and 0, and that cell drives only its pad. There is no path from
+or to a fabric flop on this clock. What matters is the phase of TXC against
+the data that the ODDRX1F cells on ``eth_tx_clk`` send, and the transmit half
+of the RGMII budget gives it with 0.5 and 0.1 ns of margin to TskewR, again on
+assumed figures.
+
+The timing report accepts exactly these two clocks as not timed. Any other
+clock that nextpnr does not report fails the run. The sinks of both nets
+were read from the synthesized netlist of commit ba8eb00.
+
 Resets
 ------
 

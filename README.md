@@ -96,7 +96,11 @@ are not part of `make full`; the rows that give their figures name their
 runs. How the
 timing closed is in `runs/2026-12-21-floorplan-and-timing-closure.md` and
 `runs/2026-12-22-harmonic-change-place-and-route.md`. Unit figures come from
-the unit testbenches.
+the unit testbenches. The timing report lists adc_eclk and eth_tx_clk90 as
+not timed, because they clock only I/O cells that nextpnr has no timing for
+(the ADC's IDDR71B gearboxes and CLKDIVF, and the ODDRX1F of `rgmii_txc`), so
+the ADC lane budget and the RGMII transmit budget cover them instead (clock
+plan, clocks without a timed path).
 
 ### Met
 
