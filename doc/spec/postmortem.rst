@@ -215,10 +215,12 @@ read window closed (the store writes or releases)  1            0
 address 6144 to 8191                               1            0
 =================================================  ===========  =============
 
-The pipeline registers the request, decodes one block of the requested
-channel and loads that channel's own copy of the word address, reads the block
-with its clock enable, and holds the word in the block's own output register
-(REGMODE OUTREG) on the next clock. Each group then registers the word of the
+The pipeline registers the request, and each channel takes its own copy of
+the grant, the block number and the word address. On the next clock the group
+of three blocks that holds the word decodes its block and loads its own copy
+of the word address. The block is then read with its clock enable, and the
+word is held in the block's own output register (REGMODE OUTREG) on the next
+clock. Each group then registers the word of the
 block that was read, or zero when none of its three blocks was, merges the
 four groups of a channel with an OR into a register, merges the channels in
 two halves of four into registers, and merges the halves into ``read_data``.
@@ -235,10 +237,13 @@ register always enabled and both resets tied low.
 
 The twelve blocks of a channel form four groups of three. Each group has its
 own copy of the write strobe, address and word, loaded only for writes to its
-own blocks, so the copies differ and synthesis keeps them apart. No net then
-fans out to, or gathers from, more than three blocks. The first place and route
-of the full image without these copies showed the post-mortem nets as the most
-congested of the design, around the block rows.
+own blocks, and its own copy of the read word address, loaded only for reads
+of its own blocks, so the copies differ and synthesis keeps them apart. No net
+then fans out to, or gathers from, more than three blocks. The first place and
+route of the full image without the write copies showed the post-mortem nets
+as the most congested of the design, around the block rows. With one read
+word address per channel, the release 2.0 run met eth_tx_clk by 0.38 ns on
+one seed, on an address net of 7.05 ns from that register to the blocks.
 
 Resets
 ------

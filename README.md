@@ -99,8 +99,8 @@ timing closed is in `runs/2026-12-21-floorplan-and-timing-closure.md` and
 the unit testbenches. The timing report lists adc_eclk and eth_tx_clk90 as
 not timed, because they clock only I/O cells that nextpnr has no timing for
 (the ADC's IDDR71B gearboxes and CLKDIVF, and the ODDRX1F of `rgmii_txc`), so
-the ADC lane budget and the RGMII transmit budget cover them instead (clock
-plan, clocks without a timed path).
+the ADC lane budget and the RGMII transmit budget cover them instead (clocks and resets
+section).
 
 ### Met
 
