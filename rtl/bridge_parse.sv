@@ -142,6 +142,14 @@ module bridge_parse
 
   assign pop = stream_valid && stream_ready;
 
+  // The reader is always ready in LENGTH and SCAN, so those states take a
+  // byte whenever one is valid. The scan's datapath is enabled from this
+  // alone, because the shared pop also decodes the request slice's skid and
+  // the echo data ready, which put a long path in front of its enables.
+  logic scan_pop;
+
+  assign scan_pop = state == SCAN && stream_valid;
+
   assign freed = frame_start;
 
   // ------------------------------------------------------------ header
@@ -170,16 +178,16 @@ module bridge_parse
 
   always_ff @(posedge clk or posedge rst)
     if (rst) header_shift <= 1'b0;
-    else     header_shift <= state == SCAN && pop && offset < 11'(HEADER_BYTES);
+    else     header_shift <= scan_pop && offset < 11'(HEADER_BYTES);
 
   always_ff @(posedge clk)
-    if (pop) header_byte <= stream_data;
+    if (scan_pop) header_byte <= stream_data;
 
   always_ff @(posedge clk)
     if (header_shift) header <= {header_byte, header[HEADER_BYTES-1:1]};
 
   always_ff @(posedge clk)
-    if (state == SCAN && pop) begin
+    if (scan_pop) begin
       if (offset == 11'd23) protocol <= stream_data;
 
       // Sum the IPv4 header, the two addresses of the pseudo header and the
@@ -345,7 +353,7 @@ module bridge_parse
           end
 
         LENGTH:
-          if (pop) begin
+          if (stream_valid) begin
             frame_length <= {frame_length[2:0], stream_data};
             if (stream_last) state <= SCAN_START;
           end
@@ -357,7 +365,7 @@ module bridge_parse
         end
 
         SCAN:
-          if (pop) begin
+          if (stream_valid) begin
             offset    <= offset + 11'd1;
             fold_step <= '0;
             if (stream_last) state <= FOLD;

@@ -219,25 +219,29 @@ module postmortem
       selecting     <= request && !request_error;
     end
 
-  // Decide each channel's read and take its block and word in flops of its own
-  // as the request loads, so that every strip reads only local flops and no net
-  // of the decision crosses the strips. The copies take no reset, because they
+  // Take each channel's request, block and word in flops of its own as the
+  // request loads, so that every strip reads only local flops and no net of
+  // the decision crosses the strips. The copies take no reset, because they
   // sit in every strip. The reset holds the read enable low, which clears the
   // grants, and the pending chain is reset itself.
-  // Give each channel its own process, because Icarus takes only a constant index into
-  // the outer dimension of a packed array on the left.
+  // Each copy decodes only the read enable and the channel, so that the
+  // request reaches the strips through one LUT. The window is gated from a
+  // copy of its own, and an address of 6144 or more gives block 12 to 15,
+  // which no group decodes.
   for (genvar c = 0; c < CHANNELS; c++) begin : channel_select
     (* keep *) logic       grant;
+    (* keep *) logic       open;
     (* keep *) logic [3:0] block;
     (* keep *) logic [8:0] word;
 
     always_ff @(posedge eth_clk) begin
-      grant <= read_enable && read_open && read_address < DEPTH && read_channel == 3'(c);
+      grant <= read_enable && read_channel == 3'(c);
+      open  <= read_open;
       block <= read_address[12:9];
       word  <= read_address[8:0];
     end
 
-    assign granted[c]       = grant;
+    assign granted[c]       = grant && open;
     assign granted_block[c] = block;
     assign granted_word[c]  = word;
   end
