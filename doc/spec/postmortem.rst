@@ -345,48 +345,60 @@ memories                        dsp       eth_tx    independent port clocks, no 
 Resources and timing
 --------------------
 
-The whole store (eight channels) was synthesized alone with
-(with the DP16KD interface that ``flow/synth.tcl`` writes into ``build/synth``)
-``yosys -p "read_slang build/synth/dp16kd_interface.v rtl/otfb_pkg.sv rtl/bit_sync.sv rtl/postmortem_channel.sv rtl/postmortem.sv --top postmortem; synth_ecp5 -top postmortem -json postmortem.json"``
-and placed and routed alone with ``nextpnr-ecp5 --85k --package CABGA381
---speed 8 --out-of-context --freq 167 --placer static --seed N`` and a
-pre-pack script that constrains ``clk`` to 107 MHz, a third above its
-80 MHz. ``eth_clk`` keeps the 167 MHz of ``--freq``, a third above 125 MHz.
-The runs do not use ``--timing-allow-fail``. These runs were made before
-the record gained H, N and S (39 flops on each side and 39 more bits in the
-record copy), and they were not repeated since. The figures before the change
-come from commit 7cca9ba, where each block was read into a fabric register
-and the acknowledge took the OR of all 96 block selects.
+The whole store (eight channels) is synthesized alone, with the DP16KD
+interface that ``flow/synth.tcl`` writes into ``build/synth``, by
+``yosys -p "read_slang build/synth/dp16kd_interface.v rtl/otfb_pkg.sv rtl/bit_sync.sv rtl/postmortem_channel.sv rtl/postmortem.sv --top postmortem; setattr -set keep 1 a:keep %ci1 c:* %i; synth_ecp5 -top postmortem -json postmortem.json"``.
+The ``setattr`` step keeps the flops of the ``(* keep *)`` copies apart, as
+``flow/synth.tcl`` does for the image. The store is then placed and routed
+alone with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--out-of-context --freq 167 --placer static --threads 1 --seed N
+--pre-pack clock.py``, where ``clock.py`` holds the one line
+``ctx.addClock("clk", 107)``. That constrains ``clk`` to 107 MHz, a third
+above its 80 MHz, and ``eth_clk`` keeps the 167 MHz of ``--freq``, a third
+above 125 MHz. The runs do not use ``--timing-allow-fail``.
 
-==========  ======  ======  ===================================================
-Cell        Before  After   Note
-==========  ======  ======  ===================================================
-DP16KD      96      96      twelve per channel, 36 bits on both ports, OUTREG
-                            after the change
-LUT4        1,887   2,977   the group multiplexers add about 1,100
-PFUMX       28      1,173   one per bit of each group multiplexer
-L6MUX21     7       7
-CCU2C       19      19      pointer and label count
-TRELLIS_FF  6,888   3,529   the 3,456 fabric registers behind the blocks are gone
-==========  ======  ======  ===================================================
+The figures are from commit 3e10cb6, whose record has H, N and S and whose
+groups each have their own read word address, on seeds 1 to 3. The figures
+of commit ba8eb00, which has the same record but one read word address per
+channel, are given beside them. Cells are Yosys's counts, and TRELLIS_COMB
+is nextpnr's.
 
-=====  ==============  ==============  ==================  ==================
-Seed   ``clk`` before  ``clk`` after   ``eth_clk`` before  ``eth_clk`` after
-=====  ==============  ==============  ==================  ==================
-1      182.9 MHz       172.8 MHz       166.2 MHz, fails    189.7 MHz
-2      150.7 MHz       180.7 MHz       171.6 MHz           211.9 MHz
-3      162.1 MHz       173.6 MHz       172.7 MHz           227.2 MHz
-=====  ==============  ==============  ==================  ==================
+============  =======  =======  ===================================================
+Cell          ba8eb00  3e10cb6  Note
+============  =======  =======  ===================================================
+DP16KD        96       96       twelve per channel, 36 bits on both ports, OUTREG
+LUT4          3,114    3,142
+PFUMX         1,186    1,189    mostly one per bit of each group multiplexer
+L6MUX21       7        6
+CCU2C         19       19       pointer and label count
+TRELLIS_FF    4,051    4,335    288 group read addresses, 8 window copies, and
+                                the channel copies of the request in place of
+                                the shared request word
+TRELLIS_COMB  3,166    3,194
+============  =======  =======  ===================================================
 
-Before the change the eth_tx path on seeds 1 and 3 ran from a block output
-(4.26 ns from clock to output without the output register) to its fabric
-register (1.53 to 1.75 ns of routing), and on seed 2 through the OR of the
-block selects into the acknowledge (5.83 ns, 4.51 ns of it routing). After
-it, every seed meets 167 MHz, and the critical eth_tx path is the block
-decode from the registered request to the block selects (4.40 to 5.27 ns,
-mostly routing). The cross-domain paths are the record copy (1.19 to 1.36 ns)
-and the acknowledge synchronizer (0.78 to 0.95 ns), far below the 8 ns bound.
-Every run finished in less than 7 minutes.
+====  ===============  ===============  ===================  ===================
+Seed  ``clk`` ba8eb00  ``clk`` 3e10cb6  ``eth_clk`` ba8eb00  ``eth_clk`` 3e10cb6
+====  ===============  ===============  ===================  ===================
+1     162.1 MHz        162.3 MHz        264.1 MHz            249.4 MHz
+2     174.8 MHz        147.7 MHz        233.5 MHz            265.8 MHz
+3     181.8 MHz        177.5 MHz        261.5 MHz            243.4 MHz
+====  ===============  ===============  ===================  ===================
+
+Every run meets both clocks and finished in less than 2 minutes. At 3e10cb6
+the critical eth_tx path runs from a channel's grant or window copy to the
+clock enable of a group's read word address (3.76 to 4.11 ns, 2.65 to
+2.99 ns of it routing), and at ba8eb00 from the read window to a channel's
+grant (3.79 to 4.28 ns). The dsp path is the label count into its own
+synchronous reset (5.64 to 6.77 ns). The cross-domain paths are the record
+copy (1.17 to 2.02 ns) and the acknowledge synchronizer (0.76 to 0.94 ns),
+far below the 8 ns bound.
+
+Out of context the store is compact, so its nets are short either way. The
+long read address net of the release run appears only in the full image,
+where each channel's twelve blocks are spread over two block rows of its
+strip, so the place and route of the full image remains the check of the
+store's eth_tx timing.
 
 Verification
 ------------
@@ -442,15 +454,15 @@ the following.
 
 The run ends with ``postmortem: 314 passed, 0 failed`` (157 checks at each
 eth_tx clock, 121 before the record gained H, N and S). ``PLANT`` builds the
-store with one of 24 faults (a late stop,
+store with one of 25 faults (a late stop,
 a release without the handshake, a slow release, an acknowledge that ignores
 reads in flight, writes while frozen, a pointer or state reset by the dsp
 reset, a synchronizer that clears in reset, label and index errors, a short
 read pipeline, a missing read or range gate, a wrong block decode, requests
 taken in the eth_tx reset, a release that never comes, an ignored trip,
 reads gated by the status flag, a group register that takes unread blocks,
-a group pick one clock early, a status flag kept through the eth_tx
-reset, a turn count taken with every word, a harmonic followed while
+a group pick one clock early, a group read address loaded only for reads
+of the group's first block, a status flag kept through the eth_tx reset, a turn count taken with every word, a harmonic followed while
 frozen, and a harmonic taken on the edge that the dsp reset clears).
 ``BAD_INPUT=+late_eth_reset`` moves the eth_tx reset after the
 reads, and ``BAD_INPUT=+quiet_outage`` makes no request during a reference
@@ -464,6 +476,8 @@ Fault or bad input              First failing checks
 ==============================  ==================================================
 ``unmasked_group``              reads across the freeze, every read-back
 ``early_pick``                  reads across the freeze, every read-back
+``group_address_first_block``   reads across the freeze, every read-back
+``write_while_frozen``          record after every dsp reset, every read-back
 ``status_kept_in_reset``        status reads zero in the eth_tx reset
 ``freeze_clears_in_reset``      power-up freeze, then the freeze, contents and
                                 record after the reference loss
