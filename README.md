@@ -91,11 +91,15 @@ crossing report of every seed, `make sweep` (55 scenarios), `make coverage`,
 `make netlist` and `make fourstate`. The run was made twice, on two machines
 of the same kind; the figures come from the logs of the second, and the
 first gave the same figure in every line compared. The commits after
-dac24e6 change documents and records only. `make growth` and `make repeat`
+dac24e6 up to ba8eb00 change documents, records and package types only.
+Commits f3cbf9a and 3e10cb6 change the eth_tx logic (the post-mortem read
+side, the request engine's reply and the parser's scan), and the figures of
+their place and route are given only where a row or known issue names them. `make growth` and `make repeat`
 are not part of `make full`; the rows that give their figures name their
 runs. How the
-timing closed is in `runs/2026-12-21-floorplan-and-timing-closure.md` and
-`runs/2026-12-22-harmonic-change-place-and-route.md`. Unit figures come from
+timing closed is in `runs/2026-12-21-floorplan-and-timing-closure.md`,
+`runs/2026-12-22-harmonic-change-place-and-route.md` and
+`runs/2026-12-22-eth-tx-margin.md`. Unit figures come from
 the unit testbenches. The timing report lists adc_eclk and eth_tx_clk90 as
 not timed, because they clock only I/O cells that nextpnr has no timing for
 (the ADC's IDDR71B gearboxes and CLKDIVF, and the ODDRX1F of `rgmii_txc`), so
@@ -145,19 +149,23 @@ section).
 |---|---|
 | Board | nothing has run on a board; the assumed I/O figures and the LVDS termination are unchecked (known issues 5, 12 and 15) |
 | d_P, the probe-to-mixer delay of the switch | taken from the testbench's measurement (5.5 clocks), 1.5 clocks below what the unit latencies give, cause not found (known issue 2) |
-| eth_tx_clk margin | 0.38 ns on the worst seed (known issue 1) |
+| eth_tx_clk margin | 0.38 ns on the worst seed; 0.24 ns on the worst seed of commit 3e10cb6 after the post-mortem read address and reply byte fixes (known issue 1) |
 
 ## Known issues
 
-1. **eth_tx_clk closes with little margin.** The worst of the four release
-   seeds meets eth_tx_clk at 131.2 MHz (seed 4, 0.38 ns of slack), against
-   143.9 MHz on the committed seed 1. Seed 4's path runs from channel 1's
-   read word register in the post-mortem store to the address pins of that
-   channel's block RAMs, 7.05 ns of it on one address bit's net. Runs 12 to
-   15 missed eth_tx on six seed runs, and each fix moved the worst path
-   elsewhere in the bridge. The path of run 15's seed 3, from the request
-   engine's reply byte multiplexer into the transmitter's byte register
-   (3.23 ns of it one net), was not changed.
+1. **eth_tx_clk closes with little margin.** The release 2.0 seeds met
+   eth_tx_clk with 0.38 ns at worst (seed 4), on channel 1's post-mortem
+   read word address, 7.05 ns on one net to all twelve of the channel's
+   blocks. Since commit 3e10cb6 each group of three blocks has its own read
+   word address and the request engine sends its reply from shift
+   registers, so the latest arrival at the blocks' address pins fell from
+   up to 6.88 ns to 4.37 ns and at the reply byte's flops from up to
+   6.91 ns to 2.71 ns (`runs/2026-12-22-eth-tx-margin.md`). The worst slack
+   of the four seeds did not grow: 0.24 ns on seed 2 of 3e10cb6, in the
+   parser's state logic. The domain has many paths between 7.2 and 7.8 ns,
+   in the parser and on the request nets from the capture access to the
+   post-mortem strips, and each netlist change moves the worst one among
+   them, as in runs 12 to 15.
 2. **d_P is measured, not derived.** The switch instant uses d_P = 5.5
    clocks, the delay from the probe's switch to the mixer that the top-level
    testbench's drive carrier shows, and TAG_OFFSET is d_p + 56 clocks from
@@ -248,9 +256,11 @@ section).
     run). The one-thread flow repeats byte for byte on run 11's seed 1 and
     on the release netlist's seed 1 (`make repeat`), and the cause of the
     earlier change is not proven.
-24. **The post-mortem store's own resource and timing figures** (post-mortem
-    section) predate the record's fields H, N and S and were not measured
-    again alone; the store is timed in every full place and route.
+24. **The post-mortem store alone meets its clocks with wide margin** (post-mortem
+    section, commit 3e10cb6), out of context at 147.7 MHz and more on clk
+    and 243.4 MHz and more on eth_clk. Its long read address nets appear
+    only in the full image, so only the full place and route checks its
+    eth_tx timing.
 
 ## Release 2.0
 
