@@ -9,7 +9,7 @@ floorplan and pin file), each in about 20 to 26 minutes:
 
 | Netlist | Change |
 |---|---|
-| ba8eb00 | none, the starting point (main after release 2.0, RTL as dac24e6 apart from the package types of the snapshot store) |
+| ba8eb00 | none, the starting point (the records after release 2.0, RTL as dac24e6 apart from new package types) |
 | f3cbf9a | each post-mortem group's own read word address and block decode, the reply sent from shift registers |
 | 3e10cb6 | also the channel grant reduced to one LUT and the parser's scan enabled from the stream's valid alone |
 
