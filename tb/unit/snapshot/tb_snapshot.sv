@@ -9,6 +9,7 @@ module tb_snapshot;
   import otfb_pkg::*;
 
   localparam int     DEPTH    = 1024;
+  localparam longint LATENCY  = 7;
   localparam longint DSP_HALF = 6250;
   localparam int     GRID     = 73;  // grid period, tenths of a dsp clock
   localparam longint SPACING  = 8000;  // least time between a block write and read, ps
@@ -113,7 +114,6 @@ module tb_snapshot;
   snapshot_record_t expected = '0;
   bit               resume_sent = 0;
   longint           model_changed_at = -100;  // dsp clock of the last change taken from a word
-  snapshot_state_t  model_previous = SNAPSHOT_RUNNING;
 
   logic [35:0] memory [CHANNELS][DEPTH];
   bit          known [DEPTH];
@@ -159,7 +159,6 @@ module tb_snapshot;
   endfunction
 
   function automatic void word_change(input snapshot_state_t next, input longint clock);
-    model_previous   = model_state;
     model_state      = next;
     model_changed_at = clock;
   endfunction
@@ -235,9 +234,8 @@ module tb_snapshot;
     if (stored) store_word(number, index, locked, turn);
   endfunction
 
-  // The state port against the reference. A change that a word causes may
-  // show up to two clocks late, because the store can register the word
-  // first; a change that a command causes must show on the next clock.
+  // The state port against the reference, on every clock outside a dsp
+  // reset. A word or a command changes it on the edge that takes it.
   int     state_errors = 0;
   longint reset_ended_at = 0;
 
@@ -245,7 +243,6 @@ module tb_snapshot;
     bit good;
     if (in_reset || dsp_reset_source || clock - reset_ended_at <= 3 || clock < 4) return;
     good = dut_state === model_state
-        || (clock - model_changed_at <= 2 && dut_state === model_previous)
         || (resume_sent && model_state == SNAPSHOT_FROZEN
             && (dut_state === SNAPSHOT_RELEASING || dut_state === SNAPSHOT_RUNNING))
         || (model_state == SNAPSHOT_RELEASING && dut_state === SNAPSHOT_RUNNING);
@@ -276,9 +273,11 @@ module tb_snapshot;
   bit                request_pending = 0;
   snapshot_request_t request_next;
   bit                trigger_meets_event = 0;  // hold the trigger for the event word
+  bit                hold_for_turn_start = 0;  // hold the strobe for a turn start's clock
   bit                switch_pending = 0;
   int                switch_label = 40;
   int                reset_in = -1;  // quiet clocks before the dsp reset, -1 for none
+  int                blocked_clocks = 2;  // clocks after the dsp reset that write nothing
   snapshot_state_t   state_at_reset;
   logic [6:0]        harmonic_in_force = 7'd40;
 
@@ -300,7 +299,8 @@ module tb_snapshot;
     @(negedge clk);
     dsp_clock++;
     dut_state = state;
-    in_reset  = rst;
+    in_reset  = rst || blocked_clocks > 0;
+    blocked_clocks = rst ? 2 : blocked_clocks > 0 ? blocked_clocks - 1 : 0;
     if (!rst && dsp_reset_source == 1'b0 && reset_ended_at < 0) reset_ended_at = dsp_clock;
     compare_state(dut_state, in_reset, dsp_clock);
 
@@ -365,17 +365,18 @@ module tb_snapshot;
 
     live_record = random_record(harmonic_in_force, harmonic_in_force);
 
-    // One strobe, never a trigger on a turn start's clock unless it is asked
-    // to meet the switch's event word there.
+    // one strobe, held for a turn start or a switch's event word when asked
     request = '0;
     event_now = word && int'(comb_index) % 64 == 0;
     if (request_pending && !quiet) begin
       automatic bit meets = event_now && harmonic.bank != model_bank && harmonic.turn_count == harmonic.switch_turn;
-      if (trigger_meets_event ? meets : !(request_next.trigger && event_now)) begin
+      if (trigger_meets_event ? meets : !hold_for_turn_start || event_now) begin
         request = request_next;
         request_pending = 0;
-        if (trigger_meets_event) $display("  trigger on the event word of turn %0d", harmonic.turn_count);
+        if (trigger_meets_event || hold_for_turn_start)
+          $display("  strobe on the word of grid index %0d in turn %0d", comb_index, harmonic.turn_count);
         trigger_meets_event = 0;
+        hold_for_turn_start = 0;
       end
     end
 
@@ -422,7 +423,8 @@ module tb_snapshot;
   endtask
 
   // Assert the dsp reset between two edges after quiet clocks, hold it and
-  // release it between two edges.
+  // release it between two edges. A word on each of the first clocks after
+  // it finds the two that must not write.
   task automatic dsp_reset(input int hold_ns, input int quiet = 2);
     reset_in = quiet;
     while (reset_in >= 0) @(negedge clk);
@@ -434,6 +436,12 @@ module tb_snapshot;
     dsp_reset_source = 1'b0;
     @(negedge rst);
     reset_ended_at = -1;
+    begin
+      automatic int saved = period;
+      period = 10;
+      repeat (4) @(negedge clk);
+      period = saved;
+    end
   endtask
 
   // Lock the grid again after a dsp reset, as the engine does on its first tag.
@@ -466,7 +474,6 @@ module tb_snapshot;
   int        refused = 0;
   int        dropped = 0;
   bit        frozen_at [longint];  // frozen in the eth_tx clock before each edge
-  int        latency = -1;
   int        latency_errors = 0;
 
   initial forever begin
@@ -484,22 +491,19 @@ module tb_snapshot;
       end else begin
         r = outstanding.pop_front();
         answers.push_back('{request: r, error: read_error, data: read_data, answered: now});
-        if (latency < 0) begin
-          latency = int'(now - r.edge_number);
-          $display("  read latency %0d eth_tx clocks", latency);
-        end else if (now - r.edge_number != longint'(latency)) begin
+        if (now - r.edge_number != longint'(LATENCY - 1)) begin
           latency_errors++;
           if (latency_errors <= 5)
-            $display("FAIL at %0t ps: answer after %0d clocks, expected %0d", $time, now - r.edge_number, latency);
+            $display("FAIL at %0t ps: answer in clock %0d after the request, expected %0d", $time,
+                     now - r.edge_number + 1, LATENCY);
         end
       end
     end
-    if (latency >= 0)
-      while (outstanding.size() > 0 && outstanding[0].edge_number + longint'(latency) < now) begin
-        void'(outstanding.pop_front());
-        latency_errors++;
-        if (latency_errors <= 5) $display("FAIL at %0t ps: request without an answer", $time);
-      end
+    while (outstanding.size() > 0 && outstanding[0].edge_number + LATENCY - 1 < now) begin
+      void'(outstanding.pop_front());
+      latency_errors++;
+      if (latency_errors <= 5) $display("FAIL at %0t ps: request without an answer", $time);
+    end
 
     // an eth_tx reset drops every request in flight and refuses the next one
     if (eth_rst) begin
@@ -577,8 +581,8 @@ module tb_snapshot;
     $display("  %s: %0d answers, %0d with data, %0d with an error", what, answers.size(), data_answers,
              error_answers);
     check(wrong == 0, $sformatf("%s: every answer as expected (%0d wrong)", what, wrong));
-    check(latency_errors == 0, $sformatf("%s: one answer per request at a fixed latency (%0d errors)", what,
-                                         latency_errors));
+    check(latency_errors == 0, $sformatf("%s: every answer %0d clocks after its request (%0d errors)", what,
+                                         LATENCY, latency_errors));
     if (count >= 0)
       check(answers.size() == count, $sformatf("%s: %0d answers, expected %0d", what, answers.size(), count));
   endtask
@@ -868,6 +872,32 @@ module tb_snapshot;
     inspect("trigger while armed", 0);
     check(record.trigger == 2'd2 && record.turns == 5'd2, "trigger while armed: the trigger's event and D");
     resume("trigger while armed");
+
+    // The word on the trigger's own clock is never its event word, so a
+    // trigger on a turn start's clock stops D turns after the next one.
+    $display("trigger on a turn start's clock");
+    wait_words(64 * 17);
+    hold_for_turn_start = 1;
+    send(0, 1, 0, 2);
+    first_event = int'(harmonic.turn_count);
+    wait_freeze();
+    inspect("trigger on a turn start's clock", 0);
+    check(record.trigger == 2'd2 && record.event_turn == 16'(first_event + 1),
+          $sformatf("trigger on a turn start's clock: event turn %0d is the next turn start", first_event + 1));
+    resume("trigger on a turn start's clock");
+
+    // A resume sent before the eth_tx side has seen the hold is kept.
+    $display("resume before the window opens");
+    wait_words(64 * 17);
+    send(0, 1, 0, 1);
+    wait_freeze();
+    @(negedge clk);
+    send(0, 0, 1, 0);
+    check(frozen === 1'b0, "resume before the window opens: sent while the window was still closed");
+    wait_frozen(1, "resume before the window opens: the window opens", 400);
+    wait_frozen(0, "resume before the window opens: and closes again", 400);
+    wait_state(SNAPSHOT_RUNNING, "resume before the window opens: running", 2000);
+    expect_refused("resume before the window opens: reads refused after it");
 
     $display("trigger on the clock of the switch's event word");
     arm_and_switch(4);
