@@ -79,8 +79,16 @@ module tb_register_file;
   bit               fault_now = 0;
   bit               turns_on = 0;
   bit               settle_now = 0;
+  bit               unsettle_now = 0;
 
-  assign harmonic_status = engine;
+  // The settled bit can follow the access clock, as the trip level can below.
+  bit   settled_follows_access = 0;
+  logic settled_level = 1'b0;
+
+  always_comb begin
+    harmonic_status = engine;
+    if (settled_follows_access) harmonic_status.settled = settled_level;
+  end
 
   always_ff @(posedge dsp_clk or posedge dsp_rst)
     if (dsp_rst) engine <= '0;
@@ -98,6 +106,7 @@ module tb_register_file;
       if (commit_now) engine.committed <= 1'b1;
       if (fault_now) engine.fault <= 1'b1;
       if (settle_now) engine.settled <= 1'b1;
+      if (unsettle_now) engine.settled <= 1'b0;
       if (switch_now) begin
         engine.harmonic    <= engine.harmonic_next;
         engine.armed       <= 1'b0;
@@ -146,6 +155,47 @@ module tb_register_file;
       strobes_seen++;
     executing_seen = !dsp_rst && harmonic_access;
   end
+
+  // A snapshot strobe comes only on the clock after an accepted
+  // SNAPSHOT_CONTROL access, for one clock, with D of the written data.
+  int                snapshot_errors = 0;
+  int                snapshot_strobes = 0;
+  snapshot_request_t last_snapshot = '0;
+  bit                snapshot_access_seen = 0;
+  logic [12:8]       snapshot_access_turns;
+
+  always @(negedge dsp_clk) begin
+    if (snapshot_request.arm || snapshot_request.trigger || snapshot_request.resume) begin
+      last_snapshot = snapshot_request;
+      snapshot_strobes++;
+      if (!snapshot_access_seen || snapshot_request.turns != snapshot_access_turns
+          || 32'(snapshot_request.arm) + 32'(snapshot_request.trigger) + 32'(snapshot_request.resume) != 1) begin
+        snapshot_errors++;
+        $display("FAIL at %0t ps: snapshot strobe %b%b%b with D %0d outside the clock after its access", $time,
+                 snapshot_request.arm, snapshot_request.trigger, snapshot_request.resume, snapshot_request.turns);
+      end
+    end
+    snapshot_access_seen  = !dsp_rst && dut.dsp_access && dut.dsp_access_write && dut.dsp_access_address == 16'h1007;
+    snapshot_access_turns = dut.dsp_access_data[12:8];
+  end
+
+  // The snapshot state can follow the access clock as well.
+  bit              state_follows_access = 0;
+  snapshot_state_t state_on_access;
+  snapshot_state_t state_otherwise;
+
+  always @(posedge dsp_clk) begin
+    if (state_follows_access) begin
+      #1000;
+      snapshot_state = dut.dsp_access ? state_on_access : state_otherwise;
+    end
+  end
+
+  always @(posedge dsp_clk)
+    if (settled_follows_access) begin
+      #1000;
+      settled_level = dut.dsp_access ^ trip_inverted;
+    end
 
   // Make the trip level follow the access clock, so that only the level on
   // that clock can decide.
@@ -247,7 +297,7 @@ module tb_register_file;
     end
     status = response_status;
     read   = response_data;
-    kind   = status == HOST_IN_RESET ? 3 : address == 16'h1002 && status == HOST_REFUSED ? 4
+    kind   = status == HOST_IN_RESET ? 3 : address == 16'h1002 && status == HOST_REFUSED && data[15:0] > 16'd390 ? 4
            : address[15:12] == 4'h1 ? 1 : address[15:12] == 4'h2 ? 2 : 0;
     latency_min[kind] = latency < latency_min[kind] ? latency : latency_min[kind];
     latency_max[kind] = latency > latency_max[kind] ? latency : latency_max[kind];
@@ -477,6 +527,132 @@ module tb_register_file;
       expect_read(16'h1005, {engine.switch_turn, 16'h0024}, "done alone");
       check(hold_errors == 0, $sformatf("hold on the access and executing clocks of every harmonic write (%0d errors)",
                                         hold_errors));
+    end
+
+    // switch rules of the settings and the settled grid
+    $display("switch rules");
+    begin
+      logic [2:0]  status;
+      logic [31:0] read;
+      int          strobes;
+      logic [15:0] delay_before;
+      logic [15:0] offset_before;
+
+      access(1'b0, 16'h1005, '0, status, read);
+      check(status == HOST_OK && read[5] && !read[0], "settled bit 5 reads 1 with the grid settled");
+      engine_event(unsettle_now);
+      access(1'b0, 16'h1005, '0, status, read);
+      check(status == HOST_OK && !read[5], "settled bit 5 reads 0 before the grid has settled");
+      strobes = strobes_seen;
+      expect_write(16'h1003, 32'd40, HOST_REFUSED, "harmonic next before the grid has settled");
+      check(strobes_seen == strobes && !engine.armed, "harmonic next before the grid has settled arms nothing");
+      access(1'b0, 16'h1005, '0, status, read);
+      check(read[3] && !read[0], "refused bit after harmonic next before the grid has settled");
+      engine_event(settle_now);
+      expect_write(16'h1003, 32'd40, HOST_OK, "harmonic next after the grid has settled");
+      check(engine.armed && engine.harmonic_next == 7'd40, "harmonic next after the grid has settled arms");
+      access(1'b0, 16'h1005, '0, status, read);
+      check(read[5] && read[0] && !read[3], "settled, armed, and the refused bit cleared by the arm");
+
+      // settings while armed and while committed
+      delay_before  = timing_config.external_delay;
+      offset_before = timing_config.tag_offset;
+      expect_write(16'h1001, 32'h0000_2A2A, HOST_REFUSED, "external delay while armed");
+      expect_write(16'h1002, 32'h0000_0100, HOST_REFUSED, "tag offset while armed");
+      expect_write(16'h1002, 32'h0000_0200, HOST_REFUSED, "tag offset above 390 while armed");
+      check(timing_config.external_delay == delay_before && timing_config.tag_offset == offset_before,
+            "settings at the timing engine port unchanged by writes while armed");
+      expect_read(16'h1001, 32'(delay_before), "external delay kept while armed");
+      expect_read(16'h1002, 32'(offset_before), "tag offset kept while armed");
+      access(1'b0, 16'h1005, '0, status, read);
+      check(read[3], "refused bit after a setting write while armed");
+      engine_event(commit_now);
+      expect_write(16'h1001, 32'h0000_2B2B, HOST_REFUSED, "external delay while committed");
+      expect_write(16'h1002, 32'h0000_0101, HOST_REFUSED, "tag offset while committed");
+      check(timing_config.external_delay == delay_before && timing_config.tag_offset == offset_before,
+            "settings unchanged by writes while committed");
+      engine_event(switch_now);
+      expect_write(16'h1001, 32'h0000_2C2C, HOST_OK, "external delay after the switch");
+      expect_write(16'h1002, 32'h0000_0102, HOST_OK, "tag offset after the switch");
+      check(timing_config.external_delay == 16'h2C2C && timing_config.tag_offset == 16'h0102,
+            "settings reach the timing engine after the switch");
+      access(1'b0, 16'h1005, '0, status, read);
+      check(read[3], "accepted setting writes leave the refused bit");
+      expect_write(16'h1003, 32'd41, HOST_OK, "harmonic next to cancel");
+      expect_write(16'h1004, 32'h0000_0001, HOST_OK, "cancel");
+      expect_write(16'h1001, 32'h0000_2D2D, HOST_OK, "external delay after a cancel");
+      expect_write(16'h1002, 32'h0000_0103, HOST_OK, "tag offset after a cancel");
+      check(timing_config.external_delay == 16'h2D2D && timing_config.tag_offset == 16'h0103,
+            "settings reach the timing engine after a cancel");
+
+      // The settled bit of the access clock decides.
+      settled_follows_access = 1;
+      trip_inverted = 0;
+      expect_write(16'h1003, 32'd42, HOST_OK, "harmonic next with the grid settled only on the access clock");
+      settled_follows_access = 0;
+      expect_write(16'h1004, 32'h0000_0001, HOST_OK, "cancel after the settled-clock arm");
+      settled_follows_access = 1;
+      trip_inverted = 1;
+      expect_write(16'h1003, 32'd43, HOST_REFUSED, "harmonic next with the grid unsettled only on the access clock");
+      check(!engine.armed, "harmonic next refused on the unsettled clock arms nothing");
+      settled_follows_access = 0;
+      trip_inverted = 0;
+      expect_write(16'h1000, 32'h0000_004D, HOST_OK, "harmonic to clear the refused bit");
+      check(hold_errors == 0, $sformatf("hold on the access and executing clocks of every harmonic write (%0d errors)",
+                                        hold_errors));
+    end
+
+    // snapshot commands in every state
+    $display("snapshot commands");
+    begin
+      logic [2:0]  status;
+      logic [31:0] read;
+      static int   turns_tried [4] = '{0, 16, 17, 31};
+      int          strobes;
+
+      expect_error(1'b0, 16'h1007, HOST_BAD_ADDRESS, "snapshot control is write-only");
+      expect_error(1'b1, 16'h1008, HOST_BAD_ADDRESS, "snapshot state is read-only");
+      for (int state_number = 0; state_number <= 4; state_number++) begin
+        snapshot_state = snapshot_state_t'(state_number);
+        expect_read(16'h1008, 32'(state_number), $sformatf("snapshot state %0d", state_number));
+        for (int command = 0; command <= 3; command++)
+          foreach (turns_tried[t]) begin
+            automatic bit accept = turns_tried[t] <= 16
+                         && (command == 1 && state_number == 0 || command == 2 && state_number <= 1
+                             || command == 3 && state_number == 3);
+            automatic logic [31:0] data = 32'hFFFF_E0FC | 32'(command) | 32'(turns_tried[t]) << 8;
+            strobes = snapshot_strobes;
+            last_snapshot = '0;
+            access(1'b1, 16'h1007, data, status, read);
+            check(status == (accept ? HOST_OK : HOST_REFUSED) && read == '0,
+                  $sformatf("snapshot command %0d with D %0d in state %0d answers %0d, expected %0d", command,
+                            turns_tried[t], state_number, status, accept ? HOST_OK : HOST_REFUSED));
+            check(snapshot_strobes == strobes + (accept ? 1 : 0)
+                  && (!accept || last_snapshot.arm == (command == 1) && last_snapshot.trigger == (command == 2)
+                      && last_snapshot.resume == (command == 3) && last_snapshot.turns == 5'(turns_tried[t])),
+                  $sformatf("snapshot command %0d with D %0d in state %0d: %0d strobes, expected %0d", command,
+                            turns_tried[t], state_number, snapshot_strobes - strobes, accept ? 1 : 0));
+          end
+      end
+      access(1'b0, 16'h1005, '0, status, read);
+      check(!read[3], "refused snapshot commands leave the refused bit of HARMONIC_STATUS");
+
+      // The state of the access clock decides.
+      state_follows_access = 1;
+      state_on_access = SNAPSHOT_FROZEN;
+      state_otherwise = SNAPSHOT_RUNNING;
+      expect_write(16'h1007, 32'h0000_0003, HOST_OK, "resume with the store frozen only on the access clock");
+      expect_write(16'h1007, 32'h0000_0001, HOST_REFUSED, "arm with the store frozen only on the access clock");
+      state_on_access = SNAPSHOT_RUNNING;
+      state_otherwise = SNAPSHOT_FROZEN;
+      expect_write(16'h1007, 32'h0000_0003, HOST_REFUSED, "resume with the store running only on the access clock");
+      expect_write(16'h1007, 32'h0000_0501, HOST_OK, "arm with the store running only on the access clock");
+      check(last_snapshot.arm && last_snapshot.turns == 5'd5, "arm on the running access clock strobes with its D");
+      state_follows_access = 0;
+      @(negedge dsp_clk);
+      snapshot_state = SNAPSHOT_RUNNING;
+      check(snapshot_errors == 0, $sformatf("snapshot strobes only on the clock after an accepted command (%0d)",
+                                            snapshot_errors));
     end
 
     // status registers
