@@ -47,7 +47,22 @@ module engine_bench
   output logic        status_bank,
   output logic [15:0] turn_count,
   output logic [15:0] switch_turn,
-  output logic        harmonic_fault
+  output logic        harmonic_fault,
+
+  output logic        settled,
+  output logic [31:0] status_frequency,
+  output logic [6:0]  switch_before,
+  output logic [6:0]  switch_after,
+  output logic [29:0] switch_frequency,
+  output logic [31:0] switch_error,
+  output logic        switch_good,
+  output logic [23:0] switch_trim,
+  output logic [6:0]  live_before,
+  output logic [6:0]  live_after,
+  output logic [29:0] live_frequency,
+  output logic [31:0] live_error,
+  output logic        live_good,
+  output logic [23:0] live_trim
 );
 
   timing_config_t    settings;
@@ -102,5 +117,21 @@ module engine_bench
   assign status_bank   = status.bank;
   assign turn_count    = status.turn_count;
   assign switch_turn   = status.switch_turn;
+  assign settled       = status.settled;
+
+  // flatten the switch records
+  assign status_frequency = engine_status.frequency;
+  assign switch_before    = switch_record.harmonic_before;
+  assign switch_after     = switch_record.harmonic_after;
+  assign switch_frequency = switch_record.frequency;
+  assign switch_error     = switch_record.lock_error;
+  assign switch_good      = switch_record.lock_good;
+  assign switch_trim      = switch_record.trim;
+  assign live_before      = live_record.harmonic_before;
+  assign live_after       = live_record.harmonic_after;
+  assign live_frequency   = live_record.frequency;
+  assign live_error       = live_record.lock_error;
+  assign live_good        = live_record.lock_good;
+  assign live_trim        = live_record.trim;
 
 endmodule

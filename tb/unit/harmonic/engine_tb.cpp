@@ -101,6 +101,18 @@ struct Record {
   uint8_t harmonic, harmonic_next;
   bool armed, committed, done, fault, status_bank, harmonic_fault;
   uint16_t turn_count, switch_turn;
+  bool settled;
+  uint32_t status_frequency;
+  struct SwitchState {
+    uint8_t before, after;
+    uint32_t frequency, error, trim;
+    bool good;
+    bool operator==(const SwitchState& o) const {
+      return before == o.before && after == o.after && frequency == o.frequency && error == o.error &&
+             trim == o.trim && good == o.good;
+    }
+    bool operator!=(const SwitchState& o) const { return !(*this == o); }
+  } latched, live;
 };
 
 struct Word {
@@ -233,6 +245,12 @@ class Bench {
     r.harmonic_fault = dut->harmonic_fault;
     r.turn_count = dut->turn_count;
     r.switch_turn = dut->switch_turn;
+    r.settled = dut->settled;
+    r.status_frequency = dut->status_frequency;
+    r.latched = {uint8_t(dut->switch_before), uint8_t(dut->switch_after), dut->switch_frequency,
+                 dut->switch_error, dut->switch_trim, bool(dut->switch_good)};
+    r.live = {uint8_t(dut->live_before), uint8_t(dut->live_after), dut->live_frequency, dut->live_error,
+              dut->live_trim, bool(dut->live_good)};
     history.push_back(r);
 
     if (r.read) {
@@ -471,12 +489,16 @@ struct Fire {
   double instant() const { return double(clock) + frac - 63; }
 };
 
+// A tag that is dropped or moved near a switch
+enum Trouble { kNoTrouble, kMissingCommitted, kBadCommitted, kMissingArmed };
+
 struct Segment {
   const char* name;
   double start, rate;
   int switches;
   bool real_rate;
   long external_delay;  // Q8.8 clocks, negative for a random one
+  Trouble trouble = kNoTrouble;
 };
 
 struct Tally {
@@ -492,6 +514,71 @@ struct Seen {
   long switch_core = 0; // core clock in which the engine's state changes
   int to = 0;
 };
+
+// A missed or bad tag changes neither the labels nor the switch state, and
+// the switch records follow their definitions on every clock.
+void trouble_checks(const Bench& b, const Segment& segment, const std::vector<Switch>& switches,
+                    const std::vector<long>& arm_clocks, const std::vector<long>& troubled_tags) {
+  const long end = long(b.history.size());
+
+  // clocks on which the engine switches: h takes h2 at their end
+  std::vector<long> switch_clocks;
+  for (long c = 1; c + 1 < end; ++c)
+    if (b.at(c + 1).harmonic != b.at(c).harmonic && b.at(c + 1).done && !b.at(c).done) switch_clocks.push_back(c);
+  checks.expect("one switch clock per switch", switch_clocks.size() == switches.size(),
+                format("%s: %zu switch clocks for %zu switches", segment.name, switch_clocks.size(), switches.size()));
+
+  for (size_t s = 0; s < switches.size(); ++s) {
+    const long arm = arm_clocks[s];
+    const long done = s < switch_clocks.size() ? switch_clocks[s] : end - 1;
+    const long read = b.words[switches[s].flagged_word].read;
+    bool armed = true, committed = true;
+    for (long c = arm + 1; c <= done; ++c) armed = armed && b.at(c).armed;
+    for (long c = read + 2; c <= done; ++c) committed = committed && b.at(c).committed;
+    checks.expect("armed from the arm to the switch through a missed or bad tag", armed,
+                  format("%s switch %zu: arm %ld, switch %ld", segment.name, s, arm, done));
+    checks.expect("committed from the read to the switch through a missed or bad tag", read > arm && committed,
+                  format("%s switch %zu: read %ld, switch %ld", segment.name, s, read, done));
+  }
+  for (long t : troubled_tags) {
+    bool fault = false;
+    for (long c = std::max(1L, t); c < std::min(end, t + 1200); ++c) fault = fault || (b.at(c).tag_fault && !b.at(c - 1).tag_fault);
+    checks.expect("tag fault after a missed or bad tag", fault, format("%s: tag at %ld", segment.name, t));
+    if (segment.trouble == kBadCommitted) {
+      bool judged_bad = false;
+      for (long c = t; c < std::min(end, t + long(b.tag_offset) + 60); ++c) judged_bad = judged_bad || !b.at(c).live.good;
+      checks.expect("live record judges the bad tag bad", judged_bad, format("%s: tag at %ld", segment.name, t));
+    }
+  }
+
+  // the live record on every clock, the latched one at each switch
+  size_t next_switch = 0;
+  for (long c = 1; c < end; ++c) {
+    const Record& r = b.at(c);
+    checks.expect("live record: both harmonics are h in force",
+                  r.live.before == r.harmonic && r.live.after == r.harmonic,
+                  format("%s clock %ld: %u and %u, h %u", segment.name, c, r.live.before, r.live.after, r.harmonic));
+    checks.expect("live record: frequency is status.frequency",
+                  r.live.frequency == (r.status_frequency & 0x3FFFFFFFu) && (r.status_frequency >> 30) == 0,
+                  format("%s clock %ld: %08x and %08x", segment.name, c, r.live.frequency, r.status_frequency));
+    const bool after_switch = next_switch < switch_clocks.size() && c == switch_clocks[next_switch] + 1;
+    if (after_switch) {
+      Record::SwitchState expected = b.at(c - 1).live;
+      expected.after = r.harmonic;
+      checks.expect("switch record latched from the live record on the switch clock, with h2",
+                    r.latched == expected,
+                    format("%s clock %ld: h %u>%u f %08x e %08x %d trim %06x, expected h %u>%u f %08x e %08x %d trim %06x",
+                           segment.name, c, r.latched.before, r.latched.after, r.latched.frequency, r.latched.error,
+                           r.latched.good, r.latched.trim, expected.before, expected.after, expected.frequency,
+                           expected.error, expected.good, expected.trim));
+      next_switch++;
+    } else {
+      checks.expect("switch record held between switches, zero before the first",
+                    r.latched == b.at(c - 1).latched && (next_switch > 0 || r.latched == Record::SwitchState{}),
+                    format("%s clock %ld", segment.name, c));
+    }
+  }
+}
 
 void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tally) {
   Bench b;
@@ -509,10 +596,14 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
   source.machine.offset = double(random() % 1000) / 1000;
   long next_turn = 1;
 
+  // turns whose tag is dropped or moved, in clocks
+  std::set<long> dropped;
+  std::map<long, double> moved;
   auto run = [&](long clocks) {
     for (long i = 0; i < clocks; ++i) {
       while (source.machine.clock_of_turn(double(next_turn)) < double(b.clock + 40)) {
-        b.tag(source.machine.clock_of_turn(double(next_turn)));
+        const double t = source.machine.clock_of_turn(double(next_turn));
+        if (!dropped.count(next_turn)) b.tag(t + (moved.count(next_turn) ? moved[next_turn] : 0.0));
         next_turn++;
       }
       source.feed(b);
@@ -543,13 +634,29 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
   // Switch with the first flagged word placed so that X on its read clock lies
   // on either side of T_x + M, near it and far from it
   std::vector<Switch> switches;
+  std::vector<long> arm_clocks, troubled_tags;
   const double offsets[] = {1.0, -1.0, 2.5, -2.5, 0.25, -0.25};
+
+  // Drop or move the next tag that is not yet at the pin. A bad tag comes four
+  // and a half grid samples early, outside the window of -2 to +3.
+  auto trouble = [&](bool bad) {
+    const double t = source.machine.clock_of_turn(double(next_turn));
+    if (bad) moved[next_turn] = -4.5 * (t - source.machine.clock_of_turn(double(next_turn - 1))) / 64;
+    else dropped.insert(next_turn);
+    troubled_tags.push_back(long(t));
+  };
   for (int s = 0; s < segment.switches; ++s) {
     int next = 30 + int(random() % 48);
     if (s == 0) next = harmonic == 77 ? 30 : 77;
     if (next == harmonic) next = harmonic == 30 ? 31 : harmonic - 1;
     run_until([&] { return !b.request_near(b.clock + 1) && source.next_arrival - b.clock > 8; }, 200);
     b.request(b.clock + 1, Request{false, true, false, next});
+    arm_clocks.push_back(b.clock + 2);
+    if (segment.trouble == kMissingArmed) {
+      trouble(false);
+      checks.expect("tag fault while armed", run_until([&] { return b.last().tag_fault; }, 2000),
+                    format("%s switch %d", segment.name, s));
+    }
     run(40 + long(random() % 300));
 
     next_zero_fire(2000);
@@ -567,6 +674,10 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
     source.flag = true;
     const size_t flagged = b.words.size();
     switches.push_back(Switch{harmonic, next, flagged});
+    if (segment.trouble == kMissingCommitted || segment.trouble == kBadCommitted) {
+      while (source.machine.clock_of_turn(double(next_turn)) < double(arrival) + 2) run(1);
+      trouble(segment.trouble == kBadCommitted);
+    }
 
     // wait for the switch and the comb's turn after it, then drop the flag
     const bool done = run_until(
@@ -809,6 +920,8 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
                 s, sw.from, sw.to, x, threshold, long(seen) - long(counted) - 1, error);
   }
 
+  if (segment.trouble != kNoTrouble) trouble_checks(b, segment, switches, arm_clocks, troubled_tags);
+
   // Restart and out_zero over the whole locked run, bank flips one per switch
   long flips = 0;
   for (long c = 1; c < end; ++c) flips += b.at(c).bank != b.at(c - 1).bank;
@@ -848,6 +961,162 @@ void switch_segment(std::mt19937_64& random, const Segment& segment, Tally& tall
   }
 }
 
+// The grid settles on the first core fire labelled 0 after a relabel, and a
+// first flagged word read before that faults and commits nothing.
+void settle_rules(std::mt19937_64& random) {
+  Bench b;
+  b.external_delay = 0x4000;
+  b.tag_offset = 80;
+  b.reset();
+  Source source;
+  source.random = &random;
+  source.machine.start = 150e3 + double(random() % 50000);
+  source.machine.rate = 0;
+  source.machine.offset = double(random() % 1000) / 1000;
+  long next_turn = 1;
+  std::printf("settled grid: %.1f kHz, TAG_OFFSET from %u\n", source.machine.start / 1e3, b.tag_offset);
+
+  auto run = [&](long clocks) {
+    for (long i = 0; i < clocks; ++i) {
+      while (source.machine.clock_of_turn(double(next_turn)) < double(b.clock + 40)) {
+        b.tag(source.machine.clock_of_turn(double(next_turn)));
+        next_turn++;
+      }
+      source.feed(b);
+      b.step();
+    }
+  };
+  auto run_until = [&](auto condition, long limit) {
+    for (long i = 0; i < limit && !condition(); ++i) run(1);
+    return condition();
+  };
+  auto read_of_next_flag = [&](long limit) {
+    source.flag = true;
+    const size_t flagged = b.words.size();
+    run_until([&] { return b.words.size() > flagged && b.words[flagged].read >= 0; }, limit);
+    const long read = b.words.size() > flagged ? b.words[flagged].read : -1;
+    run(4);
+    source.flag = false;
+    return read;
+  };
+  // a first flagged word before the grid has settled: the fault in the next
+  // clock, the arm kept and nothing committed
+  auto early_flag = [&](long p, const std::string& name) {
+    checks.expect("a first flagged word before the grid has settled raises the harmonic fault in the next clock",
+                  !b.at(p).harmonic_fault && b.at(p + 1).harmonic_fault && b.at(p + 1).fault,
+                  format("%s: read %ld", name.c_str(), p));
+    bool kept = true;
+    for (long c = p + 1; c < b.clock; ++c) kept = kept && b.at(c).armed && !b.at(c).committed && !b.at(c).done;
+    checks.expect("a first flagged word before the grid has settled commits nothing and keeps the arm", kept,
+                  format("%s: read %ld", name.c_str(), p));
+  };
+
+  std::vector<long> starts{0};  // clocks from which a lock is taken again
+  const int first = 40, second = 60;
+  b.request(2, Request{true, false, false, first});
+  b.request(4, Request{false, true, false, second});
+
+  // a flag on the second word, long before the grid runs
+  run_until([&] { return b.words.size() >= 1; }, 200);
+  long p = read_of_next_flag(400);
+  checks.expect("a first flagged word before the grid has settled raises the harmonic fault in the next clock",
+                p > 0 && !b.at(p).settled, format("read %ld", p));
+  if (p > 0) early_flag(p, "flag before the grid runs");
+
+  // Clear the fault and let the grid settle; the arm switches on the next flag.
+  run_until([&] { return b.last().settled; }, 20000);
+  run(200);
+  b.request(b.clock + 1, Request{true, false, false, first});
+  run(10);
+  checks.expect("the harmonic write clears the fault and keeps the arm", !b.last().harmonic_fault && b.last().armed);
+  p = read_of_next_flag(400);
+  const bool switched = run_until([&] { return b.last().done && !b.last().armed; }, 4000);
+  checks.expect("the arm kept through an early flag switches on the next flag after the grid has settled",
+                p > 0 && b.at(p).settled && switched && b.last().harmonic == second,
+                format("read %ld, h %u", p, b.last().harmonic));
+  run(600);
+
+  // Re-arm the lock by a change of the offset and flag the first word after the
+  // relabel, with an arm in between. Words read before the grid settles must
+  // fault; words read after it commit and switch.
+  int early = 0, late = 0, h = second;
+  for (int trial = 0; trial < 10; ++trial) {
+    const long x = b.clock;
+    b.tag_offset = uint16_t(80 + 23 * ((trial + 1) % 7));
+    starts.push_back(x);
+    run(3);
+    checks.expect("settled clears in the clock after the re-arm", b.at(x + 1).settled && !b.at(x + 2).settled,
+                  format("trial %d: offset changed in clock %ld", trial, x));
+    run_until([&] { return b.last().tag_fault; }, 100);
+    run_until([&] { return !b.last().tag_fault; }, 4000);
+    const int next = h == 77 ? 30 : h + 1;
+    b.request(b.clock + 1, Request{false, true, false, next});
+    run(3);
+    p = read_of_next_flag(400);
+    if (p < 0) {
+      checks.expect("flagged word read", false, format("trial %d", trial));
+      continue;
+    }
+    if (!b.at(p).settled) {
+      early++;
+      early_flag(p, format("re-arm %d", trial));
+      b.request(b.clock + 1, Request{true, false, false, h});
+      run(4);
+      b.request(b.clock + 1, Request{false, false, true, 0});
+      run(4);
+      checks.expect("the harmonic write and the cancel clear the fault and the arm",
+                    !b.last().harmonic_fault && !b.last().armed, format("trial %d", trial));
+    } else {
+      late++;
+      checks.expect("a first flagged word after the grid has settled commits", b.at(p + 1).committed,
+                    format("trial %d: read %ld", trial, p));
+      const bool done = run_until([&] { return b.last().done && !b.last().armed; }, 4000);
+      checks.expect("switch completes", done, format("re-arm trial %d", trial));
+      h = next;
+    }
+    run(800 + long(random() % 400));
+  }
+  std::printf("settled grid: %d flags read after a relabel before the grid settled, %d after\n", early, late);
+  checks.expect("a first flagged word read between a relabel and the settled fire", early > 0,
+                format("%d of 10", early));
+
+  // The settled bit against the fires, from each lock start: the first core
+  // fire labelled 0 from two clocks after the delayed tag on, which is one
+  // clock before the tag fault falls.
+  const long end = long(b.history.size());
+  starts.push_back(end);
+  for (size_t k = 0; k + 1 < starts.size(); ++k) {
+    const long from = starts[k] + 2, until = starts[k + 1] + 2;
+    long fall = -1;
+    for (long c = from + 4; c < until && fall < 0; ++c)
+      if (b.at(c - 1).tag_fault && !b.at(c).tag_fault) fall = c;
+    long zero = -1;
+    for (long c = std::max(from, fall - 1 + kLatency); fall >= 0 && c < until && zero < 0; ++c)
+      if (b.at(c).fire && b.at(c).locked && b.at(c).index % 64 == 0) zero = c;
+    const long rise = zero - kLatency + 1;
+    long differs = fall >= 0 && zero >= 0 ? -1 : from;
+    for (long c = from; differs < 0 && c < std::min(until, end); ++c)
+      if (b.at(c).settled != (c >= rise)) differs = c;
+    checks.expect("settled from the clock after the first core fire labelled 0 after the relabel until the re-arm",
+                  differs < 0,
+                  format("lock %zu from %ld: tag fault falls %ld, fire labelled 0 at the ports %ld, settled %d in clock %ld",
+                         k, from, fall, zero, differs >= 0 ? int(b.at(differs).settled) : -1, differs));
+  }
+}
+
+// Switches through a missed or a bad tag, with the switch records
+void switch_rules(std::mt19937_64& random) {
+  const Segment segments[] = {
+      {"missing-after-commit", 150e3, 200e3, 4, true, -1, kMissingCommitted},
+      {"bad-after-commit", 175e3, 200e3, 4, true, 0xE000, kBadCommitted},
+      {"missing-while-armed", 190e3, -200e3, 4, true, 0, kMissingArmed},
+  };
+  Tally tally;
+  for (const Segment& segment : segments) switch_segment(random, segment, tally);
+  std::printf("switches through a missed or bad tag: %ld switches, worst t_s error %.5f clocks\n", tally.switches,
+              tally.worst_prediction);
+}
+
 void switch_instants(std::mt19937_64& random) {
   const Segment segments[] = {
       {"150kHz", 150e3, 200e3, 8, true, -1},           {"165kHz", 165e3, 200e3, 8, true, 0},
@@ -881,6 +1150,11 @@ int main(int argc, char** argv) {
 
   if (group == "all" || group == "words") word_arithmetic(random, words);
   if (group == "all" || group == "switch") switch_instants(random);
+  if (group == "all" || group == "rules") {
+    std::mt19937_64 rules_random(0x5EED0002);
+    settle_rules(rules_random);
+    switch_rules(rules_random);
+  }
 
   long passed = 0, failed = 0;
   for (const std::string& name : checks.order) {
