@@ -473,12 +473,43 @@ runs decides, it makes the trip follow that clock, once high on it alone and
 once low on it alone. On every dsp clock it requires
 ``harmonic_request.hold`` to be high exactly on the clock of each harmonic
 register access and on the next, and the strobes to come only on that next
-clock. The run of commit e1a30f8 ends with ``register_file: 745 passed, 0
-failed`` (517 before the harmonic registers). It does not check the refusal
-of HARMONIC_NEXT before the grid has settled or of EXTERNAL_DELAY and
-TAG_OFFSET while armed, nor SNAPSHOT_CONTROL and SNAPSHOT_STATE. Seven more
-planted faults are each caught: HARMONIC accepted with live drives, a HARMONIC_NEXT
-limit of 78, a cancel of a committed switch accepted, a loop phase write
-while armed answered ok, LOOP_PHASE_NEXT read from bank 1 whatever the bank,
-a hold on the executing clock only, and a refused bit that an accepted
-write does not clear.
+clock. Seven more planted faults are each caught: HARMONIC accepted with
+live drives, a HARMONIC_NEXT limit of 78, a cancel of a committed switch
+accepted, a loop phase write while armed answered ok, LOOP_PHASE_NEXT read
+from bank 1 whatever the bank, a hold on the executing clock only, and a
+refused bit that an accepted write does not clear.
+
+For the switch rules the stand-in clears and sets the settled bit. The test
+requires bit 5 of HARMONIC_STATUS to follow it, HARMONIC_NEXT to be refused
+with the refused bit and no request while the grid has not settled and
+accepted once it has, and the settled bit of the access clock alone to
+decide, once high on it alone and once low on it alone. It writes
+EXTERNAL_DELAY and TAG_OFFSET (390 or less, and above) while a switch is
+armed and while it is committed, and requires error-refused, the refused
+bit and no change at the timing engine port or in the readback. After the
+switch and after a cancel both writes must be accepted and reach the port,
+and they must leave the refused bit set.
+
+For the snapshot commands the test drives ``snapshot_state`` and writes
+SNAPSHOT_CONTROL with each command 0 to 3 and D of 0, 16, 17 and 31 in each
+of the five states, with every other bit of the data set. Each write must
+answer ok exactly when the table above accepts it, and an accepted one must
+give one strobe of its command with its D on the clock after the access and
+nothing else. SNAPSHOT_STATE must read each state, a read of
+SNAPSHOT_CONTROL and a write of SNAPSHOT_STATE must answer bad-address, and
+refused commands must leave the refused bit of HARMONIC_STATUS. To show that
+only the state of the access clock decides, the test shows FROZEN on that
+clock alone (a resume accepted, an arm refused) and RUNNING on it alone (the
+reverse).
+
+The run of commit 5269746 ends with ``register_file: 1071 passed, 0
+failed`` (745 before the switch rules and the snapshot commands). Ten more
+planted faults are each caught: HARMONIC_NEXT accepted before the grid has
+settled, a setting write while armed answered ok and one refused but still
+taken, the settled bit read in bit 6, an arm accepted while the store is
+armed, a D of 17 accepted, a resume that ignores D, a command decided from
+the state of the clock before, a refused command that sets the refused bit,
+and SNAPSHOT_STATE misread. Planted faults 10 and 12 of
+``tests/cases/faults/table.tsv`` (the refused bit written on every clock but
+the harmonic writes, and a trigger accepted in every state but RUNNING) are
+part of ``make faults`` and are caught as well.

@@ -278,3 +278,117 @@ switch whose event word it meets, a read answer one clock early, a dsp reset tha
 takes a block output that was not read. The testbench does not cover an
 eth_tx reset, a resume before the window opens, a slow or stopped eth_tx
 clock, or turn counts that wrap.
+
+Verification
+------------
+
+``tb/unit/snapshot/run`` builds the store with Verilator (``--timing``) and
+runs ``tb_snapshot.sv`` twice, with the dsp clock at 80 MHz and the eth_tx
+clock at 125 MHz and at 25 MHz. It is part of ``make unit``. Commands, words
+and resets change between clock edges. The testbench steps a reference of
+the states above on every dsp clock from the words, the command strobes and
+the dsp reset, and it knows from it which words are stored, at which
+address and with which label, and what the record must hold. The release
+out of FROZEN has no edge timing in this section, so the reference takes
+RELEASING and RUNNING from the ``state`` port once a resume has been sent.
+The store's internal write strobes, block selects, read window and dsp-side
+record are named in ``tb/unit/snapshot/probes.svh``.
+
+========================  ================================================================
+Check                     Requirement
+========================  ================================================================
+Stop turn                 D = 0, 1, 8 and 16, each by a switch and by a trigger; every
+                          word of the eight channels read back equal to the word
+                          presented; all record fields and the switch state equal to the
+                          reference; every labelled word placed from ``pointer`` and
+                          ``first_index`` as the host does, and the oldest word's turn
+                          equal to ``first_turn``
+State                     the ``state`` port equal to the reference on every dsp clock
+                          outside a dsp reset and its first three clocks, so a word or a
+                          command changes it on the edge that takes it
+Commands                  arm in RUNNING, trigger in RUNNING and in ARMED, resume in
+                          FROZEN; a trigger on a turn start's clock takes the next turn
+                          start; a trigger on the clock of a switch's event word leaves
+                          the switch and the arm's D; a trigger strobe on the clock after
+                          the event word (D = 0 and 5) changes nothing; a resume sent
+                          before the read window opens is kept
+Switches                  a switch while STOPPING after a trigger and after a switch and
+                          a switch while FROZEN change nothing; an arm between a switch
+                          and its event word waits for the next switch. The harmonic
+                          fault, the armed, committed, done and settled bits and the
+                          armed h change at random, and ``live_record`` changes on every
+                          clock
+Resets                    a dsp reset while ARMED, STOPPING, FROZEN (with 8,192 reads in
+                          flight) and RELEASING, each with a word on the four clocks after
+                          it; a dsp reset that leaves the grid locked and its labels
+                          continuous must still restart ``labelled``; an eth_tx reset with
+                          400 reads in flight, with ``frozen`` and the record copy zero in
+                          it; a read in the first clock after each reset
+Relabel                   a relabel onto the stop word gives a ``first_index`` inside a
+                          turn and a ``first_turn`` one lower
+Reads                     refused while not frozen, answered in the 7th clock, and read on
+                          every eth_tx clock across twelve resumes and twelve freezes with
+                          a word on every dsp clock
+Read window               no block written while the window is open, no block read within
+                          8 ns of a write, and no block read while the ``state`` port shows
+                          RUNNING, ARMED or STOPPING; the dsp-side record unchanged while
+                          the window is open; the record copy unchanged while ``frozen`` is
+                          high, held while the window is closed and zero before the first
+                          freeze
+========================  ================================================================
+
+At commit 5269746 the run ends with ``snapshot: 1660 passed, 0 failed``
+(830 checks at each eth_tx clock, 34 freezes each) in about 30 seconds after
+the build. The last block read came at least 33.5 ns before writing resumed
+at 125 MHz and 66.8 ns at 25 MHz.
+
+``PLANT`` builds the store with one of 26 faults, and each made the run fail.
+``BAD_INPUT=+late_eth_reset`` moves the eth_tx reset after the reads, which
+fails the check that requests were made in the reset and in flight. Planted
+fault 9 of ``tests/cases/faults/table.tsv`` (an arm that takes a switch from
+before it) is part of ``make faults`` and is caught as well.
+
+==============================  ==================================================
+Fault                           First failing check
+==============================  ==================================================
+``stop_late``                   state against the reference, freeze at D = 1
+``stop_word_stored``            words read back after the first freeze
+``trigger_own_clock``           state against the reference, trigger on a turn
+                                start's clock
+``switch_without_flip``         state against the reference, arm between a switch
+                                and its event word
+``live_for_switch``             switch state of every switch freeze
+``live_late``                   switch state of every trigger freeze
+``trigger_beats_switch``        state against the reference, trigger on the event
+                                word's clock
+``write_while_frozen``          words read back after the first freeze
+``reset_keeps_arm``             state against the reference after the reset while
+                                armed
+``reset_unfreezes``             still frozen after the dsp reset while frozen
+``labels_kept_in_reset``        ``labelled`` after the reset that keeps the lock
+``first_turn_off``              ``first_turn`` after the relabel onto the stop word
+``arm_late``                    armed on the clock after the strobe
+``release_without_handshake``   resume before the window opens, writes in the
+                                window
+``reads_in_flight``             block read while writing, at 25 MHz only
+``no_read_gate``                reads refused while running
+``gate_on_status``              first read after an eth_tx reset
+``status_kept_in_reset``        status outputs zero in the eth_tx reset
+``record_late``                 record copy unchanged while frozen
+``record_cleared``              record copy held while closed
+``request_not_reset``           latency of the answers after the eth_tx reset
+``block_swapped``               words read back from the upper block
+``unmasked_output``             words read back after the first freeze
+``short_pipeline``              latency of every answer
+``write_after_reset``           pointer of the freeze after a dsp reset
+``resume_dropped``              the window closes after an early resume
+==============================  ==================================================
+
+``reads_in_flight`` lets the acknowledge fall with the read window. At
+125 MHz a read still in flight reaches its block before the dsp side can
+write again, so only the 25 MHz run catches it.
+
+Not run here: a trip, which is not an input of the store (the top-level
+testbench checks that a snapshot keeps through one), turn counts that wrap
+past 2¹⁶, the extra edge that a synchronizer can take in the device, a
+stopped eth_tx clock, a four-state run and the netlist.
