@@ -505,24 +505,75 @@ release's, which this section requires. The test's first version checked
 43,603 of 238,666 launch clocks missed it. A phase step of 0.6 LSB is
 1.4·10⁻¹⁰ turns.
 
-Each check was seen to fail: ``run --plants`` builds 64 copies of the RTL,
+Each check was seen to fail: ``run --plants`` builds 74 copies of the RTL,
 each with one fault, among them a dropped straddle, a zeroing window one
 sample wide of S₀ − 1, a restart one fire short, a bank flip one clock late,
 a ramp without its first-step fraction, a cancel accepted after the commit,
-a HARMONIC_NEXT range of 30 to 78 and a hold without its decode clock. A
-plant is caught when its check fails more often than on the clean RTL, and
-all 64 are caught. The bound against the ideal increment has no plant of
+a HARMONIC_NEXT range of 30 to 78 and a hold without its decode clock. Ten of
+them belong to the switch rules: a settled bit that a re-arm keeps or that
+any locked fire sets, a flag before the grid has settled that commits or that
+raises no fault, a tag fault that disarms or that drops the commit, a record
+that keeps h or follows the live record, a live frequency off by one LSB and
+a judgement that is always good. A plant is caught when its check fails more
+often than on the clean RTL, and all 74 are caught. The bound against the ideal increment has no plant of
 its own; the plants that change the arithmetic fail the exact check first.
 
 Not run here: TURN_COUNT past 2¹⁶, the guard's fault bit and RF-off, the
 link receiver and the lead window at the pins, a flagged word lost to a CRC
 error, the post-mortem fields, and the comb and return resampler acting on
-``restart`` and ``out_zero``. The rules on the settled grid, the refusal of
-TAG_OFFSET and EXTERNAL_DELAY while armed and a tag fault during a switch
-have no checks of their own in this test. The register bench arms only
-after the lock and three grid samples 0, and the switch runs of the engine
-bench lock for 200 turns first, so every switch in them is armed on a
-settled grid.
+``restart`` and ``out_zero``. The register bench arms only after the lock
+and three grid samples 0, and the switch runs of the engine bench lock for
+200 turns first, so every switch in them is armed on a settled grid. The
+refusal of TAG_OFFSET, EXTERNAL_DELAY and HARMONIC_NEXT by the register file
+is checked by the register file's own test (register map, What was run).
+
+Switch rules
+~~~~~~~~~~~~
+
+A third group of the engine bench (``engine_tb rules``, part of every run)
+tests the settled grid, a flag before it, missed and bad tags during a
+switch and the switch records. It drives the engine's requests directly, so
+it can arm before the grid has settled, which the register file refuses.
+
+=====================================  ==========================================================
+Check                                  Requirement
+=====================================  ==========================================================
+Settled                                from each lock start (the reset and ten re-arms) low until
+                                       the clock after the first core fire labelled 0 at or after
+                                       two clocks past the delayed tag, found at the ports as the
+                                       bundle fire labelled 0 LATENCY clocks later, with the
+                                       delayed tag three clocks before ``tag_fault`` falls; high
+                                       from then until the re-arm, low from the second clock after
+                                       the offset changes
+Flag before the grid has settled       a first flagged word read while ``settled`` is low raises
+                                       ``harmonic_fault`` in the next clock and leaves the arm
+                                       set, with nothing committed and nothing done; the arm
+                                       switches on the next flag once the grid has settled, and
+                                       a flag after it commits
+Missed or bad tag                      switches with the tag after the flagged word dropped or
+                                       moved four and a half grid samples early, and with a tag
+                                       dropped while armed and the tag fault seen before the
+                                       flag: the tag fault rises, the labels count on by one, the
+                                       arm and the commit stay set up to the switch, and every
+                                       check of the switch runs above holds, the turn by the rule
+                                       included
+Switch records                         on every clock both harmonics of ``live_record`` are h in
+                                       force and its frequency is ``status.frequency``;
+                                       ``switch_record`` takes ``live_record`` with h₂ on the
+                                       clock on which h takes h₂, holds it until the next switch
+                                       and reads zero before the first; ``lock_good`` falls after
+                                       a bad tag
+=====================================  ==========================================================
+
+The settled runs flag the first word after each relabel, and 8 of the 10
+were read before the grid had settled. The three switch runs (150 kHz with
+a missed tag, 175 kHz with a bad tag and T_ext of 224 clocks, 190 kHz ramping
+down with a missed tag while armed) switch 12 times, with a t_s error of
+0.0024 clocks at most. At commit 5269746 the engine bench ends with
+``harmonic engine: 49 passed, 0 failed`` and the unit test with
+``harmonic: 91 passed, 0 failed``. The values of ``lock_error`` and ``trim``
+are compared with the C++ model by the timing engine's own test but are not
+checked against their definitions here.
 
 Differences from the architecture
 ---------------------------------
