@@ -222,12 +222,15 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
       // keep the store's 6144 words through a readback of several milliseconds
       if (grid_words[c].size() > 131072) grid_words[c].pop_front();
     }
+    snapshot_taps.push_back({cycle, outputs.switch_record, outputs.live_record});
+    if (snapshot_taps.size() > 131072) snapshot_taps.pop_front();
   }
   if (step.inputs.trip != trip_level) {
     trip_level = step.inputs.trip;
     trip_change = now_s;
     if (trip_level) trip_rise_cycle = cycle;
     if (trip_level) trip_harmonic = settings.count(reg::harmonic) ? settings[reg::harmonic] : 0;
+    if (trip_level) trip_switch_turn = switch_turn_valid_ ? static_cast<int64_t>(switch_turn_) : -1;
     if (trip_level) trip_epoch_ = turn_epoch_;
     if (!trip_level) trip_low_seen_ = true;
     if (trip_level && trip_low_seen_) {
@@ -1029,6 +1032,8 @@ void Bench::build_script() {
       s.push_back(checked_access(write, address, data, status, has_value, value));
     } else if (a.kind == "postmortem") {
       postmortem(static_cast<int>(number_argument(a, 0)), static_cast<int>(argument(a, 1, 128.0)));
+    } else if (a.kind == "snapshot") {
+      snapshot(a);
     } else if (a.kind == "arp") {
       s.push_back(send_and_expect(arp_request_frame(), arp_reply_frame(), "ARP request answered"));
     } else if (a.kind == "ping") {
@@ -1340,10 +1345,12 @@ void Bench::postmortem(int channel, int words) {
     bool known = learned != b.epoch_offsets_.end();
     int64_t turn_offset = known ? learned->second : 0;
     uint32_t turn = zero >= 0 ? static_cast<uint16_t>(history[zero].bench_turn + turn_offset) : 0;
-    uint32_t switch_turn = b.switch_turn_valid_ ? static_cast<uint16_t>(b.switch_turn_ + turn_offset) : 0;
+    // S is the switch before the trip; a switch during the trip comes after the freeze.
+    bool switched = b.trip_switch_turn >= 0;
+    uint32_t switch_turn = switched ? static_cast<uint16_t>(b.trip_switch_turn + turn_offset) : 0;
     bool fields = zero >= 0 && b.readback.harmonic == b.trip_harmonic;
     if (known) fields = fields && b.readback.turn == turn && b.readback.switch_turn == switch_turn;
-    else fields = fields && b.switch_turn_valid_ && static_cast<uint16_t>(b.readback.turn - b.readback.switch_turn) == static_cast<uint16_t>(turn - switch_turn);
+    else fields = fields && switched && static_cast<uint16_t>(b.readback.turn - b.readback.switch_turn) == static_cast<uint16_t>(turn - switch_turn);
     b.check(fields, format("post-mortem harmonic and turn counts, channel %d", channel),
             format("H %u, N %u, S %u against %u, %u and %u (%s)", b.readback.harmonic, b.readback.turn, b.readback.switch_turn,
                    b.trip_harmonic, turn, switch_turn,
@@ -2190,6 +2197,144 @@ int Bench::finish() {
   std::printf("scenario %s: %d passed, %d failed\n", scenario.name.c_str(), passed, failed);
   std::fflush(stdout);
   return failed == 0 && passed > 0 ? 0 : 1;
+}
+
+// ---------------------------------------------------------- switch snapshot
+
+// Read the snapshot store of one channel through the capture page: the
+// record, then all 1024 words from the newest back. 'snapshot C switch D' and
+// 'snapshot C trigger D' compare them with the model, 'snapshot C same' with
+// the readback before.
+void Bench::snapshot(const TimedAction& a) {
+  auto& s = script;
+  int channel = static_cast<int>(number_argument(a, 0));
+  std::string kind = a.arguments.size() > 1 ? a.arguments[1] : "switch";
+  int turns = static_cast<int>(argument(a, 2, 0.0));
+  if (kind != "switch" && kind != "trigger" && kind != "same") throw std::runtime_error("snapshot: switch, trigger or same");
+
+  std::vector<Operation> header;
+  for (uint16_t k = 0; k < 10; k++) header.push_back({false, static_cast<uint16_t>(0xC000 + k), 0});
+  header.push_back({true, reg::capture_channel, static_cast<uint32_t>(channel)});
+  header.push_back({false, reg::capture_channel, 0});
+  header.push_back({true, 0xC000, 1});
+  header.push_back({false, 0xC00A, 0});
+  s.push_back(request(header, [channel](Bench& b, const Transaction& t) {
+    bool ok = t.ok;
+    for (int k = 0; k < 12; k++) ok = ok && entry(t, k).status == host_ok;
+    ok = ok && entry(t, 12).status == host_bad_address && entry(t, 13).status == host_bad_address;
+    ok = ok && entry(t, 11).data == static_cast<uint32_t>(channel);
+    b.snapshot_before = b.snapshot_now;
+    b.snapshot_now = Bench::SnapshotReadback{};
+    b.snapshot_now.channel = channel;
+    for (int k = 0; k < 10; k++) b.snapshot_now.record[k] = entry(t, k).data;
+    if (plant() == "snapshot_record") b.snapshot_now.record[5] ^= 1;
+    const auto& r = b.snapshot_now.record;
+    b.check(ok && r[0] == 1, format("snapshot record of channel %d read while frozen", channel),
+            format("status %u, pointer %u, first index %u, labelled %u, first turn %u, event %08x, harmonics %04x, "
+                   "frequency %08x, error %08x, trim %08x", r[0], r[1], r[2], r[3], r[4], r[5], r[6], r[7], r[8], r[9]));
+  }));
+  for (int first = 0; first < 1024; first += 32) {
+    s.push_back([first](Bench& b, ScriptCommand&) {
+      std::vector<Operation> reads;
+      for (int k = first; k < first + 32; k++) {
+        uint32_t address = (b.snapshot_now.record[1] + 2048 - 1 - static_cast<uint32_t>(k)) % 1024;
+        reads.push_back({false, static_cast<uint16_t>(0xC800 + 2 * address), 0});
+        reads.push_back({false, static_cast<uint16_t>(0xC800 + 2 * address + 1), 0});
+      }
+      b.script.push_front(request(reads, [](Bench& bb, const Transaction& t) {
+        for (size_t k = 0; k + 1 < t.operations.size(); k += 2) {
+          Entry i = entry(t, k), q = entry(t, k + 1);
+          if (i.status != host_ok || q.status != host_ok) bb.snapshot_now.errors++;
+          bb.snapshot_now.words.push_back({static_cast<int32_t>(i.data), static_cast<int32_t>(q.data)});
+        }
+      }));
+      return false;
+    });
+  }
+  s.push_back(action([kind, turns](Bench& b) { b.snapshot_compare(kind, turns); }));
+}
+
+void Bench::snapshot_compare(const std::string& kind, int turns) {
+  SnapshotReadback& now = snapshot_now;
+  const int channel = now.channel;
+  if (plant() == "snapshot_word" && now.words.size() > 700) now.words[700].second ^= 1;
+
+  if (kind == "same") {
+    if (plant() == "snapshot_kept" && now.words.size() > 700) now.words[700].first ^= 1;
+    bool same = snapshot_before.channel == channel && now.record == snapshot_before.record &&
+                now.words == snapshot_before.words && now.errors == 0 && now.words.size() == 1024;
+    check(same, format("snapshot unchanged since its last readback, channel %d", channel),
+          format("%zu words, %d errors, record %s", now.words.size(), now.errors,
+                 now.record == snapshot_before.record ? "equal" : "changed"));
+    return;
+  }
+
+  // the newest stored word is the model's comb input at m
+  const auto& history = grid_words[channel];
+  const auto& words = now.words;
+  long match = -1;
+  for (long m = static_cast<long>(history.size()) - 2; m >= 1023 && match < 0; m--) {
+    size_t k = 0;
+    while (k < words.size() && history[m - k].i == words[k].first && history[m - k].q == words[k].second) k++;
+    if (k == words.size()) match = m;
+  }
+  bool found = match >= 0 && now.errors == 0 && words.size() == 1024;
+  check(found, format("snapshot words equal the model's comb input, channel %d", channel),
+        found ? "all 1024 words found in the model's history" : format("%zu words read, %d errors, no run of the model's history matches",
+                                                                     words.size(), now.errors));
+  if (!found) return;
+
+  // record fields as the capture page gives them
+  const auto& r = now.record;
+  uint32_t event_turn = r[5] & 0xFFFF, record_turns = (r[5] >> 16) & 0x1F, trigger = (r[5] >> 24) & 3;
+  bool lock_good = (r[5] >> 28) & 1;
+  uint32_t before = r[6] & 0x7F, after = (r[6] >> 8) & 0x7F;
+  int32_t error = static_cast<int32_t>(r[8]), trim = static_cast<int32_t>(r[9]);
+
+  // The store stops at the stop word, sample 0 of turn E + D, which it does not write.
+  const GridWord& newest = history[match];
+  const GridWord& stop = history[match + 1];
+  const GridWord& oldest = history[match - 1023];
+  bool stops = stop.index % 64 == 0 && stop.turn == ((event_turn + record_turns) & 0xFFFF) &&
+               record_turns == static_cast<uint32_t>(turns);
+  check(stops, format("snapshot stops at turn E + D, channel %d", channel),
+        format("newest word index %u turn %u, next word index %u turn %u, E %u, D %u (the scenario's %d)", newest.index, newest.turn,
+               stop.index, stop.turn, event_turn, record_turns, turns));
+
+  int jumps = 0;
+  long start = match;
+  while (start > match - 64 && history[start].index % 64 != 0) start--;
+  for (long k = match - 1022; k <= match; k++)
+    if (history[k].index != ((history[k - 1].index + 1) & 511)) jumps++;
+  bool labels = r[2] == ((newest.index + 1) & 511) && r[3] == 1024 && jumps == 0 && r[4] == oldest.turn &&
+                r[4] == ((history[start].turn + 0x10000 - 15 - (r[2] % 64 ? 1 : 0)) & 0xFFFF);
+  check(labels, format("snapshot first_index, labelled and first_turn, channel %d", channel),
+        format("first_index %u against %u, labelled %u, %d label jumps, first_turn %u against the oldest word's %u", r[2],
+               (newest.index + 1) & 511, r[3], jumps, r[4], oldest.turn));
+
+  // the event word and the model's switch state on its clock
+  long event = -1;
+  for (long k = match + 1; k >= match - 1023 && event < 0; k--)
+    if (history[k].index % 64 == 0 && history[k].turn == event_turn) event = k;
+  const SnapshotTap* tap = nullptr;
+  if (event >= 0)
+    for (auto it = snapshot_taps.rbegin(); it != snapshot_taps.rend() && !tap; ++it)
+      if (it->cycle == history[event].cycle) tap = &*it;
+  bool is_switch = kind == "switch";
+  otfb::OtfbSwitchRecord expected{};
+  if (tap) expected = is_switch ? tap->latched : tap->live;
+  if (is_switch && event >= 0) expected.harmonic_after = history[event].harmonic;
+  bool event_ok = tap && trigger == (is_switch ? 1u : 2u) && (!is_switch || event_turn == stop.switch_turn);
+  check(event_ok, format("snapshot event turn and trigger, channel %d", channel),
+        format("trigger %u, E %u, the model's last switch turn %u at the stop word, event word %s", trigger, event_turn,
+               stop.switch_turn, event >= 0 ? format("at clock %llu", (unsigned long long)history[event].cycle).c_str() : "not found"));
+  bool state = tap && before == expected.harmonic_before && after == expected.harmonic_after &&
+               (r[7] & 0x3FFFFFFF) == expected.frequency && error == expected.lock_error && lock_good == expected.lock_good &&
+               trim == expected.trim && (!is_switch || before != after);
+  check(state, format("snapshot switch state equals the model's %s record, channel %d", is_switch ? "switch" : "live", channel),
+        format("h %u>%u, frequency %08x, e %08x %s, trim %08x against h %u>%u, %08x, %08x %s, %08x", before, after, r[7], r[8],
+               lock_good ? "good" : "bad", r[9], expected.harmonic_before, expected.harmonic_after, expected.frequency,
+               static_cast<uint32_t>(expected.lock_error), expected.lock_good ? "good" : "bad", static_cast<uint32_t>(expected.trim)));
 }
 
 }  // namespace otfb_tb

@@ -181,6 +181,7 @@ class Bench {
   int64_t last_trip_count = -1;
   uint64_t reads_checked = 0, read_mismatches = 0;
   uint32_t trip_harmonic = 0;  // HARMONIC by the bench's account when the trip rose
+  int64_t trip_switch_turn = -1;  // the bench's switch turn when the trip rose, -1 for none
   struct Readback {
     bool frozen = false;
     uint32_t pointer = 0, index = 0, labelled = 0;
@@ -189,6 +190,21 @@ class Bench {
     int errors = 0;
   };
   Readback readback;
+
+  // switch snapshot: the model's switch records with every grid word, and the
+  // last two readbacks of the store
+  struct SnapshotTap {
+    uint64_t cycle;
+    otfb::OtfbSwitchRecord latched, live;
+  };
+  std::deque<SnapshotTap> snapshot_taps;
+  struct SnapshotReadback {
+    std::array<uint32_t, 10> record{};  // SNAPSHOT_STATUS to SNAPSHOT_TRIM
+    std::vector<std::pair<int32_t, int32_t>> words;
+    int channel = -1;
+    int errors = 0;
+  };
+  SnapshotReadback snapshot_now, snapshot_before;
 
   // observed events
   double rf_off_rise = -1.0, rf_off_fall = -1.0;
@@ -286,6 +302,8 @@ class Bench {
   void build_script();
   void force_reset(int code, double length);
   void postmortem(int channel, int words);
+  void snapshot(const TimedAction& a);
+  void snapshot_compare(const std::string& kind, int turns);
   void no_answer(double length);
   void guard_access(double hold);
   void clock_sequence();
