@@ -155,6 +155,28 @@ sets both flops of the store's synchronizer at once. The store then stops two
 clocks earlier, at clock c − 2, or at c − 1 when the reset rose after the
 rising edge that ends clock c.
 
+Switch snapshot readback
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench also keeps the model's switch record and live record of the clock
+of every grid word. The snapshot readback reads SNAPSHOT_STATUS to
+SNAPSHOT_TRIM, writes and reads CAPTURE_CHANNEL, and then reads I and Q of
+all 1024 words of the channel, address (``pointer`` − 1 − k) mod 1024 for
+word k, 32 words to a request, which takes about 0.8 ms. It passes when
+the store is frozen and the words are a run of the model's history, newest
+first, and when the store stopped at the stop word: the model's next word
+must be sample 0 of turn E + D, with D as the scenario gives it.
+``first_index`` must follow the newest word's index, ``labelled`` must read
+1024 with no jump in the run, and ``first_turn`` must equal the turn count
+of the oldest word and the newest turn start's less 15 (less 16 when
+``first_index`` lies inside a turn). The event word is the word of the run
+(or the stop word with D = 0) that is sample 0 of turn E. For a switch
+``trigger`` must read 1, E must be the model's last switch turn at the stop
+word, and the switch state must equal the model's switch record at the
+event word. For a trigger ``trigger`` must read 2 and the state must equal
+the model's live record at the event word. A readback with ``same`` must
+read the record and all 1024 words exactly as the readback before it.
+
 Model feed
 ----------
 
@@ -423,6 +445,9 @@ Action                              Meaning
 ``read ADDRESS [STATUS [VALUE]]``   one read, its status (ok unless given) and optionally its value
 ``write ADDRESS DATA [STATUS]``     one write and its status
 ``postmortem CHANNEL WORDS``        the readback above, after a trip
+``snapshot CH switch|trigger D``    the switch snapshot readback above of channel CH, with the
+                                     store stopped by a switch or by a trigger with D turns
+``snapshot CH same``                the switch snapshot readback, unchanged since the one before
 ``arp``, ``ping BYTES``             an ARP request or an echo request with that many data bytes
 ``replay``                          the duplicate and stale requests of ``host_access``
 ``malformed``, ``junk``             the rejected requests and dropped frames of ``host_access``
@@ -523,6 +548,10 @@ Plant                What it does                                      Check tha
                                                                        the switch
 ``trip_count``       counts one trip more                              no trip but those expected
 ``postmortem_turn``  adds one to N read from the post-mortem record    post-mortem H, N and S
+``snapshot_word``    flips bit 0 of one Q word read from the snapshot  snapshot words
+``snapshot_record``  flips bit 0 of SNAPSHOT_EVENT read                snapshot stop turn and switch
+                                                                       state
+``snapshot_kept``    flips bit 0 of one I word in a ``same`` readback  snapshot unchanged
 ===================  ================================================  ===============================
 
 The checks of the crossings, the processing clock and the arming sequence
@@ -696,8 +725,9 @@ The post-mortem readback also reads H, N and S (CAPTURE_HARMONIC,
 CAPTURE_TURN and CAPTURE_SWITCH) and a TURN_COUNT first where none has fixed
 the offset. H must equal HARMONIC when the trip rose, N the bench's count
 when the newest stored word labelled 0 modulo 64 left the grid resampler,
-and S the bench's count at the switch turn's sample 0, or 0 without a switch
-since the dsp reset. A second check compares the three fields with the
+and S the bench's count at the sample 0 of the last switch turn before the
+trip, or 0 without a switch since the dsp reset. A switch during the trip
+comes after the freeze and is not counted. A second check compares the three fields with the
 model's engine at the newest stored word.
 
 Checks
@@ -799,6 +829,28 @@ trip_switch                a switch while the host trip holds the drives at mid-
                            at the new harmonic after the clear
 postmortem_switch          a host trip three turns after a switch, readback of 384 words of
                            channel 0 and 64 of channel 3 with P, X, L, H, N and S
+switch_tag_missing         175 kHz, T_ext = 3 µs, the first flagged word at the high lead and
+                           the tag of the turn before the switch lost: the switch on the
+                           machine's turn, TAG fault latched, clear accepted, figures at h = 51
+switch_settle              a forced dsp reset, HARMONIC_NEXT written before the grid has settled
+                           (refused, bit 5 clear), the machine's flag read before the lock
+                           (harmonic fault, bit 8 present), HARMONIC and the clear, then an arm
+                           accepted once bit 5 is set and a cancel
+snapshot_switch            the switch snapshot armed with D = 4 (a second arm refused), a switch
+                           50 to 51, SNAPSHOT_STATE 3, a trigger refused while frozen, the
+                           readback of channel 0, the resume and a window read refused after it
+snapshot_trigger           a trigger with D = 2 and no switch, an arm refused while frozen, the
+                           readback of channel 3 with the live record, the resume
+snapshot_trip              the snapshot armed with D = 3, a host trip, the switch during the
+                           trip, the post-mortem readback of that trip and the snapshot
+                           readback, the clear, a second host trip with the snapshot frozen, its
+                           post-mortem readback and the snapshot read again unchanged
+snapshot_reset             a snapshot frozen by a switch, a dsp reset through RESET_CONTROL, the
+                           state and the readback unchanged, the resume, an arm, a second dsp
+                           reset and SNAPSHOT_STATE 0
+snapshot_second_switch     the snapshot frozen one turn after a switch 50 to 51, a second arm and
+                           a switch 51 to 52 while frozen, the readback unchanged with the first
+                           switch's record
 switch_lead_below          negative: the lead 24 clocks below the window, the turn and drive
                            checks must fail
 switch_lead_above          negative: the lead 24 clocks above the window, likewise
@@ -830,6 +882,14 @@ switch and error scenarios of the CI set pass every check, and the two
 negative runs fail their two named checks each. The figures below are those
 of the CI set and the short scenarios of ``make sweep``, which ran with the
 same bench.
+
+The CI set at commit 01beef6, with the seven scenarios of the switch
+snapshot and the switch rules, ends with ``top: 2023 passed, 0 failed``
+(38 scenarios and the self-test, 165 s on three cores). Each snapshot
+readback found all 1024 words of its channel in the model's history, with
+the stop at turn E + D, the record's labels and turn counts and the switch
+state equal to the model's. The figures of the table below were not measured
+again in that run.
 
 ===================================  =============================================  ======================
 Figure                               Measured                                       Limit
