@@ -505,17 +505,19 @@ release's, which this section requires. The test's first version checked
 43,603 of 238,666 launch clocks missed it. A phase step of 0.6 LSB is
 1.4·10⁻¹⁰ turns.
 
-Each check was seen to fail: ``run --plants`` builds 74 copies of the RTL,
+Each check was seen to fail: ``run --plants`` builds 75 copies of the RTL,
 each with one fault, among them a dropped straddle, a zeroing window one
 sample wide of S₀ − 1, a restart one fire short, a bank flip one clock late,
 a ramp without its first-step fraction, a cancel accepted after the commit,
-a HARMONIC_NEXT range of 30 to 78 and a hold without its decode clock. Ten of
-them belong to the switch rules: a settled bit that a re-arm keeps or that
-any locked fire sets, a flag before the grid has settled that commits or that
-raises no fault, a tag fault that disarms or that drops the commit, a record
-that keeps h or follows the live record, a live frequency off by one LSB and
-a judgement that is always good. A plant is caught when its check fails more
-often than on the clean RTL, and all 74 are caught. The bound against the ideal increment has no plant of
+a HARMONIC_NEXT range of 30 to 78 and a hold without its decode clock.
+Eleven of them belong to the switch rules: a settled bit that a re-arm or a
+reset keeps or that any locked fire sets, a flag before the grid has settled
+that commits or that raises no fault, a tag fault that disarms or that drops
+the commit, a record that keeps h or follows the live record, a live
+frequency off by one LSB and a judgement that is always good. A plant is
+caught when its check fails more often than on the clean RTL. All 74 of the
+first run were caught, and the 75th (a reset that sets the settled bit) was
+run alone and caught. The bound against the ideal increment has no plant of
 its own; the plants that change the arithmetic fail the exact check first.
 
 Not run here: TURN_COUNT past 2¹⁶, the guard's fault bit and RF-off, the
@@ -538,13 +540,14 @@ it can arm before the grid has settled, which the register file refuses.
 =====================================  ==========================================================
 Check                                  Requirement
 =====================================  ==========================================================
-Settled                                from each lock start (the reset and ten re-arms) low until
+Settled                                from each lock start (two resets and ten re-arms) low until
                                        the clock after the first core fire labelled 0 at or after
                                        two clocks past the delayed tag, found at the ports as the
                                        bundle fire labelled 0 LATENCY clocks later, with the
                                        delayed tag three clocks before ``tag_fault`` falls; high
                                        from then until the re-arm, low from the second clock after
-                                       the offset changes
+                                       the offset changes, and low from a dsp reset that comes
+                                       with the grid settled
 Flag before the grid has settled       a first flagged word read while ``settled`` is low raises
                                        ``harmonic_fault`` in the next clock and leaves the arm
                                        set, with nothing committed and nothing done; the arm
@@ -569,9 +572,9 @@ The settled runs flag the first word after each relabel, and 8 of the 10
 were read before the grid had settled. The three switch runs (150 kHz with
 a missed tag, 175 kHz with a bad tag and T_ext of 224 clocks, 190 kHz ramping
 down with a missed tag while armed) switch 12 times, with a t_s error of
-0.0024 clocks at most. At commit 5269746 the engine bench ends with
-``harmonic engine: 49 passed, 0 failed`` and the unit test with
-``harmonic: 91 passed, 0 failed``. The values of ``lock_error`` and ``trim``
+0.0024 clocks at most. At commit aaa9d31 with the reset of the settled grid
+added, the engine bench ends with ``harmonic engine: 50 passed, 0 failed``
+and the unit test with ``harmonic: 92 passed, 0 failed``. The values of ``lock_error`` and ``trim``
 are compared with the C++ model by the timing engine's own test but are not
 checked against their definitions here.
 

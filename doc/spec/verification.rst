@@ -832,10 +832,11 @@ postmortem_switch          a host trip three turns after a switch, readback of 3
 switch_tag_missing         175 kHz, T_ext = 3 µs, the first flagged word at the high lead and
                            the tag of the turn before the switch lost: the switch on the
                            machine's turn, TAG fault latched, clear accepted, figures at h = 51
-switch_settle              a forced dsp reset, HARMONIC_NEXT written before the grid has settled
-                           (refused, bit 5 clear), the machine's flag read before the lock
-                           (harmonic fault, bit 8 present), HARMONIC and the clear, then an arm
-                           accepted once bit 5 is set and a cancel
+switch_settle              a forced dsp reset, HARMONIC_NEXT written before the first lock and
+                           again just after it (refused, bit 5 still clear after each), the
+                           machine's flag read before the lock (harmonic fault, bit 8 present),
+                           HARMONIC and the clear, then an arm accepted once bit 5 is set and a
+                           cancel
 snapshot_switch            the switch snapshot armed with D = 4 (a second arm refused), a switch
                            50 to 51, SNAPSHOT_STATE 3, a trigger refused while frozen, the
                            readback of channel 0, the resume and a window read refused after it

@@ -1083,6 +1083,7 @@ void settle_rules(std::mt19937_64& random) {
   // The settled bit against the fires, from each lock start: the first core
   // fire labelled 0 from two clocks after the delayed tag on, which is one
   // clock before the tag fault falls.
+  auto settle_checks = [&](std::vector<long> starts) {
   const long end = long(b.history.size());
   starts.push_back(end);
   for (size_t k = 0; k + 1 < starts.size(); ++k) {
@@ -1102,6 +1103,24 @@ void settle_rules(std::mt19937_64& random) {
                   format("lock %zu from %ld: tag fault falls %ld, fire labelled 0 at the ports %ld, settled %d in clock %ld",
                          k, from, fall, zero, differs >= 0 ? int(b.at(differs).settled) : -1, differs));
   }
+  };
+  settle_checks(starts);
+
+  // A dsp reset with the grid settled clears the bit, and the next lock
+  // settles it again.
+  const bool was_settled = b.last().settled;
+  b.reset();
+  source = Source{};
+  source.random = &random;
+  source.machine.start = 180e3;
+  source.machine.rate = 0;
+  source.machine.offset = double(random() % 1000) / 1000;
+  next_turn = 1;
+  run(1);
+  checks.expect("settled clears with a dsp reset", was_settled && !b.at(0).settled);
+  run_until([&] { return b.last().settled; }, 20000);
+  run(1000);
+  settle_checks({0});
 }
 
 // Switches through a missed or a bad tag, with the switch records
