@@ -569,13 +569,13 @@ Switch records                         on every clock both harmonics of ``live_r
 =====================================  ==========================================================
 
 The settled runs flag the first word after each relabel, and 8 of the 10
-were read before the grid had settled. The three switch runs (150 kHz with
-a missed tag, 175 kHz with a bad tag and T_ext of 224 clocks, 190 kHz ramping
+were read before the grid had settled. The three switch runs (150 kHz with a
+missed tag, 175 kHz with a bad tag and T_ext of 224 clocks, 190 kHz ramping
 down with a missed tag while armed) switch 12 times, with a t_s error of
-0.0024 clocks at most. At commit aaa9d31 with the reset of the settled grid
-added, the engine bench ends with ``harmonic engine: 50 passed, 0 failed``
-and the unit test with ``harmonic: 92 passed, 0 failed``. The values of ``lock_error`` and ``trim``
-are compared with the C++ model by the timing engine's own test but are not
+0.0024 clocks at most. At commit 281b007 the engine bench ends with
+``harmonic engine: 50 passed, 0 failed`` and the unit test with ``harmonic:
+92 passed, 0 failed``. The values of ``lock_error`` and ``trim`` are
+compared with the C++ model by the timing engine's own test but are not
 checked against their definitions here.
 
 Differences from the architecture
