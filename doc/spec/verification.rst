@@ -837,75 +837,6 @@ The scenarios in ``tests/cases/top/`` run in CI, those in
 over the host, checks the status after the switch, and measures the figures
 before the first switch and after each restart turn.
 
-<<<<<<< HEAD
-=========================  ======================================================================
-Scenario                   What it runs
-=========================  ======================================================================
-switch_175                 175 kHz, T_ext = 3 µs, h 50 to 51 with the low lead and back with the
-                           high lead, loop phases armed per channel
-switch_200_step            200 kHz, T_ext = 0, h 30 to 77 with the high lead and back with the low
-                           lead
-harmonic_arming            HARMONIC_NEXT of 29, 78, 0 and 127 refused, HARMONIC refused while the
-                           drives run and while armed, a cancel with nothing armed, an arm, a
-                           second HARMONIC_NEXT, LOOP_PHASE and LOOP_PHASE_NEXT refused while
-                           armed, the refused bit and its clear, a cancel, then a switch to a new
-                           arm with the armed bank read back
-flag_unarmed               a flag with nothing armed: mid-scale within 10 µs of the flagged word,
-                           RF-off, fault bit 8, clear refused, HARMONIC accepted while tripped,
-                           fault cleared, clear accepted, figures at the new harmonic
-flag_lost                  the first flagged word lost to a CRC error with the high lead, switch
-                           on turn N, CRC_ERRORS 1
-cancel                     an arm cancelled before its flag, a second arm, and a cancel after
-                           the commit refused with armed, committed and refused set, the switch
-                           completing
-reset_armed                a forced dsp reset while the flag runs: no switch and no fault,
-                           HARMONIC written after the reset with the link running, figures at the
-                           new harmonic
-trip_switch                a switch while the host trip holds the drives at mid-scale, figures
-                           at the new harmonic after the clear
-postmortem_switch          a host trip three turns after a switch, readback of 384 words of
-                           channel 0 and 64 of channel 3 with P, X, L, H, N and S
-switch_tag_missing         175 kHz, T_ext = 3 µs, the first flagged word at the high lead and
-                           the tag of the turn before the switch lost: the switch on the
-                           machine's turn, TAG fault latched, clear accepted, figures at h = 51
-switch_settle              a forced dsp reset, HARMONIC_NEXT written before the first lock and
-                           again just after it (refused, bit 5 still clear after each), the
-                           machine's flag read before the lock (harmonic fault, bit 8 present),
-                           HARMONIC and the clear, then an arm accepted once bit 5 is set and a
-                           cancel
-snapshot_switch            the switch snapshot armed with D = 4 (a second arm refused), a switch
-                           50 to 51, SNAPSHOT_STATE 3, a trigger refused while frozen, the
-                           readback of channel 0, the resume and a window read refused after it
-snapshot_trigger           a trigger with D = 2 and no switch, an arm refused while frozen, the
-                           readback of channel 3 with the live record, the resume
-snapshot_trip              the snapshot armed with D = 3, a host trip, the switch during the
-                           trip, the post-mortem readback of that trip and the snapshot
-                           readback, the clear, a second host trip with the snapshot frozen, its
-                           post-mortem readback and the snapshot read again unchanged
-snapshot_reset             a snapshot frozen by a switch, a dsp reset through RESET_CONTROL, the
-                           state and the readback unchanged, the resume, an arm, a second dsp
-                           reset and SNAPSHOT_STATE 0
-snapshot_second_switch     the snapshot frozen one turn after a switch 50 to 51, a second arm and
-                           a switch 51 to 52 while frozen, the readback unchanged with the first
-                           switch's record
-switch_lead_below          negative: the lead 24 clocks below the window, the turn and drive
-                           checks must fail
-switch_lead_above          negative: the lead 24 clocks above the window, likewise
-full/switch_150            150 kHz, T_ext = 3 µs, h 30 to 77 (low lead) and back (high lead)
-full/switch_200            200 kHz, T_ext = 3 µs, h 76 to 77 (high lead) and back (low lead)
-full/switch_175_text0      175 kHz, T_ext = 0, h 50 to 51 (high lead), then 51 to 30 (low lead)
-full/switch_sweep          mid-sweep at 200 kHz/s near 175 kHz, T_ext = 3 µs, h 30 to 77 (low
-                           lead) and 77 to 76 (high lead)
-full/switch_sweep_text0    mid-sweep near 160 kHz, T_ext = 0, h 40 to 41 (high) and 41 to 30 (low)
-full/sweep_switches        150 to 200 kHz in 0.25 s, T_ext = 3 µs, h 30 to 31, 31 to 77, 77 to 76
-                           and 76 to 30 at 50, 100, 150 and 200 ms, alternating the leads
-full/switch_tag_offset     negative: TAG_OFFSET by the section's simplified figure, 10 clocks
-                           short, h 50 to 55 with the high lead: the instant and drive checks
-                           must fail
-full/switch_expect_none    negative: an armed switch marked ``expect none``, the no-switch checks
-                           must fail
-=========================  ======================================================================
-=======
 =================================  ======================================================================
 Scenario                           What it runs
 =================================  ======================================================================
@@ -933,6 +864,29 @@ trip_switch                        a switch while the host trip holds the drives
                                    at the new harmonic after the clear
 postmortem_switch                  a host trip three turns after a switch, readback of 384 words of
                                    channel 0 and 64 of channel 3 with P, X, L, H, N and S
+switch_tag_missing                 175 kHz, T_ext = 3 µs, the first flagged word at the high lead and
+                                   the tag of the turn before the switch lost: the switch on the
+                                   machine's turn, TAG fault latched, clear accepted, figures at h = 51
+switch_settle                      a forced dsp reset, HARMONIC_NEXT written before the first lock and
+                                   again just after it (refused, bit 5 still clear after each), the
+                                   machine's flag read before the lock (harmonic fault, bit 8 present),
+                                   HARMONIC and the clear, then an arm accepted once bit 5 is set and a
+                                   cancel
+snapshot_switch                    the switch snapshot armed with D = 4 (a second arm refused), a switch
+                                   50 to 51, SNAPSHOT_STATE 3, a trigger refused while frozen, the
+                                   readback of channel 0, the resume and a window read refused after it
+snapshot_trigger                   a trigger with D = 2 and no switch, an arm refused while frozen, the
+                                   readback of channel 3 with the live record, the resume
+snapshot_trip                      the snapshot armed with D = 3, a host trip, the switch during the
+                                   trip, the post-mortem readback of that trip and the snapshot
+                                   readback, the clear, a second host trip with the snapshot frozen, its
+                                   post-mortem readback and the snapshot read again unchanged
+snapshot_reset                     a snapshot frozen by a switch, a dsp reset through RESET_CONTROL, the
+                                   state and the readback unchanged, the resume, an arm, a second dsp
+                                   reset and SNAPSHOT_STATE 0
+snapshot_second_switch             the snapshot frozen one turn after a switch 50 to 51, a second arm and
+                                   a switch 51 to 52 while frozen, the readback unchanged with the first
+                                   switch's record
 switch_lead_below                  negative: the lead 24 clocks below the window, the turn and drive
                                    checks must fail
 switch_lead_above                  negative: the lead 24 clocks above the window, likewise
@@ -958,7 +912,6 @@ full/switch_tag_offset             negative: TAG_OFFSET by the section's simplif
 full/switch_expect_none            negative: an armed switch marked ``expect none``, the no-switch checks
                                    must fail
 =================================  ======================================================================
->>>>>>> main
 
 A negative scenario names its checks with ``expect_fail``. It passes, one
 count for each, when a check of that name has failed, and it fails for each
