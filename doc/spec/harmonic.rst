@@ -628,7 +628,7 @@ The settled runs flag the first word after each relabel, and 8 of the 10
 were read before the grid had settled. The three switch runs (150 kHz with a
 missed tag, 175 kHz with a bad tag and T_ext of 224 clocks, 190 kHz ramping
 down with a missed tag while armed) switch 12 times, with a t_s error of
-0.0024 clocks at most. At commit 281b007 the engine bench ends with
+0.0024 clocks at most. At commit 7ac83a8 the engine bench ends with
 ``harmonic engine: 50 passed, 0 failed`` and the unit test with ``harmonic:
 92 passed, 0 failed``. The values of ``lock_error`` and ``trim`` are
 compared with the C++ model by the timing engine's own test but are not

@@ -502,7 +502,7 @@ only the state of the access clock decides, the test shows FROZEN on that
 clock alone (a resume accepted, an arm refused) and RUNNING on it alone (the
 reverse).
 
-The run of commit 5269746 ends with ``register_file: 1071 passed, 0
+The run of commit 7ac83a8 ends with ``register_file: 1071 passed, 0
 failed`` (745 before the switch rules and the snapshot commands). Ten more
 planted faults are each caught: HARMONIC_NEXT accepted before the grid has
 settled, a setting write while armed answered ok and one refused but still

@@ -337,9 +337,9 @@ Read window               no block written while the window is open, no block re
                           freeze
 ========================  ================================================================
 
-At commit 5269746 the run ends with ``snapshot: 1660 passed, 0 failed``
-(830 checks at each eth_tx clock, 34 freezes each) in about 30 seconds after
-the build. The last block read came at least 33.5 ns before writing resumed
+At commit 7ac83a8 the run ends with ``snapshot: 1660 passed, 0 failed``
+(830 checks at each eth_tx clock, 34 freezes each). Each clock's run takes
+about 1.5 s after a build of about 20 s. The last block read came at least 33.5 ns before writing resumed
 at 125 MHz and 66.8 ns at 25 MHz.
 
 ``PLANT`` builds the store with one of 26 faults, and each made the run fail.
