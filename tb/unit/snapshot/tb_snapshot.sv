@@ -113,7 +113,6 @@ module tb_snapshot;
   bit               event_known;
   snapshot_record_t expected = '0;
   bit               resume_sent = 0;
-  longint           model_changed_at = -100;  // dsp clock of the last change taken from a word
 
   logic [35:0] memory [CHANNELS][DEPTH];
   bit          known [DEPTH];
@@ -158,16 +157,10 @@ module tb_snapshot;
     written++;
   endfunction
 
-  function automatic void word_change(input snapshot_state_t next, input longint clock);
-    model_state      = next;
-    model_changed_at = clock;
-  endfunction
-
   // One dsp clock of inputs, from the falling edge before the edge that
   // takes them. dut_state and in_reset are the values in this clock.
   function automatic void model_step(input snapshot_state_t dut_state, input bit in_reset, input bit word,
-                                     input int number, input int index, input bit locked, input int turn,
-                                     input longint clock);
+                                     input int number, input int index, input bit locked, input int turn);
     bit stored = 0;
 
     // A dsp reset returns an armed or stopping store to RUNNING.
@@ -193,7 +186,7 @@ module tb_snapshot;
       expected.trigger    = 2'd1;
       expected.state      = switch_record;
       event_known         = 1;
-      word_change(SNAPSHOT_STOPPING, clock);
+      model_state = SNAPSHOT_STOPPING;
     end
 
     // commands; the word on a trigger's own clock is stored and is not its event
@@ -222,11 +215,10 @@ module tb_snapshot;
           expected.trigger    = 2'd2;
           expected.state      = live_record;
           event_known         = 1;
-          model_changed_at    = clock;
         end
         if (event_known && index % 64 == 0 && 16'(turn) == 16'(expected.event_turn + 16'(expected.turns))) begin
           take_record();
-          word_change(SNAPSHOT_FROZEN, clock);
+          model_state = SNAPSHOT_FROZEN;
         end else stored = 1;
       end
       default: words_while_frozen++;
@@ -381,7 +373,7 @@ module tb_snapshot;
     end
 
     model_step(dut_state, in_reset || asserting, word, number, int'(comb_index), grid_locked,
-               int'(harmonic.turn_count), dsp_clock);
+               int'(harmonic.turn_count));
 
     if (asserting) fork assert_reset_between_edges(); join_none
   end
