@@ -12,10 +12,10 @@ SEEDS ?= 1 2 3 4
 COMMITTED_SEED := 1
 REPEAT_SEED ?= $(COMMITTED_SEED)
 
-.PHONY: test lint generators budget unit top synth pack faults model pnr repeat growth sweep coverage netlist fourstate install full clean
+.PHONY: test lint generators budget procedure unit top synth pack faults model pnr repeat growth sweep coverage netlist fourstate install full clean
 
 # CI test set, run with make -j4 -O test
-test: lint generators budget unit top fourstate pack faults
+test: lint generators budget procedure unit top fourstate pack faults
 	@echo "test: every CI stage passed"
 
 lint:
@@ -29,6 +29,9 @@ generators:
 budget:
 	python3 scripts/budget.py
 
+procedure:
+	tests/cases/tag_offset/run
+
 unit:
 	scripts/run_units
 
@@ -40,7 +43,9 @@ fourstate:
 
 synth:
 	mkdir -p build/synth
-	scripts/stage synth flow/synth.tcl $(RTL_FILES) -- yosys -q -l build/synth/yosys.log -c flow/synth.tcl
+	python3 scripts/build_id.py --format tcl > build/synth/build_id.new
+	mv build/synth/build_id.new build/synth/build_id.tcl
+	scripts/stage synth flow/synth.tcl build/synth/build_id.tcl $(RTL_FILES) -- yosys -q -l build/synth/yosys.log -c flow/synth.tcl
 	tail -n 30 build/synth/stat.txt
 
 pack: synth
