@@ -564,18 +564,18 @@ only the state of the access clock decides, the test shows FROZEN on that
 clock alone (a resume accepted, an arm refused) and RUNNING on it alone (the
 reverse).
 
-The run of commit e1a30f8 ended with ``register_file: 745 passed, 0
-failed`` (517 before the harmonic registers), that of commit 53b0a18, with
-the identification registers, with 762 passed, and that of commit 7ac83a8,
-with the switch rules and the snapshot commands but not yet the
-identification, with 1,071 passed. After the merge of both, the run ends
-with ``register_file: 1086 passed, 0 failed``. Ten more
-planted faults are each caught: HARMONIC_NEXT accepted before the grid has
-settled, a setting write while armed answered ok and one refused but still
-taken, the settled bit read in bit 6, an arm accepted while the store is
-armed, a D of 17 accepted, a resume that ignores D, a command decided from
-the state of the clock before, a refused command that sets the refused bit,
-and SNAPSHOT_STATE misread. Planted faults 10 and 12 of
+The run of commit e1a30f8 ended with ``register_file: 745 passed, 0 failed``
+(517 before the harmonic registers), that of commit 53b0a18, with the
+identification registers, with 762 passed, and that of commit 7ac83a8, with
+the switch rules and the snapshot commands but not yet the identification,
+with 1,071 passed. At commit cdabb6b, after the merge of both, the run ends
+with ``register_file: 1086 passed, 0 failed``. Ten more planted faults are
+each caught: HARMONIC_NEXT accepted before the grid has settled, a setting
+write while armed answered ok and one refused but still taken, the settled
+bit read in bit 6, an arm accepted while the store is armed, a D of 17
+accepted, a resume that ignores D, a command decided from the state of the
+clock before, a refused command that sets the refused bit, and
+SNAPSHOT_STATE misread. Planted faults 10 and 12 of
 ``tests/cases/faults/table.tsv`` (the refused bit written on every clock but
 the harmonic writes, and a trigger accepted in every state but RUNNING) are
 part of ``make faults`` and are caught as well.
