@@ -949,8 +949,10 @@ of the CI set and the short scenarios of ``make sweep``, which ran with the
 same bench.
 
 The CI set at commit 7ac83a8, with the seven scenarios of the switch
-snapshot and the switch rules, ends with ``top: 2041 passed, 0 failed``
-(38 scenarios and the self-test, 135 s on three cores). Each snapshot
+snapshot and the switch rules, ended with ``top: 2041 passed, 0 failed``
+(38 scenarios and the self-test, 135 s on three cores), and at commit
+cdabb6b, after the merge of the identification and the TAG_OFFSET
+procedure, with ``top: 2248 passed, 0 failed`` (230 s). Each snapshot
 readback found all 1024 words of its channel in the model's history, with
 the stop at turn E + D, the record's labels and turn counts and the switch
 state equal to the model's. The figures of the table below were not measured
