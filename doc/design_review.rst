@@ -9,7 +9,10 @@ separate review of the two changes of D8 found D9 and D10. A reading of the
 image, its tests and its documents at commit f42f596 found D11 to D16, and
 the timing closure of the full image found D17. The harmonic change was
 reviewed in the same way before its design (H1 to H5), and its tests and
-place and route found HD1 to HD6. Each row names the
+place and route found HD1 to HD6. Release 2.1 (switch snapshot, board
+setting of TAG_OFFSET, switch rules and identification) was reviewed in the
+same way before its design (S1 to S5), and its development found SD1 to
+SD6. Each row names the
 test or run that covers the case. A test that has not yet run to completion on
 the full design is marked open in the last column, and the README's known
 issues give its state.
@@ -466,3 +469,129 @@ Review of the harmonic change
        ``full/sweep_switches`` (drive carrier through the switch), the probe
        path trace ``tb/top/trace/run`` and the bench's check of d_P against
        each run's ADC latency.
+
+Review of release 2.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A TAG_OFFSET procedure that nulls the phase step after a switch also
+       nulls the cavity's own phase change at the new harmonic. With loaded
+       Q 5 tuned to 30·f_rev, h 30 to 31 shifts the probe by 18.2° and 30 to
+       40 by 71.1°, read as 23 and 9 clocks of timing error at 175 kHz. A
+       testbench probe that is a pure delay passes anyway.
+     - serious
+     - TAG_OFFSET is measured with the cavity out of the path (TAG_OFFSET
+       procedure section). Two step sizes must read the same error, so a
+       resonance left in the path is refused.
+     - Scenarios ``tag_procedure_minus_2p6``, ``tag_procedure_plus_0p4`` and
+       ``tag_procedure_plus_2p3`` (probe path offset by −2.6, +0.4 and
+       +2.3 clocks with the converter's noise, setting within 0.69 clocks of
+       the ideal, drive carrier through the next switch within its limit),
+       ``tag_procedure_resonator`` (bias −23.3 and −9.3 clocks, refused),
+       and ``make procedure`` on the committed dumps.
+   * - S2
+     - A TAG_OFFSET change reaches t_s only through the tag lock (1,024-turn
+       time constant), so a fit across settings taken before the lock
+       settles is wrong, and waiting 17 ms per setting costs minutes of
+       simulation each.
+     - serious
+     - The snapshot record carries the lock error and trim of the last
+       judged tag before the switch, and the procedure corrects every
+       switch with them. The section states the wait without the
+       correction (3,700 turns).
+     - CI procedure scenarios, which switch soon after the lock and need
+       the correction (``tag_procedure_plus_0p4`` would read 2.4 clocks off
+       without it), and ``full/tag_procedure_after_change`` in make sweep.
+   * - S3
+     - Cancelling an armed switch on a loss of tag lock can cancel a
+       committed one without a harmonic fault, and the drives then run at
+       h₁ while the machine runs at h₂.
+     - serious
+     - A missed or bad tag trips but neither relabels nor cancels, and a
+       committed switch completes on the turn it chose. The engine already
+       behaved so; the rule is now stated and tested.
+     - Scenario ``switch_tag_missing`` (tag lost on the turn before a
+       committed switch: the switch runs on the machine's turn, the drives
+       carry h = 51 after the clear), unit test ``harmonic`` group
+       ``rules`` (missed and bad tags while armed and committed).
+   * - S4
+     - Gating the arm on the tag lock leaves the relabel open for up to a
+       turn: a host that clears and arms 2 µs after the lock has its switch
+       chosen on raw labels up to 32 samples from the new sample 0.
+     - serious
+     - The grid counts as settled only from the first fire labelled 0 after
+       a relabel (HARMONIC_STATUS bit 5). HARMONIC_NEXT is refused before
+       it, a flagged word read before it is a harmonic fault, and
+       TAG_OFFSET and EXTERNAL_DELAY writes are refused while a switch is
+       armed.
+     - Scenario ``switch_settle`` (arm refused before and just after the
+       first lock, the flag a harmonic fault, the arm accepted after the
+       settled fire), unit tests ``register_file`` and ``harmonic``, planted
+       faults 11 and 12.
+   * - S5
+     - Identification from git tags and commit hashes ties the bitstream to
+       later commits, and a constant folded into the read multiplexer
+       changes LUTs and placement in the eth_tx domain.
+     - serious
+     - Release number and interface revision from
+       ``rtl/identification_pkg.sv``; BUILD_ID from the tree names of
+       ``constraints``, ``flow`` and ``rtl``; a ROM of 32 kept LUT4 cells,
+       so a new value changes INIT values only.
+     - ``make repeat`` (inverted identifier, seed 1 routed twice, equal
+       apart from the 32 INIT values, ``runs/2026-12-22-identification-placement.md``),
+       the identification read in ``host_access`` and in the netlist smoke
+       test against the checkout's tree name.
+   * - SD1
+     - The latency account of the switch gave d_P = 6.5 to 7.5 clocks
+       against the 5.5 that the drive showed. It took 12.5 clocks to
+       ``adc_valid`` from a figure that runs to the edge ending that clock,
+       and a launch wait that never occurs.
+     - serious
+     - d_P = 5.512 clocks from one sample traced through the top level, and
+       TAG_OFFSET = d_p + 56.012 rounded (see HD6).
+     - ``tb/top/trace/run`` (fails on a 15 ns board delay) and the bench's
+       d_P check against each run's ADC latency.
+   * - SD2
+     - A switch 5,120 turns after the lock with the reference 55 ppm fast
+       cannot run: 55 ppm lies beyond the trim's ±49.6 ppm, the tag leaves
+       its window at 14.55 ms and the second switch comes one turn late.
+     - minor
+     - None. The architecture sets the trim to ±50 ppm; the run stays in
+       as a listed miss (README known issues).
+     - ``full/switch_settled_200_reference`` (fails).
+   * - SD3
+     - The first place and route with the snapshot store missed eth_tx on
+       both seeds: the eth_tx reset net to a new register file flop
+       (7.39 ns on one net) and the snapshot page's record selection.
+     - serious
+     - Each path starts at flops near its end (clock and reset plan).
+     - ``make pnr`` of the release run.
+   * - SD4
+     - Yosys' ``opt_lut_ins`` ties a LUT input that the INIT value ignores
+       to a constant, so an identifier could change the ROM's connections.
+     - minor
+     - The ROM's LUT4 cells are kept, and every word is filled so that each
+       LUT depends on all four address bits for any identifier.
+     - ``make repeat`` comparison.
+   * - SD5
+     - Yosys named a timing engine flop after the register file net that it
+       drives, so the crossing report found one link word path unlisted.
+     - minor
+     - The crossing's destinations also name ``@timing_engine.sv``.
+     - Crossing report in ``make pnr``.
+   * - SD6
+     - In ``host_access`` a few extra reads move the later actions, and the
+       sample checks after the dsp reset then measure the restart transient.
+     - minor
+     - The identification registers are read in one request; the weakness
+       is stated in the verification section.
+     - ``host_access``.
