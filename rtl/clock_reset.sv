@@ -34,6 +34,9 @@ module clock_reset #(
   output logic link_rst,
   output logic eth_rx_rst,
   output logic eth_tx_rst,
+  output logic eth_tx_register_rst,
+  output logic eth_tx_capture_rst,
+  output logic eth_tx_snapshot_rst,
   output logic guard_rst,
 
   // monitor toggles
@@ -134,8 +137,13 @@ module clock_reset #(
   reset_sync eth_rx_reset_sync (
     .clk(eth_rx_clk), .async_reset(eth_rx_clock_lost), .reset(eth_rx_rst));
 
-  reset_sync eth_tx_reset_sync (
-    .clk(eth_tx_clk), .async_reset(!eth_pll_lock), .reset(eth_tx_rst));
+  // Give the bridge, the register file and the eth_tx sides of both stores
+  // each its own last synchronizer flop. The copies release on the same clock,
+  // and none of their nets has to cross the device from the bridge's region
+  // to the stores in the middle.
+  reset_sync #(.COPIES(4)) eth_tx_reset_sync (
+    .clk(eth_tx_clk), .async_reset(!eth_pll_lock),
+    .reset({eth_tx_snapshot_rst, eth_tx_capture_rst, eth_tx_register_rst, eth_tx_rst}));
 
   // Clock monitor dividers run free from their initial value, because a
   // clock must be seen even while its domain is held in reset.

@@ -68,6 +68,9 @@ module otfb_top
   logic link_rst;
   logic eth_rx_rst;
   logic eth_tx_rst;
+  logic eth_tx_register_rst;
+  logic eth_tx_capture_rst;
+  logic eth_tx_snapshot_rst;
   logic guard_rst;
 
   logic dsp_pll_lock;
@@ -96,7 +99,8 @@ module otfb_top
     .adc_clock_lost, .adc_reset_request,
     .link_clock_lost, .link_reset_request, .eth_rx_clock_lost,
     .dsp_clk, .guard_clk, .eth_tx_clk, .eth_tx_clk90, .dsp_pll_lock,
-    .adc_rst, .dsp_rst, .dsp_channel_rst, .link_rst, .eth_rx_rst, .eth_tx_rst, .guard_rst,
+    .adc_rst, .dsp_rst, .dsp_channel_rst, .link_rst, .eth_rx_rst, .eth_tx_rst,
+    .eth_tx_register_rst, .eth_tx_capture_rst, .eth_tx_snapshot_rst, .guard_rst,
     .reference_marker, .reference_toggle, .dsp_heartbeat,
     .adc_clock_toggle, .link_clock_toggle, .eth_rx_clock_toggle);
 
@@ -268,7 +272,7 @@ module otfb_top
   postmortem capture (
     .clk(dsp_clk), .rst(dsp_rst), .timing(timing_common), .comb_input,
     .comb_index(comb_index[0]), .harmonic(harmonic_status), .trip,
-    .eth_clk(eth_tx_clk), .eth_rst(eth_tx_rst),
+    .eth_clk(eth_tx_clk), .eth_rst(eth_tx_capture_rst),
     .read_enable(capture_read_enable), .read_channel(capture_read_channel),
     .read_address(capture_read_address), .read_valid(capture_read_valid),
     .read_error(capture_read_error), .read_data(capture_read_data),
@@ -292,7 +296,7 @@ module otfb_top
     .clk(dsp_clk), .rst(dsp_rst), .timing(timing_common), .comb_input,
     .comb_index(comb_index[0]), .harmonic(harmonic_status), .switch_record, .live_record,
     .request(snapshot_request), .state(snapshot_state),
-    .eth_clk(eth_tx_clk), .eth_rst(eth_tx_rst),
+    .eth_clk(eth_tx_clk), .eth_rst(eth_tx_snapshot_rst),
     .read_enable(snapshot_read_enable), .read_channel(snapshot_read_channel),
     .read_address(snapshot_read_address), .read_valid(snapshot_read_valid),
     .read_error(snapshot_read_error), .read_data(snapshot_read_data),
@@ -316,7 +320,7 @@ module otfb_top
     .clk(dsp_clk), .rst(dsp_rst), .d(trip), .q(drives_tripped));
 
   register_file registers (
-    .eth_tx_clk, .eth_tx_rst,
+    .eth_tx_clk, .eth_tx_rst(eth_tx_register_rst),
     .request_valid, .request_ready, .request_write, .request_address, .request_data,
     .response_valid, .response_status, .response_data,
     .dsp_clk, .dsp_rst, .timing_config, .harmonic_request, .harmonic_status, .drives_tripped,

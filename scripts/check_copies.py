@@ -10,6 +10,17 @@ import sys
 TREE_COPIES = {1: 3, 2: 9}
 CHANNELS = 8
 POSTMORTEM_GROUPS = 4
+# last flops of the eth_tx reset synchronizer: bridge, register file, post-mortem and snapshot stores
+ETH_TX_RELEASES = 4
+
+
+def signature(flop):
+    """Clock, preset, data and enable of a flip-flop, with its set/reset mode."""
+    connections = flop["connections"]
+    parameters = flop.get("parameters", {})
+    return (tuple(connections.get("CLK", ())), tuple(connections.get("LSR", ())),
+            tuple(connections.get("DI", ())), tuple(connections.get("CE", ())),
+            str(parameters.get("SRMODE", "")), str(parameters.get("REGSET", "")))
 
 
 def main():
@@ -34,6 +45,7 @@ def main():
     tree = {}
     groups = set()
     releases = {}
+    eth_tx_copies = {}
     for name, cell in cells.items():
         if cell["type"] != "TRELLIS_FF":
             continue
@@ -46,6 +58,9 @@ def main():
         match = re.match(r"clocks\.dsp_release\[(\d+)\]\.reset", name)
         if match:
             releases.setdefault(int(match.group(1)), []).append(cell)
+        match = re.match(r"clocks\.eth_tx_reset_sync\.copy\[(\d+)\]\.stage", name)
+        if match:
+            eth_tx_copies.setdefault(int(match.group(1)), []).append(cell)
 
     problems = []
     for level, expected in TREE_COPIES.items():
@@ -70,13 +85,28 @@ def main():
         if len(flops) != 1:
             problems.append(f"dsp reset release copy {index} has {len(flops)} flip-flops, not 1")
             continue
-        connections = flops[0]["connections"]
-        parameters = flops[0].get("parameters", {})
-        inputs.add((tuple(connections.get("CLK", ())), tuple(connections.get("LSR", ())),
-                    tuple(connections.get("DI", ())), tuple(connections.get("CE", ())),
-                    str(parameters.get("SRMODE", "")), str(parameters.get("REGSET", ""))))
+        inputs.add(signature(flops[0]))
     if len(inputs) > 1:
         problems.append(f"dsp reset release copies differ in clock, preset or data ({len(inputs)} kinds)")
+
+    # The eth_tx copies 1 to 3 are named, copy 0 is the synchronizer's own last
+    # flop, so every flop with their inputs is counted.
+    print(f"check_copies: eth_tx reset copies: {len(eth_tx_copies)} of {ETH_TX_RELEASES - 1} named copies")
+    if sorted(eth_tx_copies) != list(range(1, ETH_TX_RELEASES)):
+        problems.append(f"eth_tx reset has named copies {sorted(eth_tx_copies)}, not 1 to {ETH_TX_RELEASES - 1}")
+    inputs = set()
+    for index, flops in sorted(eth_tx_copies.items()):
+        if len(flops) != 1:
+            problems.append(f"eth_tx reset copy {index} has {len(flops)} flip-flops, not 1")
+            continue
+        inputs.add(signature(flops[0]))
+    if len(inputs) > 1:
+        problems.append(f"eth_tx reset copies differ in clock, preset or data ({len(inputs)} kinds)")
+    elif inputs:
+        alike = [cell for cell in cells.values() if cell["type"] == "TRELLIS_FF" and signature(cell) in inputs]
+        print(f"check_copies: eth_tx reset release flops: {len(alike)} of {ETH_TX_RELEASES}")
+        if len(alike) != ETH_TX_RELEASES:
+            problems.append(f"{len(alike)} flip-flops release the eth_tx reset, not {ETH_TX_RELEASES}")
 
     for problem in problems:
         print(f"check_copies: FAIL {problem}")

@@ -83,6 +83,23 @@ requires nine single flip-flops with the same clock, preset, enable and data.
 With one release flop for all strips, the reset net needed 12.08 ns of
 routing on one seed of the release runs and missed dsp_clk by 0.27 ns.
 
+The eth_tx synchronizer's last flop exists four times in the same way: one
+copy for the bridge, one for the register file and one each for the eth_tx
+sides of the post-mortem and snapshot stores. Each copy is preset by the
+PLL lock and loads the second flop of the chain, so all four release on the
+same eth_tx clock, exactly as the single last flop did, and each unit's
+reset behaviour at its own port is unchanged. ``reset_sync`` makes the
+copies when its ``COPIES`` parameter is above one, as ``(* keep *)``
+registers beside a ``(* keep *)`` chain, so that synthesis merges none of
+them. ``scripts/check_copies.py`` requires the three named copies as single
+flip-flops with the same clock, preset and data, and exactly four flip-flops
+with those inputs. It fails on the netlist of commit e52f791, which has no
+copies, and on a synthesis of the synchronizer without ``(* keep *)`` on its
+chain, where the chain's last flop merged into a copy (3 of 4 flip-flops).
+With one last flop, the eth_tx reset net ran from the bridge's region to the
+record flops of the snapshot store in the middle of the device, 7.39 ns of
+routing on seed 1 of that commit, and missed eth_tx_clk by 0.07 ns.
+
 No port accepts a transfer while the logic behind it is in reset. A host
 access to the dsp or guard block while that domain is in reset is answered
 at once with error-in-reset (see the register map). The reset sources are
@@ -223,8 +240,8 @@ bundle.
   two seeds in the release runs. The unit test compares the flop with its
   combinational form on every sender clock.
 * The sender's own reset is left out of ``ready`` and of its accept logic,
-  because in the image it comes from the bridge's reset synchronizer across
-  the device. The flops that accept controls are held by that reset, except
+  because in the image it comes from a flop of the eth_tx reset synchronizer
+  that may sit far from the register file. The flops that accept controls are held by that reset, except
   the request toggle and the bundle. You must therefore hold ``start`` low
   while ``tx_rst`` is high. The register file drives ``start`` from its
   request slice, whose held flag is cleared by the eth_tx reset, and its unit
