@@ -115,6 +115,33 @@ module bridge_capture
 
   assign register_valid = state == FORWARD;
 
+  // record copies
+  // Copy both records into flops of their own on every clock, so that the
+  // field selects below read flops beside them and the distance to the stores
+  // is covered by one register stage without logic. Each copy lags its store
+  // by one clock, the frozen flag with it.
+  logic             frozen;
+  logic [12:0]      frozen_pointer;
+  logic [8:0]       frozen_index;
+  logic [12:0]      frozen_labelled;
+  logic [6:0]       frozen_harmonic;
+  logic [15:0]      frozen_turn;
+  logic [15:0]      frozen_switch_turn;
+  logic             snapshot_frozen_copy;
+  snapshot_record_t record;
+
+  always_ff @(posedge clk) begin
+    frozen               <= capture_frozen;
+    frozen_pointer       <= capture_frozen_pointer;
+    frozen_index         <= capture_frozen_index;
+    frozen_labelled      <= capture_frozen_labelled;
+    frozen_harmonic      <= capture_frozen_harmonic;
+    frozen_turn          <= capture_frozen_turn;
+    frozen_switch_turn   <= capture_frozen_switch_turn;
+    snapshot_frozen_copy <= snapshot_frozen;
+    record               <= snapshot_record;
+  end
+
   // snapshot page
   // The lookup clock also compares block 12 and reads its record register
   // into a flop, so that the decode reads only flops here too.
@@ -126,20 +153,20 @@ module bridge_capture
 
   always_comb
     case (register_address[3:0])
-      SNAPSHOT_STATUS_ADDRESS[3:0]:    snapshot_field = 32'(snapshot_frozen);
-      SNAPSHOT_POINTER_ADDRESS[3:0]:   snapshot_field = 32'(snapshot_record.pointer);
-      SNAPSHOT_INDEX_ADDRESS[3:0]:     snapshot_field = 32'(snapshot_record.first_index);
-      SNAPSHOT_LABELLED_ADDRESS[3:0]:  snapshot_field = 32'(snapshot_record.labelled);
-      SNAPSHOT_TURN_ADDRESS[3:0]:      snapshot_field = 32'(snapshot_record.first_turn);
-      SNAPSHOT_EVENT_ADDRESS[3:0]:     snapshot_field = {3'b000, snapshot_record.state.lock_good,
-                                                         2'b00, snapshot_record.trigger,
-                                                         3'b000, snapshot_record.turns,
-                                                         snapshot_record.event_turn};
-      SNAPSHOT_HARMONIC_ADDRESS[3:0]:  snapshot_field = {17'd0, snapshot_record.state.harmonic_after,
-                                                         1'b0, snapshot_record.state.harmonic_before};
-      SNAPSHOT_FREQUENCY_ADDRESS[3:0]: snapshot_field = 32'(snapshot_record.state.frequency);
-      SNAPSHOT_ERROR_ADDRESS[3:0]:     snapshot_field = snapshot_record.state.lock_error;
-      SNAPSHOT_TRIM_ADDRESS[3:0]:      snapshot_field = 32'(signed'(snapshot_record.state.trim));
+      SNAPSHOT_STATUS_ADDRESS[3:0]:    snapshot_field = 32'(snapshot_frozen_copy);
+      SNAPSHOT_POINTER_ADDRESS[3:0]:   snapshot_field = 32'(record.pointer);
+      SNAPSHOT_INDEX_ADDRESS[3:0]:     snapshot_field = 32'(record.first_index);
+      SNAPSHOT_LABELLED_ADDRESS[3:0]:  snapshot_field = 32'(record.labelled);
+      SNAPSHOT_TURN_ADDRESS[3:0]:      snapshot_field = 32'(record.first_turn);
+      SNAPSHOT_EVENT_ADDRESS[3:0]:     snapshot_field = {3'b000, record.state.lock_good,
+                                                         2'b00, record.trigger,
+                                                         3'b000, record.turns,
+                                                         record.event_turn};
+      SNAPSHOT_HARMONIC_ADDRESS[3:0]:  snapshot_field = {17'd0, record.state.harmonic_after,
+                                                         1'b0, record.state.harmonic_before};
+      SNAPSHOT_FREQUENCY_ADDRESS[3:0]: snapshot_field = 32'(record.state.frequency);
+      SNAPSHOT_ERROR_ADDRESS[3:0]:     snapshot_field = record.state.lock_error;
+      SNAPSHOT_TRIM_ADDRESS[3:0]:      snapshot_field = 32'(signed'(record.state.trim));
       default:                         snapshot_field = '0;
     endcase
 
@@ -153,34 +180,37 @@ module bridge_capture
 
   // register reads
   // Every own register lies in 0x8000 to 0x8007, so the lookup clock compares
-  // the page and keeps the slot in flops, and the decode reads only those.
+  // the page, keeps the slot and reads the addressed register into a flop, and
+  // the decode reads only those.
   logic        page_hit;
   logic [2:0]  slot;
   logic [2:0]  register_status;
   logic [31:0] register_read;
+  logic [31:0] register_value;
+
+  always_comb
+    case (register_address[2:0])
+      STATUS_ADDRESS[2:0]:   register_read = 32'(frozen);
+      POINTER_ADDRESS[2:0]:  register_read = 32'(frozen_pointer);
+      INDEX_ADDRESS[2:0]:    register_read = 32'(frozen_index);
+      LABELLED_ADDRESS[2:0]: register_read = 32'(frozen_labelled);
+      CHANNEL_ADDRESS[2:0]:  register_read = 32'(channel);
+      HARMONIC_ADDRESS[2:0]: register_read = 32'(frozen_harmonic);
+      TURN_ADDRESS[2:0]:     register_read = 32'(frozen_turn);
+      SWITCH_ADDRESS[2:0]:   register_read = 32'(frozen_switch_turn);
+      default:               register_read = '0;
+    endcase
 
   always_ff @(posedge clk) begin
-    page_hit <= register_address[15:3] == STATUS_ADDRESS[15:3];
-    slot     <= register_address[2:0];
+    page_hit       <= register_address[15:3] == STATUS_ADDRESS[15:3];
+    slot           <= register_address[2:0];
+    register_value <= register_read;
   end
 
   always_comb begin
     register_status = page_hit ? HOST_OK : HOST_BAD_ADDRESS;
-    case (slot)
-      STATUS_ADDRESS[2:0]:   register_read = 32'(capture_frozen);
-      POINTER_ADDRESS[2:0]:  register_read = 32'(capture_frozen_pointer);
-      INDEX_ADDRESS[2:0]:    register_read = 32'(capture_frozen_index);
-      LABELLED_ADDRESS[2:0]: register_read = 32'(capture_frozen_labelled);
-      CHANNEL_ADDRESS[2:0]:  register_read = 32'(channel);
-      HARMONIC_ADDRESS[2:0]: register_read = 32'(capture_frozen_harmonic);
-      TURN_ADDRESS[2:0]:     register_read = 32'(capture_frozen_turn);
-      SWITCH_ADDRESS[2:0]:   register_read = 32'(capture_frozen_switch_turn);
-      default:               register_read = '0;
-    endcase
     if (register_write && slot != CHANNEL_ADDRESS[2:0])
       register_status = HOST_BAD_ADDRESS;
-    if (register_write || register_status != HOST_OK)
-      register_read = '0;
   end
 
   logic        part;
@@ -191,6 +221,25 @@ module bridge_capture
   logic [17:0] snapshot_sample;
 
   assign snapshot_sample = part ? snapshot_read_data[17:0] : snapshot_read_data[35:18];
+
+  // Register each store's answer with its half picked before it reaches the
+  // response, because the stores' read sides sit far from this block. A
+  // window read is answered one clock later for it.
+  logic        capture_valid;
+  logic        capture_error;
+  logic [17:0] capture_word;
+  logic        snapshot_valid;
+  logic        snapshot_error;
+  logic [17:0] snapshot_word;
+
+  always_ff @(posedge clk) begin
+    capture_valid  <= capture_read_valid;
+    capture_error  <= capture_read_error;
+    capture_word   <= sample;
+    snapshot_valid <= snapshot_read_valid;
+    snapshot_error <= snapshot_read_error;
+    snapshot_word  <= snapshot_sample;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -235,7 +284,8 @@ module bridge_capture
           end else begin
             response_valid  <= 1'b1;
             response_status <= window ? HOST_BAD_ADDRESS : register_status;
-            response_data   <= window ? '0 : register_read;
+            response_data   <= window || register_write || register_status != HOST_OK ? '0
+                                                                                    : register_value;
             if (!window && register_write && register_status == HOST_OK) channel <= register_data[2:0];
             state <= RESPOND;
           end
@@ -252,18 +302,18 @@ module bridge_capture
           end
 
         CAPTURE:
-          if (capture_read_valid) begin
+          if (capture_valid) begin
             response_valid  <= 1'b1;
-            response_status <= capture_read_error ? HOST_REFUSED : HOST_OK;
-            response_data   <= capture_read_error ? '0 : 32'(signed'(sample));
+            response_status <= capture_error ? HOST_REFUSED : HOST_OK;
+            response_data   <= capture_error ? '0 : 32'(signed'(capture_word));
             state           <= RESPOND;
           end
 
         SNAPSHOT:
-          if (snapshot_read_valid) begin
+          if (snapshot_valid) begin
             response_valid  <= 1'b1;
-            response_status <= snapshot_read_error ? HOST_REFUSED : HOST_OK;
-            response_data   <= snapshot_read_error ? '0 : 32'(signed'(snapshot_sample));
+            response_status <= snapshot_error ? HOST_REFUSED : HOST_OK;
+            response_data   <= snapshot_error ? '0 : 32'(signed'(snapshot_word));
             state           <= RESPOND;
           end
 

@@ -237,6 +237,15 @@ clocks later, and its answer is registered once on its way back, so each
 access to the register file takes three clocks more than the register map
 states.
 
+The bridge copies both records, with their frozen flags, into flops of its
+own on every clock. On the clock after it takes an access it reads the
+addressed record register from these copies into a flop, so the decode
+reads flops only and the latency of a record read is unchanged. The copies
+trail the stores by one clock, the frozen flags with them. The answer of a
+window read is registered in the same way, with its half of the word
+already picked, so a window read is answered one clock after the store's
+read port answers it, one clock later than before.
+
 ==============  ==================  ======  =====  =============================================
 Address         Name                Access  Reset  Contents
 ==============  ==================  ======  =====  =============================================
