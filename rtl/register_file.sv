@@ -109,6 +109,8 @@ module register_file
   logic        tag_offset_write;
   logic        tag_offset_above;
   logic        tag_offset_refused;
+  logic        held_crossing;
+  logic        held_ident;
 
   // Take the request into a slice, so that the dispatch below reads local
   // flops only. The ready flop stays low while a request is held or in flight.
@@ -120,7 +122,9 @@ module register_file
   // Refuse a tag offset beyond the timing engine's range here, so that the
   // dsp domain never sees it and the tag lock is not re-armed. The address and
   // the value are compared apart as the slice loads, so that neither compare
-  // waits for the other and the issue logic reads two flops.
+  // waits for the other and the issue logic reads two flops. The block and the
+  // IDENT read are decoded as the slice loads as well, so that the answer's
+  // enable and data read flops and not the held address.
   always_ff @(posedge eth_tx_clk)
     if (open) begin
       held_write       <= request_write;
@@ -128,6 +132,8 @@ module register_file
       held_data        <= request_data;
       tag_offset_write <= request_write && request_address == TAG_OFFSET_ADDRESS;
       tag_offset_above <= request_data[15:0] > TAG_OFFSET_LIMIT;
+      held_crossing    <= request_address[15:12] == 4'h1 || request_address[15:12] == 4'h2;
+      held_ident       <= !request_write && request_address == IDENT_ADDRESS;
     end
 
   assign tag_offset_refused = tag_offset_write && tag_offset_above;
@@ -164,31 +170,24 @@ module register_file
       busy           <= busy_next;
       response_valid <= 1'b0;
       if (issue) begin
-        case (block)
-          4'h1, 4'h2: begin
-            busy_write <= held_write;
-            if (tag_offset_refused) begin
-              response_valid  <= 1'b1;
-              response_status <= HOST_REFUSED;
-              response_data   <= '0;
-            end
-          end
-          4'h0: begin
-            response_valid <= 1'b1;
-            if (held_address == IDENT_ADDRESS && !held_write) begin
-              response_status <= HOST_OK;
-              response_data   <= IDENT_VALUE;
-            end else begin
-              response_status <= HOST_BAD_ADDRESS;
-              response_data   <= '0;
-            end
-          end
-          default: begin
+        if (held_crossing) begin
+          busy_write <= held_write;
+          if (tag_offset_refused) begin
             response_valid  <= 1'b1;
+            response_status <= HOST_REFUSED;
+            response_data   <= '0;
+          end
+        end else begin
+          // block 0 answers IDENT, every other block bad-address
+          response_valid <= 1'b1;
+          if (held_ident) begin
+            response_status <= HOST_OK;
+            response_data   <= IDENT_VALUE;
+          end else begin
             response_status <= HOST_BAD_ADDRESS;
             response_data   <= '0;
           end
-        endcase
+        end
       end else if (dsp_done || guard_done) begin
         response_valid  <= 1'b1;
         response_status <= dsp_done ? dsp_status : guard_status_code;
