@@ -83,15 +83,16 @@ module bridge_capture
   // other block goes on to the register file. The window of blocks 9 to 11
   // holds 6144 words of I and Q. Block 12 holds the snapshot record and the
   // snapshot window of 1024 words.
-  typedef enum logic [2:0] {
-    IDLE     = 3'd0,
-    LOOKUP   = 3'd6,
-    DECODE   = 3'd1,
-    FORWARD  = 3'd2,
-    WAIT     = 3'd3,
-    CAPTURE  = 3'd4,
-    SNAPSHOT = 3'd7,
-    RESPOND  = 3'd5
+  typedef enum logic [3:0] {
+    IDLE     = 4'd0,
+    LOOKUP   = 4'd6,
+    DECODE   = 4'd1,
+    FORWARD  = 4'd2,
+    WAIT     = 4'd3,
+    CAPTURE  = 4'd4,
+    SNAPSHOT = 4'd7,
+    RECORD   = 4'd8,
+    RESPOND  = 4'd5
   } state_t;
 
   state_t      state;
@@ -143,16 +144,21 @@ module bridge_capture
   end
 
   // snapshot page
-  // The lookup clock also compares block 12 and reads its record register
-  // into a flop, so that the decode reads only flops here too.
+  // The lookup clock compares block 12 and copies the field number into a
+  // flop beside the record copies, and the record register is read into a
+  // flop on the decode clock. A record read of block 12 then answers from an
+  // extra clock, because its ten-way select is too deep to follow the long
+  // net from the address register in the same clock.
   logic        snapshot_page;
   logic        snapshot_window;
   logic        snapshot_hit;
   logic [31:0] snapshot_value;
   logic [31:0] snapshot_field;
+  // Keep the field number apart from the slot, which holds the same bits.
+  (* keep *) logic [3:0] field_number;
 
   always_comb
-    case (register_address[3:0])
+    case (field_number)
       SNAPSHOT_STATUS_ADDRESS[3:0]:    snapshot_field = 32'(snapshot_frozen_copy);
       SNAPSHOT_POINTER_ADDRESS[3:0]:   snapshot_field = 32'(record.pointer);
       SNAPSHOT_INDEX_ADDRESS[3:0]:     snapshot_field = 32'(record.first_index);
@@ -175,6 +181,7 @@ module bridge_capture
     snapshot_window <= register_address[11:0] >= SNAPSHOT_WINDOW_ADDRESS[11:0] && !register_write;
     snapshot_hit    <= register_address[15:4] == SNAPSHOT_STATUS_ADDRESS[15:4]
                        && register_address[3:0] <= SNAPSHOT_TRIM_ADDRESS[3:0] && !register_write;
+    field_number    <= register_address[3:0];
     snapshot_value  <= snapshot_field;
   end
 
@@ -270,10 +277,7 @@ module bridge_capture
               snapshot_read_enable <= 1'b1;
               state                <= SNAPSHOT;
             end else begin
-              response_valid  <= 1'b1;
-              response_status <= snapshot_hit ? HOST_OK : HOST_BAD_ADDRESS;
-              response_data   <= snapshot_hit ? snapshot_value : '0;
-              state           <= RESPOND;
+              state <= RECORD;
             end
           end else if (!own) begin
             state <= FORWARD;
@@ -308,6 +312,13 @@ module bridge_capture
             response_data   <= capture_error ? '0 : 32'(signed'(capture_word));
             state           <= RESPOND;
           end
+
+        RECORD: begin
+          response_valid  <= 1'b1;
+          response_status <= snapshot_hit ? HOST_OK : HOST_BAD_ADDRESS;
+          response_data   <= snapshot_hit ? snapshot_value : '0;
+          state           <= RESPOND;
+        end
 
         SNAPSHOT:
           if (snapshot_valid) begin

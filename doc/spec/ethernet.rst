@@ -238,13 +238,17 @@ access to the register file takes three clocks more than the register map
 states.
 
 The bridge copies both records, with their frozen flags, into flops of its
-own on every clock. On the clock after it takes an access it reads the
-addressed record register from these copies into a flop, so the decode
-reads flops only and the latency of a record read is unchanged. The copies
-trail the stores by one clock, the frozen flags with them. The answer of a
-window read is registered in the same way, with its half of the word
-already picked, so a window read is answered one clock after the store's
-read port answers it, one clock later than before.
+own on every clock, and the decode reads flops only. On the clock after it
+takes an access it reads the addressed register of block 8 from these
+copies into a flop, so a read of block 8 answers as before. Block 12 has ten
+record registers, whose select is too deep to follow the long net from the
+address register in the same clock, so the field number is copied into a
+flop beside the record copies first and a record read of block 12 answers
+one clock later than before. The copies trail the stores by one clock, the
+frozen flags with them. The answer of a window read is registered in the
+same way, with its half of the word already picked, so a window read is
+answered one clock after the store's read port answers it, also one clock
+later than before.
 
 ==============  ==================  ======  =====  =============================================
 Address         Name                Access  Reset  Contents
