@@ -112,6 +112,9 @@ module register_file
   logic        tag_offset_above;
   logic        tag_offset_refused;
   logic [31:0] identification_read;
+  logic [31:0] identification_held;
+  logic        held_crossing;
+  logic        held_ident;
 
   // Take the request into a slice, so that the dispatch below reads local
   // flops only. The ready flop stays low while a request is held or in flight.
@@ -123,7 +126,10 @@ module register_file
   // Refuse a tag offset beyond the timing engine's range here, so that the
   // dsp domain never sees it and the tag lock is not re-armed. The address and
   // the value are compared apart as the slice loads, so that neither compare
-  // waits for the other and the issue logic reads two flops.
+  // waits for the other and the issue logic reads two flops. The block, a
+  // block 0 read and its identification word are decoded as the slice loads as
+  // well, so that the answer's enable and data read flops and not the held
+  // address.
   always_ff @(posedge eth_tx_clk)
     if (open) begin
       held_write       <= request_write;
@@ -131,13 +137,16 @@ module register_file
       held_data        <= request_data;
       tag_offset_write <= request_write && request_address == TAG_OFFSET_ADDRESS;
       tag_offset_above <= request_data[15:0] > TAG_OFFSET_LIMIT;
+      held_crossing    <= request_address[15:12] == 4'h1 || request_address[15:12] == 4'h2;
+      held_ident       <= !request_write && request_address <= IDENTIFICATION_LAST;
+      identification_held <= identification_read;
     end
 
   assign tag_offset_refused = tag_offset_write && tag_offset_above;
 
-  // read block 0 from the slice's address flops
+  // read block 0 from the request's address, into the slice
   identification #(.BUILD_ID(BUILD_ID), .BUILD_FLAGS(BUILD_FLAGS)) identification_rom (
-    .address(held_address[3:0]), .data(identification_read));
+    .address(request_address[3:0]), .data(identification_read));
 
   // issue from the slice
   assign block       = held_address[15:12];
@@ -171,31 +180,24 @@ module register_file
       busy           <= busy_next;
       response_valid <= 1'b0;
       if (issue) begin
-        case (block)
-          4'h1, 4'h2: begin
-            busy_write <= held_write;
-            if (tag_offset_refused) begin
-              response_valid  <= 1'b1;
-              response_status <= HOST_REFUSED;
-              response_data   <= '0;
-            end
-          end
-          4'h0: begin
-            response_valid <= 1'b1;
-            if (held_address <= IDENTIFICATION_LAST && !held_write) begin
-              response_status <= HOST_OK;
-              response_data   <= identification_read;
-            end else begin
-              response_status <= HOST_BAD_ADDRESS;
-              response_data   <= '0;
-            end
-          end
-          default: begin
+        if (held_crossing) begin
+          busy_write <= held_write;
+          if (tag_offset_refused) begin
             response_valid  <= 1'b1;
+            response_status <= HOST_REFUSED;
+            response_data   <= '0;
+          end
+        end else begin
+          // block 0 answers its identification reads, every other block bad-address
+          response_valid <= 1'b1;
+          if (held_ident) begin
+            response_status <= HOST_OK;
+            response_data   <= identification_held;
+          end else begin
             response_status <= HOST_BAD_ADDRESS;
             response_data   <= '0;
           end
-        endcase
+        end
       end else if (dsp_done || guard_done) begin
         response_valid  <= 1'b1;
         response_status <= dsp_done ? dsp_status : guard_status_code;

@@ -268,18 +268,41 @@ module snapshot
   logic request_taken;
   logic request_error;
 
+  // Take the request into arrival flops of the store's own first, so that
+  // the bridge's request flops drive one load each and the nets from the
+  // bridge's region end here, not at eight channels spread over the block
+  // RAM columns (8.28 ns on one net to channel 6's address copy on one seed).
+  // The read window is sampled with the request, so that a request is
+  // refused or accepted by the window on its own clock.
+  (* keep *) logic       arrival_enable;
+  (* keep *) logic [2:0] arrival_channel;
+  (* keep *) logic [9:0] arrival_address;
+  logic                  arrival_open;
+
+  always_ff @(posedge eth_clk or posedge eth_rst)
+    if (eth_rst) arrival_enable <= 1'b0;
+    else         arrival_enable <= read_enable;
+
+  always_ff @(posedge eth_clk)
+    arrival_open <= read_open;
+
+  always_ff @(posedge eth_clk) begin
+    arrival_channel <= read_channel;
+    arrival_address <= read_address;
+  end
+
   always_ff @(posedge eth_clk or posedge eth_rst)
     if (eth_rst) begin
       request_taken <= 1'b0;
       request_error <= 1'b0;
     end else begin
-      request_taken <= read_enable;
-      request_error <= !read_open;
+      request_taken <= arrival_enable;
+      request_error <= !arrival_open;
     end
 
   // Decide each channel's read in a flop of its own, with its own copy of the
   // address, so that each channel's selects read only local flops. These
-  // flops take no reset. The reset holds the read enable low, which clears
+  // flops take no reset. The reset holds the arrival enable low, which clears
   // them on the next clock, and the pending chain is reset itself.
   // Give each channel its own process, because Icarus takes only a constant index into
   // the outer dimension of a packed array on the left.
@@ -288,8 +311,8 @@ module snapshot
     (* keep *) logic [9:0] address;
 
     always_ff @(posedge eth_clk) begin
-      taken <= read_enable && read_open && read_channel == 3'(c);
-      if (read_enable && read_channel == 3'(c)) address <= read_address;
+      taken <= arrival_enable && arrival_open && arrival_channel == 3'(c);
+      if (arrival_enable && arrival_channel == 3'(c)) address <= arrival_address;
     end
 
     assign granted[c]         = taken;
@@ -312,10 +335,11 @@ module snapshot
     end
 
   // Acknowledge the hold until the last accepted read has reached its block,
-  // so that no read is in flight when writing resumes. A flop of its own
-  // stands for the block selects, which are set exactly when it is.
+  // so that no read is in flight when writing resumes: an accepted request in
+  // the arrival flops, then in the channel flops. A flop of its own stands for
+  // the block selects, which are set exactly when it is.
   always_ff @(posedge eth_clk)
-    acknowledge <= read_open || (request_taken && !request_error) || selecting;
+    acknowledge <= read_open || (arrival_enable && arrival_open) || (request_taken && !request_error) || selecting;
 
   // Merge the channels in two halves, then the halves. Unselected channels give zero.
   logic [1:0][35:0] half_merged;

@@ -10,6 +10,26 @@ import sys
 TREE_COPIES = {1: 3, 2: 9}
 CHANNELS = 8
 POSTMORTEM_GROUPS = 4
+# last flops of the eth_tx reset synchronizer: bridge, register file, post-mortem and snapshot stores
+ETH_TX_RELEASES = 4
+# Channel and address flops of a read request: the bridge's for each store,
+# kept apart because their address bits are equal, and the snapshot store's
+# arrival flops. Yosys names a flop after its output wire, with a
+# _TRELLIS_FF_Q suffix for each bit.
+SNAPSHOT_REQUEST_FLOPS = {
+    "bridge, post-mortem": (r"bridge\.capture\.capture_(channel|address)_flop(\[\d+\])?(_TRELLIS_FF_Q(_\d+)?)?$", 3 + 13),
+    "bridge, snapshot": (r"bridge\.capture\.snapshot_(channel|address)_flop(\[\d+\])?(_TRELLIS_FF_Q(_\d+)?)?$", 3 + 10),
+    "snapshot arrival": (r"snapshot_store\.arrival_(channel|address)(\[\d+\])?(_TRELLIS_FF_Q(_\d+)?)?$", 3 + 10),
+}
+
+
+def signature(flop):
+    """Clock, preset, data and enable of a flip-flop, with its set/reset mode."""
+    connections = flop["connections"]
+    parameters = flop.get("parameters", {})
+    return (tuple(connections.get("CLK", ())), tuple(connections.get("LSR", ())),
+            tuple(connections.get("DI", ())), tuple(connections.get("CE", ())),
+            str(parameters.get("SRMODE", "")), str(parameters.get("REGSET", "")))
 
 
 def main():
@@ -35,6 +55,8 @@ def main():
     groups = set()
     read_groups = set()
     releases = {}
+    eth_tx_copies = {}
+    snapshot_flops = {place: set() for place in SNAPSHOT_REQUEST_FLOPS}
     for name, cell in cells.items():
         if cell["type"] != "TRELLIS_FF":
             continue
@@ -50,6 +72,12 @@ def main():
         match = re.match(r"clocks\.dsp_release\[(\d+)\]\.reset", name)
         if match:
             releases.setdefault(int(match.group(1)), []).append(cell)
+        for place, (pattern, _) in SNAPSHOT_REQUEST_FLOPS.items():
+            if re.match(pattern, name):
+                snapshot_flops[place].add(name)
+        match = re.match(r"clocks\.eth_tx_reset_sync\.copy\[(\d+)\]\.stage", name)
+        if match:
+            eth_tx_copies.setdefault(int(match.group(1)), []).append(cell)
 
     problems = []
     for level, expected in TREE_COPIES.items():
@@ -65,6 +93,13 @@ def main():
     if len(read_groups) != expected:
         problems.append(f"post-mortem group read addresses have {len(read_groups)} copies, not {expected}")
 
+    # The stores' request flops in the bridge, kept apart, and the snapshot
+    # store's arrival flops.
+    for place, names in snapshot_flops.items():
+        expected = SNAPSHOT_REQUEST_FLOPS[place][1]
+        print(f"check_copies: read request flops, {place}: {len(names)} of {expected}")
+        if len(names) != expected:
+            problems.append(f"read request flops, {place}, number {len(names)}, not {expected}")
 
     # The dsp release copies must be single flops with the same clock, preset
     # and data, so that every strip leaves reset on the same clock.
@@ -77,13 +112,28 @@ def main():
         if len(flops) != 1:
             problems.append(f"dsp reset release copy {index} has {len(flops)} flip-flops, not 1")
             continue
-        connections = flops[0]["connections"]
-        parameters = flops[0].get("parameters", {})
-        inputs.add((tuple(connections.get("CLK", ())), tuple(connections.get("LSR", ())),
-                    tuple(connections.get("DI", ())), tuple(connections.get("CE", ())),
-                    str(parameters.get("SRMODE", "")), str(parameters.get("REGSET", ""))))
+        inputs.add(signature(flops[0]))
     if len(inputs) > 1:
         problems.append(f"dsp reset release copies differ in clock, preset or data ({len(inputs)} kinds)")
+
+    # The eth_tx copies 1 to 3 are named, copy 0 is the synchronizer's own last
+    # flop, so every flop with their inputs is counted.
+    print(f"check_copies: eth_tx reset copies: {len(eth_tx_copies)} of {ETH_TX_RELEASES - 1} named copies")
+    if sorted(eth_tx_copies) != list(range(1, ETH_TX_RELEASES)):
+        problems.append(f"eth_tx reset has named copies {sorted(eth_tx_copies)}, not 1 to {ETH_TX_RELEASES - 1}")
+    inputs = set()
+    for index, flops in sorted(eth_tx_copies.items()):
+        if len(flops) != 1:
+            problems.append(f"eth_tx reset copy {index} has {len(flops)} flip-flops, not 1")
+            continue
+        inputs.add(signature(flops[0]))
+    if len(inputs) > 1:
+        problems.append(f"eth_tx reset copies differ in clock, preset or data ({len(inputs)} kinds)")
+    elif inputs:
+        alike = [cell for cell in cells.values() if cell["type"] == "TRELLIS_FF" and signature(cell) in inputs]
+        print(f"check_copies: eth_tx reset release flops: {len(alike)} of {ETH_TX_RELEASES}")
+        if len(alike) != ETH_TX_RELEASES:
+            problems.append(f"{len(alike)} flip-flops release the eth_tx reset, not {ETH_TX_RELEASES}")
 
     for problem in problems:
         print(f"check_copies: FAIL {problem}")

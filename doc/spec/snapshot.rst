@@ -180,14 +180,18 @@ Reading
 -------
 
 A request is one clock of ``read_enable`` with ``read_channel`` and
-``read_address``. ``read_valid`` is high in the 7th clock after the clock of
+``read_address``. ``read_valid`` is high in the 8th clock after the clock of
 the request, for every request, and a new request can be made on every
 clock. A request is refused (``read_error`` high, ``read_data`` zero) when
 the read window is closed. Every address from 0 to 1023 exists, so no
 request is refused for its address.
 
-The request is registered once for each channel, together with that
-channel's own copy of the address, loaded only for its own reads. The
+The request is first taken into arrival flops of the store, so that the
+bridge's request flops each drive one load and no net runs from the bridge's
+region to the eight channels; in the first integrated place and route that
+net reached 8.28 ns, channel 6's address copy, on one seed. The request is
+then registered once for each channel, together with that channel's own copy
+of the address, loaded only for its own reads. The
 channel then registers its block select and word address beside its two
 blocks, reads the selected block with its clock enable and holds the word in
 the block's output register (REGMODE OUTREG). A register of the channel
@@ -326,7 +330,7 @@ Resets                    a dsp reset while ARMED, STOPPING, FROZEN (with 8,192 
                           it; a read in the first clock after each reset
 Relabel                   a relabel onto the stop word gives a ``first_index`` inside a
                           turn and a ``first_turn`` one lower
-Reads                     refused while not frozen, answered in the 7th clock, and read on
+Reads                     refused while not frozen, answered in the 8th clock, and read on
                           every eth_tx clock across twelve resumes and twelve freezes with
                           a word on every dsp clock
 Read window               no block written while the window is open, no block read within

@@ -9,7 +9,7 @@ module tb_snapshot;
   import otfb_pkg::*;
 
   localparam int     DEPTH    = 1024;
-  localparam longint LATENCY  = 7;
+  localparam longint LATENCY  = 8;
   localparam longint DSP_HALF = 6250;
   localparam int     GRID     = 73;  // grid period, tenths of a dsp clock
   localparam longint SPACING  = 8000;  // least time between a block write and read, ps
@@ -42,9 +42,16 @@ module tb_snapshot;
   logic clk = 1'b0;
   logic eth_clk = 1'b0;
 
+  // eth_paused holds the eth_tx clock low, so that a scenario can act on the
+  // dsp side before the eth_tx side sees the hold
+  bit eth_paused = 0;
+
   initial fork
     forever #(DSP_HALF) clk = !clk;
-    forever #(eth_half) eth_clk = !eth_clk;
+    forever begin
+      #(eth_half);
+      if (!(eth_paused && !eth_clk)) eth_clk = !eth_clk;
+    end
   join
 
   logic dsp_reset_source = 1'b1;
@@ -883,9 +890,13 @@ module tb_snapshot;
     wait_words(64 * 17);
     send(0, 1, 0, 1);
     wait_freeze();
+    // Stop the eth_tx clock until the resume is sent: at most one eth_tx edge
+    // has passed since the freeze, and the window needs three.
+    eth_paused = 1;
     @(negedge clk);
     send(0, 0, 1, 0);
     check(frozen === 1'b0, "resume before the window opens: sent while the window was still closed");
+    eth_paused = 0;
     wait_frozen(1, "resume before the window opens: the window opens", 400);
     wait_frozen(0, "resume before the window opens: and closes again", 400);
     wait_state(SNAPSHOT_RUNNING, "resume before the window opens: running", 2000);

@@ -5,7 +5,7 @@ module tb_snapshot_smoke;
   import otfb_pkg::*;
 
   localparam int     DEPTH    = 1024;
-  localparam int     LATENCY  = 7;
+  localparam int     LATENCY  = 8;
   localparam longint DSP_HALF = 6250;
   localparam longint ETH_HALF = 4001;
   localparam int     SPACING  = 7;  // dsp clocks between grid samples
