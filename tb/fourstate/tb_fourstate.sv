@@ -367,11 +367,12 @@ module tb_fourstate;
     end
   endtask
 
-  // Run the request in the host and require an executed reply with one entry per
-  // operation. Statuses are left to the caller.
+  // Run the request in the host and require an executed or cached reply with one entry
+  // per operation. A cached reply answers a copy sent again after a lost reply and gives
+  // the statuses of the one execution. Statuses are left to the caller.
   task automatic run_request(input string name);
     host.exchange(1'b0, kind);
-    if (kind != 0 || host.reply_entries != host.count) begin
+    if ((kind != 0 && kind != 1) || host.reply_entries != host.count) begin
       failed_requests = failed_requests + 1;
       failures = failures + 1;
       $display("FAIL four-state: request '%0s' got reply kind %0d with %0d of %0d entries at %0.3f us",

@@ -47,11 +47,15 @@ constexpr uint16_t fault_present_register = 0x2001;
 constexpr uint16_t trip_count_register = 0x2003;
 constexpr uint16_t trip_clear_register = 0x2004;
 
+// fault bits
+constexpr uint32_t link_fault = 1u << 3;
+
 // run settings
 constexpr int harmonic = 50;
 constexpr double revolution_frequency = 175e3;
 constexpr uint32_t tag_offset = 120;
 constexpr double turns_after_lock = 7.0;
+constexpr double link_stop = 10 * microsecond;
 constexpr double deadline = 700 * microsecond;
 
 const char* pin_name(int bit) {
@@ -515,6 +519,7 @@ class Host {
           break;
         }
         note(format("faults clear, trip count %u", reply_.entries[1].data));
+        cleared_count_ = reply_.entries[1].data;
         send(false, {{true, trip_clear_register, reply_.entries[1].data & 0xFFFF}, {false, tag_status_register, 0}});
         step_ = 5;
         break;
@@ -561,6 +566,90 @@ class Host {
                   (reply_.entries[1].data & 0x7) == 0x4,
               "harmonic switch done", format("HARMONIC %u, HARMONIC_STATUS %08x", reply_.entries.size() == 2 ? reply_.entries[0].data : 0,
                                              reply_.entries.size() == 2 ? reply_.entries[1].data : 0));
+
+        start_link_loss();
+        break;
+
+      default:
+        link_loss_steps(ok);
+        break;
+    }
+  }
+
+  // Stop the link clock and its words for 10 us from 2 us on, see the trip and RF-off,
+  // wait for the link and clear the trip.
+  void start_link_loss() {
+    link_stop_start_ = now_ + 2 * microsecond;
+    if (plant_ == "link_running") {
+      note("planted fault: the link keeps running");
+    } else {
+      link.faults.push_back(LinkFault{link_stop_start_, LinkFault::stop, link_stop});
+      note(format("link stopped from %.1f to %.1f us", link_stop_start_ / microsecond,
+                  (link_stop_start_ + link_stop) / microsecond));
+    }
+    send(false, {{false, fault_present_register, 0}, {false, trip_count_register, 0}});
+    step_ = 8;
+  }
+
+  void link_loss_steps(bool ok) {
+    switch (step_) {
+      case 8: {
+        // poll until the link fault is present, then look at RF-off
+        uint32_t faults = ok && reply_.entries.size() == 2 ? reply_.entries[0].data : 0;
+        if (!(faults & link_fault) && now_ < link_stop_start_ + link_stop) {
+          resume_ = now_ + 1 * microsecond;
+          send(false, {{false, fault_present_register, 0}, {false, trip_count_register, 0}});
+          break;
+        }
+        check(faults & link_fault, "link loss trips", format("FAULT_PRESENT %03x at %.1f us into the stop", faults,
+                                                             (now_ - link_stop_start_) / microsecond));
+        check(rf_off_, "rf_off high on the link loss", format("pin %d", rf_off_ ? 1 : 0));
+        resume_ = link_stop_start_ + link_stop + 2 * microsecond;
+        send(false, {{false, fault_present_register, 0}, {false, trip_count_register, 0}});
+        step_ = 9;
+        break;
+      }
+
+      case 9: {
+        // wait for the link to come back and every fault to go, with RF-off held
+        uint32_t faults = ok && reply_.entries.size() == 2 ? reply_.entries[0].data : 0xFFF;
+        if (faults != 0 && polls_++ < 40) {
+          resume_ = now_ + 2 * microsecond;
+          send(false, {{false, fault_present_register, 0}, {false, trip_count_register, 0}});
+          break;
+        }
+        uint32_t count = reply_.entries.size() == 2 ? reply_.entries[1].data : 0;
+        check(faults == 0 && count != cleared_count_, "link back, faults gone, trip count stepped",
+              format("FAULT_PRESENT %03x, trip count %u after %u", faults, count, cleared_count_));
+        check(rf_off_, "rf_off held until the clear", format("pin %d", rf_off_ ? 1 : 0));
+        trip_count_ = count;
+        if (plant_ == "missing_clear") {
+          note("planted fault: the trip clear is left out");
+          send(false, {{false, trip_count_register, 0}, {false, guard_status_register, 0}});
+        } else {
+          send(false, {{true, trip_clear_register, count & 0xFFFF}, {false, guard_status_register, 0}});
+        }
+        resume_ = now_ + 1 * microsecond;
+        step_ = 10;
+        break;
+      }
+
+      case 10:
+        check(ok && reply_.entries.size() == 2 && reply_.entries[0].status == 0 && (reply_.entries[1].data & 0x3) == 0,
+              "trip clear after the link loss accepted",
+              format("status %d, trip count %u, GUARD_STATUS %02x", reply_.entries.empty() ? -1 : reply_.entries[0].status,
+                     trip_count_, reply_.entries.size() == 2 ? reply_.entries[1].data : 0xFF));
+        clear_time_ = now_;
+        resume_ = now_ + 5 * microsecond;
+        send(false, {{false, fault_present_register, 0}});
+        step_ = 11;
+        break;
+
+      case 11:
+        check(!rf_off_ && ok && reply_.entries.size() == 1 && reply_.entries[0].data == 0,
+              "rf_off low after the clear, no fault", format("pin %d, FAULT_PRESENT %03x, %.1f us after the clear", rf_off_ ? 1 : 0,
+                                                            reply_.entries.empty() ? 0xFFF : reply_.entries[0].data,
+                                                            (now_ - clear_time_) / microsecond));
         finished_ = true;
         break;
     }
@@ -601,6 +690,11 @@ class Host {
   bool armed_ = false;
   int lock_lost_ = 0;
   bool rf_off_ = true;
+  double link_stop_start_ = 0.0;
+  double clear_time_ = 0.0;
+  uint32_t cleared_count_ = 0;
+  int polls_ = 0;
+  uint32_t trip_count_ = 0;
 
   // pins
   unsigned long long compared_ = 0;
