@@ -331,6 +331,8 @@ module tb_fourstate;
   localparam logic [15:0] HARMONIC_NEXT    = 16'h1003;
   localparam logic [15:0] HARMONIC_STATUS  = 16'h1005;
   localparam logic [15:0] TURN_COUNT       = 16'h1006;
+  localparam logic [15:0] SNAPSHOT_CONTROL = 16'h1007;
+  localparam logic [15:0] SNAPSHOT_STATE   = 16'h1008;
   localparam logic [15:0] LINK_DROPPED     = 16'h1017;
   localparam logic [15:0] CHANNEL_BASE     = 16'h1100;
   localparam logic [15:0] GUARD_STATUS     = 16'h2000;
@@ -339,6 +341,15 @@ module tb_fourstate;
   localparam logic [15:0] TRIP_CLEAR       = 16'h2004;
   localparam logic [15:0] HOST_TRIP        = 16'h2005;
   localparam logic [15:0] RESET_CONTROL    = 16'h2006;
+  localparam logic [15:0] CAPTURE_CHANNEL  = 16'h8004;
+  localparam logic [15:0] SNAPSHOT_RECORD  = 16'hC000;
+  localparam logic [15:0] SNAPSHOT_WINDOW  = 16'hC800;
+
+  localparam int SNAPSHOT_ARM    = 1;
+  localparam int SNAPSHOT_RESUME = 3;
+  localparam int SNAPSHOT_TURNS  = 1;
+  localparam int SNAPSHOT_FROZEN = 3;
+  localparam int SNAPSHOT_WORDS  = 3;
 
   localparam int STATUS_OK       = 0;
   localparam int STATUS_IN_RESET = 1;
@@ -348,6 +359,7 @@ module tb_fourstate;
   localparam int          H_START     = 50;
   localparam int          H_SWITCHED  = 51;
   localparam int          TAG_DELAY   = 120;
+  localparam logic [31:0] FREQUENCY_WORD = 32'd716800000;
 
   integer passed_checks = 0;
   integer failed_checks = 0;
@@ -458,6 +470,73 @@ module tb_fourstate;
     drives_live = rf_off === 1'b0;
   endtask
 
+  // Read the snapshot record and three words of channel 2 around the switch turn's
+  // start, then resume the store and see its window refused.
+  task automatic read_snapshot(input logic [15:0] switch_turn);
+    logic [9:0]  pointer;
+    logic [9:0]  address [SNAPSHOT_WORDS];
+    logic [31:0] record [10];
+    integer      bad;
+    integer      nonzero;
+    integer      extended;
+
+    host.clear();
+    host.write(CAPTURE_CHANNEL, 2);
+    for (int r = 0; r < 10; r++) host.read(SNAPSHOT_RECORD + r);
+    run_request("snapshot record");
+    bad = 0;
+    for (int i = 0; i < host.count; i++) if (host.status[i] != STATUS_OK) bad = bad + 1;
+    for (int r = 0; r < 10; r++) record[r] = host.data[r + 1];
+    pointer = record[1][9:0];
+    check(bad == 0 && record[0] === 1 && record[5][15:0] === switch_turn && record[5][20:16] === SNAPSHOT_TURNS
+          && record[5][25:24] === 2'd1 && record[5][28] === 1'b1 && record[6][14:0] === {7'(H_SWITCHED), 1'b0, 7'(H_START)}
+          && record[7][29:0] === FREQUENCY_WORD[29:0] && record[2][5:0] === 6'd0 && record[3] >= 64 * (SNAPSHOT_TURNS + 1),
+          "snapshot record", $sformatf("%0d not ok, status %0d, pointer %0d, index %0d, labelled %0d, event %08h, harmonic %04h, frequency %0d, error %08h, trim %08h",
+                                       bad, record[0], pointer, record[2], record[3], record[5], record[6], record[7],
+                                       record[8], record[9]));
+
+    // newest word, and the last word before and the first word of the switch turn
+    address[0] = pointer - 10'd1;
+    address[1] = pointer - 10'd64 * SNAPSHOT_TURNS - 10'd1;
+    address[2] = pointer - 10'd64 * SNAPSHOT_TURNS;
+    host.clear();
+    for (int w = 0; w < SNAPSHOT_WORDS; w++) begin
+      host.read(SNAPSHOT_WINDOW + 2 * address[w]);
+      host.read(SNAPSHOT_WINDOW + 2 * address[w] + 1);
+    end
+    run_request("snapshot words");
+    bad = 0;
+    nonzero = 0;
+    extended = 0;
+    for (int i = 0; i < host.count; i++) begin
+      if (host.status[i] != STATUS_OK) bad = bad + 1;
+      if (host.data[i] !== 0) nonzero = nonzero + 1;
+      if (host.data[i][31:17] === {15{host.data[i][17]}}) extended = extended + 1;
+    end
+    check(bad == 0 && nonzero > 0 && extended == host.count, "snapshot words read",
+          $sformatf("%0d of %0d not ok, %0d nonzero, %0d sign-extended; word %0d I %08h Q %08h, %0d I %08h Q %08h, %0d I %08h Q %08h",
+                    bad, host.count, nonzero, extended, address[0], host.data[0], host.data[1], address[1], host.data[2],
+                    host.data[3], address[2], host.data[4], host.data[5]));
+
+    // resume, and see the window refused while the store runs
+    host.clear();
+    if (plant == "no_resume") $display("four-state: planted a snapshot that is never resumed");
+    else host.write(SNAPSHOT_CONTROL, SNAPSHOT_RESUME);
+    run_request("snapshot resume");
+    for (int poll = 0; poll < 10; poll++) begin
+      #1_000_000;
+      host.clear();
+      host.read(SNAPSHOT_STATE);
+      host.read(SNAPSHOT_RECORD);
+      host.read(SNAPSHOT_WINDOW);
+      run_request("snapshot release poll");
+      if (host.data[0] === 0) break;
+    end
+    check(host.data[0] === 0 && host.data[1] === 0 && host.status[2] == STATUS_REFUSED,
+          "snapshot resumed, window refused", $sformatf("SNAPSHOT_STATE %0d, SNAPSHOT_STATUS %0d, window status %0d",
+                                                        host.data[0], host.data[1], host.status[2]));
+  endtask
+
   initial begin : script
     logic [31:0] value;
     logic [31:0] trips;
@@ -500,13 +579,29 @@ module tb_fourstate;
     configure("power-up");
     clear_trip("power-up");
 
-    // arm the switch to h + 1
+    // wait for the grid to settle after the lock
+    value = 0;
+    for (polls = 0; polls < 20 && value[5] !== 1'b1; polls++) begin
+      host.clear();
+      host.read(HARMONIC_STATUS);
+      run_request("settle poll");
+      value = host.data[0];
+      if (value[5] !== 1'b1) #2_000_000;
+    end
+    check(value[5] === 1'b1, "grid settled after the lock", $sformatf("HARMONIC_STATUS %08h", value));
+
+    // arm the snapshot and the switch to h + 1
     host.clear();
+    if (plant == "no_snapshot_arm") $display("four-state: planted a snapshot that is never armed");
+    else host.write(SNAPSHOT_CONTROL, SNAPSHOT_TURNS << 8 | SNAPSHOT_ARM);
     host.write(HARMONIC_NEXT, plant == "arm_out_of_range" ? 78 : H_SWITCHED);
     host.read(HARMONIC_STATUS);
+    host.read(SNAPSHOT_STATE);
     run_request("arm");
-    check(host.status[0] == STATUS_OK && host.data[1][2:0] === 3'b001, "switch armed",
-          $sformatf("status %0d, HARMONIC_STATUS %08h", host.status[0], host.data[1]));
+    check(host.status[host.count - 3] == STATUS_OK && host.data[host.count - 2][2:0] === 3'b001, "switch armed",
+          $sformatf("status %0d, HARMONIC_STATUS %08h", host.status[host.count - 3], host.data[host.count - 2]));
+    check(host.status[0] == STATUS_OK && host.data[host.count - 1] === 1, "snapshot armed",
+          $sformatf("status %0d, SNAPSHOT_STATE %0d", host.status[0], host.data[host.count - 1]));
 
     // flag ten link words
     if (plant == "no_flag") $display("four-state: planted a link without the switch flag");
@@ -531,6 +626,18 @@ module tb_fourstate;
           "switch done", $sformatf("HARMONIC_STATUS %08h, HARMONIC %0d, FAULT_PRESENT %03h",
                                    value, host.data[1], host.data[2]));
     check(rf_off === 1'b0, "rf_off low through the switch", $sformatf("pin %b", rf_off));
+
+    // the snapshot freezes a turn after the switch turn's sample 0
+    value = 0;
+    for (polls = 0; polls < 10 && value !== SNAPSHOT_FROZEN; polls++) begin
+      host.clear();
+      host.read(SNAPSHOT_STATE);
+      run_request("snapshot poll");
+      value = host.data[0];
+      if (value !== SNAPSHOT_FROZEN) #2_000_000;
+    end
+    check(value === SNAPSHOT_FROZEN, "snapshot frozen", $sformatf("SNAPSHOT_STATE %0d", value));
+    read_snapshot(switch_turn);
 
     // host trip: RF-off, mid-scale, a refused clear, held after the release, then cleared
     live_before = live_words;
