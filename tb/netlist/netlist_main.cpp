@@ -39,6 +39,8 @@ constexpr uint16_t external_delay_register = 0x1001;
 constexpr uint16_t tag_offset_register = 0x1002;
 constexpr uint16_t harmonic_next_register = 0x1003;
 constexpr uint16_t harmonic_status_register = 0x1005;
+constexpr uint16_t snapshot_control_register = 0x1007;
+constexpr uint16_t snapshot_state_register = 0x1008;
 constexpr uint16_t frequency_register = 0x1015;
 constexpr uint16_t tag_status_register = 0x1016;
 constexpr uint16_t channel_base = 0x1100;
@@ -46,9 +48,18 @@ constexpr uint16_t guard_status_register = 0x2000;
 constexpr uint16_t fault_present_register = 0x2001;
 constexpr uint16_t trip_count_register = 0x2003;
 constexpr uint16_t trip_clear_register = 0x2004;
+constexpr uint16_t capture_channel_register = 0x8004;
+constexpr uint16_t snapshot_record = 0xC000;
+constexpr uint16_t snapshot_window = 0xC800;
 
 // fault bits
 constexpr uint32_t link_fault = 1u << 3;
+
+// snapshot commands and states
+constexpr uint32_t snapshot_arm = 1;
+constexpr uint32_t snapshot_resume = 3;
+constexpr uint32_t snapshot_turns = 1;
+constexpr uint32_t snapshot_frozen = 3;
 
 // run settings
 constexpr int harmonic = 50;
@@ -534,12 +545,14 @@ class Host {
         armed_ = true;
         note(format("comparing for %.0f turns of revolution after the lock", turns_after_lock));
 
-        // arm a switch to h + 1 and flag it in the link words from 15 us on
-        link.flags.push_back(FlagPeriod{now_ + 15 * microsecond, now_ + 25 * microsecond});
-        note(format("harmonic switch to %d armed, flagged from %.1f us", harmonic + 1, (now_ + 15 * microsecond) / microsecond));
-        send(false, {{true, harmonic_next_register, harmonic + 1}});
-        resume_ = now_ + 5 * microsecond;
-        step_ = 6;
+        // arm once the grid has settled
+        if (plant_ == "settle_unwaited") {
+          note("planted fault: TAG_OFFSET is written again before the arm, which does not wait for the grid");
+          send(false, {{true, tag_offset_register, tag_offset + 1}, {false, harmonic_status_register, 0}});
+        } else {
+          send(false, {{false, harmonic_status_register, 0}});
+        }
+        step_ = 12;
         break;
 
       case 6:
@@ -579,6 +592,7 @@ class Host {
   // Stop the link clock and its words for 10 us from 2 us on, see the trip and RF-off,
   // wait for the link and clear the trip.
   void start_link_loss() {
+    switch_turn_ = reply_.entries.size() == 2 ? reply_.entries[1].data >> 16 : 0;
     link_stop_start_ = now_ + 2 * microsecond;
     if (plant_ == "link_running") {
       note("planted fault: the link keeps running");
@@ -640,6 +654,7 @@ class Host {
               format("status %d, trip count %u, GUARD_STATUS %02x", reply_.entries.empty() ? -1 : reply_.entries[0].status,
                      trip_count_, reply_.entries.size() == 2 ? reply_.entries[1].data : 0xFF));
         clear_time_ = now_;
+        polls_ = 0;
         resume_ = now_ + 5 * microsecond;
         send(false, {{false, fault_present_register, 0}});
         step_ = 11;
@@ -650,6 +665,106 @@ class Host {
               "rf_off low after the clear, no fault", format("pin %d, FAULT_PRESENT %03x, %.1f us after the clear", rf_off_ ? 1 : 0,
                                                             reply_.entries.empty() ? 0xFFF : reply_.entries[0].data,
                                                             (now_ - clear_time_) / microsecond));
+        send(false, {{false, snapshot_state_register, 0}});
+        step_ = 14;
+        break;
+
+      case 12: {
+        // poll until the grid has settled, then arm the snapshot and a switch to h + 1, and
+        // flag the switch in the link words from 15 us on
+        uint32_t status = ok && !reply_.entries.empty() ? reply_.entries.back().data : 0;
+        if (!(status & 0x20) && polls_++ < (plant_ == "settle_unwaited" ? 0 : 20)) {
+          resume_ = now_ + 1 * microsecond;
+          send(false, {{false, harmonic_status_register, 0}});
+          break;
+        }
+        check(status & 0x20, "grid settled after the lock", format("HARMONIC_STATUS %08x", status));
+        polls_ = 0;
+        link.flags.push_back(FlagPeriod{now_ + 15 * microsecond, now_ + 25 * microsecond});
+        note(format("harmonic switch to %d and snapshot armed, flagged from %.1f us", harmonic + 1,
+                    (now_ + 15 * microsecond) / microsecond));
+        if (plant_ == "no_snapshot_arm") note("planted fault: the snapshot command is a read");
+        send(false, {{plant_ != "no_snapshot_arm", snapshot_control_register, snapshot_turns << 8 | snapshot_arm},
+                     {true, harmonic_next_register, harmonic + 1},
+                     {false, snapshot_state_register, 0}});
+        step_ = 13;
+        break;
+      }
+
+      case 13:
+        check(ok && reply_.entries.size() == 3 && reply_.entries[0].status == 0 && reply_.entries[1].status == 0 &&
+                  reply_.entries[2].data == 1,
+              "snapshot and switch armed",
+              format("statuses %d %d, SNAPSHOT_STATE %u", reply_.entries.size() == 3 ? reply_.entries[0].status : -1,
+                     reply_.entries.size() == 3 ? reply_.entries[1].status : -1,
+                     reply_.entries.size() == 3 ? reply_.entries[2].data : 99));
+        resume_ = now_ + 5 * microsecond;
+        send(false, {{false, frequency_register, 0}, {false, tag_status_register, 0}});
+        step_ = 6;
+        break;
+
+      case 14: {
+        // the snapshot froze a turn after the switch and held through the link loss
+        uint32_t state = ok && reply_.entries.size() == 1 ? reply_.entries[0].data : 0;
+        if (state != snapshot_frozen && polls_++ < 10) {
+          resume_ = now_ + 2 * microsecond;
+          send(false, {{false, snapshot_state_register, 0}});
+          break;
+        }
+        check(state == snapshot_frozen, "snapshot frozen", format("SNAPSHOT_STATE %u", state));
+        std::vector<Operation> operations = {{true, capture_channel_register, 2}};
+        for (uint16_t r = 0; r < 10; r++) operations.push_back({false, static_cast<uint16_t>(snapshot_record + r), 0});
+        send(false, operations);
+        step_ = 15;
+        break;
+      }
+
+      case 15: {
+        int bad = 0;
+        for (const Entry& e : reply_.entries) bad += e.status != 0;
+        std::array<uint32_t, 10> record{};
+        if (reply_.entries.size() == 11)
+          for (int r = 0; r < 10; r++) record[r] = reply_.entries[r + 1].data;
+        uint32_t event = record[5];
+        check(ok && reply_.entries.size() == 11 && bad == 0 && record[0] == 1 && (event & 0xFFFF) == switch_turn_ &&
+                  (event >> 16 & 0x1F) == snapshot_turns && (event >> 24 & 0x3) == 1 &&
+                  (record[6] & 0x7F) == uint32_t(harmonic) && (record[6] >> 8 & 0x7F) == uint32_t(harmonic + 1),
+              "snapshot record read", format("%d not ok, status %u, pointer %u, index %u, labelled %u, event %08x, harmonic %04x, "
+                                             "switch turn %u", bad, record[0], record[1], record[2], record[3], event,
+                                             record[6], switch_turn_));
+        // newest word and the first two words of the switch turn
+        uint32_t pointer = record[1] & 0x3FF;
+        std::vector<Operation> operations;
+        for (uint32_t back : {1u, 64u * snapshot_turns, 64u * snapshot_turns - 1}) {
+          uint16_t word = static_cast<uint16_t>((pointer - back) & 0x3FF);
+          operations.push_back({false, static_cast<uint16_t>(snapshot_window + 2 * word), 0});
+          operations.push_back({false, static_cast<uint16_t>(snapshot_window + 2 * word + 1), 0});
+        }
+        send(false, operations);
+        step_ = 16;
+        break;
+      }
+
+      case 16: {
+        int bad = 0;
+        int nonzero = 0;
+        for (const Entry& e : reply_.entries) {
+          bad += e.status != 0;
+          nonzero += e.data != 0;
+        }
+        std::string words;
+        for (const Entry& e : reply_.entries) words += format(" %08x", e.data);
+        check(ok && reply_.entries.size() == 6 && bad == 0 && nonzero > 0, "snapshot words read",
+              format("%d not ok, %d nonzero:%s", bad, nonzero, words.c_str()));
+        send(false, {{true, snapshot_control_register, snapshot_resume}});
+        resume_ = now_ + 2 * microsecond;
+        step_ = 17;
+        break;
+      }
+
+      case 17:
+        check(ok && reply_.entries.size() == 1 && reply_.entries[0].status == 0, "snapshot resumed",
+              format("status %d", reply_.entries.empty() ? -1 : reply_.entries[0].status));
         finished_ = true;
         break;
     }
@@ -693,6 +808,7 @@ class Host {
   double link_stop_start_ = 0.0;
   double clear_time_ = 0.0;
   uint32_t cleared_count_ = 0;
+  uint32_t switch_turn_ = 0;
   int polls_ = 0;
   uint32_t trip_count_ = 0;
 
