@@ -219,6 +219,15 @@ can do that), the frame goes out to its full length with TX_ER set on the
 missing bytes and on the FCS, and with the FCS not inverted, so that no
 receiver takes it as good. Reply bytes that have no frame are drained.
 
+``rgmii_txd`` must be known from the third rising edge of ``eth_tx_clk``
+after configuration on, through every later reset: the frame's nibbles while
+TX_EN is high and zero between frames. The Ethernet PLL starts
+``eth_tx_clk`` before it locks, about 1.2 µs after configuration in the
+model. Before that edge the pins hold the configuration value of their I/O
+registers (zero) in the device, and in a four-state simulation they are
+unknown, because the transmitter's output flops have no initial value and
+take their reset only on the first clock edge.
+
 The first reply began 93 ``eth_rx_clk`` clocks (0.74 µs) after the last byte
 of a 60-byte ARP request or of an echo request without data, and 113 clocks
 (0.90 µs) after a resync datagram, in the unit test with a register latency

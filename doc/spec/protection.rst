@@ -39,6 +39,16 @@ clock n gets mid-scale for that pair. If no valid codes arrive, the select
 line keeps toggling on every clock and the words are mid-scale, so the DACs
 always see a regular select pattern.
 
+The data pins must hold a known code from the third rising edge of dsp_clk
+after configuration on, through every later reset and trip: mid-scale while
+the dsp domain is in reset or the drives are tripped, and the channel codes
+otherwise. The dsp clock runs on the oscillator from configuration, so that
+edge comes about 40 ns after it. Before it the pins hold the configuration
+value of their I/O registers (zero) in the device, and in a four-state
+simulation they are unknown, because the dsp reset's release flops have no
+initial value and take their preset only on the first clock edge. The runt
+pulse of the clock switch (below) is the one exception in the device.
+
 The last register of every data, select and clock pin is an ODDRX1F in the
 I/O cell. Data and select drive both of its inputs with the same value. The
 forwarded clock drives D0 low and D1 high, so the DAC's rising clock edge

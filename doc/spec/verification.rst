@@ -1368,14 +1368,28 @@ dsp running     one request of 35 writes (h = 50, T_ext 0, tag offset 120, and p
                 a loop phase of c/8 turn) and three read-backs
 then            FAULT_PRESENT and TRIP_COUNT every 5 µs until no fault is present,
                 then TRIP_CLEAR with that count and a read of TAG_STATUS
-5 turns         FREQUENCY and TAG_STATUS read every 5 µs, then the run ends
+lock            HARMONIC_STATUS every 1 µs until the grid has settled, then
+                SNAPSHOT_CONTROL arm with D = 1, HARMONIC_NEXT = 51 and a read of
+                SNAPSHOT_STATE, with the flag in the link words that start from
+                15 µs to 25 µs later
+7 turns         FREQUENCY and TAG_STATUS read every 5 µs, then HARMONIC and
+                HARMONIC_STATUS
+switch done     the link clock and its words stop from 2 µs to 12 µs later;
+                FAULT_PRESENT and TRIP_COUNT every 1 µs until the link fault shows
+link back       FAULT_PRESENT and TRIP_COUNT every 2 µs from 2 µs after the stop
+                until no fault is present, then TRIP_CLEAR with that count and a
+                read of GUARD_STATUS, and FAULT_PRESENT 5 µs later
+then            SNAPSHOT_STATE until frozen, CAPTURE_CHANNEL = 2 and the ten record
+                registers of the snapshot page, the newest word and the first two
+                words of the switch turn, then a resume, and the run ends
 ==============  ====================================================================
 
 The 74 output pin values of the two designs (rf_off, the four DAC buses with
 their clocks and selects, the RGMII transmit pins, mdc, phy_reset_n and
 mdio) are compared 1 ps after every edge of the source's dsp_clk, eth_tx_clk,
 eth_tx_clk90 and guard clock, from time zero to the end. The run also
-decodes every reply frame from the source's transmit pins.
+decodes every reply frame from the source's transmit pins, and checks what
+the source shows at its pins and in its replies.
 
 =====================================  =========================================  ============================
 Check                                  Method                                     Pass limit
@@ -1384,58 +1398,105 @@ Every output pin equal on every edge   source against netlist at each compare   
 Resync, writes, read-backs, clear      reply kind and per-operation status        executed, status ok, values
                                                                                   read back as written
 Tag locked and stays locked            TAG_STATUS after the clear and every 5 µs  0
-rf_off low after the clear             source pin at the end                      0
+Grid settled, then armed               HARMONIC_STATUS bit 5; the arm's           set; ok, SNAPSHOT_STATE 1
+                                       statuses and SNAPSHOT_STATE
+rf_off low after the clear             source pin after the compare window        0
 DAC A to D carry signal                codes off mid-scale in the compare window  more than 1,000, span above
                                                                                   200 codes
+Switch done                            HARMONIC and HARMONIC_STATUS               51, done set
+Link loss trips                        FAULT_PRESENT, source pin                  bit 3 within the stop,
+                                                                                  ``rf_off`` high
+RF-off held                            FAULT_PRESENT, TRIP_COUNT, source pin      no fault, the count stepped,
+                                       once the link is back                      ``rf_off`` still high
+Clear accepted                         status, GUARD_STATUS, FAULT_PRESENT and    ok, no trip, no fault,
+                                       source pin 5 µs later                      ``rf_off`` low
+Snapshot read                          SNAPSHOT_STATE, the record registers and   frozen; status 1, event turn
+                                       six window reads, resume status            the switch's, D = 1, switch
+                                                                                  trigger, h 50 to 51; ok and
+                                                                                  not all zero; ok
 Replies with a good FCS                CRC-32 of every frame                      no bad frame
 =====================================  =========================================  ============================
 
 The run ends with ``netlist: N passed, N failed`` and exits non-zero on any
 failure, a missing tool, file or model, a build failure, a run without a
-result line or a time-out (7,200 s for the build and for the run). It ran on
-the netlist of this tree with these results.
+result line or a time-out (7,200 s for the build and for the run).
+``NETLIST_JOBS`` sets the jobs of the Verilator build (every core unless
+given). A build with another value starts Verilator again from the
+beginning. The run at commit 55c9341 gave these results.
 
 ======================================================  ==========================
 Step                                                    Time
 ======================================================  ==========================
 ``make synth``, when its inputs have changed            about 8 minutes
-``write_verilog`` (136 MB netlist)                      11 to 15 s
-Verilator, source and netlist (verilation then C++)     29 to 32 minutes
-Run, 187 µs of simulated time                           43 s
+``write_verilog`` (71 MB netlist)                       7 s
+Verilator, source and netlist, with two jobs            819 s
+Run, 241 µs of simulated time                           34 s
 ======================================================  ==========================
 
 =====================================  ==============================================
 Figure                                 Measured
 =====================================  ==============================================
-Pin comparisons                        141,473, no difference
+Pin comparisons                        183,806, no difference
 Resync accepted                        at 29 µs, the first copy sent before the
                                        eth_tx domain ran was lost
 dsp domain running                     132 µs
-Trip clear accepted, tag locked        155 µs
-Compare window after the lock          32 µs, more than 5 turns at 175 kHz
-DAC codes in the window                1,288 to 15,063, about 25,000 words per bus
+Trip clear accepted, tag locked        156 µs
+Grid settled, snapshot and switch      159 µs and 163 µs
+armed
+Compare window after the lock          40 µs, 7 turns at 175 kHz
+DAC codes in the window                1,288 to 15,063, about 31,000 words per bus
                                        off mid-scale
-Reply frames                           30, all with a good FCS
-Result                                 13 passed, 0 failed
+Switch done                            by 199 µs, turn count 11, HARMONIC 51,
+                                       HARMONIC_STATUS 000b0024
+Link stop                              201 to 211 µs; link fault and ``rf_off``
+                                       high seen at 208 µs
+Link back                              no fault and ``rf_off`` still high at
+                                       216 µs, trip count 2
+Clear accepted                         219 µs, ``rf_off`` low and no fault at
+                                       224 µs
+Snapshot                               frozen; pointer 643, index 448, labelled
+                                       448, event turn 11, D = 1, switch trigger,
+                                       h 50 to 51; six nonzero window words;
+                                       resumed at 241 µs
+Reply frames                           45, all with a good FCS
+Result                                 26 passed, 0 failed
 =====================================  ==============================================
 
-Two faults were planted to see the run fail. ``NETLIST_PLANT=pin`` makes one
-comparison 2 µs after the lock count as a difference, and the pin check
-fails (shown on a build in which the netlist module wraps the source).
-``tb/netlist/run --plant remodulator_rounding`` copies the tree, halves the
-rounding constant of the remodulator, synthesizes the copy and compares its
-netlist with the clean source. The DAC pins first differed at 153.75 µs
-(``dac_b_data[0]`` and ``dac_d_data[0]``), the pin check failed with 17,852
-differences and the planted run reported the fault as caught. That run takes
-about 41 minutes, most of it synthesis and the Verilator build.
+The faults below were planted to see the run fail. ``NETLIST_PLANT=NAME``
+sets a bench fault in the built simulation, and ``tb/netlist/run --plant
+NAME`` copies the tree with an RTL fault, synthesizes the copy and compares
+its netlist with the clean source.
 
-The run checks only pin equality, and only for this one scenario. Both
-designs use the same zero-delay primitive models, so a fault in a model that
-both share (the clock, I/O and multiplier models, and DP16KD for the
-netlist alone) is not found here, and no timing is simulated. Verilator is
-two-state, so the netlist's unknown constants read as zero. The ADC, link
-and dsp resets are released once only, no fault is injected and the
-post-mortem store is not read.
+==========================================  ==================================================
+Plant                                       Checks that failed
+==========================================  ==================================================
+``NETLIST_PLANT=pin``, one comparison 2 µs  the pin check (shown on a build in which the
+after the lock counted as a difference      netlist module wraps the source)
+``--plant remodulator_rounding``, half the  the pin check, 17,852 differences, the DAC pins
+remodulator's rounding constant             first at 153.75 µs (a run of about 41 minutes)
+``NETLIST_PLANT=link_running``, the link    link loss trips, ``rf_off`` high on the link
+is not stopped                              loss, trip count stepped, RF-off held
+``NETLIST_PLANT=missing_clear``, the clear  clear accepted (GUARD_STATUS 17), ``rf_off`` low
+after the link loss is left out             after the clear
+``NETLIST_PLANT=no_snapshot_arm``, the      armed (status 3, SNAPSHOT_STATE 0), frozen,
+snapshot command is sent as a read          record, words (6 refused) and resume (refused)
+``NETLIST_PLANT=settle_unwaited``,          grid settled (HARMONIC_STATUS 0), armed
+TAG_OFFSET written again before an arm      (HARMONIC_NEXT refused), and every later step
+that does not wait                          through the harmonic fault that the flag raises
+==========================================  ==================================================
+
+The bench plants ran on the build of commit 55c9341. The result of
+``remodulator_rounding`` comes from an earlier build, before the switch was
+added, and that plant was not run again.
+
+The run checks pin equality, and the replies and pins of the source, for
+this one scenario. Both designs use the same zero-delay primitive models, so
+a fault in a model that both share (the clock, I/O and multiplier models,
+and DP16KD for the netlist alone) is not found here, and no timing is
+simulated. Verilator is two-state, so the netlist's unknown constants read
+as zero. The ADC, dsp and Ethernet resets are released once only, the link
+domain's reset once more after the stop, the only fault is the link loss,
+and the post-mortem store is not read.
 
 Four-state run
 --------------
@@ -1476,35 +1537,91 @@ The bench drives the reference at 40 MHz and the ADC as in the top-level
 bench (140 MHz DDR bit clock, frame 6.1 ns after each reference edge, frame
 lane 1111000, a ramp on each channel). The link runs at 100 MHz with one
 valid word per microsecond at 175 kHz and the tag once per turn, so that the
-timing engine runs and the grid and return streams carry samples. The RGMII
-receive clock runs at 125 MHz with an idle line, and ``mdio`` is pulled up.
+timing engine runs and the grid and return streams carry samples. The bench
+sets the switch flag (bit 31 of f_rev) in the words that it sends while the
+script asks for it. ``mdio`` is pulled up.
 
-Each signal below is checked from the release of its domain's reset, at the
-release, on every change and once a microsecond. The first unknown (X or Z)
-value of each signal is printed with its hierarchical name and time, and
-the run fails.
+A host written in SystemVerilog (``tb/fourstate/fourstate_host.sv``) sits on
+the RGMII pins, with the station addresses of the top-level bench and none
+of its C++ code. It drives the receive clock at 125 MHz with each nibble a
+quarter period ahead of its edge and at least 12 idle bytes between frames,
+and sends every request of the host protocol in a UDP datagram with its IPv4
+header checksum and FCS (the UDP checksum is zero). It takes each reply
+frame from ``rgmii_txd`` and ``rgmii_tx_ctl`` on the edges of ``rgmii_txc``,
+and counts it only with the exact preamble and SFD, a good FCS and the
+sequence number of the request. A request without a reply is sent again
+every 20 µs, eight times at most. The host script runs these steps, and a
+step that does not find what the table gives fails the run.
 
-============================================================  ==============
-Signals                                                       From release
-============================================================  ==============
-``dac_a_clk`` to ``dac_d_clk``, ``dac_a_select`` to           dsp
+===========================  ==================================================================
+Step                         What must be seen
+===========================  ==================================================================
+eth_tx released, 2 µs later  a resync accepted; IDENT reads 0x4F544642; GUARD_STATUS shows
+                             the dsp domain held, the trip and RF-off; a HARMONIC write
+                             answers error-in-reset
+GUARD_STATUS every 5 µs      the guard releases the dsp domain
+settings                     the 35 writes of the netlist smoke test answer ok, and
+                             HARMONIC, TAG_OFFSET and one COMB_GAIN read back as written
+FAULT_PRESENT every 5 µs     every fault goes; the clear with TRIP_COUNT is accepted,
+                             GUARD_STATUS shows no trip and ``rf_off`` is low 0.5 µs later
+arm                          HARMONIC_NEXT = 51 answers ok, HARMONIC_STATUS reads armed
+flag                         ten link words carry the flag
+switch                       HARMONIC_STATUS reads done with the switch's turn count and no
+                             other bit, HARMONIC reads 51, no fault is present and
+                             ``rf_off`` stays low
+host trip                    1 µs after HOST_TRIP = 1, ``rf_off`` is high and every DAC bus
+                             reads mid-scale, and more than half of the DAC A words were off
+                             mid-scale before it; a clear is refused while bit 7 of
+                             FAULT_PRESENT is set; 2 µs after HOST_TRIP = 0, ``rf_off`` is
+                             still high; the clear with the new count is accepted and
+                             ``rf_off`` is low 0.5 µs later
+dsp reset                    RESET_CONTROL = 1 while the link runs; 2 µs later HARMONIC
+                             answers error-in-reset, GUARD_STATUS shows the trip,
+                             FAULT_PRESENT the heartbeat fault, every DAC bus reads mid-scale
+                             with its select low, and ``rf_off`` is high
+release                      after RESET_CONTROL = 0, HARMONIC and HARMONIC_STATUS read zero
+settings and clear again     as after power-up, and more than half of the DAC A words are
+                             off mid-scale in the 5 µs after the clear
+end                          every request got an executed reply (or a cached one for a copy
+                             sent again) with one entry per operation, and no reply frame
+                             was bad
+===========================  ==================================================================
+
+Each control signal below is checked from the release of its domain's
+reset, and each data pin from the third rising edge of its clock after
+configuration, the point from which the protection and Ethernet sections
+require it to be known. Each is checked at that point, on every change and
+once a microsecond. The first unknown (X or Z) value of each signal is
+printed with its hierarchical name and time, and the run fails.
+
+============================================================  ===================
+Signals                                                       Checked from
+============================================================  ===================
+``dac_a_clk`` to ``dac_d_clk``, ``dac_a_select`` to           dsp release
 ``dac_d_select``
-``rf_off``                                                    guard
-``rgmii_tx_ctl``, ``rgmii_txc``, ``mdc``, ``phy_reset_n``,    eth_tx
+``rf_off``                                                    guard release
+``rgmii_tx_ctl``, ``rgmii_txc``, ``mdc``, ``phy_reset_n``,    eth_tx release
 ``mdio``
-per channel under ``channel_slice[c].channel_unit``:          dsp
+per channel under ``channel_slice[c].channel_unit``:          dsp release
 ``mixed_valid``, ``decimated.valid``, ``grid.valid``,
 ``comb_out.valid``, ``comb_path.valid`` (return),
 ``direct.valid``, ``dac_valid``
-============================================================  ==============
+``dac_a_data`` to ``dac_d_data``                              third ``dsp_clk``
+                                                              edge
+``rgmii_txd``                                                 third
+                                                              ``eth_tx_clk``
+                                                              edge
+============================================================  ===================
 
-A flag that stays at one level proves little, so the run also fails when a
-stream flag never rises in some channel or a DAC clock or select never
-rises after the release. It fails when a reset is not released by 400 µs,
-when a reset leaves X for 0 without having been asserted, on a message of
-the RTL's own simulation checks, on a crash, without a result line, or after
-600 s of build or 1,800 s of run. The DAC data and ``rgmii_txd`` are
-reported only. The run ends 20 µs after the last release.
+A second dsp reset changes nothing in these checks, so every signal stays
+checked through it. A flag that stays at one level proves little, so the
+run also fails when a stream flag never rises in some channel or a DAC clock
+or select never rises after the release. It fails when a reset is not
+released or the host script has not ended by 600 µs, when a reset leaves X
+for 0 without having been asserted, on a message of the RTL's own
+simulation checks, on a crash, without a result line, or after 600 s of
+build or 1,800 s of run. The run ends 20 µs after the last release and
+5 µs after the script, whichever comes later.
 
 Reading the RTL in Icarus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1569,58 +1686,120 @@ for one channel).
 Results
 ~~~~~~~
 
-The run found no unknown control value after any release, so no reset had
-to be added. The DAC data and ``rgmii_txd`` were not unknown either.
+The run at commit 0f3bac5 found no unknown control value after any release
+and no unknown data pin after its third clock edge, and every step of the
+host script passed, so no reset had to be added.
 
 ====================================  ==============================================
 Figure                                Measured
 ====================================  ==============================================
-Resets released                       guard 0.040 µs, eth_rx 0.124 µs, link
+Resets released                       guard 0.040 µs, eth_rx 0.122 µs, link
                                       0.145 µs, adc 0.186 µs, eth_tx 11.204 µs,
-                                      dsp 127.438 µs
-Run                                   148 µs of simulated time, 20.6 µs past the
-                                      dsp release
-Checks                                70 signals at 61,124 changes and samples,
-                                      no unknown value
-Fewest rises of a stream flag in any  decimated 402, grid 214, comb output 87,
-channel after the dsp release         return 746, direct 801, DAC valid 818
-DAC clock and select rises            1,645 and 2,463 on each bus
-Build and run time                    2 s and 115 s, with the machine loaded by
-                                      other jobs
+                                      dsp 127.438 µs, and dsp again at 219.488 µs
+                                      after the host's reset from 211.847 µs
+Run                                   258 µs of simulated time, 38.5 µs past the
+                                      last release
+Checks                                70 control signals at 135,982 changes and
+                                      samples and 60 data pins, no unknown value
+Host                                  41 requests, each answered at its first copy,
+                                      0 bad frames, 36 host checks passed
+Switch                                armed at 158.3 µs on a settled grid, done by
+                                      171.4 µs with turn count 8, HARMONIC 51
+Snapshot                              frozen by 173.8 µs; record pointer 451,
+                                      index 320, labelled 320, event turn 8,
+                                      D = 1, trigger 1 (switch), lock good, h 50
+                                      to 51, f_rev word 716,800,000; words 450,
+                                      386 and 387 of channel 2 read, nonzero and
+                                      sign-extended; the window refused after the
+                                      resume
+Fewest rises of a stream flag in any  decimated 2,440, grid 1,346, comb output
+channel after the dsp release         1,089, return 4,766, direct 4,874, DAC valid
+                                      4,908
+DAC clock and select rises            10,445 and 14,742 on each bus
+Build and run time                    2 s and 120 s
 ====================================  ==============================================
 
-``mixed_valid`` rose once and stayed high. The DAC select rises more often
-than the DAC clock because the ODDRX1F model passes the previous bit for
-zero time at the falling edge, a glitch that the check also sees.
+``mixed_valid`` rose twice, once after each dsp release, and stayed high.
+The DAC select rises more often than the DAC clock because the ODDRX1F model
+passes the previous bit for zero time at the falling edge, a glitch that the
+check also sees. The same glitch at the second falling edge of a clock after
+configuration is why the data pins are checked from the third rising edge.
+Before the third edge, the first DAC and RGMII data values are unknown in
+this run (from 8.1 ns and from 1.19 µs), because the flops that feed them
+have no initial value and take their reset on the first clock edge (see the
+protection and Ethernet sections).
 
-Each check was seen to fail on a planted fault. ``tb/fourstate/run --plant
-NAME`` applies it to a copy of the RTL or passes it to the bench, and
-passes only when the run fails.
+The CI set, ``make -j3 --output-sync=target test`` at commit 0f3bac5 on a
+15-core machine shared with other jobs, passed every stage in 11 minutes
+52 s, of which the four-state run took 146 s beside the unit testbenches and
+the synthesis. ``make -j4`` was not timed.
 
-=====================  =========================================  =========================================
-Plant                  What it does                               Result
-=====================  =========================================  =========================================
-``dac_select_reset``   the DAC select flop loses its reset        ``dac_a_select`` to ``dac_d_select``
-                                                                  unknown at the dsp release, 127.438 µs,
-                                                                  260 unknown values
-``stream_unknown``     one grid slot of channel 5 fires with an   ``channel_slice[5]`` ``grid.valid``
-                       unknown value 5 µs after the dsp release   unknown at 132.537 µs, and two messages
-                                                                  of the post-mortem store's check
-``reset_power_on``     the reset synchronizers lose their         eth_rx, link, guard and adc resets leave
-                       initial value                              X without being asserted, and three
-                                                                  stream flags never rise
-``short_run``          the run ends at 20 µs                      dsp reset never released, no stream flag
-                                                                  or DAC pin rises
-=====================  =========================================  =========================================
+Each check was seen to fail on a planted fault or a bad input.
+``tb/fourstate/run --plant NAME`` applies the fault to a copy of the RTL or
+passes it to the bench, and passes only when the run fails. The plants ran
+on commit 2321d87, ``trip_not_latched`` with the text of 0f3bac5 and
+``short_wait`` on the commit that adds it, and each was caught.
+
+======================  ==============================================  ==============================================
+Plant                   What it does                                    Checks that failed
+======================  ==============================================  ==============================================
+``dac_select_reset``    the DAC select flop loses its reset             ``dac_a_select`` to ``dac_d_select`` unknown
+                                                                        at the dsp release, 127.438 µs
+``reset_power_on``      the reset synchronizers lose their initial      four resets leave X without being asserted;
+                        value                                           the host gets no reply before 195 µs
+``stream_unknown``      one grid slot of channel 5 fires with an        ``grid.valid`` of channel 5 unknown at
+                        unknown value 5 µs after the dsp release        132.537 µs, and the post-mortem and snapshot
+                                                                        stores' own checks report it
+``short_run``           the run ends at 20 µs                           the dsp reset is never released, and no
+                                                                        stream flag or DAC pin rises
+``dac_unknown``         an unknown bit in the ``dac_b_data[5]``         ``dac_b_data[5]`` unknown at 155.314 µs
+                        register for one clock, 3 µs after the first
+                        clear
+``txd_unknown``         an unknown bit in the ``rgmii_txd[2]``          ``rgmii_txd[2]`` unknown at 154.333 µs; the
+                        register for one clock inside a reply           reply fails its FCS, the copy sent again is
+                                                                        answered from the cache, and one bad frame
+                                                                        fails the last step
+``bad_mac``             every request goes to another MAC address       no reply to the resync or any request; the
+                                                                        script does not end by 600 µs
+``short_wait``          the host polls GUARD_STATUS only twice          the dsp domain is still held by the guard
+``tag_offset_read``     TAG_OFFSET reads back with its low bit flipped  the settings read back 121, after power-up and
+                        (RTL)                                           after the dsp reset
+``no_tag``              no tag is sent                                  the tag fault stays, the clear is refused,
+                                                                        ``rf_off`` stays high, the grid never settles
+                                                                        and the arm is refused
+``trip_not_latched``    the trip follows the faults without a latch     the HARMONIC write of the settings is refused
+                        (RTL)                                           (the trip has gone), and ``rf_off`` falls
+                                                                        when the host trip is released
+``arm_out_of_range``    HARMONIC_NEXT = 78                              the arm is refused, the flag raises the
+                                                                        harmonic fault, ``rf_off`` rises and the
+                                                                        snapshot never freezes
+``no_flag``             no link word carries the flag                   no switch, and the snapshot stays armed
+``no_snapshot_arm``     the snapshot is not armed                       SNAPSHOT_STATE reads 0, and the store never
+                                                                        freezes
+``no_resume``           the snapshot is not resumed                     the store stays frozen and its window
+                                                                        answers ok
+``no_host_trip``        HOST_TRIP is written 0                          ``rf_off`` low and the drives live, the clear
+                                                                        accepted, ``rf_off`` not held
+``early_release``       HOST_TRIP is released before the first clear    that clear is accepted and ``rf_off`` is low
+                                                                        2 µs after the release
+``missing_clear``       no clear after the host trip                    ``rf_off`` high after the host trip's clear
+``zero_gains``          the settings write zero direct and comb gains   the DAC A words stay at mid-scale before the
+                                                                        host trip and after the dsp reset
+``no_dsp_reset``        RESET_CONTROL is never written                  block 1 answers ok, no heartbeat fault, live
+                                                                        drives, HARMONIC still 51, and the HARMONIC
+                                                                        write of the settings is refused
+======================  ==============================================  ==============================================
 
 Not covered
 ~~~~~~~~~~~
 
-The run releases each reset once, after one power-up with one divider
-phase. No host frame is sent, so the transmit path only sends idle, the
-PHY reset release (16.8 ms) is not reached, and no trip clear, forced reset
-or fault is applied, so RF-off stays high. The models have no
-delays, so an unknown value that lasts less than a clock in the device is
-shown for zero time or not at all. The unit tests of the link receiver, the
-timing engine, the host bridge, the bridge request engine and the ADC
-capture have four-state runs of their own, and the other units have none.
+The run makes one power-up with one divider phase, one switch, one snapshot,
+one host trip and one dsp reset from the host. The reference, link and tag
+are never lost, the guard is never reset, the DCSC never switches back to
+the oscillator, and the PHY reset release (16.8 ms) is not reached. The
+post-mortem store is not read, no request meets a reset, and the snapshot
+is read in three of its 8,192 words. The models have no delays, so an unknown
+value that lasts less than a clock in the device is shown for zero time or
+not at all. The unit tests of the link receiver, the timing engine, the host
+bridge, the bridge request engine and the ADC capture have four-state runs
+of their own, and the other units have none.

@@ -566,7 +566,7 @@ module tb_fourstate;
 
     // wait for the guard to release the dsp domain
     value = 32'hFF;
-    for (polls = 0; polls < 60 && value[3] !== 1'b0; polls++) begin
+    for (polls = 0; polls < (plant == "short_wait" ? 2 : 60) && value[3] !== 1'b0; polls++) begin
       #5_000_000;
       host.clear();
       host.read(GUARD_STATUS);

@@ -202,11 +202,14 @@ the unit testbenches.
    does not see regions, so each channel's logic is pulled into its strip by
    its anchored multipliers and block RAMs, and the decimators, which have
    none, drift by up to one strip.
-9. **The four-state run covers one power-up.** It starts every RTL
-   flip-flop and memory without an initial value at X, but releases each
-   reset once, sends no host traffic (the RGMII line is idle), arms no
-   switch and forces no reset or fault. It checks the control pins and
-   stream flags, and reports unknown DAC and RGMII data without failing.
+9. **The four-state run covers one scenario.** It starts every RTL
+   flip-flop and memory without an initial value at X and runs one
+   power-up with host traffic over RGMII, one switch with its snapshot, one
+   host trip and one dsp reset from the host. The reference, link and tag
+   are never lost and the guard is never reset. The DAC and RGMII data
+   pins are unknown until the third edge of their clocks, because the flops
+   that feed them have no initial value, and the run checks them from that
+   edge on.
 10. **The DP16KD model is not checked against silicon or against the
     vendor's memory guide text.** Every mode the image uses is checked
     against expected values written from the block's behaviour as the
@@ -255,9 +258,10 @@ the unit testbenches.
 21. **The grid resampler's unit test fails its coefficient plant at build
     time**, because the grid bank checks its adder graph against the
     coefficients, not at a figure check.
-22. **The netlist smoke test is one scenario** with each reset released once,
-    one switch and no fault injected, and the netlist shares the zero-delay
-    primitive models with the source.
+22. **The netlist smoke test is one scenario** with one switch and its
+    snapshot and one fault, a 10 µs stop of the link, after which the link
+    reset is released again. Every other reset is released once, and the
+    netlist shares the zero-delay primitive models with the source.
 23. **A seed's placement changed once between two runs** before the flow
     ran nextpnr on one thread (seed 4 of run 10 and of the release 1.0
     run). The one-thread flow repeats byte for byte on run 11's seed 1 and
