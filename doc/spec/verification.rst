@@ -1528,10 +1528,11 @@ CLKDIVF                            stopped, starts on the first edge   The silic
 ECLKBRIDGECS                       no state
 =================================  ==================================  ==============================================
 
-DP16KD and MULT18X18D are not instantiated in the RTL, so their models are
-not used here. Note that the RTL memories that Yosys maps onto block RAM and
-LUT RAM start at X, while the device clears them at configuration, so the
-run is stricter than the device there.
+The post-mortem and snapshot stores instantiate DP16KD, so the run uses its
+model there, which starts with the INITVAL contents (zero) as the device
+does. MULT18X18D is not instantiated in the RTL. Note that the RTL memories
+that Yosys maps onto block RAM and LUT RAM start at X, while the device
+clears them at configuration, so the run is stricter than the device there.
 
 The bench drives the reference at 40 MHz and the ADC as in the top-level
 bench (140 MHz DDR bit clock, frame 6.1 ns after each reference edge, frame
