@@ -113,6 +113,11 @@ the registers.
 Register                           Expected read data
 =================================  ===============================================================
 IDENT, TRIP_CLEAR                  0x4F544642 and zero
+RELEASE, INTERFACE_REVISION        the values that the scenario's ``identification`` action gives
+BUILD_ID, BUILD_FLAGS              the values that ``tb/top/run_scenarios`` takes from git with
+                                   ``tb/top/git_build_id``, which joins the trees of HEAD (or of a
+                                   stash commit when tracked files differ) and does not call
+                                   ``scripts/build_id.py``
 dsp settings                       the last value written with status ok, in its field width and
                                    sign-extended, and zero after a dsp reset. The last read of a
                                    register in a request must also equal the setting that the
@@ -525,6 +530,8 @@ Plant                What it does                                      Check tha
 ``postmortem_turn``  adds one to N read from the post-mortem record    post-mortem H, N and S
 ``probe_delay``      adds one clock to d_P from the ADC latency        d_P of the rule from the ADC
                                                                        latency
+``build_id``         flips bit 0 of the BUILD_ID read                  BUILD_ID and BUILD_FLAGS equal
+                                                                       git's
 ===================  ================================================  ===============================
 
 The checks of the crossings, the processing clock and the arming sequence
@@ -586,6 +593,20 @@ Mid-scale after link stop        4.134 µs after the last word   10 µs
 Mid-scale after tag loss         7.158 µs after the last tag    10 µs
 DAC words against the model      every word equal               every word equal
 ===============================  =============================  ==================
+
+At commit b9d5d05, with the identification read in ``host_access``,
+``tb/top/run`` ended with 1,676 checks passed and 0 failed (349 s for the
+scenarios on one process), and so it did at commit 53b0a18, after the merge
+of the snapshot store (144 s on three processes). At commit 088d6fb, after
+the merge of the derived d_P, it ended with 1,685 passed and 0 failed. The identification action first went in as four
+accesses of their own, at 150 µs and then at 40 µs of ``host_access``. Both
+times the later requests ran about 10 µs behind the scenario's schedule,
+and the sample checks of the window after the dsp reset failed (worst
+16-sample errors of −15.0 and −6.7 dBc on channel 0 at 485 and 483 µs, and
+with the accesses at 150 µs also channel 5 and the direct path fit), while
+the same bench passed with the scenario of before. The action now reads the four registers
+in one request beside the other block 0 reads. The ``build_id`` plant failed
+the identification check, as did a run without the expected values.
 
 Earlier runs of the same bench found four faults, each since fixed: the loop
 delay parameters held placeholders, the proportional-only tag trim swung
@@ -1071,6 +1092,193 @@ and the harmonic change do that). HARMONIC_STATUS is checked only where a
 scenario gives the value, and the requests that meet on one clock are left
 to the unit tests.
 
+TAG_OFFSET procedure
+--------------------
+
+The bench runs the procedure of the TAG_OFFSET procedure section on the top
+level. Channel 0 carries the machine's RF at the carrier, 0.9 of full scale,
+with its gains at zero, so its loop is open. Channel 7 is the direct channel
+whose drive ``carrier_track`` follows. The machine makes the four test
+switches, the bench arms each one and the snapshot over RGMII, reads the
+snapshot into a dump, runs ``scripts/tag_offset.py`` on the four dumps,
+checks its setting and writes it. A switch with the loop closed on channel 7
+follows.
+
+Probe path
+~~~~~~~~~~
+
+Three scenario keys put a commissioning probe path in front of the ADC of
+every channel (``tb/top/probe_path.cpp``).
+
+=========================  ==========================================================================
+Key                        Meaning
+=========================  ==========================================================================
+``probe_delay_clocks X``   the probe reaches the ADC X clocks later than T_ext puts it, so its switch
+                           at the pins is at t_N + T_ext + X and d_p = T_ext + X
+``converter_snr_db S``     Gaussian noise added before the rounding, so that the rounded samples of a
+                           full-scale sine have an SNR of S dB
+``resonator Q H``          every line of the probe multiplied by 1/(1 + jQ(f/f₀ − f₀/f)) at its
+                           frequency, with f₀ = H·f_rev at the start
+=========================  ==========================================================================
+
+The scenarios use 73 dB, an assumed figure for the converter, whose data
+sheet was not read. The resonator acts on each line's steady state at its
+instantaneous frequency, so its transient of 2Q/ω (0.2 to 0.35 µs) after a
+switch is left out. The self-test checks the resonator's phase at h = 31
+and 40 (−18.16° and −71.08° against −18.2° and −71.1°), the delay across a
+switch (0 LSB worst), and the noise (73.09 dB measured against 73 dB, and
+84.79 dB without the noise, which the same check must fail).
+
+With a path delay the bench takes the machine's turn at the mixer as
+t_N + T_ext + X + d_P and fits the drive to the probe's carrier at
+t + T_ext − X. A switch line with ``test`` is a test switch: it is armed
+before the procedure has set TAG_OFFSET, so its turn check allows
+\|X\| and the offset's departure from the rule beyond the 1.5 clocks, and its
+drive is not checked.
+
+Actions and checks
+~~~~~~~~~~~~~~~~~~
+
+=================================================  ===========================================================
+Action                                             Meaning
+=================================================  ===========================================================
+``snapshot_arm D``                                 SNAPSHOT_CONTROL arm with D turns, and SNAPSHOT_STATE in the
+                                                   same request, which must read 1
+``snapshot_read C NAME``                           SNAPSHOT_STATE polled every 2 µs until it reads 3 (200 µs at
+                                                   most), then CAPTURE_CHANNEL = C, the record, TAG_OFFSET and
+                                                   the 2,048 window registers in 33 requests, the dump written
+                                                   to ``build/top/bench/procedure/SET/SCENARIO/NAME.txt``, and
+                                                   a resume
+``tag_procedure [OPTIONS] NAME...``                ``scripts/tag_offset.py`` on the named dumps and its setting
+                                                   checked. The options are ``write`` (write the setting),
+                                                   ``settled`` (run with ``--settled``) and ``resonator``
+                                                   (expect the refusal and check the bias)
+=================================================  ===========================================================
+
+A read of the 2,060 registers takes 810 µs of simulated time, so the test
+switches are 940 µs apart.
+
+=======================================  ==============================================  ======================
+Check                                    Method                                          Pass limit
+=======================================  ==============================================  ======================
+Snapshot read                            every access of the read answers ok, the dump   all
+                                         is written and the resume is accepted
+Snapshot equals the model                the 1,024 words, in the record's order, form a  exact
+                                         run of the model's comb input; the harmonics,
+                                         frequency, e, judgement and trim equal the
+                                         model's switch record
+Snapshot lock fields as the bench sees   e against the bench's own e of the tag before   0.02 clocks and
+the lock                                 the switch turn (label-0 fire in the bundle     10⁻⁵ clocks
+                                         against E + 2 + TAG_OFFSET + LATENCY), the
+                                         trim against T_g less a 64th of that turn's
+                                         span
+TAG_OFFSET procedure within one clock    exit status 0 and the setting against the       1 clock
+of the ideal                             ideal T_ext + X + d_P + 63 − 2.5 − LATENCY,
+                                         with the derived d_P = 5.512
+TAG_OFFSET procedure's fractional        the procedure's unrounded setting against the   0.05 clocks
+setting                                  ideal less the tag's sampling phase
+                                         E − T − 0.5 (E from the tag flop, T the tag
+                                         edge) of the judged tags, or its mean over 64
+                                         turns with ``settled``
+TAG_OFFSET from the procedure written    the write answers ok and reads back             exact
+TAG_OFFSET procedure refuses a           (``resonator``) exit status 1 and no setting    refused
+resonant probe path
+Resonator bias of each step size         (``resonator``) the timing error of each        1.5 clocks
+                                         \|Δh\|, less the setting's own error, against
+                                         arg(H(h₂)/H(h₁))/(2π·Δh·f_rev·12.5 ns) of the
+                                         test switches
+=======================================  ==============================================  ======================
+
+The switch after the procedure has the usual checks of a switch (`Harmonic
+switches`_), among them the drive's carrier through it.
+
+================================  ======================================================================
+Scenario                          What it runs
+================================  ======================================================================
+tag_procedure_minus_2p6           175 kHz, T_ext = 3 µs, X = −2.6, test switches 50 ↔ 51 and 50 ↔ 60,
+                                  then 50 to 55
+tag_procedure_plus_0p4            150 kHz, T_ext = 1.5 µs, X = +0.4, 40 ↔ 41 and 40 ↔ 50, then 40 to 60
+tag_procedure_plus_2p3            200 kHz, T_ext = 0, X = +2.3, 60 ↔ 61 and 60 ↔ 70, then 60 to 50
+tag_procedure_resonator           175 kHz, T_ext = 3 µs, X = 0, the cavity of Q 5 at 30·f_rev in the
+                                  path, 30 ↔ 31 and 30 ↔ 40: the bias and the refusal
+full/tag_procedure_after_change   200 kHz, T_ext = 2 µs, X = −1.7, TAG_OFFSET written one clock above
+                                  the rule at 160 µs, test switches 45 ↔ 46 and 45 ↔ 55 from 80 µs
+                                  after it, then 45 to 46
+full/tag_procedure_settled        150 kHz, T_ext = 3 µs, X = +1.6, test switches 35 ↔ 36 and 35 ↔ 45
+                                  from 24.9 ms, 3,700 turns after the lock, ``--settled``, then 35 to 34
+================================  ======================================================================
+
+Every scenario runs with the converter at 73 dB and starts from the rule's
+TAG_OFFSET. The CI scenarios make their first test switch 100 µs (17 to 20
+turns) after the tag lock, while its error is still up to 3.6 clocks.
+
+Results
+~~~~~~~
+
+The CI set (``tb/top/run``) and the two scenarios of ``make sweep`` with the
+seven short switch scenarios of ``tests/cases/top/full/`` ran at commit
+1ffa385. The CI set ended with 1,888 checks passed and 0 failed in 224 s on
+three processes, each procedure scenario taking about 55 s for 4.2 ms. The
+sweep scenarios and the short switch scenarios ended with 669 passed and 0
+failed, ``full/tag_procedure_settled`` taking 394 s for 28.9 ms. The rest of
+``make sweep`` was not run.
+
+=================================  =======  =======  ======  =========  ======  ========  =========  ============  ==================
+Scenario                           Setting  Ideal    Error   Unrounded  Tag     Δt        Δt         Next switch,  Drive within the
+                                                                        phase   measured  corrected  less lock     next switch, limit
+=================================  =======  =======  ======  =========  ======  ========  =========  ============  ==================
+tag_procedure_minus_2p6            294      293.412  +0.588  293.698    −0.286  +2.101    +2.302     +0.373        9.45° of 17.03°
+tag_procedure_plus_0p4             177      176.412  +0.588  176.579    −0.167  +1.726    −0.579     +0.088        0.52° of 23.09°
+tag_procedure_plus_2p3             59       58.312   +0.688  58.812     −0.500  −2.010    −2.812     +0.187        23.73° of 43.08°
+full/tag_procedure_after_change    215      214.312  +0.688  214.812    −0.500  +3.835    +2.188     +0.188        1.96° of 6.36°
+full/tag_procedure_settled         298      297.612  +0.388  297.780    −0.167  −1.780    −1.780     −0.113        1.18° of 3.94°
+=================================  =======  =======  ======  =========  ======  ========  =========  ============  ==================
+
+All figures are in clocks unless marked. The unrounded setting equals the
+ideal less the tag's sampling phase to within 0.001 clocks in every run, and
+the two step sizes agree to 0.004 clocks. The drive outside each switch
+stayed within 0.013° to 0.027°. All 24 snapshots read over RGMII equalled
+the model's comb input and switch record, and their e equalled the bench's
+own to 0.0001 clocks and their trim to 2.3·10⁻⁶ clocks.
+
+The lock correction matters. In ``tag_procedure_plus_0p4`` the test switches
+came with lock errors of +3.56 to +1.18 clocks, and the uncorrected readings
+ran from +2.982 to +0.602 clocks while the corrected ones stayed at −0.579
+(±0.001). Their uncorrected mean would have given 174, 2.4 clocks from the
+ideal, and that of ``full/tag_procedure_after_change`` 213, 1.3 clocks from
+it. The uncorrected reading of every test switch equals the bundle's
+instant against t_p + 5.512 clocks within 0.002 clocks, so the demodulated
+probe shows the derived d_P as well.
+
+In ``tag_procedure_resonator`` the procedure read −23.34 clocks at
+\|Δh\| = 1 and −9.31 clocks at \|Δh\| = 10, less the setting's own error,
+against −23.06 and −9.03 from the resonator alone, the tag's sampling phase
+being left in, and it refused with the step sizes 14.03 clocks apart.
+
+Each check was seen to fail. ``OTFB_TB_PLANT=procedure_setting`` adds 2
+clocks to the setting and its unrounded figure: in
+``tag_procedure_minus_2p6`` both procedure checks failed, and so did the
+turn check of the next switch (+2.374 clocks against 1.5), its drive (9.71°
+against 9.40°) and the trip count, because the planted setting equalled the
+rule and re-armed nothing. ``resonator_bias`` adds 2 clocks to the reading
+at \|Δh\| = 1, and the bias check failed (−21.34 against −23.06). The refusal
+check failed when ``tag_procedure_minus_2p6`` was run with the
+``resonator`` option and no resonator, because its procedure gave a
+setting. These three runs were made at the same commit.
+
+Not covered
+~~~~~~~~~~~
+
+The probe path is the bench's own model: the converter has no pipeline
+latency, its noise is white at an assumed 73 dB, and the resonator has no
+transient. The tag has no jitter, so the sampling phase repeats with the beat
+of the tag against the clock, and the test switches of each scenario fall at
+one or two phases of it. Only channel 0 is measured, and only one run waits
+for a settled lock. The drive of a test switch is not checked, because its
+TAG_OFFSET is not yet set. The snapshot is read at one switch at a time,
+810 µs each, so no scenario switches faster than every 940 µs.
+
+
 Line coverage
 -------------
 
@@ -1362,6 +1570,7 @@ the RGMII pins, with UDP requests laid out as in the host protocol section.
 Time            Host action
 ==============  ====================================================================
 5 µs            resync, sent again every 20 µs until the bridge answers
+then            RELEASE, INTERFACE_REVISION, BUILD_ID and BUILD_FLAGS in one request
 after that      GUARD_STATUS read every 5 µs until the dsp domain is no longer held
 dsp running     one request of 35 writes (h = 50, T_ext 0, tag offset 120, and per
                 channel direct gain 0.5 and up, comb feedback 0.5, comb gain 0.75,
@@ -1397,6 +1606,9 @@ Check                                  Method                                   
 Every output pin equal on every edge   source against netlist at each compare     no difference
 Resync, writes, read-backs, clear      reply kind and per-operation status        executed, status ok, values
                                                                                   read back as written
+Identification                         RELEASE and INTERFACE_REVISION, BUILD_ID   0x0201 and 3, and the values
+                                       and BUILD_FLAGS against the run script's   of ``tb/top/git_build_id``
+                                       values from git
 Tag locked and stays locked            TAG_STATUS after the clear and every 5 µs  0
 Grid settled, then armed               HARMONIC_STATUS bit 5; the arm's           set; ok, SNAPSHOT_STATE 1
                                        statuses and SNAPSHOT_STATE
@@ -1417,12 +1629,20 @@ Snapshot read                          SNAPSHOT_STATE, the record registers and 
 Replies with a good FCS                CRC-32 of every frame                      no bad frame
 =====================================  =========================================  ============================
 
+The source is built with the identifier that synthesis gave the netlist
+(``build/synth/build_id.tcl``), so its pins can equal the netlist's. The
+identification check reads the source's replies, and the pin comparison
+carries the check over to the netlist. A planted copy of the tree takes its
+identifier from its own files against the repository's commit, so its
+identification check fails beside the pin check.
+
 The run ends with ``netlist: N passed, N failed`` and exits non-zero on any
 failure, a missing tool, file or model, a build failure, a run without a
 result line or a time-out (7,200 s for the build and for the run).
 ``NETLIST_JOBS`` sets the jobs of the Verilator build (every core unless
 given). A build with another value starts Verilator again from the
-beginning. The run at commit 55c9341 gave these results.
+beginning. The run at commit 55c9341, before the identification registers
+existed, gave these results.
 
 ======================================================  ==========================
 Step                                                    Time
@@ -1461,6 +1681,16 @@ Snapshot                               frozen; pointer 643, index 448, labelled
 Reply frames                           45, all with a good FCS
 Result                                 26 passed, 0 failed
 =====================================  ==============================================
+
+The smoke test has not been run on a netlist with the identification
+registers. The identification step was run at commit fff509a on a build
+that holds the source twice, the second copy renamed in place of the
+netlist and left at the default identifier. The identification check passed
+(BUILD_ID ae462fd3 and BUILD_FLAGS 0, equal to git's), and the pin check
+failed with 48 differences on ``rgmii_txd`` from 32.03 µs, the reply that
+carried the two identifiers. The run ended with 15 passed and 1 failed.
+``NETLIST_PLANT=build_id`` flips bit 0 of the BUILD_ID read, and on the same
+build the identification check failed (BUILD_ID ae462fd2 against ae462fd3).
 
 The faults below were planted to see the run fail. ``NETLIST_PLANT=NAME``
 sets a bench fault in the built simulation, and ``tb/netlist/run --plant

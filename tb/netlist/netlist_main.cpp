@@ -34,6 +34,7 @@ constexpr uint16_t request_port = 20308;
 constexpr uint16_t host_port = 50123;
 
 // registers
+constexpr uint16_t release_register = 0x0001;
 constexpr uint16_t harmonic_register = 0x1000;
 constexpr uint16_t external_delay_register = 0x1001;
 constexpr uint16_t tag_offset_register = 0x1002;
@@ -483,9 +484,36 @@ class Host {
           break;
         }
         session_ = reply_.bridge_session;
+        send(false, {{false, release_register, 0}, {false, release_register + 1, 0}, {false, release_register + 2, 0},
+                     {false, release_register + 3, 0}});
+        step_ = 10;
+        break;
+
+      case 10: {
+        // identification against release 2.1, revision 3 and the run script's values from git
+        const char* id = std::getenv("NETLIST_BUILD_ID");
+        const char* flags = std::getenv("NETLIST_BUILD_FLAGS");
+        bool read = ok && reply_.entries.size() == 4;
+        uint32_t values[4] = {};
+        for (size_t k = 0; read && k < 4; k++) {
+          read = reply_.entries[k].status == 0;
+          values[k] = reply_.entries[k].data;
+        }
+        if (plant_ == "build_id") values[2] ^= 1u;
+        check(read && values[0] == 0x0201 && values[1] == 3, "RELEASE and INTERFACE_REVISION read 0201 and 3",
+              format("%08x and %08x", values[0], values[1]));
+        if (!id || !flags) {
+          check(false, "BUILD_ID and BUILD_FLAGS equal git's", "the run script gave no expected identifier");
+        } else {
+          uint32_t id_expected = static_cast<uint32_t>(std::stoul(id, nullptr, 16));
+          uint32_t flags_expected = static_cast<uint32_t>(std::stoul(flags));
+          check(read && values[2] == id_expected && values[3] == flags_expected, "BUILD_ID and BUILD_FLAGS equal git's",
+                format("BUILD_ID %08x, BUILD_FLAGS %x, expected %08x and %x", values[2], values[3], id_expected, flags_expected));
+        }
         send(false, {{false, guard_status_register, 0}});
         step_ = 2;
         break;
+      }
 
       case 2: {
         // poll until the guard releases the dsp domain
@@ -552,7 +580,7 @@ class Host {
         } else {
           send(false, {{false, harmonic_status_register, 0}});
         }
-        step_ = 12;
+        step_ = 25;
         break;
 
       case 6:
@@ -602,12 +630,12 @@ class Host {
                   (link_stop_start_ + link_stop) / microsecond));
     }
     send(false, {{false, fault_present_register, 0}, {false, trip_count_register, 0}});
-    step_ = 8;
+    step_ = 21;
   }
 
   void link_loss_steps(bool ok) {
     switch (step_) {
-      case 8: {
+      case 21: {
         // poll until the link fault is present, then look at RF-off
         uint32_t faults = ok && reply_.entries.size() == 2 ? reply_.entries[0].data : 0;
         if (!(faults & link_fault) && now_ < link_stop_start_ + link_stop) {
@@ -620,11 +648,11 @@ class Host {
         check(rf_off_, "rf_off high on the link loss", format("pin %d", rf_off_ ? 1 : 0));
         resume_ = link_stop_start_ + link_stop + 2 * microsecond;
         send(false, {{false, fault_present_register, 0}, {false, trip_count_register, 0}});
-        step_ = 9;
+        step_ = 22;
         break;
       }
 
-      case 9: {
+      case 22: {
         // wait for the link to come back and every fault to go, with RF-off held
         uint32_t faults = ok && reply_.entries.size() == 2 ? reply_.entries[0].data : 0xFFF;
         if (faults != 0 && polls_++ < 40) {
@@ -644,11 +672,11 @@ class Host {
           send(false, {{true, trip_clear_register, count & 0xFFFF}, {false, guard_status_register, 0}});
         }
         resume_ = now_ + 1 * microsecond;
-        step_ = 10;
+        step_ = 23;
         break;
       }
 
-      case 10:
+      case 23:
         check(ok && reply_.entries.size() == 2 && reply_.entries[0].status == 0 && (reply_.entries[1].data & 0x3) == 0,
               "trip clear after the link loss accepted",
               format("status %d, trip count %u, GUARD_STATUS %02x", reply_.entries.empty() ? -1 : reply_.entries[0].status,
@@ -657,19 +685,19 @@ class Host {
         polls_ = 0;
         resume_ = now_ + 5 * microsecond;
         send(false, {{false, fault_present_register, 0}});
-        step_ = 11;
+        step_ = 24;
         break;
 
-      case 11:
+      case 24:
         check(!rf_off_ && ok && reply_.entries.size() == 1 && reply_.entries[0].data == 0,
               "rf_off low after the clear, no fault", format("pin %d, FAULT_PRESENT %03x, %.1f us after the clear", rf_off_ ? 1 : 0,
                                                             reply_.entries.empty() ? 0xFFF : reply_.entries[0].data,
                                                             (now_ - clear_time_) / microsecond));
         send(false, {{false, snapshot_state_register, 0}});
-        step_ = 14;
+        step_ = 27;
         break;
 
-      case 12: {
+      case 25: {
         // poll until the grid has settled, then arm the snapshot and a switch to h + 1, and
         // flag the switch in the link words from 15 us on
         uint32_t status = ok && !reply_.entries.empty() ? reply_.entries.back().data : 0;
@@ -687,11 +715,11 @@ class Host {
         send(false, {{plant_ != "no_snapshot_arm", snapshot_control_register, snapshot_turns << 8 | snapshot_arm},
                      {true, harmonic_next_register, harmonic + 1},
                      {false, snapshot_state_register, 0}});
-        step_ = 13;
+        step_ = 26;
         break;
       }
 
-      case 13:
+      case 26:
         check(ok && reply_.entries.size() == 3 && reply_.entries[0].status == 0 && reply_.entries[1].status == 0 &&
                   reply_.entries[2].data == 1,
               "snapshot and switch armed",
@@ -703,7 +731,7 @@ class Host {
         step_ = 6;
         break;
 
-      case 14: {
+      case 27: {
         // the snapshot froze a turn after the switch and held through the link loss
         uint32_t state = ok && reply_.entries.size() == 1 ? reply_.entries[0].data : 0;
         if (state != snapshot_frozen && polls_++ < 10) {
@@ -715,11 +743,11 @@ class Host {
         std::vector<Operation> operations = {{true, capture_channel_register, 2}};
         for (uint16_t r = 0; r < 10; r++) operations.push_back({false, static_cast<uint16_t>(snapshot_record + r), 0});
         send(false, operations);
-        step_ = 15;
+        step_ = 28;
         break;
       }
 
-      case 15: {
+      case 28: {
         int bad = 0;
         for (const Entry& e : reply_.entries) bad += e.status != 0;
         std::array<uint32_t, 10> record{};
@@ -741,11 +769,11 @@ class Host {
           operations.push_back({false, static_cast<uint16_t>(snapshot_window + 2 * word + 1), 0});
         }
         send(false, operations);
-        step_ = 16;
+        step_ = 29;
         break;
       }
 
-      case 16: {
+      case 29: {
         int bad = 0;
         int nonzero = 0;
         for (const Entry& e : reply_.entries) {
@@ -758,11 +786,11 @@ class Host {
               format("%d not ok, %d nonzero:%s", bad, nonzero, words.c_str()));
         send(false, {{true, snapshot_control_register, snapshot_resume}});
         resume_ = now_ + 2 * microsecond;
-        step_ = 17;
+        step_ = 30;
         break;
       }
 
-      case 17:
+      case 30:
         check(ok && reply_.entries.size() == 1 && reply_.entries[0].status == 0, "snapshot resumed",
               format("status %d", reply_.entries.empty() ? -1 : reply_.entries[0].status));
         finished_ = true;

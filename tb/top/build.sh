@@ -33,7 +33,7 @@ done
 echo "top: building the stimulus and measurement self-test"
 g++ -std=c++17 -O2 -Wall -Wextra -Werror -Itb/top -o "$out/selftest" \
   tb/top/selftest.cpp tb/top/revolution.cpp tb/top/probe.cpp tb/top/link_word.cpp tb/top/measure.cpp tb/top/figures.cpp \
-  tb/top/sources.cpp tb/top/switch_figures.cpp
+  tb/top/sources.cpp tb/top/switch_figures.cpp tb/top/probe_path.cpp
 
 # list the sources, packages first
 sources=(rtl/otfb_pkg.sv rtl/generated/*.sv)
@@ -57,17 +57,24 @@ for file in "${extra[@]}"; do
   esac
 done
 
+# take the build identifier
+identifier=()
+mapfile -t identifier < <(python3 scripts/build_id.py --format verilator)
+[[ ${#identifier[@]} -eq 2 ]] || { echo "top: scripts/build_id.py gave no build identifier"; exit 1; }
+echo "top: build identifier ${identifier[*]}"
+
 # build the bench
 echo "top: building the bench with Verilator"
 cxx_sources=(tb/top/tb_main.cpp tb/top/bench.cpp tb/top/scenario.cpp tb/top/sources.cpp tb/top/revolution.cpp
              tb/top/ethernet.cpp tb/top/rgmii_host.cpp
-             tb/top/probe.cpp tb/top/link_word.cpp tb/top/measure.cpp tb/top/figures.cpp tb/top/switch_figures.cpp tb/top/switching.cpp model/*.cpp "${cxx_extra[@]}")
+             tb/top/probe.cpp tb/top/link_word.cpp tb/top/measure.cpp tb/top/figures.cpp tb/top/switch_figures.cpp tb/top/switching.cpp
+             tb/top/probe_path.cpp tb/top/procedure.cpp model/*.cpp "${cxx_extra[@]}")
 verilator --cc --exe --build --timing -j "$(nproc)" -O3 "${coverage_flags[@]}" \
   -Wall -Wno-fatal --timescale 1ps/1ps --top-module tb_top -Itb/top \
   --x-assign fast --x-initial fast \
   -CFLAGS "-std=c++17 -O2 -I$PWD/tb/top ${include_extra:-} -I$PWD/model" \
   --output-split 4000 --output-split-cfuncs 400 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" \
-  -Mdir "$out/obj" -o tb_top \
+  -Mdir "$out/obj" -o tb_top "${identifier[@]}" \
   "${sources[@]}" "${cxx_sources[@]}" > "$out/build.log" 2>&1 || {
     tail -40 "$out/build.log"
     echo "top: the Verilator build failed, see $out/build.log"
