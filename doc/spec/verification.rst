@@ -1917,9 +1917,11 @@ for one channel).
 Results
 ~~~~~~~
 
-The run at commit 0f3bac5 found no unknown control value after any release
-and no unknown data pin after its third clock edge, and every step of the
-host script passed, so no reset had to be added.
+The run at commit 0f3bac5, and again at 9a01069 after the merge of the
+identification registers with the same log line for line, found no unknown
+control value after any release and no unknown data pin after its third
+clock edge, and every step of the host script passed, so no reset had to be
+added.
 
 ====================================  ==============================================
 Figure                                Measured
@@ -1947,7 +1949,7 @@ Fewest rises of a stream flag in any  decimated 2,440, grid 1,346, comb output
 channel after the dsp release         1,089, return 4,766, direct 4,874, DAC valid
                                       4,908
 DAC clock and select rises            10,445 and 14,742 on each bus
-Build and run time                    2 s and 120 s
+Build and run time                    2 s and 118 to 120 s
 ====================================  ==============================================
 
 ``mixed_valid`` rose twice, once after each dsp release, and stayed high.
