@@ -40,6 +40,8 @@ constexpr uint16_t external_delay_register = 0x1001;
 constexpr uint16_t tag_offset_register = 0x1002;
 constexpr uint16_t harmonic_next_register = 0x1003;
 constexpr uint16_t harmonic_status_register = 0x1005;
+constexpr uint16_t snapshot_control_register = 0x1007;
+constexpr uint16_t snapshot_state_register = 0x1008;
 constexpr uint16_t frequency_register = 0x1015;
 constexpr uint16_t tag_status_register = 0x1016;
 constexpr uint16_t channel_base = 0x1100;
@@ -47,12 +49,25 @@ constexpr uint16_t guard_status_register = 0x2000;
 constexpr uint16_t fault_present_register = 0x2001;
 constexpr uint16_t trip_count_register = 0x2003;
 constexpr uint16_t trip_clear_register = 0x2004;
+constexpr uint16_t capture_channel_register = 0x8004;
+constexpr uint16_t snapshot_record = 0xC000;
+constexpr uint16_t snapshot_window = 0xC800;
+
+// fault bits
+constexpr uint32_t link_fault = 1u << 3;
+
+// snapshot commands and states
+constexpr uint32_t snapshot_arm = 1;
+constexpr uint32_t snapshot_resume = 3;
+constexpr uint32_t snapshot_turns = 1;
+constexpr uint32_t snapshot_frozen = 3;
 
 // run settings
 constexpr int harmonic = 50;
 constexpr double revolution_frequency = 175e3;
 constexpr uint32_t tag_offset = 120;
 constexpr double turns_after_lock = 7.0;
+constexpr double link_stop = 10 * microsecond;
 constexpr double deadline = 700 * microsecond;
 
 const char* pin_name(int bit) {
@@ -543,6 +558,7 @@ class Host {
           break;
         }
         note(format("faults clear, trip count %u", reply_.entries[1].data));
+        cleared_count_ = reply_.entries[1].data;
         send(false, {{true, trip_clear_register, reply_.entries[1].data & 0xFFFF}, {false, tag_status_register, 0}});
         step_ = 5;
         break;
@@ -557,12 +573,14 @@ class Host {
         armed_ = true;
         note(format("comparing for %.0f turns of revolution after the lock", turns_after_lock));
 
-        // arm a switch to h + 1 and flag it in the link words from 15 us on
-        link.flags.push_back(FlagPeriod{now_ + 15 * microsecond, now_ + 25 * microsecond});
-        note(format("harmonic switch to %d armed, flagged from %.1f us", harmonic + 1, (now_ + 15 * microsecond) / microsecond));
-        send(false, {{true, harmonic_next_register, harmonic + 1}});
-        resume_ = now_ + 5 * microsecond;
-        step_ = 6;
+        // arm once the grid has settled
+        if (plant_ == "settle_unwaited") {
+          note("planted fault: TAG_OFFSET is written again before the arm, which does not wait for the grid");
+          send(false, {{true, tag_offset_register, tag_offset + 1}, {false, harmonic_status_register, 0}});
+        } else {
+          send(false, {{false, harmonic_status_register, 0}});
+        }
+        step_ = 25;
         break;
 
       case 6:
@@ -589,6 +607,192 @@ class Host {
                   (reply_.entries[1].data & 0x7) == 0x4,
               "harmonic switch done", format("HARMONIC %u, HARMONIC_STATUS %08x", reply_.entries.size() == 2 ? reply_.entries[0].data : 0,
                                              reply_.entries.size() == 2 ? reply_.entries[1].data : 0));
+
+        start_link_loss();
+        break;
+
+      default:
+        link_loss_steps(ok);
+        break;
+    }
+  }
+
+  // Stop the link clock and its words for 10 us from 2 us on, see the trip and RF-off,
+  // wait for the link and clear the trip.
+  void start_link_loss() {
+    switch_turn_ = reply_.entries.size() == 2 ? reply_.entries[1].data >> 16 : 0;
+    link_stop_start_ = now_ + 2 * microsecond;
+    if (plant_ == "link_running") {
+      note("planted fault: the link keeps running");
+    } else {
+      link.faults.push_back(LinkFault{link_stop_start_, LinkFault::stop, link_stop});
+      note(format("link stopped from %.1f to %.1f us", link_stop_start_ / microsecond,
+                  (link_stop_start_ + link_stop) / microsecond));
+    }
+    send(false, {{false, fault_present_register, 0}, {false, trip_count_register, 0}});
+    step_ = 21;
+  }
+
+  void link_loss_steps(bool ok) {
+    switch (step_) {
+      case 21: {
+        // poll until the link fault is present, then look at RF-off
+        uint32_t faults = ok && reply_.entries.size() == 2 ? reply_.entries[0].data : 0;
+        if (!(faults & link_fault) && now_ < link_stop_start_ + link_stop) {
+          resume_ = now_ + 1 * microsecond;
+          send(false, {{false, fault_present_register, 0}, {false, trip_count_register, 0}});
+          break;
+        }
+        check(faults & link_fault, "link loss trips", format("FAULT_PRESENT %03x at %.1f us into the stop", faults,
+                                                             (now_ - link_stop_start_) / microsecond));
+        check(rf_off_, "rf_off high on the link loss", format("pin %d", rf_off_ ? 1 : 0));
+        resume_ = link_stop_start_ + link_stop + 2 * microsecond;
+        send(false, {{false, fault_present_register, 0}, {false, trip_count_register, 0}});
+        step_ = 22;
+        break;
+      }
+
+      case 22: {
+        // wait for the link to come back and every fault to go, with RF-off held
+        uint32_t faults = ok && reply_.entries.size() == 2 ? reply_.entries[0].data : 0xFFF;
+        if (faults != 0 && polls_++ < 40) {
+          resume_ = now_ + 2 * microsecond;
+          send(false, {{false, fault_present_register, 0}, {false, trip_count_register, 0}});
+          break;
+        }
+        uint32_t count = reply_.entries.size() == 2 ? reply_.entries[1].data : 0;
+        check(faults == 0 && count != cleared_count_, "link back, faults gone, trip count stepped",
+              format("FAULT_PRESENT %03x, trip count %u after %u", faults, count, cleared_count_));
+        check(rf_off_, "rf_off held until the clear", format("pin %d", rf_off_ ? 1 : 0));
+        trip_count_ = count;
+        if (plant_ == "missing_clear") {
+          note("planted fault: the trip clear is left out");
+          send(false, {{false, trip_count_register, 0}, {false, guard_status_register, 0}});
+        } else {
+          send(false, {{true, trip_clear_register, count & 0xFFFF}, {false, guard_status_register, 0}});
+        }
+        resume_ = now_ + 1 * microsecond;
+        step_ = 23;
+        break;
+      }
+
+      case 23:
+        check(ok && reply_.entries.size() == 2 && reply_.entries[0].status == 0 && (reply_.entries[1].data & 0x3) == 0,
+              "trip clear after the link loss accepted",
+              format("status %d, trip count %u, GUARD_STATUS %02x", reply_.entries.empty() ? -1 : reply_.entries[0].status,
+                     trip_count_, reply_.entries.size() == 2 ? reply_.entries[1].data : 0xFF));
+        clear_time_ = now_;
+        polls_ = 0;
+        resume_ = now_ + 5 * microsecond;
+        send(false, {{false, fault_present_register, 0}});
+        step_ = 24;
+        break;
+
+      case 24:
+        check(!rf_off_ && ok && reply_.entries.size() == 1 && reply_.entries[0].data == 0,
+              "rf_off low after the clear, no fault", format("pin %d, FAULT_PRESENT %03x, %.1f us after the clear", rf_off_ ? 1 : 0,
+                                                            reply_.entries.empty() ? 0xFFF : reply_.entries[0].data,
+                                                            (now_ - clear_time_) / microsecond));
+        send(false, {{false, snapshot_state_register, 0}});
+        step_ = 27;
+        break;
+
+      case 25: {
+        // poll until the grid has settled, then arm the snapshot and a switch to h + 1, and
+        // flag the switch in the link words from 15 us on
+        uint32_t status = ok && !reply_.entries.empty() ? reply_.entries.back().data : 0;
+        if (!(status & 0x20) && polls_++ < (plant_ == "settle_unwaited" ? 0 : 20)) {
+          resume_ = now_ + 1 * microsecond;
+          send(false, {{false, harmonic_status_register, 0}});
+          break;
+        }
+        check(status & 0x20, "grid settled after the lock", format("HARMONIC_STATUS %08x", status));
+        polls_ = 0;
+        link.flags.push_back(FlagPeriod{now_ + 15 * microsecond, now_ + 25 * microsecond});
+        note(format("harmonic switch to %d and snapshot armed, flagged from %.1f us", harmonic + 1,
+                    (now_ + 15 * microsecond) / microsecond));
+        if (plant_ == "no_snapshot_arm") note("planted fault: the snapshot command is a read");
+        send(false, {{plant_ != "no_snapshot_arm", snapshot_control_register, snapshot_turns << 8 | snapshot_arm},
+                     {true, harmonic_next_register, harmonic + 1},
+                     {false, snapshot_state_register, 0}});
+        step_ = 26;
+        break;
+      }
+
+      case 26:
+        check(ok && reply_.entries.size() == 3 && reply_.entries[0].status == 0 && reply_.entries[1].status == 0 &&
+                  reply_.entries[2].data == 1,
+              "snapshot and switch armed",
+              format("statuses %d %d, SNAPSHOT_STATE %u", reply_.entries.size() == 3 ? reply_.entries[0].status : -1,
+                     reply_.entries.size() == 3 ? reply_.entries[1].status : -1,
+                     reply_.entries.size() == 3 ? reply_.entries[2].data : 99));
+        resume_ = now_ + 5 * microsecond;
+        send(false, {{false, frequency_register, 0}, {false, tag_status_register, 0}});
+        step_ = 6;
+        break;
+
+      case 27: {
+        // the snapshot froze a turn after the switch and held through the link loss
+        uint32_t state = ok && reply_.entries.size() == 1 ? reply_.entries[0].data : 0;
+        if (state != snapshot_frozen && polls_++ < 10) {
+          resume_ = now_ + 2 * microsecond;
+          send(false, {{false, snapshot_state_register, 0}});
+          break;
+        }
+        check(state == snapshot_frozen, "snapshot frozen", format("SNAPSHOT_STATE %u", state));
+        std::vector<Operation> operations = {{true, capture_channel_register, 2}};
+        for (uint16_t r = 0; r < 10; r++) operations.push_back({false, static_cast<uint16_t>(snapshot_record + r), 0});
+        send(false, operations);
+        step_ = 28;
+        break;
+      }
+
+      case 28: {
+        int bad = 0;
+        for (const Entry& e : reply_.entries) bad += e.status != 0;
+        std::array<uint32_t, 10> record{};
+        if (reply_.entries.size() == 11)
+          for (int r = 0; r < 10; r++) record[r] = reply_.entries[r + 1].data;
+        uint32_t event = record[5];
+        check(ok && reply_.entries.size() == 11 && bad == 0 && record[0] == 1 && (event & 0xFFFF) == switch_turn_ &&
+                  (event >> 16 & 0x1F) == snapshot_turns && (event >> 24 & 0x3) == 1 &&
+                  (record[6] & 0x7F) == uint32_t(harmonic) && (record[6] >> 8 & 0x7F) == uint32_t(harmonic + 1),
+              "snapshot record read", format("%d not ok, status %u, pointer %u, index %u, labelled %u, event %08x, harmonic %04x, "
+                                             "switch turn %u", bad, record[0], record[1], record[2], record[3], event,
+                                             record[6], switch_turn_));
+        // newest word and the first two words of the switch turn
+        uint32_t pointer = record[1] & 0x3FF;
+        std::vector<Operation> operations;
+        for (uint32_t back : {1u, 64u * snapshot_turns, 64u * snapshot_turns - 1}) {
+          uint16_t word = static_cast<uint16_t>((pointer - back) & 0x3FF);
+          operations.push_back({false, static_cast<uint16_t>(snapshot_window + 2 * word), 0});
+          operations.push_back({false, static_cast<uint16_t>(snapshot_window + 2 * word + 1), 0});
+        }
+        send(false, operations);
+        step_ = 29;
+        break;
+      }
+
+      case 29: {
+        int bad = 0;
+        int nonzero = 0;
+        for (const Entry& e : reply_.entries) {
+          bad += e.status != 0;
+          nonzero += e.data != 0;
+        }
+        std::string words;
+        for (const Entry& e : reply_.entries) words += format(" %08x", e.data);
+        check(ok && reply_.entries.size() == 6 && bad == 0 && nonzero > 0, "snapshot words read",
+              format("%d not ok, %d nonzero:%s", bad, nonzero, words.c_str()));
+        send(false, {{true, snapshot_control_register, snapshot_resume}});
+        resume_ = now_ + 2 * microsecond;
+        step_ = 30;
+        break;
+      }
+
+      case 30:
+        check(ok && reply_.entries.size() == 1 && reply_.entries[0].status == 0, "snapshot resumed",
+              format("status %d", reply_.entries.empty() ? -1 : reply_.entries[0].status));
         finished_ = true;
         break;
     }
@@ -629,6 +833,12 @@ class Host {
   bool armed_ = false;
   int lock_lost_ = 0;
   bool rf_off_ = true;
+  double link_stop_start_ = 0.0;
+  double clear_time_ = 0.0;
+  uint32_t cleared_count_ = 0;
+  uint32_t switch_turn_ = 0;
+  int polls_ = 0;
+  uint32_t trip_count_ = 0;
 
   // pins
   unsigned long long compared_ = 0;
