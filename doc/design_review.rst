@@ -571,10 +571,21 @@ Review of release 2.1
    * - SD3
      - The first place and route with the snapshot store missed eth_tx on
        both seeds: the eth_tx reset net to a new register file flop
-       (7.39 ns on one net) and the snapshot page's record selection.
+       (7.39 ns on one net) and the snapshot page's record selection. The
+       first integrated image missed it on seed 2 on one net from the
+       bridge to channel 6's snapshot address copy (8.28 ns), driven by a
+       flop that Yosys had merged with the capture window's equal address
+       bit.
      - serious
-     - Each path starts at flops near its end (clock and reset plan).
-     - ``make pnr`` of the release run.
+     - Each path starts at flops near its end (clock and reset plan): the
+       eth_tx reset has a last synchronizer flop for each of four users,
+       the capture block answers from copies and registered answers, and
+       the snapshot store takes a read into arrival flops of its own. The
+       two stores' request flops in the bridge are kept apart, and
+       ``scripts/check_copies.py`` counts them in CI.
+     - ``make pnr`` of the release run; ``check_copies`` in ``make pack``
+       (failed on the netlist without the kept flops, 0 of 13 found);
+       the snapshot unit test's latency check.
    * - SD4
      - Yosys' ``opt_lut_ins`` ties a LUT input that the INIT value ignores
        to a constant, so an identifier could change the ROM's connections.
@@ -595,3 +606,16 @@ Review of release 2.1
      - The identification registers are read in one request; the weakness
        is stated in the verification section.
      - ``host_access``.
+   * - SD7
+     - Scenarios that read a whole snapshot schedule their next action at
+       a fixed time. Two more eth_tx clocks per window read made a
+       1,024-word readback about 33 us longer, and the next arm, clear or
+       measurement window came too early: the procedure refused its dumps,
+       a post-mortem check found 89 new words, and a measurement window
+       held a restart.
+     - minor
+     - Each of those scenarios leaves 60 us more after each readback. The
+       weakness stays: a slower read path can again move an action past
+       its slot, which then fails a check rather than passing silently.
+     - ``tag_procedure_*``, ``snapshot_trip``, ``host_access`` in the CI
+       set, ``full/tag_procedure_*`` in ``make sweep``.

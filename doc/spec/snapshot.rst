@@ -224,39 +224,47 @@ rtl/snapshot_channel.sv rtl/snapshot.sv --top snapshot; setattr -set keep 1
 a:keep %ci1 c:* %i; synth_ecp5 -top snapshot -json snapshot.json"``, with the
 DP16KD interface that ``flow/synth.tcl`` writes, and placed and routed alone
 with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
---freq 167 --placer static --seed N`` and a pre-pack script that constrains
-``clk`` to 107 MHz. Both clocks are thereby a third above their own (80 and
-125 MHz). The runs do not use ``--timing-allow-fail``. The figures come from
-commit ae03c6b, seeds 1 and 2 run side by side, each in less than 30 s.
+--freq 167 --placer static --threads 1 --seed N`` and a pre-pack script that
+constrains ``clk`` to 107 MHz. Both clocks are thereby a third above their
+own (80 and 125 MHz). The runs do not use ``--timing-allow-fail``. The
+figures come from commit c471b0d, which has the arrival flops, seeds 1 to 3
+run side by side, each in less than 30 s; the figures of commit ae03c6b,
+before the arrival flops, are given beside them.
 
-==========  ======  ===============================================================
-Cell        Count   Note
-==========  ======  ===============================================================
-DP16KD      16      two per channel, 36 bits on both ports, OUTREG
-MULT18X18D  0
-LUT4        716
-PFUMX       41
-L6MUX21     14
-CCU2C       32      pointer, label count, index and turn counts
-TRELLIS_FF  1,854   the record on both sides (340 flops) among them
-==========  ======  ===============================================================
+==========  =======  =======  ===============================================================
+Cell        ae03c6b  c471b0d  Note
+==========  =======  =======  ===============================================================
+DP16KD      16       16       two per channel, 36 bits on both ports, OUTREG
+MULT18X18D  0        0
+LUT4        716      716
+PFUMX       41       38
+L6MUX21     14       15
+CCU2C       32       32       pointer, label count, index and turn counts
+TRELLIS_FF  1,854    1,869    the record on both sides (340 flops) and the 15 arrival
+                              flops among them
+==========  =======  =======  ===============================================================
 
-=====  ==========  ============  ===============================  ===========  ===========
-Seed   ``clk``     ``eth_clk``   Critical eth_tx path             dsp to       eth_tx to
-                                                                  eth_tx       dsp
-=====  ==========  ============  ===============================  ===========  ===========
-1      169.1 MHz   364.2 MHz     2.75 ns, 1.85 ns of it routing   1.16 ns      0.92 ns
-2      173.7 MHz   370.1 MHz     2.70 ns, 1.78 ns of it routing   1.19 ns      0.77 ns
-=====  ==========  ============  ===============================  ===========  ===========
+=======  =====  ==========  ============  ===============================  ===========  ===========
+Commit   Seed   ``clk``     ``eth_clk``   Critical eth_tx path             dsp to       eth_tx to
+                                                                           eth_tx       dsp
+=======  =====  ==========  ============  ===============================  ===========  ===========
+ae03c6b  1      169.1 MHz   364.2 MHz     2.75 ns, 1.85 ns of it routing   1.16 ns      0.92 ns
+ae03c6b  2      173.7 MHz   370.1 MHz     2.70 ns, 1.78 ns of it routing   1.19 ns      0.77 ns
+c471b0d  1      177.9 MHz   340.4 MHz     2.94 ns, 2.00 ns of it routing   1.13 ns      0.91 ns
+c471b0d  2      184.4 MHz   348.0 MHz     2.87 ns, 1.94 ns of it routing   1.16 ns      0.94 ns
+c471b0d  3      183.4 MHz   348.8 MHz     2.87 ns, 1.93 ns of it routing   1.18 ns      0.94 ns
+=======  =====  ==========  ============  ===============================  ===========  ===========
 
-On both seeds the critical eth_tx path runs from a block's output register
+At ae03c6b the critical eth_tx path runs from a block's output register
 (0.72 to 0.74 ns from clock to output) through the channel's pick, one LUT,
-into the channel's read register. The request, select and merge registers
-are not on it. The critical dsp path is the label count, from the newest
-index through the index comparison into the count's flops (5.75 to 5.91 ns).
-The cross-domain paths are the record copy and the acknowledge
-synchronizer, far below the 8 ns bound. These are out-of-context figures;
-the store has not yet been placed and routed in the full image.
+into the channel's read register. At c471b0d it runs from an arrival flop
+(the enable or a channel bit) through the channel decode into a channel's
+``taken`` flop. The critical dsp path is the label count, from the newest
+index through the index comparison into the count's flops or the record
+(5.42 to 5.91 ns). The cross-domain paths are the record copy and the
+acknowledge synchronizer, far below the 8 ns bound. Out of context the store
+is compact; its read request nets from the bridge appear only in the full
+image, whose place and route is the check of them.
 
 Smoke test
 ----------
