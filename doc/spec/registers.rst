@@ -105,8 +105,10 @@ Address  Name                Access  Reset        Contents
                                                   [1] built without an identifier
 =======  ==================  ======  ===========  ===========================================
 
-All five registers are read from one ROM in the register file, so every read
-of block 0 is answered two clocks after it is taken, as IDENT always was.
+All five registers are read from one ROM in the register file, addressed by
+the request's address as the request slice takes it, and its word is held in
+the slice beside the address. Every read of block 0 is answered two clocks
+after it is taken, as IDENT always was.
 Addresses 0x0005 to 0x0FFF and every write to block 0 answer bad-address.
 
 RELEASE and INTERFACE_REVISION are constants of ``rtl/identification_pkg.sv``.
