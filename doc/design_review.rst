@@ -586,6 +586,25 @@ Review of release 2.1
      - ``make pnr`` of the release run; ``check_copies`` in ``make pack``
        (failed on the netlist without the kept flops, 0 of 13 found);
        the snapshot unit test's latency check.
+   * - SD8
+     - In the first integrated place and route that met every clock on
+       three seeds (commit c4e47c4), every seed's worst dsp path ran from
+       channel 0's grid index through grid index decode that synthesis had
+       shared between the post-mortem and snapshot stores into the
+       snapshot's event record clock enable: 11.7 to 13.0 ns, eight LUTs,
+       and seed 3 missed dsp_clk at 76.8 MHz. The worst eth_tx paths were a
+       post-mortem channel's grant gated with its window copy before the
+       groups' decode (slack 0.12 and 0.55 ns on seeds 1 and 4) and an
+       address bit of the capture block that drove both its own decode and
+       the register file (0.04 ns on seed 3).
+     - serious
+     - The top level feeds the snapshot store through a kept register
+       stage of its own (snapshot section); the grant takes the window into
+       its flop; the capture block compares its blocks on the lookup clock
+       and decodes its own kept copy of the access.
+     - ``make pnr`` of the release run; ``check_copies`` counts the input
+       stage's grid index and the access copy; the post-mortem, host bridge
+       and top-level tests.
    * - SD4
      - Yosys' ``opt_lut_ins`` ties a LUT input that the INIT value ignores
        to a constant, so an identifier could change the ROM's connections.

@@ -103,16 +103,31 @@ module bridge_capture
 
   assign request_ready = state == IDLE;
 
+  // The register file's copy of the access goes out on its own flops, kept
+  // apart from the copy that this block decodes, so that the nets to the
+  // register file do not load the decode here (seed 3 of the first integrated
+  // place and route met eth_tx by 0.04 ns on an address bit that drove both).
+  (* keep *) logic        access_write;
+  (* keep *) logic [15:0] access_address;
+  (* keep *) logic [2:0]  access_channel;
+
   always_ff @(posedge clk)
     if (request_valid && request_ready) begin
       register_write   <= request_write;
       register_address <= request_address;
       register_data    <= request_data;
+      access_write     <= request_write;
+      access_address   <= request_address;
+      access_channel   <= request_data[2:0];
     end
 
-  assign own           = register_address[15:14] == 2'b10;
-  assign window        = register_address[15:12] != 4'h8;
-  assign window_offset = register_address[13:0] - WINDOW_ADDRESS[13:0];
+  // Compare the blocks on the lookup clock, so that the decode reads flops.
+  always_ff @(posedge clk) begin
+    own    <= access_address[15:14] == 2'b10;
+    window <= access_address[15:12] != 4'h8;
+  end
+
+  assign window_offset = access_address[13:0] - WINDOW_ADDRESS[13:0];
 
   assign register_valid = state == FORWARD;
 
@@ -177,11 +192,11 @@ module bridge_capture
     endcase
 
   always_ff @(posedge clk) begin
-    snapshot_page   <= register_address[15:12] == SNAPSHOT_STATUS_ADDRESS[15:12];
-    snapshot_window <= register_address[11:0] >= SNAPSHOT_WINDOW_ADDRESS[11:0] && !register_write;
-    snapshot_hit    <= register_address[15:4] == SNAPSHOT_STATUS_ADDRESS[15:4]
-                       && register_address[3:0] <= SNAPSHOT_TRIM_ADDRESS[3:0] && !register_write;
-    field_number    <= register_address[3:0];
+    snapshot_page   <= access_address[15:12] == SNAPSHOT_STATUS_ADDRESS[15:12];
+    snapshot_window <= access_address[11:0] >= SNAPSHOT_WINDOW_ADDRESS[11:0] && !access_write;
+    snapshot_hit    <= access_address[15:4] == SNAPSHOT_STATUS_ADDRESS[15:4]
+                       && access_address[3:0] <= SNAPSHOT_TRIM_ADDRESS[3:0] && !access_write;
+    field_number    <= access_address[3:0];
     snapshot_value  <= snapshot_field;
   end
 
@@ -196,7 +211,7 @@ module bridge_capture
   logic [31:0] register_value;
 
   always_comb
-    case (register_address[2:0])
+    case (access_address[2:0])
       STATUS_ADDRESS[2:0]:   register_read = 32'(frozen);
       POINTER_ADDRESS[2:0]:  register_read = 32'(frozen_pointer);
       INDEX_ADDRESS[2:0]:    register_read = 32'(frozen_index);
@@ -209,14 +224,14 @@ module bridge_capture
     endcase
 
   always_ff @(posedge clk) begin
-    page_hit       <= register_address[15:3] == STATUS_ADDRESS[15:3];
-    slot           <= register_address[2:0];
+    page_hit       <= access_address[15:3] == STATUS_ADDRESS[15:3];
+    slot           <= access_address[2:0];
     register_value <= register_read;
   end
 
   always_comb begin
     register_status = page_hit ? HOST_OK : HOST_BAD_ADDRESS;
-    if (register_write && slot != CHANNEL_ADDRESS[2:0])
+    if (access_write && slot != CHANNEL_ADDRESS[2:0])
       register_status = HOST_BAD_ADDRESS;
   end
 
@@ -273,7 +288,7 @@ module bridge_capture
         DECODE:
           if (snapshot_page) begin
             if (snapshot_window) begin
-              part                 <= register_address[0];
+              part                 <= access_address[0];
               snapshot_read_enable <= 1'b1;
               state                <= SNAPSHOT;
             end else begin
@@ -281,16 +296,16 @@ module bridge_capture
             end
           end else if (!own) begin
             state <= FORWARD;
-          end else if (window && !register_write) begin
+          end else if (window && !access_write) begin
             part                <= window_offset[0];
             capture_read_enable <= 1'b1;
             state               <= CAPTURE;
           end else begin
             response_valid  <= 1'b1;
             response_status <= window ? HOST_BAD_ADDRESS : register_status;
-            response_data   <= window || register_write || register_status != HOST_OK ? '0
+            response_data   <= window || access_write || register_status != HOST_OK ? '0
                                                                                     : register_value;
-            if (!window && register_write && register_status == HOST_OK) channel <= register_data[2:0];
+            if (!window && access_write && register_status == HOST_OK) channel <= access_channel;
             state <= RESPOND;
           end
 
@@ -354,7 +369,7 @@ module bridge_capture
   always_ff @(posedge clk)
     if (state == DECODE) begin
       snapshot_channel_flop <= channel;
-      snapshot_address_flop <= register_address[10:1];
+      snapshot_address_flop <= access_address[10:1];
     end
 
   assign snapshot_read_channel = snapshot_channel_flop;

@@ -295,10 +295,39 @@ module otfb_top
   logic             snapshot_frozen;
   snapshot_record_t snapshot_record;
 
+  // Give the store its inputs through one register stage of its own, every
+  // input delayed alike, so that the store sees the same sequence one clock
+  // later. Without it, synthesis shared the grid index decode of the
+  // post-mortem store with the snapshot store's event logic, and every seed's
+  // worst dsp path ran from channel 0's grid index through both into the
+  // event record's clock enable (11.7 to 13.0 ns, eight LUTs).
+  // The stage is kept, because the post-mortem store registers the same
+  // grid index and turn count, and merged flops would share the decode
+  // again. The timing bundle is not kept, because the store uses only its
+  // lock flag.
+  timing_t                      snapshot_timing;
+  (* keep *) iq_t               snapshot_input [CHANNELS];
+  (* keep *) history_index_t    snapshot_index;
+  (* keep *) harmonic_status_t  snapshot_harmonic;
+  (* keep *) switch_record_t    snapshot_switch_record;
+  (* keep *) switch_record_t    snapshot_live_record;
+  (* keep *) snapshot_request_t snapshot_command;
+
+  always_ff @(posedge dsp_clk) begin
+    snapshot_timing        <= timing_common;
+    snapshot_input         <= comb_input;
+    snapshot_index         <= comb_index[0];
+    snapshot_harmonic      <= harmonic_status;
+    snapshot_switch_record <= switch_record;
+    snapshot_live_record   <= live_record;
+    snapshot_command       <= snapshot_request;
+  end
+
   snapshot snapshot_store (
-    .clk(dsp_clk), .rst(dsp_rst), .timing(timing_common), .comb_input,
-    .comb_index(comb_index[0]), .harmonic(harmonic_status), .switch_record, .live_record,
-    .request(snapshot_request), .state(snapshot_state),
+    .clk(dsp_clk), .rst(dsp_rst), .timing(snapshot_timing), .comb_input(snapshot_input),
+    .comb_index(snapshot_index), .harmonic(snapshot_harmonic),
+    .switch_record(snapshot_switch_record), .live_record(snapshot_live_record),
+    .request(snapshot_command), .state(snapshot_state),
     .eth_clk(eth_tx_clk), .eth_rst(eth_tx_snapshot_rst),
     .read_enable(snapshot_read_enable), .read_channel(snapshot_read_channel),
     .read_address(snapshot_read_address), .read_valid(snapshot_read_valid),

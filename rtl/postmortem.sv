@@ -224,24 +224,24 @@ module postmortem
   // the decision crosses the strips. The copies take no reset, because they
   // sit in every strip. The reset holds the read enable low, which clears the
   // grants, and the pending chain is reset itself.
-  // Each copy decodes only the read enable and the channel, so that the
-  // request reaches the strips through one LUT. The window is gated from a
-  // copy of its own, and an address of 6144 or more gives block 12 to 15,
-  // which no group decodes.
+  // Each copy decodes only the read enable, the channel and the read window,
+  // so that the request reaches the strips through the decode alone. An
+  // address of 6144 or more gives block 12 to 15, which no group decodes.
   for (genvar c = 0; c < CHANNELS; c++) begin : channel_select
     (* keep *) logic       grant;
-    (* keep *) logic       open;
     (* keep *) logic [3:0] block;
     (* keep *) logic [8:0] word;
 
+    // The grant takes the window into its flop, so that the groups' decode
+    // reads it without a gate between (seeds 1 and 4 of the first integrated
+    // place and route met eth_tx by 0.12 and 0.55 ns through that gate).
     always_ff @(posedge eth_clk) begin
-      grant <= read_enable && read_channel == 3'(c);
-      open  <= read_open;
+      grant <= read_enable && read_channel == 3'(c) && read_open;
       block <= read_address[12:9];
       word  <= read_address[8:0];
     end
 
-    assign granted[c]       = grant && open;
+    assign granted[c]       = grant;
     assign granted_block[c] = block;
     assign granted_word[c]  = word;
   end

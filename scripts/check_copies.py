@@ -20,6 +20,11 @@ SNAPSHOT_REQUEST_FLOPS = {
     "bridge, post-mortem": (r"bridge\.capture\.capture_(channel|address)_flop(\[\d+\])?(_TRELLIS_FF_Q(_\d+)?)?$", 3 + 13),
     "bridge, snapshot": (r"bridge\.capture\.snapshot_(channel|address)_flop(\[\d+\])?(_TRELLIS_FF_Q(_\d+)?)?$", 3 + 10),
     "snapshot arrival": (r"snapshot_store\.arrival_(channel|address)(\[\d+\])?(_TRELLIS_FF_Q(_\d+)?)?$", 3 + 10),
+    # the snapshot store's input stage: its grid index, apart from the
+    # post-mortem store's write index
+    "snapshot input index": (r"snapshot_index(\[\d+\])?(_TRELLIS_FF_Q(_\d+)?)?$", 9),
+    # the capture block's own copy of an access, apart from the register file's
+    "bridge, access copy": (r"bridge\.capture\.access_(write|address|channel)(\[\d+\])?(_TRELLIS_FF_Q(_\d+)?)?$", 1 + 16 + 3),
 }
 
 
@@ -97,9 +102,9 @@ def main():
     # store's arrival flops.
     for place, names in snapshot_flops.items():
         expected = SNAPSHOT_REQUEST_FLOPS[place][1]
-        print(f"check_copies: read request flops, {place}: {len(names)} of {expected}")
+        print(f"check_copies: kept flops, {place}: {len(names)} of {expected}")
         if len(names) != expected:
-            problems.append(f"read request flops, {place}, number {len(names)}, not {expected}")
+            problems.append(f"kept flops, {place}, number {len(names)}, not {expected}")
 
     # The dsp release copies must be single flops with the same clock, preset
     # and data, so that every strip leaves reset on the same clock.

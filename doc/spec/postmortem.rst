@@ -216,7 +216,8 @@ address 6144 to 8191                               1            0
 =================================================  ===========  =============
 
 The pipeline registers the request, and each channel takes its own copy of
-the grant, the block number and the word address. On the next clock the group
+the grant (the read enable for its channel while the read window is open),
+the block number and the word address. On the next clock the group
 of three blocks that holds the word decodes its block and loads its own copy
 of the word address. The block is then read with its clock enable, and the
 word is held in the block's own output register (REGMODE OUTREG) on the next

@@ -19,6 +19,15 @@ blocks and no multiplier.
 Ports
 -----
 
+The top level feeds every input of the store through one register stage of
+its own, so the store sees the same sequence of inputs one dsp clock later
+than the post-mortem store does. Its words, record and states are those of
+the store described here; only their timing against the rest of the image
+moves by that clock. The stage keeps the two stores' grid index decode
+apart, which synthesis had shared, so that the store's event logic no longer
+starts at channel 0's grid index (every seed's worst dsp path of the first
+integrated place and route, 11.7 to 13.0 ns).
+
 ======================  ===  ======================  ======================================
 Port                    Dir  Type                    Meaning
 ======================  ===  ======================  ======================================
