@@ -313,9 +313,15 @@ module otfb_top
   (* keep *) switch_record_t    snapshot_live_record;
   (* keep *) snapshot_request_t snapshot_command;
 
+  // one process per channel, because Icarus takes no whole array of
+  // structures on the left
+  for (genvar c = 0; c < CHANNELS; c++) begin : snapshot_stage
+    always_ff @(posedge dsp_clk)
+      snapshot_input[c] <= comb_input[c];
+  end
+
   always_ff @(posedge dsp_clk) begin
     snapshot_timing        <= timing_common;
-    snapshot_input         <= comb_input;
     snapshot_index         <= comb_index[0];
     snapshot_harmonic      <= harmonic_status;
     snapshot_switch_record <= switch_record;

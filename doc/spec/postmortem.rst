@@ -358,42 +358,44 @@ alone with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 above its 80 MHz, and ``eth_clk`` keeps the 167 MHz of ``--freq``, a third
 above 125 MHz. The runs do not use ``--timing-allow-fail``.
 
-The figures are from commit 3e10cb6, whose record has H, N and S and whose
-groups each have their own read word address, on seeds 1 to 3. The figures
-of commit ba8eb00, which has the same record but one read word address per
-channel, are given beside them. Cells are Yosys's counts, and TRELLIS_COMB
-is nextpnr's.
+The figures are from commit f918a3f, whose grants take the read window
+into their flops, on seeds 1 to 3, beside those of commit 3e10cb6 (grant
+gated with a window copy) and commit ba8eb00 (one read word address per
+channel). All three have H, N and S in the record. Cells are Yosys's
+counts, and TRELLIS_COMB is nextpnr's.
 
-============  =======  =======  ===================================================
-Cell          ba8eb00  3e10cb6  Note
-============  =======  =======  ===================================================
-DP16KD        96       96       twelve per channel, 36 bits on both ports, OUTREG
-LUT4          3,114    3,142
-PFUMX         1,186    1,189    mostly one per bit of each group multiplexer
-L6MUX21       7        6
-CCU2C         19       19       pointer and label count
-TRELLIS_FF    4,051    4,335    288 group read addresses, 8 window copies, and
-                                the channel copies of the request in place of
-                                the shared request word
-TRELLIS_COMB  3,166    3,194
-============  =======  =======  ===================================================
+============  =======  =======  =======  ===================================================
+Cell          ba8eb00  3e10cb6  f918a3f  Note
+============  =======  =======  =======  ===================================================
+DP16KD        96       96       96       twelve per channel, 36 bits on both ports, OUTREG
+LUT4          3,114    3,142    3,131
+PFUMX         1,186    1,189    1,181    mostly one per bit of each group multiplexer
+L6MUX21       7        6        5
+CCU2C         19       19       19       pointer and label count
+TRELLIS_FF    4,051    4,335    4,327    288 group read addresses, 8 window copies (none
+                                         at f918a3f), and the channel copies of the
+                                         request in place of the shared request word
+TRELLIS_COMB  3,166    3,194    3,183
+============  =======  =======  =======  ===================================================
 
-====  ===============  ===============  ===================  ===================
-Seed  ``clk`` ba8eb00  ``clk`` 3e10cb6  ``eth_clk`` ba8eb00  ``eth_clk`` 3e10cb6
-====  ===============  ===============  ===================  ===================
-1     162.1 MHz        162.3 MHz        264.1 MHz            249.4 MHz
-2     174.8 MHz        147.7 MHz        233.5 MHz            265.8 MHz
-3     181.8 MHz        177.5 MHz        261.5 MHz            243.4 MHz
-====  ===============  ===============  ===================  ===================
+====  =======  =======  =======  ===========  ===========  ===========
+Seed  ``clk``  ``clk``  ``clk``  ``eth_clk``  ``eth_clk``  ``eth_clk``
+      ba8eb00  3e10cb6  f918a3f  ba8eb00      3e10cb6      f918a3f
+====  =======  =======  =======  ===========  ===========  ===========
+1     162.1    162.3    166.8    264.1        249.4        245.5
+2     174.8    147.7    150.9    233.5        265.8        249.6
+3     181.8    177.5    171.7    261.5        243.4        250.8
+====  =======  =======  =======  ===========  ===========  ===========
 
-Every run meets both clocks and finished in less than 2 minutes. At 3e10cb6
-the critical eth_tx path runs from a channel's grant or window copy to the
-clock enable of a group's read word address (3.76 to 4.11 ns, 2.65 to
-2.99 ns of it routing), and at ba8eb00 from the read window to a channel's
-grant (3.79 to 4.28 ns). The dsp path is the label count into its own
-synchronous reset (5.64 to 6.77 ns). The cross-domain paths are the record
-copy (1.17 to 2.02 ns) and the acknowledge synchronizer (0.76 to 0.94 ns),
-far below the 8 ns bound.
+Frequencies are in MHz. Every run meets both clocks and finished in less
+than 2 minutes. At f918a3f the critical eth_tx path runs from a channel's
+grant to the clock enable of a group's read word address (3.99 to 4.07 ns,
+3.05 to 3.14 ns of it routing), at 3e10cb6 from a channel's grant or window
+copy to the same enable (3.76 to 4.11 ns), and at ba8eb00 from the read
+window to a channel's grant (3.79 to 4.28 ns). The dsp path is the label
+count into its own flops or its synchronous reset (5.64 to 6.77 ns). The
+cross-domain paths are the record copy (1.14 to 2.02 ns) and the
+acknowledge synchronizer (0.76 to 0.94 ns), far below the 8 ns bound.
 
 Out of context the store is compact, so its nets are short either way. The
 long read address net of the release run appears only in the full image,
