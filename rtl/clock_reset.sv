@@ -37,6 +37,7 @@ module clock_reset #(
   output logic eth_tx_register_rst,
   output logic eth_tx_capture_rst,
   output logic eth_tx_snapshot_rst,
+  output logic eth_tx_request_rst,
   output logic guard_rst,
 
   // monitor toggles
@@ -137,13 +138,15 @@ module clock_reset #(
   reset_sync eth_rx_reset_sync (
     .clk(eth_rx_clk), .async_reset(eth_rx_clock_lost), .reset(eth_rx_rst));
 
-  // Give the bridge, the register file and the eth_tx sides of both stores
-  // each its own last synchronizer flop. The copies release on the same clock,
-  // and none of their nets has to cross the device from the bridge's region
-  // to the stores in the middle.
-  reset_sync #(.COPIES(4)) eth_tx_reset_sync (
+  // Give the bridge, the bridge's request engine, the register file and the
+  // eth_tx sides of both stores each its own last synchronizer flop. The
+  // copies release on the same clock, and none of their nets has to cross the
+  // device from the bridge's region to the stores in the middle, or span the
+  // whole bridge (7.5 ns on one net to the request engine on seed 1 of
+  // f918a3f).
+  reset_sync #(.COPIES(5)) eth_tx_reset_sync (
     .clk(eth_tx_clk), .async_reset(!eth_pll_lock),
-    .reset({eth_tx_snapshot_rst, eth_tx_capture_rst, eth_tx_register_rst, eth_tx_rst}));
+    .reset({eth_tx_request_rst, eth_tx_snapshot_rst, eth_tx_capture_rst, eth_tx_register_rst, eth_tx_rst}));
 
   // Clock monitor dividers run free from their initial value, because a
   // clock must be seen even while its domain is held in reset.

@@ -19,6 +19,8 @@ module host_bridge
   // transmit, eth_tx domain
   input  logic        eth_tx_clk,
   input  logic        eth_tx_rst,
+  // a copy of eth_tx_rst that releases on the same clock, for the request engine
+  input  logic        eth_tx_request_rst,
   output logic [3:0]  tx_data_rise,
   output logic [3:0]  tx_data_fall,
   output logic        tx_ctl_rise,
@@ -169,7 +171,7 @@ module host_bridge
   logic [31:0] engine_response_data;
 
   bridge_request requests (
-    .clk(eth_tx_clk), .rst(eth_tx_rst),
+    .clk(eth_tx_clk), .rst(eth_tx_request_rst),
     .in_valid, .in_ready, .in_data, .in_start, .in_end,
     .out_valid, .out_ready, .out_data, .out_start, .out_end, .out_length,
     .request_valid(engine_valid), .request_ready(engine_ready),

@@ -74,6 +74,7 @@ module otfb_top
   logic eth_tx_register_rst;
   logic eth_tx_capture_rst;
   logic eth_tx_snapshot_rst;
+  logic eth_tx_request_rst;
   logic guard_rst;
 
   logic dsp_pll_lock;
@@ -103,7 +104,7 @@ module otfb_top
     .link_clock_lost, .link_reset_request, .eth_rx_clock_lost,
     .dsp_clk, .guard_clk, .eth_tx_clk, .eth_tx_clk90, .dsp_pll_lock,
     .adc_rst, .dsp_rst, .dsp_channel_rst, .link_rst, .eth_rx_rst, .eth_tx_rst,
-    .eth_tx_register_rst, .eth_tx_capture_rst, .eth_tx_snapshot_rst, .guard_rst,
+    .eth_tx_register_rst, .eth_tx_capture_rst, .eth_tx_snapshot_rst, .eth_tx_request_rst, .guard_rst,
     .reference_marker, .reference_toggle, .dsp_heartbeat,
     .adc_clock_toggle, .link_clock_toggle, .eth_rx_clock_toggle);
 
@@ -408,7 +409,7 @@ module otfb_top
 
   host_bridge bridge (
     .eth_rx_clk, .eth_rx_rst, .rx_data_rise, .rx_data_fall, .rx_ctl_rise, .rx_ctl_fall,
-    .eth_tx_clk, .eth_tx_rst, .tx_data_rise, .tx_data_fall, .tx_ctl_rise, .tx_ctl_fall,
+    .eth_tx_clk, .eth_tx_rst, .eth_tx_request_rst, .tx_data_rise, .tx_data_fall, .tx_ctl_rise, .tx_ctl_fall,
     .mdc, .mdio_out, .mdio_drive, .mdio_in(mdio), .phy_reset_n,
     .request_valid, .request_ready, .request_write, .request_address, .request_data,
     .response_valid, .response_status, .response_data,

@@ -10,8 +10,8 @@ import sys
 TREE_COPIES = {1: 3, 2: 9}
 CHANNELS = 8
 POSTMORTEM_GROUPS = 4
-# last flops of the eth_tx reset synchronizer: bridge, register file, post-mortem and snapshot stores
-ETH_TX_RELEASES = 4
+# last flops of the eth_tx reset synchronizer: bridge, register file, post-mortem and snapshot stores, request engine
+ETH_TX_RELEASES = 5
 # Channel and address flops of a read request: the bridge's for each store,
 # kept apart because their address bits are equal, and the snapshot store's
 # arrival flops. Yosys names a flop after its output wire, with a

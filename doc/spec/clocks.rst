@@ -119,16 +119,19 @@ requires nine single flip-flops with the same clock, preset, enable and data.
 With one release flop for all strips, the reset net needed 12.08 ns of
 routing on one seed of the release runs and missed dsp_clk by 0.27 ns.
 
-The eth_tx synchronizer's last flop exists four times in the same way: one
-copy for the bridge, one for the register file and one each for the eth_tx
-sides of the post-mortem and snapshot stores. Each copy is preset by the
-PLL lock and loads the second flop of the chain, so all four release on the
-same eth_tx clock, exactly as the single last flop did, and each unit's
-reset behaviour at its own port is unchanged. ``reset_sync`` makes the
+The eth_tx synchronizer's last flop exists five times in the same way: one
+copy for the bridge, one for the bridge's request engine, one for the
+register file and one each for the eth_tx sides of the post-mortem and
+snapshot stores. Each copy is preset by the PLL lock and loads the second
+flop of the chain, so all five release on the same eth_tx clock, exactly as
+the single last flop did, and each unit's reset behaviour at its own port is
+unchanged. The request engine's copy came after seed 1 of commit f918a3f
+missed eth_tx_clk at 122.3 MHz on the bridge's reset net, 7.5 ns of routing
+to a request engine flop. ``reset_sync`` makes the
 copies when its ``COPIES`` parameter is above one, as ``(* keep *)``
 registers beside a ``(* keep *)`` chain, so that synthesis merges none of
-them. ``scripts/check_copies.py`` requires the three named copies as single
-flip-flops with the same clock, preset and data, and exactly four flip-flops
+them. ``scripts/check_copies.py`` requires the four named copies as single
+flip-flops with the same clock, preset and data, and exactly five flip-flops
 with those inputs. It fails on the netlist of commit e52f791, which has no
 copies, and on a synthesis of the synchronizer without ``(* keep *)`` on its
 chain, where the chain's last flop merged into a copy (3 of 4 flip-flops).

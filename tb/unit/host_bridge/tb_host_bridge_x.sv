@@ -32,7 +32,7 @@ module tb_host_bridge_x;
 
   host_bridge #(.PHY_RESET_CLOCKS(100)) bridge (
     .eth_rx_clk, .eth_rx_rst, .rx_data_rise, .rx_data_fall, .rx_ctl_rise, .rx_ctl_fall,
-    .eth_tx_clk, .eth_tx_rst, .tx_data_rise, .tx_data_fall, .tx_ctl_rise, .tx_ctl_fall,
+    .eth_tx_clk, .eth_tx_rst, .eth_tx_request_rst(eth_tx_rst), .tx_data_rise, .tx_data_fall, .tx_ctl_rise, .tx_ctl_fall,
     .mdc, .mdio_out, .mdio_drive, .mdio_in(1'b1), .phy_reset_n,
     .request_valid, .request_ready(1'b1), .request_write, .request_address, .request_data,
     .response_valid(1'b0), .response_status(3'd0), .response_data(32'd0),
