@@ -24,7 +24,8 @@ The documents are in `doc/`:
 | `doc/specification.rst` | design, arithmetic of every unit, budgets, clocks and resets, protection, I/O timing, verification plan |
 | `doc/interface.rst` | pins and banks, revolution link, register map, host protocol |
 | `doc/design_review.rst` | review findings with their fixes and the tests that cover them |
-| `runs/` | records of the place-and-route runs |
+| `doc/commissioning.rst` | commissioning a board in a lab: the identification, the first power-up, the TAG_OFFSET procedure, arming a switch, reading a snapshot and the post-mortem store |
+| `runs/` | records of the place-and-route and release runs |
 
 ## Building and testing
 
