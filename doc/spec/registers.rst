@@ -437,7 +437,9 @@ on a register. A host access can still meet the hardware on the same clock:
   until the next lock has labelled it.
 * A snapshot command is decided by the store's state on the clock on which
   the access runs, so a command that meets a change of state is decided by
-  the state from before the change.
+  the state from before the change. The store takes the command two dsp
+  clocks after the access (snapshot section); a trigger decided while armed
+  that reaches the store after the switch has stopped it changes nothing.
 * LINK_DROPPED counts words in the link domain, so a word dropped on the
   dsp clock of a read appears in the next read at the latest, within the
   crossing delay of the link counters (48 ns).

@@ -148,7 +148,12 @@ Commands
 You control the store through SNAPSHOT_CONTROL in the dsp block (register
 map). The register file decides each command on the dsp clock on which the
 access runs, from ``state`` on that clock, and passes an accepted command to
-the store as a one-clock strobe on the next clock.
+the store as a one-clock strobe on the next clock. In the image the strobe
+reaches the store one clock later still, through the top level's input
+stage (Ports), so the store takes a command two dsp clocks after the access.
+Only a switch can change the state in those clocks without a command: a
+trigger decided in ARMED that reaches the store stopping for the switch
+changes nothing, as a trigger strobe after the event word does.
 
 ===========  ======================================  ===================================
 Command      Accepted when                           Effect

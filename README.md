@@ -184,12 +184,13 @@ section).
    counts its board delays from a falling reference edge, 12.5 ns off its
    own definition, which is why it gives 131.4 ns at 6.1 ns where the top
    level gives 143.9 ns; a top-level trace at 18.6 ns gives 131.4 ns.
-3. **A relabel while a switch is armed is not handled.** A TAG_OFFSET change
-   or the first lock after a dsp reset relabels the grid; a switch whose
-   read, choice or ramp falls between the relabel and the next sample 0 can
-   ramp on the old labels and restart on the new ones. The timing engine
-   section tells the host to leave TAG_OFFSET alone while a switch is armed;
-   the register file does not refuse it.
+3. **Scenarios act at fixed times.** A top-level scenario schedules each
+   host action at a time and runs it once the action before has finished.
+   When a window read became two eth_tx clocks slower, a 1,024-word snapshot
+   readback took about 33 us longer and ran into the next arm, clear or
+   measurement window of five scenarios, which then failed (review row
+   SD7). Those scenarios now leave 60 us more after each readback; a slower
+   read path can move an action past its slot again, and a check then fails.
 4. **A sample 0 within 0.01 clocks of the turn threshold** (0.02 clocks in
    a 200 kHz/s sweep) can be switched on or passed over, because the
    prediction's error is that large. The tests accept either turn there.
@@ -258,8 +259,10 @@ section).
 17. **The tag offset is at most 390 clocks.** The register file refuses a
     larger TAG_OFFSET, because the timing engine would lose tags at 202 kHz.
 18. **Most unit testbenches were written together with their units.** The
-    top-level testbench and the harmonic change's unit test
-    (`tb/unit/harmonic`) were written from the specification alone, and the
+    top-level testbench, the harmonic change's unit test
+    (`tb/unit/harmonic`), the snapshot store's unit test and the release 2.1
+    scenarios of the snapshot, the switch rules and the TAG_OFFSET procedure
+    were written from the specification alone, apart from the RTL, and the
     top level checks every DAC word against the composed unit models. The
     decimator and return set changes had a separate review (cases D9 and
     D10).
@@ -280,11 +283,25 @@ section).
     run). The one-thread flow repeats byte for byte on run 11's seed 1 and
     on the release netlist's seed 1 (`make repeat`), and the cause of the
     earlier change is not proven.
-24. **The post-mortem store alone meets its clocks with wide margin** (post-mortem
-    section, commit 3e10cb6), out of context at 147.7 MHz and more on clk
-    and 243.4 MHz and more on eth_clk. Its long read address nets appear
-    only in the full image, so only the full place and route checks its
-    eth_tx timing.
+24. **Both stores alone meet their clocks with wide margin** (post-mortem
+    and snapshot sections, commits f918a3f and c471b0d): out of context the
+    post-mortem store reaches 150.9 MHz and more on clk and 245.5 MHz and
+    more on eth_clk, the snapshot store 177.9 and 340.4 MHz. Their long
+    read request nets appear only in the full image, so only the full place
+    and route checks their eth_tx timing.
+25. **The converter's pipeline latency and noise are not from its data
+    sheet.** The TAG_OFFSET procedure's nominal setting adds 2·N_pipe clocks
+    for the board's ADC, whose data sheet the project has not read, and the
+    testbench's converter has no pipeline latency and 73 dB SNR. The
+    procedure measures the whole delay on the board, so the nominal setting
+    only has to fall within its ±228-clock capture range.
+26. **The snapshot store sees its inputs one dsp clock late.** The top
+    level feeds it through a register stage of its own, which keeps its
+    logic apart from the post-mortem store's. Its words and record are
+    those of the store's own section, and SNAPSHOT_STATE follows a command
+    one clock later than the store alone would. The host sees it only
+    through the register file, many clocks after a command, and the
+    top-level scenarios passed with the stage (commit f918a3f).
 
 ## Release 2.0
 
