@@ -135,3 +135,46 @@ the run on the image.
 both units constrained to opposite corners, and requires every constrained
 cell inside its region. It then makes the same regions without constraining
 any cell and requires the check to fail.
+
+Resources of release 2.1
+------------------------
+
+Seed 1 of the release 2.1 run (commit f55a809), as nextpnr counts the packed
+design, and the cells of each region after placement (the flow's floorplan
+report). The post-mortem store (12 DP16KD per channel) and the snapshot
+store (2 per channel) sit in the channel strips with the channel's own 5.
+
+==============  =======  =========  =====
+Cell            Used     Available  Share
+==============  =======  =========  =====
+TRELLIS_COMB    52,643   83,640     63 %
+TRELLIS_FF      58,619   83,640     70 %
+TRELLIS_RAMW    291      10,455     3 %
+DP16KD          156      208        75 %
+MULT18X18D      129      156        83 %
+TRELLIS_IO      103      365        28 %
+IOLOGIC         52       224        23 %
+SIOLOGIC        43       141        30 %
+EHXPLLL         2        4
+DCSC            1        2
+OSCG            1        1
+==============  =======  =========  =====
+
+==========  ==================  ============  ==========  ===========  ==========  ======
+Region      Tiles               TRELLIS_COMB  TRELLIS_FF  TRELLIS_RAMW  MULT18X18D  DP16KD
+==========  ==================  ============  ==========  ===========  ==========  ======
+channel 0   X2..15 Y2..93       4,846         5,954       25           16          19
+channel 1   X16..29 Y2..93      4,734         5,948       25           16          19
+channel 2   X30..42 Y2..93      4,738         5,948       25           16          19
+channel 3   X43..60 Y2..93      4,734         5,948       25           16          19
+channel 4   X61..80 Y2..93      4,743         5,948       25           16          19
+channel 5   X81..94 Y2..93      4,733         5,948       25           16          19
+channel 6   X95..107 Y2..93     4,733         5,948       25           16          19
+channel 7   X108..124 Y2..93    4,737         5,950       25           16          19
+bridge      X16..72 Y2..30      3,353         3,087       41           0           4
+free                            11,292        7,940       50           1           0
+==========  ==================  ============  ==========  ===========  ==========  ======
+
+Yosys counts 18,014 LUT4, 13,750 CCU2C, 2,330 PFUMX, 17 L6MUX21, 291
+TRELLIS_DPR16X4 and 58,622 TRELLIS_FF in the synthesized netlist of the same
+commit.
