@@ -58,7 +58,7 @@ tables match their generator and their targets, runs the pass-through budget,
 runs all unit testbenches (each compares its RTL with the C++ model on every
 clock and checks its figures), runs the top-level testbench on the real
 `otfb_top`, runs `otfb_top` from power-up in Icarus with four-state logic
-(`make fourstate`, about 3 minutes), synthesizes the whole design with Yosys,
+(`make fourstate`, about 7 minutes), synthesizes the whole design with Yosys,
 checks that synthesis kept the register copies that the floorplan relies on,
 packs it with nextpnr, and applies the planted faults of
 `tests/cases/faults/table.tsv` to copies of the tree, each of which must be
@@ -75,7 +75,7 @@ Runs outside CI:
 | `make sweep` | every top-level scenario, with the 0.25 s sweeps, the restarts at every divider phase and the switches with a settled lock (about 65 minutes) |
 | `make coverage` | line coverage of the top-level testbench against the specification's 90% |
 | `make netlist` | the smoke test of the synthesized netlist against its source at the pins (a 30-minute Verilator build) |
-| `make full` | the CI test set and `make model`, `pnr`, `sweep`, `coverage` and `netlist` (84 minutes with `make -j6 --output-sync=target full` on 15 cores for release 2.0) |
+| `make full` | the CI test set and `make model`, `pnr`, `sweep`, `coverage` and `netlist` (7,298 s (122 minutes) with `make -j7 --output-sync=target full repeat` on 15 cores for release 2.1) |
 
 `build/` holds every result. Stages are rerun when the content of their
 inputs changes, so `make full` on a clean checkout rebuilds everything from
@@ -84,45 +84,42 @@ committed files.
 ## Status
 
 Every figure below names the run and commit it comes from. Unless a row
-says otherwise, it comes from the release 2.0 run of commit dac24e6,
-`make -j6 --output-sync=target full` from a clean clone with an empty
-`HOME` after `scripts/install` (`runs/2026-12-22-release-2.0-run.md`): the
-CI test set, both protocol models, `make pnr` on four seeds with the
-crossing report of every seed, `make sweep` (55 scenarios), `make coverage`,
-`make netlist` and `make fourstate`. The run was made twice, on two machines
-of the same kind; the figures come from the logs of the second, and the
-first gave the same figure in every line compared. The commits after
-dac24e6 up to ba8eb00 change documents, records and package types only.
-Commits f3cbf9a and 3e10cb6 change the eth_tx logic (the post-mortem read
-side, the request engine's reply and the parser's scan), and the figures of
-their place and route are given only where a row or known issue names them. `make growth` and `make repeat`
-are not part of `make full`; the rows that give their figures name their
-runs. How the
-timing closed is in `runs/2026-12-21-floorplan-and-timing-closure.md`,
-`runs/2026-12-22-harmonic-change-place-and-route.md` and
-`runs/2026-12-22-eth-tx-margin.md`. Unit figures come from
-the unit testbenches. The timing report lists adc_eclk and eth_tx_clk90 as
-not timed, because they clock only I/O cells that nextpnr has no timing for
-(the ADC's IDDR71B gearboxes and CLKDIVF, and the ODDRX1F of `rgmii_txc`), so
-the ADC lane budget and the RGMII transmit budget cover them instead (clocks and resets
-section).
+says otherwise, it comes from the release 2.1 run of commit f55a809,
+`make -j7 --output-sync=target full repeat` from a clean clone with an
+empty `HOME` after `scripts/install` (`runs/2026-12-22-release-2.1-run.md`):
+the CI test set, both protocol models, `make pnr` on four seeds with the
+timing and crossing report of every seed, `make sweep` (72
+scenarios), `make coverage`, `make netlist`, `make fourstate` and
+`make repeat`. The run exited with status 2, because `make sweep` failed on
+its one listed miss (known issue 13); every other stage and scenario
+passed. The commits after f55a809 change documents and records only, so the identifier and every result of the run hold for them. `make
+growth` is not part of `make full`; its row names its run. How the timing
+closed is in `runs/2026-12-22-release-2.1-closure.md` and the earlier
+records it follows. Unit figures come from the unit testbenches. The timing
+report lists adc_eclk and eth_tx_clk90 as not timed, because they clock only
+I/O cells that nextpnr has no timing for (the ADC's IDDR71B gearboxes and
+CLKDIVF, and the ODDRX1F of `rgmii_txc`), so the ADC lane budget and the
+RGMII transmit budget cover them instead (clocks and resets section).
 
 ### Met
 
 | Requirement | Limit | Measured |
 |---|---|---|
-| Every clock met, setup and hold, on the committed seed and one of three others, all four reported | 80, 125, 125, 100, 40 and 72 MHz, no hold violation | all four seeds meet every clock; seed 1 (committed): dsp 101.6, eth_tx 143.9, eth_rx 151.7, link 131.4, adc_sclk 150.4, guard 87.4 MHz; worst of the four seeds: dsp 95.4, eth_tx 131.2, eth_rx 137.8, link 122.1, adc_sclk 139.9, guard 78.6 MHz; 0 hold violations on all four |
+| Every clock met, setup and hold, on the committed seed and one of three others, all four reported | 80, 125, 125, 100, 40 and 72 MHz, no hold violation | all four seeds meet every clock; seed 1 (committed): dsp 91.9, eth_tx 142.3, eth_rx 165.3, link 130.1, adc_sclk 153.0, guard 96.9 MHz; worst of the four seeds: dsp 91.4, eth_tx 142.3, eth_rx 152.6, link 124.3, adc_sclk 128.2, guard 82.3 MHz; worst eth_tx slack 0.97 ns (seed 1); 0 hold violations on all four |
 | Bitstream of every seed that closes, packed by `make pnr` | packs | seeds 1 to 4 packed (none committed) |
-| Clock crossings in the routed design (`scripts/crossing_report.py`, run by `make pnr` on every seed that meets timing) | listed and bounded | 761 paths on each of the four seeds, all listed in `constraints/crossings.tsv`, all within bound |
-| One seed placed and routed twice from the same netlist (`make repeat`) | byte-identical | seed 1 of the release netlist, in the clone of the second release run: `routed.json`, configuration and bitstream identical to each other and to that run's `make pnr` seed 1 (bitstream MD5 85cf3973bf6ca25af3c99b211fa500d0); before that, seed 1 of run 11 (955fed8) |
-| Resources | 83,640 LUT4, 208 EBR, 156 MULT18 | 51,549 TRELLIS_COMB (61%), 55,485 FF (66%), 140 DP16KD, 129 MULT18X18D |
+| Clock crossings in the routed design (`scripts/crossing_report.py`, run by `make pnr` on every seed that meets timing) | listed and bounded | 953 paths on each of the four seeds, all listed in `constraints/crossings.tsv`, all within bound |
+| One seed placed and routed twice (`make repeat`), the second time from a netlist with every bit of the identifier inverted | byte-identical, and the identifier moves no cell or wire | the two netlists, `routed.json` files and configurations equal apart from the 32 INIT values of the identification LUTs; the first run's `routed.json`, configuration and bitstream identical to `make pnr` seed 1 of the same run (bitstream MD5 60051762048714aa9b34b8213cb54857) |
+| Resources | 83,640 LUT4, 208 EBR, 156 MULT18 | 52,643 TRELLIS_COMB (63%), 58,619 FF (70%), 156 DP16KD, 129 MULT18X18D (floorplan section) |
 | Pins, banks and I/O standards equal to release 1.0 (`constraints/pins_release_1.0.tsv`) | exact | passes, and fails on a swapped pair of DAC pins and on a missing list |
-| One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch | 1 ns | −0.014 to +0.124 ns (484 checks); +0.034 to +0.064 ns after the ADC and dsp restarts (98 checks); −0.167 ns worst with the reference 55 ppm fast |
-| One-turn path mid-sweep (0.25 s sweeps at h = 30 and 77, the sweep with four switches, and the short sweeps) | 2 ns | +0.049 to +0.117 ns (40,012 checks) |
-| Harmonic change at the machine's turn: the board's switch instant against the machine's, less the tag lock's error | 1.5 clocks | −0.501 to +0.358 clocks, 23 switch turns, each on the machine's turn |
-| The same with a settled lock, 5,120 turns or more after it, at 150 and 200 kHz and mid-sweep at 200 kHz/s (commit f142a49) | 1.5 clocks, and the release 2.0 checks | −0.513 to −0.094 clocks, 6 switches, each on the machine's turn, the drive within 0.094 of its limit, every DAC word equal to the model, no trip |
-| Demodulating and remodulating phase against the piecewise integral on every launch through each switch | the bound of the harmonic change section | 0.0002° to 0.0424°, at most 0.86 of each switch's bound |
-| Drive carrier against an ideal phase-continuous carrier through each switch | the verification plan's limits | 20 switches pass; 0.013° to 0.094° outside the switch window, up to 54.1° within it, at most 0.72 of each switch's limit |
+| One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch, and after the ADC and dsp restarts | 1 ns | −0.014 to +0.124 ns (746 checks); −0.167 to +0.061 ns with the reference 55 ppm fast (46 checks) |
+| One-turn path mid-sweep (0.25 s sweeps at h = 30 and 77, the sweep with four switches, and the short sweeps) | 2 ns | +0.049 to +0.117 ns (40,064 checks) |
+| Harmonic change at the machine's turn: the board's switch instant against the machine's, less the tag lock's error | 1.5 clocks | −0.513 to +0.373 clocks, 45 switch turns in 28 scenarios, each on the machine's turn |
+| The same with a settled lock, 5,120 turns or more after it, at 150 and 200 kHz and mid-sweep at 200 kHz/s | 1.5 clocks, and the release 2.0 checks | −0.513, −0.512, −0.094 and −0.353 clocks, each on the machine's turn, every DAC word equal to the model, no trip; with the reference 55 ppm fast the first switch passes (−0.039 clocks) and the second fails (known issue 13) |
+| Demodulating and remodulating phase against the piecewise integral on every launch through each switch | the bound of the harmonic change section | 0.0001° to 0.0431°, at most 0.86 of each switch's bound (69 switches) |
+| Drive carrier against an ideal phase-continuous carrier through each switch | the verification plan's limits | 31 switches pass; 0.013° to 0.102° outside the switch window, up to 54.1° within it, at most 0.72 of each switch's limit; the two switches of the 55 ppm scenario fail with it |
+| TAG_OFFSET procedure on the top level, probe path offset by −2.6, +0.4, +2.3, −1.7 (after a TAG_OFFSET change) and +1.6 clocks (settled lock), with the converter's noise | within one clock of the ideal, and the drive's carrier through the next switch within its limit | +0.588, +0.588, +0.688, +0.688 and +0.388 clocks; each next switch passes; with a detuned resonator in the path the step sizes read −23.56 and −9.53 clocks of bias (against −23.06 and −9.03 predicted) and the procedure refuses |
+| Snapshot read over RGMII: armed for a switch, triggered, with a trip while armed and while frozen, a dsp reset armed and frozen, and a second switch while frozen | every word equal to the model's comb input at its turns, the record right | passes in every snapshot scenario of the CI set and `make sweep`, the post-mortem record of each trip intact |
+| Switch rules: TAG_OFFSET and EXTERNAL_DELAY refused while armed, the arm refused before the grid settles, a flag before it a harmonic fault, a missed tag before a committed switch | the register map and the harmonic change section | passes (scenarios `switch_settle` and `switch_tag_missing`, and the register file and harmonic unit tests) |
 | Direct path, ADC pins to DAC pins | 1.2 µs | 912.60 to 912.66 ns |
 | Pass-through SNR, full-scale tone, carrier offsets up to ±1.0 MHz | 72 dB | 81.0 dB worst |
 | Carrier phase against a true one-turn delay through the 0.25 s sweeps (h = 30, 77) | 1.6 to 11 ° | 0.11 ° worst |
@@ -130,45 +127,49 @@ section).
 | Samples lost or repeated through the 0.25 s sweeps | none | none (worst 16-sample error −57.7 dBc against −50 dBc) |
 | Drives at mid-scale after reference, link and tag loss, and after a flag with nothing armed | 10 µs | 0.161, 4.134, 7.158 and 0.154 µs |
 | RF-off held until cleared, clear refused while a fault is present | | passes |
-| Every DAC word at the pins equals the bit-exact model | exact | 0 mismatches in every scenario |
-| ADC latency the same after the adc and dsp restarts over all seven divider phases, each followed by a one-turn check | exact, 1 ns | 156.400 ns after every start (156.391 ns with the reference 55 ppm fast), no change over any start |
+| Every DAC word at the pins equals the bit-exact model | exact | 0 mismatches in every scenario (312,441,584 words in 72 scenarios) |
+| ADC latency the same after the adc and dsp restarts over all seven divider phases, each followed by a one-turn check | exact, 1 ns | 156.400 ns after every start (156.391 ns with the reference 55 ppm fast), no change over 131 starts |
 | Registers, arming, cancel, refusals and post-mortem readback across a switch over RGMII | | passes (the CI set and the scenarios of `make sweep`) |
-| Line coverage of the RTL by the top-level testbench | 90% | 98.8% (2,507 of 2,537 lines) |
-| Netlist smoke test, 74 output pins on every clock edge, through a switch to h + 1 | equal | 154,014 comparisons, 0 differences; HARMONIC reads 51 and HARMONIC_STATUS 000a0004 after the switch |
-| No control output unknown after reset (`make fourstate`, in CI) | none | none, and 4 planted faults caught |
+| Line coverage of the RTL by the top-level testbench | 90% | 98.7% (2,781 of 2,817 lines) |
+| Netlist smoke test: output pins on every clock edge, through a switch to h + 1, a link loss with its trip, RF-off held, the clear and a snapshot read, and the identification | equal | 187,726 comparisons, 0 differences, 28 checks passed; BUILD_ID dea3b60b and BUILD_FLAGS 0 read over RGMII, equal to git's; HARMONIC 51 after the switch; RF-off held through the link loss until the clear; the snapshot frozen, its record and words read and resumed |
+| No control output or DAC and RGMII data unknown after the point the specification gives (`make fourstate`, in CI), with host traffic over RGMII, an armed switch with its snapshot, a host trip with its clear and a dsp reset with the link running | none | none: 70 control signals checked at 135,998 changes and samples to 258 µs, 37 checks passed, every one of 41 requests answered |
 | Link inputs and RF-off in the I/O registers of their pins (`make pack`) | IOLOGIC | 3 of 3 |
 | Oscillator error with Taylor correction | −100 dBc | −101.4 dBc rms, −107.1 dBc worst spur |
 | Decimator stopband from 8.6 MHz, coefficients and RTL | −97 dB | −98.0 dB and −97.8 dB |
 | Each Farrow resampler over ±1.0 MHz at 9.6 MS/s | −80 dBc | grid −98.4 dBc, return −85.6 dBc |
+| Pass-through SNR budget (`scripts/budget.py`) | 72 dB | 82.1 dB worst of 15 cases |
 | Host protocol model-checked | | message model 609,843 states, pipeline model 5,101 states, no error, every broken variant finds its counterexample |
 | Pin file against the Trellis database | | passes, and fails on each of 7 bad inputs |
-| Oscillator and timing engine against release 1.0 (`make growth` at commit 897ecdb, whose RTL equals dac24e6) | a tenth more LUTs or flip-flops, no added block RAM or multiplier, 107 MHz alone | oscillator as at release 1.0: 251 TRELLIS_COMB (75 LUT4, 71 CCU2C), 240 FF, 1 DP16KD, 1 MULT18X18D, 176.4 MHz; timing engine 2,329 TRELLIS_COMB (1,175 LUT4, 429 CCU2C) against 2,356, 3,053 FF against 3,282, 0 DP16KD, 1 MULT18X18D as before, 115.1 MHz; fails on a planted third fan-out stage |
-| Planted faults in CI | all caught | 6 run, 6 caught (2 of them in the switch logic), 1 listed as equivalent, 1 retired with its line |
+| Oscillator and timing engine against release 1.0 (`make growth` at commit c1c7c25, whose oscillator and timing engine equal f55a809's) | a tenth more LUTs or flip-flops, no added block RAM or multiplier, 107 MHz alone | oscillator as at release 1.0: 251 TRELLIS_COMB, 240 FF, 1 DP16KD, 1 MULT18X18D, 176.4 MHz; timing engine 2,325 TRELLIS_COMB against 2,356 (limit 2,592), 3,219 FF against 3,282 (limit 3,610), 0 DP16KD, 1 MULT18X18D as before, 117.6 MHz |
+| Snapshot store, unit test | the snapshot section | 1,660 checks passed, 0 failed, at 125 and 25 MHz eth_tx; the smoke test 47,193 passed |
+| Switch rules and identification in the register file, unit test | the register map | 1,086 checks passed, 0 failed |
+| Lock loop with the trim's 115-clock lag (timing engine test) | within 0.0005 clocks of the sampled-loop analysis | within 0.00011 clocks in every turn at 150 and 200 kHz (known issue 6) |
+| TAG_OFFSET procedure (`make procedure`, in CI, on committed dumps) | the TAG_OFFSET procedure section | 17 checks passed |
+| CI from a clean clone (`bash .ci/run` as root with an empty `HOME`) | 20 minutes | 18 min 58 s and exit 0 at commit 01907de, whose tests and RTL equal f55a809's, with three sweep scenarios of the release run running beside it |
+| Planted faults in CI | all caught | 10 run, 10 caught (3 of them in the snapshot store and the release 2.1 switch rules), 1 listed as equivalent, 1 retired with its line |
 
 ### Open
 
 | Item | State |
 |---|---|
 | Board | nothing has run on a board; the assumed I/O figures and the LVDS termination are unchecked (known issues 5, 12 and 15) |
-| d_P, the probe-to-mixer delay of the switch, on a board | derived as 5.512 clocks for the testbench's board delay; on a board it follows the ADC latency, which moves with the board delay (known issue 2) |
-| Switch with a settled lock and the reference 55 ppm fast | fails: 55 ppm lies beyond the tag trim's range, the drives trip at 14.55 ms and the second switch comes one turn late (known issue 13) |
-| eth_tx_clk margin | 0.38 ns on the worst seed; 0.24 ns on the worst seed of commit 3e10cb6 after the post-mortem read address and reply byte fixes (known issue 1) |
+| d_P, the probe-to-mixer delay of the switch, on a board | derived as 5.512 clocks for the testbench's board delay; on a board it follows the ADC latency and the converter's own pipeline latency, which the procedure measures (known issues 2 and 25) |
+| Switch with a settled lock and the reference 55 ppm fast | fails: 55 ppm lies beyond the tag trim's range (known issue 13) |
+| eth_tx_clk margin | 0.97 ns on the worst seed of the release run; the domain still has many paths near its worst, and each netlist change moves them (known issue 1) |
 
 ## Known issues
 
-1. **eth_tx_clk closes with little margin.** The release 2.0 seeds met
-   eth_tx_clk with 0.38 ns at worst (seed 4), on channel 1's post-mortem
-   read word address, 7.05 ns on one net to all twelve of the channel's
-   blocks. Since commit 3e10cb6 each group of three blocks has its own read
-   word address and the request engine sends its reply from shift
-   registers, so the latest arrival at the blocks' address pins fell from
-   up to 6.88 ns to 4.37 ns and at the reply byte's flops from up to
-   6.91 ns to 2.71 ns (`runs/2026-12-22-eth-tx-margin.md`). The worst slack
-   of the four seeds did not grow: 0.24 ns on seed 2 of 3e10cb6, in the
-   parser's state logic. The domain has many paths between 7.2 and 7.8 ns,
-   in the parser and on the request nets from the capture access to the
-   post-mortem strips, and each netlist change moves the worst one among
-   them, as in runs 12 to 15.
+1. **eth_tx_clk has many paths near its worst.** The four seeds of the
+   release 2.1 run meet eth_tx_clk with 0.97 to 1.45 ns of slack, the worst
+   paths in the parser's match logic and the transmitter's byte select
+   (6.55 to 7.03 ns). The run before it (commit f918a3f) missed eth_tx_clk on
+   the committed seed on the bridge's reset net (7.5 ns of routing to the
+   request engine), which the request engine's own reset copy removed, and
+   the run of commit c4e47c4 met it with 0.04 to 0.58 ns on the post-mortem
+   grants and the capture block's decode
+   (`runs/2026-12-22-release-2.1-closure.md`). Each netlist change has moved
+   the worst path among these, so a change on the eth_tx side needs the
+   full place and route again.
 2. **d_P follows the board's ADC latency.** The switch instant uses
    d_P = 5.512 clocks, derived from one sample traced through the top level
    (commits a932de6 and f142a49): 143.9 ns (11.512 clocks) from a frame's
@@ -242,7 +243,7 @@ section).
     lock at 150 and 200 kHz and mid-sweep at 200 kHz/s, which pass every
     check with lock errors of −0.008 to +0.372 clocks and the board's
     instant 0.094 to 0.513 clocks before the machine's once the lock error
-    is taken off (commit f142a49). The same switches at 200 kHz with the
+    is taken off (commit f142a49, and again in the release 2.1 run). The same switches at 200 kHz with the
     reference 55 ppm fast fail, because 55 ppm lies beyond the trim's range
     of ±49.6 ppm: the tag leaves its window at 14.55 ms, the drives trip and
     the second switch comes one turn late. The scenario stays in as a miss.
@@ -300,8 +301,98 @@ section).
     logic apart from the post-mortem store's. Its words and record are
     those of the store's own section, and SNAPSHOT_STATE follows a command
     one clock later than the store alone would. The host sees it only
-    through the register file, many clocks after a command, and the
-    top-level scenarios passed with the stage (commit f918a3f).
+    through the register file, many clocks after a command, and every
+    top-level scenario but the listed miss of known issue 13 passed with
+    the stage in the release 2.1 run.
+
+## Release 2.1
+
+The release is commit f55a809, and its identifier as block 0 reads it is
+BUILD_ID 0xdea3b60b with BUILD_FLAGS 0 (RELEASE 0x0201, INTERFACE_REVISION
+3). Its release run is `make -j7 --output-sync=target full repeat` from a
+clean clone of that commit with an empty `HOME`, after `scripts/install`
+(`runs/2026-12-22-release-2.1-run.md`). Every stage ran in 7,298 s (122 minutes on 15 cores).
+`make sweep` failed, and with it the run's exit status, on its one listed
+miss: `full/switch_settled_200_reference` (10 checks failed, known issue
+13). Every other scenario, stage and check passed.
+
+What the release meets, from that run alone:
+
+* Every clock, setup and hold, on all four seeds, with the bitstream of each
+  packed by `make pnr`, and every one of the 953 clock-crossing paths
+  listed and within bound on each, on the release 1.0 pin file unchanged
+  (the committed check passes). The worst eth_tx slack is 0.97 ns and the
+  worst dsp slack 1.56 ns.
+* `make repeat` byte-identical on the release netlist, and the identifier
+  inverted changes only the 32 INIT values of the identification LUTs in
+  the netlist, the routed design and the configuration.
+* The identifier read over RGMII in the top-level test and the netlist
+  smoke test, equal to git's tree name of the clone (BUILD_ID 0xdea3b60b,
+  BUILD_FLAGS 0).
+* The netlist smoke test with a link loss, its trip, RF-off held, the clear
+  and a snapshot read, equal at the pins on every clock edge; the four-state
+  run with host traffic, an armed switch with its snapshot, a host trip with
+  its clear and a dsp reset with the link running, with no unknown control,
+  DAC or RGMII data value; 98.7% line coverage; both protocol models; every
+  planted fault of CI caught, three of them in the snapshot store and the
+  new rules.
+* `make sweep` on 72 scenarios, 155,916 checks passed and 10 failed, all 10
+  in the listed miss: the switch on the machine's turn and within 1.5
+  clocks of its instant in 45 switch turns, with a settled lock 5,120 turns
+  after it at 150 and 200 kHz and mid-sweep; the TAG_OFFSET procedure within
+  0.69 clocks of the ideal setting at five probe offsets and refusing a
+  resonant path; every snapshot read equal to the model; every DAC word
+  equal to the model; the one-turn, direct path, SNR, carrier phase,
+  samples-per-turn and protection figures of the status above.
+
+What changed for a host:
+
+* **Switch snapshot.** A second store beside the post-mortem store keeps
+  16 turns (1,024 words) of every channel's comb input. SNAPSHOT_CONTROL
+  (0x1007) takes a command in bits 1:0 (1 arm for the next switch,
+  2 trigger now, 3 resume) and the number of turns D after the switch
+  turn's sample 0 at which it stops in bits 12:8 (0 to 16); SNAPSHOT_STATE
+  (0x1008) reads 0 running, 1 armed, 2 stopping, 3 frozen, 4 releasing.
+  Block 12 of the capture page holds its record at 0xC000 to 0xC009 (frozen
+  flag, pointer, first index, labels, first turn, event turn with D and the
+  trigger, h before and after, the f_rev word, the tag lock's error and
+  trim) and its words at 0xC800 + 2·w (I) and 0xC801 + 2·w (Q), refused
+  while it is not frozen. A trip neither stops it nor costs the post-mortem
+  record; a dsp reset returns an armed store to running and leaves a frozen
+  one frozen.
+* **New refusals.** TAG_OFFSET and EXTERNAL_DELAY writes are refused while
+  a switch is armed. HARMONIC_NEXT is refused until the grid has settled
+  (HARMONIC_STATUS bit 5, set by the first sample labelled 0 after a
+  relabel), and a flagged word before that is a harmonic fault. A snapshot
+  command is refused in a state that does not take it, or with D above 16.
+  A missed or bad tag trips but neither relabels nor cancels a switch, and
+  a committed switch completes on its turn.
+* **Identification.** Block 0 reads IDENT (0x0000, "OTFB"), RELEASE
+  (0x0001, major and minor), INTERFACE_REVISION (0x0002), BUILD_ID
+  (0x0003, 32 bits of git's tree name of `constraints`, `flow` and `rtl`)
+  and BUILD_FLAGS (0x0004: bit 0 the sources differed from the commit,
+  bit 1 built without an identifier).
+* **TAG_OFFSET procedure.** `scripts/tag_offset.py` sets TAG_OFFSET from
+  four test switches (up and down by 1 and by 10) read from the snapshot as
+  a host reads it, with the loop open and the cavity out of the probe path,
+  and corrects each switch with the lock state in the snapshot record. It
+  refuses a probe path whose step sizes disagree, as a resonance left in
+  the path makes them (TAG_OFFSET procedure section and the commissioning
+  guide).
+* **Read timing.** A window read of either store is answered one eth_tx
+  clock later than in release 2.0, and a snapshot window read one more.
+
+What is open, with the reason:
+
+* The switch with a settled lock and the reference 55 ppm fast fails,
+  because 55 ppm lies beyond the tag trim's ±49.6 ppm (known issue 13);
+  the scenario stays in as a listed miss.
+* The TAG_OFFSET procedure's nominal setting needs the board converter's
+  pipeline latency from its data sheet, which the project has not read
+  (known issue 25); the procedure measures it on the board.
+* The assumed figures of the I/O budgets and LVDS termination on the board
+  are unchecked, and nothing has run on a board (known issues 5, 12 and 15).
+* eth_tx_clk has many paths within 1.5 ns of its period (known issue 1).
 
 ## Release 2.0
 
