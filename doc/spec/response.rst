@@ -1,0 +1,256 @@
+Loop response measurement
+=========================
+
+To close a loop you must know the path outside the FPGA, from the DAC pins
+through the amplifier, the cavity and the probe cable back to the ADC pins.
+EXTERNAL_DELAY must equal its delay, each channel's LOOP_PHASE must cancel
+its phase at the carrier, and the gains must leave margin against the
+cavity's resonance. The response unit (``rtl/response_unit.sv``) measures
+that path with the board in place. It adds a tone at a baseband frequency
+f_x to one channel's loop drive, so the tone leaves the DAC at h·f_rev + f_x,
+and it correlates the demodulated probe of a detection channel, and the
+excited channel's own loop drive, with the same tone. The host client
+(client section) steps f_x across the processed band, fits a model of the
+path and proposes EXTERNAL_DELAY and every channel's LOOP_PHASE.
+
+The unit sits in the dsp domain beside the timing engine. Its settings and
+result are registers of block 1, so it adds no clock crossing.
+
+Excitation
+----------
+
+The generator is a second instance of ``oscillator``, with its own cosine
+table in one DP16KD and its Taylor multiplier. It runs on the launch clocks
+of its own copy of the timing bundle, in which ``increment`` is replaced by
+the EXCITATION_FREQUENCY setting F and the offset is zero, so its phase
+θ steps by F at every launch:
+
+  θ(L) = θ(L − 2) + F
+
+for consecutive launch clocks L. θ is cleared by a dsp reset, and a change
+of F changes the frequency from the next launch on, with no phase step. The
+baseband frequency of the tone is
+
+  f_x = F · 40 MHz / 2³²   (9.31 mHz per step)
+
+with F read as a signed 32-bit number. Writes with |F| above 107,374,182
+(1.0 MHz) are refused.
+
+The unit tone u(L) = c + j·s is the oscillator's corrected cosine and sine
+for θ(L), amplitude 131,071. The tone added to the loop drive is
+
+  x_I = (a·c + 2¹⁶) >>> 17
+  x_Q = (a·s + 2¹⁶) >>> 17
+
+with a the EXCITATION_AMPLITUDE setting, 0 to 16,384. One MULT18X18D forms
+both products. At a = 16,384 the tone's amplitude is 16,384 in the
+remodulator's 18-bit sum, which leaves the DAC at 16,384·131,071/2²⁰ = 2,048
+codes, a quarter of the DAC's full scale. Writes above 16,384 are refused.
+
+The generator runs from the dsp reset on, whether the tone is on or not. The
+tone words reach the eight remodulators through a registered fan-out of a
+fixed number of stages, in which each channel's copy carries an enable that
+is set only for the excited channel and only while the tone is on. The
+generator's bundle copy leads the channels' copies by the generator's and the
+fan-out's latency, so every channel's launch L adds x(L), formed from θ(L),
+and the tone reaches each channel on its launch clock.
+
+Sum
+---
+
+The remodulator's saturating sum (channel section) gains a third term. In a
+launch clock L of channel c
+
+  s = sat18(comb + direct + x(L))   when the tone is enabled for c
+  s = sat18(comb + direct)          otherwise
+
+per component, computed at 20 bits and saturated once. With the tone off
+every channel's sum, and so every DAC word, is that of release 2.1. The tone
+therefore passes the carrier advance, the loop phase, the DAC's saturation
+and the protection exactly as the loop's own drive does. The loop drive
+before the tone,
+
+  A(L) = sat18(comb + direct),
+
+is the drive that the second accumulator takes. A launch of the excited
+channel counts as saturated when s saturated in either component or the
+DAC code that the launch gives lies outside the 14-bit range.
+
+Detection
+---------
+
+Two complex accumulators work on the unit tone u. Neither rounds.
+
+* The detection accumulator takes the detection channel's decimator output
+  Y (20 MS/s) and sums Y·conj(u(L_Y)), where L_Y is the launch clock a fixed
+  number of clocks d_Y before the clock in which the decimator presents Y:
+
+    S_Y,I += Y_I·c + Y_Q·s
+    S_Y,Q += Y_Q·c − Y_I·s
+
+* The drive accumulator takes the excited channel's A(L) at every launch and
+  sums A(L)·conj(u(L)), with the very u whose scaled copy x(L) was added to
+  that launch's sum:
+
+    S_A,I += A_I·c + A_Q·s
+    S_A,Q += A_Q·c − A_I·s
+
+Each product term is at most 2¹⁸·131,071 in magnitude, so 2²² terms of the
+detection sum need 58 bits and 2²³ terms of the drive sum 59 bits. Both are
+held in 64 bits and never overflow. Three MULT18X18D, time-shared, form the
+products, one for the detection sum (four products in four clocks) and two
+for the drive sum (four products in two clocks).
+
+The excited channel (EXCITATION_CONTROL) and the detection channel
+(RESPONSE_SETUP) are set apart, so exciting channel k and detecting channel j
+shows coupling between cavities and swapped cables. The detection channel's
+decimator output and the excited channel's drive reach the unit through
+registered selections of a fixed number of stages.
+
+Measurement
+-----------
+
+You set f_x, the amplitude, the channels, a settle count and the window
+length N = 2^k detection samples (k from 8 to 22, 12.8 µs to 0.21 s), and
+start. The unit is in one of four states:
+
+=====  ============  ===========================================================
+State  Name          Meaning
+=====  ============  ===========================================================
+0      IDLE          after a dsp reset or an abort, the result reads zero
+1      SETTLING      started, counting the settle count of detection samples
+2      ACCUMULATING  summing N detection samples and 2N drive samples
+3      DONE          the result is frozen until the next start or abort
+=====  ============  ===========================================================
+
+A start clears the result and enters SETTLING. The unit counts detection
+samples of the detection channel as they reach it, and after the settle
+count it accumulates the next N of them in S_Y. The drive accumulator takes
+the 2N launches from the launch L_Y of the first accumulated detection sample
+on, so both sums cover the same 4N clocks. When the last drive sample is in,
+the unit enters DONE. Each accumulator keeps its own count, N and 2N, and the
+host divides each sum by its own count.
+
+The result holds:
+
+* S_Y and S_A, 64 bits per component;
+* the detection count and the drive count;
+* the number of saturated launches of the excited channel in the window;
+* the harmonic number in force and the last accepted f_rev word (FREQUENCY)
+  in the clock of the first and of the last accumulated detection sample;
+* a flag that the drives were tripped, and a flag that the harmonic number
+  in force changed, in any clock from the start to DONE.
+
+The excitation is off after power-on and after every dsp reset. The tone's
+on bit is cleared in every dsp clock in which the drives are tripped (the
+trip level through its two flops, as the harmonic write rules use it), so a
+trip switches the tone off and a clear never switches it back on. You turn it
+on again with a write once the trip has been cleared.
+
+A dsp reset clears the unit, every setting of this section and the result.
+
+Registers
+---------
+
+All registers are in block 1 and cleared by a dsp reset.
+
+=======  ====================  ======  =====  ===========================================
+Address  Name                  Access  Reset  Contents
+=======  ====================  ======  =====  ===========================================
+0x1020   EXCITATION_FREQUENCY  RW      0      [31:0] F, signed, f_x = F·40 MHz/2³²,
+                                              \|F\| at most 107,374,182
+0x1021   EXCITATION_AMPLITUDE  RW      0      [14:0] a, at most 16,384
+0x1022   EXCITATION_CONTROL    RW      0      [0] tone on, [6:4] excited channel
+0x1023   RESPONSE_SETUP        RW      0      [2:0] detection channel, [12:8] k,
+                                              8 to 22 (reads 0 after a reset)
+0x1024   RESPONSE_SETTLE       RW      0      [23:0] settle count, detection samples
+0x1025   RESPONSE_CONTROL      W       --     [0] start, [1] abort
+0x1026   RESPONSE_STATUS       R       0      [1:0] state, [2] tripped in the window,
+                                              [3] harmonic changed in the window,
+                                              [4] tone on, [5] refused
+0x1028   DETECT_COUNT          R       0      [23:0] detection samples accumulated
+0x1029   DRIVE_COUNT           R       0      [23:0] drive samples accumulated
+0x102A   SATURATED             R       0      [23:0] saturated launches in the window
+0x102B   RESULT_HARMONIC       R       0      [6:0] h at the first sample, [14:8] h at
+                                              the last
+0x102C   FREQUENCY_START       R       0      [31:0] FREQUENCY at the first sample
+0x102D   FREQUENCY_END         R       0      [31:0] FREQUENCY at the last sample
+0x1030   DETECT_I_LOW          R       0      S_Y,I bits 31:0
+0x1031   DETECT_I_HIGH         R       0      S_Y,I bits 63:32
+0x1032   DETECT_Q_LOW          R       0      S_Y,Q bits 31:0
+0x1033   DETECT_Q_HIGH         R       0      S_Y,Q bits 63:32
+0x1034   DRIVE_I_LOW           R       0      S_A,I bits 31:0
+0x1035   DRIVE_I_HIGH          R       0      S_A,I bits 63:32
+0x1036   DRIVE_Q_LOW           R       0      S_A,Q bits 31:0
+0x1037   DRIVE_Q_HIGH          R       0      S_A,Q bits 63:32
+=======  ====================  ======  =====  ===========================================
+
+A write that sets a bit outside the fields above changes nothing beyond the
+fields. RESPONSE_CONTROL with both bits set is an abort. Bit 5 of
+RESPONSE_STATUS is set by a refused write to any register of this section
+and cleared by the next accepted one.
+
+Requests that meet
+------------------
+
+The request port runs one access at a time, so these are the cases in which
+a host access meets the unit's own state or the hardware:
+
+* A start in IDLE or DONE with the tone on is accepted and starts a
+  measurement. A start while SETTLING or ACCUMULATING is accepted and
+  restarts it: the result is cleared and settling begins again. A start with
+  the tone off is refused and nothing changes.
+* An abort is accepted in every state. The unit enters IDLE and the result
+  reads zero.
+* A write to EXCITATION_FREQUENCY, EXCITATION_AMPLITUDE, EXCITATION_CONTROL,
+  RESPONSE_SETUP or RESPONSE_SETTLE while SETTLING or ACCUMULATING is
+  refused, and the measurement goes on. In IDLE and DONE it is accepted,
+  and in DONE the frozen result stays. A new F therefore reaches the
+  generator only between measurements, and the tone stays on across the
+  change.
+* A write with the tone on bit set is refused while the drives are tripped.
+  The refusal is decided by the trip level of the clock on which the access
+  runs.
+* A trip during a measurement switches the tone off and sets bit 2, and the
+  measurement runs on to DONE. The result then holds fewer excited samples
+  than its counts say, which bit 2 tells you.
+* A harmonic switch during a measurement sets bit 3, and the measurement
+  runs on to DONE. The h and f_rev words at the first and last sample show
+  which harmonic each end saw.
+* A dsp reset in any state clears the unit, its settings and its result, and
+  the trip that the reset raises keeps the tone off until you turn it on
+  again.
+* A read of a result register while SETTLING or ACCUMULATING returns the
+  running value of that clock, so the words of a 64-bit sum can be torn.
+  Read the result in DONE, where nothing changes it.
+
+Using the result
+----------------
+
+With u of amplitude U = 131,071 the tone in the sum is X = (a·U/2¹⁷)·e^{jθ}.
+The means Ȳ = S_Y/N and Ā = S_A/2N are the detection and drive phasors
+referred to the unit tone, each multiplied by U. With the loop open (every
+gain zero, so A = 0) the path from the sum back to the decimator output is
+
+  P(f_x) = Ȳ / (a·U²/2¹⁷)
+
+and with the loop closed the same path is Ȳ/(Ā + a·U²/2¹⁷), while the loop
+gain from the sum around the loop back to the sum is Ā/(Ā + a·U²/2¹⁷).
+
+P contains the path outside the FPGA and, as a linear phase, the FPGA's own
+envelope delay from the sum to the DAC pins and from the ADC pins to the
+decimator output, less the offset d_Y between the two tone references. The
+sum is T_ref:
+
+  P(f_x) = H_ext(h·f_rev + f_x) · e^{j(ψ + Φ_err)} · e^{−j2π·f_x·T_ref}
+
+where H_ext is the response of the outside path at the RF, ψ the loop phase
+in force, and Φ_err = 2π·h·f_rev·(T_ext − τ_c) the carrier term that the
+carrier advance leaves when the programmed T_ext differs from the path's
+carrier delay τ_c. With T_ext equal to the outside path's delay and ψ equal
+to −arg H_ext(h·f_rev), P is real and positive at f_x = 0.
+
+The outside path starts at the DAC word's time, the rising edge at which the
+odd word of a pair is latched, as in the one-turn definition. A DAC holds
+each channel's word for 25 ns, so its hold delays the envelope by 12.5 ns,
+and this is part of the outside path's delay that EXTERNAL_DELAY must hold.
