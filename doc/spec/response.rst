@@ -254,3 +254,56 @@ The outside path starts at the DAC word's time, the rising edge at which the
 odd word of a pair is latched, as in the one-turn definition. A DAC holds
 each channel's word for 25 ns, so its hold delays the envelope by 12.5 ns,
 and this is part of the outside path's delay that EXTERNAL_DELAY must hold.
+
+Closing the loop
+----------------
+
+Once EXTERNAL_DELAY and the loop phases have been set from the measured
+response, P is close to real and positive at the carrier, and the loop gain
+around the comb and the direct path is
+
+  L(f) = P(f)·( g_d·e^{−j2π·f·T_D} + b·z/(1 − a·z) ),  z = e^{−j2π·f/f_rev}
+
+when f is measured from the carrier and the comb path's delay makes the loop
+total one turn. At a revolution harmonic z = 1 and the comb contributes
+b/(1 − a). Between the harmonics it contributes b/(1 + a). The loop is
+closed for verification with
+
+=================  ========  ==============================
+Setting            Value     Register word
+=================  ========  ==============================
+comb feedback a    0.875     COMB_FEEDBACK 0x1C000
+comb gain b        −0.375    COMB_GAIN 0x3A000
+direct gain g_d    −0.125    DIRECT_GAIN 0x3E000
+=================  ========  ==============================
+
+so the loop gain at a harmonic is −3.125·P, which reduces the cavity's
+response to a disturbance at that harmonic by 1/(1 + 3.125·|P|), 12.3 dB at
+|P| = 1. The negative gains give negative feedback because the loop phases
+make P positive at the carrier. For the comb alone the closed loop is stable
+when |a + b·P(f)| < 1 at every f in the processed band, which for
+|P| ≤ 1 holds while |arg P| stays below 98°. A resonator adds less than 90°
+anywhere, and the direct term adds at most |g_d·P| = 0.125, so these gains
+are stable for every outside path whose gain is at most 1 and whose delay
+matches EXTERNAL_DELAY within the tolerated mismatch. The testbench checks
+this claim on its plants (verification section).
+
+Differences from the architecture
+---------------------------------
+
+* The architecture lets the increment change phase-continuously during a
+  stepped sweep. Here every setting write is refused while a measurement
+  runs, so F can change only between measurements, still with no phase
+  step and with the tone on. A change inside a window would mix two
+  frequencies in one sum.
+* The architecture does not say what a start does with the tone off. It is
+  refused, because the result would hold no excitation and could be taken
+  for a measurement.
+* The architecture switches the tone off at a trip. Here the on bit is held
+  clear for as long as the drives are tripped, and a write that turns it on
+  is refused meanwhile, so no tone can be armed during a trip and appear at
+  the clear.
+* The architecture gives the delay that EXTERNAL_DELAY must hold as that of
+  the path from the DAC pins to the ADC pins. The DAC's hold of half a
+  sample (12.5 ns) is counted in it, because the one-turn definition starts
+  at the DAC word's latching edge.
