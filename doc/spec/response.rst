@@ -242,13 +242,25 @@ envelope delay from the sum to the DAC pins and from the ADC pins to the
 decimator output, less the offset d_Y between the two tone references. The
 sum is T_ref:
 
-  P(f_x) = H_ext(h·f_rev + f_x) · e^{j(ψ + Φ_err)} · e^{−j2π·f_x·T_ref}
+  P(f_x) = H_d(h·f_rev + f_x) · e^{j(ψ + 2π·h·f_rev·T_ext)} · e^{−j2π·f_x·T_ref}
 
-where H_ext is the response of the outside path at the RF, ψ the loop phase
-in force, and Φ_err = 2π·h·f_rev·(T_ext − τ_c) the carrier term that the
-carrier advance leaves when the programmed T_ext differs from the path's
-carrier delay τ_c. With T_ext equal to the outside path's delay and ψ equal
-to −arg H_ext(h·f_rev), P is real and positive at f_x = 0.
+where H_d is the response of the outside path at the RF as the ADC samples
+it, ψ the loop phase in force and T_ext the programmed external delay, whose
+carrier advance the remodulating oscillator adds. The FPGA's own carrier
+delays cancel through the rest of the carrier advance (timing section). With
+T_ext equal to the outside path's delay τ_c and ψ equal to
+−arg H_d(h·f_rev) − 2π·h·f_rev·T_ext, P is real and positive at f_x = 0.
+
+H_d includes the images that the DAC's hold leaves and the ADC at 40 MS/s
+folds back onto the carrier. For an outside path H_c(ν) (with
+H_c(−ν) = conj H_c(ν)) and a DAC hold Z(ν) = e^{−jπν·25 ns}·sinc(ν·25 ns),
+
+  H_d(ν) = Σ_m H_c(ν_m)·Z(ν_m)·e^{j2π·m·δ/25 ns},   ν_m = ν + m·40 MHz
+
+where δ is the ADC's sample instant after the DAC word time, modulo 25 ns.
+The images matter only where the outside path passes them, as a low-Q
+resonator does: at Q = 5 and 10 MHz the first image lies about 32 dB below
+the carrier.
 
 The outside path starts at the DAC word's time, the rising edge at which the
 odd word of a pair is latched, as in the one-turn definition. A DAC holds
