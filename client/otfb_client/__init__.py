@@ -1,0 +1,1 @@
+"""Host client of the one-turn feedback board"""
