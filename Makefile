@@ -12,10 +12,10 @@ SEEDS ?= 1 2 3 4
 COMMITTED_SEED := 1
 REPEAT_SEED ?= $(COMMITTED_SEED)
 
-.PHONY: test lint generators budget procedure unit top synth pack faults model pnr repeat growth sweep coverage netlist fourstate install full clean
+.PHONY: test lint generators budget procedure client unit top synth pack faults model pnr repeat growth sweep coverage netlist fourstate install full clean
 
 # CI test set, run with make -j4 -O test
-test: lint generators budget procedure unit top fourstate pack faults
+test: lint generators budget procedure client unit top fourstate pack faults
 	@echo "test: every CI stage passed"
 
 lint:
@@ -31,6 +31,9 @@ budget:
 
 procedure:
 	tests/cases/tag_offset/run
+
+client:
+	client/tests/run
 
 unit:
 	scripts/run_units

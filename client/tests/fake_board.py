@@ -159,6 +159,9 @@ class RegisterBank:
             return OK, self.snapshot_state
         if address == 0x1015:
             return OK, self.frequency
+        if address == 0x1006:
+            self.values[0x1006] = (self.values[0x1006] + 500) & 0xFFFF
+            return OK, self.values[0x1006]
         if address == 0x1016:
             # the tag relocks on the next read
             value = self.values[0x1016]
