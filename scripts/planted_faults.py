@@ -63,6 +63,13 @@ def op_condition(line):
     return line[: match.start(1)] + "!(" + match.group(1) + ")" + line[match.end(1):]
 
 
+def op_py_condition(line):
+    match = re.match(r"(\s*(?:el)?if )(.*)(:\s*)$", line.split("#")[0])
+    if not match:
+        return None
+    return match.group(1) + "not (" + match.group(2) + ")" + match.group(3).rstrip()
+
+
 def op_lpf_frequency(line):
     match = re.match(r"(\s*FREQUENCY\s+(?:PORT|NET)\s+\"[^\"]+\"\s+)([\d.]+)(\s*MHz.*)", line)
     if not match:
@@ -86,6 +93,8 @@ def op_lpf_site(line):
 
 RTL_OPERATORS = [("relational", op_relational), ("arithmetic", op_arithmetic),
                  ("condition", op_condition), ("constant", op_constant)]
+PY_OPERATORS = [("relational", op_relational), ("arithmetic", op_arithmetic),
+                ("py_condition", op_py_condition), ("constant", op_constant)]
 LPF_OPERATORS = [("lpf_frequency", op_lpf_frequency), ("lpf_standard", op_lpf_standard),
                  ("lpf_site", op_lpf_site)]
 
@@ -121,7 +130,11 @@ def draw(args):
     for path in args.files:
         with open(os.path.join(ROOT, path)) as handle:
             lines = handle.read().splitlines()
-        operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+        operators = RTL_OPERATORS
+        if path.endswith(".lpf"):
+            operators = LPF_OPERATORS
+        elif path.endswith(".py"):
+            operators = PY_OPERATORS
         first, last = 1, len(lines)
         if args.lines:
             first, last = (int(number) for number in args.lines.split("-"))
