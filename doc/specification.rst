@@ -82,6 +82,8 @@ bit.
 
 .. include:: spec/ethernet.rst
 
+.. include:: spec/client.rst
+
 .. include:: spec/budgets.rst
 
 .. include:: spec/clocks.rst
