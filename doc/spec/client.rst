@@ -293,7 +293,7 @@ Verification
 ------------
 
 ``make client`` (in ``make test``) runs ``client/tests/run``, which prints
-one line per test and ends with ``client: 54 passed, 0 failed``. The tests
+one line per test and ends with ``client: 57 passed, 0 failed``. The tests
 run against a fake board on a local UDP socket. Its bridge applies the rules
 table of the host protocol section and can drop a request or a reply,
 duplicate or delay a reply, reset between the execution and the reply, and
@@ -312,6 +312,9 @@ protocol        a retry is the same datagram, a lost reply comes from the cache,
                 raises after every copy, a second client attaches, numbers wrap,
                 65 operations are refused, trip clears that are stale or meet a fault
                 are refused
+registers       names, channel addresses and window labels resolve, the response block
+                holds its 21 registers, a table with a repeated address, a bad count,
+                a bad header or a bad access is refused
 plan            every m whole with 4 ≤ \|m\|, band edges (m = 204 at k = 12), points
                 bracketing every harmonic, a constant carrier cancels, the leak
                 ε/(2π·m) of a changing carrier
@@ -343,7 +346,7 @@ client (``make faults``), and each fails ``client/tests/run``.
 =====  ====================================================  ==========================================
 Fault  Change                                                Failing tests
 =====  ====================================================  ==========================================
-13     the stale reply check inverted                        31 of 54, every protocol test among them
+13     the stale reply check inverted                        31 tests, every protocol test among them
 14     an unsynchronized out-of-sequence reply not taken     reset mid-request, delayed resync, out of
        for a lost session                                    sequence in the own session
 15     the loop phase's sign in the model reversed           loop phase proposal
