@@ -57,7 +57,8 @@ Bench::Bench(const Scenario& s)
       adc(&timeline, &probes, s.adc_board_phase / ps),
       link(&revolution, s.link_ppm, 1e-6),
       tag(&revolution, s.tag_phase, 50e-9),
-      host(this, s.rgmii_ppm) {
+      host(this, s.rgmii_ppm),
+      gateway(this) {
   for (const Ramp& r : s.ramps) revolution.add_ramp(r.start, r.target, r.rate);
 
   // probe per channel
@@ -122,6 +123,7 @@ Bench::Bench(const Scenario& s)
 
   model_ = std::make_unique<otfb::OtfbModel>(parameters_);
   model_->reset();
+  if (s.gateway.port >= 0) gateway.open(s.gateway);
   build_script();
 
   std::printf("scenario %s: %s\n", s.name.c_str(), s.title.c_str());
@@ -915,6 +917,7 @@ void Bench::build_script() {
   // timed actions that need the host or a forced reset, with the first
   // configuration and arming at the scenario's setup time
   bool set_up = false;
+  bool served = false;
   auto setup = [&]() {
     if (set_up) return;
     set_up = true;
@@ -1050,6 +1053,10 @@ void Bench::build_script() {
                                   format("echo request of %zu data bytes answered", data.size())));
     } else if (a.kind == "replay") {
       replay();
+    } else if (a.kind == "serve") {
+      if (!gateway.configured()) throw std::runtime_error("serve needs a udp_port");
+      serve();
+      served = true;
     } else if (a.kind == "malformed") {
       malformed();
     } else if (a.kind == "junk") {
@@ -1148,7 +1155,38 @@ void Bench::build_script() {
     }
   }
   setup();
+  if (gateway.configured() && !served) throw std::runtime_error("a udp_port needs a serve action");
   s.push_back(wait_until(scenario.duration));
+}
+
+// Serve a client through the gateway until its stop. The bench's own host
+// stays quiet meanwhile, and it resyncs for any request after the stop,
+// because the client has moved the bridge's last number on.
+void Bench::serve() {
+  auto wait = std::make_shared<Step>();
+  *wait = [wait](Bench& b, ScriptCommand& c) {
+    if (b.gateway.stop_requested()) {
+      b.gateway.end(b.now_s, "the stop datagram");
+      return false;
+    }
+    if (gateway_take_signal()) {
+      b.gateway.end(b.now_s, "a signal");
+      return false;
+    }
+    if (b.gateway.timed_out()) {
+      b.fail_now("gateway stopped within its time-out", format("no stop within %.0f s of wall clock", b.scenario.gateway.timeout));
+      b.gateway.end(b.now_s, "the time-out");
+      return false;
+    }
+    b.script.push_front(*wait);
+    c.code = command_wait;
+    c.argument = 1000;
+    return true;
+  };
+  script.push_back(await([](Bench& b) { return !b.host.busy() && b.host.line_idle(); }, 1.0, "host idle before serving"));
+  script.push_back(action([](Bench& b) { b.gateway.start(b.now_s); }));
+  script.push_back([wait](Bench& b, ScriptCommand& c) { return (*wait)(b, c); });
+  script.push_back(action([](Bench& b) { b.host.forget_session(); }));
 }
 
 // A reset of one domain alone in the middle of a request, so that one access
@@ -2209,6 +2247,7 @@ int Bench::finish() {
   }
   harmonic_checks();
   host.finish();
+  if (gateway.configured()) gateway.finish();
   check(read_mismatches == 0 && reads_checked > 0, "register reads equal the bench's values",
         format("%llu reads checked, %llu mismatches", (unsigned long long)reads_checked, (unsigned long long)read_mismatches));
   if (!script.empty()) fail_now("scenario script", format("%zu steps left at the end", script.size()));

@@ -18,6 +18,7 @@
 #include "scenario.h"
 #include "sources.h"
 #include "switch_figures.h"
+#include "udp_gateway.h"
 
 namespace otfb_tb {
 
@@ -159,6 +160,7 @@ class Bench {
   LinkSource link;
   TagSource tag;
   RgmiiHost host;
+  UdpGateway gateway;
 
   // script state
   std::deque<Step> script;
@@ -326,6 +328,7 @@ class Bench {
   void link_dropped(bool burst);
   void rearm_check(double from, bool expected);
   void replay();
+  void serve();
   void malformed();
   void junk();
   void analyse_block(int channel);

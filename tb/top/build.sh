@@ -66,7 +66,7 @@ echo "top: build identifier ${identifier[*]}"
 # build the bench
 echo "top: building the bench with Verilator"
 cxx_sources=(tb/top/tb_main.cpp tb/top/bench.cpp tb/top/scenario.cpp tb/top/sources.cpp tb/top/revolution.cpp
-             tb/top/ethernet.cpp tb/top/rgmii_host.cpp
+             tb/top/ethernet.cpp tb/top/rgmii_host.cpp tb/top/udp_gateway.cpp
              tb/top/probe.cpp tb/top/link_word.cpp tb/top/measure.cpp tb/top/figures.cpp tb/top/switch_figures.cpp tb/top/switching.cpp
              tb/top/probe_path.cpp tb/top/procedure.cpp model/*.cpp "${cxx_extra[@]}")
 verilator --cc --exe --build --timing -j "$(nproc)" -O3 "${coverage_flags[@]}" \

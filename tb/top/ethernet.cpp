@@ -144,13 +144,12 @@ Bytes arp(uint16_t operation, const Mac& sender_mac, const Ip& sender_ip, const 
   return packet;
 }
 
-Bytes request_frame(const Bytes& payload) {
-  return ethernet(bridge_mac, host_mac, 0x0800, ipv4(host_ip, bridge_ip, 17, udp(host_ip, bridge_ip, host_port, request_port, payload)));
+Bytes request_frame(const Bytes& payload, uint16_t port) {
+  return ethernet(bridge_mac, host_mac, 0x0800, ipv4(host_ip, bridge_ip, 17, udp(host_ip, bridge_ip, port, request_port, payload)));
 }
 
-Bytes reply_frame(const Bytes& payload) {
-  return ethernet(host_mac, bridge_mac, 0x0800,
-                  ipv4(bridge_ip, host_ip, 17, udp(bridge_ip, host_ip, request_port, host_port, payload, false)));
+Bytes reply_frame(const Bytes& payload, uint16_t port) {
+  return ethernet(host_mac, bridge_mac, 0x0800, ipv4(bridge_ip, host_ip, 17, udp(bridge_ip, host_ip, request_port, port, payload, false)));
 }
 
 Bytes arp_request_frame() {

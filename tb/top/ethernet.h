@@ -41,8 +41,8 @@ Bytes icmp_echo(uint8_t type, uint16_t identifier, uint16_t sequence, const Byte
 Bytes arp(uint16_t operation, const Mac& sender_mac, const Ip& sender_ip, const Mac& target_mac, const Ip& target_ip);
 
 // whole frames between the host and the bridge, FCS included
-Bytes request_frame(const Bytes& payload);
-Bytes reply_frame(const Bytes& payload);
+Bytes request_frame(const Bytes& payload, uint16_t port = host_port);
+Bytes reply_frame(const Bytes& payload, uint16_t port = host_port);
 Bytes arp_request_frame();
 Bytes arp_reply_frame();
 Bytes echo_request_frame(uint16_t identifier, uint16_t sequence, const Bytes& data);

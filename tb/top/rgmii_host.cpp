@@ -50,6 +50,7 @@ int64_t RgmiiHost::next(int64_t now, uint32_t& pins) {
 
 void RgmiiHost::byte_slot(double now) {
   now_ = now;
+  if (bench_->gateway.configured()) bench_->gateway.tick(now);
 
   // retransmit on a time-out
   if (outstanding_.active && now > outstanding_.deadline) {
@@ -176,11 +177,17 @@ void RgmiiHost::receive_frame(const Bytes& frame, double start) {
       return;
     }
     Bytes payload(frame.begin() + 42, frame.begin() + 42 + static_cast<long>(length) - 8);
-    Bytes expected = reply_frame(payload);
+    uint16_t port = get16(frame, 36);
+    bool gateway = bench_->gateway.owns(port);
+    Bytes expected = reply_frame(payload, gateway ? port : host_port);
     const char* plant = std::getenv("OTFB_TB_PLANT");
     if (plant && std::string(plant) == "reply_frame") expected[30] ^= 1;
     if (expected != frame) {
       format_error("reply frame " + hex(frame, 64) + ", expected " + hex(expected, 64));
+      return;
+    }
+    if (gateway) {
+      bench_->gateway.reply(port, payload, now_);
       return;
     }
     replies++;

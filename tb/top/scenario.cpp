@@ -45,6 +45,12 @@ Scenario load_scenario(const std::string& path) {
   s.name = path.substr(path.find_last_of('/') + 1);
   s.name = s.name.substr(0, s.name.find('.'));
 
+  // a client case names its scenario by its folder
+  if (s.name == "scenario" && path.find('/') != std::string::npos) {
+    std::string folder = path.substr(0, path.find_last_of('/'));
+    s.name = folder.substr(folder.find_last_of('/') + 1);
+  }
+
   std::string line;
   while (std::getline(file, line)) {
     std::string text = line.substr(0, line.find('#'));
@@ -135,6 +141,25 @@ Scenario load_scenario(const std::string& path) {
         s.actions.push_back({t + 30e-6, "adc_status", {}});
         s.windows.push_back({t + (domain == "adc" ? 40e-6 : 45e-6), t + period - 5e-6});
       }
+    } else if (key == "udp_port") {
+      s.gateway.port = static_cast<int>(number(w, 1, line));
+      if (s.gateway.port < 0 || s.gateway.port > 65535) throw std::runtime_error("scenario: bad port in '" + line + "'");
+    } else if (key == "udp_poll_us") {
+      s.gateway.poll = number(w, 1, line) * 1e-6;
+      if (s.gateway.poll <= 0.0) throw std::runtime_error("scenario: the poll interval must be positive in '" + line + "'");
+    } else if (key == "udp_drop" || key == "udp_duplicate") {
+      // one probability for both directions, or to the board and to the client
+      double board = number(w, 1, line), client = w.size() > 2 ? number(w, 2, line) : board;
+      if (board < 0.0 || board > 1.0 || client < 0.0 || client > 1.0)
+        throw std::runtime_error("scenario: probability outside 0 to 1 in '" + line + "'");
+      (key == "udp_drop" ? s.gateway.drop_to_board : s.gateway.duplicate_to_board) = board;
+      (key == "udp_drop" ? s.gateway.drop_to_client : s.gateway.duplicate_to_client) = client;
+    } else if (key == "udp_duplicate_delay_us") {
+      s.gateway.duplicate_delay = number(w, 1, line) * 1e-6;
+    } else if (key == "udp_seed") {
+      s.gateway.seed = static_cast<uint64_t>(number(w, 1, line));
+    } else if (key == "udp_timeout_s") {
+      s.gateway.timeout = number(w, 1, line);
     } else if (key == "at") {
       if (w.size() < 3) throw std::runtime_error("scenario: bad action '" + line + "'");
       TimedAction a{number(w, 1, line) * 1e-6, w[2], {}};

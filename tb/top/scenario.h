@@ -6,6 +6,8 @@
 #include <string>
 #include <vector>
 
+#include "udp_gateway.h"
+
 namespace otfb_tb {
 
 struct ChannelSetup {
@@ -64,6 +66,9 @@ struct Scenario {
   double converter_snr = 0.0;       // dB for a full-scale sine
   double resonator_quality = 0.0;   // loaded Q, 0 for none
   double resonator_harmonic = 0.0;  // tuned to this multiple of f_rev at the start
+
+  // UDP gateway for a host client, served from the serve action on
+  GatewaySetup gateway;
 
   bool checks_for(const std::string& figure) const;
 };

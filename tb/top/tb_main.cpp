@@ -173,13 +173,17 @@ extern "C" void tb_guard_edge(long long now) { bench->guard_edge(now); }
 
 int main(int argc, char** argv) {
   if (argc < 2) {
-    std::fprintf(stderr, "usage: %s SCENARIO\n", argv[0]);
+    std::fprintf(stderr, "usage: %s SCENARIO [+udp_port=PORT]\n", argv[0]);
     return 2;
   }
   std::string path = argv[1];
   int result = 1;
   try {
     otfb_tb::Scenario scenario = otfb_tb::load_scenario(path);
+    for (int k = 2; k < argc; k++) {
+      std::string option = argv[k];
+      if (option.rfind("+udp_port=", 0) == 0) scenario.gateway.port = std::stoi(option.substr(10));
+    }
     bench = std::make_unique<Bench>(scenario);
 
     auto context = std::make_unique<VerilatedContext>();
@@ -187,9 +191,9 @@ int main(int argc, char** argv) {
     context->fatalOnError(false);
     auto top = std::make_unique<Vtb_top>(context.get());
 
-    // run until the script finishes or the scenario runs out of time
-    int64_t limit = static_cast<int64_t>((scenario.duration + 200e-6) / otfb_tb::ps);
-    bool stalled = false;
+    // Run until the script finishes or the scenario runs out of time. Time
+    // spent serving the gateway's client is added to the scenario's.
+    bool stalled = false, signalled = false;
     while (!context->gotFinish()) {
       top->eval();
       if (context->gotFinish()) break;
@@ -197,12 +201,19 @@ int main(int argc, char** argv) {
         stalled = true;
         break;
       }
-      if (top->nextTimeSlot() > static_cast<uint64_t>(limit)) break;
+      if (otfb_tb::gateway_signalled() && !bench->gateway.serving()) {
+        signalled = true;
+        break;
+      }
+      double now = static_cast<double>(context->time()) * otfb_tb::ps;
+      double limit = scenario.duration + 200e-6 + bench->gateway.served_time(now);
+      if (top->nextTimeSlot() > static_cast<uint64_t>(limit / otfb_tb::ps)) break;
       context->time(top->nextTimeSlot());
     }
     top->final();
     if (stalled) bench->fail_now("simulation", "no events left before the end of the script");
-    if (!context->gotFinish()) bench->fail_now("simulation", "time limit reached before the script finished");
+    if (signalled) bench->fail_now("simulation", "stopped by a signal outside serve mode");
+    else if (!context->gotFinish()) bench->fail_now("simulation", "time limit reached before the script finished");
     if (context->gotError()) bench->fail_now("simulation", "the simulator reported an error");
     result = bench->finish();
   } catch (const std::exception& e) {
