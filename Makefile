@@ -12,10 +12,10 @@ SEEDS ?= 1 2 3 4
 COMMITTED_SEED := 1
 REPEAT_SEED ?= $(COMMITTED_SEED)
 
-.PHONY: test lint generators budget procedure unit top synth pack faults model pnr repeat growth sweep coverage netlist fourstate install full clean
+.PHONY: test lint generators budget procedure unit top client-top synth pack faults model pnr repeat growth sweep coverage netlist fourstate install full clean
 
 # CI test set, run with make -j4 -O test
-test: lint generators budget procedure unit top fourstate pack faults
+test: lint generators budget procedure unit top client-top fourstate pack faults
 	@echo "test: every CI stage passed"
 
 lint:
@@ -37,6 +37,10 @@ unit:
 
 top:
 	tb/top/run
+
+# after top, so that both use its bench without building it twice
+client-top: top
+	tb/top/run_client --list tests/cases/client/ci.list
 
 fourstate:
 	tb/fourstate/run

@@ -155,10 +155,6 @@ void UdpGateway::poll(double now) {
     }
 
     int index = client_for(source);
-    if (index < 0) {
-      bench_->note("gateway: datagram from a seventeenth client " + peer(source) + " dropped");
-      continue;
-    }
     to_board.received++;
     if (payload.size() > largest_payload) {
       oversize++;
@@ -187,11 +183,15 @@ int UdpGateway::client_for(const sockaddr_in& address) {
   for (size_t k = 0; k < clients_.size(); k++)
     if (clients_[k].address.sin_addr.s_addr == address.sin_addr.s_addr && clients_[k].address.sin_port == address.sin_port)
       return static_cast<int>(k);
-  if (clients_.size() >= gateway_clients) return -1;
-  uint16_t port = static_cast<uint16_t>(gateway_first_port + clients_.size());
-  clients_.push_back({address, port});
-  bench_->note(text("gateway: client %s sends from port %u of the bench's host", peer(address).c_str(), port));
-  return static_cast<int>(clients_.size() - 1);
+  size_t index = clients_.size();
+  if (index < gateway_clients) {
+    clients_.push_back({address, static_cast<uint16_t>(gateway_first_port + index)});
+  } else {
+    index = reuse_++ % gateway_clients;
+    clients_[index].address = address;
+  }
+  bench_->note(text("gateway: client %s sends from port %u of the bench's host", peer(address).c_str(), clients_[index].port));
+  return static_cast<int>(index);
 }
 
 void UdpGateway::to_bridge(uint16_t port, const Bytes& payload) {

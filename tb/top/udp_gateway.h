@@ -19,9 +19,11 @@ class Bench;
 // datagram that ends serve mode, never forwarded
 constexpr char gateway_stop[] = "otfb-gateway-stop";
 
-// first source port of the gateway on the bench's host, one per client address
+// Source ports of the gateway on the bench's host, one per client address.
+// Every run of a client program binds a new address, so the oldest port is
+// given again once all are taken.
 constexpr uint16_t gateway_first_port = 50124;
-constexpr int gateway_clients = 16;
+constexpr size_t gateway_clients = 1024;
 
 struct GatewaySetup {
   int port = -1;                   // -1 without a gateway, 0 for a free port
@@ -96,6 +98,7 @@ class UdpGateway {
   int port_ = 0;
   std::mt19937_64 random_;
   std::vector<Client> clients_;
+  size_t reuse_ = 0;
   std::deque<Delayed> delayed_;
   bool serving_ = false, stop_ = false;
   double serve_start_ = 0.0, served_ = 0.0, next_poll_ = 0.0;
