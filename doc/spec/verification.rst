@@ -1478,6 +1478,261 @@ leaves its window and RF-off is raised, as the trim range predicts. It is not
 part of the CI set, takes about 4 minutes with coverage, and reaches the two
 lines marked above.
 
+Host client cases
+-----------------
+
+A client case runs the host client's own program against ``otfb_top``. The
+bench opens a UDP socket on 127.0.0.1, the gateway, and turns every datagram
+that the client sends to it into a request frame on the RGMII pins. Each
+reply frame of the bridge goes back to the client as a datagram. The client
+therefore meets the real bridge, its sequence rules and its timing, and every
+check of the bench (the DAC words against the model, the protection, the
+reply frames) still runs and decides the result.
+
+Gateway
+~~~~~~~
+
+The gateway binds the port that the scenario's ``udp_port`` gives, or the
+command line's ``+udp_port=PORT``, which takes precedence. Port 0 picks a
+free port. The bench prints ``gateway: bound 127.0.0.1 port N`` when it
+starts, and ``gateway: serving on 127.0.0.1 port N`` when it begins to
+forward, which is the line that the runner waits for.
+
+Each datagram becomes the UDP payload of an Ethernet, IPv4 and UDP frame
+from the bench's host (the MAC and IPv4 address of the host table) to port
+20308 of the bridge, with a UDP checksum. Each client address gets a source
+port of its own, from 50124 up, so replies reach the right program. Every
+run of a client program binds a new address, so after 1024 addresses the
+oldest port is given to the next one. The frames queue on the host's line
+behind the bench's own frames, with the usual gap of 12 bytes. A datagram
+longer than 1472 bytes does not fit a frame, and it is dropped and counted.
+
+A frame from the bridge to one of these ports must equal the frame that the
+bench builds from its payload, as every reply to the bench's host must. Its
+payload is then sent to the client's address. ARP, echo and the bench's own
+requests are handled as before.
+
+The gateway reads the socket every 1 µs of simulated time. The bench runs
+about 33 µs of simulated time per second of wall clock, so a poll every
+1,000 dsp clocks (12.5 µs) would add 0.2 s to the average request, while a
+poll costs only one system call.
+
+The fault injector draws from a generator seeded by the scenario. It drops
+a datagram with the scenario's probability, and it sends a copy of a
+datagram that it passes with the duplicate probability, back to back or
+after the scenario's delay. It acts in both directions, to the board and to
+the client, and it counts what it did in each.
+
+Serve mode
+~~~~~~~~~~
+
+The action ``at T serve`` starts serve mode. The script first waits until
+its own host has no request outstanding and its line is idle. It then
+forwards until the stop, which is either the datagram ``otfb-gateway-stop``
+(17 bytes, exactly) on the gateway's socket or SIGTERM or SIGINT. The stop
+datagram is never forwarded or subject to the injector. The bench's host
+sends nothing while the gateway serves, because the bridge serves one host
+at a time. After the stop it resyncs before its next request, because the
+client has moved the bridge's last number on. Actions timed after ``serve``
+run once the stop has come, at once when their time has passed.
+
+The time spent serving is added to the scenario's duration, so the
+simulation runs on for as long as the client needs. If no stop comes within
+the scenario's wall-clock time-out, the bench ends serve mode and fails the
+run. A signal before serve mode ends the run at once as a failure, after the
+checks and the summary.
+
+The bench keeps no account of the client's writes. A read by the bench's
+host after the stop of a register that the client wrote would be reported
+as a mismatch, so a case leaves such reads out.
+
+At the end the bench prints two lines with the injector's counts,
+
+::
+
+  gateway: to the board 72 datagrams, 7 dropped, 7 duplicated, 72 sent
+  gateway: to the client 72 replies, 10 dropped, 5 duplicated, 67 sent
+
+and adds one check, which passes when serve mode ended by the stop datagram
+or a signal and at least one datagram came from a client. A copy counts once
+as duplicated and once as sent.
+
+=================================  ======================================================
+Key                                Meaning
+=================================  ======================================================
+``udp_port N``                     the gateway's port, 0 for a free one. A scenario with
+                                   it must have a ``serve`` action
+``udp_poll_us T``                  time between polls of the socket, 1 µs unless given
+``udp_drop P [Q]``                 probability of a drop, to the board (P) and to the
+                                   client (Q, equal to P unless given)
+``udp_duplicate P [Q]``            probability of a copy, in the same way
+``udp_duplicate_delay_us T``       delay of each copy, 0 (back to back) unless given
+``udp_seed S``                     seed of the injector, 1 unless given
+``udp_timeout_s T``                wall-clock time-out of serve mode, 600 s unless given
+``at T serve``                     serve mode from T
+=================================  ======================================================
+
+Runner
+~~~~~~
+
+``tb/top/run_client CASE...`` runs client cases, each named by its folder
+in ``tests/cases/client/`` or by a path, and ``--list FILE`` adds the cases
+of a list, one name a line. It builds the bench with ``tb/top/build.sh`` in
+the folder that ``OTFB_TB_BENCH`` gives (``build/top/bench`` unless set),
+as the scenario runners do, and takes the build identifier from the line
+that the build prints. It checks that the package ``otfb_client`` imports
+from ``client/`` (or from ``OTFB_CLIENT_PATH``). For each case it then
+
+#. starts the bench on the case's ``scenario.scn`` and waits for its port
+   line,
+#. runs the case's ``steps`` with ``bash`` from the repository root, in a
+   process group of its own, printing their output as it comes,
+#. sends the stop datagram and waits for the bench to print its summary and
+   exit.
+
+A case passes only when the steps exit with status 0 and the bench exits
+with status 0 after a result line with no failure. A bench that exits
+without serving, a port line that does not come, steps that run too long
+and a bench that does not end after the stop each fail the case, and the
+runner ends every process that it started. It prints
+``client cases: P passed, F failed`` at the end and exits with status 0
+only when no case failed and at least one passed.
+
+=============================  ==============  ==============================================
+Variable                       Default         Meaning
+=============================  ==============  ==============================================
+``OTFB_CLIENT_START_TIMEOUT``  180 s           from the start of the bench to its port line
+``OTFB_CLIENT_TIMEOUT``        300 s           for the steps of a case
+``OTFB_CLIENT_STOP_TIMEOUT``   120 s           from the stop to the end of the bench
+``OTFB_CLIENT_PATH``           ``client``      folder that holds ``otfb_client``
+=============================  ==============  ==============================================
+
+The logs of case NAME are ``bench.log`` and ``steps.log`` in
+``build/top/bench/logs/client/NAME/``, and the steps write their files into
+``output/`` beside them.
+
+``make client-top`` runs the cases of ``tests/cases/client/ci.list``. It is
+part of ``make test`` and runs after ``make top``, so that both use the same
+bench, which is built once. ``make sweep`` runs the cases of
+``tests/cases/client/full.list`` after its scenarios, on its own bench and
+with a time-out of 3600 s for the steps.
+
+Case format
+~~~~~~~~~~~
+
+A case is a folder with two files. ``scenario.scn`` is a scenario of the
+bench with the keys above, and the bench names it after the folder.
+``steps`` is a bash script of client commands, which runs with ``set -e``
+so that the first command or test that fails ends it with that status. Each
+step is a block that begins with a short comment and an ``echo "step: ..."``
+line, so a step is added by appending a block. The steps get this
+environment.
+
+======================  ======================================================
+Variable                Value
+======================  ======================================================
+``OTFB_HOST``           127.0.0.1
+``OTFB_PORT``           the gateway's port
+``OTFB_OUT``            folder for the files that the steps write
+``OTFB_BUILD_ID``       BUILD_ID of the bench's build, 8 hexadecimal digits
+``OTFB_BUILD_FLAGS``    BUILD_FLAGS of the build, a decimal number
+``PYTHONPATH``          the folder of ``otfb_client``
+======================  ======================================================
+
+A client program runs in seconds of wall clock, during which the bench
+simulates about 33 µs for each second, so a step waits on the simulated
+board as it would on a real one. Pass ``--timeout`` to the client above the
+wall-clock time of its longest request: a request of 64 reads takes about
+25 µs of simulated time, close to one second.
+
+=====================  ========  ======================================================================
+Case                   List      What it runs
+=====================  ========  ======================================================================
+basic                  ci        With 10 % of the datagrams dropped and 10 % duplicated each way, the
+                                 copies 20 µs late: ``identify``, whose BUILD_ID and BUILD_FLAGS must
+                                 equal the build's, a write of LOOP_PHASE of channel 7 and its read
+                                 back, HOST_TRIP set, GUARD_STATUS tripped, HOST_TRIP cleared,
+                                 ``clear``, which must name the trip count read before plus one, and
+                                 GUARD_STATUS untripped, then ``dump snapshot`` of channel 0, frozen
+                                 4 turns after the bench's switch from h = 50 to 51, and
+                                 ``scripts/tag_offset.py --single`` on the dump, which must accept it.
+                                 The bench must count exactly one trip after its own clear.
+lossy                  full      With 30 % dropped and 20 % duplicated each way, the copies 50 µs late:
+                                 ``identify``, HOST_TRIP set, ``dump postmortem`` of channel 0 with
+                                 all 12,296 registers, ``clear`` and the snapshot dump as in basic.
+negative_step          negative  A step that requires IDENT to read zero. It must fail.
+negative_no_serve      negative  A ``udp_port`` without a ``serve`` action, so the bench stops at its
+                                 start. It must fail.
+=====================  ========  ======================================================================
+
+Results
+~~~~~~~
+
+The runs below took the client package at its commit ee2e92c through
+``OTFB_CLIENT_PATH``, on 3 cores, with the bench of commit da1a0c2.
+``tb/top/run_client --list tests/cases/client/ci.list``, which is what
+``make client-top`` runs, took 76 s with the bench already built: 13 s to
+check the build, 7 s to the port line and 55 s of steps. A build after a
+change of the bench's C++ adds about 25 s, and a full build about 95 s on 3
+cores. ``make client-top`` itself was not run, because it runs ``make top``
+first.
+
+======================================  ====================  ====================
+Figure                                  basic                 lossy
+======================================  ====================  ====================
+Datagrams from the client               72                    484
+Dropped to the board                    7                     143
+Duplicated to the board                 7                     68
+Replies from the bridge                 72                    409
+Dropped to the client                   10                    114
+Duplicated to the client                5                     57
+Datagrams sent to the client            67                    352
+Client retransmissions                  16                    236
+Simulated time served                   2,402 µs              20,688 µs
+Steps                                   55 s                  496 s
+Case, from the start of the bench       63 s                  503 s
+DAC words compared, mismatches          818,212, 0            6,669,732, 0
+Bench checks                            28 passed, 0 failed   28 passed, 0 failed
+``scripts/tag_offset.py --single``      write 217             write 217
+======================================  ====================  ====================
+
+Both cases passed. The client's copies of a request were answered from the
+cache when the first copy had run, and the late copies of requests and
+replies were discarded as stale. Three runs of basic gave the same counts.
+The injector's draws follow the order of the datagrams, which depends on
+the client's wall-clock time-outs, so the counts can change from run to
+run. An earlier run of lossy dropped 142 and 115 datagrams and duplicated
+67 and 58.
+
+The runner was seen to fail on each bad input below, each run ending with
+``client cases: 0 passed, N failed`` and status 1.
+
+===================================  ====================================  =========================================================
+Bad input                            Run                                   Runner's verdict
+===================================  ====================================  =========================================================
+A step that fails                    ``negative_step``                     ``FAIL  steps status 1, bench status 0``
+A bench that never prints its port   ``negative_no_serve``                 ``FAIL  the bench ended without serving``
+A port line that comes too late      ``negative_step`` with                ``FAIL  no port line from the bench within 3 s``, and the
+                                     ``OTFB_CLIENT_START_TIMEOUT=3``       bench, ended by SIGTERM, printed its checks with
+                                                                           ``stopped by a signal outside serve mode``
+Steps that run too long              ``basic`` with                        ``steps timed out after 15 s`` and
+                                     ``OTFB_CLIENT_TIMEOUT=15``            ``FAIL  steps status 124, bench status 0``
+No client package                    ``basic`` with                        ``the package otfb_client does not import``
+                                     ``OTFB_CLIENT_PATH=/nonexistent``
+===================================  ====================================  =========================================================
+
+Not covered
+~~~~~~~~~~~
+
+The client's ``status`` command fails on this RTL with ``read of
+RESPONSE_STATUS answered error-bad-address``, because it reads the
+registers of the loop response unit, which is not yet in the image. It is
+therefore not a step of basic, and it is to be added together with the
+response sweep step. The post-mortem dump of lossy is checked for its
+length only, because its words are compared with the model by the bench's
+own readback in the scenarios. The client cases do not run in the line
+coverage build, and the gateway serves IPv4 on the loopback address only.
+
 Not covered
 -----------
 

@@ -57,7 +57,8 @@ It lints every RTL file with Verilator, checks that the generated filter
 tables match their generator and their targets, runs the pass-through budget,
 runs all unit testbenches (each compares its RTL with the C++ model on every
 clock and checks its figures), runs the top-level testbench on the real
-`otfb_top`, runs `otfb_top` from power-up in Icarus with four-state logic
+`otfb_top`, runs the host client's own commands against it through the
+bench's UDP gateway (`make client-top`, after `make top`), runs `otfb_top` from power-up in Icarus with four-state logic
 (`make fourstate`, about 7 minutes), synthesizes the whole design with Yosys,
 checks that synthesis kept the register copies that the floorplan relies on,
 packs it with nextpnr, and applies the planted faults of
@@ -72,7 +73,7 @@ Runs outside CI:
 | `make pnr` | place and route on the floorplan, seeds 1 to 4 side by side, the timing report of every seed, the bitstream and the crossing report (`build/pnr/seedN/crossings.txt`) of every seed that meets timing, and a failure on any timing or crossing problem |
 | `make repeat` | synthesizes a second netlist with the build identifier inverted, places and routes one seed (`REPEAT_SEED`, default the committed seed 1) from each side by side, and requires the netlists, `routed.json` and textual configurations to be identical apart from the INIT values of the 32 identification LUTs |
 | `make growth` | synthesizes the oscillator and the timing engine alone at release 1.0 and in the working tree, places each out of context at 107 MHz, and fails on more than a tenth more LUTs or flip-flops, an added block RAM or multiplier, or a miss of 107 MHz (about 4 minutes) |
-| `make sweep` | every top-level scenario, with the 0.25 s sweeps, the restarts at every divider phase and the switches with a settled lock (about 65 minutes) |
+| `make sweep` | every top-level scenario, with the 0.25 s sweeps, the restarts at every divider phase and the switches with a settled lock (about 65 minutes), then the long client cases |
 | `make coverage` | line coverage of the top-level testbench against the specification's 90% |
 | `make netlist` | the smoke test of the synthesized netlist against its source at the pins (a 30-minute Verilator build) |
 | `make full` | the CI test set and `make model`, `pnr`, `sweep`, `coverage` and `netlist` (7,298 s (122 minutes) with `make -j7 --output-sync=target full repeat` on 15 cores for release 2.1) |
