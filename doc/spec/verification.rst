@@ -1721,6 +1721,13 @@ No client package                    ``basic`` with                        ``the
                                      ``OTFB_CLIENT_PATH=/nonexistent``
 ===================================  ====================================  =========================================================
 
+The bench's own time-out was seen to fail on a copy of ``negative_step``
+with ``udp_timeout_s 2``, run without a client: ``gateway stopped within its
+time-out FAIL no stop within 2 s of wall clock``, and the gateway's check
+failed with it. The same scenario, sent one resync datagram and then
+SIGTERM while serving, ended serve mode by the signal and passed with
+14 checks.
+
 Not covered
 ~~~~~~~~~~~
 
