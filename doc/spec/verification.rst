@@ -1539,12 +1539,12 @@ run once the stop has come, at once when their time has passed.
 The time spent serving is added to the scenario's duration, so the
 simulation runs on for as long as the client needs. If no stop comes within
 the scenario's wall-clock time-out, the bench ends serve mode and fails the
-run. A signal before serve mode ends the run at once as a failure, after the
-checks and the summary.
+run. A signal outside serve mode ends the run at once and fails it, and the
+bench still prints its checks and its summary.
 
 The bench keeps no account of the client's writes. A read by the bench's
-host after the stop of a register that the client wrote would be reported
-as a mismatch, so a case leaves such reads out.
+host after the stop of a register that the client wrote can be reported as
+a mismatch, so a case leaves such reads out.
 
 At the end the bench prints two lines with the injector's counts,
 
