@@ -70,6 +70,8 @@ Bench::Bench(const Scenario& s)
     } else if (ch.signal == "burst") {
       tones = single_tone(0.0, 0.9);
       envelope.burst = true;
+    } else if (ch.signal == "harmonics") {
+      tones = revolution_lines(ch.lines, ch.amplitude);
     } else {
       tones = multitone(0.7 * c);
       if (ch.path == "off") for (Tone& t : tones) t.amplitude = 0.02;
@@ -79,7 +81,7 @@ Bench::Bench(const Scenario& s)
 
   // probe path of a commissioning setup
   ProbePathSetup path{s.probe_delay, s.converter_snr, s.resonator_quality, s.resonator_harmonic * s.frequency};
-  if (path.active())
+  if (path.active() && !s.plant.active)
     for (int c = 0; c < 8; c++) {
       probe_paths[c] = ProbePath(path, 1009u + static_cast<unsigned>(c));
       probes[c].set_path(&probe_paths[c]);
@@ -119,6 +121,12 @@ Bench::Bench(const Scenario& s)
   if (s.carrier_track >= 0 && (s.carrier_track > 7 || s.channels[s.carrier_track].path != "direct" ||
                                s.channels[s.carrier_track].signal != "tone" || s.channels[s.carrier_track].offset != 0.0))
     throw std::runtime_error("the carrier track needs a direct channel with a tone at the carrier");
+
+  // plant from the DAC pins back to the ADC pins
+  if (s.plant.active) {
+    outside = Plant(s.plant, &probes, 2003u);
+    adc.plant = &outside;
+  }
 
   model_ = std::make_unique<otfb::OtfbModel>(parameters_);
   model_->reset();
@@ -163,7 +171,14 @@ int64_t Bench::source_next(int source, int64_t now, uint32_t& pins) {
   now_s = now * ps;
   switch (source) {
     case 0: return reference.next(now, pins);
-    case 1: return adc.next(now, pins);
+    case 1: {
+      int64_t next = adc.next(now, pins);
+      if (outside.active() && !adc.sent.empty() && adc.sent.back().number >= plant_frames_seen) {
+        plant_frames_seen = adc.sent.back().number + 1;
+        plant_frame(adc.sent.back());
+      }
+      return next;
+    }
     case 2: return link.next(now, pins);
     case 3: return tag.next(now, pins);
     case 4: return host.next(now, pins);
@@ -550,8 +565,10 @@ void Bench::dac_capture(int64_t now, int bus, bool select, uint32_t code) {
     return;
   }
   if (held_even_[bus].valid) record_word(2 * bus, now_s, held_even_[bus].code);
+  if (held_even_[bus].valid && outside.active()) plant_word(2 * bus, now_s, held_even_[bus].code);
   held_even_[bus].valid = false;
   record_word(2 * bus + 1, now_s, code);
+  if (outside.active()) plant_word(2 * bus + 1, now_s, code);
 }
 
 void Bench::record_word(int channel, double t, uint32_t code) {
@@ -898,7 +915,21 @@ void Bench::build_script() {
       uint32_t phase = static_cast<uint32_t>(static_cast<int64_t>(std::llround(scenario.loop_phase[c] * 4294967296.0)));
       writes.push_back({true, static_cast<uint16_t>(base + 3), phase});
     }
-    q.push_back(write_all(writes, deadline, "settings written"));
+    if (!scenario.plant.active) {
+      q.push_back(write_all(writes, deadline, "settings written"));
+      return;
+    }
+
+    // With a plant the settings are formed when they are sent, from the
+    // sample offset seen by then.
+    q.push_back([writes, deadline](Bench& b, ScriptCommand&) {
+      std::vector<Operation> all(writes.begin(), writes.begin() + 3);
+      for (const Operation& op : b.plant_settings())
+        if (op.address == reg::external_delay) all[1] = op;
+        else all.push_back(op);
+      b.script.push_front(write_all(all, deadline, "settings written"));
+      return false;
+    });
   };
 
   // arm: wait for every fault to go, then clear the trip it left
@@ -2208,6 +2239,7 @@ int Bench::finish() {
                  (unsigned long long)grid_fires_, grid_min_spacing_, grid_max_spacing_));
   }
   harmonic_checks();
+  if (outside.active()) plant_finish();
   host.finish();
   check(read_mismatches == 0 && reads_checked > 0, "register reads equal the bench's values",
         format("%llu reads checked, %llu mismatches", (unsigned long long)reads_checked, (unsigned long long)read_mismatches));

@@ -3,6 +3,7 @@
 #pragma once
 
 #include <array>
+#include <complex>
 #include <cstdint>
 #include <deque>
 #include <functional>
@@ -294,6 +295,26 @@ class Bench {
   int passed = 0;
   int failed = 0;
 
+  // plant from the DAC pins to the ADC pins, and the ADC inputs recorded
+  // for the closed loop at the revolution harmonics
+  Plant outside;
+  double plant_external_delay() const;
+  double plant_loop_phase(int channel, double external, double carrier) const;  // turns
+  std::vector<Operation> plant_settings() const;
+  void plant_word(int channel, double t, uint32_t code);
+  void plant_frame(const AdcFrame& frame);
+  void plant_finish();
+  void write_truth();
+  std::array<Record, 8> plant_records;
+  struct LoopLine {
+    int input;
+    int revolutions;
+    double time, frequency;
+    std::complex<double> measured, predicted;
+  };
+  std::vector<LoopLine> loop_lines;
+  uint64_t plant_frames_seen = 0;
+
   // TAG_OFFSET procedure: dumps by name
   std::map<std::string, std::string> procedure_dumps;
 
@@ -329,6 +350,7 @@ class Bench {
   void malformed();
   void junk();
   void analyse_block(int channel);
+  void plant_block(int input);
   void record_word(int channel, double t, uint32_t code);
   struct HeldWord {
     bool valid = false;

@@ -33,7 +33,7 @@ done
 echo "top: building the stimulus and measurement self-test"
 g++ -std=c++17 -O2 -Wall -Wextra -Werror -Itb/top -o "$out/selftest" \
   tb/top/selftest.cpp tb/top/revolution.cpp tb/top/probe.cpp tb/top/link_word.cpp tb/top/measure.cpp tb/top/figures.cpp \
-  tb/top/sources.cpp tb/top/switch_figures.cpp tb/top/probe_path.cpp
+  tb/top/sources.cpp tb/top/switch_figures.cpp tb/top/probe_path.cpp tb/top/plant.cpp
 
 # list the sources, packages first
 sources=(rtl/otfb_pkg.sv rtl/generated/*.sv)
@@ -68,7 +68,7 @@ echo "top: building the bench with Verilator"
 cxx_sources=(tb/top/tb_main.cpp tb/top/bench.cpp tb/top/scenario.cpp tb/top/sources.cpp tb/top/revolution.cpp
              tb/top/ethernet.cpp tb/top/rgmii_host.cpp
              tb/top/probe.cpp tb/top/link_word.cpp tb/top/measure.cpp tb/top/figures.cpp tb/top/switch_figures.cpp tb/top/switching.cpp
-             tb/top/probe_path.cpp tb/top/procedure.cpp model/*.cpp "${cxx_extra[@]}")
+             tb/top/probe_path.cpp tb/top/procedure.cpp tb/top/plant.cpp tb/top/plant_bench.cpp model/*.cpp "${cxx_extra[@]}")
 verilator --cc --exe --build --timing -j "$(nproc)" -O3 "${coverage_flags[@]}" \
   -Wall -Wno-fatal --timescale 1ps/1ps --top-module tb_top -Itb/top \
   --x-assign fast --x-initial fast \

@@ -47,6 +47,7 @@ int Probe::harmonic_at(double t) const {
 
 double Probe::tone_phase(size_t k, double t) const {
   double cycles = tones_[k].offset * t;
+  if (tones_[k].revolutions) cycles = tones_[k].revolutions * revolution_->turns(t);
   return carrier_phase(t) + two_pi * (cycles - std::floor(cycles)) + tones_[k].phase;
 }
 
@@ -56,6 +57,7 @@ std::complex<double> Probe::line(size_t k, double t) const {
 
 std::complex<double> Probe::line(size_t k, double carrier_time, double envelope_time) const {
   double cycles = tones_[k].offset * envelope_time;
+  if (tones_[k].revolutions) cycles = tones_[k].revolutions * revolution_->turns(envelope_time);
   double phase = carrier_phase(carrier_time) + two_pi * (cycles - std::floor(cycles)) + tones_[k].phase;
   return std::polar(full_scale * tones_[k].amplitude * envelope_.value(envelope_time), phase);
 }
@@ -88,5 +90,11 @@ std::vector<Tone> multitone(double seed_phase) {
 }
 
 std::vector<Tone> single_tone(double offset, double amplitude) { return {{offset, amplitude, 0.0}}; }
+
+std::vector<Tone> revolution_lines(int lines, double amplitude) {
+  std::vector<Tone> tones;
+  for (int n = -lines; n <= lines; n++) tones.push_back({0.0, amplitude, std::fmod(1.1 + 2.399963 * n * n, two_pi), n});
+  return tones;
+}
 
 }  // namespace otfb_tb

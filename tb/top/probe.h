@@ -15,6 +15,7 @@ struct Tone {
   double offset;     // Hz from h*f_rev
   double amplitude;  // fraction of ADC full scale
   double phase;      // rad at t = 0
+  int revolutions = 0;  // further revolution harmonics, which follow a sweep
 };
 
 // Gaussian bursts repeated at a fixed period, or a constant envelope
@@ -79,5 +80,6 @@ class Probe {
 // Standard line sets
 std::vector<Tone> multitone(double seed_phase);
 std::vector<Tone> single_tone(double offset, double amplitude);
+std::vector<Tone> revolution_lines(int lines, double amplitude);
 
 }  // namespace otfb_tb

@@ -103,9 +103,49 @@ Scenario load_scenario(const std::string& path) {
       if (ch.signal == "tone") {
         ch.offset = number(w, 4, line) * 1e6;
         if (w.size() > 5) ch.amplitude = number(w, 5, line);
+      } else if (ch.signal == "harmonics") {
+        ch.lines = static_cast<int>(number(w, 4, line));
+        ch.amplitude = number(w, 5, line);
+        if (ch.lines < 0 || ch.lines > 6) throw std::runtime_error("scenario: harmonics needs 0 to 6 lines either side in '" + line + "'");
       } else if (ch.signal != "multitone" && ch.signal != "burst") {
         throw std::runtime_error("scenario: bad signal in '" + line + "'");
       }
+    } else if (key == "plant_channel") {
+      // S DELAY_NS GAIN [CENTRE_MHZ Q]
+      int c = static_cast<int>(number(w, 1, line));
+      if (c < 0 || c > 7) throw std::runtime_error("scenario: bad channel in '" + line + "'");
+      PlantChannel& p = s.plant.channels[c];
+      p.delay = number(w, 2, line) * 1e-9;
+      p.gain = number(w, 3, line);
+      p.centre = w.size() > 4 ? number(w, 4, line) * 1e6 : 0.0;
+      p.quality = w.size() > 4 ? number(w, 5, line) : 0.0;
+      if (p.delay < plant_minimum_delay)
+        throw std::runtime_error("scenario: plant delay below the bench's own 2 ps from a DAC word to the ADC sample in '" + line + "'");
+      if (p.resonant() && p.quality <= 0.5) throw std::runtime_error("scenario: resonator Q must exceed 0.5 in '" + line + "'");
+      s.plant.active = true;
+      s.plant_named[c] = true;
+    } else if (key == "plant_wiring") {
+      for (int j = 0; j < 8; j++) s.plant.wiring[j] = static_cast<int>(number(w, 1 + j, line));
+      if (w.size() != 9) throw std::runtime_error("scenario: plant_wiring needs eight DAC channels in '" + line + "'");
+    } else if (key == "plant_probe") {
+      for (size_t i = 1; i < w.size(); i++) {
+        if (w[i] == "all") s.plant.probe_added.fill(true);
+        else s.plant.probe_added.at(static_cast<size_t>(number(w, i, line))) = true;
+      }
+    } else if (key == "plant_loop") {
+      if (w.size() != 2 || (w[1] != "open" && w[1] != "closed")) throw std::runtime_error("scenario: plant_loop open or closed in '" + line + "'");
+      s.loop_closed = w[1] == "closed";
+    } else if (key == "loop_gains") {
+      s.comb_feedback = number(w, 1, line);
+      s.comb_gain = number(w, 2, line);
+      s.direct_gain = number(w, 3, line);
+    } else if (key == "plant_settings") {
+      if (w.size() != 2 || (w[1] != "ideal" && w[1] != "scenario")) throw std::runtime_error("scenario: plant_settings ideal or scenario in '" + line + "'");
+      s.ideal_settings = w[1] == "ideal";
+    } else if (key == "plant_response_khz") {
+      double from = number(w, 1, line), to = number(w, 2, line), step = number(w, 3, line);
+      if (step <= 0.0 || to < from) throw std::runtime_error("scenario: bad response range in '" + line + "'");
+      for (double f = from; f <= to + 1e-9; f += step) s.response_offsets.push_back(f * 1e3);
     } else if (key == "check") {
       for (size_t i = 1; i < w.size(); i++) s.checks.push_back(w[i]);
     } else if (key == "restarts") {
@@ -143,6 +183,13 @@ Scenario load_scenario(const std::string& path) {
     } else {
       throw std::runtime_error("scenario: unknown key in '" + line + "'");
     }
+  }
+  if (s.plant.active) {
+    for (int c = 0; c < 8; c++)
+      if (!s.plant_named[c]) throw std::runtime_error("scenario: a plant needs plant_channel for every DAC channel, " + std::to_string(c) + " is missing");
+    s.plant.snr = s.converter_snr;
+    if (s.probe_delay != 0.0 || s.resonator_quality != 0.0)
+      throw std::runtime_error("scenario: probe_delay_clocks and resonator belong to the probe path, which a plant replaces");
   }
   std::stable_sort(s.actions.begin(), s.actions.end(), [](const TimedAction& a, const TimedAction& b) { return a.time < b.time; });
   return s;

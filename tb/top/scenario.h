@@ -6,12 +6,15 @@
 #include <string>
 #include <vector>
 
+#include "plant.h"
+
 namespace otfb_tb {
 
 struct ChannelSetup {
   std::string path = "comb";      // comb, direct or off
-  std::string signal = "multitone";  // multitone, tone or burst
+  std::string signal = "multitone";  // multitone, tone, burst or harmonics
   double offset = 0.0;            // Hz, for a tone
+  int lines = 0;                  // revolution harmonics either side of the carrier, for harmonics
   double amplitude = 1.0;         // fraction of full scale, for a tone
 };
 
@@ -64,6 +67,14 @@ struct Scenario {
   double converter_snr = 0.0;       // dB for a full-scale sine
   double resonator_quality = 0.0;   // loaded Q, 0 for none
   double resonator_harmonic = 0.0;  // tuned to this multiple of f_rev at the start
+
+  // plant from the DAC pins to the ADC pins
+  PlantSetup plant;
+  std::array<bool, 8> plant_named{};
+  bool loop_closed = false;                  // gains from loop_gains on every channel, else all zero
+  double comb_feedback = 0.0, comb_gain = 0.0, direct_gain = 0.0;
+  bool ideal_settings = false;               // EXTERNAL_DELAY and LOOP_PHASE from the plant
+  std::vector<double> response_offsets;      // Hz from the carrier, tabulated in the truth file
 
   bool checks_for(const std::string& figure) const;
 };

@@ -10,6 +10,7 @@
 #include "figures.h"
 #include "link_word.h"
 #include "measure.h"
+#include "plant.h"
 #include "probe.h"
 #include "revolution.h"
 #include "sources.h"
@@ -422,6 +423,100 @@ void probe_path_checks() {
   converter_noise_checks(0.0, "converter noise missing is caught", true);
 }
 
+
+// One DAC tone through a plant channel, sampled offset after each word time
+// once the resonator's transient has gone, and the response fitted
+std::complex<double> plant_tone(const PlantChannel& channel, double frequency, double offset) {
+  PlantSetup setup;
+  setup.active = true;
+  setup.channels[0] = channel;
+  Plant plant(setup, nullptr, 1);
+  const double first = 1e-6, amplitude = 4000.0, phase = 0.7;
+  double settle = channel.resonant() ? 30.0 * 2.0 * channel.quality / (2.0 * M_PI * channel.centre) : 0.0;
+  int start = static_cast<int>((channel.delay + settle) / dac_period) + 2, count = 4000;
+  for (int n = 0; n < start + count + 1; n++) {
+    double t = first + n * dac_period;
+    plant.word(0, t, amplitude * std::cos(2.0 * M_PI * frequency * t + phase));
+  }
+  std::vector<std::vector<double>> design;
+  std::vector<double> target;
+  for (int n = start; n < start + count; n++) {
+    double t = first + n * dac_period + offset;
+    double argument = 2.0 * M_PI * frequency * t + phase;
+    design.push_back({amplitude * std::cos(argument), -amplitude * std::sin(argument)});
+    target.push_back(plant.output(0, t));
+  }
+  std::vector<double> x = least_squares(design, target);
+  return {x[0], x[1]};
+}
+
+void plant_response_checks(const char* name, const PlantChannel& channel, double frequency, double offset) {
+  std::complex<double> simulated = plant_tone(channel, frequency, offset);
+  int images = images_for(channel);
+  std::complex<double> summed = sampled_response(channel, frequency, offset, images);
+  std::complex<double> exact = sampled_response_exact(channel, frequency, offset);
+  std::complex<double> short_sum = sampled_response(channel, frequency, offset, 400);
+  double error = std::abs(simulated - summed) / std::abs(summed);
+  char detail[320];
+  std::snprintf(detail, sizeof detail, "|H_d| %.6f at %.3f deg, simulated %.2g off the sum of %d images, %.2g off the closed form, "
+                "400 images %.2g off", std::abs(summed), std::arg(summed) * 180 / M_PI, error, images,
+                std::abs(simulated - exact) / std::abs(exact), std::abs(short_sum - exact) / std::abs(exact));
+  check(error < 1e-6 && std::abs(simulated - exact) < 1e-6 * std::abs(exact), name, detail);
+
+  // the same simulation against a response with the hold or the image sign wrong
+  for (ResponseFault fault : {ResponseFault::hold, ResponseFault::image_sign}) {
+    if (!channel.resonant() && fault == ResponseFault::image_sign) continue;
+    std::complex<double> wrong = sampled_response(channel, frequency, offset, images, fault);
+    double miss = std::abs(simulated - wrong) / std::abs(wrong);
+    std::snprintf(detail, sizeof detail, "simulated %.2g off the response with %s", miss,
+                  fault == ResponseFault::hold ? "the hold's half sample left out" : "R(-f) = R(f)");
+    check(miss >= 1e-6, fault == ResponseFault::hold ? "  wrong hold is caught" : "  wrong image sign is caught", detail);
+  }
+}
+
+void plant_checks() {
+  std::printf("plant from the DAC pins to the ADC pins\n");
+  PlantChannel a{1.23456789e-6, 0.8, 10.05e6, 45.0};
+  PlantChannel b{2.0033e-6, -1.1, 6.0e6, 20.0};
+  PlantChannel c{0.9876e-6, 0.5, 15.2e6, 80.0};
+  PlantChannel d{1.5101e-6, -0.7, 0.0, 0.0};
+  PlantChannel e{1.0e-6, 1.0, 4.6e6, 10.0};
+  plant_response_checks("tone 10.0 MHz, Q 45 at 10.05 MHz", a, 10.0e6, 7.3e-9);
+  plant_response_checks("tone 6.2 MHz, Q 20 at 6 MHz, gain -1.1", b, 6.2e6, 0.0);
+  plant_response_checks("tone 15.5 MHz, Q 80 at 15.2 MHz", c, 15.5e6, 18.0e-9);
+  plant_response_checks("tone 4.5 MHz, no resonator, gain -0.7", d, 4.5e6, 3.0e-9);
+  plant_response_checks("tone 4.5 MHz, Q 10, sample at mid-hold", e, 4.5e6, 12.5e-9);
+
+  // unity gain at the centre, and the outside delay of the main image
+  std::complex<double> centre = resonator_response(a, a.centre);
+  check(std::abs(centre - 1.0) < 1e-12, "resonator gain 1 at its centre", format("%.3g", std::abs(centre - 1.0)));
+
+  // a word that comes after the sample that needs it
+  PlantSetup setup;
+  setup.active = true;
+  Plant plant(setup, nullptr, 1);
+  plant.word(0, 0.0, 100.0);
+  plant.value(2e-6);
+  plant.word(0, 0.5e-6, 100.0);
+  check(plant.late_words == 1, "late DAC word counted", format("%.0f late", static_cast<double>(plant.late_words)));
+
+  // converter noise on the plant's samples, as the probe path states it
+  for (double snr : {73.0, 0.0}) {
+    setup.snr = snr;
+    Plant noisy(setup, nullptr, 5);
+    double power = 0.0;
+    const int samples = 1 << 16;
+    for (int n = 0; n < samples; n++) {
+      double v = noisy.sample(1e-6 + n * dac_period)[3];
+      power += v * v;
+    }
+    double measured = 10.0 * std::log10(dac_full_scale * dac_full_scale / 2.0 / (power / samples));
+    bool ok = std::fabs(measured - 73.0) <= 0.3;
+    check(ok != (snr == 0.0), snr == 0.0 ? "plant noise missing is caught" : "plant noise at 73 dB SNR",
+          format("%.2f dB against 73 dB", measured));
+  }
+}
+
 }  // namespace
 
 int main() {
@@ -434,6 +529,7 @@ int main() {
   flag_source_checks();
   probe_switch_checks();
   probe_path_checks();
+  plant_checks();
 
   std::printf("harmonic switch in the timing bundle\n");
   switch_phase_checks("", "ideal steps and advance ramp", false);

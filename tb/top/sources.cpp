@@ -61,7 +61,9 @@ int64_t AdcSource::next(int64_t, uint32_t& pins) {
   if (step_ == 0) {
     current_.number = frame_count_++;
     current_.start = t;
-    for (int c = 0; c < 8; c++) current_.samples[c] = (*probes_)[c].active() ? (*probes_)[c].sample(t * ps) : 0;
+    if (plant && plant->active()) current_.samples = plant->sample(t * ps);
+    else
+      for (int c = 0; c < 8; c++) current_.samples[c] = (*probes_)[c].active() ? (*probes_)[c].sample(t * ps) : 0;
     sent.push_back(current_);
   }
 

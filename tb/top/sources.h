@@ -9,6 +9,7 @@
 #include <vector>
 
 #include "link_word.h"
+#include "plant.h"
 #include "probe.h"
 #include "revolution.h"
 
@@ -69,6 +70,7 @@ class AdcSource {
 
   std::vector<Outage> clock_outages;  // bit clock held low, lanes keep running
   std::deque<AdcFrame> sent;          // trimmed by the crossing check
+  Plant* plant = nullptr;             // takes the samples from the DAC pins instead of the probes
 
  private:
   ReferenceTimeline* timeline_;
