@@ -35,6 +35,11 @@ std::string text(const char* fmt, ...) {
 
 double signed18(uint32_t v) { return static_cast<double>(static_cast<int32_t>((v & 0x20000) ? (v | 0xFFFC0000u) : (v & 0x3FFFF))); }
 
+std::string fault() {
+  const char* value = std::getenv("OTFB_TB_PLANT");
+  return value ? value : "";
+}
+
 uint32_t field18(double value, double scale) { return static_cast<uint32_t>(std::lround(value * scale)) & 0x3FFFFu; }
 
 double setting(const std::map<uint32_t, uint32_t>& settings, uint32_t address) {
@@ -68,7 +73,7 @@ std::vector<Operation> Bench::plant_settings() const {
     writes.push_back({true, base, closed ? field18(scenario.direct_gain, 65536.0) : 0u});
     writes.push_back({true, static_cast<uint16_t>(base + 1), closed ? field18(scenario.comb_feedback, 131072.0) : 0u});
     writes.push_back({true, static_cast<uint16_t>(base + 2), closed ? field18(scenario.comb_gain, 65536.0) : 0u});
-    double turns = scenario.ideal_settings ? plant_loop_phase(c, external, carrier) : scenario.loop_phase[c];
+    double turns = scenario.ideal_settings ? plant_loop_phase(c, external, carrier) + scenario.phase_error : scenario.loop_phase[c];
     writes.push_back({true, static_cast<uint16_t>(base + 3), static_cast<uint32_t>(static_cast<int64_t>(std::llround(turns * 4294967296.0)))});
   }
   if (scenario.ideal_settings)
@@ -77,7 +82,11 @@ std::vector<Operation> Bench::plant_settings() const {
   return writes;
 }
 
-void Bench::plant_word(int channel, double t, uint32_t code) { outside.word(channel, t, static_cast<double>(code) - 8192.0); }
+void Bench::plant_word(int channel, double t, uint32_t code) {
+  // a word handed to the plant after the sample that needs it
+  if (fault() == "plant_late") t -= scenario.plant.channels[channel].delay + 30e-9;
+  outside.word(channel, t, static_cast<double>(code) - 8192.0);
+}
 
 // Record the ADC inputs that carry revolution lines while the loop is closed
 void Bench::plant_frame(const AdcFrame& frame) {
@@ -133,8 +142,7 @@ void Bench::plant_block(int input) {
                                       comb * late / (1.0 - feedback * std::polar(1.0, -two_pi * baseband * turn));
     std::complex<double> predicted = plant_response(path, frequency, offset) * advance * controller;
     std::complex<double> measured = 1.0 - 1.0 / fit.response[k];
-    if (std::getenv("OTFB_TB_PLANT") && std::string(std::getenv("OTFB_TB_PLANT")) == "loop_phase")
-      measured *= std::polar(1.0, 1.5 * M_PI / 180.0);
+    if (fault() == "loop_line") measured *= std::polar(1.0, 5.0 * M_PI / 180.0);
     loop_lines.push_back({input, probe.tones()[k].revolutions, middle, frequency, measured, predicted});
   }
 }

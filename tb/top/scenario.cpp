@@ -142,6 +142,8 @@ Scenario load_scenario(const std::string& path) {
     } else if (key == "plant_settings") {
       if (w.size() != 2 || (w[1] != "ideal" && w[1] != "scenario")) throw std::runtime_error("scenario: plant_settings ideal or scenario in '" + line + "'");
       s.ideal_settings = w[1] == "ideal";
+    } else if (key == "plant_phase_error_deg") {
+      s.phase_error = number(w, 1, line) / 360.0;
     } else if (key == "plant_response_khz") {
       double from = number(w, 1, line), to = number(w, 2, line), step = number(w, 3, line);
       if (step <= 0.0 || to < from) throw std::runtime_error("scenario: bad response range in '" + line + "'");

@@ -74,6 +74,7 @@ struct Scenario {
   bool loop_closed = false;                  // gains from loop_gains on every channel, else all zero
   double comb_feedback = 0.0, comb_gain = 0.0, direct_gain = 0.0;
   bool ideal_settings = false;               // EXTERNAL_DELAY and LOOP_PHASE from the plant
+  double phase_error = 0.0;                  // turns added to every ideal LOOP_PHASE
   std::vector<double> response_offsets;      // Hz from the carrier, tabulated in the truth file
 
   bool checks_for(const std::string& figure) const;
