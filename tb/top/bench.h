@@ -311,6 +311,7 @@ class Bench {
     int revolutions;
     double time, frequency;
     std::complex<double> measured, predicted;
+    double limit;  // relative, with the sweep's share
   };
   std::vector<LoopLine> loop_lines;
   uint64_t plant_frames_seen = 0;

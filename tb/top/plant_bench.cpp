@@ -143,7 +143,15 @@ void Bench::plant_block(int input) {
     std::complex<double> predicted = plant_response(path, frequency, offset) * advance * controller;
     std::complex<double> measured = 1.0 - 1.0 / fit.response[k];
     if (fault() == "loop_line") measured *= std::polar(1.0, 5.0 * M_PI / 180.0);
-    loop_lines.push_back({input, probe.tones()[k].revolutions, middle, frequency, measured, predicted});
+    // In a sweep the comb returns the line of 1/(1 - a) turns earlier, which
+    // met the plant at a lower frequency, so the steady-state prediction is
+    // off by the plant's relative slope times the carrier's move over them.
+    double step = 1e3;
+    auto seen = [&](double f) { return plant_response(path, f, offset) * std::polar(1.0, two_pi * f * external); };
+    double slope = std::abs(seen(frequency + step) - seen(frequency - step)) / (2.0 * step * std::abs(seen(frequency)));
+    double rate = harmonic_at(middle) * (revolution.frequency(middle + 1e-6) - revolution.frequency(middle - 1e-6)) / 2e-6;
+    double limit = loop_line_limit + slope * std::fabs(rate) * turn / std::max(1.0 - feedback, 0.05);
+    loop_lines.push_back({input, probe.tones()[k].revolutions, middle, frequency, measured, predicted, limit});
   }
 }
 
@@ -164,7 +172,9 @@ void Bench::plant_finish() {
     for (int input = 0; input < 8; input++) {
       if (scenario.channels[input].signal != "harmonics") continue;
       int compared = 0, below = 0;
-      double worst = 0.0, worst_frequency = 0.0, carrier_phase = 0.0, carrier_gain = 0.0;
+      double worst = 0.0, worst_frequency = 0.0, worst_limit = loop_line_limit, carrier_phase = 0.0, carrier_gain = 0.0;
+      bool sweeping = false;
+      bool against_ideal = scenario.ideal_settings && scenario.ramps.empty();
       for (const LoopLine& line : loop_lines) {
         if (line.input != input) continue;
         if (std::abs(line.predicted) < loop_line_floor) {
@@ -173,24 +183,30 @@ void Bench::plant_finish() {
         }
         compared++;
         double error = std::abs(line.measured - line.predicted) / std::abs(line.predicted);
-        if (error >= worst) {
+        sweeping = sweeping || line.limit > loop_line_limit;
+        if (error / line.limit >= worst / worst_limit) {
           worst = error;
+          worst_limit = line.limit;
           worst_frequency = line.frequency;
         }
         if (line.revolutions == 0) {
+          // With the ideal settings at a fixed f_rev the loop's carrier phase
+          // must be zero, so L is set against the gains alone.
           double p = std::arg(line.measured / line.predicted);
+          if (against_ideal) p = std::arg(line.measured / (std::abs(line.predicted) * (scenario.direct_gain + scenario.comb_gain / (1.0 - scenario.comb_feedback))));
           if (std::fabs(p) >= std::fabs(carrier_phase)) carrier_phase = p;
           carrier_gain = std::abs(line.measured);
         }
       }
-      check(compared > 0 && worst <= loop_line_limit, text("closed loop at the revolution harmonics, input %d", input),
-            text("%d lines, worst %.4f of the prediction at %.4f MHz, %d lines below %.2f not compared, limit %.2f", compared, worst,
-                 worst_frequency * 1e-6, below, loop_line_floor, loop_line_limit));
+      check(compared > 0 && worst <= worst_limit, text("closed loop at the revolution harmonics, input %d", input),
+            text("%d lines, worst %.4f of the prediction at %.4f MHz, limit there %.4f, %d lines below %.2f not compared", compared, worst,
+                 worst_frequency * 1e-6, worst_limit, below, loop_line_floor));
 
       // the carrier's phase through the loop, which the FPGA's own carrier delays would move
-      double limit = 360.0 * scenario.harmonic * revolution.frequency(now_s) * 1e-9;
+      double limit = 360.0 * scenario.harmonic * revolution.frequency(now_s) * (sweeping ? 2e-9 : 1e-9);
       check(compared > 0 && std::fabs(carrier_phase) * 180 / M_PI <= limit, text("loop carrier phase through the plant, input %d", input),
-            text("%+.4f deg against the prediction, |L| %.4f, limit %.2f deg", carrier_phase * 180 / M_PI, carrier_gain, limit));
+            text("%+.4f deg against %s, |L| %.4f, limit %.2f deg", carrier_phase * 180 / M_PI,
+                 against_ideal ? "zero with the ideal settings" : "the prediction", carrier_gain, limit));
     }
   }
   write_truth();

@@ -171,7 +171,7 @@ def check_points(checks, truth, table):
             worst, worst_point = error / limit, point
         bad += error > limit
     span = [p["f_x"] for p in table["points"]]
-    beside = sum(1 for p in table["points"] if p["harmonic"])
+    beside = sum(1 for p in table["points"] if p["f_x"] and abs(p["f_x"] / p["f_rev"] - round(p["f_x"] / p["f_rev"])) * p["f_rev"] < 25e3)
     enough = len(span) >= MINIMUM_POINTS and min(span) <= -0.5e6 and max(span) >= 0.5e6 and beside >= 2
     checks.check(bad == 0 and enough, name,
                  f"{len(span)} points from {min(span) / 1e3:+.1f} to {max(span) / 1e3:+.1f} kHz, {beside} beside harmonics, "
