@@ -2099,3 +2099,308 @@ value that lasts less than a clock in the device is shown for zero time or
 not at all. The unit tests of the link receiver, the timing engine, the host
 bridge, the bridge request engine and the ADC capture have four-state runs
 of their own, and the other units have none.
+
+Plant from the DAC pins to the ADC pins
+---------------------------------------
+
+A scenario can close every loop through a plant of the bench
+(``tb/top/plant.cpp``). The ADC samples then come from the DAC words that the
+bench latches at the pins instead of from the probe waveform alone, so the
+response unit, the host client and the closed loop meet the path outside the
+FPGA as they would on a board.
+
+Each DAC channel s has its own path. The DAC holds each word, (code − 8192)/8191
+of full scale, for 25 ns from its word time, the latching edge of the odd
+word of its pair. The held level starts τ_s later, is multiplied by a real
+gain g_s of either sign and passes a resonator of centre f_r and loaded Q,
+
+  H(s) = (ω_r/Q)·s / (s² + (ω_r/Q)·s + ω_r²),
+
+which has unity gain at f_r, or no resonator. ADC input j takes the output of
+DAC channel wiring[j] times 8191 LSB, so g = 1 maps DAC full scale to ADC full
+scale. The converter's noise follows the probe path's convention (the stated
+SNR for a full-scale sine holds after rounding), and the scenario's probe
+waveform can be added at any input. The sample is rounded and clamped to
+14 bits.
+
+The resonator is simulated in modal form, z' = p·z + r·u with y = 2·Re z, and
+propagated in closed form from one input step (word time + τ_s) or ADC sample
+instant to the next, so every sample equals the continuous plant's. The bench
+takes a DAC word 1 ps after its latching edge and evaluates a frame at its
+first bit, so τ_s must be at least 2 ps. A shorter delay stops the scenario
+when it is read, and the check of late words fails a run in which a word
+arrives after a sample that needed it.
+
+Response
+~~~~~~~~
+
+A DAC tone at the RF frequency f, with words at t_n, gives ADC samples at t_k
+that are H_d(f) times the tone at t_k:
+
+  H_d(f) = Σ_m g·R(f_m)·e^{−j2π·f_m·τ}·Z(f_m)·e^{j2π·m·δ/25 ns},
+  f_m = f + m·40 MHz,  Z(f) = e^{−jπ·f·25 ns}·sinc(f·25 ns),
+
+with R(−f) = conj R(f) and δ = (t_k − t_n) mod 25 ns the sample offset. The
+last factor is needed because the ADC does not sample at the DAC word times.
+δ was 12.35 ns in every run here (24.85 ns for the first 125 ns after the
+DAC words start), and the truth file records every change of it. The bench
+evaluates H_d in its closed form from the modes, which is the limit of the
+sum. With a resonator, 400 images come within 3·10⁻⁸ of it, and without one
+the sum converges only as 1/m (1.8·10⁻⁵ at 400 images). Note that the images
+matter: δ moved the ideal loop phases of the plant sets below by up to 0.5°,
+so the bench computes its ideal settings after the DAC words start.
+
+The self-test drives the plant with DAC tones of 4.5 to 15.5 MHz (Q from 10 to
+80, gains of both signs, δ of 0 to 18 ns, one path without resonator) and
+fits the sampled output. Every fit lies within 6·10⁻¹¹ of the image sum and
+within 3·10⁻¹³ of the closed form (limit 10⁻⁶), except the path without
+resonator, which lies 8.9·10⁻⁷ from its sum of 10⁵ images. The same
+simulations lie 0.35 to 1.2 off a sum whose hold leaves out the half sample
+and 0.003 to 0.05 off a sum with R(−f) = R(f), and both are caught.
+
+Ideal settings
+~~~~~~~~~~~~~~
+
+Each channel's outside delay is τ_s + 12.5 ns, because EXTERNAL_DELAY counts
+from the DAC word time and the hold delays the envelope by half a sample. For
+an EXTERNAL_DELAY T_ext and the carrier f_c = h·f_rev the channel needs the
+loop phase
+
+  ψ_s = −arg H_d(f_c) − 2π·f_c·T_ext   (mod 2π),
+
+which makes the loop's carrier phase zero. The FPGA's own carrier delays
+cancel through the carrier advance: a DAC word at t_w carries the carrier of
+t_w + T_ext + d_P, and the sample at t_a is demodulated with that of
+t_a + d_P, so d_P drops out and P at f_x = 0 is H_d(f_c)·e^{j(ψ + 2π·f_c·T_ext)}
+whenever CARRIER_DELAY equals d_P + LATENCY + 3.5 clocks, which the probe path
+trace confirms to 0.001 clocks. In ``plant_loop_150`` and ``plant_loop_200``
+the loop's carrier phase came out at −0.107° to +0.128° on all sixteen loops,
+the figure of the one-turn runs. The phase factor of the Loop response
+measurement section (Using the result) holds this only when its H_ext leaves
+out the carrier delay τ_c: written with H_ext = H_d it counts e^{−j2π·f_c·τ_c}
+twice.
+
+Keywords
+~~~~~~~~
+
+A plant needs ``plant_channel`` for all eight DAC channels. ``converter_snr_db``
+sets the plant's noise, and ``probe_delay_clocks`` and ``resonator`` cannot be
+used with a plant.
+
+=========================================  ================================================================
+Keyword                                    Meaning
+=========================================  ================================================================
+``plant_channel S DELAY_NS GAIN [F_MHZ Q]`` DAC channel S: τ in ns, real gain, and a resonator of centre
+                                           F_MHZ and loaded Q (above 0.5), none without
+``plant_wiring W0 ... W7``                 ADC input j takes DAC channel Wj
+``plant_probe J ... | all``                adds the scenario's probe waveform at these inputs
+``plant_loop open | closed``               the settings write zero gains on every channel (open, the
+                                           default) or those of ``loop_gains``
+``loop_gains A B D``                       COMB_FEEDBACK, COMB_GAIN and DIRECT_GAIN of every channel
+``plant_settings ideal | scenario``        EXTERNAL_DELAY (the mean outside delay in its 1/256-clock step)
+                                           and every LOOP_PHASE from the plant when they are sent, or
+                                           ``external_delay_us`` and ``loop_phase_turns``
+``plant_phase_error_deg X``                adds X to every ideal loop phase, for negative runs
+``plant_response_khz FROM TO STEP``        tabulates H_d at these offsets from the carrier in the truth file
+``channel C PATH harmonics N AMPLITUDE``   probe lines at the revolution harmonics h − N to h + N, which
+                                           follow a sweep
+``check plant_range``, ``loop_lines``      no ADC sample clipped; the closed-loop lines below
+=========================================  ================================================================
+
+Truth file
+~~~~~~~~~~
+
+The bench writes ``NAME.truth.json`` at the end of every plant scenario, in
+``OTFB_TB_TRUTH_DIR`` (the run's log folder with ``tb/top/run``), with
+``"format": "otfb plant truth 1"``.
+
+==================================  =============================================================
+Field                               Contents
+==================================  =============================================================
+``converter_snr_db``,               the converter's SNR and its noise in LSB rms
+``noise_rms_lsb``
+``wiring``, ``probe_added``         as the keywords give them
+``sample_offsets``, ``offset_ns``   every change of δ with its time, and δ at the end
+``revolution_hz``, ``harmonic``,    at the end of the run
+``carrier_hz``
+``late_words``, ``clipped_samples`` the plant's own counts
+``channels``                        per DAC channel: ``delay_ns``, ``gain``, ``centre_hz`` and
+                                    ``quality`` (null without resonator), ``outside_delay_ns``,
+                                    ``response_at_carrier``, the ideal loop phase in turns for
+                                    ``ideal_external_delay_ns`` and for the EXTERNAL_DELAY in
+                                    force, and H_d (``re``, ``im``) at ``frequency_hz``, the
+                                    requested offsets and every revolution harmonic within ±1 MHz
+``settings``                        EXTERNAL_DELAY, loop phases and gains in force, by the bench's
+                                    account of the registers
+``loop_lines``                      every closed-loop line: input, n, time, frequency, measured and
+                                    predicted loop gain
+==================================  =============================================================
+
+Closed loop in the bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the loop closed and lines at the revolution harmonics on every probe,
+each ADC input holds x = p/(1 − L) at each line, so the bench fits the lines
+in 50 µs blocks and takes L = 1 − p/x. It predicts
+
+  L = H_d(f)·e^{j(ψ + 2π·f_c·T_ext)}·[g_d·e^{−j2π·f_x·912.65 ns}
+      + b·e^{−j2π·f_x·(T_rev − T_ext)} / (1 − a·e^{−j2π·f_x·T_rev})]
+
+from the settings in force, with 912.65 ns the bench's direct path from pin
+to pin. Lines whose predicted |L| is below 0.05 are not compared. The limit
+of 1 % of |L| covers the FPGA's carrier phase (0.11°, 0.2 %), its filters and
+gain (0.1 %), the one-turn delay's 0.1 ns at 1 MHz (0.06 %) and the fit
+(0.01 %). In a sweep the comb returns each line from 1/(1 − a) turns
+earlier, when the plant was met at a lower frequency, so the plant's relative
+slope |dM/df|/|M| times the carrier's move over those turns is added. The
+loop's carrier phase (the line n = 0) must lie within the specification's
+360°·f_c·1 ns of zero with the ideal settings at a fixed f_rev, and otherwise
+within 360°·f_c·2 ns of the prediction.
+
+Checker of the client's sweeps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/top/response_check.py`` reads a truth file, the client's sweep tables
+and the output of its ``fit``. The expected path of a point is
+
+  P = H_d(f_c + f_x)·e^{j(ψ + 2π·f_c·T_ext)}·e^{−j2π·f_x·T_ref}
+
+for the DAC channel wired to the detection channel (zero when none is), with
+T_ref = 59.012 clocks. The noise of each component of P is
+σ_P = σ·√(2/2N)/A, with σ² the converter's noise power plus the DAC's
+rounding (|H_d|²/12), 2N ADC samples in the window and A = a·U²/2³⁷ the tone's
+DAC amplitude in codes. At 70 dB, a = 4096 and k = 10 this is 1.1·10⁻⁴.
+
+=====================================  ==========================================================
+Check                                  Pass limit
+=====================================  ==========================================================
+Points against the analytic response   0.5 % of |P| (the FPGA's carrier phase, filters, gain and
+                                       T_ref's 0.001 clocks) plus 5·√2·σ_P, at least 9 points,
+                                       from −0.5 MHz or below to +0.5 MHz or above, two beside
+                                       revolution harmonics
+Fitted delay                           within 0.25 ns of τ_s + 12.5 ns
+Proposed loop phase                    within 1° of ψ_s at the sweep's f_rev and the proposed
+                                       EXTERNAL_DELAY
+Residual beyond the tolerance          reported exactly when |τ_s + 12.5 ns − T_ext| exceeds the
+                                       fit's tolerance, either verdict within 0.25 ns of it
+Unexcited detection channel            every |P| below 5·√2·σ_P
+Cables                                 each excited channel strongest at the input its cable
+                                       reaches, from at least two detection channels
+Closed loop at the harmonics           the measured loop gain within 2 % of P of the open-loop
+                                       point times the controller, with T_D = 912.65 ns − T_ref,
+                                       and no saturated launch
+=====================================  ==========================================================
+
+``tb/top/response_check_test.py`` runs the checker on synthetic sweeps of a
+plant set at 70 dB and on one bad input for each check (a point 1 % off, a
+delay 0.4 ns off, a loop phase 1.5° off, a residual not reported, an excited
+channel taken as unexcited, a swapped pair against straight wiring, a closed
+loop 5 % off, a truth file whose offset disagrees with its table, a missing
+table). All 11 cases give the expected verdict, and ``tb/top/run`` runs it.
+
+Plant sets and stability
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three plant sets are used, each with delays a few ns apart, resonators
+detuned differently and gains of both signs. Set A lies near 9.6 MHz
+(τ 1486.2 to 1494.6 ns, h 64 at 150 kHz, h 48 at 200 kHz), set B near
+6.0 MHz (τ 2307.1 to 2315.7 ns, h 40 and 30) and set C near 11.55 MHz
+(τ 876.4 to 884.9 ns, h 77 and 58).
+
+``tb/top/loop_stability.py`` evaluates each loop at a = 0.875, b = −0.375,
+g_d = −0.125 with the ideal settings. At each revolution harmonic the comb's
+per-turn pole is z = a + b·M/(1 − M·D), with M the plant seen through the
+settings and D the direct path, both taken constant across the harmonic.
+Every loop of every set is stable:
+
+=====  =======  ===================  =========================  ==================
+Set    f_rev    Worst pole           Where                      Settles to 10⁻³
+=====  =======  ===================  =========================  ==================
+A      150 kHz  0.872 to 0.922       channel 2, n = −2          569 µs
+A      200 kHz  0.873 to 0.917       channel 2, n = −2          398 µs
+B      150 kHz  0.872 to 0.957       channel 7, n = +2          1,038 µs
+B      200 kHz  0.873 to 0.962       channel 7, n = +1          886 µs
+C      150 kHz  0.874 to 0.918       channel 5, n = +2          538 µs
+C      200 kHz  0.877 to 0.949       channel 1, n = −1          661 µs
+=====  =======  ===================  =========================  ==================
+
+The measurement windows start after the settling time, counted from the
+trip clear at about 152 µs. The lines of a window that starts earlier carry
+the transient (1.75 % at 475 µs on set A's channel 2, 0.37 % at 625 µs).
+
+Scenarios and results
+~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ==================================================================
+Scenario                       What it runs
+=============================  ==================================================================
+plant_loop_150                 set A at 150 kHz, h 64, all eight loops closed at the verification
+                               gains with the ideal settings, lines at n = −6 to +6 (0.02 of full
+                               scale each), windows from 760 µs to 1 ms
+full/plant_loop_200            set B at 200 kHz, h 30, n = −4 to +4, windows from 1.1 to 1.5 ms
+full/plant_loop_sweep          set C from 150 kHz at 200 kHz/s, h 77, windows from 0.9 to 1.3 ms
+full/plant_phase_error         negative: set A with every loop phase 5° off, the loop carrier
+                               phase must fail
+=============================  ==================================================================
+
+At commit 7c95012, in about 25 to 45 s each on one core:
+
+==========================  ================  =================  ==================================
+Scenario                    Lines, worst      Carrier phase      Result
+==========================  ================  =================  ==================================
+plant_loop_150              0.36 % to 0.47 %  −0.107° to −0.050° 32 passed, 0 failed
+full/plant_loop_200         0.15 % to 0.39 %  +0.045° to +0.128° 32 passed, 0 failed
+full/plant_loop_sweep       1.22 % to 1.32 %  −0.98° to −0.59°   24 passed, 8 failed
+full/plant_phase_error      (not compared)    +4.92° to +4.96°   fails as it must, 1 passed
+==========================  ================  =================  ==================================
+
+Every DAC word equalled the model (279,204 to 439,204 words), no word came
+late and no ADC sample clipped. The sweep is a listed miss: its worst lines
+lie at n = +6 (12.47 MHz), 1.22 to 1.32 % against limits of 1.07 to 1.10 %,
+where the plant's slope adds little, so the steady-state prediction misses
+something else in a 200 kHz/s sweep that has not been found. Its carrier
+phase passes.
+
+The checks were seen to fail: the plant's late-word check and the range check
+with ``OTFB_TB_PLANT=plant_late`` (every word handed over 30 ns before its
+sample needs it), the line and carrier phase checks with ``loop_line`` (each
+measured line turned by 5°, worst 9.2 % and +4.93° to +4.97°), the carrier
+phase against zero in ``full/plant_phase_error``, and the sweep's lines
+before the slope's share was added (1.29 to 1.71 % against 1 %).
+
+Client cases
+~~~~~~~~~~~~
+
+The client cases in ``tests/cases/client/plant_*`` run the client through the
+UDP gateway against a plant and pass the tables and the fit to the checker.
+The bench runs at about 30 µs of simulated time per second, so an open-loop
+point with a settle count of 2,000 and k = 10 (151 µs) takes about 5 s and a
+sweep of ten points on eight channels about 7 minutes. The ten points per
+channel are m = ±48, ±30, ±15 and ±8, ±7 at k = 10 (±0.94, ±0.59, ±0.29 MHz
+and both sides of ±f_rev at 150 kHz). A closed-loop point must settle for the
+loop's settling time above (up to 1 ms), so the closed-loop cases sweep the
+harmonic points of one channel only.
+
+==============================  ====================================================================
+Case                            Steps
+==============================  ====================================================================
+plant_open_ci                   set A at 150 kHz, channel 0 only with k = 8: sweep, fit, checker (CI)
+plant_open_150_a, _200_a,       open loop with 70 dB converter noise: every channel swept, the fit,
+_150_b, _200_b, _150_c, _200_c  the checker's points, delays, loop phases and residuals
+plant_closed_150, _200,         the fit's EXTERNAL_DELAY and loop phases written, all eight loops
+_sweep                          closed at the verification gains, channel 0's harmonic points
+                                swept closed, the checker's closed-loop check and no saturation
+plant_unexcited                 channel 0 excited, channel 1 detected: below the noise bound
+plant_swapped                   cables 0 and 1 swapped: channels 0 and 1 each detected on 0 and 1,
+                                the checker's cable check
+plant_flags                     a host trip and a harmonic switch inside a window: bits 2 and 3
+plant_reset                     a dsp reset after DONE: the result reads zero
+plant_ramp                      a sweep during a 200 kHz/s ramp: the client refuses the moved points
+plant_repeat                    one point, an adc restart and a dsp restart, the same point again,
+                                equal within 5·√2·σ_P
+plant_saturation                the loop drive near full scale with the tone on: SATURATED counted
+==============================  ====================================================================
+
+None of the client cases has run on this branch, because the response unit,
+the gateway and the client are on their own branches. The steps use the
+client's commands as its branch gives them.
