@@ -2384,23 +2384,27 @@ harmonic points of one channel only.
 ==============================  ====================================================================
 Case                            Steps
 ==============================  ====================================================================
-plant_open_ci                   set A at 150 kHz, channel 0 only with k = 8: sweep, fit, checker (CI)
+plant_open_ci                   set A at 150 kHz, channel 0 only with k = 8 (m = ±12, ±8, ±6, ±4,
+                                ±2): sweep, fit, the checker's points and fit (the CI share)
 plant_open_150_a, _200_a,       open loop with 70 dB converter noise: every channel swept, the fit,
 _150_b, _200_b, _150_c, _200_c  the checker's points, delays, loop phases and residuals
-plant_closed_150, _200,         the fit's EXTERNAL_DELAY and loop phases written, all eight loops
-_sweep                          closed at the verification gains, channel 0's harmonic points
-                                swept closed, the checker's closed-loop check and no saturation
 plant_unexcited                 channel 0 excited, channel 1 detected: below the noise bound
 plant_swapped                   cables 0 and 1 swapped: channels 0 and 1 each detected on 0 and 1,
                                 the checker's cable check
-plant_flags                     a host trip and a harmonic switch inside a window: bits 2 and 3
-plant_reset                     a dsp reset after DONE: the result reads zero
-plant_ramp                      a sweep during a 200 kHz/s ramp: the client refuses the moved points
-plant_repeat                    one point, an adc restart and a dsp restart, the same point again,
-                                equal within 5·√2·σ_P
-plant_saturation                the loop drive near full scale with the tone on: SATURATED counted
 ==============================  ====================================================================
+
+Each case holds ``scenario.scn``, ``steps`` and ``check``, which runs the
+checker once the bench has ended and written its truth file (``OTFB_TRUTH``).
+These cases are still to be written: the closed loop at the client's proposed
+settings at 150 and 200 kHz and mid-sweep at 200 kHz/s (the fit's settings
+written, all eight loops closed at the verification gains, channel 0's
+harmonic points swept closed with a settle count above the loop's settling
+time, the checker's closed-loop check and no saturation), a trip and a
+harmonic switch inside a window (bits 2 and 3), a dsp reset clearing the
+result, a sweep during a 200 kHz/s ramp, one point repeated after an adc and
+a dsp restart, and saturation counted with the loop drive near full scale.
 
 None of the client cases has run on this branch, because the response unit,
 the gateway and the client are on their own branches. The steps use the
-client's commands as its branch gives them.
+client's commands as its branch gives them, and the runner of client cases
+must call ``check`` after the bench has ended.
