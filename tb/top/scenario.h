@@ -7,13 +7,15 @@
 #include <vector>
 
 #include "udp_gateway.h"
+#include "plant.h"
 
 namespace otfb_tb {
 
 struct ChannelSetup {
   std::string path = "comb";      // comb, direct or off
-  std::string signal = "multitone";  // multitone, tone or burst
+  std::string signal = "multitone";  // multitone, tone, burst or harmonics
   double offset = 0.0;            // Hz, for a tone
+  int lines = 0;                  // revolution harmonics either side of the carrier, for harmonics
   double amplitude = 1.0;         // fraction of full scale, for a tone
 };
 
@@ -69,6 +71,14 @@ struct Scenario {
 
   // UDP gateway for a host client, served from the serve action on
   GatewaySetup gateway;
+  // plant from the DAC pins to the ADC pins
+  PlantSetup plant;
+  std::array<bool, 8> plant_named{};
+  bool loop_closed = false;                  // gains from loop_gains on every channel, else all zero
+  double comb_feedback = 0.0, comb_gain = 0.0, direct_gain = 0.0;
+  bool ideal_settings = false;               // EXTERNAL_DELAY and LOOP_PHASE from the plant
+  double phase_error = 0.0;                  // turns added to every ideal LOOP_PHASE
+  std::vector<double> response_offsets;      // Hz from the carrier, tabulated in the truth file
 
   bool checks_for(const std::string& figure) const;
 };
