@@ -14,6 +14,13 @@ struct iq_t {
   int32_t q = 0;
 };
 
+// excitation tone of one channel
+struct tone_t {
+  bool enable = false;
+  int32_t i = 0;
+  int32_t q = 0;
+};
+
 struct channel_config_t {
   int32_t direct_gain = 0;    // Q2.16
   int32_t comb_feedback = 0;  // Q1.17

@@ -17,11 +17,14 @@ struct remodulatorInputs {
   iq_t comb_path;
   iq_t direct_path;
   std::array<uint32_t, 2> loop_phase{};  // per bank
+  tone_t tone;                           // added in a launch clock when enabled
 };
 
 struct remodulatorOutputs {
   bool dac_valid = false;
   uint32_t dac_code = 0;  // 14-bit offset binary
+  iq_t drive;             // A of the launch one clock earlier
+  bool saturated = false; // with dac_valid, the launch's sum or code saturated
 };
 
 class remodulator {

@@ -127,4 +127,53 @@ package otfb_pkg;
     logic        tag_fault;       // not locked, missed or outside the window
   } timing_status_t;
 
+  // loop response settings from the register file
+  typedef struct packed {
+    logic signed [31:0] frequency;          // F, 2^-32 of 40 MHz
+    logic [14:0]        amplitude;          // a, 0 to 16,384
+    logic               tone_on;
+    logic [2:0]         excited_channel;
+    logic [2:0]         detection_channel;
+    logic [4:0]         window;             // k, N = 2^k detection samples
+    logic [23:0]        settle;             // detection samples before the window
+  } response_config_t;
+
+  // loop response commands, one-clock strobes on the executing clock
+  typedef struct packed {
+    logic start;
+    logic abort;
+  } response_request_t;
+
+  typedef enum logic [1:0] {
+    RESPONSE_IDLE         = 2'd0,
+    RESPONSE_SETTLING     = 2'd1,
+    RESPONSE_ACCUMULATING = 2'd2,
+    RESPONSE_DONE         = 2'd3
+  } response_state_t;
+
+  // loop response result
+  typedef struct packed {
+    response_state_t    state;
+    logic               tripped;           // drives tripped since the start
+    logic               harmonic_changed;  // h in force changed since the start
+    logic signed [63:0] detect_i;
+    logic signed [63:0] detect_q;
+    logic signed [63:0] drive_i;
+    logic signed [63:0] drive_q;
+    logic [23:0]        detect_count;
+    logic [23:0]        drive_count;
+    logic [23:0]        saturated;         // saturated launches of the excited channel
+    logic [6:0]         harmonic_start;
+    logic [6:0]         harmonic_end;
+    logic [31:0]        frequency_start;
+    logic [31:0]        frequency_end;
+  } response_result_t;
+
+  // excitation tone of one channel
+  typedef struct packed {
+    logic    enable;
+    sample_t i;
+    sample_t q;
+  } tone_t;
+
 endpackage

@@ -149,6 +149,68 @@ on again with a write once the trip has been cleared.
 
 A dsp reset clears the unit, every setting of this section and the result.
 
+Ports
+-----
+
+``response_unit`` sits beside the timing engine and reaches every channel
+through registered fan-outs and selections. The channel and the remodulator
+gain the ports in the second and third table. A clock L is a launch clock of
+the channels and t the clock in which a channel's decimator presents a word.
+
+=====================  ===  ======================  ============================================
+Port                   Dir  Type                    Function
+=====================  ===  ======================  ============================================
+``clk``, ``rst``       in   1                       dsp clock and reset
+``settings``           in   ``response_config_t``   F, a, tone on, excited and detection
+                                                    channels, k and the settle count, from the
+                                                    register file
+``request``            in   ``response_request_t``  ``start`` and ``abort``, one-clock strobes
+``drives_tripped``     in   1                       trip level through its two flops
+``harmonic``           in   7                       h in force (``harmonic_status.harmonic``)
+``frequency``          in   32                      last accepted f_rev word (FREQUENCY)
+``tone``               out  ``tone_t`` × 8          per channel, x(L) in clock L, ``enable``
+                                                    set for the excited channel while the tone
+                                                    is on
+``drive_select``       out  8                       one-hot, the excited channel
+``detect_select``      out  8                       one-hot, the detection channel
+``detected``           in   ``iq_t`` × 8            each channel's gated decimator output
+``drive``              in   ``iq_t`` × 8            each channel's gated drive A
+``saturated``          in   8                       each channel's gated saturation flag
+``result``             out  ``response_result_t``   state, flags, sums, counts, h and FREQUENCY
+                                                    at the first and last sample
+=====================  ===  ======================  ============================================
+
+The channel passes ``tone`` to its remodulator and gates its three outputs
+with the select bits in one register each, so a channel that is not
+selected gives zero words with ``valid`` low. The unit ORs the eight
+channels in two registered stages.
+
+===================  ===  ============  ==============================================
+Channel port         Dir  Type          Function
+===================  ===  ============  ==============================================
+``tone``             in   ``tone_t``    to the remodulator
+``drive_select``     in   1             the channel is the excited channel
+``detect_select``    in   1             the channel is the detection channel
+``drive``            out  ``iq_t``      A(L) in clock L + 2 with ``valid``, if selected
+``drive_saturated``  out  1             flag of launch L in clock L + 5, if selected
+``detected``         out  ``iq_t``      the decimator's word of clock t in clock t + 1,
+                                        if selected
+===================  ===  ============  ==============================================
+
+=================  ===  ============  ================================================
+Remodulator port   Dir  Type          Function
+=================  ===  ============  ================================================
+``tone``           in   ``tone_t``    x(L), added in launch clock L when ``enable``
+``drive``          out  ``iq_t``      A(L) in clock L + 1 with ``valid``
+``saturated``      out  1             flag of launch L in clock L + 4, with
+                                      ``dac_valid``
+=================  ===  ============  ================================================
+
+The result's state uses ``response_state_t`` (``RESPONSE_IDLE`` to
+``RESPONSE_DONE``, the numbers of the table above), and each 64-bit sum is a
+signed field of its own (``detect_i``, ``detect_q``, ``drive_i``,
+``drive_q``).
+
 Registers
 ---------
 
@@ -186,7 +248,9 @@ Address  Name                  Access  Reset  Contents
 =======  ====================  ======  =====  ===========================================
 
 A write that sets a bit outside the fields above changes nothing beyond the
-fields. RESPONSE_CONTROL with both bits set is an abort. Bit 5 of
+fields. A RESPONSE_SETUP write with k outside 8 to 22 is refused.
+RESPONSE_CONTROL with both bits set is an abort, and with neither bit set it
+is accepted and does nothing. Bit 5 of
 RESPONSE_STATUS is set by a refused write to any register of this section
 and cleared by the next accepted one.
 
@@ -199,7 +263,8 @@ a host access meets the unit's own state or the hardware:
 * A start in IDLE or DONE with the tone on is accepted and starts a
   measurement. A start while SETTLING or ACCUMULATING is accepted and
   restarts it: the result is cleared and settling begins again. A start with
-  the tone off is refused and nothing changes.
+  the tone off, or while k still reads 0 after a dsp reset, is refused and
+  nothing changes.
 * An abort is accepted in every state. The unit enters IDLE and the result
   reads zero.
 * A write to EXCITATION_FREQUENCY, EXCITATION_AMPLITUDE, EXCITATION_CONTROL,
