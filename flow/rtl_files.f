@@ -34,6 +34,7 @@ rtl/comb.sv
 rtl/return_sets.sv
 rtl/return_resampler.sv
 rtl/channel.sv
+rtl/response_unit.sv
 rtl/postmortem_channel.sv
 rtl/postmortem.sv
 rtl/snapshot_channel.sv

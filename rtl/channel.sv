@@ -12,7 +12,13 @@ module channel
   output logic                 dac_valid,
   output logic [DAC_WIDTH-1:0] dac_code,
   output iq_t                  comb_input,
-  output history_index_t       comb_index
+  output history_index_t       comb_index,
+  input  tone_t                tone,
+  input  logic                 drive_select,
+  input  logic                 detect_select,
+  output iq_t                  drive,
+  output logic                 drive_saturated,
+  output iq_t                  detected
 );
 
   // demodulation and decimation to 20 MS/s
@@ -59,8 +65,23 @@ module channel
     .clk, .rst, .in(decimated), .direct_gain(settings.direct_gain), .out(direct));
 
   // sum and remodulation
+  iq_t  loop_drive;
+  logic saturated;
+
   remodulator remodulator_unit (
     .clk, .rst, .timing, .comb_path, .direct_path(direct), .loop_phase(settings.loop_phase),
-    .dac_valid, .dac_code);
+    .tone, .dac_valid, .dac_code, .drive(loop_drive), .saturated);
+
+  // gate the response unit's taps in the strip
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      drive           <= '0;
+      drive_saturated <= 1'b0;
+      detected        <= '0;
+    end else begin
+      drive           <= drive_select ? loop_drive : '0;
+      drive_saturated <= drive_select & saturated;
+      detected        <= detect_select ? decimated : '0;
+    end
 
 endmodule

@@ -141,7 +141,9 @@ package otfb_pkg;
   // loop response commands, one-clock strobes on the executing clock
   typedef struct packed {
     logic start;
+    // verilator lint_off SYMRSVDWORD
     logic abort;
+    // verilator lint_on SYMRSVDWORD
   } response_request_t;
 
   typedef enum logic [1:0] {

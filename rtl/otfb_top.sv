@@ -189,19 +189,28 @@ module otfb_top
 
   // ------------------------------------------------------------- channels
 
-  channel_config_t channel_config [CHANNELS];
-  logic            dac_valid [CHANNELS];
-  logic [13:0]     dac_code  [CHANNELS];
-  iq_t             comb_input [CHANNELS];
-  history_index_t  comb_index [CHANNELS];
+  channel_config_t     channel_config [CHANNELS];
+  logic                dac_valid [CHANNELS];
+  logic [13:0]         dac_code  [CHANNELS];
+  iq_t                 comb_input [CHANNELS];
+  history_index_t      comb_index [CHANNELS];
+  tone_t               tone [CHANNELS];
+  logic [CHANNELS-1:0] drive_select;
+  logic [CHANNELS-1:0] detect_select;
+  iq_t                 drive [CHANNELS];
+  logic [CHANNELS-1:0] drive_saturated;
+  iq_t                 detected [CHANNELS];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : channel_slice
     channel channel_unit (
       .clk(dsp_clk), .rst(dsp_channel_rst[c]), .timing(timing[c]), .settings(channel_config[c]),
       .adc_valid, .adc_sample(adc_sample[c]),
       .dac_valid(dac_valid[c]), .dac_code(dac_code[c]),
-      .comb_input(comb_input[c]), .comb_index(comb_index[c]));
+      .comb_input(comb_input[c]), .comb_index(comb_index[c]),
+      .tone(tone[c]), .drive_select(drive_select[c]), .detect_select(detect_select[c]),
+      .drive(drive[c]), .drive_saturated(drive_saturated[c]), .detected(detected[c]));
   end
+
 
   // ------------------------------------------------------ DACs and RF-off
 
@@ -352,8 +361,11 @@ module otfb_top
   logic [2:0]  response_status;
   logic [31:0] response_data;
 
-  // The harmonic write rules read the trip level in the dsp domain.
-  logic drives_tripped;
+  // The harmonic and response write rules read the trip level in the dsp domain.
+  logic              drives_tripped;
+  response_config_t  response_config;
+  response_request_t response_request;
+  response_result_t  response_result;
 
   bit_sync #(.RESET_VALUE(1'b1)) drives_sync (
     .clk(dsp_clk), .rst(dsp_rst), .d(trip), .q(drives_tripped));
@@ -363,10 +375,17 @@ module otfb_top
     .request_valid, .request_ready, .request_write, .request_address, .request_data,
     .response_valid, .response_status, .response_data,
     .dsp_clk, .dsp_rst, .timing_config, .harmonic_request, .harmonic_status, .drives_tripped,
-    .snapshot_request, .snapshot_state, .channel_config, .timing_status, .adc_status,
+    .snapshot_request, .snapshot_state, .channel_config, .response_config, .response_request,
+    .response_result, .timing_status, .adc_status,
     .guard_clk, .guard_rst, .host_trip, .dsp_reset_request, .adc_reset_request,
     .link_reset_request, .trip_clear, .trip_clear_count, .trip_clear_refused,
     .guard_status, .fault_present, .fault_latched, .trip_count);
+
+  response_unit response (
+    .clk(dsp_clk), .rst(dsp_rst), .settings(response_config), .request(response_request),
+    .drives_tripped, .harmonic(harmonic_status.harmonic), .frequency(timing_status.frequency),
+    .tone, .drive_select, .detect_select, .detected, .drive, .saturated(drive_saturated),
+    .result(response_result));
 
   // RGMII receive registers, rising edge in Q0
   logic [3:0] rx_data_rise;

@@ -28,6 +28,9 @@ module register_file
   output snapshot_request_t snapshot_request,
   input  snapshot_state_t   snapshot_state,
   output channel_config_t   channel_config [CHANNELS],
+  output response_config_t  response_config,
+  output response_request_t response_request,
+  input  response_result_t  response_result,
   input  timing_status_t    timing_status,
   input  logic [31:0]       adc_status,
 
@@ -73,12 +76,17 @@ module register_file
   localparam logic [15:0] TAG_STATUS_ADDRESS       = 16'h1016;
   localparam logic [15:0] LINK_DROPPED_ADDRESS     = 16'h1017;
   localparam logic [15:0] ADC_STATUS_ADDRESS       = 16'h1018;
+  localparam logic [15:0] RESPONSE_BASE            = 16'h1020;
   localparam logic [15:0] CHANNEL_BASE             = 16'h1100;
   localparam int          CHANNEL_FIELDS           = 5;
   localparam logic [15:0] TAG_OFFSET_LIMIT         = 16'd390;
   localparam logic [6:0]  HARMONIC_LOWEST          = 7'd30;
   localparam logic [6:0]  HARMONIC_HIGHEST         = 7'd77;
   localparam logic [4:0]  SNAPSHOT_TURNS_HIGHEST   = 5'd16;
+  localparam logic [31:0] FREQUENCY_HIGHEST        = 32'd107_374_182;
+  localparam logic [14:0] AMPLITUDE_HIGHEST        = 15'd16_384;
+  localparam logic [4:0]  WINDOW_LOWEST            = 5'd8;
+  localparam logic [4:0]  WINDOW_HIGHEST           = 5'd22;
 
   localparam logic [15:0] GUARD_STATUS_ADDRESS     = 16'h2000;
   localparam logic [15:0] FAULT_PRESENT_ADDRESS    = 16'h2001;
@@ -232,6 +240,12 @@ module register_file
 
   // decode a dsp access
   channel_config_t [CHANNELS-1:0] settings;
+  logic            response_hit;
+  logic [4:0]      response_offset;
+  logic            response_readable;
+  logic            response_writable;
+  logic            response_refuse;
+  logic            response_refused;
   logic            channel_hit;
   logic [2:0]      channel_number;
   logic [2:0]      channel_field;
@@ -243,17 +257,27 @@ module register_file
                           && dsp_access_address[3:0] <= 4'(CHANNEL_FIELDS - 1);
   assign channel_number = dsp_access_address[6:4];
   assign channel_field  = dsp_access_address[2:0];
-  assign dsp_writable   = channel_hit || dsp_access_address == HARMONIC_ADDRESS
+  assign dsp_writable   = channel_hit || response_writable || dsp_access_address == HARMONIC_ADDRESS
                           || dsp_access_address == EXTERNAL_DELAY_ADDRESS
                           || dsp_access_address == TAG_OFFSET_ADDRESS
                           || dsp_access_address == HARMONIC_NEXT_ADDRESS
                           || dsp_access_address == SNAPSHOT_CONTROL_ADDRESS
                           || dsp_access_address == HARMONIC_CONTROL_ADDRESS;
 
+  // The response registers fill 0x1020 to 0x1037, with holes.
+  assign response_hit      = dsp_access_address[15:5] == RESPONSE_BASE[15:5];
+  assign response_offset   = dsp_access_address[4:0];
+  assign response_writable = response_hit && response_offset <= 5'h05;
+  assign response_readable = response_hit && (response_offset <= 5'h04 || response_offset == 5'h06
+                                              || response_offset >= 5'h08 && response_offset <= 5'h0D
+                                              || response_offset >= 5'h10 && response_offset <= 5'h17);
+
   always_comb begin
     decoded_status = HOST_OK;
     decoded_read   = '0;
-    if (!channel_hit) begin
+    if (response_hit) begin
+      if (!dsp_access_write && !response_readable) decoded_status = HOST_BAD_ADDRESS;
+    end else if (!channel_hit) begin
       case (dsp_access_address)
         HARMONIC_ADDRESS:         decoded_read = 32'(harmonic_status.harmonic);
         EXTERNAL_DELAY_ADDRESS:   decoded_read = 32'(timing_config.external_delay);
@@ -302,8 +326,35 @@ module register_file
   logic                      snapshot_select;
   logic [1:0]                snapshot_command;
   logic                      snapshot_turns_valid;
+  logic                      read_response;
+  logic [31:0]               response_read;
 
   always_ff @(posedge dsp_clk) begin
+    read_response         <= response_hit;
+    case (response_offset)
+      5'h00:   response_read <= response_config.frequency;
+      5'h01:   response_read <= 32'(response_config.amplitude);
+      5'h02:   response_read <= {25'd0, response_config.excited_channel, 3'd0, response_config.tone_on};
+      5'h03:   response_read <= {19'd0, response_config.window, 5'd0, response_config.detection_channel};
+      5'h04:   response_read <= 32'(response_config.settle);
+      5'h06:   response_read <= {26'd0, response_refused, response_config.tone_on, response_result.harmonic_changed,
+                                 response_result.tripped, response_result.state};
+      5'h08:   response_read <= 32'(response_result.detect_count);
+      5'h09:   response_read <= 32'(response_result.drive_count);
+      5'h0A:   response_read <= 32'(response_result.saturated);
+      5'h0B:   response_read <= {17'd0, response_result.harmonic_end, 1'b0, response_result.harmonic_start};
+      5'h0C:   response_read <= response_result.frequency_start;
+      5'h0D:   response_read <= response_result.frequency_end;
+      5'h10:   response_read <= response_result.detect_i[31:0];
+      5'h11:   response_read <= response_result.detect_i[63:32];
+      5'h12:   response_read <= response_result.detect_q[31:0];
+      5'h13:   response_read <= response_result.detect_q[63:32];
+      5'h14:   response_read <= response_result.drive_i[31:0];
+      5'h15:   response_read <= response_result.drive_i[63:32];
+      5'h16:   response_read <= response_result.drive_q[31:0];
+      5'h17:   response_read <= response_result.drive_q[63:32];
+      default: response_read <= '0;
+    endcase
     decoded_status_held   <= decoded_status;
     block_read            <= decoded_read;
     read_channel_hit      <= channel_hit;
@@ -323,6 +374,7 @@ module register_file
   always_comb begin
     dsp_access_read = block_read;
     if (read_channel_hit) dsp_access_read = field_read[read_channel_number];
+    if (read_response) dsp_access_read = response_read;
   end
 
   // Decide a harmonic register write on the clock on which it runs, from the
@@ -361,8 +413,77 @@ module register_file
       default: snapshot_accept = 1'b0;
     endcase
 
-  assign dsp_access_status = (refuse || snapshot_select && !snapshot_accept) && dsp_access ? HOST_REFUSED
-                                                                                         : decoded_status_held;
+  assign dsp_access_status = (refuse || snapshot_select && !snapshot_accept || response_refuse) && dsp_access
+                             ? HOST_REFUSED : decoded_status_held;
+
+  // Decide a response write from the unit's state and the trip level of the
+  // clock on which it runs. Settings hold still while a measurement runs.
+  logic response_frequency_select;
+  logic response_amplitude_select;
+  logic response_excitation_select;
+  logic response_setup_select;
+  logic response_settle_select;
+  logic response_control_select;
+  logic response_frequency_valid;
+  logic response_amplitude_valid;
+  logic response_window_valid;
+  logic response_measuring;
+  logic response_setting;
+  logic response_start_asked;
+
+  always_ff @(posedge dsp_clk) begin
+    response_frequency_select  <= dsp_access_write && response_hit && response_offset == 5'h00;
+    response_amplitude_select  <= dsp_access_write && response_hit && response_offset == 5'h01;
+    response_excitation_select <= dsp_access_write && response_hit && response_offset == 5'h02;
+    response_setup_select      <= dsp_access_write && response_hit && response_offset == 5'h03;
+    response_settle_select     <= dsp_access_write && response_hit && response_offset == 5'h04;
+    response_control_select    <= dsp_access_write && response_hit && response_offset == 5'h05;
+    response_frequency_valid   <= $signed(dsp_access_data) <= $signed(FREQUENCY_HIGHEST)
+                                  && $signed(dsp_access_data) >= -$signed(FREQUENCY_HIGHEST);
+    response_amplitude_valid   <= dsp_access_data[14:0] <= AMPLITUDE_HIGHEST;
+    response_window_valid      <= dsp_access_data[12:8] >= WINDOW_LOWEST && dsp_access_data[12:8] <= WINDOW_HIGHEST;
+  end
+
+  assign response_measuring   = response_result.state == RESPONSE_SETTLING
+                                || response_result.state == RESPONSE_ACCUMULATING;
+  assign response_setting     = response_frequency_select || response_amplitude_select || response_excitation_select
+                                || response_setup_select || response_settle_select;
+  assign response_start_asked = response_control_select && dsp_access_data[0] && !dsp_access_data[1];
+  assign response_refuse      = response_setting && response_measuring
+                                || response_frequency_select && !response_frequency_valid
+                                || response_amplitude_select && !response_amplitude_valid
+                                || response_setup_select && !response_window_valid
+                                || response_excitation_select && dsp_access_data[0] && drives_tripped
+                                || response_start_asked && (!response_config.tone_on
+                                                            || response_config.window == '0);
+
+  // The tone goes off on every tripped clock, so a clear never turns it back on.
+  always_ff @(posedge dsp_clk or posedge dsp_rst)
+    if (dsp_rst) begin
+      response_config  <= '0;
+      response_request <= '0;
+      response_refused <= 1'b0;
+    end else begin
+      if (dsp_access && !response_refuse) begin
+        if (response_frequency_select) response_config.frequency <= dsp_access_data;
+        if (response_amplitude_select) response_config.amplitude <= dsp_access_data[14:0];
+        if (response_excitation_select) begin
+          response_config.tone_on         <= dsp_access_data[0];
+          response_config.excited_channel <= dsp_access_data[6:4];
+        end
+        if (response_setup_select) begin
+          response_config.detection_channel <= dsp_access_data[2:0];
+          response_config.window            <= dsp_access_data[12:8];
+        end
+        if (response_settle_select) response_config.settle <= dsp_access_data[23:0];
+      end
+      if (drives_tripped) response_config.tone_on <= 1'b0;
+
+      response_request.start <= dsp_access && response_start_asked && !response_refuse;
+      response_request.abort <= dsp_access && response_control_select && dsp_access_data[1];
+
+      if (dsp_access && (response_setting || response_control_select)) response_refused <= response_refuse;
+    end
 
   logic write_harmonic;
   logic write_next;

@@ -9,8 +9,11 @@ module remodulator
   input  iq_t                  comb_path,
   input  iq_t                  direct_path,
   input  phase_t [1:0]         loop_phase,
+  input  tone_t                tone,
   output logic                 dac_valid,
-  output logic [DAC_WIDTH-1:0] dac_code
+  output logic [DAC_WIDTH-1:0] dac_code,
+  output iq_t                  drive,
+  output logic                 saturated
 );
 
   localparam int SHIFT = 20;
@@ -59,16 +62,43 @@ module remodulator
       end
     end
 
-  // sum the paths with saturation
-  function automatic sample_t add_saturate(input sample_t a, input sample_t b);
-    logic signed [DATA_WIDTH:0] sum;
-    sum = (DATA_WIDTH + 1)'(a) + (DATA_WIDTH + 1)'(b);
-    if (sum[DATA_WIDTH] != sum[DATA_WIDTH-1]) return {sum[DATA_WIDTH], {(DATA_WIDTH - 1){~sum[DATA_WIDTH]}}};
-    return sum[DATA_WIDTH-1:0];
+  // sum the paths and the tone, saturated once
+  localparam int SUM_WIDTH = DATA_WIDTH + 2;
+
+  typedef logic signed [SUM_WIDTH-1:0] wide_t;
+
+  function automatic sample_t saturate(input wide_t sum);
+    if (sum > wide_t'(2 ** (DATA_WIDTH - 1) - 1)) return sample_t'(2 ** (DATA_WIDTH - 1) - 1);
+    if (sum < -wide_t'(2 ** (DATA_WIDTH - 1))) return sample_t'(-(2 ** (DATA_WIDTH - 1)));
+    return sample_t'(sum);
   endfunction
 
-  assign sum_i = add_saturate(comb_path.valid ? comb_path.i : comb_i, direct_path.valid ? direct_path.i : direct_i);
-  assign sum_q = add_saturate(comb_path.valid ? comb_path.q : comb_q, direct_path.valid ? direct_path.q : direct_q);
+  wide_t   loop_i;
+  wide_t   loop_q;
+  wide_t   total_i;
+  wide_t   total_q;
+  sample_t drive_i;
+  sample_t drive_q;
+  logic    clipped;
+
+  sample_t comb_word_i;
+  sample_t comb_word_q;
+  sample_t direct_word_i;
+  sample_t direct_word_q;
+
+  assign comb_word_i   = comb_path.valid ? comb_path.i : comb_i;
+  assign comb_word_q   = comb_path.valid ? comb_path.q : comb_q;
+  assign direct_word_i = direct_path.valid ? direct_path.i : direct_i;
+  assign direct_word_q = direct_path.valid ? direct_path.q : direct_q;
+  assign loop_i  = wide_t'(comb_word_i) + wide_t'(direct_word_i);
+  assign loop_q  = wide_t'(comb_word_q) + wide_t'(direct_word_q);
+  assign total_i = loop_i + (tone.enable ? wide_t'(tone.i) : '0);
+  assign total_q = loop_q + (tone.enable ? wide_t'(tone.q) : '0);
+  assign sum_i   = saturate(total_i);
+  assign sum_q   = saturate(total_q);
+  assign drive_i = saturate(loop_i);
+  assign drive_q = saturate(loop_q);
+  assign clipped = wide_t'(sum_i) != total_i || wide_t'(sum_q) != total_q;
 
   logic               launch;
   logic [3:1]         stage;
@@ -115,6 +145,31 @@ module remodulator
   always_ff @(posedge clk or posedge rst)
     if (rst) dac_valid <= 1'b0;
     else dac_valid <= stage[3];
+
+  // drive before the tone, and the launch's saturation with its code
+  logic [3:1] clipped_stage;
+  logic       drive_valid;
+  sample_t    drive_held_i;
+  sample_t    drive_held_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      drive_valid   <= 1'b0;
+      clipped_stage <= '0;
+      saturated     <= 1'b0;
+    end else begin
+      drive_valid   <= launch;
+      clipped_stage <= {clipped_stage[2:1], launch & clipped};
+      saturated     <= stage[3] & (clipped_stage[3] | ~in_range);
+    end
+
+  always_ff @(posedge clk)
+    if (launch) begin
+      drive_held_i <= drive_i;
+      drive_held_q <= drive_q;
+    end
+
+  assign drive = '{valid: drive_valid, i: drive_held_i, q: drive_held_q};
 
   always_ff @(posedge clk)
     if (stage[3]) dac_code <= code;
