@@ -8,6 +8,7 @@
 #include "direct_path.h"
 #include "grid_resampler.h"
 #include "remodulator.h"
+#include "response.h"
 #include "return_resampler.h"
 #include "timing_engine.h"
 
@@ -38,6 +39,11 @@ struct Channel {
   return_resamplerOutputs back_out;
   remodulatorOutputs remod_out;
 
+  // the response unit's taps, gated in the strip
+  iq_t drive;
+  bool drive_saturated = false;
+  iq_t detected;
+
   void reset() {
     demod.reset();
     decim.reset();
@@ -53,10 +59,13 @@ struct Channel {
     direct_out = {};
     back_out = {};
     remod_out = {};
+    drive = detected = iq_t{};
+    drive_saturated = false;
   }
 
   // Step every unit through one clock with the inputs it sees during it
-  void clock(bool rst, const timing_t& timing, const channel_config_t& settings, bool adc_valid, int32_t adc_sample) {
+  void clock(bool rst, const timing_t& timing, const channel_config_t& settings, bool adc_valid, int32_t adc_sample,
+             const tone_t& tone, bool drive_select, bool detect_select) {
     demodulatorInputs demod_in;
     demod_in.rst = rst;
     demod_in.timing = timing;
@@ -99,6 +108,17 @@ struct Channel {
     remod_in.comb_path = back_out.out;
     remod_in.direct_path = direct_out.out;
     remod_in.loop_phase = settings.loop_phase;
+    remod_in.tone = tone;
+
+    // gate the taps from the outputs held during this clock
+    if (rst) {
+      drive = detected = iq_t{};
+      drive_saturated = false;
+    } else {
+      drive = drive_select ? remod_out.drive : iq_t{};
+      drive_saturated = drive_select && remod_out.saturated;
+      detected = detect_select ? decim_out.out : iq_t{};
+    }
 
     demod.clock(demod_in, demod_out);
     decim.clock(decim_in, decim_out);
@@ -158,6 +178,12 @@ struct OtfbModel::State {
   timing_engine engine;
   std::array<Channel, 8> channels;
   DacInterface dac;
+  response_unit response;
+  response_unitOutputs response_out;
+
+  // trip level through the two flops of the write rules
+  bool trip_meta = true;
+  bool drives_tripped = true;
 
   // the output registers hold the word of the previous clock
   std::array<uint32_t, 4> bus_data{};
@@ -174,6 +200,10 @@ void OtfbModel::reset() {
   s.engine.reset();
   for (Channel& c : s.channels) c.reset();
   s.dac.reset();
+  s.response.reset();
+  s.response_out = {};
+  s.trip_meta = true;
+  s.drives_tripped = true;
   s.bus_data.fill(mid_scale);
   s.bus_select.fill(false);
   s.midscale = true;
@@ -213,6 +243,28 @@ void OtfbModel::clock(const OtfbModelInputs& in, OtfbModelOutputs& out) {
   out.midscale = s.dac.midscale;
   s.dac.clock(in.rst, in.trip, valid, code);
 
+  // loop response unit, from the channels' taps held during this clock
+  response_unitInputs response_in;
+  response_in.rst = in.rst;
+  response_in.settings = in.response;
+  response_in.request = in.response_request;
+  response_in.drives_tripped = s.drives_tripped;
+  response_in.harmonic = timing_out.harmonic_status.harmonic;
+  response_in.frequency = timing_out.status.frequency;
+  for (int c = 0; c < 8; c++) {
+    response_in.detected[c] = s.channels[c].detected;
+    response_in.drive[c] = s.channels[c].drive;
+    response_in.saturated[c] = s.channels[c].drive_saturated;
+  }
+  const response_unitOutputs response_held = s.response_out;
+  s.response.clock(response_in, s.response_out);
+  if (in.rst) {
+    s.trip_meta = s.drives_tripped = true;
+  } else {
+    s.drives_tripped = s.trip_meta;
+    s.trip_meta = in.trip;
+  }
+
   // channels
   for (int c = 0; c < 8; c++) {
     channel_config_t settings;
@@ -220,7 +272,8 @@ void OtfbModel::clock(const OtfbModelInputs& in, OtfbModelOutputs& out) {
     settings.comb_feedback = in.comb_feedback[c];
     settings.comb_gain = in.comb_gain[c];
     settings.loop_phase = in.loop_phase[c];
-    s.channels[c].clock(in.rst, timing_out.timing[c], settings, in.adc_valid, in.adc_sample[c]);
+    s.channels[c].clock(in.rst, timing_out.timing[c], settings, in.adc_valid, in.adc_sample[c], response_held.tone[c],
+                        (response_held.drive_select >> c) & 1, (response_held.detect_select >> c) & 1);
     out.dac_valid[c] = valid[c];
     out.dac_code[c] = code[c];
   }
@@ -263,6 +316,11 @@ void OtfbModel::clock(const OtfbModelInputs& in, OtfbModelOutputs& out) {
   };
   copy_record(timing_out.switch_record, out.switch_record);
   copy_record(timing_out.live_record, out.live_record);
+
+  out.response = s.response_out.result;
+  out.response_tone = s.response_out.source;
+  out.response_detect = s.response_out.detect;
+  out.response_drive = s.response_out.drive;
 }
 
 OtfbChannelTaps OtfbModel::taps(int channel) const {

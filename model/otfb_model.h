@@ -6,6 +6,8 @@
 #include <cstdint>
 #include <memory>
 
+#include "response.h"
+
 namespace otfb {
 
 // Values at the dsp side of the crossings and of the register file. The
@@ -33,6 +35,10 @@ struct OtfbModelInputs {
   std::array<int32_t, 8> comb_feedback{};
   std::array<int32_t, 8> comb_gain{};
   std::array<std::array<uint32_t, 2>, 8> loop_phase{};  // per channel and bank
+
+  // loop response settings and strobes of the register file
+  response_config_t response;
+  response_request_t response_request;
 };
 
 // Switch state of the timing engine, latched at the switch or of this clock
@@ -83,6 +89,13 @@ struct OtfbModelOutputs {
   uint32_t switch_turn = 0;
   OtfbSwitchRecord switch_record;
   OtfbSwitchRecord live_record;
+
+  // loop response unit, with its tone word and accumulator captures for
+  // locating a mismatch
+  response_result_t response;
+  tone_t response_tone;
+  response_operands_t response_detect;
+  response_operands_t response_drive;
 };
 
 // Timing engine parameters as otfb_top sets them

@@ -29,6 +29,9 @@ void remodulator::clear_control(state_t& s) {
   s.comb_i = s.comb_q = s.direct_i = s.direct_q = 0;
   s.stage.fill(false);
   s.dac_valid = false;
+  s.drive_valid = false;
+  s.clipped.fill(false);
+  s.saturated = false;
 }
 
 void remodulator::reset() {
@@ -53,8 +56,15 @@ void remodulator::clock(const remodulatorInputs& in, remodulatorOutputs& out) {
     next.direct_i = wrap(direct.i, 18);
     next.direct_q = wrap(direct.q, 18);
   }
-  const int64_t sum_i = saturate((comb.valid ? wrap(comb.i, 18) : s_.comb_i) + (direct.valid ? wrap(direct.i, 18) : s_.direct_i), 18);
-  const int64_t sum_q = saturate((comb.valid ? wrap(comb.q, 18) : s_.comb_q) + (direct.valid ? wrap(direct.q, 18) : s_.direct_q), 18);
+  const int64_t loop_i = (comb.valid ? wrap(comb.i, 18) : s_.comb_i) + (direct.valid ? wrap(direct.i, 18) : s_.direct_i);
+  const int64_t loop_q = (comb.valid ? wrap(comb.q, 18) : s_.comb_q) + (direct.valid ? wrap(direct.q, 18) : s_.direct_q);
+
+  // add the tone and saturate once
+  const int64_t total_i = loop_i + (in.tone.enable ? wrap(in.tone.i, 18) : 0);
+  const int64_t total_q = loop_q + (in.tone.enable ? wrap(in.tone.q, 18) : 0);
+  const int64_t sum_i = saturate(total_i, 18);
+  const int64_t sum_q = saturate(total_q, 18);
+  const bool clipped = sum_i != total_i || sum_q != total_q;
 
   // I by cosine, then Q by sine
   next.offset = in.timing.increment + in.loop_phase[in.timing.bank ? 1 : 0];
@@ -73,10 +83,20 @@ void remodulator::clock(const remodulatorInputs& in, remodulatorOutputs& out) {
   // difference, rounding, saturation and offset binary
   if (s_.stage[2]) next.first = s_.product + (int64_t{1} << (kShift - 1));
   next.dac_valid = s_.stage[3];
-  if (s_.stage[3]) {
-    const int64_t value = saturate((s_.first - s_.product) >> kShift, 14);
-    next.dac_code = static_cast<uint32_t>(value + 8192);
+  const int64_t raw = (s_.first - s_.product) >> kShift;
+  const bool in_range = raw == saturate(raw, 14);
+  if (s_.stage[3]) next.dac_code = static_cast<uint32_t>(saturate(raw, 14) + 8192);
+
+  // drive before the tone, and the launch's saturation with its code
+  next.drive_valid = launch;
+  if (launch) {
+    next.drive_i = saturate(loop_i, 18);
+    next.drive_q = saturate(loop_q, 18);
   }
+  next.clipped[1] = launch && clipped;
+  next.clipped[2] = s_.clipped[1];
+  next.clipped[3] = s_.clipped[2];
+  next.saturated = s_.stage[3] && (s_.clipped[3] || !in_range);
 
   if (in.rst) clear_control(next);
   const uint32_t offset = s_.offset;
@@ -91,6 +111,10 @@ void remodulator::clock(const remodulatorInputs& in, remodulatorOutputs& out) {
 
   out.dac_valid = s_.dac_valid;
   out.dac_code = s_.dac_code;
+  out.drive.valid = s_.drive_valid;
+  out.drive.i = static_cast<int32_t>(s_.drive_i);
+  out.drive.q = static_cast<int32_t>(s_.drive_q);
+  out.saturated = s_.saturated;
 }
 
 }  // namespace otfb

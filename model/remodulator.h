@@ -46,6 +46,10 @@ class remodulator {
     int64_t first = 0;
     bool dac_valid = false;
     uint32_t dac_code = 0;
+    bool drive_valid = false;
+    int64_t drive_i = 0, drive_q = 0;
+    std::array<bool, 4> clipped{};  // [1..3]
+    bool saturated = false;
   };
 
   static void clear_control(state_t& s);

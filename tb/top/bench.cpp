@@ -524,6 +524,60 @@ void Bench::channel_taps(int64_t now, const otfb::OtfbChannelTaps& d) {
   }
 }
 
+// Compare the response unit's result with the model's on every clock, and
+// its tone word and accumulator captures to point at the first departure
+void Bench::response_taps(int64_t now, const ResponseTaps& d) {
+  now_s = now * ps;
+  if (model_in_reset_ || reset_guard_ > 0 || model_history_.empty()) return;
+  const otfb::OtfbModelOutputs& m = model_history_.back().second;
+  const otfb::response_result_t& r = d.result;
+  otfb::response_result_t e = m.response;
+  if (planted("response_bit", now_s)) e.detect_i ^= 1;
+  response_compared_++;
+  if (r.state != otfb::kResponseIdle) response_active_++;
+  if (r != e && response_mismatches_++ < 5)
+    fail_now("response unit equals the model",
+             format("clock %llu (design/model): state %u/%u flags %d%d/%d%d detect %lld %lld/%lld %lld drive %lld %lld/%lld %lld "
+                    "counts %u %u %u/%u %u %u h %u %u/%u %u f %08x %08x/%08x %08x",
+                    (unsigned long long)cycle_, r.state, e.state, r.tripped, r.harmonic_changed, e.tripped, e.harmonic_changed,
+                    (long long)r.detect_i, (long long)r.detect_q, (long long)e.detect_i, (long long)e.detect_q,
+                    (long long)r.drive_i, (long long)r.drive_q, (long long)e.drive_i, (long long)e.drive_q, r.detect_count,
+                    r.drive_count, r.saturated, e.detect_count, e.drive_count, e.saturated, r.harmonic_start, r.harmonic_end,
+                    e.harmonic_start, e.harmonic_end, r.frequency_start, r.frequency_end, e.frequency_start, e.frequency_end));
+
+  // the captures matter only for samples that enter a sum
+  auto same = [](const otfb::response_operands_t& a, const otfb::response_operands_t& b) {
+    return a.take == b.take && (!a.take || (a.i == b.i && a.q == b.q && a.cosine == b.cosine && a.sine == b.sine));
+  };
+  auto show = [](const otfb::response_operands_t& a) {
+    return format("%d %d %d %d %d", a.take, a.i, a.q, a.cosine, a.sine);
+  };
+  struct Tap {
+    const char* name;
+    bool same;
+    std::string detail;
+  };
+  const Tap taps[] = {
+      {"tone word", d.tone.i == m.response_tone.i && d.tone.q == m.response_tone.q,
+       format("%d %d / %d %d", d.tone.i, d.tone.q, m.response_tone.i, m.response_tone.q)},
+      {"detection capture", same(d.detect, m.response_detect), show(d.detect) + " / " + show(m.response_detect)},
+      {"drive capture", same(d.drive, m.response_drive), show(d.drive) + " / " + show(m.response_drive)},
+  };
+  for (size_t i = 0; i < sizeof taps / sizeof taps[0]; i++) {
+    if (taps[i].same) continue;
+    if (response_tap_mismatches_[i]++ < 3)
+      note(format("response unit %s departs from its model at clock %llu (design / model): %s", taps[i].name,
+                  (unsigned long long)cycle_, taps[i].detail.c_str()));
+  }
+}
+
+void Bench::response_summary() {
+  if (!scenario.checks_for("model")) return;
+  check(response_mismatches_ == 0 && response_compared_ > 1000, "response unit equals the model every cycle",
+        format("%llu cycles compared, %llu of them measuring or done, %llu mismatches", (unsigned long long)response_compared_,
+               (unsigned long long)response_active_, (unsigned long long)response_mismatches_));
+}
+
 // ---------------------------------------------------------------- DAC pins
 
 void Bench::dac_capture(int64_t now, int bus, bool select, uint32_t code) {
@@ -2188,6 +2242,7 @@ int Bench::finish() {
     check(timing_mismatches_ == 0 && timing_compared_ > 1000, "timing bundle equals the model every cycle",
           format("%llu cycles compared, %llu mismatches", (unsigned long long)timing_compared_, (unsigned long long)timing_mismatches_));
   }
+  response_summary();
   if (scenario.checks_for("eye")) {
     check(min_setup_ >= 3000 && min_hold_ >= 3000, "DAC data eye at the pins",
           format("setup %.3f ns, hold %.3f ns before and after the latching edge", min_setup_ * 1e-3, min_hold_ * 1e-3));

@@ -132,6 +132,15 @@ class Bench {
   void pin_change(int64_t now, int pin, bool value);
   void channel_taps(int64_t now, const otfb::OtfbChannelTaps& taps);
 
+  // loop response unit as the design shows it
+  struct ResponseTaps {
+    otfb::response_result_t result;
+    otfb::tone_t tone;
+    otfb::response_operands_t detect, drive;
+  };
+  void response_taps(int64_t now, const ResponseTaps& taps);
+  void response_summary();
+
   // script
   ScriptCommand command(int64_t now);
   void reset_change(int64_t now, int domain, bool level);
@@ -372,6 +381,8 @@ class Bench {
   uint64_t timing_mismatches_ = 0;
   uint64_t timing_compared_ = 0;
   std::array<uint64_t, 8> tap_mismatches_{};
+  uint64_t response_compared_ = 0, response_active_ = 0, response_mismatches_ = 0;
+  std::array<uint64_t, 3> response_tap_mismatches_{};
   Observation observed_;
   std::array<int64_t, 4> last_change_{};
   std::array<int64_t, 4> last_capture_{};

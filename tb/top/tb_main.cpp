@@ -33,6 +33,15 @@ int32_t signed_bits(const svBitVecVal* v, int low, int width) {
   return static_cast<int32_t>(u);
 }
 
+// response settings and strobes of this falling edge, for the next tb_dsp_cycle
+otfb::response_config_t response_settings;
+otfb::response_request_t response_request;
+
+// the fields of a capture: take, sample I and Q, unit cosine and sine
+otfb::response_operands_t unpack_operands(const svBitVecVal* v) {
+  return {bits(v, 72, 1) != 0, signed_bits(v, 54, 18), signed_bits(v, 36, 18), signed_bits(v, 18, 18), signed_bits(v, 0, 18)};
+}
+
 }  // namespace
 
 // ---------------------------------------------------------------- DPI
@@ -79,7 +88,53 @@ extern "C" void tb_dsp_cycle(long long now, svBit rst, svBit adc_valid, const sv
     s.inputs.loop_phase[c][1] = bits(channel_config, base + 32, 32);
     s.inputs.loop_phase[c][0] = bits(channel_config, base, 32);
   }
+  s.inputs.response = response_settings;
+  s.inputs.response_request = response_request;
   bench->dsp_cycle(now, s, tag_sampled, trip_sampled);
+}
+
+// response_config_t: frequency [82:51], amplitude [50:36], tone_on [35], excited_channel [34:32],
+// detection_channel [31:29], window [28:24], settle [23:0]; response_request_t: start [1], abort [0]
+extern "C" void tb_response_inputs(const svBitVecVal* settings, const svBitVecVal* request) {
+  response_settings.frequency = static_cast<int32_t>(bits(settings, 51, 32));
+  response_settings.amplitude = bits(settings, 36, 15);
+  response_settings.tone_on = bits(settings, 35, 1);
+  response_settings.excited_channel = bits(settings, 32, 3);
+  response_settings.detection_channel = bits(settings, 29, 3);
+  response_settings.window = bits(settings, 24, 5);
+  response_settings.settle = bits(settings, 0, 24);
+  response_request.start = bits(request, 1, 1);
+  response_request.abort = bits(request, 0, 1);
+}
+
+// response_result_t: state [409:408], tripped [407], harmonic_changed [406], detect_i [405:342],
+// detect_q [341:278], drive_i [277:214], drive_q [213:150], detect_count [149:126], drive_count [125:102],
+// saturated [101:78], harmonic_start [77:71], harmonic_end [70:64], frequency_start [63:32], frequency_end [31:0]
+extern "C" void tb_response_taps(long long now, const svBitVecVal* result, const svBitVecVal* tone,
+                                 const svBitVecVal* detect, const svBitVecVal* drive) {
+  auto wide = [&](int low) {
+    return static_cast<int64_t>((uint64_t{bits(result, low + 32, 32)} << 32) | bits(result, low, 32));
+  };
+  Bench::ResponseTaps t;
+  t.result.state = bits(result, 408, 2);
+  t.result.tripped = bits(result, 407, 1);
+  t.result.harmonic_changed = bits(result, 406, 1);
+  t.result.detect_i = wide(342);
+  t.result.detect_q = wide(278);
+  t.result.drive_i = wide(214);
+  t.result.drive_q = wide(150);
+  t.result.detect_count = bits(result, 126, 24);
+  t.result.drive_count = bits(result, 102, 24);
+  t.result.saturated = bits(result, 78, 24);
+  t.result.harmonic_start = bits(result, 71, 7);
+  t.result.harmonic_end = bits(result, 64, 7);
+  t.result.frequency_start = bits(result, 32, 32);
+  t.result.frequency_end = bits(result, 0, 32);
+  t.tone.i = signed_bits(tone, 18, 18);
+  t.tone.q = signed_bits(tone, 0, 18);
+  t.detect = unpack_operands(detect);
+  t.drive = unpack_operands(drive);
+  bench->response_taps(now, t);
 }
 
 // timing_t: phase [92:91], running [90], locked [89], grid_fire [88], grid_frac [87:72], grid_index [71:63],

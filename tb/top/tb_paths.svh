@@ -37,6 +37,16 @@
 
 `define TB_TIMING_UNIT     dut.timing_unit
 
+// loop response settings and strobes of the register file, the unit's
+// result, and its tone word and accumulator captures for locating a mismatch
+`define TB_RESPONSE_CONFIG  dut.response_config
+`define TB_RESPONSE_REQUEST dut.response_request
+`define TB_RESPONSE_RESULT  dut.response_result
+`define TB_RESPONSE_UNIT    dut.response
+`define TB_RESPONSE_TONE    {`TB_RESPONSE_UNIT.source.i, `TB_RESPONSE_UNIT.source.q}
+`define TB_RESPONSE_DETECT  {`TB_RESPONSE_UNIT.detect_step[0], `TB_RESPONSE_UNIT.detect_sample, `TB_RESPONSE_UNIT.detect_tone}
+`define TB_RESPONSE_DRIVE   {`TB_RESPONSE_UNIT.drive_step[0], `TB_RESPONSE_UNIT.drive_sample, `TB_RESPONSE_UNIT.drive_tone}
+
 // first synchronizer flops of the asynchronous tag and trip
 `define TB_TAG_SAMPLED     `TB_TIMING_UNIT.tag_sync[0]
 `define TB_TRIP_SAMPLED    dut.dac.trip_sync.chain[0]

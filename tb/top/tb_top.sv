@@ -24,6 +24,9 @@ module tb_top #(
     input longint now, input bit demod_valid, input int demod_sample, input bit [36:0] decim, input bit [36:0] grid,
     input int grid_index, input bit read_enable, input int read_index, input bit [36:0] read_data, input bit [36:0] direct, input bit [36:0] back,
     input bit dac_valid, input int dac_code);
+  import "DPI-C" function void tb_response_inputs(input bit [82:0] settings, input bit [1:0] request);
+  import "DPI-C" function void tb_response_taps(
+    input longint now, input bit [409:0] result, input bit [35:0] tone, input bit [72:0] detect, input bit [72:0] drive);
   import "DPI-C" function void tb_timing_parameters(
     input int fixed_delay, input int carrier_delay, input int group_delay, input int return_lead, input int fanout_stages);
   import "DPI-C" function int tb_clkdivf_start_phase();
@@ -161,6 +164,7 @@ module tb_top #(
     end
 
   always @(negedge `TB_DSP_CLK) begin
+    tb_response_inputs(`TB_RESPONSE_CONFIG, `TB_RESPONSE_REQUEST);
     tb_dsp_cycle($time, `TB_DSP_RST, `TB_ADC_VALID, adc_sample_bits,
                  `TB_WORD_VALID, `TB_WORD_READ, `TB_WORD_SEQUENCE, `TB_WORD_FREQUENCY,
                  `TB_TAG_SAMPLED, `TB_TIMING_CONFIG, `TB_HARMONIC_REQUEST, channel_config_bits, `TB_TRIP_SAMPLED);
@@ -168,6 +172,7 @@ module tb_top #(
     tb_channel_taps($time, `TB_TAP_DEMOD_VALID, int'($signed(`TB_TAP_DEMOD_SAMPLE)), `TB_TAP_DECIM, `TB_TAP_GRID,
                     int'(`TB_TAP_GRID_INDEX), `TB_TAP_READ_ENABLE, int'(`TB_TAP_READ_INDEX), `TB_TAP_READ, `TB_TAP_DIRECT, `TB_TAP_BACK,
                     `TB_TAP_DAC_VALID, int'(`TB_TAP_DAC_CODE));
+    tb_response_taps($time, `TB_RESPONSE_RESULT, `TB_RESPONSE_TONE, `TB_RESPONSE_DETECT, `TB_RESPONSE_DRIVE);
   end
 
   // DAC words, latched on the rising edge of each forwarded clock. The
