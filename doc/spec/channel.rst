@@ -237,8 +237,13 @@ timing             in     bundle  ``timing_t``, ``phase``, ``increment`` and ``b
 comb_path          in     37      ``iq_t`` at 40 MS/s from the return resampler
 direct_path        in     37      ``iq_t`` at 40 MS/s from the direct path
 loop_phase         in     2 × 32  both banks, from ``channel_config_t``
+tone               in     37      ``tone_t``, the excitation x of the launch clock
 dac_valid          out    1       a code is present, every second clock
 dac_code           out    14      offset binary, 8192 is zero drive
+drive              out    37      ``iq_t``, the sum before the tone, one clock
+                                  after its launch
+saturated          out    1       with ``dac_valid``, the launch's sum or code
+                                  saturated
 =================  =====  ======  ===============================================
 
 Each path's latest word is held, and the holding registers are cleared by
@@ -246,9 +251,11 @@ reset. In a launch clock c the remodulator takes, for each path, the word
 arriving in that clock if there is one and otherwise the held word. A path
 whose words arrive in launch clocks is therefore used at once, and a path
 whose words arrive in the other clocks waits one clock. The two paths arrive
-at fixed clocks after reset, so the pairing never changes. The sum of the
-two words saturates to 18 bits per component. This can only happen when the
-output would exceed the DAC range anyway.
+at fixed clocks after reset, so the pairing never changes. The two words and,
+when ``tone.enable`` is set, the tone are added at 20 bits and saturated once
+to 18 bits per component. With the tone off this can only happen when the
+output would exceed the DAC range anyway. The loop response section gives
+the timing of ``drive`` and ``saturated``.
 
 The oscillator's offset is ``timing.increment`` plus the loop phase of the
 bank that ``timing.bank`` selects, registered in every clock. Between launch

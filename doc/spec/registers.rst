@@ -211,6 +211,14 @@ Address                  Name              Access  Reset  Contents
                                                           crossing
 0x1018                   ADC_STATUS        R       --     ADC capture status, see the ADC
                                                           section
+0x1020 to 0x1024         response          RW      0      excitation frequency, amplitude and
+                                                          control, detection setup and settle
+                                                          count, see the loop response section
+0x1025                   RESPONSE_CONTROL  W       --     [0] start, [1] abort
+0x1026                   RESPONSE_STATUS   R       0      [1:0] state, [2] tripped, [3] harmonic
+                                                          changed, [4] tone on, [5] refused
+0x1028 to 0x102D,        response result   R       0      counts, h and FREQUENCY at the first
+0x1030 to 0x1037                                          and last sample, the two 64-bit sums
 0x1100 + 16·c            DIRECT_GAIN       RW      0      [17:0] channel c direct gain,
                                                           signed Q2.16
 0x1101 + 16·c            COMB_FEEDBACK     RW      0      [17:0] channel c comb feedback a,
@@ -223,6 +231,11 @@ Address                  Name              Access  Reset  Contents
 0x1104 + 16·c            LOOP_PHASE_NEXT   RW      0      [31:0] channel c loop phase for the
                                                           armed harmonic
 =======================  ================  ======  =====  ====================================
+
+The response registers are listed with their fields, and their refusals
+with the cases where a write meets a running measurement or a trip, in the
+loop response section. Their reads are selected from the low five address
+bits in a register of their own, beside the block's other read data.
 
 A write to TAG_OFFSET with a value above 390 in bits 15 to 0 is refused
 by the register file before it crosses into the dsp domain. It answers

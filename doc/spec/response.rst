@@ -33,7 +33,7 @@ baseband frequency of the tone is
 
   f_x = F · 40 MHz / 2³²   (9.31 mHz per step)
 
-with F read as a signed 32-bit number. Writes with |F| above 107,374,182
+with F read as a signed 32-bit number. Writes with \|F\| above 107,374,182
 (1.0 MHz) are refused.
 
 The unit tone u(L) = c + j·s is the oscillator's corrected cosine and sine
@@ -210,6 +210,119 @@ The result's state uses ``response_state_t`` (``RESPONSE_IDLE`` to
 ``RESPONSE_DONE``, the numbers of the table above), and each 64-bit sum is a
 signed field of its own (``detect_i``, ``detect_q``, ``drive_i``,
 ``drive_q``).
+
+Pipeline
+--------
+
+Clocks are counted as in the channel section. L is a launch clock of the
+channels, t the clock in which the detection channel's decimator presents
+Y (``out.valid``, a clock with ``timing.phase`` = 1), and w the first clock
+in which the register file's port shows a new setting, the clock after the
+access that wrote it.
+
+The generator counts the clock phase from the dsp reset as the timing bundle
+does, and it leads the channels by 12 clocks, so its launch clocks are the
+channels' launch clocks. The tone x(L) leaves the generator's launch L − 12
+through these registers:
+
+===========================================  ========
+Stage                                        Clock
+===========================================  ========
+generator launch, θ(L) registered            L − 12
+cosine, sine at the oscillator's output      L − 5, L − 4
+a·c and a·s products                         L − 4, L − 3
+x_I rounded                                  L − 3
+tone word (source)                           L − 2
+fan-out, two copies                          L − 1
+fan-out, eight leaves with their enables     L
+===========================================  ========
+
+The remodulator adds the leaf's word in launch clock L. A change of a setting
+at the port in clock w first takes effect as follows:
+
+============================  ===========================================================
+Setting                       First launch
+============================  ===========================================================
+F                             θ(L) = θ(L − 2) + F with F at the port in clock L − 15, so
+                              the first step with the new F is in the first launch
+                              L ≥ w + 15
+a                             x_I(L) takes a from clock L − 6 and x_Q(L) from clock L − 5,
+                              so both components use the new a from the first launch
+                              L ≥ w + 6
+tone on, excited channel      enables and ``drive_select`` from the first launch L ≥ w + 3
+detection channel             ``detect_select`` from clock w + 3
+============================  ===========================================================
+
+The detection accumulator takes Y with u(L_Y), and
+
+  d_Y = 1, L_Y = t − 1.
+
+The selections and the unit's captures run as follows. Each sum adds its low
+word in one clock and its high word with the carry of the low word in the
+next, so a sum is exact one clock after its last product.
+
+==============================================  ==========================  ==============
+Stage                                           Detection (Y of clock t)    Drive (A(L))
+==============================================  ==========================  ==============
+remodulator's ``drive`` register                --                          L + 1
+channel's gating register                       t + 1                       L + 2
+first OR stage (four channels each)             t + 2                       L + 3
+second OR stage, captured at the clock's end    t + 3                       L + 4
+products                                        t + 6 to t + 9              L + 7, L + 8
+sum exact                                       t + 11                      L + 10
+==============================================  ==========================  ==============
+
+The second OR stage is captured with u(t − 1) for the detection sum and
+u(L) for the drive sum. The products are I·c, Q·s, Q·c and I·(−s) in four
+clocks for the detection sum, and I·c with Q·c, then Q·s with I·(−s), for
+the drive sum.
+
+A start strobe in clock a (the clock after the access) enters SETTLING in
+clock a + 1. In SETTLING the unit counts the Y that reach the second OR
+stage. The Y that arrives there after the settle count is the first
+accumulated sample, with t₁ its decimator clock, and it moves the unit to
+ACCUMULATING. The drive accumulator takes the launches from
+L_Y = t₁ − 1 on, whose A(L) reaches the second OR stage in the same clock
+t₁ + 3, until it holds 2N of them. The saturation flag of launch L is formed
+with its code and reaches the unit in clock L + 7 (remodulator L + 4,
+channel L + 5, OR stages L + 6 and L + 7), where it is counted if the drive
+accumulator took launch L. RESULT_HARMONIC and FREQUENCY_START/END record the
+unit's ``harmonic`` and ``frequency`` inputs (h in force and FREQUENCY) in
+clock t + 3 of the first and of the last accumulated detection sample. The
+unit enters DONE in the ninth clock after the last capture of either
+accumulator, when both counts are complete, so every sum and count is exact
+and frozen in DONE. Bits 2 and 3 of RESPONSE_STATUS are set by a tripped
+clock, or a clock whose h differs from the clock before, while the unit is
+in SETTLING or ACCUMULATING.
+
+Envelope delay T_ref
+~~~~~~~~~~~~~~~~~~~~
+
+T_ref runs from the sum's launch to the DAC word's time at the pins, plus
+from the ADC sample instant at the pins to the decimator output with its
+group delay, less d_Y. Each part starts at the beginning of a clock, as the
+budgets section counts them:
+
+==========================================================  =========
+Part                                                        Clocks
+==========================================================  =========
+launch clock L to ``dac_code`` (remodulator)                4
+``dac_code`` to the edge that latches the odd word          3.5
+ADC pins to the start of the demodulator's launch clock     11.512
+launch to the Q word (demodulator)                          4
+Q word of a kept sample to the decimator's output           7
+decimator group delay                                       30
+less d_Y                                                    −1
+T_ref                                                       59.012
+==========================================================  =========
+
+T_ref is therefore 59.012 clocks, 737.65 ns. The ADC part is the testbench's
+143.9 ns from the pins to the start of the clock with ``adc_valid`` (the ADC
+section). The README's 156.400 ns is the same path measured to the dsp edge
+that ends that clock, 12.5 ns later. As with d_P in the harmonic change
+section, the ADC part moves with the board delay by up to one word (25 ns),
+so you take it from the ADC crossing's latency of your board. The converters'
+own pipelines belong to the outside path, like the DAC's hold.
 
 Registers
 ---------
