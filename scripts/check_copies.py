@@ -9,6 +9,9 @@ import sys
 # copies per tree level of the timing bundle's fan-out (FANOUT_STAGES 2, 9 leaves)
 TREE_COPIES = {1: 3, 2: 9}
 CHANNELS = 8
+# copies of the response unit's tone fan-out: two, then one per channel
+TONE_COPIES = {"tone fan-out": (r"response\.fan_tone\[(\d+)\]", 2),
+               "tone leaves": (r"response\.leaf\[(\d+)\]\.copy", CHANNELS)}
 POSTMORTEM_GROUPS = 4
 # last flops of the eth_tx reset synchronizer: bridge, register file, post-mortem and snapshot stores, request engine
 ETH_TX_RELEASES = 5
@@ -57,6 +60,7 @@ def main():
 
     # collect the flip-flops of each copy
     tree = {}
+    tone_copies = {place: set() for place in TONE_COPIES}
     groups = set()
     read_groups = set()
     releases = {}
@@ -68,6 +72,10 @@ def main():
         match = re.match(r"timing_unit\.tree\[(\d+)\]\.copy\[(\d+)\]\.node", name)
         if match:
             tree.setdefault(int(match.group(1)), set()).add(int(match.group(2)))
+        for place, (pattern, _) in TONE_COPIES.items():
+            match = re.match(pattern, name)
+            if match:
+                tone_copies[place].add(int(match.group(1)))
         match = re.match(r"capture\.channel\[(\d)\]\.store\.group\[(\d)\]\.address", name)
         if match:
             groups.add((int(match.group(1)), int(match.group(2))))
@@ -90,6 +98,11 @@ def main():
         print(f"check_copies: fan-out tree level {level}: {found} of {expected} copies")
         if found != expected:
             problems.append(f"fan-out tree level {level} has {found} copies, not {expected}")
+    for place, (_, expected) in TONE_COPIES.items():
+        found = sorted(tone_copies[place])
+        print(f"check_copies: response {place}: {len(found)} of {expected} copies")
+        if found != list(range(expected)):
+            problems.append(f"response {place} has copies {found}, not 0 to {expected - 1}")
     expected = CHANNELS * POSTMORTEM_GROUPS
     print(f"check_copies: post-mortem group addresses: {len(groups)} of {expected} copies")
     if len(groups) != expected:

@@ -81,7 +81,7 @@ module registers_bench
     .request_data, .response_valid, .response_status, .response_data,
     .dsp_clk, .dsp_rst, .timing_config, .harmonic_request(request), .harmonic_status(status),
     .drives_tripped, .snapshot_request, .snapshot_state(SNAPSHOT_RUNNING), .channel_config,
-    .timing_status(engine_status), .adc_status(32'h0),
+    .response_config(), .response_request(), .response_result('0), .timing_status(engine_status), .adc_status(32'h0),
     .guard_clk, .guard_rst, .host_trip, .dsp_reset_request, .adc_reset_request,
     .link_reset_request, .trip_clear, .trip_clear_count, .trip_clear_refused(1'b0),
     .guard_status(8'h00), .fault_present('0), .fault_latched('0), .trip_count(16'h0000));

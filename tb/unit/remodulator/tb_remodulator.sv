@@ -46,6 +46,15 @@ module tb_remodulator
   assign comb_path   = '{valid: comb_valid, i: comb_i, q: comb_q};
   assign direct_path = '{valid: direct_valid, i: direct_i, q: direct_q};
 
+  // The tone, the drive and the saturation flag are checked at the top level.
+  tone_t tone;
+  /* verilator lint_off UNUSEDSIGNAL */
+  iq_t   drive;
+  logic  saturated;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign tone = '0;
+
   remodulator dut (.*, .loop_phase(loop_phases));
 
   // pass-through chain with the comb path idle
@@ -93,8 +102,11 @@ module tb_remodulator
     .comb_path('0),
     .direct_path(direct),
     .loop_phase(loop_phases),
+    .tone('0),
     .dac_valid(chain_valid),
-    .dac_code(chain_code)
+    .dac_code(chain_code),
+    .drive(),
+    .saturated()
   );
 
 endmodule
