@@ -76,12 +76,18 @@ module registers_bench
   bit_sync #(.RESET_VALUE(1'b1)) drives_sync (
     .clk(dsp_clk), .rst(dsp_rst), .d(trip), .q(drives_tripped));
 
+  // The response registers have their own testbench.
+  /* verilator lint_off UNUSEDSIGNAL */
+  response_config_t  response_config;
+  response_request_t response_request;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   register_file registers (
     .eth_tx_clk, .eth_tx_rst, .request_valid, .request_ready, .request_write, .request_address,
     .request_data, .response_valid, .response_status, .response_data,
     .dsp_clk, .dsp_rst, .timing_config, .harmonic_request(request), .harmonic_status(status),
     .drives_tripped, .snapshot_request, .snapshot_state(SNAPSHOT_RUNNING), .channel_config,
-    .response_config(), .response_request(), .response_result('0), .timing_status(engine_status), .adc_status(32'h0),
+    .response_config, .response_request, .response_result('0), .timing_status(engine_status), .adc_status(32'h0),
     .guard_clk, .guard_rst, .host_trip, .dsp_reset_request, .adc_reset_request,
     .link_reset_request, .trip_clear, .trip_clear_count, .trip_clear_refused(1'b0),
     .guard_status(8'h00), .fault_present('0), .fault_latched('0), .trip_count(16'h0000));

@@ -51,6 +51,8 @@ module tb_remodulator
   /* verilator lint_off UNUSEDSIGNAL */
   iq_t   drive;
   logic  saturated;
+  iq_t   chain_drive;
+  logic  chain_saturated;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign tone = '0;
@@ -105,8 +107,8 @@ module tb_remodulator
     .tone('0),
     .dac_valid(chain_valid),
     .dac_code(chain_code),
-    .drive(),
-    .saturated()
+    .drive(chain_drive),
+    .saturated(chain_saturated)
   );
 
 endmodule
