@@ -62,6 +62,7 @@ bool operator==(const response_result_t& a, const response_result_t& b) {
 struct response_unit::State {
   response_config_t held;
   bool odd = false;
+  bool reset_held = true;
 
   // generator and scaling
   oscillator generator;
@@ -113,10 +114,11 @@ struct response_unit::State {
 
   std::array<Sum, 4> sums{};
 
-  // Registers with an asynchronous reset; the others keep their values.
-  void clear() {
+  // Registers with an asynchronous reset
+  void clear_async() {
     held = response_config_t{};
     odd = false;
+    reset_held = true;
     product_cosine = product_sine = false;
     fan_tone = tone_t{};
     fan_on = false;
@@ -129,20 +131,25 @@ struct response_unit::State {
     detect_word = drive_word = iq_t{};
     saturated_word = false;
     detect_limit = drive_limit = 0;
-    clear_result();
+    clear_pipeline();
     state = kResponseIdle;
   }
 
-  // Registers that a start or an abort clears as well
+
+  // pipeline flags, cleared at once by a reset and by a start or an abort
+  void clear_pipeline() {
+    detect_step = detect_target = detect_product_target = 0;
+    drive_step = saturation_delay = 0;
+    saturation_take = false;
+    drive_target = drive_product_target = 0;
+  }
+
+  // counts, records and sums, cleared at a clock edge by a start, an abort or the reset's flop
   void clear_result() {
     skipped = quiet = 0;
     tripped = harmonic_changed = false;
     detect_count = drive_count = saturated_count = 0;
     harmonic_start = harmonic_end = frequency_start = frequency_end = 0;
-    detect_step = detect_target = detect_product_target = 0;
-    drive_step = saturation_delay = 0;
-    saturation_take = false;
-    drive_target = drive_product_target = 0;
     sums.fill(Sum{});
   }
 };
@@ -158,7 +165,7 @@ void response_unit::reset() {
 
 void response_unit::clock(const response_unitInputs& in, response_unitOutputs& out) {
   State& s = *state_;
-  if (in.rst) s.clear();
+  if (in.rst) s.clear_async();
   State n = s;
   const oscillatorOutputs& wave = s.wave;
 
@@ -214,6 +221,7 @@ void response_unit::clock(const response_unitInputs& in, response_unitOutputs& o
 
   // state machine
   const bool flush = in.request.start || in.request.abort;
+  n.reset_held = false;
   const bool busy = s.state == kResponseSettling || s.state == kResponseAccumulating;
   const bool detect_full = s.detect_count == s.detect_limit;
   const bool drive_full = s.drive_count == s.drive_limit;
@@ -225,19 +233,21 @@ void response_unit::clock(const response_unitInputs& in, response_unitOutputs& o
   n.drive_limit = static_cast<uint32_t>((uint64_t{2} << (s.held.window & 31)) & kCountMask);
   n.harmonic_previous = in.harmonic & 0x7F;
 
-  if (flush) {
+  if (flush) n.state = in.request.abort ? kResponseIdle : kResponseSettling;
+  else if (first_sample) n.state = kResponseAccumulating;
+  else if (s.state == kResponseAccumulating && detect_full && drive_full && s.quiet == 7) n.state = kResponseDone;
+
+  const bool clear = flush || s.reset_held;
+  if (clear) {
     n.clear_result();
-    n.state = in.request.abort ? kResponseIdle : kResponseSettling;
   } else {
     if (s.state == kResponseSettling && s.detect_word.valid && !first_sample) n.skipped = (s.skipped + 1) & kCountMask;
     if (first_sample) {
-      n.state = kResponseAccumulating;
       n.harmonic_start = in.harmonic & 0x7F;
       n.frequency_start = in.frequency;
     }
     if (detect_take || drive_take) n.quiet = 0;
     else if (s.quiet != 7) n.quiet = s.quiet + 1;
-    if (s.state == kResponseAccumulating && detect_full && drive_full && s.quiet == 7) n.state = kResponseDone;
     if (detect_take) {
       n.detect_count = (s.detect_count + 1) & kCountMask;
       n.harmonic_end = in.harmonic & 0x7F;
@@ -286,8 +296,10 @@ void response_unit::clock(const response_unitInputs& in, response_unitOutputs& o
   }
   for (int k = 0; k < 2; k++) n.drive_product[k] = s.drive_operand[k] * s.drive_factor[k];
 
-  // pipeline flags and sums, cleared by a start or an abort
-  if (!flush) {
+  // pipeline flags, cleared by a start or an abort
+  if (flush) {
+    n.clear_pipeline();
+  } else {
     n.detect_step = ((ds << 1) | (detect_take ? 1u : 0u)) & 15;
     n.detect_target = ((ds & 12) ? 2u : 0u) | ((ds & 3) ? 1u : 0u);
     n.detect_product_target = s.detect_target;
@@ -296,13 +308,20 @@ void response_unit::clock(const response_unitInputs& in, response_unitOutputs& o
     n.saturation_take = (s.saturation_delay & 4) != 0;
     n.drive_target = (s.drive_step & 3) ? 3u : 0u;
     n.drive_product_target = s.drive_target;
-    const std::array<int64_t, 4> addend = {
-        (s.detect_product_target & 1) ? s.detect_product : 0, (s.detect_product_target & 2) ? s.detect_product : 0,
-        (s.drive_product_target & 1) ? s.drive_product[0] : 0, (s.drive_product_target & 2) ? s.drive_product[1] : 0};
-    for (int k = 0; k < 4; k++) n.sums[k].step(addend[k]);
   }
 
-  if (in.rst) n.clear();
+  // sums
+  const std::array<int64_t, 4> addend = {
+      (s.detect_product_target & 1) ? s.detect_product : 0, (s.detect_product_target & 2) ? s.detect_product : 0,
+      (s.drive_product_target & 1) ? s.drive_product[0] : 0, (s.drive_product_target & 2) ? s.drive_product[1] : 0};
+  if (!clear)
+    for (int k = 0; k < 4; k++) n.sums[k].step(addend[k]);
+
+  // the reset holds the registers with an asynchronous reset, and the others clear at its edges
+  if (in.rst) {
+    n.clear_async();
+    n.clear_result();
+  }
 
   // the generator steps on the same edge
   oscillatorInputs generator_in;

@@ -223,21 +223,25 @@ module response_unit
   always_ff @(posedge clk) harmonic_previous <= harmonic;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      state            <= RESPONSE_IDLE;
-      skipped          <= '0;
-      quiet            <= '0;
-      tripped          <= 1'b0;
-      harmonic_changed <= 1'b0;
-      detect_count     <= '0;
-      drive_count      <= '0;
-      saturated_count  <= '0;
-      harmonic_start   <= '0;
-      harmonic_end     <= '0;
-      frequency_start  <= '0;
-      frequency_end    <= '0;
-    end else if (flush) begin
-      state            <= request.abort ? RESPONSE_IDLE : RESPONSE_SETTLING;
+    if (rst) state <= RESPONSE_IDLE;
+    else if (flush) state <= request.abort ? RESPONSE_IDLE : RESPONSE_SETTLING;
+    else if (first_sample) state <= RESPONSE_ACCUMULATING;
+    else if (state == RESPONSE_ACCUMULATING && detect_full && drive_full && quiet == 3'd7) state <= RESPONSE_DONE;
+
+  // The counts, records and sums clear on clock edges, during a reset and in
+  // the clock after it, so the reset and the start share each flop's
+  // set/reset input.
+  logic reset_held;
+  logic clear;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reset_held <= 1'b1;
+    else reset_held <= 1'b0;
+
+  assign clear = reset_held | flush;
+
+  always_ff @(posedge clk)
+    if (clear) begin
       skipped          <= '0;
       quiet            <= '0;
       tripped          <= 1'b0;
@@ -253,7 +257,6 @@ module response_unit
       // skip the settle count, then open both windows on one sample
       if (state == RESPONSE_SETTLING && detect_word.valid && !first_sample) skipped <= skipped + 24'd1;
       if (first_sample) begin
-        state           <= RESPONSE_ACCUMULATING;
         harmonic_start  <= harmonic;
         frequency_start <= frequency;
       end
@@ -261,7 +264,6 @@ module response_unit
       // finish once both counts are in and the products have drained
       if (detect_take || drive_take) quiet <= '0;
       else if (quiet != 3'd7) quiet <= quiet + 3'd1;
-      if (state == RESPONSE_ACCUMULATING && detect_full && drive_full && quiet == 3'd7) state <= RESPONSE_DONE;
 
       // count and record
       if (detect_take) begin
@@ -423,13 +425,8 @@ module response_unit
 
     assign low_sum = {1'b0, low[a]} + {1'b0, addend[a][31:0]};
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        low[a]         <= '0;
-        high[a]        <= '0;
-        high_addend[a] <= '0;
-        carry[a]       <= 1'b0;
-      end else if (flush) begin
+    always_ff @(posedge clk)
+      if (clear) begin
         low[a]         <= '0;
         high[a]        <= '0;
         high_addend[a] <= '0;
