@@ -432,3 +432,33 @@ The outside path starts at the DAC word's time, the rising edge at which the
 odd word of a pair is latched, as in the one-turn definition. A DAC holds
 each channel's word for 25 ns, so its hold delays the envelope by 12.5 ns,
 and this is part of the outside path's delay that EXTERNAL_DELAY must hold.
+
+Resources and timing
+--------------------
+
+The unit was synthesized alone with ``yosys -p "read_slang rtl/otfb_pkg.sv
+rtl/generated/filters_pkg.sv rtl/constant_multiplier.sv rtl/oscillator.sv
+rtl/response_unit.sv --top response_unit; setattr -set keep 1 a:keep %ci1
+c:* %i; synth_ecp5 -top response_unit -json response_unit.json"`` and placed
+and routed with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--out-of-context --freq 107 --placer static --seed 1 --threads 1``.
+
+==========  ============  ===========  ======  ==========
+Fmax (MHz)  TRELLIS_COMB  TRELLIS_FF   DP16KD  MULT18X18D
+==========  ============  ===========  ======  ==========
+168.95      1,400         2,044        1       5
+==========  ============  ===========  ======  ==========
+
+The five multipliers are the generator's Taylor product, the amplitude, the
+detection sum's and the drive sum's two. The worst path runs from the
+detection multiplier's operand register through the MULT18X18D to its
+product register (5.92 ns, 3.07 ns of it in the multiplier), so neither the
+64-bit sums nor the OR stages limit the unit. Yosys counts 784 LUT4 and 263
+CCU2C. Of the flip-flops, 388 hold the sums, 225 the two OR stages and
+about 400 the fan-out. Clearing the counts, records and sums on clock edges, so that a
+reset and a start share each flop's set/reset input, took the unit from
+1,803 to 1,400 TRELLIS_COMB cells.
+
+The channel's share grows by its gating registers (76 flip-flops) and the
+remodulator's third term, drive register and flags. The whole image was not
+placed and routed with the unit.
