@@ -80,6 +80,8 @@ bit.
 
 .. include:: spec/snapshot.rst
 
+.. include:: spec/response.rst
+
 .. include:: spec/ethernet.rst
 
 .. include:: spec/budgets.rst
