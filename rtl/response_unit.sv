@@ -102,18 +102,24 @@ module response_unit
 
   // Keep every copy, because the leaves sit in the channels' strips and
   // merged flops would drive all eight from one place.
-  (* keep *) tone_t      fan_tone [HALVES];
-  (* keep *) logic [7:0] fan_setup [HALVES];
+  tone_t      fan_tone [HALVES];
+  logic [7:0] fan_setup [HALVES];
 
   for (genvar h = 0; h < HALVES; h++) begin : fan
+    (* keep *) tone_t      copy;
+    (* keep *) logic [7:0] setup;
+
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        fan_tone[h]  <= '0;
-        fan_setup[h] <= '0;
+        copy  <= '0;
+        setup <= '0;
       end else begin
-        fan_tone[h]  <= source;
-        fan_setup[h] <= {held.tone_on, held.excited_channel, 1'b0, held.detection_channel};
+        copy  <= source;
+        setup <= {held.tone_on, held.excited_channel, 1'b0, held.detection_channel};
       end
+
+    assign fan_tone[h]  = copy;
+    assign fan_setup[h] = setup;
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : leaf

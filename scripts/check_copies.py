@@ -10,7 +10,7 @@ import sys
 TREE_COPIES = {1: 3, 2: 9}
 CHANNELS = 8
 # copies of the response unit's tone fan-out: two, then one per channel
-TONE_COPIES = {"tone fan-out": (r"response\.fan_tone\[(\d+)\]", 2),
+TONE_COPIES = {"tone fan-out": (r"response\.fan\[(\d+)\]\.copy", 2),
                "tone leaves": (r"response\.leaf\[(\d+)\]\.copy", CHANNELS)}
 POSTMORTEM_GROUPS = 4
 # last flops of the eth_tx reset synchronizer: bridge, register file, post-mortem and snapshot stores, request engine
