@@ -446,18 +446,17 @@ and routed with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 ==========  ============  ===========  ======  ==========
 Fmax (MHz)  TRELLIS_COMB  TRELLIS_FF   DP16KD  MULT18X18D
 ==========  ============  ===========  ======  ==========
-168.95      1,400         2,044        1       5
+165.56      1,366         2,044        1       5
 ==========  ============  ===========  ======  ==========
 
 The five multipliers are the generator's Taylor product, the amplitude, the
 detection sum's and the drive sum's two. The worst path runs from the
-detection multiplier's operand register through the MULT18X18D to its
-product register (5.92 ns, 3.07 ns of it in the multiplier), so neither the
-64-bit sums nor the OR stages limit the unit. Yosys counts 784 LUT4 and 263
-CCU2C. Of the flip-flops, 388 hold the sums, 225 the two OR stages and
+generator's Taylor operand register through its MULT18X18D to the product
+register (6.04 ns, 3.07 ns of it in the multiplier), so neither the 64-bit
+sums nor the OR stages limit the unit. Yosys counts 750 LUT4 and 263 CCU2C. Of the flip-flops, 388 hold the sums, 225 the two OR stages and
 about 400 the fan-out. Clearing the counts, records and sums on clock edges, so that a
 reset and a start share each flop's set/reset input, took the unit from
-1,803 to 1,400 TRELLIS_COMB cells.
+1,803 to about 1,400 TRELLIS_COMB cells.
 
 The channel's share grows by its gating registers (76 flip-flops) and the
 remodulator's third term, drive register and flags. The whole image was not
