@@ -17,11 +17,14 @@ struct remodulatorInputs {
   iq_t comb_path;
   iq_t direct_path;
   std::array<uint32_t, 2> loop_phase{};  // per bank
+  tone_t tone;                           // added in a launch clock when enabled
 };
 
 struct remodulatorOutputs {
   bool dac_valid = false;
   uint32_t dac_code = 0;  // 14-bit offset binary
+  iq_t drive;             // A of the launch one clock earlier
+  bool saturated = false; // with dac_valid, the launch's sum or code saturated
 };
 
 class remodulator {
@@ -43,6 +46,10 @@ class remodulator {
     int64_t first = 0;
     bool dac_valid = false;
     uint32_t dac_code = 0;
+    bool drive_valid = false;
+    int64_t drive_i = 0, drive_q = 0;
+    std::array<bool, 4> clipped{};  // [1..3]
+    bool saturated = false;
   };
 
   static void clear_control(state_t& s);

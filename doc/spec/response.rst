@@ -33,7 +33,7 @@ baseband frequency of the tone is
 
   f_x = F · 40 MHz / 2³²   (9.31 mHz per step)
 
-with F read as a signed 32-bit number. Writes with |F| above 107,374,182
+with F read as a signed 32-bit number. Writes with \|F\| above 107,374,182
 (1.0 MHz) are refused.
 
 The unit tone u(L) = c + j·s is the oscillator's corrected cosine and sine
@@ -149,6 +149,181 @@ on again with a write once the trip has been cleared.
 
 A dsp reset clears the unit, every setting of this section and the result.
 
+Ports
+-----
+
+``response_unit`` sits beside the timing engine and reaches every channel
+through registered fan-outs and selections. The channel and the remodulator
+gain the ports in the second and third table. A clock L is a launch clock of
+the channels and t the clock in which a channel's decimator presents a word.
+
+=====================  ===  ======================  ============================================
+Port                   Dir  Type                    Function
+=====================  ===  ======================  ============================================
+``clk``, ``rst``       in   1                       dsp clock and reset
+``settings``           in   ``response_config_t``   F, a, tone on, excited and detection
+                                                    channels, k and the settle count, from the
+                                                    register file
+``request``            in   ``response_request_t``  ``start`` and ``abort``, one-clock strobes
+``drives_tripped``     in   1                       trip level through its two flops
+``harmonic``           in   7                       h in force (``harmonic_status.harmonic``)
+``frequency``          in   32                      last accepted f_rev word (FREQUENCY)
+``tone``               out  ``tone_t`` × 8          per channel, x(L) in clock L, ``enable``
+                                                    set for the excited channel while the tone
+                                                    is on
+``drive_select``       out  8                       one-hot, the excited channel
+``detect_select``      out  8                       one-hot, the detection channel
+``detected``           in   ``iq_t`` × 8            each channel's gated decimator output
+``drive``              in   ``iq_t`` × 8            each channel's gated drive A
+``saturated``          in   8                       each channel's gated saturation flag
+``result``             out  ``response_result_t``   state, flags, sums, counts, h and FREQUENCY
+                                                    at the first and last sample
+=====================  ===  ======================  ============================================
+
+The channel passes ``tone`` to its remodulator and gates its three outputs
+with the select bits in one register each, so a channel that is not
+selected gives zero words with ``valid`` low. The unit ORs the eight
+channels in two registered stages.
+
+===================  ===  ============  ==============================================
+Channel port         Dir  Type          Function
+===================  ===  ============  ==============================================
+``tone``             in   ``tone_t``    to the remodulator
+``drive_select``     in   1             the channel is the excited channel
+``detect_select``    in   1             the channel is the detection channel
+``drive``            out  ``iq_t``      A(L) in clock L + 2 with ``valid``, if selected
+``drive_saturated``  out  1             flag of launch L in clock L + 5, if selected
+``detected``         out  ``iq_t``      the decimator's word of clock t in clock t + 1,
+                                        if selected
+===================  ===  ============  ==============================================
+
+=================  ===  ============  ================================================
+Remodulator port   Dir  Type          Function
+=================  ===  ============  ================================================
+``tone``           in   ``tone_t``    x(L), added in launch clock L when ``enable``
+``drive``          out  ``iq_t``      A(L) in clock L + 1 with ``valid``
+``saturated``      out  1             flag of launch L in clock L + 4, with
+                                      ``dac_valid``
+=================  ===  ============  ================================================
+
+The result's state uses ``response_state_t`` (``RESPONSE_IDLE`` to
+``RESPONSE_DONE``, the numbers of the table above), and each 64-bit sum is a
+signed field of its own (``detect_i``, ``detect_q``, ``drive_i``,
+``drive_q``).
+
+Pipeline
+--------
+
+Clocks are counted as in the channel section. L is a launch clock of the
+channels, t the clock in which the detection channel's decimator presents
+Y (``out.valid``, a clock with ``timing.phase`` = 1), and w the first clock
+in which the register file's port shows a new setting, the clock after the
+access that wrote it.
+
+The generator counts the clock phase from the dsp reset as the timing bundle
+does, and it leads the channels by 12 clocks, so its launch clocks are the
+channels' launch clocks. The tone x(L) leaves the generator's launch L − 12
+through these registers:
+
+===========================================  ========
+Stage                                        Clock
+===========================================  ========
+generator launch, θ(L) registered            L − 12
+cosine, sine at the oscillator's output      L − 5, L − 4
+a·c and a·s products                         L − 4, L − 3
+x_I rounded                                  L − 3
+tone word (source)                           L − 2
+fan-out, two copies                          L − 1
+fan-out, eight leaves with their enables     L
+===========================================  ========
+
+The remodulator adds the leaf's word in launch clock L. A change of a setting
+at the port in clock w first takes effect as follows:
+
+============================  ===========================================================
+Setting                       First launch
+============================  ===========================================================
+F                             θ(L) = θ(L − 2) + F with F at the port in clock L − 15, so
+                              the first step with the new F is in the first launch
+                              L ≥ w + 15
+a                             x_I(L) takes a from clock L − 6 and x_Q(L) from clock L − 5,
+                              so both components use the new a from the first launch
+                              L ≥ w + 6
+tone on, excited channel      enables and ``drive_select`` from the first launch L ≥ w + 3
+detection channel             ``detect_select`` from clock w + 3
+============================  ===========================================================
+
+The detection accumulator takes Y with u(L_Y), and
+
+  d_Y = 1, L_Y = t − 1.
+
+The selections and the unit's captures run as follows. Each sum adds its low
+word in one clock and its high word with the carry of the low word in the
+next, so a sum is exact one clock after its last product.
+
+==============================================  ==========================  ==============
+Stage                                           Detection (Y of clock t)    Drive (A(L))
+==============================================  ==========================  ==============
+remodulator's ``drive`` register                --                          L + 1
+channel's gating register                       t + 1                       L + 2
+first OR stage (four channels each)             t + 2                       L + 3
+second OR stage, captured at the clock's end    t + 3                       L + 4
+products                                        t + 6 to t + 9              L + 7, L + 8
+sum exact                                       t + 11                      L + 10
+==============================================  ==========================  ==============
+
+The second OR stage is captured with u(t − 1) for the detection sum and
+u(L) for the drive sum. The products are I·c, Q·s, Q·c and I·(−s) in four
+clocks for the detection sum, and I·c with Q·c, then Q·s with I·(−s), for
+the drive sum.
+
+A start strobe in clock a (the clock after the access) enters SETTLING in
+clock a + 1. In SETTLING the unit counts the Y that reach the second OR
+stage. The Y that arrives there after the settle count is the first
+accumulated sample, with t₁ its decimator clock, and it moves the unit to
+ACCUMULATING. The drive accumulator takes the launches from
+L_Y = t₁ − 1 on, whose A(L) reaches the second OR stage in the same clock
+t₁ + 3, until it holds 2N of them. The saturation flag of launch L is formed
+with its code and reaches the unit in clock L + 7 (remodulator L + 4,
+channel L + 5, OR stages L + 6 and L + 7), where it is counted if the drive
+accumulator took launch L. RESULT_HARMONIC and FREQUENCY_START/END record the
+unit's ``harmonic`` and ``frequency`` inputs (h in force and FREQUENCY) in
+clock t + 3 of the first and of the last accumulated detection sample. The
+unit enters DONE in the ninth clock after the last capture of either
+accumulator, when both counts are complete, so every sum and count is exact
+and frozen in DONE. Bits 2 and 3 of RESPONSE_STATUS are set by a tripped
+clock, or a clock whose h differs from the clock before, while the unit is
+in SETTLING or ACCUMULATING.
+
+Envelope delay T_ref
+~~~~~~~~~~~~~~~~~~~~
+
+T_ref runs from the sum's launch to the DAC word's time at the pins, plus
+from the ADC sample instant at the pins to the decimator output with its
+group delay, less d_Y. Each part starts at the beginning of a clock, as the
+budgets section counts them:
+
+==========================================================  =========
+Part                                                        Clocks
+==========================================================  =========
+launch clock L to ``dac_code`` (remodulator)                4
+``dac_code`` to the edge that latches the odd word          3.5
+ADC pins to the start of the demodulator's launch clock     11.512
+launch to the Q word (demodulator)                          4
+Q word of a kept sample to the decimator's output           7
+decimator group delay                                       30
+less d_Y                                                    −1
+T_ref                                                       59.012
+==========================================================  =========
+
+T_ref is therefore 59.012 clocks, 737.65 ns. The ADC part is the testbench's
+143.9 ns from the pins to the start of the clock with ``adc_valid`` (the ADC
+section). The README's 156.400 ns is the same path measured to the dsp edge
+that ends that clock, 12.5 ns later. As with d_P in the harmonic change
+section, the ADC part moves with the board delay by up to one word (25 ns),
+so you take it from the ADC crossing's latency of your board. The converters'
+own pipelines belong to the outside path, like the DAC's hold.
+
 Registers
 ---------
 
@@ -186,7 +361,9 @@ Address  Name                  Access  Reset  Contents
 =======  ====================  ======  =====  ===========================================
 
 A write that sets a bit outside the fields above changes nothing beyond the
-fields. RESPONSE_CONTROL with both bits set is an abort. Bit 5 of
+fields. A RESPONSE_SETUP write with k outside 8 to 22 is refused.
+RESPONSE_CONTROL with both bits set is an abort, and with neither bit set it
+is accepted and does nothing. Bit 5 of
 RESPONSE_STATUS is set by a refused write to any register of this section
 and cleared by the next accepted one.
 
@@ -199,7 +376,8 @@ a host access meets the unit's own state or the hardware:
 * A start in IDLE or DONE with the tone on is accepted and starts a
   measurement. A start while SETTLING or ACCUMULATING is accepted and
   restarts it: the result is cleared and settling begins again. A start with
-  the tone off is refused and nothing changes.
+  the tone off, or while k still reads 0 after a dsp reset, is refused and
+  nothing changes.
 * An abort is accepted in every state. The unit enters IDLE and the result
   reads zero.
 * A write to EXCITATION_FREQUENCY, EXCITATION_AMPLITUDE, EXCITATION_CONTROL,
@@ -281,7 +459,7 @@ total one turn. At a revolution harmonic z = 1 and the comb contributes
 b/(1 − a). Between the harmonics it contributes b/(1 + a). The loop is
 closed for verification with
 
-=================  ========  ==============================
+=================  ========  =======================
 Setting            Value     Register word
 =================  ========  ==============================
 comb feedback a    0.875     COMB_FEEDBACK 0x1C000
@@ -319,3 +497,32 @@ Differences from the architecture
   the path from the DAC pins to the ADC pins. The DAC's hold of half a
   sample (12.5 ns) is counted in it, because the one-turn definition starts
   at the DAC word's latching edge.
+=======
+Resources and timing
+--------------------
+
+The unit was synthesized alone with ``yosys -p "read_slang rtl/otfb_pkg.sv
+rtl/generated/filters_pkg.sv rtl/constant_multiplier.sv rtl/oscillator.sv
+rtl/response_unit.sv --top response_unit; setattr -set keep 1 a:keep %ci1
+c:* %i; synth_ecp5 -top response_unit -json response_unit.json"`` and placed
+and routed with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--out-of-context --freq 107 --placer static --seed 1 --threads 1``.
+
+==========  ============  ===========  ======  ==========
+Fmax (MHz)  TRELLIS_COMB  TRELLIS_FF   DP16KD  MULT18X18D
+==========  ============  ===========  ======  ==========
+165.56      1,366         2,044        1       5
+==========  ============  ===========  ======  ==========
+
+The five multipliers are the generator's Taylor product, the amplitude, the
+detection sum's and the drive sum's two. The worst path runs from the
+generator's Taylor operand register through its MULT18X18D to the product
+register (6.04 ns, 3.07 ns of it in the multiplier), so neither the 64-bit
+sums nor the OR stages limit the unit. Yosys counts 750 LUT4 and 263 CCU2C. Of the flip-flops, 388 hold the sums, 225 the two OR stages and
+about 400 the fan-out. Clearing the counts, records and sums on clock edges, so that a
+reset and a start share each flop's set/reset input, took the unit from
+1,803 to about 1,400 TRELLIS_COMB cells.
+
+The channel's share grows by its gating registers (76 flip-flops) and the
+remodulator's third term, drive register and flags. The whole image was not
+placed and routed with the unit.
