@@ -263,14 +263,12 @@ def sweep(board, args):
 
 
 # fits
-def apply_constants(args, direct):
-    """Take T_ref and T_D from the options, and say whether a placeholder is still in use"""
+def apply_constants(args):
+    """Take T_ref and T_D from the options where given"""
     if args.t_ref is not None:
         constants.T_REF = args.t_ref * 1e-9
-    if args.t_direct is not None:
+    if getattr(args, "t_direct", None) is not None:
         constants.T_DIRECT = args.t_direct * 1e-9
-    missing = args.t_ref is None or (direct and args.t_direct is None)
-    return constants.PLACEHOLDER and missing
 
 
 def report_fit(command, result):
@@ -298,7 +296,7 @@ def read_sweeps(paths):
 
 def fit(board, args):
     command = "fit"
-    placeholder = apply_constants(args, direct=False)
+    apply_constants(args)
     fits = []
     for table in read_sweeps(args.tables):
         result = fit_sweep(table, with_resonator=not args.no_resonator)
@@ -321,8 +319,6 @@ def fit(board, args):
             failures.append(f"channel {result.channel}'s delay is known to {result.sigma * 1e9:.3f} ns only, "
                             f"above a third of the fit's share of {FIT_ERROR * 1e9:.2f} ns; measure with a "
                             f"larger amplitude or k")
-    if placeholder:
-        failures.append("T_ref is a placeholder in constants.py, so the delays are not valid; give --t-ref")
     if failures:
         raise CommandError("; ".join(failures))
     say(command, "every channel within the tolerated mismatch")
@@ -330,7 +326,7 @@ def fit(board, args):
 
 def predict_command(board, args):
     command = "predict"
-    placeholder = apply_constants(args, direct=True)
+    apply_constants(args)
     open_sweep, closed_sweep = read_sweeps([args.open]), read_sweeps([args.closed_table])
     if open_sweep[0].channel != closed_sweep[0].channel:
         raise CommandError("the open-loop and closed-loop tables excite different channels", EXIT_INPUT)
@@ -350,8 +346,6 @@ def predict_command(board, args):
     worst = max(harmonics, key=lambda row: row["error"])
     say(command, f"worst relative error at the revolution harmonics {worst['error']:.4f} "
                  f"(n {worst['point'].harmonic:+d}), over every point {max(row['error'] for row in rows):.4f}")
-    if placeholder:
-        raise CommandError("T_ref or T_D is a placeholder in constants.py; give --t-ref and --t-direct")
     if args.limit is not None and worst["error"] > args.limit:
         raise CommandError(f"worst relative error {worst['error']:.4f} above the limit {args.limit}")
 

@@ -7,7 +7,7 @@ import numpy as np
 from scipy.optimize import least_squares
 
 from . import constants
-from .constants import EXTERNAL_DELAY_STEP, HOLD, SAMPLE_RATE
+from .constants import EXTERNAL_DELAY_STEP, HOLD, SAMPLE_OFFSET, SAMPLE_RATE
 
 IMAGES = range(-6, 7)
 EXCURSION_LIMIT = 0.2
@@ -37,6 +37,10 @@ def hold(nu):
     return np.exp(-1j * np.pi * nu * 2 * HOLD) * np.sinc(nu * 2 * HOLD)
 
 
+def image_phase(image):
+    return np.exp(2j * np.pi * image * SAMPLE_OFFSET * SAMPLE_RATE)
+
+
 def resonator(nu, f_r, q):
     if f_r is None:
         return np.ones_like(nu, dtype=complex)
@@ -60,7 +64,7 @@ def path_response(model, f_x, f_c, t_prog, psi_prog, t_ref=None):
     total = np.zeros(np.broadcast(nu).shape, dtype=complex)
     for image in IMAGES:
         shifted = nu + image * SAMPLE_RATE
-        total = total + outside(model, shifted) * hold(shifted)
+        total = total + outside(model, shifted) * hold(shifted) * image_phase(image)
     return frame(f_x, f_c, t_prog, psi_prog, t_ref) * total
 
 
@@ -138,7 +142,7 @@ def _refine(start, f_x, f_c, data, t_prog, psi_prog, t_ref):
     negative = np.zeros_like(positive)
     for image in IMAGES:
         shifted = nu + image * SAMPLE_RATE
-        term = weight * resonator(shifted, start.f_r, start.q) * hold(shifted) \
+        term = weight * resonator(shifted, start.f_r, start.q) * hold(shifted) * image_phase(image) \
             * np.exp(-2j * np.pi * shifted * taus[:, None])
         if image * SAMPLE_RATE + nu.min() > 0:
             positive += term
@@ -268,9 +272,9 @@ def predict(fit, sweep, t_ref=None, t_direct=None):
     for point in sweep.points:
         f_x = point.f_x
         path = complex(path_response(fit.model, f_x, point.carrier, sweep.t_prog, sweep.psi_prog, t_ref))
+        turn = np.exp(-2j * np.pi * f_x / point.f_rev)
         around = (direct * np.exp(-2j * np.pi * f_x * t_direct)
-                  + comb * np.exp(2j * np.pi * f_x * (t_ref + sweep.t_prog))
-                  / (1 - feedback * np.exp(-2j * np.pi * f_x / point.f_rev)))
+                  + comb * turn * np.exp(2j * np.pi * f_x * (t_ref + sweep.t_prog)) / (1 - feedback * turn))
         predicted = path * around
         measured = point.loop_gain
         rows.append({"point": point, "predicted": predicted, "measured": measured,

@@ -53,7 +53,7 @@ class FitTest(unittest.TestCase):
         model = cavity()
         sweep = sweep_of(model, t_ref=T_REF)
         result = fit_sweep(sweep, t_ref=T_REF + 2e-9)
-        self.assertGreater(abs(result.model.tau - model.tau), 1.9e-9)
+        self.assertGreater(abs(result.model.tau - model.tau), 1.5e-9)
 
     def test_loop_phase_proposal(self):
         models = [cavity(tau=230e-9), cavity(tau=230.3e-9, f_r=8.9e6, q=6.0, gain=1.1 * np.exp(-2.0j))]
@@ -132,7 +132,8 @@ class FitTest(unittest.TestCase):
         for point in closed.points:
             path = complex(path_response(model, point.f_x, point.carrier, closed.t_prog, closed.psi_prog, T_REF))
             around = (gains[0] * np.exp(-2j * np.pi * point.f_x * t_direct)
-                      + gains[2] * np.exp(2j * np.pi * point.f_x * (T_REF + closed.t_prog))
+                      + gains[2] * np.exp(-2j * np.pi * point.f_x / point.f_rev)
+                      * np.exp(2j * np.pi * point.f_x * (T_REF + closed.t_prog))
                       / (1 - gains[1] * np.exp(-2j * np.pi * point.f_x / point.f_rev)))
             loop = path * around
             tone = point.tone

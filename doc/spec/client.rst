@@ -95,8 +95,8 @@ Status  Meaning
 ======  ==========================================================================
 0       the command finished and its checks passed
 1       a check failed: the procedure gave no setting, a channel's cable must be
-        trimmed, the fit's own error is too large, a constant is a placeholder, or
-        the prediction missed its limit
+        trimmed, the fit's own error is too large, or the prediction missed
+        its limit
 2       bad input: an unknown register, a value or option out of range, a malformed
         table or dump, a loop setting that differs from ``--loop``
 3       no reply after every copy, or a wait that ran out of time
@@ -201,11 +201,13 @@ For one channel the client fits, at every point at the RF frequency
 ν = f_c + f_x,
 
   P(f_x) = e^{j2π·f_c·T_prog} · e^{jψ_prog} · e^{−j2π·f_x·T_ref} ·
-  Σ_m Hc(ν + m·40 MHz)·Z(ν + m·40 MHz),   m from −6 to 6.
+  Σ_m Hc(ν_m)·Z(ν_m)·e^{j2π·m·δ/25 ns},   ν_m = ν + m·40 MHz, m from −6 to 6.
 
 Z(ν) = e^{−jπν·25 ns}·sinc(ν·25 ns) is the DAC's hold of one 40 MS/s
 sample, from the DAC word's time, and the sum takes the images that the ADC
-at 40 MS/s folds onto ν. The outside path is Hc(ν) = G·R(ν)·e^{−j2πντ} for
+at 40 MS/s folds onto ν. δ = 0.988 clocks (12.35 ns) is the ADC's sample
+instant after the DAC word time, modulo 25 ns, from the same latencies as
+T_ref. The outside path is Hc(ν) = G·R(ν)·e^{−j2πντ} for
 ν > 0 and conj(G)·R(ν)·e^{−j2πντ} for ν < 0, with the resonator
 R(ν) = 1/(1 + j·Q·(ν/f_r − f_r/ν)), or R = 1 with ``--no-resonator``. The
 unknowns are the complex G, the delay τ, f_r and the loaded Q. T_prog and
@@ -270,7 +272,7 @@ Closed-loop prediction
 of every point of the closed-loop table from the gains that table records,
 
   L_pred(f_x) = P_open(f_x) · [g_d·e^{−j2π·f_x·T_D} +
-  b·e^{j2π·f_x·(T_ref + T_prog)} / (1 − a·e^{−j2π·f_x/f_rev})],
+  b·z·e^{j2π·f_x·(T_ref + T_prog)} / (1 − a·z)],   z = e^{−j2π·f_x/f_rev},
 
 with the direct gain g_d (Q2.16), the comb feedback a (Q1.17) and the comb
 gain b (Q2.16). P_open is the fitted model with the closed table's T_prog,
@@ -282,12 +284,13 @@ above that limit.
 FPGA constants
 ~~~~~~~~~~~~~~
 
-T_ref and the direct path's delay T_D from the decimator output to the sum
-come from the RTL's pipeline (Loop response measurement section) and are
-kept with the clock and U in ``client/otfb_client/constants.py``. Until they
-are set there, ``fit`` and ``predict`` exit with status 1 and name the
-placeholder. You can give them with ``--t-ref`` and ``--t-direct`` in
-nanoseconds.
+T_ref (59.012 clocks, 737.65 ns) and the direct path's delay T_D from the
+decimator output to the sum (its envelope delay of 13 clocks and d_Y, 14
+clocks or 175 ns) come from the RTL's pipeline (Loop response measurement
+section, Pipeline). They are kept with the clock, U and δ in
+``client/otfb_client/constants.py``. You can override them with ``--t-ref``
+and ``--t-direct`` in nanoseconds, for example with a board whose ADC
+crossing latency differs from the testbench's.
 
 Verification
 ------------
