@@ -31,6 +31,7 @@ module clock_reset #(
   output logic adc_rst,
   output logic dsp_rst,
   output logic [CHANNELS-1:0] dsp_channel_rst,
+  output logic dsp_timing_rst,
   output logic link_rst,
   output logic eth_rx_rst,
   output logic eth_tx_rst,
@@ -111,11 +112,11 @@ module clock_reset #(
     .clk(dsp_clk), .async_reset(!dsp_pll_lock || dsp_hold || dsp_reset_request),
     .reset(dsp_reset_synchronized));
 
-  // Give each channel strip its own release flop, and the shared units one
-  // more. The copies are exact duplicates, so every one releases on the same
-  // clock, and (* keep *) stops synthesis from merging them back into one
-  // flop whose net spans the device.
-  for (genvar i = 0; i <= CHANNELS; i++) begin : dsp_release
+  // Give each channel strip its own release flop, the shared units one more
+  // and the timing engine one of its own. The copies are exact duplicates, so
+  // every one releases on the same clock, and (* keep *) stops synthesis from
+  // merging them back into one flop whose net spans the device.
+  for (genvar i = 0; i <= CHANNELS + 1; i++) begin : dsp_release
     (* keep *) logic reset;
 
     always_ff @(posedge dsp_clk or posedge dsp_reset_synchronized)
@@ -127,7 +128,8 @@ module clock_reset #(
     assign dsp_channel_rst[c] = dsp_release[c].reset;
   end
 
-  assign dsp_rst = dsp_release[CHANNELS].reset;
+  assign dsp_rst        = dsp_release[CHANNELS].reset;
+  assign dsp_timing_rst = dsp_release[CHANNELS + 1].reset;
 
   reset_sync adc_reset_sync (
     .clk(adc_sclk), .async_reset(adc_clock_lost || adc_reset_request), .reset(adc_rst));

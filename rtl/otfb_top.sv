@@ -67,6 +67,7 @@ module otfb_top
   logic adc_rst;
   logic dsp_rst;
   logic [CHANNELS-1:0] dsp_channel_rst;
+  logic dsp_timing_rst;
   logic reference_strobe;
   logic link_rst;
   logic eth_rx_rst;
@@ -103,7 +104,7 @@ module otfb_top
     .adc_clock_lost, .adc_reset_request,
     .link_clock_lost, .link_reset_request, .eth_rx_clock_lost,
     .dsp_clk, .guard_clk, .eth_tx_clk, .eth_tx_clk90, .dsp_pll_lock,
-    .adc_rst, .dsp_rst, .dsp_channel_rst, .link_rst, .eth_rx_rst, .eth_tx_rst,
+    .adc_rst, .dsp_rst, .dsp_channel_rst, .dsp_timing_rst, .link_rst, .eth_rx_rst, .eth_tx_rst,
     .eth_tx_register_rst, .eth_tx_capture_rst, .eth_tx_snapshot_rst, .eth_tx_request_rst, .guard_rst,
     .reference_marker, .reference_toggle, .dsp_heartbeat,
     .adc_clock_toggle, .link_clock_toggle, .eth_rx_clock_toggle);
@@ -178,7 +179,7 @@ module otfb_top
     .FIXED_DELAY(16'h7802),
     .CARRIER_DELAY(16'h1303)
   ) timing_unit (
-    .clk(dsp_clk), .rst(dsp_rst), .settings(timing_config),
+    .clk(dsp_clk), .rst(dsp_timing_rst), .settings(timing_config),
     .word_valid, .word_frequency, .word_read, .tag_async(tag),
     .harmonic_request, .harmonic_status, .harmonic_fault,
     .timing, .timing_common, .status(engine_status), .word_accepted, .tag_fault,

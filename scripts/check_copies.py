@@ -9,6 +9,8 @@ import sys
 # copies per tree level of the timing bundle's fan-out (FANOUT_STAGES 2, 9 leaves)
 TREE_COPIES = {1: 3, 2: 9}
 CHANNELS = 8
+# dsp reset release flops: one per channel strip, the shared units, the timing engine
+DSP_RELEASES = CHANNELS + 2
 POSTMORTEM_GROUPS = 4
 # last flops of the eth_tx reset synchronizer: bridge, register file, post-mortem and snapshot stores, request engine
 ETH_TX_RELEASES = 5
@@ -108,7 +110,7 @@ def main():
 
     # The dsp release copies must be single flops with the same clock, preset
     # and data, so that every strip leaves reset on the same clock.
-    expected = CHANNELS + 1
+    expected = DSP_RELEASES
     print(f"check_copies: dsp reset release flops: {len(releases)} of {expected} copies")
     if sorted(releases) != list(range(expected)):
         problems.append(f"dsp reset release has copies {sorted(releases)}, not 0 to {expected - 1}")

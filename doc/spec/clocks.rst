@@ -107,17 +107,20 @@ guard       none, power-on only                   not reset in operation, so the
 ==========  ====================================  ==========================================
 
 The dsp reset is released by one more flop after its synchronizer, on the
-clock after a reference strobe. That release flop exists nine times: one
-copy for each channel strip, which resets that channel's units, and one for
-the shared units (timing engine, ADC and link crossings, DAC interface,
-register file, post-mortem store and heartbeat). Every copy is preset by
-the same synchronizer output and cleared by the same strobe on the same
-clock, so all nine release on the same dsp clock, exactly as one flop did.
-Each copy is a ``(* keep *)`` register, whose flop ``flow/synth.tcl`` keeps
-apart in synthesis, and ``scripts/check_copies.py`` (run by ``make pack``)
-requires nine single flip-flops with the same clock, preset, enable and data.
-With one release flop for all strips, the reset net needed 12.08 ns of
-routing on one seed of the release runs and missed dsp_clk by 0.27 ns.
+clock after a reference strobe. That release flop exists ten times: one
+copy for each channel strip, which resets that channel's units, one for the
+timing engine, and one for the other shared units (ADC and link crossings,
+DAC interface, register file, both stores and heartbeat). Every copy is
+preset by the same synchronizer output and cleared by the same strobe on
+the same clock, so all ten release on the same dsp clock, exactly as one
+flop did. Each copy is a ``(* keep *)`` register, whose flop
+``flow/synth.tcl`` keeps apart in synthesis, and ``scripts/check_copies.py``
+(run by ``make pack``) requires ten single flip-flops with the same clock,
+preset, enable and data. With one release flop for all strips, the reset
+net needed 12.08 ns of routing on one seed of the release runs and missed
+dsp_clk by 0.27 ns. The timing engine's copy came after seed 1 of commit
+f55a809, whose worst dsp path (10.88 ns) spent 10.20 ns on the shared
+copy's net to a flop of the timing bundle's fan-out.
 
 The eth_tx synchronizer's last flop exists five times in the same way: one
 copy for the bridge, one for the bridge's request engine, one for the
