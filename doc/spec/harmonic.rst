@@ -109,6 +109,20 @@ engine neither relabels the grid nor changes the trim or the switch state. An
 armed switch stays armed, and a committed switch completes on the turn that
 it chose.
 
+When the reference or the link is off by more than the tag trim's range
+(timing engine section, Tag lock), the trim stays at its limit, the lock
+error grows turn by turn, and the tag leaves its window. From then on every
+tag is bad, the tag fault stays present, the drives stay at mid-scale and a
+clear is refused. The grid keeps its labels and drifts from the machine's
+turns by the lock error e (positive when the grid is late). A flag still
+commits an armed switch, and the switch completes, on the turn whose window
+holds the lead once e is added to it, that is on turn N when
+λ_min ≤ λ + e < λ_min + T_rev (see `Switch instant`_). Where e moves the lead
+out of the window, the board switches a turn early or late. The drives are
+at mid-scale by then, so the switch moves no drive. While the frequency
+error stays beyond the trim's range the tag does not come back, and a dsp
+reset or a change of TAG_OFFSET takes a new lock.
+
 Switch instant
 --------------
 

@@ -1129,6 +1129,10 @@ void Bench::build_script() {
       clock_sequence();
     } else if (a.kind == "expect_link_dropped") {
       link_dropped(!a.arguments.empty() && a.arguments[0] == "burst");
+    } else if (a.kind == "expect_window_fault") {
+      window_fault_check(argument(a, 0, 0.0) * 1e-6, argument(a, 1, 10.0) * 1e-6);
+    } else if (a.kind == "expect_midscale_held") {
+      midscale_held_check();
     } else if (a.kind == "expect_rearm") {
       if (a.arguments.size() < 2 || (a.arguments[1] != "yes" && a.arguments[1] != "no"))
         throw std::runtime_error("expect_rearm needs a start time and yes or no");
@@ -1730,6 +1734,115 @@ void Bench::rearm_check(double from, bool expected) {
     b.check(fall && tag_time > 0.0 && clocks >= low - 0.05 && clocks <= high + 0.05, "tag lock regained at the first tag",
             format("tag at %.3f us, tag fault %s %.2f clocks after it, expected %.1f to %.1f", tag_time * 1e6,
                    fall ? "cleared" : "not cleared", clocks, low, high));
+  }));
+}
+
+// ---------------------------------------------------------------- lost lock
+
+// The first tag fault after a time, from a tag that left its window. The
+// tag's lock error lies at the window's edge of 2 grid samples. A late grid
+// has the tag judged bad, and the fault follows its delayed tag by 42
+// clocks. An early grid closes the window, at the fire of the sample
+// labelled 2, before the delayed tag arrives, and the fault follows the
+// close by 2 clocks. The trip then puts the drives at mid-scale and raises
+// RF-off within the protection's bounds.
+void Bench::window_fault_check(double from, double limit) {
+  script.push_back(action([this, from, limit](Bench& b) {
+    const Change* rise = nullptr;
+    for (const Change& x : b.tag_fault_changes)
+      if (x.time >= from && x.value) {
+        rise = &x;
+        break;
+      }
+    if (!rise) {
+      b.fail_now("tag fault where the tag leaves its window", format("no tag fault raised since %.1f us", from * 1e6));
+      return;
+    }
+
+    // the delayed tag nearest the fault, in clock E + 2 + TAG_OFFSET
+    uint32_t tag_offset = b.previous_.inputs.tag_offset;
+    for (const Change& x : b.offset_changes)
+      if (x.time <= rise->time) tag_offset = x.value;
+    int latency = 8 + b.parameters_.fanout_stages;
+    double fault_edge = rise->time - 0.5 * clock_period;
+    int judged = -1;
+    double nearest = 1e9;
+    for (size_t k = 0; k < b.tag_samples_.size(); k++) {
+      double delayed = b.tag_samples_[k] + (2.0 + tag_offset) * clock_period;
+      double distance = (fault_edge - delayed) / clock_period;
+      if (std::fabs(distance - 20.0) < std::fabs(nearest - 20.0)) {
+        nearest = distance;
+        judged = static_cast<int>(k);
+      }
+    }
+    if (judged < 1 || nearest <= -5.0 || nearest >= 45.0) {
+      b.fail_now("tag fault where the tag leaves its window",
+                 format("fault at %.3f us, no delayed tag within 45 clocks before it or 5 after (nearest %.1f clocks before, "
+                        "TAG_OFFSET %u)", rise->time * 1e6, nearest, tag_offset));
+      return;
+    }
+
+    // lock error of a tag: grid sample 0 in the bundle against E + 2 + TAG_OFFSET + LATENCY
+    auto lock_error = [&](double sample) {
+      double expected = sample + (2.0 + tag_offset + latency) * clock_period;
+      double best = 1.0;
+      for (const auto& entry : b.turn_counts_) {
+        double error = entry.first - 0.5 * clock_period - expected;
+        if (std::fabs(error) < std::fabs(best)) best = error;
+      }
+      return best / clock_period;
+    };
+    double error = lock_error(b.tag_samples_[judged]);
+    double before = lock_error(b.tag_samples_[judged - 1]);
+    double window = 2.0 / (64.0 * b.revolution.frequency(rise->time) * clock_period);
+    bool at_edge = std::fabs(error) > window - 1.0 && std::fabs(error) < window + 1.0 && std::fabs(before) <= window + 1.0;
+
+    // the fault's clock from the judgement or from the window's close at the core
+    bool timed = false;
+    std::string how;
+    if (error >= 0.0) {
+      timed = std::fabs(nearest - 42.0) <= 1.0;
+      how = format("judged bad, fault %.1f clocks after the delayed tag (42 expected)", nearest);
+    } else {
+      double close = -1.0;
+      for (double t : b.window_closes_)
+        if (t - (0.5 + latency) * clock_period < fault_edge) close = t - (0.5 + latency) * clock_period;
+      double after_close = (fault_edge - close) / clock_period;
+      timed = close > 0.0 && std::fabs(after_close - 2.0) <= 1.0 && nearest <= after_close + 1.0;
+      how = format("window closed before the delayed tag, fault %.1f clocks after the close (2 expected) and %.1f after the "
+                   "delayed tag", after_close, nearest);
+    }
+    b.check(at_edge && timed, "tag fault where the tag leaves its window",
+            format("raised at %.3f us; lock error %+.3f clocks at the tag of E = %.3f us and %+.3f at the one before, window "
+                   "%.3f clocks; %s",
+                   rise->time * 1e6, error, b.tag_samples_[judged] * 1e6, before, window, how.c_str()));
+
+    // mid-scale from the tag at the pins, and both outputs from the fault
+    double pin_edge = -1.0;
+    for (double t : b.tag.sent)
+      if (t <= b.tag_samples_[judged]) pin_edge = t;
+    double onset = b.all_midscale ? b.midscale_since : -1.0;
+    if (plant() == "lock_lost") onset += 10e-6;
+    double from_tag = onset - pin_edge, to_midscale = onset - fault_edge, to_rf_off = b.rf_off_rise - fault_edge;
+    bool ok = pin_edge >= 0.0 && onset >= fault_edge && from_tag <= limit && to_midscale <= 107e-9 && b.rf_off &&
+              to_rf_off >= 0.0 && to_rf_off <= 57e-9;
+    b.check(ok, "mid-scale after the tag leaves its window",
+            format("%.3f us from the tag at the pins (limit %.1f us), %.0f ns from the fault (limit 107 ns), rf_off %d, "
+                   "raised %.0f ns after the fault (limit 57 ns)",
+                   from_tag * 1e6, limit * 1e6, to_midscale * 1e9, b.rf_off ? 1 : 0, to_rf_off * 1e9));
+  }));
+}
+
+// The drives stay at mid-scale and RF-off stays up from the last trip on.
+void Bench::midscale_held_check() {
+  script.push_back(action([](Bench& b) {
+    double since = b.all_midscale ? b.midscale_since : -1.0;
+    if (plant() == "lock_lost") since = b.now_s;
+    bool ok = b.trip_level && b.all_midscale && since >= b.trip_change && since <= b.trip_change + 107e-9 && b.rf_off &&
+              b.rf_off_rise <= b.trip_change;
+    b.check(ok, "drives held at mid-scale since the trip",
+            format("trip at %.3f us, every drive at mid-scale since %.3f us, rf_off %d since %.3f us", b.trip_change * 1e6,
+                   since * 1e6, b.rf_off ? 1 : 0, b.rf_off_rise * 1e6));
   }));
 }
 

@@ -325,6 +325,8 @@ class Bench {
   void clock_sequence();
   void link_dropped(bool burst);
   void rearm_check(double from, bool expected);
+  void window_fault_check(double from, double limit);
+  void midscale_held_check();
   void replay();
   void malformed();
   void junk();
@@ -428,6 +430,7 @@ class Bench {
   // switch turn
   uint32_t turn_count_ = 0;
   std::vector<std::pair<double, uint32_t>> turn_counts_;
+  std::vector<double> window_closes_;  // s, fires of the sample labelled 2 in the bundle
   int64_t turn_offset_ = INT64_MIN;
   int relabels_ = 0;  // relabels of the grid in the bundle since the dsp reset
   bool bundle_locked_ = false;

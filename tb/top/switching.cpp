@@ -152,6 +152,7 @@ void Bench::observe_switches(const Observation& o) {
   bundle_locked_ = o.running && o.locked;
 
   // turn count of the bench and the switch turn
+  if (o.running && o.grid_fire && o.grid_index % 64 == 2) window_closes_.push_back(now_s);
   if (o.running && o.grid_fire && o.grid_index % 64 == 0) {
     turn_count_ = (turn_count_ + 1) & 0xFFFF;
     turn_counts_.push_back({now_s, turn_count_});
@@ -292,13 +293,33 @@ void Bench::analyse_switch(MachineSwitch& sw) {
   // departure from the rule as well.
   double rule = tag_offset_by_rule(previous_.inputs.external_delay / 256.0, latency_of(parameters_));
   double allowance = sw.test ? std::fabs(scenario.probe_delay) / clock_period + std::fabs(tag_offset - rule) : 0.0;
-  bool on_turn = r.switched && lock_known && turns == 0 && std::fabs(offset - lock_error) <= coincidence_limit + allowance;
-  check(on_turn, format("switch on the machine's turn, %s", name.c_str()),
+
+  // With the tag out of its window for two turns or more, the grid keeps its
+  // labels and drifts, so the board switches on the turn that the lead
+  // window gives once the lock error is added to the flag's lead, which may
+  // be a turn early or late.
+  bool lock_lost = false;
+  for (const Change& x : tag_fault_changes)
+    if (x.time <= sw.tag_edge) lock_lost = x.value != 0 && x.time < sw.tag_edge - 2.0 * sw.revolution;
+  long expected_turns = 0;
+  std::string turn_rule = "the machine's turn";
+  if (lock_lost) {
+    double low = word_effect_max + latency_of(parameters_) + switch_margin + parameters_.carrier_delay / 256.0 - adc_to_phase;
+    double shifted = (sw.lead / clock_period + lock_error - low) / (sw.revolution / clock_period);
+    expected_turns = -static_cast<long>(std::floor(shifted));
+    if (plant() == "lock_lost") expected_turns++;
+    turn_rule = format("the turn of the board's grid with the lock lost (lead %+.1f clocks into the window shifted by the lock "
+                       "error, %ld turns from the machine's)",
+                       (shifted - std::floor(shifted)) * sw.revolution / clock_period, expected_turns);
+  }
+  double from_rule = offset - lock_error - expected_turns * sw.revolution / clock_period;
+  bool on_turn = r.switched && lock_known && turns == expected_turns && std::fabs(from_rule) <= coincidence_limit + allowance;
+  check(on_turn, format(lock_lost ? "switch on the turn of the board's grid, %s" : "switch on the machine's turn, %s", name.c_str()),
         !r.switched ? std::string("no launch step changed near the machine's switch")
                     : format("board at %.4f us, machine's turn at the mixer %.4f us: %+.3f clocks (%ld turns), tag lock error "
-                             "%+.3f clocks%s, so %+.3f clocks against a limit of %.1f",
+                             "%+.3f clocks%s, so %+.3f clocks from %s against a limit of %.1f",
                              board * 1e6, expected * 1e6, offset, turns, lock_error, lock_known ? "" : " (no tag found)",
-                             offset - lock_error, coincidence_limit + allowance));
+                             from_rule, turn_rule.c_str(), coincidence_limit + allowance));
   if (!r.switched) return;
 
   // steps and advance against the integral about the predicted instant
@@ -323,6 +344,16 @@ void Bench::analyse_switch(MachineSwitch& sw) {
   if (scenario.carrier_track < 0) return;
   if (sw.test) {
     note(format("%s: test switch of the TAG_OFFSET procedure, drive carrier not checked", name.c_str()));
+    return;
+  }
+
+  // A trip that holds through the switch leaves no carrier to follow.
+  if (trip_level && trip_change < sw.tag_edge - 8e-6) {
+    double since = plant() == "lock_lost" ? sw.probe_time : midscale_since;
+    bool held = all_midscale && since < sw.tag_edge - 8e-6 && sw.track.times.empty();
+    check(held, format("drives at mid-scale through the switch, %s", name.c_str()),
+          format("tripped since %.3f us, every drive at mid-scale since %.3f us, %zu drive samples tracked", trip_change * 1e6,
+                 all_midscale ? since * 1e6 : -1.0, sw.track.times.size()));
     return;
   }
   auto track = carrier_track(probes[scenario.carrier_track], scenario.external_delay - scenario.probe_delay, sw.track, 0.5e-6);
