@@ -15,7 +15,9 @@ REPEAT_SEED ?= $(COMMITTED_SEED)
 .PHONY: test lint generators budget procedure unit top synth pack faults model pnr repeat growth sweep coverage netlist fourstate install full clean
 
 # CI test set, run with make -j4 -O test
-test: lint generators budget procedure unit top fourstate pack faults
+# The longest stages come first, so that synthesis starts at once and the
+# short stages fill the slots that free up.
+test: pack fourstate unit top faults lint generators budget procedure
 	@echo "test: every CI stage passed"
 
 lint:

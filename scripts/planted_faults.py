@@ -2,6 +2,7 @@
 """Planted-fault check"""
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -10,6 +11,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -188,13 +190,49 @@ def apply_fault(row, tree):
         handle.writelines(lines)
 
 
+def check_fault(row, work, timeout, lock):
+    """Plant one fault in a copy of the tree and run its check, returning the exit code or None."""
+    with tempfile.TemporaryDirectory(prefix="fault%s-" % row["id"], dir=work) as tree:
+        copy_tree(tree)
+        try:
+            apply_fault(row, tree)
+        except RuntimeError as error:
+            with lock:
+                print("fault %s: ERROR %s" % (row["id"], error))
+            return None, "error"
+        with lock:
+            print("fault %s: %s in %s (%s), running %s" % (row["id"], row["operator"], row["file"],
+                                                            row["replacement"], row["check"]))
+            sys.stdout.flush()
+        start = time.time()
+        env = dict(os.environ, BUILD_ROOT=os.path.join(tree, "build"))
+        try:
+            result = subprocess.run(["bash", "-c", row["check"]], cwd=tree, env=env,
+                                    capture_output=True, text=True, timeout=timeout)
+            code = result.returncode
+            tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
+        except subprocess.TimeoutExpired:
+            code, tail = None, ["timed out"]
+        elapsed = time.time() - start
+    with lock:
+        if code is None:
+            print("fault %s: ERROR check timed out after %.0f s" % (row["id"], elapsed))
+        elif code != 0:
+            print("fault %s: killed in %.0f s (%s)" % (row["id"], elapsed, " | ".join(tail)))
+        else:
+            print("fault %s: SURVIVED in %.0f s" % (row["id"], elapsed))
+        sys.stdout.flush()
+    if code is None:
+        return None, "error"
+    return code, "killed" if code != 0 else "survived"
+
+
 def run(args):
     rows = read_table_rows()
     if not rows:
         print("planted faults: table is empty or missing")
         return 1
-    killed = survived = errors = 0
-    killed_outside_rtl = 0
+    chosen = []
     for row in rows:
         if args.only and row["id"] not in args.only:
             continue
@@ -204,38 +242,20 @@ def run(args):
         if row["status"] == "retired":
             print("fault %s: retired (%s), not run" % (row["id"], row["note"]))
             continue
-        with tempfile.TemporaryDirectory(prefix="fault%s-" % row["id"], dir=args.work) as tree:
-            copy_tree(tree)
-            try:
-                apply_fault(row, tree)
-            except RuntimeError as error:
-                print("fault %s: ERROR %s" % (row["id"], error))
-                errors += 1
-                continue
-            print("fault %s: %s in %s (%s), running %s" % (row["id"], row["operator"], row["file"],
-                                                            row["replacement"], row["check"]))
-            sys.stdout.flush()
-            start = time.time()
-            env = dict(os.environ, BUILD_ROOT=os.path.join(tree, "build"))
-            try:
-                result = subprocess.run(["bash", "-c", row["check"]], cwd=tree, env=env,
-                                        capture_output=True, text=True, timeout=args.timeout)
-                code = result.returncode
-                tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
-            except subprocess.TimeoutExpired:
-                code, tail = None, ["timed out"]
-            elapsed = time.time() - start
-            if code is None:
-                print("fault %s: ERROR check timed out after %.0f s" % (row["id"], elapsed))
-                errors += 1
-            elif code != 0:
-                print("fault %s: killed in %.0f s (%s)" % (row["id"], elapsed, " | ".join(tail)))
-                killed += 1
-                if not row["file"].startswith("rtl/"):
-                    killed_outside_rtl += 1
-            else:
-                print("fault %s: SURVIVED in %.0f s" % (row["id"], elapsed))
-                survived += 1
+        chosen.append(row)
+
+    # run the checks side by side, each in its own copy of the tree
+    print("planted faults: running %d checks, %d at a time" % (len(chosen), args.jobs))
+    sys.stdout.flush()
+    lock = threading.Lock()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(lambda row: check_fault(row, args.work, args.timeout, lock), chosen))
+    killed = sum(1 for _, outcome in outcomes if outcome == "killed")
+    survived = sum(1 for _, outcome in outcomes if outcome == "survived")
+    errors = sum(1 for _, outcome in outcomes if outcome == "error")
+    killed_outside_rtl = sum(1 for row, (_, outcome) in zip(chosen, outcomes)
+                             if outcome == "killed" and not row["file"].startswith("rtl/"))
+
     # A full run must catch at least three faults, one of them in the constraints or the flow.
     short = 0
     if not args.only and (killed < 3 or killed_outside_rtl < 1):
@@ -256,6 +276,7 @@ def main():
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--timeout", type=int, default=1200)
+    run_parser.add_argument("--jobs", type=int, default=4, help="checks run side by side")
     run_parser.add_argument("--work", default=None)
     run_parser.add_argument("only", nargs="*")
     args = parser.parse_args()
