@@ -89,6 +89,77 @@ section. In short:
    because the script corrects every switch with the lock error and trim
    that the snapshot recorded.
 
+Measure each channel's response
+-------------------------------
+
+The loop runs as a one-turn delay only when EXTERNAL_DELAY equals the delay
+of the path outside the FPGA, from the DAC word through the amplifier, the
+cavity and the probe cable back to the ADC, and when each channel's
+LOOP_PHASE cancels that path's phase at the carrier. You measure the path
+with the board's response unit and the host client (client section), with
+the cavities in place and the machine's RF on, at a fixed f_rev.
+
+Set every gain to zero so that the loop is open, keep the trip cleared, and
+sweep each channel in turn::
+
+    python3 -m otfb_client --host BOARD sweep --excite 0 --loop open \
+        --amplitude 4096 --k 12 --out open0.tsv
+
+The client turns the tone on at the excited channel, steps f_x across
+±1.0 MHz on the frequency plan of the response section (never at the
+carrier itself), waits the settle count at each point so that the cavity's
+transient decays, and writes one row per point. A point that saw a trip, a
+harmonic change or a saturated launch is marked, and the fit leaves it out.
+The tone is left off at the end. A sweep of 40 points at k = 12 takes about
+a tenth of a second of tone per channel, plus the request traffic.
+
+Set EXTERNAL_DELAY and the loop phases
+--------------------------------------
+
+Fit all eight tables together::
+
+    python3 -m otfb_client --host BOARD fit open0.tsv open1.tsv ... open7.tsv
+
+For every channel the client prints the fitted delay, the cavity's centre
+and loaded Q and the path's gain. It proposes one EXTERNAL_DELAY, because
+the eight loops share it, and for each channel the LOOP_PHASE at the
+measured f_rev. It also prints each channel's delay residual against the
+shared value and the phase drift that the residual gives across 150 to
+200 kHz. A residual beyond ±0.42 ns is reported as a cable to trim by the
+amount shown, and ``fit`` exits with status 1. Trim the cable and measure that
+channel again rather than leaving the error in its loop phase, because a
+loop phase corrects the carrier at one f_rev only.
+
+Write the proposed values while the drives are still open::
+
+    python3 -m otfb_client --host BOARD write EXTERNAL_DELAY 0x....
+    python3 -m otfb_client --host BOARD write LOOP_PHASE --channel 0 0x........
+
+A dsp reset clears these settings, so keep the values and write them again
+after every reset, with the rest of the settings of the first power-up.
+
+Close the loop
+--------------
+
+Close the loops one channel at a time at low gain first, then at the
+operating gains. Write COMB_FEEDBACK, COMB_GAIN and DIRECT_GAIN for the
+channel (the response section gives the gains with which the loop was
+verified, a = 0.875, b = −0.375 and g_d = −0.125), and check with a
+closed-loop sweep that the loop behaves as the open-loop measurement
+predicts::
+
+    python3 -m otfb_client --host BOARD sweep --excite 0 --loop closed \
+        --amplitude 2048 --k 14 --out closed0.tsv
+    python3 -m otfb_client --host BOARD predict open0.tsv closed0.tsv --limit 0.05
+
+``predict`` compares the measured loop gain A/(A + X) beside every
+revolution harmonic in the band with the gain that the open-loop fit and the
+settings predict. A large error means that the loop does not see the path
+that was measured, for example because a setting was lost in a reset or a
+cable was moved. The response section states the stability condition of the
+gains. If a channel trips or saturates while its loop is closed, set its
+gains to zero, clear the trip and measure its path again.
+
 Follow a harmonic change
 ------------------------
 
