@@ -110,8 +110,9 @@ The client turns the tone on at the excited channel, steps f_x across
 carrier itself), waits the settle count at each point so that the cavity's
 transient decays, and writes one row per point. A point that saw a trip, a
 harmonic change or a saturated launch is marked, and the fit leaves it out.
-The tone is left off at the end. A sweep of 40 points at k = 12 takes about
-a tenth of a second of tone per channel, plus the request traffic.
+The tone is left off at the end. A sweep of 40 points at k = 12 with the
+default settle count of 2,000 samples holds the tone for about 12 ms per
+channel, plus the request traffic.
 
 Set EXTERNAL_DELAY and the loop phases
 --------------------------------------
