@@ -398,7 +398,8 @@ postmortem_reference      At 200 kHz the store fills, and the reference is lost 
                           the dsp domain, 0x17 once it runs again), FAULT_LATCHED with the
                           reference bit, TRIP_COUNT above its reading before the loss, and all
                           6144 words of channel 0 with P, X and L. The words must be the
-                          model's last 96 turns before the trip, and L must be 6144.
+                          model's last 96 turns before the trip, and L must be 6144. It runs
+                          with ``make sweep``, from ``tests/cases/top/full/``.
 guard_reset               A guard reset forced while the loop runs meets a request of 64 guard
                           reads. The bench releases it so that the reset ends 8 to 16 ns before
                           an access is taken, which puts that access in the first eth_tx clock
@@ -547,6 +548,12 @@ Plant                What it does                                      Check tha
 ``rf_off_late``      moves the guard reset time 60 ns earlier          RF-off raised by the guard reset
 ``tag_time``         moves the tag that should relabel by one clock    tag lock regained at the tag
 ``switch_late``      moves the board's switch instant one turn later   switch on the machine's turn
+``lock_lost``        moves the mid-scale onset 10 µs later, ends the   mid-scale after the tag leaves
+                     mid-scale at the switch and at the check, and     its window, drives held at
+                     expects a lost-lock switch one turn later         mid-scale since the trip, drives
+                                                                       at mid-scale through the
+                                                                       switch, switch on the turn of
+                                                                       the board's grid
 ``switch_phase``     adds twice the bound to the worst phase error     oscillator phases about the
                                                                        predicted instant
 ``carrier_step``     adds 5.7° to the drive after the probe's switch   drive carrier continuous through
@@ -926,7 +933,15 @@ full/switch_settled_200            200 kHz, T_ext = 3 µs, h 76 to 77 (high lead
 full/switch_settled_sweep          mid-sweep at 200 kHz/s from 150 kHz, T_ext = 3 µs, h 30 to 77 (low
                                    lead) near 156.7 kHz and 77 to 76 (high lead), more than 5,120 turns
                                    after the lock
-full/switch_settled_200_reference  as ``full/switch_settled_200`` with the reference 55 ppm fast
+full/switch_settled_200_reference  as ``full/switch_settled_200`` with the reference 55 ppm fast,
+                                   beyond the tag trim's range: the tag fault where the tag leaves its
+                                   window, mid-scale and RF-off held, a clear refused, and both switches
+                                   on the turns of the drifting grid (see below)
+full/switch_settled_200_plus_45    as ``full/switch_settled_200`` with the reference 45 ppm fast, inside
+                                   the trim's range, with every check of ``full/switch_settled_200``
+full/switch_settled_200_minus_45   the same with the reference 45 ppm slow
+full/tag_step_window               negative: a tag stepped 2.6 grid samples late, the check of a tag
+                                   leaving its window at the edge must fail
 full/switch_tag_offset             negative: TAG_OFFSET by the section's simplified figure, 10 clocks
                                    short, h 50 to 55 with the high lead: the instant and drive checks
                                    must fail
@@ -1113,17 +1128,18 @@ lock error taken off. That is the tag's first sampling edge on its pin edge
 at those switch turns, half a clock below its average, and 0.012 clocks of
 TAG_OFFSET's rounding.
 
-``full/switch_settled_200_reference`` fails, and it stays in as a listed
-miss. A reference 55 ppm fast lies beyond the tag trim's range of ±49.6 ppm
-of T_g (timing engine section, Tag lock), as ``full/reference_offset_long``
-shows without a switch. The trim reached its limit, the tag left its window
-at 14.55 ms and the drives tripped. The fault cleared and came back nine
-times, lasting 15 to 215 µs each time, until 16.60 ms, and stayed from then
-on. The first switch still came
-on the machine's turn, 16.9 clocks early with the lock error of −16.9 clocks,
-the second one turn late. The run's DAC words equalled the model, all 5,167
-turns held 64 grid samples, the phases stayed within their bound and d_P
-read 5.5112 clocks.
+Until release 2.1, ``full/switch_settled_200_reference`` expected what
+``full/switch_settled_200`` expects, no trip and both switches on the
+machine's turn, and it failed 10 checks in the release 2.1 run. A reference
+55 ppm fast lies beyond the tag trim's range of ±49.6 ppm of T_g (timing
+engine section, Tag lock), as ``full/reference_offset_long`` shows without a
+switch. The trim reached its limit, the tag left its window at 14.55 ms and
+the drives tripped. The fault cleared and came back nine times, lasting 15
+to 215 µs each time, until 16.60 ms, and stayed from then on. The first
+switch still came on the machine's turn, 16.9 clocks early with the lock
+error of −16.9 clocks, the second one turn late. The run's DAC words
+equalled the model, all 5,167 turns held 64 grid samples, the phases stayed
+within their bound and d_P read 5.5112 clocks.
 
 ==============================================  ===================================================
 Failed check                                    Figure
@@ -1132,8 +1148,77 @@ Figures measured, channels 0, 1, 2, 5, 6 and 7  no record, the drives tripped fr
 Drive carrier through both switches             no window, the drives tripped
 Switch on the machine's turn, h 77 to 76        +383.1 clocks, one turn late, lock error −16.5
                                                 clocks
-No trip but those expected                      1 trip after the first clear
+No trip but those expected                      1 trip after the first accepted clear
 ==============================================  ===================================================
+
+That is the outcome that the specification gives beyond the trim's range,
+so the scenario now checks it instead (harmonic change section, Armed,
+committed and done). It expects one trip and measures its figures before
+the trip, from 5,000 to 5,390 µs. ``expect_window_fault`` takes the first
+tag fault after the lock and requires the lock error of its tag at the
+window's edge, within one clock of 2 grid samples, with the tag before it
+inside. A late grid has the tag judged bad, and the fault must follow its
+delayed tag by 42 clocks. An early grid closes the window at the fire of the
+sample labelled 2 before the delayed tag arrives, and the fault must follow
+the close by 2 clocks. The same check requires the drives at mid-scale
+within the specification's 10 µs of that tag at the pins and within 107 ns
+of the fault, and RF-off raised within 57 ns of it. A clear at 20 ms must
+be refused, RF-off must be held then and at the end, and
+``expect_midscale_held`` requires every drive at mid-scale without a break
+from the trip to the end of the run. Each switch must complete on the turn
+that the lead window gives once the lock error is added to the flag's lead,
+within 1.5 clocks of its instant less the lock error, and the drives must
+stay at mid-scale through it in place of the drive's carrier check. The
+bench applies this rule to a switch whose tag edge follows two turns or
+more of a present tag fault, and the machine's turn otherwise. The high
+lead keeps the machine's turn and the low lead, 6 clocks inside the window,
+falls a turn late.
+
+``full/switch_settled_200_plus_45`` and ``full/switch_settled_200_minus_45``
+run the switches of ``full/switch_settled_200`` with the reference 45 ppm
+fast and slow, inside the trim's range, and must pass every check of the
+release 2.0 switches, with no trip.
+
+The three scenarios ran at commit 4f4b3ab on the bench of ``make sweep``,
+side by side, each in 10 to 11 minutes, and passed every check:
+``full/switch_settled_200_reference`` 208, and the two 45 ppm scenarios 265
+each. The negative ``full/tag_step_window`` failed its named check, with a
+lock error of −18.0 clocks against the 14.706-clock window, and
+``OTFB_TB_PLANT=lock_lost`` on ``full/switch_settled_200_reference`` failed
+the six checks that the plant names (mid-scale 13.818 µs after the tag,
+mid-scale not held, both switches 400 clocks from the rule's turn, and the
+drives not at mid-scale through either switch), with 202 others passed.
+
+=========================================  =========================  =========================  ===============================
+Figure                                     45 ppm fast                45 ppm slow                55 ppm fast
+=========================================  =========================  =========================  ===============================
+Tag fault                                  none after the lock        none after the lock        14,550.256 µs, 2.0 clocks after
+                                                                                                 the window closed, lock error
+                                                                                                 −13.0 clocks (window 12.5),
+                                                                                                 −12.0 at the tag before
+Mid-scale after the tag                    --                         --                         3.818 µs from the tag at the
+                                                                                                 pins, 69 ns from the fault,
+                                                                                                 RF-off 33 ns after it
+Trips after the first clear                0                          0                          1, the clear at 20 ms refused,
+                                                                                                 mid-scale held to the end
+Switch 76 to 77 (high lead)                −0.398 clocks less the     +0.373 clocks less the     machine's turn, −0.039 clocks
+                                           lock error of +1.006       lock error of −1.022       less the lock error of −16.854
+Switch 77 to 76 (low lead)                 +0.313 clocks less +0.292  −0.340 clocks less −0.309  one turn late as the rule
+                                                                                                 gives, −0.413 clocks less the
+                                                                                                 lock error of −16.494
+Drive carrier outside / within the switch  0.212° / 0.300° and        0.253° / 0.298° and        drives at mid-scale through
+                                           0.715° (limits 5.47° and   0.794° (limits 5.47° and   both switches
+                                           7.08° to 7.73°)            7.10° to 7.74°)
+Steps and phases about the instant         up to 0.0012°, bound       up to 0.0010°, bound       up to 0.0004°, bound 0.0014°
+                                           0.0014°                    0.0014°
+One-turn delay                             −0.021 to −0.012 ns (52)   +0.116 to +0.128 ns (52)   −0.038 to −0.029 ns (38), from
+                                                                                                 5,000 to 5,390 µs
+Carrier phase against the loop phase       +0.474° to +0.482°         −0.523° to −0.514°         +0.583° to +0.585°
+Pass-through SNR, worst                    82.51 dB                   81.27 dB                   82.37 dB
+Grid samples per turn                      5,167 turns of 64          5,167 turns of 64          5,167 turns of 64
+DAC words against the model                8,273,180, all equal       8,272,432, all equal       8,273,260, all equal
+d_P from the ADC latency                   5.5114 clocks              5.5126 clocks              5.5112 clocks
+=========================================  =========================  =========================  ===============================
 
 Not covered
 ~~~~~~~~~~~
@@ -1142,8 +1227,10 @@ Every switch of the CI set falls 90 to 120 µs after the tag lock, so the
 lock's error (up to half a grid sample, settling with 1024 turns) moves the
 instant, and the turn check takes it off. The settled-lock scenarios of
 ``make sweep`` and the 0.25 s sweep switch with a settled lock, the former
-at T_ext = 3 µs only and with no link or reference offset inside the trim's
-range. The instant's limit of 1.5 clocks holds half a clock for a launch
+at T_ext = 3 µs only, with the reference 45 ppm fast and slow as the only
+offsets inside the trim's range and none of the link. Beyond the range only
+the reference 55 ppm fast at 200 kHz is run, so the turn rule of a switch
+with a lost lock is seen to move a switch only at the low lead. The instant's limit of 1.5 clocks holds half a clock for a launch
 wait of d_P that the top level does not have. The tag's sampling phase and
 TAG_OFFSET's rounding take up 1.0 clock, and every switch run lay within
 0.52 clocks, but the limit was not tightened. The window ends are tested 6 clocks inside, not at the
@@ -1258,11 +1345,11 @@ switches`_), among them the drive's carrier through it.
 ================================  ======================================================================
 Scenario                          What it runs
 ================================  ======================================================================
-tag_procedure_minus_2p6           175 kHz, T_ext = 3 µs, X = −2.6, test switches 50 ↔ 51 and 50 ↔ 60,
+full/tag_procedure_minus_2p6      175 kHz, T_ext = 3 µs, X = −2.6, test switches 50 ↔ 51 and 50 ↔ 60,
                                   then 50 to 55
 tag_procedure_plus_0p4            150 kHz, T_ext = 1.5 µs, X = +0.4, 40 ↔ 41 and 40 ↔ 50, then 40 to 60
-tag_procedure_plus_2p3            200 kHz, T_ext = 0, X = +2.3, 60 ↔ 61 and 60 ↔ 70, then 60 to 50
-tag_procedure_resonator           175 kHz, T_ext = 3 µs, X = 0, the cavity of Q 5 at 30·f_rev in the
+full/tag_procedure_plus_2p3       200 kHz, T_ext = 0, X = +2.3, 60 ↔ 61 and 60 ↔ 70, then 60 to 50
+full/tag_procedure_resonator      175 kHz, T_ext = 3 µs, X = 0, the cavity of Q 5 at 30·f_rev in the
                                   path, 30 ↔ 31 and 30 ↔ 40: the bias and the refusal
 full/tag_procedure_after_change   200 kHz, T_ext = 2 µs, X = −1.7, TAG_OFFSET written one clock above
                                   the rule at 160 µs, test switches 45 ↔ 46 and 45 ↔ 55 from 80 µs

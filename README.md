@@ -61,8 +61,19 @@ clock and checks its figures), runs the top-level testbench on the real
 (`make fourstate`, about 7 minutes), synthesizes the whole design with Yosys,
 checks that synthesis kept the register copies that the floorplan relies on,
 packs it with nextpnr, and applies the planted faults of
-`tests/cases/faults/table.tsv` to copies of the tree, each of which must be
-caught.
+`tests/cases/faults/table.tsv` to copies of the tree, four at a time, each
+of which must be caught. Synthesis starts first, because it is the longest
+stage.
+
+CI no longer runs four top-level scenarios of about 4 minutes each. They
+run with `make sweep` in `tests/cases/top/full/`, and CI cases exercise the
+same logic:
+
+| Scenario now in `make sweep` | CI case that covers its logic |
+|---|---|
+| `tag_procedure_minus_2p6`, `tag_procedure_plus_2p3` | `tag_procedure_plus_0p4` (the whole procedure at another probe offset and frequency) and `make procedure` (the procedure on committed dumps) |
+| `tag_procedure_resonator` | `make procedure`, whose committed cases include the refusal of a biased path |
+| `postmortem_reference` | `protection_reference` (the reference loss, the guard's hold and the recovery), `postmortem_switch` and `snapshot_trip` (the post-mortem record and readback over RGMII), and the post-mortem unit test (the whole store) |
 
 Runs outside CI:
 
@@ -114,9 +125,10 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch, and after the ADC and dsp restarts | 1 ns | −0.014 to +0.124 ns (746 checks); −0.167 to +0.061 ns with the reference 55 ppm fast (46 checks) |
 | One-turn path mid-sweep (0.25 s sweeps at h = 30 and 77, the sweep with four switches, and the short sweeps) | 2 ns | +0.049 to +0.117 ns (40,064 checks) |
 | Harmonic change at the machine's turn: the board's switch instant against the machine's, less the tag lock's error | 1.5 clocks | −0.513 to +0.373 clocks, 45 switch turns in 28 scenarios, each on the machine's turn |
-| The same with a settled lock, 5,120 turns or more after it, at 150 and 200 kHz and mid-sweep at 200 kHz/s | 1.5 clocks, and the release 2.0 checks | −0.513, −0.512, −0.094 and −0.353 clocks, each on the machine's turn, every DAC word equal to the model, no trip; with the reference 55 ppm fast the first switch passes (−0.039 clocks) and the second fails (known issue 13) |
+| The same with a settled lock, 5,120 turns or more after it, at 150 and 200 kHz and mid-sweep at 200 kHz/s | 1.5 clocks, and the release 2.0 checks | −0.513, −0.512, −0.094 and −0.353 clocks, each on the machine's turn, every DAC word equal to the model, no trip; at 200 kHz with the reference 45 ppm fast and slow (commit 4f4b3ab) −0.398, +0.313, +0.373 and −0.340 clocks, every check passed |
+| The settled switch at 200 kHz with the reference 55 ppm fast, beyond the tag trim's range (commit 4f4b3ab) | the harmonic change section: a tag fault that trips, drives at mid-scale within 10 µs, RF-off held, each switch on the turn of the drifting grid | the tag fault at 14,550 µs with the lock error at the window's edge (−13.0 clocks against 12.5), mid-scale 3.818 µs after the tag, RF-off 33 ns after the fault, a clear refused, the drives held at mid-scale to the end; the first switch on the machine's turn, the second one turn late as the rule gives (−0.039 and −0.413 clocks less the lock error); 208 checks passed (known issue 13) |
 | Demodulating and remodulating phase against the piecewise integral on every launch through each switch | the bound of the harmonic change section | 0.0001° to 0.0431°, at most 0.86 of each switch's bound (69 switches) |
-| Drive carrier against an ideal phase-continuous carrier through each switch | the verification plan's limits | 31 switches pass; 0.013° to 0.102° outside the switch window, up to 54.1° within it, at most 0.72 of each switch's limit; the two switches of the 55 ppm scenario fail with it |
+| Drive carrier against an ideal phase-continuous carrier through each switch | the verification plan's limits | 31 switches pass; 0.013° to 0.102° outside the switch window, up to 54.1° within it, at most 0.72 of each switch's limit; the two switches of the 55 ppm scenario failed it with the drives tripped, and are now checked for mid-scale instead (commit 4f4b3ab); with the reference 45 ppm fast and slow 0.212° to 0.253° outside and up to 0.794° within (commit 4f4b3ab) |
 | TAG_OFFSET procedure on the top level, probe path offset by −2.6, +0.4, +2.3, −1.7 (after a TAG_OFFSET change) and +1.6 clocks (settled lock), with the converter's noise | within one clock of the ideal, and the drive's carrier through the next switch within its limit | +0.588, +0.588, +0.688, +0.688 and +0.388 clocks; each next switch passes; with a detuned resonator in the path the step sizes read −23.56 and −9.53 clocks of bias (against −23.06 and −9.03 predicted) and the procedure refuses |
 | Snapshot read over RGMII: armed for a switch, triggered, with a trip while armed and while frozen, a dsp reset armed and frozen, and a second switch while frozen | every word equal to the model's comb input at its turns, the record right | passes in every snapshot scenario of the CI set and `make sweep`, the post-mortem record of each trip intact |
 | Switch rules: TAG_OFFSET and EXTERNAL_DELAY refused while armed, the arm refused before the grid settles, a flag before it a harmonic fault, a missed tag before a committed switch | the register map and the harmonic change section | passes (scenarios `switch_settle` and `switch_tag_missing`, and the register file and harmonic unit tests) |
@@ -145,7 +157,7 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | Switch rules and identification in the register file, unit test | the register map | 1,086 checks passed, 0 failed |
 | Lock loop with the trim's 115-clock lag (timing engine test) | within 0.0005 clocks of the sampled-loop analysis | within 0.00011 clocks in every turn at 150 and 200 kHz (known issue 6) |
 | TAG_OFFSET procedure (`make procedure`, in CI, on committed dumps) | the TAG_OFFSET procedure section | 17 checks passed |
-| CI from a clean clone (`bash .ci/run` as root with an empty `HOME`) | 20 minutes | 18 min 58 s and exit 0 at commit 01907de, whose tests and RTL equal f55a809's, with three sweep scenarios of the release run running beside it |
+| CI from a clean clone (`bash .ci/run` as root with an empty `HOME`) | 15 minutes with the tests of the next release | 10 min 31 s and exit 0 at commit 8f8ffb9, with other runs on the machine (load average 7 to 21); synthesis (576 s) and the pack are the longest path; 27 min 21 s at commit 3611e01 on the same machine the same day, 18 min 58 s at commit 01907de for release 2.1 |
 | Planted faults in CI | all caught | 10 run, 10 caught (3 of them in the snapshot store and the release 2.1 switch rules), 1 listed as equivalent, 1 retired with its line |
 
 ### Open
@@ -154,7 +166,6 @@ RGMII transmit budget cover them instead (clocks and resets section).
 |---|---|
 | Board | nothing has run on a board; the assumed I/O figures and the LVDS termination are unchecked (known issues 5, 12 and 15) |
 | d_P, the probe-to-mixer delay of the switch, on a board | derived as 5.512 clocks for the testbench's board delay; on a board it follows the ADC latency and the converter's own pipeline latency, which the procedure measures (known issues 2 and 25) |
-| Switch with a settled lock and the reference 55 ppm fast | fails: 55 ppm lies beyond the tag trim's range (known issue 13) |
 | eth_tx_clk margin | 0.97 ns on the worst seed of the release run; the domain still has many paths near its worst, and each netlist change moves them (known issue 1) |
 
 ## Known issues
@@ -243,10 +254,20 @@ RGMII transmit budget cover them instead (clocks and resets section).
     lock at 150 and 200 kHz and mid-sweep at 200 kHz/s, which pass every
     check with lock errors of −0.008 to +0.372 clocks and the board's
     instant 0.094 to 0.513 clocks before the machine's once the lock error
-    is taken off (commit f142a49, and again in the release 2.1 run). The same switches at 200 kHz with the
-    reference 55 ppm fast fail, because 55 ppm lies beyond the trim's range
-    of ±49.6 ppm: the tag leaves its window at 14.55 ms, the drives trip and
-    the second switch comes one turn late. The scenario stays in as a miss.
+    is taken off (commit f142a49, and again in the release 2.1 run). The same
+    switches with the reference 45 ppm fast and slow, inside the trim's
+    range of ±49.6 ppm, pass every check (commit 4f4b3ab). With the
+    reference 55 ppm fast, beyond the range, the tag leaves its window at
+    14.55 ms, the drives trip, and the grid drifts from the machine's turns,
+    so the second switch, with the low lead, comes one turn late. The
+    release 2.1 run expected no trip and the machine's turn there, which the
+    specification does not promise, and listed the scenario as its one
+    miss. The scenario now checks the specification's outcome: the tag
+    fault at the window's edge, mid-scale and RF-off held, a clear refused
+    and each switch on the turn that the lead window gives with the lock
+    error added (harmonic change section). It passes (commit 4f4b3ab). A
+    board whose reference or link is off by more than 49.6 ppm cannot hold
+    its lock.
 14. **A jump of the history position** (tag relabel or a change of T_ext
     while running) gives five return sets that mix samples from both sides
     of the jump, and indices not yet written read a stale or zero set.
