@@ -169,7 +169,7 @@ module remodulator
       drive_held_q <= drive_q;
     end
 
-  assign drive = '{valid: drive_valid, i: drive_held_i, q: drive_held_q};
+  assign drive = {drive_valid, drive_held_i, drive_held_q};
 
   always_ff @(posedge clk)
     if (stage[3]) dac_code <= code;

@@ -129,17 +129,28 @@ module response_unit
     (* keep *) logic  drive_copy;
     (* keep *) logic  detect_copy;
 
+    // Take the copy through local nets, because Icarus stops on a bit select
+    // of an element of an unpacked array.
+    // The source's enable and the setup's spare bit are not read.
+    /* verilator lint_off UNUSEDSIGNAL */
+    tone_t      word;
+    logic [7:0] setup;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign word  = fan_tone[H];
+    assign setup = fan_setup[H];
+
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         copy        <= '0;
         drive_copy  <= 1'b0;
         detect_copy <= 1'b0;
       end else begin
-        copy.enable <= fan_setup[H][7] && fan_setup[H][6:4] == 3'(c);
-        copy.i      <= fan_tone[H].i;
-        copy.q      <= fan_tone[H].q;
-        drive_copy  <= fan_setup[H][6:4] == 3'(c);
-        detect_copy <= fan_setup[H][2:0] == 3'(c);
+        copy.enable <= setup[7] && setup[6:4] == 3'(c);
+        copy.i      <= word.i;
+        copy.q      <= word.q;
+        drive_copy  <= setup[6:4] == 3'(c);
+        detect_copy <= setup[2:0] == 3'(c);
       end
 
     assign tone[c]          = copy;
@@ -230,7 +241,8 @@ module response_unit
 
   always_ff @(posedge clk or posedge rst)
     if (rst) state <= RESPONSE_IDLE;
-    else if (flush) state <= request.abort ? RESPONSE_IDLE : RESPONSE_SETTLING;
+    else if (flush && request.abort) state <= RESPONSE_IDLE;
+    else if (flush) state <= RESPONSE_SETTLING;
     else if (first_sample) state <= RESPONSE_ACCUMULATING;
     else if (state == RESPONSE_ACCUMULATING && detect_full && drive_full && quiet == 3'd7) state <= RESPONSE_DONE;
 
