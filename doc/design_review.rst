@@ -12,7 +12,9 @@ reviewed in the same way before its design (H1 to H5), and its tests and
 place and route found HD1 to HD6. Release 2.1 (switch snapshot, board
 setting of TAG_OFFSET, switch rules and identification) was reviewed in the
 same way before its design (S1 to S5), and its development found SD1 to
-SD6. Each row names the
+SD6. The loop response measurement and the host client of release 2.2 were
+reviewed in the same way before their design (L1 to L5), and their
+development found LD1 to LD5. Each row names the
 test or run that covers the case. A test that has not yet run to completion on
 the full design is marked open in the last column, and the README's known
 issues give its state.
@@ -605,6 +607,102 @@ Review of release 2.1
      - ``make pnr`` of the release run; ``check_copies`` counts the input
        stage's grid index and the access copy; the post-mortem, host bridge
        and top-level tests.
+   * - L1
+     - EXTERNAL_DELAY is shared, but a fit per channel gives each channel
+       its own delay. At h = 57 and 175 kHz two cavities at 2.400 and
+       2.425 µs leave one channel 90° off at the carrier with 2.400 µs
+       programmed, and its comb 25 ns off one turn. A fit error of 1 ns
+       adds to the one-turn bar.
+     - serious
+     - The client fits every channel, proposes one EXTERNAL_DELAY and each
+       channel's loop phase for it at the measured f_rev, and reports each
+       residual against a tolerated mismatch of ±0.42 ns derived from the
+       one-turn bar (client section), with the drift it gives over the
+       sweep. A residual beyond it is reported as a cable to trim.
+     - Client cases ``plant_open_150_a`` to ``plant_open_200_c`` (three
+       plant sets at 150 and 200 kHz, delays different on every channel):
+       fitted delay within 0.25 ns, loop phase within 1°, residuals beyond
+       the tolerance reported; ``plant_open_ci`` in CI; the closed-loop
+       scenarios ``plant_loop_150`` (CI) and ``full/plant_loop_200``; the
+       client's proposal tests.
+   * - L2
+     - The drive A and the excitation X were taken at different scales and
+       time references: N detection samples hold 2N drive samples, and a
+       drive sample multiplied by the tone of the clock it reaches the
+       accumulator is rotated by its latency (36° at 1 MHz for 8 clocks).
+     - serious
+     - Each drive sample is multiplied by the conjugate of the very tone
+       sample added to its sum, each accumulator keeps its own count (N and
+       2N), and the offset between the two references is the stated d_Y
+       inside T_ref.
+     - Unit test ``response`` (every tone word, product and sum against the
+       model and against sums of its own, counts N and 2N);
+       ``response_basic`` and every top-level run compare the result with
+       the model on every clock; the closed-loop client cases compare A/(A+X)
+       with the prediction.
+   * - L3
+     - A start fill corrected in the grid resampler's input time instead of
+       a retry would leave the decimator's output 25 ns late after such a
+       start and a measured delay 25 ns off.
+     - checked, not a fault
+     - None: the ADC crossing retries every start until the fill is the
+       expected one.
+     - The client case that repeats one point after an adc and a dsp
+       restart; the top-level ``restarts`` scenarios.
+   * - L4
+     - A sweep taken on a ramp moves the carrier between points: at h = 30,
+       200 kHz/s and 2 ms a point, with T_ext = 0 against a true 2.5 µs,
+       the carrier term moves 10.8° a point and fits as 0.6 µs of delay.
+     - serious
+     - Each point's carrier term comes from the h and f_rev that its result
+       recorded, and a point whose carrier term moved by more than 0.2 rad
+       within its window is refused (client section).
+     - Client tests of the ramp correction and refusal; the client case of
+       a sweep during a ramp at 200 kHz/s.
+   * - L5
+     - The carrier rejection rule admitted f_x = 0 (m = 0), where a carrier
+       20 dB above the response adds up instead of cancelling, at the very
+       frequency where the loop phase is read.
+     - serious
+     - m = 0 is never used, |m| is at least 4 (a carrier that changes by
+       1 % in the window then leaks at most 0.4 %), and the phase at the
+       carrier comes from the fit.
+     - Client tests of the frequency plan; the client case with the
+       machine's carrier in the probe.
+   * - LD1
+     - The response section's first carrier term counted the outside
+       path's carrier delay twice, so a loop phase taken from it would be
+       off by the carrier's phase over that delay.
+     - serious
+     - The term is the carrier advance of the programmed T_ext alone.
+     - The plant's truth file gives the ideal loop phase from the analytic
+       response, and the response checker compares every proposal with it.
+   * - LD2
+     - The images that the DAC's hold leaves and the ADC folds back onto
+       the carrier depend on the ADC's sample instant after the DAC word
+       (0.988 clocks in the testbench). A model without it moved the ideal
+       loop phases by up to 0.5° on the testbench's plants.
+     - minor
+     - The response section and the client's fit phase each image by that
+       offset.
+     - The plant's self-test (a wrong image sign is caught); the client's
+       fit tests; the open-loop client cases.
+   * - LD3
+     - The client's closed-loop prediction left the comb's one-turn delay
+       out of its numerator, which is right only exactly at a harmonic; a
+       point on the 20 MHz/N grid lies up to 10 MHz/N from it.
+     - minor
+     - The prediction carries the delay.
+     - The client's prediction tests; the closed-loop client cases.
+   * - LD4
+     - The fitted delay trades against the cavity's group delay. With
+       0.1 % of noise per point on a cavity of Q 5, six seeds gave delay
+       errors from −0.27 to +0.09 ns.
+     - minor
+     - The fit reports the standard error of the delay and fails when three
+       of them exceed 0.25 ns, so you measure with a larger amplitude or
+       window.
+     - Client fit tests.
    * - SD4
      - Yosys' ``opt_lut_ins`` ties a LUT input that the INIT value ignores
        to a constant, so an identifier could change the ROM's connections.
