@@ -607,6 +607,39 @@ Review of release 2.1
      - ``make pnr`` of the release run; ``check_copies`` counts the input
        stage's grid index and the access copy; the post-mortem, host bridge
        and top-level tests.
+   * - SD4
+     - Yosys' ``opt_lut_ins`` ties a LUT input that the INIT value ignores
+       to a constant, so an identifier could change the ROM's connections.
+     - minor
+     - The ROM's LUT4 cells are kept, and every word is filled so that each
+       LUT depends on all four address bits for any identifier.
+     - ``make repeat`` comparison.
+   * - SD5
+     - Yosys named a timing engine flop after the register file net that it
+       drives, so the crossing report found one link word path unlisted.
+     - minor
+     - The crossing's destinations also name ``@timing_engine.sv``.
+     - Crossing report in ``make pnr``.
+   * - SD6
+     - In ``host_access`` a few extra reads move the later actions, and the
+       sample checks after the dsp reset then measure the restart transient.
+     - minor
+     - The identification registers are read in one request; the weakness
+       is stated in the verification section.
+     - ``host_access``.
+   * - SD7
+     - Scenarios that read a whole snapshot schedule their next action at
+       a fixed time. Two more eth_tx clocks per window read made a
+       1,024-word readback about 33 us longer, and the next arm, clear or
+       measurement window came too early: the procedure refused its dumps,
+       a post-mortem check found 89 new words, and a measurement window
+       held a restart.
+     - minor
+     - Each of those scenarios leaves 60 us more after each readback. The
+       weakness stays: a slower read path can again move an action past
+       its slot, which then fails a check rather than passing silently.
+     - ``tag_procedure_*``, ``snapshot_trip``, ``host_access`` in the CI
+       set, ``full/tag_procedure_*`` in ``make sweep``.
    * - L1
      - EXTERNAL_DELAY is shared, but a fit per channel gives each channel
        its own delay. At h = 57 and 175 kHz two cavities at 2.400 and
@@ -703,36 +736,3 @@ Review of release 2.1
        of them exceed 0.25 ns, so you measure with a larger amplitude or
        window.
      - Client fit tests.
-   * - SD4
-     - Yosys' ``opt_lut_ins`` ties a LUT input that the INIT value ignores
-       to a constant, so an identifier could change the ROM's connections.
-     - minor
-     - The ROM's LUT4 cells are kept, and every word is filled so that each
-       LUT depends on all four address bits for any identifier.
-     - ``make repeat`` comparison.
-   * - SD5
-     - Yosys named a timing engine flop after the register file net that it
-       drives, so the crossing report found one link word path unlisted.
-     - minor
-     - The crossing's destinations also name ``@timing_engine.sv``.
-     - Crossing report in ``make pnr``.
-   * - SD6
-     - In ``host_access`` a few extra reads move the later actions, and the
-       sample checks after the dsp reset then measure the restart transient.
-     - minor
-     - The identification registers are read in one request; the weakness
-       is stated in the verification section.
-     - ``host_access``.
-   * - SD7
-     - Scenarios that read a whole snapshot schedule their next action at
-       a fixed time. Two more eth_tx clocks per window read made a
-       1,024-word readback about 33 us longer, and the next arm, clear or
-       measurement window came too early: the procedure refused its dumps,
-       a post-mortem check found 89 new words, and a measurement window
-       held a restart.
-     - minor
-     - Each of those scenarios leaves 60 us more after each readback. The
-       weakness stays: a slower read path can again move an action past
-       its slot, which then fails a check rather than passing silently.
-     - ``tag_procedure_*``, ``snapshot_trip``, ``host_access`` in the CI
-       set, ``full/tag_procedure_*`` in ``make sweep``.
