@@ -17,8 +17,15 @@ module tb_remodulator
   input  logic        direct_valid,
   input  logic [17:0] direct_i,
   input  logic [17:0] direct_q,
+  input  logic        tone_enable,
+  input  logic [17:0] tone_i,
+  input  logic [17:0] tone_q,
   output logic        dac_valid,
   output logic [13:0] dac_code,
+  output logic        drive_valid,
+  output logic [17:0] drive_i,
+  output logic [17:0] drive_q,
+  output logic        saturated,
   input  logic        adc_valid,
   input  logic [13:0] adc_sample,
   input  logic [17:0] direct_gain,
@@ -40,11 +47,17 @@ module tb_remodulator
   assign loop_phases = {loop_phase_next, loop_phase};
 
   // unit alone
-  iq_t comb_path;
-  iq_t direct_path;
+  iq_t   comb_path;
+  iq_t   direct_path;
+  tone_t tone;
+  iq_t   drive;
 
   assign comb_path   = '{valid: comb_valid, i: comb_i, q: comb_q};
   assign direct_path = '{valid: direct_valid, i: direct_i, q: direct_q};
+  assign tone        = '{enable: tone_enable, i: tone_i, q: tone_q};
+  assign drive_valid = drive.valid;
+  assign drive_i     = drive.i;
+  assign drive_q     = drive.q;
 
   remodulator dut (.*, .loop_phase(loop_phases));
 
@@ -86,6 +99,8 @@ module tb_remodulator
     .out(direct)
   );
 
+  // The chain's drive and flag are checked on the unit alone.
+  /* verilator lint_off PINCONNECTEMPTY */
   remodulator remod (
     .clk,
     .rst,
@@ -93,8 +108,12 @@ module tb_remodulator
     .comb_path('0),
     .direct_path(direct),
     .loop_phase(loop_phases),
+    .tone('0),
     .dac_valid(chain_valid),
-    .dac_code(chain_code)
+    .dac_code(chain_code),
+    .drive(),
+    .saturated()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

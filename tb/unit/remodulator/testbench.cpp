@@ -8,6 +8,7 @@
 #include "demodulator.h"
 #include "direct_path.h"
 #include "measure.h"
+#include "oscillator.h"
 #include "remodulator.h"
 #include "verilated.h"
 
@@ -25,6 +26,7 @@ struct Stimulus {
   uint32_t increment = 0, advance = 0, loop_phase = 0, loop_phase_next = 0;
   bool bank = false;
   otfb::iq_t comb, direct;
+  otfb::tone_t tone;
   bool adc_valid = false;
   int32_t adc_sample = 0;
   int32_t direct_gain = 0;
@@ -33,6 +35,9 @@ struct Stimulus {
 struct Result {
   bool dac_valid = false;
   uint32_t dac_code = 0;
+  bool drive_valid = false;
+  int32_t drive_i = 0, drive_q = 0;
+  bool saturated = false;
   bool chain_valid = false;
   uint32_t chain_code = 0;
 };
@@ -50,7 +55,7 @@ struct Bench {
   otfb::remodulatorOutputs remod_out;
   uint64_t clock_count = 0;
   int phase = 0;
-  uint64_t mismatches = 0, chain_mismatches = 0;
+  uint64_t mismatches = 0, chain_mismatches = 0, drive_mismatches = 0;
 
   // one clock; the result holds the RTL's outputs after the edge
   Result step(const Stimulus& s) {
@@ -68,6 +73,9 @@ struct Bench {
     rtl.direct_valid = s.direct.valid;
     rtl.direct_i = static_cast<uint32_t>(s.direct.i) & 0x3FFFF;
     rtl.direct_q = static_cast<uint32_t>(s.direct.q) & 0x3FFFF;
+    rtl.tone_enable = s.tone.enable;
+    rtl.tone_i = static_cast<uint32_t>(s.tone.i) & 0x3FFFF;
+    rtl.tone_q = static_cast<uint32_t>(s.tone.q) & 0x3FFFF;
     rtl.adc_valid = s.adc_valid;
     rtl.adc_sample = static_cast<uint32_t>(s.adc_sample) & 0x3FFF;
     rtl.direct_gain = static_cast<uint32_t>(s.direct_gain) & 0x3FFFF;
@@ -84,6 +92,7 @@ struct Bench {
     alone.timing = timing;
     alone.comb_path = s.comb;
     alone.direct_path = s.direct;
+    alone.tone = s.tone;
     alone.loop_phase = {s.loop_phase, s.loop_phase_next};
     otfb::remodulatorOutputs expected;
     model.clock(alone, expected);
@@ -119,7 +128,14 @@ struct Bench {
     clock_count++;
     phase = s.rst ? 0 : (phase + 1) & 3;
 
-    Result r{static_cast<bool>(rtl.dac_valid), rtl.dac_code, static_cast<bool>(rtl.chain_valid), rtl.chain_code};
+    Result r{static_cast<bool>(rtl.dac_valid), rtl.dac_code, static_cast<bool>(rtl.drive_valid), signed_field(rtl.drive_i, 18),
+             signed_field(rtl.drive_q, 18), static_cast<bool>(rtl.saturated), static_cast<bool>(rtl.chain_valid), rtl.chain_code};
+    if (r.drive_valid != expected.drive.valid || r.saturated != expected.saturated
+        || (expected.drive.valid && (r.drive_i != expected.drive.i || r.drive_q != expected.drive.q)))
+      if (drive_mismatches++ < 5)
+        std::printf("drive mismatch at clock %llu: rtl %d %d %d flag %d, model %d %d %d flag %d\n",
+                    static_cast<unsigned long long>(clock_count), r.drive_valid, r.drive_i, r.drive_q, r.saturated,
+                    expected.drive.valid, expected.drive.i, expected.drive.q, expected.saturated);
     if (r.dac_valid != expected.dac_valid || (expected.dac_valid && r.dac_code != expected.dac_code))
       if (mismatches++ < 5)
         std::printf("mismatch at clock %llu: rtl %d %u, model %d %u\n", static_cast<unsigned long long>(clock_count),
@@ -141,9 +157,26 @@ otfb::iq_t random_word(bench::Random& random, bool valid) {
   return word;
 }
 
+otfb::tone_t random_tone(bench::Random& random, bool enable) {
+  otfb::tone_t tone;
+  tone.enable = enable;
+  const bool full = random.range(0, 3) == 0;
+  tone.i = full ? (random.range(0, 1) ? 16384 : -16384) : static_cast<int32_t>(random.range(-16384, 16384));
+  tone.q = full ? (random.range(0, 1) ? 16384 : -16384) : static_cast<int32_t>(random.range(-16384, 16384));
+  return tone;
+}
+
 struct Expected {
   uint64_t clock;
   double value;
+};
+
+struct Launch {
+  uint64_t clock = 0;
+  bool tone = false;
+  int64_t sum_i = 0, sum_q = 0;
+  bool clipped = false;
+  int64_t drive_i = 0, drive_q = 0;
 };
 
 }  // namespace
@@ -160,8 +193,8 @@ int main(int argc, char** argv) {
 
   Stimulus s;
 
-  // random paths, phases and offsets against the model and the ideal remodulation
-  std::printf("random paths, cadences and phases against the model and the ideal remodulation\n");
+  // random paths, tones, phases and offsets against the model, the formula and the ideal remodulation
+  std::printf("random paths, tones, cadences and phases against the model, the formula and the ideal remodulation\n");
   uint32_t common = 0;
   std::deque<uint32_t> common_history;  // common phase of each clock, newest last
   std::deque<uint32_t> offset_history;  // advance + loop phase of the bank in force, each clock
@@ -171,6 +204,19 @@ int main(int argc, char** argv) {
   int launches = 0;
   uint64_t compared = 0, wrong = 0, limits = 0;
   double worst = 0;
+
+  // The formula takes the oscillator words from an oscillator of its own, fed like the remodulator's.
+  otfb::oscillator formula_oscillator;
+  otfb::oscillatorOutputs formula_word;
+  uint32_t formula_offset = 0;
+  std::deque<std::pair<uint64_t, otfb::oscillatorOutputs>> words;  // word present in each clock
+  std::deque<Launch> pending;
+  bool drive_due = false;
+  int64_t drive_due_i = 0, drive_due_q = 0;
+  uint64_t formula_codes = 0, formula_wrong = 0, off_codes = 0, off_wrong = 0, on_codes = 0, flags = 0, clipped_launches = 0;
+  uint64_t once_cases = 0, drives = 0, drive_wrong = 0;
+  int tone_mode = 0;
+
   s.increment = random.bits32();
   for (int n = 0; n < 400000; n++) {
     if (n % 1013 == 0) s.increment = random.bits32();
@@ -182,20 +228,28 @@ int main(int argc, char** argv) {
       comb_parity = static_cast<int>(random.range(0, 1));
       direct_parity = static_cast<int>(random.range(0, 1));
     }
+    // tone off, on at every clock, or on at random, in stretches of 2,000 clocks
+    if (n % 2000 == 0) tone_mode = static_cast<int>(random.range(0, 2));
     if (n % 90000 == 45000) reset_left = 2;
     s.rst = reset_left > 0;
     if (s.rst) reset_left--;
     const int phase = bench->phase;
     s.comb = random_word(random, (phase & 1) == comb_parity && random.range(0, 50) != 0);
     s.direct = random_word(random, (phase & 1) == direct_parity && random.range(0, 50) != 0);
+    s.tone = random_tone(random, tone_mode == 1 || (tone_mode == 2 && random.range(0, 1) == 1));
 
     // the offset register runs through reset
-    offset_history.push_back(((bench->phase & 1) ? s.advance : s.increment) + (s.bank ? s.loop_phase_next : s.loop_phase));
+    const uint32_t offset_now = ((bench->phase & 1) ? s.advance : s.increment) + (s.bank ? s.loop_phase_next : s.loop_phase);
+    offset_history.push_back(offset_now);
     if (offset_history.size() > 16) offset_history.pop_front();
+    const bool launch = (phase & 1) == 0 && !s.rst;
+    Launch this_launch;
     if (s.rst) {
       common = 0;
       common_history.clear();
       expected.clear();
+      pending.clear();
+      words.clear();
       comb_i = comb_q = direct_i = direct_q = 0;
       launches = 0;
     } else {
@@ -209,14 +263,26 @@ int main(int argc, char** argv) {
       }
       common_history.push_back(common);
       if (common_history.size() > 16) common_history.pop_front();
-      if ((phase & 1) == 0) {
+      if (launch) {
+        // three-term sum at full width, saturated once
+        const bool tone = s.tone.enable;
+        const int64_t total_i = comb_i + direct_i + (tone ? s.tone.i : 0);
+        const int64_t total_q = comb_q + direct_q + (tone ? s.tone.q : 0);
+        this_launch = {bench->clock_count, tone, saturate(total_i, 18), saturate(total_q, 18),
+                       saturate(total_i, 18) != total_i || saturate(total_q, 18) != total_q,
+                       saturate(comb_i + direct_i, 18), saturate(comb_q + direct_q, 18)};
+        if (tone && (saturate(this_launch.drive_i + s.tone.i, 18) != this_launch.sum_i
+                     || saturate(this_launch.drive_q + s.tone.q, 18) != this_launch.sum_q))
+          once_cases++;
+        pending.push_back(this_launch);
+
         // oscillator launched carrier_delay - 4 clocks before, offset registered one clock before that
         const size_t back = static_cast<size_t>(carrier_delay - otfb::remodulator::kLatency);
         if (++launches > 3 && common_history.size() > back && offset_history.size() > back + 1) {
           const uint32_t theta = common_history[common_history.size() - 1 - back] + offset_history[offset_history.size() - 2 - back];
           const double angle = 2.0 * bench::kPi * theta / 4294967296.0;
-          const double sum_i = static_cast<double>(saturate(comb_i + direct_i, 18));
-          const double sum_q = static_cast<double>(saturate(comb_q + direct_q, 18));
+          const double sum_i = static_cast<double>(this_launch.sum_i);
+          const double sum_q = static_cast<double>(this_launch.sum_q);
           const double value = (sum_i * std::cos(angle) - sum_q * std::sin(angle)) * 131071.0 / 1048576.0;
           expected.push_back({bench->clock_count, value});
         }
@@ -224,7 +290,71 @@ int main(int argc, char** argv) {
       }
     }
 
+    // the formula's oscillator steps on the same edge
+    otfb::oscillatorInputs formula_in;
+    formula_in.rst = s.rst;
+    formula_in.timing.phase = static_cast<uint8_t>(phase);
+    formula_in.timing.increment = (phase & 1) ? s.advance : s.increment;
+    formula_in.offset = formula_offset;
+    formula_oscillator.clock(formula_in, formula_word);
+    formula_offset = offset_now;
+
     const Result r = bench->step(s);
+    if (!s.rst) {
+      words.push_back({bench->clock_count, formula_word});
+      if (words.size() > 8) words.pop_front();
+    }
+
+    // drive A of this launch, in the next clock
+    drive_due = launch;
+    drive_due_i = this_launch.drive_i;
+    drive_due_q = this_launch.drive_q;
+    if (!s.rst) {
+      if (r.drive_valid != drive_due || (drive_due && (r.drive_i != drive_due_i || r.drive_q != drive_due_q))) {
+        if (drive_wrong++ < 5)
+          std::printf("drive at clock %llu: valid %d, %d %d, expected %d, %lld %lld\n",
+                      static_cast<unsigned long long>(bench->clock_count), r.drive_valid, r.drive_i, r.drive_q, drive_due,
+                      static_cast<long long>(drive_due_i), static_cast<long long>(drive_due_q));
+      }
+      if (drive_due) drives++;
+    }
+
+    // exact code and flag of the launch four clocks earlier, from the words present one and two clocks after it
+    if (!s.rst && !pending.empty() && bench->clock_count == pending.front().clock + otfb::remodulator::kLatency) {
+      const Launch done = pending.front();
+      pending.pop_front();
+      const otfb::oscillatorOutputs* cosine = nullptr;
+      const otfb::oscillatorOutputs* sine = nullptr;
+      for (const auto& word : words) {
+        if (word.first == done.clock + 1) cosine = &word.second;
+        if (word.first == done.clock + 2) sine = &word.second;
+      }
+      const bool due = cosine && sine && cosine->out_valid && !cosine->out_sine && sine->out_valid && sine->out_sine;
+      bool right = r.dac_valid == due;
+      if (due) {
+        const int64_t v = (done.sum_i * cosine->out_value - done.sum_q * sine->out_value + (int64_t{1} << 19)) >> 20;
+        const bool outside = saturate(v, 14) != v;
+        const uint32_t code = static_cast<uint32_t>(saturate(v, 14) + 8192);
+        right = right && r.dac_code == code && r.saturated == (done.clipped || outside);
+        formula_codes++;
+        if (done.tone) on_codes++;
+        else {
+          off_codes++;
+          if (!right) off_wrong++;
+        }
+        if (done.clipped || outside) flags++;
+        if (done.clipped) clipped_launches++;
+      } else {
+        right = right && !r.saturated;
+      }
+      if (!right && formula_wrong++ < 5)
+        std::printf("formula at clock %llu: valid %d code %u flag %d, expected valid %d\n",
+                    static_cast<unsigned long long>(bench->clock_count), r.dac_valid, r.dac_code, r.saturated, due);
+    } else if (!s.rst && r.saturated) {
+      if (formula_wrong++ < 5)
+        std::printf("saturation flag without a code at clock %llu\n", static_cast<unsigned long long>(bench->clock_count));
+    }
+
     if (s.rst || !r.dac_valid) continue;
     if (expected.empty() || bench->clock_count != expected.front().clock + otfb::remodulator::kLatency) {
       wrong++;
@@ -239,10 +369,22 @@ int main(int argc, char** argv) {
     expected.pop_front();
   }
   checks.check(bench->mismatches == 0, "model", bench::format("%.0f mismatching clocks in 400000", bench->mismatches));
+  checks.check(bench->drive_mismatches == 0, "drive model",
+               bench::format("%.0f clocks in 400000 whose drive word or saturation flag differs from the model", bench->drive_mismatches));
   std::printf("latency: launch clock to DAC code %d clocks; the code carries the common phase of %d clocks before it\n",
               otfb::remodulator::kLatency, otfb::remodulator::kCarrierDelay);
   checks.check(compared > 150000 && wrong == 0 && limits > 100, "remodulation",
                bench::format("%.0f codes against (I cos - Q sin) of the held sums, worst error %.2f LSB, %.0f at the limits", compared, worst, limits));
+  checks.check(formula_codes > 150000 && formula_wrong == 0 && on_codes > 50000 && once_cases > 100, "three-term sum",
+               bench::format("%.0f codes and flags against sat18(comb + direct + x) remodulated, %.0f of them with the tone, %.0f wrong",
+                             formula_codes, on_codes, formula_wrong));
+  std::printf("  %.0f launches where a second saturation would have changed the sum\n", static_cast<double>(once_cases));
+  checks.check(off_codes > 50000 && off_wrong == 0, "tone off",
+               bench::format("%.0f codes with the tone off against the release 2.1 formula, %.0f differ", off_codes, off_wrong));
+  checks.check(flags > 1000 && clipped_launches > 1000, "saturation flag",
+               bench::format("%.0f flagged launches, %.0f of them with a saturated sum", flags, clipped_launches));
+  checks.check(drives > 150000 && drive_wrong == 0, "drive",
+               bench::format("%.0f drive words A = sat18(comb + direct) one clock after their launch, %.0f wrong", drives, drive_wrong));
 
   // pass-through of a full-scale tone
   std::printf("pass-through of a full-scale tone: demodulator, decimator, direct path at unit gain, remodulator\n");
