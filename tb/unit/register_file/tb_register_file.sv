@@ -54,6 +54,10 @@ module tb_register_file;
   logic            drives_tripped = 1'b1;
   snapshot_request_t snapshot_request;
   snapshot_state_t   snapshot_state = SNAPSHOT_RUNNING;
+  response_config_t  response_config;
+  response_request_t response_request;
+  response_result_t  response_result;
+  response_result_t  unit_result = '0;
   channel_config_t channel_config [CHANNELS];
   timing_status_t  timing_status;
   logic [31:0]     adc_status;
@@ -211,6 +215,46 @@ module tb_register_file;
       #1000;
       drives_tripped = dut.dsp_access ^ trip_inverted;
     end
+
+  // Response unit stand-in: the bench sets the state and the result.
+  assign response_result = unit_result;
+
+  // A start or abort strobe comes only on the clock after a RESPONSE_CONTROL
+  // access, for one clock, and a start only for an accepted one.
+  int         response_strobe_errors = 0;
+  int         starts_seen = 0;
+  int         aborts_seen = 0;
+  bit         control_access_seen = 0;
+  logic [1:0] control_bits;
+
+  always @(negedge dsp_clk) begin
+    if (response_request.start || response_request.abort) begin
+      if (response_request.start) starts_seen++;
+      if (response_request.abort) aborts_seen++;
+      if (!control_access_seen || response_request.start && response_request.abort
+          || response_request.start && control_bits != 2'b01 || response_request.abort && !control_bits[1]) begin
+        response_strobe_errors++;
+        $display("FAIL at %0t ps: response strobes %b%b after control bits %b, access seen %b", $time,
+                 response_request.start, response_request.abort, control_bits, control_access_seen);
+      end
+    end
+    control_access_seen = !dsp_rst && dut.dsp_access && dut.dsp_access_write && dut.dsp_access_address == 16'h1025;
+    control_bits        = dut.dsp_access_data[1:0];
+  end
+
+  // The tone-on bit must be clear on the clock after every clock with the trip.
+  int tone_trip_errors = 0;
+  int tone_on_clocks = 0;
+  bit trip_before = 0;
+
+  always @(negedge dsp_clk) begin
+    if (trip_before && response_config.tone_on) begin
+      tone_trip_errors++;
+      $display("FAIL at %0t ps: tone on in the clock after a tripped clock", $time);
+    end
+    if (response_config.tone_on) tone_on_clocks++;
+    trip_before = !dsp_rst && drives_tripped;
+  end
 
   // status sources
   initial begin
@@ -666,6 +710,205 @@ module tb_register_file;
                                             snapshot_errors));
     end
 
+    // response registers
+    $display("response registers");
+    begin
+      logic [2:0]  status;
+      logic [31:0] read;
+      int          starts;
+      int          aborts;
+      int          on_clocks;
+      logic [15:0] read_only [20] = '{16'h1026, 16'h1028, 16'h1029, 16'h102A, 16'h102B, 16'h102C, 16'h102D,
+                                      16'h1030, 16'h1031, 16'h1032, 16'h1033, 16'h1034, 16'h1035, 16'h1036,
+                                      16'h1037, 16'h1027, 16'h102E, 16'h102F, 16'h1038, 16'h103F};
+      logic [15:0] readable [20] = '{16'h1020, 16'h1021, 16'h1022, 16'h1023, 16'h1024, 16'h1026, 16'h1028,
+                                     16'h1029, 16'h102A, 16'h102B, 16'h102C, 16'h102D, 16'h1030, 16'h1031,
+                                     16'h1032, 16'h1033, 16'h1034, 16'h1035, 16'h1036, 16'h1037};
+
+      // reset values and access
+      drives_tripped = 1'b0;
+      foreach (readable[k]) expect_read(readable[k], 32'h0, $sformatf("response register %h after reset", readable[k]));
+      check(response_config == '0 && response_request == '0, "response settings and strobes clear after reset");
+      foreach (read_only[k])
+        expect_error(1'b1, read_only[k], HOST_BAD_ADDRESS, $sformatf("write to read-only or absent %h", read_only[k]));
+      foreach (read_only[k])
+        if (k >= 15) expect_error(1'b0, read_only[k], HOST_BAD_ADDRESS, $sformatf("absent response address %h", read_only[k]));
+      expect_error(1'b0, 16'h1025, HOST_BAD_ADDRESS, "response control is write-only");
+      check(response_config == '0, "refused writes leave the settings");
+
+      // a start while k still reads 0 after the reset, even with the tone on
+      expect_write(16'h1022, 32'h0000_0001, HOST_OK, "tone on after reset");
+      starts = starts_seen;
+      expect_write(16'h1025, 32'h0000_0001, HOST_REFUSED, "start while k reads 0");
+      check(starts_seen == starts, "refused start sends no strobe");
+      expect_read(16'h1026, 32'h0000_0030, "refused and tone-on bits");
+
+      // field widths, with every bit outside the fields set
+      expect_write(16'h1020, 32'hFFFF_FFFF, HOST_OK, "frequency of -1");
+      expect_read(16'h1020, 32'hFFFF_FFFF, "frequency of -1");
+      expect_read(16'h1026, 32'h0000_0010, "accepted write clears the refused bit");
+      expect_write(16'h1021, 32'hFFFF_C000, HOST_OK, "amplitude of 16,384 with high bits set");
+      expect_read(16'h1021, 32'h0000_4000, "amplitude field");
+      expect_write(16'h1022, 32'hFFFF_FF7E, HOST_OK, "excited channel 7, tone off, high bits set");
+      expect_read(16'h1022, 32'h0000_0070, "excitation control fields");
+      expect_write(16'h1023, 32'hFFFF_F6F5, HOST_OK, "detection channel 5, k 22, high bits set");
+      expect_read(16'h1023, 32'h0000_1605, "response setup fields");
+      expect_write(16'h1024, 32'hFFFF_FFFF, HOST_OK, "settle count with high bits set");
+      expect_read(16'h1024, 32'h00FF_FFFF, "settle field");
+      check(response_config.frequency == -32'sd1 && response_config.amplitude == 15'd16384 && !response_config.tone_on
+            && response_config.excited_channel == 3'd7 && response_config.detection_channel == 3'd5
+            && response_config.window == 5'd22 && response_config.settle == 24'hFF_FFFF,
+            "response settings reach the unit's port");
+
+      // limits of F, a and k, each refused write setting the refused bit and the next accepted one clearing it
+      expect_write(16'h1020, 32'd107_374_182, HOST_OK, "frequency of 107,374,182");
+      expect_write(16'h1020, 32'd107_374_183, HOST_REFUSED, "frequency of 107,374,183");
+      expect_read(16'h1026, 32'h0000_0020, "refused bit after a refused frequency");
+      expect_write(16'h1020, -32'sd107_374_183, HOST_REFUSED, "frequency of -107,374,183");
+      expect_write(16'h1020, 32'h8000_0000, HOST_REFUSED, "frequency of -2^31");
+      expect_write(16'h1020, 32'h7FFF_FFFF, HOST_REFUSED, "frequency of 2^31 - 1");
+      expect_read(16'h1020, 32'd107_374_182, "frequency kept over the refusals");
+      check(response_config.frequency == 32'sd107_374_182, "refused frequencies leave the port");
+      expect_write(16'h1020, -32'sd107_374_182, HOST_OK, "frequency of -107,374,182");
+      expect_read(16'h1020, -32'sd107_374_182, "frequency of -107,374,182");
+      expect_read(16'h1026, 32'h0000_0000, "refused bit cleared by an accepted frequency");
+      expect_write(16'h1021, 32'd16_385, HOST_REFUSED, "amplitude of 16,385");
+      expect_write(16'h1021, 32'h0000_7FFF, HOST_REFUSED, "amplitude of 32,767");
+      expect_read(16'h1021, 32'h0000_4000, "amplitude kept over the refusals");
+      expect_read(16'h1026, 32'h0000_0020, "refused bit after a refused amplitude");
+      expect_write(16'h1021, 32'd12_345, HOST_OK, "amplitude of 12,345");
+      expect_read(16'h1026, 32'h0000_0000, "refused bit cleared by an accepted amplitude");
+      for (int window = 0; window < 32; window++) begin
+        logic [2:0] expected;
+        expected = window >= 8 && window <= 22 ? HOST_OK : HOST_REFUSED;
+        expect_write(16'h1023, 32'(window) << 8 | 32'h3, expected, $sformatf("k of %0d", window));
+        expect_read(16'h1026, expected == HOST_OK ? 32'h0 : 32'h20, $sformatf("refused bit after k of %0d", window));
+      end
+      expect_read(16'h1023, 32'h0000_1603, "k of 22 kept over the refusals above it");
+      check(response_config.window == 5'd22 && response_config.detection_channel == 3'd3, "setup at the unit's port");
+
+      // tone on while the drives are tripped, by the trip level of the access clock
+      drives_tripped = 1'b1;
+      expect_write(16'h1022, 32'h0000_0031, HOST_REFUSED, "tone on while tripped");
+      expect_read(16'h1022, 32'h0000_0070, "excitation control kept");
+      expect_write(16'h1022, 32'h0000_0030, HOST_OK, "excited channel 3 with the tone off while tripped");
+      expect_read(16'h1022, 32'h0000_0030, "excited channel 3");
+      trip_follows_access = 1;
+      trip_inverted       = 0;
+      expect_write(16'h1022, 32'h0000_0021, HOST_REFUSED, "tone on with the trip high only on the access clock");
+      expect_read(16'h1022, 32'h0000_0030, "refused tone on changes nothing");
+      trip_inverted = 1;
+      on_clocks = tone_on_clocks;
+      expect_write(16'h1022, 32'h0000_0021, HOST_OK, "tone on with the trip low only on the access clock");
+      check(tone_on_clocks == on_clocks + 1, $sformatf("tone on for exactly the one untripped clock after the access (%0d)",
+                                                        tone_on_clocks - on_clocks));
+      expect_read(16'h1022, 32'h0000_0020, "tone on cleared by the trip of the next clock");
+      trip_follows_access = 0;
+      drives_tripped      = 1'b0;
+      @(negedge dsp_clk);
+
+      // the trip switches the tone off and a clear does not switch it back on
+      expect_write(16'h1022, 32'h0000_0041, HOST_OK, "tone on with the drives live");
+      check(response_config.tone_on && response_config.excited_channel == 3'd4, "tone on at the unit's port");
+      @(negedge dsp_clk);
+      drives_tripped = 1'b1;
+      @(negedge dsp_clk);
+      drives_tripped = 1'b0;
+      repeat (3) @(negedge dsp_clk);
+      check(!response_config.tone_on, "a one-clock trip clears the tone-on bit for good");
+      expect_read(16'h1022, 32'h0000_0040, "tone-on bit after the trip");
+      expect_read(16'h1026, 32'h0000_0000, "status tone-on bit after the trip");
+
+      // starts, restarts and aborts
+      expect_write(16'h1022, 32'h0000_0041, HOST_OK, "tone on again");
+      starts = starts_seen;
+      aborts = aborts_seen;
+      expect_write(16'h1025, 32'h0000_0000, HOST_OK, "control with neither bit");
+      check(starts_seen == starts && aborts_seen == aborts, "control with neither bit sends no strobe");
+      for (int state = 0; state < 4; state++) begin
+        unit_result.state = response_state_t'(state);
+        starts = starts_seen;
+        expect_write(16'h1025, 32'hFFFF_FFFD, HOST_OK, $sformatf("start in state %0d", state));
+        check(starts_seen == starts + 1, $sformatf("start in state %0d strobes once", state));
+        aborts = aborts_seen;
+        expect_write(16'h1025, 32'h0000_0002, HOST_OK, $sformatf("abort in state %0d", state));
+        expect_write(16'h1025, 32'h0000_0003, HOST_OK, $sformatf("start and abort together in state %0d", state));
+        check(aborts_seen == aborts + 2 && starts_seen == starts + 1,
+              $sformatf("both writes in state %0d abort, and neither starts", state));
+      end
+      unit_result.state = RESPONSE_IDLE;
+      expect_write(16'h1022, 32'h0000_0040, HOST_OK, "tone off");
+      starts = starts_seen;
+      expect_write(16'h1025, 32'h0000_0001, HOST_REFUSED, "start with the tone off");
+      check(starts_seen == starts, "refused start sends no strobe");
+      expect_read(16'h1026, 32'h0000_0020, "refused bit after a refused start");
+      aborts = aborts_seen;
+      expect_write(16'h1025, 32'h0000_0002, HOST_OK, "abort with the tone off");
+      check(aborts_seen == aborts + 1, "abort accepted with the tone off");
+      expect_read(16'h1026, 32'h0000_0000, "accepted abort clears the refused bit");
+
+      // setting writes while a measurement runs
+      expect_write(16'h1022, 32'h0000_0061, HOST_OK, "tone on, channel 6");
+      for (int state = 1; state <= 2; state++) begin
+        unit_result.state = response_state_t'(state);
+        expect_write(16'h1020, 32'h0000_1234, HOST_REFUSED, $sformatf("frequency in state %0d", state));
+        expect_write(16'h1021, 32'h0000_0100, HOST_REFUSED, $sformatf("amplitude in state %0d", state));
+        expect_write(16'h1022, 32'h0000_0011, HOST_REFUSED, $sformatf("excitation control in state %0d", state));
+        expect_write(16'h1023, 32'h0000_0A01, HOST_REFUSED, $sformatf("setup in state %0d", state));
+        expect_write(16'h1024, 32'h0000_0100, HOST_REFUSED, $sformatf("settle count in state %0d", state));
+        expect_read(16'h1026, 32'h0000_0030 | 32'(state), $sformatf("refused and tone-on bits in state %0d", state));
+        check(response_config.frequency == -32'sd107_374_182 && response_config.amplitude == 15'd12345
+              && response_config.excited_channel == 3'd6 && response_config.tone_on && response_config.window == 5'd22
+              && response_config.settle == 24'hFF_FFFF, $sformatf("settings kept in state %0d", state));
+        starts = starts_seen;
+        expect_write(16'h1025, 32'h0000_0001, HOST_OK, $sformatf("restart in state %0d", state));
+        check(starts_seen == starts + 1, $sformatf("restart in state %0d strobes", state));
+      end
+
+      // result registers in DONE, and settings accepted there
+      unit_result.state            = RESPONSE_DONE;
+      unit_result.tripped          = 1'b1;
+      unit_result.harmonic_changed = 1'b0;
+      unit_result.detect_i         = 64'hF123_4567_89AB_CDEF;
+      unit_result.detect_q         = 64'h0FED_CBA9_8765_4321;
+      unit_result.drive_i          = 64'h8000_0000_0000_0001;
+      unit_result.drive_q          = 64'h7FFF_FFFF_FFFF_FFFE;
+      unit_result.detect_count     = 24'hA5A5A5;
+      unit_result.drive_count      = 24'h5A5A5A;
+      unit_result.saturated        = 24'h123456;
+      unit_result.harmonic_start   = 7'd30;
+      unit_result.harmonic_end     = 7'd77;
+      unit_result.frequency_start  = 32'hCAFE_0001;
+      unit_result.frequency_end    = 32'hBEEF_0002;
+      expect_read(16'h1026, 32'h0000_0017, "status in DONE with the trip bit");
+      expect_read(16'h1028, 32'h00A5_A5A5, "detection count");
+      expect_read(16'h1029, 32'h005A_5A5A, "drive count");
+      expect_read(16'h102A, 32'h0012_3456, "saturated launches");
+      expect_read(16'h102B, 32'h0000_4D1E, "harmonic at the first and last sample");
+      expect_read(16'h102C, 32'hCAFE_0001, "FREQUENCY at the first sample");
+      expect_read(16'h102D, 32'hBEEF_0002, "FREQUENCY at the last sample");
+      expect_read(16'h1030, 32'h89AB_CDEF, "S_Y,I low");
+      expect_read(16'h1031, 32'hF123_4567, "S_Y,I high");
+      expect_read(16'h1032, 32'h8765_4321, "S_Y,Q low");
+      expect_read(16'h1033, 32'h0FED_CBA9, "S_Y,Q high");
+      expect_read(16'h1034, 32'h0000_0001, "S_A,I low");
+      expect_read(16'h1035, 32'h8000_0000, "S_A,I high");
+      expect_read(16'h1036, 32'hFFFF_FFFE, "S_A,Q low");
+      expect_read(16'h1037, 32'h7FFF_FFFF, "S_A,Q high");
+      unit_result.tripped          = 1'b0;
+      unit_result.harmonic_changed = 1'b1;
+      expect_read(16'h1026, 32'h0000_001B, "status in DONE with the harmonic bit");
+      expect_write(16'h1020, 32'h0000_4321, HOST_OK, "frequency in DONE");
+      expect_write(16'h1024, 32'h0000_0007, HOST_OK, "settle count in DONE");
+      check(response_config.frequency == 32'sh4321 && response_config.settle == 24'd7, "settings written in DONE reach the port");
+      expect_read(16'h1031, 32'hF123_4567, "result kept over the settings written in DONE");
+      unit_result = '0;
+      check(response_strobe_errors == 0, $sformatf("response strobes only on the clock after an accepted control access (%0d)",
+                                                   response_strobe_errors));
+      check(tone_trip_errors == 0, $sformatf("tone-on bit clear after every tripped clock (%0d)", tone_trip_errors));
+      drives_tripped = 1'b1;
+    end
+
     // status registers
     $display("status registers");
     expect_read(16'h1010, 32'h0000_1111, "words accepted");
@@ -716,9 +959,15 @@ module tb_register_file;
     // dsp reset
     $display("dsp reset");
     expect_write(16'h1003, 32'd5, HOST_REFUSED, "harmonic next of 5 before the dsp reset");
+    drives_tripped = 1'b0;
+    expect_write(16'h1022, 32'h0000_0051, HOST_OK, "tone on before the dsp reset");
+    expect_write(16'h1021, 32'd20_000, HOST_REFUSED, "amplitude of 20,000 before the dsp reset");
+    drives_tripped = 1'b1;
     dsp_reset_source = 1'b1;
     #100_000;
     check(timing_config == '0 && channel_config[3] == '0, "dsp reset clears the settings");
+    check(response_config == '0 && response_request == '0 && !dut.response_refused,
+          "dsp reset clears the response settings, strobes and refused bit");
     check(!dut.harmonic_refused && !harmonic_request.hold && !harmonic_request.write_harmonic
           && !harmonic_request.write_next && !harmonic_request.cancel,
           "dsp reset clears the refused bit and the requests");
@@ -730,6 +979,9 @@ module tb_register_file;
     #200_000;
     expect_read(16'h1000, 32'h0000_0000, "harmonic after the reset");
     expect_read(16'h1005, 32'h0000_0000, "harmonic status after the reset");
+    for (int address = 'h1020; address <= 'h1024; address++)
+      expect_read(16'(address), 32'h0, $sformatf("response setting %h after the reset", address));
+    expect_read(16'h1026, 32'h0000_0000, "response status after the reset");
     expect_write(16'h1000, 32'h0000_001E, HOST_OK, "harmonic after the reset");
     expect_read(16'h1000, 32'h0000_001E, "harmonic written after the reset");
 
