@@ -112,10 +112,10 @@ after it is taken, as IDENT always was.
 Addresses 0x0005 to 0x0FFF and every write to block 0 answer bad-address.
 
 RELEASE and INTERFACE_REVISION are constants of ``rtl/identification_pkg.sv``.
-This is release 2.1, and its interface revision is 3. The revision counts the
+This is release 2.2, and its interface revision is 4. The revision counts the
 interfaces released so far (1 for release 1.0 and 2 for release 2.0, neither
-of which had the register), and it must be raised with every change that a
-host can see.
+of which had the register, and 3 for release 2.1), and it must be raised with
+every change that a host can see.
 
 BUILD_ID is the first 32 bits of the git object name of a tree with the
 three entries ``constraints``, ``flow`` and ``rtl``, each the tree of that
@@ -211,6 +211,14 @@ Address                  Name              Access  Reset  Contents
                                                           crossing
 0x1018                   ADC_STATUS        R       --     ADC capture status, see the ADC
                                                           section
+0x1020 to 0x1024         response          RW      0      excitation frequency, amplitude and
+                                                          control, detection setup and settle
+                                                          count, see the loop response section
+0x1025                   RESPONSE_CONTROL  W       --     [0] start, [1] abort
+0x1026                   RESPONSE_STATUS   R       0      [1:0] state, [2] tripped, [3] harmonic
+                                                          changed, [4] tone on, [5] refused
+0x1028 to 0x102D,        response result   R       0      counts, h and FREQUENCY at the first
+0x1030 to 0x1037                                          and last sample, the two 64-bit sums
 0x1100 + 16·c            DIRECT_GAIN       RW      0      [17:0] channel c direct gain,
                                                           signed Q2.16
 0x1101 + 16·c            COMB_FEEDBACK     RW      0      [17:0] channel c comb feedback a,
@@ -223,6 +231,11 @@ Address                  Name              Access  Reset  Contents
 0x1104 + 16·c            LOOP_PHASE_NEXT   RW      0      [31:0] channel c loop phase for the
                                                           armed harmonic
 =======================  ================  ======  =====  ====================================
+
+The response registers are listed with their fields, and their refusals
+with the cases where a write meets a running measurement or a trip, in the
+loop response section. Their reads are selected from the low five address
+bits in a register of their own, beside the block's other read data.
 
 A write to TAG_OFFSET with a value above 390 in bits 15 to 0 is refused
 by the register file before it crosses into the dsp domain. It answers
@@ -506,7 +519,7 @@ not ready, a dsp crossing that takes the registered answer one clock early,
 and one that waits a clock more than it needs).
 
 The test builds the register file with BUILD_ID 0xC3A50F69 and BUILD_FLAGS
-1, reads all five block 0 registers against 0x4F544642, 0x0201, 3 and those
+1, reads all five block 0 registers against 0x4F544642, 0x0202, 4 and those
 values, and requires bad-address for a write to BUILD_ID and for reads of
 0x0005, 0x0008 and 0x0010, the last two of which the ROM's four address bits
 alone would answer. Two planted faults are caught: address bits 0 and 1
