@@ -214,7 +214,7 @@ int main(int argc, char** argv) {
   bool drive_due = false;
   int64_t drive_due_i = 0, drive_due_q = 0;
   uint64_t formula_codes = 0, formula_wrong = 0, off_codes = 0, off_wrong = 0, on_codes = 0, flags = 0, clipped_launches = 0;
-  uint64_t once_cases = 0, drives = 0, drive_wrong = 0;
+  uint64_t raised = 0, once_cases = 0, drives = 0, drive_wrong = 0;
   int tone_mode = 0;
 
   s.increment = random.bits32();
@@ -343,6 +343,7 @@ int main(int argc, char** argv) {
           if (!right) off_wrong++;
         }
         if (done.clipped || outside) flags++;
+        if (r.saturated) raised++;
         if (done.clipped) clipped_launches++;
       } else {
         right = right && !r.saturated;
@@ -381,8 +382,9 @@ int main(int argc, char** argv) {
   std::printf("  %.0f launches where a second saturation would have changed the sum\n", static_cast<double>(once_cases));
   checks.check(off_codes > 50000 && off_wrong == 0, "tone off",
                bench::format("%.0f codes with the tone off against the release 2.1 formula, %.0f differ", off_codes, off_wrong));
-  checks.check(flags > 1000 && clipped_launches > 1000, "saturation flag",
-               bench::format("%.0f flagged launches, %.0f of them with a saturated sum", flags, clipped_launches));
+  checks.check(flags > 1000 && clipped_launches > 1000 && raised == flags, "saturation flag",
+               bench::format("%.0f launches with a saturated sum or code, %.0f of them with a saturated sum, %.0f flags raised",
+                             flags, clipped_launches, raised));
   checks.check(drives > 150000 && drive_wrong == 0, "drive",
                bench::format("%.0f drive words A = sat18(comb + direct) one clock after their launch, %.0f wrong", drives, drive_wrong));
 

@@ -19,6 +19,7 @@ constexpr int kLead = otfb::response_unit::kToneLead;
 constexpr int kDetectOffset = otfb::response_unit::kDetectOffset;
 constexpr int kDetectArrival = otfb::response_unit::kDetectArrival;
 constexpr int kDriveArrival = otfb::response_unit::kDriveArrival;
+constexpr int kDoneDelay = 9;  // DONE shows in the ninth clock after the last capture
 
 int32_t signed_field(uint64_t value, int width) {
   return static_cast<int32_t>(static_cast<int64_t>(value << (64 - width)) >> (64 - width));
@@ -87,6 +88,7 @@ struct Bench {
   std::array<bool, kChannels> gated_flag{};
   otfb::response_unitOutputs model_out;
   uint64_t clock = 0;
+  int settled = 0;
   uint64_t tone_mismatches = 0, unused_mismatches = 0, select_mismatches = 0, result_mismatches = 0, operand_mismatches = 0;
 
   void report(uint64_t& count, const char* what) {
@@ -179,8 +181,10 @@ struct Bench {
       if (o.tone[c].enable || model_out.tone[c].enable) tones = tones && same_tone(o.tone[c], model_out.tone[c]);
       else unused = unused && same_tone(o.tone[c], model_out.tone[c]);
     }
-    if (!unused) report(unused_mismatches, "disabled tone words or the generator's word");
-    if ((!tones || !unused) && tone_mismatches + unused_mismatches < 6) {
+    // The generator's word has no reset, so it is compared once the first word after power-up has passed the fan-out.
+    if (!s.rst && settled < 16) settled++;
+    if (!unused && settled >= 16) report(unused_mismatches, "disabled tone words or the generator's word");
+    if ((!tones || (!unused && settled >= 16)) && tone_mismatches + unused_mismatches < 6) {
       std::printf("  source rtl %d %d %d model %d %d %d\n", o.source.enable, o.source.i, o.source.q, model_out.source.enable,
                   model_out.source.i, model_out.source.q);
       for (int c = 0; c < kChannels; c++)
@@ -254,7 +258,7 @@ int main(int argc, char** argv) {
   uint64_t tone_words = 0, tone_exact_wrong = 0, tone_skipped = 0, enable_wrong = 0, enables = 0;
   double tone_worst = 0, tone_bound_worst = 0;
   uint64_t tone_bound_wrong = 0;
-  uint64_t windows = 0, window_wrong = 0, state_wrong = 0, frozen_wrong = 0, cleared_wrong = 0, flag_checks = 0, flag_skipped = 0;
+  uint64_t windows = 0, window_wrong = 0, state_wrong = 0, frozen_wrong = 0, cleared_wrong = 0, flag_checks = 0;
   uint64_t flag_wrong = 0, trip_windows = 0, change_windows = 0, frozen_clocks = 0, restarts = 0, aborts = 0;
   uint64_t settle_states = 0, saturated_total = 0;
   int128 largest_detect = 0, largest_drive = 0;
@@ -363,11 +367,6 @@ int main(int argc, char** argv) {
         window.detect_i += static_cast<int128>(y.i) * u->cosine + static_cast<int128>(y.q) * u->sine;
         window.detect_q += static_cast<int128>(y.q) * u->cosine - static_cast<int128>(y.i) * u->sine;
         if (window.detections == 0) {
-          for (uint64_t c = t; c < n; c++) {
-            const Stimulus& past = history[history.size() - 1 - (n - c)];
-            window.harmonic_first.push_back(past.harmonic);
-            window.frequency_first.push_back(past.frequency);
-          }
           window.first_sample = static_cast<int64_t>(t);
           window.first_launch = static_cast<int64_t>(t) - kDetectOffset;
           window.last_launch = window.first_launch + 2 * (2 * static_cast<int64_t>(window.length) - 1);
@@ -391,19 +390,22 @@ int main(int argc, char** argv) {
           && in.flag[window.excited])
         window.flags++;
 
-      // h and FREQUENCY from the decimator's clock of a sample to its capture
-      for (int64_t k = 0; k <= kDetectArrival; k++) {
-        if (window.first_sample >= 0 && static_cast<int64_t>(n) == window.first_sample + k) {
-          window.harmonic_first.push_back(in.harmonic);
-          window.frequency_first.push_back(in.frequency);
-        }
-        if (window.last_sample >= 0 && window.detections == window.length && static_cast<int64_t>(n) == window.last_sample + k) {
-          window.harmonic_last.push_back(in.harmonic);
-          window.frequency_last.push_back(in.frequency);
-        }
+      // h and FREQUENCY in the clock that captures the first and the last sample
+      if (window.first_sample >= 0 && static_cast<int64_t>(n) == window.first_sample + kDetectArrival) {
+        window.harmonic_first.push_back(in.harmonic);
+        window.frequency_first.push_back(in.frequency);
       }
-      if (in.tripped) window.trips.push_back(n);
-      if (history.size() >= 2 && history[back - 1].harmonic != in.harmonic) window.harmonic_changes.push_back(n);
+      if (window.last_sample >= 0 && window.detections == window.length
+          && static_cast<int64_t>(n) == window.last_sample + kDetectArrival) {
+        window.harmonic_last.push_back(in.harmonic);
+        window.frequency_last.push_back(in.frequency);
+      }
+
+      // a trip or a change of h in a clock of SETTLING or ACCUMULATING
+      const bool busy = seen.result.state == otfb::kResponseSettling || seen.result.state == otfb::kResponseAccumulating;
+      if (n > window.start && busy && in.tripped) window.trips.push_back(n);
+      if (n > window.start && busy && history.size() >= 2 && history[back - 1].harmonic != in.harmonic)
+        window.harmonic_changes.push_back(n);
     }
 
     seen = bench->step(in);
@@ -427,24 +429,33 @@ int main(int argc, char** argv) {
           fail_line(enable_wrong, bench::format("channel %.0f tone enable %.0f at clock %.0f", c, seen.tone[c].enable, clock));
         if (seen.tone[c].enable) enables++;
       }
+      // In a launch L the enables follow the settings of clock L - 3, x_I takes a from L - 6 and x_Q from L - 5.
       if ((channel_age & 1) == 0) {
+        const size_t back = history.size() - 1;
         const Tone* u = unit_tone(static_cast<int64_t>(clock));
-        bool steady = history.size() >= 16;
-        for (const auto& past : history) steady = steady && !past.rst && past.settings.amplitude == in.settings.amplitude;
+        bool steady = history.size() >= 6;
+        for (size_t k = 0; steady && k <= 5; k++) steady = !history[back - k].rst;
         for (int c = 0; c < kChannels; c++) {
+          if (steady) {
+            const auto& setting = history[back - 2].settings;
+            if (seen.tone[c].enable != (setting.tone_on && static_cast<int>(setting.excited_channel) == c))
+              fail_line(enable_wrong, bench::format("channel %.0f tone enable %.0f in launch %.0f", c, seen.tone[c].enable, clock));
+          }
           if (!seen.tone[c].enable) continue;
           if (!u || !steady) {
             tone_skipped++;
             continue;
           }
-          const int64_t a = in.settings.amplitude;
-          const int32_t x_i = static_cast<int32_t>((a * u->cosine + (1 << 16)) >> 17);
-          const int32_t x_q = static_cast<int32_t>((a * u->sine + (1 << 16)) >> 17);
+          const int64_t a_i = history[back - 5].settings.amplitude, a_q = history[back - 4].settings.amplitude;
+          const int64_t a = a_q;
+          const int32_t x_i = static_cast<int32_t>((a_i * u->cosine + (1 << 16)) >> 17);
+          const int32_t x_q = static_cast<int32_t>((a_q * u->sine + (1 << 16)) >> 17);
           if (seen.tone[c].i != x_i || seen.tone[c].q != x_q)
             fail_line(tone_exact_wrong, bench::format("tone at clock %.0f: %.0f, expected %.0f", clock, seen.tone[c].i, x_i));
           const double angle = 2.0 * bench::kPi * u->theta / 4294967296.0;
           const double scale = static_cast<double>(a) * 131071.0 / 131072.0;
-          const double error = std::max(std::fabs(seen.tone[c].i - scale * std::cos(angle)), std::fabs(seen.tone[c].q - scale * std::sin(angle)));
+          const double error = std::max(std::fabs(seen.tone[c].i - static_cast<double>(a_i) * 131071.0 / 131072.0 * std::cos(angle)),
+                                        std::fabs(seen.tone[c].q - scale * std::sin(angle)));
           const double bound = 0.5 + 4.0 * static_cast<double>(a) / 131072.0;
           tone_worst = std::max(tone_worst, error);
           tone_bound_worst = std::max(tone_bound_worst, error / bound);
@@ -472,9 +483,8 @@ int main(int argc, char** argv) {
       const bool settling = window.first_sample < 0 || static_cast<int64_t>(clock) <= window.first_sample + kDetectArrival;
       uint32_t expected = settling ? otfb::kResponseSettling : otfb::kResponseAccumulating;
       const int64_t last_drive = window.last_launch + kDriveArrival;
-      if (!settling && window.drives == 2ull * window.length && static_cast<int64_t>(clock) > last_drive) {
-        if (r.state == otfb::kResponseDone && static_cast<int64_t>(clock) <= last_drive + 16) expected = otfb::kResponseDone;
-      }
+      if (!settling && window.drives == 2ull * window.length && static_cast<int64_t>(clock) >= last_drive + kDoneDelay)
+        expected = otfb::kResponseDone;
       if (r.state != expected)
         fail_line(state_wrong, bench::format("state %.0f at clock %.0f, expected %.0f", r.state, clock, expected));
       if (settling && r.state == otfb::kResponseSettling) settle_states++;
@@ -505,27 +515,12 @@ int main(int argc, char** argv) {
                       static_cast<unsigned long long>(window.flags));
         }
 
-        // flags, unless a trip or a change falls next to the start or the end
-        auto near = [&](const std::vector<uint64_t>& clocks, bool& any) {
-          bool close = false;
-          any = false;
-          for (uint64_t c : clocks) {
-            if (c > window.start + 1 && c + 1 < clock) any = true;
-            if (c + 2 >= window.start && c <= window.start + 1) close = true;
-            if (c + 2 >= clock && c <= clock + 1) close = true;
-          }
-          return close;
-        };
-        bool any_trip = false, any_change = false;
-        const bool close = near(window.trips, any_trip) | near(window.harmonic_changes, any_change);
-        if (close) flag_skipped++;
-        else {
-          flag_checks++;
-          if (r.tripped != any_trip || r.harmonic_changed != any_change)
-            fail_line(flag_wrong, bench::format("flags %.0f %.0f at clock %.0f", r.tripped, r.harmonic_changed, clock));
-          if (any_trip) trip_windows++;
-          if (any_change) change_windows++;
-        }
+        const bool any_trip = !window.trips.empty(), any_change = !window.harmonic_changes.empty();
+        flag_checks++;
+        if (r.tripped != any_trip || r.harmonic_changed != any_change)
+          fail_line(flag_wrong, bench::format("flags %.0f %.0f at clock %.0f", r.tripped, r.harmonic_changed, clock));
+        if (any_trip) trip_windows++;
+        if (any_change) change_windows++;
         if (window.length == (1u << largest) && window.settle == 0) {
           largest_done = true;
           largest_right = right;
@@ -716,7 +711,7 @@ int main(int argc, char** argv) {
   checks.check(bench->result_mismatches == 0, "result model",
                bench::format("%.0f clocks whose result differs from the model", bench->result_mismatches));
   checks.check(tone_words > 100000 && tone_exact_wrong == 0, "tone formula",
-               bench::format("%.0f enabled tone words against (a c + 2^16) >>> 17 of the bench's oscillator, %.0f wrong, %.0f next to a change",
+               bench::format("%.0f enabled tone words against (a c + 2^16) >>> 17 of the bench's oscillator, %.0f wrong, %.0f within six clocks of a reset",
                              tone_words, tone_exact_wrong, tone_skipped));
   checks.check(tone_words > 100000 && tone_bound_wrong == 0, "tone phase",
                bench::format("worst %.2f LSB against a 131071/2^17 e^(j theta), theta stepping by F, %.2f of the bound 0.5 + 4 a/2^17",
@@ -734,7 +729,6 @@ int main(int argc, char** argv) {
                bench::format("%.0f clocks in DONE, %.0f with a changed result", frozen_clocks, frozen_wrong));
   checks.check(flag_wrong == 0 && trip_windows > 0 && change_windows > 0, "flags",
                bench::format("%.0f windows checked (%.0f tripped, %.0f with a harmonic change), %.0f wrong", flag_checks, trip_windows, change_windows));
-  std::printf("  %llu windows with a trip or change next to the start or the end not checked\n", static_cast<unsigned long long>(flag_skipped));
   checks.check(cleared_wrong == 0 && resets_in[0] > 0 && resets_in[1] > 0 && resets_in[2] > 0 && resets_in[3] > 0, "reset",
                bench::format("dsp resets in IDLE %.0f, SETTLING %.0f, ACCUMULATING %.0f", resets_in[0], resets_in[1], resets_in[2])
                    + bench::format(", DONE %.0f, %.0f results not cleared", resets_in[3], cleared_wrong));
