@@ -84,7 +84,7 @@ def simple_tables(text):
             if not line.strip():
                 continue
             cells = [line[a:(b if k + 1 < len(spans) else len(line))].strip() for k, (a, b) in enumerate(spans)]
-            if cells[0]:
+            if cells[0] and (len(cells) < 3 or cells[1] or cells[2] or not rows):
                 rows.append(cells)
             elif rows:
                 rows[-1] = [(old + " " + new).strip() for old, new in zip(rows[-1], cells)]
@@ -93,8 +93,11 @@ def simple_tables(text):
     return tables
 
 
-def document_rows(path, counts):
-    """Register rows of one specification document, with the read-as-zero flag of each."""
+def document_rows(path, counts, ranges=None):
+    """Register rows of one specification document, with the read-as-zero flag of each.
+
+    A row that names a range of addresses (0x1020 to 0x1024) summarizes rows of
+    another section and goes to ranges as (addresses, name, access)."""
     with open(path) as handle:
         text = handle.read()
     rows, problems = [], []
@@ -110,6 +113,12 @@ def document_rows(path, counts):
                 problems.append("%s: %s has access %r" % (os.path.basename(path), name, access))
                 continue
             zero = contents is not None and "reads return zero" in cells[contents]
+            spans = re.findall(r"0x([0-9A-Fa-f]{4}) to 0x([0-9A-Fa-f]{4})", expression)
+            if spans and re.fullmatch(r"(0x[0-9A-Fa-f]{4} to 0x[0-9A-Fa-f]{4},? ?)+", expression):
+                addresses = [a for low, high in spans for a in range(int(low, 16), int(high, 16) + 1)]
+                if ranges is not None:
+                    ranges.append((addresses, name, access, os.path.basename(path)))
+                continue
             if single:
                 rows.append(((int(single.group(1), 16), name, access, 1, 0), zero))
             elif array and (array.group(3), name.split("_")[0]) in counts:
@@ -160,13 +169,27 @@ def main():
 
     # specification's tables
     counts = index_counts(args.root)
-    documented, zero_reads = [], set()
+    documented, zero_reads, ranges = [], set(), []
     for name in ("registers", "response", "ethernet"):
-        rows, problems = document_rows(os.path.join(args.root, "doc/spec/%s.rst" % name), counts)
+        rows, problems = document_rows(os.path.join(args.root, "doc/spec/%s.rst" % name), counts, ranges)
         checks.check(not problems and len(rows) > 0, "document " + name,
                      "%d register rows, %d unparsed" % (len(rows), len(problems)), problems)
         documented += [row for row, _ in rows]
         zero_reads |= {row[0] for row, zero in rows if zero}
+    # A row given in two documents must agree, and a range row must cover named rows of its access.
+    problems = []
+    first = {}
+    for row in documented:
+        if row[0] in first and first[row[0]] != row:
+            problems.append("0x%04X given as %s and as %s" % (row[0], format_row(first[row[0]]), format_row(row)))
+        first.setdefault(row[0], row)
+    repeated = len(documented) - len(first)
+    documented = list(dict.fromkeys(documented))
+    named = {address: row[2] for row in documented for address in expand(row)}
+    problems += ["%s: %s at 0x%04X is %s, the named row %s" % (document, name, address, access, named.get(address, "absent"))
+                 for addresses, name, access, document in ranges for address in addresses if named.get(address) != access]
+    checks.check(not problems, "documents agree", "%d rows given twice, %d range rows covering %d addresses, %d differences"
+                 % (repeated, len(ranges), sum(len(r[0]) for r in ranges), len(problems)), problems)
     problems = ["table row %s absent from the specification" % format_row(row) for row in table if row not in documented]
     problems += ["specification row %s absent from the table" % format_row(row) for row in documented if row not in table]
     checks.check(not problems, "table against the specification",
