@@ -447,19 +447,22 @@ int main(int argc, char** argv) {
             continue;
           }
           const int64_t a_i = history[back - 5].settings.amplitude, a_q = history[back - 4].settings.amplitude;
-          const int64_t a = a_q;
           const int32_t x_i = static_cast<int32_t>((a_i * u->cosine + (1 << 16)) >> 17);
           const int32_t x_q = static_cast<int32_t>((a_q * u->sine + (1 << 16)) >> 17);
           if (seen.tone[c].i != x_i || seen.tone[c].q != x_q)
             fail_line(tone_exact_wrong, bench::format("tone at clock %.0f: %.0f, expected %.0f", clock, seen.tone[c].i, x_i));
           const double angle = 2.0 * bench::kPi * u->theta / 4294967296.0;
-          const double scale = static_cast<double>(a) * 131071.0 / 131072.0;
-          const double error = std::max(std::fabs(seen.tone[c].i - static_cast<double>(a_i) * 131071.0 / 131072.0 * std::cos(angle)),
-                                        std::fabs(seen.tone[c].q - scale * std::sin(angle)));
-          const double bound = 0.5 + 4.0 * static_cast<double>(a) / 131072.0;
-          tone_worst = std::max(tone_worst, error);
-          tone_bound_worst = std::max(tone_bound_worst, error / bound);
-          if (error > bound) fail_line(tone_bound_wrong, bench::format("tone at clock %.0f off the ideal by %.2f LSB", clock, error));
+          const double error_i = std::fabs(seen.tone[c].i - static_cast<double>(a_i) * 131071.0 / 131072.0 * std::cos(angle));
+          const double error_q = std::fabs(seen.tone[c].q - static_cast<double>(a_q) * 131071.0 / 131072.0 * std::sin(angle));
+          const double ratio = std::max(error_i / (0.5 + 4.0 * static_cast<double>(a_i) / 131072.0),
+                                        error_q / (0.5 + 4.0 * static_cast<double>(a_q) / 131072.0));
+          tone_worst = std::max(tone_worst, std::max(error_i, error_q));
+          tone_bound_worst = std::max(tone_bound_worst, ratio);
+          if (ratio > 1.0) {
+            fail_line(tone_bound_wrong, bench::format("tone at clock %.0f off the ideal by %.2f LSB", clock, std::max(error_i, error_q)));
+            std::printf("    a %lld %lld, x %d %d, u %d %d, theta %u\n", static_cast<long long>(a_i), static_cast<long long>(a_q),
+                        seen.tone[c].i, seen.tone[c].q, u->cosine, u->sine, u->theta);
+          }
           tone_words++;
         }
       }
@@ -728,7 +731,8 @@ int main(int argc, char** argv) {
   checks.check(frozen_wrong == 0 && frozen_clocks > 1000, "frozen",
                bench::format("%.0f clocks in DONE, %.0f with a changed result", frozen_clocks, frozen_wrong));
   checks.check(flag_wrong == 0 && trip_windows > 0 && change_windows > 0, "flags",
-               bench::format("%.0f windows checked (%.0f tripped, %.0f with a harmonic change), %.0f wrong", flag_checks, trip_windows, change_windows));
+               bench::format("%.0f windows checked (%.0f tripped, %.0f with a harmonic change)", flag_checks, trip_windows, change_windows)
+                   + bench::format(", %.0f wrong", flag_wrong));
   checks.check(cleared_wrong == 0 && resets_in[0] > 0 && resets_in[1] > 0 && resets_in[2] > 0 && resets_in[3] > 0, "reset",
                bench::format("dsp resets in IDLE %.0f, SETTLING %.0f, ACCUMULATING %.0f", resets_in[0], resets_in[1], resets_in[2])
                    + bench::format(", DONE %.0f, %.0f results not cleared", resets_in[3], cleared_wrong));
