@@ -260,7 +260,7 @@ int main(int argc, char** argv) {
   uint64_t tone_bound_wrong = 0;
   uint64_t windows = 0, window_wrong = 0, state_wrong = 0, frozen_wrong = 0, cleared_wrong = 0, flag_checks = 0;
   uint64_t flag_wrong = 0, trip_windows = 0, change_windows = 0, frozen_clocks = 0, restarts = 0, aborts = 0;
-  uint64_t settle_states = 0, saturated_total = 0;
+  uint64_t stuck = 0, settle_states = 0, saturated_total = 0;
   int128 largest_detect = 0, largest_drive = 0;
   bool largest_done = false, largest_right = false;
 
@@ -606,8 +606,10 @@ int main(int argc, char** argv) {
 
     // events during the measurement
     const int plan = static_cast<int>(random.range(0, 9));
+    // a measurement that does not end within eight clocks per sample fails, and three end the run
+    const uint64_t limit = 8ull * (s.settings.settle + (2ull << s.settings.window)) + 1000;
     uint64_t guard = 0;
-    while (seen.result.state != otfb::kResponseDone && guard++ < 4'000'000) {
+    while (seen.result.state != otfb::kResponseDone && guard++ < limit) {
       if (plan == 0 && random.range(0, 2000) == 0) s.tripped = true;
       else if (s.tripped && random.range(0, 30) == 0) s.tripped = false;
       if (plan == 1 && random.range(0, 3000) == 0) s.harmonic = static_cast<uint32_t>(random.range(30, 77));
@@ -628,6 +630,10 @@ int main(int argc, char** argv) {
         break;
       }
       tick(s);
+    }
+    if (guard > limit) {
+      fail_line(stuck, bench::format("measurement %.0f not done after %.0f clocks", m, static_cast<double>(limit)));
+      if (stuck >= 3) break;
     }
     s.tripped = false;
     for (int k = random.range(50, 400); k > 0; k--) tick(s);
@@ -684,7 +690,7 @@ int main(int argc, char** argv) {
       run(in);
       in.start = in.abort = false;
     };
-    while (guard++ < (20ull << largest) && !(seen.result.state == otfb::kResponseDone && !s.start)) {
+    while (guard++ < (5ull << largest) && !(seen.result.state == otfb::kResponseDone && !s.start)) {
       for (int c = 0; c < kChannels; c++) {
         s.decimated[c].i = -131072;
         s.decimated[c].q = -131072;
@@ -721,6 +727,7 @@ int main(int argc, char** argv) {
                              tone_worst, tone_bound_worst));
   checks.check(enables > 100000 && enable_wrong == 0, "tone enable",
                bench::format("%.0f enabled words, %.0f outside the excited channel or while off", enables, enable_wrong));
+  checks.check(stuck == 0, "done", bench::format("%.0f measurements that did not reach DONE", stuck));
   checks.check(windows >= 40 && window_wrong == 0, "windows",
                bench::format("%.0f measurements with N and 2N samples, S_Y, S_A, the saturation count, h and FREQUENCY, %.0f wrong",
                              windows, window_wrong));
