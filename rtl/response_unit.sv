@@ -102,18 +102,24 @@ module response_unit
 
   // Keep every copy, because the leaves sit in the channels' strips and
   // merged flops would drive all eight from one place.
-  (* keep *) tone_t      fan_tone [HALVES];
-  (* keep *) logic [7:0] fan_setup [HALVES];
+  tone_t      fan_tone [HALVES];
+  logic [7:0] fan_setup [HALVES];
 
   for (genvar h = 0; h < HALVES; h++) begin : fan
+    (* keep *) tone_t      copy;
+    (* keep *) logic [7:0] setup;
+
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        fan_tone[h]  <= '0;
-        fan_setup[h] <= '0;
+        copy  <= '0;
+        setup <= '0;
       end else begin
-        fan_tone[h]  <= source;
-        fan_setup[h] <= {held.tone_on, held.excited_channel, 1'b0, held.detection_channel};
+        copy  <= source;
+        setup <= {held.tone_on, held.excited_channel, 1'b0, held.detection_channel};
       end
+
+    assign fan_tone[h]  = copy;
+    assign fan_setup[h] = setup;
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : leaf
@@ -123,17 +129,28 @@ module response_unit
     (* keep *) logic  drive_copy;
     (* keep *) logic  detect_copy;
 
+    // Take the copy through local nets, because Icarus stops on a bit select
+    // of an element of an unpacked array.
+    // The source's enable and the setup's spare bit are not read.
+    /* verilator lint_off UNUSEDSIGNAL */
+    tone_t      word;
+    logic [7:0] setup;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign word  = fan_tone[H];
+    assign setup = fan_setup[H];
+
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         copy        <= '0;
         drive_copy  <= 1'b0;
         detect_copy <= 1'b0;
       end else begin
-        copy.enable <= fan_setup[H][7] && fan_setup[H][6:4] == 3'(c);
-        copy.i      <= fan_tone[H].i;
-        copy.q      <= fan_tone[H].q;
-        drive_copy  <= fan_setup[H][6:4] == 3'(c);
-        detect_copy <= fan_setup[H][2:0] == 3'(c);
+        copy.enable <= setup[7] && setup[6:4] == 3'(c);
+        copy.i      <= word.i;
+        copy.q      <= word.q;
+        drive_copy  <= setup[6:4] == 3'(c);
+        detect_copy <= setup[2:0] == 3'(c);
       end
 
     assign tone[c]          = copy;
@@ -223,21 +240,26 @@ module response_unit
   always_ff @(posedge clk) harmonic_previous <= harmonic;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      state            <= RESPONSE_IDLE;
-      skipped          <= '0;
-      quiet            <= '0;
-      tripped          <= 1'b0;
-      harmonic_changed <= 1'b0;
-      detect_count     <= '0;
-      drive_count      <= '0;
-      saturated_count  <= '0;
-      harmonic_start   <= '0;
-      harmonic_end     <= '0;
-      frequency_start  <= '0;
-      frequency_end    <= '0;
-    end else if (flush) begin
-      state            <= request.abort ? RESPONSE_IDLE : RESPONSE_SETTLING;
+    if (rst) state <= RESPONSE_IDLE;
+    else if (flush && request.abort) state <= RESPONSE_IDLE;
+    else if (flush) state <= RESPONSE_SETTLING;
+    else if (first_sample) state <= RESPONSE_ACCUMULATING;
+    else if (state == RESPONSE_ACCUMULATING && detect_full && drive_full && quiet == 3'd7) state <= RESPONSE_DONE;
+
+  // The counts, records and sums clear on clock edges, during a reset and in
+  // the clock after it, so the reset and the start share each flop's
+  // set/reset input.
+  logic reset_held;
+  logic clear;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reset_held <= 1'b1;
+    else reset_held <= 1'b0;
+
+  assign clear = reset_held | flush;
+
+  always_ff @(posedge clk)
+    if (clear) begin
       skipped          <= '0;
       quiet            <= '0;
       tripped          <= 1'b0;
@@ -253,7 +275,6 @@ module response_unit
       // skip the settle count, then open both windows on one sample
       if (state == RESPONSE_SETTLING && detect_word.valid && !first_sample) skipped <= skipped + 24'd1;
       if (first_sample) begin
-        state           <= RESPONSE_ACCUMULATING;
         harmonic_start  <= harmonic;
         frequency_start <= frequency;
       end
@@ -261,7 +282,6 @@ module response_unit
       // finish once both counts are in and the products have drained
       if (detect_take || drive_take) quiet <= '0;
       else if (quiet != 3'd7) quiet <= quiet + 3'd1;
-      if (state == RESPONSE_ACCUMULATING && detect_full && drive_full && quiet == 3'd7) state <= RESPONSE_DONE;
 
       // count and record
       if (detect_take) begin
@@ -423,13 +443,8 @@ module response_unit
 
     assign low_sum = {1'b0, low[a]} + {1'b0, addend[a][31:0]};
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        low[a]         <= '0;
-        high[a]        <= '0;
-        high_addend[a] <= '0;
-        carry[a]       <= 1'b0;
-      end else if (flush) begin
+    always_ff @(posedge clk)
+      if (clear) begin
         low[a]         <= '0;
         high[a]        <= '0;
         high_addend[a] <= '0;
