@@ -461,3 +461,180 @@ reset and a start share each flop's set/reset input, took the unit from
 The channel's share grows by its gating registers (76 flip-flops) and the
 remodulator's third term, drive register and flags. The whole image was not
 placed and routed with the unit.
+
+What was run
+------------
+
+Four unit testbenches cover the unit, the three-term sum and the response
+registers. Each prints its checks as it runs and ends with the count line
+that ``scripts/run_units`` reads. Every figure below comes from commit
+7e255a9.
+
+=============================  ==================================================  ====================
+Testbench                      What it runs                                        Result
+=============================  ==================================================  ====================
+``tb/unit/response/run``       ``response_unit`` alone, each channel's gating      15 passed, 0 failed,
+                               register copied in the bench, 17.2 million clocks:  70 s
+                               64 measurements with random F, a, channels, k of
+                               8 to 10 and settle counts up to 3,000, with trips,
+                               harmonic changes, restarts, aborts and dsp resets
+                               in every state, 200,000 clocks of settings and
+                               requests at random clocks, and k = 22 at full
+                               scale
+``tb/unit/remodulator/run``    400,000 clocks of random paths, cadences, phases    11 passed, 0 failed
+                               and tones in stretches of 2,000 clocks (off, on,
+                               on at random), then the pass-through chain
+``tb/unit/register_file/run``  the existing sequence, then every response          1,541 passed,
+                               register rule, then the dsp reset                   0 failed
+``tb/unit/register_map/run``   every address from 0x0000 to 0x2FFF read and        fails: the host
+                               written back through the register file, the host    client's table is
+                               client's table and the register tables of the       not on this branch
+                               register map, this section and the capture page
+=============================  ==================================================  ====================
+
+Response unit
+~~~~~~~~~~~~~
+
+The bench drives random decimator words (one clock in four, ``timing.phase``
+= 1) and drive words (every clock after a launch) on all eight channels,
+random saturation flags, a new FREQUENCY word every 80 clocks, and it clears
+the tone-on bit with the trip as the register file does. The model gets the
+same gated inputs. The checks that do not use the model take the unit tone
+from an oscillator of the bench's own, fed with F through one register as the
+generator is, and compute each sum in 128-bit integers from the words the
+bench drove.
+
+=================  ==================================================================  =====================
+Check              Rule                                                                Result
+=================  ==================================================================  =====================
+tone model         every enabled tone word and both selects equal the model's, every   0 of 17,199,428 clocks
+                   clock
+unused tone model  disabled tone words and the generator's word equal the model's      0
+accumulator model  both captures (sample and unit tone) equal the model's              0
+result model       every result field equals the model's, every clock                  0
+tone formula       x = (a·c + 2¹⁶) >>> 17 from the bench's oscillator, a of L − 6      8,508,080 words exact
+                   for x_I and L − 5 for x_Q, on every enabled channel and launch
+tone phase         each component of x within 0.5 + 4·a/2¹⁷ of a·131,071/2¹⁷·e^{jθ},   worst 0.94 LSB, 1.00
+                   θ stepping by F at every launch from the reset on                   of the bound
+tone enable        in a launch L, the enable equals tone on and the excited channel    0 wrong of 17,016,238
+                   of clock L − 3, and no enable that the last eight clocks' settings  enabled words
+                   do not allow
+done               every measurement reaches DONE within eight clocks per sample       0 stuck
+windows            N detection and 2N drive samples, S_Y and S_A exact, the            54 windows, 0 wrong
+                   saturation count, h and FREQUENCY at the captures of the first and
+                   last sample
+states             SETTLING from the clock after the start to the first capture,       0 errors
+                   ACCUMULATING to the ninth clock after the last capture, then DONE
+frozen             the result never changes in DONE                                    13,749 clocks
+flags              bits 2 and 3 set exactly when a tripped clock or a change of h      54 windows, 4 tripped,
+                   falls in SETTLING or ACCUMULATING                                   5 changed
+reset              state IDLE and a zero result after dsp resets in every state        2, 4, 4 and 8 resets
+largest window     k = 22, every word −131,072, sums exact                             exact
+idle               state IDLE and a zero result after every reset and abort            0 wrong
+=================  ==================================================================  =====================
+
+The bound of the tone phase check comes from the oscillator's worst word,
+at most 4 LSB from 131,071·e^{jθ}: 1.6 LSB for the dropped phase bits, 0.5
+for the table's rounding, 0.5 for the correction's rounding, 0.6 for the
+second-order term and 0.1 for the scale error. At k = 22 with F = 0 and every
+word at −131,072, S_Y,I reached −72,058,143,793,741,824 (about −2⁵⁶) and
+S_A,I −144,116,287,587,483,648 (about −2⁵⁷), each half of the bound
+2²²·2¹⁸·131,071 and 2²³·2¹⁸·131,071 that the unit's 64 bits must hold, and
+both equal the bench's 128-bit sums. The other windows used k of 8 to 10,
+which the run's time allows. The generator's word has no reset, so the
+unused tone model check starts once the first word after power-up has passed
+the fan-out. The flag and state checks take the unit's own state to find the
+busy clocks, and the state is checked on its own.
+
+Remodulator
+~~~~~~~~~~~
+
+The bench keeps an oscillator of its own, fed with the remodulator's offset,
+and forms every code and flag from sat18(comb + direct + x) with the
+oscillator words of launch L − 6. It drives the tone at ±16,384 a quarter of
+the time, so 11,262 launches met a case in which a second saturation would
+have changed the sum.
+
+============  ==============================================================  ===========================
+Check         Rule                                                            Result
+============  ==============================================================  ===========================
+drive model   drive word and flag equal the model's, every clock              0 of 400,000 clocks
+three-term    code and flag of every launch exact                             199,974 codes, 104,972 with
+sum                                                                           the tone, 0 wrong
+tone off      every code with the tone off equals the release 2.1 formula     95,002 codes, 0 differ
+saturation    a flag for every launch whose sum or code saturates, and no     85,526 launches, 37,390 of
+flag          other                                                           them with a saturated sum
+drive         A = sat18(comb + direct) in the clock after each launch         199,994 words, 0 wrong
+============  ==============================================================  ===========================
+
+Registers
+~~~~~~~~~
+
+The register file test drives the unit's state and result from the bench. It
+checks the reset value of every response register, bad-address for writes to
+the read-only registers and for the holes 0x1027, 0x102E, 0x102F, 0x1038 and
+0x103F, and a read of RESPONSE_CONTROL answering bad-address, as one of
+HARMONIC_CONTROL does. It writes every field with all other bits set, F of
+±107,374,182 and ±107,374,183, −2³¹ and 2³¹ − 1, a of 16,384, 16,385 and
+32,767, and every k from 0 to 31. A tone-on write must be refused with the
+drives tripped and, with the trip following the access clock, refused with
+the trip high on that clock alone and accepted with it low on that clock
+alone, after which the tone is on for exactly one clock. A one-clock trip
+must clear the tone-on bit for good. Setting writes in SETTLING and
+ACCUMULATING must be refused and leave the port, starts must be refused with
+the tone off or k at 0, and starts, aborts and both bits together are tried
+in every state. On every dsp clock the start and abort strobes must follow an
+accepted RESPONSE_CONTROL access by one clock, and the tone-on bit must be
+clear after every tripped clock.
+
+The register map check reads a W row as readable only where its contents
+say that reads return zero (TRIP_CLEAR), and it reads a row that gives a
+range of addresses (0x1020 to 0x1024 in the register map) as a summary whose
+addresses must be named rows of the same access. Run against the table of
+the host client's branch (copied into the build folder, not committed), it
+decodes all 12,288 addresses as the table says (87 readable, 55 writable),
+and it fails because the table gives CAPTURE_I, CAPTURE_Q, SNAPSHOT_I and
+SNAPSHOT_Q with a count of 1, where the capture page has 6,144 and 1,024
+words at a stride of 2.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Every check above was seen to fail. Faults 20 and 21 of
+``tests/cases/faults/table.tsv`` (the settle counter counting outside
+SETTLING, the drain counter cleared on idle clocks) and 22 (the setup write
+taken when no setup is written) are caught by ``scripts/planted_faults.py
+run 20 21 22``, which ended with ``planted faults: 3 passed, 0 failed``. The
+``PLANT=`` and ``BAD=`` switches listed in each run script gave:
+
+========================================  ===================================================
+Fault                                     Checks that failed
+========================================  ===================================================
+response ``sign``, ``carry``              result model, windows, largest window
+response ``settle``                       accumulator and result model, done, windows, states
+response ``rounding``                     tone and unused tone model, tone formula, tone phase
+response ``phase``                        every model check, tone formula, tone phase, windows
+response ``enable``                       tone model, tone enable
+response ``frozen``, ``trip``             result model, frozen or flags
+response ``capture``, ``frequency``       result model, windows (capture also the accumulator
+                                          model)
+response ``abort``, ``reset``             result model, idle, states or reset
+response ``BAD=offset``, ``BAD=short``    windows, and for short every check with a minimum
+                                          count
+remodulator ``twice``, ``tone_always``    model, drive model, remodulation, three-term sum,
+                                          tone off
+remodulator ``flag``                      drive model, three-term sum, tone off, saturation
+                                          flag
+remodulator ``drive``                     drive model, drive
+register file, eight response faults      the response register checks named in each
+                                          (limits, trip, tone-on bit, state, start, refused
+                                          bit, abort, read mapping)
+register map ``writable``, ``hole``       writes, reads
+register map ``access``, ``row``,         table against the specification, and reads or
+``line``, ``block``, ``document``,        writes, table, blocks, document, documents agree,
+``summary``, ``short``                    decode log
+========================================  ===================================================
+
+Not run here: the unit in the top-level testbench and in the four-state run
+(the model's top level compares it in ``response_basic``), the netlist, and
+any windows with k from 11 to 21.
