@@ -58,7 +58,7 @@ class RegisterMap:
                 register = Register(int(address, 16), name, access, int(count), int(stride, 16))
             except ValueError:
                 raise RegisterError(f"{self.path}:{number}: unparsed row '{line}'")
-            if access not in ("R", "W", "RW") or register.count not in (1, 8):
+            if access not in ("R", "W", "RW") or register.count not in (1, 8, POSTMORTEM_WORDS, SNAPSHOT_WORDS):
                 raise RegisterError(f"{self.path}:{number}: bad access or count in '{line}'")
             if name in self.by_name:
                 raise RegisterError(f"{self.path}:{number}: {name} given twice")
@@ -97,10 +97,6 @@ class RegisterMap:
         if address in self.by_address:
             register, channel = self.by_address[address]
             return register.name if channel is None else f"{register.name}[{channel}]"
-        for name, base, words in (("CAPTURE", 0x9000, POSTMORTEM_WORDS), ("SNAPSHOT", 0xC800, SNAPSHOT_WORDS)):
-            if base <= address < base + 2 * words:
-                word = (address - base) // 2
-                return f"{name}_{'IQ'[(address - base) % 2]}[{word}]"
         return f"0x{address:04X}"
 
     def access(self, address):

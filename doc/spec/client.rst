@@ -57,8 +57,8 @@ testbench.
 Registers are named as in the register map. The names and addresses come
 from one table, ``client/otfb_client/registers.tsv``, with the columns
 address, name, access, count and stride. Channel registers have a count of 8
-and a stride of 0x10. The four window rows of the capture page give word 0,
-and word w lies 2·w above it. You edit the table by hand with every change
+and a stride of 0x10. The four window rows of the capture page count their
+words (6,144 and 1,024) with a stride of 2. You edit the table by hand with every change
 of the interface revision.
 
 Protocol
