@@ -67,6 +67,10 @@ def regions(max_x, max_y, pairs):
 
     # bridge below the RGMII bank
     boxes["bridge"] = (16, 2, 72, 30)
+
+    # response unit's core in the middle, below the bridge, so that its
+    # multipliers and table hold it between the eight strips
+    boxes["response"] = (48, 36, 80, 64)
     return boxes
 
 
@@ -99,7 +103,7 @@ def anchors(ctx, boxes, cells):
     rows = {kind: sorted(ys) for kind, ys in rows.items()}
 
     # channels first, so the shared units take what the strips leave
-    ordered = sorted(cells, key=lambda cell: (region_of(cell[0]) == "bridge", cell[0]))
+    ordered = sorted(cells, key=lambda cell: (region_of(cell[0]) in ("bridge", "response"), cell[0]))
     placed = {}
     for name, kind in ordered:
         region = region_of(name)
@@ -127,4 +131,6 @@ def region_of(name):
         return "channel%s" % (match.group(1) or match.group(2))
     if name.startswith("bridge."):
         return "bridge"
+    if name.startswith("response.") and not name.startswith("response.leaf["):
+        return "response"
     return None

@@ -27,11 +27,23 @@ module postmortem_channel #(
     $error("postmortem_channel: BLOCKS must be a multiple of %0d", SPAN);
   end
 
-  // register the word
+  // Copy the strobe, the address and the word into the channel first, because
+  // a strobe decoded centrally drove every channel's groups from one net
+  // across the device (13.3 ns on one seed). Every write lands a clock later.
   logic [35:0] write_data;
+  logic [35:0] data_copy;
+  // The copy has no reset, like the strobe that drives it, and starts low at configuration.
+  /* verilator lint_off PROCASSINIT */
+  (* keep *) logic        strobe_copy = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  (* keep *) logic [12:0] address_copy;
 
-  always_ff @(posedge write_clk)
-    write_data <= write_sample;
+  always_ff @(posedge write_clk) begin
+    write_data   <= write_sample;
+    data_copy    <= write_data;
+    strobe_copy  <= write_strobe;
+    address_copy <= write_address;
+  end
 
   logic [GROUPS-1:0][35:0] group_data;
 
@@ -48,17 +60,17 @@ module postmortem_channel #(
     always_comb begin
       hit = 1'b0;
       for (int s = 0; s < SPAN; s++)
-        if (write_address[12:9] == 4'(SPAN * g + s)) hit = 1'b1;
+        if (address_copy[12:9] == 4'(SPAN * g + s)) hit = 1'b1;
     end
 
     // copy the write for this group
     always_ff @(posedge write_clk)
-      strobe <= write_strobe && hit;
+      strobe <= strobe_copy && hit;
 
     always_ff @(posedge write_clk)
-      if (write_strobe && hit) begin
-        address <= write_address;
-        data    <= write_data;
+      if (strobe_copy && hit) begin
+        address <= address_copy;
+        data    <= data_copy;
       end
 
     // Decode the read in the group and load the group's own copy of the word

@@ -65,6 +65,7 @@ def main():
     tone_copies = {place: set() for place in TONE_COPIES}
     groups = set()
     read_groups = set()
+    write_copies = set()
     releases = {}
     eth_tx_copies = {}
     snapshot_flops = {place: set() for place in SNAPSHOT_REQUEST_FLOPS}
@@ -81,6 +82,9 @@ def main():
         match = re.match(r"capture\.channel\[(\d)\]\.store\.group\[(\d)\]\.address", name)
         if match:
             groups.add((int(match.group(1)), int(match.group(2))))
+        match = re.match(r"capture\.channel\[(\d)\]\.store\.strobe_copy", name)
+        if match:
+            write_copies.add(int(match.group(1)))
         match = re.match(r"capture\.channel\[(\d)\]\.store\.group\[(\d)\]\.read_address", name)
         if match:
             read_groups.add((int(match.group(1)), int(match.group(2))))
@@ -105,6 +109,9 @@ def main():
         print(f"check_copies: response {place}: {len(found)} of {expected} copies")
         if found != list(range(expected)):
             problems.append(f"response {place} has copies {found}, not 0 to {expected - 1}")
+    print(f"check_copies: post-mortem write strobe copies: {len(write_copies)} of {CHANNELS}")
+    if sorted(write_copies) != list(range(CHANNELS)):
+        problems.append(f"post-mortem write strobe has copies {sorted(write_copies)}, not 0 to {CHANNELS - 1}")
     expected = CHANNELS * POSTMORTEM_GROUPS
     print(f"check_copies: post-mortem group addresses: {len(groups)} of {expected} copies")
     if len(groups) != expected:
