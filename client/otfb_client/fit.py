@@ -9,12 +9,14 @@ from scipy.optimize import least_squares
 from . import constants
 from .constants import EXTERNAL_DELAY_STEP, HOLD, SAMPLE_OFFSET, SAMPLE_RATE
 
-IMAGES = range(-6, 7)
+IMAGES = range(-40, 41)
 EXCURSION_LIMIT = 0.2
 TOLERANCE = 0.42e-9
 FIT_ERROR = 0.25e-9
 DRIFT_SPAN = 50e3
 PASSES = 10
+DELAY_STEP = 10e-9
+START_OFFSETS = np.arange(-6, 7) * 2.5e-9
 
 
 class FitError(Exception):
@@ -60,11 +62,10 @@ def path_response(model, f_x, f_c, t_prog, psi_prog, t_ref=None):
     """P at baseband f_x for a carrier f_c, with T_prog and psi_prog in force"""
     t_ref = constants.T_REF if t_ref is None else t_ref
     f_x = np.asarray(f_x, dtype=float)
-    nu = f_c + f_x
-    total = np.zeros(np.broadcast(nu).shape, dtype=complex)
-    for image in IMAGES:
-        shifted = nu + image * SAMPLE_RATE
-        total = total + outside(model, shifted) * hold(shifted) * image_phase(image)
+    nu = np.asarray(f_c + f_x, dtype=float)
+    images = np.asarray(IMAGES)
+    shifted = nu[..., None] + images * SAMPLE_RATE
+    total = (outside(model, shifted) * hold(shifted) * image_phase(images)).sum(axis=-1)
     return frame(f_x, f_c, t_prog, psi_prog, t_ref) * total
 
 
@@ -101,10 +102,9 @@ class ChannelFit:
         return self.harmonic * self.f_rev
 
 
-def _start(f_x, f_c, data, t_prog, psi_prog, t_ref, with_resonator):
+def _start(f_x, f_c, data, t_prog, psi_prog, t_ref, with_resonator, turn):
     nu = f_c + f_x
-    order = np.argsort(nu)
-    nu, reduced = nu[order], (data / frame(f_x, f_c, t_prog, psi_prog, t_ref) / np.sinc(nu * 2 * HOLD))[order]
+    reduced = data / frame(f_x, f_c, t_prog, psi_prog, t_ref) / np.sinc(nu * 2 * HOLD)
 
     # resonator centres and Q on a grid, the main image alone
     if with_resonator:
@@ -116,20 +116,34 @@ def _start(f_x, f_c, data, t_prog, psi_prog, t_ref, with_resonator):
     else:
         grid_r = grid_q = np.zeros((1, 1))
         shape = np.ones((1, 1, len(nu)), dtype=complex)
-    residue = reduced / shape
 
-    # delay from the unwrapped phase slope of what the resonator leaves
-    phase = np.unwrap(np.angle(residue), axis=-1)
-    centred = nu - nu.mean()
-    slope = (phase * centred).sum(axis=-1) / (centred**2).sum()
-    tau = -slope / (2 * np.pi) - HOLD
-    basis = shape * np.exp(-2j * np.pi * nu * (tau[..., None] + HOLD))
-    gain = (reduced * np.conj(basis)).sum(axis=-1) / (np.abs(basis)**2).sum(axis=-1)
-    cost = (np.abs(reduced - gain[..., None] * basis)**2).sum(axis=-1)
-    best = np.unravel_index(np.argmin(cost), cost.shape)
-    if with_resonator:
-        return Model(complex(gain[best]), float(tau[best]), float(grid_r[best]), float(grid_q[best]))
-    return Model(complex(gain[best]), float(tau[best]))
+    # Correlate with every delay up to one turn rather than unwrap the phase,
+    # because a plan that skips |m| < 4 leaves gaps that an unwrap gets wrong
+    # by whole turns at microsecond delays.
+    delays = np.arange(0.0, turn, DELAY_STEP)
+    correlation = (reduced * np.conj(shape)) @ np.exp(2j * np.pi * np.outer(nu, delays))
+    energy = (np.abs(shape)**2).sum(axis=-1)
+    score = np.abs(correlation)**2 / energy[..., None]
+    best = np.unravel_index(np.argmax(score), score.shape)
+    gain = correlation[best] / energy[best[:2]]
+    tau = float(delays[best[2]]) - HOLD
+    if not with_resonator:
+        return Model(complex(gain), tau)
+
+    # Polish the grid's best on the main image, whose cost has no ripple,
+    # because a centre one grid step off moves the delay by tens of ns.
+    scale = float(np.median(np.abs(reduced))) or 1.0
+
+    def residuals(x):
+        model = Model(complex(x[0], x[1]) * scale, x[2] * 1e-9, x[3] * 1e6, x[4])
+        difference = (model.gain * resonator(nu, model.f_r, model.q) * np.exp(-2j * np.pi * nu * model.delay)
+                      - reduced) / scale
+        return np.concatenate([difference.real, difference.imag])
+
+    x0 = [gain.real / scale, gain.imag / scale, tau * 1e9, grid_r[best[:2]] / 1e6, grid_q[best[:2]]]
+    x = least_squares(residuals, x0, bounds=([-np.inf, -np.inf, -np.inf, 1e-3, 0.05], [np.inf] * 5),
+                      x_scale="jac", max_nfev=500).x
+    return Model(complex(x[0], x[1]) * scale, x[2] * 1e-9, x[3] * 1e6, x[4])
 
 
 def _refine(start, f_x, f_c, data, t_prog, psi_prog, t_ref):
@@ -160,11 +174,7 @@ def _refine(start, f_x, f_c, data, t_prog, psi_prog, t_ref):
     return Model(complex(solution[best, 0], solution[best, 1]), float(taus[best]), start.f_r, start.q)
 
 
-def _solve(f_x, f_c, data, t_prog, psi_prog, t_ref, with_resonator):
-    start = _start(f_x, f_c, data, t_prog, psi_prog, t_ref, with_resonator)
-    start = _refine(start, f_x, f_c, data, t_prog, psi_prog, t_ref)
-    scale = float(np.median(np.abs(data))) or 1.0
-
+def _least_squares(start, f_x, f_c, data, t_prog, psi_prog, t_ref, with_resonator, scale):
     def unpack(x):
         if with_resonator:
             return Model(complex(x[0], x[1]) * scale, x[2] * 1e-9, x[3] * 1e6, x[4])
@@ -183,8 +193,26 @@ def _solve(f_x, f_c, data, t_prog, psi_prog, t_ref, with_resonator):
         upper += [np.inf, 1e5]
     result = least_squares(residuals, x0, bounds=(lower, upper), x_scale="jac", xtol=1e-12, ftol=1e-12,
                            gtol=1e-12, max_nfev=2000)
-    if not result.success:
+    return result, unpack(result.x)
+
+
+def _solve(f_x, f_c, data, t_prog, psi_prog, t_ref, with_resonator, turn):
+    start = _start(f_x, f_c, data, t_prog, psi_prog, t_ref, with_resonator, turn)
+    scale = float(np.median(np.abs(data))) or 1.0
+
+    # Fit from delays a few ns apart around the scan's best and keep the
+    # lowest cost, because with few points a wrong ripple of the images holds
+    # a local minimum that the resonator's Q and centre partly absorb.
+    start = _refine(start, f_x, f_c, data, t_prog, psi_prog, t_ref)
+    best = None
+    for offset in START_OFFSETS:
+        candidate = Model(start.gain, start.tau + offset, start.f_r, start.q)
+        result, model = _least_squares(candidate, f_x, f_c, data, t_prog, psi_prog, t_ref, with_resonator, scale)
+        if result.success and (best is None or result.cost < best[0].cost):
+            best = result, model
+    if best is None:
         raise FitError(f"least squares did not converge: {result.message}")
+    result, model = best
     rms = float(np.sqrt(np.mean(result.fun**2) * 2))
 
     # standard error of the delay from the Jacobian
@@ -195,7 +223,7 @@ def _solve(f_x, f_c, data, t_prog, psi_prog, t_ref, with_resonator):
         sigma = float(np.sqrt(max(covariance[2, 2], 0.0))) * 1e-9
     except np.linalg.LinAlgError:
         sigma = math.inf
-    return unpack(result.x), rms, sigma
+    return model, rms, sigma
 
 
 def fit_sweep(sweep, t_ref=None, with_resonator=True, limit=EXCURSION_LIMIT):
@@ -220,7 +248,9 @@ def fit_sweep(sweep, t_ref=None, with_resonator=True, limit=EXCURSION_LIMIT):
         used = [index for index in candidates if index not in excursions]
         if len(used) < (5 if with_resonator else 3) + 2:
             raise FitError(f"{sweep.path or 'sweep'}: {len(used)} usable points are too few for the fit")
-        model, rms, sigma = _solve(f_x[used], f_c[used], data[used], sweep.t_prog, sweep.psi_prog, t_ref, with_resonator)
+        turn = 1 / float(np.mean([points[index].f_rev for index in used]))
+        model, rms, sigma = _solve(f_x[used], f_c[used], data[used], sweep.t_prog, sweep.psi_prog, t_ref, with_resonator,
+                                   turn)
         moved = {index: excursion(model, points[index], sweep.t_prog) for index in candidates}
         moved = {index: value for index, value in moved.items() if value > limit}
         if moved.keys() == excursions.keys():

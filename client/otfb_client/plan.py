@@ -6,6 +6,7 @@ from .constants import DETECTION_RATE, F_LIMIT
 
 MIN_M = 4
 SPAN = 1.0e6
+BESIDE = 1.5
 
 
 class PlanError(Exception):
@@ -44,7 +45,8 @@ def frequency_plan(k, f_rev, points=40, span=SPAN, delta=None, explicit=None):
     if explicit:
         for m in explicit:
             check(m, k, span)
-            chosen[m] = 0
+            n = int(round(m * step(k) / f_rev))
+            chosen[m] = n if n and abs(m * step(k) - n * f_rev) <= BESIDE * step(k) else 0
         return sorted(chosen.items())
 
     # uniform points on each side of the carrier

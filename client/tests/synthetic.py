@@ -10,7 +10,8 @@ SETUP = {"excite": 0, "detect": 0, "amplitude": 8192, "k": 12, "settle": 2000, "
          "external_delay": 0, "loop_phase": 0, "direct_gain": 0, "comb_feedback": 0, "comb_gain": 0}
 
 
-def sweep_of(model, t_ref=0.0, f_rev=175e3, ramp=0.0, window=None, noise=0.0, seed=1, jumps=None, **setup):
+def sweep_of(model, t_ref=0.0, f_rev=175e3, ramp=0.0, window=None, noise=0.0, seed=1, jumps=None, explicit=None,
+             **setup):
     """Points measured at f_rev + ramp·t, with an extra f_rev change within the window of the points in jumps"""
     setup = dict(SETUP, **setup)
     k = setup["k"]
@@ -19,7 +20,7 @@ def sweep_of(model, t_ref=0.0, f_rev=175e3, ramp=0.0, window=None, noise=0.0, se
     sweep = Sweep(setup)
     tone = setup["amplitude"] * 131071**2 / 2**17
     n = 2**k
-    plan = frequency_plan(k, f_rev, points=setup.get("points", 40))
+    plan = frequency_plan(k, f_rev, points=setup.get("points", 40), explicit=explicit)
     for index, (m, harmonic) in enumerate(plan):
         start = f_rev + ramp * index * 2 * window
         end = start + ramp * window + (jumps or {}).get(index, 0.0)

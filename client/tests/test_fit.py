@@ -28,6 +28,29 @@ class FitTest(unittest.TestCase):
             self.assertLess(abs(result.model.q - model.q), 0.01)
             self.assertFalse(result.refused or result.excursions)
 
+    def test_sparse_plan_at_long_delay(self):
+        # the open-loop plan of the plant cases, gaps of up to 350 kHz at 1.5 us
+        plan = [-48, -30, -15, -8, -7, 7, 8, 15, 30, 48]
+        for model in (Model(0.7, 1489.1e-9, 9.48e6, 50.0), Model(-1.2, 2315.7e-9, 6.12e6, 20.0),
+                      Model(0.8, 884.9e-9, 11.7e6, 30.0)):
+            sweep = sweep_of(model, t_ref=59.012 * 12.5e-9, f_rev=150e3, explicit=plan, k=10, harmonic=64,
+                             **settings(1.5e-6, 0.0))
+            result = fit_sweep(sweep, t_ref=59.012 * 12.5e-9)
+            self.assertLess(abs(result.model.tau - model.tau), 0.05e-9)
+
+    def test_images_converged(self):
+        # a resonator of Q 25 against a sum over 801 images
+        model = Model(1.0, 1490.4e-9, 9.68e6, 25.0)
+        f_x = np.linspace(-1e6, 1e6, 21)
+        ours = path_response(model, f_x, 9.6e6, 1.5e-6, 0.0, T_REF)
+        images = fitting.IMAGES
+        try:
+            fitting.IMAGES = range(-400, 401)
+            reference = path_response(model, f_x, 9.6e6, 1.5e-6, 0.0, T_REF)
+        finally:
+            fitting.IMAGES = images
+        self.assertLess(np.max(np.abs(ours - reference) / np.abs(reference)), 2e-4)
+
     def test_delay_without_resonator(self):
         model = Model(0.3 - 0.2j, 612e-9)
         sweep = sweep_of(model, t_ref=T_REF, **settings(600e-9, -120.0))

@@ -55,6 +55,11 @@ class PlanTest(unittest.TestCase):
                 beside = [m * step(k) - n * f_rev for m, harmonic in plan if harmonic == n]
                 self.assertTrue(min(beside) < 0 < max(beside), f"harmonic {n} not bracketed")
 
+    def test_explicit_points_beside_harmonics(self):
+        # 19.53 kHz steps at k = 10, f_rev 150 kHz
+        plan = dict(frequency_plan(10, 150e3, explicit=[-48, -30, -8, -7, 7, 8, 10, 15, 30, 48]))
+        self.assertEqual(plan, {-48: 0, -30: -4, -8: -1, -7: -1, 7: 1, 8: 1, 10: 0, 15: 2, 30: 4, 48: 0})
+
     def test_constant_carrier_cancels(self):
         n = 2**10
         samples = np.arange(n)

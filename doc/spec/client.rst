@@ -192,7 +192,10 @@ The points span \|f_x\| ≤ 1.0 MHz. ``--points`` (40) are spread evenly over
 4 ≤ \|m\| ≤ the largest m within ``--span``, and two more sit beside every
 revolution harmonic n·f_rev in the band, at the m nearest to
 n·f_rev ± δ (``--delta``, by default one step of 20 MHz/N). ``--m`` gives
-an explicit list instead, which must obey the same rule.
+an explicit list instead, which must obey the same rule. A point of the list
+that lies within 1.5 steps of a revolution harmonic n is marked with n, as
+the plan's own points beside the harmonics are, so that ``predict`` compares
+it.
 
 Fit
 ~~~
@@ -201,7 +204,7 @@ For one channel the client fits, at every point at the RF frequency
 ν = f_c + f_x,
 
   P(f_x) = e^{j2π·f_c·T_prog} · e^{jψ_prog} · e^{−j2π·f_x·T_ref} ·
-  Σ_m Hc(ν_m)·Z(ν_m)·e^{j2π·m·δ/25 ns},   ν_m = ν + m·40 MHz, m from −6 to 6.
+  Σ_m Hc(ν_m)·Z(ν_m)·e^{j2π·m·δ/25 ns},   ν_m = ν + m·40 MHz, m from −40 to 40.
 
 Z(ν) = e^{−jπν·25 ns}·sinc(ν·25 ns) is the DAC's hold of one 40 MS/s
 sample, from the DAC word's time, and the sum takes the images that the ADC
@@ -210,18 +213,28 @@ instant after the DAC word time, modulo 25 ns, from the same latencies as
 T_ref. The outside path is Hc(ν) = G·R(ν)·e^{−j2πντ} for
 ν > 0 and conj(G)·R(ν)·e^{−j2πντ} for ν < 0, with the resonator
 R(ν) = 1/(1 + j·Q·(ν/f_r − f_r/ν)), or R = 1 with ``--no-resonator``. The
-unknowns are the complex G, the delay τ, f_r and the loaded Q. T_prog and
+unknowns are the complex G, the delay τ, f_r and the loaded Q. The image sum
+converges slowly behind a resonator. With m from −6 to 6 a resonator of Q 25
+lay 0.07 % from the sum over 801 images, and the fitted delays of the plant
+cases moved by up to 0.11 ns, so the fit takes 81 images. T_prog and
 ψ_prog are the EXTERNAL_DELAY and LOOP_PHASE in force, from the table's
 settings. Each point takes its own carrier from its h and f_rev, so a sweep
 taken during a ramp is fitted correctly although the carrier moves between
 points.
 
-The start is found on a grid of f_r (±2 MHz about the mean carrier) and Q
-(0.5 to 2,000), with τ from the unwrapped phase slope after T_ref, the
-carrier term and the resonator are taken out. The images ripple the cost
-with a period of 25 ns in τ, so the start's τ is then scanned over ±15 ns
-with every image before ``scipy.optimize.least_squares`` fits the complex
-residuals. The fit reports the standard error of the delay from its
+The start is found on a grid of f_r (±2 MHz about the mean carrier), Q
+(0.5 to 2,000) and τ (0 to one turn in steps of 10 ns), on the main image
+with T_ref and the carrier term taken out, by the largest correlation with
+the data. An unwrapped phase slope is not used, because the plan's gap at
+\|m\| < 4 and a sparse ``--m`` list leave steps between points in which a
+delay of microseconds turns the phase by more than π. The grid's best is
+polished on the main image by least squares, since a centre one grid step
+off moves the delay by tens of ns. The images ripple the cost with a period
+of 25 ns in τ, so τ is then scanned over ±15 ns with every image, and
+``scipy.optimize.least_squares`` fits the complex residuals from the scan's
+best and from delays 2.5 ns apart within ±15 ns of it, keeping the lowest
+cost. With ten points a wrong ripple holds a local minimum that a slightly
+wrong Q absorbs. The fit reports the standard error of the delay from its
 Jacobian.
 
 Ramped points
@@ -296,7 +309,7 @@ Verification
 ------------
 
 ``make client`` (in ``make test``) runs ``client/tests/run``, which prints
-one line per test and ends with ``client: 57 passed, 0 failed``. The tests
+one line per test and ends with ``client: 60 passed, 0 failed``. The tests
 run against a fake board on a local UDP socket. Its bridge applies the rules
 table of the host protocol section and can drop a request or a reply,
 duplicate or delay a reply, reset between the execution and the reply, and
@@ -319,11 +332,13 @@ registers       names, channel addresses and window labels resolve, the response
                 holds its 21 registers, a table with a repeated address, a bad count,
                 a bad header or a bad access is refused
 plan            every m whole with 4 ≤ \|m\|, band edges (m = 204 at k = 12), points
-                bracketing every harmonic, a constant carrier cancels, the leak
-                ε/(2π·m) of a changing carrier
+                bracketing every harmonic, the harmonics marked in an explicit list,
+                a constant carrier cancels, the leak ε/(2π·m) of a changing carrier
 arithmetic      open and closed formulas, FREQUENCY masking, 64-bit sums, table
                 round trip and a malformed table refused
 fit             delay within 0.05 ns on noiseless data with and without a resonator,
+                and with the plant cases' ten points at delays of 0.9 to 2.3 µs, the
+                image sum within 2·10⁻⁴ of 801 images,
                 a wrong T_ref seen, the loop phase proposal putting P on the positive
                 real axis within 0.05°, residuals beyond ±0.42 ns reported, a ramp of
                 200 kHz/s of the carrier fitted (and missed by 0.2 ns or more with one
@@ -338,8 +353,9 @@ commands        every command's output and exit status against the fake board, t
 ==============  ========================================================================
 
 With 0.1 % noise on every point of a 58-point sweep of a cavity of Q = 5,
-six seeds gave delay errors of −0.273 to +0.086 ns and a standard error of
-0.097 ns. The delay and the resonator's group delay are fitted together,
+six seeds gave delay errors of −0.135 to +0.061 ns and a standard error of
+0.052 ns (−0.273 to +0.086 ns and 0.097 ns with the unwrapped start and 13
+images). The delay and the resonator's group delay are fitted together,
 which is what limits this figure, so a real sweep needs noise well below
 0.1 % per point to meet the fit's 0.25 ns.
 
