@@ -43,7 +43,7 @@ top:
 
 # after top, so that both use its bench without building it twice
 client-top: top
-	tb/top/run_client --list tests/cases/client/ci.list
+	tb/top/run_client --jobs 2 --list tests/cases/client/ci.list
 
 fourstate:
 	tb/fourstate/run
