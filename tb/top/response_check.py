@@ -239,29 +239,45 @@ def check_wiring(checks, truth, tables):
                      + ", ".join(f"{d}: {level:.3g}" for level, d in sorted(seen, key=lambda x: x[1])))
 
 
-def check_closed(checks, truth, open_table, closed_table):
-    s, o = closed_table["setup"], open_table["setup"]
+def check_closed(checks, truth, table):
+    """Loop gain beside each harmonic against the analytic path times the controller, at the point's carrier"""
+    s = table["setup"]
     name = f"closed loop at the revolution harmonics, channel {s['excite']}"
     direct, feedback, comb = signed(s["direct_gain"], 18) / 2**16, signed(s["comb_feedback"], 18) / 2**17, \
         signed(s["comb_gain"], 18) / 2**16
     t_ext = s["external_delay"] * pm.EXTERNAL_DELAY_STEP
-    opened = {p["m"]: p for p in open_table["points"]}
-    same = s["excite"] == o["excite"] and s["detect"] == o["detect"] and s["loop_phase"] == o["loop_phase"] \
-        and s["external_delay"] == o["external_delay"]
-    worst, compared, saturated = 0.0, 0, 0
-    for point in closed_table["points"]:
+    worst, worst_n, compared, saturated = 0.0, 0, 0, 0
+    for point in table["points"]:
         saturated += point["saturated"]
-        if not point["harmonic"] or point["m"] not in opened:
+        if not point["harmonic"]:
             continue
         f_x, turn = point["f_x"], 1 / point["f_rev"]
         around = direct * np.exp(-2j * np.pi * f_x * pm.T_DIRECT) + comb * np.exp(-2j * np.pi * f_x * (turn - t_ext - pm.T_REF)) \
             / (1 - feedback * np.exp(-2j * np.pi * f_x * turn))
-        predicted = opened[point["m"]]["P"] * around
-        worst = max(worst, abs(point["L"] - predicted) / abs(predicted))
+        predicted = expected_path(truth, table, point)[0] * around
+        error = abs(point["L"] - predicted) / abs(predicted) if predicted else math.inf
+        if error >= worst:
+            worst, worst_n = error, point["harmonic"]
         compared += 1
-    checks.check(same and compared >= 2 and worst <= CLOSED_RELATIVE and saturated == 0, name,
-                 f"{compared} points beside harmonics, worst {worst:.4f} of the prediction from the open loop, limit "
-                 f"{CLOSED_RELATIVE}, {saturated} saturated launches{'' if same else ', the tables differ in setup'}")
+    checks.check(s["loop"] == "closed" and compared >= 2 and worst <= CLOSED_RELATIVE and saturated == 0, name,
+                 f"{compared} points beside harmonics, worst {worst:.4f} of the prediction at n {worst_n:+d}, limit "
+                 f"{CLOSED_RELATIVE}, {saturated} saturated launches, loop {s['loop']}")
+
+
+def check_repeat(checks, truth, tables):
+    """The same points measured again must agree within the noise of two measurements"""
+    first = {p["m"]: p for p in tables[0]["points"]}
+    for table in tables[1:]:
+        worst, compared = 0.0, 0
+        for point in table["points"]:
+            if point["m"] not in first:
+                continue
+            gain = abs(expected_path(truth, table, point)[0])
+            limit = POINT_SIGMAS * 2 * max(noise_sigma(truth, table, gain), noise_sigma(truth, tables[0], gain))
+            worst = max(worst, abs(point["P"] - first[point["m"]]["P"]) / limit)
+            compared += 1
+        checks.check(compared > 0 and worst <= 1.0, f"repeated points, {table['path']}",
+                     f"{compared} points against {tables[0]['path']}, worst {worst:.3f} of the limit of two measurements")
 
 
 def main():
@@ -271,7 +287,8 @@ def main():
     parser.add_argument("--fit", help="the client's fit output over the open-loop tables")
     parser.add_argument("--unexcited", nargs="*", default=[], help="tables whose detection channel no cable reaches")
     parser.add_argument("--cross", nargs="*", default=[], help="tables for the wiring, at least two per excited channel")
-    parser.add_argument("--closed", nargs=2, action="append", default=[], metavar=("OPEN", "CLOSED"))
+    parser.add_argument("--closed", nargs="*", default=[], help="closed-loop tables, each against the analytic loop gain")
+    parser.add_argument("--repeat", nargs="*", default=[], help="tables of the same points, each against the first")
     args = parser.parse_args()
 
     checks = Checks()
@@ -293,8 +310,11 @@ def main():
             check_points(checks, truth, table)
         if cross:
             check_wiring(checks, truth, cross)
-        for opened, closed in args.closed:
-            check_closed(checks, truth, read_table(opened), read_table(closed))
+        for path in args.closed:
+            check_closed(checks, truth, read_table(path))
+        repeated = [read_table(path) for path in args.repeat]
+        if repeated:
+            check_repeat(checks, truth, repeated)
     except (CheckError, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
         checks.check(False, "inputs read", str(error))
     print(f"response_check: {checks.passed} passed, {checks.failed} failed", flush=True)

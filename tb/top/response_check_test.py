@@ -129,6 +129,7 @@ def main():
     fit_output(path("fit.txt"), channels, t_ext, phases, 3e-9)
     table(path("unexcited.tsv"), truth, 0, 1, phases[0], t_ext, random=random)
     table(path("closed0.tsv"), truth, 0, 0, phases[0], t_ext, closed=gains, random=random)
+    table(path("repeat0.tsv"), truth, 0, 0, phases[0], t_ext, random=random)
     swapped_truth = json.load(open(path("swapped.json")))
     for excite, detect in ((0, 0), (0, 1), (1, 0), (1, 1)):
         table(path(f"cross{excite}{detect}.tsv"), swapped_truth, excite, detect, phases[excite], t_ext, random=random)
@@ -140,6 +141,7 @@ def main():
     fit_output(path("fit_silent.txt"), channels, t_ext, phases, 1e-9, beyond=False)
     table(path("unexcited_bad.tsv"), truth, 0, 0, phases[0], t_ext, random=random)
     table(path("closed_bad.tsv"), truth, 0, 0, phases[0], t_ext, closed=gains + (1.05,), random=random)
+    table(path("repeat_bad.tsv"), truth, 0, 0, phases[0], t_ext, error=1.002, random=random)
     bad_truth = dict(truth, offset_ns=truth["offset_ns"] + 5.0)
     json.dump(bad_truth, open(path("truth_bad.json"), "w"))
 
@@ -147,7 +149,8 @@ def main():
     cross = [path(f"cross{e}{d}.tsv") for e in (0, 1) for d in (0, 1)]
     results = [
         run("every check on good inputs", ["--truth", path("truth.json"), "--open"] + opened + ["--fit", path("fit.txt"),
-            "--unexcited", path("unexcited.tsv"), "--closed", path("open0.tsv"), path("closed0.tsv")], True),
+            "--unexcited", path("unexcited.tsv"), "--closed", path("closed0.tsv"), "--repeat", path("open0.tsv"), path("repeat0.tsv")],
+            True),
         run("swapped pair of cables found", ["--truth", path("swapped.json"), "--cross"] + cross, True),
         run("swapped pair against straight wiring is caught", ["--truth", path("truth.json"), "--cross"] + cross, False,
             ["cable of channel 0 found", "cable of channel 1 found"]),
@@ -162,8 +165,10 @@ def main():
             ["residual beyond the tolerance reported"]),
         run("excited channel taken for unexcited is caught", ["--truth", path("truth.json"), "--unexcited", path("unexcited_bad.tsv")],
             False, ["unexcited detection channel"]),
-        run("closed loop 5 % off is caught", ["--truth", path("truth.json"), "--closed", path("open0.tsv"), path("closed_bad.tsv")],
+        run("closed loop 5 % off is caught", ["--truth", path("truth.json"), "--closed", path("closed_bad.tsv")],
             False, ["closed loop at the revolution harmonics"]),
+        run("point repeated 0.2 % off is caught", ["--truth", path("truth.json"), "--repeat", path("open0.tsv"), path("repeat_bad.tsv")],
+            False, ["repeated points"]),
         run("truth file with a wrong offset is caught", ["--truth", path("truth_bad.json")], False, ["bench's response equals"]),
         run("missing table is caught", ["--truth", path("truth.json"), "--open", path("missing.tsv")], False, ["inputs read"]),
     ]
