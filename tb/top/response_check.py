@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 
@@ -276,8 +277,9 @@ def check_repeat(checks, truth, tables):
             limit = POINT_SIGMAS * 2 * max(noise_sigma(truth, table, gain), noise_sigma(truth, tables[0], gain))
             worst = max(worst, abs(point["P"] - first[point["m"]]["P"]) / limit)
             compared += 1
-        checks.check(compared > 0 and worst <= 1.0, f"repeated points, {table['path']}",
-                     f"{compared} points against {tables[0]['path']}, worst {worst:.3f} of the limit of two measurements")
+        checks.check(compared > 0 and worst <= 1.0, f"repeated points, {os.path.basename(table['path'])}",
+                     f"{compared} points against {os.path.basename(tables[0]['path'])}, worst {worst:.3f} of the limit of "
+                     f"two measurements")
 
 
 def main():
