@@ -1577,7 +1577,9 @@ Runner
 
 ``tb/top/run_client CASE...`` runs client cases, each named by its folder
 in ``tests/cases/client/`` or by a path, and ``--list FILE`` adds the cases
-of a list, one name a line. It builds the bench with ``tb/top/build.sh`` in
+of a list, one name a line. ``--jobs N`` runs up to N cases side by side,
+each on a bench of its own with its own port, and shows each case's lines
+whole when it ends. It builds the bench with ``tb/top/build.sh`` in
 the folder that ``OTFB_TB_BENCH`` gives (``build/top/bench`` unless set),
 as the scenario runners do, and takes the build identifier from the line
 that the build prints. It checks that the package ``otfb_client`` imports
@@ -1588,10 +1590,15 @@ from ``client/`` (or from ``OTFB_CLIENT_PATH``). For each case it then
 #. runs the case's ``steps`` with ``bash`` from the repository root, in a
    process group of its own, printing their output as it comes,
 #. sends the stop datagram and waits for the bench to print its summary and
-   exit.
+   exit,
+#. runs the case's ``check`` script, if it has one, with ``bash`` from the
+   repository root, with ``OTFB_TRUTH`` naming the truth file that the bench
+   wrote at its end and ``OTFB_OUT`` the steps' folder.
 
-A case passes only when the steps exit with status 0 and the bench exits
-with status 0 after a result line with no failure. A bench that exits
+A case passes only when the steps exit with status 0, the bench exits
+with status 0 after a result line with no failure, and the check, if there
+is one, exits with status 0. A missing truth file fails the check, because
+the checker cannot read it. A bench that exits
 without serving, a port line that does not come, steps that run too long
 and a bench that does not end after the stop each fail the case, and the
 runner ends every process that it started. It prints
@@ -1604,25 +1611,27 @@ Variable                       Default         Meaning
 ``OTFB_CLIENT_START_TIMEOUT``  180 s           from the start of the bench to its port line
 ``OTFB_CLIENT_TIMEOUT``        300 s           for the steps of a case
 ``OTFB_CLIENT_STOP_TIMEOUT``   120 s           from the stop to the end of the bench
+``OTFB_CLIENT_CHECK_TIMEOUT``  300 s           for the check of a case
 ``OTFB_CLIENT_PATH``           ``client``      folder that holds ``otfb_client``
 =============================  ==============  ==============================================
 
-The logs of case NAME are ``bench.log`` and ``steps.log`` in
-``build/top/bench/logs/client/NAME/``, and the steps write their files into
-``output/`` beside them.
+The logs of case NAME are ``bench.log``, ``steps.log`` and ``check.log`` in
+``build/top/bench/logs/client/NAME/``, with the truth file ``NAME.truth.json``
+of a plant scenario, and the steps write their files into ``output/`` beside
+them.
 
-``make client-top`` runs the cases of ``tests/cases/client/ci.list``. It is
-part of ``make test`` and runs after ``make top``, so that both use the same
-bench, which is built once. ``make sweep`` runs the cases of
-``tests/cases/client/full.list`` after its scenarios, on its own bench and
-with a time-out of 3600 s for the steps.
+``make client-top`` runs the cases of ``tests/cases/client/ci.list``, two at
+a time. It is part of ``make test`` and runs after ``make top``, so that both
+use the same bench, which is built once. ``make sweep`` runs the cases of
+``tests/cases/client/full.list`` after its scenarios, three at a time, on its
+own bench and with a time-out of 3600 s for the steps.
 
 Case format
 ~~~~~~~~~~~
 
-A case is a folder with two files. ``scenario.scn`` is a scenario of the
-bench with the keys above, and the bench names it after the folder.
-``steps`` is a bash script of client commands, which runs with ``set -e``
+A case is a folder with two files and an optional third. ``scenario.scn``
+is a scenario of the bench with the keys above, and the bench names it after
+the folder. ``steps`` is a bash script of client commands, which runs with ``set -e``
 so that the first command or test that fails ends it with that status. Each
 step is a block that begins with a short comment and an ``echo "step: ..."``
 line, so a step is added by appending a block. The steps get this
@@ -1643,7 +1652,13 @@ A client program runs in seconds of wall clock, during which the bench
 simulates about 33 µs for each second, so a step waits on the simulated
 board as it would on a real one. Pass ``--timeout`` to the client above the
 wall-clock time of its longest request: a request of 64 reads takes about
-25 µs of simulated time, close to one second.
+25 µs of simulated time, close to one second. Pass ``--point-timeout`` to
+``sweep`` as well, because its default of 5 s is wall clock and a point of
+81 µs took up to 8 s with three benches side by side.
+
+``check``, the optional third file, is a bash script that checks the files
+of the steps against the bench's truth file. It runs with ``set -e`` and gets
+``OTFB_TRUTH``, ``OTFB_OUT`` and ``PYTHONPATH``.
 
 =====================  ========  ======================================================================
 Case                   List      What it runs
@@ -1655,14 +1670,22 @@ basic                  ci        With 10 % of the datagrams dropped and 10 % dup
                                  ``clear``, which must name the trip count read before plus one, and
                                  GUARD_STATUS untripped, then ``dump snapshot`` of channel 0, frozen
                                  4 turns after the bench's switch from h = 50 to 51, and
-                                 ``scripts/tag_offset.py --single`` on the dump, which must accept it.
-                                 The bench must count exactly one trip after its own clear.
+                                 ``scripts/tag_offset.py --single`` on the dump, which must accept it,
+                                 then a response sweep of channel 1 at m = ±4 and ±8 with k = 8, whose
+                                 every point must be DONE with 256 detection and 512 drive samples,
+                                 no flag and no saturated launch, and ``status``, which must show the
+                                 unit IDLE after the sweep's abort with channel 1 and k = 8. The bench
+                                 must count exactly one trip after its own clear.
+plant_open_ci          ci        The open-loop sweep of channel 0 through a plant, in `Plant from the
+                                 DAC pins to the ADC pins`_.
 lossy                  full      With 30 % dropped and 20 % duplicated each way, the copies 50 µs late:
                                  ``identify``, HOST_TRIP set, ``dump postmortem`` of channel 0 with
                                  all 12,296 registers, ``clear`` and the snapshot dump as in basic.
 negative_step          negative  A step that requires IDENT to read zero. It must fail.
 negative_no_serve      negative  A ``udp_port`` without a ``serve`` action, so the bench stops at its
                                  start. It must fail.
+plant_*                full      The cases through a plant and response_saturation, in `Plant from the
+                                 DAC pins to the ADC pins`_.
 =====================  ========  ======================================================================
 
 Results
@@ -1696,7 +1719,15 @@ Bench checks                            28 passed, 0 failed   28 passed, 0 faile
 ``scripts/tag_offset.py --single``      write 217             write 217
 ======================================  ====================  ====================
 
-Both cases passed. The client's copies of a request were answered from the
+Both cases passed. With the response sweep and ``status`` added to basic and
+plant_open_ci in the list, ``tb/top/run_client --jobs 2 --list
+tests/cases/client/ci.list`` took 125 s at commit b20937b on 15 shared
+cores, the bench's build check included: basic 100 s (89 s of steps, 106
+datagrams from the client, 2,381 µs served) and plant_open_ci 38 s beside
+it. The list took 116 s at c3b4352. ``make client-top`` itself was not run,
+because its ``make top`` runs every scenario at once.
+
+The client's copies of a request were answered from the
 cache when the first copy had run, and the late copies of requests and
 replies were discarded as stale. Three runs of basic gave the same counts.
 The injector's draws follow the order of the datagrams, which depends on
@@ -1731,11 +1762,7 @@ SIGTERM while serving, ended serve mode by the signal and passed with
 Not covered
 ~~~~~~~~~~~
 
-The client's ``status`` command fails on this RTL with ``read of
-RESPONSE_STATUS answered error-bad-address``, because it reads the
-registers of the loop response unit, which is not yet in the image. It is
-therefore not a step of basic, and it is to be added together with the
-response sweep step. The post-mortem dump of lossy is checked for its
+The post-mortem dump of lossy is checked for its
 length only, because its words are compared with the model by the bench's
 own readback in the scenarios. The client cases do not run in the line
 coverage build, and the gateway serves IPv4 on the loopback address only.
@@ -2548,17 +2575,27 @@ Residual beyond the tolerance          reported exactly when |τ_s + 12.5 ns −
 Unexcited detection channel            every |P| below 5·√2·σ_P
 Cables                                 each excited channel strongest at the input its cable
                                        reaches, from at least two detection channels
-Closed loop at the harmonics           the measured loop gain within 2 % of P of the open-loop
-                                       point times the controller, with T_D = 912.65 ns − T_ref,
-                                       and no saturated launch
+Closed loop at the harmonics           the measured loop gain within 2 % of the expected P at the
+                                       point's own carrier and the table's settings times the
+                                       controller, with T_D = 912.65 ns − T_ref, and no saturated
+                                       launch
+Repeated points                        each point within 10·σ_P of the same m in the first table,
+                                       the 5·√2·σ_P above times √2 for the difference of two
+                                       measurements
 =====================================  ==========================================================
 
 ``tb/top/response_check_test.py`` runs the checker on synthetic sweeps of a
 plant set at 70 dB and on one bad input for each check (a point 1 % off, a
 delay 0.4 ns off, a loop phase 1.5° off, a residual not reported, an excited
 channel taken as unexcited, a swapped pair against straight wiring, a closed
-loop 5 % off, a truth file whose offset disagrees with its table, a missing
-table). All 11 cases give the expected verdict, and ``tb/top/run`` runs it.
+loop 5 % off, a repeated point 0.2 % off, a truth file whose offset
+disagrees with its table, a missing table). All 12 cases give the expected
+verdict, and ``tb/top/run`` runs it.
+
+The closed-loop check takes the expected path rather than the open-loop
+point, because the closed-loop cases write the settings that the client
+proposes, and a sweep during the ramp meets each harmonic at another
+carrier. Both only rotate P or move it along the analytic response.
 
 Plant sets and stability
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2634,39 +2671,163 @@ Client cases
 ~~~~~~~~~~~~
 
 The client cases in ``tests/cases/client/plant_*`` run the client through the
-UDP gateway against a plant and pass the tables and the fit to the checker.
-The bench runs at about 30 µs of simulated time per second, so an open-loop
-point with a settle count of 2,000 and k = 10 (151 µs) takes about 5 s and a
-sweep of ten points on eight channels about 7 minutes. The ten points per
-channel are m = ±48, ±30, ±15 and ±8, ±7 at k = 10 (±0.94, ±0.59, ±0.29 MHz
-and both sides of ±f_rev at 150 kHz). A closed-loop point must settle for the
-loop's settling time above (up to 1 ms), so the closed-loop cases sweep the
-harmonic points of one channel only.
+UDP gateway against a plant, and each case's ``check`` passes the tables and
+the fit to the checker once the bench has ended. The bench runs at about
+28 µs of simulated time per second with three cases side by side. An
+open-loop point with a settle count of 600 and k = 10 (81 µs) therefore takes
+about 4 s, and a sweep of ten points on eight channels about 5 minutes. The
+settle count covers the resonators' decay (Q/(π·f_r) up to 3.2 µs) and the
+path's 3 µs several times over. The ten points per channel are m = ±48, ±30,
+±15 and ±8, ±7 at k = 10 (±0.94, ±0.59, ±0.29 MHz and both sides of ±f_rev
+at 150 kHz), or ±11, ±10 in place of ±8, ±7 at 200 kHz. The tone's amplitude
+is 16,384 (2,048 DAC codes), so that σ_P is 2.8·10⁻⁵ at 70 dB and the fit's
+standard error of the delay stays below 0.06 ns. At 4,096 its largest came
+to 0.12 to 0.23 ns per plant set in a synthetic run of the same plans, and
+``fit`` then fails its own three standard errors.
 
-==============================  ====================================================================
-Case                            Steps
-==============================  ====================================================================
-plant_open_ci                   set A at 150 kHz, channel 0 only with k = 8 (m = ±12, ±8, ±6, ±4,
-                                ±2): sweep, fit, the checker's points and fit (the CI share)
-plant_open_150_a, _200_a,       open loop with 70 dB converter noise: every channel swept, the fit,
-_150_b, _200_b, _150_c, _200_c  the checker's points, delays, loop phases and residuals
-plant_unexcited                 channel 0 excited, channel 1 detected: below the noise bound
-plant_swapped                   cables 0 and 1 swapped: channels 0 and 1 each detected on 0 and 1,
-                                the checker's cable check
-==============================  ====================================================================
+A closed-loop point must settle for the loop's settling time above, so the
+closed-loop cases sweep only channel 0's points beside the harmonics, one
+beside each harmonic n = ±1 to ±6 (±1 to ±5 at 200 kHz), with a settle count
+of 12,000 (600 µs) for set A, 18,000 (900 µs) for set B and 14,000 (700 µs)
+for set C. The cases that need an event inside a window time it by
+WORDS_ACCEPTED, which counts one link word a microsecond and, in
+``plant_window_flags``, read 33 at 162.4 µs.
 
-Each case holds ``scenario.scn``, ``steps`` and ``check``, which runs the
-checker once the bench has ended and written its truth file (``OTFB_TRUTH``).
-These cases are still to be written: the closed loop at the client's proposed
-settings at 150 and 200 kHz and mid-sweep at 200 kHz/s (the fit's settings
-written, all eight loops closed at the verification gains, channel 0's
-harmonic points swept closed with a settle count above the loop's settling
-time, the checker's closed-loop check and no saturation), a trip and a
-harmonic switch inside a window (bits 2 and 3), a dsp reset clearing the
-result, a sweep during a 200 kHz/s ramp, one point repeated after an adc and
-a dsp restart, and saturation counted with the loop drive near full scale.
+==============================  ========================================================================
+Case                            Steps and checks
+==============================  ========================================================================
+plant_open_ci                   Set A at 150 kHz, channel 0 only, k = 8, m = ±4, ±5, ±6, ±8, ±10, ±12:
+                                sweep, fit, and the checker's points, delay, loop phase and residual.
+plant_open_150_a to _200_c      Sets A, B and C at 150 and 200 kHz: every channel swept with the loop
+                                open and 70 dB converter noise, the fit, and the checker's points,
+                                delays, loop phases and residuals.
+plant_unexcited                 Channel 0 excited, channel 1 detected: every \|P\| below the noise bound.
+plant_swapped                   Cables 0 and 1 swapped: channels 0 and 1 each detected on 0 and 1, the
+                                points against the analytic response and the cable check.
+plant_open_ramp                 Set A during the ramp at 200 kHz/s from 150 kHz: channels 0 and 4 swept,
+                                every window with f_rev moved, fitted with each point's own carrier,
+                                and the checker's points, delays and loop phases at the table's mean
+                                f_rev. No point moves far enough to be refused (Δφ below 0.01 rad).
+plant_carrier                   Set A at 150 kHz with a line at the carrier of 0.3 of full scale added
+                                at input 0, 14 to 34 dB above the swept response (amplitude 4,096,
+                                k = 11): a plan with \|m\| = 3 refused with status 2, then twelve
+                                points with \|m\| from 8 to 96, the checker's points, delay and loop
+                                phase.
+plant_window_flags              Set A at 150 kHz: a clean sweep of ten points (k = 12), then one point
+                                across the machine's switch from h = 64 to 65 at 3,402 µs, armed by
+                                the client, which must read DONE with bit 3, harmonic-changed and h 64
+                                to 65, and one point across a link stop at 4,200 µs, which must end
+                                the sweep with status 5 and read bit 2, tripped. A tone-on write must
+                                then be refused (status 5, bit 5 of RESPONSE_STATUS) until ``clear``.
+                                ``fit`` on the clean sweep with either flagged point appended must
+                                name it refused. The bench checks the switch on the machine's turn and
+                                exactly one trip.
+plant_response_reset            Set A at 150 kHz: one point left in DONE by the unit's own registers
+                                (1,024 detection samples), RESET_CONTROL's dsp reset, then every one of
+                                the twenty registers of the unit must read zero, a tone-on write and a
+                                start must be refused, HARMONIC and EXTERNAL_DELAY are restored, the
+                                trip cleared and ten points swept within the checker's limits.
+plant_repeat                    Set A at 150 kHz: channel 0's ten points swept, again after an adc
+                                restart and again after a dsp restart through RESET_CONTROL with the
+                                settings restored. Every sweep must meet the point limits and every
+                                repeated point must lie within 10·σ_P of the first sweep's.
+response_saturation             No plant, 175 kHz: channel 0's probe is a line at the carrier of 0.5 of
+                                full scale and the client sets its direct gain to 1.8, so that the
+                                drive comes near full scale before the tone (16,384) is added. Every
+                                point of a closed sweep (k = 8) must count between 1 and 512 saturated
+                                launches, ``fit`` must refuse all of them, and at a gain of 0.9 no
+                                launch may saturate.
+plant_closed_150, _200, _sweep  Set A at 150 kHz (h = 64), set B at 200 kHz (h = 30) and set C from
+                                150 kHz at 200 kHz/s (h = 77): every channel swept open and fitted, the
+                                proposed EXTERNAL_DELAY and every loop phase written, all eight loops
+                                closed at a = 0.875, b = −0.375, g_d = −0.125, and channel 0 swept
+                                closed. ``predict`` must match the measured loop gain at the
+                                harmonics within 2 %, the checker's closed-loop check must pass with
+                                no saturated launch, GUARD_STATUS must show no trip, and the bench
+                                checks every DAC word and that no trip occurred.
+==============================  ========================================================================
 
-None of the client cases has run on this branch, because the response unit,
-the gateway and the client are on their own branches. The steps use the
-client's commands as its branch gives them, and the runner of client cases
-must call ``check`` after the bench has ended.
+The prediction's limit of 2 % is the checker's closed-loop limit. The
+prediction takes P from the fitted model, whose points lie within a few
+tenths of the checker's 0.5 % of the plant. The controller's delays are known
+to 0.001 clocks, and a point's loop transient has decayed to 10⁻³ at its
+settle count.
+
+Results
+~~~~~~~
+
+Every case below passed, run by ``tb/top/run_client`` three at a time on 15
+shared cores, and plant_open_ci two at a time with basic. plant_open_ci ran
+at commit b20937b, the other open-loop cases at 34f8da2, plant_window_flags
+at f3410cc, plant_response_reset at 90d3a77, plant_repeat at 1f32e0a,
+plant_open_ramp at 45ef4ef, the three closed-loop cases at 20963f3,
+response_saturation at 78cf231 and plant_carrier at 9b195c2. The later
+commits add cases, lists and documents, and change only the runner's start
+of the steps log and the names that the checker gives repeated tables. Every
+bench check passed, every DAC word equalled the model, no word came late and
+no ADC sample clipped.
+
+====================  =========  =====  ===================  ===================  ==========================
+Case                  Simulated  Steps  Fitted delay         Proposed loop phase  Points, worst
+                      served            against the plant    against the plant    of their limit
+====================  =========  =====  ===================  ===================  ==========================
+plant_open_ci         700 µs     30 s   −0.024 ns            −0.022°              0.149
+plant_open_150_a      8,454 µs   300 s  −0.029 to +0.017 ns  +0.007 to +0.018°    0.114
+plant_open_200_a      8,598 µs   300 s  −0.003 to +0.030 ns  +0.002 to +0.016°    0.103
+plant_open_150_b      8,429 µs   303 s  −0.021 to +0.057 ns  −0.000 to +0.020°    0.131
+plant_open_200_b      8,346 µs   346 s  −0.021 to +0.013 ns  +0.004 to +0.025°    0.122
+plant_open_150_c      8,409 µs   316 s  −0.041 to +0.023 ns  +0.013 to +0.020°    0.121
+plant_open_200_c      8,460 µs   355 s  −0.018 to +0.033 ns  +0.011 to +0.026°    0.137
+plant_unexcited       1,032 µs   38 s   --                   --                   \|P\| 7.9·10⁻⁵ of 2.0·10⁻⁴
+plant_swapped         4,079 µs   132 s  --                   --                   0.379
+plant_open_ramp       2,245 µs   72 s   +0.067, +0.006 ns    +0.010, +0.011°      0.101
+plant_carrier         1,998 µs   80 s   −0.031 ns            +0.016°              0.116
+plant_window_flags    4,652 µs   180 s  --                   --                   0.065
+plant_response_reset  3,206 µs   117 s  --                   --                   0.064
+plant_repeat          3,920 µs   124 s  --                   --                   0.108
+response_saturation   573 µs     27 s   --                   --                   --
+plant_closed_150      18,479 µs  666 s  −0.016 to +0.022 ns  +0.006 to +0.013°    0.117
+plant_closed_200      19,656 µs  682 s  −0.012 to +0.097 ns  +0.000 to +0.016°    0.229
+plant_closed_sweep    19,665 µs  661 s  −0.015 to +0.017 ns  +0.006 to +0.021°    0.115
+====================  =========  =====  ===================  ===================  ==========================
+
+==================  ===============  ================================  ==========
+Closed-loop case    ``predict``,     Checker, worst against the plant  Saturated
+                    worst                                              launches
+==================  ===============  ================================  ==========
+plant_closed_150    0.04 % (n = +4)  0.05 % (n = +4)                   0
+plant_closed_200    0.05 % (n = −3)  0.05 % (n = −5)                   0
+plant_closed_sweep  0.16 % (n = −4)  0.17 % (n = −4)                   0
+==================  ===============  ================================  ==========
+
+In plant_window_flags the switch point read status 27 (DONE, bit 3, tone on)
+with h 64 at its first sample and 65 at its last, and the trip point read
+status 7 with \|P\| 0.081 where the clean sweep gave 0.343, because the trip
+switched the tone off within the window. In plant_repeat the points after the
+adc restart lay within 0.468 and those after the dsp restart within 0.449 of
+the limit of two measurements. In response_saturation the four points at a
+gain of 1.8 counted 52 to 60 saturated launches of 512, and none at 0.9. Set
+A and set C spread their delays over 8.4 and 8.5 ns, so ``fit`` proposes a
+cable trim on six or seven channels in every full case and exits with status
+1, which the steps accept. The residual check found every verdict right. In
+plant_open_ramp both residuals lay within 0.25 ns of the tolerance, where
+either verdict is accepted.
+
+The client's first fit on these sweeps missed plant set A's delay by 675 ns in
+plant_open_ci, because the phase unwrap of its start lost whole turns across
+the plan's gaps, and a synthetic run of the full cases' plans missed by up to
+2.6 µs. With 13 images the fitted delays were biased by up to 0.11 ns. The
+fit's section in the host client describes the start and the image count
+that replaced them.
+
+The checks were seen to fail: the runner's check hook on plant_open_ci with
+the first fit (``FAIL  steps status 0, bench status 0, check status 1``) and
+on plant_open_ramp with a table missing (``inputs read FAIL``), the status
+checks of plant_window_flags on the switch point before its mask took bit 3
+into account, its trip check when the wait ended too late for the trip to
+fall in the window (the sweep's start refused, no table), and the awk check
+of plant_open_ramp, which read the second table's header as a point.
+
+Not run: the client cases against a netlist and in the line coverage build.
+The closed-loop cases close every loop but sweep channel 0 only, and no case
+sweeps between the harmonics with the loop closed.
