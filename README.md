@@ -146,7 +146,8 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | Switch rules and identification in the register file, unit test | the register map | 1,086 checks passed, 0 failed |
 | Lock loop with the trim's 115-clock lag (timing engine test) | within 0.0005 clocks of the sampled-loop analysis | within 0.00011 clocks in every turn at 150 and 200 kHz (known issue 6) |
 | TAG_OFFSET procedure (`make procedure`, in CI, on committed dumps) | the TAG_OFFSET procedure section | 17 checks passed |
-| Host client (`make client`, in CI, against a fake board) | the host client section | 57 tests passed; planted faults 13 to 19 in the client each caught, run on their own and not yet in a whole `make faults` |
+| Host client (`make client`, in CI, against a fake board) | the host client section | 60 tests passed at e01abc6; planted faults 13 to 19 in the client each caught, run on their own at b20937b and not yet in a whole `make faults` |
+| Host client cases through the gateway and the plant (`tb/top/run_client`, at the commits of the verification section, `runs/2026-12-23-client-cases.md`) | fitted delay 0.25 ns, loop phase 1°, closed loop 2 % | 19 cases passed: fitted delays within 0.097 ns of the plant's, loop phases within 0.026°, closed loops within 0.17 % of the plant and of the client's prediction; the CI list in 125 s at b20937b |
 | CI from a clean clone (`bash .ci/run` as root with an empty `HOME`) | 20 minutes | 18 min 58 s and exit 0 at commit 01907de, whose tests and RTL equal f55a809's, with three sweep scenarios of the release run running beside it |
 | Planted faults in CI | all caught | 10 run, 10 caught (3 of them in the snapshot store and the release 2.1 switch rules), 1 listed as equivalent, 1 retired with its line |
 
