@@ -9,7 +9,7 @@ export PATH := $(CURDIR)/.venv/bin:$(PATH)
 
 RTL_FILES := $(shell grep -v '^\#' flow/rtl_files.f)
 SEEDS ?= 1 2 3 4
-COMMITTED_SEED := 1
+COMMITTED_SEED := 3
 REPEAT_SEED ?= $(COMMITTED_SEED)
 
 .PHONY: test lint generators budget procedure client unit top client-top synth pack faults model pnr repeat growth sweep coverage netlist fourstate install full clean
