@@ -15,16 +15,19 @@ post-mortem store over RGMII Ethernet. A guard domain on the internal
 oscillator zeroes every drive and raises RF-off on any fault. The harmonic
 number changes mid-ramp with phase continuity: the host arms the new h and
 loop phases, and the machine's timing system marks the switch turn with a
-flag in the revolution link.
+flag in the revolution link. A response unit adds a tone to one channel's
+drive and correlates the probes with it, so that the host client in
+`client/` can measure each cavity's path outside the FPGA and propose
+EXTERNAL_DELAY and the loop phases.
 
 The documents are in `doc/`:
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | design, arithmetic of every unit, budgets, clocks and resets, protection, I/O timing, verification plan |
+| `doc/specification.rst` | design, arithmetic of every unit, the loop response measurement and the host client, budgets, clocks and resets, protection, I/O timing, verification plan |
 | `doc/interface.rst` | pins and banks, revolution link, register map, host protocol |
 | `doc/design_review.rst` | review findings with their fixes and the tests that cover them |
-| `doc/commissioning.rst` | commissioning a board in a lab: the identification, the first power-up, the TAG_OFFSET procedure, arming a switch, reading a snapshot and the post-mortem store |
+| `doc/commissioning.rst` | commissioning a board in a lab: the identification, the first power-up, the TAG_OFFSET procedure, measuring each channel's response, setting EXTERNAL_DELAY and the loop phases, closing the loop, arming a switch, reading a snapshot and the post-mortem store |
 | `runs/` | records of the place-and-route and release runs |
 
 ## Building and testing
@@ -82,7 +85,7 @@ Runs outside CI:
 |---|---|
 | `make model` | both Murphi models of the host protocol (rumur, about 80 s) |
 | `make pnr` | place and route on the floorplan, seeds 1 to 4 side by side, the timing report of every seed, the bitstream and the crossing report (`build/pnr/seedN/crossings.txt`) of every seed that meets timing, and a failure on any timing or crossing problem |
-| `make repeat` | synthesizes a second netlist with the build identifier inverted, places and routes one seed (`REPEAT_SEED`, default the committed seed 1) from each side by side, and requires the netlists, `routed.json` and textual configurations to be identical apart from the INIT values of the 32 identification LUTs |
+| `make repeat` | synthesizes a second netlist with the build identifier inverted, places and routes one seed (`REPEAT_SEED`, default the committed seed 3) from each side by side, and requires the netlists, `routed.json` and textual configurations to be identical apart from the INIT values of the 32 identification LUTs |
 | `make growth` | synthesizes the oscillator and the timing engine alone at release 1.0 and in the working tree, places each out of context at 107 MHz, and fails on more than a tenth more LUTs or flip-flops, an added block RAM or multiplier, or a miss of 107 MHz (about 4 minutes) |
 | `make sweep` | every top-level scenario, with the 0.25 s sweeps, the restarts at every divider phase and the switches with a settled lock (about 65 minutes), then the long client cases |
 | `make coverage` | line coverage of the top-level testbench against the specification's 90% |
@@ -95,19 +98,23 @@ committed files.
 
 ## Status
 
-Every figure below names the run and commit it comes from. Unless a row
-says otherwise, it comes from the release 2.1 run of commit f55a809,
+The main branch holds release 2.1 and the loop response measurement and
+host client of release 2.2, which have not yet had their release run. Every
+figure below names the run and commit it comes from. A row that names no
+commit comes from the release 2.1 run of commit f55a809,
 `make -j7 --output-sync=target full repeat` from a clean clone with an
 empty `HOME` after `scripts/install` (`runs/2026-12-22-release-2.1-run.md`):
-the CI test set, both protocol models, `make pnr` on four seeds with the
-timing and crossing report of every seed, `make sweep` (72
-scenarios), `make coverage`, `make netlist`, `make fourstate` and
-`make repeat`. The run exited with status 2, because `make sweep` failed on
-its one listed miss (known issue 13); every other stage and scenario
-passed. The commits after f55a809 change documents and records only, so the identifier and every result of the run hold for them. `make
-growth` is not part of `make full`; its row names its run. How the timing
-closed is in `runs/2026-12-22-release-2.1-closure.md` and the earlier
-records it follows. Unit figures come from the unit testbenches. The timing
+the CI test set, both protocol models, `make pnr` on four seeds, `make sweep`
+(72 scenarios), `make coverage`, `make netlist`, `make fourstate` and
+`make repeat`. The RTL has changed since then: the response unit and its
+fan-out, the remodulator's third term (with the tone off every DAC word is
+the release 2.1 word, which the CI set checks against the model), the
+post-mortem store's write copies and the timing engine's own reset copy. Rows
+from the release 2.1 run therefore describe the parts that the change left
+alone and have not been measured again at this commit. The image with the
+response unit does not yet meet every clock on the committed seed (Open
+below, known issue 27). `make growth` is not part of `make full`; its row
+names its run. Unit figures come from the unit testbenches. The timing
 report lists adc_eclk and eth_tx_clk90 as not timed, because they clock only
 I/O cells that nextpnr has no timing for (the ADC's IDDR71B gearboxes and
 CLKDIVF, and the ODDRX1F of `rgmii_txc`), so the ADC lane budget and the
@@ -117,11 +124,11 @@ RGMII transmit budget cover them instead (clocks and resets section).
 
 | Requirement | Limit | Measured |
 |---|---|---|
-| Every clock met, setup and hold, on the committed seed and one of three others, all four reported | 80, 125, 125, 100, 40 and 72 MHz, no hold violation | all four seeds meet every clock; seed 1 (committed): dsp 91.9, eth_tx 142.3, eth_rx 165.3, link 130.1, adc_sclk 153.0, guard 96.9 MHz; worst of the four seeds: dsp 91.4, eth_tx 142.3, eth_rx 152.6, link 124.3, adc_sclk 128.2, guard 82.3 MHz; worst eth_tx slack 0.97 ns (seed 1); 0 hold violations on all four |
-| Bitstream of every seed that closes, packed by `make pnr` | packs | seeds 1 to 4 packed (none committed) |
-| Clock crossings in the routed design (`scripts/crossing_report.py`, run by `make pnr` on every seed that meets timing) | listed and bounded | 953 paths on each of the four seeds, all listed in `constraints/crossings.tsv`, all within bound |
-| One seed placed and routed twice (`make repeat`), the second time from a netlist with every bit of the identifier inverted | byte-identical, and the identifier moves no cell or wire | the two netlists, `routed.json` files and configurations equal apart from the 32 INIT values of the identification LUTs; the first run's `routed.json`, configuration and bitstream identical to `make pnr` seed 1 of the same run (bitstream MD5 60051762048714aa9b34b8213cb54857) |
-| Resources | 83,640 LUT4, 208 EBR, 156 MULT18 | 52,643 TRELLIS_COMB (63%), 58,619 FF (70%), 156 DP16KD, 129 MULT18X18D (floorplan section) |
+| Every clock met, setup and hold, on the committed seed and one of three others, all four reported (`make pnr` of commit bb05ad5 from a clean clone, whose RTL, constraints and flow equal this commit's, BUILD_ID 8cb0c658; `runs/2026-12-23-response-closure.md`) | 80, 125, 125, 100, 40 and 72 MHz, no hold violation | seeds 2, 3 and 4 meet every clock; seed 3 (committed): dsp 89.71, eth_tx 134.54, eth_rx 163.29, link 126.81, adc_sclk 107.71, guard 90.27 MHz; worst of the three: dsp 88.54, eth_tx 126.31, eth_rx 150.83, link 119.83, adc_sclk 107.71, guard 88.84 MHz; seed 1 misses eth_tx at 119.95 MHz (known issue 1); 0 hold violations on all four |
+| Bitstream of every seed that closes, packed by `make pnr` (commit bb05ad5) | packs | seeds 2, 3 and 4 packed (none committed) |
+| Clock crossings in the routed design (`scripts/crossing_report.py`, run by `make pnr` on every seed that meets timing, commit bb05ad5) | listed and bounded | 953 paths on each of seeds 2, 3 and 4, all listed in `constraints/crossings.tsv`, all within bound; the response unit adds none |
+| One seed placed and routed twice (`make repeat`), the second time from a netlist with every bit of the identifier inverted (release 2.1, commit f55a809, seed 1; not run at this commit) | byte-identical, and the identifier moves no cell or wire | the two netlists, `routed.json` files and configurations equal apart from the 32 INIT values of the identification LUTs; the first run's `routed.json`, configuration and bitstream identical to `make pnr` seed 1 of the same run (bitstream MD5 60051762048714aa9b34b8213cb54857) |
+| Resources (commit bb05ad5) | 83,640 LUT4, 208 EBR, 156 MULT18 | 56,672 TRELLIS_COMB (68%), 61,812 FF (74%), 157 DP16KD, 134 MULT18X18D; release 2.1 52,643, 58,619, 156 and 129 |
 | Pins, banks and I/O standards equal to release 1.0 (`constraints/pins_release_1.0.tsv`) | exact | passes, and fails on a swapped pair of DAC pins and on a missing list |
 | One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch, and after the ADC and dsp restarts | 1 ns | −0.014 to +0.124 ns (746 checks); −0.167 to +0.061 ns with the reference 55 ppm fast (46 checks) |
 | One-turn path mid-sweep (0.25 s sweeps at h = 30 and 77, the sweep with four switches, and the short sweeps) | 2 ns | +0.049 to +0.117 ns (40,064 checks) |
@@ -158,6 +165,12 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | Switch rules and identification in the register file, unit test | the register map | 1,086 checks passed, 0 failed |
 | Lock loop with the trim's 115-clock lag (timing engine test) | within 0.0005 clocks of the sampled-loop analysis | within 0.00011 clocks in every turn at 150 and 200 kHz (known issue 6) |
 | TAG_OFFSET procedure (`make procedure`, in CI, on committed dumps) | the TAG_OFFSET procedure section | 17 checks passed |
+| Loop response unit alone out of context (commit a1f5de6, `runs/2026-12-23-response-unit-out-of-context.md`) | 107 MHz, the budget of the response section | 165.56 MHz; 1,366 TRELLIS_COMB, 2,044 FF, 1 DP16KD, 5 MULT18X18D |
+| Response unit against the model and the specification, unit test (commit 7e255a9) | every word equal, the sums exact | 15 checks passed, 17.2 M clocks; every tone word, product, sum and result equal to the model on every clock; S_Y and S_A equal to 128-bit sums of the bench's own in 54 windows, exact at k = 22 with full-scale words; 12 planted faults and 2 bad cases each caught |
+| Three-term sum, drive word and saturation flag, remodulator unit test (commit 7e255a9) | exact, and release 2.1's word with the tone off | 11 checks passed; 95,002 codes with the tone off equal to the release 2.1 formula |
+| Response registers and their refusals, register file unit test (commit 7e255a9) | the response section's table and requests that meet | 1,541 checks passed, 0 failed |
+| Register map: the client's table against the register file's decode and the documents (`tb/unit/register_map`) | equal | 12,288 addresses read and written, 10 checks passed; fails on a missing table, a wrong access, an extra decoded address and a dropped row |
+| Closed loop through the testbench's plant, all eight loops at the verification gains with the ideal settings (commit 7c95012) | the plant section's limits | `plant_loop_150` (in CI) and `full/plant_loop_200`: lines at the harmonics within 0.15 to 0.47 % of the prediction, carrier phase −0.107° to +0.128°, every DAC word equal to the model; `full/plant_loop_sweep` misses (known issue 28) |
 | Host client (`make client`, in CI, against a fake board) | the host client section | 60 tests passed at e01abc6; planted faults 13 to 19 in the client each caught, run on their own at b20937b and not yet in a whole `make faults` |
 | Host client cases through the gateway and the plant (`tb/top/run_client`, at the commits of the verification section, `runs/2026-12-23-client-cases.md`) | fitted delay 0.25 ns, loop phase 1°, closed loop 2 % | 19 cases passed: fitted delays within 0.097 ns of the plant's, loop phases within 0.026°, closed loops within 0.17 % of the plant and of the client's prediction; the CI list in 125 s at b20937b |
 | CI from a clean clone (`bash .ci/run` as root with an empty `HOME`) | 15 minutes with the tests of the next release | 10 min 31 s and exit 0 at commit 8f8ffb9, with other runs on the machine (load average 7 to 21); synthesis (576 s) and the pack are the longest path; 27 min 21 s at commit 3611e01 on the same machine the same day, 18 min 58 s at commit 01907de for release 2.1 |
@@ -169,21 +182,24 @@ RGMII transmit budget cover them instead (clocks and resets section).
 |---|---|
 | Board | nothing has run on a board; the assumed I/O figures and the LVDS termination are unchecked (known issues 5, 12 and 15) |
 | d_P, the probe-to-mixer delay of the switch, on a board | derived as 5.512 clocks for the testbench's board delay; on a board it follows the ADC latency and the converter's own pipeline latency, which the procedure measures (known issues 2 and 25) |
-| eth_tx_clk margin | 0.97 ns on the worst seed of the release run; the domain still has many paths near its worst, and each netlist change moves them (known issue 1) |
+| eth_tx_clk margin | seed 1 of commit bb05ad5 misses eth_tx_clk at 119.95 MHz on the bridge parser's match logic, and the three seeds that meet have 0.08 to 0.57 ns of slack; the domain has many paths near its worst, and each netlist change moves them (known issue 1) |
+| Release run of the image with the response unit | not made: `make full repeat` from a clean clone, with `make sweep` (its 0.25 s sweeps and the long client cases), `make coverage`, `make netlist` and `make repeat`, has not run at this commit (known issue 27) |
+| Closed loop mid-sweep in the testbench's own scenario | `full/plant_loop_sweep` misses its line limit (known issue 28); the same loop measured by the client in `plant_closed_sweep` passes |
+| The path fit on a board | shown on the testbench's plants only, whose form is the fit's own model (known issue 29) |
 
 ## Known issues
 
-1. **eth_tx_clk has many paths near its worst.** The four seeds of the
-   release 2.1 run meet eth_tx_clk with 0.97 to 1.45 ns of slack, the worst
-   paths in the parser's match logic and the transmitter's byte select
-   (6.55 to 7.03 ns). The run before it (commit f918a3f) missed eth_tx_clk on
-   the committed seed on the bridge's reset net (7.5 ns of routing to the
-   request engine), which the request engine's own reset copy removed, and
-   the run of commit c4e47c4 met it with 0.04 to 0.58 ns on the post-mortem
-   grants and the capture block's decode
-   (`runs/2026-12-22-release-2.1-closure.md`). Each netlist change has moved
-   the worst path among these, so a change on the eth_tx side needs the
-   full place and route again.
+1. **eth_tx_clk has many paths near its worst.** With the response unit in
+   the image (commit bb05ad5) seed 1 misses eth_tx_clk at 119.95 MHz on the
+   bridge parser's match logic (8.34 ns from `stream_count` to `udp_hit`),
+   and seeds 2 to 4 meet it with 0.08 to 0.57 ns of slack on the same logic,
+   so the committed seed is now 3 (`runs/2026-12-23-response-closure.md`).
+   The four seeds of the release 2.1 run met it with 0.97 to 1.45 ns. The
+   run before that (commit f918a3f) missed it on the committed seed on the
+   bridge's reset net, which the request engine's own reset copy removed
+   (`runs/2026-12-22-release-2.1-closure.md`). Each netlist change, also
+   one outside the eth_tx domain, moves the worst path among these, so any
+   change needs the full place and route again.
 2. **d_P follows the board's ADC latency.** The switch instant uses
    d_P = 5.512 clocks, derived from one sample traced through the top level
    (commits a932de6 and f142a49): 143.9 ns (11.512 clocks) from a frame's
@@ -290,7 +306,10 @@ RGMII transmit budget cover them instead (clocks and resets section).
     were written from the specification alone, apart from the RTL, and the
     top level checks every DAC word against the composed unit models. The
     decimator and return set changes had a separate review (cases D9 and
-    D10).
+    D10). The response unit's unit test, the register map check, the
+    testbench's plant, the UDP gateway and the client cases were written
+    from the specification apart from the response unit's RTL and the
+    client.
 19. **The decimator's stopband margin is 0.8 dB** in the RTL (−97.8 dB at
     10.2 MHz), and the return Farrow's margin is 5.6 dB.
 20. **A runt pulse at the clock switch can disturb the post-mortem record**
@@ -328,6 +347,63 @@ RGMII transmit budget cover them instead (clocks and resets section).
     through the register file, many clocks after a command, and every
     top-level scenario but the listed miss of known issue 13 passed with
     the stage in the release 2.1 run.
+
+27. **The image with the response unit has had no release run.** Its
+    place and route on four seeds, their crossing reports and bitstreams,
+    the CI test set and the client cases ran at this commit's RTL, but
+    `make sweep` with the 0.25 s sweeps, `make coverage`, `make netlist`,
+    `make repeat` and the protocol models have not, so their figures above
+    are release 2.1's. The first run with the unit (commit 0fd505e) met
+    every clock on seed 4 only; the post-mortem write copies and the unit's
+    anchored region gave the second.
+28. **The closed loop mid-sweep misses its line limit in the testbench's
+    own scenario.** `full/plant_loop_sweep` (set C from 150 kHz at
+    200 kHz/s, h 77, all eight loops closed) puts its worst lines at
+    n = +6 (12.47 MHz) 1.22 to 1.32 % from the steady-state prediction
+    against limits of 1.07 to 1.10 % (commit 7c95012, 8 of 32 checks fail),
+    and the cause has not been found. Every DAC word equals the model and
+    the carrier phase passes. The client's own closed-loop sweep during the
+    same ramp, `plant_closed_sweep`, meets its prediction within 0.16 %.
+29. **The path fit has been shown on the testbench's plants only.** Those
+    plants are a hold, a delay, a real gain and one resonator, the fit's
+    own model. A board's amplifier, couplers and cables add response shapes
+    that the fit leaves in its residual. The fit also takes T_ref, T_D and
+    the ADC's sample offset from the testbench's board delay (response
+    section, Pipeline); on a board they follow its own ADC latency, and you
+    give them with `--t-ref` and `--t-direct`.
+30. **The closed-loop client cases sweep channel 0 only,** at the
+    revolution harmonics, although all eight loops are closed, and the
+    flag, reset, repeat and saturation cases run on one channel each.
+31. **The response unit's reset shares a dsp release copy.** Its 1,367
+    reset sinks hang on copy 8 of the dsp release with up to 7.08 ns of
+    routing (seed 3 of commit bb05ad5). Every seed that met its clocks met
+    them with this net, and the timing engine's own copy shows the fix.
+
+## Changes for a host since release 2.1
+
+The image on the main branch reads RELEASE 0x0202 and INTERFACE_REVISION 4
+in block 0. It has not had its release run (known issue 27), and its BUILD_ID
+is 0x8cb0c658 for the RTL, constraints and flow of this commit.
+
+* **Loop response measurement** (response section). A tone at f_x within
+  ±1.0 MHz of the carrier, up to a quarter of the DAC's full scale, is added
+  to one channel's loop drive, and two accumulators correlate a detection
+  channel's demodulated probe and the excited channel's drive with it. New
+  registers 0x1020 to 0x1037 in block 1: EXCITATION_FREQUENCY,
+  EXCITATION_AMPLITUDE, EXCITATION_CONTROL, RESPONSE_SETUP,
+  RESPONSE_SETTLE, RESPONSE_CONTROL, RESPONSE_STATUS and the result.
+* **New refusals** (error-refused): F above 1.0 MHz, an amplitude above
+  16,384, k outside 8 to 22, the tone turned on while the drives are
+  tripped, a response setting written while a measurement runs, and a start
+  with the tone off or k unset. A trip holds the tone off, and a clear never
+  turns it on again.
+* **Host client** (client section): `python3 -m otfb_client` with the
+  commands `identify`, `read`, `write`, `status`, `clear`, `dump`,
+  `tag-offset`, `sweep`, `fit` and `predict`, which propose EXTERNAL_DELAY
+  and every channel's LOOP_PHASE from the measured response. The
+  commissioning guide gives the steps.
+* The post-mortem store writes each word one dsp clock later than before,
+  with the same contents and record.
 
 ## Release 2.1
 
