@@ -15,6 +15,16 @@ in the specification.
 
 .. include:: spec/registers.rst
 
+Loop response measurement
+=========================
+
+The registers of the response unit are part of block 1. The response
+section of the specification explains the measurement.
+
+.. include:: spec/response.rst
+   :start-after: The interface document includes the response registers from here.
+   :end-before: .. The interface document includes the response registers up to here.
+
 .. include:: spec/ethernet.rst
    :start-after: includes the capture access section from here.
    :end-before: .. The interface document includes the capture access section up to here.

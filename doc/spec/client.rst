@@ -179,14 +179,9 @@ start and end word, and its carrier is f_c = h·f_rev.
 Frequency plan
 ~~~~~~~~~~~~~~
 
-Every point lies at f_x = m·20 MHz/N with a whole number m, so F =
-m·2^(31−k) is exact, the tone makes whole turns in the window, and a
-constant carrier (f = 0) cancels in the sum exactly. A carrier that changes
-by a fraction ε within the window leaks ε/(2π·m) of its amplitude into the
-sum. With a carrier up to 20 dB above the response and ε up to 1 %, m ≥ 4
-keeps the leak at or below 0.4 % of the response (0.23°). The plan
-therefore never uses \|m\| < 4, so \|f_x\| ≥ 4·20 MHz/N, and never m = 0.
-The phase at the carrier comes from the fit.
+Every point follows the frequency rule of the loop response section: a
+whole number m of 20 MHz/N, never m = 0 and never \|m\| below 4. The phase
+at the carrier comes from the fit.
 
 The points span \|f_x\| ≤ 1.0 MHz. ``--points`` (40) are spread evenly over
 4 ≤ \|m\| ≤ the largest m within ``--span``, and two more sit beside every

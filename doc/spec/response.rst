@@ -324,6 +324,8 @@ section, the ADC part moves with the board delay by up to one word (25 ns),
 so you take it from the ADC crossing's latency of your board. The converters'
 own pipelines belong to the outside path, like the DAC's hold.
 
+..  The interface document includes the response registers from here.
+
 Registers
 ---------
 
@@ -367,6 +369,20 @@ is accepted and does nothing. Bit 5 of
 RESPONSE_STATUS is set by a refused write to any register of this section
 and cleared by the next accepted one.
 
+Frequency rule
+--------------
+
+Choose every f_x as a whole number m of 20 MHz/N, so that F = m·2^(31−k) is
+exact, the tone makes whole turns in the window and a constant carrier in
+the probe (f = 0) cancels in S_Y exactly. Never use m = 0, where the carrier
+adds up instead, and never \|m\| below 4, so \|f_x\| is at least
+4·20 MHz/N (312.5 kHz at k = 8, 19.5 kHz at k = 12, 1.2 kHz at k = 16). A
+carrier that changes by a fraction ε within the window leaks ε/(2π·m) of its
+amplitude into the sum. With a carrier up to 20 dB above the response and ε
+up to 1 %, m ≥ 4 keeps the leak at or below 0.4 % of the response (0.23°).
+Take the phase at the carrier itself from a fit across the band, never from
+a point.
+
 Requests that meet
 ------------------
 
@@ -401,6 +417,8 @@ a host access meets the unit's own state or the hardware:
 * A read of a result register while SETTLING or ACCUMULATING returns the
   running value of that clock, so the words of a 64-bit sum can be torn.
   Read the result in DONE, where nothing changes it.
+
+.. The interface document includes the response registers up to here.
 
 Using the result
 ----------------
