@@ -697,7 +697,7 @@ Review of release 2.1
        20 dB above the response adds up instead of cancelling, at the very
        frequency where the loop phase is read.
      - serious
-     - m = 0 is never used, |m| is at least 4 (a carrier that changes by
+     - m = 0 is never used, \|m\| is at least 4 (a carrier that changes by
        1 % in the window then leaks at most 0.4 %), and the phase at the
        carrier comes from the fit.
      - Client tests of the frequency plan; the client case with the

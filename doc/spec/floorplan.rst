@@ -160,20 +160,20 @@ DCSC            1        2
 OSCG            1        1
 ==============  =======  =========  =====
 
-==========  ==================  ============  ==========  ===========  ==========  ======
+==========  ==================  ============  ==========  ============  ==========  ======
 Region      Tiles               TRELLIS_COMB  TRELLIS_FF  TRELLIS_RAMW  MULT18X18D  DP16KD
-==========  ==================  ============  ==========  ===========  ==========  ======
-channel 0   X2..15 Y2..93       4,846         5,954       25           16          19
-channel 1   X16..29 Y2..93      4,734         5,948       25           16          19
-channel 2   X30..42 Y2..93      4,738         5,948       25           16          19
-channel 3   X43..60 Y2..93      4,734         5,948       25           16          19
-channel 4   X61..80 Y2..93      4,743         5,948       25           16          19
-channel 5   X81..94 Y2..93      4,733         5,948       25           16          19
-channel 6   X95..107 Y2..93     4,733         5,948       25           16          19
-channel 7   X108..124 Y2..93    4,737         5,950       25           16          19
-bridge      X16..72 Y2..30      3,353         3,087       41           0           4
-free                            11,292        7,940       50           1           0
-==========  ==================  ============  ==========  ===========  ==========  ======
+==========  ==================  ============  ==========  ============  ==========  ======
+channel 0   X2..15 Y2..93       4,846         5,954       25            16          19
+channel 1   X16..29 Y2..93      4,734         5,948       25            16          19
+channel 2   X30..42 Y2..93      4,738         5,948       25            16          19
+channel 3   X43..60 Y2..93      4,734         5,948       25            16          19
+channel 4   X61..80 Y2..93      4,743         5,948       25            16          19
+channel 5   X81..94 Y2..93      4,733         5,948       25            16          19
+channel 6   X95..107 Y2..93     4,733         5,948       25            16          19
+channel 7   X108..124 Y2..93    4,737         5,950       25            16          19
+bridge      X16..72 Y2..30      3,353         3,087       41            0           4
+free                            11,292        7,940       50            1           0
+==========  ==================  ============  ==========  ============  ==========  ======
 
 Yosys counts 18,014 LUT4, 13,750 CCU2C, 2,330 PFUMX, 17 L6MUX21, 291
 TRELLIS_DPR16X4 and 58,622 TRELLIS_FF in the synthesized netlist of the same

@@ -477,7 +477,7 @@ total one turn. At a revolution harmonic z = 1 and the comb contributes
 b/(1 − a). Between the harmonics it contributes b/(1 + a). The loop is
 closed for verification with
 
-=================  ========  =======================
+=================  ========  ==============================
 Setting            Value     Register word
 =================  ========  ==============================
 comb feedback a    0.875     COMB_FEEDBACK 0x1C000
@@ -486,12 +486,12 @@ direct gain g_d    −0.125    DIRECT_GAIN 0x3E000
 =================  ========  ==============================
 
 so the loop gain at a harmonic is −3.125·P, which reduces the cavity's
-response to a disturbance at that harmonic by 1/(1 + 3.125·|P|), 12.3 dB at
-|P| = 1. The negative gains give negative feedback because the loop phases
+response to a disturbance at that harmonic by 1/(1 + 3.125·\|P\|), 12.3 dB at
+\|P\| = 1. The negative gains give negative feedback because the loop phases
 make P positive at the carrier. For the comb alone the closed loop is stable
-when |a + b·P(f)| < 1 at every f in the processed band, which for
-|P| ≤ 1 holds while |arg P| stays below 98°. A resonator adds less than 90°
-anywhere, and the direct term adds at most |g_d·P| = 0.125, so these gains
+when \|a + b·P(f)\| < 1 at every f in the processed band, which for
+\|P\| ≤ 1 holds while \|arg P\| stays below 98°. A resonator adds less than 90°
+anywhere, and the direct term adds at most \|g_d·P\| = 0.125, so these gains
 are stable for every outside path whose gain is at most 1 and whose delay
 matches EXTERNAL_DELAY within the tolerated mismatch. The testbench checks
 this claim on its plants (verification section).
@@ -515,7 +515,7 @@ Differences from the architecture
   the path from the DAC pins to the ADC pins. The DAC's hold of half a
   sample (12.5 ns) is counted in it, because the one-turn definition starts
   at the DAC word's latching edge.
-=======
+
 Resources and timing
 --------------------
 

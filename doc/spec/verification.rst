@@ -2563,25 +2563,25 @@ A plant needs ``plant_channel`` for all eight DAC channels. ``converter_snr_db``
 sets the plant's noise, and ``probe_delay_clocks`` and ``resonator`` cannot be
 used with a plant.
 
-=========================================  ================================================================
-Keyword                                    Meaning
-=========================================  ================================================================
-``plant_channel S DELAY_NS GAIN [F_MHZ Q]`` DAC channel S: τ in ns, real gain, and a resonator of centre
-                                           F_MHZ and loaded Q (above 0.5), none without
-``plant_wiring W0 ... W7``                 ADC input j takes DAC channel Wj
-``plant_probe J ... | all``                adds the scenario's probe waveform at these inputs
-``plant_loop open | closed``               the settings write zero gains on every channel (open, the
-                                           default) or those of ``loop_gains``
-``loop_gains A B D``                       COMB_FEEDBACK, COMB_GAIN and DIRECT_GAIN of every channel
-``plant_settings ideal | scenario``        EXTERNAL_DELAY (the mean outside delay in its 1/256-clock step)
-                                           and every LOOP_PHASE from the plant when they are sent, or
-                                           ``external_delay_us`` and ``loop_phase_turns``
-``plant_phase_error_deg X``                adds X to every ideal loop phase, for negative runs
-``plant_response_khz FROM TO STEP``        tabulates H_d at these offsets from the carrier in the truth file
-``channel C PATH harmonics N AMPLITUDE``   probe lines at the revolution harmonics h − N to h + N, which
-                                           follow a sweep
-``check plant_range``, ``loop_lines``      no ADC sample clipped; the closed-loop lines below
-=========================================  ================================================================
+============================================  ================================================================
+Keyword                                       Meaning
+============================================  ================================================================
+``plant_channel S DELAY_NS GAIN [F_MHZ Q]``   DAC channel S: τ in ns, real gain, and a resonator of centre
+                                              F_MHZ and loaded Q (above 0.5), none without
+``plant_wiring W0 ... W7``                    ADC input j takes DAC channel Wj
+``plant_probe J ... | all``                   adds the scenario's probe waveform at these inputs
+``plant_loop open | closed``                  the settings write zero gains on every channel (open, the
+                                              default) or those of ``loop_gains``
+``loop_gains A B D``                          COMB_FEEDBACK, COMB_GAIN and DIRECT_GAIN of every channel
+``plant_settings ideal | scenario``           EXTERNAL_DELAY (the mean outside delay in its 1/256-clock step)
+                                              and every LOOP_PHASE from the plant when they are sent, or
+                                              ``external_delay_us`` and ``loop_phase_turns``
+``plant_phase_error_deg X``                   adds X to every ideal loop phase, for negative runs
+``plant_response_khz FROM TO STEP``           tabulates H_d at these offsets from the carrier in the truth file
+``channel C PATH harmonics N AMPLITUDE``      probe lines at the revolution harmonics h − N to h + N, which
+                                              follow a sweep
+``check plant_range``, ``loop_lines``         no ADC sample clipped; the closed-loop lines below
+============================================  ================================================================
 
 Truth file
 ~~~~~~~~~~
@@ -2590,27 +2590,27 @@ The bench writes ``NAME.truth.json`` at the end of every plant scenario, in
 ``OTFB_TB_TRUTH_DIR`` (the run's log folder with ``tb/top/run``), with
 ``"format": "otfb plant truth 1"``.
 
-==================================  =============================================================
-Field                               Contents
-==================================  =============================================================
-``converter_snr_db``,               the converter's SNR and its noise in LSB rms
+====================================  =============================================================
+Field                                 Contents
+====================================  =============================================================
+``converter_snr_db``,                 the converter's SNR and its noise in LSB rms
 ``noise_rms_lsb``
-``wiring``, ``probe_added``         as the keywords give them
-``sample_offsets``, ``offset_ns``   every change of δ with its time, and δ at the end
-``revolution_hz``, ``harmonic``,    at the end of the run
+``wiring``, ``probe_added``           as the keywords give them
+``sample_offsets``, ``offset_ns``     every change of δ with its time, and δ at the end
+``revolution_hz``, ``harmonic``,      at the end of the run
 ``carrier_hz``
-``late_words``, ``clipped_samples`` the plant's own counts
-``channels``                        per DAC channel: ``delay_ns``, ``gain``, ``centre_hz`` and
-                                    ``quality`` (null without resonator), ``outside_delay_ns``,
-                                    ``response_at_carrier``, the ideal loop phase in turns for
-                                    ``ideal_external_delay_ns`` and for the EXTERNAL_DELAY in
-                                    force, and H_d (``re``, ``im``) at ``frequency_hz``, the
-                                    requested offsets and every revolution harmonic within ±1 MHz
-``settings``                        EXTERNAL_DELAY, loop phases and gains in force, by the bench's
-                                    account of the registers
-``loop_lines``                      every closed-loop line: input, n, time, frequency, measured and
-                                    predicted loop gain
-==================================  =============================================================
+``late_words``, ``clipped_samples``   the plant's own counts
+``channels``                          per DAC channel: ``delay_ns``, ``gain``, ``centre_hz`` and
+                                      ``quality`` (null without resonator), ``outside_delay_ns``,
+                                      ``response_at_carrier``, the ideal loop phase in turns for
+                                      ``ideal_external_delay_ns`` and for the EXTERNAL_DELAY in
+                                      force, and H_d (``re``, ``im``) at ``frequency_hz``, the
+                                      requested offsets and every revolution harmonic within ±1 MHz
+``settings``                          EXTERNAL_DELAY, loop phases and gains in force, by the bench's
+                                      account of the registers
+``loop_lines``                        every closed-loop line: input, n, time, frequency, measured and
+                                      predicted loop gain
+====================================  =============================================================
 
 Closed loop in the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2623,12 +2623,12 @@ in 50 µs blocks and takes L = 1 − p/x. It predicts
       + b·e^{−j2π·f_x·(T_rev − T_ext)} / (1 − a·e^{−j2π·f_x·T_rev})]
 
 from the settings in force, with 912.65 ns the bench's direct path from pin
-to pin. Lines whose predicted |L| is below 0.05 are not compared. The limit
-of 1 % of |L| covers the FPGA's carrier phase (0.11°, 0.2 %), its filters and
+to pin. Lines whose predicted \|L\| is below 0.05 are not compared. The limit
+of 1 % of \|L\| covers the FPGA's carrier phase (0.11°, 0.2 %), its filters and
 gain (0.1 %), the one-turn delay's 0.1 ns at 1 MHz (0.06 %) and the fit
 (0.01 %). In a sweep the comb returns each line from 1/(1 − a) turns
 earlier, when the plant was met at a lower frequency, so the plant's relative
-slope |dM/df|/|M| times the carrier's move over those turns is added. The
+slope \|dM/df\|/\|M\| times the carrier's move over those turns is added. The
 loop's carrier phase (the line n = 0) must lie within the specification's
 360°·f_c·1 ns of zero with the ideal settings at a fixed f_rev, and otherwise
 within 360°·f_c·2 ns of the prediction.
@@ -2644,22 +2644,22 @@ and the output of its ``fit``. The expected path of a point is
 for the DAC channel wired to the detection channel (zero when none is), with
 T_ref = 59.012 clocks. The noise of each component of P is
 σ_P = σ·√(2/2N)/A, with σ² the converter's noise power plus the DAC's
-rounding (|H_d|²/12), 2N ADC samples in the window and A = a·U²/2³⁷ the tone's
+rounding (\|H_d\|²/12), 2N ADC samples in the window and A = a·U²/2³⁷ the tone's
 DAC amplitude in codes. At 70 dB, a = 4096 and k = 10 this is 1.1·10⁻⁴.
 
 =====================================  ==========================================================
 Check                                  Pass limit
 =====================================  ==========================================================
-Points against the analytic response   0.5 % of |P| (the FPGA's carrier phase, filters, gain and
+Points against the analytic response   0.5 % of \|P\| (the FPGA's carrier phase, filters, gain and
                                        T_ref's 0.001 clocks) plus 5·√2·σ_P, at least 9 points,
                                        from −0.5 MHz or below to +0.5 MHz or above, two beside
                                        revolution harmonics
 Fitted delay                           within 0.25 ns of τ_s + 12.5 ns
 Proposed loop phase                    within 1° of ψ_s at the sweep's f_rev and the proposed
                                        EXTERNAL_DELAY
-Residual beyond the tolerance          reported exactly when |τ_s + 12.5 ns − T_ext| exceeds the
+Residual beyond the tolerance          reported exactly when \|τ_s + 12.5 ns − T_ext\| exceeds the
                                        fit's tolerance, either verdict within 0.25 ns of it
-Unexcited detection channel            every |P| below 5·√2·σ_P
+Unexcited detection channel            every \|P\| below 5·√2·σ_P
 Cables                                 each excited channel strongest at the input its cable
                                        reaches, from at least two detection channels
 Closed loop at the harmonics           the measured loop gain within 2 % of the expected P at the
@@ -2731,14 +2731,14 @@ full/plant_phase_error         negative: set A with every loop phase 5° off, th
 
 At commit 7c95012, in about 25 to 45 s each on one core:
 
-==========================  ================  =================  ==================================
-Scenario                    Lines, worst      Carrier phase      Result
-==========================  ================  =================  ==================================
-plant_loop_150              0.36 % to 0.47 %  −0.107° to −0.050° 32 passed, 0 failed
-full/plant_loop_200         0.15 % to 0.39 %  +0.045° to +0.128° 32 passed, 0 failed
-full/plant_loop_sweep       1.22 % to 1.32 %  −0.98° to −0.59°   24 passed, 8 failed
-full/plant_phase_error      (not compared)    +4.92° to +4.96°   fails as it must, 1 passed
-==========================  ================  =================  ==================================
+==========================  ================  ===================  ==================================
+Scenario                    Lines, worst      Carrier phase        Result
+==========================  ================  ===================  ==================================
+plant_loop_150              0.36 % to 0.47 %  −0.107° to −0.050°   32 passed, 0 failed
+full/plant_loop_200         0.15 % to 0.39 %  +0.045° to +0.128°   32 passed, 0 failed
+full/plant_loop_sweep       1.22 % to 1.32 %  −0.98° to −0.59°     24 passed, 8 failed
+full/plant_phase_error      (not compared)    +4.92° to +4.96°     fails as it must, 1 passed
+==========================  ================  ===================  ==================================
 
 Every DAC word equalled the model (279,204 to 439,204 words), no word came
 late and no ADC sample clipped. The sweep is a listed miss: its worst lines
