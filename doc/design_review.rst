@@ -14,7 +14,7 @@ setting of TAG_OFFSET, switch rules and identification) was reviewed in the
 same way before its design (S1 to S5), and its development found SD1 to
 SD6. The loop response measurement and the host client of release 2.2 were
 reviewed in the same way before their design (L1 to L5), and their
-development found LD1 to LD5. Each row names the
+development found LD1 to LD6. Each row names the
 test or run that covers the case. A test that has not yet run to completion on
 the full design is marked open in the last column, and the README's known
 issues give its state.
@@ -657,7 +657,9 @@ Review of release 2.1
        fitted delay within 0.25 ns, loop phase within 1°, residuals beyond
        the tolerance reported; ``plant_open_ci`` in CI; the closed-loop
        scenarios ``plant_loop_150`` (CI) and ``full/plant_loop_200``; the
-       client's proposal tests.
+       client's proposal tests; the closed-loop client cases
+       ``plant_closed_150``, ``plant_closed_200`` and
+       ``plant_closed_sweep`` at the proposed settings.
    * - L2
      - The drive A and the excitation X were taken at different scales and
        time references: N detection samples hold 2N drive samples, and a
@@ -671,8 +673,8 @@ Review of release 2.1
      - Unit test ``response`` (every tone word, product and sum against the
        model and against sums of its own, counts N and 2N);
        ``response_basic`` and every top-level run compare the result with
-       the model on every clock; the closed-loop client cases compare A/(A+X)
-       with the prediction.
+       the model on every clock; ``plant_closed_150``, ``plant_closed_200``
+       and ``plant_closed_sweep`` compare A/(A+X) with the prediction.
    * - L3
      - A start fill corrected in the grid resampler's input time instead of
        a retry would leave the decimator's output 25 ns late after such a
@@ -680,8 +682,8 @@ Review of release 2.1
      - checked, not a fault
      - None: the ADC crossing retries every start until the fill is the
        expected one.
-     - The client case that repeats one point after an adc and a dsp
-       restart; the top-level ``restarts`` scenarios.
+     - Client case ``plant_repeat`` (ten points before and after an adc
+       and a dsp restart); the top-level ``restarts`` scenarios.
    * - L4
      - A sweep taken on a ramp moves the carrier between points: at h = 30,
        200 kHz/s and 2 ms a point, with T_ext = 0 against a true 2.5 µs,
@@ -690,8 +692,8 @@ Review of release 2.1
      - Each point's carrier term comes from the h and f_rev that its result
        recorded, and a point whose carrier term moved by more than 0.2 rad
        within its window is refused (client section).
-     - Client tests of the ramp correction and refusal; the client case of
-       a sweep during a ramp at 200 kHz/s.
+     - Client tests of the ramp correction and refusal; client case
+       ``plant_open_ramp`` (a sweep during the ramp at 200 kHz/s).
    * - L5
      - The carrier rejection rule admitted f_x = 0 (m = 0), where a carrier
        20 dB above the response adds up instead of cancelling, at the very
@@ -700,8 +702,9 @@ Review of release 2.1
      - m = 0 is never used, \|m\| is at least 4 (a carrier that changes by
        1 % in the window then leaks at most 0.4 %), and the phase at the
        carrier comes from the fit.
-     - Client tests of the frequency plan; the client case with the
-       machine's carrier in the probe.
+     - Client tests of the frequency plan; client case ``plant_carrier``
+       (a carrier 14 to 34 dB above the response, a plan with
+       \|m\| = 3 refused).
    * - LD1
      - The response section's first carrier term counted the outside
        path's carrier delay twice, so a loop phase taken from it would be
@@ -726,7 +729,8 @@ Review of release 2.1
        point on the 20 MHz/N grid lies up to 10 MHz/N from it.
      - minor
      - The prediction carries the delay.
-     - The client's prediction tests; the closed-loop client cases.
+     - The client's prediction tests; ``plant_closed_150``,
+       ``plant_closed_200`` and ``plant_closed_sweep``.
    * - LD4
      - The fitted delay trades against the cavity's group delay. With
        0.1 % of noise per point on a cavity of Q 5, six seeds gave delay
@@ -736,3 +740,20 @@ Review of release 2.1
        of them exceed 0.25 ns, so you measure with a larger amplitude or
        window.
      - Client fit tests.
+   * - LD5
+     - The fit started its delay from an unwrapped phase slope, which loses
+       whole turns across the gaps of a plan: on plant set A it found
+       825 ns against the plant's 1,499.8 ns. Thirteen images biased the
+       delay by up to 0.11 ns.
+     - serious
+     - The fit starts from a correlation over every delay up to one turn,
+       fits from several starts and sums 81 images.
+     - Client fit tests (seen to fail on the old start); the open-loop
+       client cases.
+   * - LD6
+     - In the testbench's own closed-loop scenario mid-sweep at 200 kHz/s
+       the lines at n = +6 lie 1.22 to 1.32 % from the steady-state
+       prediction against 1.07 to 1.10 %.
+     - minor
+     - None found; listed as a miss (README known issue 28).
+     - ``full/plant_loop_sweep`` (fails); ``plant_closed_sweep`` passes.
