@@ -173,7 +173,7 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | Closed loop through the testbench's plant, all eight loops at the verification gains with the ideal settings (commit 7c95012) | the plant section's limits | `plant_loop_150` (in CI) and `full/plant_loop_200`: lines at the harmonics within 0.15 to 0.47 % of the prediction, carrier phase −0.107° to +0.128°, every DAC word equal to the model; `full/plant_loop_sweep` misses (known issue 28) |
 | Host client (`make client`, in CI, against a fake board) | the host client section | 60 tests passed at e01abc6; planted faults 13 to 19 in the client each caught, run on their own at b20937b and not yet in a whole `make faults` |
 | Host client cases through the gateway and the plant (`tb/top/run_client`, at the commits of the verification section, `runs/2026-12-23-client-cases.md`) | fitted delay 0.25 ns, loop phase 1°, closed loop 2 % | 19 cases passed: fitted delays within 0.097 ns of the plant's, loop phases within 0.026°, closed loops within 0.17 % of the plant and of the client's prediction; the CI list in 125 s at b20937b |
-| CI from a clean clone (`bash .ci/run` as root with an empty `HOME`) | 15 minutes with the tests of the next release | 10 min 31 s and exit 0 at commit 8f8ffb9, with other runs on the machine (load average 7 to 21); synthesis (576 s) and the pack are the longest path; 27 min 21 s at commit 3611e01 on the same machine the same day, 18 min 58 s at commit 01907de for release 2.1 |
+| CI from a clean clone (`bash .ci/run` as root with an empty `HOME`) | 15 minutes | 14 min 34 s (874 s) and exit 0 at commit 81ef3b4, whose tests and RTL equal this commit's, on an otherwise idle machine, with the response unit's tests, the register map check, the client's tests and the two CI client cases; synthesis and the pack are the longest path; 18 min 44 s at commit c57ecc8 with four place and route seeds running beside it; 10 min 31 s at commit 8f8ffb9 before the release 2.2 tests; 18 min 58 s at commit 01907de for release 2.1 |
 | Planted faults in CI | all caught | 10 run, 10 caught (3 of them in the snapshot store and the release 2.1 switch rules), 1 listed as equivalent, 1 retired with its line |
 
 ### Open
