@@ -60,7 +60,17 @@ channel5  X81 to X94             9,520       18           24          49%
 channel6  X95 to X107            8,840       18           24          52%
 channel7  X108 to X124           11,560      18           24          41%
 bridge    X16 to X72, Y2 to Y30  12,312      24           24          4 block RAMs on Y22
+response  X48 to X80, Y36 to Y64                                      5 multipliers, 1 block RAM
 ========  =====================  ==========  ===========  ==========  ===================
+
+The response unit's region lies between the strips and below the bridge. Its
+multipliers and its cosine table are anchored there after every channel's
+blocks, so that its core sits in the middle of the eight channels that it
+excites and selects from. Without the anchors the unit's cells spread over
+the whole device and into the bridge's region, and the first place and route
+with the unit (commit 0fd505e) met every clock on one seed of four; with
+them, three of four met (commit bb05ad5). The tone's leaves and the channels'
+gating flops are not anchored, because they hold no block.
 
 The LUT4 use is that of the netlist of commit ec5d1d4 (4,622 to 4,740 LUT4
 per channel with its post-mortem channel). The remaining 13,000 LUT4 of the
@@ -136,22 +146,25 @@ both units constrained to opposite corners, and requires every constrained
 cell inside its region. It then makes the same regions without constraining
 any cell and requires the check to fail.
 
-Resources of release 2.1
-------------------------
+Resources with the response unit
+--------------------------------
 
-Seed 1 of the release 2.1 run (commit f55a809), as nextpnr counts the packed
+Seed 3 of the place and route of commit bb05ad5 (the committed seed, with
+the RTL, constraints and flow of this commit), as nextpnr counts the packed
 design, and the cells of each region after placement (the flow's floorplan
 report). The post-mortem store (12 DP16KD per channel) and the snapshot
 store (2 per channel) sit in the channel strips with the channel's own 5.
+The response unit's region holds its five multipliers and its table, and
+the cells that the floorplan report counts with them.
 
 ==============  =======  =========  =====
 Cell            Used     Available  Share
 ==============  =======  =========  =====
-TRELLIS_COMB    52,643   83,640     63 %
-TRELLIS_FF      58,619   83,640     70 %
+TRELLIS_COMB    56,672   83,640     68 %
+TRELLIS_FF      61,812   83,640     74 %
 TRELLIS_RAMW    291      10,455     3 %
-DP16KD          156      208        75 %
-MULT18X18D      129      156        83 %
+DP16KD          157      208        75 %
+MULT18X18D      134      156        86 %
 TRELLIS_IO      103      365        28 %
 IOLOGIC         52       224        23 %
 SIOLOGIC        43       141        30 %
@@ -163,18 +176,20 @@ OSCG            1        1
 ==========  ==================  ============  ==========  ============  ==========  ======
 Region      Tiles               TRELLIS_COMB  TRELLIS_FF  TRELLIS_RAMW  MULT18X18D  DP16KD
 ==========  ==================  ============  ==========  ============  ==========  ======
-channel 0   X2..15 Y2..93       4,846         5,954       25            16          19
-channel 1   X16..29 Y2..93      4,734         5,948       25            16          19
-channel 2   X30..42 Y2..93      4,738         5,948       25            16          19
-channel 3   X43..60 Y2..93      4,734         5,948       25            16          19
-channel 4   X61..80 Y2..93      4,743         5,948       25            16          19
-channel 5   X81..94 Y2..93      4,733         5,948       25            16          19
-channel 6   X95..107 Y2..93     4,733         5,948       25            16          19
-channel 7   X108..124 Y2..93    4,737         5,950       25            16          19
-bridge      X16..72 Y2..30      3,353         3,087       41            0           4
-free                            11,292        7,940       50            1           0
+channel 0   X2..15 Y2..93       4,944         6,014       25            16          19
+channel 1   X16..29 Y2..93      5,068         6,006       25            16          19
+channel 2   X30..42 Y2..93      4,961         6,000       25            16          19
+channel 3   X43..60 Y2..93      4,957         6,000       25            16          19
+channel 4   X61..80 Y2..93      4,954         6,000       25            16          19
+channel 5   X81..94 Y2..93      4,961         6,000       25            16          19
+channel 6   X95..107 Y2..93     4,942         6,000       25            16          19
+channel 7   X108..124 Y2..93    4,974         6,019       25            16          19
+bridge      X16..72 Y2..30      3,366         3,088       41            0           4
+response    X48..80 Y36..64     1,122         2,003       0             5           1
+free                            12,423        8,682       50            1           0
 ==========  ==================  ============  ==========  ============  ==========  ======
 
-Yosys counts 18,014 LUT4, 13,750 CCU2C, 2,330 PFUMX, 17 L6MUX21, 291
-TRELLIS_DPR16X4 and 58,622 TRELLIS_FF in the synthesized netlist of the same
-commit.
+Yosys counts 20,567 LUT4, 14,370 CCU2C, 2,307 PFUMX, 3 L6MUX21, 291
+TRELLIS_DPR16X4 and 61,815 TRELLIS_FF in the synthesized netlist of the same
+commit. Release 2.1 (commit f55a809, seed 1) used 52,643 TRELLIS_COMB,
+58,619 TRELLIS_FF, 156 DP16KD and 129 MULT18X18D.
