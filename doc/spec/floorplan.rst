@@ -48,20 +48,20 @@ gets at least three pairs. The 26 pairs are shared out as 3, 3, 3, 4, 4, 3,
 strip of three pairs also holds 24 block RAMs, which covers the 17 that the
 channel needs.
 
-========  =====================  ==========  ===========  ==========  ===================
-Region    Columns                LUT4 sites  Multipliers  Block RAMs  Channel use
-========  =====================  ==========  ===========  ==========  ===================
-channel0  X2 to X15              9,520       18           24          49% of LUT4 sites
-channel1  X16 to X29             9,520       18           24          49%
-channel2  X30 to X42             8,840       18           24          52%
-channel3  X43 to X60             12,240      24           32          38%
-channel4  X61 to X80             13,600      24           32          34%
-channel5  X81 to X94             9,520       18           24          49%
-channel6  X95 to X107            8,840       18           24          52%
-channel7  X108 to X124           11,560      18           24          41%
-bridge    X16 to X72, Y2 to Y30  12,312      24           24          4 block RAMs on Y22
-response  X48 to X80, Y36 to Y64                                      5 multipliers, 1 block RAM
-========  =====================  ==========  ===========  ==========  ===================
+========  ======================  ==========  ===========  ==========  ==========================
+Region    Columns                 LUT4 sites  Multipliers  Block RAMs  Channel use
+========  ======================  ==========  ===========  ==========  ==========================
+channel0  X2 to X15               9,520       18           24          49% of LUT4 sites
+channel1  X16 to X29              9,520       18           24          49%
+channel2  X30 to X42              8,840       18           24          52%
+channel3  X43 to X60              12,240      24           32          38%
+channel4  X61 to X80              13,600      24           32          34%
+channel5  X81 to X94              9,520       18           24          49%
+channel6  X95 to X107             8,840       18           24          52%
+channel7  X108 to X124            11,560      18           24          41%
+bridge    X16 to X72, Y2 to Y30   12,312      24           24          4 block RAMs on Y22
+response  X48 to X80, Y36 to Y64  --          --           --          5 multipliers, 1 RAM
+========  ======================  ==========  ===========  ==========  ==========================
 
 The response unit's region lies between the strips and below the bridge. Its
 multipliers and its cosine table are anchored there after every channel's
