@@ -150,8 +150,8 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | Every DAC word at the pins equals the bit-exact model | exact | 0 mismatches in every scenario (312,441,584 words in 72 scenarios) |
 | ADC latency the same after the adc and dsp restarts over all seven divider phases, each followed by a one-turn check | exact, 1 ns | 156.400 ns after every start (156.391 ns with the reference 55 ppm fast), no change over 131 starts |
 | Registers, arming, cancel, refusals and post-mortem readback across a switch over RGMII | | passes (the CI set and the scenarios of `make sweep`) |
-| Line coverage of the RTL by the top-level testbench | 90% | 98.7% (2,781 of 2,817 lines) |
-| Netlist smoke test: output pins on every clock edge, through a switch to h + 1, a link loss with its trip, RF-off held, the clear and a snapshot read, and the identification | equal | 187,726 comparisons, 0 differences, 28 checks passed; BUILD_ID dea3b60b and BUILD_FLAGS 0 read over RGMII, equal to git's; HARMONIC 51 after the switch; RF-off held through the link loss until the clear; the snapshot frozen, its record and words read and resumed |
+| Line coverage of the RTL by the top-level testbench (`make coverage` in the run of commit a58f25f from a clean clone, whose RTL equals this commit's) | 90% | 98.8% (3,081 of 3,119 lines), the response unit 99.1% (215 of 217), the remodulator 100% |
+| Netlist smoke test: output pins on every clock edge, through a switch to h + 1, a link loss with its trip, RF-off held, the clear and a snapshot read, and the identification (`make netlist` in the run of commit a58f25f) | equal | 187,726 comparisons, 0 differences, 28 checks passed; BUILD_ID 8cb0c658, BUILD_FLAGS 0, RELEASE 0x0202 and INTERFACE_REVISION 4 read over RGMII, equal to git's; HARMONIC 51 after the switch; the snapshot frozen, its record and words read and resumed; 157 DP16KD and 134 MULT18X18D in the netlist |
 | No control output or DAC and RGMII data unknown after the point the specification gives (`make fourstate`, in CI), with host traffic over RGMII, an armed switch with its snapshot, a host trip with its clear and a dsp reset with the link running | none | none: 70 control signals checked at 135,998 changes and samples to 258 µs, 37 checks passed, every one of 41 requests answered |
 | Link inputs and RF-off in the I/O registers of their pins (`make pack`) | IOLOGIC | 3 of 3 |
 | Oscillator error with Taylor correction | −100 dBc | −101.4 dBc rms, −107.1 dBc worst spur |
