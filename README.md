@@ -183,7 +183,7 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | Board | nothing has run on a board; the assumed I/O figures and the LVDS termination are unchecked (known issues 5, 12 and 15) |
 | d_P, the probe-to-mixer delay of the switch, on a board | derived as 5.512 clocks for the testbench's board delay; on a board it follows the ADC latency and the converter's own pipeline latency, which the procedure measures (known issues 2 and 25) |
 | eth_tx_clk margin | seed 1 of commit bb05ad5 misses eth_tx_clk at 119.95 MHz on the bridge parser's match logic, and the three seeds that meet have 0.08 to 0.57 ns of slack; the domain has many paths near its worst, and each netlist change moves them (known issue 1) |
-| Release run of the image with the response unit | not made: `make full repeat` from a clean clone, with `make sweep` (its 0.25 s sweeps and the long client cases), `make coverage`, `make netlist` and `make repeat`, has not run at this commit (known issue 27) |
+| Release run of the image with the response unit | not made: the full run of commit a58f25f passed the CI set, models, `make pnr`, coverage and netlist, `make repeat` failed on a numbering of Yosys' own cell model that the comparison now ignores, and `make sweep` did not finish (known issue 27) |
 | Closed loop mid-sweep in the testbench's own scenario | `full/plant_loop_sweep` misses its line limit (known issue 28); the same loop measured by the client in `plant_closed_sweep` passes |
 | The path fit on a board | shown on the testbench's plants only, whose form is the fit's own model (known issue 29) |
 
@@ -348,14 +348,15 @@ RGMII transmit budget cover them instead (clocks and resets section).
     top-level scenario but the listed miss of known issue 13 passed with
     the stage in the release 2.1 run.
 
-27. **The image with the response unit has had no release run.** Its
-    place and route on four seeds, their crossing reports and bitstreams,
-    the CI test set and the client cases ran at this commit's RTL, but
-    `make sweep` with the 0.25 s sweeps, `make coverage`, `make netlist`,
-    `make repeat` and the protocol models have not, so their figures above
-    are release 2.1's. The first run with the unit (commit 0fd505e) met
-    every clock on seed 4 only; the post-mortem write copies and the unit's
-    anchored region gave the second.
+27. **The image with the response unit has had no release run.** A full
+    run of commit a58f25f from a clean clone (`runs/2026-12-23-release-2.2-rehearsal.md`)
+    passed the CI set, the protocol models, `make pnr` (seeds 2, 3 and 4,
+    equal byte for byte to the run of bb05ad5), `make coverage` and
+    `make netlist`, but `make repeat` failed on one auto-numbered timing
+    arc of a Yosys cell model, which the comparison now leaves out
+    (commit cc06096), and `make sweep` did not finish. The 0.25 s sweeps,
+    the long scenarios and the long client cases have therefore not run
+    with the response unit, and their figures above are release 2.1's.
 28. **The closed loop mid-sweep misses its line limit in the testbench's
     own scenario.** `full/plant_loop_sweep` (set C from 150 kHz at
     200 kHz/s, h 77, all eight loops closed) puts its worst lines at
