@@ -127,7 +127,7 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | Every clock met, setup and hold, on the committed seed and one of three others, all four reported (`make pnr` of commit bb05ad5 from a clean clone, whose RTL, constraints and flow equal this commit's, BUILD_ID 8cb0c658; `runs/2026-12-23-response-closure.md`) | 80, 125, 125, 100, 40 and 72 MHz, no hold violation | seeds 2, 3 and 4 meet every clock; seed 3 (committed): dsp 89.71, eth_tx 134.54, eth_rx 163.29, link 126.81, adc_sclk 107.71, guard 90.27 MHz; worst of the three: dsp 88.54, eth_tx 126.31, eth_rx 150.83, link 119.83, adc_sclk 107.71, guard 88.84 MHz; seed 1 misses eth_tx at 119.95 MHz (known issue 1); 0 hold violations on all four |
 | Bitstream of every seed that closes, packed by `make pnr` (commit bb05ad5) | packs | seeds 2, 3 and 4 packed (none committed) |
 | Clock crossings in the routed design (`scripts/crossing_report.py`, run by `make pnr` on every seed that meets timing, commit bb05ad5) | listed and bounded | 953 paths on each of seeds 2, 3 and 4, all listed in `constraints/crossings.tsv`, all within bound; the response unit adds none |
-| One seed placed and routed twice (`make repeat`), the second time from a netlist with every bit of the identifier inverted (release 2.1, commit f55a809, seed 1; not run at this commit) | byte-identical, and the identifier moves no cell or wire | the two netlists, `routed.json` files and configurations equal apart from the 32 INIT values of the identification LUTs; the first run's `routed.json`, configuration and bitstream identical to `make pnr` seed 1 of the same run (bitstream MD5 60051762048714aa9b34b8213cb54857) |
+| One seed placed and routed twice (`make repeat`), the second time from a netlist with every bit of the identifier inverted (release 2.1, commit f55a809, seed 1; at commit a58f25f the netlist comparison failed on an auto-numbered arc of a Yosys cell model, known issue 27) | byte-identical, and the identifier moves no cell or wire | the two netlists, `routed.json` files and configurations equal apart from the 32 INIT values of the identification LUTs; the first run's `routed.json`, configuration and bitstream identical to `make pnr` seed 1 of the same run (bitstream MD5 60051762048714aa9b34b8213cb54857) |
 | Resources (commit bb05ad5) | 83,640 LUT4, 208 EBR, 156 MULT18 | 56,672 TRELLIS_COMB (68%), 61,812 FF (74%), 157 DP16KD, 134 MULT18X18D; release 2.1 52,643, 58,619, 156 and 129 |
 | Pins, banks and I/O standards equal to release 1.0 (`constraints/pins_release_1.0.tsv`) | exact | passes, and fails on a swapped pair of DAC pins and on a missing list |
 | One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch, and after the ADC and dsp restarts | 1 ns | −0.014 to +0.124 ns (746 checks); −0.167 to +0.061 ns with the reference 55 ppm fast (46 checks) |
