@@ -354,7 +354,10 @@ RGMII transmit budget cover them instead (clocks and resets section).
     equal byte for byte to the run of bb05ad5), `make coverage` and
     `make netlist`, but `make repeat` failed on one auto-numbered timing
     arc of a Yosys cell model, which the comparison now leaves out
-    (commit cc06096), and `make sweep` did not finish. The 0.25 s sweeps,
+    (commit cc06096), and `make sweep` did not finish. Run by hand after
+    that fix, the two routes' configurations differ only in the 32 INIT
+    words, so the identifier moves no cell or wire, but the second
+    routed.json numbers its nets differently and `make repeat` still fails. The 0.25 s sweeps,
     the long scenarios and the long client cases have therefore not run
     with the response unit, and their figures above are release 2.1's.
 28. **The closed loop mid-sweep misses its line limit in the testbench's
