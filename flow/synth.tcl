@@ -65,5 +65,14 @@ yosys hierarchy -check -top otfb_top
 # merges the copies of the timing bundle's fan-out tree and of the post-mortem
 # group writes into one flop that fans out across every channel's strip.
 yosys setattr -set keep 1 a:keep %ci1 c:* %i
-yosys synth_ecp5 -top otfb_top -json build/synth/otfb_top.json
+yosys synth_ecp5 -top otfb_top
+
+# Drop the library modules that no cell uses before writing the netlist:
+# Yosys derives one LUT4 module per INIT value that the identification ROM
+# holds, and its timing models number their arcs from a global counter, so
+# the list of modules would follow the identifier. nextpnr keeps every name
+# it reads in one table, and routed.json numbers its nets by that table, so
+# an identifier with one more distinct INIT value renumbered every net.
+yosys hierarchy -top otfb_top -purge_lib
+yosys write_json build/synth/otfb_top.json
 yosys tee -o build/synth/stat.txt stat

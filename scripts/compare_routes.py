@@ -7,8 +7,6 @@ import sys
 
 LUT_NAME = re.compile(r'identification_rom\.rom\[(\d+)\]\.bit_lut$')
 KEY_OPEN = re.compile(r'^( *)"((?:[^"\\]|\\.)*)": \{$')
-LUT_MODULE = re.compile(r'^    "\$paramod\\\\LUT4\\\\INIT=16\'[01]+": \{$')
-SPECIFY_CELL = re.compile(r'^( *)"\$specify\$\d+": \{$')
 INIT_LINE = re.compile(r'^ *"(INIT|INITVAL)": "[01]+",?$')
 BEL = re.compile(r'^ *"NEXTPNR_BEL": "X(\d+)/Y(\d+)/(SLICE[A-D])\.(K[01])",?$')
 TILE = re.compile(r'^\.tile (R\d+C\d+):PLC2$')
@@ -29,41 +27,9 @@ def read_lines(path):
         raise CompareError(f"cannot read {path}: {error.strerror}")
 
 
-def drop_lut_modules(lines):
-    """Drop the LUT4 modules that Yosys derives for each INIT value it met.
-
-    They are black-box definitions, not cells of the design, and their number
-    follows the number of distinct INIT values.
-    """
-    kept = []
-    inside = False
-    for line in lines:
-        if not inside and LUT_MODULE.match(line):
-            inside = True
-        elif inside and line.startswith("    }"):
-            inside = False
-        elif not inside:
-            kept.append(line)
-    return kept
-
-
-def unnumber_specify(lines):
-    """Drop the running number from the timing arcs of Yosys' own cell models.
-
-    The black-box models that synth_ecp5 reads (such as $__ABC9_DELAY) hold
-    $specify cells named from Yosys' global object counter, which counts the
-    temporary cells of every earlier pass. Two netlists whose design cells are
-    equal can therefore number these arcs differently.
-    """
-    return [SPECIFY_CELL.sub(r'\1"$specify": {', line) for line in lines]
-
-
-def compare_json(first_path, second_path, netlist=False):
+def compare_json(first_path, second_path):
     """Return the bels of the identification LUTs and the count of masked lines that differ."""
     first, second = read_lines(first_path), read_lines(second_path)
-    if netlist:
-        first, second = drop_lut_modules(first), drop_lut_modules(second)
-        first, second = unnumber_specify(first), unnumber_specify(second)
     if len(first) != len(second):
         raise CompareError(f"{first_path} has {len(first)} lines, {second_path} {len(second)}")
 
@@ -147,7 +113,7 @@ def main():
 
     try:
         if args.netlist:
-            luts, masked = compare_json(args.first, args.second, netlist=True)
+            luts, masked = compare_json(args.first, args.second)
             print(f"compare_routes: netlists equal apart from {masked} INIT values of {len(luts)} identification LUTs")
             if masked == 0:
                 raise CompareError("no identification LUT differs, so the identifiers were equal")

@@ -114,7 +114,7 @@ single thread removes that hazard. It cost no placement time here.
 identifier does not move the design. It synthesizes the tree a second time
 with every bit of BUILD_ID and BUILD_FLAGS inverted, in a copy under
 ``build/repeat/inverted``, and places and routes the seed (``REPEAT_SEED``,
-default 1) once from each netlist, side by side, each in its own copy of the
+default the committed seed) once from each netlist, side by side, each in its own copy of the
 flow and constraints. ``scripts/compare_routes.py`` then compares, line by
 line, the two netlists, the two ``routed.json`` and the two textual
 configurations. A line may differ only where it holds the INIT value of one
@@ -122,9 +122,16 @@ of the 32 identification LUTs (the cells named
 ``identification_rom.rom[N].bit_lut``, and in the configuration the
 ``SLICEx.Ky.INIT`` word of the slice that each was placed in, from its bel
 in ``routed.json``). Any other difference, a different line count, a missing
-file or no masked difference at all fails the check. In the netlists the
-LUT4 modules that Yosys derives for each INIT value it meets are left out,
-because they are black-box definitions whose number follows the values. The
+file or no masked difference at all fails the check. The synthesis script
+removes every library module that no cell uses before it writes the
+netlist (``hierarchy -purge_lib``). Yosys derives one LUT4 module for each
+INIT value that the identification ROM holds, so without this the list of
+modules followed the identifier: at commit a58f25f the inverted identifier
+had one more distinct INIT value, nextpnr, which numbers the nets of
+``routed.json`` by its one table of names, numbered every net one higher,
+and the check failed although the configurations differed only in the
+INIT words. The pair of netlists of that commit, which kept those modules,
+fails the comparison on its line count. The
 bitstreams differ with the INIT values and are only reported. Before it
 starts, the target requires ``build/synth/build_id.tcl`` to match the
 sources on disk, and ``flow/pnr.sh repeat`` run after a merge of new RTL
