@@ -125,7 +125,11 @@ Bench::Bench(const Scenario& s)
 
   // plant from the DAC pins back to the ADC pins
   if (s.plant.active) {
-    outside = Plant(s.plant, &probes, 2003u);
+    // a board whose paths are 2 % stronger than the plant that the bench predicts with
+    PlantSetup simulated = s.plant;
+    if (plant() == "plant_gain")
+      for (PlantChannel& c : simulated.channels) c.gain *= 1.02;
+    outside = Plant(simulated, &probes, 2003u);
     adc.plant = &outside;
   }
 
@@ -458,10 +462,25 @@ void Bench::dsp_observe(int64_t now, const Observation& observation, bool midsca
   observe_switches(observation);
 
   if (!running) {
+    carrier_fires.clear();
     grid_seen_fire_ = false;
     grid_locked_ = false;
     grid_turn_count_ = -1;
     return;
+  }
+
+  // follow the oscillator and the grid for the closed-loop prediction
+  if (scenario.plant.active && scenario.loop_closed) {
+    bool launch = (observation.phase & 1u) == 0;
+    if (launch) {
+      oscillator_phase += observation.increment;
+      oscillator_step = observation.increment;
+    }
+    if (grid_fire && plant() != "grid_turns") {
+      double after_edge = observation.grid_frac / 65536.0;
+      double after_launch = after_edge + (launch ? 0.0 : 1.0);
+      carrier_fires.push_back({now_s - (0.5 - after_edge) * clock_period, grid_index, oscillator_phase, 0.5 * oscillator_step * after_launch});
+    }
   }
   if (!grid_fire) return;
   if (planted("grid_index", now_s)) grid_index = (grid_index + 1) & 511;

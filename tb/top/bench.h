@@ -323,9 +323,22 @@ class Bench {
     double time, frequency;
     std::complex<double> measured, predicted;
     double limit;  // relative, with the sweep's share
+    double comb_offset;  // turns the line moves against the comb's tooth in one grid turn
   };
   std::vector<LoopLine> loop_lines;
   uint64_t plant_frames_seen = 0;
+
+  // every grid fire with the oscillator's phase at its instant, while a plant
+  // loop is closed
+  struct CarrierFire {
+    double time;     // s, on the oscillator's time line
+    uint32_t index;  // history label
+    uint64_t phase;  // 2^-32 turns of the oscillator, counted from the first running clock
+    double fraction; // 2^-32 turns from the last launch to the fire
+  };
+  std::vector<CarrierFire> carrier_fires;
+  uint64_t oscillator_phase = 0;
+  uint32_t oscillator_step = 0;
 
   // TAG_OFFSET procedure: dumps by name
   std::map<std::string, std::string> procedure_dumps;

@@ -1,5 +1,6 @@
 // Plant in the top-level bench
 
+#include <algorithm>
 #include <cmath>
 #include <cstdarg>
 #include <cstdio>
@@ -116,7 +117,8 @@ void Bench::plant_block(int input) {
     reference.emplace_back();
     for (size_t k = 0; k < probe.tones().size(); k++) reference.back().push_back(probe.line(k, t));
   }
-  double middle = 0.5 * (r.times.front() + r.times.back());
+  double block_start = r.times.front(), block_end = r.times.back();
+  double middle = 0.5 * (block_start + block_end);
   LineFit fit = fit_lines(r.values, reference, 16);
   r.clear();
 
@@ -127,31 +129,68 @@ void Bench::plant_block(int input) {
   double direct = signed18(static_cast<uint32_t>(setting(settings, base))) / 65536.0;
   double feedback = signed18(static_cast<uint32_t>(setting(settings, base + 1))) / 131072.0;
   double comb = signed18(static_cast<uint32_t>(setting(settings, base + 2))) / 65536.0;
+  int harmonic = harmonic_at(middle);
   double f_rev = revolution.frequency(middle);
-  double carrier = harmonic_at(middle) * f_rev;
   double turn = 1.0 / f_rev;
   double offset = outside.offsets.empty() ? 0.0 : outside.offsets.back().offset;
   const PlantChannel& path = scenario.plant.channels[scenario.plant.wiring[input]];
 
+  // The design's oscillator and grid follow the link words, which trail the
+  // machine in a ramp, and the grid's turn follows the tag lock. In one turn
+  // of the grid a line n moves against its comb tooth by
+  // (h + n)·machine − oscillator − n, both counted in turns over the grid's
+  // 64 samples. The sample mixed with the oscillator's phase at a fire left
+  // the ADC pins d_P before it.
+  double carrier_offset = 0.0, turn_offset = 0.0, oscillator = 0.0;
+  int spans = 0;
+  auto first = std::lower_bound(carrier_fires.begin(), carrier_fires.end(), block_start,
+                                [](const CarrierFire& f, double t) { return f.time < t; });
+  for (auto it = first; it != carrier_fires.end() && it->time <= block_end; ++it) {
+    if (it - carrier_fires.begin() < 64) continue;
+    const CarrierFire& start = *(it - 64);
+    if (((start.index + 64) & 511) != it->index) continue;
+    double machine = revolution.turns(it->time - probe_to_phase * clock_period) - revolution.turns(start.time - probe_to_phase * clock_period);
+    double cycles = (static_cast<double>(it->phase - start.phase) + it->fraction - start.fraction) / 4294967296.0;
+    carrier_offset += harmonic * machine - cycles;
+    turn_offset += machine - 1.0;
+    oscillator += cycles / (it->time - start.time);
+    spans++;
+  }
+  if (spans == 0) {
+    fail_now(text("closed loop at the revolution harmonics, input %d", input), text("no grid turn ends in the block at %.3f us", middle * 1e6));
+    return;
+  }
+  carrier_offset /= spans;
+  turn_offset /= spans;
+  double carrier = oscillator / spans;
+
+  // a comb with its teeth on the machine's harmonics, for the negative run
+  if (fault() == "machine_teeth") {
+    carrier_offset = turn_offset = 0.0;
+    carrier = harmonic * f_rev;
+  }
+
   for (size_t k = 0; k < probe.tones().size(); k++) {
-    double baseband = probe.tones()[k].revolutions * f_rev + probe.tones()[k].offset;
-    double frequency = carrier + baseband;
+    int n = probe.tones()[k].revolutions;
+    double frequency = (harmonic + n) * f_rev;
+    double baseband = frequency - carrier;
+    double comb_offset = carrier_offset + n * turn_offset;
+    std::complex<double> tooth = std::polar(1.0, -two_pi * comb_offset);
     std::complex<double> advance = std::polar(1.0, two_pi * (phase + carrier * external));
-    std::complex<double> late = std::polar(1.0, -two_pi * baseband * (turn - external));
     std::complex<double> controller = direct * std::polar(1.0, -two_pi * baseband * direct_pin_to_pin) +
-                                      comb * late / (1.0 - feedback * std::polar(1.0, -two_pi * baseband * turn));
+                                      comb * tooth * std::polar(1.0, two_pi * baseband * external) / (1.0 - feedback * tooth);
     std::complex<double> predicted = plant_response(path, frequency, offset) * advance * controller;
     std::complex<double> measured = 1.0 - 1.0 / fit.response[k];
     if (fault() == "loop_line") measured *= std::polar(1.0, 5.0 * M_PI / 180.0);
-    // In a sweep the comb returns the line of 1/(1 - a) turns earlier, which
-    // met the plant at a lower frequency, so the steady-state prediction is
-    // off by the plant's relative slope times the carrier's move over them.
+    // In a sweep the comb returns the input of 1/(1 - a) turns earlier, whose
+    // closed-loop response was that of a lower frequency, so the plant's
+    // relative slope times the carrier's move over those turns is allowed.
     double step = 1e3;
     auto seen = [&](double f) { return plant_response(path, f, offset) * std::polar(1.0, two_pi * f * external); };
     double slope = std::abs(seen(frequency + step) - seen(frequency - step)) / (2.0 * step * std::abs(seen(frequency)));
-    double rate = harmonic_at(middle) * (revolution.frequency(middle + 1e-6) - revolution.frequency(middle - 1e-6)) / 2e-6;
+    double rate = harmonic * (revolution.frequency(middle + 1e-6) - revolution.frequency(middle - 1e-6)) / 2e-6;
     double limit = loop_line_limit + slope * std::fabs(rate) * turn / std::max(1.0 - feedback, 0.05);
-    loop_lines.push_back({input, probe.tones()[k].revolutions, middle, frequency, measured, predicted, limit});
+    loop_lines.push_back({input, n, middle, frequency, measured, predicted, limit, comb_offset});
   }
 }
 
@@ -172,7 +211,7 @@ void Bench::plant_finish() {
     for (int input = 0; input < 8; input++) {
       if (scenario.channels[input].signal != "harmonics") continue;
       int compared = 0, below = 0;
-      double worst = 0.0, worst_frequency = 0.0, worst_limit = loop_line_limit, carrier_phase = 0.0, carrier_gain = 0.0;
+      double worst = 0.0, worst_frequency = 0.0, worst_limit = loop_line_limit, carrier_phase = 0.0, carrier_gain = 0.0, tooth = 0.0;
       bool sweeping = false;
       bool against_ideal = scenario.ideal_settings && scenario.ramps.empty();
       for (const LoopLine& line : loop_lines) {
@@ -196,11 +235,13 @@ void Bench::plant_finish() {
           if (against_ideal) p = std::arg(line.measured / (std::abs(line.predicted) * (scenario.direct_gain + scenario.comb_gain / (1.0 - scenario.comb_feedback))));
           if (std::fabs(p) >= std::fabs(carrier_phase)) carrier_phase = p;
           carrier_gain = std::abs(line.measured);
+          tooth = std::max(tooth, std::fabs(line.comb_offset));
         }
       }
       check(compared > 0 && worst <= worst_limit, text("closed loop at the revolution harmonics, input %d", input),
-            text("%d lines, worst %.4f of the prediction at %.4f MHz, limit there %.4f, %d lines below %.2f not compared", compared, worst,
-                 worst_frequency * 1e-6, worst_limit, below, loop_line_floor));
+            text("%d lines, worst %.4f of the prediction at %.4f MHz, limit there %.4f, %d lines below %.2f not compared, "
+                 "carrier line off its comb tooth by up to %.3g turns a turn", compared, worst, worst_frequency * 1e-6, worst_limit, below,
+                 loop_line_floor, tooth));
 
       // the carrier's phase through the loop, which the FPGA's own carrier delays would move
       double limit = 360.0 * scenario.harmonic * revolution.frequency(now_s) * (sweeping ? 2e-9 : 1e-9);
@@ -302,8 +343,8 @@ void Bench::write_truth() {
   for (size_t i = 0; i < loop_lines.size(); i++) {
     const LoopLine& l = loop_lines[i];
     std::fprintf(file, "%s\n    {\"input\": %d, \"n\": %d, \"time_us\": %.3f, \"frequency_hz\": %.4f, \"measured\": [%.8f, %.8f], "
-                 "\"predicted\": [%.8f, %.8f]}", i ? "," : "", l.input, l.revolutions, l.time * 1e6, l.frequency, l.measured.real(),
-                 l.measured.imag(), l.predicted.real(), l.predicted.imag());
+                 "\"predicted\": [%.8f, %.8f], \"comb_offset_turns\": %.9e}", i ? "," : "", l.input, l.revolutions, l.time * 1e6, l.frequency,
+                 l.measured.real(), l.measured.imag(), l.predicted.real(), l.predicted.imag(), l.comb_offset);
   }
   std::fprintf(file, "]\n}\n");
   bool written = std::fclose(file) == 0;
