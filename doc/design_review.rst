@@ -755,5 +755,11 @@ Review of release 2.1
        the lines at n = +6 lie 1.22 to 1.32 % from the steady-state
        prediction against 1.07 to 1.10 %.
      - minor
-     - None found; listed as a miss (README known issue 28).
-     - ``full/plant_loop_sweep`` (fails); ``plant_closed_sweep`` passes.
+     - The bench predicted each line on a comb tooth at the machine's
+       harmonic. In the ramp the design's oscillator and grid follow link
+       words that trail the machine by 1.6 µs, so the carrier line moves
+       1.68·10⁻⁴ turns a turn against its tooth, which the comb raises to
+       about 0.6°. The bench now takes the oscillator and the grid from the
+       timing bundle (README known issue 28).
+     - ``full/plant_loop_sweep`` (0.38 to 0.90 %), and the plants
+       ``machine_teeth`` and ``plant_gain``, which fail it.

@@ -2609,7 +2609,7 @@ Field                                 Contents
 ``settings``                          EXTERNAL_DELAY, loop phases and gains in force, by the bench's
                                       account of the registers
 ``loop_lines``                        every closed-loop line: input, n, time, frequency, measured and
-                                      predicted loop gain
+                                      predicted loop gain, and ε_n (``comb_offset_turns``)
 ====================================  =============================================================
 
 Closed loop in the bench
@@ -2617,21 +2617,62 @@ Closed loop in the bench
 
 With the loop closed and lines at the revolution harmonics on every probe,
 each ADC input holds x = p/(1 − L) at each line, so the bench fits the lines
-in 50 µs blocks and takes L = 1 − p/x. It predicts
+in 50 µs blocks and takes L = 1 − p/x. It predicts L at the line's frequency
+f = (h + n)·f_rev from the settings in force and from the design's own
+oscillator and grid:
 
-  L = H_d(f)·e^{j(ψ + 2π·f_c·T_ext)}·[g_d·e^{−j2π·f_x·912.65 ns}
-      + b·e^{−j2π·f_x·(T_rev − T_ext)} / (1 − a·e^{−j2π·f_x·T_rev})]
+  L = H_d(f)·e^{j(ψ + 2π·f_o·T_ext)}·[g_d·e^{−j2π·f_x·912.65 ns}
+      + b·z·e^{j2π·f_x·T_ext} / (1 − a·z)],   z = e^{−j2π·ε_n},
 
-from the settings in force, with 912.65 ns the bench's direct path from pin
-to pin. Lines whose predicted \|L\| is below 0.05 are not compared. The limit
-of 1 % of \|L\| covers the FPGA's carrier phase (0.11°, 0.2 %), its filters and
-gain (0.1 %), the one-turn delay's 0.1 ns at 1 MHz (0.06 %) and the fit
-(0.01 %). In a sweep the comb returns each line from 1/(1 − a) turns
-earlier, when the plant was met at a lower frequency, so the plant's relative
-slope \|dM/df\|/\|M\| times the carrier's move over those turns is added. The
-loop's carrier phase (the line n = 0) must lie within the specification's
-360°·f_c·1 ns of zero with the ideal settings at a fixed f_rev, and otherwise
-within 360°·f_c·2 ns of the prediction.
+with f_o the oscillator's frequency, f_x = f − f_o, 912.65 ns the bench's
+direct path from pin to pin and ε_n the part of a turn by which line n moves
+against its comb tooth in one turn of the grid:
+
+  ε_n = (h + n)·N_m − N_o − n.
+
+N_o is the oscillator's turns over the grid's 64 samples and N_m the
+machine's turns over the same span, taken at the ADC pins d_P earlier. The
+bench reads both from the timing bundle (each grid fire with its fraction,
+the oscillator as the sum of its launch steps) and averages them over the
+grid turns that end in the block. With ε_n = 0 and f_o = h·f_rev the
+formula is the steady-state response of a comb whose teeth lie on the
+machine's harmonics.
+
+The design's teeth do not lie there exactly. The oscillator and the grid
+follow the link words, and a word carries the f_rev of its first bit, ends
+0.64 µs later, sets INC 40 clocks after its read and holds it for a
+microsecond. In a ramp the design therefore trails the machine by about
+1.6 µs. The grid's turn also follows the tag lock, which pulls in over
+thousands of turns after the reset. The comb raises each offset by
+1/(1 − a), which is 8 at the verification gains:
+
+=====================  ===========  ======================================  ==========================
+Scenario               ε_0, turns   ε_n − ε_0 per n, turns                  Lines with ε_n = 0
+=====================  ===========  ======================================  ==========================
+plant_loop_150         2.5·10⁻⁹     +1.19·10⁻⁵ (a grid turn 0.08 ns long)   0.36 % to 0.47 %
+full/plant_loop_200    1.9·10⁻⁸     −4.6·10⁻⁶ (0.023 ns short)              0.15 % to 0.39 %
+full/plant_loop_sweep  1.68·10⁻⁴    +1.12·10⁻⁵                              1.22 % to 1.32 %
+=====================  ===========  ======================================  ==========================
+
+The last column gives the worst lines of the bench of commit 7c95012, which
+predicted with ε_n = 0. In the sweep ε_0 is h·ḟ_rev·T_rev times a lag of
+1.64 µs and turns every line by about 0.6°. It equals 0.015 ns of one-turn
+delay at the carrier, far inside the specification's one-turn limits, so
+only a prediction on the machine's harmonics misses.
+
+Lines whose predicted \|L\| is below 0.05 are not compared. The limit of
+1 % of \|L\| covers the FPGA's carrier phase (0.11°, 0.2 %), its filters and
+gain (0.1 %), the variation of the grid's turn within a block (7 ps rms of
+one-turn delay, 0.04 % at 1 MHz through the comb's 1/(1 − a)) and the fit
+(0.01 %). In a sweep the comb returns the input of 1/(1 − a) turns earlier,
+whose closed-loop response 1/(1 − L) was that of a lower frequency, so the
+plant's relative slope \|dM/df\|/\|M\| times the carrier's move over those
+turns is added. L moves by \|L/(1 − L)\| times that share, which is at most
+0.83 in ``full/plant_loop_sweep``. ``tb/top/loop_lines.py`` estimates this
+move line by line from a truth file. The loop's carrier phase (the line
+n = 0) must lie within the specification's 360°·f_c·1 ns of zero with the
+ideal settings at a fixed f_rev, and otherwise within 360°·f_c·2 ns of the
+prediction.
 
 Checker of the client's sweeps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2729,30 +2770,37 @@ full/plant_phase_error         negative: set A with every loop phase 5° off, th
                                phase must fail
 =============================  ==================================================================
 
-At commit 7c95012, in about 25 to 45 s each on one core:
+At commit 204da14, each in under a minute on one core (the sweep in 39 s):
 
 ==========================  ================  ===================  ==================================
 Scenario                    Lines, worst      Carrier phase        Result
 ==========================  ================  ===================  ==================================
-plant_loop_150              0.36 % to 0.47 %  −0.107° to −0.050°   32 passed, 0 failed
-full/plant_loop_200         0.15 % to 0.39 %  +0.045° to +0.128°   32 passed, 0 failed
-full/plant_loop_sweep       1.22 % to 1.32 %  −0.98° to −0.59°     24 passed, 8 failed
+plant_loop_150              0.14 % to 0.23 %  −0.107° to −0.050°   33 passed, 0 failed
+full/plant_loop_200         0.15 % to 0.31 %  +0.045° to +0.128°   33 passed, 0 failed
+full/plant_loop_sweep       0.38 % to 0.90 %  −0.51° to −0.12°     33 passed, 0 failed
 full/plant_phase_error      (not compared)    +4.92° to +4.96°     fails as it must, 1 passed
 ==========================  ================  ===================  ==================================
 
-Every DAC word equalled the model (279,204 to 439,204 words), no word came
-late and no ADC sample clipped. The sweep is a listed miss: its worst lines
-lie at n = +6 (12.47 MHz), 1.22 to 1.32 % against limits of 1.07 to 1.10 %,
-where the plant's slope adds little, so the steady-state prediction misses
-something else in a 200 kHz/s sweep that has not been found. Its carrier
-phase passes.
+Every DAC word equalled the model (279,204 to 439,204 words), and so did
+the timing bundle that the prediction reads, in every cycle compared. No
+word came late and no ADC sample clipped. The sweep's worst lines lie beside
+the carrier (n = −1 to +1), where the resonators are steepest, against
+limits of 1.35 to 2.11 %. There ``tb/top/loop_lines.py`` puts the memory
+share at 0.31 to 0.82 % and the lines within 0.13 to 0.23 % of it, close to
+the accuracy at a fixed f_rev. The lines at \|n\| ≥ 2 lie within 0.36 %
+(0.12 % at n = ±6).
 
-The checks were seen to fail: the plant's late-word check and the range check
-with ``OTFB_TB_PLANT=plant_late`` (every word handed over 30 ns before its
-sample needs it), the line and carrier phase checks with ``loop_line`` (each
-measured line turned by 5°, worst 9.2 % and +4.93° to +4.97°), the carrier
-phase against zero in ``full/plant_phase_error``, and the sweep's lines
-before the slope's share was added (1.29 to 1.71 % against 1 %).
+The checks were seen to fail at the same commit: the plant's late-word check
+and the range check with ``OTFB_TB_PLANT=plant_late`` (every word handed
+over 30 ns before its sample needs it), the line and carrier phase checks
+with ``loop_line`` (each measured line turned by 5°, worst 8.7 to 8.8 % and
++4.93° to +4.97° in ``plant_loop_150``; mid-sweep the carrier phase stays
+within its 8.33°), the line check with ``plant_gain`` (every simulated path
+2 % stronger than the plant that the bench predicts with, 2.02 to 2.08 % in
+``plant_loop_150`` and the sweep), with ``grid_turns`` (no grid fire kept,
+so no block has a grid turn) and in the sweep with ``machine_teeth``
+(ε_n = 0 and f_o = h·f_rev, 1.22 to 1.32 % against 1.07 to 1.10 %), and the
+carrier phase against zero in ``full/plant_phase_error``.
 
 Client cases
 ~~~~~~~~~~~~
