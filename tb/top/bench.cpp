@@ -480,6 +480,9 @@ void Bench::dsp_observe(int64_t now, const Observation& observation, bool midsca
       double after_edge = observation.grid_frac / 65536.0;
       double after_launch = after_edge + (launch ? 0.0 : 1.0);
       carrier_fires.push_back({now_s - (0.5 - after_edge) * clock_period, grid_index, oscillator_phase, 0.5 * oscillator_step * after_launch});
+
+      // keep a block and the turn before it
+      while (carrier_fires.front().time < now_s - scenario.record_block - 50e-6) carrier_fires.pop_front();
     }
   }
   if (!grid_fire) return;

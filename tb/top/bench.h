@@ -336,7 +336,7 @@ class Bench {
     uint64_t phase;  // 2^-32 turns of the oscillator, counted from the first running clock
     double fraction; // 2^-32 turns from the last launch to the fire
   };
-  std::vector<CarrierFire> carrier_fires;
+  std::deque<CarrierFire> carrier_fires;
   uint64_t oscillator_phase = 0;
   uint32_t oscillator_step = 0;
 
