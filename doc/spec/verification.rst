@@ -2658,7 +2658,9 @@ The last column gives the worst lines of the bench of commit 7c95012, which
 predicted with ε_n = 0. In the sweep ε_0 is h·ḟ_rev·T_rev times a lag of
 1.64 µs and turns every line by about 0.6°. It equals 0.015 ns of one-turn
 delay at the carrier, far inside the specification's one-turn limits, so
-only a prediction on the machine's harmonics misses.
+only a prediction on the machine's harmonics misses. The client's
+closed-loop cases never met it, because their tone comes from the design's
+own oscillator and their points take f_rev from the FREQUENCY words.
 
 Lines whose predicted \|L\| is below 0.05 are not compared. The limit of
 1 % of \|L\| covers the FPGA's carrier phase (0.11°, 0.2 %), its filters and
