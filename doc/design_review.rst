@@ -14,7 +14,7 @@ setting of TAG_OFFSET, switch rules and identification) was reviewed in the
 same way before its design (S1 to S5), and its development found SD1 to
 SD6. The loop response measurement and the host client of release 2.2 were
 reviewed in the same way before their design (L1 to L5), and their
-development found LD1 to LD6. Each row names the
+development and release runs found LD1 to LD11. Each row names the
 test or run that covers the case. A test that has not yet run to completion on
 the full design is marked open in the last column, and the README's known
 issues give its state.
@@ -567,9 +567,18 @@ Review of release 2.1
        cannot run: 55 ppm lies beyond the trim's ±49.6 ppm, the tag leaves
        its window at 14.55 ms and the second switch comes one turn late.
      - minor
-     - None. The architecture sets the trim to ±50 ppm; the run stays in
-       as a listed miss (README known issues).
-     - ``full/switch_settled_200_reference`` (fails).
+     - The architecture sets the trim to ±50 ppm. The release 2.1 run
+       expected no trip at 55 ppm, which the specification does not
+       promise, and failed. The scenario now checks the specification's
+       outcome: the tag fault at the window's edge, mid-scale within
+       10 µs, RF-off held, a clear refused and each switch on the turn that
+       the lead window gives with the lock error added. Settled switches
+       with the reference 45 ppm fast and slow, inside the range, are
+       added.
+     - ``full/switch_settled_200_reference`` (208 checks),
+       ``full/switch_settled_200_plus_45`` and
+       ``full/switch_settled_200_minus_45`` (265 checks each), all passing
+       in the release 2.2 run.
    * - SD3
      - The first place and route with the snapshot store missed eth_tx on
        both seeds: the eth_tx reset net to a new register file flop
@@ -763,3 +772,51 @@ Review of release 2.1
        timing bundle (README known issue 28).
      - ``full/plant_loop_sweep`` (0.38 to 0.90 %), and the plants
        ``machine_teeth`` and ``plant_gain``, which fail it.
+   * - LD7
+     - The CI set took 18 min 58 s at commit 01907de against its 20-minute
+       aim, before the release 2.2 tests were added.
+     - minor
+     - Four long scenarios run in ``make sweep``, each beside a CI case that
+       covers its logic (README), synthesis starts first, the longest unit
+       tests next, and the planted faults run four at a time.
+     - ``bash .ci/run`` from a clean clone with an empty ``HOME``: 874 s at
+       commit 81ef3b4 on an idle machine, 930 s at commit fa40e18 with the
+       release run's sweeps beside it.
+   * - LD8
+     - The timing engine shared a dsp reset release copy: seed 1's worst
+       dsp path of the release 2.1 run ran 10.2 ns on that net to a timing
+       bundle fan-out flop.
+     - minor
+     - The timing engine has its own release copy, kept in synthesis.
+     - ``check_copies`` in ``make pack`` (requires 10 release copies);
+       ``make pnr`` of the release 2.2 run, whose worst dsp paths hold no
+       reset net.
+   * - LD9
+     - The tone reaches all eight remodulators and the detection selection
+       gathers from all eight decimators, so both cross the device.
+     - minor
+     - The tone goes through two kept fan-out copies and eight leaves, the
+       selection through gating in each channel and two OR stages, and the
+       unit's blocks are anchored in a region between the strips.
+     - ``scripts/response_paths.py`` on seeds 2 to 4 of the release 2.2
+       run: at most 3.37 ns from a fan-out copy to a leaf and 3.97 ns from a
+       decimator to the selection (``runs/2026-12-23-release-2.2-run.md``).
+   * - LD10
+     - ``make repeat`` failed at commit a58f25f: Yosys left one LUT4 module
+       per INIT value of the identification ROM in the netlist, the
+       inverted identifier had one more, and nextpnr numbered every net of
+       the second ``routed.json`` one higher, although the configurations
+       differed only in the 32 INIT words.
+     - minor
+     - Synthesis removes the library modules that no cell uses before it
+       writes the netlist, and the comparison leaves nothing out.
+     - ``make repeat`` of the release 2.2 run (passes); the comparison fails
+       on the pair of netlists of commit a58f25f.
+   * - LD11
+     - The response unit's 1,367 reset sinks hang on a shared dsp release
+       copy with 7.08 ns of routing on the committed seed and 8.43 ns on
+       seed 4.
+     - minor
+     - None yet; every seed that met its clocks met them with this net
+       (README known issues).
+     - ``scripts/response_paths.py`` in the release 2.2 run (open).

@@ -335,12 +335,12 @@ in the routed design through the SDF that nextpnr writes, assigns it to its
 row of ``constraints/crossings.tsv`` and checks its worst delay against the
 row's bound. A bound of none marks a reset, a clock select or a memory,
 whose timing the synchronizer or the handshake makes safe at any delay. The
-table is the committed seed 3 of the place and route of commit bb05ad5,
-whose RTL, constraints and flow equal this commit's (BUILD_ID 8cb0c658),
-written from that seed's report by ``scripts/crossing_table.py``: all
-953 paths are listed and within their bounds. Seeds 2 and 4 of the same
-run also pass, with 953 paths each. Seed 1 missed eth_tx_clk, so its
-crossings were not reported. The response unit adds no crossing.
+table is the committed seed 3 of the release 2.2 run (commit 64d996d,
+BUILD_ID 89db9c11), written from that seed's report by
+``scripts/crossing_table.py``: all 953 paths are listed and within their
+bounds. Seeds 2 and 4 of the same run also pass, with 953 paths each. Seed
+1 missed eth_tx_clk, so its crossings were not reported. The response unit
+adds no crossing.
 
 =========================  ==========  ==========  ======  =====  =======  ========
 Crossing                   From        To          Method  Paths  Worst    Bound

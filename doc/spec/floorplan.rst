@@ -156,8 +156,8 @@ any cell and requires the check to fail.
 Resources with the response unit
 --------------------------------
 
-Seed 3 of the place and route of commit bb05ad5 (the committed seed, with
-the RTL, constraints and flow of this commit), as nextpnr counts the packed
+Seed 3 of the release 2.2 run (commit 64d996d, the committed seed), as
+nextpnr counts the packed
 design, and the cells of each region after placement (the flow's floorplan
 report). The post-mortem store (12 DP16KD per channel) and the snapshot
 store (2 per channel) sit in the channel strips with the channel's own 5.

@@ -87,10 +87,10 @@ Runs outside CI:
 | `make pnr` | place and route on the floorplan, seeds 1 to 4 side by side, the timing report of every seed, the bitstream and the crossing report (`build/pnr/seedN/crossings.txt`) of every seed that meets timing, and a failure on any timing or crossing problem |
 | `make repeat` | synthesizes a second netlist with the build identifier inverted, places and routes one seed (`REPEAT_SEED`, default the committed seed 3) from each side by side, and requires the netlists, `routed.json` and textual configurations to be identical apart from the INIT values of the 32 identification LUTs |
 | `make growth` | synthesizes the oscillator and the timing engine alone at release 1.0 and in the working tree, places each out of context at 107 MHz, and fails on more than a tenth more LUTs or flip-flops, an added block RAM or multiplier, or a miss of 107 MHz (about 4 minutes) |
-| `make sweep` | every top-level scenario, with the 0.25 s sweeps, the restarts at every divider phase and the switches with a settled lock (about 65 minutes), then the long client cases |
+| `make sweep` | every top-level scenario, with the 0.25 s sweeps, the restarts at every divider phase and the switches with a settled lock (80 scenarios, 8,107 s in the release 2.2 run), then the 18 long client cases, three at a time |
 | `make coverage` | line coverage of the top-level testbench against the specification's 90% |
 | `make netlist` | the smoke test of the synthesized netlist against its source at the pins (a 30-minute Verilator build) |
-| `make full` | the CI test set and `make model`, `pnr`, `sweep`, `coverage` and `netlist` (7,298 s (122 minutes) with `make -j7 --output-sync=target full repeat` on 15 cores for release 2.1) |
+| `make full` | the CI test set and `make model`, `pnr`, `sweep`, `coverage` and `netlist` (10,092 s (168 minutes) with `make -j7 --output-sync=target full repeat` on 15 cores for release 2.2) |
 
 `build/` holds every result. Stages are rerun when the content of their
 inputs changes, so `make full` on a clean checkout rebuilds everything from
@@ -98,22 +98,18 @@ committed files.
 
 ## Status
 
-The main branch holds release 2.1 and the loop response measurement and
-host client of release 2.2, which have not yet had their release run. Every
-figure below names the run and commit it comes from. A row that names no
-commit comes from the release 2.1 run of commit f55a809,
+The main branch holds release 2.2, commit 64d996d, and after it a
+corrected prediction in the testbench's closed-loop line check, which
+changed the testbench and the documents only (the RTL, constraints and flow,
+and with them BUILD_ID 0x89db9c11, are the release's). Every figure below
+names the run and commit it comes from. A row that names no commit comes
+from the release 2.2 run of commit 64d996d,
 `make -j7 --output-sync=target full repeat` from a clean clone with an
-empty `HOME` after `scripts/install` (`runs/2026-12-22-release-2.1-run.md`):
-the CI test set, both protocol models, `make pnr` on four seeds, `make sweep`
-(72 scenarios), `make coverage`, `make netlist`, `make fourstate` and
-`make repeat`. The RTL has changed since then: the response unit and its
-fan-out, the remodulator's third term (with the tone off every DAC word is
-the release 2.1 word, which the CI set checks against the model), the
-post-mortem store's write copies and the timing engine's own reset copy. Rows
-from the release 2.1 run therefore describe the parts that the change left
-alone and have not been measured again at this commit. The image with the
-response unit does not yet meet every clock on the committed seed (Open
-below, known issue 27). `make growth` is not part of `make full`; its row
+empty `HOME` after `scripts/install` (`runs/2026-12-23-release-2.2-run.md`):
+the CI test set, both protocol models, `make pnr` on four seeds,
+`make sweep` (80 scenarios and the long client cases), `make coverage`,
+`make netlist`, `make fourstate` and `make repeat`. `make growth` is not
+part of `make full`; its row
 names its run. Unit figures come from the unit testbenches. The timing
 report lists adc_eclk and eth_tx_clk90 as not timed, because they clock only
 I/O cells that nextpnr has no timing for (the ADC's IDDR71B gearboxes and
@@ -124,34 +120,34 @@ RGMII transmit budget cover them instead (clocks and resets section).
 
 | Requirement | Limit | Measured |
 |---|---|---|
-| Every clock met, setup and hold, on the committed seed and one of three others, all four reported (`make pnr` of commit bb05ad5 from a clean clone, whose RTL, constraints and flow equal this commit's, BUILD_ID 8cb0c658; `runs/2026-12-23-response-closure.md`) | 80, 125, 125, 100, 40 and 72 MHz, no hold violation | seeds 2, 3 and 4 meet every clock; seed 3 (committed): dsp 89.71, eth_tx 134.54, eth_rx 163.29, link 126.81, adc_sclk 107.71, guard 90.27 MHz; worst of the three: dsp 88.54, eth_tx 126.31, eth_rx 150.83, link 119.83, adc_sclk 107.71, guard 88.84 MHz; seed 1 misses eth_tx at 119.95 MHz (known issue 1); 0 hold violations on all four |
-| Bitstream of every seed that closes, packed by `make pnr` (commit bb05ad5) | packs | seeds 2, 3 and 4 packed (none committed) |
-| Clock crossings in the routed design (`scripts/crossing_report.py`, run by `make pnr` on every seed that meets timing, commit bb05ad5) | listed and bounded | 953 paths on each of seeds 2, 3 and 4, all listed in `constraints/crossings.tsv`, all within bound; the response unit adds none |
-| One seed placed and routed twice (`make repeat`), the second time from a netlist with every bit of the identifier inverted (release 2.1, commit f55a809, seed 1; at commit a58f25f the netlist comparison failed on an auto-numbered arc of a Yosys cell model, known issue 27) | byte-identical, and the identifier moves no cell or wire | the two netlists, `routed.json` files and configurations equal apart from the 32 INIT values of the identification LUTs; the first run's `routed.json`, configuration and bitstream identical to `make pnr` seed 1 of the same run (bitstream MD5 60051762048714aa9b34b8213cb54857) |
-| Resources (commit bb05ad5) | 83,640 LUT4, 208 EBR, 156 MULT18 | 56,672 TRELLIS_COMB (68%), 61,812 FF (74%), 157 DP16KD, 134 MULT18X18D; release 2.1 52,643, 58,619, 156 and 129 |
+| Every clock met, setup and hold, on the committed seed and one of three others, all four reported (`make pnr`) | 80, 125, 125, 100, 40 and 72 MHz, no hold violation | seeds 2, 3 and 4 meet every clock; seed 3 (committed): dsp 89.71, eth_tx 134.54, eth_rx 163.29, link 126.81, adc_sclk 107.71, guard 90.27 MHz; worst of the three: dsp 88.54, eth_tx 126.31, eth_rx 150.83, link 119.83, adc_sclk 107.71, guard 88.84 MHz; seed 1 misses eth_tx at 119.95 MHz (known issue 1); 0 hold violations on all four; the same figures as the run of commit bb05ad5 |
+| Bitstream of every seed that closes, packed by `make pnr` | packs | seeds 2, 3 and 4 packed (none committed) |
+| Clock crossings in the routed design (`scripts/crossing_report.py`, run by `make pnr` on every seed that meets timing) | listed and bounded | 953 paths on each of seeds 2, 3 and 4, all listed in `constraints/crossings.tsv`, all within bound; the response unit adds none |
+| One seed placed and routed twice (`make repeat`), the second time from a netlist with every bit of the identifier inverted (seed 3) | byte-identical, and the identifier moves no cell or wire | the two netlists, `routed.json` files and configurations equal apart from the 32 INIT values of the identification LUTs; the first run's `routed.json`, configuration and bitstream identical to `make pnr` seed 3 of the same run (bitstream MD5 66c64b9ad473e449293dc8517d4ca8b6) |
+| Resources (seed 3) | 83,640 LUT4, 208 EBR, 156 MULT18 | 56,672 TRELLIS_COMB (68%), 61,812 FF (74%), 157 DP16KD, 134 MULT18X18D; release 2.1 52,643, 58,619, 156 and 129 |
 | Pins, banks and I/O standards equal to release 1.0 (`constraints/pins_release_1.0.tsv`) | exact | passes, and fails on a swapped pair of DAC pins and on a missing list |
-| One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch, and after the ADC and dsp restarts | 1 ns | −0.014 to +0.124 ns (746 checks); −0.167 to +0.061 ns with the reference 55 ppm fast (46 checks) |
+| One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch, and after the ADC and dsp restarts | 1 ns | −0.014 to +0.124 ns (755 checks); −0.167 to −0.029 ns with the reference 55 ppm fast (80 checks); −0.021 to +0.128 ns with the reference 45 ppm fast and slow (104 checks) |
 | One-turn path mid-sweep (0.25 s sweeps at h = 30 and 77, the sweep with four switches, and the short sweeps) | 2 ns | +0.049 to +0.117 ns (40,064 checks) |
-| Harmonic change at the machine's turn: the board's switch instant against the machine's, less the tag lock's error | 1.5 clocks | −0.513 to +0.373 clocks, 45 switch turns in 28 scenarios, each on the machine's turn |
-| The same with a settled lock, 5,120 turns or more after it, at 150 and 200 kHz and mid-sweep at 200 kHz/s | 1.5 clocks, and the release 2.0 checks | −0.513, −0.512, −0.094 and −0.353 clocks, each on the machine's turn, every DAC word equal to the model, no trip; at 200 kHz with the reference 45 ppm fast and slow (commit 4f4b3ab) −0.398, +0.313, +0.373 and −0.340 clocks, every check passed |
-| The settled switch at 200 kHz with the reference 55 ppm fast, beyond the tag trim's range (commit 4f4b3ab) | the harmonic change section: a tag fault that trips, drives at mid-scale within 10 µs, RF-off held, each switch on the turn of the drifting grid | the tag fault at 14,550 µs with the lock error at the window's edge (−13.0 clocks against 12.5), mid-scale 3.818 µs after the tag, RF-off 33 ns after the fault, a clear refused, the drives held at mid-scale to the end; the first switch on the machine's turn, the second one turn late as the rule gives (−0.039 and −0.413 clocks less the lock error); 208 checks passed (known issue 13) |
-| Demodulating and remodulating phase against the piecewise integral on every launch through each switch | the bound of the harmonic change section | 0.0001° to 0.0431°, at most 0.86 of each switch's bound (69 switches) |
-| Drive carrier against an ideal phase-continuous carrier through each switch | the verification plan's limits | 31 switches pass; 0.013° to 0.102° outside the switch window, up to 54.1° within it, at most 0.72 of each switch's limit; the two switches of the 55 ppm scenario failed it with the drives tripped, and are now checked for mid-scale instead (commit 4f4b3ab); with the reference 45 ppm fast and slow 0.212° to 0.253° outside and up to 0.794° within (commit 4f4b3ab) |
+| Harmonic change at the machine's turn: the board's switch instant against the machine's, less the tag lock's error | 1.5 clocks | −0.513 to +0.373 clocks, 48 switch turns in 29 scenarios, each on the machine's turn |
+| The same with a settled lock, 5,120 turns or more after it, at 150 and 200 kHz and mid-sweep at 200 kHz/s | 1.5 clocks, and the release 2.0 checks | −0.513, −0.512, −0.094 and −0.353 clocks, each on the machine's turn, every DAC word equal to the model, no trip; at 200 kHz with the reference 45 ppm fast and slow −0.398, +0.313, +0.373 and −0.340 clocks, every check passed (266 in each scenario) |
+| The settled switch at 200 kHz with the reference 55 ppm fast, beyond the tag trim's range | the harmonic change section: a tag fault that trips, drives at mid-scale within 10 µs, RF-off held, each switch on the turn of the drifting grid | the tag fault at 14,550 µs with the lock error at the window's edge (−13.0 clocks against 12.5), mid-scale 3.818 µs after the tag, RF-off 33 ns after the fault, a clear refused, the drives held at mid-scale to the end; the first switch on the machine's turn, the second one turn late as the rule gives (−0.039 and −0.413 clocks less the lock error); 209 checks passed (known issue 13) |
+| Demodulating and remodulating phase against the piecewise integral on every launch through each switch | the bound of the harmonic change section | 0.0001° to 0.0431°, at most 0.86 of each switch's bound (73 switches) |
+| Drive carrier against an ideal phase-continuous carrier through each switch | the verification plan's limits | 35 switches pass; 0.013° to 0.253° outside the switch window, up to 54.1° within it, at most 0.72 of each switch's limit; the two switches of the 55 ppm scenario are checked for mid-scale instead, and the three negative scenarios fail it as they must |
 | TAG_OFFSET procedure on the top level, probe path offset by −2.6, +0.4, +2.3, −1.7 (after a TAG_OFFSET change) and +1.6 clocks (settled lock), with the converter's noise | within one clock of the ideal, and the drive's carrier through the next switch within its limit | +0.588, +0.588, +0.688, +0.688 and +0.388 clocks; each next switch passes; with a detuned resonator in the path the step sizes read −23.56 and −9.53 clocks of bias (against −23.06 and −9.03 predicted) and the procedure refuses |
 | Snapshot read over RGMII: armed for a switch, triggered, with a trip while armed and while frozen, a dsp reset armed and frozen, and a second switch while frozen | every word equal to the model's comb input at its turns, the record right | passes in every snapshot scenario of the CI set and `make sweep`, the post-mortem record of each trip intact |
 | Switch rules: TAG_OFFSET and EXTERNAL_DELAY refused while armed, the arm refused before the grid settles, a flag before it a harmonic fault, a missed tag before a committed switch | the register map and the harmonic change section | passes (scenarios `switch_settle` and `switch_tag_missing`, and the register file and harmonic unit tests) |
-| Direct path, ADC pins to DAC pins | 1.2 µs | 912.60 to 912.66 ns |
+| Direct path, ADC pins to DAC pins | 1.2 µs | 912.59 to 912.70 ns |
 | Pass-through SNR, full-scale tone, carrier offsets up to ±1.0 MHz | 72 dB | 81.0 dB worst |
 | Carrier phase against a true one-turn delay through the 0.25 s sweeps (h = 30, 77) | 1.6 to 11 ° | 0.11 ° worst |
 | Grid samples per turn through each 0.25 s sweep from 150 to 200 kHz at 200 kHz/s | exactly 64 | 43,802 turns of exactly 64 at h = 30 and at h = 77, 43,801 in the sweep with four switches |
 | Samples lost or repeated through the 0.25 s sweeps | none | none (worst 16-sample error −57.7 dBc against −50 dBc) |
 | Drives at mid-scale after reference, link and tag loss, and after a flag with nothing armed | 10 µs | 0.161, 4.134, 7.158 and 0.154 µs |
 | RF-off held until cleared, clear refused while a fault is present | | passes |
-| Every DAC word at the pins equals the bit-exact model | exact | 0 mismatches in every scenario (312,441,584 words in 72 scenarios) |
-| ADC latency the same after the adc and dsp restarts over all seven divider phases, each followed by a one-turn check | exact, 1 ns | 156.400 ns after every start (156.391 ns with the reference 55 ppm fast), no change over 131 starts |
+| Every DAC word at the pins equals the bit-exact model | exact | 0 mismatches in every scenario (330,508,820 words in 80 scenarios) |
+| ADC latency the same after the adc and dsp restarts over all seven divider phases, each followed by a one-turn check | exact, 1 ns | 156.400 ns after every start at a nominal reference (156.391 to 156.393 ns with the reference 55 ppm fast, 156.408 ns with it 45 ppm slow), no change within a scenario over 139 starts |
 | Registers, arming, cancel, refusals and post-mortem readback across a switch over RGMII | | passes (the CI set and the scenarios of `make sweep`) |
-| Line coverage of the RTL by the top-level testbench (`make coverage` in the run of commit a58f25f from a clean clone, whose RTL equals this commit's) | 90% | 98.8% (3,081 of 3,119 lines), the response unit 99.1% (215 of 217), the remodulator 100% |
-| Netlist smoke test: output pins on every clock edge, through a switch to h + 1, a link loss with its trip, RF-off held, the clear and a snapshot read, and the identification (`make netlist` in the run of commit a58f25f) | equal | 187,726 comparisons, 0 differences, 28 checks passed; BUILD_ID 8cb0c658, BUILD_FLAGS 0, RELEASE 0x0202 and INTERFACE_REVISION 4 read over RGMII, equal to git's; HARMONIC 51 after the switch; the snapshot frozen, its record and words read and resumed; 157 DP16KD and 134 MULT18X18D in the netlist |
+| Line coverage of the RTL by the top-level testbench (`make coverage`) | 90% | 98.8% (3,081 of 3,119 lines), the response unit 99.1% (215 of 217), the remodulator 100% |
+| Netlist smoke test: output pins on every clock edge, through a switch to h + 1, a link loss with its trip, RF-off held, the clear and a snapshot read, and the identification (`make netlist`) | equal | 187,726 comparisons, 0 differences, 28 checks passed; BUILD_ID 89db9c11, BUILD_FLAGS 0, RELEASE 0x0202 and INTERFACE_REVISION 4 read over RGMII, equal to git's; HARMONIC 51 after the switch; the snapshot frozen, its record and words read and resumed; 157 DP16KD and 134 MULT18X18D in the netlist |
 | No control output or DAC and RGMII data unknown after the point the specification gives (`make fourstate`, in CI), with host traffic over RGMII, an armed switch with its snapshot, a host trip with its clear and a dsp reset with the link running | none | none: 70 control signals checked at 135,998 changes and samples to 258 µs, 37 checks passed, every one of 41 requests answered |
 | Link inputs and RF-off in the I/O registers of their pins (`make pack`) | IOLOGIC | 3 of 3 |
 | Oscillator error with Taylor correction | −100 dBc | −101.4 dBc rms, −107.1 dBc worst spur |
@@ -170,11 +166,11 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | Three-term sum, drive word and saturation flag, remodulator unit test (commit 7e255a9) | exact, and release 2.1's word with the tone off | 11 checks passed; 95,002 codes with the tone off equal to the release 2.1 formula |
 | Response registers and their refusals, register file unit test (commit 7e255a9) | the response section's table and requests that meet | 1,541 checks passed, 0 failed |
 | Register map: the client's table against the register file's decode and the documents (`tb/unit/register_map`) | equal | 12,288 addresses read and written, 10 checks passed; fails on a missing table, a wrong access, an extra decoded address and a dropped row |
-| Closed loop through the testbench's plant, all eight loops at the verification gains with the ideal settings (commit 204da14) | the plant section's limits | `plant_loop_150` (in CI), `full/plant_loop_200` and `full/plant_loop_sweep` (set C from 150 kHz at 200 kHz/s): lines at the harmonics within 0.14 to 0.31 % of the prediction at a fixed f_rev and 0.38 to 0.90 % mid-sweep against 1.35 to 2.11 % there, carrier phase −0.107° to +0.128° at a fixed f_rev and −0.51° to −0.12° from the prediction mid-sweep, every DAC word equal to the model (known issue 28) |
-| Host client (`make client`, in CI, against a fake board) | the host client section | 60 tests passed at e01abc6; planted faults 13 to 19 in the client each caught, run on their own at b20937b and not yet in a whole `make faults` |
-| Host client cases through the gateway and the plant (`tb/top/run_client`, at the commits of the verification section, `runs/2026-12-23-client-cases.md`) | fitted delay 0.25 ns, loop phase 1°, closed loop 2 % | 19 cases passed: fitted delays within 0.097 ns of the plant's, loop phases within 0.026°, closed loops within 0.17 % of the plant and of the client's prediction; the CI list in 125 s at b20937b |
-| CI from a clean clone (`bash .ci/run` as root with an empty `HOME`) | 15 minutes | 14 min 34 s (874 s) and exit 0 at commit 81ef3b4, whose tests and RTL equal this commit's, on an otherwise idle machine, with the response unit's tests, the register map check, the client's tests and the two CI client cases; synthesis and the pack are the longest path; 18 min 44 s at commit c57ecc8 with four place and route seeds running beside it; 10 min 31 s at commit 8f8ffb9 before the release 2.2 tests; 18 min 58 s at commit 01907de for release 2.1 |
-| Planted faults in CI | all caught | 10 run, 10 caught (3 of them in the snapshot store and the release 2.1 switch rules), 1 listed as equivalent, 1 retired with its line |
+| Closed loop through the testbench's plant, all eight loops at the verification gains with the ideal settings (commit fa40e18, the plant-loop scenarios run on their own after the release run) | the plant section's limits | `plant_loop_150` (in CI), `full/plant_loop_200` and `full/plant_loop_sweep` (set C from 150 kHz at 200 kHz/s): lines at the harmonics within 0.14 to 0.31 % of the prediction at a fixed f_rev and 0.38 to 0.90 % mid-sweep against 1.35 to 2.11 % there, carrier phase −0.107° to +0.128° at a fixed f_rev and −0.51° to −0.12° from the prediction mid-sweep, every DAC word equal to the model; `full/plant_phase_error` fails as it must, and with the prediction on the machine's harmonics (`OTFB_TB_PLANT=machine_teeth`) the sweep fails 8 checks at 1.22 to 1.32 % as in the release run (known issues 27 and 28) |
+| Host client (`make client`, in CI, against a fake board) | the host client section | 60 tests passed; planted faults 13 to 19 in the client each caught in the whole `make faults` |
+| Host client cases through the gateway and the plant (`make client-top` in CI and the long cases of `make sweep`) | fitted delay 0.25 ns, loop phase 1°, closed loop 2 % | 20 cases passed: fitted delays within −0.056 to +0.077 ns of the plant's, loop phases within −0.015° to +0.034° (75 channels each), closed loops at 150, 200 kHz and mid-sweep within 0.10 to 0.26 % of the client's prediction with no saturated launch, the unexcited channel at 8.2e-5 against 2.0e-4; per-case figures of the earlier runs in `runs/2026-12-23-client-cases.md` |
+| CI from a clean clone (`bash .ci/run` as root with an empty `HOME`) | 15 minutes | 15 min 30 s (930 s) and exit 0 at commit fa40e18, whose tests and RTL equal this commit's, with the release run's three 0.25 s sweeps and its long client cases running beside it; 14 min 34 s (874 s) and exit 0 at commit 81ef3b4, the release's tests before the closed-loop prediction changed, on an otherwise idle machine, with the response unit's tests, the register map check, the client's tests and the two CI client cases; synthesis and the pack are the longest path; 18 min 44 s at commit c57ecc8 with four place and route seeds running beside it; 10 min 31 s at commit 8f8ffb9 before the release 2.2 tests; 18 min 58 s at commit 01907de for release 2.1 |
+| Planted faults in CI | all caught | 20 run, 20 caught (7 of them in the host client and 3 in the response unit and its registers), 1 listed as equivalent, 1 retired with its line |
 
 ### Open
 
@@ -182,17 +178,18 @@ RGMII transmit budget cover them instead (clocks and resets section).
 |---|---|
 | Board | nothing has run on a board; the assumed I/O figures and the LVDS termination are unchecked (known issues 5, 12 and 15) |
 | d_P, the probe-to-mixer delay of the switch, on a board | derived as 5.512 clocks for the testbench's board delay; on a board it follows the ADC latency and the converter's own pipeline latency, which the procedure measures (known issues 2 and 25) |
-| eth_tx_clk margin | seed 1 of commit bb05ad5 misses eth_tx_clk at 119.95 MHz on the bridge parser's match logic, and the three seeds that meet have 0.08 to 0.57 ns of slack; the domain has many paths near its worst, and each netlist change moves them (known issue 1) |
-| Release run of the image with the response unit | not made: the full run of commit a58f25f passed the CI set, models, `make pnr`, coverage and netlist, `make repeat` failed on a numbering of Yosys' own cell model that the comparison now ignores, and `make sweep` did not finish (known issue 27) |
+| eth_tx_clk margin | seed 1 misses eth_tx_clk at 119.95 MHz on the bridge parser's match logic, and the three seeds that meet have 0.08 to 0.57 ns of slack; the domain has many paths near its worst, and each netlist change moves them (known issue 1) |
+| Closed loop mid-sweep in the release run | `full/plant_loop_sweep` failed 8 checks with the testbench's prediction on the machine's harmonics; with the corrected prediction after the release it passes, run on its own and not yet in a whole `make sweep` (known issues 27 and 28) |
 | The path fit on a board | shown on the testbench's plants only, whose form is the fit's own model (known issue 29) |
 
 ## Known issues
 
 1. **eth_tx_clk has many paths near its worst.** With the response unit in
-   the image (commit bb05ad5) seed 1 misses eth_tx_clk at 119.95 MHz on the
-   bridge parser's match logic (8.34 ns from `stream_count` to `udp_hit`),
-   and seeds 2 to 4 meet it with 0.08 to 0.57 ns of slack on the same logic,
-   so the committed seed is now 3 (`runs/2026-12-23-response-closure.md`).
+   the image, seed 1 misses eth_tx_clk at 119.95 MHz on the bridge parser's
+   match logic (8.34 ns from `stream_count` to `udp_hit`), and seeds 2 to 4
+   meet it with 0.08 to 0.57 ns of slack on the same logic, so the committed
+   seed is now 3 (the release 2.2 run, and the run of commit bb05ad5 in
+   `runs/2026-12-23-response-closure.md` with the same figures).
    The four seeds of the release 2.1 run met it with 0.97 to 1.45 ns. The
    run before that (commit f918a3f) missed it on the committed seed on the
    bridge's reset net, which the request engine's own reset copy removed
@@ -272,9 +269,10 @@ RGMII transmit budget cover them instead (clocks and resets section).
     lock at 150 and 200 kHz and mid-sweep at 200 kHz/s, which pass every
     check with lock errors of −0.008 to +0.372 clocks and the board's
     instant 0.094 to 0.513 clocks before the machine's once the lock error
-    is taken off (commit f142a49, and again in the release 2.1 run). The same
-    switches with the reference 45 ppm fast and slow, inside the trim's
-    range of ±49.6 ppm, pass every check (commit 4f4b3ab). With the
+    is taken off (commit f142a49, and again in the release 2.1 and 2.2 runs).
+    The same switches with the reference 45 ppm fast and slow, inside the
+    trim's range of ±49.6 ppm, pass every check (commit 4f4b3ab and the
+    release 2.2 run). With the
     reference 55 ppm fast, beyond the range, the tag leaves its window at
     14.55 ms, the drives trip, and the grid drifts from the machine's turns,
     so the second switch, with the low lead, comes one turn late. The
@@ -283,7 +281,8 @@ RGMII transmit budget cover them instead (clocks and resets section).
     miss. The scenario now checks the specification's outcome: the tag
     fault at the window's edge, mid-scale and RF-off held, a clear refused
     and each switch on the turn that the lead window gives with the lock
-    error added (harmonic change section). It passes (commit 4f4b3ab). A
+    error added (harmonic change section). It passes (commit 4f4b3ab and
+    the release 2.2 run). A
     board whose reference or link is off by more than 49.6 ppm cannot hold
     its lock.
 14. **A jump of the history position** (tag relabel or a change of T_ext
@@ -347,18 +346,14 @@ RGMII transmit budget cover them instead (clocks and resets section).
     top-level scenario but the listed miss of known issue 13 passed with
     the stage in the release 2.1 run.
 
-27. **The image with the response unit has had no release run.** A full
-    run of commit a58f25f from a clean clone (`runs/2026-12-23-release-2.2-rehearsal.md`)
-    passed the CI set, the protocol models, `make pnr` (seeds 2, 3 and 4,
-    equal byte for byte to the run of bb05ad5), `make coverage` and
-    `make netlist`, but `make repeat` failed on one auto-numbered timing
-    arc of a Yosys cell model, which the comparison now leaves out
-    (commit cc06096), and `make sweep` did not finish. Run by hand after
-    that fix, the two routes' configurations differ only in the 32 INIT
-    words, so the identifier moves no cell or wire, but the second
-    routed.json numbers its nets differently and `make repeat` still fails. The 0.25 s sweeps,
-    the long scenarios and the long client cases have therefore not run
-    with the response unit, and their figures above are release 2.1's.
+27. **The release run failed its closed-loop sweep.** In the release 2.2
+    run `full/plant_loop_sweep` failed 8 of its checks (lines 1.22 to 1.32 %
+    from the prediction against 1.07 to 1.10 %), so `make sweep` and the
+    run's exit status failed on it. Its cause was found after the run in
+    the testbench's prediction (known issue 28), and at commit fa40e18 the
+    scenario passes when run on its own. The release record keeps the
+    failure as it was found, and the corrected check has not yet run in a
+    whole `make sweep`.
 28. **The closed-loop line check predicts with the design's own timing.**
     In a ramp the oscillator and the grid trail the machine by about
     1.6 µs, the age of the link word in force, and the comb at a = 0.875
@@ -384,14 +379,56 @@ RGMII transmit budget cover them instead (clocks and resets section).
     flag, reset, repeat and saturation cases run on one channel each.
 31. **The response unit's reset shares a dsp release copy.** Its 1,367
     reset sinks hang on copy 8 of the dsp release with up to 7.08 ns of
-    routing (seed 3 of commit bb05ad5). Every seed that met its clocks met
+    routing on the committed seed 3 and 8.43 ns on seed 4 (release 2.2
+    run). Every seed that met its clocks met
     them with this net, and the timing engine's own copy shows the fix.
 
-## Changes for a host since release 2.1
+## Release 2.2
 
-The image on the main branch reads RELEASE 0x0202 and INTERFACE_REVISION 4
-in block 0. It has not had its release run (known issue 27), and its BUILD_ID
-is 0x8cb0c658 for the RTL, constraints and flow of this commit.
+The release is commit 64d996d, and its identifier as block 0 reads it is
+BUILD_ID 0x89db9c11 with BUILD_FLAGS 0 (RELEASE 0x0202, INTERFACE_REVISION
+4). Its release run is `make -j7 --output-sync=target full repeat` from a
+clean clone of that commit with an empty `HOME`, after `scripts/install`
+(`runs/2026-12-23-release-2.2-run.md`). Every stage ran in 10,092 s (168 minutes on 15 cores).
+`make sweep` failed, and with it the run's exit status, on
+`full/plant_loop_sweep` (8 checks, known issues 27 and 28). Every other
+scenario, stage and check passed.
+
+What the release meets, from that run alone:
+
+* Every clock, setup and hold, on the committed seed 3 and on seeds 2 and 4,
+  all four reported, with the bitstream of each closing seed packed by
+  `make pnr` and every one of the 953 clock-crossing paths listed and within
+  bound on each, on the release 1.0 pin file unchanged (the committed check
+  passes). Seed 1 misses eth_tx_clk at 119.95 MHz (known issue 1). The worst
+  eth_tx slack of the three is 0.08 ns and the worst dsp slack 1.21 ns.
+* `make repeat` byte-identical on the release netlist: seed 3 routed again
+  gives the same `routed.json`, configuration and bitstream as `make pnr`,
+  and the identifier inverted changes only the 32 INIT values of the
+  identification LUTs in the netlist, the routed design and the
+  configuration.
+* The identifier read over RGMII in the top-level test and the netlist smoke
+  test, equal to git's tree name of the clone (BUILD_ID 0x89db9c11,
+  BUILD_FLAGS 0).
+* The netlist smoke test equal at the pins on every clock edge, the
+  four-state run with no unknown control, DAC or RGMII data value, 98.8%
+  line coverage (the response unit 99.1%), both protocol models, and every
+  one of the 20 planted faults of CI caught, 7 of them in the host client
+  and 3 in the response unit and its registers.
+* `make sweep` on 80 scenarios, 156,893 checks passed and 8 failed, all 8
+  in `full/plant_loop_sweep`: the switch on the machine's turn and within
+  1.5 clocks of its instant in 48 switch turns, with a settled lock at 150
+  and 200 kHz, mid-sweep and with the reference 45 ppm fast and slow; the
+  specification's outcome with the reference 55 ppm fast; the TAG_OFFSET
+  procedure within 0.69 clocks of the ideal setting at five probe offsets
+  and refusing a resonant path; every snapshot read and every DAC word
+  equal to the model; the response unit against the model on every clock
+  in `response_basic`; the one-turn, direct path, SNR, carrier phase,
+  samples-per-turn and protection figures of the status above. The 18 long
+  client cases passed: the fit within 0.077 ns and 0.034° of every plant,
+  and the closed loops within 0.26 % of the client's prediction.
+
+What changed for a host:
 
 * **Loop response measurement** (response section). A tone at f_x within
   ±1.0 MHz of the carrier, up to a quarter of the DAC's full scale, is added
@@ -405,6 +442,9 @@ is 0x8cb0c658 for the RTL, constraints and flow of this commit.
   tripped, a response setting written while a measurement runs, and a start
   with the tone off or k unset. A trip holds the tone off, and a clear never
   turns it on again.
+* **Interface revision.** Block 0 reads RELEASE 0x0202 and
+  INTERFACE_REVISION 4. With the tone off every DAC word is the release 2.1
+  word.
 * **Host client** (client section): `python3 -m otfb_client` with the
   commands `identify`, `read`, `write`, `status`, `clear`, `dump`,
   `tag-offset`, `sweep`, `fit` and `predict`, which propose EXTERNAL_DELAY
@@ -412,6 +452,26 @@ is 0x8cb0c658 for the RTL, constraints and flow of this commit.
   commissioning guide gives the steps.
 * The post-mortem store writes each word one dsp clock later than before,
   with the same contents and record.
+
+What is open, with the reason:
+
+* `full/plant_loop_sweep` failed its closed-loop lines. The cause lies in
+  the testbench's prediction, which put the comb's teeth on the machine's
+  harmonics while the design's teeth trail them by the age of the link
+  word (known issues 27 and 28). The corrected check, committed after the
+  release, passes on the same RTL.
+* eth_tx_clk has many paths near its period, and seed 1 misses it (known
+  issue 1).
+* The path fit has been shown on the testbench's plants only, and takes
+  T_ref, T_D and the sample offset from the testbench's board delay (known
+  issue 29). The closed-loop client cases sweep channel 0 only (known
+  issue 30).
+* The response unit's reset shares a dsp release copy with up to 8.43 ns of
+  routing on seed 4 (known issue 31).
+* The TAG_OFFSET procedure's nominal setting needs the board converter's
+  pipeline latency (known issue 25), the assumed figures of the I/O budgets
+  and LVDS termination on the board are unchecked, and nothing has run on a
+  board (known issues 5, 12 and 15).
 
 ## Release 2.1
 
