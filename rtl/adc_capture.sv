@@ -64,11 +64,19 @@ module adc_capture
   logic [6:0]       lane_q    [LANES];
   logic [6:0]       lane_word [LANES];
 
+  logic [LANES-1:0] lane_delayed;
+
   assign lane_pins = {adc_frame, adc_data};
 
+  // The fixed delay of the centred modes matches the edge clock's insertion,
+  // so a bit clock centred at the pins stays centred at the gearbox.
+  localparam LANE_DELAY = BRIDGED ? "ECLKBRIDGE_CENTERED" : "ECLK_CENTERED";
+
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    DELAYG #(.DEL_MODE(LANE_DELAY)) delay (.A(lane_pins[lane]), .Z(lane_delayed[lane]));
+
     IDDR71B deserializer (
-      .D(lane_pins[lane]), .SCLK(adc_sclk), .ECLK(adc_eclk),
+      .D(lane_delayed[lane]), .SCLK(adc_sclk), .ECLK(adc_eclk),
       .RST(adc_rst), .ALIGNWD(align_slip),
       .Q0(lane_q[lane][6]), .Q1(lane_q[lane][5]), .Q2(lane_q[lane][4]), .Q3(lane_q[lane][3]),
       .Q4(lane_q[lane][2]), .Q5(lane_q[lane][1]), .Q6(lane_q[lane][0]));

@@ -22,7 +22,8 @@ module link_receiver (
   localparam logic [15:0] POLYNOMIAL    = 16'h1021;
 
   // Sample the pins in their I/O registers, so that the pad-to-register
-  // delay is fixed by the I/O cell and not by placement.
+  // delay is fixed by the I/O cell and not by placement. Neither register is
+  // cleared by the reset, because the gap check below must see the real pin.
   logic data_in;
   logic frame_in, frame_last;
 
@@ -30,7 +31,7 @@ module link_receiver (
     .D(link_data), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(data_in));
 
   IFS1P3DX frame_register (
-    .D(link_frame), .SP(1'b1), .SCLK(clk), .CD(rst), .Q(frame_in));
+    .D(link_frame), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(frame_in));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) frame_last <= 1'b0;

@@ -283,10 +283,12 @@ module timing_engine
   wire tag_rise = tag_sync[1] && !tag_previous;
   wire tag_now  = tag_waiting && tag_count == 16'd0 && !rearm;
 
+  // Reset the edge detector high, so that a tag already high when the
+  // reset ends needs a low sample first and is not taken mid-pulse.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      tag_sync     <= '0;
-      tag_previous <= 1'b0;
+      tag_sync     <= '1;
+      tag_previous <= 1'b1;
       tag_waiting  <= 1'b0;
       tag_count    <= '0;
     end else begin

@@ -500,7 +500,7 @@ class Host {
           values[k] = reply_.entries[k].data;
         }
         if (plant_ == "build_id") values[2] ^= 1u;
-        check(read && values[0] == 0x0202 && values[1] == 4, "RELEASE and INTERFACE_REVISION read 0202 and 4",
+        check(read && values[0] == 0x0203 && values[1] == 4, "RELEASE and INTERFACE_REVISION read 0203 and 4",
               format("%08x and %08x", values[0], values[1]));
         if (!id || !flags) {
           check(false, "BUILD_ID and BUILD_FLAGS equal git's", "the run script gave no expected identifier");

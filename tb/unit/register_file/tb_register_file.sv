@@ -393,7 +393,7 @@ module tb_register_file;
     $display("identity and address decoding");
     expect_read(16'h0000, 32'h4F54_4642, "ident");
     expect_error(1'b1, 16'h0000, HOST_BAD_ADDRESS, "ident is read-only");
-    expect_read(16'h0001, 32'h0000_0202, "release 2.2");
+    expect_read(16'h0001, 32'h0000_0203, "release 2.3");
     expect_read(16'h0002, 32'h0000_0004, "interface revision 4");
     expect_read(16'h0003, BUILD_ID, "build identifier");
     expect_read(16'h0004, 32'(BUILD_FLAGS), "build flags");
