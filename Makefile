@@ -59,6 +59,7 @@ synth:
 
 pack: synth
 	python3 scripts/check_copies.py build/synth/otfb_top.json
+	python3 scripts/check_lane_delays.py build/synth/otfb_top.json
 	flow/pnr.sh pack
 
 faults:
@@ -71,6 +72,7 @@ model:
 pnr: synth
 	@for seed in $(SEEDS); do flow/pnr.sh route $$seed & done; wait
 	flow/pnr.sh check $(COMMITTED_SEED) $(SEEDS)
+	for seed in $(SEEDS); do python3 scripts/check_lane_delays.py --routed build/pnr/seed$$seed/routed.json; done
 
 repeat: synth
 	flow/pnr.sh repeat $(REPEAT_SEED)

@@ -2,9 +2,9 @@ ADC capture and crossing
 ========================
 
 ``adc_capture`` receives the octal 14-bit ADC on 16 LVDS data lanes and a
-frame lane, deserializes every lane 7:1 in an IDDR71B, aligns the words to
-the frame lane with the divider's ALIGNWD slips, and hands one 112-bit word
-per sample to ``adc_fifo``. The FIFO carries the words from adc_sclk into the
+frame lane, deserializes every lane 7:1 in an IDDR71B behind a fixed input
+delay, aligns the words to the frame lane with the divider's ALIGNWD slips,
+and hands one 112-bit word per sample to ``adc_fifo``. The FIFO carries the words from adc_sclk into the
 dsp domain, starts on a marker derived from the 40 MHz reference, and checks
 its fill at the start, so the time from the ADC pins to ``adc_valid`` is the
 same after every start of either domain.
@@ -262,26 +262,12 @@ The counters clear with the dsp reset and never on read.
 I/O timing budget
 -----------------
 
-The ADC drives a bit clock centred in the data eye, so each IDDR71B samples
-half a bit period from the data edges. A bit lasts 3.571 ns at 280 Mb/s.
-
-=====================================================  ===========
-Item                                                   Eye lost
-=====================================================  ===========
-ADC data to bit clock skew, ±0.30 ns (assumed)         0.60 ns
-Lane to lane and clock skew on the board, ±0.10 ns
-(assumed)                                              0.20 ns
-Bit clock jitter, ±0.10 ns (assumed)                   0.20 ns
-Edge clock skew between banks 6 and 7 behind the
-bridge (assumed)                                       0.20 ns
-IDDR71B setup plus hold window (assumed)               0.90 ns
-Total                                                  2.10 ns
-Margin left of the 3.571 ns bit                        1.47 ns
-=====================================================  ===========
-
-The assumed figures stand in for the ADC and ECP5 data sheets, which were
-not read here. nextpnr-ecp5 does not time the IDDR71B gearbox, so the margin
-above is not checked by the place and route.
+Each lane passes a DELAYG in the ECLKBRIDGE_CENTERED mode before its
+IDDR71B, so that the data path matches the bit clock's longer path through
+the bridge, the synchronizer and the edge clock tree. The lane budget and its
+margins are worked in the I/O timing section, ADC lanes. nextpnr-ecp5 does
+not time the IDDR71B gearbox, so the margin is not checked by the place and
+route.
 
 Verification
 ------------
@@ -365,6 +351,7 @@ IDDR71B           samples D on both ECLK edges, publishes the    its own ALIGNWD
 ECLKSYNCB         passes ECLKI, STOP taken on two falling        the exact STOP latency of the silicon
                   edges so the output stops low without runts
 ECLKBRIDGECS      selects CLK0 or CLK1 by SEL                    glitch behaviour and delay
+DELAYG            passes A to Z                                  the delay of its mode
 CLKDIVF           DIV "3.5" (high 4 half periods, low 3) and     DIV values other than 2.0 and 3.5 (they stop
                   "2.0" (starts on a rising edge), RST, ALIGNWD  the simulation), GSR. The output follows its
                   rising edge holds the output for one input     input by 1 ps so that a primitive clocked by

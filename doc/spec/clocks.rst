@@ -60,11 +60,11 @@ eth_tx_clk90  SCLK of the one ODDRX1F that     RGMII timing budget, transmit, in
               drives ``rgmii_txc``             Ethernet section
 ============  ===============================  =====================================
 
-``adc_eclk`` samples each lane in the IDDR71B of its pin, straight from the
-pad, and the gearbox hands its word to the fabric on ``adc_sclk``. No fabric
-flop launches or captures on ``adc_eclk``, so the only timing on it is the
-sampling of the lanes at the pins, which the ADC lane budget gives with
-0.56 ns of setup and hold margin on assumed figures. The fabric side of the
+``adc_eclk`` samples each lane in the IDDR71B of its pin, behind the lane's
+fixed input delay, and the gearbox hands its word to the fabric on
+``adc_sclk``. No fabric flop launches or captures on ``adc_eclk``, so the
+only timing on it is the sampling of the lanes at the pins, which the ADC
+lane budget in the I/O timing section gives on assumed figures. The fabric side of the
 gearboxes is timed on ``adc_sclk``.
 
 ``eth_tx_clk90`` clocks only the ODDRX1F of ``rgmii_txc``, whose data inputs

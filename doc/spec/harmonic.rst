@@ -365,8 +365,8 @@ clocks of the word being read, the spacing of words at the fastest word rate.
 
 The straddle and the ramp start use a and f₀ to 12 bits, and the products
 ΔINC·(1 − a) and ΔINC·f₀ are formed with ΔINC of the word in force when the
-turn is chosen. The ramp then steps with the ΔINC of the word in force at
-each launch. Against the integral of the exact increments about the
+turn is chosen. The ramp then steps by ΔINC as the switch sequence of the
+timing engine section states. Against the integral of the exact increments about the
 predicted t_s, each launch's step and carrier advance are then exact to
 2⁻¹¹·\|ΔINC\| plus the first release's rounding and the change of ΔINC during
 the ramp, about 0.03° at Δh = 47. The timing engine section states the bound

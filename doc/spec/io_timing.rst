@@ -22,13 +22,26 @@ ADC lanes
 ---------
 
 The sixteen data lanes and the frame lane run at 280 Mb/s (a unit interval
-of 3.571 ns). Each lane goes straight from its pad to an IDDR71B, which
-samples on both edges of the 140 MHz edge clock and hands seven bits per
-40 MHz ``adc_sclk`` to the fabric. The bit clock enters on the PCLK pin of
-bank 6 and reaches both banks through ECLKBRIDGECS and one ECLKSYNCB, so
-the lanes of channel 7 in bank 7 see the same edge clock through the bridge.
-No delay element is used, so the ADC must send its bit clock centred in the
-data eye.
+of 3.571 ns). Each lane passes its LVDS input buffer and a DELAYG into an
+IDDR71B, which samples on both edges of the 140 MHz edge clock and hands
+seven bits per 40 MHz ``adc_sclk`` to the fabric. The bit clock enters on
+PCLKT6_1 in bank 6, passes its own LVDS input buffer, ECLKBRIDGECS, ECLKSYNCB
+and the edge clock tree of banks 6 and 7, and reaches every IDDR71B. The ADC
+sends its bit clock centred in the data eye at the pins.
+
+The clock path is longer than a lane's path by the bridge, the synchronizer
+and the edge clock tree, so without a delay on the lanes every sample falls
+that much later in its bit. The device database that nextpnr-ecp5 reads
+(speed grade 8) gives the LVDS input buffer, 0.437 ns on both paths, so it
+cancels. It has no figure for ECLKBRIDGECS, ECLKSYNCB or the edge clock tree,
+and nextpnr models the edge clocks with zero delay, so the excess of the
+clock path is assumed. The DELAYG of each lane is set to the device's fixed
+delay for a clock that is centred at the pins and reaches the gearboxes
+through the bridge (``DEL_MODE`` ECLKBRIDGE_CENTERED, which nextpnr writes
+as 29 taps). That delay is assumed to match the clock path's excess to
+within the residual in the table. The database does not list IDDR71B either,
+so the gearbox takes the setup and hold of the same I/O logic in IDDRX2F
+mode, which samples on the same edge clock.
 
 =================================================  ==========  ===========
 Item                                               Value       Source
@@ -39,15 +52,40 @@ bit clock duty-cycle error, ±5 % of 3.571 ns       ±0.18 ns    assumed
 board skew between a lane and the bit clock        ±0.10 ns    assumed
 edge clock jitter through ECLKSYNCB                ±0.10 ns    assumed
 edge clock skew between banks 6 and 7              ±0.15 ns    assumed
-IDDR71B setup and hold                             0.40 ns     assumed
-setup margin, 1.786 − 0.83 − 0.40                  0.56 ns     computed
-hold margin, 1.786 − 0.83 − 0.40                   0.56 ns     computed
+LVDS input buffer, pad to PADDI, both paths        0.437 ns    database
+clock path excess d, pad to IDDR71B ECLK less      0.50 to     assumed
+pad to D, without the DELAYG                       1.00 ns
+DELAYG ECLKBRIDGE_CENTERED less d, residual r      ±0.25 ns    assumed
+gearbox setup at ECLK (IDDRX2F figure)             0.284 ns    database,
+                                                               assumed
+                                                               for IDDR71B
+gearbox hold at ECLK (IDDRX2F figure)              0.098 ns    database,
+                                                               assumed
+                                                               for IDDR71B
 =================================================  ==========  ===========
 
-The lanes need 2.46 ns of the 3.571 ns unit interval. The frame lane is
-checked against the pattern 1111000 on every word, so a lane that samples
-outside its eye shows up as a word alignment loss and an ADC fault, not as
-silent corruption of the frame. The data lanes have no such check.
+The five skew, duty-cycle and jitter items sum to 0.83 ns on each side. The
+excess d moves the sample later, which takes from the hold side and adds to
+the setup side.
+
+=====================================  ===========================  ==========
+Margin                                 Sum                          Value
+=====================================  ===========================  ==========
+setup, with the DELAYG                 1.786 − 0.83 − 0.284 − 0.25  0.42 ns
+hold, with the DELAYG                  1.786 − 0.83 − 0.098 − 0.25  0.61 ns
+setup, without it, d = 0.50 ns         1.786 − 0.83 − 0.284 + 0.50  1.17 ns
+hold, without it, d = 1.00 ns          1.786 − 0.83 − 0.098 − 1.00  −0.14 ns
+=====================================  ===========================  ==========
+
+With the DELAYG the lanes use 2.54 ns of the 3.571 ns unit interval and keep
+0.42 ns of setup and 0.61 ns of hold margin. Without it the hold margin is
+negative for an excess above 0.86 ns. ``scripts/check_lane_delays.py`` checks
+that every IDDR71B of the netlist is fed by a DELAYG in this mode straight
+from its pin (``make pack``) and that nextpnr wrote 29 taps into each of the
+17 gearboxes' I/O logic (``make pnr``). The frame lane is checked against the
+pattern 1111000 on every word, so a lane that samples outside its eye shows
+up as a word alignment loss and an ADC fault, not as silent corruption of the
+frame. The data lanes have no such check.
 
 Revolution link
 ---------------
@@ -170,7 +208,7 @@ primary network is common to the data and the clock of one DAC and cancels.
 Item                                               Value       Source
 =================================================  ==========  ===========
 half period at 80 MHz                              6.25 ns     design
-dsp_clk duty-cycle error at the ODDRX1F            ±0.30 ns    assumed
+dsp_clk duty-cycle error, 50 ± 5 % of 12.5 ns      ±0.63 ns    assumed
 dsp_clk jitter from the PLL                        ±0.10 ns    assumed
 clock-to-output skew between ODDRX1F cells of      ±0.30 ns    assumed
 one bank
@@ -179,9 +217,13 @@ LVCMOS18 output skew between pins of one bus       ±0.20 ns    assumed
 board skew between clock and data of one DAC       ±0.10 ns    assumed
 DAC setup time                                     2.0 ns      assumed
 DAC hold time                                      1.5 ns      assumed
-setup margin, 6.25 − 1.0 − 2.0                     3.25 ns     computed
-hold margin, 6.25 − 1.0 − 1.5                      3.75 ns     computed
+setup margin, 6.25 − 1.33 − 2.0                    2.92 ns     computed
+hold margin, 6.25 − 1.33 − 1.5                     3.42 ns     computed
 =================================================  ==========  ===========
+
+The duty-cycle error counts in full on both sides, because the DAC clock
+rises at the falling edge of ``dsp_clk``, so the high time sets the setup
+side and the low time the hold side.
 
 When the guard has switched ``dsp_clk`` to the internal oscillator (about
 62 MHz, 16 ns), the half period grows and the margins with it. The DACs

@@ -58,24 +58,13 @@ all 64 of these registers in the I/O logic of their pins (IOLOGIC on the
 right side, SIOLOGIC on the top), as the nextpnr pack log lists.
 
 Data, select and clock leave through identical registers and buffers in one
-bank, so only their skew and the duty cycle eat into the half period:
+bank, so only their skews, the clock's jitter and its duty cycle eat into the
+half period. The budget and its margins are worked in the I/O timing
+section, DAC buses.
 
-=========================================  ==========  ==========
-Item                                       Setup       Hold
-=========================================  ==========  ==========
-half period at 80 MHz                      6.25 ns     6.25 ns
-output skew within a bank (assumed)        -0.50 ns    -0.50 ns
-dsp_clk duty cycle, 50 ± 5 % (assumed)     -0.63 ns    -0.63 ns
-board trace mismatch (assumed)             -0.10 ns    -0.10 ns
-DAC setup 2.0 ns, hold 1.5 ns (assumed)    -2.00 ns    -1.50 ns
-margin                                     3.02 ns     3.52 ns
-=========================================  ==========  ==========
-
-Every figure except the half period is assumed and must be replaced by the
-data sheets of the device and of the DAC. In simulation, note that the
-project's ODDRX1F model changes its output in the same time step as the
-forwarded clock rises, so a testbench must sample the data a little before
-that edge to see what the DAC latches.
+In simulation, note that the project's ODDRX1F model changes its output in
+the same time step as the forwarded clock rises, so a testbench must sample
+the data a little before that edge to see what the DAC latches.
 
 Protection
 ----------

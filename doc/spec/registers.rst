@@ -393,8 +393,9 @@ TRIP_COUNT steps once on every guard clock on which at least one fault
 source rises. Sources already present at power-on are not counted, so the
 count starts at zero with the trip set.
 
-A write to TRIP_CLEAR with data n is accepted only when n equals TRIP_COUNT
-and no fault is present on that guard clock. An accepted clear releases the
+A write to TRIP_CLEAR is accepted only when bits 15:0 of the data equal
+TRIP_COUNT (bits 31:16 are ignored) and no fault is present on that guard
+clock. An accepted clear releases the
 trip and RF-off and clears FAULT_LATCHED, and the access answers ok.
 Otherwise nothing changes and the access answers error-refused. Because
 every fault onset steps TRIP_COUNT, a clear that you built from an older

@@ -45,7 +45,8 @@ for θ(L), amplitude 131,071. The tone added to the loop drive is
 with a the EXCITATION_AMPLITUDE setting, 0 to 16,384. One MULT18X18D forms
 both products. At a = 16,384 the tone's amplitude is 16,384 in the
 remodulator's 18-bit sum, which leaves the DAC at 16,384·131,071/2²⁰ = 2,048
-codes, a quarter of the DAC's full scale. Writes above 16,384 are refused.
+codes, a quarter of the DAC's full scale. A write whose bits 14:0 exceed
+16,384 is refused. Bits above 14 are ignored.
 
 The generator runs from the dsp reset on, whether the tone is on or not. The
 tone words reach the eight remodulators through a registered fan-out of a
@@ -336,7 +337,9 @@ Address  Name                  Access  Reset  Contents
 =======  ====================  ======  =====  ===========================================
 0x1020   EXCITATION_FREQUENCY  RW      0      [31:0] F, signed, f_x = F·40 MHz/2³²,
                                               \|F\| at most 107,374,182
-0x1021   EXCITATION_AMPLITUDE  RW      0      [14:0] a, at most 16,384
+0x1021   EXCITATION_AMPLITUDE  RW      0      [14:0] a, at most 16,384. A write
+                                              whose bits 14:0 exceed 16,384 is
+                                              refused. Bits above 14 are ignored.
 0x1022   EXCITATION_CONTROL    RW      0      [0] tone on, [6:4] excited channel
 0x1023   RESPONSE_SETUP        RW      0      [2:0] detection channel, [12:8] k,
                                               8 to 22 (reads 0 after a reset)

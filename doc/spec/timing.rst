@@ -230,7 +230,9 @@ Tag path
 --------
 
 The tag passes two flip-flops and a rising-edge detector. A rising edge loads
-a down-counter with ``tag_offset``. The delayed tag falls in the clock in
+a down-counter with ``tag_offset``. The dsp reset sets both flip-flops and the
+detector high, so a tag that is already high when the reset ends is ignored
+and the next rising edge is the first one taken. The delayed tag falls in the clock in
 which the counter reads zero, that is in clock E + 2 + ``tag_offset``, where E
 is the clock that starts with the first edge that samples the tag high. A
 rising edge that arrives while the counter runs is ignored, so
@@ -252,8 +254,9 @@ Tag lock
 ``running`` is set labels the grid. With g taken in the delayed tag's clock,
 the previous grid sample lies T_g − g before the tag and the next one g after
 it. If 2·g > T_g the previous sample becomes index 0, otherwise the next one
-does, and the samples after it count on from there. Only labels change: g and
-every fire stay as they were. The decision is ready two clocks after the
+does, and the samples after it count on from there. Fires before the sample
+that becomes 0 keep their old labels, also those still in the seven stages.
+Only labels change: g and every fire stay as they were. The decision is ready two clocks after the
 delayed tag and the previous sample can have fired up to five clocks before
 it, hence the seven stages between the core and the bundle. In the bundle,
 ``locked`` rises with the grid sample labelled 0. ``tag_fault`` falls three
@@ -653,7 +656,8 @@ p + 2 + FANOUT_STAGES       zeroing of the output instants starts; the first fla
                             read in core clock p and committed the switch
 c₀ − 1                      ``bank`` flips, and the field is the first ramp advance,
                             ADV + ⌊ΔINC·f₀⌋
-c₀ + 1, c₀ + 3, ...         ramp advances, each ΔINC larger
+c₀ + 1, c₀ + 3, ...         ramp advances, each advance is the one before plus INC₂ − INC as
+                            they stood in the clock of the advance before
 c_s                         straddling step INC₂ − ⌊ΔINC·a⌋
 c_s + 1, c_s + 2, ...       ADV₂ and INC₂ of the word in force
 first fire labelled 0       S₀ with ``restart``, and 63 more fires
