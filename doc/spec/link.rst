@@ -70,9 +70,11 @@ Receiver
 --------
 
 ``link_data`` and ``link_frame`` are first registered, so that the two
-flip-flops can be placed in the I/O cells. If the last bit of a frame is
-sampled on link clock edge k, the receiver's ``word_valid`` is high in the
-clock that starts with edge k + 3.
+flip-flops can be placed in the I/O cells. The link reset clears neither of
+them, so the wait for a low ``link_frame`` after a reset sees the pin and
+not a value that the reset left. If the last bit of a frame is sampled on
+link clock edge k, the receiver's ``word_valid`` is high in the clock that
+starts with edge k + 3.
 
 ``dropped_words`` steps for a frame that rule 2 drops, and for a word whose
 ``word_valid`` clock finds ``write_full`` high or ``write_ready`` low. The

@@ -237,8 +237,9 @@ RGMII transmit budget cover them instead (clocks and resets section).
    acting at once lies 0.0028 and 0.0037 clocks away (commit dca923d). A tag
    113 clocks after the one before is bad, and one 114 clocks after it is
    judged like any other, as the test checks.
-7. **Multipliers exceed the plan.** The return resampler's set unit uses four
-   MULT18X18D per channel, so 129 of 156 are used against the plan's 98.
+7. **Multipliers exceed the requirements' table.** The return resampler's
+   set unit uses four MULT18X18D per channel, so the release netlist holds
+   134 of the 156 against the 106 of the requirements' table.
 8. **The floorplan fixes only the hard blocks.** The static placer's solver
    does not see regions, so each channel's logic is pulled into its strip by
    its anchored multipliers and block RAMs, and the decimators, which have
