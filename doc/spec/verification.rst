@@ -417,6 +417,17 @@ link_burst                Link frames 65 bit periods apart for 100 µs, after a 
                           engine took, counted up to the last take before the request. The
                           burst must drop at least one word. The other link counters must
                           read zero.
+link_release              The link reset released inside a frame, once at power-up with the
+                          first word under way since bit slot −18 (the release falls at bit
+                          32) and then through RESET_CONTROL bit 2 at bits 8, 32 and 56. The
+                          clear is sent ahead of the aimed bit by the latency that the last
+                          release measured. Each release must land inside a frame within 12
+                          bits of its aim, and the receiver's first verdict after it must be
+                          the next whole word, which must also be the first word that the
+                          timing engine takes. CRC_ERRORS, SEQUENCE_ERRORS and RANGE_ERRORS
+                          must then read zero, and LINK_DROPPED zero after the host releases
+                          and the bench's count after power-up, when the dsp domain is held
+                          in reset.
 tag_offset_limit          At 200 kHz, TAG_OFFSET written with 390 answers ok and reads 390.
                           The tag fault rises three clocks after the first clock with the new
                           offset, and falls 5 clocks plus the offset after the first tag that

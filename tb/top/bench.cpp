@@ -55,7 +55,7 @@ Bench::Bench(const Scenario& s)
       timeline(s.reference_ppm, s.reference_drift),
       reference(&timeline),
       adc(&timeline, &probes, s.adc_board_phase / ps),
-      link(&revolution, s.link_ppm, 1e-6),
+      link(&revolution, s.link_ppm, 1e-6, s.link_first_word),
       tag(&revolution, s.tag_phase, 50e-9),
       host(this, s.rgmii_ppm),
       gateway(this) {
@@ -369,7 +369,7 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
   while (!link.sent.empty()) {
     const SentWord& w = link.sent.front();
     verdicts_.push_back({w.time + w.bits * 10e-9, w.verdict, w.gaps != last_gaps_});
-    link_log.push_back({w.time, w.time + w.bits * 10e-9, w.verdict == LinkRules::accepted});
+    link_log.push_back({w.time, w.time + w.bits * 10e-9, w.verdict == LinkRules::accepted, static_cast<uint16_t>(w.word >> 48), w.bits});
     last_gaps_ = w.gaps;
     link_expected_.push_back(w);
     link.sent.pop_front();
@@ -381,6 +381,7 @@ void Bench::dsp_cycle(int64_t now, const DspSample& sample, bool tag_sampled, bo
   if (!step.rst && step.inputs.word_valid && step.word_read) {
     link_words_++;
     taken_times.push_back(now_s);
+    taken_sequences.push_back(step.word_sequence);
     delivered_.push_back({now_s, step.inputs.word_frequency});
     for (MachineSwitch& sw : machine_switches)
       if (!sw.bundle.empty() && now_s < sw.probe_time + 2.0 * sw.revolution + 2e-6) sw.words.push_back(step.inputs.word_frequency);
@@ -1243,6 +1244,10 @@ void Bench::build_script() {
       clock_sequence();
     } else if (a.kind == "expect_link_dropped") {
       link_dropped(!a.arguments.empty() && a.arguments[0] == "burst");
+    } else if (a.kind == "link_release") {
+      link_release(static_cast<int>(number_argument(a, 0)), argument(a, 1, 1.0) * 1e-6);
+    } else if (a.kind == "expect_link_release") {
+      link_release_check(std::make_shared<double>(0.0), a.arguments.empty() ? -1 : static_cast<int>(number_argument(a, 0)), false);
     } else if (a.kind == "expect_window_fault") {
       window_fault_check(argument(a, 0, 0.0) * 1e-6, argument(a, 1, 10.0) * 1e-6);
     } else if (a.kind == "expect_midscale_held") {
@@ -1832,6 +1837,148 @@ void Bench::link_dropped(bool burst) {
   }));
 }
 
+// A link reset through RESET_CONTROL bit 2, its clear sent so that the
+// release lands at a chosen bit of a frame
+void Bench::link_release(int aim, double hold) {
+  auto& s = script;
+  if (aim < 1 || aim > 63) throw std::runtime_error("link_release: the bit must lie inside the frame, 1 to 63");
+  auto set_sent = std::make_shared<double>(-1.0);
+  auto clear_sent = std::make_shared<double>(-1.0);
+
+  // set the bit and hold the reset
+  s.push_back(action([set_sent](Bench& b) {
+    b.link_reset();
+    *set_sent = b.now_s;
+  }));
+  s.push_back(request({{true, reg::reset_control, 4}}, [](Bench& b, const Transaction& t) {
+    if (!t.ok || entry(t, 0).status != host_ok)
+      b.fail_now("RESET_CONTROL set for a link release", format("status %s", status_name(entry(t, 0).status)));
+  }));
+  s.push_back(wait_for(hold));
+
+  // Send the clear so that the release meets the aimed bit. The first
+  // estimate of its latency is the set's, plus the link reset
+  // synchronizer's two to three clocks, and every release after it uses
+  // the latency that the one before measured.
+  s.push_back([=](Bench& b, ScriptCommand& c) {
+    double period = b.link.bit_period();
+    double rise = -1.0;
+    for (const Level& e : b.clock_events[signal_link_reset])
+      if (e.level && e.time * ps >= *set_sent) {
+        rise = e.time * ps;
+        break;
+      }
+    if (rise < 0.0) {
+      b.fail_now("link reset raised by RESET_CONTROL", format("no rise of the link reset since %.3f us", *set_sent * 1e6));
+      return false;
+    }
+    double latency = b.link_release_latency > 0.0 ? b.link_release_latency : rise - *set_sent + 2.5 * period;
+    double offset = (aim - 0.5) * period;
+    double start = b.link.next_word_start(b.now_s + 100e-9 + latency - offset);
+    *clear_sent = start + offset - latency;
+    b.note(format("link release aimed at bit %d of the word that starts at %.4f us, clear sent at %.4f us, %.1f ns ahead", aim,
+                  start * 1e6, *clear_sent * 1e6, latency * 1e9));
+    c.code = command_wait;
+    c.argument = static_cast<uint32_t>(std::lround((*clear_sent - b.now_s) * 1e9));
+    return true;
+  });
+  s.push_back(action([clear_sent](Bench& b) { *clear_sent = b.now_s; }));
+  s.push_back(request({{true, reg::reset_control, 0}}, [clear_sent](Bench& b, const Transaction& t) {
+    if (!t.ok || entry(t, 0).status != host_ok)
+      b.fail_now("RESET_CONTROL cleared for a link release", format("status %s", status_name(entry(t, 0).status)));
+    b.link_reset();
+    for (const Level& e : b.clock_events[signal_link_reset])
+      if (!e.level && e.time * ps >= *clear_sent) {
+        b.link_release_latency = e.time * ps - *clear_sent;
+        break;
+      }
+  }));
+  link_release_check(clear_sent, aim, true);
+}
+
+// Where the first release of the link reset since a time landed in the
+// frames, and the first frame that the receiver judged after it, which must
+// be the next whole word. With 'delivered' that word must also be the first
+// that the timing engine takes.
+void Bench::link_release_check(std::shared_ptr<double> from, int aim, bool delivered) {
+  auto release_after = [](const Bench& b, double since) {
+    for (const Level& e : b.clock_events[signal_link_reset])
+      if (!e.level && e.time * ps >= since) return e.time * ps;
+    return -1.0;
+  };
+
+  // wait for the verdict and the take
+  script.push_back([=](Bench& b, ScriptCommand&) {
+    b.script.push_front(await(
+        [=](Bench& bb) {
+          double release = release_after(bb, *from);
+          bool judged = release >= 0.0 && !bb.link_frames.empty() && bb.link_frames.back().time > release;
+          bool taken = release >= 0.0 && !bb.taken_times.empty() && bb.taken_times.back() > release;
+          return judged && (taken || !delivered);
+        },
+        b.now_s + 20e-6, "link frame after the release"));
+    return false;
+  });
+
+  script.push_back(action([=](Bench& b) {
+    double release = release_after(b, *from);
+    if (release < 0.0) {
+      b.fail_now("link release inside a frame", format("no release of the link reset since %.3f us", *from * 1e6));
+      return;
+    }
+
+    // The first clock out of reset is the link clock edge after the release.
+    // Bit k of a word is sampled half a bit period after its launch plus k periods.
+    double period = b.link.bit_period();
+    double first_edge = release + period;
+    const LinkEntry* cut = nullptr;
+    const LinkEntry* next = nullptr;
+    for (const LinkEntry& w : b.link_log) {
+      if (w.start + 0.5 * period < first_edge - 0.5 * period) cut = &w;
+      else if (!next) next = &w;
+    }
+    int bit = cut ? static_cast<int>(std::lround((first_edge - cut->start) / period - 0.5)) : -1;
+    bool inside = cut && bit < cut->bits;
+    // within 12 bits of the aim, so that early, middle and late stay apart
+    bool near = aim < 0 || std::abs(bit - aim) <= 12;
+    std::string aimed = aim < 0 ? "" : format(", aimed at bit %d", aim);
+    std::string where = inside ? format("samples bit %d of word %04x", bit, cut->sequence)
+                        : next ? format("falls in the gap, %.0f bit periods before word %04x", (next->start + 0.5 * period - first_edge) / period,
+                                        next->sequence)
+                               : std::string("meets no word");
+    b.check(inside && near, "link release inside a frame",
+            format("released at %.4f us, the first link clock out of reset %s%s", release * 1e6, where.c_str(), aimed.c_str()));
+
+    // the receiver's first verdict after the release
+    const LinkFrame* judged = nullptr;
+    for (const LinkFrame& f : b.link_frames)
+      if (f.time > release) {
+        judged = &f;
+        break;
+      }
+    bool whole = judged && next && judged->good && judged->sequence == next->sequence;
+    b.check(whole, "first link frame after the release is the next whole word",
+            format("receiver %s, next whole word %s",
+                   judged ? format("judged a %s frame with sequence %04x at %.4f us", judged->good ? "good" : "bad", judged->sequence,
+                                   judged->time * 1e6).c_str()
+                          : "judged no frame",
+                   next ? format("%04x from %.4f us", next->sequence, (next->start + 0.5 * period) * 1e6).c_str() : "not sent"));
+    if (!delivered) return;
+
+    // the same word at the timing engine, with the dsp domain running
+    size_t k = 0;
+    while (k < b.taken_times.size() && b.taken_times[k] <= release) k++;
+    bool running = true;
+    for (const auto& interval : b.dsp_resets_)
+      if (interval.second > release) running = false;
+    bool taken = k < b.taken_times.size() && next && running && b.taken_sequences[k] == next->sequence;
+    b.check(taken, "next whole word reaches the timing engine",
+            k < b.taken_times.size() ? format("word %04x taken at %.4f us%s", b.taken_sequences[k], b.taken_times[k] * 1e6,
+                                              running ? "" : ", a dsp reset came after the release").c_str()
+                                     : "no word taken since the release");
+  }));
+}
+
 // Tag lock re-arm after a TAG_OFFSET write, or none after a refused one
 void Bench::rearm_check(double from, bool expected) {
   script.push_back(action([from, expected](Bench& b) {
@@ -2387,6 +2534,11 @@ void Bench::clock_event(int64_t now, int signal, bool level) {
   auto& events = clock_events[signal];
   if (!events.empty() && events.back().level == level) return;
   events.push_back({now, level});
+}
+
+void Bench::link_frame(int64_t now, bool good, uint16_t sequence) {
+  link_frames.push_back({now * ps, good, sequence});
+  if (link_frames.size() > 4096) link_frames.pop_front();
 }
 
 void Bench::guard_edge(int64_t now) {

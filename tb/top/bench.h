@@ -264,9 +264,22 @@ class Bench {
   struct LinkEntry {
     double start, end;
     bool accepted;
+    uint16_t sequence;
+    int bits;
   };
   std::vector<LinkEntry> link_log;
   std::vector<double> taken_times;
+  std::vector<uint16_t> taken_sequences;
+
+  // frames judged by the link receiver, good or bad
+  struct LinkFrame {
+    double time;
+    bool good;
+    uint16_t sequence;
+  };
+  std::deque<LinkFrame> link_frames;
+  void link_frame(int64_t now, bool good, uint16_t sequence);
+  double link_release_latency = -1.0;  // s, from sending a RESET_CONTROL clear to the link reset's release
   uint64_t burst_missing = 0;  // accepted words not delivered during a burst
   bool in_burst(double t) const;
 
@@ -370,6 +383,8 @@ class Bench {
   void guard_access(double hold);
   void clock_sequence();
   void link_dropped(bool burst);
+  void link_release(int aim, double hold);
+  void link_release_check(std::shared_ptr<double> from, int aim, bool delivered);
   void rearm_check(double from, bool expected);
   void window_fault_check(double from, double limit);
   void midscale_held_check();

@@ -96,6 +96,11 @@ Scenario load_scenario(const std::string& path) {
     else if (key == "reference_ppm") s.reference_ppm = number(w, 1, line);
     else if (key == "reference_drift_ppm_per_ms") s.reference_drift = number(w, 1, line);
     else if (key == "link_ppm") s.link_ppm = number(w, 1, line);
+    else if (key == "link_first_word_bits") {
+      s.link_first_word = static_cast<int>(number(w, 1, line));
+      if (s.link_first_word < -62 || s.link_first_word > 99)
+        throw std::runtime_error("scenario: the first link word starts between bit -62 and bit 99 in '" + line + "'");
+    }
     else if (key == "rgmii_ppm") s.rgmii_ppm = number(w, 1, line);
     else if (key == "adc_board_phase_ns") s.adc_board_phase = number(w, 1, line) * 1e-9;
     else if (key == "measure_us") s.windows.push_back({number(w, 1, line) * 1e-6, number(w, 2, line) * 1e-6}); else if (key == "record_block_us") s.record_block = number(w, 1, line) * 1e-6;

@@ -47,6 +47,7 @@ struct Scenario {
   double reference_ppm = 0.0;
   double reference_drift = 0.0;
   double link_ppm = 0.0;
+  int link_first_word = 20;  // bit slot of the first link word, 0 or below for a word under way at power-up
   double rgmii_ppm = 0.0;
   double adc_board_phase = 6.1e-9;
   std::vector<std::pair<double, double>> windows;  // figure records, s

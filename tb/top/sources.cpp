@@ -177,6 +177,12 @@ int64_t LinkSource::next(int64_t, uint32_t& pins) {
     // frames 65 bit periods apart, one idle bit between them, during a burst
     int64_t slots_per_word = bursting(t * ps) ? 65 : static_cast<int64_t>(std::llround(word_period_ / (period_ * ps)));
     if (!halted && slot == word_start_) start_word(t * ps);
+
+    // A word that started before power-up goes on from the bit now due.
+    if (!halted && tick_ == 1 && word_start_ < slot) {
+      start_word((word_start_ - 0.5) * period_ * ps);
+      bit_ = static_cast<int>(slot - word_start_);
+    }
     if (slot >= word_start_ + slots_per_word - 1) {
       word_start_ += slots_per_word;
       place_flags();
@@ -199,6 +205,13 @@ int64_t LinkSource::next(int64_t, uint32_t& pins) {
   pins = (clock_ ? 1u : 0u) | (data_ ? 2u : 0u) | (frame_ ? 4u : 0u);
   tick_++;
   return at(0.5 * tick_ * period_);
+}
+
+double LinkSource::next_word_start(double after) const {
+  int64_t slots = static_cast<int64_t>(std::llround(word_period_ / (period_ * ps)));
+  int64_t slot = word_start_;
+  while ((slot - 0.5) * period_ * ps <= after) slot += slots;
+  return (slot - 0.5) * period_ * ps;
 }
 
 // Delay the next word onto the slot of a flag period's first word when that

@@ -117,10 +117,13 @@ struct FlagPeriod {
 
 class LinkSource {
  public:
-  LinkSource(const Revolution* revolution, double ppm, double word_period)
-      : revolution_(revolution), period_(10000.0 / (1.0 + ppm * 1e-6)), word_period_(word_period) {}
+  LinkSource(const Revolution* revolution, double ppm, double word_period, int64_t first_word = 20)
+      : revolution_(revolution), period_(10000.0 / (1.0 + ppm * 1e-6)), word_period_(word_period), word_start_(first_word) {}
   int64_t first() const { return 0; }
   int64_t next(int64_t now, uint32_t& pins);
+  double bit_period() const { return period_ * ps; }
+  // launch of bit 0 of the first word due after a time, on the steady schedule
+  double next_word_start(double after) const;
 
   std::vector<LinkFault> faults;
   std::vector<FlagPeriod> flags;

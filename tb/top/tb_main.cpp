@@ -224,6 +224,10 @@ extern "C" void tb_clock_event(long long now, int signal, svBit level) { bench->
 
 extern "C" void tb_guard_edge(long long now) { bench->guard_edge(now); }
 
+extern "C" void tb_link_frame(long long now, svBit good, const svBitVecVal* sequence) {
+  bench->link_frame(now, good, static_cast<uint16_t>(bits(sequence, 0, 16)));
+}
+
 // ---------------------------------------------------------------- main
 
 int main(int argc, char** argv) {

@@ -64,6 +64,12 @@
 `define TB_GUARD_CLK       dut.guard_clk
 `define TB_LINK_RST        dut.link_rst
 
+// the link receiver's verdict on each frame, with the sequence of its payload
+`define TB_LINK_CLK        dut.link_clk
+`define TB_LINK_CHECKED    dut.link.checked
+`define TB_LINK_FRAME_BAD  dut.link.frame_bad
+`define TB_LINK_SEQUENCE   dut.link.payload[47:32]
+
 // Forced resets act on the asynchronous input of each domain's reset
 // synchronizer, so the domain leaves reset through its own synchronizer. The
 // guard's input is tied low, and Verilator keeps a released tie forced, so

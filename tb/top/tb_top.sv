@@ -39,6 +39,7 @@ module tb_top #(
   import "DPI-C" function void tb_register_accepted(input longint now);
   import "DPI-C" function void tb_clock_event(input longint now, input int signal, input bit level);
   import "DPI-C" function void tb_guard_edge(input longint now);
+  import "DPI-C" function void tb_link_frame(input longint now, input bit good, input bit [15:0] word_sequence);
 
   // board pins
   logic        reference = 1'b0;
@@ -237,6 +238,10 @@ module tb_top #(
   /* verilator lint_on SYNCASYNCNET */
   always @(`TB_LINK_RST)     tb_clock_event($time, 2, `TB_LINK_RST);
   always @(posedge `TB_GUARD_CLK) tb_guard_edge($time);
+
+  // frames judged by the link receiver
+  always @(negedge `TB_LINK_CLK)
+    if (`TB_LINK_CHECKED || `TB_LINK_FRAME_BAD) tb_link_frame($time, `TB_LINK_CHECKED, `TB_LINK_SEQUENCE);
 
   // scenario commands
   localparam int COMMAND_WAIT    = 0;
