@@ -196,6 +196,7 @@ struct Bench {
   int64_t period_probe = 0;
   int64_t delay_probe = 0;
   int64_t trim_probe = 0;
+  bool tag_waiting_probe = false;
 
   explicit Bench(const char* n, unsigned group_delay = GROUP_DELAY)
       : dut(new Vtiming_engine),
@@ -267,6 +268,7 @@ struct Bench {
     period_probe = int64_t(root->timing_engine__DOT__period);
     delay_probe = int64_t(root->timing_engine__DOT__delay);
     trim_probe = int64_t(int32_t(root->timing_engine__DOT__trim_applied << 8) >> 8);
+    tag_waiting_probe = root->timing_engine__DOT__tag_waiting;
 
     if (!in_reset && clock == (planted("firstclock") ? 1u : 0u))
       checks.expect("no word taken in the first clock after reset", !dut->word_read);
@@ -330,6 +332,7 @@ struct Scenario {
   bool stop_tags = false;
   long crossings = 0;
   int64_t tag_high_until = -1;
+  int tag_width = 4;                  // clocks high from the clock before the first sampling edge
   uint64_t next_word = 40;
   uint16_t sequence = 0;
   std::normal_distribution<double> normal{0.0, 1.0};
@@ -417,8 +420,8 @@ struct Scenario {
   bool tag_level(const std::vector<int64_t>& edges) {
     for (size_t i = edges.size(); i-- > 0;) {
       const int64_t edge = edges[i];
-      if (int64_t(clock) >= edge - 1 && int64_t(clock) < edge + 3) return true;
-      if (edge + 3 < int64_t(clock) - 100) break;
+      if (int64_t(clock) >= edge - 1 && int64_t(clock) < edge - 1 + tag_width) return true;
+      if (edge - 1 + tag_width < int64_t(clock) - 100) break;
     }
     return false;
   }
@@ -1286,6 +1289,101 @@ void resets() {
   checks.expect("locked again after resets", bench.port.locked);
 }
 
+// dsp reset released inside a wide tag, with words waiting and a long tag_offset
+void cut_tags() {
+  progress("cut tags: dsp reset released while a tag of 8 to 20 clocks is high");
+  struct Case {
+    int width;        // clocks
+    int before;       // clocks high before the release, -1 for a rise one clock after it
+    double frequency;
+    unsigned offset;
+  };
+  const Case cases[] = {{8, 0, 200e3, 390},  {8, 1, 150e3, 390},   {8, 4, 200e3, 250},   {8, 7, 150e3, 390},
+                        {13, 6, 200e3, 390}, {13, 12, 150e3, 250}, {20, 0, 150e3, 390},  {20, 1, 200e3, 390},
+                        {20, 10, 150e3, 390}, {20, 19, 200e3, 390}, {8, -1, 200e3, 390}, {20, -1, 150e3, 250}};
+  int run = 0;
+  for (const Case& c : cases) {
+    Bench bench("cut");
+    // Leave the model out, because its edge detector still resets low.
+    bench.compare = false;
+    configure(bench, 40, 1.0, c.offset);
+    Scenario& s = *make(900 + run++, {&bench});
+    s.machine.frequency = c.frequency;
+    s.tag_width = c.width;
+    const double turn = 64 * grid_period(uint32_t(std::llround(c.frequency * 4096.0)));
+
+    // hold the reset until the first tag has been high for the given clocks
+    bench.set_reset(true);
+    while (s.tag_edges.empty()) s.step();
+    const int64_t release = s.tag_edges[0] - 1 + c.before;
+    while (int64_t(s.clock) < release) s.step();
+    bench.set_reset(false);
+    s.clock_offset = int64_t(s.clock);
+
+    std::vector<bool> fault_level;
+    int64_t first_delay = -1;
+    while (double(bench.clock) < 10 * turn + c.offset) {
+      s.step();
+      fault_level.push_back(bench.tag_fault);
+      if (first_delay < 0 && bench.tag_waiting_probe) first_delay = int64_t(bench.clock) - 1;
+    }
+
+    // the real tag is the first that rises after a low sample
+    size_t real = 0;
+    while (real < s.tag_edges.size() && s.tag_edges[real] - s.clock_offset < 2) real++;
+    if (real >= s.tag_edges.size()) {
+      checks.expect("first delay from a rising edge after the release", false, "no tag after the release");
+      delete &s;
+      continue;
+    }
+    const int64_t edge = s.tag_edges[real] - s.clock_offset;
+    const int64_t delayed = edge + 2 + c.offset;
+
+    // a cut tag taken at once would fall in clock 3 + tag_offset
+    if (c.before >= 0) {
+      std::snprintf(text, sizeof text, "width %d, %d before: running from %lld", c.width, c.before,
+                    (long long)s.first_running);
+      checks.expect("running before a cut tag could fall",
+                    s.first_running >= 0 && s.first_running <= 3 + int64_t(c.offset), text);
+    }
+
+    std::snprintf(text, sizeof text, "width %d, %d before: first delay at %lld, real edge E %lld", c.width, c.before,
+                  (long long)first_delay, (long long)edge);
+    checks.expect("first delay from a rising edge after the release", first_delay == edge + 2, text);
+
+    int64_t fell = -1;
+    bool held = true;
+    for (int64_t k = 0; k < int64_t(fault_level.size()); ++k) {
+      if (fell < 0 && !fault_level[k]) fell = k;
+      held = held && fault_level[k] == (k <= delayed + 2);
+    }
+    std::snprintf(text, sizeof text, "width %d, %d before: tag_fault fell at %lld, real delayed tag %lld", c.width,
+                  c.before, (long long)fell, (long long)delayed);
+    checks.expect("tag fault held until the real tag relabels, then clear", held, text);
+
+    // locked rises with the fire nearest to the real delayed tag, labelled 0
+    const double target = s.delayed_tag(real, bench);
+    const Scenario::Fire* nearest = nullptr;
+    int relabel_index = -1;
+    for (const auto& fire : s.first_fires) {
+      if (!nearest || std::fabs(fire.position - target) < std::fabs(nearest->position - target)) nearest = &fire;
+      if (fire.clock == s.relabel_clock) relabel_index = fire.index;
+    }
+    std::snprintf(text, sizeof text, "width %d, %d before: relabel at %lld, fire at %.3f nearest to %.3f has index %d",
+                  c.width, c.before, (long long)s.relabel_clock, nearest ? nearest->position : NAN, target,
+                  nearest ? nearest->index : -1);
+    checks.expect("relabel from the real tag labels its nearest sample 0",
+                  nearest && nearest->clock == s.relabel_clock && nearest->index == 0, text);
+
+    std::printf("  width %d, %d clocks before the release, %.0f kHz, offset %u: running from %lld, first delay at "
+                "%lld (E %lld), tag_fault fell at %lld (delayed tag %lld), locked at %lld with index %d\n",
+                c.width, c.before, c.frequency / 1e3, c.offset, (long long)s.first_running, (long long)first_delay,
+                (long long)edge, (long long)fell, (long long)delayed, (long long)s.relabel_clock,
+                relabel_index);
+    delete &s;
+  }
+}
+
 
 // Carrier words of a word by the specification's formulas, 2^-32 turns
 struct Carrier {
@@ -1958,6 +2056,7 @@ int main(int argc, char** argv) {
   if (wanted("relabel")) relabel();
   if (wanted("faults")) tag_faults();
   if (wanted("resets")) resets();
+  if (wanted("cut")) cut_tags();
   if (wanted("sweep")) sweep();
   if (wanted("steady")) steady();
   if (wanted("step")) step_response();
