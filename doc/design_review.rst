@@ -14,7 +14,7 @@ setting of TAG_OFFSET, switch rules and identification) was reviewed in the
 same way before its design (S1 to S5), and its development found SD1 to
 SD6. The loop response measurement and the host client of release 2.2 were
 reviewed in the same way before their design (L1 to L5), and their
-development and release runs found LD1 to LD11. Each row names the
+development and release runs found LD1 to LD14. Each row names the
 test or run that covers the case. A test that has not yet run to completion on
 the full design is marked open in the last column, and the README's known
 issues give its state.
@@ -820,3 +820,37 @@ Review of release 2.1
      - None yet; every seed that met its clocks met them with this net
        (README known issues).
      - ``scripts/response_paths.py`` in the release 2.2 run (open).
+   * - LD12
+     - The link reset cleared the frame pin's I/O register, so a release
+       while ``link_frame`` was high armed the receiver at once, it
+       collected the rest of the cut frame, and CRC_ERRORS read 1 after
+       about two releases in three while words ran.
+     - minor
+     - The link reset clears neither pin register, so the receiver waits for
+       a low sample of the pin itself.
+     - Top-level scenario ``link_release`` (power-up inside a frame and
+       RESET_CONTROL releases at bits 8, 32 and 56; fails on the old
+       receiver with CRC_ERRORS 1 after each release).
+   * - LD13
+     - The dsp reset cleared the tag's synchronizer and edge detector, so a
+       tag already high at the release counted as a rising edge up to its
+       width late, and with a large TAG_OFFSET the relabel could be taken
+       from it.
+     - minor
+     - The synchronizer and the detector reset high, so a tag needs a low
+       sample after the release.
+     - Unit test ``timing_engine``, runs ``cut`` (releases 0 to 19 clocks
+       into tags 8 to 20 clocks wide; fails on the old reset values).
+   * - LD14
+     - The ADC lane budget had no term for the bit clock's longer path
+       through ECLKBRIDGECS, ECLKSYNCB and the edge clock tree. With a
+       centred clock at the pins, an excess above 0.86 ns leaves no hold
+       margin, and the two copies of the budget disagreed.
+     - serious
+     - Each lane passes a DELAYG in the ECLKBRIDGE_CENTERED mode, and the
+       one budget in the I/O timing section gives 0.42 ns of setup and
+       0.61 ns of hold margin on assumed figures.
+     - ``scripts/check_lane_delays.py`` on the netlist (``make pack``) and
+       on every routed seed (``make pnr``), with six written cases in unit
+       test ``lane_delays``. The margin rests on assumed figures and no run
+       checks it.

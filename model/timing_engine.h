@@ -230,9 +230,10 @@ class timing_engine {
     // tag
     uint16_t offset_seen = 0;
     bool rearm = false;
-    bool tag_sync0 = false;
-    bool tag_sync1 = false;
-    bool tag_previous = false;
+    // reset high, so a tag already high at the release is not an edge
+    bool tag_sync0 = true;
+    bool tag_sync1 = true;
+    bool tag_previous = true;
     bool tag_waiting = false;
     uint16_t tag_count = 0;
     bool snap_valid = false;

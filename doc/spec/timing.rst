@@ -935,6 +935,15 @@ after it, which is judged), the response to a step of the tag's phase, the
 fault rules and the re-arm. An Icarus run checks that no output is unknown
 after reset.
 
+The cut-tag runs (``cut``, with the default set and with ``RETURN_LEAD`` = 37)
+end the dsp reset while the first tag is high, for tags 8, 13 and 20 clocks
+wide, 0 to 19 clocks after it rose, with ``tag_offset`` of 250 or 390 clocks
+and ``running`` set before a delayed tag from that edge could fall. The
+delay must first start 2 clocks after the next real rising edge,
+``tag_fault`` must stay high until that tag's delayed clock plus 2, and
+``locked`` must rise with the fire labelled 0 that lies nearest that delayed
+tag. Two control runs raise the tag one clock after the release.
+
 The step runs (``step``) lock an engine and a twin on the same tags at 150
 and at 200 kHz for 600 turns, with no tag jitter, then move every later tag of
 the first engine by 6 clocks. A whole number of clocks keeps both engines

@@ -1304,8 +1304,6 @@ void cut_tags() {
   int run = 0;
   for (const Case& c : cases) {
     Bench bench("cut");
-    // Leave the model out, because its edge detector still resets low.
-    bench.compare = false;
     configure(bench, 40, 1.0, c.offset);
     Scenario& s = *make(900 + run++, {&bench});
     s.machine.frequency = c.frequency;
