@@ -63,8 +63,9 @@ clock and checks its figures), runs the top-level testbench on the real
 `otfb_top`, runs the host client's own commands against it through the
 bench's UDP gateway (`make client-top`, after `make top`), runs `otfb_top` from power-up in Icarus with four-state logic
 (`make fourstate`, about 7 minutes), synthesizes the whole design with Yosys,
-checks that synthesis kept the register copies that the floorplan relies on,
-packs it with nextpnr, and applies the planted faults of
+checks that synthesis kept the register copies that the floorplan relies on
+and put the fixed input delay in front of every ADC lane, packs it with
+nextpnr, and applies the planted faults of
 `tests/cases/faults/table.tsv` to copies of the tree, four at a time, each
 of which must be caught. Synthesis starts first, because it is the longest
 stage.
@@ -84,7 +85,7 @@ Runs outside CI:
 | Target | What it runs |
 |---|---|
 | `make model` | both Murphi models of the host protocol (rumur, about 80 s) |
-| `make pnr` | place and route on the floorplan, seeds 1 to 4 side by side, the timing report of every seed, the bitstream and the crossing report (`build/pnr/seedN/crossings.txt`) of every seed that meets timing, and a failure on any timing or crossing problem |
+| `make pnr` | place and route on the floorplan, seeds 1 to 4 side by side, the timing report of every seed, the bitstream and the crossing report (`build/pnr/seedN/crossings.txt`) of every seed that meets timing, the ADC lane delays that nextpnr wrote on every seed, and a failure on any timing, crossing or delay problem |
 | `make repeat` | synthesizes a second netlist with the build identifier inverted, places and routes one seed (`REPEAT_SEED`, default the committed seed 3) from each side by side, and requires the netlists, `routed.json` and textual configurations to be identical apart from the INIT values of the 32 identification LUTs |
 | `make growth` | synthesizes the oscillator and the timing engine alone at release 1.0 and in the working tree, places each out of context at 107 MHz, and fails on more than a tenth more LUTs or flip-flops, an added block RAM or multiplier, or a miss of 107 MHz (about 4 minutes) |
 | `make sweep` | every top-level scenario, with the 0.25 s sweeps, the restarts at every divider phase and the switches with a settled lock (80 scenarios, 8,107 s in the release 2.2 run), then the 18 long client cases, three at a time |
@@ -383,6 +384,25 @@ RGMII transmit budget cover them instead (clocks and resets section).
     routing on the committed seed 3 and 8.43 ns on seed 4 (release 2.2
     run). Every seed that met its clocks met
     them with this net, and the timing engine's own copy shows the fix.
+32. **The ADC lane margin rests on the lane delay matching the clock's
+    path.** The bit clock reaches the gearboxes through ECLKBRIDGECS,
+    ECLKSYNCB and the edge clock tree, for which the device database has no
+    figure, and each lane's DELAYG in the ECLKBRIDGE_CENTERED mode is
+    assumed to match that path to within ±0.25 ns (I/O timing section, ADC
+    lanes). The margins of 0.42 ns for setup and 0.61 ns for hold stand
+    only if it does. Without the delay the hold margin would be negative for an excess
+    above 0.86 ns. nextpnr does not time IDDR71B, so no run checks the
+    margin, and `scripts/check_lane_delays.py` checks only that the delay is
+    there with 29 taps.
+33. **A tag or frame that starts in the first clock after a reset is
+    ignored.** The tag detector and the link receiver both need a low
+    sample of their input after a reset, so they cannot tell an edge in
+    that first clock from one that came before the release. Such a tag
+    delays the relabel by one turn, and such a frame costs one link word.
+    The top-level scenario `link_release` aims each release from the
+    bench's own word schedule, and reads the receiver's internal verdicts
+    (`checked`, `frame_bad`, `payload`) to find the first frame judged
+    after it.
 
 ## Release 2.2
 
