@@ -851,6 +851,6 @@ Review of release 2.1
        one budget in the I/O timing section gives 0.42 ns of setup and
        0.61 ns of hold margin on assumed figures.
      - ``scripts/check_lane_delays.py`` on the netlist (``make pack``) and
-       on every routed seed (``make pnr``), with six written cases in unit
+       on every routed seed (``make pnr``), with seven written cases in unit
        test ``lane_delays``. The margin rests on assumed figures and no run
        checks it.

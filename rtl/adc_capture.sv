@@ -69,11 +69,13 @@ module adc_capture
   assign lane_pins = {adc_frame, adc_data};
 
   // The fixed delay of the centred modes matches the edge clock's insertion,
-  // so a bit clock centred at the pins stays centred at the gearbox.
+  // so a bit clock centred at the pins stays centred at the gearbox. The
+  // value is given as "DELAY0", because nextpnr lets a numeric DEL_VALUE,
+  // which the front end writes for the default, override the mode.
   localparam LANE_DELAY = BRIDGED ? "ECLKBRIDGE_CENTERED" : "ECLK_CENTERED";
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-    DELAYG #(.DEL_MODE(LANE_DELAY)) delay (.A(lane_pins[lane]), .Z(lane_delayed[lane]));
+    DELAYG #(.DEL_MODE(LANE_DELAY), .DEL_VALUE("DELAY0")) delay (.A(lane_pins[lane]), .Z(lane_delayed[lane]));
 
     IDDR71B deserializer (
       .D(lane_delayed[lane]), .SCLK(adc_sclk), .ECLK(adc_eclk),

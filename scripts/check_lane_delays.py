@@ -56,9 +56,15 @@ def check_netlist(module):
         if delay is None:
             problems.append(f"{name}: D is not driven by a DELAYG")
             continue
-        mode = text(cells[delay].get("parameters", {}).get("DEL_MODE", "USER_DEFINED"))
+        parameters = cells[delay].get("parameters", {})
+        mode = text(parameters.get("DEL_MODE", "USER_DEFINED"))
         if mode != MODE:
             problems.append(f"{name}: its DELAYG {delay} has DEL_MODE {mode}, not {MODE}")
+
+        # nextpnr takes any DEL_VALUE but a "DELAY..." string over the mode
+        value = parameters.get("DEL_VALUE")
+        if value is not None and not text(value).startswith("DELAY"):
+            problems.append(f"{name}: its DELAYG {delay} has DEL_VALUE {text(value)}, which overrides the mode")
         pin = cells[delay]["connections"].get("A", [])
         if len(pin) != 1 or pin[0] not in input_bits:
             problems.append(f"{name}: its DELAYG {delay} is not driven straight from an input port")

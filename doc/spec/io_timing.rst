@@ -81,8 +81,9 @@ With the DELAYG the lanes use 2.54 ns of the 3.571 ns unit interval and keep
 0.42 ns of setup and 0.61 ns of hold margin. Without it the hold margin is
 negative for an excess above 0.86 ns. ``scripts/check_lane_delays.py`` checks
 that every IDDR71B of the netlist is fed by a DELAYG in this mode straight
-from its pin (``make pack``) and that nextpnr wrote 29 taps into each of the
-17 gearboxes' I/O logic (``make pnr``). The frame lane is checked against the
+from its pin, with no numeric ``DEL_VALUE`` that nextpnr would take over the
+mode (``make pack``), and that nextpnr wrote 29 taps into each of the 17
+gearboxes' I/O logic (``make pnr``). The frame lane is checked against the
 pattern 1111000 on every word, so a lane that samples outside its eye shows
 up as a word alignment loss and an ADC fault, not as silent corruption of the
 frame. The data lanes have no such check.

@@ -8,7 +8,7 @@ import sys
 LANES = 17
 
 
-def netlist(mode_of, missing=()):
+def netlist(mode_of, missing=(), value_of=lambda lane: "DELAY0"):
     # pins are bits 2 to 18, the delayed lanes 20 onwards
     cells = {}
     for lane in range(LANES):
@@ -17,7 +17,7 @@ def netlist(mode_of, missing=()):
             delayed = pin
         else:
             cells[f"capture.lanes[{lane}].delay"] = {
-                "type": "DELAYG", "parameters": {"DEL_MODE": mode_of(lane) + " "},
+                "type": "DELAYG", "parameters": {"DEL_MODE": mode_of(lane) + " ", "DEL_VALUE": value_of(lane)},
                 "connections": {"A": [pin], "Z": [delayed]}}
         cells[f"capture.lanes[{lane}].deserializer"] = {
             "type": "IDDR71B", "parameters": {}, "connections": {"D": [delayed], "ECLK": [1]}}
@@ -42,6 +42,8 @@ def main():
         "netlist_good": netlist(lambda lane: "ECLKBRIDGE_CENTERED"),
         "netlist_missing": netlist(lambda lane: "ECLKBRIDGE_CENTERED", missing=(16,)),
         "netlist_mode": netlist(lambda lane: "ECLK_CENTERED" if lane == 5 else "ECLKBRIDGE_CENTERED"),
+        "netlist_value": netlist(lambda lane: "ECLKBRIDGE_CENTERED",
+                                 value_of=lambda lane: "00000000000000000000000000000000" if lane == 0 else "DELAY0"),
         "routed_good": routed(lambda lane: 29),
         "routed_taps": routed(lambda lane: 0 if lane == 9 else 29),
         "routed_lanes": routed(lambda lane: 29, lanes=16),
