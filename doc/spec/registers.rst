@@ -112,10 +112,13 @@ after it is taken, as IDENT always was.
 Addresses 0x0005 to 0x0FFF and every write to block 0 answer bad-address.
 
 RELEASE and INTERFACE_REVISION are constants of ``rtl/identification_pkg.sv``.
-This is release 2.2, and its interface revision is 4. The revision counts the
+This is release 2.3, and its interface revision is 4. The revision counts the
 interfaces released so far (1 for release 1.0 and 2 for release 2.0, neither
-of which had the register, and 3 for release 2.1), and it must be raised with
-every change that a host can see.
+of which had the register, 3 for release 2.1 and 4 for release 2.2), and it
+must be raised with every change that a host can see. Release 2.3 changes no
+register and no stated outcome, because its link receiver and tag detector
+now do what the link and timing engine sections already required, so it keeps
+revision 4.
 
 BUILD_ID is the first 32 bits of the git object name of a tree with the
 three entries ``constraints``, ``flow`` and ``rtl``, each the tree of that
@@ -520,7 +523,7 @@ not ready, a dsp crossing that takes the registered answer one clock early,
 and one that waits a clock more than it needs).
 
 The test builds the register file with BUILD_ID 0xC3A50F69 and BUILD_FLAGS
-1, reads all five block 0 registers against 0x4F544642, 0x0202, 4 and those
+1, reads all five block 0 registers against 0x4F544642, 0x0203, 4 and those
 values, and requires bad-address for a write to BUILD_ID and for reads of
 0x0005, 0x0008 and 0x0010, the last two of which the ROM's four address bits
 alone would answer. Two planted faults are caught: address bits 0 and 1

@@ -2056,7 +2056,7 @@ Check                                  Method                                   
 Every output pin equal on every edge   source against netlist at each compare     no difference
 Resync, writes, read-backs, clear      reply kind and per-operation status        executed, status ok, values
                                                                                   read back as written
-Identification                         RELEASE and INTERFACE_REVISION, BUILD_ID   0x0202 and 4, and the values
+Identification                         RELEASE and INTERFACE_REVISION, BUILD_ID   0x0203 and 4, and the values
                                        and BUILD_FLAGS against the run script's   of ``tb/top/git_build_id``
                                        values from git
 Tag locked and stays locked            TAG_STATUS after the clear and every 5 µs  0

@@ -99,16 +99,14 @@ committed files.
 
 ## Status
 
-The main branch holds release 2.2, commit 64d996d, and after it a
-corrected prediction in the testbench's closed-loop line check, which
-changed the testbench and the documents only (the RTL, constraints and flow,
-and with them BUILD_ID 0x89db9c11, are the release's). Every figure below
-names the run and commit it comes from. A row that names no commit comes
-from the release 2.2 run of commit 64d996d,
+The main branch holds release 2.3, commit fa0c740 (BUILD_ID 0x583b99ba),
+and after it documents and run records only. Every figure below names the
+run and commit it comes from. A row that names no commit comes from the
+release 2.3 run of commit fa0c740,
 `make -j7 --output-sync=target full repeat` from a clean clone with an
-empty `HOME` after `scripts/install` (`runs/2026-12-23-release-2.2-run.md`):
+empty `HOME` after `scripts/install` (`runs/2026-12-24-release-2.3-run.md`):
 the CI test set, both protocol models, `make pnr` on four seeds,
-`make sweep` (80 scenarios and the long client cases), `make coverage`,
+`make sweep` (81 scenarios and the long client cases), `make coverage`,
 `make netlist`, `make fourstate` and `make repeat`. `make growth` is not
 part of `make full`; its row
 names its run. Unit figures come from the unit testbenches. The timing
@@ -121,11 +119,11 @@ RGMII transmit budget cover them instead (clocks and resets section).
 
 | Requirement | Limit | Measured |
 |---|---|---|
-| Every clock met, setup and hold, on the committed seed and one of three others, all four reported (`make pnr`) | 80, 125, 125, 100, 40 and 72 MHz, no hold violation | seeds 2, 3 and 4 meet every clock; seed 3 (committed): dsp 89.71, eth_tx 134.54, eth_rx 163.29, link 126.81, adc_sclk 107.71, guard 90.27 MHz; worst of the three: dsp 88.54, eth_tx 126.31, eth_rx 150.83, link 119.83, adc_sclk 107.71, guard 88.84 MHz; seed 1 misses eth_tx at 119.95 MHz (known issue 1); 0 hold violations on all four; the same figures as the run of commit bb05ad5 |
-| Bitstream of every seed that closes, packed by `make pnr` | packs | seeds 2, 3 and 4 packed (none committed) |
-| Clock crossings in the routed design (`scripts/crossing_report.py`, run by `make pnr` on every seed that meets timing) | listed and bounded | 953 paths on each of seeds 2, 3 and 4, all listed in `constraints/crossings.tsv`, all within bound; the response unit adds none |
-| One seed placed and routed twice (`make repeat`), the second time from a netlist with every bit of the identifier inverted (seed 3) | byte-identical, and the identifier moves no cell or wire | the two netlists, `routed.json` files and configurations equal apart from the 32 INIT values of the identification LUTs; the first run's `routed.json`, configuration and bitstream identical to `make pnr` seed 3 of the same run (bitstream MD5 66c64b9ad473e449293dc8517d4ca8b6) |
-| Resources (seed 3) | 83,640 LUT4, 208 EBR, 156 MULT18 | 56,672 TRELLIS_COMB (68%), 61,812 FF (74%), 157 DP16KD, 134 MULT18X18D; release 2.1 52,643, 58,619, 156 and 129 |
+| Every clock met, setup and hold, on the committed seed and one of three others, all four reported (`make pnr`) | 80, 125, 125, 100, 40 and 72 MHz, no hold violation | seeds 1, 3 and 4 meet every clock; seed 3 (committed): dsp 92.11, eth_tx 138.01, eth_rx 162.55, link 136.20, adc_sclk 123.20, guard 88.44 MHz; worst of the three: dsp 83.77, eth_tx 131.06, eth_rx 162.55, link 101.76, adc_sclk 123.20, guard 88.37 MHz; seed 2 misses eth_tx at 115.71 MHz (known issue 1); 0 hold violations on all four |
+| Bitstream of every seed that closes, packed by `make pnr` | packs | seeds 1, 3 and 4 packed (none committed) |
+| Clock crossings in the routed design (`scripts/crossing_report.py`, run by `make pnr` on every seed that meets timing) | listed and bounded | 953 paths on each of seeds 1, 3 and 4, all listed in `constraints/crossings.tsv`, all within bound |
+| One seed placed and routed twice (`make repeat`), the second time from a netlist with every bit of the identifier inverted (seed 3) | byte-identical, and the identifier moves no cell or wire | the two netlists, `routed.json` files and configurations equal apart from the 32 INIT values of the identification LUTs; the first run's `routed.json`, configuration and bitstream identical to `make pnr` seed 3 of the same run (bitstream MD5 0f356829b3ba948e824567de0d320df2) |
+| Resources (seed 3) | 83,640 LUT4, 208 EBR, 156 MULT18 | 56,626 TRELLIS_COMB (68%), 61,812 FF (74%), 157 DP16KD, 134 MULT18X18D; release 2.2 56,672, 61,812, 157 and 134 |
 | Pins, banks and I/O standards equal to release 1.0 (`constraints/pins_release_1.0.tsv`) | exact | passes, and fails on a swapped pair of DAC pins and on a missing list |
 | One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch, and after the ADC and dsp restarts | 1 ns | −0.014 to +0.124 ns (755 checks); −0.167 to −0.029 ns with the reference 55 ppm fast (80 checks); −0.021 to +0.128 ns with the reference 45 ppm fast and slow (104 checks) |
 | One-turn path mid-sweep (0.25 s sweeps at h = 30 and 77, the sweep with four switches, and the short sweeps) | 2 ns | +0.049 to +0.117 ns (40,064 checks) |
@@ -151,6 +149,10 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | Netlist smoke test: output pins on every clock edge, through a switch to h + 1, a link loss with its trip, RF-off held, the clear and a snapshot read, and the identification (`make netlist`) | equal | 187,726 comparisons, 0 differences, 28 checks passed; BUILD_ID 89db9c11, BUILD_FLAGS 0, RELEASE 0x0202 and INTERFACE_REVISION 4 read over RGMII, equal to git's; HARMONIC 51 after the switch; the snapshot frozen, its record and words read and resumed; 157 DP16KD and 134 MULT18X18D in the netlist |
 | No control output or DAC and RGMII data unknown after the point the specification gives (`make fourstate`, in CI), with host traffic over RGMII, an armed switch with its snapshot, a host trip with its clear and a dsp reset with the link running | none | none: 70 control signals checked at 135,998 changes and samples to 258 µs, 37 checks passed, every one of 41 requests answered |
 | Link inputs and RF-off in the I/O registers of their pins (`make pack`) | IOLOGIC | 3 of 3 |
+| Fixed input delay in front of every ADC lane (`scripts/check_lane_delays.py` in `make pack` and `make pnr`) | the ADC lane budget of the I/O timing section | 17 DELAYG in the ECLKBRIDGE_CENTERED mode, each straight from its pin; 29 taps in the I/O logic of each of the 17 lanes on all four seeds; the check fails on the netlist and the routes of commit abebe96, whose lanes got 0 taps, and on 7 written cases |
+| ADC lane budget, clock path excess and lane delay included (I/O timing section) | positive setup and hold margin | 0.42 ns setup and 0.61 ns hold on assumed figures, −0.14 ns of hold without the delay (known issue 32) |
+| Link reset released inside a frame, at power-up with words running and through RESET_CONTROL at bits 8, 32 and 56 (`link_release`, in CI) | the link section: the cut frame neither collected nor counted | CRC_ERRORS, SEQUENCE_ERRORS, RANGE_ERRORS and LINK_DROPPED as expected after each (0 after the three host releases), the next whole word accepted, 37 checks passed; the receiver before the fix read CRC_ERRORS 1 after every release |
+| dsp reset ended while the tag is high (`timing_engine` unit test, runs `cut`) | the tag path: the cut tag ignored | 12 runs pass with the model equal on every clock; with the detector reset low, 10 of 12 relabel one turn early from the cut tag |
 | Oscillator error with Taylor correction | −100 dBc | −101.4 dBc rms, −107.1 dBc worst spur |
 | Decimator stopband from 8.6 MHz, coefficients and RTL | −97 dB | −98.0 dB and −97.8 dB |
 | Each Farrow resampler over ±1.0 MHz at 9.6 MS/s | −80 dBc | grid −98.4 dBc, return −85.6 dBc |
@@ -177,26 +179,25 @@ RGMII transmit budget cover them instead (clocks and resets section).
 
 | Item | State |
 |---|---|
-| Board | nothing has run on a board; the assumed I/O figures and the LVDS termination are unchecked (known issues 5, 12 and 15) |
+| Board | nothing has run on a board; the assumed I/O figures, among them the match of the ADC lane delay to the bit clock's path, and the LVDS termination are unchecked (known issues 5, 12, 15 and 32) |
 | d_P, the probe-to-mixer delay of the switch, on a board | derived as 5.512 clocks for the testbench's board delay; on a board it follows the ADC latency and the converter's own pipeline latency, which the procedure measures (known issues 2 and 25) |
-| eth_tx_clk margin | seed 1 misses eth_tx_clk at 119.95 MHz on the bridge parser's match logic, and the three seeds that meet have 0.08 to 0.57 ns of slack; the domain has many paths near its worst, and each netlist change moves them (known issue 1) |
+| eth_tx_clk margin | seed 2 misses eth_tx_clk at 115.71 MHz on the bridge parser's match logic, and the three seeds that meet have 0.37 to 0.75 ns of slack; the domain has many paths near its worst, and each netlist change moves them (known issue 1) |
 | Closed loop mid-sweep in the release run | `full/plant_loop_sweep` failed 8 checks with the testbench's prediction on the machine's harmonics; with the corrected prediction after the release it passes, run on its own and not yet in a whole `make sweep` (known issues 27 and 28) |
 | The path fit on a board | shown on the testbench's plants only, whose form is the fit's own model (known issue 29) |
 
 ## Known issues
 
-1. **eth_tx_clk has many paths near its worst.** With the response unit in
-   the image, seed 1 misses eth_tx_clk at 119.95 MHz on the bridge parser's
-   match logic (8.34 ns from `stream_count` to `udp_hit`), and seeds 2 to 4
-   meet it with 0.08 to 0.57 ns of slack on the same logic, so the committed
-   seed is now 3 (the release 2.2 run, and the run of commit bb05ad5 in
-   `runs/2026-12-23-response-closure.md` with the same figures).
-   The four seeds of the release 2.1 run met it with 0.97 to 1.45 ns. The
-   run before that (commit f918a3f) missed it on the committed seed on the
-   bridge's reset net, which the request engine's own reset copy removed
-   (`runs/2026-12-22-release-2.1-closure.md`). Each netlist change, also
-   one outside the eth_tx domain, moves the worst path among these, so any
-   change needs the full place and route again.
+1. **eth_tx_clk has many paths near its worst.** In the release 2.3 run
+   seed 2 misses eth_tx_clk at 115.71 MHz on the bridge parser's IP match
+   (8.64 ns from a header flop to `ip_hit`), and seeds 1, 3 and 4 meet it
+   with 0.37 to 0.75 ns of slack. In the release 2.2 run seed 1 missed it
+   at 119.95 MHz on the UDP match, and seeds 2 to 4 met it with 0.08 to
+   0.57 ns. The four seeds of the release 2.1 run met it with 0.97 to
+   1.45 ns. The run before that (commit f918a3f) missed it on the
+   committed seed on the bridge's reset net, which the request engine's
+   own reset copy removed (`runs/2026-12-22-release-2.1-closure.md`). Each
+   netlist change, also one outside the eth_tx domain, moves the worst path
+   among these, so any change needs the full place and route again.
 2. **d_P follows the board's ADC latency.** The switch instant uses
    d_P = 5.512 clocks, derived from one sample traced through the top level
    (commits a932de6 and f142a49): 143.9 ns (11.512 clocks) from a frame's
@@ -379,11 +380,12 @@ RGMII transmit budget cover them instead (clocks and resets section).
 30. **The closed-loop client cases sweep channel 0 only,** at the
     revolution harmonics, although all eight loops are closed, and the
     flag, reset, repeat and saturation cases run on one channel each.
-31. **The response unit's reset shares a dsp release copy.** Its 1,367
-    reset sinks hang on copy 8 of the dsp release with up to 7.08 ns of
-    routing on the committed seed 3 and 8.43 ns on seed 4 (release 2.2
-    run). Every seed that met its clocks met
-    them with this net, and the timing engine's own copy shows the fix.
+31. **The response unit's reset shares the dsp release copies.** Its
+    1,366 reset sinks hang on copies of the dsp release that other units
+    share, with up to 8.32 ns of routing on the committed seed 3 and
+    10.20 ns on seed 1 (release 2.3 run). Every seed that met its clocks
+    met them with these nets, and the timing engine's own copy shows the
+    fix.
 32. **The ADC lane margin rests on the lane delay matching the clock's
     path.** The bit clock reaches the gearboxes through ECLKBRIDGECS,
     ECLKSYNCB and the edge clock tree, for which the device database has no
