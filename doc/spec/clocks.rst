@@ -335,73 +335,72 @@ in the routed design through the SDF that nextpnr writes, assigns it to its
 row of ``constraints/crossings.tsv`` and checks its worst delay against the
 row's bound. A bound of none marks a reset, a clock select or a memory,
 whose timing the synchronizer or the handshake makes safe at any delay. The
-table is the committed seed 3 of the release 2.2 run (commit 64d996d,
-BUILD_ID 89db9c11), written from that seed's report by
+table is the committed seed 3 of the release 2.3 run (commit fa0c740,
+BUILD_ID 583b99ba), written from that seed's report by
 ``scripts/crossing_table.py``: all 953 paths are listed and within their
-bounds. Seeds 2 and 4 of the same run also pass, with 953 paths each. Seed
-1 missed eth_tx_clk, so its crossings were not reported. The response unit
-adds no crossing.
+bounds. Seeds 1 and 4 of the same run also pass, with 953 paths each. Seed
+2 missed eth_tx_clk, so its crossings were not reported.
 
 =========================  ==========  ==========  ======  =====  =======  ========
 Crossing                   From        To          Method  Paths  Worst    Bound
 =========================  ==========  ==========  ======  =====  =======  ========
-adc_write_pointer          adc_sclk    dsp_clk     gray    4      1.13 ns  12.50 ns
+adc_write_pointer          adc_sclk    dsp_clk     gray    4      1.11 ns  12.50 ns
 adc_samples                adc_sclk    dsp_clk     memory  112    0.30 ns  12.50 ns
-adc_ready                  adc_sclk    dsp_clk     sync    1      1.13 ns  12.50 ns
-adc_slips                  adc_sclk    dsp_clk     bundle  4      1.80 ns  12.50 ns
-adc_request                dsp_clk     adc_sclk    reset   9      2.28 ns  12.50 ns
-reference_marker           reference   dsp_clk     sync    1      2.59 ns  5.00 ns
-link_write_pointer         link_clk    dsp_clk     gray    3      1.36 ns  10.00 ns
-link_read_pointer          dsp_clk     link_clk    gray    3      1.06 ns  10.00 ns
-link_counters              link_clk    dsp_clk     gray    80     1.63 ns  10.00 ns
-link_words                 link_clk    dsp_clk     memory  88     4.58 ns  10.00 ns
-link_reset_read            link_clk    dsp_clk     reset   2      5.93 ns  none
-link_reset_write           dsp_clk     link_clk    reset   2      5.08 ns  none
-tag                        async       dsp_clk     sync    1      2.32 ns  12.50 ns
-reference_toggle           reference   guard_clk   sync    1      1.12 ns  13.80 ns
-heartbeat                  dsp_clk     guard_clk   sync    1      1.96 ns  12.50 ns
-word_toggle                dsp_clk     guard_clk   sync    1      1.65 ns  12.50 ns
-adc_clock_toggle           adc_sclk    guard_clk   sync    1      0.97 ns  13.80 ns
-link_clock_toggle          link_clk    guard_clk   sync    1      0.91 ns  10.00 ns
-eth_rx_clock_toggle        eth_rx_clk  guard_clk   sync    1      1.13 ns  8.00 ns
-tag_fault                  dsp_clk     guard_clk   sync    1      1.72 ns  12.50 ns
-harmonic_fault             dsp_clk     guard_clk   sync    1      1.42 ns  12.50 ns
-adc_fault                  dsp_clk     guard_clk   sync    1      1.21 ns  12.50 ns
-pll_lock_guard             async       guard_clk   sync    1      6.34 ns  13.80 ns
-trip                       guard_clk   dsp_clk     sync    1      1.62 ns  12.50 ns
-dsp_reset                  guard_clk   dsp_clk     reset   6      2.12 ns  none
-pll_lock_dsp               async       dsp_clk     reset   3      7.42 ns  none
-clock_select               guard_clk   dsp_clk     select  1      3.07 ns  none
-adc_reset                  guard_clk   adc_sclk    reset   27     4.25 ns  none
-link_reset                 guard_clk   link_clk    reset   27     3.45 ns  none
-eth_rx_reset               guard_clk   eth_rx_clk  reset   24     3.38 ns  none
-eth_tx_reset               async       eth_tx_clk  reset   7      5.47 ns  none
-dsp_request                eth_tx_clk  dsp_clk     sync    1      0.97 ns  8.00 ns
-dsp_bundle                 eth_tx_clk  dsp_clk     bundle  49     2.49 ns  8.00 ns
-dsp_acknowledge            dsp_clk     eth_tx_clk  sync    2      1.59 ns  8.00 ns
-dsp_receiver_reset         dsp_clk     eth_tx_clk  sync    1      2.20 ns  8.00 ns
-dsp_response               dsp_clk     eth_tx_clk  bundle  35     1.88 ns  8.00 ns
-guard_request              eth_tx_clk  guard_clk   sync    1      1.37 ns  8.00 ns
-guard_bundle               eth_tx_clk  guard_clk   bundle  33     1.57 ns  8.00 ns
-guard_acknowledge          guard_clk   eth_tx_clk  sync    2      1.42 ns  8.00 ns
-guard_receiver_reset       guard_clk   eth_tx_clk  sync    1      5.30 ns  8.00 ns
-guard_response             guard_clk   eth_tx_clk  bundle  19     1.58 ns  8.00 ns
-frame_commit               eth_rx_clk  eth_tx_clk  bundle  12     2.16 ns  8.00 ns
-frame_commit_toggle        eth_rx_clk  eth_tx_clk  sync    1      1.79 ns  8.00 ns
-frame_commit_acknowledge   eth_tx_clk  eth_rx_clk  sync    1      1.95 ns  8.00 ns
-frame_release              eth_tx_clk  eth_rx_clk  bundle  12     2.34 ns  8.00 ns
-frame_release_toggle       eth_tx_clk  eth_rx_clk  sync    1      1.39 ns  8.00 ns
-frame_release_acknowledge  eth_rx_clk  eth_tx_clk  sync    1      2.07 ns  8.00 ns
+adc_ready                  adc_sclk    dsp_clk     sync    1      1.11 ns  12.50 ns
+adc_slips                  adc_sclk    dsp_clk     bundle  4      1.36 ns  12.50 ns
+adc_request                dsp_clk     adc_sclk    reset   9      1.95 ns  12.50 ns
+reference_marker           reference   dsp_clk     sync    1      1.18 ns  5.00 ns
+link_write_pointer         link_clk    dsp_clk     gray    3      1.12 ns  10.00 ns
+link_read_pointer          dsp_clk     link_clk    gray    3      0.93 ns  10.00 ns
+link_counters              link_clk    dsp_clk     gray    80     1.64 ns  10.00 ns
+link_words                 link_clk    dsp_clk     memory  88     5.21 ns  10.00 ns
+link_reset_read            link_clk    dsp_clk     reset   2      5.10 ns  none
+link_reset_write           dsp_clk     link_clk    reset   2      3.18 ns  none
+tag                        async       dsp_clk     sync    1      2.57 ns  12.50 ns
+reference_toggle           reference   guard_clk   sync    1      1.18 ns  13.80 ns
+heartbeat                  dsp_clk     guard_clk   sync    1      1.13 ns  12.50 ns
+word_toggle                dsp_clk     guard_clk   sync    1      0.97 ns  12.50 ns
+adc_clock_toggle           adc_sclk    guard_clk   sync    1      1.64 ns  13.80 ns
+link_clock_toggle          link_clk    guard_clk   sync    1      0.92 ns  10.00 ns
+eth_rx_clock_toggle        eth_rx_clk  guard_clk   sync    1      1.15 ns  8.00 ns
+tag_fault                  dsp_clk     guard_clk   sync    1      1.19 ns  12.50 ns
+harmonic_fault             dsp_clk     guard_clk   sync    1      1.41 ns  12.50 ns
+adc_fault                  dsp_clk     guard_clk   sync    1      1.14 ns  12.50 ns
+pll_lock_guard             async       guard_clk   sync    1      7.43 ns  13.80 ns
+trip                       guard_clk   dsp_clk     sync    1      0.94 ns  12.50 ns
+dsp_reset                  guard_clk   dsp_clk     reset   6      2.08 ns  none
+pll_lock_dsp               async       dsp_clk     reset   3      7.57 ns  none
+clock_select               guard_clk   dsp_clk     select  1      3.98 ns  none
+adc_reset                  guard_clk   adc_sclk    reset   27     4.73 ns  none
+link_reset                 guard_clk   link_clk    reset   27     3.64 ns  none
+eth_rx_reset               guard_clk   eth_rx_clk  reset   24     4.43 ns  none
+eth_tx_reset               async       eth_tx_clk  reset   7      6.04 ns  none
+dsp_request                eth_tx_clk  dsp_clk     sync    1      1.16 ns  8.00 ns
+dsp_bundle                 eth_tx_clk  dsp_clk     bundle  49     1.79 ns  8.00 ns
+dsp_acknowledge            dsp_clk     eth_tx_clk  sync    2      1.35 ns  8.00 ns
+dsp_receiver_reset         dsp_clk     eth_tx_clk  sync    1      5.98 ns  8.00 ns
+dsp_response               dsp_clk     eth_tx_clk  bundle  35     3.15 ns  8.00 ns
+guard_request              eth_tx_clk  guard_clk   sync    1      0.97 ns  8.00 ns
+guard_bundle               eth_tx_clk  guard_clk   bundle  33     1.40 ns  8.00 ns
+guard_acknowledge          guard_clk   eth_tx_clk  sync    2      1.12 ns  8.00 ns
+guard_receiver_reset       guard_clk   eth_tx_clk  sync    1      4.65 ns  8.00 ns
+guard_response             guard_clk   eth_tx_clk  bundle  19     1.77 ns  8.00 ns
+frame_commit               eth_rx_clk  eth_tx_clk  bundle  12     2.53 ns  8.00 ns
+frame_commit_toggle        eth_rx_clk  eth_tx_clk  sync    1      1.40 ns  8.00 ns
+frame_commit_acknowledge   eth_tx_clk  eth_rx_clk  sync    1      1.16 ns  8.00 ns
+frame_release              eth_tx_clk  eth_rx_clk  bundle  12     1.78 ns  8.00 ns
+frame_release_toggle       eth_tx_clk  eth_rx_clk  sync    1      1.42 ns  8.00 ns
+frame_release_acknowledge  eth_rx_clk  eth_tx_clk  sync    1      1.31 ns  8.00 ns
 frame_memory               eth_rx_clk  eth_tx_clk  memory  1      n/a      none
-bridge_receive_reset       eth_tx_clk  eth_rx_clk  reset   2      3.71 ns  none
-bridge_fifo_reset          eth_rx_clk  eth_tx_clk  reset   2      3.09 ns  none
-capture_hold               dsp_clk     eth_tx_clk  sync    1      0.94 ns  8.00 ns
-capture_acknowledge        eth_tx_clk  dsp_clk     sync    1      1.17 ns  8.00 ns
-capture_record             dsp_clk     eth_tx_clk  bundle  74     2.29 ns  8.00 ns
+bridge_receive_reset       eth_tx_clk  eth_rx_clk  reset   2      4.27 ns  none
+bridge_fifo_reset          eth_rx_clk  eth_tx_clk  reset   2      5.28 ns  none
+capture_hold               dsp_clk     eth_tx_clk  sync    1      0.91 ns  8.00 ns
+capture_acknowledge        eth_tx_clk  dsp_clk     sync    1      0.92 ns  8.00 ns
+capture_record             dsp_clk     eth_tx_clk  bundle  74     4.06 ns  8.00 ns
 capture_memory             dsp_clk     eth_tx_clk  memory  96     n/a      none
-snapshot_hold              dsp_clk     eth_tx_clk  sync    1      1.45 ns  8.00 ns
-snapshot_acknowledge       eth_tx_clk  dsp_clk     sync    1      1.11 ns  8.00 ns
-snapshot_record            dsp_clk     eth_tx_clk  bundle  170    2.00 ns  8.00 ns
+snapshot_hold              dsp_clk     eth_tx_clk  sync    1      1.13 ns  8.00 ns
+snapshot_acknowledge       eth_tx_clk  dsp_clk     sync    1      0.97 ns  8.00 ns
+snapshot_record            dsp_clk     eth_tx_clk  bundle  170    3.65 ns  8.00 ns
 snapshot_memory            dsp_clk     eth_tx_clk  memory  16     n/a      none
 =========================  ==========  ==========  ======  =====  =======  ========
 

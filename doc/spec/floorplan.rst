@@ -156,7 +156,7 @@ any cell and requires the check to fail.
 Resources with the response unit
 --------------------------------
 
-Seed 3 of the release 2.2 run (commit 64d996d, the committed seed), as
+Seed 3 of the release 2.3 run (commit fa0c740, the committed seed), as
 nextpnr counts the packed
 design, and the cells of each region after placement (the flow's floorplan
 report). The post-mortem store (12 DP16KD per channel) and the snapshot
@@ -167,7 +167,7 @@ the cells that the floorplan report counts with them.
 ==============  =======  =========  =====
 Cell            Used     Available  Share
 ==============  =======  =========  =====
-TRELLIS_COMB    56,672   83,640     68 %
+TRELLIS_COMB    56,626   83,640     68 %
 TRELLIS_FF      61,812   83,640     74 %
 TRELLIS_RAMW    291      10,455     3 %
 DP16KD          157      208        75 %
@@ -183,20 +183,20 @@ OSCG            1        1
 ==========  ==================  ============  ==========  ============  ==========  ======
 Region      Tiles               TRELLIS_COMB  TRELLIS_FF  TRELLIS_RAMW  MULT18X18D  DP16KD
 ==========  ==================  ============  ==========  ============  ==========  ======
-channel 0   X2..15 Y2..93       4,944         6,014       25            16          19
-channel 1   X16..29 Y2..93      5,068         6,006       25            16          19
-channel 2   X30..42 Y2..93      4,961         6,000       25            16          19
-channel 3   X43..60 Y2..93      4,957         6,000       25            16          19
-channel 4   X61..80 Y2..93      4,954         6,000       25            16          19
-channel 5   X81..94 Y2..93      4,961         6,000       25            16          19
-channel 6   X95..107 Y2..93     4,942         6,000       25            16          19
-channel 7   X108..124 Y2..93    4,974         6,019       25            16          19
-bridge      X16..72 Y2..30      3,366         3,088       41            0           4
-response    X48..80 Y36..64     1,122         2,003       0             5           1
-free                            12,423        8,682       50            1           0
+channel 0   X2..15 Y2..93       5,077         6,020       25            16          19
+channel 1   X16..29 Y2..93      4,958         6,000       25            16          19
+channel 2   X30..42 Y2..93      4,957         6,000       25            16          19
+channel 3   X43..60 Y2..93      4,939         6,000       25            16          19
+channel 4   X61..80 Y2..93      4,958         6,000       25            16          19
+channel 5   X81..94 Y2..93      4,952         6,000       25            16          19
+channel 6   X95..107 Y2..93     4,957         6,000       25            16          19
+channel 7   X108..124 Y2..93    4,960         6,019       25            16          19
+bridge      X16..72 Y2..30      3,352         3,087       41            0           4
+response    X48..80 Y36..64     1,102         2,002       0             5           1
+free                            12,414        8,684       50            1           0
 ==========  ==================  ============  ==========  ============  ==========  ======
 
-Yosys counts 20,567 LUT4, 14,370 CCU2C, 2,307 PFUMX, 3 L6MUX21, 291
+Yosys counts 20,541 LUT4, 14,364 CCU2C, 2,335 PFUMX, 1 L6MUX21, 291
 TRELLIS_DPR16X4 and 61,815 TRELLIS_FF in the synthesized netlist of the same
 commit. Release 2.1 (commit f55a809, seed 1) used 52,643 TRELLIS_COMB,
 58,619 TRELLIS_FF, 156 DP16KD and 129 MULT18X18D.
