@@ -169,7 +169,7 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | Three-term sum, drive word and saturation flag, remodulator unit test (commit 7e255a9) | exact, and release 2.1's word with the tone off | 11 checks passed; 95,002 codes with the tone off equal to the release 2.1 formula |
 | Response registers and their refusals, register file unit test (commit 7e255a9) | the response section's table and requests that meet | 1,541 checks passed, 0 failed |
 | Register map: the client's table against the register file's decode and the documents (`tb/unit/register_map`) | equal | 12,288 addresses read and written, 10 checks passed; fails on a missing table, a wrong access, an extra decoded address and a dropped row |
-| Closed loop through the testbench's plant, all eight loops at the verification gains with the ideal settings (commit fa40e18, the plant-loop scenarios run on their own after the release run) | the plant section's limits | `plant_loop_150` (in CI), `full/plant_loop_200` and `full/plant_loop_sweep` (set C from 150 kHz at 200 kHz/s): lines at the harmonics within 0.14 to 0.31 % of the prediction at a fixed f_rev and 0.38 to 0.90 % mid-sweep against 1.35 to 2.11 % there, carrier phase −0.107° to +0.128° at a fixed f_rev and −0.51° to −0.12° from the prediction mid-sweep, every DAC word equal to the model; `full/plant_phase_error` fails as it must, and with the prediction on the machine's harmonics (`OTFB_TB_PLANT=machine_teeth`) the sweep fails 8 checks at 1.22 to 1.32 % as in the release run (known issues 27 and 28) |
+| Closed loop through the testbench's plant, all eight loops at the verification gains with the ideal settings | the plant section's limits | `plant_loop_150` (in CI), `full/plant_loop_200` and `full/plant_loop_sweep` (set C from 150 kHz at 200 kHz/s): lines at the harmonics within 0.14 to 0.31 % of the prediction at a fixed f_rev and 0.38 to 0.90 % mid-sweep against 1.35 to 2.11 % there, every DAC word equal to the model; `full/plant_phase_error` fails its carrier phase as it must; with the prediction on the machine's harmonics (`OTFB_TB_PLANT=machine_teeth`, commit fa40e18) the sweep fails 8 checks at 1.22 to 1.32 % (known issue 28) |
 | Host client (`make client`, in CI, against a fake board) | the host client section | 60 tests passed; planted faults 13 to 19 in the client each caught in the whole `make faults` |
 | Host client cases through the gateway and the plant (`make client-top` in CI and the long cases of `make sweep`) | fitted delay 0.25 ns, loop phase 1°, closed loop 2 % | 20 cases passed: fitted delays within −0.056 to +0.077 ns of the plant's, loop phases within −0.015° to +0.034° (75 channels each), closed loops at 150, 200 kHz and mid-sweep within 0.10 to 0.26 % of the client's prediction with no saturated launch, the unexcited channel at 8.2e-5 against 2.0e-4; per-case figures of the earlier runs in `runs/2026-12-23-client-cases.md` |
 | CI from a clean clone (`bash .ci/run` as root with an empty `HOME`) | 15 minutes | 15 min 30 s (930 s) and exit 0 at commit fa40e18, whose tests and RTL equal this commit's, with the release run's three 0.25 s sweeps and its long client cases running beside it; 14 min 34 s (874 s) and exit 0 at commit 81ef3b4, the release's tests before the closed-loop prediction changed, on an otherwise idle machine, with the response unit's tests, the register map check, the client's tests and the two CI client cases; synthesis and the pack are the longest path; 18 min 44 s at commit c57ecc8 with four place and route seeds running beside it; 10 min 31 s at commit 8f8ffb9 before the release 2.2 tests; 18 min 58 s at commit 01907de for release 2.1 |
@@ -182,7 +182,6 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | Board | nothing has run on a board; the assumed I/O figures, among them the match of the ADC lane delay to the bit clock's path, and the LVDS termination are unchecked (known issues 5, 12, 15 and 32) |
 | d_P, the probe-to-mixer delay of the switch, on a board | derived as 5.512 clocks for the testbench's board delay; on a board it follows the ADC latency and the converter's own pipeline latency, which the procedure measures (known issues 2 and 25) |
 | eth_tx_clk margin | seed 2 misses eth_tx_clk at 115.71 MHz on the bridge parser's match logic, and the three seeds that meet have 0.37 to 0.75 ns of slack; the domain has many paths near its worst, and each netlist change moves them (known issue 1) |
-| Closed loop mid-sweep in the release run | `full/plant_loop_sweep` failed 8 checks with the testbench's prediction on the machine's harmonics; with the corrected prediction after the release it passes, run on its own and not yet in a whole `make sweep` (known issues 27 and 28) |
 | The path fit on a board | shown on the testbench's plants only, whose form is the fit's own model (known issue 29) |
 
 ## Known issues
@@ -349,14 +348,12 @@ RGMII transmit budget cover them instead (clocks and resets section).
     top-level scenario but the listed miss of known issue 13 passed with
     the stage in the release 2.1 run.
 
-27. **The release run failed its closed-loop sweep.** In the release 2.2
-    run `full/plant_loop_sweep` failed 8 of its checks (lines 1.22 to 1.32 %
-    from the prediction against 1.07 to 1.10 %), so `make sweep` and the
-    run's exit status failed on it. Its cause was found after the run in
-    the testbench's prediction (known issue 28), and at commit fa40e18 the
-    scenario passes when run on its own. The release record keeps the
-    failure as it was found, and the corrected check has not yet run in a
-    whole `make sweep`.
+27. **The release 2.2 run failed its closed-loop sweep** on
+    `full/plant_loop_sweep` (8 checks), because the testbench predicted the
+    lines on the machine's harmonics (known issue 28). The corrected check
+    passes in the whole `make sweep` of the release 2.3 run, 0.38 to 0.90 %
+    from the prediction against 1.35 to 2.11 %, so nothing of it is open.
+    The item keeps its number, because the release 2.2 record cites it.
 28. **The closed-loop line check predicts with the design's own timing.**
     In a ramp the oscillator and the grid trail the machine by about
     1.6 µs, the age of the link word in force, and the comb at a = 0.875
