@@ -88,10 +88,10 @@ Runs outside CI:
 | `make pnr` | place and route on the floorplan, seeds 1 to 4 side by side, the timing report of every seed, the bitstream and the crossing report (`build/pnr/seedN/crossings.txt`) of every seed that meets timing, the ADC lane delays that nextpnr wrote on every seed, and a failure on any timing, crossing or delay problem |
 | `make repeat` | synthesizes a second netlist with the build identifier inverted, places and routes one seed (`REPEAT_SEED`, default the committed seed 3) from each side by side, and requires the netlists, `routed.json` and textual configurations to be identical apart from the INIT values of the 32 identification LUTs |
 | `make growth` | synthesizes the oscillator and the timing engine alone at release 1.0 and in the working tree, places each out of context at 107 MHz, and fails on more than a tenth more LUTs or flip-flops, an added block RAM or multiplier, or a miss of 107 MHz (about 4 minutes) |
-| `make sweep` | every top-level scenario, with the 0.25 s sweeps, the restarts at every divider phase and the switches with a settled lock (80 scenarios, 8,107 s in the release 2.2 run), then the 18 long client cases, three at a time |
+| `make sweep` | every top-level scenario, with the 0.25 s sweeps, the restarts at every divider phase and the switches with a settled lock (81 scenarios, 4,582 s in the release 2.3 run), then the 18 long client cases, three at a time |
 | `make coverage` | line coverage of the top-level testbench against the specification's 90% |
 | `make netlist` | the smoke test of the synthesized netlist against its source at the pins (a 30-minute Verilator build) |
-| `make full` | the CI test set and `make model`, `pnr`, `sweep`, `coverage` and `netlist` (10,092 s (168 minutes) with `make -j7 --output-sync=target full repeat` on 15 cores for release 2.2) |
+| `make full` | the CI test set and `make model`, `pnr`, `sweep`, `coverage` and `netlist` (5,919 s (99 minutes) with `make -j7 --output-sync=target full repeat` on 15 cores for release 2.3) |
 
 `build/` holds every result. Stages are rerun when the content of their
 inputs changes, so `make full` on a clean checkout rebuilds everything from
@@ -125,9 +125,9 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | One seed placed and routed twice (`make repeat`), the second time from a netlist with every bit of the identifier inverted (seed 3) | byte-identical, and the identifier moves no cell or wire | the two netlists, `routed.json` files and configurations equal apart from the 32 INIT values of the identification LUTs; the first run's `routed.json`, configuration and bitstream identical to `make pnr` seed 3 of the same run (bitstream MD5 0f356829b3ba948e824567de0d320df2) |
 | Resources (seed 3) | 83,640 LUT4, 208 EBR, 156 MULT18 | 56,626 TRELLIS_COMB (68%), 61,812 FF (74%), 157 DP16KD, 134 MULT18X18D; release 2.2 56,672, 61,812, 157 and 134 |
 | Pins, banks and I/O standards equal to release 1.0 (`constraints/pins_release_1.0.tsv`) | exact | passes, and fails on a swapped pair of DAC pins and on a missing list |
-| One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch, and after the ADC and dsp restarts | 1 ns | −0.014 to +0.124 ns (755 checks); −0.167 to −0.029 ns with the reference 55 ppm fast (80 checks); −0.021 to +0.128 ns with the reference 45 ppm fast and slow (104 checks) |
+| One-turn path plus T_ext at fixed f_rev (150, 175, 200 kHz, T_ext 0 to 3 µs), with and without a switch, and after the ADC and dsp restarts | 1 ns | −0.014 to +0.124 ns (729 checks, and +0.000 to +0.002 ns in 4 more with the reference drifting); −0.167 to −0.029 ns with the reference 55 ppm fast (80 checks); −0.021 to +0.128 ns with the reference 45 ppm fast and slow (104 checks) |
 | One-turn path mid-sweep (0.25 s sweeps at h = 30 and 77, the sweep with four switches, and the short sweeps) | 2 ns | +0.049 to +0.117 ns (40,064 checks) |
-| Harmonic change at the machine's turn: the board's switch instant against the machine's, less the tag lock's error | 1.5 clocks | −0.513 to +0.373 clocks, 48 switch turns in 29 scenarios, each on the machine's turn |
+| Harmonic change at the machine's turn: the board's switch instant against the machine's, less the tag lock's error | 1.5 clocks | −0.513 to +0.373 clocks, 44 switch turns in 28 scenarios, each on the machine's turn, and 2 more on the turn of the drifting grid in the 55 ppm scenario below |
 | The same with a settled lock, 5,120 turns or more after it, at 150 and 200 kHz and mid-sweep at 200 kHz/s | 1.5 clocks, and the release 2.0 checks | −0.513, −0.512, −0.094 and −0.353 clocks, each on the machine's turn, every DAC word equal to the model, no trip; at 200 kHz with the reference 45 ppm fast and slow −0.398, +0.313, +0.373 and −0.340 clocks, every check passed (266 in each scenario) |
 | The settled switch at 200 kHz with the reference 55 ppm fast, beyond the tag trim's range | the harmonic change section: a tag fault that trips, drives at mid-scale within 10 µs, RF-off held, each switch on the turn of the drifting grid | the tag fault at 14,550 µs with the lock error at the window's edge (−13.0 clocks against 12.5), mid-scale 3.818 µs after the tag, RF-off 33 ns after the fault, a clear refused, the drives held at mid-scale to the end; the first switch on the machine's turn, the second one turn late as the rule gives (−0.039 and −0.413 clocks less the lock error); 209 checks passed (known issue 13) |
 | Demodulating and remodulating phase against the piecewise integral on every launch through each switch | the bound of the harmonic change section | 0.0001° to 0.0431°, at most 0.86 of each switch's bound (73 switches) |
@@ -142,12 +142,12 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | Samples lost or repeated through the 0.25 s sweeps | none | none (worst 16-sample error −57.7 dBc against −50 dBc) |
 | Drives at mid-scale after reference, link and tag loss, and after a flag with nothing armed | 10 µs | 0.161, 4.134, 7.158 and 0.154 µs |
 | RF-off held until cleared, clear refused while a fault is present | | passes |
-| Every DAC word at the pins equals the bit-exact model | exact | 0 mismatches in every scenario (330,508,820 words in 80 scenarios) |
+| Every DAC word at the pins equals the bit-exact model | exact | 0 mismatches in every scenario that compares them (330,508,820 words in 80 of the 81 scenarios; `link_release` checks the link only) |
 | ADC latency the same after the adc and dsp restarts over all seven divider phases, each followed by a one-turn check | exact, 1 ns | 156.400 ns after every start at a nominal reference (156.391 to 156.393 ns with the reference 55 ppm fast, 156.408 ns with it 45 ppm slow), no change within a scenario over 139 starts |
 | Registers, arming, cancel, refusals and post-mortem readback across a switch over RGMII | | passes (the CI set and the scenarios of `make sweep`) |
 | Line coverage of the RTL by the top-level testbench (`make coverage`) | 90% | 98.8% (3,081 of 3,119 lines), the response unit 99.1% (215 of 217), the remodulator 100% |
-| Netlist smoke test: output pins on every clock edge, through a switch to h + 1, a link loss with its trip, RF-off held, the clear and a snapshot read, and the identification (`make netlist`) | equal | 187,726 comparisons, 0 differences, 28 checks passed; BUILD_ID 89db9c11, BUILD_FLAGS 0, RELEASE 0x0202 and INTERFACE_REVISION 4 read over RGMII, equal to git's; HARMONIC 51 after the switch; the snapshot frozen, its record and words read and resumed; 157 DP16KD and 134 MULT18X18D in the netlist |
-| No control output or DAC and RGMII data unknown after the point the specification gives (`make fourstate`, in CI), with host traffic over RGMII, an armed switch with its snapshot, a host trip with its clear and a dsp reset with the link running | none | none: 70 control signals checked at 135,998 changes and samples to 258 µs, 37 checks passed, every one of 41 requests answered |
+| Netlist smoke test: output pins on every clock edge, through a switch to h + 1, a link loss with its trip, RF-off held, the clear and a snapshot read, and the identification (`make netlist`) | equal | 187,726 comparisons, 0 differences, 28 checks passed; BUILD_ID 583b99ba, BUILD_FLAGS 0, RELEASE 0x0203 and INTERFACE_REVISION 4 read over RGMII, equal to git's; HARMONIC 51 after the switch; the snapshot frozen, its record and words read and resumed; 157 DP16KD and 134 MULT18X18D in the netlist |
+| No control output or DAC and RGMII data unknown after the point the specification gives (`make fourstate`, in CI), with host traffic over RGMII, an armed switch with its snapshot, a host trip with its clear and a dsp reset with the link running | none | none: 70 control signals checked at 135,998 changes and samples to 258 µs, 36 host checks passed, every one of 41 requests answered |
 | Link inputs and RF-off in the I/O registers of their pins (`make pack`) | IOLOGIC | 3 of 3 |
 | Fixed input delay in front of every ADC lane (`scripts/check_lane_delays.py` in `make pack` and `make pnr`) | the ADC lane budget of the I/O timing section | 17 DELAYG in the ECLKBRIDGE_CENTERED mode, each straight from its pin; 29 taps in the I/O logic of each of the 17 lanes on all four seeds; the check fails on the netlist and the routes of commit abebe96, whose lanes got 0 taps, and on 7 written cases |
 | ADC lane budget, clock path excess and lane delay included (I/O timing section) | positive setup and hold margin | 0.42 ns setup and 0.61 ns hold on assumed figures, −0.14 ns of hold without the delay (known issue 32) |
@@ -171,8 +171,8 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | Register map: the client's table against the register file's decode and the documents (`tb/unit/register_map`) | equal | 12,288 addresses read and written, 10 checks passed; fails on a missing table, a wrong access, an extra decoded address and a dropped row |
 | Closed loop through the testbench's plant, all eight loops at the verification gains with the ideal settings | the plant section's limits | `plant_loop_150` (in CI), `full/plant_loop_200` and `full/plant_loop_sweep` (set C from 150 kHz at 200 kHz/s): lines at the harmonics within 0.14 to 0.31 % of the prediction at a fixed f_rev and 0.38 to 0.90 % mid-sweep against 1.35 to 2.11 % there, every DAC word equal to the model; `full/plant_phase_error` fails its carrier phase as it must; with the prediction on the machine's harmonics (`OTFB_TB_PLANT=machine_teeth`, commit fa40e18) the sweep fails 8 checks at 1.22 to 1.32 % (known issue 28) |
 | Host client (`make client`, in CI, against a fake board) | the host client section | 60 tests passed; planted faults 13 to 19 in the client each caught in the whole `make faults` |
-| Host client cases through the gateway and the plant (`make client-top` in CI and the long cases of `make sweep`) | fitted delay 0.25 ns, loop phase 1°, closed loop 2 % | 20 cases passed: fitted delays within −0.056 to +0.077 ns of the plant's, loop phases within −0.015° to +0.034° (75 channels each), closed loops at 150, 200 kHz and mid-sweep within 0.10 to 0.26 % of the client's prediction with no saturated launch, the unexcited channel at 8.2e-5 against 2.0e-4; per-case figures of the earlier runs in `runs/2026-12-23-client-cases.md` |
-| CI from a clean clone (`bash .ci/run` as root with an empty `HOME`) | 15 minutes | 15 min 30 s (930 s) and exit 0 at commit fa40e18, whose tests and RTL equal this commit's, with the release run's three 0.25 s sweeps and its long client cases running beside it; 14 min 34 s (874 s) and exit 0 at commit 81ef3b4, the release's tests before the closed-loop prediction changed, on an otherwise idle machine, with the response unit's tests, the register map check, the client's tests and the two CI client cases; synthesis and the pack are the longest path; 18 min 44 s at commit c57ecc8 with four place and route seeds running beside it; 10 min 31 s at commit 8f8ffb9 before the release 2.2 tests; 18 min 58 s at commit 01907de for release 2.1 |
+| Host client cases through the gateway and the plant (`make client-top` in CI and the long cases of `make sweep`) | fitted delay 0.25 ns, loop phase 1°, closed loop 2 % | 20 cases passed: fitted delays within −0.071 to +0.155 ns of the plant's, loop phases within −0.013° to +0.026° (75 channels each), closed loops at 150, 200 kHz and mid-sweep within 0.07 to 0.21 % of the client's prediction with no saturated launch, the unexcited channel at 8.7e-5 against 2.0e-4; the release 2.2 run gave −0.056 to +0.077 ns, −0.015° to +0.034° and 0.10 to 0.26 %, because the client runs on wall-clock time beside the simulation, so its points land at other simulated times with other noise from run to run; per-case figures of the earlier runs in `runs/2026-12-23-client-cases.md` |
+| CI from a clean clone (`bash .ci/run` as root with an empty `HOME`) | 15 minutes | 11 min 43 s (703 s) and exit 0 at commit a2ec92c, whose tests, RTL and documents read by the tests equal this commit's, with the release 2.3 run's 0.25 s sweeps running beside it; 10 min 49 s (649 s) at commit 0e8f98a with two place and route runs beside it; 14 min 34 s (874 s) at commit 81ef3b4 for release 2.2 on an otherwise idle machine; synthesis and the pack are the longest path |
 | Planted faults in CI | all caught | 20 run, 20 caught (7 of them in the host client and 3 in the response unit and its registers), 1 listed as equivalent, 1 retired with its line |
 
 ### Open
@@ -402,6 +402,95 @@ RGMII transmit budget cover them instead (clocks and resets section).
     bench's own word schedule, and reads the receiver's internal verdicts
     (`checked`, `frame_bad`, `payload`) to find the first frame judged
     after it.
+
+## Release 2.3
+
+The release is commit fa0c740, and its identifier as block 0 reads it is
+BUILD_ID 0x583b99ba with BUILD_FLAGS 0 (RELEASE 0x0203, INTERFACE_REVISION
+4). Its release run is `make -j7 --output-sync=target full repeat` from a
+clean clone of that commit with an empty `HOME`, after `scripts/install`
+(`runs/2026-12-24-release-2.3-run.md`). Every stage ran and passed in 5,919 s (99 minutes on 15 cores).
+The run before it, of commit abebe96, failed its new lane delay check on
+every seed, because its lanes got no delay; the record gives the cause and
+the fix.
+
+What the release meets, from that run alone:
+
+* Every clock, setup and hold, on the committed seed 3 and on seeds 1 and 4,
+  all four reported, with the bitstream of each closing seed packed by
+  `make pnr` and every one of the 953 clock-crossing paths listed and within
+  bound on each, on the release 1.0 pin file unchanged (the committed check
+  passes). Seed 2 misses eth_tx_clk at 115.71 MHz (known issue 1). The worst
+  eth_tx slack of the three is 0.37 ns and the worst dsp slack 0.56 ns.
+* Every ADC lane behind its DELAYG with 29 taps on all four seeds, which
+  gives the ADC lane budget 0.42 ns of setup and 0.61 ns of hold margin on
+  assumed figures (known issue 32).
+* `make repeat` byte-identical on the release netlist: seed 3 routed again
+  gives the same `routed.json`, configuration and bitstream as `make pnr`,
+  and the identifier inverted changes only the 32 INIT values of the
+  identification LUTs in the netlist, the routed design and the
+  configuration.
+* The identifier read over RGMII in the top-level test and the netlist smoke
+  test, equal to git's tree name of the clone (BUILD_ID 0x583b99ba,
+  BUILD_FLAGS 0).
+* The netlist smoke test equal at the pins on every clock edge, the
+  four-state run with no unknown control, DAC or RGMII data value, 98.8%
+  line coverage (the response unit 99.1%), both protocol models, and every
+  one of the 20 planted faults of CI caught.
+* `make sweep` on 81 scenarios, 156,938 checks passed and 0 failed: the
+  switch on the machine's turn and within 1.5 clocks of its instant in 44
+  switch turns, with a settled lock at 150 and 200 kHz, mid-sweep and with
+  the reference 45 ppm fast and slow; the specification's outcome with the
+  reference 55 ppm fast; the TAG_OFFSET procedure within 0.69 clocks of the
+  ideal setting at five probe offsets and refusing a resonant path; every
+  snapshot read and every DAC word equal to the model; the closed loops
+  through the plant within 0.14 to 0.90 % of the prediction, mid-sweep
+  too; the link released inside a frame with no count; the one-turn,
+  direct path, SNR, carrier phase, samples-per-turn and protection figures
+  of the status above. The 18 long client cases passed: the fit within
+  0.155 ns and 0.026° of every plant, and the closed loops within 0.21 % of
+  the client's prediction.
+
+What changed for a host:
+
+* **Link reset inside a frame.** After a link reset the receiver waits for
+  a low `link_frame` at the pin, so a frame that the reset cut is neither
+  collected nor counted. Before, CRC_ERRORS read 1 after about two releases
+  in three while words ran (power-up with the link running, a link clock
+  loss, or RESET_CONTROL bit 2).
+* **Tag at a dsp reset.** A tag that is already high when the dsp reset ends
+  is ignored, and the next rising edge is the first one taken. Before, such
+  a tag counted as an edge up to its width late, and with a large TAG_OFFSET
+  it could set the first relabel.
+* **ADC lanes.** Each lane passes a DELAYG in the ECLKBRIDGE_CENTERED mode
+  before its IDDR71B, so the bit clock must still arrive centred in the data
+  eye at the pins, as before. The samples and their latency in the
+  simulation are unchanged.
+* **Interface revision.** Block 0 reads RELEASE 0x0203. No register and no
+  stated outcome changed, so INTERFACE_REVISION stays 4.
+* The documents now state the bits that EXCITATION_AMPLITUDE and TRIP_CLEAR
+  ignore, the labels of the fires before a relabel's sample 0, and the step
+  of the advance ramp when a word takes effect inside it. They give one
+  budget each for the ADC lanes and the DAC buses, the latter with 2.92 ns
+  of setup and 3.42 ns of hold margin on assumed figures. These are the
+  design's behaviour as it was.
+
+What is open, with the reason:
+
+* eth_tx_clk has many paths near its period, and seed 2 misses it (known
+  issue 1).
+* The ADC lane margin rests on the assumed match of the lane delay to the
+  bit clock's path, which no run checks (known issue 32).
+* The response unit's reset shares dsp release copies with up to 10.20 ns
+  of routing on seed 1 (known issue 31).
+* The path fit has been shown on the testbench's plants only, and takes
+  T_ref, T_D and the sample offset from the testbench's board delay (known
+  issue 29). The closed-loop client cases sweep channel 0 only (known
+  issue 30).
+* The TAG_OFFSET procedure's nominal setting needs the board converter's
+  pipeline latency (known issue 25), the assumed figures of the I/O budgets
+  and LVDS termination on the board are unchecked, and nothing has run on a
+  board (known issues 5, 12 and 15).
 
 ## Release 2.2
 
