@@ -271,10 +271,11 @@ RGMII transmit budget cover them instead (clocks and resets section).
     lock at 150 and 200 kHz and mid-sweep at 200 kHz/s, which pass every
     check with lock errors of −0.008 to +0.372 clocks and the board's
     instant 0.094 to 0.513 clocks before the machine's once the lock error
-    is taken off (commit f142a49, and again in the release 2.1 and 2.2 runs).
+    is taken off (commit f142a49, and again in the release 2.1, 2.2 and 2.3
+    runs).
     The same switches with the reference 45 ppm fast and slow, inside the
     trim's range of ±49.6 ppm, pass every check (commit 4f4b3ab and the
-    release 2.2 run). With the
+    release 2.2 and 2.3 runs). With the
     reference 55 ppm fast, beyond the range, the tag leaves its window at
     14.55 ms, the drives trip, and the grid drifts from the machine's turns,
     so the second switch, with the low lead, comes one turn late. The
@@ -284,7 +285,7 @@ RGMII transmit budget cover them instead (clocks and resets section).
     fault at the window's edge, mid-scale and RF-off held, a clear refused
     and each switch on the turn that the lead window gives with the lock
     error added (harmonic change section). It passes (commit 4f4b3ab and
-    the release 2.2 run). A
+    the release 2.2 and 2.3 runs). A
     board whose reference or link is off by more than 49.6 ppm cannot hold
     its lock.
 14. **A jump of the history position** (tag relabel or a change of T_ext
