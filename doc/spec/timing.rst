@@ -231,8 +231,9 @@ Tag path
 
 The tag passes two flip-flops and a rising-edge detector. A rising edge loads
 a down-counter with ``tag_offset``. The dsp reset sets both flip-flops and the
-detector high, so a tag that is already high when the reset ends is ignored
-and the next rising edge is the first one taken. The delayed tag falls in the clock in
+detector high, so a tag that is already high when the reset ends, or that is
+first sampled high on the first clock after it, is ignored, and the next
+rising edge is the first one taken. The delayed tag falls in the clock in
 which the counter reads zero, that is in clock E + 2 + ``tag_offset``, where E
 is the clock that starts with the first edge that samples the tag high. A
 rising edge that arrives while the counter runs is ignored, so

@@ -394,15 +394,16 @@ RGMII transmit budget cover them instead (clocks and resets section).
     above 0.86 ns. nextpnr does not time IDDR71B, so no run checks the
     margin, and `scripts/check_lane_delays.py` checks only that the delay is
     there with 29 taps.
-33. **A tag or frame that starts in the first clock after a reset is
-    ignored.** The tag detector and the link receiver both need a low
-    sample of their input after a reset, so they cannot tell an edge in
-    that first clock from one that came before the release. Such a tag
-    delays the relabel by one turn, and such a frame costs one link word.
-    The top-level scenario `link_release` aims each release from the
-    bench's own word schedule, and reads the receiver's internal verdicts
-    (`checked`, `frame_bad`, `payload`) to find the first frame judged
-    after it.
+33. **A tag that starts in the first clock after a dsp reset is
+    ignored.** The tag detector needs a low sample of the tag after the
+    reset, so it cannot tell an edge in that first clock from one that came
+    before the release. Such a tag delays the relabel by one turn, and the
+    tag fault holds the trip until a later tag locks.
+34. **The `link_release` scenario reads signals inside the link
+    receiver.** It aims each release from the bench's own word schedule and
+    reads the receiver's verdicts (`checked`, `frame_bad`, `payload`) to
+    find the first frame judged after it, so renaming them breaks the
+    bench's build.
 
 ## Release 2.3
 
@@ -459,8 +460,9 @@ What changed for a host:
   collected nor counted. Before, CRC_ERRORS read 1 after about two releases
   in three while words ran (power-up with the link running, a link clock
   loss, or RESET_CONTROL bit 2).
-* **Tag at a dsp reset.** A tag that is already high when the dsp reset ends
-  is ignored, and the next rising edge is the first one taken. Before, such
+* **Tag at a dsp reset.** A tag that is already high when the dsp reset ends,
+  or that is first sampled high on the first clock after it, is ignored, and
+  the next rising edge is the first one taken (known issue 33). Before, such
   a tag counted as an edge up to its width late, and with a large TAG_OFFSET
   it could set the first relabel.
 * **ADC lanes.** Each lane passes a DELAYG in the ECLKBRIDGE_CENTERED mode
