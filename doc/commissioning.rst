@@ -84,10 +84,10 @@ section. In short:
    into a file once SNAPSHOT_STATE reads 3. Resume the snapshot.
 4. Run ``scripts/tag_offset.py`` on the four files. It prints
    ``tag_offset: write N``, or exits with status 1 or 2 and no setting.
-5. Write TAG_OFFSET = N and clear the trip that the re-arm of the tag lock
-   raises. You need not wait for the lock to settle before the next run,
-   because the script corrects every switch with the lock error and trim
-   that the snapshot recorded.
+5. Write TAG_OFFSET = N and, if N differs from the offset in force, clear
+   the trip that the re-arm of the tag lock raises. You need not wait for
+   the lock to settle before the next run, because the script corrects
+   every switch with the lock error and trim that the snapshot recorded.
 
 Measure each channel's response
 -------------------------------

@@ -192,7 +192,7 @@ def tag_offset(board, args):
         say(command, f"TAG_OFFSET {setting} not written (--no-write)")
         return
 
-    # the write re-arms the tag lock and trips the drives
+    # a changed offset re-arms the tag lock and trips the drives
     board.write("TAG_OFFSET", setting)
     say(command, f"TAG_OFFSET {setting} written, waiting for the tag to lock")
     poll(board, "TAG_STATUS", lambda value: not value & 1, args.lock_timeout, args.poll, "the tag lock")

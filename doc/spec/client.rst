@@ -118,7 +118,7 @@ the freeze while the machine flags the switch, writes the dump into
 ``--out`` and resumes the store. It then computes the setting with the
 procedure's own code, which ``scripts/tag_offset.py`` also runs, and prints
 the same lines. It writes TAG_OFFSET, waits for the tag to lock and clears
-the trip that the re-arm raised. With ``--settled`` it first waits 3,700
+the trip. With ``--settled`` it first waits 3,700
 turns for the lock to settle and takes no lock correction, otherwise it uses
 the lock state that each snapshot recorded. ``--no-write`` stops before the
 write.

@@ -448,10 +448,11 @@ on a register. A host access can still meet the hardware on the same clock:
 * A dsp reset with a switch armed or committed clears the switch, which
   does not happen, and the reset trips.
 * A TAG_OFFSET write above 390 is refused in the eth_tx domain and never
-  meets the timing engine. An accepted TAG_OFFSET write re-arms the tag lock
-  on the dsp clock after it is executed, whatever the tag is doing on that
-  clock, as the timing section describes, and the grid is not settled again
-  until the next lock has labelled it.
+  meets the timing engine. An accepted TAG_OFFSET write that changes the
+  offset re-arms the tag lock on the dsp clock after it is executed, whatever
+  the tag is doing on that clock, as the timing section describes, and the
+  grid is not settled again until the next lock has labelled it; a write of
+  the offset in force re-arms nothing.
 * A snapshot command is decided by the store's state on the clock on which
   the access runs, so a command that meets a change of state is decided by
   the state from before the change. The store takes the command two dsp

@@ -46,8 +46,9 @@ Setup
    outside 0 to 390 or, with ``--settled``, that the lock has not settled.
    Status 2 means that a dump is malformed or incomplete. In both cases it
    gives no setting.
-5. Write TAG_OFFSET = N. The write re-arms the tag lock, which trips the
-   drives, so clear the trip after the tag fault has gone.
+5. Write TAG_OFFSET = N. If N differs from the offset in force, the write
+   re-arms the tag lock, which trips the drives, so clear the trip after the
+   tag fault has gone.
 
 You can run the procedure again with the new setting. Its corrected timing
 error must then lie within the bound of `Resolution`_.
@@ -171,7 +172,7 @@ Waiting after a TAG_OFFSET change
 ---------------------------------
 
 With the recorded lock state you need not wait for the lock to settle. A
-TAG_OFFSET write re-arms the lock and relabels the grid at the next tag, and
+TAG_OFFSET change re-arms the lock and relabels the grid at the next tag, and
 t_s then moves with the lock's error, which can reach half a grid sample and
 decays with the lock's time constant of 1,024 turns. The correction takes
 that error off each switch. The snapshot's 1,024 words must carry
