@@ -172,7 +172,7 @@ RGMII transmit budget cover them instead (clocks and resets section).
 | Closed loop through the testbench's plant, all eight loops at the verification gains with the ideal settings | the plant section's limits | `plant_loop_150` (in CI), `full/plant_loop_200` and `full/plant_loop_sweep` (set C from 150 kHz at 200 kHz/s): lines at the harmonics within 0.14 to 0.31 % of the prediction at a fixed f_rev and 0.38 to 0.90 % mid-sweep against 1.35 to 2.11 % there, every DAC word equal to the model; `full/plant_phase_error` fails its carrier phase as it must; with the prediction on the machine's harmonics (`OTFB_TB_PLANT=machine_teeth`, commit fa40e18) the sweep fails 8 checks at 1.22 to 1.32 % (known issue 28) |
 | Host client (`make client`, in CI, against a fake board) | the host client section | 60 tests passed; planted faults 13 to 19 in the client each caught in the whole `make faults` |
 | Host client cases through the gateway and the plant (`make client-top` in CI and the long cases of `make sweep`) | fitted delay 0.25 ns, loop phase 1°, closed loop 2 % | 20 cases passed: fitted delays within −0.071 to +0.155 ns of the plant's, loop phases within −0.013° to +0.026° (75 channels each), closed loops at 150, 200 kHz and mid-sweep within 0.07 to 0.21 % of the client's prediction with no saturated launch, the unexcited channel at 8.7e-5 against 2.0e-4; the release 2.2 run gave −0.056 to +0.077 ns, −0.015° to +0.034° and 0.10 to 0.26 %, because the client runs on wall-clock time beside the simulation, so its points land at other simulated times with other noise from run to run; per-case figures of the earlier runs in `runs/2026-12-23-client-cases.md` |
-| CI from a clean clone (`bash .ci/run` as root with an empty `HOME`) | 15 minutes | 8 min 43 s (523 s) and exit 0 at commit cb2a3e7, which differs from this commit in the README only, on an otherwise idle machine; 8 min 53 s (533 s) at commit 50da7e2; 11 min 43 s (703 s) at commit a2ec92c with the release 2.3 run's 0.25 s sweeps running beside it; 10 min 49 s (649 s) at commit 0e8f98a with two place and route runs beside it; 14 min 34 s (874 s) at commit 81ef3b4 for release 2.2 on an otherwise idle machine; synthesis and the pack are the longest path |
+| CI from a clean clone (`bash .ci/run` as root with an empty `HOME`) | 15 minutes | 9 min 6 s (546 s) and exit 0 at commit f5b98d1, which differs from this commit in the README only, on an otherwise idle machine; 8 min 43 s (523 s) at commit cb2a3e7; 11 min 43 s (703 s) at commit a2ec92c with the release 2.3 run's 0.25 s sweeps running beside it; 10 min 49 s (649 s) at commit 0e8f98a with two place and route runs beside it; 14 min 34 s (874 s) at commit 81ef3b4 for release 2.2 on an otherwise idle machine; synthesis and the pack are the longest path |
 | Planted faults in CI | all caught | 20 run, 20 caught (7 of them in the host client and 3 in the response unit and its registers), 1 listed as equivalent, 1 retired with its line |
 
 ### Open
